@@ -7,7 +7,10 @@
 // session that ends there drops that codeword and hunts again from the next
 // decision of the same raw beat. At a flush the beats from the first one that
 // holds pad on are marked and not sent, and the session ends at the next start,
-// so the decoder drops the codeword in progress.
+// so the decoder drops the codeword in progress. The decision at a start reads
+// only flags that were registered beside the counters, and the first-beat fields
+// of the emitted beat do not wait for it, so the lock's high-fanout enables stay
+// off the counter arithmetic.
 module lock_control
   import pcs_pkg::*;
 (
@@ -57,7 +60,16 @@ module lock_control
   output logic        emit_locked,
   output logic        emit_end,
   output logic        emit_lost,
-  output logic        emit_pad
+  output logic        emit_pad,
+
+  output logic        emit_missed,
+  output logic        emit_dropped,
+  output logic        emit_verify_miss,
+  output logic        emit_fail_limit,
+
+  output logic [1:0]  status_markers,
+  output logic [3:0]  status_misses,
+  output logic [6:0]  status_failures
 );
 
   typedef enum logic [1:0] {
@@ -88,12 +100,20 @@ module lock_control
   logic                         decoded;
   logic                         cut_short;
   logic [2:0] settle;
+  logic       settled;
+
+  // Decision flags, kept with the counters they summarize
+  logic results_due;
+  logic fail_edge;
+  logic miss_ends;
 
   // Decoder results
   logic                   result_arrived;
   logic                   result_failed;
   logic [QUEUE_DEPTH-1:0] queue;
   logic [QUEUE_BITS-1:0]  queue_count;
+  logic                   queue_any;
+  logic                   skip_empty;
   logic [OWED_BITS-1:0]   pending;
   logic [OWED_BITS-1:0]   skip;
 
@@ -109,7 +129,7 @@ module lock_control
   // Codeword start decisions
   logic at_start;
   logic pad_stop;
-  logic need_result;
+  logic holding;
   logic ready;
   logic step;
   logic check;
@@ -117,7 +137,9 @@ module lock_control
   logic [FAIL_BITS-1:0] fail_next;
   logic decoded_next;
   logic [MARKER_COUNT_BITS-1:0] marker_count_next;
+  logic fail_lose;
   logic lose;
+  logic restart;
   logic start_hunt;
   logic start_rehunt;
   logic session_end;
@@ -125,34 +147,42 @@ module lock_control
   logic hunt_done;
 
   assign pad_stop = draining && !beat_real;
-  assign need_result = codeword_index == INDEX_BITS'(LOCK_RESULT_LAG);
-  assign ready = settle == 3'(SETTLE) && (!need_result || queue_count != '0);
+  assign holding = found_valid && at_start && !pad_stop;
+  assign ready = settled && (!results_due || queue_any);
 
   // A late decoder result holds the lock here too, so the decision at every
   // codeword start follows the algorithm exactly.
-  assign advance = !(found_valid && at_start && !pad_stop && !ready);
+  assign advance = !(holding && !ready);
 
+  // A start is only settled while it is held, and a flush has ended the session
+  // before flush_done, so the check needs neither found_valid nor flush_done.
   assign step = found_valid && advance && !flush_done;
-  assign check = step && at_start && !pad_stop;
+  assign check = settled && !pad_stop && (!results_due || queue_any);
   assign seen = marker_errors <= 4'(LOCK_MARKER_TOLERANCE);
-  assign fail_next = !need_result ? fail_count : (queue[0] ? fail_count + 1'b1 : '0);
-  assign decoded_next = decoded || (need_result && !queue[0]);
+  assign fail_next = !results_due ? fail_count : (queue[0] ? fail_count + 1'b1 : '0);
+  assign decoded_next = decoded || (results_due && !queue[0]);
   assign marker_count_next = (marker_count == MARKER_COUNT_BITS'(LOCK_VERIFY_MARKERS))
                              ? marker_count : marker_count + 1'b1;
-  assign lose = fail_next >= FAIL_BITS'(LOCK_FAIL_LIMIT)
-                || (!seen && (mode == VERIFY || miss_count + 1'b1 >= MISS_BITS'(LOCK_LOSS_MISSES)));
 
-  assign pad_end = step && at_start && pad_stop;
+  // Both counts stay below their limits inside a session, so reaching a limit
+  // is one more failure or miss from the flagged value.
+  assign fail_lose = results_due && queue[0] && fail_edge;
+  assign lose = fail_lose || (!seen && miss_ends);
+  assign restart = check && lose;
+
+  assign pad_end = found_valid && at_start && pad_stop;
   assign hunt_done = step && mode == HUNT && draining && found_all_pad;
-  assign session_end = pad_end || (check && lose);
+  assign session_end = pad_end || restart;
   assign start_hunt = step && mode == HUNT && !hunt_done && hunt_any;
-  assign start_rehunt = check && lose && rehunt_any;
+  assign start_rehunt = restart && rehunt_any;
 
   always_ff @(posedge clk) begin
-    if (rst || !(found_valid && at_start && !pad_stop) || step) begin
+    if (rst || !holding || step) begin
       settle <= '0;
+      settled <= 1'b0;
     end else if (settle != 3'(SETTLE)) begin
       settle <= settle + 3'd1;
+      settled <= settle == 3'(SETTLE - 1);
     end
   end
 
@@ -169,6 +199,9 @@ module lock_control
       offset <= '0;
       at_start <= 1'b0;
       flush_done <= 1'b0;
+      results_due <= 1'b0;
+      fail_edge <= 1'b0;
+      miss_ends <= 1'b0;
     end else begin
       flush_done <= pad_end || hunt_done;
 
@@ -183,26 +216,42 @@ module lock_control
         cut_short <= 1'b0;
         offset <= start_hunt ? hunt_offset : rehunt_offset;
         at_start <= 1'b0;
+        results_due <= LOCK_RESULT_LAG == 1;
+        fail_edge <= LOCK_FAIL_LIMIT == 1;
+        miss_ends <= 1'b1;
       end else if (session_end) begin
         mode <= HUNT;
         beat <= '0;
         cut_short <= 1'b0;
         at_start <= 1'b0;
+
+        // The counts that ended the session stay readable until the next one.
+        if (restart) begin
+          fail_count <= fail_next;
+          if (mode == LOCKED && !fail_lose) miss_count <= miss_count + 1'b1;
+        end
       end else if (step && mode != HUNT) begin
         beat <= (beat == 7'(LAST_BEAT)) ? 7'd0 : beat + 7'd1;
         at_start <= beat == 7'(LAST_BEAT);
         if (pad_stop) cut_short <= 1'b1;
         if (at_start) begin
-          if (!need_result) codeword_index <= codeword_index + 1'b1;
+          if (!results_due) begin
+            codeword_index <= codeword_index + 1'b1;
+            results_due <= codeword_index + 1'b1 == INDEX_BITS'(LOCK_RESULT_LAG);
+          end
           fail_count <= fail_next;
+          fail_edge <= fail_next == FAIL_BITS'(LOCK_FAIL_LIMIT - 1);
           decoded <= decoded_next;
           if (mode == VERIFY) begin
             marker_count <= marker_count_next;
             if (marker_count_next >= MARKER_COUNT_BITS'(LOCK_VERIFY_MARKERS) && decoded_next) begin
               mode <= LOCKED;
+              miss_ends <= LOCK_LOSS_MISSES == 1;
             end
           end else begin
             miss_count <= seen ? '0 : miss_count + 1'b1;
+            miss_ends <= seen ? LOCK_LOSS_MISSES == 1
+                              : miss_count + 1'b1 == MISS_BITS'(LOCK_LOSS_MISSES - 1);
           end
         end
       end
@@ -213,51 +262,83 @@ module lock_control
   // Results of an ended session are skipped. We count this session's codewords
   // still in the decoder as pending and those of older sessions as skip. A codeword
   // cut short by a flush never gets a result, so it leaves pending without a skip.
+  // An arrival is either kept or skipped, so at a session end the sum needs no
+  // test of skip. The queue and skip also keep flags of being empty.
   logic pop;
   logic arrival_skipped;
   logic arrival_kept;
-  logic [OWED_BITS-1:0] pending_after;
+  logic [OWED_BITS-1:0] skip_next;
   logic codeword_sent;
 
-  assign pop = check && need_result;
-  assign arrival_skipped = result_arrived && skip != '0;
-  assign arrival_kept = result_arrived && skip == '0;
+  assign pop = check && results_due;
+  assign arrival_skipped = result_arrived && !skip_empty;
+  assign arrival_kept = result_arrived && skip_empty;
   assign codeword_sent = start_hunt || (check && !lose);
-  assign pending_after = pending - OWED_BITS'(arrival_kept);
+  assign skip_next = session_end ? skip + pending - OWED_BITS'(result_arrived) - OWED_BITS'(cut_short)
+                                 : skip - OWED_BITS'(arrival_skipped);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skip <= '0;
+      skip_empty <= 1'b1;
+    end else begin
+      skip <= skip_next;
+      skip_empty <= skip_next == '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue <= '0;
       queue_count <= '0;
+      queue_any <= 1'b0;
       pending <= '0;
-      skip <= '0;
     end else if (session_end) begin
       queue <= '0;
       queue_count <= '0;
-      skip <= skip - OWED_BITS'(arrival_skipped) + pending_after - OWED_BITS'(cut_short);
+      queue_any <= 1'b0;
       pending <= OWED_BITS'(start_rehunt);
     end else begin
-      skip <= skip - OWED_BITS'(arrival_skipped);
-      pending <= pending_after + OWED_BITS'(codeword_sent);
+      pending <= pending - OWED_BITS'(arrival_kept) + OWED_BITS'(codeword_sent);
       if (arrival_kept && pop) begin
         queue <= (queue >> 1) | (QUEUE_DEPTH'(result_failed) << (queue_count - 1'b1));
       end else if (arrival_kept) begin
         queue <= queue | (QUEUE_DEPTH'(result_failed) << queue_count);
         queue_count <= queue_count + 1'b1;
+        queue_any <= 1'b1;
       end else if (pop) begin
         queue <= queue >> 1;
         queue_count <= queue_count - 1'b1;
+        queue_any <= queue_count != QUEUE_BITS'(1);
       end
     end
   end
 
   // Start time, extended after the aligner
+  // The first-beat fields are loaded in every cycle and only matter on an emitted
+  // first beat. In HUNT that beat is a hunt start, and at a checked start it is
+  // either the codeword itself or, after a loss, a rehunt start.
   logic start_next_pair;
+  logic [4:0] start_phase;
+  logic [4:0] start_offset;
+  logic start_fresh;
+
+  assign start_fresh = mode == HUNT || restart;
 
   always_comb begin
-    if (start_hunt) start_next_pair = hunt_next_pair;
-    else if (start_rehunt) start_next_pair = rehunt_next_pair;
-    else start_next_pair = marker_next_pair;
+    if (mode == HUNT) begin
+      start_next_pair = hunt_next_pair;
+      start_phase = hunt_phase;
+      start_offset = hunt_offset;
+    end else if (restart) begin
+      start_next_pair = rehunt_next_pair;
+      start_phase = rehunt_phase;
+      start_offset = rehunt_offset;
+    end else begin
+      start_next_pair = marker_next_pair;
+      start_phase = marker_phase;
+      start_offset = offset;
+    end
   end
 
   // Beat out
@@ -276,33 +357,41 @@ module lock_control
       emit_locked <= 1'b0;
       emit_end <= 1'b0;
       emit_lost <= 1'b0;
+      emit_missed <= 1'b0;
+      emit_dropped <= 1'b0;
+      emit_verify_miss <= 1'b0;
+      emit_fail_limit <= 1'b0;
     end else begin
       emit_valid <= emit_start || emit_check || emit_continue;
       emit_verify <= emit_start;
       emit_locked <= emit_check && mode == VERIFY
                      && marker_count_next >= MARKER_COUNT_BITS'(LOCK_VERIFY_MARKERS) && decoded_next;
       emit_end <= session_end;
-      emit_lost <= check && lose && mode == LOCKED;
+      emit_lost <= restart && mode == LOCKED;
+      emit_missed <= check && !seen;
+      emit_dropped <= restart;
+      emit_verify_miss <= check && !fail_lose && !seen && mode == VERIFY;
+      emit_fail_limit <= check && fail_lose;
     end
   end
 
   always_ff @(posedge clk) begin
     emit_window <= found_window;
     emit_pad <= pad_stop;
-    emit_first <= emit_start || emit_check;
-    emit_beat <= (emit_start || emit_check) ? 7'd0 : beat;
-    emit_offset <= emit_start ? (start_hunt ? hunt_offset : rehunt_offset) : offset;
-    if (emit_start || emit_check) begin
-      emit_time_high <= found_time_high;
-      emit_borrow <= start_next_pair ? found_borrow_next : found_borrow;
-      emit_sample <= start_next_pair ? found_sample_next : found_sample;
-      if (start_hunt) emit_phase <= hunt_phase;
-      else if (start_rehunt) emit_phase <= rehunt_phase;
-      else emit_phase <= marker_phase;
-      emit_errors <= emit_start ? 4'd0 : marker_errors;
-      emit_seen <= emit_start || seen;
-    end
+    emit_first <= mode == HUNT || at_start;
+    emit_beat <= (mode == HUNT || at_start) ? 7'd0 : beat;
+    emit_offset <= start_offset;
+    emit_time_high <= found_time_high;
+    emit_borrow <= start_next_pair ? found_borrow_next : found_borrow;
+    emit_sample <= start_next_pair ? found_sample_next : found_sample;
+    emit_phase <= start_phase;
+    emit_errors <= start_fresh ? 4'd0 : marker_errors;
+    emit_seen <= start_fresh || seen;
   end
+
+  assign status_markers = 2'(marker_count);
+  assign status_misses = 4'(miss_count);
+  assign status_failures = 7'(fail_count);
 
 `ifndef SYNTHESIS
   int unsigned held;
@@ -325,6 +414,17 @@ module lock_control
       end
       if (held >= 32) begin
         $error("lock_control: held at a codeword start for %0d cycles", held);
+      end
+      if (settled && !(found_valid && at_start) || flush_done && at_start) begin
+        $error("lock_control: codeword start held without its beat, or during a flush");
+      end
+      if (skip_empty != (skip == '0) || queue_any != (queue_count != '0) || settled != (settle == 3'(SETTLE))) begin
+        $error("lock_control: empty or settled flag out of step with its count");
+      end
+      if (mode != HUNT && (results_due != (codeword_index == INDEX_BITS'(LOCK_RESULT_LAG))
+                           || fail_edge != (fail_count == FAIL_BITS'(LOCK_FAIL_LIMIT - 1))
+                           || miss_ends != (mode == VERIFY || miss_count == MISS_BITS'(LOCK_LOSS_MISSES - 1)))) begin
+        $error("lock_control: decision flag out of step with its count");
       end
     end
   end

@@ -4,6 +4,7 @@
 // seen so far: the first unused pair after the last seen marker, else the first
 // missed marker, else the start that would have followed the last codeword.
 // Positions are a codeword's start time and a decision count from its phase.
+// The lock-rule pulses for the counters ride along with the lock events.
 module lock_stamp
   import pcs_pkg::*;
 (
@@ -20,11 +21,16 @@ module lock_stamp
   input  logic        locked,
   input  logic        ended,
   input  logic        lost,
+  // failure limit, verify miss, missed marker, dropped codeword
+  input  logic [3:0]  rules,
 
   output logic [1:0]  lock_state,
   output logic [2:0]  lock_event,
   output logic [63:0] lock_lost_time,
-  output logic [11:0] lock_lost_phase
+  output logic [11:0] lock_lost_phase,
+  output logic        lock_lost_cause,
+  output logic [1:0]  lock_lost_source,
+  output logic [3:0]  lock_rules
 );
 
   typedef enum logic [1:0] {
@@ -63,6 +69,7 @@ module lock_stamp
   logic        step_locked;
   logic        step_ended;
   logic        step_lost;
+  logic [3:0]  step_rules;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -71,12 +78,14 @@ module lock_stamp
       step_locked <= 1'b0;
       step_ended <= 1'b0;
       step_lost <= 1'b0;
+      step_rules <= '0;
     end else begin
       step_valid <= beat_valid;
       step_verify <= verify;
       step_locked <= locked;
       step_ended <= ended;
       step_lost <= lost;
+      step_rules <= rules;
     end
     if (beat_valid) beat_base <= base + 12'(BEAT_DECISIONS);
     step_first <= beat_first;
@@ -114,13 +123,26 @@ module lock_stamp
     if (rst) kind <= STAMP_NONE;
   end
 
+  // Loss cause and stamp source as the event log codes them
+  logic [1:0] source;
+
+  always_comb begin
+    case (kind)
+      STAMP_MISSED: source = 2'd0;
+      STAMP_UNUSED: source = 2'd1;
+      default:      source = 2'd2;
+    endcase
+  end
+
   // Status follows the beat stream
   always_ff @(posedge clk) begin
     if (rst) begin
       lock_state <= 2'd0;
       lock_event <= '0;
+      lock_rules <= '0;
     end else begin
       lock_event <= {step_lost, step_locked, step_verify};
+      lock_rules <= step_rules;
       if (step_verify) lock_state <= 2'd1;
       else if (step_locked) lock_state <= 2'd2;
       else if (step_ended) lock_state <= 2'd0;
@@ -128,6 +150,8 @@ module lock_stamp
     if (step_lost) begin
       lock_lost_time <= stamp_time;
       lock_lost_phase <= stamp_phase;
+      lock_lost_cause <= step_rules[3];
+      lock_lost_source <= source;
     end
   end
 

@@ -39,7 +39,18 @@ module slice_align
   output logic [1:0]           lock_state,
   output logic [2:0]           lock_event,
   output logic [63:0]          lock_lost_time,
-  output logic [11:0]          lock_lost_phase
+  output logic [11:0]          lock_lost_phase,
+  output logic                 lock_lost_cause,
+  output logic [1:0]           lock_lost_source,
+
+  output logic                 lock_dropped,
+  output logic                 lock_missed,
+  output logic                 lock_verify_miss,
+  output logic                 lock_fail_limit,
+
+  output logic [1:0]           status_markers,
+  output logic [3:0]           status_misses,
+  output logic [6:0]           status_failures
 );
 
   // Gearbox
@@ -151,6 +162,10 @@ module slice_align
   logic        emit_end;
   logic        emit_lost;
   logic        emit_pad;
+  logic        emit_missed;
+  logic        emit_dropped;
+  logic        emit_verify_miss;
+  logic        emit_fail_limit;
 
   lock_control u_lock (
     .clk,
@@ -196,7 +211,14 @@ module slice_align
     .emit_locked,
     .emit_end,
     .emit_lost,
-    .emit_pad
+    .emit_pad,
+    .emit_missed,
+    .emit_dropped,
+    .emit_verify_miss,
+    .emit_fail_limit,
+    .status_markers,
+    .status_misses,
+    .status_failures
   );
 
   // Aligner and scrambler mask
@@ -252,11 +274,13 @@ module slice_align
   logic [1:0] shift_end;
   logic [1:0] shift_lost;
   logic [1:0] shift_pad;
+  logic [1:0][3:0] shift_rules;
   logic       status_seen;
   logic       status_verify;
   logic       status_locked;
   logic       status_end;
   logic       status_lost;
+  logic [3:0] status_rules;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,20 +289,24 @@ module slice_align
       shift_locked <= '0;
       shift_end <= '0;
       shift_lost <= '0;
+      shift_rules <= '0;
       status_verify <= 1'b0;
       status_locked <= 1'b0;
       status_end <= 1'b0;
       status_lost <= 1'b0;
+      status_rules <= '0;
     end else begin
       shift_valid <= {shift_valid[0], emit_valid};
       shift_verify <= {shift_verify[0], emit_verify};
       shift_locked <= {shift_locked[0], emit_locked};
       shift_end <= {shift_end[0], emit_end};
       shift_lost <= {shift_lost[0], emit_lost};
+      shift_rules <= {shift_rules[0], {emit_fail_limit, emit_verify_miss, emit_missed, emit_dropped}};
       status_verify <= shift_verify[1];
       status_locked <= shift_locked[1];
       status_end <= shift_end[1];
       status_lost <= shift_lost[1];
+      status_rules <= shift_rules[1];
     end
     status_seen <= aligned_seen;
     shift_pad <= {shift_pad[0], emit_pad};
@@ -328,10 +356,14 @@ module slice_align
     .locked      (status_locked),
     .ended       (status_end),
     .lost        (status_lost),
+    .rules       (status_rules),
     .lock_state,
     .lock_event,
     .lock_lost_time,
-    .lock_lost_phase
+    .lock_lost_phase,
+    .lock_lost_cause,
+    .lock_lost_source,
+    .lock_rules  ({lock_fail_limit, lock_verify_miss, lock_missed, lock_dropped})
   );
 
 `ifndef SYNTHESIS

@@ -75,6 +75,17 @@ module slice_top
   output logic [1:0]   lock_state,
   output logic [2:0]   lock_event,
   output logic [63:0]  lock_lost_stamp,
+  output logic         lock_lost_cause,
+  output logic [1:0]   lock_lost_source,
+
+  output logic         clock_event_valid,
+  output logic         clock_event_return,
+  output logic [63:0]  clock_event_stamp,
+
+  output logic [1:0]   status_markers,
+  output logic [3:0]   status_misses,
+  output logic [6:0]   status_failures,
+  output logic [4:0]   status_cw_phase,
 
   input  logic         snapshot,
   input  logic         clear,
@@ -101,6 +112,12 @@ module slice_top
   logic [2:0]  align_lock_event;
   logic [63:0] align_lock_lost_time;
   logic [11:0] align_lock_lost_phase;
+  logic        align_lock_lost_cause;
+  logic [1:0]  align_lock_lost_source;
+  logic        lock_dropped;
+  logic        lock_missed;
+  logic        lock_verify_miss;
+  logic        lock_fail_limit;
 
   logic        rs_out_valid;
   logic        rs_out_first;
@@ -140,8 +157,23 @@ module slice_top
     .lock_state       (lock_state),
     .lock_event       (align_lock_event),
     .lock_lost_time   (align_lock_lost_time),
-    .lock_lost_phase  (align_lock_lost_phase)
+    .lock_lost_phase  (align_lock_lost_phase),
+    .lock_lost_cause  (align_lock_lost_cause),
+    .lock_lost_source (align_lock_lost_source),
+    .lock_dropped,
+    .lock_missed,
+    .lock_verify_miss,
+    .lock_fail_limit,
+    .status_markers,
+    .status_misses,
+    .status_failures
   );
+
+  // Phase of the latest codeword start
+  always_ff @(posedge clk) begin
+    if (rst) status_cw_phase <= '0;
+    else if (rs_in_valid && rs_in_first) status_cw_phase <= align_cw_phase;
+  end
 
   // Reed-Solomon
   rs_decoder u_rs (
@@ -283,6 +315,7 @@ module slice_top
   );
 
   // Lock events go out four cycles late, a loss together with its stamp.
+  // Losses are a codeword apart at least, so cause and source wait in place.
   logic [1:0] event_delay [4];
   logic       loss_event;
 
@@ -296,9 +329,120 @@ module slice_top
       loss_event <= loss_stamp_valid;
     end
     if (loss_stamp_valid) lock_lost_stamp <= loss_stamp;
+    if (align_lock_event[2]) begin
+      lock_lost_cause <= align_lock_lost_cause;
+      lock_lost_source <= align_lock_lost_source;
+    end
   end
 
   assign lock_event = {loss_event, event_delay[3]};
+
+  // Clock events
+  // A loss is stamped at the last decision of the last pair read before the FIFO
+  // reset, and a return at the cycle that rx_active is seen high again, both as
+  // 20 t + decision - latency like the other stamps. Until a pair comes, the last
+  // read stands at the core reset or at the return. Events are rare, so one adder
+  // takes 5 t and then the stamp over two cycles.
+  //
+  // rx_active comes through a synchronizer that the core reset clears, so it rises
+  // a few cycles after every core reset. We take no return from it until the
+  // synchronizer has refilled.
+  localparam int ACTIVE_SETTLE = 7;
+  localparam logic [4:0] PAIR_LAST = 5'(2 * RX_WORD_DECISIONS - 1);
+
+  logic        pair_read;
+  logic        pair_taken;
+  logic [7:0]  pair_sample;
+  logic [53:0] read_high;
+  logic        read_borrow;
+  logic [7:0]  read_sample;
+  logic [4:0]  read_decision;
+  logic        active_previous;
+  logic [2:0]  active_settle;
+  logic        domain_return;
+  logic [61:0] return_time;
+  logic        loss_pending;
+  logic        return_pending;
+  logic [1:0]  clock_step;
+  logic        issue_loss;
+  logic        issue_return;
+
+  assign pair_read = dec_valid && dec_ready;
+  assign domain_return = rx_active && !active_previous && active_settle == 3'(ACTIVE_SETTLE);
+  assign issue_loss = loss_pending && clock_step == 2'd0;
+  assign issue_return = return_pending && !loss_pending && clock_step == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_previous <= 1'b1;
+      active_settle <= '0;
+      loss_pending <= 1'b0;
+      return_pending <= 1'b0;
+    end else begin
+      active_previous <= rx_active;
+      if (active_settle != 3'(ACTIVE_SETTLE)) active_settle <= active_settle + 3'd1;
+      if (clock_lost) loss_pending <= 1'b1;
+      else if (issue_loss) loss_pending <= 1'b0;
+      if (domain_return) return_pending <= 1'b1;
+      else if (issue_return) return_pending <= 1'b0;
+    end
+
+    if (domain_return) return_time <= timebase[61:0];
+  end
+
+  // Last read, or the reset or return time
+  // A pair is extended a cycle after its read, to keep dec_ready off the enables.
+  // Its age is then one more against a timebase one later, so the time is the same.
+  always_ff @(posedge clk) begin
+    pair_taken <= !rst && pair_read;
+    pair_sample <= dec_time;
+
+    if (pair_taken) begin
+      read_high <= timebase[61:8];
+      read_sample <= pair_sample;
+      read_borrow <= pair_sample > timebase[7:0];
+      read_decision <= PAIR_LAST;
+    end else if (rst || domain_return) begin
+      read_high <= timebase[61:8];
+      read_sample <= timebase[7:0];
+      read_borrow <= 1'b0;
+      read_decision <= '0;
+    end
+  end
+
+  // Stamp arithmetic
+  // A borrow in the pair time is 256 cycles, which comes off with the latency as 5,120 decisions.
+  localparam logic [17:0] BORROW_DECISIONS = 18'(20 * 256);
+
+  logic [63:0] clock_sum;
+  logic [17:0] clock_offset;
+
+  assign clock_sum = {clock_event_stamp[61:0], 2'd0}
+                     + ((clock_step == 2'd1) ? clock_event_stamp : {{46{clock_offset[17]}}, clock_offset});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clock_step <= '0;
+      clock_event_valid <= 1'b0;
+    end else begin
+      clock_event_valid <= clock_step == 2'd2;
+      if (issue_loss || issue_return) clock_step <= 2'd1;
+      else if (clock_step != 2'd0) clock_step <= clock_step + 2'd1;
+    end
+
+    if (issue_loss || issue_return) begin
+      clock_event_return <= !issue_loss;
+      if (issue_loss) begin
+        clock_event_stamp <= {2'd0, read_high, read_sample};
+        clock_offset <= 18'(read_decision) - 18'(latency) - (read_borrow ? BORROW_DECISIONS : 18'd0);
+      end else begin
+        clock_event_stamp <= {2'd0, return_time};
+        clock_offset <= -18'(latency);
+      end
+    end else if (clock_step != 2'd0 && clock_step != 2'd3) begin
+      clock_event_stamp <= clock_sum;
+    end
+  end
 
   // Blocks, frames and the OAM block
   logic        oam_valid;
@@ -380,8 +524,6 @@ module slice_top
   );
 
   // Counters
-  // slice_align reports no dropped codewords, missed markers or cause for a return to
-  // HUNT yet, so counters 4, 5, 8 and 9 are held at zero.
   logic good_frame;
 
   assign good_frame = frame_valid && frame_status == 6'd0;
@@ -393,12 +535,12 @@ module slice_top
     .count_corrected       (result_valid && !result_fail && result_count != 5'd0),
     .count_failed          (result_valid && result_fail),
     .count_symbols         ((result_valid && !result_fail) ? result_count : 5'd0),
-    .count_dropped         (1'b0),
-    .count_marker_missed   (1'b0),
+    .count_dropped         (lock_dropped),
+    .count_marker_missed   (lock_missed),
     .count_acquired        (align_lock_event[1]),
     .count_lock_loss       (align_lock_event[2]),
-    .count_verify_miss     (1'b0),
-    .count_fail_limit      (1'b0),
+    .count_verify_miss     (lock_verify_miss),
+    .count_fail_limit      (lock_fail_limit),
     .count_clock_loss      (clock_lost),
     .count_good_frame      (good_frame),
     .count_good_bytes      (good_frame ? frame_length : 11'd0),

@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 from pcsmodel import blocks, channel, oam  # noqa: E402
 from pcsmodel.line import decisions_to_bits  # noqa: E402
 from pcsmodel.linkformat import load  # noqa: E402
-from pcsmodel.receiver import ReferenceReceiver  # noqa: E402
+from pcsmodel.receiver import NO_PAIR, ReferenceReceiver  # noqa: E402
 from pcsmodel.rs import ReedSolomon  # noqa: E402
 from pcsmodel.transmitter import FrameSettings, TransmitSettings, block_stream, transmit  # noqa: E402
 
@@ -233,16 +233,37 @@ def align_scenarios(fmt, full):
     ]
 
 
+LOSS_CAUSES = {"marker misses": "M", "failure limit": "F", "verify miss": "V", "outage": "O"}
+
+
 def align_expect(fmt, rs, decisions, first_start, outages):
+    """Expected lines of one scenario.
+
+    A return to HUNT carries its cause and whether the marker at the deciding start was missed, and
+    a loss from LOCKED also the source of its stamp (0 first missed marker, 1 unused pair, 2 the
+    deciding start). The source is found by replaying the model's stamp rules on its codewords.
+    """
     receiver = ReferenceReceiver(fmt, rs, decisions, first_start, outages)
     records = receiver.run()
     out = []
     reported = 0
     state = None
+    first_missed = None
+    unused_position = None
     for record in records:
         kind = record[0]
         if kind == "C":
             result = record[1]
+            if result.marker_errors <= fmt.marker_tolerance:
+                first_missed = None
+                unused_position = None
+                pair = result.unused_after_marker
+            else:
+                if first_missed is None:
+                    first_missed = result.start
+                pair = result.first_unused
+            if pair != NO_PAIR and unused_position is None:
+                unused_position = result.start + 2 * pair
             window = decisions[result.start:result.start + fmt.cw_decisions]
             bits, unused = decisions_to_bits(fmt, window)
             bits = (bits ^ fmt.scramble_bits).reshape(fmt.beats, -1)
@@ -260,15 +281,28 @@ def align_expect(fmt, rs, decisions, first_start, outages):
             event = record[1]
             if event.event == "verify":
                 state = "verify"
+                first_missed = None
+                unused_position = None
                 out.append(f"L V {reported}")
             elif event.event == "locked":
                 state = "locked"
                 out.append(f"L K {reported}")
             else:
-                if state == "locked" and event.cause in ("marker misses", "failure limit"):
-                    out.append(f"L X {reported} {event.stamp}")
+                cause = LOSS_CAUSES[event.cause]
+                marker = decisions[event.position:event.position + fmt.marker_decisions]
+                missed = int(cause != "O" and np.count_nonzero(marker != fmt.marker_codes) > fmt.marker_tolerance)
+                if state == "locked" and cause in "MF":
+                    if unused_position is not None:
+                        source = 1
+                    elif first_missed is not None:
+                        source = 0
+                    else:
+                        source = 2
+                    if event.stamp != (first_missed, unused_position, event.position)[source]:
+                        raise ValueError(f"stamp {event.stamp} of the loss at {event.position} not replayed")
+                    out.append(f"L X {reported} {event.stamp} {cause} {source} {missed}")
                 else:
-                    out.append(f"L H {reported}")
+                    out.append(f"L H {reported} {cause} {missed}")
                 state = None
     return out, records
 

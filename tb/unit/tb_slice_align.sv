@@ -43,6 +43,15 @@ module tb_slice_align;
   logic [2:0]           lock_event;
   logic [63:0]          lock_lost_time;
   logic [11:0]          lock_lost_phase;
+  logic                 lock_lost_cause;
+  logic [1:0]           lock_lost_source;
+  logic                 lock_dropped;
+  logic                 lock_missed;
+  logic                 lock_verify_miss;
+  logic                 lock_fail_limit;
+  logic [1:0]           status_markers;
+  logic [3:0]           status_misses;
+  logic [6:0]           status_failures;
 
   slice_align dut (
     .clk,
@@ -70,7 +79,16 @@ module tb_slice_align;
     .lock_state,
     .lock_event,
     .lock_lost_time,
-    .lock_lost_phase
+    .lock_lost_phase,
+    .lock_lost_cause,
+    .lock_lost_source,
+    .lock_dropped,
+    .lock_missed,
+    .lock_verify_miss,
+    .lock_fail_limit,
+    .status_markers,
+    .status_misses,
+    .status_failures
   );
 
   // Results
@@ -114,12 +132,25 @@ module tb_slice_align;
   int                   cw_state[$];
   logic [BEAT_BITS-1:0] cw_beats[$];
   logic [11:0]          cw_unused[$];
+  int                   cw_markers[$];
+  int                   cw_misses[$];
+  int                   cw_failures[$];
 
-  // Pulses: kind 0 verify, 1 locked, 2 lost, tagged with the model codeword they come at
+  // Pulses: kind 0 verify, 1 locked, 2 lost, tagged with the model codeword they come at.
+  // A loss also has its cause (0 marker misses, 1 failure limit) and stamp source.
   int      pulse_kind[$];
   int      pulse_tag[$];
   longint  pulse_stamp[$];
+  int      pulse_cause[$];
+  int      pulse_source[$];
   int      final_state;
+
+  // Lock-rule counts over the scenario: codewords dropped, markers missed, VERIFY to HUNT
+  // on a miss, returns on the failure limit
+  localparam int RULE_COUNTS = 4;
+  localparam string RULE_NAMES [RULE_COUNTS] = '{"dropped", "missed", "verify miss", "failure limit"};
+  int      rule_expected [RULE_COUNTS];
+  int      rule_seen [RULE_COUNTS];
 
   function automatic int unsigned next_noise();
     noise ^= noise << 13;
@@ -142,8 +173,11 @@ module tb_slice_align;
 
   // Reads one scenario. Returns 0 at the end of the file, -1 on a bad line.
   function automatic int read_scenario(input int fd);
-    string tag, kind, name;
+    string tag, kind, name, cause;
     int count, position, fail_flag, marker, first_unused, pair, quiet, reset_flag, restart_first, index, state;
+    int source, missed;
+    int session_index, markers, misses, failures, decided_state;
+    bit session_fails[$];
     logic [PARTS-1:0] parts;
     longint stamp;
 
@@ -158,10 +192,21 @@ module tb_slice_align;
     cw_state.delete();
     cw_beats.delete();
     cw_unused.delete();
+    cw_markers.delete();
+    cw_misses.delete();
+    cw_failures.delete();
     pulse_kind.delete();
     pulse_tag.delete();
     pulse_stamp.delete();
+    pulse_cause.delete();
+    pulse_source.delete();
+    foreach (rule_expected[i]) rule_expected[i] = 0;
     state = 0;
+    session_index = 0;
+    decided_state = 0;
+    markers = 0;
+    misses = 0;
+    failures = 0;
 
     if ($fscanf(fd, " %s", tag) != 1) return 0;
     if (tag != "S" || $fscanf(fd, " %s %d %d %d %d %d %d", name, count, ppm, stall_rate, lag_mode,
@@ -195,19 +240,53 @@ module tb_slice_align;
         cw_first_unused.push_back(first_unused);
         cw_parts.push_back(parts);
         cw_state.push_back(state);
+        if (marker > LOCK_MARKER_TOLERANCE) rule_expected[1]++;
+
+        // Counts of the LOCK register after the decision at this start
+        if (session_index == 0) begin
+          markers = 1;
+          misses = 0;
+          failures = 0;
+          session_fails.delete();
+        end else begin
+          if (session_index >= LOCK_RESULT_LAG) begin
+            failures = session_fails[session_index - LOCK_RESULT_LAG] ? failures + 1 : 0;
+          end
+          if (decided_state == 1) markers = (markers == LOCK_VERIFY_MARKERS) ? markers : markers + 1;
+          else misses = (marker <= LOCK_MARKER_TOLERANCE) ? 0 : misses + 1;
+        end
+        cw_markers.push_back(markers);
+        cw_misses.push_back(misses);
+        cw_failures.push_back(failures);
+        session_fails.push_back(fail_flag != 0);
+        decided_state = state;
+        session_index++;
       end else if (tag == "L" && $fscanf(fd, " %s %d", kind, index) == 2) begin
         if (kind == "V" || kind == "K") begin
           state = (kind == "V") ? 1 : 2;
+          if (kind == "V") session_index = 0;
           pulse_kind.push_back(state - 1);
           pulse_tag.push_back(index);
           pulse_stamp.push_back(-1);
-        end else if (kind == "X" && $fscanf(fd, " %d", stamp) == 1) begin
+          pulse_cause.push_back(-1);
+          pulse_source.push_back(-1);
+        end else if (kind == "X" && $fscanf(fd, " %d %s %d %d", stamp, cause, source, missed) == 4
+                     && (cause == "M" || cause == "F")) begin
           state = 0;
           pulse_kind.push_back(2);
           pulse_tag.push_back(index);
           pulse_stamp.push_back(stamp);
-        end else if (kind == "H") begin
+          pulse_cause.push_back(int'(cause == "F"));
+          pulse_source.push_back(source);
+          rule_expected[0]++;
+          rule_expected[1] += missed;
+          if (cause == "F") rule_expected[3]++;
+        end else if (kind == "H" && $fscanf(fd, " %s %d", cause, missed) == 2) begin
           state = 0;
+          if (cause != "O") rule_expected[0]++;
+          rule_expected[1] += missed;
+          if (cause == "V") rule_expected[2]++;
+          if (cause == "F") rule_expected[3]++;
         end else begin
           check(1'b0, $sformatf("unparsed lock event '%s'", kind));
           return -1;
@@ -295,28 +374,6 @@ module tb_slice_align;
   localparam int CLOSE_RESET = 1;
   localparam int CLOSE_END = 2;
 
-  function automatic void close_codeword(input int reason);
-    if (current >= 0) begin
-      check(beat == CW_BEATS, $sformatf("codeword %0d: %0d beats", current, beat));
-    end else if (open_unmatched) begin
-      if (reason == CLOSE_RESET && beat < CW_BEATS) begin
-        dropped++;
-      end else if (reason == CLOSE_NEXT && cut_at_flush(int'(unmatched_position), beat)) begin
-        flush_cut++;
-      end else if (reason == CLOSE_END && (next == cw_position.size() || beat < CW_BEATS)) begin
-        extra++;
-      end else begin
-        check(1'b0, $sformatf("codeword at %0d (cw_time %0d phase %0d, %0d beats, %0d before a flush) that the model does not report, its next is %0d at %0d",
-                              unmatched_position, unmatched_time, unmatched_phase, beat,
-                              beats_before_flush(int'(unmatched_position)), next,
-                              next < cw_position.size() ? cw_position[next] : -1));
-        unexpected++;
-      end
-    end
-    current = -1;
-    open_unmatched = 1'b0;
-  endfunction
-
   // Marker decisions in error on the line at a start, and the first of them (15 when none)
   function automatic int line_marker_errors(input int start, output int first);
     int count;
@@ -333,6 +390,38 @@ module tb_slice_align;
       end
     end
     return count;
+  endfunction
+
+  // The slice checks the marker of a codeword that a cut or the end of the line makes
+  // short, where the model stops before that start. A miss there counts all the same.
+  function automatic void count_cut_marker();
+    int first;
+    if (line_marker_errors(int'(unmatched_position), first) > LOCK_MARKER_TOLERANCE) rule_expected[1]++;
+  endfunction
+
+  function automatic void close_codeword(input int reason);
+    if (current >= 0) begin
+      check(beat == CW_BEATS, $sformatf("codeword %0d: %0d beats", current, beat));
+    end else if (open_unmatched) begin
+      if (reason == CLOSE_RESET && beat < CW_BEATS) begin
+        dropped++;
+        count_cut_marker();
+      end else if (reason == CLOSE_NEXT && cut_at_flush(int'(unmatched_position), beat)) begin
+        flush_cut++;
+        count_cut_marker();
+      end else if (reason == CLOSE_END && (next == cw_position.size() || beat < CW_BEATS)) begin
+        extra++;
+        count_cut_marker();
+      end else begin
+        check(1'b0, $sformatf("codeword at %0d (cw_time %0d phase %0d, %0d beats, %0d before a flush) that the model does not report, its next is %0d at %0d",
+                              unmatched_position, unmatched_time, unmatched_phase, beat,
+                              beats_before_flush(int'(unmatched_position)), next,
+                              next < cw_position.size() ? cw_position[next] : -1));
+        unexpected++;
+      end
+    end
+    current = -1;
+    open_unmatched = 1'b0;
   endfunction
 
   function automatic void start_codeword();
@@ -421,12 +510,26 @@ module tb_slice_align;
                   $sformatf("lock event %0d: kind %0d at codeword %0d stamp %0d, model kind %0d at %0d stamp %0d",
                             rtl_pulses, kind, tag, stamp, pulse_kind[rtl_pulses], pulse_tag[rtl_pulses],
                             pulse_stamp[rtl_pulses]));
+            if (kind == 2 && pulse_kind[rtl_pulses] == 2) begin
+              check(int'(lock_lost_cause) == pulse_cause[rtl_pulses]
+                    && int'(lock_lost_source) == pulse_source[rtl_pulses],
+                    $sformatf("lock event %0d: cause %0d source %0d, model %0d %0d", rtl_pulses, lock_lost_cause,
+                              lock_lost_source, pulse_cause[rtl_pulses], pulse_source[rtl_pulses]));
+            end
           end else if (next < cw_position.size()) begin
             check(1'b0, $sformatf("lock event kind %0d at codeword %0d that the model does not have", kind, tag));
           end
           rtl_pulses++;
         end
       end
+
+      // Lock-rule pulses, counted over the scenario
+      rule_seen[0] += int'(lock_dropped);
+      rule_seen[1] += int'(lock_missed);
+      rule_seen[2] += int'(lock_verify_miss);
+      rule_seen[3] += int'(lock_fail_limit);
+      check(!lock_event[2] || lock_dropped, "lock loss without a dropped codeword");
+      check(!lock_event[2] || lock_fail_limit == lock_lost_cause, "lock loss cause differs from the limit pulse");
 
       if (beat_valid) begin
         if (beat_first) start_codeword();
@@ -436,6 +539,11 @@ module tb_slice_align;
           if (beat == STATE_BEAT) begin
             check(lock_state == 2'(cw_state[current]),
                   $sformatf("codeword %0d: lock_state %0d, model %0d", current, lock_state, cw_state[current]));
+            check(int'(status_markers) == cw_markers[current] && int'(status_misses) == cw_misses[current]
+                  && int'(status_failures) == cw_failures[current],
+                  $sformatf("codeword %0d: markers %0d misses %0d failures %0d, model %0d %0d %0d", current,
+                            status_markers, status_misses, status_failures, cw_markers[current],
+                            cw_misses[current], cw_failures[current]));
           end
           check(beat_data == cw_beats[at] && beat_unused == cw_unused[at],
                 $sformatf("codeword %0d beat %0d: data %09h unused %03h, model %09h %03h", current, beat,
@@ -575,6 +683,7 @@ module tb_slice_align;
     flush_cut = 0;
     unexpected = 0;
     rtl_pulses = 0;
+    foreach (rule_seen[i]) rule_seen[i] = 0;
     longest_run = 0;
     deepest = 0;
     limit = cycle + 64'(pair_count) * 3 + 64'(DRAIN_CYCLES) * 2;
@@ -602,9 +711,15 @@ module tb_slice_align;
     check(rtl_pulses >= pulse_kind.size(), $sformatf("%0d of %0d lock events came out", rtl_pulses,
                                                     pulse_kind.size()));
     if (final_state == 0) check(lock_state == 2'd0, "lock_state not HUNT after the model's last loss");
+    foreach (rule_seen[i]) begin
+      check(rule_seen[i] == rule_expected[i], $sformatf("%0d pulses of %s, model %0d", rule_seen[i], RULE_NAMES[i],
+                                                        rule_expected[i]));
+    end
     $display("%s: %0d pairs, %0d of %0d codewords, %0d unexpected, %0d cut by reset, %0d cut by flush, %0d lock events, pairs taken %0d cycles in a row at most, %0d queued at most",
              scenario, pair_count, next, cw_position.size(), unexpected, dropped, flush_cut, rtl_pulses, longest_run,
              deepest);
+    $display("%s: lock rules %0d dropped, %0d missed, %0d verify misses, %0d failure limits", scenario, rule_seen[0],
+             rule_seen[1], rule_seen[2], rule_seen[3]);
 
     // Core reset between scenarios
     checking = 1'b0;

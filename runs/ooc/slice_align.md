@@ -220,3 +220,64 @@ stamp rules and found no difference, while the old rule failed it 973 times. Scr
 codeword boundaries, after a marker, in the first beats of a session and after a rehunt matched the model codeword
 for codeword, but their lock events still differ where a flush falls inside a codeword whose start made a decision,
 as described above. Seeds 3 and 4 were not routed, and hold was not checked.
+
+## Lock decision off the beat enables
+
+The second full-size run had the core clock limited by the lock, from `u_lock.fail_count` to the reset and enables
+of the emitted beat registers (10.04 ns of 10.67 ns, 6% margin). At every codeword start the lock compared
+`fail_count + 1` and `miss_count + 1` with their limits, and that decision went through the session end into the
+enable of about 80 first-beat flops and the reset of `emit_beat`. The same kind of path, from `codeword_index`,
+`skip` or `beat_real`, limited all four seeds out of context.
+
+We now keep flags beside the counts they summarize, each written where its count is written: `results_due`
+(the codeword index has reached the result lag), `fail_edge` (one failure short of the limit), `miss_ends` (in
+VERIFY, or one miss short of the limit), `settled`, `queue_any` and `skip_empty`. A loss is then
+`results_due && queue[0] && fail_edge || !seen && miss_ends`, two LUT levels from flops, and a start is ready
+without a compare. The first-beat fields are loaded in every cycle, `emit_first` and `emit_beat` come from `mode`
+and `at_start` alone, and the decision only selects between the hunt, rehunt and marker values of offset, phase and
+time. At a session end `skip` takes `skip + pending - arrival - cut_short`, because an arrival is either kept or
+skipped. The unit also gives the lock-rule pulses for counters 4, 5, 8 and 9, the loss cause and stamp source,
+and the counts of the LOCK register. With the flags that adds 25 LUT4, 7 CCU2C and 34 flip-flops.
+
+No cycle changed. A scratch testbench, not in the repository, ran the old and the new `slice_align` side by side on
+the unit vectors and compared every output in every cycle: 103,374 cycles on the CI vectors and 1,696,390 on the
+release-length vectors, none different. With a planted fault in a flag it reported the first difference at once.
+The simulation now also asserts that every flag agrees with its count, and that assertion fired on a copy with
+`fail_edge` set one failure early.
+
+A first build with the flags and the free-running first-beat fields gave 152.18, 154.63, 164.45 and 167.06 MHz.
+Its worst lock path on seed 2 still ran from `found_valid` through the start check, which tested `found_valid`,
+`at_start`, `flush_done` and the hold state again. A start is only settled while its beat is held, and `flush_done`
+never meets `at_start`, so the check is now `settled && !pad_stop && (!results_due || queue_any)`, and a simulation
+assertion covers both facts.
+
+| Build | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Before | 1,217 | 88 | 1,982 | 147.15 | 146.61 | 153.52 | 146.41 |
+| After | 1,242 | 95 | 2,016 | 158.33 | 164.26 | 164.91 | 149.39 |
+| Before, slack at 125 MHz (ns) | | | | 1.20 | 1.18 | 1.49 | 1.17 |
+| After, slack at 125 MHz (ns) | | | | 1.68 | 1.91 | 1.94 | 1.31 |
+
+Before, the worst path was in the lock on every seed: `beat_real` to the enable of `emit_phase` (seed 1), `skip`
+to itself (seed 2), `codeword_index` to the reset of `beat` (seed 3) and `fail_count` to the reset of `emit_beat`
+(seed 4). After, seed 3 ends in the first-hit search of the marker compare, and seeds 1, 2 and 4 in the lock's
+result bookkeeping, into the data input of `skip_empty` or `pending` (one to five flops each, no enable or reset):
+
+    Info:   clk-to-q  0.40  0.40 Source u_gearbox.draining_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  6.69 Source u_lock.pending_TRELLIS_FF_Q_4.DI
+    Info: 2.21 ns logic, 4.48 ns routing
+    Info: Max frequency for clock 'clk': 149.39 MHz (PASS at 125.00 MHz)
+
+The whole slice (`slice_top`, with the decoder) was routed the same way from `rtl/pkg/pcs_pkg.sv`, `rtl/rs/*.sv`
+and `rtl/slice/*.sv`. After, it also holds the clock-event stamps, which take most of its growth of 300 LUT4,
+50 CCU2C and 277 flip-flops. Its worst paths before and after lie mostly in the block decoder, the key-equation
+solver and the result queue, and the one lock path left (seed 1 after) ends in the data input of `pending`.
+
+| `slice_top` | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Before | 11,150 | 488 | 8,103 | 125.19 | 127.76 | 118.86 | 115.01 |
+| After | 11,450 | 538 | 8,380 | 129.52 | 129.80 | 126.26 | 133.78 |
+
+Each seed was run with `flow/ooc.sh slice_align 125` on the files listed under Command, before from the committed
+sources and after from the changed ones. Hold was not checked, and the full-size build was not run again, so the
+margin of the core clock at full size is still to be measured.
