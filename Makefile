@@ -4,16 +4,26 @@ PYTHON ?= python3
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-.PHONY: test check-generated pins-check model-test doc-check lint device-check pack-check faults fault-rtl constraint-check model release
+.PHONY: test unit-blocks fault-tb check-generated pins-check model-test doc-check lint device-check pack-check faults fault-rtl constraint-check model release
 
 # CI set: make -j4 test
-test: check-generated pins-check model-test doc-check lint unit tb device-check faults
+test: check-generated pins-check model-test doc-check lint unit unit-blocks tb device-check faults
 
 include tb/unit/unit.mk
+include tb/unit/log/log.mk
+include tb/unit/capture/capture.mk
+include tb/unit/sram/sram.mk
+include tb/unit/regs/regs.mk
+include tb/unit/host_network/host_network.mk
+include tb/unit/host_protocol/host_protocol.mk
 include flow/flow.mk
 include tb/top/tb.mk
 include tb/top/release.mk
 include tb/icarus/icarus.mk
+
+# Unit testbenches of the log, capture, SRAM, register and host blocks
+unit-blocks: unit-log unit-capture unit-sram unit-sram-plant unit-regs unit-host-network unit-host-network-spoil \
+  unit-host-protocol
 
 check-generated:
 	$(PYTHON) tools/gen_pkg.py --check
@@ -25,6 +35,7 @@ pins-check:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/tools model/tests
+	cd client && $(PYTHON) -m pytest -q tests
 
 doc-check:
 	$(PYTHON) tools/doc_check.py doc/*.rst
@@ -40,17 +51,22 @@ device-check: synth
 
 pack-check: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(TOP_BUILD)/synth/monitor_top.json \
-	  --lpf constraints/pins.lpf --lpf constraints/timing.lpf --pre-pack flow/eclk_detach.py --pack-only \
+	  --lpf constraints/pins.lpf --lpf constraints/timing.lpf --pre-pack flow/eclk_detach.py --pre-pack flow/dcc_early.py --pack-only \
 	  > $(TOP_BUILD)/pack-check.log 2>&1 || { tail -n 20 $(TOP_BUILD)/pack-check.log; exit 1; }
 	grep -E "TRELLIS_(COMB|FF|IO):" $(TOP_BUILD)/pack-check.log
 
 # Planted faults from tests/faults/faults.toml, each run in a copy of the tree
 faults: synth
-	$(PYTHON) tools/plant_faults.py run --seed-build $(TOP_BUILD)/synth
+	$(PYTHON) tools/plant_faults.py run --jobs 3 --seed-build $(TOP_BUILD)/synth
 
 # Check of a planted RTL fault: lint, then the unit and top-level testbenches
 fault-rtl: lint
 	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory unit-blocks
+	$(MAKE) --no-print-directory tb
+
+# Check of a planted fault that only the top-level testbench can see
+fault-tb: lint
 	$(MAKE) --no-print-directory tb
 
 # Check of a planted constraints fault

@@ -1,5 +1,6 @@
 rtl/pkg/pcs_pkg.sv
 rtl/top/ethernet_pkg.sv
+rtl/sram/secded_pkg.sv
 rtl/common/async_fifo.sv
 rtl/common/gray_decoder.sv
 rtl/common/gray_encoder.sv
@@ -36,11 +37,34 @@ rtl/slice/slice_align.sv
 rtl/slice/slice_counters.sv
 rtl/slice/slice_result.sv
 rtl/slice/slice_top.sv
-rtl/top/frame_monitor.sv
-rtl/top/input_qualifier.sv
 rtl/top/rgmii_io.sv
-rtl/top/slice_observer.sv
 rtl/top/sram_io.sv
-rtl/top/status_beacon.sv
-rtl/top/status_snapshot.sv
+rtl/capture/capture_fifo.sv
+rtl/capture/capture_frame_fifo.sv
+rtl/capture/capture_unit.sv
+rtl/host/host_network.sv
+rtl/host/host_network_fabric.sv
+rtl/host/host_protocol.sv
+rtl/host/host_registers.sv
+rtl/host/ip_receive.sv
+rtl/host/ip_transmit.sv
+rtl/host/mac_frame_fifo.sv
+rtl/host/mac_receive.sv
+rtl/host/mac_transmit.sv
+rtl/host/mdio_master.sv
+rtl/host/register_bridge.sv
+rtl/host/response_store.sv
+rtl/log/event_log.sv
+rtl/log/log_direction.sv
+rtl/log/log_gray_decoder.sv
+rtl/log/log_ring.sv
+rtl/regs/core_registers.sv
+rtl/regs/global_counters.sv
+rtl/regs/osc_registers.sv
+rtl/regs/spi_master.sv
+rtl/regs/tap_stepper.sv
+rtl/sram/sram_controller.sv
+rtl/sram/sram_controller_fabric.sv
+rtl/sram/sram_page_table.sv
+rtl/sram/sram_readout_fifo.sv
 rtl/top/monitor_top.sv

@@ -7,19 +7,22 @@
 // window and the stable count without reporting a fault, so a running
 // direction is judged again by its next window.
 module rx_clock_monitor #(
-  parameter int STABLE_TIME = 5000
+  parameter int STABLE_TIME = 5000,
+  parameter longint FORWARDED_HZ = 234_375_000
 ) (
-  input  logic osc_clk,
-  input  logic osc_rst,
-  input  logic divided_clock,
-  output logic clock_fault,
-  output logic clock_stable
+  input  logic       osc_clk,
+  input  logic       osc_rst,
+  input  logic       divided_clock,
+  output logic       clock_fault,
+  output logic       clock_stable,
+  output logic [7:0] window_count,
+  output logic       within_tolerance
 );
 
-  // 1024 oscillator cycles hold exactly 150 divided periods at 234.375 MHz
+  // 1024 oscillator cycles hold exactly 150 divided periods at 234.375 MHz,
+  // and 80 at the 125 MHz of rgmii_rxc
   localparam int WINDOW_CYCLES = 1024;
   localparam int DIVIDER = 64;
-  localparam longint FORWARDED_HZ = 234_375_000;
   localparam longint OSC_HZ = 25_000_000;
   localparam int EXPECTED_EDGES = int'(WINDOW_CYCLES * FORWARDED_HZ / (OSC_HZ * DIVIDER));
   localparam int EDGE_TOLERANCE = 2;
@@ -74,6 +77,18 @@ module rx_clock_monitor #(
   always_ff @(posedge osc_clk) begin
     if (osc_rst || divided_rise) idle_count <= '0;
     else if (!idle) idle_count <= idle_count + 1'b1;
+  end
+
+  // Last window, for the registers
+  always_ff @(posedge osc_clk) begin
+    if (osc_rst) begin
+      window_count <= '0;
+      within_tolerance <= 1'b0;
+    end else begin
+      if (window_end) window_count <= edge_count;
+      if (idle) within_tolerance <= 1'b0;
+      else if (window_end) within_tolerance <= window_good;
+    end
   end
 
   // Fault and stable time

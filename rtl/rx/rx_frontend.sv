@@ -14,6 +14,10 @@ module rx_frontend
 
   input  logic                         osc_clk,
   input  logic                         osc_rst,
+  input  logic                         reset_request,
+  output logic [7:0]                   clock_count,
+  output logic                         clock_good,
+  output logic                         receive_held,
   input  logic                         clk,
   input  logic                         rst,
   input  logic [TIME_LOW_BITS-1:0]     time_low,
@@ -28,6 +32,7 @@ module rx_frontend
   output logic [TIME_LOW_BITS-1:0]     dec_time,
   output logic                         dec_restart,
   output logic                         rx_active,
+  output logic                         fifo_running,
   output logic                         clock_lost
 );
 
@@ -98,6 +103,10 @@ module rx_frontend
     .delay_direction_out(delay_direction_out),
     .osc_clk            (osc_clk),
     .osc_rst            (osc_rst),
+    .reset_request      (reset_request),
+    .clock_count        (clock_count),
+    .clock_good         (clock_good),
+    .receive_held       (receive_held),
     .clk                (clk),
     .rst                (rst),
     .time_low           (time_low),
@@ -110,6 +119,7 @@ module rx_frontend
     .dec_time           (dec_time),
     .dec_restart        (dec_restart),
     .rx_active          (rx_active),
+    .fifo_running       (fifo_running),
     .clock_lost         (clock_lost)
   );
 

@@ -20,6 +20,10 @@ module rx_frontend_fabric
 
   input  logic                         osc_clk,
   input  logic                         osc_rst,
+  input  logic                         reset_request,
+  output logic [7:0]                   clock_count,
+  output logic                         clock_good,
+  output logic                         receive_held,
   input  logic                         clk,
   input  logic                         rst,
   input  logic [TIME_LOW_BITS-1:0]     time_low,
@@ -34,6 +38,7 @@ module rx_frontend_fabric
   output logic [TIME_LOW_BITS-1:0]     dec_time,
   output logic                         dec_restart,
   output logic                         rx_active,
+  output logic                         fifo_running,
   output logic                         clock_lost
 );
 
@@ -72,7 +77,9 @@ module rx_frontend_fabric
     .osc_rst      (osc_rst),
     .divided_clock(forwarded_divider[5]),
     .clock_fault  (clock_fault),
-    .clock_stable (clock_stable)
+    .clock_stable (clock_stable),
+    .window_count (clock_count),
+    .within_tolerance(clock_good)
   );
 
   rx_resync resync (
@@ -80,11 +87,14 @@ module rx_frontend_fabric
     .osc_rst      (osc_rst),
     .clock_fault  (clock_fault),
     .clock_stable (clock_stable),
+    .reset_request(reset_request),
     .receive_hold (receive_hold),
     .eclk_stop    (eclk_stop),
     .gearbox_reset(gearbox_reset),
     .clock_loss   (clock_loss)
   );
+
+  assign receive_held = receive_hold;
 
   // Receive domain reset
   logic rx_rst;
@@ -142,8 +152,14 @@ module rx_frontend_fabric
     .data_out(time_gray_synced)
   );
 
+  // One more flop after the synchronizer keeps the route from the synchronizer apart from the
+  // decoder's XOR chain. The time bits are one receive cycle older for every direction alike.
+  logic [TIME_LOW_BITS-1:0] time_gray_held;
+
+  always_ff @(posedge sclk) time_gray_held <= time_gray_synced;
+
   gray_decoder #(.WIDTH(TIME_LOW_BITS)) time_decoder (
-    .gray  (time_gray_synced),
+    .gray  (time_gray_held),
     .binary(receive_time)
   );
 
@@ -213,6 +229,7 @@ module rx_frontend_fabric
   );
 
   assign rx_active = receive_running;
+  assign fifo_running = read_active;
 
   pulse_synchronizer loss_sync (
     .source_clk       (osc_clk),

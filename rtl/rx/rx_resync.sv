@@ -3,12 +3,15 @@
 // a stable clock, the edge clock is stopped, the divider and gearboxes are
 // released, the edge clock is restarted, and the receive domain is let go a
 // few cycles later so that it sees running clocks while still in reset. An
-// osc reset leaves a running direction in RUN and sends any other to HOLD.
+// osc reset leaves a running direction in RUN and sends any other to HOLD. A
+// reset request holds the direction for REQUEST_CYCLES, and the sequence then
+// starts again once the clock is stable, which a running clock still is.
 module rx_resync (
   input  logic osc_clk,
   input  logic osc_rst,
   input  logic clock_fault,
   input  logic clock_stable,
+  input  logic reset_request,
   output logic receive_hold,
   output logic eclk_stop,
   output logic gearbox_reset,
@@ -18,6 +21,7 @@ module rx_resync (
   localparam int STOP_CYCLES = 4;
   localparam int RELEASE_CYCLES = 4;
   localparam int START_CYCLES = 8;
+  localparam int REQUEST_CYCLES = 16;
 
   typedef enum logic [2:0] {
     HOLD,
@@ -37,6 +41,18 @@ module rx_resync (
   logic [3:0] wait_count;
   logic wait_done;
 
+  // Requested hold
+  logic [4:0] request_count;
+  logic requested;
+
+  assign requested = reset_request || request_count != '0;
+
+  always_ff @(posedge osc_clk) begin
+    if (osc_rst) request_count <= '0;
+    else if (reset_request) request_count <= 5'(REQUEST_CYCLES - 1);
+    else if (request_count != '0) request_count <= request_count - 1'b1;
+  end
+
   always_comb begin
     wait_done = 1'b0;
     case (state)
@@ -47,7 +63,7 @@ module rx_resync (
     endcase
 
     state_next = state;
-    if (clock_fault) state_next = HOLD;
+    if (clock_fault || requested) state_next = HOLD;
     else begin
       case (state)
         HOLD: if (clock_stable) state_next = STOP;
@@ -73,7 +89,7 @@ module rx_resync (
       wait_count <= (state_next == state) ? wait_count + 1'b1 : '0;
       eclk_stop <= state_next == STOP || state_next == RELEASE;
       gearbox_reset <= state_next == HOLD || state_next == STOP;
-      clock_loss <= state == RUN && state_next == HOLD;
+      clock_loss <= state == RUN && clock_fault;
     end
   end
 

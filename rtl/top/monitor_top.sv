@@ -1,9 +1,10 @@
-// Top level of the monitor: four receive directions with their decoder slices, the clocks, the SRAM
-// and RGMII pins, and the management pins. Until the log, capture, SRAM controller and host protocol
-// are in, the SRAM bus is held idle and a status beacon on RGMII carries the slice counters, so every
-// decoder stays observable.
+// Top level of the monitor: four receive directions with their decoder slices, the event log, the
+// trigger and capture formatter, the SRAM controller, the host port with its register bridges, the
+// register blocks of the core and osc domains, and the clocks and resets.
 module monitor_top #(
-  parameter int STABLE_TIME = 5000
+  parameter int STABLE_TIME = 5000,
+  parameter logic [47:0] MAC_ADDRESS = 48'h02_00_00_50_43_4D,
+  parameter logic [31:0] IP_ADDRESS = 32'hC0_A8_0A_02
 ) (
   input  logic [3:0]  rx_clock_p,
   input  logic [31:0] rx_data_p,
@@ -46,133 +47,162 @@ module monitor_top #(
   localparam int PHY_RESET_BITS = 18;
 
   // Clocks and resets
-  logic osc_clk, osc_rst;
+  logic osc_clk, osc_rst, osc_power_on_rst;
   logic core_clk, core_rst, core_power_on_rst;
   logic sram_clk, sram_rst;
-  // host_rst also clears the RGMII receive domain through a reset synchronizer, asynchronously by design
-  /* verilator lint_off SYNCASYNCNET */
-  logic host_clk, host_rst;
-  /* verilator lint_on SYNCASYNCNET */
-  logic pll_locked;
+  logic host_clk, host_rst, host_power_on_rst;
+  logic rgmii_rx_rst, rgmii_held, rgmii_clock_good;
+  logic [7:0]  rgmii_clock_count;
+  logic [8:0]  reset_request, reset_event_toggle;
+  logic [3:0]  rx_held, rx_reset_request;
+  logic [15:0] reset_count [9];
 
-  clock_reset u_clock_reset (
+  // PLL lock reaches the rest of the design only through the domain resets
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        pll_locked;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  clock_reset #(.STABLE_TIME(STABLE_TIME)) u_clock_reset (
     .osc_clk_in(osc_in),
     .core_reset_request(1'b0),
     .sram_reset_request(1'b0),
     .host_reset_request(1'b0),
-    .osc_clk, .osc_rst,
+    .rgmii_rx_clk(rgmii_rxc),
+    .reset_request, .rx_held,
+    .osc_clk, .osc_rst, .osc_power_on_rst,
     .core_clk, .core_rst, .core_power_on_rst,
     .sram_clk, .sram_rst,
-    .host_clk, .host_rst,
+    .host_clk, .host_rst, .host_power_on_rst,
+    .rgmii_rx_rst, .rgmii_held, .rgmii_clock_count, .rgmii_clock_good,
+    .rx_reset_request, .reset_event_toggle, .reset_count,
     .pll_locked
   );
 
   logic [63:0] timebase;
+  logic [31:0] timebase_gray;
 
   timebase u_timebase (.clk(core_clk), .power_on_rst(core_power_on_rst), .time_now(timebase));
 
+  // Per-direction signals between the slices and the shared units
+  logic         result_valid [DIRECTIONS], result_fail [DIRECTIONS], result_coarse [DIRECTIONS];
+  logic [4:0]   result_count [DIRECTIONS];
+  logic [8:0]   result_first [DIRECTIONS];
+  logic [23:0]  result_parts [DIRECTIONS];
+  logic [3:0]   result_marker_errors [DIRECTIONS], result_offset [DIRECTIONS];
+  logic [10:0]  result_first_unused [DIRECTIONS];
+  logic [63:0]  result_stamp [DIRECTIONS];
+  logic         spoiled_valid [DIRECTIONS], spoiled_fail [DIRECTIONS], spoiled_open_frame [DIRECTIONS];
+  logic [7:0]   spoiled_number [DIRECTIONS];
+  logic [5:0]   spoiled_count [DIRECTIONS];
+  logic         frame_valid [DIRECTIONS];
+  logic [7:0]   frame_codeword [DIRECTIONS];
+  logic [10:0]  frame_length [DIRECTIONS];
+  logic [5:0]   frame_status [DIRECTIONS], frame_block [DIRECTIONS];
+  logic [63:0]  frame_stamp [DIRECTIONS];
+  logic         oversize_valid [DIRECTIONS], oversize_spoiled [DIRECTIONS];
+  logic [7:0]   oversize_codeword [DIRECTIONS];
+  logic [5:0]   oversize_block [DIRECTIONS];
+  logic [63:0]  oversize_stamp [DIRECTIONS];
+  logic         capture_valid [DIRECTIONS], capture_first [DIRECTIONS], capture_last [DIRECTIONS];
+  logic [63:0]  capture_data [DIRECTIONS];
+  logic [3:0]   capture_bytes [DIRECTIONS];
+  logic [2:0]   lock_event [DIRECTIONS];
+  logic [63:0]  lock_lost_stamp [DIRECTIONS];
+  logic         lock_lost_cause [DIRECTIONS];
+  logic [1:0]   lock_lost_source [DIRECTIONS];
+  logic         clock_event_valid [DIRECTIONS], clock_event_return [DIRECTIONS];
+  logic [63:0]  clock_event_stamp [DIRECTIONS];
+
+  logic [1:0]   lock_state [DIRECTIONS];
+  logic [4:0]   status_cw_phase [DIRECTIONS];
+  logic [1:0]   status_markers [DIRECTIONS];
+  logic [3:0]   status_misses [DIRECTIONS];
+  logic [6:0]   status_failures [DIRECTIONS];
+  logic [15:0]  latency [DIRECTIONS];
+  logic [4:0]   trigger_mask [DIRECTIONS];
+  logic [7:0]   indicator_last [DIRECTIONS], indicator_min [DIRECTIONS], indicator_max [DIRECTIONS];
+  logic [7:0]   message_type [DIRECTIONS], message_length [DIRECTIONS];
+  logic [1:0]   message_status [DIRECTIONS];
+  logic [479:0] message_body [DIRECTIONS];
+  logic [63:0]  counter_value [DIRECTIONS];
+  logic [7:0]   delay_load [DIRECTIONS], delay_move [DIRECTIONS], delay_direction [DIRECTIONS];
+  logic [7:0]   clock_count [5];
+  logic [3:0]   rx_active, fifo_running, clock_good, clock_lost;
+  logic [3:0]   indicator_seen, message_valid, counters_busy;
+  logic [3:0]   log_record_dropped, capture_frame_written;
+  logic         snapshot, clear;
+  logic [4:0]   counter_select;
+
   // Receive directions and decoder slices
-  localparam int COUNTER_WORDS = 32;
-
-  logic [1:0]  lock_state [DIRECTIONS];
-  logic [3:0]  rx_active, clock_lost;
-  logic [3:0]  counters_busy;
-  logic        snapshot;
-  logic [5:0]  word_select;
-  logic [63:0] word_value [DIRECTIONS];
-
   for (genvar direction = 0; direction < DIRECTIONS; direction++) begin : gen_direction
     logic         dec_valid, dec_ready, dec_restart;
     logic [63:0]  dec_data;
     logic [7:0]   dec_time;
 
-    logic         result_valid, result_fail, result_coarse;
-    logic [4:0]   result_count;
-    logic [8:0]   result_first;
-    logic [23:0]  result_parts;
-    logic [3:0]   result_marker_errors, result_offset;
-    logic [10:0]  result_first_unused;
-    logic [63:0]  result_stamp;
-    logic         spoiled_valid, spoiled_fail, spoiled_open_frame;
-    logic [7:0]   spoiled_number;
-    logic [5:0]   spoiled_count;
-    logic         frame_valid;
-    logic [7:0]   frame_codeword;
-    logic [10:0]  frame_length;
-    logic [5:0]   frame_status, frame_block;
-    logic [63:0]  frame_stamp;
-    logic         oversize_valid, oversize_spoiled;
-    logic [7:0]   oversize_codeword;
-    logic [5:0]   oversize_block;
-    logic [63:0]  oversize_stamp;
-    logic         capture_valid, capture_first, capture_last;
-    logic [63:0]  capture_data;
-    logic [3:0]   capture_bytes;
-    logic         message_valid;
-    logic [7:0]   message_type, message_length;
-    logic [1:0]   message_status;
-    logic [479:0] message_body;
-    logic [7:0]   indicator_last, indicator_min, indicator_max;
-    logic         indicator_seen;
-    logic [2:0]   lock_event;
-    logic [63:0]  lock_lost_stamp;
-    logic [63:0]  counter_value, observer_value;
-    logic         observer_selected;
-
     rx_frontend #(.DIRECTION(direction), .STABLE_TIME(STABLE_TIME)) u_rx (
       .rx_clock_in(rx_clock_p[direction]),
       .rx_data_in(rx_data_p[8 * direction +: 8]),
       .osc_clk, .osc_rst,
+      .reset_request(rx_reset_request[direction]),
+      .clock_count(clock_count[direction]),
+      .clock_good(clock_good[direction]),
+      .receive_held(rx_held[direction]),
       .clk(core_clk), .rst(core_rst),
       .time_low(timebase[7:0]),
-      .delay_load('0), .delay_move('0), .delay_direction('0),
+      .delay_load(delay_load[direction]),
+      .delay_move(delay_move[direction]),
+      .delay_direction(delay_direction[direction]),
       .dec_valid, .dec_ready, .dec_data, .dec_time, .dec_restart,
       .rx_active(rx_active[direction]),
+      .fifo_running(fifo_running[direction]),
       .clock_lost(clock_lost[direction])
     );
 
     slice_top #(.DIRECTION(direction)) u_slice (
       .clk(core_clk), .rst(core_rst), .rst_power_on(core_power_on_rst),
       .timebase,
-      .latency(16'd0),
+      .latency(latency[direction]),
       .dec_valid, .dec_ready, .dec_data, .dec_time, .dec_restart,
       .rx_active(rx_active[direction]),
       .clock_lost(clock_lost[direction]),
-      .count_log_dropped(1'b0), .count_capture_frame(1'b0),
-      .result_valid, .result_fail, .result_count, .result_first, .result_parts, .result_marker_errors,
-      .result_first_unused, .result_coarse, .result_offset, .result_stamp,
-      .spoiled_valid, .spoiled_number, .spoiled_fail, .spoiled_count, .spoiled_open_frame,
-      .frame_valid, .frame_codeword, .frame_length, .frame_status, .frame_block, .frame_stamp,
-      .oversize_valid, .oversize_codeword, .oversize_block, .oversize_spoiled, .oversize_stamp,
-      .capture_valid, .capture_data, .capture_bytes, .capture_first, .capture_last,
-      .message_valid, .message_type, .message_length, .message_status, .message_body,
-      .indicator_last, .indicator_min, .indicator_max, .indicator_seen,
+      .count_log_dropped(log_record_dropped[direction]),
+      .count_capture_frame(capture_frame_written[direction]),
+      .result_valid(result_valid[direction]), .result_fail(result_fail[direction]),
+      .result_count(result_count[direction]), .result_first(result_first[direction]),
+      .result_parts(result_parts[direction]), .result_marker_errors(result_marker_errors[direction]),
+      .result_first_unused(result_first_unused[direction]), .result_coarse(result_coarse[direction]),
+      .result_offset(result_offset[direction]), .result_stamp(result_stamp[direction]),
+      .spoiled_valid(spoiled_valid[direction]), .spoiled_number(spoiled_number[direction]),
+      .spoiled_fail(spoiled_fail[direction]), .spoiled_count(spoiled_count[direction]),
+      .spoiled_open_frame(spoiled_open_frame[direction]),
+      .frame_valid(frame_valid[direction]), .frame_codeword(frame_codeword[direction]),
+      .frame_length(frame_length[direction]), .frame_status(frame_status[direction]),
+      .frame_block(frame_block[direction]), .frame_stamp(frame_stamp[direction]),
+      .oversize_valid(oversize_valid[direction]), .oversize_codeword(oversize_codeword[direction]),
+      .oversize_block(oversize_block[direction]), .oversize_spoiled(oversize_spoiled[direction]),
+      .oversize_stamp(oversize_stamp[direction]),
+      .capture_valid(capture_valid[direction]), .capture_data(capture_data[direction]),
+      .capture_bytes(capture_bytes[direction]), .capture_first(capture_first[direction]),
+      .capture_last(capture_last[direction]),
+      .message_valid(message_valid[direction]), .message_type(message_type[direction]),
+      .message_length(message_length[direction]), .message_status(message_status[direction]),
+      .message_body(message_body[direction]),
+      .indicator_last(indicator_last[direction]), .indicator_min(indicator_min[direction]),
+      .indicator_max(indicator_max[direction]), .indicator_seen(indicator_seen[direction]),
       .lock_state(lock_state[direction]),
-      .lock_event, .lock_lost_stamp,
-      .snapshot, .clear(1'b0),
+      .lock_event(lock_event[direction]), .lock_lost_stamp(lock_lost_stamp[direction]),
+      .lock_lost_cause(lock_lost_cause[direction]), .lock_lost_source(lock_lost_source[direction]),
+      .clock_event_valid(clock_event_valid[direction]), .clock_event_return(clock_event_return[direction]),
+      .clock_event_stamp(clock_event_stamp[direction]),
+      .status_markers(status_markers[direction]), .status_misses(status_misses[direction]),
+      .status_failures(status_failures[direction]), .status_cw_phase(status_cw_phase[direction]),
+      .snapshot, .clear,
       .counters_busy(counters_busy[direction]),
-      .counter_select(word_select[4:0]), .counter_value
+      .counter_select, .counter_value(counter_value[direction])
     );
-
-    slice_observer u_observer (
-      .clk(core_clk), .rst(core_rst),
-      .result_valid, .result_fail, .result_count, .result_first, .result_parts, .result_marker_errors,
-      .result_first_unused, .result_coarse, .result_offset, .result_stamp,
-      .spoiled_valid, .spoiled_number, .spoiled_fail, .spoiled_count, .spoiled_open_frame,
-      .frame_valid, .frame_codeword, .frame_length, .frame_status, .frame_block, .frame_stamp,
-      .oversize_valid, .oversize_codeword, .oversize_block, .oversize_spoiled, .oversize_stamp,
-      .capture_valid, .capture_data, .capture_bytes, .capture_first, .capture_last,
-      .message_valid, .message_type, .message_length, .message_status, .message_body,
-      .indicator_last, .indicator_min, .indicator_max, .indicator_seen,
-      .lock_event, .lock_lost_stamp,
-      .word_select(word_select[3:0]), .word_value(observer_value)
-    );
-
-    // Words 0 to 31 are counters, 32 to 41 observer words
-    always_ff @(posedge core_clk) observer_selected <= word_select >= 6'(COUNTER_WORDS);
-
-    assign word_value[direction] = observer_selected ? observer_value : counter_value;
   end
+
+  assign clock_count[4] = rgmii_clock_count;
 
   // LEDs, on when locked and blinking while verifying
   always_ff @(posedge core_clk) begin
@@ -182,103 +212,136 @@ module monitor_top #(
     end
   end
 
-  // Trigger and front-end alarms
-  logic        trigger_level, trigger_rise;
-  logic [3:0]  alarm_level;
-  logic [15:0] trigger_count;
+  // Event log
+  logic        log_word_written, log_overflow_written;
+  logic [2:0]  log_records_dropped;
+  logic        log_ring_active;
+  logic [31:0] log_write_index, log_release_index;
+  logic [15:0] log_generation;
+  logic        log_read_enable;
+  logic [12:0] log_read_address;
+  logic [63:0] log_read_data;
 
-  input_qualifier u_trigger (
-    .clk(core_clk), .rst(core_rst), .pin(trigger_in), .level(trigger_level), .rise(trigger_rise)
-  );
-
-  // Only the level of an alarm is used
-  for (genvar index = 0; index < 4; index++) begin : gen_alarm
-    /* verilator lint_off PINCONNECTEMPTY */
-    input_qualifier u_alarm (
-      .clk(core_clk), .rst(core_rst), .pin(fe_alarm[index]), .level(alarm_level[index]), .rise()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      trigger_count <= '0;
-      trigger_out <= 1'b0;
-    end else begin
-      trigger_count <= trigger_count + 16'(trigger_rise);
-      trigger_out <= trigger_level;
-    end
-  end
-
-  // Snapshot for the beacon
-  logic [63:0] status;
-  logic        request_toggle, done_toggle;
-  logic [7:0]  read_address;
-  logic [63:0] read_data;
-
-  assign status = {16'h0000, trigger_count, 12'h000, alarm_level, clock_lost, rx_active,
-                   lock_state[3], lock_state[2], lock_state[1], lock_state[0]};
-
-  status_snapshot #(.DIRECTIONS(DIRECTIONS)) u_snapshot (
-    .core_clk, .core_rst,
-    .request_toggle, .done_toggle,
-    .snapshot, .counters_busy,
-    .timebase, .status,
-    .word_select, .word_value,
-    .host_clk, .read_address, .read_data
-  );
-
-  // SRAM bus, idle and deselected until the SRAM controller takes it and reads the capture registers
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [71:0] sram_read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  sram_io u_sram_io (
-    .clk(sram_clk), .rst(sram_rst),
-    .address('0), .ce_n(1'b1), .we_n(1'b1), .adv_ld(1'b0), .oe_n(1'b1), .zz(1'b0),
-    .write_data('0), .write_drive(1'b0), .read_data(sram_read_data),
-    .sram_clock, .sram_address, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_zz, .sram_dq
-  );
-
-  // RGMII and the beacon
-  logic       rx_clk, rx_valid, rx_error;
-  logic [7:0] rx_data;
-  logic       tx_enable;
-  logic [7:0] tx_data;
-  logic [15:0] good_frames_gray, bad_frames_gray;
-  logic       rx_rst;
-
-  rgmii_io u_rgmii_io (
+  event_log u_event_log (
+    .clk(core_clk), .rst(core_rst), .power_on_rst(core_power_on_rst),
+    .timebase,
+    .result_valid, .result_fail, .result_count, .result_first, .result_parts, .result_marker_errors,
+    .result_first_unused, .result_coarse, .result_offset, .result_stamp,
+    .spoiled_valid, .spoiled_number, .spoiled_fail, .spoiled_count, .spoiled_open_frame,
+    .frame_valid, .frame_codeword, .frame_length, .frame_status, .frame_block, .frame_stamp,
+    .oversize_valid, .oversize_codeword, .oversize_block, .oversize_spoiled, .oversize_stamp,
+    .lock_event, .lock_lost_stamp, .lock_lost_cause, .lock_lost_source,
+    .clock_event_valid, .clock_event_return, .clock_event_stamp,
+    .domain_reset_toggle(reset_event_toggle),
+    .record_dropped(log_record_dropped),
+    .word_written(log_word_written),
+    .records_dropped(log_records_dropped),
+    .overflow_written(log_overflow_written),
     .host_clk, .host_rst,
-    .tx_enable, .tx_data,
-    .rx_clk, .rx_valid, .rx_error, .rx_data,
-    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd
+    .host_ring_active(log_ring_active),
+    .host_write_index(log_write_index),
+    .host_generation(log_generation),
+    .host_release_index(log_release_index),
+    .host_read_enable(log_read_enable),
+    .host_read_address(log_read_address),
+    .host_read_data(log_read_data)
   );
 
-  reset_synchronizer u_rx_reset (.clk(rx_clk), .reset_in(host_rst), .reset_out(rx_rst));
+  // Trigger and capture formatter
+  logic        capture_link, trigger_external_enable, trigger_event_enable;
+  logic [20:0] post_trigger_words;
+  logic        arm_request, trigger_command;
+  logic [15:0] arm_number, capture_number;
+  logic [1:0]  capture_state, trigger_direction;
+  logic [2:0]  trigger_cause;
+  logic [63:0] trigger_time;
+  logic        trigger_accepted, trigger_ignored, capture_word_written, capture_frame_lost, trigger_edge;
+  logic        capture_fifo_valid, capture_fifo_ready;
+  logic [71:0] capture_fifo_data;
+  logic        ring_frozen;
+  logic [15:0] ring_capture_number;
 
-  frame_monitor u_frame_monitor (
-    .clk(rx_clk), .rst(rx_rst),
-    .rx_valid, .rx_error, .rx_data,
-    .good_gray(good_frames_gray), .bad_gray(bad_frames_gray)
+  capture_unit u_capture (
+    .clk(core_clk), .rst(core_rst), .power_on_rst(core_power_on_rst),
+    .timebase,
+    .capture_valid, .capture_data, .capture_bytes, .capture_first, .capture_last,
+    .frame_valid, .frame_length, .frame_status, .frame_stamp,
+    .lock_event, .lock_lost_stamp, .clock_event_stamp,
+    .result_valid, .result_fail, .result_count,
+    .clock_event_valid, .clock_event_return,
+    .trigger_in, .trigger_out,
+    .capture_link, .post_trigger_words, .trigger_external_enable, .trigger_event_enable,
+    .trigger_mask, .arm_request, .arm_number, .trigger_command,
+    .capture_number, .capture_state, .trigger_cause, .trigger_direction, .trigger_time,
+    .trigger_accepted, .trigger_ignored,
+    .word_written(capture_word_written),
+    .frame_lost(capture_frame_lost),
+    .trigger_edge,
+    .frame_written(capture_frame_written),
+    .sram_clk, .sram_rst,
+    .capture_fifo_valid, .capture_fifo_ready, .capture_fifo_data,
+    .ring_frozen, .ring_capture_number
   );
 
-  status_beacon u_beacon (
-    .clk(host_clk), .rst(host_rst),
-    .pll_locked, .core_rst, .phy_interrupt_n,
-    .good_frames_gray, .bad_frames_gray,
-    .request_toggle, .done_toggle, .read_address, .read_data,
-    .tx_enable, .tx_data
+  // SRAM controller
+  logic        sram_reg_request, sram_reg_write, sram_reg_done;
+  logic [19:0] sram_reg_address;
+  logic [31:0] sram_reg_write_data, sram_reg_read_data;
+  logic [2:0]  sram_reg_status;
+  logic        readout_request_valid, readout_request_ready;
+  logic [15:0] readout_request_capture;
+  logic [20:0] readout_request_address;
+  logic [7:0]  readout_request_count;
+  logic        readout_valid, readout_ready, readout_active;
+  logic [65:0] readout_data;
+
+  sram_controller u_sram_controller (
+    .clk(sram_clk), .rst(sram_rst),
+    .capture_valid(capture_fifo_valid), .capture_ready(capture_fifo_ready), .capture_data(capture_fifo_data),
+    .ring_frozen, .ring_capture_number,
+    .reg_request(sram_reg_request), .reg_write(sram_reg_write), .reg_address(sram_reg_address),
+    .reg_write_data(sram_reg_write_data), .reg_done(sram_reg_done), .reg_read_data(sram_reg_read_data),
+    .reg_status(sram_reg_status),
+    .host_clk, .host_rst,
+    .request_valid(readout_request_valid), .request_ready(readout_request_ready),
+    .request_capture(readout_request_capture), .request_address(readout_request_address),
+    .request_count(readout_request_count),
+    .readout_valid, .readout_ready, .readout_data, .readout_active,
+    .sram_clock, .sram_address, .sram_dq, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_zz
   );
 
-  // PHY and front-end resets
-  // Only configuration clears these registers. An osc reset alone pauses the
-  // PHY count at most and never pulls a reset pin low again, because a front
-  // end in reset stops its forwarded clock.
+  // Core-domain registers
+  logic        core_reg_request, core_reg_write, core_reg_done;
+  logic [19:0] core_reg_address;
+  logic [31:0] core_reg_write_data, core_reg_read_data;
+  logic [2:0]  core_reg_status;
+
+  core_registers #(.DIRECTIONS(DIRECTIONS)) u_core_registers (
+    .clk(core_clk), .rst(core_rst), .power_on_rst(core_power_on_rst),
+    .timebase, .timebase_gray,
+    .reg_request(core_reg_request), .reg_write(core_reg_write), .reg_address(core_reg_address),
+    .reg_write_data(core_reg_write_data), .reg_done(core_reg_done), .reg_read_data(core_reg_read_data),
+    .reg_status(core_reg_status),
+    .lock_state, .status_cw_phase, .status_markers, .status_misses, .status_failures,
+    .rx_active, .fifo_running, .clock_good,
+    .latency, .trigger_mask,
+    .indicator_last, .indicator_min, .indicator_max, .indicator_seen,
+    .message_valid, .message_type, .message_length, .message_status, .message_body,
+    .snapshot, .clear, .counters_busy, .counter_select, .counter_value,
+    .delay_load, .delay_move, .delay_direction,
+    .log_word_written, .log_records_dropped, .log_overflow_written,
+    .trigger_accepted, .trigger_ignored, .capture_word_written, .capture_frame_lost, .trigger_edge,
+    .capture_link, .post_trigger_words, .trigger_external_enable, .trigger_event_enable,
+    .arm_request, .arm_number, .trigger_command,
+    .capture_number, .capture_state, .trigger_cause, .trigger_direction, .trigger_time
+  );
+
+  // PHY power-on reset
+  // Only configuration clears these registers. An osc reset alone pauses the count at most and
+  // never pulls the PHY reset low again.
   /* verilator lint_off PROCASSINIT */
   logic [PHY_RESET_BITS-1:0] phy_reset_count = '0;
   logic phy_released = 1'b0;
-  logic front_ends_released = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge osc_clk) begin
@@ -286,26 +349,94 @@ module monitor_top #(
       phy_reset_count <= phy_reset_count + 1'b1;
       phy_released <= &phy_reset_count;
     end
-    if (!osc_rst) front_ends_released <= 1'b1;
   end
 
-  assign phy_reset_n = phy_released;
-  assign fe_reset_n = {4{front_ends_released}};
+  // Osc-domain registers and front-end management
+  logic        osc_reg_request, osc_reg_write, osc_reg_done;
+  logic [19:0] osc_reg_address;
+  logic [31:0] osc_reg_write_data, osc_reg_read_data;
+  logic [2:0]  osc_reg_status;
 
-  // PHY management and front-end SPI idle
-  // MDIO and SPI inputs are read once the register bus has its masters
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic mdio_in;
-  logic spi_miso_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
+  osc_registers u_osc_registers (
+    .clk(osc_clk), .rst(osc_rst), .power_on_rst(osc_power_on_rst),
+    .reg_request(osc_reg_request), .reg_write(osc_reg_write), .reg_address(osc_reg_address),
+    .reg_write_data(osc_reg_write_data), .reg_done(osc_reg_done), .reg_read_data(osc_reg_read_data),
+    .reg_status(osc_reg_status),
+    .clock_good({rgmii_clock_good, clock_good}),
+    .domain_held({rgmii_held, rx_held}),
+    .clock_count,
+    .reset_request, .reset_count,
+    .fe_reset_n, .fe_alarm, .phy_released, .phy_reset_n, .phy_interrupt_n,
+    .fe_spi_sck, .fe_spi_mosi, .fe_spi_miso, .fe_spi_cs_n
+  );
 
-  assign phy_mdc = 1'b0;
+  // Host port
+  logic        request_valid, request_ready, request_last;
+  logic [7:0]  request_data;
+  logic [15:0] request_length, request_port;
+  logic [31:0] request_ip;
+  logic [47:0] request_mac;
+  logic        response_valid, response_ready, response_last;
+  logic [7:0]  response_data;
+  logic [15:0] response_length, response_port;
+  logic [31:0] response_ip;
+  logic [47:0] response_mac;
+  logic [31:0] frames_received, frames_dropped;
 
-  BB u_mdio_pad (.I(1'b0), .T(1'b1), .O(mdio_in), .B(phy_mdio));
+  host_network #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) u_host_network (
+    .host_clk, .host_rst, .rgmii_rx_rst,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+    .request_valid, .request_ready, .request_data, .request_last, .request_length,
+    .request_ip, .request_port, .request_mac,
+    .response_valid, .response_ready, .response_data, .response_last, .response_length,
+    .response_ip, .response_port, .response_mac,
+    .frames_received, .frames_dropped
+  );
 
-  assign fe_spi_sck = 1'b0;
-  assign fe_spi_mosi = 1'b0;
-  assign fe_spi_cs_n = '1;
-  assign spi_miso_unused = fe_spi_miso;
+  logic        mdio_start, mdio_write, mdio_busy;
+  logic [4:0]  mdio_phy, mdio_register;
+  logic [15:0] mdio_write_data, mdio_read_data;
+
+  host_protocol #(.IP_ADDRESS(IP_ADDRESS), .MAC_ADDRESS(MAC_ADDRESS)) u_host_protocol (
+    .host_clk, .host_rst, .host_power_on_rst,
+    .request_valid, .request_ready, .request_data, .request_last, .request_length,
+    .request_ip, .request_port, .request_mac,
+    .response_valid, .response_ready, .response_data, .response_last, .response_length,
+    .response_ip, .response_port, .response_mac,
+    .frames_received, .frames_dropped,
+    .timebase_gray,
+    .core_clk, .core_rst,
+    .core_reg_request, .core_reg_write, .core_reg_address, .core_reg_write_data,
+    .core_reg_done, .core_reg_read_data, .core_reg_status,
+    .sram_clk, .sram_rst,
+    .sram_reg_request, .sram_reg_write, .sram_reg_address, .sram_reg_write_data,
+    .sram_reg_done, .sram_reg_read_data, .sram_reg_status,
+    .osc_clk, .osc_rst,
+    .osc_reg_request, .osc_reg_write, .osc_reg_address, .osc_reg_write_data,
+    .osc_reg_done, .osc_reg_read_data, .osc_reg_status,
+    .host_ring_active(log_ring_active),
+    .host_write_index(log_write_index),
+    .host_generation(log_generation),
+    .host_release_index(log_release_index),
+    .host_read_enable(log_read_enable),
+    .host_read_address(log_read_address),
+    .host_read_data(log_read_data),
+    .readout_request_valid, .readout_request_ready, .readout_request_capture,
+    .readout_request_address, .readout_request_count,
+    .readout_valid, .readout_ready, .readout_data, .readout_active,
+    .mdio_start, .mdio_write, .mdio_phy, .mdio_register, .mdio_write_data, .mdio_busy, .mdio_read_data
+  );
+
+  // PHY management
+  logic mdio_out, mdio_drive, mdio_in;
+
+  mdio_master u_mdio (
+    .clk(host_clk), .rst(host_rst),
+    .start(mdio_start), .write(mdio_write), .phy_address(mdio_phy), .register_address(mdio_register),
+    .write_data(mdio_write_data), .busy(mdio_busy), .read_data(mdio_read_data),
+    .phy_mdc, .mdio_out, .mdio_drive, .mdio_in
+  );
+
+  BB u_mdio_pad (.I(mdio_out), .T(!mdio_drive), .O(mdio_in), .B(phy_mdio));
 
 endmodule

@@ -44,20 +44,30 @@ module rgmii_io (
   // TXC leaves edge-aligned with the data because the PHY adds the 2 ns skew itself (strapped)
   ODDRX1F txc_ddr (.SCLK(host_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
-  // Receive on the PHY clock, RXC is already centred by the PHY
-  logic [3:0] rxd_rise, rxd_fall;
-  logic       ctl_rise, ctl_fall;
+  // Receive on the PHY clock, RXC is already centred by the PHY. Each data pin gets a fixed
+  // 40-tap DELAYG so that its path matches the 2 ns that RXC spends in the clock tree.
+  localparam int RX_DELAY_TAPS = 40;
+
+  logic [3:0] rxd_delayed, rxd_rise, rxd_fall;
+  logic       ctl_delayed, ctl_rise, ctl_fall;
 
   assign rx_clk = rgmii_rxc;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_rxd
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxd_delay (
+      .A(rgmii_rxd[lane]), .Z(rxd_delayed[lane])
+    );
+
     IDDRX1F rxd_ddr (
-      .SCLK(rgmii_rxc), .RST(1'b0), .D(rgmii_rxd[lane]), .Q0(rxd_rise[lane]), .Q1(rxd_fall[lane])
+      .SCLK(rgmii_rxc), .RST(1'b0), .D(rxd_delayed[lane]), .Q0(rxd_rise[lane]), .Q1(rxd_fall[lane])
     );
   end
 
-  IDDRX1F rx_ctl_ddr (.SCLK(rgmii_rxc), .RST(1'b0), .D(rgmii_rx_ctl), .Q0(ctl_rise), .Q1(ctl_fall));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rx_ctl_delay (.A(rgmii_rx_ctl), .Z(ctl_delayed));
 
+  IDDRX1F rx_ctl_ddr (.SCLK(rgmii_rxc), .RST(1'b0), .D(ctl_delayed), .Q0(ctl_rise), .Q1(ctl_fall));
+
+  // No reset on this stage, because the receive MAC waits for an idle line after its own reset
   always_ff @(posedge rx_clk) begin
     rx_valid <= ctl_rise;
     rx_error <= ctl_rise ^ ctl_fall;

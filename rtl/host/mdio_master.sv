@@ -1,0 +1,87 @@
+// Clause 22 MDIO master on the host clock. A transaction is 64 MDC periods of 64 host cycles each
+// (1.95 MHz): 32 preamble ones, start, opcode, PHY and register address, turnaround and 16 data
+// bits. We change MDIO at the falling edge of MDC and sample it just before the rising edge, where
+// the PHY's read data has long settled, so the input needs no synchronizer. MDC runs only during a
+// transaction.
+module mdio_master #(
+  parameter int HALF_PERIOD = 32
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        start,
+  input  logic        write,
+  input  logic [4:0]  phy_address,
+  input  logic [4:0]  register_address,
+  input  logic [15:0] write_data,
+  output logic        busy,
+  output logic [15:0] read_data,
+
+  output logic        phy_mdc,
+  output logic        mdio_out,
+  output logic        mdio_drive,
+  input  logic        mdio_in
+);
+
+  localparam int FRAME_BITS = 64;
+  localparam int TURNAROUND_BIT = 46;
+
+  logic [$clog2(HALF_PERIOD)-1:0] phase;
+  logic [5:0]  bit_index;
+  logic [31:0] shift;
+  logic        reading;
+  logic        rising;
+  logic        falling;
+
+  assign rising = busy && !phy_mdc && phase == '1;
+  assign falling = busy && phy_mdc && phase == '1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      phase <= '0;
+      bit_index <= '0;
+      shift <= '0;
+      reading <= 1'b0;
+      read_data <= '0;
+      phy_mdc <= 1'b0;
+      mdio_out <= 1'b1;
+      mdio_drive <= 1'b0;
+    end else if (!busy) begin
+      phase <= '0;
+      phy_mdc <= 1'b0;
+      mdio_drive <= 1'b0;
+      mdio_out <= 1'b1;
+      if (start) begin
+        busy <= 1'b1;
+        bit_index <= '0;
+        reading <= !write;
+        shift <= {2'b01, write ? 2'b01 : 2'b10, phy_address, register_address, write ? 2'b10 : 2'b00, write_data};
+        mdio_drive <= 1'b1;
+      end
+    end else begin
+      phase <= phase + 1'b1;
+
+      // Rising edge: the PHY samples, and so do we for read data
+      if (rising) begin
+        phy_mdc <= 1'b1;
+        if (reading && bit_index >= 6'(FRAME_BITS - 16)) read_data <= {read_data[14:0], mdio_in};
+      end
+
+      // Falling edge: next bit out, or the end of the frame
+      if (falling) begin
+        phy_mdc <= 1'b0;
+        bit_index <= bit_index + 1'b1;
+        if (bit_index == 6'(FRAME_BITS - 1)) begin
+          busy <= 1'b0;
+          mdio_drive <= 1'b0;
+        end else if (bit_index >= 6'd31) begin
+          mdio_out <= shift[31];
+          shift <= {shift[30:0], 1'b0};
+          if (reading && bit_index + 1'b1 >= 6'(TURNAROUND_BIT)) mdio_drive <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

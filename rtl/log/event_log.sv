@@ -1,0 +1,672 @@
+// Event log: records of four directions and of the log itself, merged into one ring.
+// Each direction fills its own queue, and restart, overflow and full-stamp records
+// come from a small sequencer that plays the part of a fifth queue. A round-robin
+// arbiter moves one word a core cycle into the ring. When the ring is full we drop
+// whole records at the heads of the direction queues and count them, and once space
+// returns the overflow record goes first, followed by a full stamp.
+module event_log (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        power_on_rst,
+  input  logic [63:0] timebase,
+
+  input  logic        result_valid [4],
+  input  logic        result_fail [4],
+  input  logic [4:0]  result_count [4],
+  input  logic [8:0]  result_first [4],
+  input  logic [23:0] result_parts [4],
+  input  logic [3:0]  result_marker_errors [4],
+  input  logic [10:0] result_first_unused [4],
+  input  logic        result_coarse [4],
+  input  logic [3:0]  result_offset [4],
+  input  logic [63:0] result_stamp [4],
+
+  input  logic        spoiled_valid [4],
+  input  logic [7:0]  spoiled_number [4],
+  input  logic        spoiled_fail [4],
+  input  logic [5:0]  spoiled_count [4],
+  input  logic        spoiled_open_frame [4],
+
+  input  logic        frame_valid [4],
+  input  logic [7:0]  frame_codeword [4],
+  input  logic [10:0] frame_length [4],
+  input  logic [5:0]  frame_status [4],
+  input  logic [5:0]  frame_block [4],
+  input  logic [63:0] frame_stamp [4],
+
+  input  logic        oversize_valid [4],
+  input  logic [7:0]  oversize_codeword [4],
+  input  logic [5:0]  oversize_block [4],
+  input  logic        oversize_spoiled [4],
+  input  logic [63:0] oversize_stamp [4],
+
+  input  logic [2:0]  lock_event [4],
+  input  logic [63:0] lock_lost_stamp [4],
+  input  logic        lock_lost_cause [4],
+  input  logic [1:0]  lock_lost_source [4],
+  input  logic        clock_event_valid [4],
+  input  logic        clock_event_return [4],
+  input  logic [63:0] clock_event_stamp [4],
+
+  input  logic [8:0]  domain_reset_toggle,
+  output logic [3:0]  record_dropped,
+  output logic        word_written,
+  output logic [2:0]  records_dropped,
+  output logic        overflow_written,
+
+  input  logic        host_clk,
+  input  logic        host_rst,
+  output logic        host_ring_active,
+  output logic [31:0] host_write_index,
+  output logic [15:0] host_generation,
+  input  logic [31:0] host_release_index,
+  input  logic        host_read_enable,
+  input  logic [12:0] host_read_address,
+  output logic [63:0] host_read_data
+);
+
+  localparam int DIRECTIONS = 4;
+
+  localparam logic [3:0] TYPE_RESTART    = 4'h5;
+  localparam logic [3:0] TYPE_OVERFLOW   = 4'h6;
+  localparam logic [3:0] TYPE_FULL_STAMP = 4'h7;
+
+  // Full stamps fall due a little before 2^11 cycles, to leave room for arbitration.
+  localparam logic [10:0] STAMP_DUE = 11'd1984;
+
+  // Stamp fields carry 17 bits, and the first and last decision facts are not logged.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]  unused_first [4];
+  logic [3:0]  unused_marker_errors [4];
+  logic [10:0] unused_first_unused [4];
+  logic        unused_spoiled_fail [4];
+  logic [10:0] unused_frame_length [4];
+  logic [1:0]  unused_lock_event [4];
+  logic [46:0] unused_stamp_high [4][5];
+  logic [46:0] unused_timebase_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      unused_first[d]          = result_first[d];
+      unused_marker_errors[d]  = result_marker_errors[d];
+      unused_first_unused[d]   = result_first_unused[d];
+      unused_spoiled_fail[d]   = spoiled_fail[d];
+      unused_frame_length[d]   = frame_length[d];
+      unused_lock_event[d]     = lock_event[d][1:0];
+      unused_stamp_high[d][0]  = result_stamp[d][63:17];
+      unused_stamp_high[d][1]  = frame_stamp[d][63:17];
+      unused_stamp_high[d][2]  = oversize_stamp[d][63:17];
+      unused_stamp_high[d][3]  = lock_lost_stamp[d][63:17];
+      unused_stamp_high[d][4]  = clock_event_stamp[d][63:17];
+    end
+    unused_timebase_high = timebase[63:17];
+  end
+
+  // Directions
+  logic [DIRECTIONS-1:0] record_valid;
+  logic [61:0]           record_word [DIRECTIONS];
+  logic [DIRECTIONS-1:0] record_taken;
+
+  for (genvar d = 0; d < DIRECTIONS; d++) begin : gen_direction
+    log_direction #(.DIRECTION(d)) u_direction (
+      .clk               (clk),
+      .rst               (rst),
+      .result_valid      (result_valid[d]),
+      .result_fail       (result_fail[d]),
+      .result_count      (result_count[d]),
+      .result_parts      (result_parts[d]),
+      .result_coarse     (result_coarse[d]),
+      .result_offset     (result_offset[d]),
+      .result_stamp      (result_stamp[d][16:0]),
+      .spoiled_valid     (spoiled_valid[d]),
+      .spoiled_number    (spoiled_number[d]),
+      .spoiled_count     (spoiled_count[d]),
+      .spoiled_open_frame(spoiled_open_frame[d]),
+      .frame_valid       (frame_valid[d]),
+      .frame_codeword    (frame_codeword[d]),
+      .frame_status      (frame_status[d]),
+      .frame_block       (frame_block[d]),
+      .frame_stamp       (frame_stamp[d][16:0]),
+      .oversize_valid    (oversize_valid[d]),
+      .oversize_codeword (oversize_codeword[d]),
+      .oversize_block    (oversize_block[d]),
+      .oversize_spoiled  (oversize_spoiled[d]),
+      .oversize_stamp    (oversize_stamp[d][16:0]),
+      .lock_loss         (lock_event[d][2]),
+      .lock_lost_stamp   (lock_lost_stamp[d][16:0]),
+      .lock_lost_cause   (lock_lost_cause[d]),
+      .lock_lost_source  (lock_lost_source[d]),
+      .clock_event_valid (clock_event_valid[d]),
+      .clock_event_return(clock_event_return[d]),
+      .clock_event_stamp (clock_event_stamp[d][16:0]),
+      .record_valid      (record_valid[d]),
+      .record_word       (record_word[d]),
+      .record_taken      (record_taken[d])
+    );
+  end
+
+  // Ring
+  logic [DIRECTIONS:0] grant;
+  logic        ring_write;
+  logic [63:0] ring_write_word;
+  logic        ring_active;
+  logic [13:0] release_step;
+  logic [15:0] generation;
+
+  log_ring u_ring (
+    .clk               (clk),
+    .rst               (rst),
+    .power_on_rst      (power_on_rst),
+    .write             (ring_write),
+    .write_word        (ring_write_word),
+    .active            (ring_active),
+    .release_step      (release_step),
+    .generation        (generation),
+    .host_clk          (host_clk),
+    .host_rst          (host_rst),
+    .host_ring_active  (host_ring_active),
+    .host_write_index  (host_write_index),
+    .host_generation   (host_generation),
+    .host_release_index(host_release_index),
+    .host_read_enable  (host_read_enable),
+    .host_read_address (host_read_address),
+    .host_read_data    (host_read_data)
+  );
+
+  // Domain restarts
+  // The toggles and the last values written keep running through a core reset, so a
+  // restart that happens then is still reported once the log is back.
+  logic [8:0] toggle_synced;
+  logic [8:0] toggle_written;
+  logic [8:0] restart_mask;
+
+  synchronizer #(.WIDTH(9)) toggle_sync (
+    .clk     (clk),
+    .rst     (power_on_rst),
+    .data_in (domain_reset_toggle),
+    .data_out(toggle_synced)
+  );
+
+  assign restart_mask = toggle_synced ^ toggle_written;
+
+  // Sequencer states
+  typedef enum logic [2:0] {
+    SEQUENCE_IDLE,
+    SEQUENCE_OVERFLOW_1,
+    SEQUENCE_OVERFLOW_2,
+    SEQUENCE_OVERFLOW_3,
+    SEQUENCE_OVERFLOW_4,
+    SEQUENCE_STAMP_0,
+    SEQUENCE_STAMP_1
+  } sequence_state_t;
+
+  sequence_state_t sequence_state;
+  logic            sequence_busy;
+
+  assign sequence_busy = sequence_state != SEQUENCE_IDLE;
+
+  // Drop counts
+  logic        dropping;
+  logic        counting;
+  logic        drop_taken;
+  logic [15:0] dropped_count [DIRECTIONS][4];
+  logic [31:0] dropped_total;
+  logic        first_stamp_valid;
+  logic [16:0] first_stamp;
+
+  // Queues
+  // The four direction queues of 16 words share one block RAM, which takes one record
+  // a cycle from the directions' holds, lowest direction first. The fill of each queue is
+  // kept as a thermometer code, so the arbiter sees straight from flops whether one
+  // or two words wait and whether the queue is full.
+  (* ram_style = "block" *) logic [61:0] queue_memory [64];
+  logic [3:0]            write_pointer [DIRECTIONS];
+  logic [3:0]            read_pointer [DIRECTIONS];
+  logic [16:1]           fill [DIRECTIONS];
+  logic [DIRECTIONS-1:0] queue_full;
+  logic [1:0]            write_direction;
+  logic [DIRECTIONS-1:0] pop;
+
+  always_comb begin
+    record_taken    = '0;
+    write_direction = '0;
+    for (int d = DIRECTIONS - 1; d >= 0; d--) begin
+      if (record_valid[d] && !queue_full[d]) begin
+        record_taken    = DIRECTIONS'(1) << d;
+        write_direction = 2'(d);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_taken != '0) begin
+      queue_memory[{write_direction, write_pointer[write_direction]}] <= record_word[write_direction];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        write_pointer[d] <= '0;
+        read_pointer[d]  <= '0;
+        fill[d]          <= '0;
+      end
+    end else begin
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        if (record_taken[d]) write_pointer[d] <= write_pointer[d] + 4'd1;
+        if (pop[d]) read_pointer[d] <= read_pointer[d] + 4'd1;
+        if (record_taken[d] && !pop[d]) fill[d] <= {fill[d][15:1], 1'b1};
+        else if (pop[d] && !record_taken[d]) fill[d] <= {1'b0, fill[d][16:2]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < DIRECTIONS; d++) queue_full[d] = fill[d][16];
+  end
+
+  // Pipeline
+  // A grant or drop decided in one cycle pops its queue in the next, when the head is
+  // read from the block RAM, and the word goes to the ring register in the cycle
+  // after. A queue is eligible when it holds a word beyond the one leaving now.
+  logic [DIRECTIONS:0]   grant_taken;
+  logic [DIRECTIONS:0]   grant_read;
+  logic [DIRECTIONS-1:0] drop_decided;
+  logic [DIRECTIONS-1:0] drop_read;
+  logic [DIRECTIONS-1:0] eligible;
+  logic [DIRECTIONS-1:0] read_choice;
+  logic [1:0]            read_direction;
+  logic [1:0]            read_direction_taken;
+  logic [1:0]            read_direction_read;
+  logic [61:0]           queue_word;
+
+  always_comb begin
+    for (int d = 0; d < DIRECTIONS; d++) eligible[d] = pop[d] ? fill[d][2] : fill[d][1];
+  end
+
+  // Room
+  // The directions write only while the free space is more than what a waiting
+  // restart or full-stamp record needs, so those records are not starved.
+  // We keep our own count of free words, taken at each grant and given back by the
+  // releases. Needs are at most seven words and the count falls by at most one a
+  // cycle, so a flag a cycle old tells whether the space is plentiful, and otherwise,
+  // since a release gives back at most a few words a cycle, the low four bits hold
+  // the exact count.
+  logic [10:0] stamp_age;
+  logic        stamp_due;
+  logic        stamp_started;
+  logic        restart_pending;
+  logic [3:0]  reserve;
+  logic [3:0]  sequence_need;
+  logic [13:0] space;
+  logic        space_plenty;
+  logic        room_flag;
+  logic        ready_flag;
+  logic        full_flag;
+  logic        sequence_ready;
+  logic        direction_room;
+  logic        commit;
+  logic        overflow_start;
+
+  assign reserve        = restart_pending ? 4'd3 : stamp_due ? 4'd2 : 4'd0;
+  assign sequence_need  = dropping ? 4'd7 : reserve;
+  assign sequence_ready = ring_active && ready_flag;
+  assign direction_room = ring_active && room_flag;
+  assign commit         = sequence_busy || sequence_ready || direction_room && eligible != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || !ring_active) begin
+      space        <= 14'd8192;
+      space_plenty <= 1'b1;
+    end else begin
+      space        <= space + release_step - 14'(commit);
+      space_plenty <= space >= 14'd9;
+    end
+  end
+
+  // Room flags for the next cycle
+  // The flags are registered to keep the arbiter short. We work them out for both
+  // outcomes of this cycle's grant from registers alone, and pick one at the end. A
+  // sequencer record in progress, a record it starts now or a drop now clears both.
+  logic        busy_next;
+  logic        due_next;
+  logic [3:0]  reserve_next;
+  logic [3:0]  need_next;
+  logic        plenty_next;
+  logic [4:0]  low_next;
+  logic [1:0]  room_if;
+  logic [1:0]  ready_if;
+  logic [1:0]  full_if;
+  logic        drop_now;
+
+  assign busy_next    = sequence_busy ? sequence_state != SEQUENCE_STAMP_1 : grant[DIRECTIONS];
+  assign due_next     = !stamp_started && (stamp_due || stamp_age == STAMP_DUE - 11'd1);
+  assign reserve_next = restart_mask != '0 ? 4'd3 : due_next ? 4'd2 : 4'd0;
+  assign need_next    = dropping ? 4'd7 : reserve_next;
+  assign plenty_next  = space >= 14'd9 || !ring_active;
+  assign low_next     = {1'b0, space[3:0]} + release_step[4:0];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      room_if[c]  = !dropping && (plenty_next || low_next - 5'(c) > 5'(reserve_next));
+      ready_if[c] = need_next != 4'd0 && (plenty_next || low_next - 5'(c) >= 5'(need_next));
+      full_if[c]  = dropping || !plenty_next && low_next - 5'(c) == 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room_flag  <= 1'b0;
+      ready_flag <= 1'b0;
+      full_flag  <= 1'b0;
+    end else begin
+      room_flag  <= !busy_next && !drop_now && room_if[commit];
+      ready_flag <= !busy_next && !drop_now && drop_decided == '0 && drop_read == '0 && !drop_taken
+                    && ready_if[commit];
+      full_flag  <= drop_now || full_if[commit];
+    end
+  end
+
+  // Arbiter
+  logic [DIRECTIONS:0] request;
+  logic [2:0]          last_grant;
+
+  assign request = {sequence_ready, eligible & {DIRECTIONS{direction_room}}};
+
+  always_comb begin
+    grant = '0;
+    if (sequence_busy) begin
+      grant[DIRECTIONS] = 1'b1;
+    end else begin
+      for (int i = DIRECTIONS; i >= 0; i--) begin
+        if (request[i] && 3'(i) <= last_grant) grant = (DIRECTIONS + 1)'(1) << i;
+      end
+      for (int i = DIRECTIONS; i >= 0; i--) begin
+        if (request[i] && 3'(i) > last_grant) grant = (DIRECTIONS + 1)'(1) << i;
+      end
+    end
+  end
+
+  assign overflow_start = grant[DIRECTIONS] && !sequence_busy && dropping;
+
+  // Drops
+  // Heads are dropped only while the ring is full. Below a waiting record's need the
+  // directions wait, unless their queue has filled up. One head goes every other
+  // cycle, which is far more than the records arrive, so the counts can share one
+  // incrementer.
+  logic [DIRECTIONS-1:0] drop;
+  logic [DIRECTIONS-1:0] drop_candidate;
+
+  always_comb begin
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (ring_active) begin
+        drop_candidate[d] = eligible[d] && !sequence_busy && !ready_flag && !room_flag
+                            && (full_flag || queue_full[d]) && drop_decided == '0;
+      end else begin
+        drop_candidate[d] = eligible[d] && queue_full[d] && drop_decided == '0;
+      end
+    end
+
+    drop = '0;
+    for (int d = DIRECTIONS - 1; d >= 0; d--) begin
+      if (drop_candidate[d]) drop = DIRECTIONS'(1) << d;
+    end
+  end
+
+  assign drop_now = drop != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_taken  <= '0;
+      grant_read   <= '0;
+      drop_decided <= '0;
+      drop_read    <= '0;
+    end else begin
+      grant_taken  <= grant;
+      grant_read   <= grant_taken;
+      drop_decided <= drop;
+      drop_read    <= drop_decided;
+    end
+  end
+
+  assign pop         = grant_taken[DIRECTIONS-1:0] | drop_decided;
+  assign read_choice = grant[DIRECTIONS-1:0] | drop;
+
+  always_comb begin
+    read_direction = '0;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (read_choice[d]) read_direction = 2'(d);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_direction_taken <= read_direction;
+    read_direction_read  <= read_direction_taken;
+    queue_word           <= queue_memory[{read_direction_taken, read_pointer[read_direction_taken]}];
+  end
+
+  // Sequencer words
+  logic [16:0] stamp_now;
+  logic [63:0] stamp_latched;
+  logic [63:0] sequence_word;
+  logic        restart_start;
+  logic        stamp_start;
+
+  logic [1:0]  overflow_direction;
+
+  assign overflow_direction = 2'(sequence_state - SEQUENCE_OVERFLOW_1);
+  assign stamp_now          = {timebase[12:0], 4'd0} + {timebase[14:0], 2'd0};
+  assign restart_start      = grant[DIRECTIONS] && !sequence_busy && !dropping && restart_pending;
+  assign stamp_start        = grant[DIRECTIONS] && (sequence_busy ? sequence_state == SEQUENCE_STAMP_0
+                                                                  : !dropping && !restart_pending);
+
+  always_comb begin
+    sequence_word = '0;
+    case (sequence_state)
+      SEQUENCE_IDLE: begin
+        if (dropping) begin
+          sequence_word = {TYPE_OVERFLOW, 2'd0, first_stamp, 9'd0, dropped_total};
+        end else if (restart_pending) begin
+          sequence_word = {TYPE_RESTART, 2'd0, stamp_now, 4'd0, restart_mask, 12'd0, generation};
+        end else begin
+          sequence_word = {TYPE_FULL_STAMP, 2'd0, stamp_now, 41'd0};
+        end
+      end
+      SEQUENCE_OVERFLOW_1, SEQUENCE_OVERFLOW_2, SEQUENCE_OVERFLOW_3, SEQUENCE_OVERFLOW_4: begin
+        for (int t = 0; t < 4; t++) sequence_word[63 - 16 * t -: 16] = dropped_count[overflow_direction][t];
+      end
+      SEQUENCE_STAMP_0:    sequence_word = {TYPE_FULL_STAMP, 2'd0, stamp_now, 41'd0};
+      SEQUENCE_STAMP_1:    sequence_word = stamp_latched;
+      default:             sequence_word = '0;
+    endcase
+  end
+
+  // Sequencer
+  always_ff @(posedge clk) begin
+    if (rst || !ring_active) begin
+      sequence_state <= SEQUENCE_IDLE;
+    end else if (grant[DIRECTIONS]) begin
+      case (sequence_state)
+        SEQUENCE_IDLE:       sequence_state <= dropping ? SEQUENCE_OVERFLOW_1
+                                             : restart_pending ? SEQUENCE_STAMP_0 : SEQUENCE_STAMP_1;
+        SEQUENCE_OVERFLOW_1: sequence_state <= SEQUENCE_OVERFLOW_2;
+        SEQUENCE_OVERFLOW_2: sequence_state <= SEQUENCE_OVERFLOW_3;
+        SEQUENCE_OVERFLOW_3: sequence_state <= SEQUENCE_OVERFLOW_4;
+        SEQUENCE_OVERFLOW_4: sequence_state <= SEQUENCE_STAMP_0;
+        SEQUENCE_STAMP_0:    sequence_state <= SEQUENCE_STAMP_1;
+        default:             sequence_state <= SEQUENCE_IDLE;
+      endcase
+    end
+
+    if (stamp_start) stamp_latched <= timebase;
+  end
+
+  // Full-stamp timer, due at once after any reset. The timer restarts a cycle after
+  // the record, which keeps the grant off its reset path.
+  always_ff @(posedge clk) begin
+    if (rst || !ring_active) begin
+      stamp_started <= 1'b0;
+      stamp_age     <= STAMP_DUE;
+      stamp_due     <= 1'b1;
+    end else begin
+      stamp_started <= stamp_start;
+      if (stamp_started) begin
+        stamp_age <= 11'd1;
+        stamp_due <= 1'b0;
+      end else if (!stamp_due) begin
+        stamp_age <= stamp_age + 11'd1;
+        stamp_due <= stamp_age == STAMP_DUE - 11'd1;
+      end
+    end
+  end
+
+  // The pending flag is a cycle late, and it is cleared as the record goes out so
+  // that no second record with an empty mask can follow.
+  always_ff @(posedge clk) begin
+    if (power_on_rst) begin
+      toggle_written  <= '0;
+      restart_pending <= 1'b0;
+    end else begin
+      if (restart_start) toggle_written <= toggle_synced;
+      restart_pending <= !restart_start && restart_mask != '0;
+    end
+  end
+
+  // Drop counting
+  // Drops are counted four cycles after the decision, and the overflow record waits
+  // for that.
+  // Nothing is dropped while the sequencer writes, so the counts are cleared as the
+  // last overflow word goes out.
+  logic        drop_step;
+  logic [3:0]  drop_index;
+  logic [3:0]  drop_index_step;
+  logic [16:0] drop_stamp;
+  logic [16:0] drop_stamp_step;
+  logic [15:0] count_selected;
+  logic [15:0] count_next;
+  logic        overflow_done;
+
+  assign overflow_done = grant[DIRECTIONS] && sequence_state == SEQUENCE_OVERFLOW_4;
+  assign counting      = drop_decided != '0 || drop_read != '0 || drop_taken || drop_step;
+  assign count_next    = count_selected + 16'(count_selected != '1);
+
+  // The count is picked in one cycle and stepped in the next. Drops are at least two
+  // cycles apart, so the step before has always landed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_taken <= 1'b0;
+      drop_step  <= 1'b0;
+    end else begin
+      drop_taken <= drop_read != '0;
+      drop_step  <= drop_taken;
+    end
+    if (drop_read != '0) begin
+      drop_index <= {read_direction_read, 2'(queue_word[59:58] - 2'd1)};
+      drop_stamp <= queue_word[57:41];
+    end
+    if (drop_taken) begin
+      drop_index_step <= drop_index;
+      drop_stamp_step <= drop_stamp;
+      count_selected  <= dropped_count[drop_index[3:2]][drop_index[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || overflow_done) begin
+      dropping <= 1'b0;
+    end else if (drop != '0) begin
+      dropping <= 1'b1;
+    end
+
+    if (rst || overflow_done) begin
+      dropped_total     <= '0;
+      first_stamp_valid <= 1'b0;
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        for (int t = 0; t < 4; t++) dropped_count[d][t] <= '0;
+      end
+    end else if (drop_step) begin
+      if (dropped_total != '1) dropped_total <= dropped_total + 32'd1;
+      if (!first_stamp_valid) begin
+        first_stamp_valid <= 1'b1;
+        first_stamp       <= drop_stamp_step;
+      end
+      dropped_count[drop_index_step[3:2]][drop_index_step[1:0]] <= count_next;
+    end
+  end
+
+  // Ring word
+  logic [63:0] sequence_word_taken;
+  logic [63:0] sequence_word_read;
+  logic [63:0] chosen_word;
+
+  always_ff @(posedge clk) begin
+    if (grant[DIRECTIONS]) sequence_word_taken <= sequence_word;
+    sequence_word_read <= sequence_word_taken;
+  end
+
+  assign chosen_word = grant_read[DIRECTIONS] ? sequence_word_read
+                                              : {queue_word[61:58], read_direction_read, queue_word[57:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst || !ring_active) begin
+      ring_write <= 1'b0;
+    end else begin
+      ring_write <= grant_read != '0;
+    end
+    ring_write_word <= chosen_word;
+
+    if (rst) begin
+      last_grant <= 3'(DIRECTIONS);
+    end else if (grant != '0) begin
+      for (int i = 0; i <= DIRECTIONS; i++) begin
+        if (grant[i]) last_grant <= 3'(i);
+      end
+    end
+  end
+
+  // Counter pulses
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_dropped   <= '0;
+      records_dropped  <= '0;
+      word_written     <= 1'b0;
+      overflow_written <= 1'b0;
+    end else begin
+      record_dropped   <= drop_step ? 4'd1 << drop_index_step[3:2] : 4'd0;
+      records_dropped  <= 3'(drop_step);
+      word_written     <= ring_write;
+      overflow_written <= overflow_start;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (grant[DIRECTIONS] && !sequence_busy && !sequence_ready) begin
+        $error("event_log: sequencer granted without room");
+      end
+      if ((grant & (grant - 1'b1)) != '0) begin
+        $error("event_log: two grants in one cycle");
+      end
+      if (space > 14'd8192) begin
+        $error("event_log: ring written past full");
+      end
+      if (ring_active && room_flag != (!dropping && !sequence_busy && (space_plenty || space[3:0] > reserve))) begin
+        $error("event_log: registered room flag differs from the room");
+      end
+      if (ring_active && ready_flag != (!sequence_busy && sequence_need != 4'd0 && !(dropping && counting)
+                                        && (space_plenty || space[3:0] >= sequence_need))) begin
+        $error("event_log: registered sequencer flag differs from the room");
+      end
+      if (ring_active && !sequence_busy && full_flag != (dropping || space == '0)) begin
+        $error("event_log: registered full flag differs from the room");
+      end
+      if (commit != (grant != '0)) begin
+        $error("event_log: commit and grant disagree");
+      end
+    end
+  end
+`endif
+
+endmodule

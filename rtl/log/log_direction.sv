@@ -1,0 +1,332 @@
+// Log records of one direction: codeword, bad-frame, lock-loss and clock records.
+// A codeword's result leaves the decoder long before the block decoder has counted
+// the frames it spoiled, so we hold the result until that count arrives. Bad frames
+// are gathered per start codeword and written once every frame started there is decided.
+// Each record waits in its own one-word hold until the direction's queue takes it.
+module log_direction #(
+  parameter int DIRECTION = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        result_valid,
+  input  logic        result_fail,
+  input  logic [4:0]  result_count,
+  input  logic [23:0] result_parts,
+  input  logic        result_coarse,
+  input  logic [3:0]  result_offset,
+  input  logic [16:0] result_stamp,
+
+  input  logic        spoiled_valid,
+  input  logic [7:0]  spoiled_number,
+  input  logic [5:0]  spoiled_count,
+  input  logic        spoiled_open_frame,
+
+  input  logic        frame_valid,
+  input  logic [7:0]  frame_codeword,
+  input  logic [5:0]  frame_status,
+  input  logic [5:0]  frame_block,
+  input  logic [16:0] frame_stamp,
+
+  input  logic        oversize_valid,
+  input  logic [7:0]  oversize_codeword,
+  input  logic [5:0]  oversize_block,
+  input  logic        oversize_spoiled,
+  input  logic [16:0] oversize_stamp,
+
+  input  logic        lock_loss,
+  input  logic [16:0] lock_lost_stamp,
+  input  logic        lock_lost_cause,
+  input  logic [1:0]  lock_lost_source,
+
+  input  logic        clock_event_valid,
+  input  logic        clock_event_return,
+  input  logic [16:0] clock_event_stamp,
+
+  output logic        record_valid,
+  output logic [61:0] record_word,
+  input  logic        record_taken
+);
+
+  localparam logic [3:0] TYPE_CODEWORD  = 4'h1;
+  localparam logic [3:0] TYPE_BAD_FRAME = 4'h2;
+  localparam logic [3:0] TYPE_LOCK_LOSS = 4'h3;
+  localparam logic [3:0] TYPE_CLOCK     = 4'h4;
+
+  // Frame status bits
+  localparam int STATUS_SPOILED = 1;
+  localparam int STATUS_GIANT   = 4;
+
+  // Records leave without their direction, which the queue puts back
+  function automatic logic [61:0] record(input logic [3:0] kind, input logic [16:0] stamp,
+                                         input logic [40:0] fields);
+    return {kind, stamp, fields};
+  endfunction
+
+  // Codeword entries
+  // The block decoder numbers codewords from its reset, and slice_result gives one
+  // result per codeword in the same order from the same reset, so the n-th result
+  // since reset pairs with spoiled_number n mod 256. The spoiled count comes after the
+  // codeword's last block, which is before the next codeword's result, so one held
+  // result is enough.
+  logic        held_result;
+  logic [7:0]  result_number;
+  logic [7:0]  held_number;
+  logic        held_fail;
+  logic [4:0]  held_count;
+  logic [23:0] held_parts;
+  logic        held_coarse;
+  logic [3:0]  held_offset;
+  logic [16:0] held_stamp;
+  logic        codeword_ready;
+
+  assign codeword_ready  = spoiled_valid && held_result && held_number == spoiled_number
+                           && (held_fail || held_count != 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_result   <= 1'b0;
+      result_number <= '0;
+    end else begin
+      if (result_valid) begin
+        held_result   <= 1'b1;
+        result_number <= result_number + 8'd1;
+      end else if (spoiled_valid) begin
+        held_result <= 1'b0;
+      end
+    end
+
+    if (result_valid) begin
+      held_number <= result_number;
+      held_fail   <= result_fail;
+      held_count  <= result_count;
+      held_parts  <= result_parts;
+      held_coarse <= result_coarse;
+      held_offset <= result_offset;
+      held_stamp  <= result_stamp;
+    end
+  end
+
+  // Frame decisions
+  // A frame is decided at its end, or when it passes the largest size. The record at
+  // the end of a giant repeats that decision, so it is left out.
+  logic        decided;
+  logic [7:0]  decided_codeword;
+  logic [5:0]  decided_block;
+  logic [16:0] decided_stamp;
+  logic        decided_bad;
+
+  always_comb begin
+    decided          = oversize_valid || frame_valid && !frame_status[STATUS_GIANT];
+    decided_codeword = oversize_valid ? oversize_codeword : frame_codeword;
+    decided_block    = oversize_valid ? oversize_block : frame_block;
+    decided_stamp    = oversize_valid ? oversize_stamp : frame_stamp;
+    decided_bad      = oversize_valid ? !oversize_spoiled
+                                      : frame_status != 6'd0 && !frame_status[STATUS_SPOILED];
+  end
+
+  // Last frame of a codeword
+  // The spoiled count comes one cycle after the block decoder takes block 35 (cycle S).
+  // Frames that ended at or before block 35 give their records by S+3, and the frame
+  // still open after it cannot end before S+5, because the block decoder needs a
+  // cycle for a lone stream break and the frame records trail the blocks by four or
+  // more. So when spoiled_open_frame says the open frame started in this codeword,
+  // the first decision from S+4 on belongs to it and closes the group. With no such
+  // frame every frame of the codeword has its record by S+5, and the group closes
+  // once S+8 has passed.
+  localparam logic [2:0] TAIL_DELAY   = 3'd4;
+  localparam logic [3:0] SETTLE_DELAY = 4'd8;
+
+  logic       tail_waiting;
+  logic [2:0] tail_age;
+  logic       tail_armed;
+  logic       tail_now;
+  logic       settle_waiting;
+  logic [3:0] settle_age;
+  logic       close_pending;
+
+  assign tail_now = tail_armed || tail_waiting && tail_age == TAIL_DELAY;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_waiting   <= 1'b0;
+      tail_age       <= '0;
+      tail_armed     <= 1'b0;
+      settle_waiting <= 1'b0;
+      settle_age     <= '0;
+      close_pending  <= 1'b0;
+    end else begin
+      close_pending <= 1'b0;
+
+      if (spoiled_valid && spoiled_open_frame) begin
+        tail_waiting <= 1'b1;
+        tail_age     <= 3'd1;
+      end else if (tail_waiting && tail_age != TAIL_DELAY) begin
+        tail_age <= tail_age + 3'd1;
+      end else if (tail_waiting) begin
+        tail_waiting <= 1'b0;
+      end
+
+      if (decided && tail_now) begin
+        tail_armed    <= 1'b0;
+        close_pending <= 1'b1;
+      end else if (tail_waiting && tail_age == TAIL_DELAY) begin
+        tail_armed <= 1'b1;
+      end
+
+      if (spoiled_valid && !spoiled_open_frame) begin
+        settle_waiting <= 1'b1;
+        settle_age     <= 4'd1;
+      end else if (settle_waiting && settle_age != SETTLE_DELAY) begin
+        settle_age <= settle_age + 4'd1;
+      end else if (settle_waiting) begin
+        settle_waiting <= 1'b0;
+        if (!tail_armed && !tail_waiting) close_pending <= 1'b1;
+      end
+    end
+  end
+
+  // Bad-frame group
+  // Decisions come in the order of the codewords the frames started in, so one group
+  // is open at a time and a decision from another codeword closes it.
+  logic        group_valid;
+  logic [7:0]  group_codeword;
+  logic [16:0] group_stamp;
+  logic [34:0] group_map;
+  logic        group_close;
+  logic        group_join;
+  logic [34:0] decided_bit;
+
+  assign decided_bit      = 35'd1 << (decided_block - 6'd1);
+  assign group_close      = group_valid && (close_pending || decided && decided_codeword != group_codeword);
+  assign group_join       = group_valid && !group_close;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_valid <= 1'b0;
+    end else if (decided && decided_bad) begin
+      group_valid <= 1'b1;
+    end else if (group_close) begin
+      group_valid <= 1'b0;
+    end
+
+    if (decided && decided_bad) begin
+      if (group_join) begin
+        group_map <= group_map | decided_bit;
+      end else begin
+        group_codeword <= decided_codeword;
+        group_stamp    <= decided_stamp;
+        group_map      <= decided_bit;
+      end
+    end
+  end
+
+  // Holds
+  // A source fires about once a codeword at most, and the queues take a record every
+  // cycle, so a hold is long empty again before its source fires. A hold keeps only
+  // the fields that vary.
+  localparam int SOURCES = 4;
+
+  logic [SOURCES-1:0] source_fire;
+  logic [SOURCES-1:0] hold_valid;
+  logic [SOURCES-1:0] hold_take;
+  logic               push;
+  logic [61:0]        push_record;
+
+  logic [16:0] hold_codeword_stamp;
+  logic [40:0] hold_codeword_fields;
+  logic [16:0] hold_bad_stamp;
+  logic [34:0] hold_bad_map;
+  logic [16:0] hold_lock_stamp;
+  logic        hold_lock_cause;
+  logic [1:0]  hold_lock_source;
+  logic [16:0] hold_clock_stamp;
+  logic        hold_clock_return;
+
+  assign source_fire = {clock_event_valid, lock_loss, group_close, codeword_ready};
+
+  always_ff @(posedge clk) begin
+    if (codeword_ready) begin
+      hold_codeword_stamp  <= held_stamp;
+      hold_codeword_fields <= {held_offset, held_fail, held_coarse, held_count, spoiled_count, held_parts};
+    end
+    if (group_close) begin
+      hold_bad_stamp <= group_stamp;
+      hold_bad_map   <= group_map;
+    end
+    if (lock_loss) begin
+      hold_lock_stamp  <= lock_lost_stamp;
+      hold_lock_cause  <= lock_lost_cause;
+      hold_lock_source <= lock_lost_source;
+    end
+    if (clock_event_valid) begin
+      hold_clock_stamp  <= clock_event_stamp;
+      hold_clock_return <= clock_event_return;
+    end
+  end
+
+  // Lowest source first
+  always_comb begin
+    hold_take = '0;
+    for (int i = SOURCES - 1; i >= 0; i--) begin
+      if (hold_valid[i]) hold_take = SOURCES'(1) << i;
+    end
+  end
+
+  always_comb begin
+    push_record = '0;
+    if (hold_take[0]) begin
+      push_record = push_record | record(TYPE_CODEWORD, hold_codeword_stamp, hold_codeword_fields);
+    end
+    if (hold_take[1]) push_record = push_record | record(TYPE_BAD_FRAME, hold_bad_stamp, {6'd0, hold_bad_map});
+    if (hold_take[2]) begin
+      push_record = push_record | record(TYPE_LOCK_LOSS, hold_lock_stamp,
+                                         {4'd0, hold_lock_cause, hold_lock_source, 34'd0});
+    end
+    if (hold_take[3]) begin
+      push_record = push_record | record(TYPE_CLOCK, hold_clock_stamp, {4'd0, hold_clock_return, 36'd0});
+    end
+  end
+
+  assign push         = hold_valid != '0 && record_taken;
+  assign record_valid = hold_valid != '0;
+  assign record_word  = push_record;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SOURCES; i++) begin
+      if (rst) begin
+        hold_valid[i] <= 1'b0;
+      end else if (source_fire[i]) begin
+        hold_valid[i] <= 1'b1;
+      end else if (push && hold_take[i]) begin
+        hold_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int i = 0; i < SOURCES; i++) begin
+        if (source_fire[i] && hold_valid[i] && !(push && hold_take[i])) begin
+          $error("log_direction %0d: source %0d fired with its hold still full", DIRECTION, i);
+        end
+      end
+      if (spoiled_valid && (!held_result || held_number != spoiled_number)) begin
+        $error("log_direction %0d: spoiled count of codeword %0d without its result", DIRECTION, spoiled_number);
+      end
+      if (result_valid && held_result && !spoiled_valid) begin
+        $error("log_direction %0d: result of codeword %0d before the spoiled count of the last", DIRECTION,
+               result_number);
+      end
+      if (frame_valid && oversize_valid) begin
+        $error("log_direction %0d: frame record and oversize notice in one cycle", DIRECTION);
+      end
+      if (record_taken && !record_valid) begin
+        $error("log_direction %0d: record taken from an empty hold", DIRECTION);
+      end
+    end
+  end
+`endif
+
+endmodule

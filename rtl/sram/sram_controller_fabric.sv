@@ -1,0 +1,615 @@
+// Fabric side of the SRAM controller: the capture ring, the readout and the SRAM region registers.
+// Capture words become ring writes with SECDED check bits, at most one SRAM access a cycle, writes
+// first and reads in the cycles left over. Each readout word is checked against the readable range
+// in the same cycle in which its read is made, and a word outside it goes down the read pipeline as
+// invalid without an SRAM cycle. The I/O cells are in sram_io, so this module can be timed alone.
+module sram_controller_fabric #(
+  parameter int SRAM_READ_LATENCY = 4,
+  parameter int SRAM_DQ_DELAY = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        capture_valid,
+  output logic        capture_ready,
+  // Tag bits [7:3] are zero by the capture word format
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [71:0] capture_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        ring_frozen,
+  output logic [15:0] ring_capture_number,
+
+  input  logic        reg_request,
+  input  logic        reg_write,
+  input  logic [19:0] reg_address,
+  // Every register here is read only
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] reg_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        reg_done,
+  output logic [31:0] reg_read_data,
+  output logic [2:0]  reg_status,
+
+  input  logic        host_clk,
+  input  logic        host_rst,
+  input  logic        request_valid,
+  output logic        request_ready,
+  input  logic [15:0] request_capture,
+  input  logic [20:0] request_address,
+  input  logic [7:0]  request_count,
+  output logic        readout_valid,
+  input  logic        readout_ready,
+  output logic [65:0] readout_data,
+  output logic        readout_active,
+
+  output logic [20:0] bus_address,
+  output logic        bus_ce_n,
+  output logic        bus_we_n,
+  output logic        bus_oe_n,
+  output logic [71:0] bus_write_data,
+  output logic [7:0]  bus_dq_tristate,
+  input  logic [71:0] bus_read_data
+);
+
+  import secded_pkg::*;
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] ARMED = 2'd1;
+  localparam logic [1:0] POST = 2'd2;
+  localparam logic [1:0] FROZEN = 2'd3;
+
+  localparam int LONGEST_RECORD = 193;
+  localparam logic [20:0] POST_LIMIT = 21'((1 << 21) - LONGEST_RECORD);
+
+  // Read data reaches bus_read_data SRAM_READ_LATENCY cycles after the I/O cells launch the address,
+  // and they launch it two cycles after the slot. We copy it once more before decoding.
+  localparam int TAG_STAGES = SRAM_READ_LATENCY + 3;
+
+  if (SRAM_READ_LATENCY < 3 || SRAM_READ_LATENCY > 7) begin : latency_check
+    $error("sram_controller_fabric: SRAM_READ_LATENCY must be 3 to 7");
+  end
+
+  // Capture input, two entries so capture_ready comes from a flop. The entries are written only from
+  // the capture side, which keeps the slot decision off their enables.
+  logic        head_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] head_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] entry [2];
+  logic [2:0]  entry_tags [2];
+  logic        entry_write;
+  logic        entry_read;
+  logic [1:0]  entry_count;
+  logic        head_take;
+  logic        table_ready;
+
+  assign capture_ready = !rst && table_ready && entry_count != 2'd2;
+  assign head_data = {5'd0, entry_tags[entry_read], entry[entry_read]};
+
+  // Data in distributed RAM, and the three tags in flops for the slot decision
+  always_ff @(posedge clk) begin
+    if (capture_valid && capture_ready) entry[entry_write] <= capture_data[63:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid && capture_ready) entry_tags[entry_write] <= capture_data[66:64];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_write <= 1'b0;
+      entry_read <= 1'b0;
+      entry_count <= '0;
+    end else begin
+      if (capture_valid && capture_ready) entry_write <= !entry_write;
+      if (head_take) entry_read <= !entry_read;
+      entry_count <= entry_count + 2'(capture_valid && capture_ready) - 2'(head_take);
+    end
+  end
+
+  // Copy of the head entry's valid and tags in flops, so the slot decision starts from them
+  logic [2:0] head_tags;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= entry_count + 2'(capture_valid && capture_ready) - 2'(head_take) != 2'd0;
+      if (head_take) head_tags <= entry_count == 2'd2 ? entry_tags[!entry_read] : capture_data[66:64];
+      else if (entry_count == 2'd0) head_tags <= capture_data[66:64];
+    end
+  end
+
+  // Ring state
+  logic [1:0]  state;
+  logic [15:0] capture_number;
+  logic [20:0] post_words;
+  logic        arm_last;
+  logic [21:0] trigger_span;
+  logic [20:0] written_low;
+  logic [42:0] written_high;
+  logic        low_full;
+  logic        wrapped;
+  logic [20:0] last_address;
+  logic [21:0] remaining;
+  logic        freeze_due;
+  logic        post_full;
+  logic [20:0] oldest;
+  logic [20:0] trigger_address;
+  logic        trigger_valid;
+  logic [20:0] freeze_address;
+  logic        freeze_valid;
+
+  // Write slot
+  logic head_arm;
+  logic head_descriptor;
+  logic head_trigger;
+  logic ring_open;
+  logic write_wanted;
+  logic write_issue;
+  logic read_last;
+  logic trigger;
+  logic freeze;
+
+  assign head_arm = head_valid && head_tags[2];
+  assign head_descriptor = head_tags[0];
+  assign head_trigger = head_tags[1] && head_tags[0];
+  assign ring_open = state == ARMED || state == POST;
+  assign write_wanted = head_valid && !head_tags[2] && ring_open;
+  assign write_issue = write_wanted && !read_last && !arm_last;
+  assign head_take = head_arm || (head_valid && !ring_open) || write_issue;
+  assign trigger = write_issue && state == ARMED && head_trigger;
+  assign freeze = write_issue && state == POST && head_descriptor && freeze_due;
+
+  // Oldest readable address if this write is the trigger record: W + 1 + P + 192 past the end of the
+  // ring, or zero while that stays inside it
+  logic [21:0] trigger_end;
+  logic [20:0] trigger_oldest;
+
+  assign trigger_end = {1'b0, written_low} + trigger_span;
+  assign trigger_oldest = (wrapped || trigger_end[21]) ? trigger_end[20:0] : '0;
+
+  // At most 194, tested on the low byte so that no 22-bit carry chain feeds the freeze
+  function automatic logic at_most_record(logic [21:0] value);
+    return value[21:8] == '0 && value[7:0] <= 8'(LONGEST_RECORD + 1);
+  endfunction
+
+  // R = P + 192 - n is kept in remaining. The freeze is due once this write makes n at least P, that
+  // is while R is at most 193, and every word is readable in a wrapped ring once R reaches zero.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      capture_number <= '0;
+      post_words <= '0;
+      written_low <= '0;
+      written_high <= '0;
+      low_full <= 1'b0;
+      wrapped <= 1'b0;
+      last_address <= '0;
+      remaining <= '0;
+      freeze_due <= 1'b0;
+      post_full <= 1'b0;
+      oldest <= '0;
+      trigger_address <= '0;
+      trigger_valid <= 1'b0;
+      freeze_address <= '0;
+      freeze_valid <= 1'b0;
+    end else if (head_arm) begin
+      state <= ARMED;
+      capture_number <= head_data[47:32];
+      post_words <= (&head_data[20:8] && |head_data[7:6]) ? POST_LIMIT : head_data[20:0];
+      written_low <= '0;
+      written_high <= '0;
+      low_full <= 1'b0;
+      wrapped <= 1'b0;
+      trigger_address <= '0;
+      trigger_valid <= 1'b0;
+      freeze_address <= '0;
+      freeze_valid <= 1'b0;
+    end else if (write_issue) begin
+      written_low <= written_low + 1'b1;
+      low_full <= written_low == 21'h1F_FFFE;
+      if (low_full) begin
+        written_high <= written_high + 1'b1;
+        wrapped <= 1'b1;
+      end
+      last_address <= written_low;
+
+      if (trigger) begin
+        state <= POST;
+        trigger_address <= written_low;
+        trigger_valid <= 1'b1;
+        remaining <= trigger_span - 1'b1;
+        freeze_due <= at_most_record(trigger_span);
+        oldest <= trigger_oldest;
+      end
+
+      if (state == POST) begin
+        if (remaining != '0) remaining <= remaining - 1'b1;
+        freeze_due <= at_most_record(remaining);
+        post_full <= remaining[21:1] == '0;
+      end
+
+      if (freeze) begin
+        state <= FROZEN;
+        freeze_address <= written_low;
+        freeze_valid <= 1'b1;
+        oldest <= '0;
+      end
+    end
+  end
+
+  // P is clamped to 2^21 - 193 at the arm. P + 193 is ready a cycle later, and the arm holds the
+  // write slot for that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) arm_last <= 1'b0;
+    else arm_last <= head_arm;
+    trigger_span <= 22'(post_words) + 22'(LONGEST_RECORD);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) ring_frozen <= 1'b0;
+    else ring_frozen <= (state == FROZEN && !head_arm) || freeze;
+  end
+
+  assign ring_capture_number = capture_number;
+
+  // Write pipeline, data two cycles behind the address as the SRAM takes it
+  logic [20:0] slot_address;
+  logic [63:0] write_word;
+  logic        write_word_valid;
+  logic [71:0] encoded_word;
+  logic        encoded_idle;
+
+  always_ff @(posedge clk) begin
+    write_word <= head_data[63:0];
+    encoded_word <= {encode(write_word), write_word};
+    bus_write_data <= encoded_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_word_valid <= 1'b0;
+      encoded_idle <= 1'b1;
+    end else begin
+      write_word_valid <= write_issue;
+      encoded_idle <= !write_word_valid;
+    end
+  end
+
+  // DQ tristate, one copy per byte lane next to its nine I/O cells. encoded_idle already holds the
+  // inverted value and the reset, so no LUT sits before the copies or the tristate registers. The
+  // copies have no reset because yosys turns a reset on a kept flop into a LUT. They follow
+  // encoded_idle one cycle later, and the I/O cells hold the bus released until then. Each copy needs
+  // a block of its own with keep, or synthesis merges them.
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_lane_tristate
+    (* keep *) always_ff @(posedge clk) bus_dq_tristate[lane] <= encoded_idle;
+  end
+
+  // Page table
+  logic        table_update;
+  logic [10:0] table_page;
+  logic        table_valid;
+  logic [9:0]  table_offset;
+  logic        table_read;
+  logic [15:0] table_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) table_update <= 1'b0;
+    else table_update <= write_issue && (head_descriptor || written_low[9:0] == '0);
+    table_page <= written_low[20:10];
+    table_valid <= head_descriptor;
+    table_offset <= written_low[9:0];
+  end
+
+  sram_page_table page_table (
+    .clk, .rst,
+    .ready        (table_ready),
+    .update       (table_update),
+    .update_page  (table_page),
+    .update_valid (table_valid),
+    .update_offset(table_offset),
+    .read_page    (reg_address[12:2]),
+    .read_entry   (table_entry)
+  );
+
+  // Readout FIFOs
+  logic        request_waiting;
+  logic        request_take;
+  logic [44:0] request_word;
+  logic        request_fifo_up;
+  logic        request_side_up;
+
+  async_fifo #(.WIDTH(45), .DEPTH_LOG2(4)) request_fifo (
+    .write_clk   (host_clk),
+    .write_rst   (host_rst),
+    .write_valid (request_valid),
+    .write_ready (request_ready),
+    .write_data  ({request_capture, request_address, request_count}),
+    .write_active(request_fifo_up),
+    .read_clk    (clk),
+    .read_rst    (rst),
+    .read_valid  (request_waiting),
+    .read_ready  (request_take),
+    .read_data   (request_word),
+    .read_active (request_side_up)
+  );
+
+  logic        output_valid;
+  logic [1:0]  output_status;
+  logic [63:0] output_word;
+  logic        output_up;
+  logic [9:0]  output_used;
+  logic        readout_up;
+
+  sram_readout_fifo #(.WIDTH(66), .DEPTH_LOG2(9)) readout_fifo (
+    .write_clk   (clk),
+    .write_rst   (rst),
+    .write_valid (output_valid),
+    .write_data  ({output_status, output_word}),
+    .write_active(output_up),
+    .write_used  (output_used),
+    .read_clk    (host_clk),
+    .read_rst    (host_rst),
+    .read_valid  (readout_valid),
+    .read_ready  (readout_ready),
+    .read_data   (readout_data),
+    .read_active (readout_up)
+  );
+
+  assign readout_active = request_fifo_up && readout_up;
+
+  // Read slot. A host reset empties the readout FIFO, so we drop the request and the words in flight.
+  logic        request_open;
+  logic        request_load;
+  logic [15:0] read_number;
+  logic [20:0] read_address;
+  logic [20:0] read_address_next;
+  logic [7:0]  read_count;
+  logic [4:0]  in_flight;
+  logic        space;
+  logic        read_go;
+  logic        readable;
+  logic        read_issue;
+  logic        advance;
+
+  assign request_take = !request_open && output_up && request_side_up;
+  assign request_load = request_take && request_waiting;
+
+  // The range check runs a cycle ahead of the slot, for the address in hand and the one after it, on
+  // the state of that cycle. In the slot itself we only have to add the word written in between,
+  // which is the newest and so readable. Any other change of the range (arm, trigger, freeze, R
+  // reaching zero, a new request) holds the slot for a cycle while the check catches up.
+  logic [1:0]  after_first;
+  logic [1:0]  before_last;
+  logic        ordered;
+  logic        whole_ring;
+  logic [1:0]  written_ahead;
+  logic [1:0]  in_window;
+  logic        settle;
+  logic        advance_last;
+  logic        write_last;
+  logic        range_open;
+
+  always_ff @(posedge clk) begin
+    range_open <= (state == POST || state == FROZEN) && read_number == capture_number;
+    whole_ring <= wrapped && (state == FROZEN || post_full);
+    ordered <= oldest <= last_address;
+    after_first[0] <= read_address >= oldest;
+    after_first[1] <= read_address_next >= oldest;
+    before_last[0] <= read_address <= last_address;
+    before_last[1] <= read_address_next <= last_address;
+    written_ahead[0] <= read_address == written_low;
+    written_ahead[1] <= read_address_next == written_low;
+  end
+
+  // The window from the oldest readable word to the last one written may wrap around the ring
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      if (ordered) in_window[index] = after_first[index] && before_last[index];
+      else in_window[index] = after_first[index] || before_last[index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= 1'b1;
+      write_last <= 1'b0;
+    end else begin
+      settle <= head_arm || trigger || freeze || (write_issue && state == POST && remaining == 22'd1)
+                || request_load;
+      write_last <= write_issue;
+    end
+    if (rst || !output_up) advance_last <= 1'b0;
+    else advance_last <= advance;
+  end
+
+  assign readable = range_open && (whole_ring || in_window[advance_last] || (write_last && written_ahead[advance_last]));
+  assign read_go = request_open && space && !settle && output_up;
+  assign read_issue = read_go && readable && !write_wanted;
+  assign advance = read_go && (read_issue || !readable);
+
+  always_ff @(posedge clk) begin
+    if (rst || !output_up) begin
+      request_open <= 1'b0;
+    end else if (request_load) begin
+      request_open <= request_word[7:0] != '0;
+      read_count <= request_word[7:0];
+      read_address <= request_word[28:8];
+      read_address_next <= request_word[28:8] + 1'b1;
+      read_number <= request_word[44:29];
+    end else if (advance) begin
+      read_address <= read_address_next;
+      read_address_next <= read_address_next + 1'b1;
+      read_count <= read_count - 1'b1;
+      if (read_count == 8'd1) request_open <= 1'b0;
+    end
+  end
+
+  // Words in flight are counted from the registered advance and the space flag is registered too, so
+  // the limit leaves room for the three slots that neither has seen yet
+  always_ff @(posedge clk) begin
+    if (rst || !output_up) begin
+      in_flight <= '0;
+      space <= 1'b0;
+    end else begin
+      in_flight <= in_flight + 5'(advance_last) - 5'(output_valid);
+      space <= 11'(output_used) + 11'(in_flight) <= 11'd508;
+    end
+  end
+
+  // SRAM bus registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_ce_n <= 1'b1;
+      bus_we_n <= 1'b1;
+      read_last <= 1'b0;
+    end else begin
+      bus_ce_n <= !(write_issue || read_issue);
+      bus_we_n <= !write_issue;
+      read_last <= read_issue;
+    end
+  end
+
+  // The address is free while sram_ce_n is high, so it needs no enable
+  assign slot_address = write_wanted ? written_low : read_address;
+
+  always_ff @(posedge clk) bus_address <= slot_address;
+
+  // Read pipeline tags: valid, SRAM read made, address
+  logic [TAG_STAGES:1] tag_valid;
+  logic [TAG_STAGES:1] tag_read;
+  logic [20:0]         tag_address [TAG_STAGES+1];
+
+  always_ff @(posedge clk) begin
+    if (rst || !output_up) begin
+      tag_valid <= '0;
+      tag_read <= '0;
+    end else begin
+      tag_valid <= {tag_valid[TAG_STAGES-1:1], advance};
+      tag_read <= {tag_read[TAG_STAGES-1:1], read_issue};
+    end
+    tag_address[1] <= read_address;
+    for (int stage = 2; stage <= TAG_STAGES; stage++) tag_address[stage] <= tag_address[stage - 1];
+  end
+
+  // Output enable while read data is due at the chips
+  always_ff @(posedge clk) begin
+    if (rst) bus_oe_n <= 1'b1;
+    else bus_oe_n <= !(tag_read[SRAM_READ_LATENCY - 2] || tag_read[SRAM_READ_LATENCY - 1]);
+  end
+
+  // Decode: copy, syndrome, correction
+  logic [71:0] read_copy;
+  logic        syndrome_valid;
+  logic        syndrome_read;
+  logic [20:0] syndrome_address;
+  logic [63:0] syndrome_data;
+  logic [7:0]  syndrome;
+  logic [65:0] corrected;
+  logic [20:0] output_address;
+  logic        output_read;
+
+  assign corrected = correct(syndrome_data, syndrome);
+
+  always_ff @(posedge clk) begin
+    read_copy <= bus_read_data;
+    syndrome_address <= tag_address[TAG_STAGES];
+    syndrome_data <= read_copy[63:0];
+    syndrome <= read_copy[71:64] ^ encode(read_copy[63:0]);
+    output_address <= syndrome_address;
+    output_status <= syndrome_read ? corrected[65:64] : STATUS_INVALID;
+    output_word <= syndrome_read ? corrected[63:0] : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !output_up) begin
+      syndrome_valid <= 1'b0;
+      syndrome_read <= 1'b0;
+      output_valid <= 1'b0;
+      output_read <= 1'b0;
+    end else begin
+      syndrome_valid <= tag_valid[TAG_STAGES];
+      syndrome_read <= tag_read[TAG_STAGES];
+      output_valid <= syndrome_valid;
+      output_read <= syndrome_valid && syndrome_read;
+    end
+  end
+
+  // ECC counters and the last error
+  logic [31:0] corrected_count;
+  logic [31:0] uncorrectable_count;
+  logic [31:0] last_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected_count <= '0;
+      uncorrectable_count <= '0;
+      last_error <= '0;
+    end else if (output_read && output_status == STATUS_CORRECTED) begin
+      if (~&corrected_count) corrected_count <= corrected_count + 1'b1;
+      last_error <= {2'b01, 9'd0, output_address};
+    end else if (output_read && output_status == STATUS_UNCORRECTABLE) begin
+      if (~&uncorrectable_count) uncorrectable_count <= uncorrectable_count + 1'b1;
+      last_error <= {2'b10, 9'd0, output_address};
+    end
+  end
+
+  // Register bus: every access answered three cycles after the request, when a page table entry has
+  // come out of its block RAM. Every register is read only, so a write gets ADDRESS as an unmapped
+  // address does.
+  logic [1:0]  reg_pending;
+  logic [1:0]  reg_from_table;
+  logic [1:0]  reg_mapped;
+  logic [31:0] reg_value;
+  logic [31:0] reg_value_late;
+  logic [31:0] written_latched;
+  logic        in_region;
+  logic        register_read;
+
+  assign in_region = reg_address[19:16] == 4'h2 && reg_address[1:0] == 2'd0;
+  assign table_read = reg_request && !reg_write && in_region && reg_address[15:13] == 3'b100;
+  assign register_read = reg_request && !reg_write && in_region && reg_address[15:6] == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_pending <= '0;
+      reg_done <= 1'b0;
+      reg_from_table <= '0;
+      reg_mapped <= '0;
+      reg_value <= '0;
+      reg_value_late <= '0;
+      reg_read_data <= '0;
+      reg_status <= '0;
+      written_latched <= '0;
+    end else begin
+      reg_pending <= {reg_pending[0], reg_request};
+      reg_from_table <= {reg_from_table[0], table_read};
+      reg_mapped <= {reg_mapped[0], table_read || (register_read && reg_address[5:2] <= 4'h8)};
+      reg_value <= '0;
+      if (register_read) begin
+        case (reg_address[5:2])
+          4'h0: reg_value <= {29'd0, trigger_valid, wrapped, state == FROZEN};
+          4'h1: begin
+            reg_value <= {written_high[10:0], written_low};
+            written_latched <= written_high[42:11];
+          end
+          4'h2: reg_value <= written_latched;
+          4'h3: reg_value <= {freeze_valid, 10'd0, freeze_address};
+          4'h4: reg_value <= {trigger_valid, 10'd0, trigger_address};
+          4'h5: reg_value <= corrected_count;
+          4'h6: reg_value <= uncorrectable_count;
+          4'h7: reg_value <= last_error;
+          4'h8: reg_value <= {17'd0, 7'(SRAM_DQ_DELAY), 5'd0, 3'(SRAM_READ_LATENCY)};
+          default: reg_value <= '0;
+        endcase
+      end
+      reg_value_late <= reg_value;
+
+      reg_done <= reg_pending[1];
+      reg_read_data <= reg_mapped[1] ? (reg_from_table[1] ? 32'(table_entry) : reg_value_late) : '0;
+      reg_status <= reg_mapped[1] ? 3'd0 : 3'd4;
+    end
+  end
+
+endmodule

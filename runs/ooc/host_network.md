@@ -1,0 +1,104 @@
+# Host network, out-of-context timing
+
+`host_network` is the RGMII I/O cells (`rgmii_io`) around `host_network_fabric`, which holds the receive MAC and frame FIFO, the header parser, the frame builder and the transmit MAC. The fabric module is the one timed here, because nextpnr refuses the DELAYG and DDR cells out of context (they must connect straight to a top-level port, see `runs/ooc/rx_frontend.md`). Both clocks are held to 167 MHz, a third above their 125 MHz.
+
+```
+FILES="rtl/pkg/pcs_pkg.sv rtl/top/ethernet_pkg.sv rtl/common/synchronizer.sv rtl/common/reset_synchronizer.sv
+  rtl/common/gray_decoder.sv rtl/host/mac_receive.sv rtl/host/mac_frame_fifo.sv rtl/host/ip_receive.sv
+  rtl/host/ip_transmit.sv rtl/host/mac_transmit.sv rtl/host/host_network_fabric.sv"
+SEED=n sh flow/ooc.sh host_network_fabric 167 build/ooc/host_network/seedn $FILES
+SEED=1 sh flow/ooc.sh mdio_master 167 build/ooc/mdio_master rtl/host/mdio_master.sv
+```
+
+The four seeds ran side by side. The committed seed is the script default (1).
+
+## Results
+
+Post-route Fmax in MHz, both clocks constrained at 167 MHz.
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| `host_clk` | 178.32 | 173.79 | 176.09 | 170.18 |
+| `rx_clk` (rgmii_rxc) | 202.31 | 191.42 | 201.98 | 210.35 |
+
+Every clock passes on every seed. The worst host paths are the frame builder's header multiplexer into its RAM write register (seeds 2 to 4) and, on seed 1, the update of the ICMP checksum for the echo reply, a one's-complement add in one cycle. The MDIO master alone reaches 211.77 MHz.
+
+| Resource | `host_network_fabric` | `mdio_master` |
+| --- | --- | --- |
+| LUT4 (yosys) | 1,182 | 56 |
+| CCU2C | 313 | 11 |
+| TRELLIS_DPR16X4 | 3 | 0 |
+| TRELLIS_FF | 1,146 | 64 |
+| TRELLIS_COMB (nextpnr) | 2,000 | |
+| DP16KD | 4 | 0 |
+
+The four block RAMs are the receive frame FIFO (4,096 bytes, two) and the two transmit frame buffers (two). `host_network` with its I/O cells adds 5 DELAYG, 5 IDDRX1F and 6 ODDRX1F and a few LUTs. Counted with the carry cells as two LUTs each, the network side and the MDIO master come to about 1,890 LUTs against the 1,600 derived for them in the specification (MAC 500, ARP, IPv4 and UDP 800, MDIO 100, counters 200). That leaves about 1,110 of the requirement's 3,000 for the protocol, log streamer and bridges, which were derived at 1,400.
+
+The routed delays between the two clocks, which nextpnr does not time, are at most 1.50 ns on every seed (seed 1: 1.13 ns host to rx, 1.26 ns rx to host), inside the 8 ns bound of the crossing list.
+
+## What failed and the fix
+
+The first run reached only 108 to 118 MHz on the host clock. Two paths were at fault. The transmit CRC and the parser took their byte straight from the DP16KD output, whose clock-to-out alone is about 4 ns, and the parser selected header fields by range compares on a binary byte index, each one a carry chain ahead of the flop enables.
+
+```
+Info: Max frequency for clock 'host_clk': 113.73 MHz (FAIL at 167.00 MHz)
+Info:    routing  0.82  5.09 Net u_mac_transmit.memory.0.1_DOB2[1] (55,46) -> (54,42)
+```
+
+Both RAM outputs now go through a fabric register first, and the parser steps a one-hot position through the 42 header bytes. The second run reached 137 to 145 MHz, limited by the frame builder's header multiplexer, which again compared an 11-bit position against ranges, and by the ready signals toward the protocol layer and the parser, which were decoded from two state fields. The header is now a 42-entry byte array read with the position's low six bits, and both ready signals come from their own flops. The receive side's space check was also moved a cycle earlier, leaving one byte of the FIFO spare.
+
+The third run passed on every seed, but with 1 to 3 MHz to spare on the host clock and, after a later change to the length check, 166.11 MHz on the receive clock of seed 4, where the FCS compare drove the RAM write enable of the length header. The header is now written from flops in the two cycles after the frame, which needs a preamble byte ahead of the SFD, and the header fields of the parser and the transmit sequencer's end-of-data compare were taken off the ready path.
+
+| Run | host_clk, seeds 1-4 | rx_clk, seeds 1-4 | LUT4 | CCU2C |
+| --- | --- | --- | --- | --- |
+| First | 113.73, 117.87, 112.26, 113.88 | 170.01, 176.06, 172.15, 162.36 | 1,320 | 470 |
+| Registered RAM outputs, one-hot parser | 141.70, 138.22, 137.04, 145.45 | 191.42, 189.29, 179.47, 198.45 | | |
+| Header array, ready from flops | 170.10, 176.30, 175.47, 172.77 | 198.37, 186.08, 187.02, 186.57 | 1,231 | 310 |
+| Length check a byte ahead | 170.01, 170.65, 177.56, 183.49 | 180.15, 187.51, 196.08, 166.11 (fail) | 1,223 | 313 |
+| Length header from flops, end compare registered | 178.32, 173.79, 176.09, 170.18 | 202.31, 191.42, 201.98, 210.35 | 1,182 | 313 |
+
+Not checked here: the I/O cell timing of `rgmii_io`, which only the full-design run with the pin constraints can time, and hold, which the out-of-context run does not report.
+
+## Timed together with host_protocol
+
+The first full-size run of the whole image (84% of the logic cells) reached only 96.8 and 103.9 MHz on the host clock. Both worst paths crossed from host_protocol into the network side without a register. The protocol's request ready ran through the parser's hold flag, the builder's copy ready and the frame FIFO's prefetch into `fetch_remaining`, about nine LUT levels. On the other seed the same chain began at host_rst, one flop whose route alone took 2.93 ns.
+
+```
+seed 1, 10.33 ns: u_host_protocol.packet_done -> request_ready -> u_ip_receive.request_held logic
+  -> u_ip_transmit.body_icmp logic -> u_frame_fifo.advance -> fetch -> u_frame_fifo.fetch_remaining.DI
+```
+
+The two units had each passed alone but were never placed together, so we now also time them joined. The wrapper instantiates `host_network_fabric` and `host_protocol` as `monitor_top` connects them and drives host_rst and host_power_on_rst from `reset_synchronizer` flops, so the reset routes are timed. It is kept out of the repository. Both clocks are held to 167 MHz, with the four seeds side by side.
+
+The network side changed as follows:
+
+- The parser hands payload and echo bytes out through an output register and a spare behind it. request_ready and copy_ready now only load flops, and the FIFO's byte_ready comes from registered state flags and the spare.
+- The FIFO decides a fetch from a flag for the bytes still to fetch instead of an 11-bit compare.
+- The builder's local grant is a flop, and a job's fields are loaded one cycle after the choice. The header byte is selected in two registered steps (eight bytes, then six groups), and the end of the body comes from response_last or a precomputed count.
+- host_rst drives only the gates of request_valid and response_ready, which keep the ports quiet from the first reset cycle, and four local copies (parser, builder and transmitter, FIFO read side, counters). Each copy is one cycle late. The processes carry `(* keep *)`, because yosys merges identical flops otherwise.
+- The parser registers its ARP type compare, which is first needed eight bytes after the type.
+
+The builder now spends three more cycles on each frame (LOAD and two PREPARE). It still fills a frame well ahead of the MAC, which adds 66 bytes of overhead on the line, and the testbench's back-to-back responses at line rate still pass.
+
+| Run | host_clk, seeds 1-4 (MHz) | Worst path |
+| --- | --- | --- |
+| Joined, before | 160.98, 159.39, 148.41, 150.26 (all fail) | protocol store write multiplexer |
+| Parser output register and spare, FIFO fetch flag, reset copies | 161.37, 154.75, 151.91, 155.81 (all fail) | combinational grant into the parser state, host_rst into the builder's body flags |
+| Registered grant, fields loaded in LOAD, body end precomputed | 128.34, 149.61, 152.04, 146.39 (all fail) | host_rst through the builder's response ready into the store's sender |
+| Store output register and spare, parser flags from the state directly | 174.92, 169.66, 160.88 (fail), 169.00 | builder header multiplexer, 42 bytes in one step |
+| Two-step header select, ARP type registered, protocol header words formed ahead | 175.35, 167.20, 177.90, 167.59 | host register read multiplexer, store job ready |
+| Reset copies kept apart, bridge copies | 167.50, 173.67, 168.61, 176.40 | access status into the answer count, store slot base |
+| One-hot host register read, last-word flag | 168.66, 170.36, 168.75, 171.29 | host_rst through the readout ready gate into the executor |
+| Access status flag, store slot base registered, job ready without reset | 180.15, 175.47, 168.27, 175.72 | block RAM clock-to-out into the fabric registers |
+| Readout take without the reset gate (final) | 174.16, 179.79, 174.92, 171.59 | ICMP checksum add in the parser (seeds 1, 2), slot-in-use into the executor (seed 3, five LUTs), IPv4 length check (seed 4) |
+| Slot-in-use as two compares (dropped) | 176.77, 173.97, 172.27, 163.99 (fail) | store state into its read address |
+| `host_network_fabric` alone, final | 179.69, 184.81, 179.31, 174.52 | |
+
+In the final joined run every host path that crosses between the two units starts at a flop and passes the reset gate and two or three more LUT levels. Every worst path now lies inside one unit. The receive clock reached 175.90 to 197.47 MHz joined and 191.24 to 206.65 MHz alone, and the routed delays between the two clocks are at most 1.96 ns. The joined netlist grew from 3,771 to 3,793 LUT4 and from 3,802 to 4,019 flip-flops, with 696 CCU2C. The fabric alone has 1,235 LUT4, 316 CCU2C and 1,238 flip-flops.
+
+```
+Info: Max frequency for clock 'host_clk': 171.59 MHz (PASS at 167.00 MHz)
+Info: 1.85 ns logic, 3.97 ns routing
+```
+
+The last change in the table made seed 4 worse through placement alone and was taken back, so the final RTL is the run before it. Not checked here: the full-size run with the new RTL, which has to confirm that the host clock now closes on the device, and hold.

@@ -1,0 +1,129 @@
+# host_protocol out of context
+
+The unit takes one request at a time from the network. A two-byte buffer feeds the header into the
+executor, which classifies the request in three registered steps (differences, sequence lookup,
+decision), waits until the slot it will write has left the sender, and then executes. Responses are
+built whole in a 2,048 x 64 block RAM of ten 192-word slots (eight for the window, one for the log
+stream packet and one scratch slot for answers that are not stored), and a sender plays a slot out
+while the executor works on the next request. Host registers take three cycles, and the three
+register bridges answer through a registered multiplexer.
+
+## Command
+
+Each seed was run from the repository root as
+
+    SEED=1 sh flow/ooc.sh host_protocol 167 build/hostproto/ooc_v_s1 rtl/common/synchronizer.sv \
+      rtl/common/gray_decoder.sv rtl/host/register_bridge.sv rtl/host/host_registers.sv \
+      rtl/host/response_store.sv rtl/host/host_protocol.sv
+
+with yosys 0.69 and nextpnr-ecp5 0.11.1, the four seeds side by side. Only the second Fmax line of
+each log, after routing, counts.
+
+## Results
+
+Every seed meets 167 MHz after routing.
+
+| Seed | host_clk Fmax (MHz) | Slack at 167 MHz (ns) |
+| --- | --- | --- |
+| 1 | 169.23 | 0.08 |
+| 2 | 179.79 | 0.43 |
+| 3 | 176.09 | 0.31 |
+| 4 | 175.53 | 0.29 |
+
+The worst path on seed 1 runs from the registered host register offset through the read
+multiplexer of the lower half of the region. It is mostly routing:
+
+    Info:   clk-to-q  0.40  0.40 Source u_registers.decode_offset_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  5.91 Source u_registers.pending_low_TRELLIS_FF_Q_27.DI
+    Info: 1.48 ns logic, 4.43 ns routing
+    Info: Max frequency for clock 'host_clk': 169.23 MHz (PASS at 167.00 MHz)
+
+The other clocks in the run carry only the far halves of the bridges (the core clock reached 350
+to 420 MHz in every run). nextpnr reports the delays between clocks without timing them:
+
+    Info: Max delay posedge core_clk -> posedge host_clk: 1.78 ns
+    Info: Max delay posedge osc_clk  -> posedge host_clk: 1.71 ns
+    Info: Max delay posedge sram_clk -> posedge host_clk: 1.73 ns
+
+## Utilization
+
+The flat run has 2,535 LUT4, 379 CCU2C, 2,652 flip-flops, 8 DP16KD and no multiplier. Counting each
+carry cell as two LUTs that is about 3,290 LUTs, above the 3,000 that the requirements table gives
+the RGMII host port and the register bus together, before the MAC, ARP and IP layers are counted.
+The 8 block RAMs leave 12 of the 20 for the rest of the port. The block figures come from
+`synth_ecp5 -nowidelut -noflatten` on the same files read with `read_slang --keep-hierarchy`.
+
+| Block | Module | LUT4 | CCU2C | FF | DP16KD |
+| --- | --- | --- | --- | --- | --- |
+| Executor, header, session and window state | `host_protocol` | 1,542 | 233 | 1,142 | 0 |
+| Host region, log indices, MDIO, counters | `host_registers` | 592 | 116 | 528 | 0 |
+| Response RAM and sender | `response_store` | 146 | 18 | 465 | 8 |
+| Bridge to core, sram and osc (each) | `register_bridge` | 60 | 4 | 144 | 0 |
+| Timebase synchronizer and Gray decoder | `synchronizer`, `gray_decoder` | 71 | 0 | 64 | 0 |
+| Total | | 2,531 | 379 | 2,631 | 8 |
+
+The per-block figures are from the build before the request buffer, which added 4 LUT4 and 21
+flip-flops to the flat count. The largest single items are the 64-bit store write multiplexer (five
+sources), the 128-bit header, the 32-bit session, sequence and index arithmetic and the 25-register
+read multiplexer. We did not try to bring the unit under its share.
+
+## Changes that decided the design
+
+The first complete build missed by a third, and every step after it took a specific path off the
+critical list. The product `slot x 192` in the slot base had been inferred as a MULT18X18D, which the
+requirements table does not allow, so the base is now a table of ten constants, and the bases are
+multiples of 64 so that a header word address is an OR.
+
+| Build | LUT4 | CCU2C | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| First complete | 2,609 | 543 | 111.82 | not run | not run | not run | store word select into the RAM write address |
+| Narrow spans, staged store writes | 2,516 | 385 | 121.76 | not run | not run | not run | slot product in a MULT18X18D |
+| Slot base table, running store pointers | 2,595 | 370 | 132.43 | not run | not run | not run | slot-in-use check into the execute enables |
+| Slot wait stage, three-cycle host registers, registered starts | 2,572 | 370 | 140.21 | not run | not run | not run | stream decision into the request source enables |
+| Registered stream decision, precomputed checks and lengths, registered answers | 2,511 | 375 | 157.11 | 152.25 | 138.08 | not run | next-state decode of the executor |
+| Executor recoded one-hot | 2,500 | 375 | 168.80 | 147.45 | 143.25 | not run | request ready into the header enables |
+| Flags for the sequence and opcode checks, RAM hold register | 2,516 | 379 | 164.37 | 176.90 | 169.23 | 178.76 | request ready into the next state |
+| Two-byte request buffer (final) | 2,535 | 379 | 169.23 | 179.79 | 176.09 | 175.53 | host register read multiplexer |
+
+The executor only became an FSM that yosys recodes one-hot once the slot wait stage chose its next
+state from a flag instead of a stored state value. The request buffer makes the ready output a flop.
+It takes no byte of the next packet before the executor is back in IDLE, so the source address,
+port and length at the port always belong to the bytes held.
+
+## Simulation and what was not checked
+
+The unit testbench `tb/unit/host_protocol` (`make unit-host-protocol`) passed 658 checks with none
+failing on the final RTL, and its copy with the expected IDENTITY value spoiled failed, as it must.
+Faults planted in copies of the RTL were caught: a window of four instead of eight, an open
+accepted without the open number, a WRITE that goes on past a failing register, a release that
+ignores the generation, a session error dropped without an answer, capture statuses in the wrong
+order within their byte, and a 5-word record read as 4 words in the stream (the last only after the
+stream case was given a record across the end of a full packet). A bridge that never looks at the
+destination reset went unnoticed, because the far half answers DOMAIN_RESET itself while its domain
+is in reset. The check on the host side matters only when the far clock stops during the reset,
+which the testbench does not do.
+
+Hold was not checked, because the log of this flow has no hold analysis. The bridges' far halves
+were placed with the unit, so their routed crossing delays say little about the full design. The
+readout share at the log's maximum rate (462 Mb/s) was not measured, since the testbench has no
+network model of the wire time.
+
+## Timed together with the network
+
+The first full-size run of the whole image reached 96.8 and 103.9 MHz on the host clock, with the worst paths crossing from this unit into the network side (see `runs/ooc/host_network.md`). We now time the unit joined with `host_network_fabric` in a wrapper that connects them as `monitor_top` does, with host_rst from a synchronizer flop, at 167 MHz on four seeds. Before the changes the joined run failed on every seed (160.98, 159.39, 148.41 and 150.26 MHz), and its worst path on seed 1 was the store write multiplexer.
+
+On this side, every port of the two streams now comes from flops through at most one LUT, the one that carries the reset gate:
+
+- request_ready is the buffer's room gated with host_rst, and the executor takes a byte on request_valid and the room alone. The source fields are loaded a cycle after each take, which the network allows, since it starts on the next header only after the last byte has gone.
+- The response store sends through an output register and a spare, so response_ready only loads flops. Valid and last come from flops, the replay flag is folded into the buffer as the second word is loaded, and a new job starts only once both registers are empty, which keeps the fields at the port until the last byte.
+- host_rst drives only the port gates and local copies for the executor, the host registers, the store and each bridge. A bridge issues only while neither its reset nor host_rst is asserted.
+
+Inside the unit, the FINISH header words are formed a cycle ahead, the copy counters are loaded in every CHECK, the host register read is an AND-OR on a one-hot select, and the access status, the last-word compare and the store's slot base are registered flags or values. The executor counts readout words without the reset gate.
+
+| Run | host_clk, seeds 1-4 (MHz) | Worst path |
+| --- | --- | --- |
+| Joined, before | 160.98, 159.39, 148.41, 150.26 (all fail) | store write multiplexer |
+| Joined, final | 174.16, 179.79, 174.92, 171.59 | network checksum and length checks, slot-in-use into the executor here (seed 3, five LUTs) |
+| `host_protocol` alone, final | 168.58, 180.83, 187.37, 179.50 | access done into the answer status enable (seed 1) |
+
+Alone the unit has 2,581 LUT4, 384 CCU2C and 2,777 flip-flops, against 2,535, 379 and 2,652 before. The unit testbench passes 658 checks with none failing, and its spoiled copy fails as before. Not checked here: the full-size run with the new RTL, and hold.

@@ -1,0 +1,104 @@
+# SRAM controller, out-of-context timing
+
+`sram_controller` is the fabric module `sram_controller_fabric` and the I/O cells in `sram_io`. The fabric module is the one timed here, because nextpnr refuses the I/O primitives out of context (see `rx_frontend.md`). It holds the capture input, the ring state and slot decision, the write and read pipelines with SECDED, the page table, the SRAM region registers, the request FIFO (host to sram) and the readout FIFO (sram to host).
+
+## Method
+
+`flow/ooc.sh` uses one `--freq` for every clock, so the run is made at 200 MHz, the target for the sram clock (150 MHz in use). The host side of the two FIFOs (`host_clk`, 125 MHz in use) is read against its own target of 167 MHz.
+
+```
+SEED=n sh flow/ooc.sh sram_controller_fabric 200 build/sram/ooc/k$n \
+  rtl/common/synchronizer.sv rtl/common/reset_synchronizer.sv rtl/common/gray_encoder.sv \
+  rtl/common/gray_decoder.sv rtl/common/async_fifo.sv rtl/sram/secded_pkg.sv \
+  rtl/sram/sram_page_table.sv rtl/sram/sram_readout_fifo.sv rtl/sram/sram_controller_fabric.sv
+```
+
+Seeds 1 to 4 were run side by side with yosys 0.69 and nextpnr-ecp5 0.11.1. Only the second Fmax line of the script, after routing, counts.
+
+## Results
+
+Post-route Fmax in MHz, before and after the I/O drive change below.
+
+| Clock | Needed | Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- | --- |
+| `clk` (sram) | 200 | before | 199.72 | 194.97 | 197.24 | 198.33 |
+| `clk` (sram) | 200 | after | 198.53 | 198.57 | 202.14 | 198.33 |
+| `host_clk` | 167 | before | 192.12 | 189.75 | 188.89 | 191.39 |
+| `host_clk` | 167 | after | 192.23 | 185.08 | 186.36 | 195.24 |
+
+The host side passes on every seed. The sram clock passes on seed 3 only and misses by 0.7% to 0.8% on the others, with at least 30% to spare at its 150 MHz in use. Every seed is now limited by the same path, the page table's block RAM into the plain register behind it:
+
+```
+Info:   clk-to-q  4.26  4.26 Source page_table.memory_low.0.0.DOB5
+Info:    routing  0.77  5.04 Net page_table.stored[5] (69,46) -> (69,47)
+Info: 4.26 ns logic, 0.77 ns routing
+```
+
+An inferred DP16KD has no output register, so its data leaves 4.26 ns after the clock. The register sits in the next tile on seed 1 and the route still takes 0.77 ns, so no placement meets 5 ns reliably. A second plain register behind the first (an extra cycle on the register bus) was tried and gave routes of 0.75 to 0.92 ns, no better, so it was taken out again. A scratch DP16KD instantiated with `REGMODE_B("OUTREG")` shows a clock to output of 0.72 ns, but yosys 0.69 does not infer the output register (its DP16KD rules have no such option) and the project infers its block RAMs.
+
+The crossings, which nextpnr does not time, had these routed delays on seed 1:
+
+```
+Info: Max delay posedge clk      -> posedge host_clk: 1.16 ns
+Info: Max delay posedge host_clk -> posedge clk     : 1.19 ns
+```
+
+Utilization is the same on every seed.
+
+| Resource | Before | After |
+| --- | --- | --- |
+| LUT4 (yosys) | 970 | 972 |
+| CCU2C | 244 | 230 |
+| TRELLIS_DPR16X4 | 28 | 28 |
+| TRELLIS_FF | 1,534 | 1,541 |
+| TRELLIS_COMB (nextpnr) | 1,736 | 1,710 |
+| DP16KD | 4 | 4 |
+
+Against the requirement's 1,500 LUTs and 8 block RAMs for the SRAM controller with ECC, that is 972 LUT4, or 1,432 once a carry cell is counted as two LUTs, and 4 DP16KD. The block RAMs are the readout FIFO (512 x 66, two DP16KD) and the page table (2,048 x 9 and 2,048 x 2, one each). The distributed RAM is the request FIFO (16 x 45, 12 cells) and the two capture input entries (16 cells). The whole `sram_controller` with `sram_io`, synthesized with the I/O cell models as in `flow/synth.sh`, adds 72 DELAYG, two ODDRX1F, the flops in the I/O cells and eleven reset copies.
+
+## I/O cell drive
+
+Two full-size runs reached only 137.3 and 132.4 MHz on the sram clock. On both, the worst path was the DQ output enable, one flop and one LUT4 (the inversion into the active-low tristate) driving the tristate registers of all 72 DQ cells, which sit in banks 6 and 3 on opposite sides of the die:
+
+```
+7.28 ns: fabric.bus_write_drive -> route 3.97 ns -> bus_write_drive_LUT4 -> route 2.63 ns -> io.gen_dq[35].pad$IOL.TSDATA0
+```
+
+The fabric now ends the write pipeline in `encoded_idle`, which already holds the inverted value and takes the reset, and copies it into one flop per byte lane (nine DQ cells each, four lanes to a chip). The copies feed the tristate registers with nothing between, so each can be placed next to its own lane. Each copy is an `always_ff` of its own with `(* keep *)`, because yosys merged copies that shared a block or had keep only on the signal, and it turned a reset on a kept copy into a LUT, so the copies have no reset of their own. The bus timing is unchanged, and the unit testbench checks that the eight lanes always agree. The I/O cell resets went from one copy per bank (73 and 73 loads) to one per byte lane, one per chip for `sram_oe_n` and `sram_zz`, and one for address and control.
+
+A walk of the synthesized `sram_controller` netlist from each I/O register back to its source gives:
+
+| I/O registers | Count | Before | After |
+| --- | --- | --- | --- |
+| DQ tristate | 72 | flop, LUT4 with 72 loads | `encoded_idle` flop, lane copy flop with 9 loads, no LUT |
+| DQ write data | 72 | flop with 1 load, no LUT | unchanged |
+| Address | 21 | flop with 1 load, no LUT | unchanged |
+| `sram_ce_n`, `sram_we_n`, `sram_oe_n` | 3 | flop with 1 load, no LUT | unchanged |
+
+`sram_adv_ld` and `sram_zz` are constant zero, so yosys removes their registers and ties the pins.
+
+## What failed and the fixes
+
+The first run reached 128 MHz. Its worst path ran from the capture word's tags through the write slot and the readable-range check to the read slot and the enable of the SRAM address register, six LUTs with about 1 ns of routing each. We took the range check a cycle ahead of the slot, for the address in hand and the next one, and correct it in the slot only for the word written in between (the newest, so readable). Any other change of the range holds the slot for one cycle. The address register lost its enable, since the address is free while `sram_ce_n` is high.
+
+The next limits were the clamp and sum of P + 193 at an arm (now clamped by a bit test at the arm and summed a cycle later, with the arm holding the write slot for that cycle), the readout and page table block RAMs, whose slow output fed logic (each now feeds a plain register), the fanout of the capture input's take into a 72-bit skid register (now two entries written only from the capture side, with the head's valid and tags copied into flops), and the comparators of the range check together with their combination (only the comparators are in the cycle ahead now). A page table read that meets an update of the same entry is answered from the written value two cycles later, away from the block RAM output, and the words in flight to the readout FIFO are counted a cycle after the slot.
+
+With the lane copies in place, seed 2 was limited once by the freeze compare, R against 194 as a 22-bit carry chain into `freeze_due` (5.07 ns). That compare now tests the upper 14 bits for zero and the low byte alone, which is the same function.
+
+| Step | Worst sram path after it | Fmax, seed 1 (MHz) |
+| --- | --- | --- |
+| First version | tags to the slot decision to the address enable | 128.35 |
+| Range check a cycle ahead, address without enable | clamp and sum of P + 193 at the arm | 167.87 |
+| P + 193 a cycle after the arm | page table block RAM into the register multiplexer | 165.43 |
+| Plain registers behind both block RAMs | clamp of P in the sum | 167.90 |
+| P clamped at the arm by a bit test | take of the capture input to its 72-bit register | 173.76 |
+| Two capture entries written from the capture side | range comparators with their combination | 181.65 |
+| Comparators alone in the cycle ahead, page table as 2,048 x 9 and 2,048 x 2 | read slot to the read address enables | 180.44 |
+| Tags in flops, readout space counted a cycle later | page table block RAM through its collision bypass | 183.32 |
+| Collision answered two cycles later | capture head to the write slot | 185.32 |
+| Head valid and tags copied into flops | page table block RAM to a flop | 199.72 |
+| Tristate copies per byte lane, freeze compare on the low byte | page table block RAM to a flop | 198.53 |
+
+## Not checked
+
+The I/O cells of `sram_io` and the paths from them into the fabric are timed only in the full-size place and route, where the SRAM registers must be packed into the I/O cells. No full-size place and route has been made with the lane copies yet. A whole-design synthesis with `flow/synth.sh` gives the same structure as the table above inside `u_sram_controller`. The page table limit stays open until its DP16KD can use the output register.
