@@ -162,9 +162,10 @@ def plan_host(allocator):
 def plan_management(allocator):
     group = "Oscillator, front-end management, trigger and LEDs, bank 0"
     pins = sorted(allocator.bank(0), key=lambda pin: -pin["col"] * 2 - (pin["pio"] == "A"))
-    oscillator = [pin for pin in pins if pin["function"] == "PCLKT0_0"]
+    # The upper-left PLL's own input pin feeds the PLL without fabric routing
+    oscillator = [pin for pin in pins if pin["function"] == "ULC_GPLL1T_IN"]
     if not oscillator:
-        raise PlanError("bank 0 has no PCLKT0_0 for the oscillator")
+        raise PlanError("bank 0 has no ULC_GPLL1T_IN for the oscillator")
     allocator.take("osc_in", oscillator[0], "LVCMOS25", group=group)
 
     # Leave the oscillator's complement pin unused so nothing toggles beside the reference clock
