@@ -104,11 +104,14 @@ def load_netlist(path, top):
             nets[label].add(bit)
             nets[name].add(bit)
     clocks = set()
+    buffers = {}
     for cell in module["cells"].values():
         for pin, bits in cell["connections"].items():
             if pin in CLOCK_PINS and cell.get("port_directions", {}).get(pin) == "input":
                 clocks.update(bit for bit in bits if isinstance(bit, int))
-    return list(port_bits), nets, clocks, port_bits
+        if cell["type"] == "DCCA":
+            buffers[cell["connections"]["CLKO"][0]] = cell["connections"]["CLKI"][0]
+    return list(port_bits), nets, clocks, port_bits, buffers
 
 
 def check(args):
@@ -123,7 +126,7 @@ def check(args):
         frequency += more_frequency
         banks.update(more_banks)
     sites = load_sites(args.database)
-    ports, nets, clocks, port_bits = load_netlist(args.netlist, args.top)
+    ports, nets, clocks, port_bits, buffers = load_netlist(args.netlist, args.top)
 
     # Every port placed once with an I/O standard
     for port in ports:
@@ -214,6 +217,8 @@ def check(args):
             errors.append("FREQUENCY NET %s is not a net of the netlist" % name)
         else:
             constrained.update(nets[name])
+    # A clock buffer passes its input's constraint on, as nextpnr does
+    constrained.update(output for output, source in buffers.items() if source in constrained)
     for bit in sorted(clocks - constrained):
         names = sorted(name for name, bits in nets.items() if bits == {bit})
         errors.append("clock net %s has no FREQUENCY" % (names[0] if names else "bit %d" % bit))

@@ -8,25 +8,36 @@ import sys
 from pathlib import Path
 
 # Crossings of the specification: source clock, destination clock, mechanism
+OSC = r"(osc_clk|osc_in\$TRELLIS_IO_IN)"
+RGMII = r"rgmii_rxc\$TRELLIS_IO_IN"
+SCLK = r"gen_direction\[(\d)\]\.u_rx\.sclk"
 CROSSINGS = [
-    (r"gen_direction\[(\d)\]\.u_rx\.sclk", r"core_clk", "decision FIFO Gray pointers, reset handshake"),
-    (r"core_clk", r"gen_direction\[(\d)\]\.u_rx\.sclk", "Gray timebase, reset handshake"),
-    (r"rx_clock_p\[(\d)\]\$TRELLIS_IO_IN", r"osc_in\$TRELLIS_IO_IN", "clock monitor divider, two-flop synchronizer"),
-    (r"osc_in\$TRELLIS_IO_IN", r"gen_direction\[(\d)\]\.u_rx\.sclk", "receive reset sequence"),
-    (r"osc_in\$TRELLIS_IO_IN", r"(core|sram|host)_clk", "reset synchronizers"),
-    (r"osc_in\$TRELLIS_IO_IN", r"<async>", "ECLKSYNCB stop, CLKDIVF reset"),
-    (r"core_clk", r"host_clk", "snapshot handshake, reset level synchronizer"),
-    (r"host_clk", r"core_clk", "snapshot request toggle"),
-    (r"host_clk", r"rgmii_rxc\$TRELLIS_IO_IN", "receive reset synchronizer"),
-    (r"rgmii_rxc\$TRELLIS_IO_IN", r"host_clk", "Gray frame counters"),
-    (r"<async>", r"(core|host)_clk", "pin synchronizers"),
-    (r"core_clk", r"<async>", "LED outputs"),
+    (SCLK, r"core_clk", "decision FIFO Gray pointers, reset handshake"),
+    (r"core_clk", SCLK, "Gray timebase, reset handshake"),
+    (r"rx_clock_p\[(\d)\]\$TRELLIS_IO_IN", OSC, "clock monitor divider, two-flop synchronizer"),
+    (OSC, SCLK, "receive reset sequence"),
+    (OSC, r"(core|sram|host)_clk", "reset synchronizers, reset toggles, register bridge acknowledge"),
+    (r"(core|sram|host)_clk", OSC, "DELAYF requests, register bridge request, reset levels"),
+    (OSC, r"<async>", "ECLKSYNCB stop, CLKDIVF reset, pins"),
+    (OSC, RGMII, "receive reset synchronizer"),
+    (RGMII, OSC, "clock monitor divider"),
+    (r"core_clk", r"host_clk", "log ring Gray write index, generation, Gray timebase, register bridge"),
+    (r"host_clk", r"core_clk", "log release follower, register bridge"),
+    (r"core_clk", r"sram_clk", "capture FIFO Gray write pointer and data, reset handshake"),
+    (r"sram_clk", r"core_clk", "capture FIFO Gray read pointer, ring state, reset handshake"),
+    (r"sram_clk", r"host_clk", "readout FIFO, request FIFO read pointer, register bridge"),
+    (r"host_clk", r"sram_clk", "request FIFO, readout FIFO read pointer, register bridge"),
+    (r"host_clk", RGMII, "receive frame FIFO read pointer, reset synchronizer"),
+    (RGMII, r"host_clk", "receive frame FIFO Gray counters and data"),
+    (r"<async>", r"(core|host|sram)_clk", "pin synchronizers"),
+    (r"<async>", OSC, "alarm and PHY interrupt synchronizers"),
+    (r"(core|host|sram)_clk", r"<async>", "pins"),
 ]
 
 
 def clock_name(endpoint):
     name = endpoint.replace("posedge ", "").replace("negedge ", "")
-    return name.replace("$glbnet$", "")
+    return name.replace("$glbnet$", "").replace("$earlynet$", "")
 
 
 def check(report_path):

@@ -2,6 +2,7 @@
 """Draw, apply and run planted faults against copies of the tree."""
 
 import argparse
+import concurrent.futures
 import random
 import re
 import shutil
@@ -117,36 +118,44 @@ def copy_tree(destination):
             shutil.copy2(ROOT / name, target)
 
 
+def run_one(args, fault):
+    work = Path(tempfile.mkdtemp(prefix=f"fault-{fault['id']}-", dir=args.workdir))
+    copy_tree(work)
+    if args.seed_build:
+        # Stages redo their work only when their inputs' content changes, so an untouched
+        # netlist is reused and a fault in its sources still forces a new one.
+        seed = Path(args.seed_build).resolve()
+        target = work / "build" / seed.relative_to(ROOT / "build")
+        shutil.copytree(seed, target)
+    changed = apply(work, fault)
+    lines = [f"{fault['id']}: {fault['file']}: {changed}"]
+    try:
+        result = subprocess.run(["make", "-C", str(work), fault["check"]],
+                                capture_output=True, text=True, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        lines.append(f"{fault['id']}: MISSED, make {fault['check']} timed out")
+        return fault["id"], False, lines
+    (work / "fault.log").write_text(result.stdout + result.stderr)
+    caught = result.returncode != 0
+    lines.append(f"{fault['id']}: {'caught' if caught else 'MISSED'} by make {fault['check']}")
+    if caught and not args.keep:
+        shutil.rmtree(work, ignore_errors=True)
+    return fault["id"], caught, lines
+
+
 def run(args):
     faults = [f for f in load_table() if not args.only or f["id"] in args.only]
     if not faults:
         raise SystemExit("no faults in the table")
-    missed = []
+    # Every row is located before any copy is made, so a stale row fails at once
     for fault in faults:
-        work = Path(tempfile.mkdtemp(prefix=f"fault-{fault['id']}-", dir=args.workdir))
-        copy_tree(work)
-        if args.seed_build:
-            # Stages redo their work only when their inputs' content changes, so an untouched
-            # netlist is reused and a fault in its sources still forces a new one.
-            seed = Path(args.seed_build).resolve()
-            target = work / "build" / seed.relative_to(ROOT / "build")
-            shutil.copytree(seed, target)
-        changed = apply(work, fault)
-        print(f"{fault['id']}: {fault['file']}: {changed}", flush=True)
-        try:
-            result = subprocess.run(["make", "-C", str(work), fault["check"]],
-                                    capture_output=True, text=True, timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            print(f"{fault['id']}: MISSED, make {fault['check']} timed out", flush=True)
-            missed.append(fault["id"])
-            continue
-        (work / "fault.log").write_text(result.stdout + result.stderr)
-        caught = result.returncode != 0
-        print(f"{fault['id']}: {'caught' if caught else 'MISSED'} by make {fault['check']}", flush=True)
-        if not caught:
-            missed.append(fault["id"])
-        if caught and not args.keep:
-            shutil.rmtree(work, ignore_errors=True)
+        locate(ROOT, fault)
+    missed = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for fault_id, caught, lines in pool.map(lambda fault: run_one(args, fault), faults):
+            print("\n".join(lines), flush=True)
+            if not caught:
+                missed.append(fault_id)
     print(f"{len(faults) - len(missed)} caught, {len(missed)} missed")
     return 1 if missed else 0
 
@@ -163,6 +172,7 @@ def main():
     run_parser.add_argument("--workdir", default=None)
     run_parser.add_argument("--timeout", type=int, default=1800)
     run_parser.add_argument("--keep", action="store_true")
+    run_parser.add_argument("--jobs", type=int, default=1, help="faults run side by side")
     run_parser.add_argument("--seed-build", help="build folder to copy into each copy, e.g. build/top/synth")
     args = parser.parse_args()
     if args.command == "draw":

@@ -18,6 +18,18 @@ MINIMUM_CELLS = {
     "u_slice.u_result": 450,
 }
 DIRECTIONS = 4
+# Shared units, about half the cells of the first whole-image netlist (runs/2026-12-21-full-3)
+SHARED_MINIMUM_CELLS = {
+    "u_event_log": 2400,
+    "u_capture": 1600,
+    "u_sram_controller": 1500,
+    "u_core_registers": 3500,
+    "u_osc_registers": 400,
+    "u_host_network": 1100,
+    "u_host_protocol": 2800,
+    "u_mdio": 50,
+    "u_clock_reset": 270,
+}
 
 
 def main():
@@ -31,12 +43,14 @@ def main():
         print(f"synth_check: no module {args.top} in {args.netlist}")
         return 1
     counts = collections.Counter()
+    shared = collections.Counter()
     pattern = re.compile(r"gen_direction\[(\d)\]\.(u_rx|u_slice\.u_\w+)")
     for name, cell in modules[args.top]["cells"].items():
         hierarchy = cell.get("attributes", {}).get("hdlname", name).replace(" ", ".")
         match = pattern.match(hierarchy)
         if match:
             counts[(int(match.group(1)), match.group(2))] += 1
+        shared[hierarchy.split(".")[0]] += 1
     problems = 0
     for direction in range(DIRECTIONS):
         for unit, minimum in MINIMUM_CELLS.items():
@@ -44,11 +58,18 @@ def main():
             if found < minimum:
                 print(f"synth_check: direction {direction} {unit} has {found} cells, at least {minimum} expected")
                 problems += 1
-    total = sum(counts.values())
+    for unit, minimum in SHARED_MINIMUM_CELLS.items():
+        if shared[unit] < minimum:
+            print(f"synth_check: {unit} has {shared[unit]} cells, at least {minimum} expected")
+            problems += 1
+    total = sum(counts.values()) + sum(shared[unit] for unit in SHARED_MINIMUM_CELLS)
     if problems:
         print(f"synth_check: FAIL, {problems} units short")
         return 1
-    print(f"synth_check: {DIRECTIONS} directions x {len(MINIMUM_CELLS)} units present, {total} cells")
+    print(f"synth_check: {DIRECTIONS} directions x {len(MINIMUM_CELLS)} units and {len(SHARED_MINIMUM_CELLS)} shared "
+          f"units present, {total} cells")
+    for unit in SHARED_MINIMUM_CELLS:
+        print(f"synth_check: {unit} {shared[unit]} cells")
     return 0
 
 

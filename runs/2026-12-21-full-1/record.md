@@ -141,3 +141,8 @@ sram_rst register reached all 100 SRAM I/O cells on three sides. There is now on
 - Neither the bitstreams nor the netlist were simulated here.
 
 ![Placement, seed 1](placement-seed1.png)
+
+## Correction
+
+As in `runs/2026-12-21-full-2`, the core, host and osc clock nets were promoted to globals and left without a
+route, which nextpnr 0.11.1 did not report. See `runs/2026-12-21-full-3/record.md`.

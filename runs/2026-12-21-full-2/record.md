@@ -72,3 +72,11 @@ The full list for the four seeds is in `crossings.txt`, and the tables of `pnr-s
 Hold time is not analysed by nextpnr-ecp5. Capture at the pins (LVDS on the edge clocks, SRAM DQ and RGMII) is not
 timed by this flow. The event log, capture, SRAM controller and host port are not built, so their crossings (core to
 sram, sram to host) do not appear yet.
+
+## Correction
+
+A later check of the routed designs (`runs/hold/record.md`) found that the core, host and osc clock nets of this
+run were promoted to globals but never routed, on all four seeds. nextpnr 0.11.1 left them without a route and
+printed no error, so the clock figures above assume no clock delay on those three clocks, and the four bitstreams
+would not work. The cause and the fix are in `runs/2026-12-21-full-3/record.md`. The crossing bounds above are
+affected in the same way.
