@@ -1,0 +1,1 @@
+"""Lab PC client of the backbone PCS monitor's UDP command protocol."""

@@ -1,0 +1,172 @@
+"""Command line of the monitor client: python3 -m pcsclient COMMAND."""
+
+import argparse
+import sys
+
+from . import capture as ring
+from . import commands
+from . import decode as traffic_decode
+from . import logrecords
+from . import protocol as p
+from . import registers as regs
+from .session import MonitorError, MonitorTimeout, Session, SessionLost
+
+
+def endpoint(text, default_port):
+    host, _, port = text.partition(":")
+    return host, int(port) if port else default_port
+
+
+def number(text):
+    return int(text, 0)
+
+
+def parser():
+    top = argparse.ArgumentParser(prog="pcsclient", description="Lab PC client of the backbone PCS monitor.")
+    top.add_argument("--monitor", default=f"{p.MONITOR_ADDRESS}:{p.MONITOR_PORT}",
+                     help="monitor address and port (default %(default)s)")
+    top.add_argument("--bind", default="0.0.0.0:0", help="local address and port")
+    top.add_argument("--timeout", type=float, default=0.25, help="resend time-out in seconds")
+    top.add_argument("--tries", type=int, default=8, help="sends of one request before giving up")
+    commands_parser = top.add_subparsers(dest="command", required=True)
+
+    commands_parser.add_parser("open", help="open a session and show epoch and open number")
+
+    read = commands_parser.add_parser("read", help="read registers by name or address")
+    read.add_argument("register")
+    read.add_argument("--count", type=int, default=1)
+
+    write = commands_parser.add_parser("write", help="write registers by name or address")
+    write.add_argument("register")
+    write.add_argument("values", type=number, nargs="+")
+
+    counters = commands_parser.add_parser("counters", help="take a snapshot and read every counter")
+    counters.add_argument("--clear", action="store_true", help="clear the snapshot afterwards")
+
+    commands_parser.add_parser("status", help="lock state of every direction and the clocks")
+
+    log = commands_parser.add_parser("log", help="read the event log")
+    log.add_argument("--stream", type=float, default=0.0, metavar="SECONDS",
+                     help="collect stream packets this long before reading what is missing")
+    log.add_argument("--first", type=number, help="first absolute index (default R)")
+    log.add_argument("--count", type=int, help="words to read (default up to W)")
+    log.add_argument("--release", action="store_true", help="release what was read")
+    log.add_argument("--output", help="write the lines to this file")
+
+    capture = commands_parser.add_parser("capture", help="arm, trigger, wait for the freeze and read the ring")
+    capture.add_argument("--link", type=int, choices=(0, 1), default=0)
+    capture.add_argument("--post", type=number, default=0x10_0000, help="post-trigger words")
+    capture.add_argument("--no-trigger", action="store_true", help="wait for an external or event trigger")
+    capture.add_argument("--read-only", action="store_true", help="only read the frozen capture")
+    capture.add_argument("--wait", type=float, default=10.0, help="seconds to wait for the freeze")
+    capture.add_argument("--pcap", default="capture.pcapng", help="output file of the frames")
+    capture.add_argument("--summary", help="write the summary here as well")
+
+    decode = commands_parser.add_parser("decode", help="decode a recorded pcap of the port's traffic")
+    decode.add_argument("traffic")
+    decode.add_argument("--log", help="write the log lines here")
+    decode.add_argument("--pcap", help="write the frames of the captures read here")
+    decode.add_argument("--summary", help="write the capture summary here")
+    decode.add_argument("--quiet", action="store_true", help="leave out the packet lines")
+
+    commands_parser.add_parser("registers", help="list the register map")
+    return top
+
+
+def emit(lines, path=None):
+    text = "\n".join(lines) + "\n"
+    if path:
+        with open(path, "w") as file:
+            file.write(text)
+    sys.stdout.write(text)
+
+
+def run_decode(arguments):
+    traffic = traffic_decode.decode(arguments.traffic)
+    if not arguments.quiet:
+        emit(traffic.lines)
+    records = traffic.log_records()
+    if records:
+        lines = [logrecords.format_record(record) for record in logrecords.sort_by_stamp(records)]
+        emit(lines, arguments.log)
+    summaries = []
+    for capture_number in sorted(traffic.rings):
+        walk, freeze, trigger, written = traffic.capture(capture_number)
+        summaries.append(ring.summary(walk, freeze, trigger, written, capture_number))
+        if arguments.pcap:
+            path = arguments.pcap if len(traffic.rings) == 1 else f"{arguments.pcap}.{capture_number}"
+            commands.write_frames(path, walk.records)
+    if summaries:
+        emit(["".join(summaries).rstrip("\n")], arguments.summary)
+    for problem in traffic.problems:
+        print(f"problem: {problem}", file=sys.stderr)
+    return 1 if traffic.problems else 0
+
+
+def run_live(arguments):
+    if arguments.command in ("read", "write"):
+        regs.lookup(arguments.register)
+    monitor = endpoint(arguments.monitor, p.MONITOR_PORT)
+    with Session(monitor, arguments.timeout, arguments.tries, endpoint(arguments.bind, 0)) as session:
+        opened = session.open()
+        if arguments.command == "open":
+            print(f"session 0x{session.session:04X} open, epoch 0x{opened.epoch:08X}, open number now "
+                  f"{opened.open_number}, log generation {opened.generation}")
+        elif arguments.command == "read":
+            emit(commands.read_register(session, arguments.register, arguments.count))
+        elif arguments.command == "write":
+            register = commands.write_register(session, arguments.register, arguments.values)
+            print(f"{register.full_name}: {len(arguments.values)} written")
+        elif arguments.command == "counters":
+            emit(commands.format_counters(commands.counters(session, arguments.clear)))
+        elif arguments.command == "status":
+            emit(commands.status(session))
+        elif arguments.command == "log":
+            result = commands.read_log(session, arguments.stream, arguments.first, arguments.count,
+                                       arguments.release)
+            emit(commands.format_log(result), arguments.output)
+        elif arguments.command == "capture":
+            if arguments.read_only:
+                capture_number = None
+            else:
+                capture_number = commands.arm(session, arguments.link, arguments.post)
+                print(f"capture {capture_number} armed on link {arguments.link}, {arguments.post} post-trigger words")
+                if not arguments.no_trigger:
+                    commands.trigger(session, capture_number)
+                commands.wait_frozen(session, capture_number, arguments.wait)
+            result = commands.read_capture(session, capture_number)
+            frames = commands.write_frames(arguments.pcap, result.walk.records)
+            summary = ring.summary(result.walk, result.freeze_address, result.trigger_address, result.written,
+                                   result.number)
+            emit([summary.rstrip("\n"), f"{frames} frames written to {arguments.pcap}"], arguments.summary)
+        if session.epoch_changed:
+            print("note: the epoch changed, so captures, counters and the log of the earlier power-on are gone",
+                  file=sys.stderr)
+    return 0
+
+
+def main(argv=None):
+    arguments = parser().parse_args(argv)
+    try:
+        if arguments.command == "registers":
+            emit([f"0x{r.address:05X} {r.access:<8} {r.cleared:<2} {r.full_name}" for r in regs.REGISTERS])
+            return 0
+        if arguments.command == "decode":
+            return run_decode(arguments)
+        return run_live(arguments)
+    except SessionLost as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 2
+    except MonitorTimeout as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 3
+    except KeyError as error:
+        print(f"error: {error.args[0]}", file=sys.stderr)
+        return 4
+    except (MonitorError, RuntimeError, TimeoutError, ValueError, p.ProtocolError, OSError) as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 4
+
+
+if __name__ == "__main__":
+    sys.exit(main())

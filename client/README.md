@@ -1,0 +1,156 @@
+# Monitor client
+
+`pcsclient` is the lab PC's side of the monitor's UDP command protocol. It opens a session, reads
+and writes registers by name, takes counter snapshots, reads the event log and reads out a capture
+into a pcapng file. It can also decode a recorded pcap of the port's traffic without a monitor. It
+needs Python 3.11 and nothing outside the standard library (numpy is used by one test only).
+
+Commands are run from this folder:
+
+    python3 -m pcsclient [--monitor 192.168.10.2:5040] [--timeout 0.25] [--tries 8] COMMAND ...
+
+Every live command is a new program to the monitor, so it opens its own session first under a
+random session number.
+
+## Commands
+
+| Command | What it does |
+| --- | --- |
+| `open` | opens a session and prints the session, epoch, open number and log generation |
+| `read REGISTER [--count N]` | reads N registers from the one named and decodes their fields |
+| `write REGISTER VALUE...` | writes registers from the one named, in increasing order |
+| `counters [--clear]` | takes the next snapshot, reads the counters of every direction and the global counters, and clears that snapshot if asked |
+| `status` | lock state, markers, misses and failures of every direction, and every receive clock |
+| `log [--stream S] [--first I --count N] [--release] [--output FILE]` | event log records, one line each, sorted by extended stamp |
+| `capture [--link L] [--post P] [--no-trigger] [--read-only] [--pcap FILE] [--summary FILE]` | arm, trigger, wait for the freeze, read the ring and write the frames |
+| `decode TRAFFIC [--log FILE] [--pcap FILE] [--summary FILE] [--quiet]` | the packets of a recorded pcap, the log it carried and the capture it read |
+| `registers` | the register map with addresses, types and reset classes |
+
+A register is named by region and name (`CORE.ARM`, `DIRECTION[2].COUNTER[13]`,
+`SRAM.PAGE_TABLE[5]`, `RECEIVE[1].TAP_APPLIED[3]`), by its bare name when that is unique (`ARM`,
+`EPOCH`) or by byte address (`0x18034`). The regions are `HOST`, `DIRECTION[d]`, `CORE`, `SRAM`,
+`CLOCK` and `RECEIVE[d]`. A direction counter is read as one 64-bit value.
+
+The exit status is 0 on success, 2 when the session was lost, 3 when the monitor did not answer
+and 4 for an error status or a bad argument.
+
+## Examples
+
+Reading a register and its fields:
+
+    $ python3 -m pcsclient read CORE.CAPTURE_STATE
+    CORE.CAPTURE_STATE = 0x00030007  state=3 (FROZEN) cause=1 (command) direction=0 number=0x3
+
+Setting a latency correction and reading it back:
+
+    $ python3 -m pcsclient write DIRECTION[2].LATENCY 0x1234
+    DIRECTION[2].LATENCY: 1 written
+    $ python3 -m pcsclient read DIRECTION[2].LATENCY
+    DIRECTION[2].LATENCY = 0x00001234  decisions=0x1234
+
+Collecting the log stream for two seconds, filling the gaps with `LOG_READ` and releasing what was
+read:
+
+    $ python3 -m pcsclient log --stream 2 --release --output log.txt
+    full_stamp dir -         74666.667 ns  index=0 timebase=7000
+    lock_loss  dir 1         74669.333 ns  index=2 cause=failure_limit source=codeword_start
+    # generation 0, indices 0 to 3, 2 records, 1 stream packets, 0 words by LOG_READ
+
+A capture of link 1 with 50,000 words after the trigger:
+
+    $ python3 -m pcsclient capture --link 1 --post 50000 --pcap link1.pcapng --summary link1.txt
+
+Decoding a recording of the port's traffic, with the frames of the capture it read written out:
+
+    $ python3 -m pcsclient decode port.pcap --quiet --log log.txt --pcap frames.pcapng
+
+## Session handling
+
+The first `OPEN` names open number 0. When it is refused, the same open goes again with the number
+the refusal carried, and when its answer is lost it is sent again unchanged, which the port answers
+again. Requests are numbered from 1 after the open. A request with number q is sent only while q is
+below the oldest unanswered number plus 8, so a stored response can never drop out of the window
+while its request is in flight. After a time-out every unanswered request in the window is sent
+again in order, since the port drops the ones behind a lost request. A response with the replay flag
+is taken as the answer. `STALE` for a request in flight is a protocol error.
+
+`SESSION` ends the command with an error (exit status 2) that gives the new open number. The
+outcome of the requests then in flight is unknown. When the epoch differs from the one at the open,
+the message says that the monitor was powered up again, so captures, counters and the log are gone
+too. A host reset keeps the epoch.
+
+Side effects go through command registers, so a resent command is harmless. `counters` reads
+`SNAPSHOT` and writes the number after it, `capture` reads `ARM` and writes the number after it and
+then writes that number to `TRIGGER`, and `log --release` writes the release index and then the
+generation to `LOG_RELEASE`.
+
+## Log
+
+Stream packets and `LOG_READ` answers are merged by absolute index for the current generation. The
+client reads R, W and the generation, takes what the stream delivered, and reads every missing
+index between R (or `--first`) and W. Records are parsed from R in ring order and each 17-bit stamp
+is extended against the full-stamp record before it, to the value nearest to 20 times that full
+stamp. Records ahead of the first full-stamp record are extended against the one after them and
+marked `extended_from=next`, and without any full stamp the low bits are printed. Every line gives
+the type, the direction, the stamp in ns (0.533 ns decisions) and the fields. The lines are sorted
+by extended stamp.
+
+## Capture
+
+`capture` writes `CAPTURE_LINK` and `POST_TRIGGER_WORDS`, arms with the capture number + 1,
+triggers that number, and polls `CAPTURE_STATE` until it shows FROZEN with the same number. It then
+reads `RING_STATE` to `TRIGGER_ADDRESS`, the page table and the ring. The ring is read backwards
+from the freeze address in blocks of eight `CAPTURE_READ` requests of 168 words. The walk stops at
+the oldest word of the capture (W words back, at most 2^21) or at a word with the invalid status. At
+a descriptor with an uncorrectable error, or one of a reserved kind, the walk goes on from the
+page-table entry of the nearest older page whose entry is valid and lies inside the capture, and
+the records between are lost.
+
+Stamps are rebuilt forwards from each full-stamp record. A record after a damaged descriptor is
+marked uncertain until the next full stamp, because the lost words may have held one.
+
+Frames go into a pcapng file with one interface per captured direction (`direction 0` to
+`direction 3`), nanosecond timestamps (`if_tsresol` 9) and `if_fcslen` 4, since captured frames
+carry their FCS. The timestamp is the frame's extended stamp counted from the monitor's power-on.
+Each packet's comment holds the ring address, direction, stamp, length and status bits, and a
+frame longer than 1,536 bytes keeps its true length as the original length. The summary lists the
+full-stamp, trigger and loss records, the damaged descriptors and the totals.
+
+## Recorded traffic
+
+`decode` reads pcap (microsecond or nanosecond) and pcapng files of Ethernet frames, with or
+without the FCS. It prints one line per request, response and stream packet, and one line for
+every other frame. Log words from stream packets and `LOG_READ` answers become log lines as above.
+Ring words from `CAPTURE_READ` answers, matched to their requests for the capture number, are
+walked as in a live readout. The freeze address, W and the page table come from the `READ` answers
+in the traffic, and without them the freeze address is taken as the last word of the first
+`CAPTURE_READ` answer, where this client starts.
+
+The testbench records the port with `tb/models/pcap_writer.sv`. An instance writes a nanosecond
+pcap to the file named by `+pcap=FILE` (the plusarg name is the parameter `PLUSARG`), and
+`write_frame(data, length)` appends the first length bytes of a frame (destination address to FCS)
+with the current simulation time. Nothing is written without the plusarg.
+
+## Tests
+
+    python3 -m pytest -q client/tests
+
+from the repository root. The tests run the client against `tests/fake_monitor.py`, a monitor in
+Python on a loopback UDP socket with the port's session, window and open rules, the log ring and
+stream, a sparse capture ring with word statuses and the registers the client uses. Network faults
+are one-shot rules that drop or hold a packet. `test_pcap_writer.py` builds the Verilator self-test
+of `pcap_writer` in `build/client/pcap_selftest` and reads its file back.
+
+| File | Covers |
+| --- | --- |
+| `test_protocol.py` | packet layouts, status bit order, length checks, pcap, pcapng and UDP framing |
+| `test_session.py` | open and refusal, lost request, lost response, reordered answer, the window rule, host reset, power cycle, PC restart, stale and session errors |
+| `test_commands.py` | the register table against the map, counters, status and the log |
+| `test_logrecords.py` | every record type, stamp extension and its limits |
+| `test_capture.py` | capture of both directions, damaged descriptor, word statuses, post-trigger wait, a wrapped ring |
+| `test_cli.py` | every command through the command line, and decoding traffic recorded by the fake monitor |
+| `test_pcap_writer.py` | two frames written by the testbench model and read back |
+
+The fake monitor's capture is written at once when it is armed and triggered, so the readout rule
+during post-trigger writing is exercised only at the freeze, and a wrapped ring is tested on the
+walk alone.
