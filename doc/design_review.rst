@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice before design work, and each fault below was shown with a concrete case
-and fixed in the plan. DR rows come from the first review and SR rows from the second.
+and fixed in the plan. DR rows come from the first review and SR rows from the second. The plan of the
+event log, capture, SRAM controller and host port was reviewed a third time while those units were
+built, and its TR rows give the fix taken in the RTL or the reason for none.
 
 The last column names what covers each fix. A case is ``tests/cases/NAME.toml``, run by the
 top-level testbench in ``tb/top`` through ``tools/run_tb.py``. Unit testbenches are in ``tb/unit``
@@ -179,3 +181,83 @@ Every case and test named without a mark passes in ``make test``.
        hidden event is placed within 87.7 ns. An event that merges with a background
        correction in the same or the preceding part stays outside the limit.
      - ``background_error``
+   * - TR-1
+     - ``LOG_RELEASE`` moves R by a whole release in one host cycle. Sent to the core as a Gray index,
+       a release from 12,284 to 16,380 can be sampled as 8,195, and the core then drops records
+       with more than 8,000 words free.
+     - high
+     - R crosses as a follower that steps one word per host cycle towards the released index, so its
+       Gray code changes by one bit per step. W steps by one word per core cycle.
+     - ``unit-log`` (releases while the ring is full), ``log_full_rate``
+   * - TR-2
+     - The register bridge toggles fall out of step when only the destination resets, so a write in
+       the first cycles after a core reset is answered ``OK`` and never executed.
+     - high
+     - The destination side copies the request toggle while it is in reset, the host side answers
+       ``DOMAIN_RESET`` while the destination is in reset and until the toggles agree again.
+     - ``unit-host-protocol`` (access at the end of a reset), ``unit-regs`` (access in the first
+       cycle after each reset)
+   * - TR-3
+     - Power-on-only state of the host and osc domains (epoch, open number, generation, reset counts,
+       ``FE_RESET``, the PHY reset count) would be cleared by a domain reset, so a held ``OPEN`` is
+       accepted after a host reset and an osc reset pulls the PHY into reset.
+     - high
+     - ``clock_reset`` gives ``host_power_on_rst`` and ``osc_power_on_rst``, released from the
+       configuration count and never asserted by a request, and the osc-only reset has its own flop.
+     - ``unit-regs`` (osc reset in mid-transfer leaves the pins and power-on settings),
+       ``unit-host-protocol`` (host reset versus power-on), ``reset_host``, ``reset_osc``
+   * - TR-4
+     - ``TAP_APPLIED`` cleared by a receive reset while the DELAYF keeps its taps, so a stepper that
+       trusts it moves 37 taps too far.
+     - high
+     - The stepper keeps the applied count in the core domain on the power-on reset, like the DELAYF
+       cells, and the receive region is served from it.
+     - ``unit-regs`` (stepper against a DELAYF model)
+   * - TR-5
+     - The arm, capture number and freeze need a defined path between core and sram. An arm sent by
+       toggle would empty the ring before 600 queued words of the old capture arrive.
+     - medium
+     - The arm, trigger record and descriptors travel in the tag bits of the capture FIFO word, the
+       SRAM controller decides the freeze in order with the words, and the frozen state returns
+       through two flops. A core reset in POST leaves the ring state in the SRAM controller as it is.
+     - ``unit-capture``, ``unit-sram``, ``capture_freeze_full``; a re-arm with 600 queued words is
+       not a case yet
+   * - TR-6
+     - The arm takes effect at the next record boundary, up to 193 core cycles later, so a ``WRITE``
+       of ``ARM`` then ``TRIGGER`` in one request is refused at ``TRIGGER``.
+     - medium
+     - None. The outcome is specified: a ``TRIGGER`` while an arm waits is refused, and the PC
+       triggers in a second request.
+     - ``unit-regs``
+   * - TR-7
+     - After the ring wraps, records older than the first surviving full stamp have no time
+       reference, up to 699 us of the 24 ms.
+     - medium
+     - None in this release. Listed in the README's known issues.
+     - none
+   * - TR-8
+     - The SRAM turnaround was not derived. One idle cycle per read at 5.56 Gb/s of writes and 1 Gb/s
+       of readout uses 78.75% of the cycles, above the 70% the budget names.
+     - medium
+     - The specification derives the cycles, and the SRAM controller's unit testbench measures
+       79.0% of the bus with readout at 2.02 Gb/s and the gapless capture. The high-impedance time of
+       the chips is an assumed figure.
+     - ``unit-sram`` (efficiency and bus contention checks)
+   * - TR-9
+     - Whether a bad request uses up its sequence number, and the wrap of the 32-bit sequence, were
+       not specified.
+     - medium
+     - A bad request that parses is stored at q and uses it up, and sequence numbers compare modulo
+       2^32.
+     - ``unit-host-protocol``
+   * - TR-10
+     - The log ring's 8,192 words hold 1.13 ms at the full log rate, and no release deadline was
+       given, so a PC that releases every 5 ms loses records.
+     - medium
+     - The interface gives the 1.13 ms deadline, and the testbench's PC releases as it reads.
+     - ``log_full_rate``
+   * - TR-11
+     - A ``LATENCY`` of 60,000 decisions pushes a stamp beyond the 2^16-decision extension window.
+     - medium
+     - The interface limits the value the PC may set.
+     - none

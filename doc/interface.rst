@@ -146,7 +146,7 @@ which gives the on-chip 100-ohm termination.
    * - ``osc_in``
      - in
      - LVCMOS25
-     - 25 MHz board oscillator, on a PCLK pin
+     - 25 MHz board oscillator on B3 (ULC_GPLL1T_IN), the PLL's own input pin
      - 
    * - ``fe_spi_sck``, ``fe_spi_mosi``
      - out
@@ -186,21 +186,35 @@ which gives the on-chip 100-ohm termination.
    * - ``led[3:0]``
      - out
      - LVCMOS25
-     - high while direction d is LOCKED
+     - high while direction d is LOCKED, blinking with a period of 179 ms while it is in VERIFY
      - low
 
 "Kept" outputs are driven from registers that only power-on clears, so a domain reset does not
 disturb the front ends or the PHY. ``sram_address`` may take any value while ``sram_ce_n`` is high.
+The PLL takes ``osc_in`` on its dedicated path from the pad, and the osc domain takes a second copy
+through a DCCA.
 
 Network
 -------
 
 The port runs at 1000 Mb/s full duplex only. It answers ARP requests for its IPv4 address and takes
 Ethernet II frames addressed to its MAC address, IPv4 without options or fragments to its address,
-and UDP to port 5040. Frames with a bad FCS or IPv4 header checksum, or for anyone else, are
-dropped and counted. The UDP checksum of received packets is not checked, and sent packets carry a
-zero UDP checksum, TTL 64 and the don't-fragment flag. The addresses are top-level parameters, by
-default 02:00:00:50:43:4D and 192.168.10.2.
+and UDP to port 5040. A frame must have at least one preamble byte before the SFD and 64 to 1,518
+bytes including the FCS. Frames with a bad FCS or IPv4 header checksum, or for anyone else, are
+dropped and counted, and so is a UDP packet with an empty payload. The UDP checksum of received
+packets is not checked, and sent packets carry a zero UDP checksum, IPv4 identification 0, TTL 64
+and the don't-fragment flag. The addresses are top-level parameters, by default 02:00:00:50:43:4D
+and 192.168.10.2.
+
+The port also answers ICMP echo requests to its IPv4 address, so a PC can ping it. The reply
+carries the request's identifier, sequence number and data, and its checksum is updated for the new
+type. Echo requests with IP options or fragments are dropped like other frames. ARP replies, echo
+replies and protocol responses share the transmitter and take turns when more than one waits.
+
+``FRAMES_RECEIVED`` counts every frame that reaches its SFD, dropped ones included.
+``FRAMES_DROPPED`` counts the frames dropped for the FCS, ``RX_ER``, the length, the IPv4 header
+checksum, other header fields, the addresses, the UDP port or the protocol, or because the receive
+FIFO was full. Frames that arrive while the host or rgmii_rxc domain is in reset are not counted.
 
 All multi-byte fields are big-endian.
 
@@ -340,14 +354,16 @@ at most 181 words.
      - not the current session, or no session open since power-on or a host reset, not executed
    * - 3
      - ``BAD_REQUEST``
-     - unknown version or opcode, count out of range, wrong length or a region crossed
+     - unknown version or opcode, header shorter than 16 bytes, count out of range, wrong length
+       or a region crossed
    * - 4
      - ``ADDRESS``
-     - no such register or read-only register written, log index outside the readable range,
-       generation mismatch, ring address above 2^21 - 1
+     - unaligned address or one outside every region, no such register or read-only register
+       written, log index outside the readable range, generation mismatch or a generation that
+       changes during a ``LOG_READ``, ring address above 2^21 - 1
    * - 5
      - ``DOMAIN_RESET``
-     - the domain behind the address is in reset
+     - the domain behind the address is in reset, or for a ``LOG_READ`` the log ring is not active
    * - 6
      - ``REFUSED``
      - an ``OPEN`` that does not name the current open number, a command register that refused the
@@ -355,49 +371,64 @@ at most 181 words.
 
 A ``READ``, ``LOG_READ`` or ``CAPTURE_READ`` that fails carries no data. A ``WRITE`` stops at the
 first register that fails, the writes before it have taken effect, and count says how many did.
+Which requests are stored, and how a ``BAD_REQUEST`` uses up its sequence number, is given with the
+protocol rules in ``doc/specification.rst``.
 
 Register map
 ------------
 
 Registers are 32 bits wide at byte addresses that are multiples of four. Each region belongs to one
-clock domain, and an access to a region whose domain is in reset gets ``DOMAIN_RESET``.
+clock domain, and an access to a region whose domain is in reset gets ``DOMAIN_RESET``. An
+unaligned address, or one outside every region, is answered ``ADDRESS`` by the host port itself. A
+``READ`` or ``WRITE`` must stay inside one region, or it gets ``BAD_REQUEST``.
 
 .. list-table:: Regions
    :header-rows: 1
-   :widths: 28 26 18 28
+   :widths: 22 24 12 16 26
 
    * - Region
      - Base
+     - Size
      - Domain
      - Domain code
    * - Host
      - 0x0000_0000
+     - 64 KiB
      - host
      - 6
    * - Direction d
      - 0x0001_0000 + 0x1000 d
+     - 4 KiB
      - core
      - 4
    * - Core
      - 0x0001_8000
+     - 32 KiB
      - core
      - 4
    * - SRAM
      - 0x0002_0000
+     - 64 KiB
      - sram
      - 5
    * - Clock and reset
      - 0x0003_0000
+     - 64 KiB
      - osc
      - 8
    * - Receive d
      - 0x0004_0000 + 0x100 d
-     - rx<d>
+     - 256 B
+     - rx<d>, served in core
      - d
 
-The rgmii_rxc domain has code 7 and no region. Access types are RO (read only), RW, W1C (write 1 to
-clear) and CMD (a command register, see below). In the "Cleared by" column P means power-on only and
-D the reset of the region's domain. Bits not listed read as zero and are ignored on write.
+The rgmii_rxc domain has code 7 and no region. Addresses in a region that no register occupies
+answer ``ADDRESS``. The whole range 0x0004_0000 to 0x0004_03FF is served by the core-domain block
+from copies that it keeps in the core domain, so a receive region answers ``DOMAIN_RESET`` while the
+core is in reset or while its direction's ``rx_active`` is low. Access types are RO (read only), RW,
+W1C (write 1 to clear) and CMD (a command register, see below). In the "Cleared by" column P means
+power-on only and D the reset of the region's domain. Bits not listed read as zero and are ignored
+on write.
 
 Host region
 ~~~~~~~~~~~
@@ -445,12 +476,12 @@ Host region
      - ``LOG_RELEASE_INDEX``
      - RO
      - D
-     - R, lowest unreleased index
+     - R, lowest unreleased index, 0 while the log ring is not active
    * - 0x01C
      - ``LOG_STREAM_INDEX``
      - RO
      - D
-     - S, next index to stream
+     - S, next index to stream, 0 while the log ring is not active
    * - 0x020
      - ``LOG_GENERATION``
      - RO
@@ -515,12 +546,12 @@ Host region
      - ``FRAMES_RECEIVED``
      - RO
      - D
-     - Ethernet frames received, wrapping
+     - Ethernet frames that reached their SFD, dropped ones included, wrapping
    * - 0x064
      - ``FRAMES_DROPPED``
      - RO
      - D
-     - frames dropped for FCS, header checksum, address or a full receive FIFO
+     - frames dropped (see Network), wrapping
    * - 0x068
      - ``REQUESTS_EXECUTED``
      - RO
@@ -530,12 +561,12 @@ Host region
      - ``REQUESTS_REPLAYED``
      - RO
      - D
-     - stored responses sent again
+     - stored responses sent again, and repeated opens answered again
    * - 0x070
      - ``REQUESTS_REJECTED``
      - RO
      - D
-     - stale, session and bad requests, and requests dropped as ahead
+     - stale, session and bad requests, refused opens, and requests dropped as ahead
 
 Direction region
 ~~~~~~~~~~~~~~~~
@@ -554,17 +585,19 @@ Direction region
      - RO
      - D
      - [1:0] lock state (0 HUNT, 1 VERIFY, 2 LOCKED), [2] receive domain in reset, [3] clock within
-       tolerance, [8:4] ``cw_phase`` of the current codeword start
+       tolerance, [8:4] ``cw_phase`` of the last codeword start sent to the decoder
    * - 0x004
      - ``LOCK``
      - RO
      - D
-     - [1:0] marker count, [5:2] consecutive misses, [14:8] consecutive failed codewords
+     - [1:0] marker count, [5:2] consecutive misses, [14:8] consecutive failed codewords (see
+       below)
    * - 0x008
      - ``LATENCY``
      - RW
      - P
-     - [15:0] decisions (0.533 ns) taken off the stamps of this direction, reset value 0
+     - [15:0] decisions (0.533 ns) taken off the stamps of this direction, reset value 0. The PC
+       keeps it at most 13,000 (see the event log in ``doc/specification.rst``)
    * - 0x00C
      - ``TRIGGER_MASK``
      - RW
@@ -607,6 +640,12 @@ Direction region
 A multi-word ``READ`` is not atomic. The PC reads ``OAM_MESSAGES`` before and after the message
 registers and reads again if it changed. Addresses 0x200 to 0x2FC are kept for the release-2
 triggers on OAM content and indicator thresholds and answer ``ADDRESS`` in release 1.
+
+The ``LOCK`` counts follow the lock rules of the specification. The marker count is 1 when a
+session starts, adds one for each marker seen in VERIFY and stops at 3. Consecutive misses are
+counted in LOCKED only. Consecutive failures are applied with the lag of four codewords, like the
+results they count. After a return to HUNT the counts that ended the session stay readable until
+the next session starts, and a core reset sets all three to 0.
 
 .. list-table:: Direction counters (64 bits each)
    :header-rows: 1
@@ -656,6 +695,24 @@ triggers on OAM content and indicator thresholds and answer ``ADDRESS`` in relea
      - frames written to capture
    * - 27 to 31
      - reserved, read zero
+
+Counters 4, 5, 8 and 9 count these events exactly:
+
+* Counter 4 counts every return to HUNT that the lock rules decide (failure limit, miss in VERIFY,
+  twelfth consecutive miss in LOCKED), each of which drops its codeword. Flushes and core resets are
+  not counted.
+* Counter 5 counts every codeword start j >= 1 of a lock session whose marker has more than 2 of its
+  12 decisions wrong, the start at which a return is decided included.
+* Counter 8 counts returns from VERIFY to HUNT on a missed marker while the failure count is below
+  64.
+* Counter 9 counts returns on the failure limit from either state. The failure limit is tested
+  first, so such a return is never counted in counter 8 as well.
+
+Hence counter 4 equals counter 8 plus counter 9 plus the losses by marker misses, and counter 7
+equals the losses by marker misses plus the returns on the failure limit from LOCKED. The RTL also
+checks the marker of a codeword start that a flush, a core reset or the end of the stream cuts short
+afterwards, and a miss there counts in counter 5. The model does not count it, so counter 5 of the
+RTL can exceed the model's by at most one per flush, core reset or end of stream.
 
 Core region
 ~~~~~~~~~~~
@@ -762,6 +819,11 @@ Core region
 
 A two-word ``READ`` from ``TIMEBASE_LOW`` (or ``TRIGGER_TIME_LOW``) returns a consistent 64-bit value.
 
+``SNAPSHOT`` and ``CLEAR`` are queued and take up to about 260 core cycles (2.8 us) to reach every
+counter. A ``COUNTER`` or ``GLOBAL_COUNTER`` read in that time after the command was answered can
+return the values of the snapshot before, so the PC waits 2.8 us before it reads. A command
+refused because seven operations are queued is written again later with the same number.
+
 SRAM region
 ~~~~~~~~~~~
 
@@ -826,7 +888,8 @@ SRAM region
      - page p (0 to 2047): [9:0] offset of the last descriptor written in the page, [15] valid,
        cleared when the first word of the page is written and set by each descriptor written there
 
-Only an sram reset clears the ECC counters, so the PC works with differences.
+Only an sram reset clears the ECC counters, so the PC works with differences. Every register here
+is read only, so a write gets ``ADDRESS``, as does an address that no register occupies.
 
 Clock and reset region
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -855,8 +918,9 @@ Clock and reset region
    * - 0x020
      - ``RESET_REQUEST``
      - CMD
-     - 
+     - P
      - write [3:0] domain code and [31:16] that domain's reset count, read gives the last request
+       that acted in the same layout
    * - 0x040 + 4c
      - ``RESET_COUNT[c]``
      - RO
@@ -886,7 +950,8 @@ Clock and reset region
      - ``SPI_CONTROL``
      - RW
      - P
-     - [3:0] selects to assert, [13:8] bit count (1 to 32), [31] busy (read only)
+     - [3:0] selects to assert, [13:8] bit count (1 to 32, 0 sends 1 bit and counts above 32 send
+       32), [31] busy (read only)
    * - 0x094
      - ``SPI_TRANSMIT``
      - RW
@@ -904,8 +969,8 @@ Clock and reset region
      - bits received in the last transfer, right-aligned
 
 The domain codes are 0 to 3 for rx0 to rx3, 4 core, 5 sram, 6 host, 7 rgmii_rxc and 8 osc. The same
-codes are the bit numbers of the domain mask in a log restart record. ``PHY_STATUS`` is read from a
-two-flop copy in the osc domain.
+codes are the bit numbers of the domain mask in a log restart record. A ``RESET_REQUEST`` with a
+code of 9 to 15 is refused. ``PHY_STATUS`` is read from a two-flop copy in the osc domain.
 
 Receive region
 ~~~~~~~~~~~~~~
@@ -923,12 +988,16 @@ Receive region
      - ``RX_STATE``
      - RO
      - D
-     - [0] taps settled, [1] FIFO write side running
+     - [0] taps settled: a full round of the stepper passed with no move and no target write in
+       this direction, [1] decision FIFO running (both of its sides out of reset)
    * - 0x004 + 4i
      - ``TAP_APPLIED[i]``
      - RO
-     - D
+     - P
      - [6:0] tap that DELAYF of lane i holds now
+
+The receive region is served by the core-domain block. ``TAP_APPLIED`` is the tap stepper's own
+count in the core domain, which follows power-on only, like the DELAYF cells that no reset reaches.
 
 Command registers
 ~~~~~~~~~~~~~~~~~
@@ -945,22 +1014,24 @@ A command register acts on a number written to it, so a resent write is harmless
      - No effect, ``OK``, when n is
      - Otherwise
    * - ``ARM``
-     - the capture number + 1. At the next record boundary the number becomes n, the ring is
-       emptied, the trigger is cleared, link and post-trigger amount are latched and the state is
-       ARMED
-     - the capture number
+     - the capture number + 1, or the number of an arm still waiting + 1. At the next record
+       boundary the number becomes n, the ring is emptied, the trigger is cleared, link and
+       post-trigger amount are latched and the state is ARMED
+     - the capture number, or the number of an arm still waiting
      - ``REFUSED``
    * - ``TRIGGER``
-     - the capture number in ARMED. The capture triggers with cause command
-     - the capture number in POST or FROZEN
-     - ``REFUSED``
+     - the capture number in ARMED, with no trigger command waiting. The capture triggers with
+       cause command
+     - the capture number in ARMED with a trigger command waiting, in POST or in FROZEN
+     - ``REFUSED``, also in IDLE
    * - ``SNAPSHOT``
-     - the latest snapshot + 1. Every counter is copied to its register, the indicator minimum and
-       maximum restart, and the latest snapshot becomes n
+     - the latest snapshot + 1, with fewer than seven operations queued. Every counter is copied
+       to its register, the indicator minimum and maximum restart, and the latest snapshot becomes n
      - the latest snapshot
      - ``REFUSED``
    * - ``CLEAR``
-     - the latest snapshot, not yet cleared. Every counter is reduced by its value in that snapshot
+     - the latest snapshot, not yet cleared, with fewer than seven operations queued. Every counter
+       is reduced by its value in that snapshot
      - the last snapshot cleared
      - ``REFUSED``
    * - ``LOG_RELEASE``
@@ -968,7 +1039,7 @@ A command register acts on a number written to it, so a resent write is harmless
      - the current generation, with X behind R by less than 2^31
      - ``REFUSED``
    * - ``RESET_REQUEST``
-     - domain c with the count equal to ``RESET_COUNT[c]``. Domain c is reset
+     - domain c (0 to 8) with the count equal to ``RESET_COUNT[c]``. Domain c is reset
      - the count equal to ``RESET_COUNT[c]`` - 1
      - ``REFUSED``
    * - ``MDIO_START``, ``SPI_START``
@@ -979,6 +1050,11 @@ A command register acts on a number written to it, so a resent write is harmless
 A reset request for the host domain is executed, but its response is usually lost with the reset.
 The PC learns of it from ``SESSION`` with an advanced open number on its next request.
 
+An arm takes effect only at the next record boundary, up to about 200 core cycles after the write.
+Until then the capture number is the old one, so a ``TRIGGER`` that names the new number is
+answered ``REFUSED``, and a ``WRITE`` of ``ARM`` and then ``TRIGGER`` in one request can stop at
+``TRIGGER``. The PC sends the trigger again once ``CAPTURE_STATE`` shows the new number and ARMED.
+
 Log access
 ~~~~~~~~~~
 
@@ -987,7 +1063,15 @@ read with ``LOG_READ``, and an index outside that range answers ``ADDRESS``. Wor
 into released space, so a readable word does not change. The stream sends words from S, and S is set
 to R at each accepted open and does not fall behind R. A reset of the log ring (core or host reset) sets
 R, S and W to 0 and advances the generation, so a release or read that names the old generation is
-refused or answered with ``ADDRESS``.
+refused or answered with ``ADDRESS``. Power-on leaves the generation at 0.
+
+While the ring is in reset (not active), R and S read as 0 and a ``LOG_READ`` answers
+``DOMAIN_RESET``. A ``LOG_READ`` that meets a ring reset answers ``DOMAIN_RESET`` when the ring is
+seen inactive while its words are copied, and ``ADDRESS`` when the generation has changed since the
+request was checked, since the words it copied may belong to the old ring.
+
+The ring holds 1.13 ms of the log at its full rate of 464.2 Mb/s. The PC must read and release
+within that time, or records are dropped and counted in an overflow record.
 
 Where requests meet
 -------------------
@@ -1005,6 +1089,13 @@ Where requests meet
    * - counter
      - ``SNAPSHOT`` and a hardware increment in the same cycle
      - order free, the increment lands in exactly one snapshot interval
+   * - counter
+     - a ``COUNTER`` or ``GLOBAL_COUNTER`` read within 2.8 us after a ``SNAPSHOT`` or ``CLEAR`` was
+       answered
+     - the read can return the values of the snapshot before
+   * - counter
+     - ``SNAPSHOT`` or ``CLEAR`` while seven operations are queued
+     - ``REFUSED``, nothing queued
    * - indicator minimum and maximum
      - ``SNAPSHOT`` and a sample in the same cycle
      - order free, the sample belongs to one interval
@@ -1014,13 +1105,27 @@ Where requests meet
        released space
    * - log ring
      - ``LOG_RELEASE`` and a log write
-     - a release does not pass W, and the space it frees can be written from the next core cycles
+     - a release does not pass W, and the space it frees reaches the core one word per host cycle,
+       up to 65 us for 8,192 words
    * - log ring
      - release and the stream
      - a release that passes S moves S to R
    * - log ring, full
      - new records and a release
      - records are dropped and counted until space returns, then the overflow record goes first
+   * - log ring, full
+     - a record that arrives just after the overflow record took the last space
+     - dropped, and a second overflow record follows when space returns
+   * - log ring
+     - a restart record granted in the 3 core cycles before a ring reset
+     - lost with the ring, and its mask bits are not reported again
+   * - log ring
+     - a ``LOG_READ`` and a ring reset
+     - ``DOMAIN_RESET`` when the ring is seen inactive during the read, otherwise ``ADDRESS`` when
+       the generation has changed
+   * - log drop counts
+     - a host reset
+     - the counts are kept and reported by an overflow record in the new generation
    * - ring word
      - ``CAPTURE_READ`` and post-trigger writing
      - one access per controller slot, writes first. A read returns the word present at its slot,
@@ -1030,8 +1135,22 @@ Where requests meet
      - read and update
      - order free, both values are consistent with the ring
    * - capture
-     - ``ARM`` and a trigger in the same core cycle
+     - ``ARM`` and a trigger in the same core cycle, or while the arm waits for its record boundary
      - the arm takes effect and the trigger is ignored and counted
+   * - capture
+     - a ``WRITE`` of ``ARM`` and then ``TRIGGER`` with the new number
+     - the ``WRITE`` can stop at ``TRIGGER`` with ``REFUSED`` and count 1, since the number changes
+       only at the record boundary
+   * - capture
+     - ``TRIGGER`` with the old number in ARMED while an arm waits
+     - ``OK``, and the trigger is ignored and counted
+   * - capture
+     - an arm waiting at an sram reset or a core reset
+     - after an sram reset the arm takes effect. A core reset drops it and the capture number stays
+   * - capture
+     - the freeze and words already on their way to the SRAM controller
+     - the formatter stops at once, and the SRAM controller drops every word after the final
+       descriptor
    * - capture
      - command, external and event triggers in one cycle
      - one trigger, with the cause in the order command, external, lowest direction
@@ -1073,6 +1192,18 @@ Where requests meet
    * - readout
      - a ``CAPTURE_READ`` during or after an sram reset
      - ``DOMAIN_RESET`` during the reset, invalid status for all words afterwards
+   * - page table
+     - a read in the 2,048 sram cycles (13.7 us) after an sram reset
+     - zero while the table is swept, and the capture input waits for the sweep
+   * - clock events
+     - a clock return in the first 7 core cycles after a core reset
+     - missed, no clock record
+   * - transmitter
+     - ARP replies, echo replies, responses and stream packets
+     - they take turns, and between requests the stream goes first
+   * - receive frame FIFO
+     - an rgmii_rxc reset while a request is handed to the protocol layer
+     - the request is finished, and the FIFO reopens after its last byte
    * - readout
      - a ``CAPTURE_READ`` and an ``ARM`` that takes effect before its SRAM read
      - the capture number is compared again at the read, so the words get the invalid status

@@ -487,6 +487,18 @@ core-side read port.
      - in
      - osc
      - monitor, sequencer and delay steps
+   * - ``reset_request``
+     - in
+     - osc
+     - one-cycle pulse that holds the receive domain in reset for 16 osc cycles
+   * - ``clock_count[7:0]``, ``clock_good``
+     - out
+     - osc
+     - divider edges in the last window, and the clock within tolerance
+   * - ``receive_held``
+     - out
+     - osc
+     - the sequencer holds the receive domain in reset
    * - ``clk``, ``rst``
      - in
      - core
@@ -519,6 +531,10 @@ core-side read port.
      - out
      - clk
      - the receive domain is out of reset (two-flop copy)
+   * - ``fifo_running``
+     - out
+     - clk
+     - the FIFO read side has left its reset handshake
    * - ``clock_lost``
      - out
      - clk
@@ -537,12 +553,20 @@ so the taps keep their values through receive and core resets and a relock finds
 Clock and reset controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clock_reset`` holds the PLL and the resets of the osc, core, sram and host domains. Each domain
-reset is asserted at once when the PLL loses lock or the domain's request is high, and released
-through four flops on the domain's own clock. The core domain has a second reset,
-``core_power_on_rst``, which is released after the first PLL lock and asserted again only by
-configuration. The core state that survives a core reset (see Resets) takes only
-``core_power_on_rst``.
+``clock_reset`` holds the PLL, the resets of the osc, core, sram, host and rgmii_rxc domains, the
+rgmii_rxc clock monitor and the reset counts of all nine domains. Each domain reset is asserted at
+once when the PLL loses lock or the domain's request is high, and released through four flops on
+the domain's own clock. The osc, core and host domains each have a second reset that is released
+after configuration (osc) or after the first PLL lock (core and host) and asserted again only by
+configuration. The state that survives a domain reset (see Resets) takes only that power-on reset.
+The osc reset follows its own request from a flop of its own, so it stays a separate signal from
+``osc_power_on_rst`` and an osc reset alone never looks like a lost PLL lock to the other domains.
+
+A reset request arrives as a one-cycle pulse from the clock and reset region. The controller holds
+core, sram, host, rgmii_rxc or osc for 16 osc cycles, and passes the pulses of the four receive
+domains on to their sequencers. A reset of a domain from any cause, a request included, adds one to
+its count and flips its bit of ``reset_event_toggle``, from which the log writes its restart
+records.
 
 .. list-table::
    :header-rows: 1
@@ -556,14 +580,23 @@ configuration. The core state that survives a core reset (see Resets) takes only
      - in
      - pin
      - 25 MHz board oscillator, the PLL input
-   * - ``core_reset_request``, ``sram_reset_request``, ``host_reset_request``
+   * - ``reset_request[8:0]``
      - in
-     - any
-     - hold that domain in reset while high
-   * - ``osc_clk``, ``osc_rst``
+     - osc
+     - bit c pulses to reset domain c (domain codes as in the register map)
+   * - ``rx_held[3:0]``
+     - in
+     - osc
+     - ``receive_held`` of the four directions, for their counts
+   * - ``rgmii_rx_clk``
+     - in
+     - pin
+     - the PHY receive clock, for its monitor and reset
+   * - ``osc_clk``, ``osc_rst``, ``osc_power_on_rst``
      - out
      - osc
-     - ``osc_rst`` is high for the first 256 osc cycles (10 us) after configuration
+     - both resets are high for the first 256 osc cycles (10 us) after configuration, and
+       ``osc_rst`` also during an osc request
    * - ``core_clk``, ``core_rst``, ``core_power_on_rst``
      - out
      - core
@@ -572,10 +605,26 @@ configuration. The core state that survives a core reset (see Resets) takes only
      - out
      - sram
      - 150 MHz, also the PLL feedback
-   * - ``host_clk``, ``host_rst``
+   * - ``host_clk``, ``host_rst``, ``host_power_on_rst``
      - out
      - host
-     - 125 MHz
+     - 125 MHz and its two resets
+   * - ``rgmii_rx_rst``
+     - out
+     - rgmii_rxc
+     - held until the PHY clock has run steadily for ``STABLE_TIME``
+   * - ``rgmii_held``, ``rgmii_clock_count[7:0]``, ``rgmii_clock_good``
+     - out
+     - osc
+     - the rgmii_rxc hold, the edges of its last window (80 nominal) and the clock within tolerance
+   * - ``rx_reset_request[3:0]``
+     - out
+     - osc
+     - bits 3 to 0 of ``reset_request``, to the receive sequencers
+   * - ``reset_event_toggle[8:0]``, ``reset_count[c][15:0]``
+     - out
+     - osc
+     - a toggle and a count per domain, advanced by every reset of that domain
    * - ``pll_locked``
      - out
      - osc
@@ -648,6 +697,15 @@ decision was accepted, and the lock outputs follow the beats by two cycles.
      - out
      - with bit 2 of ``lock_event``: the loss stamp position as a codeword time and a decision count
        from the start of its FIFO pair, so the stamp is 20 x time + phase - latency
+   * - ``lock_lost_cause``, ``lock_lost_source[1:0]``
+     - out
+     - with bit 2 of ``lock_event``: cause and stamp source as in the lock-loss record
+   * - ``lock_dropped``, ``lock_missed``, ``lock_verify_miss``, ``lock_fail_limit``
+     - out
+     - one-cycle pulses for direction counters 4, 5, 8 and 9
+   * - ``status_markers[1:0]``, ``status_misses[3:0]``, ``status_failures[6:0]``
+     - out
+     - marker count, consecutive misses and consecutive failures for the ``LOCK`` register
 
 Bit 2 of ``lock_event`` pulses only for a return from LOCKED by the lock rules. A return from
 VERIFY, a flush and a reset give no pulse. At a flush the gearbox lets the restart pair wait in the
@@ -657,6 +715,33 @@ codeword in progress is dropped.
 The slice top keeps an in-order queue of per-codeword facts that is read when the decoder's result
 comes out, because ``rs_decoder`` does not carry them. They are the start stamp, the marker errors,
 the line summary and, for the stamp of a failed codeword, the first marker decision in error.
+
+Besides the codeword results, frames, capture words and OAM outputs described below, the slice top
+gives the log, the capture formatter and the register block these signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``lock_state[1:0]``, ``lock_event[2:0]``
+     - out
+     - as from ``slice_align``
+   * - ``lock_lost_stamp[63:0]``, ``lock_lost_cause``, ``lock_lost_source[1:0]``
+     - out
+     - with bit 2 of ``lock_event``: the loss stamp in decisions, less the latency, and its cause
+       and source
+   * - ``clock_event_valid``, ``clock_event_return``, ``clock_event_stamp[63:0]``
+     - out
+     - a clock loss (return 0) or return (return 1) of the direction with its stamp, see Stamps
+   * - ``status_markers[1:0]``, ``status_misses[3:0]``, ``status_failures[6:0]``
+     - out
+     - as from ``slice_align``
+   * - ``status_cw_phase[4:0]``
+     - out
+     - ``cw_phase`` of the last codeword start sent to the decoder, 0 after a core reset
 
 Reed-Solomon decoder
 ~~~~~~~~~~~~~~~~~~~~
@@ -789,8 +874,13 @@ Shared units
    * - Timebase, event log, trigger, capture formatter
      - core
      - per-codeword results, frame records, spoiled counts and capture words of four directions,
-       lock and clock events, ``trigger_in``, register bus
-     - timebase and its Gray copy, log ring write side, capture FIFO write side, ``trigger_out``
+       lock and clock events, ``trigger_in``, settings and commands from the core register block
+     - timebase, log ring write side, capture FIFO write side, ``trigger_out``, capture state
+   * - Core register block
+     - core
+     - register bus from the host, slice status and counters, capture state, global counter events
+     - settings, snapshot and clear, arm and trigger commands, DELAYF requests, Gray copy of
+       timebase [31:0] for the host
    * - SRAM controller with ECC
      - sram
      - capture FIFO read side, readout requests, register bus
@@ -798,12 +888,16 @@ Shared units
    * - Host port, register bus
      - host, rgmii_rxc
      - RGMII receive pins, log ring read side, readout FIFO read side
-     - RGMII transmit pins, MDIO, register bridges into core, sram, osc and rx domains, log
+     - RGMII transmit pins, MDIO, register bridges into the core, sram and osc domains, log
        release index, readout requests
+   * - Osc register block
+     - osc
+     - register bus from the host, clock status, reset counts, ``fe_alarm``, ``phy_interrupt_n``
+     - reset requests, front-end SPI, ``fe_reset_n``, ``phy_reset_n``
    * - Clock and reset controller
      - osc
-     - ``osc_in``, PLL lock, reset requests, rgmii_rxc monitor, front-end alarms
-     - PLL clocks, osc, core, sram and host resets, front-end SPI and resets
+     - ``osc_in``, PLL lock, reset requests, rgmii_rxc
+     - PLL clocks, resets of every fabric domain, reset counts, rgmii_rxc monitor
 
 The clock monitor, the resynchronization sequencer and the ECLKSYNCB and CLKDIVF controls of each
 receive direction sit in its ``rx_frontend`` and run on the osc clock.
@@ -812,13 +906,61 @@ The capture formatter keeps a frame FIFO for each direction of the captured link
 controller adds the check bits, writes the ring and serves readout in the remaining cycles. Both SRAMs
 share address and control.
 
+Register blocks
+~~~~~~~~~~~~~~~
+
+The host reaches three register blocks through bridges: the core block (``core_registers``), which
+serves the direction, core and receive regions, the SRAM region inside the SRAM controller, and the
+osc block (``osc_registers``), which serves the clock and reset region. The host region sits in the
+host port itself. The receive regions have no bridge of their own. The core block serves them from
+its own copies (the applied taps are its own, and the FIFO state and ``rx_active`` are core
+signals), and it answers ``DOMAIN_RESET`` while that direction's ``rx_active`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Answered after
+   * - core block, plain register
+     - 3 core cycles
+   * - core block, ``COUNTER[i]``
+     - 8 core cycles
+   * - core block, ``GLOBAL_COUNTER[i]``
+     - 11 core cycles at most
+   * - SRAM region
+     - 3 sram cycles
+   * - osc block
+     - 1 osc cycle
+   * - host region
+     - 3 host cycles
+
+The bridge adds its two toggle crossings to each of these.
+
+``SNAPSHOT`` and ``CLEAR`` are queued in the core block, up to seven operations, and played to the
+four slices and the global counters one at a time whenever all of them are idle. A snapshot or clear
+takes up to about 260 core cycles (2.8 us) to pass through the counters, so a counter read in that
+time can still return the snapshot before (see the core region in ``doc/interface.rst``).
+
+The OAM body of the last message of each direction is held in flip-flops in the core block, because
+the slice rewrites its message buffer in the cycle after a message closes. The body flops have no
+reset and read as zero until a message has closed since the last core reset.
+
+The DELAYF taps are moved by one stepper for all 32 lanes. It visits the lanes in turn, one every
+other core cycle, so each lane gets at most one move every 64 core cycles (the receive front end
+needs 48), and it moves a lane one tap towards its ``TAP_TARGET`` on each visit. The applied taps
+take only ``core_power_on_rst``, like the DELAYF cells that no reset reaches, and no request goes
+out during a core reset.
+
 Stamps
 ------
 
 The timebase is a 64-bit count of core cycles (10.667 ns), cleared only at power-on. A Gray-coded
-copy of its low 8 bits (``TIME_LOW_BITS``) is synchronized into each receive domain, and each entry
-pair in the decision FIFO carries the 8 bits sampled when its first word was written. The core
-extends them to 64 bits on reading with age = (now - sample) mod 256.
+copy of its low 8 bits (``TIME_LOW_BITS``) crosses into each receive domain through two flops and
+one more register before it is decoded, and each entry pair in the decision FIFO carries the 8 bits
+sampled when its first word was written. The extra register keeps the synchronizer's route apart
+from the decoder, and it makes the time bits one receive cycle older for all four directions alike.
+The core extends them to 64 bits on reading with age = (now - sample) mod 256.
 
 The line carries exactly 20 decisions per core cycle, so we keep stamps in decision units
 (0.533 ns, a twentieth of a core cycle). Neither the position in the codeword nor the latency
@@ -832,6 +974,15 @@ where latency is the direction's latency register in decisions. Symbol s starts 
 pair p at decision 2p and block b at decision 54b. For example, with ``cw_time`` = 4096,
 ``cw_phase`` = 13 and the first correction in symbol 100, the stamp is 81,920 + 13 + 600 = 82,533
 less the latency, which is 4,126.65 core cycles.
+
+Clock events are stamped in the same units by the slice top. A clock loss is stamped
+20 x T + 31 - latency, where T is the extended time of the last pair that the slice accepted from
+the FIFO before the loss pulse, and 31 is the last decision of that pair. When no pair has been
+accepted since the last core reset or clock return, T is the time of that reset or return and the
+31 becomes 0. A clock return is stamped 20 x t - latency, where t is the timebase in the core cycle
+in which ``rx_active`` is first seen high. The ``rx_active`` synchronizer is cleared by a core reset
+and refills in the first core cycles after it, so no return is taken in the first 7 core cycles
+after a core reset. A real return inside that window is missed and gets no clock record.
 
 .. list-table::
    :header-rows: 1
@@ -866,9 +1017,13 @@ less the latency, which is 4,126.65 core cycles.
      - up to 1.152 us
      - no
    * - clock loss
-     - last decision the core read from the direction before its FIFO was reset
+     - last decision of the last pair the core read from the direction before the loss
      - 8.5 ns
      - yes
+   * - clock return
+     - the core cycle in which ``rx_active`` is seen high again
+     - 10.7 ns
+     - no (a return follows the steady-clock time)
    * - bad frame, spoiled
      - its failed codeword's stamp
      - as that codeword
@@ -1027,37 +1182,58 @@ spoiled by a failed codeword are counted in that codeword's entry instead.
      - [36] cause (0 marker misses, 1 failure limit), [35:34] stamp source (0 first missed marker,
        1 unused pair, 2 start of the codeword at which the return was decided)
    * - clock
-     - [36] event (0 loss, stamped at the last decision read, 1 return, stamped when the domain
-       left reset)
+     - [36] event (0 loss, 1 return), stamped as in Stamps
    * - restart
-     - stamp is the time of writing, [36:28] domain mask (bit c for domain code c, see
+     - stamp is the time of the arbiter grant, [36:28] domain mask (bit c for domain code c, see
        ``doc/interface.rst``), [15:0] log generation after the restart
    * - overflow
      - word 0: [57:41] stamp of the first dropped record, [31:0] records dropped. Words 1 to 4, one
        per direction: [63:48] codeword entries, [47:32] bad-frame entries, [31:16] lock-loss
        records, [15:0] clock records, each saturating at 0xFFFF
    * - full stamp
-     - word 0: [57:41] the same low bits as word 1 in decision units. Word 1: the timebase when the
-       record was written, in core cycles
+     - word 0: [57:41] the same low bits as word 1 in decision units. Word 1: the timebase at the
+       arbiter grant, in core cycles
 
 Low stamp bits are extended against the most recent full-stamp record before the record in the ring.
 The PC takes the value congruent to the 17 bits modulo 2^17 that lies nearest to 20 times that full
 stamp. This is unambiguous while the two are less than 2^16 decisions (35 us) apart. A full-stamp
 record is written at least every 2^11 core cycles (21.8 us), after each restart record and after
-each overflow record. The slowest record, a bad-frame entry, reaches the ring about six codewords
-(7 us) after its stamp, so a record lies between 7 us before and 21.8 us after its full stamp.
+each overflow record, and at once after every reset of the ring. A bad-frame entry reaches the ring
+about six codewords (7 us) after its stamp, and a lock loss placed at the first unused pair after
+the last seen marker can lie twelve codewords (13.8 us) before the return that reports it. Without
+latency a record therefore lies between 13.8 us before and 21.8 us after its full stamp.
+
+The latency register moves every stamp of its direction earlier by up to 65,535 decisions (35 us),
+so a large latency can push a stamp out of the extension window. The PC must keep ``LATENCY`` at
+most 13,000 decisions (6.9 us). A stamp then lies at most 13.8 + 6.9 = 20.7 us before its full
+stamp, no further than the 21.8 us on the other side.
 
 Records of one direction come from that slice in the order they are produced, and the ring keeps
 arrival order. No order by stamp is promised, even within one direction, because a bad-frame entry
 can follow later codeword entries. The PC sorts by extended stamp.
 
-Each direction has a queue of 16 words, and restart, overflow and full-stamp records share a
-fifth. A round-robin arbiter moves one word a core cycle into the log ring, which holds 8,192 words
-in 32 block RAMs. When the ring is full, records at the heads of the direction queues are dropped
-whole and counted per direction and type. The records of the fifth queue wait instead. When space
-returns, one overflow record with those counts is written first and a full-stamp record follows it.
-A full-stamp record that falls due while the ring is full is replaced by that one. The counters keep
-exact counts either way.
+Each direction has a queue of 16 words (the four share one block RAM), and restart, overflow and
+full-stamp records come from a small sequencer that acts as a fifth queue. A round-robin arbiter
+moves one word a core cycle into the log ring, which holds 8,192 words in 32 block RAMs. Restart and
+full-stamp records take their stamp at the arbiter grant, and their first word reaches the ring
+three core cycles later.
+
+The directions write only while the free space exceeds what a waiting restart record and the full
+stamp behind it (3 words) or a waiting full-stamp record (2 words) needs, so that those records are
+never starved. Below that the directions wait, and they drop only when the ring or their own queue
+is full. Dropped records go whole from the head of their queue and are counted per direction and
+type. The sequencer's records wait instead. When space returns, one overflow record with those
+counts is written first and a full-stamp record follows it. A full-stamp record that falls due while
+the ring is full is replaced by that one. A record that arrives just after the overflow record has
+taken the last space is dropped in turn and gives a second overflow record. The counters keep exact
+counts either way.
+
+The ring holds 8,192 x 64 bits, 1.13 ms of the log at its full 464.2 Mb/s.
+
+A reset of the ring (core or host reset) empties it and advances the generation. Power-on leaves the
+generation at 0. A restart record granted in the three core cycles before a ring reset is lost with
+the ring, and its mask bits are not reported again. The drop counts keep running through a host
+reset and are reported in the new generation.
 
 Log rate
 ~~~~~~~~
@@ -1080,14 +1256,41 @@ log is quiet.
 
 The requirement asks for 1 Gb/s of readout, which the gigabit port cannot carry at all. We keep the
 external figure in the SRAM budget, which reserves 1 Gb/s of readout cycles, and record that the port
-delivers between 462 and 911 Mb/s of it.
+delivers between 462 and 860 Mb/s of it at the assumed round trip of 100 us, because the window of
+eight requests limits it too (see Host protocol). It reaches 911 Mb/s only with a round trip under
+94.4 us.
 
 Capture
 -------
 
 The capture formatter takes the frames of one link (both directions, chosen by register at arm time).
 Each direction has a frame FIFO of 512 words, room for two frames of the largest stored size, so
-frames of the two directions are written whole and do not interleave.
+frames of the two directions are written whole and do not interleave. Beside its block RAM each
+frame FIFO keeps the word counts of its frames in a distributed-RAM FIFO, so it holds at most 31
+frames. A frame that finds either full is lost whole and counted (global counter 6).
+
+One issue stage writes whole records into the capture FIFO, 1,024 x 72 bits in block RAM toward the
+sram clock. The writer sees a registered space flag that keeps 16 words for the words in flight
+behind it, so 1,008 of the 1,024 words are usable. Each FIFO word carries tags beside the data, and
+the SRAM controller decides the arm, the trigger address and the freeze from the tags alone.
+
+.. list-table:: Capture FIFO word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [71:67]
+     - zero
+   * - [66]
+     - arm marker. Data [20:0] is P and [47:32] the capture number, and the word takes no ring
+       address
+   * - [65]
+     - trigger record
+   * - [64]
+     - descriptor, the last word of a record
+   * - [63:0]
+     - ring word
 
 Records
 ~~~~~~~
@@ -1137,8 +1340,10 @@ any descriptor.
      - 0
      - written when the trigger is accepted, stamped with the trigger time
 
-The frame stamp is that of its start block. A full-stamp record is the first record after an arm
-and follows at least every 2^16 core cycles (699 us) while the ring is written.
+A trigger record from the command or the external input has direction 0 and event type 0. The
+frame stamp is that of its start block. A full-stamp record is the first record after an arm
+and follows at least every 2^16 core cycles (699 us) while the ring is written. It falls due 1,024
+core cycles before that limit, at 64,512 cycles, to leave time for the record in progress.
 
 Bandwidth
 ~~~~~~~~~
@@ -1171,12 +1376,24 @@ Freezing only at a descriptor keeps the last record whole, and the formatter wri
 to the end of the record in progress. The full-stamp records bound the wait for that descriptor to
 2^16 core cycles on an idle link. At the freeze at most P + 192 words follow the trigger record,
 because the longest record is 193 words. P is therefore at most 2^21 - 193, so the trigger record is
-still in the ring at the freeze.
+still in the ring at the freeze. The register refuses a larger P, and the SRAM controller clamps P
+to 2^21 - 193 again at the arm.
+
+The formatter learns of the freeze from ``ring_frozen`` and ``ring_capture_number``, and at FROZEN
+it stops at once. A partial record can therefore follow the final descriptor into the capture FIFO.
+The SRAM controller drops every word after the freeze, so the ring ends at the final descriptor.
 
 Triggers come from the trigger command, the external input (rising edge) and the events selected in
 each direction's trigger mask. A trigger outside ARMED is ignored and counted, and so is one in the
 same core cycle as an arm. When several sources fire in one cycle, the cause is recorded in the
-order command, external input, event of the lowest direction.
+order command, external input, event of the lowest direction. Each accepted trigger drives
+``trigger_out`` high for 128 core cycles (1.37 us).
+
+An arm waits for the next record boundary, which takes up to about 200 core cycles behind a long
+frame. A trigger in that time is ignored and counted, because the arm would clear it anyway, and the
+capture number changes only when the arm takes effect (the ``TRIGGER`` register outcome is in
+``doc/interface.rst``). A pending arm survives an sram reset and takes effect after it. A core reset
+drops it, and the capture number then stays as it was.
 
 Readout
 ~~~~~~~
@@ -1195,7 +1412,10 @@ the words more than 2^21 - 793 back are already invalid.
 
 The capture number is compared again when the SRAM read is made, so a re-arm between the request and
 the read gives the invalid status. The check and the read happen in the same controller slot, so a
-read returns the data present at that slot or the invalid status, never stale data.
+read returns the data present at that slot or the invalid status, never stale data. An invalid
+word carries data 0 and uses no SRAM cycle. The check runs a cycle ahead of the slot, so any change
+of the readable range other than the newest write (an arm, a trigger, the freeze, R reaching zero
+or a new request) holds the read slot for one cycle while the check catches up.
 
 Page table
 ~~~~~~~~~~
@@ -1205,7 +1425,9 @@ valid bit and the offset of the last descriptor written in the page. Writing the
 page clears its valid bit, and every descriptor written in the page sets it with its own offset. The
 longest record is 193 words, so every full page holds at least one descriptor. An arm does not clear
 the table, so the PC uses only the entries of pages written since the arm, and in the page holding
-the freeze address only the part up to it.
+the freeze address only the part up to it. A block RAM has no reset, so after an sram reset the
+controller sweeps all 2,048 entries to zero, which takes 2,048 sram cycles (13.7 us). The table
+reads as zero and the capture input is not ready until the sweep is done.
 
 The PC parses backwards from the freeze address and stops at the oldest valid word. At a descriptor
 with an uncorrectable error it restarts from the entry of the nearest older page with a valid entry.
@@ -1236,9 +1458,10 @@ on the board, since the controller always writes whole words.
 Host protocol
 -------------
 
-The host port answers ARP for its IPv4 address and speaks a command protocol on UDP port 5040. The
-packet layouts are in ``doc/interface.rst``. The protocol exists so that a lost packet, a restarted
-PC program or a host reset does not execute a command twice or hand the PC a stale answer.
+The host port answers ARP and ICMP echo requests for its IPv4 address and speaks a command protocol
+on UDP port 5040. The packet layouts are in ``doc/interface.rst``. The protocol exists so that a
+lost packet, a restarted PC program or a host reset does not execute a command twice or hand the PC
+a stale answer.
 
 Every request carries a session number and a sequence number. The PC draws a new session number at
 random at every program start and for every open after a session error. The port keeps the current
@@ -1248,13 +1471,15 @@ last eight executed requests (N = 8).
 An ``OPEN`` names an open number. It is accepted at any sequence number when it names the current
 open number. It then makes its session current, clears the stored responses, sets the next expected
 number to one after its own and advances the open number. An ``OPEN`` with the session and sequence
-number of the current session's open does nothing and is answered again. Any other ``OPEN`` is
-answered ``REFUSED`` with the current open number, and the PC sends the same open again with the
-number it was given. Without the open number, a resent open still held in the network across a host
-reset would reopen its session, and a resent request of that session would execute a second time.
+number of the current session's open does nothing and is answered again, ``OK`` with the replay
+flag, and it counts in ``REQUESTS_REPLAYED``. Any other ``OPEN`` is answered ``REFUSED`` with the
+current open number, and the PC sends the same open again with the number it was given. Without the
+open number, a resent open still held in the network across a host reset would reopen its session,
+and a resent request of that session would execute a second time.
 
 The port handles one request at a time, and a request is looked up only after the response of the
-one before has been stored. Requests of the current session are executed in sequence order:
+one before has been stored. Sequence numbers compare modulo 2^32, and n is ahead of q when
+(n - q) mod 2^32 is below 2^31. Requests of the current session are executed in sequence order:
 
 * A request with the next expected number q is executed, its response is stored in slot q mod N and
   the next expected number advances.
@@ -1272,6 +1497,13 @@ resent request 1 gets ``STALE`` although it was executed.
 A request of any session but the current one, and any request but an ``OPEN`` while no session is
 open (after power-on or a host reset), gets ``SESSION`` with the current open number and is not
 executed. A port that dropped such a request silently would leave the PC resending forever.
+
+A request with a version other than 1 or a header shorter than 16 bytes, and an ``OPEN`` whose
+count is not 0 or whose length is not 16 bytes, is answered ``BAD_REQUEST`` and changes no state.
+Any other malformed request (an unknown opcode, a count out of range, a wrong length or a region
+crossed) with the next expected number q is handled like an executed one: its ``BAD_REQUEST``
+response is stored in slot q mod N and uses up q, and it counts as rejected. With another number it
+is treated by the rules above before its content is looked at.
 
 Every response carries the epoch and the open number. The epoch is 0 after power-on and is set to
 the low 32 bits of the timebase when the first open is accepted, which differs between power-ons
@@ -1293,11 +1525,20 @@ answered ``OK`` and does nothing, and one that names anything else is refused. T
 register map.
 
 With eight requests in flight and a PC round trip of 100 us (ASSUMED), readout can reach
-8 x 1,344 bytes per 100 us = 860 Mb/s, more than the share the port leaves it.
+8 x 1,344 bytes per 100 us = 860 Mb/s, below the 911 Mb/s that the port leaves it when the log is
+quiet. Readout reaches 911 Mb/s only with a round trip under 8 x 1,344 x 8 bits / 911 Mb/s =
+94.4 us, and with the log at its maximum the port's 462 Mb/s is the limit.
 
-The log is also streamed unasked to the address and UDP port of the last accepted open. Stream
-packets carry whole records, the index of their first record and the log generation. The PC re-reads
-lost parts by index, and the ring frees space only on a log release.
+The log is also streamed unasked to the address and UDP port of the last accepted open, only while
+a session is open, streaming is enabled and the log ring is active. A stream packet goes out when
+181 words wait or 100 us after the first of them began to wait. Stream packets carry whole records,
+the index of their first record and the log generation. The PC re-reads lost parts by index, and the
+ring frees space only on a log release. Between requests the stream takes its turn first.
+
+The responses are built whole in one 2,048 x 64 block RAM of ten slots of 192 words: eight for the
+window, one for the stream packet and one scratch slot for answers that are not stored. A sender
+plays a finished slot out while the next request is handled, and a slot is written again only after
+it has left the sender.
 
 These rules, with requests in flight, loss, duplication and a host reset, are the subject of the
 Murphi model described in ``doc/protocol_models.rst``.
@@ -1316,7 +1557,7 @@ Clocks
      - Domain
    * - osc
      - 25 MHz
-     - ``osc_in``, a PCLK pin of bank 0
+     - ``osc_in`` on B3 (ULC_GPLL1T_IN, bank 0)
      - primary
      - clock and reset controller
    * - core
@@ -1358,6 +1599,13 @@ Clocks
 That is 13 of the 16 primary clocks (osc, core, sram, host, rgmii_rxc, four rx_sclk and the four
 monitor dividers) and 4 edge clocks.
 
+The oscillator enters on the upper-left PLL's own input pin (B3), so the PLL reference takes the
+dedicated path from the pad and never crosses fabric routing. The osc domain takes a second copy of
+the pad through a DCCA, which nextpnr routes through fabric to the primary clock network. We keep
+that DCCA explicit, because a pad net promoted to a global by nextpnr feeds the PLL from the global
+too. All osc crossings are asynchronous, so the extra insertion delay of the osc copy does not
+matter.
+
 One EHXPLLL serves the fabric: ``CLKI_DIV`` = 1, ``FEEDBK_PATH`` = ``CLKOP``, ``CLKFB_DIV`` = 6,
 ``CLKOP_DIV`` = 5, ``CLKOS_DIV`` = 8 and ``CLKOS2_DIV`` = 6. The phase detector runs at 25 MHz and
 the VCO at 25 x 6 x 5 = 750 MHz. The SRAM needs no fourth, phase-shifted output because its read
@@ -1397,8 +1645,9 @@ log gets a restart record.
 Some state is cleared only at power-on, so that a domain reset recovers the datapath without the PC
 restoring its settings: the timebase, the counters with their snapshot and clear numbers, the
 configuration registers, the capture number, the epoch, the open number, the host-reset count, the
-log generation and the reset counts. In the core domain these take ``core_power_on_rst`` instead of
-``core_rst``.
+log generation and the reset counts. In the osc, core and host domains these take
+``osc_power_on_rst``, ``core_power_on_rst`` or ``host_power_on_rst`` instead of the domain reset.
+The sram domain keeps no such state.
 
 .. list-table::
    :header-rows: 1
@@ -1416,28 +1665,34 @@ log generation and the reset counts. In the core domain these take ``core_power_
      - the other three directions, the log, the capture
    * - core
      - Flushes all four slices to HUNT, resets the block decoders, OAM units, log queues,
-       trigger and capture formatter (capture to IDLE). Resets the four decision FIFOs, the log ring
-       (its generation advances and unread records are lost) and the capture FIFO as wholes.
+       trigger and capture formatter (capture to IDLE, a pending arm dropped). Resets the four
+       decision FIFOs, the log ring (its generation advances and unread records are lost) and the
+       capture FIFO as wholes.
      - the receive domains keep running with their FIFO write sides held, a frozen ring stays
        readable, the timebase and counters keep their values
    * - sram
      - Stops SRAM cycles (``sram_ce_n`` high), empties the ring (W = 0, freeze and trigger addresses
        invalid), clears the ECC counters, resets the capture and readout FIFOs as wholes. The
-       capture in progress ends and the capture returns to IDLE. Readout requests in flight get the
-       error response.
+       capture in progress ends and the capture returns to IDLE, and a pending arm takes effect
+       afterwards. The page table is swept to zero, and the capture input waits for the sweep.
+       Readout requests in flight get the error response.
      - slices, log, host port
    * - host
      - Resets the MAC, ARP, protocol state, stored responses and bridges. Resets the log ring, the
        readout FIFO and the receive frame FIFO as wholes. The host-reset count and the open number
-       advance, the session is lost, and the PC must open again.
+       advance, the session is lost, and the PC must open again. The log's drop counts are kept and
+       reported in the new generation.
      - slices, counters, capture and ring
    * - rgmii_rxc
-     - Resets the receive frame FIFO as a whole. Frames being received are lost.
+     - Resets the receive frame FIFO as a whole. Frames being received are lost, and frames that
+       arrive during the reset are not counted. A request already being handed to the protocol
+       layer is finished first, and the FIFO reopens after its last byte.
      - transmit side, everything else
    * - osc
-     - Restarts the clock monitor windows, the reset sequencer, the SPI master and the alarm
-       synchronizers. It asserts no other domain's reset, and a direction already held in reset
-       starts its steady count again. The front-end and PHY reset outputs keep their values.
+     - Restarts the clock monitor windows, the reset sequencer, the SPI master and the alarm and
+       PHY interrupt synchronizers. It asserts no other domain's reset, and a direction already
+       held in reset starts its steady count again. The front-end and PHY reset outputs keep their
+       values.
      - all other domains
 
 Receive clock loss and relock
@@ -1562,14 +1817,14 @@ routed design.
      - bus skew below one receive period (8.53 ns)
    * - core to rx_sclk[d]
      - timebase bits [7:0]
-     - Gray code, two flops
+     - Gray code, two flops and one more register before the decoder
      - bus skew below one receive period (8.53 ns)
    * - core to osc
      - DELAYF load and move requests
      - toggles with the direction held beside them, two flops
      - skew between a toggle and its direction below one osc period (40 ns)
    * - rx_sclk[d] to core
-     - receive domain running (``rx_active``)
+     - receive domain running (``rx_active``), which also gives the clock return
      - single bit, two flops
      - none needed
    * - core and rx_sclk[d]
@@ -1580,6 +1835,10 @@ routed design.
      - monitor divider top bit
      - single bit, two flops, level of 137 ns
      - none needed
+   * - rgmii_rxc to osc
+     - monitor divider top bit
+     - single bit, two flops, level of 256 ns
+     - none needed
    * - osc to all domains
      - domain resets
      - asynchronous assert, two-flop synchronous release
@@ -1589,19 +1848,27 @@ routed design.
      - static control pins driven straight from osc flops
      - none needed, the sequence steps are at least four osc cycles
    * - osc to core
-     - clock loss and return events
+     - clock loss event of each direction
      - toggle, two flops
      - none needed
-   * - all domains to core
-     - reset-happened flags for the restart record
-     - toggle, two flops
+   * - osc to core
+     - clock within tolerance of each direction (``STATUS`` bit 3)
+     - single bit each, two flops
+     - none needed
+   * - osc to core
+     - reset-event toggles of the nine domains, for the restart record
+     - toggle each, two flops
      - none needed
    * - core to sram
      - capture FIFO, 1,024 x 72
      - dual-clock block RAM, Gray pointers
      - write pointer skew below 6.67 ns, read pointer skew below 10.67 ns
+   * - sram to core
+     - ``ring_frozen`` and ``ring_capture_number`` (17 bits)
+     - two flops each, taken only when two samples in a row agree
+     - none needed, the levels change once per capture
    * - sram to host
-     - readout FIFO, 512 x 72
+     - readout FIFO, 512 x 66
      - dual-clock block RAM, Gray pointers
      - write pointer skew below 8 ns, read pointer skew below 6.67 ns
    * - host to sram
@@ -1610,21 +1877,55 @@ routed design.
      - write pointer skew below 6.67 ns, read pointer skew below 8 ns, RAM read path below two sram
        periods
    * - core to host
-     - log ring, 8,192 x 64
-     - dual-clock block RAM, Gray write index
-     - write index skew below 8 ns
+     - log write index W (32 bits)
+     - Gray index, two flops, changes at most once per core cycle
+     - skew below 8 ns
+   * - core to host
+     - log ring data, 8,192 x 64
+     - dual-clock block RAM, read only below the W that the host sees
+     - none needed
+   * - core to host
+     - log generation (16 bits)
+     - Gray code, two flops, changes only during a ring reset
+     - skew below 8 ns
    * - host to core
-     - log release index
-     - Gray index, two flops
+     - log release index R, low 14 bits
+     - Gray code of a follower that steps one word a host cycle towards the released index, never
+       past W, two flops
      - skew below 10.67 ns
-   * - host to core, sram, osc, rx_sclk[d]
+   * - core to host
+     - timebase [31:0], for the epoch
+     - Gray code, two flops
+     - skew below 8 ns
+   * - host to core, sram, osc
      - register bridge
      - request and acknowledge toggles with held address and data
      - data delay below one destination period each way
+   * - core, sram and host, each pair of a FIFO or ring
+     - FIFO and ring resets
+     - each side's reset into a reset synchronizer on the other side, and an up flag through two
+       flops
+     - none needed
    * - rgmii_rxc to host
-     - receive frame FIFO
-     - dual-clock block RAM, Gray pointers
-     - pointer skew below 8 ns both ways
+     - frames committed to the receive frame FIFO (8 bits)
+     - Gray count, two flops
+     - skew below 8 ns
+   * - host to rgmii_rxc
+     - receive frame FIFO byte read pointer (13 bits)
+     - Gray pointer, two flops
+     - skew below 8 ns
+   * - rgmii_rxc to host
+     - frames seen and frames refused (4 bits each)
+     - Gray counts, two flops
+     - skew below 8 ns
+   * - rgmii_rxc to host
+     - frame bytes, 4,096 x 8
+     - dual-clock block RAM, read only after the frame count has crossed
+     - none needed
+   * - rgmii_rxc and host
+     - receive frame FIFO reset
+     - each side's reset into a reset synchronizer on the other side
+     - none needed
    * - ``trigger_in`` pin to core
      - external trigger
      - two flops, high for at least 3 core cycles (32 ns)
@@ -1633,10 +1934,14 @@ routed design.
      - four alarms
      - two flops each, at least 3 osc cycles (120 ns)
      - none needed
-   * - ``phy_interrupt_n`` pin to host
-     - PHY interrupt
+   * - ``phy_interrupt_n`` pin to osc
+     - PHY interrupt, read in ``PHY_STATUS``
      - two flops
      - none needed
+
+A release of 8,192 words reaches the core within 8,192 host cycles (65 us), since the follower
+steps one word a host cycle. The core's view of free space lags by that much at most, which only
+delays writes.
 
 The MDIO and SPI inputs are sampled by the masters that generate their clocks, so they are
 synchronous by construction.
@@ -1793,7 +2098,28 @@ the read for any window position. The two values are parameters of the SRAM cont
 (``SRAM_READ_LATENCY`` = 4, ``SRAM_DQ_DELAY`` = 0) and are recomputed from the real figures.
 
 The controller leaves one idle cycle between a read and a following write, so that our write data
-never meets the chips' read data on the bus. The 70% efficiency of the budget covers these cycles.
+never meets the chips' read data on the bus. Writes take the first slot, and reads take the cycles
+left over, so this turnaround costs at most one cycle per read. At the 5.56 Gb/s of gapless capture
+with 1 Gb/s of readout, writes take 57.9% of the cycles, reads 10.4% and the turnarounds up to
+another 10.4%, 78.75% in all. The unit testbench measured this with capture running gapless and
+readout as fast as the testbench took it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Measured
+   * - Capture writes
+     - 5.56 Gb/s
+   * - Readout
+     - 2.02 Gb/s
+   * - Bus used for data
+     - 7.58 Gb/s, 79.0% of 9.6 Gb/s
+   * - Idle cycles
+     - one per read-to-write turnaround
+
+The efficiency exceeds the 70% that the requirements assume, and the 6.72 Gb/s budget holds.
 
 RGMII
 ~~~~~
@@ -1863,7 +2189,7 @@ without a measured figure has no run yet.
      - 4
      - 4,800
      - 4,800
-     - 4,784
+     - 4,968
      - 0
      - 4
      - 4
@@ -1879,10 +2205,10 @@ without a measured figure has no run yet.
      - 4
      - 6,000
      - 6,800
-     - 
+     - 5,508
      - 8
      - 8
-     - 
+     - 0
    * - OAM reassembly, indicator, counters
      - 4
      - 3,200
@@ -1895,34 +2221,42 @@ without a measured figure has no run yet.
      - 1
      - 3,000
      - 3,000
-     - 
+     - 3,775
      - 52
      - 36
-     - 
+     - 42
    * - SRAM controller with ECC
      - 1
      - 1,500
      - 1,200
-     - 
+     - 970
      - 8
      - 4
-     - 
+     - 4
    * - RGMII host port, register bus
      - 1
      - 3,000
      - 3,000
-     - 
+     - 3,773
      - 20
      - 10
+     - 12
+   * - Core and osc register blocks
+     - 1
      - 
+     - 
+     - 4,446
+     - 
+     - 
+     - 0
    * - Clock and reset controller
      - 1
      - 
      - 200
-     - 
+     - 130
      - 
      - 0
-     - 
+     - 0
    * - Total
      - 
      - 48,300
@@ -1934,11 +2268,14 @@ without a measured figure has no run yet.
 
 The receive front end measured 352 LUT4, 33 CCU2C and 36 DPR16X4 per direction (672 TRELLIS_COMB
 after placement) in ``runs/ooc/rx_frontend.md``, and its FIFO uses none of the four block RAMs that
-the requirement budgets for the receivers. ``slice_align`` measured 1,196 LUT4, 105 CCU2C and one
-block RAM (the scrambler mask) per direction in ``runs/ooc/slice_align.md``. Counted with the carry
-cells as two LUTs each it is 17% over its derived figure. The decoder split, from the hierarchical
-run in ``runs/ooc/rs_decoder.md``, is below. Its flat run optimizes across the module boundaries and
-comes out at 7,613 LUT4 and 32 CCU2C.
+the requirement budgets for the receivers. ``slice_align`` measured 1,242 LUT4, 95 CCU2C, 2,016
+flip-flops and one block RAM (the scrambler mask) per direction in the last run of
+``runs/ooc/slice_align.md``, which includes the lock counter pulses and the ``LOCK`` register
+counts. Counted with the carry cells as two LUTs each it is 1,432 LUTs, 19% over its derived figure.
+``block_decoder`` measured 1,377 LUT4 and 57 CCU2C per direction in ``runs/ooc/block_decoder.md``,
+and its two block RAMs moved into the capture formatter as the frame FIFOs. The decoder split, from
+the hierarchical run in ``runs/ooc/rs_decoder.md``, is below. Its flat run optimizes across the
+module boundaries and comes out at 7,613 LUT4 and 32 CCU2C.
 
 .. list-table:: Reed-Solomon decoder, per copy
    :header-rows: 1
@@ -2005,6 +2342,92 @@ The counts behind the other derived rows, per copy:
 * Clock and reset: rgmii_rxc monitor 40, power-on count and reset synchronizers 80, SPI and
   front-end control 70, about 200.
 
+The shared units were measured out of context, each in its own run record under ``runs/ooc``. The
+LUT4 and CCU2C counts come from ``synth_ecp5 -nowidelut``, and TRELLIS_COMB is what nextpnr packs
+them into. Counting a carry cell as two LUTs gives the LUT-equivalents that we compare with the
+requirement's shares.
+
+.. list-table:: Shared units, measured
+   :header-rows: 1
+   :widths: 30 11 10 11 13 11 14
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - FF
+     - TRELLIS_COMB
+     - DP16KD
+     - LUT-equivalents
+   * - ``event_log``
+     - 2,353
+     - 130
+     - 2,530
+     - 2,711
+     - 34
+     - 2,613
+   * - ``capture_unit``
+     - 1,422
+     - 178
+     - 1,711
+     - 1,952
+     - 8
+     - 1,778
+   * - ``sram_controller_fabric``
+     - 970
+     - 244
+     - 1,534
+     - 1,736
+     - 4
+     - 1,458
+   * - ``core_registers``
+     - 3,851
+     - 195
+     - 4,530
+     - 4,351
+     - 0
+     - 4,241
+   * - ``osc_registers`` with ``spi_master``
+     - 595
+     - 32
+     - 262
+     - 689
+     - 0
+     - 659
+   * - ``host_network_fabric`` and ``mdio_master``
+     - 1,238
+     - 324
+     - 1,210
+     - 2,000 (without MDIO)
+     - 4
+     - 1,886
+   * - ``host_protocol``
+     - 2,535
+     - 379
+     - 2,652
+     - 
+     - 8
+     - 3,293
+   * - ``clock_reset`` (synthesis only)
+     - 130
+     - 131
+     - 303
+     - 
+     - 0
+     - 392
+
+Several units are above their share, and we record that rather than cut them:
+
+* The log alone takes 2,711 TRELLIS_COMB of the 3,000 LUTs that the requirement gives the timebase,
+  log, trigger and capture formatter together, and the capture unit adds 1,422 LUT4 and 178 CCU2C.
+  The group comes to about 4,390 LUT-equivalents. Its 42 block RAMs fit the 52 of its share.
+* ``core_registers`` packs into 4,351 TRELLIS_COMB and has no row of its own in the requirement.
+  Its largest part is the held OAM message bodies of the four directions, 1,924 flip-flops and about
+  1,480 LUTs for their word select.
+* The host port and register bus have 3,000 LUTs. ``host_network_fabric`` with the MDIO master
+  comes to about 1,890 LUT-equivalents and ``host_protocol`` to about 3,290, 5,180 in all. Their 12
+  block RAMs fit the 20 of the share.
+* The SRAM controller fits its 1,500 LUTs with 1,458 LUT-equivalents and 4 block RAMs.
+
 The derived total is about 55,000 LUTs, 65% of the 83,640 in the device, and 90 of the 208 block
 RAMs. We neither pad nor cut the design to meet the requirement's estimate. The release-2 triggers
 on OAM message content and indicator thresholds go into the OAM units, which may grow by a tenth (to
@@ -2012,5 +2435,7 @@ about 880 LUTs each) on the same pins. The block RAMs per unit are the scrambler
 direction), the decoder's data and error buffers and two copies of the inverse table (4 per
 decoder), the frame FIFOs toward capture (2 per direction), the counters and OAM message buffer (3
 per direction), the log ring (32) and capture FIFO (4), the readout FIFO and page table (2 each),
-and the host's response window (6), receive FIFO (2) and transmit buffer (2). The design uses no
-multipliers and one of the four PLLs.
+and the host's response window (6), receive FIFO (2) and transmit buffer (2). As built, the log
+queues take 2 more, the frame FIFOs sit in the capture unit for the two captured directions only
+(4), and the host's response store takes 8, so the shared units use 42 + 4 + 12 = 58 block RAMs. The
+design uses no multipliers and one of the four PLLs.
