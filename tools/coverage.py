@@ -86,7 +86,7 @@ def line_table(paths):
     return coverable, hit
 
 
-def report(paths, uncovered_out):
+def report(paths, uncovered_out=None):
     coverable, hit = line_table(paths)
     rtl_files = sorted(name for name in coverable if name.startswith("rtl/"))
     if not rtl_files:
@@ -115,11 +115,11 @@ def report(paths, uncovered_out):
     for name in silent:
         print(f"no coverage points: {name}")
 
-    uncovered_out.parent.mkdir(parents=True, exist_ok=True)
-    with open(uncovered_out, "w") as handle:
-        for name, missed in sorted(uncovered, key=lambda item: -len(item[1])):
-            for first, last in spans(missed):
-                handle.write(f"{name}:{first}-{last} {last - first + 1} {enclosing(name, first)}\n")
+    if uncovered_out:
+        with open(uncovered_out, "w") as handle:
+            for name, missed in sorted(uncovered, key=lambda item: -len(item[1])):
+                for first, last in spans(missed):
+                    handle.write(f"{name}:{first}-{last} {last - first + 1} {enclosing(name, first)}\n")
     return percent
 
 
@@ -216,7 +216,7 @@ def main(argv=None):
             subprocess.run(["verilator_coverage", "--write", str(merged), *map(str, files)], check=True)
             subprocess.run(["verilator_coverage", "--annotate", str(BUILD / "annotated"), "--annotate-min", "1",
                             str(merged)], check=True, stdout=subprocess.DEVNULL)
-        percent = report(files, BUILD / "uncovered.txt")
+        percent = report(files, None if args.report else BUILD / "uncovered.txt")
     except (CoverageError, subprocess.CalledProcessError) as error:
         print(f"coverage: FAIL ({error})")
         return 1

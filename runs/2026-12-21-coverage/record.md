@@ -3,8 +3,7 @@
 `tools/coverage.py` (`make coverage`) builds `tb_top` with Verilator 5.046 and `--coverage-line`, with the
 other flags and sources of `tools/run_tb.py`, into `build/cov/obj`. It runs the cases in `build/cov/cases`,
 merges their files with `verilator_coverage` and counts the lines of `rtl/`. The sources were those of commit
-03aae1b with the uncommitted regeneration of `rtl/pkg/pcs_pkg.sv` (tables turned into functions) and of its three
-users, `rs_inverse_rom.sv`, `demap_beat.sv` and `descrambler_mask.sv`.
+c0f690e, in which the package tables are case functions.
 
 Verilator gives each procedural block and each branch a point with the source lines it spans. We count a line
 when some point spans it, and as covered when one of those points was reached at least once, so the line of an
@@ -22,19 +21,19 @@ run the same stimulus for longer.
 | Directory | Lines | Covered | Percent |
 |---|---|---|---|
 | rtl/common | 44 | 44 | 100.0% |
-| rtl/rs | 256 | 256 | 100.0% |
+| rtl/rs | 260 | 260 | 100.0% |
 | rtl/rx | 158 | 129 | 81.6% |
 | rtl/slice | 1,071 | 1,007 | 94.0% |
 | rtl/top | 270 | 244 | 90.4% |
-| Total | 1,799 | 1,680 | 93.4% |
+| Total | 1,803 | 1,684 | 93.4% |
 
 Counted by points instead of lines, 1,226 of the 1,322 RTL points were reached (92.7%). Every case passed in the
 coverage build.
 
 | Run | Cases | Wall time |
 |---|---|---|
-| `make coverage` (CI set, binary up to date) | 13, 37 to 80 s each, 15 in parallel | 83 s |
-| `tools/coverage.py --set all` (build 76 s) | 26, the `_full` ones 403 to 481 s each | 10 min 44 s |
+| `make coverage` (CI set, with a 52 s build) | 13, 34 to 78 s each, 15 in parallel | 2 min 15 s |
+| `tools/coverage.py --set all` (binary up to date) | 26, the `_full` ones 254 to 279 s each | 5 min 45 s |
 
 ## Uncovered lines
 
@@ -63,7 +62,7 @@ parse, and when the total is below the target. Each was run once on a bad input.
 | `--report build/cov/merged.dat build/cov/bad/absent.dat` | `FAIL (build/cov/bad/absent.dat: cannot read (No such file or directory))`, exit 1 |
 | the merged file with line 101 cut short | `FAIL (build/cov/bad/truncated.dat:101: unparsed line: ...)`, exit 1 |
 | a text file with no coverage header | `FAIL (... not a Verilator coverage file)`, exit 1 |
-| the merged file with every `rtl/slice` count set to zero | table printed with `rtl/slice 1071 0 0.0%`, `FAIL (37.4% of RTL lines, target 90%)`, exit 1 |
+| the merged file with every `rtl/slice` count set to zero | table printed with `rtl/slice 1071 0 0.0%`, `FAIL (37.5% of RTL lines, target 90%)`, exit 1 |
 | `tools/coverage.py basic --timeout 5` | `FAIL (1 cases failed: basic; coverage file missing: .../basic/coverage.dat)`, exit 1 |
 
 ## Not checked
