@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 .PHONY: test unit-blocks fault-tb check-generated pins-check model-test doc-check lint device-check pack-check faults fault-rtl constraint-check model release
 
 # CI set: make -j4 test
-test: check-generated pins-check model-test doc-check lint unit unit-blocks tb device-check faults
+test: check-generated pins-check model-test doc-check lint unit unit-blocks tb client-traffic device-check faults
 
 include tb/unit/unit.mk
 include tb/unit/log/log.mk

@@ -162,7 +162,7 @@ def run_cases(binary, names, jobs, timeout):
     def one(name):
         data = BUILD / "cases" / name / "coverage.dat"
         data.unlink(missing_ok=True)
-        result = run_tb.run_case(binary, name, timeout, [f"+verilator+coverage+file+{data}"])
+        result = run_tb.run_case(binary, name, timeout, [f"+verilator+coverage+file+{data}"], BUILD)
         return result, data
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:

@@ -14,7 +14,7 @@ SCLK = r"gen_direction\[(\d)\]\.u_rx\.sclk"
 CROSSINGS = [
     (SCLK, r"core_clk", "decision FIFO Gray pointers, reset handshake"),
     (r"core_clk", SCLK, "Gray timebase, reset handshake"),
-    (r"rx_clock_p\[(\d)\]\$TRELLIS_IO_IN", OSC, "clock monitor divider, two-flop synchronizer"),
+    (r"rx_clock_p\[(\d)\](\$TRELLIS_IO_IN)?", OSC, "clock monitor divider, two-flop synchronizer"),
     (OSC, SCLK, "receive reset sequence"),
     (OSC, r"(core|sram|host)_clk", "reset synchronizers, reset toggles, register bridge acknowledge"),
     (r"(core|sram|host)_clk", OSC, "DELAYF requests, register bridge request, reset levels"),

@@ -18,8 +18,12 @@ CASES = ROOT / "tests" / "cases"
 TB_SOURCES = [
     "tb/top/tb_pkg.sv",
     "tb/models/sram_model.sv",
+    "tb/models/pcap_writer.sv",
     "tb/models/rgmii_phy_model.sv",
     "tb/top/direction_bench.sv",
+    "tb/top/host_client.sv",
+    "tb/top/log_selftest.sv",
+    "tb/top/capture_checker.sv",
     "tb/top/tb_top.sv",
     "tb/top/tb_support.cpp",
 ]
@@ -32,6 +36,27 @@ CW_DECISIONS = 2160
 LANE_RATE_MHZ = 468.75
 EVENT_MATCH_NS = 10.0
 CLOSING = re.compile(r"^tb_top (\S+): (\d+) passed, (\d+) failed$", re.M)
+
+# Checkers that probe a unit are built in once monitor_top holds its instance (and the PHY model
+# can send frames, for the host port). Until then their checks fail as not built.
+UNIT_DEFINES = {
+    "TB_EVENT_LOG": [("rtl/top/monitor_top.sv", r"\bu_event_log\b")],
+    "TB_CAPTURE": [("rtl/top/monitor_top.sv", r"\bu_capture\b"), ("rtl/top/monitor_top.sv", r"\bu_sram_controller\b")],
+    "TB_HOST": [("rtl/top/monitor_top.sv", r"\bu_host_protocol\b"),
+                ("tb/models/rgmii_phy_model.sv", r"\btask\b[^;]*\bsend_frame\b")],
+}
+
+
+def unit_defines():
+    defines = []
+    for name, patterns in UNIT_DEFINES.items():
+        found = True
+        for path, pattern in patterns:
+            text = Path(ROOT, path).read_text() if Path(ROOT, path).exists() else ""
+            found &= re.search(pattern, text) is not None
+        if found:
+            defines.append(f"+define+{name}")
+    return defines
 
 
 def digest(paths, extra=""):
@@ -53,13 +78,15 @@ def design_files(file_list):
 def build(sources, jobs, obj):
     binary = obj / "Vtb_top"
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True, check=True).stdout
-    stamp = digest(sources, version + " ".join(VERILATOR_FLAGS))
+    flags = VERILATOR_FLAGS + unit_defines()
+    stamp = digest(sources, version + " ".join(flags))
     if binary.exists() and (obj / "stamp").exists() and (obj / "stamp").read_text() == stamp:
         print("tb: binary up to date")
         return binary
     obj.mkdir(parents=True, exist_ok=True)
     (obj / "stamp").unlink(missing_ok=True)
-    command = ["verilator", *VERILATOR_FLAGS, "-j", str(jobs), "--Mdir", str(obj), "-o", "Vtb_top",
+    print(f"tb: units built in: {' '.join(d.removeprefix('+define+') for d in unit_defines()) or 'none'}")
+    command = ["verilator", *flags, "-j", str(jobs), "--Mdir", str(obj), "-o", "Vtb_top",
                *[str(ROOT / s) for s in sources]]
     started = time.time()
     log = obj / "build.log"
@@ -111,9 +138,9 @@ def write_events(case_path, outdir):
     (outdir / "events.txt").write_text("".join(line + "\n" for line in lines))
 
 
-def generate(name):
+def generate(name, build_root):
     case_path = CASES / f"{name}.toml"
-    outdir = BUILD / "cases" / name
+    outdir = build_root / "cases" / name
     model = sorted((ROOT / "model" / "pcsmodel").glob("*.py")) + [ROOT / "spec" / "linkformat.toml", case_path]
     stamp = digest([p.relative_to(ROOT) for p in model])
     if (outdir / "stamp").exists() and (outdir / "stamp").read_text() == stamp:
@@ -130,15 +157,15 @@ def generate(name):
     return outdir
 
 
-def run_case(binary, name, timeout, plusargs):
+def run_case(binary, name, timeout, plusargs, build_root):
     started = time.time()
     try:
-        outdir = generate(name)
+        outdir = generate(name, build_root)
     except (RuntimeError, OSError, tomllib.TOMLDecodeError) as error:
         return name, f"tb_top {name}: 0 passed, 1 failed ({error})", False, 0.0
     log = outdir / "tb.log"
-    command = [str(binary), f"+case_dir={outdir}", f"+case_name={name}", "+verilator+error+limit+1000000",
-               *plusargs]
+    command = [str(binary), f"+case_dir={outdir}", f"+case_name={name}", f"+pcap={outdir / 'port.pcap'}",
+               "+verilator+error+limit+1000000", *plusargs]
     try:
         with open(log, "w") as handle:
             result = subprocess.run(command, cwd=outdir, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
@@ -176,15 +203,19 @@ def main(argv=None):
     parser.add_argument("--file-list", default="flow/files.f")
     parser.add_argument("--extra", action="append", default=[], help="more sources, ahead of the design")
     parser.add_argument("--plusarg", action="append", default=[], help="passed to every run")
-    parser.add_argument("--obj", default=str(BUILD / "obj"), help="build folder of the binary")
+    parser.add_argument("--build", default=str(BUILD), help="build folder of the cases (and of the binary)")
+    parser.add_argument("--obj", help="build folder of the binary (default: obj in the build folder)")
     parser.add_argument("--build-only", action="store_true")
     args = parser.parse_args(argv)
 
-    sources = args.extra + design_files(args.file_list) + TB_SOURCES
+    # the stand-in log writer probes the slices only while the event log is missing
+    tb_sources = [s for s in TB_SOURCES if not (s.endswith("log_selftest.sv") and "+define+TB_EVENT_LOG" in unit_defines())]
+    sources = args.extra + design_files(args.file_list) + tb_sources
     missing = [s for s in sources if not Path(ROOT, s).exists()]
     if missing:
         sys.exit(f"tb: missing sources: {' '.join(missing)}")
-    binary = build(sources, args.jobs, Path(args.obj).resolve())
+    build_root = Path(args.build).resolve()
+    binary = build(sources, args.jobs, Path(args.obj).resolve() if args.obj else build_root / "obj")
     if args.build_only:
         return 0
 
@@ -194,7 +225,7 @@ def main(argv=None):
         sys.exit(f"tb: no such case: {' '.join(unknown) or '(empty set)'}")
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(run_case, binary, n, args.timeout, args.plusarg) for n in names]
+        futures = [pool.submit(run_case, binary, n, args.timeout, args.plusarg, build_root) for n in names]
         for future in concurrent.futures.as_completed(futures):
             name, line, ok, elapsed = future.result()
             print(f"{line}  [{elapsed:.0f} s]", flush=True)

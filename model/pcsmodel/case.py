@@ -9,20 +9,35 @@ from pathlib import Path
 
 import numpy as np
 
-from . import channel
+from . import channel, logrecords
 from .linkformat import load
 from .receiver import ReferenceReceiver, decode_at
 from .rs import ReedSolomon
 from .transmitter import FrameSettings, TransmitSettings, transmit
 
 DOMAINS = ("core", "sram", "host", "osc", "rx0", "rx1", "rx2", "rx3")
-TOP_KEYS = {"seed", "codewords", "directions", "end_ns", "rx_settle_ns", "resets", "defaults", "direction"}
+TOP_KEYS = {"seed", "codewords", "directions", "end_ns", "rx_settle_ns", "resets", "defaults", "direction",
+            "testbench"}
 DIRECTION_KEYS = {
     "ppm", "drift_ps", "drift_period_us", "symbol_error_rate", "decision_error_rate", "invalid_rate",
     "bursts", "dead", "lane_slips", "clock_stops", "frames", "oam_messages", "indicator", "start_offset",
 }
-FRAME_KEYS = {"min_length", "max_length", "gap_blocks", "fill"}
+FRAME_KEYS = {"min_length", "max_length", "gap_blocks", "fill", "bad_crc"}
 END_MARGIN_NS = 10_000
+
+# Testbench actions and the checks a case asks for
+TESTBENCH_CHECKS = {"log", "capture", "ecc", "counters", "access_after_reset", "clock_spread", "no_log_drops"}
+TESTBENCH_TIMES = {"arm_ns", "trigger_ns", "counters_ns", "readout_ns"}
+TESTBENCH_KEYS = TESTBENCH_CHECKS | TESTBENCH_TIMES | {"checks", "capture_link", "post_trigger_words", "ecc_errors"}
+POST_TRIGGER_LIMIT = 0x1F_FF3F
+SRAM_WORD_BITS = 72
+
+# Where an injected error goes: a word, a descriptor, or a page's first descriptor, each counted
+# back from the freeze address
+ECC_TARGETS = ("word", "descriptor", "page_first")
+
+# A clock stop shorter than this may end inside the monitor's 640 ns fault time, so it gets no record
+CLOCK_RECORD_MIN_NS = 1000.0
 
 
 class CaseError(Exception):
@@ -64,6 +79,8 @@ def _frames(table, where):
         raise CaseError(f"{where}: frame lengths need 9 <= min_length <= max_length")
     if frames.gap_blocks < 0:
         raise CaseError(f"{where}: gap_blocks must not be negative")
+    if not isinstance(frames.bad_crc, bool):
+        raise CaseError(f"{where}: bad_crc is true or false")
     return frames
 
 
@@ -107,6 +124,44 @@ def parse_direction(index, defaults, own, fmt):
             lane_slips=[list(map(int, s)) for s in merged.get("lane_slips", [])],
         ),
     )
+
+
+def parse_testbench(table):
+    """Lines of case.txt that tell the testbench what to do and check."""
+    _unknown(table, TESTBENCH_KEYS - TESTBENCH_CHECKS, "testbench")
+    lines = []
+    checks = table.get("checks", [])
+    unknown = sorted(set(checks) - TESTBENCH_CHECKS)
+    if unknown:
+        raise CaseError(f"testbench: unknown check {', '.join(unknown)}")
+    lines += [f"check {name}" for name in sorted(set(checks))]
+    link = table.get("capture_link", 0)
+    if link not in (0, 1):
+        raise CaseError("testbench: capture_link is 0 or 1")
+    if "capture_link" in table:
+        lines.append(f"capture_link {link}")
+    if "post_trigger_words" in table:
+        words = table["post_trigger_words"]
+        if not isinstance(words, int) or not 0 <= words <= POST_TRIGGER_LIMIT:
+            raise CaseError(f"testbench: post_trigger_words must lie in 0..{POST_TRIGGER_LIMIT}")
+        lines.append(f"post_trigger_words {words}")
+    for key in sorted(TESTBENCH_TIMES & set(table)):
+        times = table[key] if isinstance(table[key], list) else [table[key]]
+        for value in times:
+            if not isinstance(value, (int, float)) or value < 0:
+                raise CaseError(f"testbench: {key} is a time in ns from the line start")
+            lines.append(f"{key.removesuffix('_ns')} {number(value)}")
+    for entry in table.get("ecc_errors", []):
+        shape = ("testbench: ecc_errors entries are [target, index, bit, optional second bit], the target "
+                 "one of " + ", ".join(ECC_TARGETS))
+        if not 3 <= len(entry) <= 4 or entry[0] not in ECC_TARGETS or not isinstance(entry[1], int) or entry[1] < 0:
+            raise CaseError(shape)
+        if not all(isinstance(b, int) and 0 <= b < SRAM_WORD_BITS for b in entry[2:]):
+            raise CaseError(f"testbench: error bits lie in 0..{SRAM_WORD_BITS - 1}")
+        if len(entry) == 4 and entry[2] == entry[3]:
+            raise CaseError("testbench: the two bits of a double error must differ")
+        lines.append("ecc_error " + " ".join(str(v) for v in entry))
+    return lines
 
 
 def parse_case(case, fmt):
@@ -238,6 +293,7 @@ def generate(case_path, outdir, fmt=None):
     with open(case_path, "rb") as handle:
         case = tomllib.load(handle)
     directions, resets = parse_case(case, fmt)
+    testbench = parse_testbench(case.get("testbench", {}))
     codewords = int(case.get("codewords", 0))
     if codewords < 1:
         raise CaseError("codewords must be set to a positive count")
@@ -263,15 +319,22 @@ def generate(case_path, outdir, fmt=None):
         lines += [f"# outage from line decision {stop} to {resume}" for stop, resume in result.outages]
         lines += record_lines(result.records)
         lines += ["X " + codeword_fields(r) for r in result.expected]
+        log = logrecords.expected_log(fmt, rs, result.records, result.decisions, result.first_start)
+        clock = LineClock(fmt, direction.ppm, direction.clock_stops)
+        clocks = logrecords.clock_entries(fmt, clock, direction.clock_stops, resets, d, CLOCK_RECORD_MIN_NS)
+        lines += [logrecords.entry_line(entry) for entry in log.entries + clocks]
+        lines += logrecords.counter_lines(log.counters)
         (outdir / f"d{d}.expect").write_text("\n".join(lines) + "\n")
+        frames = [logrecords.frame_line(frame) for frame in log.frames]
+        (outdir / f"d{d}.frames").write_text("".join(line + "\n" for line in frames))
 
         summary += [f"ppm.{d} {number(direction.ppm)}", f"drift_ps.{d} {number(direction.drift_ps)}",
                     f"drift_period_us.{d} {number(direction.drift_period_us)}"]
         summary += [f"clock_stop.{d} {ui} {number(ns)}" for ui, ns in direction.clock_stops]
-        clock = LineClock(fmt, direction.ppm, direction.clock_stops)
         last_ns = max(last_ns, clock.time(decisions // fmt.decisions_per_ui))
 
     summary += [f"reset {domain} {number(t)} {number(ns)}" for domain, t, ns in resets]
+    summary += testbench
     summary.append(f"end_ns {number(case.get('end_ns', math.ceil(last_ns) + END_MARGIN_NS))}")
     (outdir / "case.txt").write_text("\n".join(summary) + "\n")
     return results

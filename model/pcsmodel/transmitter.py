@@ -15,6 +15,7 @@ class FrameSettings:
     max_length: int = 1522
     gap_blocks: int = 1
     fill: object = "random"
+    bad_crc: bool = False
 
 
 @dataclass
@@ -63,7 +64,12 @@ def _frame_bytes(settings, length, rng):
         content = rng.integers(0, 256, length - 4, dtype=np.uint8).tobytes()
     else:
         content = bytes([settings.fill]) * (length - 4)
-    return content + ethernet_fcs(content)
+    fcs = ethernet_fcs(content)
+
+    # every bit of the FCS inverted, so the frame fails its CRC and nothing else
+    if settings.bad_crc:
+        fcs = bytes(byte ^ 0xFF for byte in fcs)
+    return content + fcs
 
 
 def block_stream(fmt, settings, count, rng):

@@ -1,7 +1,7 @@
 import numpy as np
 import pytest
 
-from pcsmodel import case, channel
+from pcsmodel import case, channel, logrecords
 from pcsmodel.line import lanes_to_decisions
 
 CASE = """
@@ -44,7 +44,8 @@ def test_lane_slips():
     assert (bits[:, 1:7] == original[:, 1:7]).all()
 
 
-FIELDS = {"C": 9, "X": 9, "F": 5, "O": 8, "M": 6, "L": 3}
+FIELDS = {"C": 9, "X": 9, "F": 5, "O": 8, "M": 6, "L": 3, "N": 3}
+LOG_FIELDS = {"codeword": 10, "frames": 5, "lock": 6, "clock": 4}
 
 
 def read_records(path):
@@ -53,7 +54,10 @@ def read_records(path):
         if line.startswith("#"):
             continue
         fields = line.split(" ")
-        assert FIELDS[fields[0]] == len(fields), line
+        if fields[0] == "G":
+            assert LOG_FIELDS[fields[1]] == len(fields), line
+        else:
+            assert FIELDS[fields[0]] == len(fields), line
         records.append(fields)
     return records
 
@@ -105,6 +109,52 @@ def test_case_events(generated):
     assert frames == []
 
 
+def test_case_log_records(fmt, generated):
+    root, results = generated
+    records = {d: read_records(root / "out" / f"d{d}.expect") for d in range(4)}
+    # direction 0 fails codeword 10 with a burst of 25 symbols
+    burst = [r for r in records[0] if r[:3] == ["G", "codeword", "10"]]
+    start = results[0].first_start + 10 * fmt.cw_decisions
+    assert len(burst) == 1 and burst[0][3] == "1" and burst[0][6] != "0"
+    assert start <= int(burst[0][9]) < start + fmt.cw_decisions
+    # direction 2 stops its clock for 2.5 us, and the 500 ns reset of rx1 is too
+    # short for the clock monitor
+    clocks = {d: [r[2] for r in records[d] if r[:2] == ["G", "clock"]] for d in range(4)}
+    assert clocks == {0: [], 1: [], 2: ["loss", "return"], 3: []}
+    # the dead stretch of direction 2 misses markers while locked
+    for d in range(4):
+        log = logrecords.expected_log(fmt, case.ReedSolomon(fmt), results[d].records, results[d].decisions,
+                                      results[d].first_start)
+        assert [r[1:] for r in records[d] if r[0] == "N"] == [[str(c), str(tx)] for c, tx in log.counters]
+    assert [r for r in records[2] if r[:2] == ["N", "5"]]
+    captured = (root / "out" / "d0.frames").read_text().splitlines()
+    model_frames = [r for r in records[0] if r[0] == "F"]
+    assert [line.split()[1:5] for line in captured] == [r[1:] for r in model_frames]
+    for line in captured:
+        length, data = int(line.split()[3]), line.split()[6]
+        assert len(data) == 2 * length
+    assert (root / "out" / "d3.frames").read_text() == ""
+
+
+def test_case_testbench_lines(tmp_path):
+    (tmp_path / "tb.toml").write_text(CASE.replace("[defaults]\n", """
+[testbench]
+checks = ["log", "capture"]
+capture_link = 1
+post_trigger_words = 5000
+arm_ns = 10000
+trigger_ns = [20000, 30000]
+ecc_errors = [["word", 0, 3], ["descriptor", 4, 70, 2], ["page_first", 1, 5, 6]]
+
+[defaults]
+""", 1))
+    case.generate(tmp_path / "tb.toml", tmp_path / "out")
+    lines = (tmp_path / "out" / "case.txt").read_text().splitlines()
+    for want in ("check capture", "check log", "capture_link 1", "post_trigger_words 5000", "arm 10000",
+                 "trigger 20000", "trigger 30000", "ecc_error word 0 3", "ecc_error descriptor 4 70 2", "ecc_error page_first 1 5 6"):
+        assert want in lines
+
+
 def test_case_is_repeatable(generated, tmp_path):
     root, _ = generated
     case.generate(root / "small.toml", tmp_path)
@@ -121,6 +171,14 @@ def test_case_is_repeatable(generated, tmp_path):
     "seed = 1\n",
     "codewords = 4\n[defaults]\nlane_slips = [[10, 8, 1]]\n",
     "codewords = 4\n[direction.1]\nbursts = [[10, 8]]\n",
+    "codewords = 4\n[testbench]\nchecks = [\"everything\"]\n",
+    "codewords = 4\n[testbench]\npost_trigger_words = 2097152\n",
+    "codewords = 4\n[testbench]\necc_errors = [[\"word\", 0, 72]]\n",
+    "codewords = 4\n[testbench]\necc_errors = [[\"word\", 0, 5, 5]]\n",
+    "codewords = 4\n[testbench]\necc_errors = [[\"frame\", 0, 5]]\n",
+    "codewords = 4\n[testbench]\necc_errors = [[0, 5]]\n",
+    "codewords = 4\n[testbench]\narm_ns = -1\n",
+    "codewords = 4\n[testbench]\nlog = true\n",
 ])
 def test_bad_case_is_refused(tmp_path, bad, capsys):
     (tmp_path / "bad.toml").write_text(bad)

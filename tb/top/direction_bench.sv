@@ -58,6 +58,11 @@ module direction_bench
   input  logic [2:0]   lock_event,
   input  logic [63:0]  lock_lost_stamp,
 
+  input  logic [3:0]   lock_rules,
+  input  logic         log_built,
+  input  logic         log_write,
+  input  logic [63:0]  log_word,
+
   input  logic         finish,
   output int           checks_passed,
   output int           checks_failed,
@@ -66,7 +71,9 @@ module direction_bench
   output int           offset_count,
   output real          event_offset [16],
   output bit  [15:0]   event_found,
-  output bit  [15:0]   event_hidden
+  output bit  [15:0]   event_hidden,
+  output real          clock_loss_offset,
+  output bit           clock_loss_found
 );
 
   /* verilator no_inline_module */
@@ -106,6 +113,7 @@ module direction_bench
   real     gate_from [MAX_STOPS];
   real     gate_to [MAX_STOPS];
   bit      setup_error;
+  bit      want_log;
 
   // Outages that may cost codewords, in line time and as ranges of transmit indices
   int      window_count;
@@ -150,7 +158,9 @@ module direction_bench
       count = split(line, words);
       if (count == 0) continue;
       index = key_direction(words[0], base);
-      if (base == "reset" && count == 4) begin
+      if (base == "check" && count == 2) begin
+        if (words[1] == "log") want_log = 1;
+      end else if (base == "reset" && count == 4) begin
         void'($sscanf(words[2], "%f", first));
         void'($sscanf(words[3], "%f", second));
         if (words[1] == $sformatf("rx%0d", DIRECTION)) begin
@@ -254,6 +264,102 @@ module direction_bench
     return ok;
   endfunction
 
+  // Log records the model expects, each with its stamp position as a line decision
+  typedef struct packed {
+    int          tx;
+    logic [3:0]  offset;
+    bit          fail;
+    bit          coarse;
+    logic [4:0]  count;
+    logic [5:0]  spoiled;
+    logic [23:0] parts;
+    longint      stamp;
+  } log_codeword_t;
+
+  typedef struct packed {
+    int          tx;
+    logic [34:0] blocks;
+    longint      stamp;
+  } log_frames_t;
+
+  typedef struct packed {
+    int         tx;
+    bit         cause;
+    logic [1:0] source;
+    longint     stamp;
+  } log_lock_t;
+
+  log_codeword_t expect_log_codeword [$];
+  log_frames_t   expect_log_frames [$];
+  log_lock_t     expect_log_lock [$];
+  longint        expect_clock_loss [$];
+  real           expect_clock_return [$];
+  int            expect_counter [$];
+  int            expect_counter_tx [$];
+
+  function automatic bit read_log_record(string words [12], int count);
+    int tx, value;
+    longint stamp;
+    logic [63:0] bits;
+    bit ok;
+    if (words[1] == "codeword" && count == 10) begin
+      log_codeword_t record;
+      int fail, coarse, number, spoiled, offset;
+      ok = decimal(words[2], tx) && decimal(words[3], fail) && decimal(words[4], coarse)
+           && decimal(words[5], number) && decimal(words[6], spoiled) && decimal(words[7], offset)
+           && is_hex(words[8]) && is_number(words[9]);
+      void'($sscanf(words[8], "%h", bits));
+      void'($sscanf(words[9], "%d", stamp));
+      record.tx = tx;
+      record.fail = fail != 0;
+      record.coarse = coarse != 0;
+      record.count = 5'(number);
+      record.spoiled = 6'(spoiled);
+      record.offset = 4'(offset);
+      record.parts = bits[23:0];
+      record.stamp = stamp;
+      expect_log_codeword.push_back(record);
+      return ok;
+    end
+    if (words[1] == "frames" && count == 5) begin
+      log_frames_t record;
+      ok = decimal(words[2], tx) && is_hex(words[3]) && is_number(words[4]);
+      void'($sscanf(words[3], "%h", bits));
+      void'($sscanf(words[4], "%d", stamp));
+      record.tx = tx;
+      record.blocks = bits[34:0];
+      record.stamp = stamp;
+      expect_log_frames.push_back(record);
+      return ok;
+    end
+    if (words[1] == "lock" && count == 6) begin
+      log_lock_t record;
+      int cause, source;
+      ok = decimal(words[2], tx) && decimal(words[3], cause) && decimal(words[4], source) && is_number(words[5]);
+      void'($sscanf(words[5], "%d", stamp));
+      record.tx = tx;
+      record.cause = cause != 0;
+      record.source = 2'(source);
+      record.stamp = stamp;
+      expect_log_lock.push_back(record);
+      return ok;
+    end
+    if (words[1] == "clock" && count == 4 && is_number(words[3])) begin
+      real at;
+      if (words[2] == "loss") begin
+        void'($sscanf(words[3], "%d", stamp));
+        expect_clock_loss.push_back(stamp);
+        return 1;
+      end
+      if (words[2] == "return") begin
+        void'($sscanf(words[3], "%f", at));
+        expect_clock_return.push_back(at);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic read_expect();
     string   path = {case_dir(), $sformatf("/d%0d.expect", DIRECTION)};
     int      fd = $fopen(path, "r");
@@ -352,6 +458,13 @@ module direction_bench
         else if (words[5] == "sequence") record.status = 2'd2;
         else ok = 0;
         expect_message.push_back(record);
+      end else if (words[0] == "G" && count >= 4) begin
+        ok = read_log_record(words, count);
+      end else if (words[0] == "N" && count == 3) begin
+        int counter, tx;
+        ok = decimal(words[1], counter) && decimal(words[2], tx);
+        expect_counter.push_back(counter);
+        expect_counter_tx.push_back(tx);
       end else if (words[0] == "L" && count == 3) begin
         ok = decimal(words[2], value);
         if (words[1] == "verify") state = 1;
@@ -1108,6 +1221,326 @@ module direction_bench
   end
 
   //--------------------------------------------------------------------------------------------
+  // Event log, from the words written into the ring
+
+  localparam int LOG_SEARCH = 64;
+  localparam real LOG_MATCH_NS = 3000.0;
+  localparam real RETURN_LIMIT_NS = 2000.0;
+  localparam int  FULL_STAMP_SPACING = 1 << 11;
+  localparam real CLOCK_LOSS_EARLY_NS = 35.0;
+
+  logic [63:0] log_first;
+  logic [63:0] log_extra [4];
+  int          log_words_left;
+  int          log_extra_count;
+  logic [63:0] log_full_stamp;
+  bit          log_full_known;
+  int          log_records;
+  int          log_errors;
+  int          log_loose;
+  int          log_before_stamp;
+  int          log_power_on_returns;
+  int          log_codeword_cursor;
+  int          log_frames_cursor;
+  int          log_lock_cursor;
+  int          log_loss_cursor;
+  int          log_return_cursor;
+  int          log_checked [5];
+  int          log_lost_expected;
+  real         released_at [$];
+  logic        rx_reset_previous;
+
+  always @(posedge clk) begin
+    rx_reset_previous <= rx_reset;
+    if (rx_reset_previous && !rx_reset) released_at.push_back($realtime);
+  end
+
+  function automatic void log_error(string text);
+    log_errors++;
+    complain({"log: ", text});
+  endfunction
+
+  // Records near an outage, and after the line, may differ from the model
+  function automatic bit loose_time(real stamp_ns);
+    if (stamp_ns > ui_time(line_uis) - 2000.0) return 1;
+    for (int w = 0; w < window_count; w++) begin
+      real from_ns = start_ns + window_from_ns[w] - 8000.0;
+      real to_ns = start_ns + window_to_ns[w] + 20000.0;
+      foreach (locked_at[i]) begin
+        if (locked_at[i] > start_ns + window_to_ns[w]) begin
+          to_ns = locked_at[i] + 20000.0;
+          break;
+        end
+      end
+      if (locked_at.size() == 0 || locked_at[locked_at.size() - 1] <= start_ns + window_to_ns[w])
+        to_ns = start_ns + window_to_ns[w] + window_allow_ns[w];
+      if (stamp_ns >= from_ns && stamp_ns <= to_ns) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit near_end(int tx);
+    return transmitted.size() > 0 && tx >= transmitted.size() - 6;
+  endfunction
+
+  // Expected entries passed over must lie in an outage or at the end of the line
+  function automatic void skip_expected(int tx, string what);
+    if (in_window(tx) || near_end(tx)) log_lost_expected++;
+    else log_error($sformatf("%s of tx %0d never logged", what, tx));
+  endfunction
+
+  function automatic bit line_near(longint decision, real stamp_ns);
+    real at = ui_time(decision / DECISIONS_PER_UI);
+    return stamp_ns - at > -LOG_MATCH_NS && stamp_ns - at < LOG_MATCH_NS;
+  endfunction
+
+  // Expected records are in line order, so the search ends past the stamp, or after a few
+  // records when the stamp is unusable
+  function automatic bit searched_past(int searched, longint decision, real stamp_ns, bit timed);
+    if (!timed) return searched >= LOG_SEARCH;
+    return ui_time(decision / DECISIONS_PER_UI) - stamp_ns > LOG_MATCH_NS;
+  endfunction
+
+  task automatic log_stamp_offset(longint decision, real stamp_ns);
+    note_offset(stamp_ns - ui_time(decision / DECISIONS_PER_UI));
+  endtask
+
+  task automatic check_log_codeword(logic [63:0] word, real stamp_ns, bit timed);
+    int found = -1;
+    for (int i = log_codeword_cursor; i < expect_log_codeword.size(); i++) begin
+      log_codeword_t want = expect_log_codeword[i];
+      if (searched_past(i - log_codeword_cursor, want.stamp, stamp_ns, timed)) break;
+      if (word[40:37] == want.offset && word[36] == want.fail && word[35] == want.coarse
+          && word[34:30] == want.count && word[29:24] == want.spoiled && word[23:0] == want.parts
+          && (!timed || line_near(want.stamp, stamp_ns))) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      if (!timed || loose_time(stamp_ns)) log_loose++;
+      else log_error($sformatf("codeword entry %016h matches no expected entry (next tx %0d)", word,
+                               log_codeword_cursor < expect_log_codeword.size() ? expect_log_codeword[log_codeword_cursor].tx : -1));
+      return;
+    end
+    for (int i = log_codeword_cursor; i < found; i++) skip_expected(expect_log_codeword[i].tx, "codeword entry");
+    log_codeword_cursor = found + 1;
+    log_checked[0]++;
+    if (!expect_log_codeword[found].coarse) log_stamp_offset(expect_log_codeword[found].stamp, stamp_ns);
+  endtask
+
+  task automatic check_log_frames(logic [63:0] word, real stamp_ns, bit timed);
+    int found = -1;
+    for (int i = log_frames_cursor; i < expect_log_frames.size(); i++) begin
+      if (searched_past(i - log_frames_cursor, expect_log_frames[i].stamp, stamp_ns, timed)) break;
+      if (word[34:0] == expect_log_frames[i].blocks && (!timed || line_near(expect_log_frames[i].stamp, stamp_ns))) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      if (!timed || loose_time(stamp_ns)) log_loose++;
+      else log_error($sformatf("bad-frame entry %016h matches no expected entry", word));
+      return;
+    end
+    for (int i = log_frames_cursor; i < found; i++) skip_expected(expect_log_frames[i].tx, "bad-frame entry");
+    log_frames_cursor = found + 1;
+    log_checked[1]++;
+    log_stamp_offset(expect_log_frames[found].stamp, stamp_ns);
+  endtask
+
+  task automatic check_log_lock(logic [63:0] word, real stamp_ns, bit timed);
+    int found = -1;
+    for (int i = log_lock_cursor; i < expect_log_lock.size(); i++) begin
+      if (searched_past(i - log_lock_cursor, expect_log_lock[i].stamp, stamp_ns, timed)) break;
+      if (word[36] == expect_log_lock[i].cause && word[35:34] == expect_log_lock[i].source
+          && (!timed || line_near(expect_log_lock[i].stamp, stamp_ns))) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      if (!timed || loose_time(stamp_ns)) log_loose++;
+      else log_error($sformatf("lock-loss record %016h matches no expected one", word));
+      return;
+    end
+    for (int i = log_lock_cursor; i < found; i++) skip_expected(expect_log_lock[i].tx, "lock-loss record");
+    log_lock_cursor = found + 1;
+    log_checked[2]++;
+    if (expect_log_lock[found].source == 2'd1) log_stamp_offset(expect_log_lock[found].stamp, stamp_ns);
+  endtask
+
+  task automatic check_log_clock(logic [63:0] word, real stamp_ns, bit timed);
+    if (!timed) begin
+      log_loose++;
+      return;
+    end
+    if (!word[36]) begin
+      if (log_loss_cursor >= expect_clock_loss.size()) begin
+        log_error($sformatf("clock loss at %0.1f us that the case does not have", stamp_ns / 1000.0));
+        return;
+      end
+      begin
+        real offset = stamp_ns - ui_time(expect_clock_loss[log_loss_cursor] / DECISIONS_PER_UI);
+        log_loss_cursor++;
+        log_checked[3]++;
+        if (!clock_loss_found) begin
+          clock_loss_found = 1;
+          clock_loss_offset = offset;
+        end
+        // the last decision read lies up to one FIFO pair and one receive word (48 decisions,
+        // 25.6 ns) before the stop
+        if (stamp_checked > 0 && (offset < direction_min - CLOCK_LOSS_EARLY_NS || offset > direction_max + 5.0))
+          log_error($sformatf("clock loss stamped %0.1f ns from the stop, codeword stamps %0.1f to %0.1f ns",
+                              offset, direction_min, direction_max));
+      end
+    end else begin
+      real release_ns = -1.0;
+      foreach (released_at[i]) if (released_at[i] <= stamp_ns + 100.0) release_ns = released_at[i];
+      if (stamp_ns < start_ns && log_return_cursor == 0 && log_power_on_returns == 0) begin
+        log_power_on_returns++;
+        return;
+      end
+      if (log_return_cursor >= expect_clock_return.size()) begin
+        log_error($sformatf("clock return at %0.1f us that the case does not have", stamp_ns / 1000.0));
+        return;
+      end
+      log_return_cursor++;
+      log_checked[4]++;
+      if (release_ns < start_ns + expect_clock_return[log_return_cursor - 1] || stamp_ns - release_ns > RETURN_LIMIT_NS)
+        log_error($sformatf("clock return stamped at %0.1f us, the domain left reset at %0.1f us", stamp_ns / 1000.0,
+                            release_ns / 1000.0));
+    end
+  endtask
+
+  task automatic take_log_record(logic [63:0] first, logic [63:0] extra [4]);
+    logic [3:0] kind = first[63:60];
+    logic [63:0] stamp;
+    real stamp_ns;
+    bit timed;
+    log_records++;
+    if (kind == 4'(LOG_FULL_STAMP)) begin
+      logic [63:0] decisions = extra[0] * 20;
+      // the spacing and the low bits are checked once, by direction 0
+      if (DIRECTION == 0 && first[57:41] != decisions[16:0])
+        log_error($sformatf("full stamp %016h %016h with low bits that differ", first, extra[0]));
+      if (DIRECTION == 0 && log_full_known && extra[0] - log_full_stamp > 64'(FULL_STAMP_SPACING))
+        log_error($sformatf("full stamps %0d core cycles apart", extra[0] - log_full_stamp));
+      log_full_stamp = extra[0];
+      log_full_known = 1;
+      return;
+    end
+    if (kind == 4'(LOG_RESTART) || kind == 4'(LOG_OVERFLOW) || first[59:58] != 2'(DIRECTION)) return;
+    if (!log_full_known) begin
+      log_before_stamp++;
+      log_error($sformatf("record %016h before any full stamp", first));
+      return;
+    end
+    stamp = extend_stamp(first[57:41], log_full_stamp);
+    timed = stamp_time(stamp, stamp_ns);
+    if (!timed) log_error($sformatf("record %016h has a stamp %0d that is not a recent core cycle", first, stamp));
+    case (int'(kind))
+      LOG_CODEWORD: check_log_codeword(first, stamp_ns, timed);
+      LOG_BAD_FRAME: check_log_frames(first, stamp_ns, timed);
+      LOG_LOCK_LOSS: check_log_lock(first, stamp_ns, timed);
+      LOG_CLOCK: check_log_clock(first, stamp_ns, timed);
+      default: log_error($sformatf("record of reserved type %0d", kind));
+    endcase
+  endtask
+
+  // Words before the first core reset are left out, since a simulator may start the reset
+  // synchronizers released
+  bit log_reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      log_words_left <= 0;
+      log_full_known <= 0;
+      log_reset_seen <= 1;
+    end else if (log_write && log_reset_seen) begin
+      if (log_words_left == 0) begin
+        log_first = log_word;
+        log_extra_count = 0;
+        log_words_left = log_record_words(log_word[63:60]) - 1;
+      end else begin
+        log_extra[log_extra_count] = log_word;
+        log_extra_count++;
+        log_words_left--;
+      end
+      if (log_words_left == 0) take_log_record(log_first, log_extra);
+    end
+  end
+
+  // Counters 4, 5, 8 and 9 as the slice pulses them, against the model's N records. Pulses and
+  // records inside an outage are left out, and so is everything after the line.
+  int  rule_pulses [4];
+  int  rule_ignored;
+  int  rule_errors;
+
+  always @(posedge clk) begin
+    if (!rst && lock_rules != '0) begin
+      if (loose_time($realtime - 500.0)) rule_ignored++;
+      else for (int c = 0; c < 4; c++) rule_pulses[c] += int'(lock_rules[c]);
+    end
+  end
+
+  task automatic close_lock_rules();
+    int order [4] = '{4, 5, 8, 9};
+    int want [4] = '{0, 0, 0, 0};
+    for (int i = 0; i < expect_counter.size(); i++) begin
+      if (loose_time(ui_time((first_start + longint'(expect_counter_tx[i]) * CW_DECISIONS) / DECISIONS_PER_UI) + 1000.0))
+        continue;
+      for (int c = 0; c < 4; c++) if (expect_counter[i] == order[c]) want[c]++;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (rule_pulses[c] != want[c]) begin
+        rule_errors++;
+        complain($sformatf("counter %0d rose %0d times, the model counts %0d", order[c], rule_pulses[c], want[c]));
+      end
+    end
+  endtask
+
+  // Functions for the capture checker
+  function automatic real line_time(longint decision);
+    return ui_time(decision / DECISIONS_PER_UI);
+  endfunction
+
+  function automatic bit offset_plausible(real offset);
+    return stamp_checked == 0 || (offset >= direction_min - 5.0 && offset <= direction_max + 5.0);
+  endfunction
+
+  function automatic bit frame_loss_allowed(int tx);
+    return in_window(tx) || near_end(tx);
+  endfunction
+
+  // Model counts of counters 4, 5, 8 and 9 for a snapshot taken between two line times, with
+  // two codewords of pipeline before the first and one after the second
+  function automatic void counter_range(real from_ns, real to_ns, output int low [4], output int high [4]);
+    int tx_from = tx_of_decision(DECISIONS_PER_UI * ui_at(from_ns));
+    int tx_to = tx_of_decision(DECISIONS_PER_UI * ui_at(to_ns));
+    int order [4] = '{4, 5, 8, 9};
+    foreach (low[c]) begin
+      low[c] = 0;
+      high[c] = 0;
+      foreach (expect_counter[i]) begin
+        if (expect_counter[i] != order[c]) continue;
+        if (expect_counter_tx[i] <= tx_from - 2) low[c]++;
+        if (expect_counter_tx[i] <= tx_to + 1) high[c]++;
+      end
+    end
+  endfunction
+
+  // Expected entries left at the end must lie in an outage or at the end of the line
+  task automatic close_log();
+    for (int i = log_codeword_cursor; i < expect_log_codeword.size(); i++) skip_expected(expect_log_codeword[i].tx, "codeword entry");
+    for (int i = log_frames_cursor; i < expect_log_frames.size(); i++) skip_expected(expect_log_frames[i].tx, "bad-frame entry");
+    for (int i = log_lock_cursor; i < expect_log_lock.size(); i++) skip_expected(expect_log_lock[i].tx, "lock-loss record");
+    if (log_loss_cursor != expect_clock_loss.size() || log_return_cursor != expect_clock_return.size())
+      log_error($sformatf("%0d of %0d clock losses and %0d of %0d returns logged", log_loss_cursor,
+                          expect_clock_loss.size(), log_return_cursor, expect_clock_return.size()));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Closing checks
 
   task automatic report(string check, bit pass, string detail);
@@ -1120,6 +1553,7 @@ module direction_bench
     checks_passed = 0;
     checks_failed = 0;
     event_found = '0;
+    clock_loss_found = 0;
     event_hidden = '0;
     wait (finish);
     drain_queues(1);
@@ -1150,6 +1584,21 @@ module direction_bench
       report("messages", message_errors == 0 && messages_checked > 0,
              $sformatf("%0d of %0d checked, %0d lost and %0d cut in outages, %0d errors", messages_checked,
                        expect_message.size(), messages_lost, messages_cut, message_errors));
+    close_lock_rules();
+    report("lock rule counts", rule_errors == 0,
+           $sformatf("%0d dropped, %0d missed, %0d verify misses, %0d failure limits, %0d pulses in outages",
+                     rule_pulses[0], rule_pulses[1], rule_pulses[2], rule_pulses[3], rule_ignored));
+    if (log_built) begin
+      close_log();
+      report("log records", log_errors == 0 && (log_checked[0] + log_checked[1] + log_checked[2] + log_checked[3] > 0
+                                                || expect_log_codeword.size() + expect_log_frames.size()
+                                                   + expect_log_lock.size() + expect_clock_loss.size() == 0),
+             $sformatf("%0d records, %0d codeword, %0d bad-frame, %0d lock-loss, %0d loss and %0d return compared, %0d expected lost in outages, %0d loose, %0d errors",
+                       log_records, log_checked[0], log_checked[1], log_checked[2], log_checked[3], log_checked[4],
+                       log_lost_expected, log_loose, log_errors));
+    end else if (want_log) begin
+      report("log records", 0, "not built");
+    end
     report("decision fifo", fifo_transfer_errors == 0 && fifo_restart_errors == 0 && fifo_restarts_checked > 0,
            $sformatf("%0d restarts checked, %0d transfers in reset, %0d without restart flag",
                      fifo_restarts_checked, fifo_transfer_errors, fifo_restart_errors));

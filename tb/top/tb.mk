@@ -2,10 +2,14 @@
 PYTHON ?= python3
 TB_FLAGS ?=
 
-.PHONY: tb tb-full
+.PHONY: tb tb-full client-traffic
 
 tb:
 	$(PYTHON) tools/run_tb.py --set ci $(TB_FLAGS)
 
 tb-full:
 	$(PYTHON) tools/run_tb.py --set full --timeout 14400 $(TB_FLAGS)
+
+# The lab PC client decodes the port traffic that a CI case recorded, so this runs after tb
+client-traffic: tb
+	$(PYTHON) -m pytest -q tests/tools/check_client_traffic.py

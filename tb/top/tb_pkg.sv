@@ -156,4 +156,68 @@ package tb_pkg;
         && a.marker_errors == b.marker_errors && a.first_unused == b.first_unused && a.data_crc == b.data_crc;
   endfunction
 
+  // Hsiao (72,64) columns: weight-3 values in order for data bits 0 to 55, then the first eight
+  // weight-5 values
+  function automatic logic [7:0] hsiao_column(int bit_index);
+    int found = 0;
+    for (int weight = 3; weight <= 5; weight += 2) begin
+      for (int value = 0; value < 256; value++) begin
+        if ($countones(8'(value)) != weight) continue;
+        if (found == bit_index) return 8'(value);
+        found++;
+        if (weight == 5 && found == 64) return 8'h00;
+      end
+      if (weight == 3 && found != 56) return 8'h00;
+    end
+    return 8'h00;
+  endfunction
+
+  function automatic logic [7:0] hsiao_check(logic [63:0] data);
+    logic [7:0] check = '0;
+    for (int i = 0; i < 64; i++) if (data[i]) check ^= hsiao_column(i);
+    return check;
+  endfunction
+
+  // Status 0 good, 1 corrected, 2 uncorrectable, with the corrected data
+  function automatic int hsiao_decode(logic [71:0] word, output logic [63:0] data);
+    logic [7:0] syndrome;
+    data = word[63:0];
+    syndrome = word[71:64] ^ hsiao_check(word[63:0]);
+    if (syndrome == 8'h00) return 0;
+    if ($countones(syndrome) == 1) return 1;
+    for (int i = 0; i < 64; i++) begin
+      if (syndrome == hsiao_column(i)) begin
+        data[i] = !data[i];
+        return 1;
+      end
+    end
+    return 2;
+  endfunction
+
+  // Log records
+  localparam int LOG_CODEWORD = 1;
+  localparam int LOG_BAD_FRAME = 2;
+  localparam int LOG_LOCK_LOSS = 3;
+  localparam int LOG_CLOCK = 4;
+  localparam int LOG_RESTART = 5;
+  localparam int LOG_OVERFLOW = 6;
+  localparam int LOG_FULL_STAMP = 7;
+
+  function automatic int log_record_words(logic [3:0] kind);
+    case (kind)
+      4'(LOG_OVERFLOW): return 5;
+      4'(LOG_FULL_STAMP): return 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  // The 17 low stamp bits taken nearest to 20 times the full stamp, as the PC extends them
+  function automatic logic [63:0] extend_stamp(logic [16:0] low, logic [63:0] full_cycles);
+    logic [63:0] centre = full_cycles * 20;
+    logic [63:0] candidate = {centre[63:17], low};
+    if (candidate > centre && candidate - centre > 64'(1 << 16)) candidate -= 64'(1 << 17);
+    else if (candidate < centre && centre - candidate > 64'(1 << 16)) candidate += 64'(1 << 17);
+    return candidate;
+  endfunction
+
 endpackage

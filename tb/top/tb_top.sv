@@ -8,12 +8,8 @@ module tb_top;
 `endif
 
   localparam real OSC_HALF_NS = 20.0;
-  localparam int BEACON_DIRECTION_WORDS = 42;
-  localparam int BEACON_WORDS = 2 + DIRECTIONS * BEACON_DIRECTION_WORDS;
-  localparam int BEACON_BYTES = 42 + 16 + 8 * BEACON_WORDS + 4;
   localparam int COUNTERS = 27;
-  localparam int SNAPSHOTS = 64;
-  localparam longint BEACON_AGE_LIMIT = 20_000;
+  localparam int GLOBAL_COUNTERS = 8;
   localparam real EVENT_LIMIT_NS = 100.0;
   localparam int MAX_RESETS = 8;
 
@@ -83,16 +79,8 @@ module tb_top;
 
   rgmii_phy_model u_phy (
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .check_enable(running && !dut.host_rst)
+    .check_enable(running && !dut.host_rst), .phy_mdc, .phy_mdio
   );
-
-  // Status beacon
-  logic [63:0] beacon_words [BEACON_WORDS];
-  event        beacon_parsed;
-  int          beacons;
-  int          beacon_errors;
-  longint      beacon_sequence = -1;
-  bit          host_was_reset;
 
   // Directions
   int  bench_passed [DIRECTIONS];
@@ -104,6 +92,83 @@ module tb_top;
   bit  [15:0] bench_event_found [DIRECTIONS];
   bit  [15:0] bench_event_hidden [DIRECTIONS];
   bit  [DIRECTIONS-1:0] rx_running;
+  longint snapshot_counts [DIRECTIONS][COUNTERS];
+  int     snapshots_taken [DIRECTIONS];
+
+  // Event log ring writes, where the log is built
+  logic        log_write;
+  logic [63:0] log_word;
+`ifdef TB_EVENT_LOG
+  localparam bit LOG_BUILT = 1;
+  bit log_selftest;
+  assign log_write = dut.u_event_log.ring_write;
+  assign log_word = dut.u_event_log.ring_write_word;
+`else
+  // Without the log, +log_selftest feeds the checker from a stand-in writer, and
+  // +log_selftest_fault=N spoils the N-th codeword entry
+  localparam bit LOG_BUILT = 0;
+  bit log_selftest;
+  int log_selftest_fault;
+
+  initial begin
+    log_selftest = $test$plusargs("log_selftest");
+    if (!$value$plusargs("log_selftest_fault=%d", log_selftest_fault)) log_selftest_fault = -1;
+  end
+
+  log_selftest u_log_selftest (
+    .clk(dut.core_clk), .rst(dut.core_rst), .timebase(dut.timebase), .enable(log_selftest),
+    .fault_entry(log_selftest_fault), .ring_write(log_write), .ring_write_word(log_word)
+  );
+`endif
+
+  // Restart records, for the domains reset in the case
+  real        restart_at [$];
+  logic [8:0] restart_mask [$];
+  int         restart_words_left;
+
+  // Global counters as the log, the capture and the trigger pin show them. Log words and
+  // overflow records are counted from the ring writes, the rest from the unit outputs.
+  longint global_counts [GLOBAL_COUNTERS];
+  longint log_dropped_total;
+
+  initial foreach (global_counts[i]) global_counts[i] = 0;
+
+  always @(posedge dut.core_clk) begin
+    if (dut.core_rst) begin
+      restart_words_left <= 0;
+    end else if (log_write) begin
+      if (restart_words_left > 0) begin
+        restart_words_left <= restart_words_left - 1;
+      end else begin
+        restart_words_left <= log_record_words(log_word[63:60]) - 1;
+        if (log_word[63:60] == 4'(LOG_RESTART)) begin
+          restart_at.push_back($realtime);
+          restart_mask.push_back(log_word[36:28]);
+        end
+        if (log_word[63:60] == 4'(LOG_OVERFLOW)) global_counts[2] += 1;
+      end
+    end
+    global_counts[0] += longint'(log_write);
+    global_counts[1] += longint'(dut.log_records_dropped);
+    global_counts[3] += longint'(dut.trigger_accepted);
+    global_counts[4] += longint'(dut.trigger_ignored);
+    global_counts[5] += longint'(dut.capture_word_written);
+    global_counts[6] += longint'(dut.capture_frame_lost);
+    log_dropped_total += longint'(dut.log_records_dropped);
+  end
+
+  function automatic int domain_code(string domain);
+    case (domain)
+      "core": return 4;
+      "sram": return 5;
+      "host": return 6;
+      "osc":  return 8;
+      default: return domain.substr(2, 2).atoi();
+    endcase
+  endfunction
+
+  real bench_clock_loss_offset [DIRECTIONS];
+  bit  bench_clock_loss_found [DIRECTIONS];
 
   for (genvar d = 0; d < DIRECTIONS; d++) begin : gen_bench
     direction_bench #(.DIRECTION(d)) u_bench (
@@ -152,6 +217,15 @@ module tb_top;
       .lock_event_early(dut.gen_direction[d].u_slice.align_lock_event),
       .lock_event(dut.gen_direction[d].u_slice.lock_event),
       .lock_lost_stamp(dut.gen_direction[d].u_slice.lock_lost_stamp),
+      .lock_rules({dut.gen_direction[d].u_slice.lock_fail_limit, dut.gen_direction[d].u_slice.lock_verify_miss,
+                   dut.gen_direction[d].u_slice.lock_missed, dut.gen_direction[d].u_slice.lock_dropped}),
+`ifdef TB_EVENT_LOG
+      .log_built(1'b1),
+`else
+      .log_built(log_selftest),
+`endif
+      .log_write(log_write),
+      .log_word(log_word),
       .finish(finish),
       .checks_passed(bench_passed[d]),
       .checks_failed(bench_failed[d]),
@@ -160,7 +234,9 @@ module tb_top;
       .offset_count(bench_offset_count[d]),
       .event_offset(bench_event_offset[d]),
       .event_found(bench_event_found[d]),
-      .event_hidden(bench_event_hidden[d])
+      .event_hidden(bench_event_hidden[d]),
+      .clock_loss_offset(bench_clock_loss_offset[d]),
+      .clock_loss_found(bench_clock_loss_found[d])
     );
 
     assign rx_running[d] = dut.rx_active[d] && dut.gen_direction[d].u_rx.fabric.write_active;
@@ -169,74 +245,106 @@ module tb_top;
     // snapshot together with the increments of that cycle
     longint counts [COUNTERS];
     longint increment [COUNTERS];
-    longint snapshot_counts [SNAPSHOTS][COUNTERS];
-    logic [63:0] snapshot_time [SNAPSHOTS];
-    int     snapshots;
 
     initial foreach (counts[i]) counts[i] = 0;
 
     always @(posedge dut.core_clk) begin
       bit result, fail, frame, good, message;
-      result = dut.gen_direction[d].result_valid;
-      fail = dut.gen_direction[d].result_fail;
-      frame = dut.gen_direction[d].frame_valid;
-      good = frame && dut.gen_direction[d].frame_status == 6'd0;
-      message = dut.gen_direction[d].message_valid;
+      result = dut.gen_direction[d].u_slice.result_valid;
+      fail = dut.gen_direction[d].u_slice.result_fail;
+      frame = dut.gen_direction[d].u_slice.frame_valid;
+      good = frame && dut.gen_direction[d].u_slice.frame_status == 6'd0;
+      message = dut.gen_direction[d].u_slice.message_valid;
       foreach (increment[i]) increment[i] = 0;
       increment[0] = result;
-      increment[1] = result && !fail && dut.gen_direction[d].result_count != 5'd0;
+      increment[1] = result && !fail && dut.gen_direction[d].u_slice.result_count != 5'd0;
       increment[2] = result && fail;
-      increment[3] = (result && !fail) ? longint'(dut.gen_direction[d].result_count) : 0;
+      increment[3] = (result && !fail) ? longint'(dut.gen_direction[d].u_slice.result_count) : 0;
+      increment[4] = dut.gen_direction[d].u_slice.lock_dropped;
+      increment[5] = dut.gen_direction[d].u_slice.lock_missed;
       increment[6] = dut.gen_direction[d].u_slice.align_lock_event[1];
+      increment[8] = dut.gen_direction[d].u_slice.lock_verify_miss;
+      increment[9] = dut.gen_direction[d].u_slice.lock_fail_limit;
       increment[7] = dut.gen_direction[d].u_slice.align_lock_event[2];
       increment[10] = dut.clock_lost[d];
       increment[11] = good;
-      increment[12] = good ? longint'(dut.gen_direction[d].frame_length) : 0;
+      increment[12] = good ? longint'(dut.gen_direction[d].u_slice.frame_length) : 0;
       increment[13] = frame && !good;
-      for (int b = 0; b < 6; b++) increment[14 + b] = frame && dut.gen_direction[d].frame_status[b];
-      for (int m = 0; m < 3; m++) increment[20 + m] = message && dut.gen_direction[d].message_status == 2'(m);
+      for (int b = 0; b < 6; b++) increment[14 + b] = frame && dut.gen_direction[d].u_slice.frame_status[b];
+      for (int m = 0; m < 3; m++) increment[20 + m] = message && dut.gen_direction[d].u_slice.message_status == 2'(m);
       increment[23] = dut.gen_direction[d].u_slice.indicator_sample ? longint'(dut.gen_direction[d].u_slice.oam_indicator) : 0;
       increment[24] = dut.gen_direction[d].u_slice.indicator_sample;
+      increment[25] = dut.log_record_dropped[d];
+      increment[26] = dut.capture_frame_written[d];
       foreach (counts[i]) counts[i] += increment[i];
       if (dut.gen_direction[d].u_slice.u_counters.snapshot_taken) begin
-        snapshot_counts[snapshots % SNAPSHOTS] = counts;
-        snapshot_time[snapshots % SNAPSHOTS] = dut.timebase;
-        snapshots++;
+        snapshot_counts[d] = counts;
+        snapshots_taken[d]++;
       end
     end
 
-    // This direction's counters in each beacon, against the latest snapshot before the beacon's
-    int counter_errors;
-    int counters_checked;
-
-    always @(beacon_parsed) begin
-      int found;
-      found = -1;
-      for (int k = snapshots - 1; k >= 0 && k >= snapshots - SNAPSHOTS; k--) begin
-        if (snapshot_time[k % SNAPSHOTS] <= beacon_words[0]) begin
-          found = k % SNAPSHOTS;
-          break;
-        end
-      end
-      if (found < 0 && snapshots > 0) begin
-        counter_errors++;
-        $display("tb_top beacon: direction %0d took no snapshot for the beacon at %0d", d, beacon_words[0]);
-      end else begin
-        // a beacon ahead of the first snapshot still shows the counters as power-on left them
-        for (int slot = 0; slot < COUNTERS; slot++) begin
-          longint want;
-          want = found < 0 ? 0 : snapshot_counts[found][slot];
-          counters_checked++;
-          if (beacon_words[2 + BEACON_DIRECTION_WORDS * d + slot] != 64'(want)) begin
-            counter_errors++;
-            if (counter_errors < 10)
-              $display("tb_top beacon: direction %0d counter %0d is %0d, the slice outputs gave %0d", d, slot,
-                       beacon_words[2 + BEACON_DIRECTION_WORDS * d + slot], want);
-          end
-        end
-      end
-    end
   end
+
+  //----------------------------------------------------------------------------------------------
+  // Lab PC through the host port, and the capture checks
+
+`ifdef TB_HOST
+  localparam bit HOST_BUILT = 1;
+`else
+  localparam bit HOST_BUILT = 0;
+`endif
+`ifdef TB_CAPTURE
+  localparam bit CAPTURE_BUILT = 1;
+`else
+  localparam bit CAPTURE_BUILT = 0;
+`endif
+
+  int capture_passed;
+  int capture_failed;
+
+  host_client u_host ();
+
+  capture_checker #(.HOST_BUILT(HOST_BUILT), .CAPTURE_BUILT(CAPTURE_BUILT)) u_capture_check (
+    .clk(dut.core_clk), .timebase(dut.timebase), .finish(finish),
+    .checks_passed(capture_passed), .checks_failed(capture_failed)
+  );
+
+  // Direction functions for the capture checker, which names directions by number
+  function automatic real line_time(int direction, longint decision);
+    case (direction)
+      0: return gen_bench[0].u_bench.line_time(decision);
+      1: return gen_bench[1].u_bench.line_time(decision);
+      2: return gen_bench[2].u_bench.line_time(decision);
+      default: return gen_bench[3].u_bench.line_time(decision);
+    endcase
+  endfunction
+
+  function automatic bit offset_plausible(int direction, real offset);
+    case (direction)
+      0: return gen_bench[0].u_bench.offset_plausible(offset);
+      1: return gen_bench[1].u_bench.offset_plausible(offset);
+      2: return gen_bench[2].u_bench.offset_plausible(offset);
+      default: return gen_bench[3].u_bench.offset_plausible(offset);
+    endcase
+  endfunction
+
+  function automatic bit frame_loss_allowed(int direction, int tx);
+    case (direction)
+      0: return gen_bench[0].u_bench.frame_loss_allowed(tx);
+      1: return gen_bench[1].u_bench.frame_loss_allowed(tx);
+      2: return gen_bench[2].u_bench.frame_loss_allowed(tx);
+      default: return gen_bench[3].u_bench.frame_loss_allowed(tx);
+    endcase
+  endfunction
+
+  function automatic void counter_bounds(int direction, real from_ns, real to_ns, output int low [4], output int high [4]);
+    case (direction)
+      0: gen_bench[0].u_bench.counter_range(from_ns, to_ns, low, high);
+      1: gen_bench[1].u_bench.counter_range(from_ns, to_ns, low, high);
+      2: gen_bench[2].u_bench.counter_range(from_ns, to_ns, low, high);
+      default: gen_bench[3].u_bench.counter_range(from_ns, to_ns, low, high);
+    endcase
+  endfunction
 
   //----------------------------------------------------------------------------------------------
   // Domain resets from the case
@@ -261,36 +369,62 @@ module tb_top;
             dut.osc_rst, dut.host_rst, dut.sram_rst, dut.core_rst};
   endfunction
 
-  // A reset of one domain must reach that domain and no other
-  task automatic apply_reset(string domain, real from_ns, real duration_ns);
+  // Core, sram, host and osc are reset through RESET_REQUEST after a read of RESET_COUNT. Reads of
+  // a register of the domain follow the request in the same burst, for the access check. The case
+  // gives the reset as it lands, which the model takes as the outage, so we send the request
+  // REQUEST_LATENCY_NS ahead, the time the port and the osc bridge take with the client idle. The
+  // reset must reach its own domain and no other, and match the case's window within
+  // RESET_LANDING_NS. Receive domains are reset by their direction's bench, which stops that clock.
+  localparam real RESET_COUNT_LEAD_NS = 60_000.0;
+  localparam real REQUEST_LATENCY_NS = 1550.0;
+  localparam real RESET_LANDING_NS = 150.0;
+  localparam int  RESET_PROBES = 8;
+
+  int  resets_outside;
+  int  reset_write_status [MAX_RESETS];
+  int  reset_probe_status [MAX_RESETS][$];
+  logic [31:0] reset_probe_value [MAX_RESETS][$];
+  bit  reset_finished [MAX_RESETS];
+  bit  reset_answered [MAX_RESETS];
+  real reset_rise [MAX_RESETS];
+  real reset_fall [MAX_RESETS];
+
+  function automatic logic [31:0] probe_register(string domain);
+    case (domain)
+      "core": return 32'h0001_8000;
+      "sram": return 32'h0002_0000;
+      "osc":  return 32'h0003_0000;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  task automatic request_reset(int r, string domain, real from_ns);
+    real send_at = line_start + from_ns - REQUEST_LATENCY_NS;
+    if (send_at - RESET_COUNT_LEAD_NS > $realtime) #(send_at - RESET_COUNT_LEAD_NS - $realtime);
+    u_host.reset_burst(domain_code(domain), send_at, probe_register(domain), RESET_PROBES,
+                       reset_write_status[r], reset_probe_status[r], reset_probe_value[r]);
+    reset_answered[r] = 1;
+  endtask
+
+  task automatic apply_reset(int r, string domain, real from_ns, real duration_ns);
     logic [7:0] own = '0;
     logic [7:0] seen = '0;
+    logic [7:0] now;
+    bit by_register = domain == "core" || domain == "sram" || domain == "host" || domain == "osc";
+    real watch_from = by_register ? from_ns - REQUEST_LATENCY_NS : from_ns;
     for (int i = 0; i < 8; i++) if (domain_name(i) == domain) own[i] = 1'b1;
-    if (line_start + from_ns > $realtime) #(line_start + from_ns - $realtime);
+    reset_rise[r] = -1.0;
+    reset_fall[r] = -1.0;
+    if (by_register) fork request_reset(r, domain, from_ns); join_none
+    if (line_start + watch_from > $realtime) #(line_start + watch_from - $realtime);
 
-    // We force the reset synchronizer inputs rather than the request ports, because Verilator
-    // keeps a forced value on a port tied to a constant after the release. Receive domains are
-    // reset by their direction's bench, which stops that clock.
-    case (domain)
-      "core": force dut.u_clock_reset.core_reset_sync.reset_in = 1'b1;
-      "sram": force dut.u_clock_reset.sram_reset_sync.reset_in = 1'b1;
-      "host": force dut.u_clock_reset.host_reset_sync.reset_in = 1'b1;
-      "osc":  force dut.u_clock_reset.osc_reset = 1'b1;
-      default: ;
-    endcase
-
-    for (real waited = 0.0; waited < duration_ns + 2000.0; waited += 10.0) begin
+    for (real waited = 0.0; waited < duration_ns + 20_000.0; waited += 10.0) begin
       #10.0;
-      seen |= domains_in_reset();
-      if (waited + 10.0 >= duration_ns) begin
-        case (domain)
-          "core": release dut.u_clock_reset.core_reset_sync.reset_in;
-          "sram": release dut.u_clock_reset.sram_reset_sync.reset_in;
-          "host": release dut.u_clock_reset.host_reset_sync.reset_in;
-          "osc":  release dut.u_clock_reset.osc_reset;
-          default: ;
-        endcase
-      end
+      now = domains_in_reset();
+      seen |= now;
+      if ((now & own) != '0 && reset_rise[r] < 0.0) reset_rise[r] = $realtime - line_start;
+      if ((now & own) == '0 && reset_rise[r] >= 0.0 && reset_fall[r] < 0.0) reset_fall[r] = $realtime - line_start;
+      if (reset_fall[r] >= 0.0 && waited >= duration_ns + 2000.0) break;
     end
 
     if ((seen & own) == '0) begin
@@ -298,13 +432,24 @@ module tb_top;
       $display("tb_top: the %s reset at %0.0f ns never reached its domain", domain, from_ns);
     end else if ((seen & ~own) != '0) begin
       resets_spread++;
-      for (int i = 0; i < 8; i++)
-        if (seen[i] && !own[i]) $display("tb_top: the %s reset at %0.0f ns also reset %s", domain, from_ns, domain_name(i));
+      for (int i = 0; i < 8; i++) if (seen[i] && !own[i]) $display("tb_top: the %s reset at %0.0f ns also reset %s", domain, from_ns, domain_name(i));
+    end else if (by_register && (reset_fall[r] < 0.0 || reset_rise[r] < from_ns - RESET_LANDING_NS
+                                 || reset_rise[r] > from_ns + RESET_LANDING_NS
+                                 || reset_fall[r] < from_ns + duration_ns - RESET_LANDING_NS
+                                 || reset_fall[r] > from_ns + duration_ns + RESET_LANDING_NS)) begin
+      resets_outside++;
+      $display("tb_top: the %s reset ran from %0.0f to %0.0f ns, the case gives %0.0f to %0.0f ns", domain,
+               reset_rise[r], reset_fall[r], from_ns, from_ns + duration_ns);
     end else begin
       resets_applied++;
+      if (by_register) $display("tb_top: the %s reset ran from %0.0f to %0.0f ns", domain, reset_rise[r], reset_fall[r]);
     end
+    if (by_register) wait (reset_answered[r]);
+    reset_finished[r] = 1;
   endtask
 
+  bit    want_clock_spread;
+  int    clock_stop_count;
   string reset_domain [$];
   real   reset_from [$];
   real   reset_duration [$];
@@ -313,7 +458,7 @@ module tb_top;
   for (genvar r = 0; r < MAX_RESETS; r++) begin : gen_reset
     initial begin
       wait (case_read);
-      if (r < reset_domain.size()) apply_reset(reset_domain[r], reset_from[r], reset_duration[r]);
+      if (r < reset_domain.size()) apply_reset(r, reset_domain[r], reset_from[r], reset_duration[r]);
     end
   end
 
@@ -343,6 +488,15 @@ module tb_top;
         reset_domain.push_back(words[1]);
         reset_from.push_back(from_ns);
         reset_duration.push_back(duration_ns);
+      end else if (base == "check" && count == 2) begin
+        if (words[1] == "clock_spread") want_clock_spread = 1;
+        if (words[1] == "no_log_drops") want_no_drops = 1;
+      end else if ((base == "capture_link" || base == "post_trigger_words" || base == "arm" || base == "trigger"
+                    || base == "counters" || base == "readout") && count == 2) begin
+        ok = is_number(words[1]);
+      end else if (base == "ecc_error" && (count == 4 || count == 5)) begin
+        ok = (words[1] == "word" || words[1] == "descriptor" || words[1] == "page_first") && is_number(words[2])
+             && is_number(words[3]) && (count == 4 || is_number(words[4]));
       end else if (base == "end_ns" && count == 2 && is_number(words[1])) begin
         void'($sscanf(words[1], "%f", end_ns));
       end else if (base == "directions" && count == 2) begin
@@ -353,6 +507,7 @@ module tb_top;
         ok = count == 2 && is_number(words[1]);
       end else if (index >= 0 && index < DIRECTIONS && base == "clock_stop") begin
         ok = count == 3 && is_number(words[1]) && is_number(words[2]);
+        clock_stop_count++;
       end else begin
         ok = 0;
       end
@@ -385,49 +540,106 @@ module tb_top;
   end
 
   //----------------------------------------------------------------------------------------------
-  // Beacon frames
+  // Frames from the monitor, which sends only responses and stream packets to the lab PC
 
-  always @(posedge dut.host_rst) host_was_reset = 1;
+  int stray_frames;
 
-  function automatic logic [15:0] ip_checksum(int first);
-    logic [31:0] sum = 0;
-    for (int i = 0; i < 20; i += 2) sum += {u_phy.frame[first + i], u_phy.frame[first + i + 1]};
-    sum = (sum & 32'hffff) + (sum >> 16);
-    sum = (sum & 32'hffff) + (sum >> 16);
-    return ~sum[15:0];
-  endfunction
-
-  function automatic void beacon_error(string text);
-    beacon_errors++;
-    if (beacon_errors < 10) $display("tb_top beacon: %s", text);
+  function automatic bit to_host_client();
+    return u_phy.frame_length >= 42 && {u_phy.frame[12], u_phy.frame[13]} == 16'h0800 && u_phy.frame[23] == 8'd17
+           && {u_phy.frame[36], u_phy.frame[37]} == u_host.PC_PORT;
   endfunction
 
   always @(u_phy.frame_done) begin
-    logic [31:0] magic, sequence_number;
-    logic [7:0]  flags;
-    longint      age;
-    beacons++;
-    magic = {u_phy.frame[42], u_phy.frame[43], u_phy.frame[44], u_phy.frame[45]};
-    sequence_number = {u_phy.frame[46], u_phy.frame[47], u_phy.frame[48], u_phy.frame[49]};
-    flags = u_phy.frame[51];
-    if (!u_phy.frame_good) beacon_error("frame with a bad FCS");
-    else if (u_phy.frame_length != BEACON_BYTES) beacon_error($sformatf("frame of %0d bytes", u_phy.frame_length));
-    else if ({u_phy.frame[12], u_phy.frame[13]} != 16'h0800 || ip_checksum(14) != 16'h0000)
-      beacon_error("not IPv4 or a bad header checksum");
-    else if (magic != 32'h5043534d || u_phy.frame[50] != 8'd1) beacon_error("wrong magic or version");
-    else begin
-      for (int w = 0; w < BEACON_WORDS; w++)
-        for (int b = 0; b < 8; b++) beacon_words[w][63 - 8 * b -: 8] = u_phy.frame[58 + 8 * w + b];
-      if (host_was_reset ? sequence_number != 0 : longint'(sequence_number) != beacon_sequence + 1)
-        beacon_error($sformatf("sequence %0d after %0d", sequence_number, beacon_sequence));
-      beacon_sequence = sequence_number;
-      host_was_reset = 0;
-      age = longint'(dut.timebase - beacon_words[0]);
-      if (!flags[0]) beacon_error("snapshot not completed");
-      else if (age < 0 || age > BEACON_AGE_LIMIT) beacon_error($sformatf("snapshot %0d core cycles old", age));
-      else -> beacon_parsed;
+    if (!to_host_client()) begin
+      stray_frames++;
+      if (stray_frames < 5) $display("tb_top: a frame of %0d bytes not for the lab PC at %0.1f us", u_phy.frame_length,
+                                     $realtime / 1000.0);
     end
   end
+
+  //----------------------------------------------------------------------------------------------
+  // Counters through the registers: a SNAPSHOT, then every counter of each direction against the
+  // counts of the slice outputs at that snapshot, and the global counters against the counts seen
+  // between the write and its response
+
+  localparam logic [31:0] SNAPSHOT_REGISTER = 32'h0001_8010;
+  localparam logic [31:0] GLOBAL_COUNTER_BASE = 32'h0001_8100;
+  localparam real SNAPSHOT_WAIT_NS = 10_000.0;
+
+  int  register_counters_compared;
+  int  register_counter_errors;
+  int  register_counter_reads;
+  bit  want_no_drops;
+
+  function automatic void counter_error(string text);
+    register_counter_errors++;
+    if (register_counter_errors < 20) $display("tb_top counters: %s (at %0.1f us)", text, $realtime / 1000.0);
+  endfunction
+
+  task automatic check_counter_registers();
+    int status;
+    logic [31:0] latest;
+    logic [31:0] words [$];
+    int earlier [DIRECTIONS];
+    longint low [GLOBAL_COUNTERS];
+    longint high [GLOBAL_COUNTERS];
+    real deadline;
+
+    u_host.read_register(SNAPSHOT_REGISTER, status, latest);
+    if (status != 0) begin
+      counter_error($sformatf("READ of SNAPSHOT answered %0d", status));
+      return;
+    end
+    earlier = snapshots_taken;
+    low = global_counts;
+    u_host.write_register(SNAPSHOT_REGISTER, 32'(latest[15:0] + 16'd1), status);
+    high = global_counts;
+    if (status != 0) begin
+      counter_error($sformatf("SNAPSHOT of %0d answered %0d", latest[15:0] + 16'd1, status));
+      return;
+    end
+    deadline = $realtime + SNAPSHOT_WAIT_NS;
+    for (bit waiting = 1; waiting && $realtime < deadline; ) begin
+      #100.0;
+      waiting = 0;
+      for (int d = 0; d < DIRECTIONS; d++) if (snapshots_taken[d] == earlier[d]) waiting = 1;
+    end
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (snapshots_taken[d] != earlier[d] + 1) begin
+        counter_error($sformatf("direction %0d took %0d snapshots for one SNAPSHOT", d, snapshots_taken[d] - earlier[d]));
+        continue;
+      end
+      u_host.read_registers(32'h0001_0100 + 32'h1000 * d, 2 * COUNTERS, status, words);
+      if (status != 0 || words.size() != 2 * COUNTERS) begin
+        counter_error($sformatf("READ of the direction %0d counters answered %0d", d, status));
+        continue;
+      end
+      for (int i = 0; i < COUNTERS; i++) begin
+        logic [63:0] value = {words[2 * i + 1], words[2 * i]};
+        register_counters_compared++;
+        if (value != 64'(snapshot_counts[d][i]))
+          counter_error($sformatf("direction %0d counter %0d is %0d, the slice outputs gave %0d", d, i, value,
+                                  snapshot_counts[d][i]));
+      end
+      if (want_no_drops && {words[51], words[50]} != 64'd0)
+        counter_error($sformatf("direction %0d dropped %0d log records", d, {words[51], words[50]}));
+    end
+
+    u_host.read_registers(GLOBAL_COUNTER_BASE, 2 * GLOBAL_COUNTERS, status, words);
+    if (status != 0 || words.size() != 2 * GLOBAL_COUNTERS) begin
+      counter_error($sformatf("READ of the global counters answered %0d", status));
+      return;
+    end
+    for (int i = 0; i < GLOBAL_COUNTERS; i++) begin
+      logic [63:0] value = {words[2 * i + 1], words[2 * i]};
+      register_counters_compared++;
+      if (value < 64'(low[i]) || value > 64'(high[i]))
+        counter_error($sformatf("global counter %0d is %0d, %0d to %0d were seen", i, value, low[i], high[i]));
+    end
+    if (want_no_drops && {words[3], words[2]} != 64'd0)
+      counter_error($sformatf("%0d log records dropped", {words[3], words[2]}));
+    register_counter_reads++;
+  endtask
 
   //----------------------------------------------------------------------------------------------
   // Unknown outputs, only a four-state simulator can see them
@@ -465,7 +677,9 @@ module tb_top;
     #(line_start);
     running = 1;
     ready = &rx_running;
+    if (HOST_BUILT) u_host.log_follow = 1;
     if (!case_error) #(end_ns);
+    if (HOST_BUILT && !case_error) check_counter_registers();
 
     finish = 1;
     #1.0;
@@ -473,9 +687,9 @@ module tb_top;
     report("receive domains running at the line start", ready, $sformatf("%b", rx_running));
     report("case file", !case_error, $sformatf("%0d resets, end at %0.0f ns", reset_domain.size(), end_ns));
     if (reset_domain.size() > 0)
-      report("each reset reached its own domain alone", resets_missed == 0 && resets_spread == 0,
-             $sformatf("%0d of %0d, %0d missed, %0d reached other domains", resets_applied, reset_domain.size(),
-                       resets_missed, resets_spread));
+      report("each reset reached its own domain alone", resets_missed == 0 && resets_spread == 0 && resets_outside == 0,
+             $sformatf("%0d of %0d, %0d missed, %0d reached other domains, %0d outside the case window", resets_applied,
+                       reset_domain.size(), resets_missed, resets_spread, resets_outside));
 
     // Every located stamp of every direction, against the line time of its position
     spread_min = 1.0e9;
@@ -518,20 +732,64 @@ module tb_top;
              $sformatf("%0d directions, %0.1f ns%s", found, high - low, note));
     end
 
+    // One clock stop on all four directions, as the log stamps its loss
+    begin
+      int found;
+      real low, high;
+      found = 0;
+      low = 1.0e9;
+      high = -1.0e9;
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        if (!bench_clock_loss_found[d]) continue;
+        found++;
+        if (bench_clock_loss_offset[d] < low) low = bench_clock_loss_offset[d];
+        if (bench_clock_loss_offset[d] > high) high = bench_clock_loss_offset[d];
+      end
+      if (want_clock_spread && !LOG_BUILT && !log_selftest)
+        report("clock loss spread", 0, "not built");
+      else if (found == DIRECTIONS || want_clock_spread)
+        report("clock loss spread", found == DIRECTIONS && high - low <= EVENT_LIMIT_NS,
+               $sformatf("%0d directions, %0.1f ns", found, found > 0 ? high - low : 0.0));
+    end
+
+    // Each reset of the case, and each clock stop, is followed by a restart record naming its domain
+    if (LOG_BUILT && reset_domain.size() + clock_stop_count > 0) begin
+      int missing;
+      missing = 0;
+      foreach (reset_domain[r]) begin
+        bit seen;
+        seen = 0;
+        foreach (restart_at[k])
+          if (restart_at[k] > line_start + reset_from[r] && restart_mask[k][domain_code(reset_domain[r])]) seen = 1;
+        if (!seen) begin
+          missing++;
+          $display("tb_top: no restart record names %s after its reset at %0.0f ns", reset_domain[r], reset_from[r]);
+        end
+      end
+      report("restart records", missing == 0, $sformatf("%0d records, %0d resets without one", restart_at.size(), missing));
+    end
+
     report("timebase never falls", timebase_started && timebase_errors == 0,
            $sformatf("%0d falls, at %0d core cycles", timebase_errors, dut.timebase));
-    report("status beacon", beacons > 0 && beacon_errors == 0 && u_phy.fcs_errors == 0 && u_phy.framing_errors == 0
-                            && u_phy.unknown_samples == 0,
-           $sformatf("%0d frames, %0d errors", beacons, beacon_errors + u_phy.fcs_errors + u_phy.framing_errors));
-    begin
-      int errors, checked;
-      errors = gen_bench[0].counter_errors + gen_bench[1].counter_errors + gen_bench[2].counter_errors
-               + gen_bench[3].counter_errors;
-      checked = gen_bench[0].counters_checked + gen_bench[1].counters_checked + gen_bench[2].counters_checked
-                + gen_bench[3].counters_checked;
-      if (checked > 0 || errors > 0)
-        report("beacon counters", errors == 0, $sformatf("%0d compared, %0d differ", checked, errors));
+    if (!HOST_BUILT) begin
+      report("rgmii frames", 0, "not built");
+      report("counter registers", 0, "not built");
+    end else begin
+      report("rgmii frames", u_phy.fcs_errors == 0 && u_phy.framing_errors == 0 && u_phy.unknown_samples == 0
+                             && u_host.malformed == 0 && stray_frames == 0,
+             $sformatf("%0d frames, %0d FCS, %0d framing, %0d malformed, %0d stray, %0d stream packets, %0d time-outs",
+                       u_phy.frames, u_phy.fcs_errors, u_phy.framing_errors, u_host.malformed, stray_frames,
+                       u_host.stream_packets, u_host.timeouts));
+      report("counter registers", register_counter_reads == 1 && register_counter_errors == 0,
+             $sformatf("%0d compared, %0d differ", register_counters_compared, register_counter_errors));
+      report("log read and released", u_host.log_known && u_host.log_words_lost == 0 && u_host.log_releases > 0,
+             $sformatf("%0d words streamed, %0d read, %0d lost, %0d releases, %0d refused, %0d generations",
+                       u_host.log_words_streamed, u_host.log_words_read, u_host.log_words_lost, u_host.log_releases,
+                       u_host.log_refusals, u_host.log_generations));
     end
+    if (want_no_drops)
+      report("no log record dropped", log_dropped_total == 0 && register_counter_reads == 1,
+             $sformatf("%0d dropped", log_dropped_total));
     report("sram bus", gen_sram[0].u_chip.errors + gen_sram[1].u_chip.errors == 0,
            $sformatf("%0d reads, %0d writes, %0d errors", gen_sram[0].u_chip.reads + gen_sram[1].u_chip.reads,
                      gen_sram[0].u_chip.writes + gen_sram[1].u_chip.writes,
@@ -546,6 +804,9 @@ module tb_top;
       passed += bench_passed[d];
       failed += bench_failed[d];
     end
+    #1.0;
+    passed += capture_passed;
+    failed += capture_failed;
     $display("tb_top %s: %0d passed, %0d failed", case_name, passed, failed);
     if (failed > 0) $fatal(1, "tb_top %s failed", case_name);
     $finish;

@@ -20,6 +20,12 @@ def netlist(path, skip=None):
             for index in range(minimum):
                 name = f"gen_direction[{direction}].{unit}.cell{index}"
                 cells[name] = {"attributes": {"hdlname": name.replace(".", " ")}}
+    for unit, minimum in synth_check.SHARED_MINIMUM_CELLS.items():
+        if unit == skip:
+            continue
+        for index in range(minimum):
+            name = f"{unit}.cell{index}"
+            cells[name] = {"attributes": {"hdlname": name.replace(".", " ")}}
     path.write_text(json.dumps({"modules": {"monitor_top": {"cells": cells}}}))
     return path
 
@@ -37,6 +43,12 @@ def test_pruned_unit_fails(tmp_path):
     result = run(netlist(tmp_path / "pruned.json", skip=(2, "u_slice.u_rs")))
     assert result.returncode != 0
     assert "direction 2 u_slice.u_rs" in result.stdout
+
+
+def test_pruned_shared_unit_fails(tmp_path):
+    result = run(netlist(tmp_path / "pruned.json", skip="u_event_log"))
+    assert result.returncode != 0
+    assert "u_event_log has 0 cells" in result.stdout
 
 
 def test_missing_top_fails(tmp_path):
