@@ -923,9 +923,9 @@ signals), and it answers ``DOMAIN_RESET`` while that direction's ``rx_active`` i
    * - Access
      - Answered after
    * - core block, plain register
-     - 3 core cycles
+     - 5 core cycles
    * - core block, ``COUNTER[i]``
-     - 8 core cycles
+     - 9 core cycles
    * - core block, ``GLOBAL_COUNTER[i]``
      - 11 core cycles at most
    * - SRAM region
@@ -2380,12 +2380,12 @@ requirement's shares.
      - 4
      - 1,458
    * - ``core_registers``
-     - 3,851
-     - 195
-     - 4,530
-     - 4,351
+     - 3,837
+     - 197
+     - 5,600
+     - 4,345
      - 0
-     - 4,241
+     - 4,231
    * - ``osc_registers`` with ``spi_master``
      - 595
      - 32
@@ -2420,7 +2420,7 @@ Several units are above their share, and we record that rather than cut them:
 * The log alone takes 2,711 TRELLIS_COMB of the 3,000 LUTs that the requirement gives the timebase,
   log, trigger and capture formatter together, and the capture unit adds 1,422 LUT4 and 178 CCU2C.
   The group comes to about 4,390 LUT-equivalents. Its 42 block RAMs fit the 52 of its share.
-* ``core_registers`` packs into 4,351 TRELLIS_COMB and has no row of its own in the requirement.
+* ``core_registers`` packs into 4,345 TRELLIS_COMB and has no row of its own in the requirement.
   Its largest part is the held OAM message bodies of the four directions, 1,924 flip-flops and about
   1,480 LUTs for their word select.
 * The host port and register bus have 3,000 LUTs. ``host_network_fabric`` with the MDIO master

@@ -3,11 +3,12 @@ Test plan
 
 We check the image at four levels. The bit-exact model is checked on its own by its unit tests. Unit
 testbenches drive the Reed-Solomon decoder, the aligner and the block decoder with vectors that the
-model writes. The top-level testbench drives the real top level at its pins from the model's line
-files and compares everything the four slices report with the model, codeword for codeword. The
-protocol rules of the parts not yet built are model-checked in Murphi. Every case below that is
-built runs in ``make test``, and a case that is not built yet is listed so that the rule it checks
-is not lost.
+model writes, and the log, capture, SRAM controller, register blocks, host network and host protocol
+with traffic of their own. The top-level testbench drives the real top level at its pins from the
+model's line files, talks to it only through the RGMII port as the lab PC does, and compares
+everything the four slices report, every log record and every captured frame with the model. The
+protocol rules of the host port and the capture ring are also model-checked in Murphi. Every case
+below runs in ``make test`` or, with ``_full``, in ``make tb-full``.
 
 Top-level cases
 ---------------
@@ -48,15 +49,45 @@ The CI set runs each case for 120 to 420 codewords per direction, and the releas
      - one forwarded clock stopped mid-codeword for 5 us
      - DR-4, relock within 2 ms, the other three directions undisturbed
    * - ``reset_core``, ``reset_sram``, ``reset_host``, ``reset_osc``, ``reset_rx``
-     - each domain reset alone in mid-traffic
-     - DR-1 for the decision FIFOs, no transfer while either side is in reset, correct codewords
-       from the first one after the reset
+     - each domain reset alone in mid-traffic, core, sram, host and osc through ``RESET_REQUEST``
+       written over RGMII, a receive domain by stopping its forwarded clock
+     - DR-1, no transfer while either side is in reset, correct codewords from the first one after
+       the reset, a restart record, register reads answered right after the reset ends
+   * - ``log_full_rate``
+     - every codeword corrected and a bad frame in every codeword on four directions, the log read
+       and released over RGMII
+     - DR-9, SR-5, TR-10, every record compared with the model and none dropped
+   * - ``capture_back_to_back``
+     - back-to-back 64- and 65-byte frames on both directions of one link, armed and triggered over
+       RGMII, read back with ``CAPTURE_READ``
+     - DR-10, every frame compared byte for byte with its descriptor and stamp, page table
+   * - ``ecc_single``, ``ecc_double_full``
+     - single- and double-bit errors written into stored words of both SRAMs, data and check bits
+     - SECDED statuses, ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``ECC_LAST``
+   * - ``clock_loss_stamp``
+     - all four forwarded clocks stopped at one time
+     - DR-3 for clock loss, clock records within 100 ns
+   * - ``crc_only_full_rate_full``
+     - back-to-back 64-byte frames with bad CRCs on all four directions while every codeword needs
+       correction
+     - SR-5, at most two entries per codeword and direction, no record dropped
+   * - ``capture_freeze_full``, ``capture_table_last_full``
+     - a freeze on the P-th word, a damaged descriptor restarted from the page table
+     - SR-4
+   * - ``log_reset_mid_ring_full``, ``capture_reset_mid_ring_full``, ``reset_mid_*_full``
+     - each domain reset alone while the log ring and the capture are mid-way, an access in the
+       first cycles after it ends
+     - DR-1 for the log ring, the capture and readout FIFOs
+   * - ``multi_flush_full``
+     - nine clock stops on one direction
+     - queues of the slice result across flushes, clock records
 
 Unit testbenches
 ----------------
 
-``tb/unit`` holds three testbenches, each with a CI length (``make unit``) and a release length
-(``make unit-full``), and each shown failing on a spoiled copy of its vectors.
+``tb/unit`` holds the testbenches of the decode path, each with a CI length (``make unit``) and a
+release length (``make unit-full``) and each shown failing on a spoiled copy of its vectors, and the
+testbenches of the shared units (``make unit-blocks``), each shown failing on a planted expectation.
 
 .. list-table::
    :header-rows: 1
@@ -69,58 +100,41 @@ Unit testbenches
        gapped input, a reset in mid-stream
    * - ``tb_slice_align``
      - clean lines at +300 and -300 ppm, noise, heavy noise, VERIFY miss, false marker, dead line,
-       riding 11 misses, a seen marker with errors, the failure limit, restarts and flushes
+       riding 11 misses, a seen marker with errors, the failure limit, restarts and flushes, with the
+       loss cause, stamp source and the pulses of counters 4, 5, 8 and 9
    * - ``tb_block_decoder``
      - frame lengths 9 to 1,600 bytes, CRC errors, runts, giants, error and sequence blocks, failed
        codewords, OAM fragments and messages with good and bad CRC
+   * - ``tb_event_log``
+     - every record type field by field, full rate on four directions, a full ring with overflow,
+       a restart while full, core and host resets in mid-traffic
+   * - ``tb_capture_unit``
+     - records of two links, trigger causes and priorities, ignored triggers, full-stamp spacing,
+       frame FIFO overflow, back-to-back 64- and 65-byte frames, core and sram resets
+   * - ``tb_sram_controller``
+     - the freeze rule, readout statuses in every state and across a re-arm, a full wrap of 2^21
+       words, single errors on all 72 bits and double errors on both chips, page table, every SRAM
+       register, sram and host resets, bus turnaround and efficiency
+   * - ``tb_core_registers``, ``tb_osc_registers``
+     - every register, every command-register rule with its modulo-2^16 wrap, snapshot and clear
+       beside increments, the tap stepper, the SPI master, reset requests, an osc-only reset
+   * - ``tb_host_network``
+     - UDP requests, every drop reason, ARP, ICMP echo, line-rate responses, host and rgmii_rxc
+       resets, MDIO
+   * - ``tb_host_protocol``
+     - ``host_reset_resend``, ``pc_restart``, ``stale_open``, ``stale_open_restart``,
+       ``resend_write``, ``answers_reordered``, ``session_error`` and ``power_on_requests`` of
+       ``doc/protocol_models.rst``, every host register, multi-word reads and writes, bad requests,
+       ``DOMAIN_RESET``, log reads and releases, streaming, capture reads
 
-Cases not built yet
--------------------
+Not built yet
+-------------
 
-These cases belong to the event log, capture, SRAM controller and host port, which are not built.
-The rules they check are in the specification, and the Murphi models check the protocol rules
-already (``doc/protocol_models.rst`` gives stimulus and expected outcome for each host and capture
-case).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 46 30
-
-   * - Case
-     - Stimulus and expected outcome
-     - Covers
-   * - ``crc_only_full_rate``
-     - back-to-back 64-byte frames with bad CRCs on all four directions while every codeword needs
-       correction, with capture readout running. At most two log entries per codeword and
-       direction, no entry dropped, readout at least 462 Mb/s
-     - SR-5, DR-9
-   * - ``log_reset_mid_ring``
-     - a core reset with the log ring's pointers mid-ring, then a log read in the first host cycle
-       after the reset ends. Not-ready until both sides are out of reset, then a restart record
-     - DR-1 for the log ring
-   * - ``capture_reset_mid_ring``
-     - an sram reset with the capture FIFO and the readout FIFO mid-way, then a readout request in
-       the first cycle after. Error status, never stale words
-     - DR-1 for the capture path
-   * - ``capture_back_to_back``
-     - back-to-back 64- and 65-byte frames on both directions of one link with readout running.
-       Every frame stored with its descriptor
-     - DR-10
-   * - ``host_reset_resend``, ``pc_restart``, ``stale_open``, ``stale_open_restart``,
-       ``resend_write``, ``answers_reordered``, ``session_error``, ``power_on_requests``
-     - as in ``doc/protocol_models.rst``
-     - DR-2, DR-8, SR-3
-   * - ``capture_freeze``, ``capture_table_last``, ``capture_read_post``, ``capture_rearm_read``,
-       ``capture_page_table``, ``capture_arm_in_post``, ``capture_post_limit``,
-       ``capture_idle_link``
-     - as in ``doc/protocol_models.rst``
-     - SR-4
-   * - ``clock_loss_stamp``
-     - all four forwarded clocks stopped at one time. Clock-loss records stamped within 100 ns
-     - DR-3 for clock loss
-   * - ``multi_flush``
-     - nine clock stops on one direction. Every result after each relock carries its own stamp
-     - queues of the slice result across flushes
+The capture-ring cases ``capture_read_post``, ``capture_rearm_read``, ``capture_page_table``,
+``capture_arm_in_post``, ``capture_post_limit`` and ``capture_idle_link`` of
+``doc/protocol_models.rst`` have no top-level case yet, and the eight host-protocol cases run in the
+unit testbench only. No case reads at the readout share of the port (462 Mb/s) or runs a capture
+long enough to wrap the ring at 2^21 words; the SRAM unit testbench wraps it once.
 
 Release runs
 ------------
@@ -129,5 +143,5 @@ A release also needs, from a clean checkout: ``make seeds`` (four seeds of the f
 route, every clock met on the committed seed and one other, and the crossing check), ``make tb-full``
 and ``make unit-full`` at the stated rates, ``make model``, line coverage of at least 90% from the
 top-level testbench (``make coverage``), and a short four-state power-on run in Icarus with no unknown
-control output after reset (``make four-state``). The top-level smoke test on the synthesized
-netlist is not built yet.
+control output after reset (``make four-state``), and the ``basic`` case on the synthesized netlist
+(``make netlist-smoke``).

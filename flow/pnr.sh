@@ -16,13 +16,14 @@ if stamp_current "$out/stamp" "$hash" && [ -f "$out/monitor_top.config" ]; then
   echo "pnr seed $seed: up to date"
   exit 0
 fi
-rm -f "$out/stamp" "$out/monitor_top.config" "$out/hold.txt"
+rm -f "$out/stamp" "$out/monitor_top.config" "$out/hold.txt" "$out/placement.tsv" "$out/hold_arcs.json" "$out/monitor_top.sdf"
 
 python3 tools/check_lpf.py --netlist "$synth/monitor_top.json" constraints/pins.lpf constraints/timing.lpf
 
 # The hooks give the second receive direction of each side ECLK1 and CLKDIV1, buffer the clocks
 # without block RAM or PLL loads early so that the packer's globals are routed first, and write the
 # cell locations and routed arc delays for the floorplan picture and the hold check
+status=0
 HOLD_ARCS="$out/hold_arcs.json" PLACEMENT_CELLS="$out/placement.tsv" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$synth/monitor_top.json" \
   --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
@@ -30,19 +31,25 @@ HOLD_ARCS="$out/hold_arcs.json" PLACEMENT_CELLS="$out/placement.tsv" nextpnr-ecp
   --post-route flow/placement_cells.py --post-route flow/hold_arcs.py \
   --placer static --seed "$seed" --threads 3 \
   --report "$out/report.json" --sdf "$out/monitor_top.sdf" \
-  --textcfg "$out/monitor_top.config" >"$out/pnr.log" 2>&1 || {
-    echo "pnr seed $seed: nextpnr failed, see $out/pnr.log"
-    grep -E "^ERROR" "$out/pnr.log" || true
-    exit 1
-  }
+  --textcfg "$out/monitor_top.config" >"$out/pnr.log" 2>&1 || status=1
+if [ "$status" = 1 ]; then
+  echo "pnr seed $seed: nextpnr failed, see $out/pnr.log"
+  grep -E "^ERROR" "$out/pnr.log" || true
+fi
 
-python3 tools/placement_png.py "$out/placement.tsv" "$out/placement.png" --title "SEED $seed"
-python3 tools/hold_check.py "$out/hold_arcs.json" "$out/monitor_top.sdf" >"$out/hold.txt" 2>&1 || {
-  echo "pnr seed $seed: hold check failed, see $out/hold.txt"
-  grep -E "^hold_check" "$out/hold.txt" || true
-  exit 1
-}
-grep -E "^hold slack worst" "$out/hold.txt"
+# A routed seed gets its picture and hold figures even when it missed a clock
+if [ -f "$out/placement.tsv" ]; then
+  python3 tools/placement_png.py "$out/placement.tsv" "$out/placement.png" --title "SEED $seed"
+fi
+if [ -f "$out/hold_arcs.json" ] && [ -f "$out/monitor_top.sdf" ]; then
+  python3 tools/hold_check.py "$out/hold_arcs.json" "$out/monitor_top.sdf" >"$out/hold.txt" 2>&1 || {
+    echo "pnr seed $seed: hold check failed, see $out/hold.txt"
+    grep -E "^hold_check" "$out/hold.txt" || true
+    status=1
+  }
+  grep -E "^hold slack worst" "$out/hold.txt" || true
+fi
+[ "$status" = 0 ] || exit 1
 
 echo "$hash" >"$out/stamp"
 grep -E "Max frequency for clock" "$out/pnr.log" | tail -n 12

@@ -434,7 +434,7 @@ module host_protocol #(
       16'h0001: return TARGET_CORE;
       16'h0002: return TARGET_SRAM;
       16'h0003: return TARGET_OSC;
-      16'h0004: return receive == '0 ? TARGET_CORE : TARGET_NONE;
+      16'h0004: return target_t'(receive == '0 ? TARGET_CORE : TARGET_NONE);
       default: return TARGET_NONE;
     endcase
   endfunction
@@ -966,7 +966,7 @@ module host_protocol #(
         // late, so we look at it from the second cycle on.
         SETTLE: begin
           settled <= 1'b1;
-          if (settled && !slot_busy) state <= settle_to_execute ? EXECUTE : FINISH;
+          if (settled && !slot_busy) state <= state_t'(settle_to_execute ? EXECUTE : FINISH);
         end
 
         // Check the request
@@ -1118,7 +1118,7 @@ module host_protocol #(
             if (answer_kind == ANSWER_STREAM) begin
               answer_count <= {7'h0, record_boundary};
               answer_length <= 11'd24 + {record_boundary[7:0], 3'b000};
-              state <= ring_dropped || host_generation != copy_generation || record_boundary == '0 ? IDLE : FINISH;
+              state <= state_t'(ring_dropped || host_generation != copy_generation || record_boundary == '0 ? IDLE : FINISH);
             end else if (ring_dropped || !host_ring_active) begin
               answer_status <= STATUS_DOMAIN_RESET;
               state <= FINISH;

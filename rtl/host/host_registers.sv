@@ -182,15 +182,9 @@ module host_registers #(
 
     if (!decode_offset[6]) begin
       mapped = decode_offset[5:2] != 4'hF;
-      writable = decode_offset[5:2] inside {OFFSET_LOG_STREAM_ENABLE[5:2], OFFSET_LOG_RELEASE_INDEX_NEW[5:2],
-                                            OFFSET_LOG_RELEASE[5:2], OFFSET_MDIO_COMMAND[5:2],
-                                            OFFSET_MDIO_START[5:2]};
+      writable = (decode_offset[5:2] == OFFSET_LOG_STREAM_ENABLE[5:2] || decode_offset[5:2] == OFFSET_LOG_RELEASE_INDEX_NEW[5:2] || decode_offset[5:2] == OFFSET_LOG_RELEASE[5:2] || decode_offset[5:2] == OFFSET_MDIO_COMMAND[5:2] || decode_offset[5:2] == OFFSET_MDIO_START[5:2]);
     end else begin
-      mapped = decode_offset[5:2] inside {OFFSET_IP_ADDRESS[5:2], OFFSET_MAC_HIGH[5:2], OFFSET_MAC_LOW[5:2],
-                                          OFFSET_PC_ADDRESS[5:2], OFFSET_PC_PORT[5:2],
-                                          OFFSET_FRAMES_RECEIVED[5:2], OFFSET_FRAMES_DROPPED[5:2],
-                                          OFFSET_REQUESTS_EXECUTED[5:2], OFFSET_REQUESTS_REPLAYED[5:2],
-                                          OFFSET_REQUESTS_REJECTED[5:2]};
+      mapped = (decode_offset[5:2] == OFFSET_IP_ADDRESS[5:2] || decode_offset[5:2] == OFFSET_MAC_HIGH[5:2] || decode_offset[5:2] == OFFSET_MAC_LOW[5:2] || decode_offset[5:2] == OFFSET_PC_ADDRESS[5:2] || decode_offset[5:2] == OFFSET_PC_PORT[5:2] || decode_offset[5:2] == OFFSET_FRAMES_RECEIVED[5:2] || decode_offset[5:2] == OFFSET_FRAMES_DROPPED[5:2] || decode_offset[5:2] == OFFSET_REQUESTS_EXECUTED[5:2] || decode_offset[5:2] == OFFSET_REQUESTS_REPLAYED[5:2] || decode_offset[5:2] == OFFSET_REQUESTS_REJECTED[5:2]);
     end
   end
 

@@ -224,9 +224,9 @@ module ip_receive #(
       IDLE: if (frame_open && !output_full && !spare_full) state_next = HEADER;
       HEADER: if (header_done) state_next = CHECK;
       CHECK: state_next = DECIDE;
-      DECIDE: state_next = accept_udp ? PAYLOAD : accept_local ? LOCAL_WAIT : SKIP;
+      DECIDE: state_next = state_t'(accept_udp ? PAYLOAD : accept_local ? LOCAL_WAIT : SKIP);
       PAYLOAD, COPY: if (stream_done) state_next = SKIP;
-      LOCAL_WAIT: if (local_grant) state_next = local_done ? SKIP : COPY;
+      LOCAL_WAIT: if (local_grant) state_next = state_t'(local_done ? SKIP : COPY);
       default: if (!frame_open) state_next = IDLE;
     endcase
   end

@@ -188,7 +188,31 @@ module event_log (
     .data_out(toggle_synced)
   );
 
-  assign restart_mask = toggle_synced ^ toggle_written;
+  // A toggle change is taken only after it has held for 16 cycles. A core or host reset asserts a
+  // few cycles after its own toggle flips, and a restart record written in between would be lost
+  // with the ring, so we wait until the reset that caused the change has emptied the ring.
+  localparam int TOGGLE_SETTLE = 16;
+
+  logic [8:0] toggle_candidate;
+  logic [8:0] toggle_settled;
+  logic [4:0] toggle_age;
+
+  always_ff @(posedge clk) begin
+    if (power_on_rst) begin
+      toggle_candidate <= '0;
+      toggle_settled   <= '0;
+      toggle_age       <= '0;
+    end else if (toggle_synced != toggle_candidate) begin
+      toggle_candidate <= toggle_synced;
+      toggle_age       <= '0;
+    end else if (toggle_age != 5'(TOGGLE_SETTLE)) begin
+      toggle_age <= toggle_age + 5'd1;
+    end else begin
+      toggle_settled <= toggle_candidate;
+    end
+  end
+
+  assign restart_mask = toggle_settled ^ toggle_written;
 
   // Sequencer states
   typedef enum logic [2:0] {
@@ -488,8 +512,8 @@ module event_log (
       sequence_state <= SEQUENCE_IDLE;
     end else if (grant[DIRECTIONS]) begin
       case (sequence_state)
-        SEQUENCE_IDLE:       sequence_state <= dropping ? SEQUENCE_OVERFLOW_1
-                                             : restart_pending ? SEQUENCE_STAMP_0 : SEQUENCE_STAMP_1;
+        SEQUENCE_IDLE:       sequence_state <= sequence_state_t'(dropping ? SEQUENCE_OVERFLOW_1
+                                             : restart_pending ? SEQUENCE_STAMP_0 : SEQUENCE_STAMP_1);
         SEQUENCE_OVERFLOW_1: sequence_state <= SEQUENCE_OVERFLOW_2;
         SEQUENCE_OVERFLOW_2: sequence_state <= SEQUENCE_OVERFLOW_3;
         SEQUENCE_OVERFLOW_3: sequence_state <= SEQUENCE_OVERFLOW_4;
@@ -528,7 +552,7 @@ module event_log (
       toggle_written  <= '0;
       restart_pending <= 1'b0;
     end else begin
-      if (restart_start) toggle_written <= toggle_synced;
+      if (restart_start) toggle_written <= toggle_settled;
       restart_pending <= !restart_start && restart_mask != '0;
     end
   end

@@ -289,18 +289,18 @@ module core_registers #(
   logic [63:0] timebase_held;
 
   always_ff @(posedge clk) begin
-    lock_state_held <= lock_state;
-    cw_phase_held <= status_cw_phase;
-    markers_held <= status_markers;
-    misses_held <= status_misses;
-    failures_held <= status_failures;
+    for (int d = 0; d < DIRECTIONS; d++) lock_state_held[d] <= lock_state[d];
+    for (int d = 0; d < DIRECTIONS; d++) cw_phase_held[d] <= status_cw_phase[d];
+    for (int d = 0; d < DIRECTIONS; d++) markers_held[d] <= status_markers[d];
+    for (int d = 0; d < DIRECTIONS; d++) misses_held[d] <= status_misses[d];
+    for (int d = 0; d < DIRECTIONS; d++) failures_held[d] <= status_failures[d];
     rx_active_held <= rx_active;
     fifo_running_held <= fifo_running;
-    indicator_last_held <= indicator_last;
-    indicator_min_held <= indicator_min;
-    indicator_max_held <= indicator_max;
+    for (int d = 0; d < DIRECTIONS; d++) indicator_last_held[d] <= indicator_last[d];
+    for (int d = 0; d < DIRECTIONS; d++) indicator_min_held[d] <= indicator_min[d];
+    for (int d = 0; d < DIRECTIONS; d++) indicator_max_held[d] <= indicator_max[d];
     indicator_seen_held <= indicator_seen;
-    counter_edge <= counter_value;
+    for (int d = 0; d < DIRECTIONS; d++) counter_edge[d] <= counter_value[d];
     capture_number_held <= capture_number;
     capture_state_held <= capture_state;
     trigger_cause_held <= trigger_cause;

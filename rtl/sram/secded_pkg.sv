@@ -30,24 +30,24 @@ package secded_pkg;
     return columns;
   endfunction
 
-  localparam logic [63:0][7:0] COLUMNS = hsiao_columns();
+  localparam logic [511:0] COLUMNS = hsiao_columns();
 
   // Data bits that feed check bit j
-  function automatic logic [7:0][63:0] check_masks();
-    logic [7:0][63:0] masks;
+  function automatic logic [511:0] check_masks();
+    logic [511:0] masks;
 
     for (int j = 0; j < 8; j++) begin
-      for (int i = 0; i < 64; i++) masks[j][i] = COLUMNS[i][j];
+      for (int i = 0; i < 64; i++) masks[64 * j + i] = COLUMNS[8 * i + j];
     end
     return masks;
   endfunction
 
-  localparam logic [7:0][63:0] MASKS = check_masks();
+  localparam logic [511:0] MASKS = check_masks();
 
   function automatic logic [7:0] encode(logic [63:0] data);
     logic [7:0] check;
 
-    for (int j = 0; j < 8; j++) check[j] = ^(data & MASKS[j]);
+    for (int j = 0; j < 8; j++) check[j] = ^(data & MASKS[64 * j +: 64]);
     return check;
   endfunction
 
@@ -56,7 +56,7 @@ package secded_pkg;
     logic column;
 
     column = 1'b0;
-    for (int i = 56; i < 64; i++) column |= syndrome == COLUMNS[i];
+    for (int i = 56; i < 64; i++) column |= syndrome == COLUMNS[8 * i +: 8];
     if (syndrome == 8'h00) return STATUS_GOOD;
     if ($countones(syndrome) == 1 || $countones(syndrome) == 3 || column) return STATUS_CORRECTED;
     return STATUS_UNCORRECTABLE;
@@ -66,7 +66,7 @@ package secded_pkg;
   function automatic logic [65:0] correct(logic [63:0] data, logic [7:0] syndrome);
     logic [63:0] flip;
 
-    for (int i = 0; i < 64; i++) flip[i] = syndrome == COLUMNS[i];
+    for (int i = 0; i < 64; i++) flip[i] = syndrome == COLUMNS[8 * i +: 8];
     return {syndrome_status(syndrome), data ^ flip};
   endfunction
 

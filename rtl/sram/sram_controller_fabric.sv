@@ -432,6 +432,8 @@ module sram_controller_fabric #(
   always_ff @(posedge clk) begin
     if (rst || !output_up) begin
       request_open <= 1'b0;
+      read_address <= '0;
+      read_address_next <= 21'd1;
     end else if (request_load) begin
       request_open <= request_word[7:0] != '0;
       read_count <= request_word[7:0];

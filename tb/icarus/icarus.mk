@@ -15,7 +15,8 @@ four-state:
 	@mkdir -p $(FOUR_STATE_BUILD)
 	iverilog -g2012 -Ptb_reset_x.STABLE_TIME=$(FOUR_STATE_STABLE_TIME) -s tb_reset_x -o $(FOUR_STATE_BUILD)/tb_reset_x.vvp \
 	  sim/ecp5/*.sv $(FOUR_STATE_FILES) tb/icarus/tb_reset_x.sv > $(FOUR_STATE_BUILD)/build.log 2>&1 \
-	  || { grep -E ': error:|syntax error|error\(s\)' $(FOUR_STATE_BUILD)/build.log | sort -u | head -n 20; exit 1; }
+	  || { grep -E ': error:|: sorry:|syntax error|error\(s\)' $(FOUR_STATE_BUILD)/build.log | grep -v 'constant selects' \
+	       | sort -u | head -n 20; exit 1; }
 	@echo "four-state: $(FOUR_STATE_US) us, time-out $(FOUR_STATE_TIMEOUT) s"
 	@start=$$(date +%s); \
 	timeout $(FOUR_STATE_TIMEOUT) vvp -n $(FOUR_STATE_BUILD)/tb_reset_x.vvp +run_us=$(FOUR_STATE_US) $(FOUR_STATE_FLAGS) \

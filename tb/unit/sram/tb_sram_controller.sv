@@ -524,9 +524,9 @@ module tb_sram_controller #(
 
       bad = 0;
       for (int i = 0; i < 64; i++) begin
-        if ($countones(COLUMNS[i]) % 2 == 0) bad++;
-        for (int j = 0; j < i; j++) if (COLUMNS[i] == COLUMNS[j]) bad++;
-        if ($countones(COLUMNS[i]) == 1) bad++;
+        if ($countones(COLUMNS[8 * i +: 8]) % 2 == 0) bad++;
+        for (int j = 0; j < i; j++) if (COLUMNS[8 * i +: 8] == COLUMNS[8 * j +: 8]) bad++;
+        if ($countones(COLUMNS[8 * i +: 8]) == 1) bad++;
       end
       check(bad == 0, "all 72 columns odd and distinct");
     end
