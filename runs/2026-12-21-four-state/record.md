@@ -1,113 +1,123 @@
 # Four-state power-on run
 
-We ran the top level in Icarus 13 from power-on to check that no control pin is unknown once its clock
+We run the top level in Icarus 13 from power-on to check that no control pin is unknown once its clock
 domain is out of reset. `tb/icarus/tb_reset_x.sv` drives `monitor_top` with the behavioural primitives of
 `sim/ecp5`. The 25 MHz oscillator and the PHY's 125 MHz RXC run from time 0, and the four forwarded clocks
 run at 234.375 MHz, with idle lanes (level 0) on directions 0 and 2 and random lanes on 1 and 3. The
 trigger input and the front-end alarms toggle every 23 us from 37 us on. `STABLE_TIME` keeps the image's
-value of 5000 oscillator cycles, so the receive domains leave reset at about 211 us. Each pin group is
-sampled 0.5 ns after both edges of its domain clock, from the first release of that domain's reset to
-the end of the run.
+value of 5000 oscillator cycles, so the receive and rgmii_rxc domains leave reset at about 210 us. Each
+pin group is sampled 0.5 ns after both edges of its domain clock, from the first release of that
+domain's reset to the end of the run.
 
-| Group | Pins | Sampled on | Fails on |
-|---|---|---|---|
-| phy and front-end resets | `phy_reset_n`, `fe_reset_n` | osc | X or Z |
-| leds and trigger_out | `led`, `trigger_out` | core | X or Z |
-| sram clocks, address and control | `sram_clock`, `sram_address`, `sram_ce_n`, `sram_we_n`, `sram_adv_ld`, `sram_oe_n`, `sram_zz` | sram | X or Z |
-| rgmii transmit, mdc and spi | `rgmii_txc`, `rgmii_tx_ctl`, `rgmii_txd`, `phy_mdc`, `fe_spi_sck`, `fe_spi_mosi`, `fe_spi_cs_n` | host | X or Z |
-| sram_dq and phy_mdio | `sram_dq`, `phy_mdio` | sram | X (a released pad floats) |
+The port sends only in answer to a request, so the testbench plays the PC (02:00:00:00:00:01,
+192.168.10.1). Once the host and rgmii_rxc domains are out of reset it sends an ARP request for
+192.168.10.2 and, 5 us later, an ICMP echo request with 32 data bytes to 02:00:00:50:43:4D, each with its
+FCS computed in the testbench. The receive pins run at 1000 Mb/s DDR and change a quarter period ahead of
+the RXC edge that takes them, as in `tb/models/rgmii_phy_model.sv`. The transmit pins are read 2 ns after
+each TXC edge, and every frame must carry the preamble, the SFD and a good FCS and be one of the two
+replies.
 
-The run also requires the PLL lock, the release of the osc, core, sram, host and four rx resets, at least
-one status beacon on RGMII (the first leaves right after the host reset) and `trigger_out` high at least
-once, so the data behind those pins has been through the check. It prints `four-state: N passed, M failed`
-over these 16 checks and exits with status 1 on any failure. A group without samples fails.
-`make four-state` builds and runs it with a wall-clock time-out of one hour.
+| Check | Passes when |
+|---|---|
+| pll lock, and the osc, core, sram, host, rgmii rx and four rx resets released | each happens at least once |
+| resets and front-end spi (`phy_reset_n`, `fe_reset_n`, `fe_spi_*`, on osc) | no X or Z |
+| leds and trigger_out (`led`, `trigger_out`, on core) | no X or Z |
+| sram clocks, address and control (`sram_clock`, `sram_address`, `sram_ce_n`, `sram_we_n`, `sram_adv_ld`, `sram_oe_n`, `sram_zz`, on sram) | no X or Z |
+| rgmii transmit and mdc (`rgmii_txc`, `rgmii_tx_ctl`, `rgmii_txd`, `phy_mdc`, on host) | no X or Z |
+| sram_dq and phy_mdio (on sram) | no X, since a released pad floats |
+| arp reply | one ARP reply to the PC for each request, with the monitor's MAC and IPv4 address |
+| echo reply | one echo reply for each request, with the request's identifier, sequence and data and good IPv4 and ICMP checksums |
+| no other frame on rgmii_tx | no frame with a bad preamble, SFD, length or FCS, and none that is neither reply |
+| network counters | `frames_received` equals the requests sent and `frames_dropped` is 0 |
+| trigger pin edges | the trigger logic sees (`trigger_edge`) every rising edge of `trigger_in` driven after the core reset |
+| trigger_out low while not armed | `trigger_out` is never high |
 
-## Cause and fix
+A group without samples fails. The run prints `four-state: N passed, M failed` over these 21 checks and
+exits with status 1 on any failure. `make four-state` builds and runs it with a wall-clock time-out of one
+hour.
 
-Icarus 13 stopped on `rtl/pkg/pcs_pkg.sv` with "unpacked array parameters are not supported yet". We
-changed `tools/gen_pkg.py` to write every table as a function with one case item per index, and the three
-users now call `scramble_mask(beat)`, `map3b2t_decode(code)` and `gf_inverse(value)`. Indices past the
-end of a table are listed as zero entries up to the full index range. They take over the range guard that
-`descrambler_mask` had, and an unknown index still gives an unknown value, which a default item would
-hide. Yosys turns the case functions into ROMs (`proc_rom`) and maps the block RAMs as before.
-
-| Synthesis, `synth_ecp5 -nowidelut` | DP16KD | LUT4 | CCU2C | FF |
-|---|---|---|---|---|
-| `rs_decoder`, arrays | 4 | 7,613 | 32 | 2,592 |
-| `rs_decoder`, functions | 4 | 7,588 | 32 | 2,592 |
-| `slice_align`, arrays | 1 | 1,223 | 103 | 1,958 |
-| `slice_align`, functions | 1 | 1,217 | 88 | 1,982 |
-| `monitor_top` (`flow/synth.sh`), arrays | 34 | 49,406 | 2,052 | 36,829 |
-| `monitor_top` (`flow/synth.sh`), functions | 34 | 49,308 | 2,080 | 36,925 |
-
-Every table that was a block RAM still is one: the two inverse tables and both codeword buffers in each
-decoder (`mapping memory rs_decoder.u_forney.g_rom[0].u_rom.table_memory via $__DP16KD_`), and the
-scrambler mask in each slice. Synthesized alone, `descrambler_mask` lost the 7 LUT4 and 3 CCU2C of its
-range guard and `demap_beat` came out identical. In the flat `slice_align` the 12 demap tables now become
-ROMs early, and yosys moves their input registers behind them, which adds 24 flip-flops per direction.
-Out of context on seed 1 `slice_align` routed at 148.10 MHz before and 147.15 MHz after, against 125 MHz.
-The whole design passed `make device-check` (synthesis check, constraint check and packing).
-
-With the package fixed, Icarus still stopped at two RTL lines. The run used scratch copies with the
-workarounds below, and the two lines were then changed the same way in the RTL.
-
-| Line | Icarus 13 error | Workaround in the copy |
-|---|---|---|
-| `rtl/rs/rs_key_solver.sv:52` | "A reference to a net or variable (`j') is not allowed in a constant expression", because two variable indices into a packed array (`locator[j][k]`, `window[j][k]`) are not supported | copy `locator[j]` and `window[j]` into locals of the loop and index those by `k` |
-| `rtl/top/status_snapshot.sv:85` | "This assignment requires an explicit cast" for the enum taken from a conditional | `state <= state_t'(counters_busy == '1 ? WAIT_BUSY : IDLE);` |
-
-No `sim/ecp5` model needed a change.
+`trigger_out` now pulses only on an accepted trigger, which needs an armed capture and an enabled source,
+and both are register writes. We left those out of the power-on run, so `trigger_out` is only seen low.
+The edge check covers the pin synchronizer and the edge detector instead.
 
 ## Results
 
-No control pin was unknown after its reset on the 400 us run, which took 893 s of wall time (about
-2.2 s per simulated microsecond, with other jobs on the machine). Once the two RTL lines had changed,
-`make four-state` on the tree itself gave the same lines in 729 s.
+The first run used the working tree of 21 December after 20:30 UTC, with scratch copies of the RTL that
+Icarus 13 could compile, and failed on `sram_address` (below). The rewrites and the address reset went
+into commit 0d57908, and `make four-state` on that commit passed all 21 checks in 813 s of wall time
+(about 2 s per simulated microsecond, with other jobs on the machine).
 
 ```
-four-state pll lock: pass (at 10.300 us)
-four-state core reset released: pass (at 10.334 us)
-four-state rx1 reset released: pass (at 210.911 us, random lanes)
-four-state leds and trigger_out: pass (73063 samples, none unknown)
 four-state sram clocks, address and control: pass (116903 samples, none unknown)
-four-state rgmii transmit, mdc and spi: pass (97418 samples, none unknown)
-four-state sram_dq and phy_mdio: pass (116903 samples, none unknown)
-four-state beacon sent: pass (2860 host samples with rgmii_tx_ctl high)
-four-state: 16 passed, 0 failed
+four-state rgmii transmit and mdc: pass (97418 samples, none unknown)
+four-state arp reply: pass (1 requests, 1 replies, the first at 214.359 us)
+four-state echo reply: pass (1 requests, 1 replies, the first at 220.511 us)
+four-state network counters: pass (2 received, 0 dropped)
+four-state trigger pin edges: pass (8 rising edges driven, 8 seen)
+four-state: 21 passed, 0 failed
+four-state: vvp exit 0 after 813 s
 ```
 
-The first beacon leaves while the receive domains are still in reset, so we also ran 1100 us
-(`FOUR_STATE_US=1100`), which takes a second beacon at 1 ms, after the receive domains came out of reset.
-It passed the same 16 checks (`beacon sent: pass (5720 host samples with rgmii_tx_ctl high)`) in 2449 s.
+| Check | Earlier image (1d74333), 400 us | Working tree, 400 us | Commit 0d57908, 400 us |
+|---|---|---|---|
+| resets released and pll lock | 10 of 10 | 11 of 11, rgmii rx added | 11 of 11 |
+| pin groups | 5 of 5 | 4 of 5, sram address unknown | 5 of 5 |
+| beacon sent | pass (2860 samples) | removed, the beacon is gone | removed |
+| trigger_out raised | pass | replaced by the two trigger checks, both pass | both pass |
+| arp reply, echo reply, other frames, network counters | not run | 4 of 4 | 4 of 4 |
+| wall time | 729 s | 811 s | 813 s |
+
+## Cause and fix
+
+Icarus 13 did not compile the working tree, and `make four-state` stopped with the four "sorry" lines
+for `secded_pkg.sv` and `host_registers.sv`. The first run used scratch copies of the RTL with the
+workarounds below, which commit 0d57908 then took into the RTL. Verilator (`-Wall`, as in `make lint`) and yosys `read_slang` both take the
+copies without a warning.
+
+| Line | Icarus 13 message | Workaround in the copy |
+|---|---|---|
+| `rtl/sram/secded_pkg.sv:33`, `:45` | "packed array parameters are not supported yet" (`COLUMNS`, `MASKS`) | flat `logic [511:0]` parameters, indexed `[8 * i +: 8]` and `[64 * j +: 64]` |
+| `rtl/sram/secded_pkg.sv:40` | "A reference to a net or variable (`j') is not allowed in a constant expression" (`masks[j][i]`) | flat `masks[64 * j + i]` |
+| `rtl/host/host_registers.sv:185`, `:189` | "`inside` expressions not supported yet" | the same sets as `==` terms joined by `\|\|` |
+| `rtl/host/host_protocol.sv:437`, `:969`, `:1121`, `rtl/host/ip_receive.sv:227`, `:229`, `rtl/log/event_log.sv:491` | "This assignment requires an explicit cast" for an enum taken from a conditional | cast to the enum type, for example `state_t'(settle_to_execute ? EXECUTE : FINISH)` |
+| `rtl/regs/core_registers.sv:292` to `:303` | "the type of the variable doesn't match the context type" for nine whole unpacked-array copies (`lock_state_held <= lock_state`) | a loop over the directions copying one element at a time |
+
+`sram_address` is unknown from 10.340 us, two sram cycles after the sram reset is released at 10.326 us,
+to the end of the run, while `sram_ce_n` stays high. `read_address` in `rtl/sram/sram_controller_fabric.sv`
+has no reset and is only loaded by a readout request. Until then `slot_address` selects it whenever no
+write is wanted, so `bus_address` and the address I/O cells carry X. The SRAM ignores the address while
+`sram_ce_n` is high, and on the device the flip-flops start from zero after configuration, so the pins see
+a level. The run still failed, because an unknown output after reset is exactly what it must show.
+Commit 0d57908 clears `read_address` and `read_address_next` in the `rst || !output_up` branch of that
+register block, and the run on that commit passes.
+
+The earlier version of this record (commit 5fe39e1) gives the package tables that became functions for
+Icarus, with their synthesis figures.
 
 ## Seen failing
 
-A scratch copy of `monitor_top.sv` had the reset of `trigger_out` removed (it toggled on each trigger
-instead) and `fe_spi_cs_n[0]` tied to Z. Built with `FOUR_STATE_STABLE_TIME=300` and run for 80 us, both
-groups failed from the first sample after their reset and the run exited with status 1 after 168 s.
+Built with `STABLE_TIME=300`, so that rgmii_rxc leaves reset at 51 us, and run for 75 us (20 us for the
+last row):
 
-```
-four-state: unknown rgmii transmit, mdc and spi at 10.329 us: 100000000111z
-four-state: unknown leds and trigger_out at 10.335 us: 0000x
-four-state leds and trigger_out: FAIL (13063 samples, 13063 unknown, the first at 10.335 us)
-four-state rgmii transmit, mdc and spi: FAIL (17418 samples, 17418 unknown, the first at 10.329 us)
-four-state trigger_out raised: FAIL (0 core samples with trigger_out high)
-four-state: 13 passed, 3 failed
-```
+| Bad input | Failed checks |
+|---|---|
+| `+spoil_fcs` (one FCS bit flipped in both requests) | arp reply, echo reply (0 replies), network counters (2 received, 2 dropped) |
+| echo reply checksum made one too low in a scratch copy of `ip_receive.sv` | echo reply, no other frame on rgmii_tx ("unexpected frame on rgmii_tx at 61.471 us, 78 bytes") |
+| `+trigger_width_ns=0.2` (the pin high for 0.2 ns) | trigger pin edges (1 rising edge driven, 0 seen) |
+| `fe_spi_cs_n[0]` tied to Z in a scratch copy of `monitor_top.sv` | resets and front-end spi, from its first sample at 10.220 us |
 
-A 20 us run with the image's `STABLE_TIME` failed the four rx release checks ("never"), and
-`FOUR_STATE_TIMEOUT=5` ended with "four-state: time-out" and a failing exit.
+The unknown `sram_address` above is the group check failing on the tree as it was. A 2 ns trigger pulse
+was caught by the synchronizer and passed, as it may.
 
 ## Not checked
 
-- No direction locks, because the lanes carry idle or random data, so the lock, LED blink, decoder and
-  counter paths only ever see their reset and hunt states.
-- Only the power-on sequence is covered. Resets of one domain alone, clock stops and a PLL lock loss are
-  not run in four-state.
+- No direction locks, because the lanes carry idle or random data, so the lock, LED blink, decoder,
+  event log and capture paths only ever see their reset and hunt states.
+- `trigger_out` is never raised, and no register is written, so the capture unit, SRAM readout and
+  the UDP command protocol are not exercised beyond their reset and idle states.
+- The host port sees its two requests only after all domains are out of reset. Resets of one domain
+  alone, clock stops and a PLL lock loss are not run in four-state.
 - The `sim/ecp5` primitives start their flip-flops from the configuration values, as the device does, so
   an unknown that only a missing GSR would cause cannot show.
-- `fe_spi_*` and `phy_mdc` are constants today and are grouped with the host domain, which will own them.
 - Icarus prints a "sorry" for each constant select inside an `always_*` block. It only widens that
   block's sensitivity and does not change the results.
-- The RS decoder was synthesized but not placed and routed out of context after the change.
