@@ -147,9 +147,16 @@ def run(args):
     faults = [f for f in load_table() if not args.only or f["id"] in args.only]
     if not faults:
         raise SystemExit("no faults in the table")
-    # Every row is located before any copy is made, so a stale row fails at once
+    # Every row is located before any copy is made, so a stale row fails at once. A row shown to be
+    # equivalent stays in the table with its reason and is not run.
     for fault in faults:
         locate(ROOT, fault)
+    for fault in faults:
+        if "equivalent" in fault:
+            print(f"{fault['id']}: equivalent, not run: {fault['equivalent']}", flush=True)
+    faults = [fault for fault in faults if "equivalent" not in fault]
+    if not faults:
+        raise SystemExit("every fault in the table is marked equivalent")
     missed = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for fault_id, caught, lines in pool.map(lambda fault: run_one(args, fault), faults):

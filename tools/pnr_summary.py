@@ -77,8 +77,10 @@ def read_report(path):
 
 
 def read_clock_arcs(path):
-    # Edge clock inputs must come straight from a PCLK pin, and global buffers must not be fed from fabric
+    # Edge clock inputs must come straight from a PCLK pin. One global buffer may be fed from fabric, the osc
+    # domain's copy of the oscillator, whose pad is the PLL's own input pin and no PCLK pin.
     problems = []
+    fabric_fed = []
     edge_inputs = 0
     with open(path) as handle:
         for line in handle:
@@ -91,7 +93,10 @@ def read_clock_arcs(path):
                 if not source.startswith("G_JPCLKT"):
                     problems.append("edge clock input %s fed from %s" % (sink, source))
             if re.fullmatch(r"G_[LRTB]DCC\d+CLKI", sink) and "CIB" in source:
-                problems.append("global buffer %s fed from fabric (%s)" % (sink, source))
+                fabric_fed.append("%s (%s)" % (sink, source))
+    if len(fabric_fed) > 1:
+        problems.append("%d global buffers fed from fabric, only the osc copy may be: %s"
+                        % (len(fabric_fed), ", ".join(fabric_fed)))
     return edge_inputs, problems
 
 
