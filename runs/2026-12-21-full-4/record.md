@@ -66,5 +66,6 @@ The floorplan of the specification as nextpnr regions (each slice in the quarter
 bank, the log, capture and SRAM controller in the lower middle, the host port in the upper middle, the regions
 overlapping at their seams), together with a register stage between each decision FIFO and its slice, which would
 cut the seed 3 and 4 core path on any placement. A scratch run of the regions on this netlist was started on two
-seeds; the static placer honoured them in a small test, but on the whole image it was still legalising against
-the region densities when the session's time ran out, so it gave no figure and is not committed.
+seeds. The static placer honoured regions in a small test, but on the whole image seed 1 was still legalising
+against the region densities after 40 minutes, and seed 2 reached its refinement and then made no progress for
+35 minutes. Both were stopped to free the machine, so the regions gave no figure and are not committed.
