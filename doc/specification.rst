@@ -101,9 +101,13 @@ entries) a core cycle. An entry pair with its eight time bits is one 72-bit word
 reads 36 bits at most, so the FIFO is built from distributed RAM, 32 entry pairs deep (36 DPR16X4
 cells and no block RAM) with a registered output. The read side can take 32 decisions a cycle and
 the slice up to 24, against the 20 that the line delivers, so the FIFO only has to ride out the
-holds at codeword starts. A pair therefore waits at most while the line fills the FIFO and its
-output register behind it, 33 pairs or 563 ns (53 core cycles), and the time bits take up to four
-more cycles to cross. The residency on reading is asserted below 64 core cycles. The slice extends
+holds at codeword starts. The FIFO sits by its receive bank and the slice in the middle of the
+die, so two registered ready/valid stages (``skid_buffer``, two entries each) carry every pair
+across, one at each end of the route. Both are emptied while the FIFO is in reset, so no pair of
+the old stream follows a restart. A pair therefore waits at most while the line fills the FIFO, its
+output register and the two stages behind it, 37 pairs or 631 ns (60 core cycles), and the time
+bits take up to four more cycles to cross. The residency on reading is asserted below 68 core
+cycles. The slice extends
 the time bits against a timebase snapshot a few cycles later, and it asserts an age below 200 core
 cycles, which leaves margin to the 256 cycles (2.73 us) at which eight bits would wrap.
 
@@ -2005,6 +2009,12 @@ there. The four slices fill the middle of the die, directions 0 and 1 left of ce
 right of centre. The log, trigger and capture formatter sit at the bottom centre next to the SRAM
 controller, and the host port at the top centre. The capture path from the selected link crosses
 half the die, so it is pipelined for that distance.
+
+``flow/floorplan.py`` gives nextpnr the two halves as regions: everything of directions 0 and 1
+(receive fabric and slice) in tile columns 1 to 70, and of directions 2 and 3 in columns 56 to 125.
+Without them the placer put a slice on the far side of the die from its receive bank. The other
+units are left to the placer, because a region per unit stalled the static placer's legalisation,
+and even the two halves make it take about half an hour.
 
 Interface timing
 ----------------

@@ -2,6 +2,7 @@ rtl/pkg/pcs_pkg.sv
 rtl/top/ethernet_pkg.sv
 rtl/sram/secded_pkg.sv
 rtl/common/async_fifo.sv
+rtl/common/skid_buffer.sv
 rtl/common/gray_decoder.sv
 rtl/common/gray_encoder.sv
 rtl/common/pulse_synchronizer.sv

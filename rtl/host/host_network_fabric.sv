@@ -40,8 +40,8 @@ module host_network_fabric #(
   localparam logic [15:0] UDP_PORT = 16'd5040;
 
   // Reset copies, one per block, so that host_rst itself drives only the port gates. Each copy is a
-  // cycle late, which every reset covers many times over, and the gates keep the ports quiet from
-  // the first reset cycle.
+  // cycle late, which every reset covers many times over. A port gate holds off from the first cycle
+  // of host_rst to the last cycle of the copy behind it.
   logic receive_rst;
   logic transmit_rst;
   logic fifo_rst;
@@ -95,8 +95,8 @@ module host_network_fabric #(
   logic parser_request_valid;
   logic builder_response_ready;
 
-  assign request_valid = parser_request_valid && !host_rst;
-  assign response_ready = builder_response_ready && !host_rst;
+  assign request_valid = parser_request_valid && !host_rst && !receive_rst;
+  assign response_ready = builder_response_ready && !host_rst && !transmit_rst;
 
   ip_receive #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS), .UDP_PORT(UDP_PORT)) u_ip_receive (
     .clk(host_clk), .rst(receive_rst),

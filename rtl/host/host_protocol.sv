@@ -129,7 +129,8 @@ module host_protocol #(
 
   // Epoch source
   logic [31:0] timebase_gray_synced;
-  logic [31:0] timebase_decoded;
+  logic [15:0] upper_decoded, lower_decoded;
+  logic [15:0] upper_binary, lower_partial;
   logic [31:0] timebase_low;
 
   synchronizer #(.WIDTH(32)) u_timebase_sync (
@@ -139,22 +140,40 @@ module host_protocol #(
     .data_out(timebase_gray_synced)
   );
 
-  gray_decoder #(.WIDTH(32)) u_timebase_decoder (
-    .gray  (timebase_gray_synced),
-    .binary(timebase_decoded)
+  // Decoded in two halves over two cycles, because the 32-bit chain of XORs alone took most of a
+  // host cycle. Each lower bit still needs the parity of the upper half, which is upper bit 0.
+  gray_decoder #(.WIDTH(16)) u_upper_decoder (
+    .gray  (timebase_gray_synced[31:16]),
+    .binary(upper_decoded)
   );
 
-  always_ff @(posedge host_clk) timebase_low <= timebase_decoded;
+  gray_decoder #(.WIDTH(16)) u_lower_decoder (
+    .gray  (timebase_gray_synced[15:0]),
+    .binary(lower_decoded)
+  );
+
+  always_ff @(posedge host_clk) begin
+    upper_binary <= upper_decoded;
+    lower_partial <= lower_decoded;
+    timebase_low <= {upper_binary, lower_partial ^ {16{upper_binary[0]}}};
+  end
 
   // Reset copies, one per block, so that host_rst itself drives only the port gates. Each copy is
-  // a cycle late, which every reset covers many times over. The bridges keep copies of their own.
+  // a cycle late, which every reset covers many times over. A port gate holds off from the first
+  // cycle of host_rst to the last cycle of the copy behind it, so the port stays quiet while either
+  // is asserted. The bridges keep copies of their own.
   logic executor_rst;
   logic registers_rst;
   logic store_rst;
+  logic executor_gate;
+  logic store_gate;
 
   (* keep *) always_ff @(posedge host_clk) executor_rst <= host_rst;
   (* keep *) always_ff @(posedge host_clk) registers_rst <= host_rst;
   (* keep *) always_ff @(posedge host_clk) store_rst <= host_rst;
+
+  assign executor_gate = !host_rst && !executor_rst;
+  assign store_gate = !host_rst && !store_rst;
 
   // State kept from power-on
   logic [15:0] open_number;
@@ -553,7 +572,7 @@ module host_protocol #(
     .response_mac   (response_mac)
   );
 
-  assign response_valid = store_valid && !host_rst;
+  assign response_valid = store_valid && store_gate;
   assign job_valid = state == PUSH;
   assign job_ip = answer_kind == ANSWER_STREAM ? pc_ip : source_ip;
   assign job_port = answer_kind == ANSWER_STREAM ? pc_port : source_port;
@@ -603,7 +622,7 @@ module host_protocol #(
   logic        ring_dropped;
   logic [15:0] copy_generation;
 
-  assign host_read_enable = copy_issuing && !host_rst;
+  assign host_read_enable = copy_issuing && executor_gate;
   assign host_read_address = copy_index;
 
   // Capture statuses, four to a byte, eight bytes to a store word
@@ -630,7 +649,7 @@ module host_protocol #(
   logic       fields_load;
 
   assign request_room = buffered != 2'd2 && !taken_last;
-  assign request_ready = request_room && !host_rst;
+  assign request_ready = request_room && executor_gate;
   assign byte_wanted = ((state == HEADER && !header_full) || state == WRITE_FETCH || state == DRAIN)
     && !packet_done;
   assign byte_take = buffered != 2'd0 && byte_wanted;
@@ -681,7 +700,7 @@ module host_protocol #(
     end
   end
 
-  assign readout_request_valid = state == CAPTURE_REQUEST && !host_rst;
+  assign readout_request_valid = state == CAPTURE_REQUEST && executor_gate;
   assign readout_request_capture = field_number;
   assign readout_request_address = field_address[20:0];
   assign readout_request_count = field_count[7:0];
@@ -691,7 +710,7 @@ module host_protocol #(
   logic readout_take;
 
   assign readout_accepting = state == CAPTURE_RECEIVE && !status_flush;
-  assign readout_ready = readout_accepting && !host_rst;
+  assign readout_ready = readout_accepting && executor_gate;
   assign readout_take = readout_valid && readout_accepting;
 
   // Store writes

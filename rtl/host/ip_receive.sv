@@ -41,7 +41,7 @@ module ip_receive #(
 
   localparam int HEADER_BYTES = 42;
 
-  typedef enum logic [2:0] {IDLE, HEADER, CHECK, DECIDE, PAYLOAD, LOCAL_WAIT, COPY, SKIP} state_t;
+  typedef enum logic [3:0] {IDLE, HEADER, HEADER_END, CHECK, DECIDE, PAYLOAD, LOCAL_WAIT, COPY, SKIP} state_t;
 
   state_t      state;
   logic [10:0] remaining;
@@ -68,6 +68,20 @@ module ip_receive #(
   // One-hot byte position, so that every field select below is a single flop or a small OR
   logic [HEADER_BYTES-1:0] at;
 
+  // Header bytes are checked a cycle after the take, from a register next to the field flops. The
+  // FIFO output then drives only this register and the payload registers, not the enables of every
+  // field.
+  logic                    header_step;
+  logic [7:0]              header_byte;
+  logic [HEADER_BYTES-1:0] header_at;
+
+  always_ff @(posedge clk) begin
+    if (rst) header_step <= 1'b0;
+    else header_step <= state == HEADER && byte_valid;
+    header_byte <= byte_data;
+    header_at <= at;
+  end
+
   function automatic logic [7:0] expected(logic [HEADER_BYTES-1:0] onehot, int first, logic [63:0] value, int width);
     logic [7:0] result = '0;
     for (int i = 0; i < width; i++) if (onehot[first + i]) result |= value[8 * (width - 1 - i) +: 8];
@@ -78,19 +92,23 @@ module ip_receive #(
   logic in_arp_fixed, in_arp_sender_mac, in_arp_sender_ip;
   logic is_arp_type;
 
-  assign in_mac = |at[5:0];
-  assign in_source_mac = |at[11:6];
-  assign in_ip_header = |at[33:14];
-  assign in_ip_source = |at[29:26];
-  assign in_ip_target = |at[33:30];
-  assign in_last_word = |at[41:38];
-  assign in_arp_fixed = |at[21:14];
-  assign in_arp_sender_mac = |at[27:22];
-  assign in_arp_sender_ip = |at[31:28];
+  assign in_mac = |header_at[5:0];
+  assign in_source_mac = |header_at[11:6];
+  assign in_ip_header = |header_at[33:14];
+  assign in_ip_source = |header_at[29:26];
+  assign in_ip_target = |header_at[33:30];
+  assign in_last_word = |header_at[41:38];
+  assign in_arp_fixed = |header_at[21:14];
+  assign in_arp_sender_mac = |header_at[27:22];
+  assign in_arp_sender_ip = |header_at[31:28];
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) at <= HEADER_BYTES'(1);
+    else if (state == HEADER && byte_valid) at <= at << 1;
+  end
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      at <= HEADER_BYTES'(1);
       mac_ours <= 1'b1;
       mac_broadcast <= 1'b1;
       ip_fixed_ok <= 1'b1;
@@ -101,56 +119,57 @@ module ip_receive #(
       arp_target_ok <= 1'b1;
       checksum_sum <= '0;
       checksum_high <= '0;
-    end else if (state == HEADER && byte_valid) begin
-      at <= at << 1;
-
+    end else if (header_step) begin
       // The type is complete at byte 14 and first needed at byte 22, so its compare is registered
       is_arp_type <= ethertype == 16'h0806;
 
       // Ethernet
       if (in_mac) begin
-        mac_ours <= mac_ours && byte_data == expected(at, 0, 64'(MAC_ADDRESS), 6);
-        mac_broadcast <= mac_broadcast && byte_data == 8'hFF;
+        mac_ours <= mac_ours && header_byte == expected(header_at, 0, 64'(MAC_ADDRESS), 6);
+        mac_broadcast <= mac_broadcast && header_byte == 8'hFF;
       end
-      if (in_source_mac || (in_arp_sender_mac && is_arp_type)) request_mac <= {request_mac[39:0], byte_data};
-      if (at[12]) ethertype[15:8] <= byte_data;
-      if (at[13]) ethertype[7:0] <= byte_data;
+      if (in_source_mac || (in_arp_sender_mac && is_arp_type)) request_mac <= {request_mac[39:0], header_byte};
+      if (header_at[12]) ethertype[15:8] <= header_byte;
+      if (header_at[13]) ethertype[7:0] <= header_byte;
 
       // IPv4
-      if (at[14] && byte_data != 8'h45) ip_fixed_ok <= 1'b0;
-      if (at[16]) ip_length[15:8] <= byte_data;
-      if (at[17]) ip_length[7:0] <= byte_data;
-      if (at[20] && byte_data[5:0] != 6'd0) ip_fixed_ok <= 1'b0;
-      if (at[21] && byte_data != 8'd0) ip_fixed_ok <= 1'b0;
-      if (at[23]) protocol <= byte_data;
+      if (header_at[14] && header_byte != 8'h45) ip_fixed_ok <= 1'b0;
+      if (header_at[16]) ip_length[15:8] <= header_byte;
+      if (header_at[17]) ip_length[7:0] <= header_byte;
+      if (header_at[20] && header_byte[5:0] != 6'd0) ip_fixed_ok <= 1'b0;
+      if (header_at[21] && header_byte != 8'd0) ip_fixed_ok <= 1'b0;
+      if (header_at[23]) protocol <= header_byte;
       if (in_ip_header) begin
-        checksum_high <= byte_data;
-        if (at[15] || at[17] || at[19] || at[21] || at[23] || at[25] || at[27] || at[29] || at[31] || at[33])
-          checksum_sum <= ones_add(checksum_sum, {checksum_high, byte_data});
+        checksum_high <= header_byte;
+        if (header_at[15] || header_at[17] || header_at[19] || header_at[21] || header_at[23]
+            || header_at[25] || header_at[27] || header_at[29] || header_at[31] || header_at[33])
+          checksum_sum <= ones_add(checksum_sum, {checksum_high, header_byte});
       end
-      if ((in_ip_source && !is_arp_type) || (in_arp_sender_ip && is_arp_type)) request_ip <= {request_ip[23:0], byte_data};
-      if (in_ip_target && byte_data != expected(at, 30, 64'(IP_ADDRESS), 4)) ip_target_ok <= 1'b0;
+      if ((in_ip_source && !is_arp_type) || (in_arp_sender_ip && is_arp_type))
+        request_ip <= {request_ip[23:0], header_byte};
+      if (in_ip_target && header_byte != expected(header_at, 30, 64'(IP_ADDRESS), 4)) ip_target_ok <= 1'b0;
 
       // UDP
-      if (at[34]) request_port[15:8] <= byte_data;
-      if (at[35]) request_port[7:0] <= byte_data;
-      if ((at[36] || at[37]) && byte_data != expected(at, 36, 64'(UDP_PORT), 2)) udp_port_ok <= 1'b0;
-      if (at[38]) udp_length[15:8] <= byte_data;
-      if (at[39]) udp_length[7:0] <= byte_data;
+      if (header_at[34]) request_port[15:8] <= header_byte;
+      if (header_at[35]) request_port[7:0] <= header_byte;
+      if ((header_at[36] || header_at[37]) && header_byte != expected(header_at, 36, 64'(UDP_PORT), 2))
+        udp_port_ok <= 1'b0;
+      if (header_at[38]) udp_length[15:8] <= header_byte;
+      if (header_at[39]) udp_length[7:0] <= header_byte;
 
       // ICMP echo request
-      if ((at[34] && byte_data != 8'd8) || (at[35] && byte_data != 8'd0)) echo_ok <= 1'b0;
-      if (at[36]) icmp_checksum[15:8] <= byte_data;
-      if (at[37]) icmp_checksum[7:0] <= byte_data;
-      if (in_last_word) local_icmp_rest <= {local_icmp_rest[23:0], byte_data};
+      if ((header_at[34] && header_byte != 8'd8) || (header_at[35] && header_byte != 8'd0)) echo_ok <= 1'b0;
+      if (header_at[36]) icmp_checksum[15:8] <= header_byte;
+      if (header_at[37]) icmp_checksum[7:0] <= header_byte;
+      if (in_last_word) local_icmp_rest <= {local_icmp_rest[23:0], header_byte};
 
       // ARP request, hardware type 1, protocol 0x0800, lengths 6 and 4, operation 1
-      if (in_arp_fixed && byte_data != expected(at, 14, 64'h0001_0800_0604_0001, 8)) arp_fixed_ok <= 1'b0;
-      if (in_last_word && byte_data != expected(at, 38, 64'(IP_ADDRESS), 4)) arp_target_ok <= 1'b0;
+      if (in_arp_fixed && header_byte != expected(header_at, 14, 64'h0001_0800_0604_0001, 8)) arp_fixed_ok <= 1'b0;
+      if (in_last_word && header_byte != expected(header_at, 38, 64'(IP_ADDRESS), 4)) arp_target_ok <= 1'b0;
     end
   end
 
-  // Checks on the whole header, one cycle after its last byte
+  // Checks on the whole header, two cycles after its last byte
   logic is_ip, is_udp, is_echo, is_arp;
   logic ip_length_ok, udp_length_ok;
 
@@ -222,7 +241,8 @@ module ip_receive #(
     state_next = state;
     case (state)
       IDLE: if (frame_open && !output_full && !spare_full) state_next = HEADER;
-      HEADER: if (header_done) state_next = CHECK;
+      HEADER: if (header_done) state_next = HEADER_END;
+      HEADER_END: state_next = CHECK;
       CHECK: state_next = DECIDE;
       DECIDE: state_next = state_t'(accept_udp ? PAYLOAD : accept_local ? LOCAL_WAIT : SKIP);
       PAYLOAD, COPY: if (stream_done) state_next = SKIP;

@@ -52,10 +52,10 @@ module rx_frontend_fabric
   localparam int FIFO_DEPTH_LOG2 = 5;
 
   // Without an overflow a pair waits at most while the line fills the FIFO
-  // behind it (33 pairs with the output register, 563 ns or 53 core cycles),
+  // and the two pair stages behind it (37 pairs, 631 ns or 60 core cycles),
   // plus up to 4 cycles for the time bits to cross, so its age on reading
   // stays below this.
-  localparam int RESIDENCY_LIMIT = 64;
+  localparam int RESIDENCY_LIMIT = 68;
 
   // Clock divider for the monitor. It runs on the pad clock ahead of the edge
   // clock gate and sits outside every reset, so the resync sequence cannot
@@ -183,7 +183,9 @@ module rx_frontend_fabric
   assign write_valid = write_active && second_word;
 
   // Decision FIFO
-  logic [ENTRY_BITS-1:0] read_entry;
+  logic [ENTRY_BITS-1:0] fifo_entry;
+  logic fifo_valid;
+  logic fifo_ready;
   logic read_active;
 
   async_fifo #(
@@ -198,14 +200,11 @@ module rx_frontend_fabric
     .write_active(write_active),
     .read_clk    (clk),
     .read_rst    (rst),
-    .read_valid  (dec_valid),
-    .read_ready  (dec_ready),
-    .read_data   (read_entry),
+    .read_valid  (fifo_valid),
+    .read_ready  (fifo_ready),
+    .read_data   (fifo_entry),
     .read_active (read_active)
   );
-
-  assign dec_data = read_entry[2*WORD_BITS-1:0];
-  assign dec_time = read_entry[ENTRY_BITS-1:2*WORD_BITS];
 
   // Every return of the FIFO from reset is a restart, since it is only reset
   // as a whole
@@ -213,10 +212,45 @@ module rx_frontend_fabric
 
   always_ff @(posedge clk) begin
     if (!read_active) restart_pending <= 1'b1;
-    else if (dec_valid && dec_ready) restart_pending <= 1'b0;
+    else if (fifo_valid && fifo_ready) restart_pending <= 1'b0;
   end
 
-  assign dec_restart = dec_valid && restart_pending;
+  // Pair stages
+  // The FIFO sits by the receive bank and the gearbox in the middle of the die,
+  // so two registered stages carry each pair across, one for each end. Both are
+  // emptied while the FIFO is in reset, so no old pair follows a restart.
+  logic                  near_valid;
+  logic                  near_ready;
+  logic [ENTRY_BITS:0]   near_entry;
+  logic [ENTRY_BITS:0]   far_entry;
+
+  skid_buffer #(.WIDTH(ENTRY_BITS + 1)) near_stage (
+    .clk,
+    .rst,
+    .flush    (!read_active),
+    .in_valid (fifo_valid),
+    .in_ready (fifo_ready),
+    .in_data  ({restart_pending, fifo_entry}),
+    .out_valid(near_valid),
+    .out_ready(near_ready),
+    .out_data (near_entry)
+  );
+
+  skid_buffer #(.WIDTH(ENTRY_BITS + 1)) far_stage (
+    .clk,
+    .rst,
+    .flush    (!read_active),
+    .in_valid (near_valid),
+    .in_ready (near_ready),
+    .in_data  (near_entry),
+    .out_valid(dec_valid),
+    .out_ready(dec_ready),
+    .out_data (far_entry)
+  );
+
+  assign dec_data = far_entry[2*WORD_BITS-1:0];
+  assign dec_time = far_entry[ENTRY_BITS-1:2*WORD_BITS];
+  assign dec_restart = dec_valid && far_entry[ENTRY_BITS];
 
   // Status into the core
   logic receive_running;

@@ -78,6 +78,16 @@ module monitor_top #(
     .pll_locked
   );
 
+  // Host reset copies, one per unit on the host clock, so that no reset net crosses the die from
+  // one flop. Each unit sees its copy a cycle after host_rst, and the units gate their ports with it.
+  logic network_rst, protocol_rst, mdio_rst, log_host_rst, sram_host_rst;
+
+  (* keep *) always_ff @(posedge host_clk) network_rst <= host_rst;
+  (* keep *) always_ff @(posedge host_clk) protocol_rst <= host_rst;
+  (* keep *) always_ff @(posedge host_clk) mdio_rst <= host_rst;
+  (* keep *) always_ff @(posedge host_clk) log_host_rst <= host_rst;
+  (* keep *) always_ff @(posedge host_clk) sram_host_rst <= host_rst;
+
   logic [63:0] timebase;
   logic [31:0] timebase_gray;
 
@@ -237,7 +247,7 @@ module monitor_top #(
     .word_written(log_word_written),
     .records_dropped(log_records_dropped),
     .overflow_written(log_overflow_written),
-    .host_clk, .host_rst,
+    .host_clk, .host_rst(log_host_rst),
     .host_ring_active(log_ring_active),
     .host_write_index(log_write_index),
     .host_generation(log_generation),
@@ -302,7 +312,7 @@ module monitor_top #(
     .reg_request(sram_reg_request), .reg_write(sram_reg_write), .reg_address(sram_reg_address),
     .reg_write_data(sram_reg_write_data), .reg_done(sram_reg_done), .reg_read_data(sram_reg_read_data),
     .reg_status(sram_reg_status),
-    .host_clk, .host_rst,
+    .host_clk, .host_rst(sram_host_rst),
     .request_valid(readout_request_valid), .request_ready(readout_request_ready),
     .request_capture(readout_request_capture), .request_address(readout_request_address),
     .request_count(readout_request_count),
@@ -384,7 +394,7 @@ module monitor_top #(
   logic [31:0] frames_received, frames_dropped;
 
   host_network #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) u_host_network (
-    .host_clk, .host_rst, .rgmii_rx_rst,
+    .host_clk, .host_rst(network_rst), .rgmii_rx_rst,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
     .request_valid, .request_ready, .request_data, .request_last, .request_length,
     .request_ip, .request_port, .request_mac,
@@ -398,7 +408,7 @@ module monitor_top #(
   logic [15:0] mdio_write_data, mdio_read_data;
 
   host_protocol #(.IP_ADDRESS(IP_ADDRESS), .MAC_ADDRESS(MAC_ADDRESS)) u_host_protocol (
-    .host_clk, .host_rst, .host_power_on_rst,
+    .host_clk, .host_rst(protocol_rst), .host_power_on_rst,
     .request_valid, .request_ready, .request_data, .request_last, .request_length,
     .request_ip, .request_port, .request_mac,
     .response_valid, .response_ready, .response_data, .response_last, .response_length,
@@ -431,7 +441,7 @@ module monitor_top #(
   logic mdio_out, mdio_drive, mdio_in;
 
   mdio_master u_mdio (
-    .clk(host_clk), .rst(host_rst),
+    .clk(host_clk), .rst(mdio_rst),
     .start(mdio_start), .write(mdio_write), .phy_address(mdio_phy), .register_address(mdio_register),
     .write_data(mdio_write_data), .busy(mdio_busy), .read_data(mdio_read_data),
     .phy_mdc, .mdio_out, .mdio_drive, .mdio_in

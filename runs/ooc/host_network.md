@@ -102,3 +102,34 @@ Info: 1.85 ns logic, 3.97 ns routing
 ```
 
 The last change in the table made seed 4 worse through placement alone and was taken back, so the final RTL is the run before it. Not checked here: the full-size run with the new RTL, which has to confirm that the host clock now closes on the device, and hold.
+
+## Reset copies per unit and a header byte register
+
+The fourth full-size run missed the host clock on every seed (78 to 123 MHz), with two paths that are mostly route:
+
+```
+seed 1  9.14 ns (7.74 ns routing)  host_rst -> u_host_protocol.u_store.spare_full.LSR
+seed 4  9.91 ns (8.61 ns routing)  u_frame_fifo.byte_data -> u_ip_receive.ip_fixed_ok.CE
+```
+
+On seed 1 the one host_rst flop fed the port gates of both host units, the MDIO master, the log ring and the SRAM readout FIFOs, and its route to the response store's gate alone took 2.50 ns. `monitor_top` now registers a copy of host_rst for each of these units (`network_rst`, `protocol_rst`, `mdio_rst`, `log_host_rst`, `sram_host_rst`), and host_rst itself drives only those five flops. Inside the unit the copy drives the port gates and the block copies as before. Each port gate now closes on the unit copy and opens only when the block copy behind it has also been released, so the gates of `request_valid` and `response_ready` read `host_rst || receive_rst` and `host_rst || transmit_rst`. Every host port therefore stays closed from the first reset cycle of either side to the last one. The host logic leaves reset one cycle later than before, and the ports open two cycles later.
+
+On seed 4 the frame FIFO's byte register fed the compares and enables of about thirty header flops in the parser. The parser now registers each header byte with its one-hot position (`header_byte`, `header_at`, `header_step`) and checks it a cycle later, so each FIFO data bit has 7 or 8 loads instead of 28 to 32. A state HEADER_END waits for the last byte's update before CHECK, which adds one cycle to every frame.
+
+| Run | host_clk, seeds 1, 2 (MHz) | rx_clk, seeds 1, 2 (MHz) | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| `host_network_fabric`, before | 179.69, 184.81 | 191.24, 198.06 | 1,235 | 1,238 |
+| `host_network_fabric`, after | 183.22, 179.92 | 206.83, 192.86 | 1,210 | 1,290 |
+
+Both clocks were held to 167 MHz. The worst host path is still the ICMP checksum update in the parser on both seeds (5.46 and 5.56 ns), which the change did not touch. Out of context the unit is too small for the die-crossing routes of the full design, so the figures show only that nothing got worse. The full-size run has to show the effect.
+
+We also timed the two units joined, in the wrapper described above with host_rst from a synchronizer flop and, after the change, the two unit copies registered from it as `monitor_top` does. In the joined netlist host_rst went from 21 loads to 2, and the copies have 6 (network) and 16 (protocol). Every copy is a flop of its own in the netlist.
+
+| Joined run | host_clk, seeds 1, 2 (MHz) | Worst path | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| Before | 174.67, 171.94 | executor state in host_protocol (seed 1), executor state into the answer status enable (seed 2) | 3,816 | 4,019 |
+| After | 180.12, 174.00 | ICMP checksum update in the parser, both seeds | 3,813 | 4,073 |
+
+`make unit-host-network` passes 116 checks with none failing, and `make unit-host-network-spoil` fails one check, as it must. A copy of the parser that goes from HEADER straight to CHECK, so that the last header byte is checked too late, fails 20 checks in the same testbench (the ARP request for another address is answered, and the echo reply carries wrong addresses).
+
+The top-level cases `basic` (49 checks) and `reset_host` (51 checks) pass with none failing on this RTL, with the page table change but before the two-cycle timebase decode in `host_protocol`. Not checked here: the top-level cases on the timebase decode, the full-size run, which has to show whether the host clock now closes on the device, and hold.

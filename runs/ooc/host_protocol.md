@@ -127,3 +127,24 @@ Inside the unit, the FINISH header words are formed a cycle ahead, the copy coun
 | `host_protocol` alone, final | 168.58, 180.83, 187.37, 179.50 | access done into the answer status enable (seed 1) |
 
 Alone the unit has 2,581 LUT4, 384 CCU2C and 2,777 flip-flops, against 2,535, 379 and 2,652 before. The unit testbench passes 658 checks with none failing, and its spoiled copy fails as before. Not checked here: the full-size run with the new RTL, and hold.
+
+## Reset copy from the top and wider port gates
+
+In the fourth full-size run the worst host path of seed 1 began at host_rst, ran through the `response_valid` gate, the network's `response_ready` and the sender's accept, and ended on the reset of `spare_full`. The route from the single host_rst flop to the gate took 2.50 ns of the 9.14 ns. The unit now takes `protocol_rst`, its own copy registered in `monitor_top`, as host_rst (see `runs/ooc/host_network.md`).
+
+The port gates hold off from the first cycle of host_rst to the last cycle of the block copy behind the port. `request_ready`, `readout_request_valid`, `readout_ready` and the log ring's read enable use `executor_gate` (host_rst and `executor_rst`), and `response_valid` uses `store_gate` (host_rst and `store_rst`). The bridges already issued only while neither host_rst nor their own copy was asserted.
+
+| Run | host_clk, seeds 1, 2 (MHz) | Worst path | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| `host_protocol`, before | 186.60, 182.45 | sequence compare into `is_recent` (seed 1), timebase synchronizer into `timebase_low` (seed 2) | 2,595 | 2,777 |
+| `host_protocol`, after | 182.58, 191.53 | request item into the executor state (seed 1), `header_full` into the executor state (seed 2) | 2,588 | 2,777 |
+
+Both clocks were held to 167 MHz. The change is one LUT input on each gate, and the differences are placement.
+
+Seed 3 of the same full-size run was limited by the epoch source, the 32-bit Gray decode of the timebase in one cycle (8.11 ns, 11 LUT levels, 5.56 ns routing). The two halves are now decoded separately and registered, and the lower half takes the parity of the upper half in a second cycle. The epoch is therefore one host cycle older, which no rule depends on.
+
+| Run | host_clk, seeds 1, 2 (MHz) | Worst path | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| Gates and timebase decode in two cycles | 179.60, 164.72 (fail); seeds 3, 4: 174.67, 186.81 | request buffer into the executor state (seed 1), header into `session_match` and the window length RAM (seed 2) | 2,588 | 2,809 |
+
+Neither worst path passes through the timebase or a port gate. The seed 2 path (6.07 ns, 4.60 ns routing) is older logic that this placement spread out, so the miss at 167 MHz is placement, and seeds 3 and 4 of the same RTL pass with 5% and 12% to spare. `make unit-host-protocol` passes 658 checks with none failing on both versions, and the copy with the expected IDENTITY spoiled fails, as it must.

@@ -102,3 +102,20 @@ With the lane copies in place, seed 2 was limited once by the freeze compare, R 
 ## Not checked
 
 The I/O cells of `sram_io` and the paths from them into the fabric are timed only in the full-size place and route, where the SRAM registers must be packed into the I/O cells. No full-size place and route has been made with the lane copies yet. A whole-design synthesis with `flow/synth.sh` gives the same structure as the table above inside `u_sram_controller`. The page table limit stays open until its DP16KD can use the output register.
+
+## Page table with the block RAM output register
+
+The page table now instantiates its two DP16KD (2,048 x 9 each, write on port A, read on port B) with `REGMODE_B("OUTREG")`, because yosys 0.69 infers no output register. The output register takes the place of the fabric register that followed the block RAM, so an entry still appears two cycles after its page and the register bus timing is unchanged. A blackbox declaration of DP16KD under `SYNTHESIS` in the same file lets `read_slang` elaborate the instance without the cell library, and simulation takes the model in `sim/ecp5`. The unit testbench must therefore be built with `sim/ecp5/DP16KD.sv` among its sources.
+
+Before the change the sram clock was no longer limited by the page table on these two seeds, but by the slot decision (`head_tags` into `state`, 5.18 ns) and the readout space count (`write_last` into `read_count`, 5.10 ns), on the RTL as it stands after the reset of the read address.
+
+| Run | `clk` (sram), seeds 1, 2 (MHz) | `host_clk`, seeds 1, 2 (MHz) | LUT4 | TRELLIS_FF | DP16KD |
+| --- | --- | --- | --- | --- | --- |
+| Before | 193.01, 196.19 (fail) | 189.75, 194.97 | 983 | 1,541 | 4 |
+| After | 215.38, 210.26 | 189.68, 187.69 | 978 | 1,530 | 4 |
+
+The run was made at 200 MHz for both clocks, so the host side is read against its own 167 MHz. The worst sram paths after the change are `in_flight` into `space` (4.64 ns, seed 1) and `write_last` into the `read_count` enable (4.76 ns, seed 2). The host side is limited by the readout FIFO's block RAM into its fabric register (5.27 and 5.33 ns), which could take the same output register if it is ever needed.
+
+`make unit-sram` with the DP16KD model among the sources passes 92 checks with none failing, and `make unit-sram-plant` catches all four of its planted inputs. A copy of the page table that reads the wrong address map failed two page table checks, as it must. A copy with `REGMODE_B("NOREG")` passed every check, because the register bus holds the page for three cycles and an entry a cycle early reads the same. That copy is equivalent in this use.
+
+In the fourth full-size run the sram clock missed on seed 2 through another block RAM, the capture FIFO's, whose output feeds the capture entries here without a register (6.92 ns, 2.66 ns routing). That path is not changed here.
