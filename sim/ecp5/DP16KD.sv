@@ -108,13 +108,22 @@ module DP16KD #(
     for (w = 0; w < 1024; w = w + 1) memory[w] = INITIAL_CONTENTS[20 * w +: 18];
   end
 
-  // Widths 1, 2 and 4 pack data around the parity bits and are not modelled.
-  // A 36-bit port exists only as the write side on A and the read side on B.
+  // Widths 1, 2 and 4 use the 16 data bits of each word and skip the parity
+  // bits 8 and 17. We model them only with the same width on both ports and
+  // no initial contents, because that is all the yosys mapping gives us and
+  // we have no device data for the mixed layouts. A 36-bit port exists only
+  // as the write side on A and the read side on B.
+  localparam NARROW_A = DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4;
+  localparam NARROW_B = DATA_WIDTH_B == 1 || DATA_WIDTH_B == 2 || DATA_WIDTH_B == 4;
+
   initial begin
-    if (!(DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36)
-        || !(DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 36)
-        || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36))
+    if (!(NARROW_A || DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36)
+        || !(NARROW_B || DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 36)
+        || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36)
+        || ((NARROW_A || NARROW_B) && DATA_WIDTH_A != DATA_WIDTH_B))
       $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+    if ((NARROW_A || NARROW_B) && |INITIAL_CONTENTS)
+      $fatal(1, "DP16KD %m: initial contents at width %0d are not modelled", DATA_WIDTH_A);
     if (!(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG") || !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG"))
       $fatal(1, "DP16KD %m: register mode not modelled");
     if (!(RESETMODE == "SYNC" || RESETMODE == "ASYNC"))
@@ -123,6 +132,16 @@ module DP16KD #(
 
   localparam WIDE = DATA_WIDTH_A == 36;
   localparam SYNC_RESET = RESETMODE == "SYNC";
+
+  // Position in the 18-bit word of bit b of a narrow word. The address bits
+  // below the width are ignored, as on the device.
+  function integer narrow_bit(input integer width, input [13:0] address, input integer b);
+    integer first;
+    begin
+      first = address[3:0] & (16 - width);
+      narrow_bit = first + b + (first >= 8 ? 1 : 0);
+    end
+  endfunction
 
   // Port A writes, and reads unless the block is 36 bits wide
   reg [17:0] latch_a = 18'd0;
@@ -146,6 +165,10 @@ module DP16KD #(
     end else if (DATA_WIDTH_A == 18) begin
       if (write_a && ADA0) memory[address_a[13:4]][8:0]  <= data_in_a[8:0];
       if (write_a && ADA1) memory[address_a[13:4]][17:9] <= data_in_a[17:9];
+    end else if (NARROW_A) begin
+      if (write_a)
+        for (int b = 0; b < DATA_WIDTH_A; b++)
+          memory[address_a[13:4]][narrow_bit(DATA_WIDTH_A, address_a, b)] <= data_in_a[b];
     end else if (write_a) begin
       if (ADA3) memory[address_a[13:4]][17:9] <= data_in_a[8:0];
       else memory[address_a[13:4]][8:0] <= data_in_a[8:0];
@@ -156,6 +179,10 @@ module DP16KD #(
     if (!WIDE && DATA_WIDTH_B == 18) begin
       if (write_b && ADB0) memory[address_b[13:4]][8:0]  <= data_in_b[8:0];
       if (write_b && ADB1) memory[address_b[13:4]][17:9] <= data_in_b[17:9];
+    end else if (NARROW_B) begin
+      if (write_b)
+        for (int b = 0; b < DATA_WIDTH_B; b++)
+          memory[address_b[13:4]][narrow_bit(DATA_WIDTH_B, address_b, b)] <= data_in_b[b];
     end else if (!WIDE && write_b) begin
       if (ADB3) memory[address_b[13:4]][17:9] <= data_in_b[8:0];
       else memory[address_b[13:4]][8:0] <= data_in_b[8:0];
@@ -166,12 +193,17 @@ module DP16KD #(
   function [17:0] read_word(input integer width, input [13:0] address, input [17:0] written, input write_now,
                             input byte_low, input byte_high);
     reg [17:0] word;
+    integer i;
     begin
       word = memory[address[13:4]];
       if (width == 18) begin
         if (write_now && byte_low) word[8:0] = written[8:0];
         if (write_now && byte_high) word[17:9] = written[17:9];
         read_word = word;
+      end else if (width < 9) begin
+        read_word = 18'd0;
+        for (i = 0; i < width; i = i + 1)
+          read_word[i] = write_now ? written[i] : word[narrow_bit(width, address, i)];
       end else begin
         if (write_now) word = address[3] ? {written[8:0], word[8:0]} : {word[17:9], written[8:0]};
         read_word = {9'd0, address[3] ? word[17:9] : word[8:0]};

@@ -1,0 +1,88 @@
+# Full-size place and route, fifth run: pair stages, host reset copies and the direction halves
+
+The netlist came from `flow/synth.sh` on the RTL of commit 75d4537 (the synthesis stamp matches that
+tree), and `flow/seeds.sh` placed and routed seeds 1 to 4 side by side with `flow/pnr.sh` of the same
+commit: placer static, the committed LPFs, the `flow/dcc_early.py` hook and the new `flow/floorplan.py`
+hook, no `--timing-allow-fail`. The machine was shared with testbench builds at a load of 12 to 30.
+Synthesis took 21 minutes.
+
+This is the third attempt at the core and host clocks, after `runs/2026-12-21-full-3` and `-full-4`.
+It added a register stage at each end of the route from the decision FIFO to its slice, a copy of
+the host reset for each host unit, a registered header parse in `ip_receive`, the page table's block
+RAM output register, and the floorplan's two halves as nextpnr regions.
+
+## Result
+
+Only seed 1 finished. The core clock met at full size for the first time with every global routed,
+while the host and sram clocks missed.
+
+| Clock | Target MHz | full-4 seed 1 | full-4 best of four | full-5 seed 1 |
+|---|---|---|---|---|
+| core_clk | 93.75 | 91.65 | 91.65 | **95.57** |
+| host_clk | 125 | 109.42 | 123.26 | 101.55 |
+| sram_clk | 150 | 158.73 | 158.73 | 130.07 |
+| rgmii_rxc | 125 | 149.19 | 175.10 | 163.53 |
+| rx sclk, directions 0 to 3 | 117.1875 | 127.2 to 193.6 | | 157.4 to 167.0 |
+| osc_clk | 25 | 89.30 | | 75.27 |
+
+| Resource | Used | Available |
+|---|---|---|
+| Logic cells (TRELLIS_COMB) | 71,456 (85%) | 83,640 |
+| Flip-flops | 49,748 | 83,640 |
+| Block RAM (DP16KD) | 90 | 208 |
+| Global buffers (DCCA) | 13 | 56 |
+
+Every clock pair of seed 1 is in the crossing list and routes in less than one destination period
+(`crossings-seed1.txt`). Seeds 2 and 3 were still in the static placer's strict legalisation after
+more than two hours, and seed 4 left it after about 80 minutes, and all three were stopped unrouted
+to land, so no seed passed and no bitstream was packed. No hold figure was taken from seed 1: the
+hold check on its SDF had not finished when the runs were stopped.
+
+## Cause
+
+The worst host path starts at a flop that the placer left in the lower right, far from its unit at
+the top, and the worst sram path is the reset fan-out from one flop:
+
+    host  9.85 ns (8.19 ns routing)  u_ip_receive.spare_full (112,73) -> u_frame_fifo.fetch_remaining (68,7)
+    sram  7.69 ns (6.39 ns routing)  sram_rst (72,33) -> u_sram_controller.fabric.reg_mapped (97,79)
+
+The placement picture (`placement-seed1.png`) shows the halves working for the slices, directions 0
+and 1 on the left and 2 and 3 on the right, but the free units are pushed into what is left: the
+host protocol sits at the bottom centre, far from the RGMII pins at the top, and parts of the core
+registers are spread down the left edge.
+
+The static placer's log gives the underlying reason. Its global placement stops at 10% overlap, and
+the strict legalisation that follows nearly doubles the wire length at 85% logic use, in every run so
+far, with regions or without:
+
+| Run | HPWL before legalisation | after |
+|---|---|---|
+| full-4, seeds 1 to 4 (no regions) | 368k to 394k | 661k to 727k |
+| halves on the full-4 netlist, seed 1 (scratch) | 368k | 640k |
+| full-5, seeds 1 and 4 | 393k, 398k | 772k, 760k |
+
+The legaliser places a cell at the nearest free bel with a growing search radius, so at this density
+a tenth of the cells land tens of tiles from their neighbours, and simulated annealing refines only
+locally. The static placer also takes no notice of regions in its global placement, only in
+legalisation, which is why the halves made legalisation take 37 minutes to more than two hours
+instead of a few minutes.
+
+## Scratch runs beside it
+
+These ran with `--timing-allow-fail` outside the flow, one seed each, to test the next steps:
+
+| Run | Netlist | Result |
+|---|---|---|
+| halves alone | full-4 (a3db3bd) | routed: core 92.82, host 88.68, sram 152.56 MHz |
+| halves and a host region at the top | full-5 | still in strict legalisation after 40 minutes, stopped |
+| halves and the gearbox ring flops of each direction locked at its slice centre | full-5 | placer estimate core 55.5, host 99.4, sram 112.3 MHz (worse core), stopped when routing |
+| heap placer, no regions | full-5 | no first iteration after 37 minutes, stopped |
+
+## Next attempt
+
+The register stages closed the core clock on the one seed that routed, so they stay. The remaining
+misses are distance from a scattered placement. The well-founded next steps are fewer logic cells
+(85% now, against the 58% that the requirement's estimate implies: the OAM message bodies of
+`core_registers` belong in block RAM, and the host port is above its share), a copy of the sram reset
+for each sram unit as the host reset now has, and a register stage between `ip_receive` and the frame
+FIFO handshake. A full-size run of those was not started in this session.
