@@ -4,10 +4,21 @@ PYTHON ?= python3
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-.PHONY: test unit-blocks fault-tb check-generated pins-check model-test doc-check lint device-check pack-check faults fault-rtl constraint-check model release
+.PHONY: test unit-blocks fault-tb check-generated pins-check model-test doc-check lint device-check pack-check faults \
+  faults-logic faults-netlist fault-rtl constraint-check model release
 
-# CI set: make -j4 test
-test: check-generated pins-check model-test doc-check lint unit unit-blocks tb client-traffic device-check faults
+# CI set: make -j4 test. Synthesis and the top-level testbench are the longest stages, so they start
+# first, and the planted faults that do not need the netlist run beside them.
+test: synth tb faults-logic check-generated pins-check model-test doc-check lint unit unit-blocks client-traffic \
+  device-check faults
+
+# Verilator builds compile through ccache when it is installed. The cache lives in the build folder,
+# and the copies of the planted faults inherit its place, so they reuse the objects of the main build.
+ifneq ($(shell command -v ccache),)
+export OBJCACHE ?= ccache
+export CCACHE_DIR ?= $(abspath $(BUILD))/ccache
+export CCACHE_SLOPPINESS ?= pch_defines,time_macros
+endif
 
 include tb/unit/unit.mk
 include tb/unit/log/log.mk
@@ -21,9 +32,13 @@ include tb/top/tb.mk
 include tb/top/release.mk
 include tb/icarus/icarus.mk
 
-# Unit testbenches of the log, capture, SRAM, register and host blocks
-unit-blocks: unit-log unit-capture unit-sram unit-sram-plant unit-regs unit-host-network unit-host-network-spoil \
+# Unit testbenches of the log, capture, SRAM, register and host blocks. They run in a make of their
+# own, because synthesis, the top-level testbench and the planted faults hold most job slots of CI.
+UNIT_BLOCKS := unit-log unit-capture unit-sram unit-sram-plant unit-regs unit-host-network unit-host-network-spoil \
   unit-host-protocol
+
+unit-blocks:
+	$(MAKE) --no-print-directory -j 4 $(UNIT_BLOCKS)
 
 check-generated:
 	$(PYTHON) tools/gen_pkg.py --check
@@ -55,9 +70,21 @@ pack-check: synth
 	  > $(TOP_BUILD)/pack-check.log 2>&1 || { tail -n 20 $(TOP_BUILD)/pack-check.log; exit 1; }
 	grep -E "TRELLIS_(COMB|FF|IO):" $(TOP_BUILD)/pack-check.log
 
-# Planted faults from tests/faults/faults.toml, each run in a copy of the tree
-faults: synth
-	$(PYTHON) tools/plant_faults.py run --jobs 3 --seed-build $(TOP_BUILD)/synth
+# Planted faults from tests/faults/faults.toml, each run in a copy of the tree. Rows with a check
+# that reads the netlist wait for synthesis and start from a copy of it. The others run at a lower
+# priority, to leave synthesis its core.
+FAULT_BUILD ?= $(BUILD)/faults
+NETLIST_CHECKS := constraint-check
+
+faults: faults-logic faults-netlist
+
+faults-logic:
+	nice -n 10 $(PYTHON) tools/plant_faults.py run --jobs 4 --workdir $(FAULT_BUILD) \
+	  $(addprefix --not-check ,$(NETLIST_CHECKS))
+
+faults-netlist: synth
+	$(PYTHON) tools/plant_faults.py run --jobs 3 --workdir $(FAULT_BUILD) --seed-build $(TOP_BUILD)/synth \
+	  $(addprefix --check ,$(NETLIST_CHECKS))
 
 # Check of a planted RTL fault: lint, then the unit and top-level testbenches
 fault-rtl: lint

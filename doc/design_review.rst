@@ -11,7 +11,8 @@ top-level testbench in ``tb/top`` through ``tools/run_tb.py``. Unit testbenches 
 (``make unit``), model tests in ``model/tests`` (``make model-test``), the Murphi models in
 ``formal/murphi`` (``make model``) and the run records in ``runs/``. A case or test that exists but
 does not pass yet is marked not yet passing, and one that does not exist yet is marked not built.
-Every case and test named without a mark passes in ``make test``.
+Every case and test named without a mark passes in ``make test``, or in ``make tb-full`` for a
+``_full`` case.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +33,9 @@ Every case and test named without a mark passes in ``make test``.
        not ready until both sides are out of reset. The log gets a restart record, and the timebase
        is cleared only at power-on.
      - ``reset_core``, ``reset_sram``, ``reset_host``, ``reset_rx`` and ``reset_osc`` in mid-traffic,
-       for the decision FIFOs. The checks of the log ring, the capture and readout FIFOs and an access in
-       the first cycle after each reset are not built. The three unit testbenches start every
-       scenario in the first cycle after a reset.
+       ``reset_mid_*_full``, ``log_reset_mid_ring_full``, ``capture_reset_mid_ring_full``, and
+       ``host_first_cycle`` with a request in each of host cycles 0 to 5 after each reset. The unit
+       testbenches start every scenario in the first cycle after a reset.
    * - DR-2
      - Request 812 "arm capture" executes, its response is lost, a host reset forgets it, and the
        resent 812 arms again over the frozen capture. A retried counter clear loses counts the same
@@ -45,7 +46,7 @@ Every case and test named without a mark passes in ``make test``.
        side effects name what they act on: capture number, snapshot number, generation and the
        domain's reset count.
      - ``formal/murphi/host_protocol.m`` with a host reset, ``host_reset_resend`` and
-       ``stale_open`` (not built)
+       ``stale_open`` in ``host_protocol``
    * - DR-3
      - A noise burst on all four lines fails one codeword on each. Stamped at codeword start, the
        four stamps lie up to 1.152 us apart, and lock loss, clock loss and bad frames are as coarse.
@@ -105,7 +106,7 @@ Every case and test named without a mark passes in ``make test``.
      - The port keeps the last 8 responses by sequence number and executes in order. Repeats inside
        the window get the stored response and older ones the stale error.
      - ``formal/murphi/host_protocol.m`` with two requests in flight and a lost response,
-       ``resend_write`` and ``answers_reordered`` (not built)
+       ``resend_write`` and ``answers_reordered`` in ``host_protocol``
    * - DR-9
      - UDP carries at most 957 Mb/s, so 1 Gb/s of readout cannot fit. One 16-byte entry per
        correction needs 444 Mb/s, and one entry per bad 64-byte frame needs 1.9 Gb/s when every
@@ -115,7 +116,7 @@ Every case and test named without a mark passes in ``make test``.
        separate records only for frame-checker failures and losses, periodic full stamps, and the
        log first on the port. The budget was recomputed under SR-5.
      - ``log_full_rate``: all codewords corrected or failed on four directions while readout runs,
-       no record dropped (not built)
+       no record dropped
    * - DR-10
      - A two-word header, a trailer and padding store back-to-back 65-byte frames as 96 bytes per
        85-byte slot, 5.65 Gb/s per link instead of 5.25 Gb/s, with 1% SRAM margin and a 23.8 ms
@@ -125,7 +126,7 @@ Every case and test named without a mark passes in ``make test``.
        gives 2.35 Gb/s per direction and 4.7 Gb/s per link for a paced MAC. The specification
        also records the unpaced case of 5.56 Gb/s.
      - ``capture_back_to_back`` with 64- and 65-byte frames on both directions of a link and
-       readout running (not built)
+       readout running
    * - DR-11
      - Counting GF(2^9) multipliers for x^9 + x^4 + 1 gives about 7,900 LUTs per decoder, 31,600
        for four against 24,000, and the image near 56,000 LUTs.
@@ -157,22 +158,23 @@ Every case and test named without a mark passes in ``make test``.
        open number is accepted at any sequence number, clears the stored responses and sets the
        start sequence.
      - ``formal/murphi/host_protocol.m`` with a program restart, ``pc_restart`` and
-       ``stale_open_restart`` (not built)
+       ``stale_open_restart`` in ``host_protocol``
    * - SR-4
      - After a freeze in mid-frame, or one bad descriptor, the captured frames cannot be delimited.
      - medium
      - The capture freezes at the first descriptor once at least P words follow the trigger record
        and reports its address. A page table keeps the last descriptor offset of each 1,024-word
        page with a valid bit that writing the page's first word clears.
-     - ``formal/murphi/capture_ring.m``, ``capture_freeze`` and ``capture_table_last`` (not
-       built)
+     - ``formal/murphi/capture_ring.m``, ``capture_freeze_full``, ``capture_table_last_full`` and
+       the other ``capture_*`` cases of its counterexamples
    * - SR-5
      - One entry per frame that fails only its CRC exceeds the 222 Mb/s log budget.
      - high
      - One bad-frame entry per codeword with the first frame's stamp and a 35-bit map of start
        blocks. The log budget becomes 444 Mb/s, or 464 Mb/s with lock-loss and full-stamp
        records, and readout gets at least 462 Mb/s of the port.
-     - ``crc_only_full_rate`` (not built)
+     - ``crc_only_full_rate_full``; ``readout_share_full`` gives 582.6 Mb/s of readout with the log
+       at 401.5 Mb/s, not yet at the full log rate
    * - SR-6
      - A background error earlier in a corrected codeword hides the time of the injected event.
      - high

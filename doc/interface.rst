@@ -1186,6 +1186,14 @@ Where requests meet
    * - session
      - an ``OPEN`` held in the network across a host reset
      - ``REFUSED``, because the host reset advanced the open number
+   * - request frame
+     - a frame whose SFD arrives in the first 4 host cycles after a host reset ends
+     - dropped without an answer, because the receive frame FIFO is still in its reset handshake.
+       From the fifth cycle on it is received and answered ``SESSION``
+   * - log generation
+     - a response built while the log ring is in reset (after a core or host reset)
+     - carries generation 0 until the ring is active again, and then the new generation. The PC
+       must take generation 0 with the ring inactive as a ring still in reset
    * - response window
      - a repeat that arrives while its original is executing
      - requests are handled one at a time, so the repeat gets the stored response

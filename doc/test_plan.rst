@@ -14,7 +14,7 @@ Top-level cases
 ---------------
 
 Each case is a file in ``tests/cases/`` that the model turns into line files and expected results.
-The CI set runs each case for 120 to 420 codewords per direction, and the release set runs a
+The CI set runs each case for 40 to 600 codewords per direction, and the release set runs a
 ``_full`` copy of each for about 2 ms per direction (``make tb-full``).
 
 .. list-table::
@@ -74,6 +74,30 @@ The CI set runs each case for 120 to 420 codewords per direction, and the releas
    * - ``capture_freeze_full``, ``capture_table_last_full``
      - a freeze on the P-th word, a damaged descriptor restarted from the page table
      - SR-4
+   * - ``capture_read_post``
+     - a post-trigger amount that puts the readout bound 1,000 words below the trigger record,
+       reads across it during post-trigger writing, ``INDICATOR`` read before and after a snapshot
+     - the readout bound with the longest record, the indicator statistics against the model
+   * - ``capture_post_limit``
+     - ``POST_TRIGGER_WORDS`` at 0x1F_FF3F with frames of 1,400 to 2,000 bytes and failed codewords,
+       one word more written first
+     - the refused amount, the trigger record as the oldest readable word, oversize notices and
+       spoiled counts against the model
+   * - ``capture_rearm_read``
+     - a long capture holding a clock loss and a lock loss, a re-arm and a short capture
+     - reads with the old number, past the new end and past the ring, loss markers against the model
+   * - ``capture_page_table_full``
+     - a capture of about seventeen pages on link 0, a re-arm on link 1, and the page table read
+       while the next capture enters those pages
+     - no entry names a word of the earlier capture, before or after the freeze, and an entered
+       page without a descriptor is seen invalid
+   * - ``capture_arm_in_post``
+     - ``ARM`` with the next number during post-trigger writing, then a trigger and a dead stretch
+     - ARMED with no trigger after the arm, one trigger record after it, a lock-loss marker
+   * - ``capture_idle_link_full``
+     - a capture frozen by the frame that holds the P-th word, then one on a link of idle blocks
+       with P = 1
+     - the final descriptor is the frame's, then the next full-stamp record's
    * - ``log_reset_mid_ring_full``, ``capture_reset_mid_ring_full``, ``reset_mid_*_full``
      - each domain reset alone while the log ring and the capture are mid-way, an access in the
        first cycles after it ends
@@ -81,6 +105,28 @@ The CI set runs each case for 120 to 420 codewords per direction, and the releas
    * - ``multi_flush_full``
      - nine clock stops on one direction
      - queues of the slice result across flushes, clock records
+   * - ``host_protocol``
+     - the eight host-protocol counterexamples of ``doc/protocol_models.rst`` as frames at the
+       RGMII pins, with host resets through ``RESET_REQUEST``
+     - the protocol rules of the specification, with every field of every answer compared
+   * - ``host_network``
+     - capture and log reads in flight while the log streams at its full rate, then request frames
+       that must be dropped, ARP and echo
+     - the transmitter taking turns with the stream first, stream and read words against the ring,
+       the drop rules and frame counters of the port
+   * - ``register_map``
+     - every register of ``doc/interface.rst`` read once and every writable one written once, on
+       locked lines with a frozen capture, and unmapped offsets of every region
+     - reset values and states of the register map, read-back or effect of each write, ``ADDRESS``
+       and ``BAD_REQUEST`` for bad addresses
+   * - ``host_first_cycle``
+     - a request in each of host cycles 0 to 5 after core, sram, osc and host resets, and in cycle
+       0 after an rx0 reset
+     - DR-1, ``DOMAIN_RESET`` for at most 4 host cycles and correct data from then on
+   * - ``readout_share_full``
+     - capture readout with eight requests in flight for 1 ms while the log runs at its full rate
+       on four directions
+     - the readout share of the port, at least 462 Mb/s
 
 Unit testbenches
 ----------------
@@ -127,14 +173,16 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        ``doc/protocol_models.rst``, every host register, multi-word reads and writes, bad requests,
        ``DOMAIN_RESET``, log reads and releases, streaming, capture reads
 
-Not built yet
--------------
+Not covered
+-----------
 
-The capture-ring cases ``capture_read_post``, ``capture_rearm_read``, ``capture_page_table``,
-``capture_arm_in_post``, ``capture_post_limit`` and ``capture_idle_link`` of
-``doc/protocol_models.rst`` have no top-level case yet, and the eight host-protocol cases run in the
-unit testbench only. No case reads at the readout share of the port (462 Mb/s) or runs a capture
-long enough to wrap the ring at 2^21 words; the SRAM unit testbench wraps it once.
+No case runs a capture long enough to wrap the ring at 2^21 words; the SRAM unit testbench wraps
+it once. For that reason ``capture_post_limit`` and
+``capture_read_post`` check the readout bound during post-trigger writing only. The freeze at the
+largest post-trigger amount would need 2^21 words, about 28.6 ms of both directions at full rate,
+so the top-level testbench does not show the trigger record still in the ring at that freeze, and
+``capture_read_post`` compares the words it read with the SRAM at the end of the case rather than
+after a freeze.
 
 Release runs
 ------------

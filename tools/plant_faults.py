@@ -3,12 +3,15 @@
 
 import argparse
 import concurrent.futures
+import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
+import time
 import tomllib
 from pathlib import Path
 
@@ -110,15 +113,23 @@ def apply(root, fault):
 
 
 def copy_tree(destination):
-    files = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, capture_output=True, check=True).stdout
-    for name in files.decode().split("\0"):
-        if name:
+    # The copy holds what the main build reads: tracked files as they are now, and new files that
+    # are not ignored. A tracked file deleted from the tree stays out.
+    listing = ["git", "ls-files", "-z", "--cached", "--others", "--exclude-standard"]
+    files = subprocess.run(listing, cwd=ROOT, capture_output=True, check=True).stdout
+    for name in sorted(set(files.decode().split("\0"))):
+        if name and (ROOT / name).is_file():
             target = destination / name
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copy2(ROOT / name, target)
 
 
+def failed_targets(output):
+    return [line.strip() for line in output.splitlines() if "*** [" in line]
+
+
 def run_one(args, fault):
+    started = time.time()
     work = Path(tempfile.mkdtemp(prefix=f"fault-{fault['id']}-", dir=args.workdir))
     copy_tree(work)
     if args.seed_build:
@@ -129,28 +140,54 @@ def run_one(args, fault):
         shutil.copytree(seed, target)
     changed = apply(work, fault)
     lines = [f"{fault['id']}: {fault['file']}: {changed}"]
+    # The copy's make runs on its own, without the job slots or the command-line variables (such as
+    # BUILD) of a calling make
+    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    # The check runs in a session of its own, so that a time-out stops the compilers and simulators
+    # under make as well
+    process = subprocess.Popen(["make", "-C", str(work), fault["check"]], env=environment, text=True,
+                               stdout=subprocess.PIPE, stderr=subprocess.PIPE, start_new_session=True)
     try:
-        result = subprocess.run(["make", "-C", str(work), fault["check"]],
-                                capture_output=True, text=True, timeout=args.timeout)
+        stdout, stderr = process.communicate(timeout=args.timeout)
     except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
         lines.append(f"{fault['id']}: MISSED, make {fault['check']} timed out")
         return fault["id"], False, lines
-    (work / "fault.log").write_text(result.stdout + result.stderr)
-    caught = result.returncode != 0
-    lines.append(f"{fault['id']}: {'caught' if caught else 'MISSED'} by make {fault['check']}")
+    (work / "fault.log").write_text(stdout + stderr)
+    caught = process.returncode != 0
+    verdict = "caught" if caught else "MISSED"
+    lines.append(f"{fault['id']}: {verdict} by make {fault['check']} in {time.time() - started:.0f} s")
+    lines += [f"{fault['id']}:   {line}" for line in failed_targets(stdout + stderr)[:2]]
     if caught and not args.keep:
         shutil.rmtree(work, ignore_errors=True)
     return fault["id"], caught, lines
 
 
+def selected(args, fault):
+    if args.only and fault["id"] not in args.only:
+        return False
+    if args.check and fault["check"] not in args.check:
+        return False
+    return fault["check"] not in args.not_check
+
+
 def run(args):
-    faults = [f for f in load_table() if not args.only or f["id"] in args.only]
+    faults = [f for f in load_table() if selected(args, f)]
     if not faults:
-        raise SystemExit("no faults in the table")
+        raise SystemExit("no row of the table is selected")
+    if args.workdir:
+        Path(args.workdir).mkdir(parents=True, exist_ok=True)
     # Every row is located before any copy is made, so a stale row fails at once. A row shown to be
     # equivalent stays in the table with its reason and is not run.
     for fault in faults:
         locate(ROOT, fault)
+
+    # A check that make does not know would fail in every copy and look like a caught fault
+    for check in sorted({fault["check"] for fault in faults}):
+        question = subprocess.run(["make", "-q", "-C", str(ROOT), check], capture_output=True, text=True)
+        if question.returncode not in (0, 1):
+            raise SystemExit(f"check {check} is not a make target: {question.stderr.strip()}")
     for fault in faults:
         if "equivalent" in fault:
             print(f"{fault['id']}: equivalent, not run: {fault['equivalent']}", flush=True)
@@ -176,6 +213,8 @@ def main():
                              help="NAME:CHECK:OPERATOR,...:GLOB,...")
     run_parser = sub.add_parser("run", help="plant each fault in a copy and run its check")
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--check", action="append", default=[], help="run only the rows with this check")
+    run_parser.add_argument("--not-check", action="append", default=[], help="leave out the rows with this check")
     run_parser.add_argument("--workdir", default=None)
     run_parser.add_argument("--timeout", type=int, default=1800)
     run_parser.add_argument("--keep", action="store_true")

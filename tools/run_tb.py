@@ -24,6 +24,7 @@ TB_SOURCES = [
     "tb/top/host_client.sv",
     "tb/top/log_selftest.sv",
     "tb/top/capture_checker.sv",
+    "tb/top/host_sequences.sv",
     "tb/top/tb_top.sv",
     "tb/top/tb_support.cpp",
 ]
@@ -32,6 +33,15 @@ VERILATOR_FLAGS = [
     "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "tb_top",
     "-CFLAGS", "-O1", "--output-split", "3000", "--output-split-cfuncs", "3000",
 ]
+# One generated file holds a coroutine of some 200,000 lines that Verilator cannot split, and gcc
+# spends more than 12 minutes on it at -O1 against about 2 at -O0. Generated files over 8 MB
+# therefore compile at -O0, without the precompiled header, which was made for -O1.
+LARGE_FILE_RULES = """\
+LARGE := $(patsubst %.cpp,%.o,$(shell find . -maxdepth 1 -name '*.cpp' -size +8M))
+$(LARGE): CPPFLAGS += -O0
+$(LARGE): VK_PCH_I_FAST = -include $(VK_PCH_H)
+$(LARGE): VK_PCH_I_SLOW = -include $(VK_PCH_H)
+"""
 CW_DECISIONS = 2160
 LANE_RATE_MHZ = 468.75
 EVENT_MATCH_NS = 10.0
@@ -78,21 +88,26 @@ def design_files(file_list):
 def build(sources, jobs, obj):
     binary = obj / "Vtb_top"
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True, check=True).stdout
-    flags = VERILATOR_FLAGS + unit_defines()
-    stamp = digest(sources, version + " ".join(flags))
+    flags = VERILATOR_FLAGS + unit_defines() + ["-MAKEFLAGS", "-f large.mk"]
+    stamp = digest(sources, version + " ".join(flags) + LARGE_FILE_RULES)
     if binary.exists() and (obj / "stamp").exists() and (obj / "stamp").read_text() == stamp:
         print("tb: binary up to date")
         return binary
     obj.mkdir(parents=True, exist_ok=True)
     (obj / "stamp").unlink(missing_ok=True)
+    (obj / "large.mk").write_text(LARGE_FILE_RULES)
     print(f"tb: units built in: {' '.join(d.removeprefix('+define+') for d in unit_defines()) or 'none'}")
-    command = ["verilator", *flags, "-j", str(jobs), "--Mdir", str(obj), "-o", "Vtb_top",
-               *[str(ROOT / s) for s in sources]]
+    # Sources are named from the top of the tree, so the generated C++ does not depend on where the
+    # tree is and the compiler cache serves the copies of the planted faults too.
+    command = ["verilator", *flags, "-j", str(jobs), "--Mdir", str(obj), "-o", "Vtb_top", *sources]
     started = time.time()
     log = obj / "build.log"
+    # Verilator's make would otherwise join the job slots of a calling make and compile one file at
+    # a time, so it is given its own --jobs.
+    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS")}
     with open(log, "w") as handle:
         result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
-                                env={**os.environ, "TMPDIR": "/tmp"})
+                                env={**environment, "TMPDIR": "/tmp"})
     if result.returncode != 0:
         print(log.read_text()[-6000:])
         sys.exit(f"tb: verilator failed, see {log}")

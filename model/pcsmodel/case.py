@@ -26,9 +26,12 @@ FRAME_KEYS = {"min_length", "max_length", "gap_blocks", "fill", "bad_crc"}
 END_MARGIN_NS = 10_000
 
 # Testbench actions and the checks a case asks for
-TESTBENCH_CHECKS = {"log", "capture", "ecc", "counters", "access_after_reset", "clock_spread", "no_log_drops"}
-TESTBENCH_TIMES = {"arm_ns", "trigger_ns", "counters_ns", "readout_ns"}
-TESTBENCH_KEYS = TESTBENCH_CHECKS | TESTBENCH_TIMES | {"checks", "capture_link", "post_trigger_words", "ecc_errors"}
+TESTBENCH_CHECKS = {"log", "capture", "ecc", "counters", "access_after_reset", "clock_spread", "no_log_drops",
+                    "page_table"}
+TESTBENCH_TIMES = {"arm_ns", "trigger_ns", "counters_ns", "readout_ns", "post_read_ns", "indicator_ns", "host_ns"}
+TESTBENCH_KEYS = TESTBENCH_CHECKS | TESTBENCH_TIMES | {"checks", "capture_link", "post_trigger_words", "ecc_errors",
+                                                       "final_records", "host_sequences"}
+FINAL_RECORDS = ("frame", "full_stamp", "lock_loss", "clock_loss")
 POST_TRIGGER_LIMIT = 0x1F_FF3F
 SRAM_WORD_BITS = 72
 
@@ -135,16 +138,28 @@ def parse_testbench(table):
     if unknown:
         raise CaseError(f"testbench: unknown check {', '.join(unknown)}")
     lines += [f"check {name}" for name in sorted(set(checks))]
-    link = table.get("capture_link", 0)
-    if link not in (0, 1):
-        raise CaseError("testbench: capture_link is 0 or 1")
-    if "capture_link" in table:
-        lines.append(f"capture_link {link}")
+    # the link, and the post-trigger amount below, are one value for every arm or a list taken one
+    # per arm
+    links = table.get("capture_link", 0)
+    for link in links if isinstance(links, list) else [links]:
+        if link not in (0, 1):
+            raise CaseError("testbench: capture_link is 0 or 1")
+        if "capture_link" in table:
+            lines.append(f"capture_link {link}")
     if "post_trigger_words" in table:
-        words = table["post_trigger_words"]
-        if not isinstance(words, int) or not 0 <= words <= POST_TRIGGER_LIMIT:
-            raise CaseError(f"testbench: post_trigger_words must lie in 0..{POST_TRIGGER_LIMIT}")
-        lines.append(f"post_trigger_words {words}")
+        amounts = table["post_trigger_words"]
+        for words in amounts if isinstance(amounts, list) else [amounts]:
+            if not isinstance(words, int) or not 0 <= words <= POST_TRIGGER_LIMIT:
+                raise CaseError(f"testbench: post_trigger_words must lie in 0..{POST_TRIGGER_LIMIT}")
+            lines.append(f"post_trigger_words {words}")
+    for name in table.get("host_sequences", []):
+        if not isinstance(name, str) or not name.isidentifier():
+            raise CaseError("testbench: host_sequences entries are sequence names")
+        lines.append(f"host_sequence {name}")
+    for kind in table.get("final_records", []):
+        if kind not in FINAL_RECORDS:
+            raise CaseError(f"testbench: final_records entries are one of {', '.join(FINAL_RECORDS)}")
+        lines.append(f"final_record {kind}")
     for key in sorted(TESTBENCH_TIMES & set(table)):
         times = table[key] if isinstance(table[key], list) else [table[key]]
         for value in times:
@@ -323,6 +338,8 @@ def generate(case_path, outdir, fmt=None):
         clock = LineClock(fmt, direction.ppm, direction.clock_stops)
         clocks = logrecords.clock_entries(fmt, clock, direction.clock_stops, resets, d, CLOCK_RECORD_MIN_NS)
         lines += [logrecords.entry_line(entry) for entry in log.entries + clocks]
+        lines += [logrecords.oversize_line(notice) for notice in log.oversize]
+        lines += [logrecords.indicator_line(sample) for sample in logrecords.indicator_samples(result.records)]
         lines += logrecords.counter_lines(log.counters)
         (outdir / f"d{d}.expect").write_text("\n".join(lines) + "\n")
         frames = [logrecords.frame_line(frame) for frame in log.frames]

@@ -51,6 +51,14 @@ class LockLossEntry:
 
 
 @dataclass
+class OversizeNotice:
+    tx: int
+    block: int
+    spoiled: int
+    stamp: int
+
+
+@dataclass
 class ClockEntry:
     event: int
     stamp: int | None
@@ -83,6 +91,7 @@ class LogExpectation:
     entries: list = field(default_factory=list)
     counters: list = field(default_factory=list)
     frames: list = field(default_factory=list)
+    oversize: list = field(default_factory=list)
 
 
 class SpoilTracker(blocks.FrameChecker):
@@ -98,14 +107,25 @@ class SpoilTracker(blocks.FrameChecker):
         self.frame_id += 1
         self.giant_spoiled = None
 
-    def feed_tracked(self, tx, block, header, payload, failed, touched):
+    def feed_tracked(self, tx, block, header, payload, failed, touched, notices=None):
+        """Feed one block, noting the frames it touched and any frame it took past the largest size.
+
+        A notice is (start tx, start block, spoiled so far). It comes once per frame, at the block
+        whose bytes take it past the size, the terminate block included.
+        """
+        before = len(self.buffer) if self.active else None
         if self.active:
             touched.add(self.frame_id)
         frame = self.feed(tx, block, header, payload, failed)
         if header == self.fmt.header_control and payload[0] == self.fmt.ctl_start:
             touched.add(self.frame_id)
-        if self.active and self.giant_spoiled is None and len(self.buffer) > self.fmt.max_frame:
+        limit = self.fmt.max_frame
+        if self.active and self.giant_spoiled is None and len(self.buffer) > limit:
             self.giant_spoiled = self.spoiled
+            if notices is not None:
+                notices.append((self.tx, self.block, int(self.spoiled)))
+        elif frame is not None and before is not None and before <= limit < frame.length and notices is not None:
+            notices.append((frame.tx, frame.block, int(bool(frame.status & blocks.SPOILED))))
         return frame
 
 
@@ -183,7 +203,11 @@ def expected_log(fmt, rs, records, decisions, first_start):
             for index, row in enumerate(_codeword_rows(fmt, rs, codeword)):
                 giant = tracker.giant_spoiled
                 opened = tracker.frame_id
-                frame = tracker.feed_tracked(codeword.tx, index + 1, row[0], row[1:], codeword.fail, touched)
+                notices = []
+                frame = tracker.feed_tracked(codeword.tx, index + 1, row[0], row[1:], codeword.fail, touched, notices)
+                for tx, block, spoiled in notices:
+                    stamp = first_start + tx * fmt.cw_decisions + 54 * block
+                    result.oversize.append(OversizeNotice(tx, block, spoiled, stamp))
                 if tracker.frame_id != opened:
                     open_frames[codeword.tx] = open_frames.get(codeword.tx, 0) + 1
                 if frame is not None:
@@ -292,6 +316,49 @@ def entry_line(entry):
             return f"G clock loss {entry.stamp}"
         return f"G clock return {entry.return_ns:.1f}"
     raise TypeError(f"no log line for {entry!r}")
+
+
+def oversize_line(notice):
+    return f"G oversize {notice.tx} {notice.block} {notice.spoiled} {notice.stamp}"
+
+
+def indicator_samples(records):
+    """(tx, indicator) of every reported codeword that did not fail, in order.
+
+    These are the samples the indicator statistics take. The O record of a codeword follows its
+    C record.
+    """
+    samples = []
+    failed = None
+    for kind, *rest in records:
+        if kind == "C":
+            failed = rest[0].fail
+        elif kind == "O":
+            tx, block = rest
+            if failed is None:
+                raise AssertionError(f"OAM block of tx {tx} without its codeword")
+            if not failed:
+                samples.append((tx, block.indicator))
+            failed = None
+    return samples
+
+
+def indicator_register(samples, first, end):
+    """INDICATOR as read after samples[first:end] came since the last snapshot.
+
+    Bits [7:0] hold the last sample since the last reset, [15:8] and [23:16] the minimum and
+    maximum of the interval and [24] whether it had a sample. With no sample in the interval the
+    minimum and maximum are those of the interval before, so they are returned as None.
+    """
+    last = samples[end - 1][1] if end > 0 else 0
+    values = [value for _, value in samples[first:end]]
+    if not values:
+        return last, None, None, 0
+    return last, min(values), max(values), 1
+
+
+def indicator_line(sample):
+    return f"I {sample[0]} {sample[1]}"
 
 
 def counter_lines(counters):

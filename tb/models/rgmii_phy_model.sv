@@ -65,12 +65,19 @@ module rgmii_phy_model #(
   int rx_gap_bytes = MINIMUM_GAP;
   int rx_preamble_bytes = 7;
 
+  // Time of the RXC edge that takes the first nibble of the latest SFD, and the frames sent
+  realtime sfd_at = -1.0;
+  bit      sfd_next;
+  int      frames_sent;
+
   task automatic drive_byte(input logic [7:0] value, input logic valid, input logic error);
     @(negedge rgmii_rxc);
     #(RX_HALF_NS / 2.0);
     rgmii_rxd = value[3:0];
     rgmii_rx_ctl = valid;
     @(posedge rgmii_rxc);
+    if (sfd_next) sfd_at = $realtime;
+    sfd_next = 1'b0;
     #(RX_HALF_NS / 2.0);
     rgmii_rxd = value[7:4];
     rgmii_rx_ctl = valid ^ error;
@@ -88,7 +95,9 @@ module rgmii_phy_model #(
     if (add_fcs) for (int i = 0; i < 4; i++) recorded[data.size() + i] = fcs[8 * i +: 8];
     u_pcap.write_frame(recorded, recorded.size());
 
+    frames_sent++;
     for (int i = 0; i < rx_preamble_bytes; i++) drive_byte(8'h55, 1'b1, 1'b0);
+    sfd_next = 1'b1;
     drive_byte(8'hD5, 1'b1, 1'b0);
     foreach (data[i]) drive_byte(data[i], 1'b1, i == error_at);
     if (add_fcs) for (int i = 0; i < 4; i++) drive_byte(fcs[8 * i +: 8], 1'b1, 1'b0);

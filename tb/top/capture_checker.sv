@@ -48,14 +48,19 @@ module capture_checker
   //--------------------------------------------------------------------------------------------
   // Case settings
 
-  bit      want_capture, want_ecc, want_counters, want_access;
+  bit      want_capture, want_ecc, want_counters, want_access, want_page_table;
   string   reset_domain [$];
   real     reset_end [$];
   int      capture_link;
   int      post_trigger_words = 32'h10_0000;
+  int      link_list [$];
+  int      post_trigger_list [$];
+  string   final_kinds [$];
   real     arm_at [$];
   real     trigger_at [$];
+  real     post_read_at [$];
   real     counters_at [$];
+  real     indicator_at [$];
   string   ecc_target [$];
   int      ecc_back [$];
   int      ecc_first [$];
@@ -77,6 +82,7 @@ module capture_checker
         if (words[1] == "ecc") want_ecc = 1;
         if (words[1] == "counters") want_counters = 1;
         if (words[1] == "access_after_reset") want_access = 1;
+        if (words[1] == "page_table") want_page_table = 1;
       end else if (count == 4 && words[0] == "reset") begin
         real from_ns, duration_ns;
         void'($sscanf(words[2], "%f", from_ns));
@@ -84,13 +90,20 @@ module capture_checker
         reset_domain.push_back(words[1]);
         reset_end.push_back(from_ns + duration_ns);
       end else if (count == 2 && words[0] == "capture_link") begin
-        void'($sscanf(words[1], "%d", capture_link));
+        void'($sscanf(words[1], "%d", value));
+        link_list.push_back(value);
       end else if (count == 2 && words[0] == "post_trigger_words") begin
-        void'($sscanf(words[1], "%d", post_trigger_words));
-      end else if (count == 2 && (words[0] == "arm" || words[0] == "trigger" || words[0] == "counters")) begin
+        void'($sscanf(words[1], "%d", value));
+        post_trigger_list.push_back(value);
+      end else if (count == 2 && words[0] == "final_record") begin
+        final_kinds.push_back(words[1]);
+      end else if (count == 2 && (words[0] == "arm" || words[0] == "trigger" || words[0] == "counters"
+                                  || words[0] == "post_read" || words[0] == "indicator")) begin
         void'($sscanf(words[1], "%f", at));
         if (words[0] == "arm") arm_at.push_back(at);
         else if (words[0] == "trigger") trigger_at.push_back(at);
+        else if (words[0] == "post_read") post_read_at.push_back(at);
+        else if (words[0] == "indicator") indicator_at.push_back(at);
         else counters_at.push_back(at);
       end else if ((count == 4 || count == 5) && words[0] == "ecc_error") begin
         ecc_target.push_back(words[1]);
@@ -191,13 +204,120 @@ module capture_checker
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // Register access
+  // Register access. Every request of this checker goes through one process, which calls the
+  // host client. Verilator inlines a task at each place it is called, and the client's tasks are
+  // large, so one place keeps the build small. Callers take turns in the order they asked, and a
+  // caller that must know when its requests go out keeps the client for a few of them.
+
+  localparam int CALL_READ = 0;
+  localparam int CALL_WRITE = 1;
+  localparam int CALL_RING = 2;
+  localparam int CALL_HOLD = 3;
+  localparam int CALL_HELD_READ = 4;
+  localparam int CALL_RELEASE = 5;
+
+  int          call_kind;
+  logic [31:0] call_address;
+  int          call_count;
+  logic [31:0] call_value;
+  logic [15:0] call_number;
+  int          call_status;
+  logic [31:0] call_values [$];
+  logic [63:0] call_words [$];
+  logic [1:0]  call_statuses [$];
+  bit          call_pending;
+  int          turn_next;
+  int          turn_served;
+
+  initial begin : host_calls
+    forever begin
+      wait (call_pending);
+      case (call_kind)
+        CALL_READ: tb_top.u_host.read_registers(call_address, call_count, call_status, call_values);
+        CALL_WRITE: tb_top.u_host.write_register(call_address, call_value, call_status);
+        CALL_RING: tb_top.u_host.capture_read_anywhere(call_number, call_address, call_count, call_status, call_words,
+                                                       call_statuses);
+        CALL_HOLD: tb_top.u_host.hold_client(call_status);
+        CALL_HELD_READ: tb_top.u_host.read_held(call_address, call_status, call_value);
+        default: tb_top.u_host.release_client();
+      endcase
+      call_pending = 0;
+    end
+  end
+
+  task automatic take_host();
+    int turn = turn_next++;
+    wait (turn_served == turn);
+  endtask
+
+  task automatic give_host();
+    turn_served++;
+  endtask
+
+  // One call while we have our turn
+  task automatic call_host(int kind, logic [31:0] address, int count, logic [31:0] value, logic [15:0] number);
+    call_kind = kind;
+    call_address = address;
+    call_count = count;
+    call_value = value;
+    call_number = number;
+    call_pending = 1;
+    wait (!call_pending);
+  endtask
+
+  task automatic read_values(input logic [31:0] address, input int count, output int status, output logic [31:0] values [$]);
+    take_host();
+    call_host(CALL_READ, address, count, 0, 0);
+    status = call_status;
+    values = call_values;
+    give_host();
+  endtask
+
+  task automatic read_raw(input logic [31:0] address, output int status, output logic [31:0] value);
+    logic [31:0] values [$];
+    read_values(address, 1, status, values);
+    value = values.size() > 0 ? values[0] : 32'hDEAD_BEEF;
+  endtask
+
+  task automatic write_raw(input logic [31:0] address, input logic [31:0] value, output int status);
+    take_host();
+    call_host(CALL_WRITE, address, 1, value, 0);
+    status = call_status;
+    give_host();
+  endtask
+
+  task automatic ring_read(input logic [15:0] capture, input logic [31:0] address, input int count, output int status,
+                           output logic [63:0] words [$], output logic [1:0] statuses [$]);
+    take_host();
+    call_host(CALL_RING, address, count, 0, capture);
+    status = call_status;
+    words = call_words;
+    statuses = call_statuses;
+    give_host();
+  endtask
+
+  // Reads while the host client is ours alone, between hold_host and release_host
+  task automatic hold_host();
+    take_host();
+    call_host(CALL_HOLD, 0, 0, 0, 0);
+  endtask
+
+  task automatic read_holding(input logic [31:0] address, output int status, output logic [31:0] value);
+    call_host(CALL_HELD_READ, address, 1, 0, 0);
+    status = call_status;
+    value = call_value;
+  endtask
+
+  task automatic release_host();
+    call_host(CALL_RELEASE, 0, 0, 0, 0);
+    give_host();
+  endtask
 
   int host_errors;
 
   task automatic read_value(logic [31:0] address, output logic [31:0] value);
     int status;
-    tb_top.u_host.read_register(address, status, value);
+    read_raw(address, status, value);
     if (status != 0) begin
       host_errors++;
       complain($sformatf("READ of %05h answered %0d", address, status));
@@ -206,7 +326,7 @@ module capture_checker
 
   task automatic write_value(logic [31:0] address, logic [31:0] value);
     int status;
-    tb_top.u_host.write_register(address, value, status);
+    write_raw(address, value, status);
     if (status != 0) begin
       host_errors++;
       complain($sformatf("WRITE of %08h to %05h answered %0d", value, address, status));
@@ -390,15 +510,40 @@ module capture_checker
 
   longint trigger_stamp = -1;
 
+  // Loss markers of the walk, and the stretch of line time it covers
+  int  marker_direction [$];
+  bit  marker_clock [$];
+  real marker_ns [$];
+  real span_from_ns;
+  real span_to_ns;
+
   task automatic check_records(int freeze, int trigger_address, logic [15:0] capture);
     longint full_stamp;
     bit     stamp_known;
     int     triggers;
     longint last_full = -1;
+    marker_direction.delete();
+    marker_clock.delete();
+    marker_ns.delete();
+    span_from_ns = -1.0;
+    span_to_ns = -1.0;
+    foreach (frame_started[d]) frame_started[d] = 0;
     foreach (records[r]) begin
       record_t record = records[r];
       int kind = int'(record.descriptor[63:61]);
+      if (stamp_known) begin
+        span_to_ns = stamp_ns(20 * full_stamp + longint'($signed(record.descriptor[39:0])));
+        if (span_from_ns < 0.0) span_from_ns = span_to_ns;
+      end
       case (kind)
+        KIND_LOCK_LOSS, KIND_CLOCK_LOSS: begin
+          if (!stamp_known) capture_error($sformatf("loss marker at %06h before any full stamp", record.address));
+          else begin
+            marker_direction.push_back(int'(record.descriptor[60:59]));
+            marker_clock.push_back(kind == KIND_CLOCK_LOSS);
+            marker_ns.push_back(span_to_ns);
+          end
+        end
         KIND_FULL_STAMP: begin
           int status;
           logic [63:0] value = ring_data((record.address - 1) & (RING_WORDS - 1), status);
@@ -435,14 +580,14 @@ module capture_checker
   endtask
 
   // The readout must return what the SRAM holds, with the status the PC would decode
-  task automatic check_readout(logic [15:0] capture, int freeze, int count);
+  task automatic check_readout(logic [15:0] capture, int freeze, int count, longint written);
     int first = (freeze - count + 1) & (RING_WORDS - 1);
     for (int offset = 0; offset < count; offset += READ_CHUNK) begin
       int status, chunk;
       logic [63:0] words [$];
       logic [1:0] statuses [$];
       chunk = count - offset < READ_CHUNK ? count - offset : READ_CHUNK;
-      tb_top.u_host.capture_read(capture, 21'((first + offset) & (RING_WORDS - 1)), chunk, status, words, statuses);
+      ring_read(capture, 32'((first + offset) & (RING_WORDS - 1)), chunk, status, words, statuses);
       if (status != 0) begin
         capture_error($sformatf("CAPTURE_READ at %06h answered %0d", (first + offset) & (RING_WORDS - 1), status));
         return;
@@ -451,6 +596,11 @@ module capture_checker
         int address = (first + offset + i) & (RING_WORDS - 1);
         int own;
         logic [63:0] data = ring_data(address, own);
+        // a word that this capture never wrote is invalid, with data 0
+        if (longint'((int'(written - 1) - address) & (RING_WORDS - 1)) >= (written < RING_WORDS ? written : RING_WORDS)) begin
+          own = 3;
+          data = '0;
+        end
         if (statuses[i] != 2'(own) || (own != 2 && words[i] != data))
           capture_error($sformatf("readout of %06h gave %016h status %0d, the SRAM holds %016h status %0d", address,
                                   words[i], statuses[i], data, own));
@@ -509,7 +659,7 @@ module capture_checker
         complain($sformatf("the testbench decoder gives status %0d for the error at %06h", own, address));
       end
 
-      tb_top.u_host.capture_read(capture, 21'(address), 1, status, words, statuses);
+      ring_read(capture, 32'(address), 1, status, words, statuses);
       if (status != 0 || words.size() != 1) begin
         ecc_errors++;
         complain($sformatf("CAPTURE_READ of %06h answered %0d", address, status));
@@ -585,7 +735,7 @@ module capture_checker
       tb_top.counter_bounds(d, taken - start_ns, written - start_ns, low_bound, high_bound);
       // counters 4 and 5, then 8 and 9, each as low and high words
       for (int pair = 0; pair < 2; pair++) begin
-        tb_top.u_host.read_registers(32'h0001_0000 + 32'h1000 * d + 32'h100 + 8 * counters[2 * pair], 4, status, words);
+        read_values(32'h0001_0000 + 32'h1000 * d + 32'h100 + 8 * counters[2 * pair], 4, status, words);
         if (status != 0 || words.size() != 4) begin
           host_errors++;
           complain($sformatf("READ of direction %0d counters answered %0d", d, status));
@@ -669,7 +819,7 @@ module capture_checker
       end
     end
     for (int attempt = statuses.size(); attempt < ACCESS_TRIES && first_ok < 0; attempt++) begin
-      tb_top.u_host.read_register(domain_register(domain), status, value);
+      read_raw(domain_register(domain), status, value);
       statuses.push_back(status);
       if (status == 0) first_ok = attempt;
     end
@@ -717,21 +867,505 @@ module capture_checker
   end
 
   //--------------------------------------------------------------------------------------------
+  // Direction benches, named by number
+
+`define BENCH_CALL(direction, call) \
+    case (direction) \
+      0: return tb_top.gen_bench[0].u_bench.call; \
+      1: return tb_top.gen_bench[1].u_bench.call; \
+      2: return tb_top.gen_bench[2].u_bench.call; \
+      default: return tb_top.gen_bench[3].u_bench.call; \
+    endcase
+
+  function automatic int bench_marker_count(int direction, bit clock);
+    `BENCH_CALL(direction, marker_count(clock))
+  endfunction
+
+  function automatic real bench_marker_time(int direction, bit clock, int i);
+    `BENCH_CALL(direction, marker_time(clock, i))
+  endfunction
+
+  function automatic bit bench_marker_located(int direction, bit clock, int i);
+    `BENCH_CALL(direction, marker_located(clock, i))
+  endfunction
+
+  function automatic bit bench_marker_plausible(int direction, bit clock, real offset);
+    `BENCH_CALL(direction, marker_offset_plausible(clock, offset))
+  endfunction
+
+  function automatic bit bench_loose(int direction, real at);
+    `BENCH_CALL(direction, marker_loose(at))
+  endfunction
+
+  function automatic bit bench_indicator_comparable(int direction);
+    `BENCH_CALL(direction, indicator_comparable())
+  endfunction
+
+  function automatic int bench_samples(int direction);
+    `BENCH_CALL(direction, samples_so_far())
+  endfunction
+
+  function automatic bit bench_indicator_matches(int direction, logic [31:0] value, int first, int last,
+                                                 output string detail);
+    `BENCH_CALL(direction, indicator_matches(value, first, last, detail))
+  endfunction
+
+`undef BENCH_CALL
+
+  //--------------------------------------------------------------------------------------------
+  // Loss markers of the captured directions against the model's lock losses and clock losses.
+  // A marker reaches the ring when its loss is decided, up to 13.8 us after its stamp, so we
+  // require only the expected losses well inside the walked stretch, and a lock loss not next to
+  // an outage. Every marker found must match one, except near an outage.
+
+  localparam real MARKER_MATCH_NS = 3000.0;
+  localparam real MARKER_EDGE_NS = 20_000.0;
+
+  int markers_compared;
+  int markers_expected;
+  int markers_loose;
+  int marker_errors;
+
+  task automatic check_markers();
+    if (span_from_ns < 0.0) return;
+    for (int side = 0; side < 2; side++) begin
+      int direction = 2 * capture_link + side;
+      for (int clock = 0; clock < 2; clock++) begin
+        int count = bench_marker_count(direction, 1'(clock));
+        bit used [$];
+        string what = clock ? "clock loss" : "lock loss";
+        repeat (count) used.push_back(0);
+
+        // each marker found, against the nearest unused expected loss
+        foreach (marker_ns[m]) begin
+          int best = -1;
+          real best_offset = 0.0;
+          if (marker_direction[m] != direction || marker_clock[m] != 1'(clock)) continue;
+          for (int i = 0; i < count; i++) begin
+            real offset = marker_ns[m] - bench_marker_time(direction, 1'(clock), i);
+            if (used[i] || offset <= -MARKER_MATCH_NS || offset >= MARKER_MATCH_NS) continue;
+            if (best < 0 || (offset < 0.0 ? -offset : offset) < (best_offset < 0.0 ? -best_offset : best_offset)) begin
+              best = i;
+              best_offset = offset;
+            end
+          end
+          if (best < 0) begin
+            if (bench_loose(direction, marker_ns[m])) markers_loose++;
+            else begin
+              marker_errors++;
+              complain($sformatf("%s marker of direction %0d at %0.1f us matches no loss of the model", what, direction,
+                                 marker_ns[m] / 1000.0));
+            end
+            continue;
+          end
+          used[best] = 1;
+          markers_compared++;
+          if (bench_marker_located(direction, 1'(clock), best) && !bench_marker_plausible(direction, 1'(clock), best_offset)) begin
+            marker_errors++;
+            complain($sformatf("%s marker of direction %0d stamped %0.1f ns from the model's position", what, direction,
+                               best_offset));
+          end
+        end
+
+        // each expected loss inside the stretch, found
+        for (int i = 0; i < count; i++) begin
+          real at = bench_marker_time(direction, 1'(clock), i);
+          if (at < span_from_ns + MARKER_EDGE_NS || at > span_to_ns - MARKER_EDGE_NS) continue;
+          markers_expected++;
+          if (!used[i] && (clock || !bench_loose(direction, at))) begin
+            marker_errors++;
+            complain($sformatf("%s of direction %0d at %0.1f us has no marker in the capture", what, direction, at / 1000.0));
+          end
+        end
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Reads of an earlier capture after a re-arm: the old number and the words past the new
+  // capture's end are invalid, and an address past the ring is refused
+
+  int stale_reads;
+  int stale_errors;
+
+  task automatic check_stale(logic [15:0] old_number, longint old_written, logic [15:0] number, longint written);
+    int status;
+    int count;
+    begin
+      logic [63:0] words [$];
+      logic [1:0] statuses [$];
+      bit old_data = 0;
+
+      ring_read(old_number, 32'd0, READ_CHUNK, status, words, statuses);
+      stale_reads++;
+      if (status != 0) begin
+        stale_errors++;
+        complain($sformatf("CAPTURE_READ of the earlier capture %0d answered %0d", old_number, status));
+      end else begin
+        foreach (statuses[i]) if (statuses[i] != 2'd3 || words[i] != '0) begin
+          stale_errors++;
+          complain($sformatf("word %0d of the earlier capture %0d reads %016h status %0d", i, old_number, words[i], statuses[i]));
+          break;
+        end
+      end
+
+      if (old_written <= written) begin
+        stale_errors++;
+        complain($sformatf("the earlier capture wrote %0d words, this one %0d, so nothing of it lies past the end", old_written,
+                           written));
+      end else begin
+        count = old_written - written < READ_CHUNK ? int'(old_written - written) : READ_CHUNK;
+        for (int i = 0; i < count; i++) begin
+          int own;
+          if (ring_data(int'(written) + i, own) != '0) old_data = 1;
+        end
+        ring_read(number, 32'(written), count, status, words, statuses);
+        stale_reads++;
+        if (!old_data) begin
+          stale_errors++;
+          complain($sformatf("the SRAM holds nothing of the earlier capture past word %0d", written));
+        end
+        if (status != 0) begin
+          stale_errors++;
+          complain($sformatf("CAPTURE_READ past the end of capture %0d answered %0d", number, status));
+        end else begin
+          foreach (statuses[i]) if (statuses[i] != 2'd3 || words[i] != '0) begin
+            stale_errors++;
+            complain($sformatf("word %06h past the end of capture %0d reads %016h status %0d", written + i, number, words[i],
+                               statuses[i]));
+            break;
+          end
+        end
+      end
+
+      ring_read(number, RING_WORDS, 1, status, words, statuses);
+      stale_reads++;
+      if (status != 4) begin
+        stale_errors++;
+        complain($sformatf("CAPTURE_READ at word 2^21 answered %0d", status));
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Page table while a capture after an earlier one is written. A record is written in about
+  // 2 us, so a page that the new capture has entered stays without a descriptor only that long,
+  // and an entry read then must be invalid. We watch the SRAM pins for the first word of each
+  // page, hold the host client near the end of a page the earlier capture filled, and send the
+  // read of the next page's entry as soon as that page is entered. An entry read after its page
+  // was entered at the pins must be invalid or name a word below those written, and after the
+  // freeze every address seen must be one of the walk's descriptors. The full page before it is
+  // read too.
+
+  localparam real PAGE_POLL_NS = 200.0;
+  localparam int  PAGE_NEAR_WORDS = 300;
+  localparam real PAGE_WAIT_NS = 20_000.0;
+
+  int  page_polls;
+  int  page_entries_valid;
+  int  page_entries_old;
+  int  page_entries_empty;
+  int  page_errors;
+  int  page_seen [$];
+  bit  page_polling;
+
+  // First word of each page at the pins in the current capture, and the words written. A capture
+  // writes address 0 only with its first word.
+  real page_entered_ns [RING_WORDS / PAGE_WORDS];
+  int  pins_written;
+
+  initial foreach (page_entered_ns[p]) page_entered_ns[p] = -1.0;
+
+  always @(posedge tb_top.gen_sram[0].u_chip.chip_clock) begin
+    if (tb_top.gen_sram[0].u_chip.chip_ce_n === 1'b0 && tb_top.gen_sram[0].u_chip.chip_we_n === 1'b0
+        && tb_top.gen_sram[0].u_chip.chip_adv_ld !== 1'b1) begin
+      int address = int'(tb_top.gen_sram[0].u_chip.chip_address);
+      if (address == 0) foreach (page_entered_ns[p]) page_entered_ns[p] = -1.0;
+      if (address % PAGE_WORDS == 0) page_entered_ns[address / PAGE_WORDS] = $realtime;
+      pins_written = address + 1;
+    end
+  end
+
+  task automatic judge_entry(int page, logic [31:0] entry, real sent, int written, logic [15:0] number);
+    int address = page * PAGE_WORDS + int'(entry[9:0]);
+    page_polls++;
+    if (page_entered_ns[page] < 0.0 || page_entered_ns[page] > sent) begin
+      page_entries_old++;
+    end else if (!entry[15]) begin
+      page_entries_empty++;
+    end else begin
+      page_entries_valid++;
+      if (address >= written) begin
+        page_errors++;
+        complain($sformatf("page %0d entry %08h points past the %0d words of capture %0d", page, entry, written, number));
+      end else begin
+        page_seen.push_back(address);
+      end
+    end
+  endtask
+
+  task automatic poll_pages(logic [15:0] number);
+    int judged = 0;
+    page_polling = 1;
+    while (!frozen && capture_number == number && page_polls < 600) begin
+      int next = pins_written / PAGE_WORDS + 1;
+      int status;
+      logic [31:0] entry, full_entry;
+      real sent, waited;
+      if (pins_written % PAGE_WORDS < PAGE_WORDS - PAGE_NEAR_WORDS || next <= judged
+          || longint'((next + 1) * PAGE_WORDS) > frozen_written) begin
+        #(PAGE_POLL_NS);
+        continue;
+      end
+      judged = next;
+      hold_host();
+      waited = 0.0;
+      while (page_entered_ns[next] < 0.0 && waited < PAGE_WAIT_NS && !frozen) begin
+        #(20.0);
+        waited += 20.0;
+      end
+      sent = $realtime;
+      read_holding(SRAM_BASE + 32'h8000 + 4 * next, status, entry);
+      if (status == 0) judge_entry(next, entry, sent, pins_written, number);
+      sent = $realtime;
+      read_holding(SRAM_BASE + 32'h8000 + 4 * (next - 1), status, full_entry);
+      if (status == 0) begin
+        if (!full_entry[15]) begin
+          page_errors++;
+          complain($sformatf("page %0d is full and its entry %08h is not valid", next - 1, full_entry));
+        end else begin
+          judge_entry(next - 1, full_entry, sent, pins_written, number);
+        end
+      end
+      release_host();
+    end
+    page_polling = 0;
+  endtask
+
+  // Every entry seen while writing named a descriptor that the walk found
+  task automatic close_page_polls();
+    foreach (page_seen[i]) begin
+      bit found = 0;
+      foreach (records[r]) if (records[r].address == page_seen[i]) found = 1;
+      if (!found) begin
+        page_errors++;
+        complain($sformatf("a page entry named %06h while the ring was written, which holds no descriptor", page_seen[i]));
+      end
+    end
+    page_seen.delete();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Readout bound during post-trigger writing. With R = P + 192 - n, and before the ring has
+  // wrapped, the words that can still be overwritten before the freeze are those below
+  // t - (2^21 - 193 - P), t being the trigger record's address, however far writing has gone. We
+  // read across that bound and across the newest words.
+
+  localparam int ACROSS_WORDS = 64;
+
+  int  bound_reads;
+  int  bound_errors;
+  int  bound_kept_address [$];
+  logic [63:0] bound_kept_data [$];
+
+  task automatic read_across(int first, int count, int valid_from, int invalid_from, int unsure_to);
+    int status;
+    logic [63:0] words [$];
+    logic [1:0] statuses [$];
+    ring_read(capture_number, 32'(first), count, status, words, statuses);
+    bound_reads++;
+    if (status != 0) begin
+      bound_errors++;
+      complain($sformatf("CAPTURE_READ of %0d words at %06h in POST answered %0d", count, first, status));
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      int address = first + i;
+      int own;
+      logic [63:0] data = ring_data(address, own);
+      bit unsure = address >= invalid_from && address < unsure_to;
+      bit readable = address >= valid_from && address < invalid_from;
+      if (unsure && statuses[i] == 2'd3) continue;
+      if (!readable && !unsure) begin
+        if (statuses[i] != 2'd3 || words[i] != '0) begin
+          bound_errors++;
+          complain($sformatf("word %06h beyond the readout bound reads %016h status %0d", address, words[i], statuses[i]));
+        end
+      end else if (statuses[i] != 2'(own) || (own != 2 && words[i] != data)) begin
+        bound_errors++;
+        complain($sformatf("word %06h in POST reads %016h status %0d, the SRAM holds %016h status %0d", address, words[i],
+                           statuses[i], data, own));
+      end else begin
+        bound_kept_address.push_back(address);
+        bound_kept_data.push_back(data);
+      end
+    end
+  endtask
+
+  task automatic post_read();
+    logic [31:0] state, trigger, written_first, written_last;
+    int limit, bound, status;
+    logic [63:0] word;
+    if (!armed) begin
+      bound_errors++;
+      complain("the case never armed the capture");
+      return;
+    end
+    write_value(CORE_BASE + 32'h30, 32'(capture_number));
+    for (limit = 0; limit < 20; limit++) begin
+      read_value(CORE_BASE + 32'h34, state);
+      if (state[1:0] == 2'd2) break;
+      #(1000.0);
+    end
+    if (state[1:0] != 2'd2) begin
+      bound_errors++;
+      complain($sformatf("capture state %08h after the trigger, not POST", state));
+      return;
+    end
+    #(20_000.0);
+
+    read_value(SRAM_BASE + 32'h10, trigger);
+    read_value(SRAM_BASE + 32'h04, written_first);
+    bound = int'(trigger[20:0]) - (RING_WORDS - 193 - post_trigger_words);
+    if (!trigger[31] || written_first >= RING_WORDS || bound < ACROSS_WORDS / 2 || bound + ACROSS_WORDS / 2 >= int'(written_first)) begin
+      bound_errors++;
+      complain($sformatf("trigger address %08h, %0d words written and P of %0d put the bound at %0d, which the case cannot test",
+                         trigger, written_first, post_trigger_words, bound));
+      return;
+    end
+
+    // the trigger record at TRIGGER_ADDRESS
+    word = ring_data(int'(trigger[20:0]), status);
+    if (int'(word[63:61]) != KIND_TRIGGER) begin
+      bound_errors++;
+      complain($sformatf("the word at TRIGGER_ADDRESS %06h is %016h", trigger[20:0], word));
+    end
+
+    // across the bound, across the newest words, and far past them
+    read_across(bound - ACROSS_WORDS / 2, ACROSS_WORDS, bound, RING_WORDS, RING_WORDS);
+    read_value(SRAM_BASE + 32'h04, written_first);
+    read_across(int'(written_first) - ACROSS_WORDS / 2, ACROSS_WORDS, bound, int'(written_first), RING_WORDS);
+    read_value(SRAM_BASE + 32'h04, written_last);
+    read_across(int'(written_last) + 4096, 8, int'(written_last) + 4096, int'(written_last) + 4096, int'(written_last) + 4096);
+    read_value(CORE_BASE + 32'h34, state);
+    if (state[1:0] != 2'd2 || state[31:16] != capture_number) begin
+      bound_errors++;
+      complain($sformatf("capture state %08h after the reads, not POST of capture %0d", state, capture_number));
+    end
+  endtask
+
+  // Words read in POST must still hold that data at the end, or at the next arm, since nothing
+  // wrapped onto them
+  int bound_kept;
+
+  task automatic close_bound_reads();
+    foreach (bound_kept_address[i]) begin
+      int own;
+      if (ring_data(bound_kept_address[i], own) != bound_kept_data[i]) begin
+        bound_errors++;
+        complain($sformatf("word %06h read in POST was overwritten later", bound_kept_address[i]));
+        break;
+      end
+    end
+    bound_kept += bound_kept_address.size();
+    bound_kept_address.delete();
+    bound_kept_data.delete();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Indicator statistics of every direction through the registers, against the model's samples
+
+  int indicator_reads;
+  int indicator_compared;
+  int indicator_skipped;
+  int indicator_errors;
+
+  task automatic check_indicator();
+    int status;
+    hold_host();
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      logic [31:0] value;
+      int first, last;
+      string detail;
+      first = bench_samples(d);
+      read_holding(32'h0001_0010 + 32'h1000 * d, status, value);
+      last = bench_samples(d);
+      indicator_reads++;
+      if (status != 0) begin
+        indicator_errors++;
+        complain($sformatf("READ of INDICATOR of direction %0d answered %0d", d, status));
+      end else if (!bench_indicator_comparable(d)) begin
+        indicator_skipped++;
+      end else if (bench_indicator_matches(d, value, first, last, detail)) begin
+        indicator_compared++;
+        $display("tb_top indicator: direction %0d reads %07h, %s", d, value[24:0], detail);
+      end else begin
+        indicator_errors++;
+        complain($sformatf("INDICATOR of direction %0d: %s", d, detail));
+      end
+    end
+    release_host();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Sequence
+
+  localparam int POST_TRIGGER_LIMIT = 32'h1F_FF3F;
 
   bit   capture_done;
   bit   armed;
   bit   frozen;
   logic [15:0] capture_number;
+  int   arms_done;
+  int   arm_errors;
+  int   limit_refusals;
+  int   captures_frozen;
+  int   final_errors;
+  logic [15:0] frozen_number;
+  longint frozen_written;
 
   task automatic arm();
-    logic [31:0] state;
+    logic [31:0] state, ring, trigger;
+    int status, tries;
+    int pick = arms_done;
+    close_bound_reads();
+    if (link_list.size() > 0) capture_link = link_list[pick < link_list.size() ? pick : link_list.size() - 1];
+    if (post_trigger_list.size() > 0)
+      post_trigger_words = post_trigger_list[pick < post_trigger_list.size() ? pick : post_trigger_list.size() - 1];
+    arms_done++;
     write_value(CORE_BASE + 32'h20, 32'(capture_link));
+
+    // the largest amount is taken and one more is refused
+    if (post_trigger_words == POST_TRIGGER_LIMIT) begin
+      write_raw(CORE_BASE + 32'h24, 32'(POST_TRIGGER_LIMIT + 1), status);
+      limit_refusals++;
+      if (status != 6) begin
+        arm_errors++;
+        complain($sformatf("POST_TRIGGER_WORDS of %0d answered %0d", POST_TRIGGER_LIMIT + 1, status));
+      end
+    end
     write_value(CORE_BASE + 32'h24, 32'(post_trigger_words));
     read_value(CORE_BASE + 32'h34, state);
     capture_number = state[31:16] + 16'd1;
+    frozen = 0;
     write_value(CORE_BASE + 32'h2C, 32'(capture_number));
     armed = 1;
+
+    // The arm takes effect at a record boundary, and the ring registers follow once the arm
+    // marker has passed the capture FIFO. Then the capture is ARMED with no trigger.
+    for (tries = 0; tries < 20; tries++) begin
+      read_value(CORE_BASE + 32'h34, state);
+      read_value(SRAM_BASE + 32'h00, ring);
+      read_value(SRAM_BASE + 32'h10, trigger);
+      if (state[31:16] == capture_number && !ring[0] && !ring[2] && !trigger[31]) break;
+      #(1000.0);
+    end
+    if (state[31:16] != capture_number || state[1:0] != 2'd1 || state[4:2] != 3'd0 || ring[0] || ring[2] || trigger[31]) begin
+      arm_errors++;
+      complain($sformatf("after ARM %0d the capture state is %08h, ring state %08h and trigger address %08h", capture_number,
+                         state, ring, trigger));
+    end
+    if (want_page_table && captures_frozen > 0) fork poll_pages(capture_number); join_none
   endtask
 
   task automatic run_capture();
@@ -752,6 +1386,7 @@ module capture_checker
       return;
     end
     frozen = 1;
+    wait (!page_polling);
     read_value(SRAM_BASE + 32'h00, ring);
     read_value(SRAM_BASE + 32'h04, written_low);
     read_value(SRAM_BASE + 32'h08, written_high);
@@ -763,36 +1398,74 @@ module capture_checker
     end
     walk_ring(int'(freeze[20:0]), longint'({written_high, written_low}), 0);
     check_records(int'(freeze[20:0]), int'(trigger[20:0]), capture_number);
+    check_markers();
+    if (final_kinds.size() > captures_frozen && records.size() > 0) begin
+      int kind = int'(records[records.size() - 1].descriptor[63:61]);
+      string want = final_kinds[captures_frozen];
+      if (!(want == "frame" && kind == KIND_FRAME || want == "full_stamp" && kind == KIND_FULL_STAMP
+            || want == "lock_loss" && kind == KIND_LOCK_LOSS || want == "clock_loss" && kind == KIND_CLOCK_LOSS)) begin
+        final_errors++;
+        capture_error($sformatf("capture %0d ends with a record of kind %0d, the case expects a %s record", capture_number,
+                                kind, want));
+      end
+    end
     begin
       int status;
       logic [31:0] times [$];
-      tb_top.u_host.read_registers(CORE_BASE + 32'h38, 2, status, times);
+      read_values(CORE_BASE + 32'h38, 2, status, times);
       if (status != 0 || times.size() != 2) capture_error($sformatf("TRIGGER_TIME read answered %0d", status));
       else if (trigger_stamp < 0 || longint'({times[1], times[0]}) != trigger_stamp)
         capture_error($sformatf("trigger record stamped %0d, TRIGGER_TIME gives %0d", trigger_stamp, {times[1], times[0]}));
     end
     check_page_table(int'(freeze[20:0]));
-    check_readout(capture_number, int'(freeze[20:0]), 2 * READ_CHUNK);
+    if (want_page_table) close_page_polls();
+    check_readout(capture_number, int'(freeze[20:0]), 2 * READ_CHUNK, longint'({written_high, written_low}));
+    if (captures_frozen > 0) check_stale(frozen_number, frozen_written, capture_number, longint'({written_high, written_low}));
     if (want_ecc) check_ecc(capture_number, int'(freeze[20:0]), longint'({written_high, written_low}));
+    captures_frozen++;
+    frozen_number = capture_number;
+    frozen_written = longint'({written_high, written_low});
     capture_done = 1;
   endtask
 
+  // Arms, triggers and reads in POST in the order of their times
   initial begin : actions
+    real  times [$];
+    int   kinds [$];
     read_case();
     for (int d = 0; d < DIRECTIONS; d++) read_frames(d);
     start_ns = line_start_ns();
+    if (link_list.size() > 0) capture_link = link_list[0];
     if (!HOST_BUILT) begin
       arm_at.delete();
       trigger_at.delete();
+      post_read_at.delete();
       counters_at.delete();
+      indicator_at.delete();
     end
     foreach (arm_at[i]) begin
-      if (start_ns + arm_at[i] > $realtime) #(start_ns + arm_at[i] - $realtime);
-      arm();
+      times.push_back(arm_at[i]);
+      kinds.push_back(0);
+    end
+    foreach (post_read_at[i]) begin
+      times.push_back(post_read_at[i]);
+      kinds.push_back(1);
     end
     foreach (trigger_at[i]) begin
-      if (start_ns + trigger_at[i] > $realtime) #(start_ns + trigger_at[i] - $realtime);
-      run_capture();
+      times.push_back(trigger_at[i]);
+      kinds.push_back(2);
+    end
+    while (times.size() > 0) begin
+      int next = 0;
+      foreach (times[i]) if (times[i] < times[next]) next = i;
+      if (start_ns + times[next] > $realtime) #(start_ns + times[next] - $realtime);
+      case (kinds[next])
+        0: arm();
+        1: post_read();
+        default: run_capture();
+      endcase
+      times.delete(next);
+      kinds.delete(next);
     end
   end
 
@@ -807,17 +1480,61 @@ module capture_checker
     end
   end
 
+  initial begin : indicator_checks
+    wait (start_ns > 0.0);
+    if (HOST_BUILT) begin
+      foreach (indicator_at[i]) begin
+        if (start_ns + indicator_at[i] > $realtime) #(start_ns + indicator_at[i] - $realtime);
+        check_indicator();
+      end
+    end
+  end
+
   initial begin : closing
     checks_passed = 0;
     checks_failed = 0;
     wait (finish);
     if (want_capture || want_ecc) begin
       if (!HOST_BUILT || !CAPTURE_BUILT) report("capture", 0, "not built");
-      else report("capture", capture_done && capture_errors == 0 && host_errors == 0 && frames_compared > 0 && !frames_error,
-                  $sformatf("%0d records, %0d frames compared, %0d lost, %0d stamps, %0d pages, %0d errors, %0d requests at %0.1f us",
-                            records.size(), frames_compared, frames_skipped, stamps_compared, pages_compared,
+      else report("capture", capture_done && captures_frozen == trigger_at.size() && capture_errors == 0 && host_errors == 0
+                             && frames_compared > 0 && !frames_error,
+                  $sformatf("%0d of %0d captures frozen, %0d records, %0d frames compared, %0d lost, %0d stamps, %0d pages, %0d errors, %0d requests at %0.1f us",
+                            captures_frozen, trigger_at.size(), records.size(), frames_compared, frames_skipped, stamps_compared, pages_compared,
                             capture_errors + host_errors, tb_top.u_host.exchanges,
                             tb_top.u_host.exchange_ns / (tb_top.u_host.exchanges > 0 ? tb_top.u_host.exchanges : 1) / 1000.0));
+      if (HOST_BUILT && CAPTURE_BUILT) begin
+        if (markers_compared + markers_expected + marker_errors > 0)
+          report("capture markers", marker_errors == 0 && markers_compared > 0,
+                 $sformatf("%0d compared, %0d expected inside the captured stretch, %0d loose, %0d errors", markers_compared,
+                           markers_expected, markers_loose, marker_errors));
+        if (captures_frozen > 1 || stale_errors > 0)
+          report("reads after a re-arm", stale_errors == 0 && stale_reads >= 3,
+                 $sformatf("%0d reads, %0d errors", stale_reads, stale_errors));
+      end
+    end
+    if (arm_at.size() > 0 && HOST_BUILT && CAPTURE_BUILT)
+      report("capture arms", arms_done == arm_at.size() && arm_errors == 0,
+             $sformatf("%0d arms, %0d refusals of a post-trigger amount past the limit, %0d errors", arms_done,
+                       limit_refusals, arm_errors));
+    if (post_read_at.size() > 0) begin
+      if (!HOST_BUILT || !CAPTURE_BUILT) report("readout bound", 0, "not built");
+      else begin
+        close_bound_reads();
+        report("readout bound", bound_errors == 0 && bound_reads >= 3 * post_read_at.size(),
+               $sformatf("%0d reads in POST, %0d words kept, %0d errors", bound_reads, bound_kept, bound_errors));
+      end
+    end
+    if (want_page_table) begin
+      if (!HOST_BUILT || !CAPTURE_BUILT) report("page table while writing", 0, "not built");
+      else report("page table while writing", page_errors == 0 && page_entries_valid > 0 && page_entries_empty > 0,
+                  $sformatf("%0d entries read, %0d of this capture, %0d of the earlier one, %0d of an entered page without a descriptor, %0d errors",
+                            page_polls, page_entries_valid, page_entries_old, page_entries_empty, page_errors));
+    end
+    if (indicator_at.size() > 0) begin
+      if (!HOST_BUILT) report("indicator", 0, "not built");
+      else report("indicator", indicator_errors == 0 && indicator_compared > 0,
+                  $sformatf("%0d reads, %0d compared, %0d next to an outage, %0d errors", indicator_reads, indicator_compared,
+                            indicator_skipped, indicator_errors));
     end
     if (want_ecc) begin
       if (!HOST_BUILT || !CAPTURE_BUILT) report("ecc", 0, "not built");

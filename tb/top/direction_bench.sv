@@ -39,6 +39,20 @@ module direction_bench
   input  logic [5:0]   frame_status,
   input  logic [5:0]   frame_block,
 
+  input  logic         spoiled_valid,
+  input  logic [7:0]   spoiled_number,
+  input  logic         spoiled_fail,
+  input  logic [5:0]   spoiled_count,
+
+  input  logic         oversize_valid,
+  input  logic [7:0]   oversize_codeword,
+  input  logic [5:0]   oversize_block,
+  input  logic         oversize_spoiled,
+  input  logic [63:0]  oversize_stamp,
+
+  input  logic         snapshot_taken,
+  input  logic         indicator_sample,
+
   input  logic         oam_valid,
   input  logic [7:0]   oam_indicator,
   input  logic         oam_fragment_valid,
@@ -289,9 +303,19 @@ module direction_bench
     longint     stamp;
   } log_lock_t;
 
+  typedef struct packed {
+    int          tx;
+    int          block;
+    bit          spoiled;
+    longint      stamp;
+  } log_oversize_t;
+
   log_codeword_t expect_log_codeword [$];
   log_frames_t   expect_log_frames [$];
   log_lock_t     expect_log_lock [$];
+  log_oversize_t expect_oversize [$];
+  int            expect_sample_tx [$];
+  int            expect_sample_value [$];
   longint        expect_clock_loss [$];
   real           expect_clock_return [$];
   int            expect_counter [$];
@@ -330,6 +354,18 @@ module direction_bench
       record.blocks = bits[34:0];
       record.stamp = stamp;
       expect_log_frames.push_back(record);
+      return ok;
+    end
+    if (words[1] == "oversize" && count == 6) begin
+      log_oversize_t record;
+      int block, spoiled;
+      ok = decimal(words[2], tx) && decimal(words[3], block) && decimal(words[4], spoiled) && is_number(words[5]);
+      void'($sscanf(words[5], "%d", stamp));
+      record.tx = tx;
+      record.block = block;
+      record.spoiled = spoiled != 0;
+      record.stamp = stamp;
+      expect_oversize.push_back(record);
       return ok;
     end
     if (words[1] == "lock" && count == 6) begin
@@ -460,6 +496,11 @@ module direction_bench
         expect_message.push_back(record);
       end else if (words[0] == "G" && count >= 4) begin
         ok = read_log_record(words, count);
+      end else if (words[0] == "I" && count == 3) begin
+        int tx;
+        ok = decimal(words[1], tx) && decimal(words[2], value);
+        expect_sample_tx.push_back(tx);
+        expect_sample_value.push_back(value);
       end else if (words[0] == "N" && count == 3) begin
         int counter, tx;
         ok = decimal(words[1], counter) && decimal(words[2], tx);
@@ -495,6 +536,7 @@ module direction_bench
       complain("expected file has not one O record per C record");
       setup_error = 1;
     end
+    place_samples();
   endtask
 
   function automatic int tx_of_decision(longint decision);
@@ -781,7 +823,11 @@ module direction_bench
         state = entry_state.pop_front();
         void'(entry_beats.pop_front());
       end
+      checked_tx = -1000;
+      checked_index = -1;
+      checked_strict = 0;
       check_codeword(record, have_block, block, losses, state);
+      outputs.push_back('{checked_tx, checked_index, checked_strict});
       processed_count++;
     end
   end
@@ -945,6 +991,9 @@ module direction_bench
     end
     matched++;
     last_tx = tx;
+    checked_tx = tx;
+    checked_index = index;
+    checked_strict = index >= 0 && strict && !frame_window;
 
     // OAM block and lock state, where the model's own sequence applies
     if (index >= 0 && have_block) begin
@@ -1228,6 +1277,7 @@ module direction_bench
   localparam real RETURN_LIMIT_NS = 2000.0;
   localparam int  FULL_STAMP_SPACING = 1 << 11;
   localparam real CLOCK_LOSS_EARLY_NS = 35.0;
+  localparam real FRAME_END_NS = 10_000.0;
 
   logic [63:0] log_first;
   logic [63:0] log_extra [4];
@@ -1338,8 +1388,10 @@ module direction_bench
         break;
       end
     end
+    // a frame still open when the line ends is decided on the idle level after it, which the model
+    // does not see
     if (found < 0) begin
-      if (!timed || loose_time(stamp_ns)) log_loose++;
+      if (!timed || loose_time(stamp_ns) || stamp_ns > ui_time(line_uis) - FRAME_END_NS) log_loose++;
       else log_error($sformatf("bad-frame entry %016h matches no expected entry", word));
       return;
     end
@@ -1500,9 +1552,314 @@ module direction_bench
     end
   endtask
 
+  //--------------------------------------------------------------------------------------------
+  // Spoiled counts and oversize notices of the block decoder. Both name their codeword by an
+  // 8-bit count of decoder outputs since the core reset, which we turn back into the codeword
+  // checked at that place. Only codewords matched in the model's own sequence, away from an
+  // outage and with the frames in step, are compared.
+
+  typedef struct {
+    int tx;
+    int index;
+    bit strict;
+  } output_t;
+
+  typedef struct {
+    int         ordinal;
+    bit         fail;
+    logic [5:0] count;
+  } spoiled_t;
+
+  typedef struct {
+    int          ordinal;
+    int          block;
+    bit          spoiled;
+    real         stamp_ns;
+    bit          timed;
+  } oversize_t;
+
+  output_t   outputs [$];
+  int        outputs_begun;
+  int        checked_tx;
+  int        checked_index;
+  bit        checked_strict;
+  spoiled_t  spoiled_queue [$];
+  oversize_t oversize_queue [$];
+  int        expect_spoiled [int];
+
+  int spoiled_next;
+  int spoiled_checked;
+  int spoiled_failed_checked;
+  int spoiled_skipped;
+  int spoiled_errors;
+  int oversize_cursor;
+  int oversize_checked;
+  int oversize_loose;
+  int oversize_lost;
+  int oversize_errors;
+
+  function automatic int ordinal_of(logic [7:0] number);
+    int newest = outputs_begun - 1;
+    logic [7:0] back = 8'(newest) - number;
+    return newest - int'(back);
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      outputs.delete();
+      spoiled_queue.delete();
+      oversize_queue.delete();
+      outputs_begun = 0;
+      spoiled_next = 0;
+    end else begin
+      if (rs_out_valid && rs_out_first) outputs_begun++;
+      if (spoiled_valid) spoiled_queue.push_back('{ordinal_of(spoiled_number), spoiled_fail, spoiled_count});
+      if (oversize_valid) begin
+        oversize_t notice;
+        notice.ordinal = ordinal_of(oversize_codeword);
+        notice.block = int'(oversize_block);
+        notice.spoiled = oversize_spoiled;
+        notice.timed = stamp_time(oversize_stamp, notice.stamp_ns);
+        oversize_queue.push_back(notice);
+      end
+      drain_decoder_reports(0);
+    end
+  end
+
+  task automatic drain_decoder_reports(bit all);
+    while (spoiled_queue.size() > 0 && (all || spoiled_queue[0].ordinal < outputs.size()))
+      check_spoiled(spoiled_queue.pop_front());
+    while (oversize_queue.size() > 0 && (all || oversize_queue[0].ordinal < outputs.size()))
+      check_oversize(oversize_queue.pop_front());
+  endtask
+
+  task automatic check_spoiled(spoiled_t report);
+    output_t checked;
+    int want;
+    if (report.ordinal < 0 || report.ordinal >= outputs.size()) begin
+      spoiled_skipped++;
+      return;
+    end
+
+    // one count per codeword, in order
+    for (int k = spoiled_next; k < report.ordinal; k++) begin
+      if (outputs[k].strict) begin
+        spoiled_errors++;
+        complain($sformatf("no spoiled count for the codeword of tx %0d", outputs[k].tx));
+      end
+    end
+    if (report.ordinal < spoiled_next) begin
+      spoiled_errors++;
+      complain($sformatf("a second spoiled count for the codeword of tx %0d", outputs[report.ordinal].tx));
+    end
+    spoiled_next = report.ordinal + 1;
+
+    checked = outputs[report.ordinal];
+    if (!checked.strict) begin
+      spoiled_skipped++;
+      return;
+    end
+    want = 0;
+    if (expect_codeword[checked.index].fail) begin
+      if (!expect_spoiled.exists(checked.tx)) begin
+        spoiled_errors++;
+        complain($sformatf("failed codeword tx %0d has no G codeword record", checked.tx));
+        return;
+      end
+      want = expect_spoiled[checked.tx];
+      spoiled_failed_checked++;
+    end
+    spoiled_checked++;
+    if (report.fail != expect_codeword[checked.index].fail || int'(report.count) != want) begin
+      spoiled_errors++;
+      complain($sformatf("tx %0d: fail %0d and %0d frames spoiled, the model gives %0d and %0d", checked.tx,
+                         report.fail, report.count, expect_codeword[checked.index].fail, want));
+    end
+  endtask
+
+  task automatic check_oversize(oversize_t notice);
+    output_t checked;
+    int found = -1;
+    if (notice.ordinal < 0 || notice.ordinal >= outputs.size()) begin
+      oversize_loose++;
+      return;
+    end
+    checked = outputs[notice.ordinal];
+    if (checked.index >= 0) begin
+      for (int i = oversize_cursor; i < expect_oversize.size(); i++) begin
+        if (expect_oversize[i].tx > checked.tx + 8) break;
+        if (expect_oversize[i].tx == checked.tx && expect_oversize[i].block == notice.block) begin
+          found = i;
+          break;
+        end
+      end
+    end
+    if (found < 0) begin
+      if (!checked.strict || past_line() || (notice.timed && loose_time(notice.stamp_ns))) oversize_loose++;
+      else begin
+        oversize_errors++;
+        complain($sformatf("oversize notice for a frame at tx %0d block %0d that the model does not have", checked.tx,
+                           notice.block));
+      end
+      return;
+    end
+
+    for (int i = oversize_cursor; i < found; i++) begin
+      if (in_window(expect_oversize[i].tx) || near_end(expect_oversize[i].tx)) oversize_lost++;
+      else begin
+        oversize_errors++;
+        complain($sformatf("no oversize notice for the frame at tx %0d block %0d", expect_oversize[i].tx,
+                           expect_oversize[i].block));
+      end
+    end
+    oversize_cursor = found + 1;
+    oversize_checked++;
+    if (notice.spoiled != expect_oversize[found].spoiled) begin
+      oversize_errors++;
+      complain($sformatf("oversize notice at tx %0d block %0d has spoiled %0d, the model gives %0d", checked.tx,
+                         notice.block, notice.spoiled, expect_oversize[found].spoiled));
+    end
+    if (!notice.timed) begin
+      oversize_errors++;
+      complain($sformatf("oversize notice at tx %0d has a stamp that is not a recent core cycle", checked.tx));
+    end else begin
+      real offset = notice.stamp_ns - ui_time(expect_oversize[found].stamp / DECISIONS_PER_UI);
+      if (!within_spread(offset)) begin
+        oversize_errors++;
+        complain($sformatf("oversize notice at tx %0d stamped %0.1f ns from its start block, codeword stamps %0.1f to %0.1f ns",
+                           checked.tx, offset, direction_min, direction_max));
+      end
+    end
+  endtask
+
+  task automatic close_decoder_reports();
+    drain_decoder_reports(1);
+    for (int i = oversize_cursor; i < expect_oversize.size(); i++) begin
+      if (in_window(expect_oversize[i].tx) || near_end(expect_oversize[i].tx)) oversize_lost++;
+      else begin
+        oversize_errors++;
+        complain($sformatf("no oversize notice for the frame at tx %0d block %0d", expect_oversize[i].tx,
+                           expect_oversize[i].block));
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Indicator statistics. The model's I records are the samples in order, and each must belong
+  // to a C record that did not fail. We count the slice's sample pulses, so that a snapshot marks
+  // exactly where its interval starts in that sequence (a sample in the snapshot's own cycle opens
+  // the new interval). A read is answered somewhere between the request and its answer, so the
+  // capture checker accepts any interval end between the counts at those two times.
+
+  int sample_of_codeword [$];
+  int samples_taken;
+  int indicator_from;
+
+  task automatic place_samples();
+    int next = 0;
+    foreach (expect_codeword[i]) begin
+      if (!expect_codeword[i].fail && next < expect_sample_tx.size() && expect_sample_tx[next] == expect_codeword[i].tx
+          && i < expect_oam.size() && expect_sample_value[next] == int'(expect_oam[i].indicator)) begin
+        sample_of_codeword.push_back(next);
+        next++;
+      end else begin
+        if (!expect_codeword[i].fail) begin
+          complain($sformatf("no indicator sample for codeword tx %0d", expect_codeword[i].tx));
+          setup_error = 1;
+        end
+        sample_of_codeword.push_back(-1);
+      end
+    end
+    if (next != expect_sample_tx.size()) begin
+      complain($sformatf("%0d indicator samples, %0d of them placed", expect_sample_tx.size(), next));
+      setup_error = 1;
+    end
+    foreach (expect_log_codeword[i]) if (expect_log_codeword[i].fail) expect_spoiled[expect_log_codeword[i].tx] = int'(expect_log_codeword[i].spoiled);
+  endtask
+
+  always @(posedge clk) begin
+    if (rst) begin
+      samples_taken <= 0;
+      indicator_from <= 0;
+    end else begin
+      if (snapshot_taken) indicator_from <= samples_taken;
+      if (indicator_sample) samples_taken <= samples_taken + 1;
+    end
+  end
+
+  // The register after samples [first, last) of the model since the last snapshot
+  function automatic logic [24:0] indicator_value(int first, int last);
+    logic [7:0] low = 8'hff;
+    logic [7:0] high = 8'h00;
+    logic [7:0] newest = last > 0 ? 8'(expect_sample_value[last - 1]) : 8'h00;
+    for (int k = first; k < last; k++) begin
+      if (8'(expect_sample_value[k]) < low) low = 8'(expect_sample_value[k]);
+      if (8'(expect_sample_value[k]) > high) high = 8'(expect_sample_value[k]);
+    end
+    return {last > first, high, low, newest};
+  endfunction
+
+  // Without an outage or a core reset the slice's samples are the model's, one for one
+  function automatic bit indicator_comparable();
+    return window_count == 0;
+  endfunction
+
+  function automatic int samples_so_far();
+    return samples_taken;
+  endfunction
+
+  // A read answered while the slice's samples went from read_first to read_last
+  function automatic bit indicator_matches(logic [31:0] value, int read_first, int read_last, output string detail);
+    logic [24:0] want = '0;
+    if (read_last > expect_sample_value.size()) begin
+      detail = $sformatf("%0d samples taken, the model has %0d", read_last, expect_sample_value.size());
+      return 0;
+    end
+    for (int last = read_first; last <= read_last; last++) begin
+      want = indicator_value(indicator_from, last);
+      if (value[7:0] == want[7:0] && value[24] == want[24] && (!want[24] || value[23:8] == want[23:8])) begin
+        detail = $sformatf("samples %0d to %0d", indicator_from, last);
+        return 1;
+      end
+    end
+    detail = $sformatf("read %07h, the model gives %07h after samples %0d to %0d", value[24:0], want, indicator_from,
+                       read_last);
+    return 0;
+  endfunction
+
+  // Expected loss markers for the capture checker, as line times
+  function automatic int marker_count(bit clock);
+    return clock ? expect_clock_loss.size() : expect_log_lock.size();
+  endfunction
+
+  function automatic real marker_time(bit clock, int i);
+    return ui_time((clock ? expect_clock_loss[i] : expect_log_lock[i].stamp) / DECISIONS_PER_UI);
+  endfunction
+
+  function automatic bit marker_located(bit clock, int i);
+    return clock || expect_log_lock[i].source == 2'd1;
+  endfunction
+
+  function automatic bit marker_offset_plausible(bit clock, real offset);
+    if (stamp_checked == 0) return 1;
+    if (clock) return offset >= direction_min - CLOCK_LOSS_EARLY_NS && offset <= direction_max + 5.0;
+    return offset >= direction_min - 5.0 && offset <= direction_max + 5.0;
+  endfunction
+
+  function automatic bit marker_loose(real stamp_ns);
+    return loose_time(stamp_ns);
+  endfunction
+
   // Functions for the capture checker
   function automatic real line_time(longint decision);
     return ui_time(decision / DECISIONS_PER_UI);
+  endfunction
+
+  // A stamp that keeps the direction's located stamps within their 25 ns, however few there are yet
+  function automatic bit within_spread(real offset);
+    real low = offset < direction_min ? offset : direction_min;
+    real high = offset > direction_max ? offset : direction_max;
+    return stamp_checked == 0 || high - low <= DIRECTION_SPREAD_NS;
   endfunction
 
   function automatic bit offset_plausible(real offset);
@@ -1599,6 +1956,15 @@ module direction_bench
     end else if (want_log) begin
       report("log records", 0, "not built");
     end
+    close_decoder_reports();
+    if (expect_spoiled.size() > 0 || spoiled_errors > 0)
+      report("spoiled counts", spoiled_errors == 0 && spoiled_failed_checked > 0,
+             $sformatf("%0d codewords compared, %0d of them failed, %0d outside the model's sequence, %0d errors", spoiled_checked,
+                       spoiled_failed_checked, spoiled_skipped, spoiled_errors));
+    if (expect_oversize.size() > 0 || oversize_checked + oversize_errors > 0)
+      report("oversize notices", oversize_errors == 0 && oversize_checked > 0,
+             $sformatf("%0d of %0d compared, %0d lost in outages, %0d loose, %0d errors", oversize_checked,
+                       expect_oversize.size(), oversize_lost, oversize_loose, oversize_errors));
     report("decision fifo", fifo_transfer_errors == 0 && fifo_restart_errors == 0 && fifo_restarts_checked > 0,
            $sformatf("%0d restarts checked, %0d transfers in reset, %0d without restart flag",
                      fifo_restarts_checked, fifo_transfer_errors, fifo_restart_errors));

@@ -77,11 +77,13 @@ module host_client
     return ~sum[15:0];
   endfunction
 
-  // Ethernet II, IPv4 without options and UDP around a request, without the FCS
-  function automatic bytes_t udp_frame(bytes_t payload);
+  // Ethernet II, IPv4 without options and UDP around a request, without the FCS. The frame is
+  // padded to `minimum` bytes, 60 for the shortest legal frame.
+  function automatic bytes_t udp_frame_to(bytes_t payload, logic [47:0] mac, logic [31:0] ip, logic [15:0] port,
+                                          int minimum);
     bytes_t frame;
     logic [15:0] checksum;
-    for (int i = 5; i >= 0; i--) frame.push_back(MONITOR_MAC[8 * i +: 8]);
+    for (int i = 5; i >= 0; i--) frame.push_back(mac[8 * i +: 8]);
     for (int i = 5; i >= 0; i--) frame.push_back(PC_MAC[8 * i +: 8]);
     put16(frame, 16'h0800);
     frame.push_back(8'h45);
@@ -93,25 +95,36 @@ module host_client
     frame.push_back(8'd17);
     put16(frame, 16'h0000);
     put32(frame, PC_IP);
-    put32(frame, MONITOR_IP);
+    put32(frame, ip);
     checksum = header_checksum(frame, 14);
     frame[24] = checksum[15:8];
     frame[25] = checksum[7:0];
     put16(frame, PC_PORT);
-    put16(frame, MONITOR_PORT);
+    put16(frame, port);
     put16(frame, 16'(8 + payload.size()));
     put16(frame, 16'h0000);
     foreach (payload[i]) frame.push_back(payload[i]);
-    while (frame.size() < 60) frame.push_back(8'h00);
+    while (frame.size() < minimum) frame.push_back(8'h00);
     return frame;
+  endfunction
+
+  function automatic bytes_t udp_frame(bytes_t payload);
+    return udp_frame_to(payload, MONITOR_MAC, MONITOR_IP, MONITOR_PORT, 60);
   endfunction
 
   function automatic bytes_t request(logic [7:0] opcode, logic [31:0] sequence_number, logic [31:0] address,
                                      logic [15:0] count, logic [15:0] number, logic [31:0] data [$]);
+    return request_of(session, opcode, sequence_number, address, count, number, data);
+  endfunction
+
+  // A request of any session, for sequences that play several PC programs
+  function automatic bytes_t request_of(logic [15:0] session_number, logic [7:0] opcode, logic [31:0] sequence_number,
+                                        logic [31:0] address, logic [15:0] count, logic [15:0] number,
+                                        logic [31:0] data [$]);
     bytes_t payload;
     payload.push_back(8'd1);
     payload.push_back(opcode);
-    put16(payload, session);
+    put16(payload, session_number);
     put32(payload, sequence_number);
     put32(payload, address);
     put16(payload, count);
@@ -119,6 +132,16 @@ module host_client
     foreach (data[i]) put32(payload, data[i]);
     return payload;
   endfunction
+
+  // Any frame into the monitor's receive pins, with its FCS spoiled by fcs_flip
+  task automatic send_raw(bytes_t frame, input bit add_fcs = 1'b1, input logic [31:0] fcs_flip = '0);
+    packet_t packet = new[frame.size()];
+    foreach (frame[i]) packet[i] = frame[i];
+    requests++;
+`ifdef TB_HOST
+    tb_top.u_phy.send_frame(packet, add_fcs, fcs_flip);
+`endif
+  endtask
 
   // Frames from the monitor: UDP to our port, sorted into responses and stream packets
   always @(tb_top.u_phy.frame_done) begin
@@ -497,6 +520,44 @@ module host_client
       return;
     end
     for (int i = 0; i < count; i++) words.push_back({get32(response, 24 + 8 * i), get32(response, 28 + 8 * i)});
+  endtask
+
+  // The client kept to one caller, so that it knows when its requests go out, and reads made
+  // inside that turn. A ring read here takes any 32-bit address, to see ADDRESS past the ring.
+  task automatic hold_client(output int status);
+    take_turn();
+    status = STATUS_OK;
+    if (!opened) open_session(status);
+  endtask
+
+  task automatic release_client();
+    end_turn();
+  endtask
+
+  task automatic read_held(input logic [31:0] address, output int status, output logic [31:0] value);
+    bytes_t response;
+    logic [31:0] none [$];
+    exchange(READ, address, 16'd1, 16'd0, none, status, response);
+    value = status == STATUS_OK && response.size() == 28 ? get32(response, 24) : 32'hDEAD_BEEF;
+  endtask
+
+  task automatic capture_read_anywhere(input logic [15:0] capture, input logic [31:0] address, input int count,
+                                       output int status, output logic [63:0] words [$], output logic [1:0] statuses [$]);
+    bytes_t response;
+    logic [31:0] none [$];
+    words = {};
+    statuses = {};
+    request_in_session(CAPTURE_READ, address, 16'(count), capture, none, status, response);
+    if (status != STATUS_OK) return;
+    if (response.size() != 24 + 8 * count + (count + 3) / 4) begin
+      malformed++;
+      status = NO_RESPONSE;
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      words.push_back({get32(response, 24 + 8 * i), get32(response, 28 + 8 * i)});
+      statuses.push_back(response[24 + 8 * count + i / 4][2 * (i % 4) +: 2]);
+    end
   endtask
 
 endmodule

@@ -201,6 +201,17 @@ module tb_top;
       .frame_length(dut.gen_direction[d].u_slice.frame_length),
       .frame_status(dut.gen_direction[d].u_slice.frame_status),
       .frame_block(dut.gen_direction[d].u_slice.frame_block),
+      .spoiled_valid(dut.gen_direction[d].u_slice.spoiled_valid),
+      .spoiled_number(dut.gen_direction[d].u_slice.spoiled_number),
+      .spoiled_fail(dut.gen_direction[d].u_slice.spoiled_fail),
+      .spoiled_count(dut.gen_direction[d].u_slice.spoiled_count),
+      .oversize_valid(dut.gen_direction[d].u_slice.oversize_valid),
+      .oversize_codeword(dut.gen_direction[d].u_slice.oversize_codeword),
+      .oversize_block(dut.gen_direction[d].u_slice.oversize_block),
+      .oversize_spoiled(dut.gen_direction[d].u_slice.oversize_spoiled),
+      .oversize_stamp(dut.gen_direction[d].u_slice.oversize_stamp),
+      .snapshot_taken(dut.gen_direction[d].u_slice.u_counters.snapshot_taken),
+      .indicator_sample(dut.gen_direction[d].u_slice.indicator_sample),
       .oam_valid(dut.gen_direction[d].u_slice.oam_valid),
       .oam_indicator(dut.gen_direction[d].u_slice.oam_indicator),
       .oam_fragment_valid(dut.gen_direction[d].u_slice.oam_fragment_valid),
@@ -307,6 +318,13 @@ module tb_top;
   capture_checker #(.HOST_BUILT(HOST_BUILT), .CAPTURE_BUILT(CAPTURE_BUILT)) u_capture_check (
     .clk(dut.core_clk), .timebase(dut.timebase), .finish(finish),
     .checks_passed(capture_passed), .checks_failed(capture_failed)
+  );
+
+  int sequence_passed;
+  int sequence_failed;
+
+  host_sequences #(.HOST_BUILT(HOST_BUILT)) u_host_sequences (
+    .finish(finish), .checks_passed(sequence_passed), .checks_failed(sequence_failed)
   );
 
   // Direction functions for the capture checker, which names directions by number
@@ -492,8 +510,13 @@ module tb_top;
         if (words[1] == "clock_spread") want_clock_spread = 1;
         if (words[1] == "no_log_drops") want_no_drops = 1;
       end else if ((base == "capture_link" || base == "post_trigger_words" || base == "arm" || base == "trigger"
-                    || base == "counters" || base == "readout") && count == 2) begin
+                    || base == "counters" || base == "readout" || base == "post_read" || base == "indicator")
+                   && count == 2) begin
         ok = is_number(words[1]);
+      end else if ((base == "host_sequence" || base == "host") && count == 2) begin
+        ok = base == "host_sequence" || is_number(words[1]);
+      end else if (base == "final_record" && count == 2) begin
+        ok = words[1] == "frame" || words[1] == "full_stamp" || words[1] == "lock_loss" || words[1] == "clock_loss";
       end else if (base == "ecc_error" && (count == 4 || count == 5)) begin
         ok = (words[1] == "word" || words[1] == "descriptor" || words[1] == "page_first") && is_number(words[2])
              && is_number(words[3]) && (count == 4 || is_number(words[4]));
@@ -550,7 +573,7 @@ module tb_top;
   endfunction
 
   always @(u_phy.frame_done) begin
-    if (!to_host_client()) begin
+    if (!to_host_client() && !u_host_sequences.local_reply_now()) begin
       stray_frames++;
       if (stray_frames < 5) $display("tb_top: a frame of %0d bytes not for the lab PC at %0.1f us", u_phy.frame_length,
                                      $realtime / 1000.0);
@@ -679,6 +702,7 @@ module tb_top;
     ready = &rx_running;
     if (HOST_BUILT) u_host.log_follow = 1;
     if (!case_error) #(end_ns);
+    wait (u_host_sequences.done);
     if (HOST_BUILT && !case_error) check_counter_registers();
 
     finish = 1;
@@ -775,8 +799,8 @@ module tb_top;
       report("rgmii frames", 0, "not built");
       report("counter registers", 0, "not built");
     end else begin
-      report("rgmii frames", u_phy.fcs_errors == 0 && u_phy.framing_errors == 0 && u_phy.unknown_samples == 0
-                             && u_host.malformed == 0 && stray_frames == 0,
+      report("rgmii frames", u_phy.frames > 0 && u_phy.fcs_errors == 0 && u_phy.framing_errors == 0
+                             && u_phy.unknown_samples == 0 && u_host.malformed == 0 && stray_frames == 0,
              $sformatf("%0d frames, %0d FCS, %0d framing, %0d malformed, %0d stray, %0d stream packets, %0d time-outs",
                        u_phy.frames, u_phy.fcs_errors, u_phy.framing_errors, u_host.malformed, stray_frames,
                        u_host.stream_packets, u_host.timeouts));
@@ -807,6 +831,8 @@ module tb_top;
     #1.0;
     passed += capture_passed;
     failed += capture_failed;
+    passed += sequence_passed;
+    failed += sequence_failed;
     $display("tb_top %s: %0d passed, %0d failed", case_name, passed, failed);
     if (failed > 0) $fatal(1, "tb_top %s failed", case_name);
     $finish;

@@ -32,9 +32,11 @@ The test command is
 
 which CI runs through `.ci/run` after installing its packages. It needs the tools of the machine
 image (yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, the Trellis
-database) and Python 3.11 with numpy, pytest and docutils. It takes about 36 minutes: whole-design
-synthesis, the top-level testbench build and the planted faults, each of which builds the
-testbench again in a copy of the tree.
+database), Python 3.11 with numpy, pytest and docutils, and ccache. It takes about 25 minutes
+while full-size runs share the machine. Nearly all of that is whole-design synthesis, and the
+top-level testbench and every planted fault that does not need the netlist run beside it. Verilator
+builds compile through ccache, with the cache in `build/ccache`, so the copy of a planted fault
+recompiles only the generated C++ that its change alters.
 
 | Target | What it runs |
 | --- | --- |
@@ -48,7 +50,7 @@ testbench again in a copy of the tree.
 | `tb` | the top-level testbench on the 17 CI cases in `tests/cases/` |
 | `client-traffic` | the PC client decodes the port traffic that a CI case recorded and rebuilds its captured frames |
 | `device-check` | whole-design synthesis, every unit present, constraint check, packing for the device |
-| `faults` | the planted faults of `tests/faults/faults.toml`, each in a copy of the tree, each caught |
+| `faults` | the planted faults of `tests/faults/faults.toml`, each in a copy of the tree under `build/faults`, each caught (`faults-netlist` runs the rows of `constraint-check` after synthesis, `faults-logic` the others) |
 | `model` | the Murphi models with rumur (outside CI, about two minutes) |
 | `seeds` | full-size place and route on seeds 1 to 4 side by side, with the hold check and a floorplan picture per seed, then ecppack (outside CI) |
 | `coverage` | line coverage of the RTL from the top-level testbench, 90% required (outside CI) |
@@ -62,39 +64,40 @@ changes, so a `build/` kept from an earlier checkout is reused safely.
 ## Status
 
 Figures come from the run records named with them. The test figures come from `make -j4 test` on a
-clean clone of commit 0d57908 with an empty HOME, which took 36 minutes: every stage passed except the
-planted fault `rtl-slice-glue`, which `make fault-tb` missed and which is now marked equivalent (known
-issue 21). Only documents, run records, that table row and the fault and summary tools changed after
-that commit. The full-size figures come from
-`runs/2026-12-21-full-4` (netlist of commit a3db3bd); after that netlist, RTL changes followed that
-the full-size run did not see (listed in its record).
+clean clone of commit CIREF with an empty HOME (CITIME). The release runs (`tb-full`, coverage, the
+netlist smoke test, four-state) ran on commit d8c1721; the RTL changed after them only by the timing
+fixes of commit 75d4537, which the CI set covers. The full-size figures come from
+`runs/2026-12-22-full-5` (netlist of commit 75d4537, the RTL of this tree).
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
 | Four directions decoded at full width through the real top level | met in simulation | `make tb` |
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
-| Every log record and every captured frame matches the model | met on every case run | `make tb`, 17 of 17 CI cases; `make tb-full` not rerun (known issue 21) |
+| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 28 of 28 (`runs/2026-12-22-tb-full`) |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
-| Out-of-context timing a third above the clock | met for every unit but the SRAM controller's page table (198.3 to 202.1 MHz against 200) | `runs/ooc/` |
-| Every clock met at full size on the committed seed and one other | **not met**: core and host fail on every seed | `runs/2026-12-21-full-4`: core 74.4 to 91.7 MHz, host 78.2 to 123.3 MHz over four seeds |
-| Hold timing, every clock | met on the four routed seeds, worst 0.349 ns | `tools/hold_check.py`, `runs/hold/record.md`, `runs/2026-12-21-full-4` |
+| Out-of-context timing a third above the clock | met for every unit but `host_protocol` on one of four seeds (164.7 MHz against 167) | `runs/ooc/` |
+| Every clock met at full size on the committed seed and one other | **not met** after three attempts: core met on seed 1 (95.57 MHz), host and sram missed | `runs/2026-12-22-full-5`: host 101.55 MHz, sram 130.07 MHz on seed 1; seeds 2 to 4 stopped unrouted (known issue 1) |
+| Hold timing, every clock | met on every routed seed, worst 0.349 ns | `tools/hold_check.py`, `runs/hold/record.md`, `runs/2026-12-22-full-5` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on the routed seeds: every clock pair is listed and routes in less than one destination period | `tools/crossing_check.py`, `runs/2026-12-21-full-4/crossings.txt` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on the routed seeds: every clock pair is listed and routes in less than one destination period | `tools/crossing_check.py`, `runs/2026-12-22-full-5/crossings-seed1.txt` |
 | Timing budget per external interface | written, assumed figures marked; not checked against the routed design | `doc/specification.rst`, Interface timing |
 | Relock within 2 ms after a clock loss, other directions undisturbed | met in simulation | `clock_stop`, `reset_rx` |
-| Each domain reset alone in mid-traffic, an access right after it ends | met in simulation, resets through `RESET_REQUEST` over RGMII | `reset_*`, `reset_mid_*_full` |
+| Each domain reset alone in mid-traffic, an access right after it ends | met in simulation, resets through `RESET_REQUEST` over RGMII; a request lands in each of host cycles 0 to 5 after core, sram, osc and host resets | `reset_*`, `reset_mid_*_full`, `host_first_cycle` |
 | One event on four directions stamped within 100 ns | met in simulation | `stamp_spread`, `dead_line`, `background_error`, `clock_loss_stamp` |
 | No record dropped at the full log rate on four directions with readout running | met in simulation | `log_full_rate`, `crc_only_full_rate_full`, `unit-log` |
 | Capture of both directions of a link at line rate into SRAM | met in simulation for back-to-back 64- and 65-byte frames; SRAM at 79.0% with 2.02 Gb/s of readout | `capture_back_to_back`, `unit-sram`, `unit-capture` |
+| Capture-ring counterexamples of the Murphi model, each a test | met | `capture_*` cases |
 | ECC: single errors corrected, double errors detected, on both SRAMs | met | `ecc_single`, `ecc_double_full`, `unit-sram` (all 72 bit positions) |
-| Host protocol rules from the Murphi model, each counterexample a test | met at unit level only | `unit-host-protocol` |
+| Host protocol rules from the Murphi model, each counterexample a test | met at the top level through the PHY model | `host_protocol`, `unit-host-protocol` |
+| Every register read and written at the top level | met | `register_map` |
+| Capture readout at its share of the port (462 Mb/s) with the log running | met at 582.6 Mb/s with the log at 401.5 Mb/s and a log release every 400 us; not at the log's full rate (known issue 20) | `readout_share_full` |
 | PC client decodes the recorded port traffic | met | `make client-traffic` |
-| Bitstream packs | not reached: nextpnr stops on the missed clocks | `runs/2026-12-21-full-4` |
-| Planted faults caught | met for 8 of 8 rows run; the ninth row is marked equivalent | `make faults` |
-| 90% line coverage from the top-level testbench | not measured on this image; 93.4% before the log, capture and host units | `runs/2026-12-21-coverage` |
-| Four-state run with no unknown control output after reset | met on a 400 us power-on run, with the ARP and echo replies sent | `runs/2026-12-21-four-state` |
-| Smoke test on the synthesized netlist | passed before the log, capture and host units; not rerun | `runs/2026-12-21-netlist` |
-| Release-length Verilator runs at the stated rates | partly: the `_full` set at 2 ms per direction; no 24 ms capture | known issue 22 |
+| Bitstream packs | not reached: nextpnr stops on the missed clocks | `runs/2026-12-22-full-5` |
+| Planted faults caught | met for 9 of 9 rows run; the tenth row is marked equivalent | `make faults` |
+| 90% line coverage from the top-level testbench | met, 91.6% | `runs/2026-12-22-coverage` |
+| Four-state run with no unknown control output after reset | met, 21 of 21 on a 400 us power-on run | `runs/2026-12-22-four-state` |
+| Smoke test on the synthesized netlist | met: the 17 CI cases of commit d8c1721 pass on its netlist | `runs/2026-12-22-netlist` |
+| Release-length Verilator runs at the stated rates | partly: the `_full` set, up to 3 ms of line; no 24 ms capture | known issue 22 |
 
 ## Known issues
 
@@ -102,22 +105,27 @@ Every missed target, failing or skipped check, part not built and weakness found
 
 Timing and implementation
 
-1. The core clock (93.75 MHz) and the host clock (125 MHz) miss at full size on every seed, with 85%
-   of the logic cells used. Two attempts missed (`runs/2026-12-21-full-3`, `-full-4`); the best seeds reached
-   core 91.65 MHz (seed 1) and host 123.26 MHz (seed 3), and seed 2 also missed the sram clock
-   (144.47 MHz). The worst paths are 80 to 90% routing, because the placer keeps no slice beside its
-   receive bank and spreads the host port. The next attempt is the floorplan of the specification as
-   nextpnr regions, with a register stage between each decision FIFO and its slice; a floorplan run
-   was started in this session and did not finish.
+1. Full-size timing is not met after three attempts (`runs/2026-12-21-full-3`, `-full-4`,
+   `runs/2026-12-22-full-5`). The third met the core clock on seed 1 (95.57 MHz against 93.75) with
+   the decision FIFO pair stages and the direction halves as regions, but missed the host clock
+   (101.55 MHz against 125) and the sram clock (130.07 MHz against 150); the best host figure so far
+   is 123.26 MHz (full-4, seed 3). Seeds 2 to 4 of full-5 spent 80 minutes to more than two hours in
+   the static placer's legalisation and were stopped unrouted. The cause is density: with 85% of the
+   logic cells used, the strict legalisation after global placement nearly doubles the wire length in
+   every run, leaving cells tens of tiles from their unit, and the worst paths are 80 to 90% routing.
+   The next steps are fewer logic cells (known issue 4), a copy of the sram reset per unit, and a
+   register stage between `ip_receive` and the frame FIFO handshake. A region per unit stalled the
+   legaliser, and the heap placer did not finish its first iteration in 37 minutes.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
    `tools/hold_check.py` now fails a seed with an unrouted clock.
-3. The SRAM controller's page-table block RAM has no output register (yosys infers none), so out of
-   context the sram clock reaches 198.3 to 202.1 MHz against the 200 MHz aim. An instantiated
-   DP16KD with `REGMODE_B("OUTREG")` would close it.
-4. The image is over the requirement's LUT estimate: 59,560 LUT4 and 3,603 carry cells in 70,722
-   logic cells against 48,300 LUTs. The log and capture group, `core_registers` (1,924 flip-flops and
+3. The page table instantiates DP16KD with its output register, because yosys infers none, and
+   declares the DP16KD black box for synthesis in its own file. A second unit that declares one would
+   collide with it. A page table built with `NOREG` passes every test, because the register bus holds
+   the page for three cycles, so no test sees the output register.
+4. The image is over the requirement's LUT estimate: 60,080 LUT4 and 3,603 carry cells in 71,456
+   logic cells (85% of the device) against 48,300 LUTs (`runs/2026-12-22-full-5`). The log and capture group, `core_registers` (1,924 flip-flops and
    about 1,480 LUTs hold the OAM message bodies) and the host port are above their shares
    (`doc/specification.rst`, Resources). The design is neither padded nor cut to the estimate.
 5. Capture at the pins is not timed. The LVDS, SRAM and RGMII budgets rest on assumed figures,
@@ -152,7 +160,9 @@ Function
     snapshot's values, and `SNAPSHOT` and `CLEAR` are refused with seven operations queued.
 16. No clock return is taken in the first 7 core cycles after a core reset. After a core or host
     reset the restart record waits 16 core cycles, so that the ring reset of the same event has
-    emptied the ring first.
+    emptied the ring first. A request frame whose SFD arrives in the first 4 host cycles after a host
+    reset is dropped, and responses built while the log ring is in reset carry generation 0; both
+    outcomes are written in `doc/interface.rst` as the RTL gives them.
 17. The bad-frame grouping in the log relies on the block decoder's output timing with one cycle of
     margin on each side.
 18. An event whose first 48 ns part also holds a background correction, or follows one, is placed
@@ -165,36 +175,56 @@ Verification
     written together with their units, so a misreading shared by a unit and its own testbench, or
     by the model and the RTL, would pass. The top-level checks were written from the specification
     separately from the RTL.
-20. The host-protocol counterexamples (`host_reset_resend`, `pc_restart`, ...) run in the unit
-    testbench only; the top-level testbench opens, reads, writes, reads the log and capture and
-    resets through the port, but does not replay those sequences. No case reads capture at the
-    port's readout share (462 Mb/s).
-21. The planted fault on `slice_top` that only the top-level testbench could catch was missed
-    and is marked equivalent with its reason in `tests/faults/faults.toml`; a replacement row is not
-    drawn yet, so no planted fault needs the top-level testbench. `make tb-full` was last run before
-    the restart-record fix, with 37 of 45 cases passing and all 8 failures on restart records; it was
-    not rerun after the fix. The `INDICATOR` minimum and maximum and the oversize notices are not
-    compared through the registers, and the capture lock-loss and clock-loss markers are not
-    compared.
+20. Capture readout reaches its share of the port only with a log release every 400 us
+    (582.6 Mb/s). With a release every 50 us it fell to 451.6 Mb/s, below 462, because each release
+    stalls the port for about 22 us, for a reason not yet found. The log ran at 401.5 Mb/s, not its
+    full 464.2 Mb/s, because that traffic makes no lock-loss records, so 462 Mb/s at the full log rate
+    is not shown. In one earlier 150-codeword run of `host_network` the capture stayed in POST after
+    3,000 post-trigger words and did not freeze; it froze in every later run and was not investigated.
+21. The planted fault on `slice_top` that only the top-level testbench could catch was missed and is
+    marked equivalent with its reason (argued, not proved). Its replacement `tb-log-capture` is
+    caught by the top-level testbench. A fault copy that fails for any reason, a build error
+    included, counts as caught; the runner prints the failing target so that this can be seen, and
+    the planted reset-flop check of `tb/unit/regs` counts any failure of its tool.
 22. No Verilator run captures for 24 ms or wraps the ring at 2^21 words at the top level. At about
     100 us of simulated time per minute with four directions, 24 ms takes about four hours. The
     SRAM unit testbench wraps the ring once (2,103,214 writes), and the gapless and paced capture
     rates are covered by `capture_back_to_back` and `unit-sram` only over short runs.
-23. Line coverage and the netlist smoke test were not rerun on this image. `make four-state` needs
-    the Icarus workarounds now in the RTL (flat package arrays, casts on enum conditionals, loops
-    instead of unpacked array copies), and found `sram_address` unknown until the first readout
-    request, now reset.
+23. Coverage, the netlist smoke test, the four-state run and `tb-full` ran on commit d8c1721, before
+    the timing fixes of 75d4537, and not on this RTL; the new CI cases are not in the coverage
+    figure. The least-covered files are `spi_master` (39%), `mdio_master` (46%), `rx_delay_control`
+    (48%) and `osc_registers` (57%) in that run. Keeping the probed nets adds 1,544 flip-flops to the
+    smoke-test netlist, so it is further from the placed one. `make four-state` needs the Icarus
+    workarounds in the RTL (flat package arrays, casts on enum conditionals, loops instead of
+    unpacked array copies), and `tools/coverage.py` has no option for its build folder.
 24. Around a flush that falls inside a codeword whose start made a lock decision, the RTL gives
     extra verify or LOCKED pulses that the model does not; the RTL also counts a missed marker at a
     codeword start that a flush later cuts short. Codewords still match.
-25. The top-level testbench is not clean under `verilator --lint-only -Wall`.
+25. The top-level testbench is not clean under `verilator --lint-only -Wall`. Verilator copies a
+    task into every place that calls it, so `host_sequences` and `capture_checker` route their
+    requests through one process each, and generated files above 8 MB are compiled at `-O0`. The
+    `tb` target and `tests/tools/check_client_traffic.py` always use `build/tb`.
 26. The Murphi models run at their smallest sizes (two requests in flight, a ring of 8 words) and
     leave out sequence wrap, register ordering, the direction FIFOs, ECC errors and sram resets.
+27. The capture checks leave gaps. `capture_post_limit` never reaches the freeze at the largest
+    post-trigger amount (2^21 words, 28.6 ms), and `capture_read_post` compares the words it read in
+    POST at the end of the case, not after a freeze. Spoiled counts and oversize notices are compared
+    only for codewords matched in the model's sequence, away from outages. The indicator statistics
+    skip directions with an outage, loss markers within 20 us of either end of a walk may be missing,
+    the idle-link full-stamp spacing is checked against 2^16 cycles and not 64,512, and the
+    page-table check relies on catching a page in the 2 us before its first descriptor. A bad-frame
+    entry stamped within 10 us of the end of the line is counted, not failed. The refusal of a
+    post-trigger amount one past the limit, the rule that words a capture never wrote read invalid,
+    the stream-before-requests rule of `host_network` and the frame count of `rgmii frames` have not
+    been seen failing.
+28. The host cases do not execute `CLEAR` (it would break the counter comparison at the end), see
+    `PHY_RESET` only in its register, and play only the first power-on. The rx0 first-cycle probe
+    relies on directions 0 and 1 at 0 ppm and no drift.
 
 Specification against the requirements
 
-27. A transmitter that packs frames with no gap gives 5.56 Gb/s of capture per link, above the
+29. A transmitter that packs frames with no gap gives 5.56 Gb/s of capture per link, above the
     requirement's 5.25 Gb/s, though inside the 6.72 Gb/s the SRAMs give. With a standard MAC gap it
     is 4.7 Gb/s.
-28. The requirement's 1 Gb/s of readout fits the SRAM budget but not the gigabit port, whose UDP
+30. The requirement's 1 Gb/s of readout fits the SRAM budget but not the gigabit port, whose UDP
     payload is at most 957 Mb/s; readout gets 462 to 860 Mb/s of it at a 100 us round trip.

@@ -59,6 +59,8 @@ the frames as received, for the capture. Stamps are line decisions (decision 0 i
 | `G lock` | tx, cause (0 marker misses, 1 failure limit), stamp source (0 missed marker, 1 unused pair, 2 codeword start), stamp decision |
 | `G clock loss` | last decision before the clock stopped |
 | `G clock return` | line time in ns at which the clock ran again |
+| `G oversize` | tx and block of the frame's start, spoiled (0 or 1) when it passed 1,522 bytes, stamp decision of its start block |
+| `I` | tx and indicator of a codeword that did not fail, one for every such `C` record, in order |
 | `N` | counter (4, 5, 8 or 9) and the tx of the codeword at which it counts one |
 | `P` (in `d<N>.frames`) | tx, start block, length, status (hex), stamp decision of the start block, received bytes (hex) |
 
@@ -73,9 +75,13 @@ of `case.txt`:
 
 | Key | Meaning |
 | --- | --- |
-| `checks` | any of `log`, `capture`, `ecc`, `counters`, `access_after_reset`, `clock_spread`, `no_log_drops` |
-| `capture_link`, `post_trigger_words` | written before each arm |
+| `checks` | any of `log`, `capture`, `ecc`, `counters`, `access_after_reset`, `clock_spread`, `no_log_drops`, `page_table` |
+| `capture_link`, `post_trigger_words` | written before each arm, one value for all arms or a list with one per arm |
 | `arm_ns`, `trigger_ns`, `counters_ns` | times from the line start of an arm, of a trigger command followed by the capture checks, and of a snapshot with the counter reads |
+| `post_read_ns` | a trigger command, and reads across the readout bound while the capture stays in POST |
+| `indicator_ns` | reads of `INDICATOR` of every direction |
+| `final_records` | kind of the final descriptor of each capture in turn: `frame`, `full_stamp`, `lock_loss` or `clock_loss` |
+| `host_sequences`, `host_ns` | host-port sequences to play (see Host sequences), and times from the line start at which they start, taken one per sequence in order, the others following on |
 | `ecc_errors` | `[target, index, bit, second bit]` put into a stored word after the freeze. The target is `word` (index words back from the freeze address), `descriptor` (index descriptors back) or `page_first` (first descriptor of the page index pages back). Bits 0 to 71 of `{check, data}`, so 0 to 35 hit chip 0 |
 
 The log checker takes every word written into the log ring (`u_event_log.ring_write` and
@@ -107,6 +113,41 @@ host reset loses what is in flight. The reset request itself must be answered `O
 for the host. After a core or host reset, word 0 of the new log generation must be a restart
 record naming that domain.
 
+Arms, triggers and reads in POST run in the order of their times, and every trigger of the case must
+end in a frozen, checked capture whose final descriptor has the kind that `final_records` gives.
+After every arm the checker polls until `CAPTURE_STATE` shows the new number in ARMED with no cause,
+and `RING_STATE` and `TRIGGER_ADDRESS` show no trigger and no freeze. A post-trigger amount at its
+limit (0x1F_FF3F) is written one higher first, which must be refused. At a `post_read_ns` time it
+triggers, waits 20 us and reads 64 words across the readout bound, 64 across the newest word and 8
+words 4,096 past it. With the ring not yet wrapped, the bound lies at the trigger record's address
+less 2^21 - 193 - P whatever has been written since. Words below it and past the newest word must be
+invalid with data 0, the others must match the SRAM with their ECC status, and they must still hold
+that data at the end of the case or at the next arm. The readout after a freeze also requires the
+words that the capture never wrote to be invalid. Each frozen capture after the first reads the
+earlier capture's number, the words between the new capture's end and the old one's, and address
+2^21, and gets invalid words, invalid words and `ADDRESS`.
+
+A record is written in about 2 us, so a page that a new capture has entered stays without a
+descriptor only that long. With `page_table`, from each re-arm to the freeze the checker watches the
+SRAM pins for the first word of each page. Near the end of a page that the earlier capture filled it
+holds the host client, reads the next page's entry as soon as the pins show that page entered, and
+then the entry of the full page before it. An entry read after its page was entered must be invalid
+or lie below the words written, and after the freeze every address seen must be a descriptor of the
+walk. At least one entry must be seen invalid in an entered page.
+
+The lock-loss and clock-loss markers of the walk are matched with the `G lock` and `G clock loss`
+records of their direction within 3 us. Every clock loss, and every lock loss away from an outage,
+that lies 20 us inside the walked stretch must have its marker. A marker of a clock loss or of a
+lock loss stamped at an unused pair must lie within the direction's band of located stamps (35 ns
+earlier for a clock loss).
+
+At each `indicator_ns` time the checker reads `INDICATOR` of the four directions while it holds the
+host client. Each direction bench counts the slice's indicator samples, and a snapshot marks where
+its interval starts in that count. Without an outage the slice's samples are the model's `I` samples
+one for one, so the model's samples from the snapshot's count to the count at some moment between
+the request and its answer must give the register's last value, minimum, maximum and sample flag
+(minimum and maximum only when the flag is set). Directions with an outage are not compared.
+
 From the line start the host client follows the log as the PC does. It opens a session, takes the
 stream packets in index order, reads a gap with `LOG_READ` and every 10 us releases what it has read
 (`LOG_RELEASE_INDEX_NEW` and `LOG_RELEASE` in one `WRITE`). A new generation starts it again from
@@ -119,6 +160,87 @@ each direction and compares them exactly with the counts of the slice outputs at
 eight global counters must lie between the counts seen when the `SNAPSHOT` write was sent and when
 its answer came. Log words and overflow records are counted from the ring writes, trigger edges are
 zero because `trigger_in` stays low, and the rest are taken from the unit outputs.
+
+### Host sequences
+
+`host_sequences.sv` plays the sequences a case names at the RGMII pins. Each sequence takes the host
+client for itself, turns the log stream off and plays its own PC programs, each with its own session
+number and sequence numbers from 0. At the end it hands the port back with the stream on, and the
+client opens again. Every answer is checked in every field: opcode, session and sequence, the epoch
+and open number that the testbench predicts (the open number advances at every accepted open and
+every host reset), status, replay flag, address, count, the log generation that the ring holds, and
+the data. A host reset is a `RESET_REQUEST` over the port, as in the reset cases, and the sequence
+goes on once `host_rst` has risen and fallen. "Held" below means a copy of a request that the
+network delivers late, and a "lost" answer is one that the PC ignores.
+
+| Sequence | Played at the pins | Passes when |
+| --- | --- | --- |
+| `power_on_requests` | a `READ` and a `WRITE` while power-on holds the port, both again once it is out of reset, an `OPEN` naming 3, an `OPEN` naming 0 | nothing answered during power-on, both repeats `SESSION` with epoch 0 and open number 0, the first `OPEN` `REFUSED`, the second accepted with an epoch between the timebase at the request and at the answer, `EPOCH`, `HOST_RESETS` 0, `FRAMES_RECEIVED` counting only frames after power-on, the write then done once |
+| `host_reset_resend` | `ARM` n with its answer lost, `TRIGGER`, a host reset, a new session and `ARM` n again | the repeat `OK` and executed, `CAPTURE_STATE` still n in POST or FROZEN by command, `TRIGGER_TIME` unchanged, `HOST_RESETS` one more |
+| `pc_restart` | program A writes at 1 to 3 in the host, core and osc regions, program B opens at 0 and writes at 1 to 3 | B's answers executed without the replay flag, the registers hold B's values, `REQUESTS_REPLAYED` unchanged |
+| `stale_open` | `OPEN`, a second copy of it at once, two writes of `MDIO_COMMAND`, a host reset, the held `OPEN` and the held first write | the copy `OK` with the replay flag, after the reset the `OPEN` `REFUSED` and the write `SESSION`, the register keeps the second value, `REQUESTS_REJECTED` 2 and `REQUESTS_EXECUTED` 3 since the reset |
+| `stale_open_restart` | A opens and writes, B opens and writes, then A's held `OPEN` and write | A's `OPEN` `REFUSED`, its write `SESSION`, `SESSION` still naming B, the register B's value |
+| `resend_write` | writes q and q + 1 back to back and q again behind them | the repeat of q is the stored answer byte for byte with the replay flag, the register holds the second value, `REQUESTS_REPLAYED` one more |
+| `answers_reordered` | eight `READ`s in flight, the answer to the first lost | the PC holds request q + 8 back, the repeat of q gets its stored answer with the replay flag, after q + 8 the repeat is `STALE`, a request two ahead gets no answer, `REQUESTS_REPLAYED` one and `REQUESTS_REJECTED` two more |
+| `session_error` | a host `RESET_REQUEST` with two reads in flight behind it, all three sent again | each repeat `SESSION` with the new open number, no second reset, the reads answered in a new session, `RESET_COUNT[6]` one more |
+| `network` | one at a time, request frames with a bad FCS, of 63 and 1,519 bytes, to another MAC, to broadcast, to another IP and to another UDP port, each followed by a read of the frame counters, then requests in frames of 64 and 1,518 bytes, ARP for the monitor and for another address, echo, echo with IP options and echo to another address | no bad frame answered or executed, each counted in `FRAMES_RECEIVED` and `FRAMES_DROPPED`, the legal ones answered, the ARP and echo replies byte for byte (addresses, TTL 64, identification 0, DF, both checksums, identifier, sequence and data), nothing for the others, and the counters up by exactly the frames sent, dropped and executed |
+| `readout_meet` | `CAPTURE_READ`s through a capture of link 0 with `LOG_READ`s of the newest log words, eight in flight for 100 us, while the log streams at its full rate | every `CAPTURE_READ` equals the words in the SRAM chips with good status, every `LOG_READ` and every stream packet equals the words written into the ring, and the executor never takes a request while a stream packet is due |
+| `readout_share` | the same for 1 ms, capture reads only, with a log release every 400 us | as `readout_meet`, and the capture data from the first answer to the last reaches 462 Mb/s, the figure printed in the closing lines with the log rate of the same stretch |
+| `register_map_line`, `register_map` | see below | every value read is the reset value or the state given below |
+| `first_cycle`, `first_cycle_rx` | see below | see below |
+
+`register_map_line` runs while the four clean lines are locked. It reads `STATUS` (LOCKED, clock
+within tolerance, the slice's `cw_phase`), `LOCK` (3), `LATENCY`, `TRIGGER_MASK`, `INDICATOR` (the
+case's constant indicator as last value, minimum and maximum, with the sample flag), `TAP_TARGET`,
+the four receive regions (`RX_STATE` 3, taps 0), `CLOCK_STATUS` (0x1F), `CLOCK_COUNT` (within 2 of
+150 and 80) and `TIMEBASE` (between the timebase at the request and at the answer). It then arms and
+triggers a capture with P = 64, after an `ARM` ahead, a `TRIGGER` of another number and a P past
+the limit, all three refused. `register_map` reads and writes the rest after the line. Every host
+register (the log indices with S equal to R after the open, `REQUESTS_EXECUTED` counting the read
+before it), an MDIO read of PHY register 2 and an MDIO write that the PHY model must receive, the
+OAM registers against the model's last message and message count, all 32 counters of every
+direction against the slice outputs at a `SNAPSHOT`, the global counters between the counts at the
+write and at its answer, `LATENCY`, `TRIGGER_MASK`, `CAPTURE_LINK` and `TRIGGER_SOURCES` written and
+read back, a `TAP_TARGET` write followed by `TAP_APPLIED`. The frozen ring must give `RING_STATE`
+5, W one past the freeze address, a trigger record at `TRIGGER_ADDRESS` at least P words earlier, a
+descriptor at `FREEZE_ADDRESS`, zero ECC registers, `READ_TIMING` 4 and a page table in which only
+the freeze page is valid, naming the freeze address. In the clock and reset region `RESET_COUNT` is
+0 and two reset requests must not act, `FE_RESET` shows at the pins, `FE_ALARM` gives levels and
+rising flags of driven alarms and clears them on a write of 1, `PHY_STATUS` follows
+`phy_interrupt_n`, and an SPI transfer to a slave model on `fe_spi_cs_n[2]` must carry
+`SPI_TRANSMIT` out and return the slave's bits in `SPI_RECEIVE`. Unmapped offsets of every region,
+an unaligned address and one outside every region answer `ADDRESS`, as do writes to read-only
+registers, and a `READ` across two regions answers `BAD_REQUEST`. `CLEAR` is written only with the
+number already cleared and with a refused one, because a real clear would spoil the counter
+comparison at the end of the case.
+
+`first_cycle` places a request in each of host cycles 0 to 5 after the end of a core, sram, osc
+and host reset, one reset per cycle. The clocks of the testbench have fixed periods, so when the
+`RESET_REQUEST` frame starts on a 160 ns grid (a common period of the osc, core, sram and host
+clocks) the time from that frame to the end of the reset is a constant, and so is the time from a
+request frame to its bridge start. A first reset of each domain measures both and the next ones
+place the probe. The cycle is counted from the first host clock edge after the domain's reset falls
+to the edge at which the bridge takes the probe, or for the host domain the RXC edge of the probe's
+SFD. The probes are `POST_TRIGGER_WORDS` for core, `READ_TIMING` for sram, `RESET_REQUEST` for osc
+(it must give the request that just acted) and `IDENTITY` for host. A bridge probe may get
+`DOMAIN_RESET` in cycles 0 to 3 and must be served with the right value from cycle 4, a read after
+each probe must be served, and a host probe must get `SESSION` with the new open number from cycle
+4 on. A request frame whose SFD comes in host cycles 0 to 3 after a host reset meets the receive
+FIFO still in its reset handshake and is dropped without an answer, which the check allows. Every
+probe must land in the cycle it was placed in, and `RESET_COUNT` must count every reset.
+`first_cycle_rx` does the same once for rx0, whose reset ends after its clock has been steady for
+`STABLE_TIME`. The case resets rx1 two monitor windows (81.92 us) earlier in the same clock phase,
+and the time from the monitor's stable count reaching `STABLE_TIME` - 250 to the end of rx1's reset
+places the probe (`TAP_APPLIED[0]`) after rx0's. It must land in cycle 0 and get `DOMAIN_RESET` or
+`OK` with 0, and reads go on until the region is served.
+
+The `access_after_reset` check covers what these leave out: a reset request followed by eight reads
+in the same burst, every answer `DOMAIN_RESET` or `OK`, and the restart record of the new log
+generation. Its reads are about 0.7 us apart, so none lands in a known cycle, and it compares no
+data but `IDENTITY`.
+
+`+host_expect_fault=NAME` spoils one expected value of the sequence NAME, or of every sequence with
+`all`, to see its check fail.
 
 These checkers are built in by `run_tb.py` only when `monitor_top` holds the unit they probe
 (`u_event_log`, `u_capture` with `u_sram_controller`, and `u_host_protocol` with a `send_frame` task in
@@ -147,6 +269,8 @@ has nothing of that kind.
 | relock | after a clock stop or an rx reset, lock is dropped and regained within 2 ms |
 | lock rule counts | the slice's pulses for counters 4, 5, 8 and 9 equal the model's `N` records, outside outages and before the line ends |
 | log records | every log record of this direction matches its `G` record, see above |
+| spoiled counts | the block decoder gives one count per codeword, in order, and away from outages each equals the `G codeword` count of a failed codeword and 0 otherwise |
+| oversize notices | every notice of a frame passing 1,522 bytes matches a `G oversize` record in order, with its spoiled bit and a start-block stamp inside the direction's band |
 
 Across the design the testbench checks that the receive domains run at the line start, that each
 reset reaches its own domain and no other within the case's window, that the timebase never falls,
@@ -157,10 +281,17 @@ port it checks these:
 
 | Check | Passes when |
 | --- | --- |
-| rgmii frames | every frame from the monitor has a good FCS and framing, goes to the lab PC and parses |
+| rgmii frames | the monitor sent at least one frame, and every frame from it has a good FCS and framing, goes to the lab PC and parses |
 | counter registers | the snapshot read after the line matches, as described above |
 | log read and released | the log was followed, released at least once, and no gap was unreadable |
 | no log record dropped | (with `no_log_drops`) the log's `records_dropped` never rose, and counter 25 and global counter 1 read zero |
+| capture arms | every arm reached ARMED with its number and no trigger, and a post-trigger amount past the limit was refused |
+| capture markers | every loss marker of a walk matches the model, and the model's losses inside the walk have one |
+| reads after a re-arm | the earlier capture's number, the words past the new end and address 2^21 give nothing of the earlier capture |
+| readout bound | (with `post_read_ns`) the reads in POST return exactly the words the remaining writes cannot reach |
+| page table while writing | (with `page_table`) no entry seen during a capture names a word past its end or a word that is no descriptor |
+| indicator | (with `indicator_ns`) every `INDICATOR` read matches the model's samples since the last snapshot |
+| one line per host sequence | (with `host_sequences`) every answer and value that the sequence checks is right, see Host sequences, and the sequence finished before the end of the case |
 
 ### Matching
 
@@ -219,6 +350,31 @@ the design faults were edits of copies of RTL files built into another folder.
 | lock rule counts | the outage windows left out of the model's count only | counter 5 rose 1 times, the model counts 0 |
 | clock loss spread | `G clock loss` of direction 3 in `clock_loss_stamp` moved 300 decisions, under `+log_selftest` | spread 3160.4 ns |
 | capture, ecc, lock counters, access after each reset, clock loss spread | the current `monitor_top` | not built |
+| `power_on_requests` | `+host_expect_fault=all` on `host_protocol`: epoch 0 expected after the open | epoch 00004d56, expected 00000000 |
+| `host_reset_resend` | the same: the resent `ARM` expected `REFUSED` | answer OK, expected REFUSED |
+| `pc_restart` | the same: B's first write expected with the replay flag | flags 00 |
+| `stale_open` | the same: the held `OPEN` expected `OK` after the host reset | answer REFUSED, expected OK |
+| `stale_open_restart` | the same: A's held `OPEN` expected `OK` | answer REFUSED, expected OK |
+| `resend_write` | the same: the repeat expected without the replay flag | flags 01 |
+| `answers_reordered` | the same: the repeat past the window expected `OK` | answer STALE, expected OK |
+| `session_error` | the same: the resent reads expected `OK` | answer SESSION, expected OK |
+| `register_map_line` | `+host_expect_fault=all` on `register_map`: `INDICATOR` expected 0 | reads 014d4d4d on all four directions |
+| `register_map` | the same: `IDENTITY` expected one higher | reads 50434d01, expected 50434d02 |
+| `first_cycle` | `+host_expect_fault=all` on `host_first_cycle`: `DOMAIN_RESET` expected in cycle 4 | answer OK, expected DOMAIN_RESET |
+| `first_cycle_rx` | the same: `STALE` expected for the probe | answer OK, expected STALE |
+| `network` | `+host_expect_fault=all` on `host_network`: the frame with a bad FCS sent with a good one | bad FCS answered OK, the counters one short of dropped |
+| `readout_meet` | the same: each word of the SRAM expected with bit 0 flipped | every `CAPTURE_READ` differs |
+| `readout_share` | `readout_share_full` with a log release every 50 us | 451.6 Mb/s, below 462 |
+| spoiled counts | count of `G codeword 30` in `d0.expect` of `capture_post_limit` raised from 1 to 2 | tx 30: 1 frame spoiled, the model gives 2 |
+| oversize notices | spoiled bit of `G oversize 90 17` in `d1.expect` of `capture_post_limit` cleared | notice has spoiled 1, the model gives 0 |
+| capture markers | `G lock` of direction 1 and `G clock loss` of direction 0 in `capture_rearm_read` moved 20,000 decisions | clock loss and lock loss without a marker, a marker matching no loss |
+| capture (final record) | `final_record full_stamp` added to the `case.txt` of `capture_rearm_read` | capture 1 ends with a record of kind 0 |
+| readout bound | the SRAM controller's oldest readable word taken as the trigger address + P + 1 rather than + P + 193, on `capture_read_post` | words below the bound read with data |
+| indicator | a snapshot that no longer clears the OAM unit's sample flag, so minimum and maximum do not restart, on `capture_read_post` | 3 of the 8 reads differ (the three directions whose indicator changes) |
+| capture arms | an arm that leaves the SRAM controller's trigger flag set, on `capture_rearm_read` | after ARM 2 the ring state is 00000004 and the trigger address 80000000 |
+| reads after a re-arm | the SRAM controller's readout range check without the capture number, on `capture_rearm_read` | word 0 of the earlier capture reads 000000000000baaa, status good |
+| capture (all triggers) | the arm fault above delays the second trigger past the end of `capture_rearm_read` | 1 of 2 captures frozen |
+| page table while writing | no invalidation of an entry when its page's first word is written, on `capture_page_table_full` | page 2 entry 000083d1 points past the 2,309 words of capture 2, three pages so |
 
 The unknown-output check of this testbench runs only in a four-state simulator, and Icarus 13 cannot
 compile this checker (queues of structures, output arguments of functions). The four-state run is
@@ -232,8 +388,22 @@ model's counts up to three codewords before and one after it) are reported by th
 
 ## Not checked
 
-The clock-loss stamp and record, the capture words, the spoiled counts, the oversize records and
-the indicator statistics are not compared, and the SRAM model only watches an idle bus. The words
-of the log stream are not compared with the ring writes, only decoded by `make client-traffic`. Frames and messages next to an
+The SRAM model only watches an idle bus. Spoiled counts and oversize notices are compared only
+for codewords matched in the model's sequence away from an outage, and a bad-frame entry of a frame
+that the end of the line leaves open is counted, not failed. The indicator is not compared on a
+direction with an outage, and the interval is placed by the slice's own sample pulses, so a sample
+that the slice drops or adds would show only as a shifted interval. Loss markers stamped
+within 20 us of either end of a walk may be missing. No case wraps the ring, so the readout bound
+is checked only before the freeze, and the freeze at the largest post-trigger amount is never
+reached (about 28.6 ms of traffic). Outside `readout_meet` and `readout_share` the words of the log stream are
+not compared with the ring writes, only decoded by `make client-traffic`. Frames and messages next to an
 outage are skipped when they carry the sequence status. A false marker found by the hunt after an
 outage where the model did not hunt would be reported as an unmatched codeword.
+
+The host sequences leave these out. `CLEAR` is never executed (see Host sequences), and
+`PHY_RESET` is seen only in its register and on a pin that power-on still holds low, since the PHY
+reset of 10.5 ms outlasts every case. An answer whose generation field is 0 is accepted while the
+log ring is in reset, because the port gives 0 then although `LOG_GENERATION` is cleared only by
+power-on. The readout sequences read the capture in POST when it has not frozen, and then accept the
+invalid status with data 0 for words at or above the W read before the reads. A power cycle after
+the first one is not played, because power-on at the pins is the start of the simulation.
