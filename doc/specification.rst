@@ -2013,8 +2013,9 @@ half the die, so it is pipelined for that distance.
 ``flow/floorplan.py`` gives nextpnr the two halves as regions: everything of directions 0 and 1
 (receive fabric and slice) in tile columns 1 to 70, and of directions 2 and 3 in columns 56 to 125.
 Without them the placer put a slice on the far side of the die from its receive bank. The other
-units are left to the placer, because a region per unit stalled the static placer's legalisation,
-and even the two halves make it take about half an hour.
+units are left to the placer, because a region per unit stalled the static placer's legalisation.
+The two halves alone made that legalisation take 37 and 80 minutes on the two seeds of
+``runs/2026-12-22-full-5`` that finished, and two seeds did not finish it.
 
 Interface timing
 ----------------

@@ -47,7 +47,7 @@ recompiles only the generated C++ that its change alters.
 | `lint` | `verilator --lint-only -Wall` on the whole top level |
 | `unit` | unit testbenches of the RS decoder, the aligner and the block decoder against model vectors |
 | `unit-blocks` | unit testbenches of the event log, capture unit, SRAM controller, register blocks, host network and host protocol |
-| `tb` | the top-level testbench on the 17 CI cases in `tests/cases/` |
+| `tb` | the top-level testbench on the 25 CI cases in `tests/cases/` |
 | `client-traffic` | the PC client decodes the port traffic that a CI case recorded and rebuilds its captured frames |
 | `device-check` | whole-design synthesis, every unit present, constraint check, packing for the device |
 | `faults` | the planted faults of `tests/faults/faults.toml`, each in a copy of the tree under `build/faults`, each caught (`faults-netlist` runs the rows of `constraint-check` after synthesis, `faults-logic` the others) |
@@ -64,7 +64,9 @@ changes, so a `build/` kept from an earlier checkout is reused safely.
 ## Status
 
 Figures come from the run records named with them. The test figures come from `make -j4 test` on a
-clean clone of commit CIREF with an empty HOME (CITIME). The release runs (`tb-full`, coverage, the
+clean clone of commit 1ee9ad4 with an empty HOME, which took 23 minutes: every stage passed, with 25
+of 25 top-level cases and 9 of 9 planted faults caught (the equivalent row is reported and not run).
+Only documents and run records changed after that commit. The release runs (`tb-full`, coverage, the
 netlist smoke test, four-state) ran on commit d8c1721; the RTL changed after them only by the timing
 fixes of commit 75d4537, which the CI set covers. The full-size figures come from
 `runs/2026-12-22-full-5` (netlist of commit 75d4537, the RTL of this tree).
@@ -76,10 +78,10 @@ fixes of commit 75d4537, which the CI set covers. The full-size figures come fro
 | Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 28 of 28 (`runs/2026-12-22-tb-full`) |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for every unit but `host_protocol` on one of four seeds (164.7 MHz against 167) | `runs/ooc/` |
-| Every clock met at full size on the committed seed and one other | **not met** after three attempts: core met on seed 1 (95.57 MHz), host and sram missed | `runs/2026-12-22-full-5`: host 101.55 MHz, sram 130.07 MHz on seed 1; seeds 2 to 4 stopped unrouted (known issue 1) |
+| Every clock met at full size on the committed seed and one other | **not met** after three attempts: core met on seeds 1 and 4 (95.57 and 93.77 MHz), host and sram missed | `runs/2026-12-22-full-5`: host 101.55 and 102.59 MHz, sram 130.07 and 139.49 MHz on seeds 1 and 4; seeds 2 and 3 stopped unrouted (known issue 1) |
 | Hold timing, every clock | met on every routed seed, worst 0.349 ns | `tools/hold_check.py`, `runs/hold/record.md`, `runs/2026-12-22-full-5` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on the routed seeds: every clock pair is listed and routes in less than one destination period | `tools/crossing_check.py`, `runs/2026-12-22-full-5/crossings-seed1.txt` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on the routed seeds: every clock pair is listed and routes in less than one destination period | `tools/crossing_check.py`, `runs/2026-12-22-full-5/crossings-seed1.txt`, `crossings-seed4.txt` |
 | Timing budget per external interface | written, assumed figures marked; not checked against the routed design | `doc/specification.rst`, Interface timing |
 | Relock within 2 ms after a clock loss, other directions undisturbed | met in simulation | `clock_stop`, `reset_rx` |
 | Each domain reset alone in mid-traffic, an access right after it ends | met in simulation, resets through `RESET_REQUEST` over RGMII; a request lands in each of host cycles 0 to 5 after core, sram, osc and host resets | `reset_*`, `reset_mid_*_full`, `host_first_cycle` |
@@ -106,15 +108,17 @@ Every missed target, failing or skipped check, part not built and weakness found
 Timing and implementation
 
 1. Full-size timing is not met after three attempts (`runs/2026-12-21-full-3`, `-full-4`,
-   `runs/2026-12-22-full-5`). The third met the core clock on seed 1 (95.57 MHz against 93.75) with
-   the decision FIFO pair stages and the direction halves as regions, but missed the host clock
-   (101.55 MHz against 125) and the sram clock (130.07 MHz against 150); the best host figure so far
-   is 123.26 MHz (full-4, seed 3). Seeds 2 to 4 of full-5 spent 80 minutes to more than two hours in
-   the static placer's legalisation and were stopped unrouted. The cause is density: with 85% of the
+   `runs/2026-12-22-full-5`). The third met the core clock on seeds 1 and 4 (95.57 and 93.77 MHz
+   against 93.75) with the decision FIFO pair stages and the direction halves as regions, but missed
+   the host clock (101.55 and 102.59 MHz against 125) and the sram clock (130.07 and 139.49 MHz
+   against 150); the best host figure so far is 123.26 MHz (full-4, seed 3). Seeds 2 and 3 of full-5
+   were still in the static placer's legalisation after 2 hours 20 minutes and were stopped
+   unrouted, and seed 4 needed 80 minutes there. The cause is density: with 85% of the
    logic cells used, the strict legalisation after global placement nearly doubles the wire length in
    every run, leaving cells tens of tiles from their unit, and the worst paths are 80 to 90% routing.
-   The next steps are fewer logic cells (known issue 4), a copy of the sram reset per unit, and a
-   register stage between `ip_receive` and the frame FIFO handshake. A region per unit stalled the
+   The next steps are fewer logic cells (known issue 4), a copy of the sram reset per unit (the worst
+   sram path on both seeds is the reset fan-out), and a register stage in the request handshake from
+   the protocol through `ip_receive` to the frame FIFO (the worst host paths). A region per unit stalled the
    legaliser, and the heap placer did not finish its first iteration in 37 minutes.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their

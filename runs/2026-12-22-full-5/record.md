@@ -13,17 +13,17 @@ RAM output register, and the floorplan's two halves as nextpnr regions.
 
 ## Result
 
-Only seed 1 finished. The core clock met at full size for the first time with every global routed,
-while the host and sram clocks missed.
+Seeds 1 and 4 routed. The core clock met on both, for the first time with every global routed, while
+the host and sram clocks missed on both.
 
-| Clock | Target MHz | full-4 seed 1 | full-4 best of four | full-5 seed 1 |
-|---|---|---|---|---|
-| core_clk | 93.75 | 91.65 | 91.65 | **95.57** |
-| host_clk | 125 | 109.42 | 123.26 | 101.55 |
-| sram_clk | 150 | 158.73 | 158.73 | 130.07 |
-| rgmii_rxc | 125 | 149.19 | 175.10 | 163.53 |
-| rx sclk, directions 0 to 3 | 117.1875 | 127.2 to 193.6 | | 157.4 to 167.0 |
-| osc_clk | 25 | 89.30 | | 75.27 |
+| Clock | Target MHz | full-4 seed 1 | full-4 best of four | full-5 seed 1 | full-5 seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 93.75 | 91.65 | 91.65 | **95.57** | **93.77** |
+| host_clk | 125 | 109.42 | 123.26 | 101.55 | 102.59 |
+| sram_clk | 150 | 158.73 | 158.73 | 130.07 | 139.49 |
+| rgmii_rxc | 125 | 149.19 | 175.10 | 163.53 | 152.88 |
+| rx sclk, directions 0 to 3 | 117.1875 | 127.2 to 193.6 | | 157.4 to 167.0 | 146.1 to 184.1 |
+| osc_clk | 25 | 89.30 | | 75.27 | 80.35 |
 
 | Resource | Used | Available |
 |---|---|---|
@@ -32,11 +32,11 @@ while the host and sram clocks missed.
 | Block RAM (DP16KD) | 90 | 208 |
 | Global buffers (DCCA) | 13 | 56 |
 
-Every clock pair of seed 1 is in the crossing list and routes in less than one destination period
-(`crossings-seed1.txt`). Seeds 2 and 3 were still in the static placer's strict legalisation after
-more than two hours, and seed 4 left it after about 80 minutes, and all three were stopped unrouted
-to land, so no seed passed and no bitstream was packed. Hold is met on every clock of seed 1
-(`tools/hold_check.py` on its SDF):
+Every clock pair of seeds 1 and 4 is in the crossing list and routes in less than one destination
+period (`crossings-seed1.txt`, `crossings-seed4.txt`). Seeds 2 and 3 were still in the static
+placer's strict legalisation after 2 hours 20 minutes and were stopped unrouted. Seed 4 left it after
+about 80 minutes and routed in 66. No seed passed, so no bitstream was packed. Hold is met on every
+clock of both routed seeds (`tools/hold_check.py` on the SDF, the same figures on each):
 
     hold slack worst 0.349 ns on clock $glbnet$core_clk
     hold slack worst 0.349 ns on clock $glbnet$host_clk
@@ -50,8 +50,10 @@ to land, so no seed passed and no bitstream was packed. Hold is met on every clo
 The worst host path starts at a flop that the placer left in the lower right, far from its unit at
 the top, and the worst sram path is the reset fan-out from one flop:
 
-    host  9.85 ns (8.19 ns routing)  u_ip_receive.spare_full (112,73) -> u_frame_fifo.fetch_remaining (68,7)
-    sram  7.69 ns (6.39 ns routing)  sram_rst (72,33) -> u_sram_controller.fabric.reg_mapped (97,79)
+    seed 1  host  9.85 ns (8.19 ns routing)  u_ip_receive.spare_full (112,73) -> u_frame_fifo.fetch_remaining (68,7)
+    seed 4  host  9.75 ns (8.35 ns routing)  u_host_protocol.executor_rst (85,69) -> u_ip_receive.spare_full (120,86)
+    seed 1  sram  7.69 ns (6.39 ns routing)  sram_rst (72,33) -> u_sram_controller.fabric.reg_mapped (97,79)
+    seed 4  sram  7.17 ns (5.87 ns routing)  sram_rst (69,35) -> u_sram_controller.fabric.reg_mapped (93,79)
 
 The placement picture (`placement-seed1.png`) shows the halves working for the slices, directions 0
 and 1 on the left and 2 and 3 on the right, but the free units are pushed into what is left: the
@@ -87,9 +89,10 @@ These ran with `--timing-allow-fail` outside the flow, one seed each, to test th
 
 ## Next attempt
 
-The register stages closed the core clock on the one seed that routed, so they stay. The remaining
+The register stages closed the core clock on both seeds that routed, so they stay (seed 4 with
+0.01 MHz to spare). The remaining
 misses are distance from a scattered placement. The well-founded next steps are fewer logic cells
 (85% now, against the 58% that the requirement's estimate implies: the OAM message bodies of
 `core_registers` belong in block RAM, and the host port is above its share), a copy of the sram reset
-for each sram unit as the host reset now has, and a register stage between `ip_receive` and the frame
-FIFO handshake. A full-size run of those was not started in this session.
+for each sram unit as the host reset now has, and a register stage in the handshake from the
+protocol's request gate through `ip_receive` to the frame FIFO. A full-size run of those was not started in this session.
