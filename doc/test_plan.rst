@@ -127,6 +127,12 @@ The CI set runs each case for 40 to 600 codewords per direction, and the release
      - capture readout with eight requests in flight for 1 ms while the log runs at its full rate
        on four directions
      - the readout share of the port, at least 462 Mb/s
+   * - ``capture_paced_full``, ``capture_gapless_full``
+     - both directions of link 0 captured at line rate for about 0.6 ms, 64- and 65-byte frames one
+       idle block apart (4.86 Gb/s) or gapless (5.56 Gb/s), the ring read over RGMII during
+       post-trigger writing
+     - no frame lost at either capture rate, readout words against the SRAM, SRAM efficiency of at
+       least 70% in the cycles with work queued
 
 Unit testbenches
 ----------------

@@ -25,6 +25,7 @@ TB_SOURCES = [
     "tb/top/log_selftest.sv",
     "tb/top/capture_checker.sv",
     "tb/top/host_sequences.sv",
+    "tb/top/sram_efficiency.sv",
     "tb/top/tb_top.sv",
     "tb/top/tb_support.cpp",
 ]

@@ -327,6 +327,13 @@ module tb_top;
     .finish(finish), .checks_passed(sequence_passed), .checks_failed(sequence_failed)
   );
 
+  int efficiency_passed;
+  int efficiency_failed;
+
+  sram_efficiency #(.HOST_BUILT(HOST_BUILT), .CAPTURE_BUILT(CAPTURE_BUILT)) u_sram_efficiency (
+    .finish(finish), .checks_passed(efficiency_passed), .checks_failed(efficiency_failed)
+  );
+
   // Direction functions for the capture checker, which names directions by number
   function automatic real line_time(int direction, longint decision);
     case (direction)
@@ -833,6 +840,8 @@ module tb_top;
     failed += capture_failed;
     passed += sequence_passed;
     failed += sequence_failed;
+    passed += efficiency_passed;
+    failed += efficiency_failed;
     $display("tb_top %s: %0d passed, %0d failed", case_name, passed, failed);
     if (failed > 0) $fatal(1, "tb_top %s failed", case_name);
     $finish;

@@ -87,7 +87,7 @@ fixes of commit 75d4537, which the CI set covers. The full-size figures come fro
 | Each domain reset alone in mid-traffic, an access right after it ends | met in simulation, resets through `RESET_REQUEST` over RGMII; a request lands in each of host cycles 0 to 5 after core, sram, osc and host resets | `reset_*`, `reset_mid_*_full`, `host_first_cycle` |
 | One event on four directions stamped within 100 ns | met in simulation | `stamp_spread`, `dead_line`, `background_error`, `clock_loss_stamp` |
 | No record dropped at the full log rate on four directions with readout running | met in simulation | `log_full_rate`, `crc_only_full_rate_full`, `unit-log` |
-| Capture of both directions of a link at line rate into SRAM | met in simulation for back-to-back 64- and 65-byte frames; SRAM at 79.0% with 2.02 Gb/s of readout | `capture_back_to_back`, `unit-sram`, `unit-capture` |
+| Capture of both directions of a link at line rate into SRAM | met for back-to-back 64- and 65-byte frames with readout after the freeze (`capture_back_to_back`) and in the unit testbench (SRAM at 79.0% with 2.02 Gb/s of readout). **Not met** with readout during capture: `capture_paced_full` (4.86 Gb/s) and `capture_gapless_full` (5.56 Gb/s) lose 20 and 13 frames (known issue 31); their SRAM efficiency is 97.5% and 96.5% of the cycles with work queued | `capture_*_full`, `unit-sram`, `unit-capture` |
 | Capture-ring counterexamples of the Murphi model, each a test | met | `capture_*` cases |
 | ECC: single errors corrected, double errors detected, on both SRAMs | met | `ecc_single`, `ecc_double_full`, `unit-sram` (all 72 bit positions) |
 | Host protocol rules from the Murphi model, each counterexample a test | met at the top level through the PHY model | `host_protocol`, `unit-host-protocol` |
@@ -99,7 +99,7 @@ fixes of commit 75d4537, which the CI set covers. The full-size figures come fro
 | 90% line coverage from the top-level testbench | met, 91.6% | `runs/2026-12-22-coverage` |
 | Four-state run with no unknown control output after reset | met, 21 of 21 on a 400 us power-on run | `runs/2026-12-22-four-state` |
 | Smoke test on the synthesized netlist | met: the 17 CI cases of commit d8c1721 pass on its netlist | `runs/2026-12-22-netlist` |
-| Release-length Verilator runs at the stated rates | partly: the `_full` set, up to 3 ms of line; no 24 ms capture | known issue 22 |
+| Release-length Verilator runs at the stated rates | partly: the `_full` set, up to 3 ms of line, with `capture_paced_full` and `capture_gapless_full` failing; no 24 ms capture | known issues 22 and 31 |
 
 ## Known issues
 
@@ -232,3 +232,16 @@ Specification against the requirements
     is 4.7 Gb/s.
 30. The requirement's 1 Gb/s of readout fits the SRAM budget but not the gigabit port, whose UDP
     payload is at most 957 Mb/s; readout gets 462 to 860 Mb/s of it at a 100 us round trip.
+
+Found last, not yet diagnosed
+
+31. Reading the ring over the port while capture is still writing damages stored words. In
+    `capture_paced_full` 33 of 46,811 words and in `capture_gapless_full` 64 of 54,923 have check
+    bits that do not match their data, and 20 and 13 frames are lost. Every damaged word was written
+    two SRAM cycles after a read (read, turnaround, write), and in those examined, bits 0 to 35 (chip
+    0) hold chip 0's half of the word just read. With `+no_post_readout` the same case loses no frame
+    and damages no word. Whether the cause is in the controller, `sram_io` or the SRAM model's
+    sampling of a bus just released is not known; under Verilator the model's undriven-data check
+    cannot fire, so the `sram bus` check passes. The CI cases do not meet this pattern, since they read
+    after the freeze or only a few words in POST. The efficiency check of these two cases is
+    switched on by case name, not by a case key.

@@ -252,6 +252,72 @@ entries, lock-loss and clock records and full stamps. `+log_selftest_fault=N` ad
 count of its N-th entry. It writes no bad-frame or restart records, so cases that expect them fail
 under it.
 
+### Capture rate and SRAM efficiency
+
+`capture_paced_full` and `capture_gapless_full` capture both directions of link 0 at line rate for
+about 0.6 ms and read the ring over the port while it is still being written. The paced case sends
+64- and 65-byte frames one idle block apart, which leaves at least the 12-byte inter-frame gap and
+stores 4.86 Gb/s for the link (the specification's paced figure is 4.7 Gb/s). The gapless case packs
+five such frames into every codeword and stores 5.56 Gb/s. Each case arms at 15 us and triggers at
+25 us with a post-trigger amount that freezes the ring about 0.6 ms later, so the walk compares every
+frame and descriptor of the window with the model. These cases measure only link 0 because the
+other link is covered by counters and the log.
+
+`sram_efficiency.sv` runs in these two cases alone (it looks for their names). While the ring is in
+POST it reads it through the host client with `CAPTURE_READ` of 168 words, from address 0 up to the
+newest word written and round again. Every word must come back with status good and the data that
+the chips hold. At the end it encodes the data of every word written in the window and compares the
+check bits that the chips hold, and it prints the first damaged words with their write time and the
+reads among the eight bus cycles before the write, next to the times of the readout requests.
+
+The specification gives the SRAM efficiency as the share of sram cycles that carry a data word on a
+loaded bus. That is the 70% of 9.6 Gb/s (6.72 Gb/s) in its budget and the 79.0% that the unit
+testbench measured with readout as fast as it could take words. Readout over the port carries at most
+1 Gb/s, so it cannot load the bus, and the plain share of all cycles would only repeat the offered
+load (about 51% paced and 58% gapless). We therefore count, from the arm to the freeze, the cycles in
+which the controller has work queued, that is a ring write waiting (`write_wanted` in
+`sram_controller_fabric`) or a readout request open with room for its words (`request_open` and
+`space`). The words that the chips see written or read at their pins are divided by those cycles. On
+a fully loaded bus this is the specification's figure, and on a partly loaded one an idle cycle with
+nothing queued does not count against it. The read-to-write turnaround, the held slot after an arm,
+trigger or new request, and the first cycles of each request all fall into queued cycles.
+
+The floor of 70% applies to both cases. In each, ring writes are queued in most cycles of the window
+and the readout's reads are interleaved with them through the whole of POST, so every turnaround that
+the budget has to absorb is present, which is what the figure measures. The plain share of all cycles
+is printed but not checked, because neither case offers 70% of the bus. `+sram_efficiency_floor=N`
+sets another floor and `+readout_expect_fault` expects bit 0 of every stored word flipped, to see
+these checks fail. `+no_post_readout` leaves the readout out, which fails both of them because they
+then have nothing to measure.
+
+| Check | Passes when |
+| --- | --- |
+| stored words whole | every word written in the window still holds the check bits of its data in the chips at the end |
+| readout in post | at least one word was read in POST, and every word read has status good and the chips' data |
+| sram efficiency | the window was seen, reads reached the bus, and words moved per queued cycle are at least the floor |
+
+Both cases fail on the current design. The efficiency is well above its floor, but words written
+two cycles after a read (read, turnaround, write) can reach the chips damaged, so the walk loses
+frames and the readout sees ECC statuses. In the damaged words we looked at, the chip 0 half (bits 0
+to 35) holds that half of a word that the readout had just read, and every damaged word had a read
+two bus cycles before its write. With `+no_post_readout` the paced case walks 4,931 frames with none
+lost and no damaged word, so the damage needs the reads in POST. The CI capture cases read only after the freeze or a few words in
+POST, so they do not meet this pattern. It is not yet known whether the SRAM controller or the chip
+model's sampling of a bus that was just released is at fault.
+
+| Figure | `capture_paced_full` | `capture_gapless_full` |
+| --- | --- | --- |
+| capture window, arm to freeze | 649.3 us | 666.3 us |
+| ring writes | 4.61 Gb/s | 5.28 Gb/s |
+| readout reads over the port | 0.31 Gb/s | 0.32 Gb/s |
+| cycles with work queued | 51,266 of 97,395 | 60,391 of 99,941 |
+| words moved per queued cycle | 97.54% | 96.51% |
+| bus busy, all cycles | 51.34% | 58.32% |
+| words damaged in the chips | 33 of 46,811 | 64 of 54,923 |
+| frames lost in the walk | 20 | 13 |
+| readout words that differ | 10 of 3,360 | 8 of 3,360 |
+| wall time | 160 s | 162 s |
+
 ## Checks
 
 Each direction reports these checks, and a check with nothing to compare fails unless the case
@@ -375,6 +441,9 @@ the design faults were edits of copies of RTL files built into another folder.
 | reads after a re-arm | the SRAM controller's readout range check without the capture number, on `capture_rearm_read` | word 0 of the earlier capture reads 000000000000baaa, status good |
 | capture (all triggers) | the arm fault above delays the second trigger past the end of `capture_rearm_read` | 1 of 2 captures frozen |
 | page table while writing | no invalidation of an entry when its page's first word is written, on `capture_page_table_full` | page 2 entry 000083d1 points past the 2,309 words of capture 2, three pages so |
+| sram efficiency | `+sram_efficiency_floor=98` on `capture_paced_full` | 97.54% of the queued cycles, below the floor of 98.0% |
+| readout in post | `+readout_expect_fault` on `capture_paced_full` | 3,360 of 3,360 words differ |
+| stored words whole | the current design, on `capture_paced_full` and `capture_gapless_full` | 33 and 64 words whose check bits do not match their data |
 
 The unknown-output check of this testbench runs only in a four-state simulator, and Icarus 13 cannot
 compile this checker (queues of structures, output arguments of functions). The four-state run is
@@ -403,7 +472,6 @@ outage where the model did not hunt would be reported as an unmatched codeword.
 The host sequences leave these out. `CLEAR` is never executed (see Host sequences), and
 `PHY_RESET` is seen only in its register and on a pin that power-on still holds low, since the PHY
 reset of 10.5 ms outlasts every case. An answer whose generation field is 0 is accepted while the
-log ring is in reset, because the port gives 0 then although `LOG_GENERATION` is cleared only by
-power-on. The readout sequences read the capture in POST when it has not frozen, and then accept the
+log ring is in reset, because the port gives 0 then (`doc/interface.rst`, where requests meet). The readout sequences read the capture in POST when it has not frozen, and then accept the
 invalid status with data 0 for words at or above the W read before the reads. A power cycle after
 the first one is not played, because power-on at the pins is the start of the simulation.
