@@ -64,9 +64,9 @@ changes, so a `build/` kept from an earlier checkout is reused safely.
 ## Status
 
 Figures come from the run records named with them. The test figures come from `make -j4 test` on a
-clean clone of commit 1ee9ad4 with an empty HOME, which took 23 minutes: every stage passed, with 25
+clean clone of commit b3834ef with an empty HOME, which took 24 minutes: every stage passed, with 25
 of 25 top-level cases and 9 of 9 planted faults caught (the equivalent row is reported and not run).
-Only documents and run records changed after that commit. The release runs (`tb-full`, coverage, the
+Only this README changed after that commit. The release runs (`tb-full`, coverage, the
 netlist smoke test, four-state) ran on commit d8c1721; the RTL changed after them only by the timing
 fixes of commit 75d4537, which the CI set covers. The full-size figures come from
 `runs/2026-12-22-full-5` (netlist of commit 75d4537, the RTL of this tree).
