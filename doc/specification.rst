@@ -933,7 +933,7 @@ signals), and it answers ``DOMAIN_RESET`` while that direction's ``rx_active`` i
    * - core block, ``GLOBAL_COUNTER[i]``
      - 11 core cycles at most
    * - SRAM region
-     - 3 sram cycles
+     - 4 sram cycles
    * - osc block
      - 1 osc cycle
    * - host region

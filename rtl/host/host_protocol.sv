@@ -161,19 +161,22 @@ module host_protocol #(
   // Reset copies, one per block, so that host_rst itself drives only the port gates. Each copy is
   // a cycle late, which every reset covers many times over. A port gate holds off from the first
   // cycle of host_rst to the last cycle of the copy behind it, so the port stays quiet while either
-  // is asserted. The bridges keep copies of their own.
+  // is asserted. The gates take a copy of their own, so no port of another unit hangs on the wide
+  // reset nets of the executor or the store. The bridges keep copies of their own.
   logic executor_rst;
   logic registers_rst;
   logic store_rst;
+  logic port_rst;
   logic executor_gate;
   logic store_gate;
 
   (* keep *) always_ff @(posedge host_clk) executor_rst <= host_rst;
   (* keep *) always_ff @(posedge host_clk) registers_rst <= host_rst;
   (* keep *) always_ff @(posedge host_clk) store_rst <= host_rst;
+  (* keep *) always_ff @(posedge host_clk) port_rst <= host_rst;
 
-  assign executor_gate = !host_rst && !executor_rst;
-  assign store_gate = !host_rst && !store_rst;
+  assign executor_gate = !host_rst && !port_rst;
+  assign store_gate = !host_rst && !port_rst;
 
   // State kept from power-on
   logic [15:0] open_number;

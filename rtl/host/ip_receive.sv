@@ -186,13 +186,16 @@ module ip_receive #(
   end
 
   // Flow through the frame. Payload and echo bytes leave through two registers, the output and a
-  // spare behind it, so the FIFO's ready is a flop and request_ready or copy_ready only load flops.
+  // spare behind it, so request_ready or copy_ready only load flops. The FIFO's ready is a flop,
+  // set from the next values of the take-all and streaming flags and of spare_full.
   // The port gates valid with the reset, see host_network_fabric.
-  logic       take_all;
+  logic       take_all_next;
   logic       streaming;
+  logic       streaming_next;
   logic       copy_mode;
   logic       output_full;
   logic       spare_full;
+  logic       spare_full_next;
   logic [8:0] spare;
   logic       push;
   logic       pop;
@@ -204,9 +207,14 @@ module ip_receive #(
   assign copy_data = request_data;
   assign local_ip_length = ip_length;
 
-  assign byte_ready = take_all || (streaming && !spare_full);
   assign push = streaming && byte_valid && !spare_full;
   assign pop = output_full && (copy_mode ? copy_ready : request_ready);
+  assign spare_full_next = (pop || !output_full) ? 1'b0 : (push || spare_full);
+
+  always_ff @(posedge clk) begin
+    if (rst) byte_ready <= 1'b0;
+    else byte_ready <= take_all_next || (streaming_next && !spare_full_next);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -251,10 +259,19 @@ module ip_receive #(
     endcase
   end
 
+  assign take_all_next = (state == IDLE && frame_open && !output_full && !spare_full)
+    || (state == HEADER && !header_done)
+    || (state == DECIDE && !accept_udp && !accept_local)
+    || stream_done
+    || (state == LOCAL_WAIT && local_grant && local_done)
+    || (state == SKIP && frame_open);
+  assign streaming_next = (state == DECIDE && accept_udp)
+    || (state == LOCAL_WAIT && local_grant && !local_done)
+    || (streaming && !stream_done);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      take_all <= 1'b0;
       streaming <= 1'b0;
       copy_mode <= 1'b0;
       remaining <= '0;
@@ -266,15 +283,7 @@ module ip_receive #(
       request_length <= '0;
     end else begin
       state <= state_next;
-      take_all <= (state == IDLE && frame_open && !output_full && !spare_full)
-        || (state == HEADER && !header_done)
-        || (state == DECIDE && !accept_udp && !accept_local)
-        || stream_done
-        || (state == LOCAL_WAIT && local_grant && local_done)
-        || (state == SKIP && frame_open);
-      streaming <= (state == DECIDE && accept_udp)
-        || (state == LOCAL_WAIT && local_grant && !local_done)
-        || (streaming && !stream_done);
+      streaming <= streaming_next;
       frame_dropped <= state == DECIDE && !accept_udp && !accept_local;
 
       case (state)

@@ -3,6 +3,8 @@
 // frames only. The frame count crosses in Gray code, and the byte read pointer crosses back in Gray
 // code for the MAC's space check. A reset on either side clears the FIFO as a whole. A frame that
 // the host side has started is read to its end first, so a packet handed out is never cut short.
+// The bytes leave through a two-entry output stage, so byte_ready from the parser only loads flops
+// and the RAM fetch never waits on it in the same cycle.
 module mac_frame_fifo #(
   parameter int ADDRESS_BITS = 12
 ) (
@@ -119,22 +121,54 @@ module mac_frame_fifo #(
   logic        read_active;
   logic        memory_holding;
   logic        holding;
+  logic [7:0]  holding_data;
   logic [10:0] fetch_remaining;
   logic        fetch_more;
   logic [10:0] consume_remaining;
   logic        consume;
   logic        advance;
+  logic        output_valid;
+  logic        spare_valid;
+  logic [7:0]  spare_data;
+  logic        output_load;
+  logic        stage_empty;
 
+  // The parser sees the frame open until the output stage has handed on its last byte, and the
+  // next frame waits in IDLE for an empty stage, so the parser always sees the frame close.
   assign read_active = read_up && write_side_up;
-  assign frame_open = phase == FRAME;
-  assign frame_busy = phase != IDLE;
-  assign byte_valid = holding && frame_open;
-  assign consume = holding && (!frame_open || byte_ready);
+  assign stage_empty = !output_valid && !spare_valid;
+  assign frame_open = phase == FRAME || !stage_empty;
+  assign frame_busy = phase != IDLE || !stage_empty;
+  assign byte_valid = output_valid;
+  assign consume = holding && (phase != FRAME || !spare_valid);
   assign advance = memory_holding && (!holding || consume);
   assign fetch = fetch_more && (!memory_holding || advance);
 
   always_ff @(posedge read_clk) begin
-    if (advance) byte_data <= memory_data;
+    if (advance) holding_data <= memory_data;
+  end
+
+  // Output stage
+  logic pass;
+
+  assign pass = holding && phase == FRAME && !spare_valid;
+  assign output_load = byte_ready || !output_valid;
+
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
+      output_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (output_load) begin
+      output_valid <= spare_valid || pass;
+      spare_valid <= 1'b0;
+    end else if (pass) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (output_load) byte_data <= spare_valid ? spare_data : holding_data;
+    if (!output_load && !spare_valid) spare_data <= holding_data;
   end
 
   always_ff @(posedge read_clk) begin
@@ -166,7 +200,7 @@ module mac_frame_fifo #(
 
       case (phase)
         IDLE: begin
-          if (read_active && frames_written_synced != frames_read_gray) begin
+          if (read_active && frames_written_synced != frames_read_gray && stage_empty) begin
             phase <= LENGTH_HIGH;
             fetch_remaining <= 11'd2;
             fetch_more <= 1'b1;
@@ -174,16 +208,16 @@ module mac_frame_fifo #(
         end
         LENGTH_HIGH: begin
           if (consume) begin
-            frame_length[10:8] <= byte_data[2:0];
+            frame_length[10:8] <= holding_data[2:0];
             phase <= LENGTH_LOW;
           end
         end
         LENGTH_LOW: begin
           if (consume) begin
-            frame_length[7:0] <= byte_data;
-            consume_remaining <= {frame_length[10:8], byte_data};
-            fetch_remaining <= {frame_length[10:8], byte_data};
-            fetch_more <= {frame_length[10:8], byte_data} != '0;
+            frame_length[7:0] <= holding_data;
+            consume_remaining <= {frame_length[10:8], holding_data};
+            fetch_remaining <= {frame_length[10:8], holding_data};
+            fetch_more <= {frame_length[10:8], holding_data} != '0;
             phase <= FRAME;
           end
         end

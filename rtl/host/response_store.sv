@@ -103,10 +103,19 @@ module response_store (
   logic [10:0] byte_index;
   logic [63:0] buffer;
   logic        take_waiting;
+  logic        drained;
 
   // The executor is reset in the same cycle as we are, so the ready needs no reset term
   assign job_ready = !waiting_valid;
-  assign take_waiting = waiting_valid && state == IDLE && !output_full && !spare_full;
+  assign take_waiting = waiting_valid && state == IDLE && drained;
+
+  // Output stage empty in the last cycle, with the sender idle. The output registers sit by the
+  // network and the read address by the block RAM, so we take the flag a cycle late. Nothing enters
+  // the stage while the sender is idle, so the late flag is never wrong.
+  always_ff @(posedge clk) begin
+    if (rst) drained <= 1'b0;
+    else drained <= state == IDLE && !output_full && !spare_full;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

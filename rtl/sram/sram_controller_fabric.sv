@@ -3,6 +3,8 @@
 // first and reads in the cycles left over. Each readout word is checked against the readable range
 // in the same cycle in which its read is made, and a word outside it goes down the read pipeline as
 // invalid without an SRAM cycle. The I/O cells are in sram_io, so this module can be timed alone.
+// Each group of logic is reset from its own copy of rst, and the capture and register ports are
+// gated with rst as well, so they are closed from its first cycle.
 module sram_controller_fabric #(
   parameter int SRAM_READ_LATENCY = 4,
   parameter int SRAM_DQ_DELAY = 0
@@ -69,6 +71,17 @@ module sram_controller_fabric #(
     $error("sram_controller_fabric: SRAM_READ_LATENCY must be 3 to 7");
   end
 
+  // Reset copies, one per group. Each is a cycle late, and the ports below look at rst too.
+  logic ring_rst;
+  logic readout_rst;
+  logic register_rst;
+  logic table_rst;
+
+  (* keep *) always_ff @(posedge clk) ring_rst <= rst;
+  (* keep *) always_ff @(posedge clk) readout_rst <= rst;
+  (* keep *) always_ff @(posedge clk) register_rst <= rst;
+  (* keep *) always_ff @(posedge clk) table_rst <= rst;
+
   // Capture input, two entries so capture_ready comes from a flop. The entries are written only from
   // the capture side, which keeps the slot decision off their enables.
   logic        head_valid;
@@ -83,7 +96,7 @@ module sram_controller_fabric #(
   logic        head_take;
   logic        table_ready;
 
-  assign capture_ready = !rst && table_ready && entry_count != 2'd2;
+  assign capture_ready = !rst && !ring_rst && table_ready && entry_count != 2'd2;
   assign head_data = {5'd0, entry_tags[entry_read], entry[entry_read]};
 
   // Data in distributed RAM, and the three tags in flops for the slot decision
@@ -96,7 +109,7 @@ module sram_controller_fabric #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ring_rst) begin
       entry_write <= 1'b0;
       entry_read <= 1'b0;
       entry_count <= '0;
@@ -111,7 +124,7 @@ module sram_controller_fabric #(
   logic [2:0] head_tags;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ring_rst) begin
       head_valid <= 1'b0;
     end else begin
       head_valid <= entry_count + 2'(capture_valid && capture_ready) - 2'(head_take) != 2'd0;
@@ -177,7 +190,7 @@ module sram_controller_fabric #(
   // R = P + 192 - n is kept in remaining. The freeze is due once this write makes n at least P, that
   // is while R is at most 193, and every word is readable in a wrapped ring once R reaches zero.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ring_rst) begin
       state <= IDLE;
       capture_number <= '0;
       post_words <= '0;
@@ -242,13 +255,13 @@ module sram_controller_fabric #(
   // P is clamped to 2^21 - 193 at the arm. P + 193 is ready a cycle later, and the arm holds the
   // write slot for that cycle.
   always_ff @(posedge clk) begin
-    if (rst) arm_last <= 1'b0;
+    if (ring_rst) arm_last <= 1'b0;
     else arm_last <= head_arm;
     trigger_span <= 22'(post_words) + 22'(LONGEST_RECORD);
   end
 
   always_ff @(posedge clk) begin
-    if (rst) ring_frozen <= 1'b0;
+    if (ring_rst) ring_frozen <= 1'b0;
     else ring_frozen <= (state == FROZEN && !head_arm) || freeze;
   end
 
@@ -268,7 +281,7 @@ module sram_controller_fabric #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ring_rst) begin
       write_word_valid <= 1'b0;
       encoded_idle <= 1'b1;
     end else begin
@@ -295,7 +308,7 @@ module sram_controller_fabric #(
   logic [15:0] table_entry;
 
   always_ff @(posedge clk) begin
-    if (rst) table_update <= 1'b0;
+    if (ring_rst) table_update <= 1'b0;
     else table_update <= write_issue && (head_descriptor || written_low[9:0] == '0);
     table_page <= written_low[20:10];
     table_valid <= head_descriptor;
@@ -303,7 +316,7 @@ module sram_controller_fabric #(
   end
 
   sram_page_table page_table (
-    .clk, .rst,
+    .clk, .rst(table_rst),
     .ready        (table_ready),
     .update       (table_update),
     .update_page  (table_page),
@@ -328,7 +341,7 @@ module sram_controller_fabric #(
     .write_data  ({request_capture, request_address, request_count}),
     .write_active(request_fifo_up),
     .read_clk    (clk),
-    .read_rst    (rst),
+    .read_rst    (readout_rst),
     .read_valid  (request_waiting),
     .read_ready  (request_take),
     .read_data   (request_word),
@@ -344,7 +357,7 @@ module sram_controller_fabric #(
 
   sram_readout_fifo #(.WIDTH(66), .DEPTH_LOG2(9)) readout_fifo (
     .write_clk   (clk),
-    .write_rst   (rst),
+    .write_rst   (readout_rst),
     .write_valid (output_valid),
     .write_data  ({output_status, output_word}),
     .write_active(output_up),
@@ -412,7 +425,7 @@ module sram_controller_fabric #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (readout_rst) begin
       settle <= 1'b1;
       write_last <= 1'b0;
     end else begin
@@ -420,7 +433,7 @@ module sram_controller_fabric #(
                 || request_load;
       write_last <= write_issue;
     end
-    if (rst || !output_up) advance_last <= 1'b0;
+    if (readout_rst || !output_up) advance_last <= 1'b0;
     else advance_last <= advance;
   end
 
@@ -430,7 +443,7 @@ module sram_controller_fabric #(
   assign advance = read_go && (read_issue || !readable);
 
   always_ff @(posedge clk) begin
-    if (rst || !output_up) begin
+    if (readout_rst || !output_up) begin
       request_open <= 1'b0;
       read_address <= '0;
       read_address_next <= 21'd1;
@@ -451,7 +464,7 @@ module sram_controller_fabric #(
   // Words in flight are counted from the registered advance and the space flag is registered too, so
   // the limit leaves room for the three slots that neither has seen yet
   always_ff @(posedge clk) begin
-    if (rst || !output_up) begin
+    if (readout_rst || !output_up) begin
       in_flight <= '0;
       space <= 1'b0;
     end else begin
@@ -462,7 +475,7 @@ module sram_controller_fabric #(
 
   // SRAM bus registers
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ring_rst) begin
       bus_ce_n <= 1'b1;
       bus_we_n <= 1'b1;
       read_last <= 1'b0;
@@ -484,7 +497,7 @@ module sram_controller_fabric #(
   logic [20:0]         tag_address [TAG_STAGES+1];
 
   always_ff @(posedge clk) begin
-    if (rst || !output_up) begin
+    if (readout_rst || !output_up) begin
       tag_valid <= '0;
       tag_read <= '0;
     end else begin
@@ -497,7 +510,7 @@ module sram_controller_fabric #(
 
   // Output enable while read data is due at the chips
   always_ff @(posedge clk) begin
-    if (rst) bus_oe_n <= 1'b1;
+    if (readout_rst) bus_oe_n <= 1'b1;
     else bus_oe_n <= !(tag_read[SRAM_READ_LATENCY - 2] || tag_read[SRAM_READ_LATENCY - 1]);
   end
 
@@ -510,7 +523,8 @@ module sram_controller_fabric #(
   logic [7:0]  syndrome;
   logic [65:0] corrected;
   logic [20:0] output_address;
-  logic        output_read;
+  logic        output_corrected;
+  logic        output_uncorrectable;
 
   assign corrected = correct(syndrome_data, syndrome);
 
@@ -525,41 +539,46 @@ module sram_controller_fabric #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !output_up) begin
+    if (readout_rst || !output_up) begin
       syndrome_valid <= 1'b0;
       syndrome_read <= 1'b0;
       output_valid <= 1'b0;
-      output_read <= 1'b0;
+      output_corrected <= 1'b0;
+      output_uncorrectable <= 1'b0;
     end else begin
       syndrome_valid <= tag_valid[TAG_STAGES];
       syndrome_read <= tag_read[TAG_STAGES];
       output_valid <= syndrome_valid;
-      output_read <= syndrome_valid && syndrome_read;
+      output_corrected <= syndrome_valid && syndrome_read && corrected[65:64] == STATUS_CORRECTED;
+      output_uncorrectable <= syndrome_valid && syndrome_read && corrected[65:64] == STATUS_UNCORRECTABLE;
     end
   end
 
-  // ECC counters and the last error
+  // ECC counters and the last error. The status compare is made a stage earlier, beside the
+  // decoder, so the counters load from two flops.
   logic [31:0] corrected_count;
   logic [31:0] uncorrectable_count;
   logic [31:0] last_error;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (register_rst) begin
       corrected_count <= '0;
       uncorrectable_count <= '0;
       last_error <= '0;
-    end else if (output_read && output_status == STATUS_CORRECTED) begin
+    end else if (output_corrected) begin
       if (~&corrected_count) corrected_count <= corrected_count + 1'b1;
       last_error <= {2'b01, 9'd0, output_address};
-    end else if (output_read && output_status == STATUS_UNCORRECTABLE) begin
+    end else if (output_uncorrectable) begin
       if (~&uncorrectable_count) uncorrectable_count <= uncorrectable_count + 1'b1;
       last_error <= {2'b10, 9'd0, output_address};
     end
   end
 
-  // Register bus: every access answered three cycles after the request, when a page table entry has
-  // come out of its block RAM. Every register is read only, so a write gets ADDRESS as an unmapped
-  // address does.
+  // Register bus: every request is taken into a flop first, which is where rst closes the port, and
+  // answered four cycles after the request, when a page table entry has come out of its block RAM.
+  // The address is held until reg_done. Every register is read only, so a write gets ADDRESS as an
+  // unmapped address does.
+  logic        reg_taken;
   logic [1:0]  reg_pending;
   logic [1:0]  reg_from_table;
   logic [1:0]  reg_mapped;
@@ -570,11 +589,15 @@ module sram_controller_fabric #(
   logic        register_read;
 
   assign in_region = reg_address[19:16] == 4'h2 && reg_address[1:0] == 2'd0;
-  assign table_read = reg_request && !reg_write && in_region && reg_address[15:13] == 3'b100;
-  assign register_read = reg_request && !reg_write && in_region && reg_address[15:6] == '0;
+  assign table_read = reg_taken && !reg_write && in_region && reg_address[15:13] == 3'b100;
+  assign register_read = reg_taken && !reg_write && in_region && reg_address[15:6] == '0;
+
+  // The take follows rst alone, so a request in the first cycle after the release is kept while
+  // register_rst still clears the state it will read
+  always_ff @(posedge clk) reg_taken <= reg_request && !rst;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (register_rst) begin
       reg_pending <= '0;
       reg_done <= 1'b0;
       reg_from_table <= '0;
@@ -585,7 +608,7 @@ module sram_controller_fabric #(
       reg_status <= '0;
       written_latched <= '0;
     end else begin
-      reg_pending <= {reg_pending[0], reg_request};
+      reg_pending <= {reg_pending[0], reg_taken};
       reg_from_table <= {reg_from_table[0], table_read};
       reg_mapped <= {reg_mapped[0], table_read || (register_read && reg_address[5:2] <= 4'h8)};
       reg_value <= '0;

@@ -88,6 +88,14 @@ module monitor_top #(
   (* keep *) always_ff @(posedge host_clk) log_host_rst <= host_rst;
   (* keep *) always_ff @(posedge host_clk) sram_host_rst <= host_rst;
 
+  // Copies of sram_rst for the capture FIFO's read side and the sram bridge. The SRAM controller
+  // takes sram_rst itself, gates its ports with it and keeps copies of its own, so every port on
+  // the sram clock is closed from the first cycle of sram_rst.
+  logic capture_sram_rst, bridge_sram_rst;
+
+  (* keep *) always_ff @(posedge sram_clk) capture_sram_rst <= sram_rst;
+  (* keep *) always_ff @(posedge sram_clk) bridge_sram_rst <= sram_rst;
+
   logic [63:0] timebase;
   logic [31:0] timebase_gray;
 
@@ -288,7 +296,7 @@ module monitor_top #(
     .frame_lost(capture_frame_lost),
     .trigger_edge,
     .frame_written(capture_frame_written),
-    .sram_clk, .sram_rst,
+    .sram_clk, .sram_rst(capture_sram_rst),
     .capture_fifo_valid, .capture_fifo_ready, .capture_fifo_data,
     .ring_frozen, .ring_capture_number
   );
@@ -418,7 +426,7 @@ module monitor_top #(
     .core_clk, .core_rst,
     .core_reg_request, .core_reg_write, .core_reg_address, .core_reg_write_data,
     .core_reg_done, .core_reg_read_data, .core_reg_status,
-    .sram_clk, .sram_rst,
+    .sram_clk, .sram_rst(bridge_sram_rst),
     .sram_reg_request, .sram_reg_write, .sram_reg_address, .sram_reg_write_data,
     .sram_reg_done, .sram_reg_read_data, .sram_reg_status,
     .osc_clk, .osc_rst,

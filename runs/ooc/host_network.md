@@ -133,3 +133,34 @@ We also timed the two units joined, in the wrapper described above with host_rst
 `make unit-host-network` passes 116 checks with none failing, and `make unit-host-network-spoil` fails one check, as it must. A copy of the parser that goes from HEADER straight to CHECK, so that the last header byte is checked too late, fails 20 checks in the same testbench (the ARP request for another address is answered, and the echo reply carries wrong addresses).
 
 The top-level cases `basic` (49 checks) and `reset_host` (51 checks) pass with none failing on this RTL, with the page table change but before the two-cycle timebase decode in `host_protocol`. Not checked here: the top-level cases on the timebase decode, the full-size run, which has to show whether the host clock now closes on the device, and hold.
+
+## Output stage on the frame FIFO and a registered byte ready
+
+In the fifth full-size run (`runs/2026-12-22-full-5`) the host clock missed on both routed seeds through the handshake between the protocol, the parser and the frame FIFO:
+
+```
+seed 1  9.85 ns (8.19 ns routing)  u_ip_receive.spare_full (112,73) -> u_frame_fifo.fetch_remaining (68,7)
+seed 4  9.75 ns (8.35 ns routing)  u_host_protocol.executor_rst (85,69) -> u_ip_receive.spare_full (120,86)
+```
+
+On seed 1 one route from `spare_full` to the `byte_ready` LUT took 5.12 ns, and the FIFO then ran `byte_ready` through `consume`, `advance` and `fetch` into `fetch_remaining`, the read pointer and the block RAM clock enable. Ten of the 20 worst host endpoints of seed 1 and 19 of seed 4 are this chain. The others are `executor_rst` through the protocol's `request_ready` gate into the parser's output stage (one on each seed, see `runs/ooc/host_protocol.md`) and, on seed 1, the response store's `spare_full` into its read address (nine endpoints, 8.65 to 8.69 ns, 5.21 ns on one route).
+
+The parser now drives `byte_ready` from a flop, set from the next values of its take-all and streaming flags and of `spare_full`, with the same value in every cycle as before. The FIFO hands its bytes to the parser through a two-entry output stage, an output register and a spare, so `byte_ready` only loads the stage, and the fetch and consume decisions look at the stage's spare flag instead of the parser. Every route between the two units now starts and ends at a flop with at most one LUT on the far side. `frame_open` stays high until the stage has handed on the last byte of the frame, and the next frame waits in IDLE until the stage is empty, so the parser always sees each frame close. A byte reaches the parser one cycle later than before, which adds one host cycle to every frame.
+
+Post-route Fmax in MHz of `host_network_fabric` alone, both clocks held to 167 MHz:
+
+| Run | host_clk, seeds 1-4 | rx_clk, seeds 1-4 | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| Before | 183.22, 179.92, 176.62, 181.26 | 206.83, 192.86, 209.29, 191.90 | 1,210 | 1,290 |
+| After | 180.80, 178.92, 178.51, 180.83 | 199.76, 214.27, 203.38, 197.98 | 1,231 | 1,308 |
+
+We also timed the network fabric and `host_protocol` joined as `monitor_top` connects them, with host_rst from a synchronizer flop and the two unit copies (`network_rst`, `protocol_rst`) registered from it, the four seeds side by side at 167 MHz:
+
+| Joined run | host_clk, seeds 1-4 (MHz) | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- |
+| Before | 178.28, 181.49, 168.89, 173.16 | 3,829 | 4,105 |
+| After | 177.02, 178.67, 169.41, 168.86 | 3,805 | 4,125 |
+
+The worst joined paths after the change lie inside one unit: the protocol's stream backlog into the reset of `stream_age` (seed 1), the transmit buffer's block RAM into its byte register (seed 2), the ICMP checksum update in the parser (seed 3) and the sequence flag `is_next` into the executor state (seed 4). Out of context the units sit close together, so the figures show only that nothing got worse. The full-size run has to show the effect on the routes across the die.
+
+`make unit-host-network` passes 116 checks with none failing, and the top-level cases `host_network`, `host_protocol`, `register_map`, `host_first_cycle`, `reset_host` and `basic` pass. A request frame whose SFD comes in the first 4 host cycles after a host reset is still dropped and one from the fifth cycle on is answered `SESSION`, as before. Not checked here: the full-size run, the I/O cells of `rgmii_io` and hold.

@@ -148,3 +148,21 @@ Seed 3 of the same full-size run was limited by the epoch source, the 32-bit Gra
 | Gates and timebase decode in two cycles | 179.60, 164.72 (fail); seeds 3, 4: 174.67, 186.81 | request buffer into the executor state (seed 1), header into `session_match` and the window length RAM (seed 2) | 2,588 | 2,809 |
 
 Neither worst path passes through the timebase or a port gate. The seed 2 path (6.07 ns, 4.60 ns routing) is older logic that this placement spread out, so the miss at 167 MHz is placement, and seeds 3 and 4 of the same RTL pass with 5% and 12% to spare. `make unit-host-protocol` passes 658 checks with none failing on both versions, and the copy with the expected IDENTITY spoiled fails, as it must.
+
+## Gate copy and the store's drained flag
+
+In the fifth full-size run (`runs/2026-12-22-full-5`) the worst host path of seed 4 began at `executor_rst`, the executor's reset copy, and ran through the `request_ready` gate into the parser's output stage in the network (9.75 ns, 8.35 ns routing, see `runs/ooc/host_network.md`). `executor_rst` resets several hundred flops, so the placer puts it among them, far from the port. The four port gates of the executor and the one of the store now take `port_rst`, a copy of host_rst of their own with `(* keep *)`, which has the same timing as the block copies, so every port still closes from the first cycle of host_rst to the last cycle of the block copy behind it. `request_ready`, `readout_request_valid`, `readout_ready`, the log read enable and `response_valid` each hang on that flop, host_rst and local flops only. In the netlist of `flow/synth.sh` `port_rst` has 5 loads and `executor_rst` 327.
+
+Nine of the 20 worst host endpoints of seed 1 were the response store's read address, reached from `spare_full` of its output stage (8.65 to 8.69 ns, 5.21 ns on one route). The output stage sits by the network and the read address by the block RAM. The store now starts the next job from `drained`, a flop that says the stage was empty and the sender idle in the cycle before. Nothing enters the stage while the sender is idle, so the late flag is never wrong, and a job that waits for the last byte of the one before starts one cycle later than before.
+
+We also tried making `request_ready` a flop, set from the next buffer state. It is the same signal cycle for cycle, but its input cone shares the executor's state decode, and the joined run (see `runs/ooc/host_network.md`) fell to 153.02 and 153.19 MHz on seeds 1 and 2, limited by the executor state into the stream index. It was taken out again.
+
+Post-route Fmax in MHz of `host_protocol` alone at 167 MHz, the four seeds side by side:
+
+| Run | host_clk, seeds 1-4 | Worst path | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| Before | 179.60, 164.72 (fail), 174.67, 186.81 | request buffer into the executor state (seed 1), header into `session_match` (seed 2) | 2,588 | 2,809 |
+| Registered `request_ready` (dropped) | 160.72 (fail), 170.04, 157.98 (fail), 164.93 (fail) | executor state decode into the answer and stream enables | | |
+| Gate copy and drained flag (final) | 190.40, 178.22, 189.11, 186.32 | header into `open_repeat` (seed 1), store state into its read address (seed 2, 4.68 ns routing), header into `settle_to_execute` (seeds 3, 4) | 2,573 | 2,811 |
+
+`make unit-host-protocol` passes 658 checks with none failing, and the copy with the expected IDENTITY spoiled fails, as it must. Not checked here: the full-size run and hold.

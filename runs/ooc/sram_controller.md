@@ -119,3 +119,32 @@ The run was made at 200 MHz for both clocks, so the host side is read against it
 `make unit-sram` with the DP16KD model among the sources passes 92 checks with none failing, and `make unit-sram-plant` catches all four of its planted inputs. A copy of the page table that reads the wrong address map failed two page table checks, as it must. A copy with `REGMODE_B("NOREG")` passed every check, because the register bus holds the page for three cycles and an entry a cycle early reads the same. That copy is equivalent in this use.
 
 In the fourth full-size run the sram clock missed on seed 2 through another block RAM, the capture FIFO's, whose output feeds the capture entries here without a register (6.92 ns, 2.66 ns routing). That path is not changed here.
+
+## Reset copies inside the controller and a registered register take
+
+In the fifth full-size run (`runs/2026-12-22-full-5`) the sram clock missed on both routed seeds, and the worst path on each was the reset fan-out:
+
+```
+seed 1  7.69 ns (6.39 ns routing)  sram_rst (72,33) -> u_sram_controller.fabric.reg_mapped (97,79)
+seed 4  7.17 ns (5.87 ns routing)  sram_rst (69,35) -> u_sram_controller.fabric.reg_mapped (93,79)
+```
+
+The one sram_rst flop drove every reset in the domain, and its longest route (3.26 ns on seed 1) went to the sram bridge's request gate, from which the register decode fed `reg_mapped`, the `written_latched` enables and the `reg_value` resets. Of the 20 worst sram endpoints on each seed, 19 started at sram_rst. On seed 4 one of them was the capture FIFO's holding register, reached through `capture_ready` (6.89 ns), and the one that did not was the ECC status compare into the reset of `last_error` (6.73 ns).
+
+`monitor_top` now registers a copy of sram_rst for the capture FIFO's read side and one for the sram bridge. The controller still takes sram_rst, because its capture and register ports must be closed from the first cycle of the reset, and the fabric registers four copies of its own, one each for the ring and write side, the read side with both FIFOs, the register bus with the ECC counters, and the page table. sram_rst itself is left with the two gates below, these four copies, the two in `monitor_top` and the eleven copies in `sram_io`. In the netlist of `flow/synth.sh` it went from 356 loads to 19.
+
+- `capture_ready` is gated with sram_rst and the ring copy. The page table sweep keeps it low for 2,048 cycles after the release anyway.
+- A register request is first taken into a flop, `reg_taken <= reg_request && !rst`, and decoded from there, so a register access is answered four sram cycles after the request instead of three. The take has no reset of its own, so a request in the first cycle after the release is kept while the register copy clears the state it is about to read. A first version reset the take with the register copy, and `make unit-sram` failed `RING_WRITTEN_LOW is zero in the first cycle after the sram reset`, as it should.
+- The bridge's far side now leaves reset a cycle after sram_rst, so in the first reset cycle it can still pulse a request. The take refuses it, and the bridge answers `DOMAIN_RESET` from its own reset a cycle later.
+- The corrected and uncorrectable compares are made beside the decoder, a stage ahead, so the ECC counters load from two flops.
+
+Post-route Fmax in MHz at 200 MHz for both clocks, the host side read against 167 MHz, seeds side by side:
+
+| Run | `clk` (sram), seeds 1-4 | `host_clk`, seeds 1-4 | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| Before | 215.38, 210.26, 187.86, 208.64 | 189.68, 187.69, 195.85, 193.54 | 978 | 1,530 |
+| After | 192.27, 191.17, 209.34, 211.15 | 186.15, 192.27, 183.49, 192.01 | 981 | 1,537 |
+
+The worst sram path is the same on both versions and every seed that misses 200 MHz: the read slot, from `write_last` or `written_ahead` through the readable-range decision and `advance` into the enables of `read_address` (5.20 to 5.32 ns, five LUTs, about 3.9 ns routing). The differences between the rows are placement. Out of context the unit is too small to show the reset route across the die, so the full-size run has to show the effect.
+
+`make unit-sram` passes 92 checks with none failing. At the top level `reset_sram`, `host_first_cycle`, `register_map`, `capture_read_post`, `ecc_single` and `basic` pass. In `host_first_cycle` the `READ_TIMING` probe now gets `DOMAIN_RESET` in host cycles 0 to 2 after an sram reset and is served from cycle 3, one cycle later than before, because the bridge learns of the release from its own copy. That is inside the 4 host cycles that `doc/interface.rst` allows. Not checked here: the full-size run and hold.
