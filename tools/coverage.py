@@ -182,7 +182,11 @@ def main(argv=None):
     parser.add_argument("--timeout", type=int, default=14400, help="seconds per case")
     parser.add_argument("--target", type=float, default=TARGET, help="percent of RTL lines")
     parser.add_argument("--report", nargs="+", metavar="DAT", help="only report on these coverage files")
+    parser.add_argument("--build", default=str(ROOT / "build" / "cov"), help="build folder of the binary and the cases")
     args = parser.parse_args(argv)
+
+    global BUILD
+    BUILD = Path(args.build).resolve()
 
     problems = []
     try:

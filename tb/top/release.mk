@@ -6,7 +6,7 @@ NETLIST_FLAGS ?=
 .PHONY: coverage netlist-smoke
 
 coverage:
-	$(PYTHON) tools/coverage.py --set ci $(COVERAGE_FLAGS)
+	$(PYTHON) tools/coverage.py --set ci --build $(abspath $(BUILD))/cov $(COVERAGE_FLAGS)
 
 netlist-smoke:
 	$(PYTHON) tools/netlist_smoke.py $(NETLIST_FLAGS) basic
