@@ -42,6 +42,7 @@ unit-blocks:
 
 check-generated:
 	$(PYTHON) tools/gen_pkg.py --check
+	$(PYTHON) tests/cases/lock_cycle_case.py --check
 
 pins-check:
 	@mkdir -p $(BUILD)/ci

@@ -263,3 +263,23 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
      - medium
      - The interface limits the value the PC may set.
      - none
+   * - TR-12
+     - A short answer between two long frames holds one of the transmit MAC's two frame buffers
+       while the other is on the wire. A frame is built at line rate, so the next capture read waits
+       about 11 us with the port idle, and with a log release every 50 us readout fell to 451.6 Mb/s.
+       The one stream slot also left the stream at 317 Mb/s while the ring took 433.5 Mb/s.
+     - high
+     - The transmit MAC keeps whole frames back to back in a 4,096-byte ring and a frame starts
+       whenever one of the largest size fits. Stream packets take two slots in turn, with one stream
+       packet between two requests.
+     - ``readout_share_log_full``, ``readout_share_peak_full``, ``host_network``,
+       ``unit-host-network``
+   * - TR-13
+     - The log's full rate of 464.2 Mb/s adds lock-loss records to two entries for every codeword,
+       but each lock loss drops a codeword and a lock cycle lasts at least 17 codewords, so no
+       traffic reaches it.
+     - low
+     - The specification keeps 464.2 Mb/s as the bound of the port budget and derives what traffic
+       reaches, 437.2 Mb/s with lock losses and 450.3 Mb/s without. The target is not changed.
+     - ``readout_share_log_full`` (not yet passing: the log-rate check fails at 433.8 Mb/s),
+       ``readout_share_peak_full``

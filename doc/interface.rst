@@ -1070,7 +1070,7 @@ While the ring is in reset (not active), R and S read as 0 and a ``LOG_READ`` an
 seen inactive while its words are copied, and ``ADDRESS`` when the generation has changed since the
 request was checked, since the words it copied may belong to the old ring.
 
-The ring holds 1.13 ms of the log at its full rate of 464.2 Mb/s. The PC must read and release
+The ring holds 1.13 ms of the log at the bound of 464.2 Mb/s. The PC must read and release
 within that time, or records are dropped and counted in an overflow record.
 
 Where requests meet
@@ -1208,7 +1208,7 @@ Where requests meet
      - missed, no clock record
    * - transmitter
      - ARP replies, echo replies, responses and stream packets
-     - they take turns, and between requests the stream goes first
+     - they take turns, and between two requests one stream packet goes first when it is due
    * - receive frame FIFO
      - an rgmii_rxc reset while a request is handed to the protocol layer
      - the request is finished, and the FIFO reopens after its last byte

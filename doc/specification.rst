@@ -1251,6 +1251,12 @@ LOCKED and twelve misses), so lock-loss records add at most 4 x 868,056 / 16 x 6
 Full-stamp records add 128 bits per 21.8 us, 5.9 Mb/s, and clock, restart and overflow records well
 under 0.1 Mb/s. The log therefore needs at most 464.2 Mb/s.
 
+These maxima do not occur together, so 464.2 Mb/s is a bound for the port budget that no traffic
+reaches. A lock loss drops the codeword at which it is decided and the hunt then finds the next
+marker, so the shortest lock cycle is 17 codewords, 16 of them reported. With every record type at
+its highest rate the log takes 4 x 868,056 x 33 / 17 x 64 bits + 5.9 = 437.2 Mb/s, and without lock
+losses at most 444.4 + 5.9 = 450.3 Mb/s.
+
 The host port sends the log first. A log packet carries up to 181 words (1,448 bytes) after its
 24-byte header, a 1,472-byte UDP payload in a 1,538-byte slot on the wire, so the log takes at most
 464.2 x 1538 / 1448 = 493.1 Mb/s of the port. UDP gives at most 1472 / 1538 = 957 Mb/s of payload.
@@ -1539,10 +1545,19 @@ a session is open, streaming is enabled and the log ring is active. A stream pac
 the index of their first record and the log generation. The PC re-reads lost parts by index, and the
 ring frees space only on a log release. Between requests the stream takes its turn first.
 
-The responses are built whole in one 2,048 x 64 block RAM of ten slots of 192 words: eight for the
-window, one for the stream packet and one scratch slot for answers that are not stored. A sender
-plays a finished slot out while the next request is handled, and a slot is written again only after
-it has left the sender.
+The responses are built whole in one 2,048 x 64 block RAM of 192-word slots: eight for the window,
+two used in turn for stream packets, and above them a scratch slot for answers that are not stored,
+which only ever holds a header. A sender plays a finished slot out while the next request is
+handled, and a slot is written again only after it has left the sender. Between two requests one
+stream packet goes first when it is due, and two stream packets wait in the sender together only
+with a request between them. The stream therefore gets at least half of the port against responses
+of any size, 470.7 Mb/s of log words.
+
+The transmit MAC keeps whole frames back to back in a ring of 4,096 bytes (two block RAMs), and the
+frame builder starts a frame whenever one of the largest size (1,514 bytes) fits behind those
+waiting. A short answer between two long frames therefore never holds the next long frame back.
+With two fixed frame buffers, a short answer held one buffer while the other was on the wire, and
+because a frame is built at line rate the port stood idle for about 11 us after each one.
 
 These rules, with requests in flight, loss, duplication and a host reset, are the subject of the
 Murphi model described in ``doc/protocol_models.rst``.

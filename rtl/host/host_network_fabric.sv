@@ -109,11 +109,12 @@ module host_network_fabric #(
   );
 
   // Transmit
-  logic [1:0]  slot_full;
+  logic [12:0] sent_pointer;
+  logic        queue_room;
   logic        buffer_write_enable;
   logic [11:0] buffer_write_address;
   logic [7:0]  buffer_write_data;
-  logic        fill_done, fill_slot;
+  logic        fill_done;
   logic [10:0] fill_length;
 
   ip_transmit #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS), .UDP_PORT(UDP_PORT)) u_ip_transmit (
@@ -123,14 +124,14 @@ module host_network_fabric #(
     .local_request, .local_arp, .local_grant,
     .local_mac(request_mac), .local_ip(request_ip), .local_ip_length, .local_icmp_checksum, .local_icmp_rest,
     .copy_valid, .copy_ready, .copy_data,
-    .slot_full, .write_enable(buffer_write_enable), .write_address(buffer_write_address),
-    .write_data(buffer_write_data), .fill_done, .fill_slot, .fill_length
+    .sent_pointer, .queue_room, .write_enable(buffer_write_enable), .write_address(buffer_write_address),
+    .write_data(buffer_write_data), .fill_done, .fill_length
   );
 
   mac_transmit u_mac_transmit (
     .clk(host_clk), .rst(transmit_rst),
     .write_enable(buffer_write_enable), .write_address(buffer_write_address), .write_data(buffer_write_data),
-    .fill_done, .fill_slot, .fill_length, .slot_full,
+    .fill_done, .fill_length, .sent_pointer, .queue_room,
     .tx_enable, .tx_data
   );
 

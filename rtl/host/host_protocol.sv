@@ -119,8 +119,10 @@ module host_protocol #(
   localparam logic [2:0] STATUS_REFUSED = 3'd6;
 
   localparam int WINDOW = 8;
+  // Stream packets take slots 8 and 9 in turn, so that one can be built while the other is still
+  // in the sender. The scratch slot only ever holds a header, in the words above slot 9.
   localparam logic [3:0] SLOT_STREAM = 4'd8;
-  localparam logic [3:0] SLOT_SCRATCH = 4'd9;
+  localparam logic [3:0] SLOT_SCRATCH = 4'd10;
   localparam int HEADER_WORDS = 3;
   localparam logic [8:0] STREAM_WORDS = 9'd181;
   localparam logic [8:0] LOG_READ_WORDS = 9'd181;
@@ -547,7 +549,7 @@ module host_protocol #(
   logic [31:0] job_ip;
   logic [15:0] job_port;
   logic [47:0] job_mac;
-  logic [9:0]  slots_in_use;
+  logic [10:0] slots_in_use;
   logic        store_valid;
 
   response_store u_store (
@@ -588,6 +590,14 @@ module host_protocol #(
   logic        stream_due;
   logic        stream_wanted;
   logic        idle_settled;
+  logic        stream_pushed;
+  logic        stream_had_turn;
+  logic        stream_second;
+  logic [3:0]  stream_slot;
+  logic [3:0]  stream_slot_before;
+
+  assign stream_slot = SLOT_STREAM | 4'(stream_second);
+  assign stream_slot_before = SLOT_STREAM | 4'(!stream_second);
 
   always_ff @(posedge host_clk) stream_backlog <= host_write_index[13:0] - stream_index[13:0];
 
@@ -600,10 +610,14 @@ module host_protocol #(
   end
 
   assign stream_wanted = session_open && stream_enable && host_ring_active && stream_backlog != '0
-    && (stream_backlog >= 14'(STREAM_WORDS) || 32'(stream_age) == STREAM_WAIT) && !slots_in_use[SLOT_STREAM];
+    && (stream_backlog >= 14'(STREAM_WORDS) || 32'(stream_age) == STREAM_WAIT) && !slots_in_use[stream_slot]
+    && (!stream_had_turn || !slots_in_use[stream_slot_before]);
 
   // Registered, so it lags a cycle. The executor decides only from its second idle cycle, by
-  // which time a stream job pushed just before shows in the slot.
+  // which time a stream job pushed just before shows in the slot, and from its third after a
+  // stream job, whose index advance reaches the registered backlog a cycle later. One stream
+  // packet goes between two requests. Two stream packets are in the sender together only with a
+  // request between them, so a stream alone never fills the sender ahead of the next answer.
   always_ff @(posedge host_clk) begin
     if (executor_rst) stream_due <= 1'b0;
     else stream_due <= stream_wanted;
@@ -726,7 +740,7 @@ module host_protocol #(
   function automatic logic [10:0] slot_base(input logic [3:0] slot);
     logic [10:0] base;
     base = '0;
-    for (int i = 1; i < 10; i++) if (slot == 4'(i)) base = 11'(i * 192);
+    for (int i = 1; i < 11; i++) if (slot == 4'(i)) base = 11'(i * 192);
     return base;
   endfunction
 
@@ -842,6 +856,9 @@ module host_protocol #(
       copy_pipe <= '0;
       status_flush <= 1'b0;
       idle_settled <= 1'b0;
+      stream_pushed <= 1'b0;
+      stream_had_turn <= 1'b0;
+      stream_second <= 1'b0;
       copy_issuing <= 1'b0;
     end else begin
       count_executed <= 1'b0;
@@ -856,12 +873,14 @@ module host_protocol #(
           header_count <= '0;
           header_full <= 1'b0;
           packet_done <= 1'b0;
-          idle_settled <= 1'b1;
+          idle_settled <= !stream_pushed;
+          stream_pushed <= 1'b0;
           if (!idle_settled) begin
             state <= IDLE;
-          end else if (stream_due) begin
+          end else if (stream_due && (!stream_had_turn || buffered == 2'd0)) begin
             state <= STREAM_START;
           end else if (buffered != 2'd0) begin
+            stream_had_turn <= 1'b0;
             state <= HEADER;
           end
         end
@@ -1158,12 +1177,12 @@ module host_protocol #(
         STREAM_START: begin
           idle_settled <= 1'b0;
           answer_kind <= ANSWER_STREAM;
-          answer_slot <= SLOT_STREAM;
+          answer_slot <= stream_slot;
           answer_status <= STATUS_OK;
           answer_replay <= 1'b0;
           header_word <= '0;
           copy_index <= stream_index[12:0];
-          store_pointer <= slot_base(SLOT_STREAM) | 11'(HEADER_WORDS);
+          store_pointer <= slot_base(stream_slot) | 11'(HEADER_WORDS);
           copy_issued <= '0;
           copy_received <= '0;
           copy_complete <= 1'b0;
@@ -1230,6 +1249,9 @@ module host_protocol #(
           end
           if (answer_kind == ANSWER_STREAM) begin
             stream_number <= stream_number + 1'b1;
+            stream_pushed <= 1'b1;
+            stream_had_turn <= 1'b1;
+            stream_second <= !stream_second;
             state <= IDLE;
           end else begin
             state <= DRAIN;

@@ -1,7 +1,8 @@
 // Frame builder on the host clock. We take one job at a time, a UDP response from the protocol
 // layer or a local ARP or ICMP echo reply from the parser, alternating between the two when both
-// wait, and write its whole frame into a free buffer of the transmitter: 42 header bytes from the
-// job's fields, then the UDP payload or the echo data. The IPv4 header checksum is summed from the
+// wait, and write its whole frame into the transmitter's ring behind the frames already there: 42
+// header bytes from the job's fields, then the UDP payload or the echo data. A job starts only while
+// the ring has room for a frame of the largest size. The IPv4 header checksum is summed from the
 // latched fields while the first header bytes are written.
 module ip_transmit #(
   parameter logic [47:0] MAC_ADDRESS = 48'h02_00_00_50_43_4D,
@@ -32,16 +33,18 @@ module ip_transmit #(
   output logic        copy_ready,
   input  logic [7:0]  copy_data,
 
-  input  logic [1:0]  slot_full,
+  input  logic [12:0] sent_pointer,
+  input  logic        queue_room,
   output logic        write_enable,
   output logic [11:0] write_address,
   output logic [7:0]  write_data,
   output logic        fill_done,
-  output logic        fill_slot,
   output logic [10:0] fill_length
 );
 
   localparam int HEADER_BYTES = 42;
+  localparam int RING_BYTES = 4096;
+  localparam int FRAME_BYTES_MAX = 1514;
   localparam logic [15:0] CHECKSUM_BASE = 16'h4500 + 16'h4000 + 16'h4000;
 
   typedef enum logic [2:0] {IDLE, LOAD, PREPARE_GROUP, PREPARE_BYTE, HEADER, BODY, DONE} state_t;
@@ -49,7 +52,6 @@ module ip_transmit #(
 
   state_t      state;
   job_t        job;
-  logic        slot;
   logic        local_turn;
   logic [10:0] position;
   logic [10:0] copy_remaining;
@@ -63,6 +65,24 @@ module ip_transmit #(
   logic [63:0] tail;
   logic [7:0]  protocol;
 
+  // Ring room. The frames written and not yet sent lie from the transmitter's read pointer to our
+  // write base, and a job may start while a frame of the largest size fits behind them. The room
+  // flag is two registers late, so we decide only from the fourth idle cycle, by which time it has
+  // seen the write base of the frame just finished, or the reset values. The read pointer only
+  // moves on, so a late flag can only be short of room.
+  logic [12:0] write_base;
+  logic [12:0] ring_used;
+  logic        ring_room;
+  logic [1:0]  idle_age;
+  logic        frame_room;
+
+  always_ff @(posedge clk) begin
+    ring_used <= write_base - sent_pointer;
+    ring_room <= ring_used <= 13'(RING_BYTES - FRAME_BYTES_MAX);
+  end
+
+  assign frame_room = ring_room && queue_room && idle_age == 2'd3;
+
   // Arbitration. The job's fields are loaded a cycle after the choice, in LOAD, so the choice
   // does not drive the wide enable. Both sources hold their fields until their last byte, and the
   // grant is a flop, so the parser leaves LOCAL_WAIT a cycle after we have chosen it.
@@ -72,8 +92,8 @@ module ip_transmit #(
   logic response_take, copy_take, body_take, body_end;
   logic header_end;
 
-  assign take_local = state == IDLE && !slot_full[slot] && local_request && (local_turn || !response_valid);
-  assign take_response = state == IDLE && !slot_full[slot] && response_valid && !take_local;
+  assign take_local = state == IDLE && frame_room && local_request && (local_turn || !response_valid);
+  assign take_response = state == IDLE && frame_room && response_valid && !take_local;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -192,8 +212,8 @@ module ip_transmit #(
       local_turn <= 1'b0;
       position <= '0;
       header_end <= 1'b0;
-      slot <= 1'b0;
-      fill_slot <= 1'b0;
+      write_base <= '0;
+      idle_age <= '0;
       fill_done <= 1'b0;
       fill_length <= '0;
       write_enable <= 1'b0;
@@ -202,6 +222,8 @@ module ip_transmit #(
     end else begin
       fill_done <= 1'b0;
       write_enable <= 1'b0;
+      if (state != IDLE) idle_age <= '0;
+      else if (idle_age != 2'd3) idle_age <= idle_age + 1'b1;
       case (state)
         IDLE: begin
           position <= '0;
@@ -217,7 +239,7 @@ module ip_transmit #(
         HEADER: begin
           write_enable <= 1'b1;
           write_data <= header_byte;
-          write_address <= {slot, position};
+          write_address <= write_base[11:0] + 12'(position);
           position <= position + 1'b1;
           header_end <= position == 11'(HEADER_BYTES - 2);
           if (header_end) begin
@@ -226,12 +248,13 @@ module ip_transmit #(
             body_icmp <= job == ICMP && !copy_empty;
           end
         end
+        // Bytes past the largest frame are dropped, so the ring is never overrun
         BODY: begin
-          if (body_take) begin
+          if (body_take && position != 11'(FRAME_BYTES_MAX)) begin
             write_enable <= 1'b1;
             write_data <= job == UDP ? response_data : copy_data;
-            write_address <= {slot, position};
-            if (position != '1) position <= position + 1'b1;
+            write_address <= write_base[11:0] + 12'(position);
+            position <= position + 1'b1;
           end
           if (body_end) begin
             state <= DONE;
@@ -242,12 +265,19 @@ module ip_transmit #(
         default: begin
           fill_done <= 1'b1;
           fill_length <= position;
-          fill_slot <= slot;
-          slot <= !slot;
+          write_base <= write_base + 13'(position);
           state <= IDLE;
         end
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && state == BODY && body_take && position == 11'(FRAME_BYTES_MAX)) begin
+      $error("ip_transmit: frame longer than %0d bytes", FRAME_BYTES_MAX);
+    end
+  end
+`endif
 
 endmodule

@@ -1,7 +1,9 @@
-// Transmit MAC on the host clock with two frame buffers of 2,048 bytes in block RAM. The builder
-// fills one buffer while we send the other, so frames leave back to back at line rate. A sequencer
-// steps through preamble, SFD, the buffer, padding to 60 bytes, the FCS and a 12-byte gap, one
-// byte a cycle, and a second stage one cycle later forms the byte from the RAM output and the CRC.
+// Transmit MAC on the host clock with a ring of 4,096 bytes in block RAM that holds whole frames
+// back to back. The builder writes a frame behind the ones waiting as soon as the ring has room for
+// one of the largest size, and we send them in order, so a short frame never keeps a long one from
+// being written while another goes out. A sequencer steps through preamble, SFD, the frame, padding
+// to 60 bytes, the FCS and a 12-byte gap, one byte a cycle, and a second stage one cycle later forms
+// the byte from the RAM output and the CRC.
 module mac_transmit (
   input  logic        clk,
   input  logic        rst,
@@ -10,9 +12,9 @@ module mac_transmit (
   input  logic [11:0] write_address,
   input  logic [7:0]  write_data,
   input  logic        fill_done,
-  input  logic        fill_slot,
   input  logic [10:0] fill_length,
-  output logic [1:0]  slot_full,
+  output logic [12:0] sent_pointer,
+  output logic        queue_room,
 
   output logic        tx_enable,
   output logic [7:0]  tx_data
@@ -26,10 +28,9 @@ module mac_transmit (
 
   typedef enum logic [2:0] {IDLE, SEND_PREAMBLE, SEND_DELIMITER, SEND_DATA, SEND_PAD, SEND_FCS, SEND_GAP} kind_t;
 
-  // Buffers
+  // Ring
   logic [7:0]  memory [4096];
   logic [7:0]  read_data;
-  logic [11:0] read_address;
   logic        read_enable;
 
   always_ff @(posedge clk) begin
@@ -37,36 +38,44 @@ module mac_transmit (
   end
 
   always_ff @(posedge clk) begin
-    if (read_enable) read_data <= memory[read_address];
+    if (read_enable) read_data <= memory[sent_pointer[11:0]];
   end
 
-  // Buffer state
-  logic        send_slot;
-  logic [10:0] slot_length [2];
-  logic        release_slot;
+  // Lengths of the frames written and not yet started, four at most
+  logic [10:0] queue_length [4];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic        queue_waiting;
+  logic        start;
+
+  assign queue_waiting = queue_write != queue_read;
+  assign queue_room = queue_write - queue_read != 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (fill_done) queue_length[queue_write[1:0]] <= fill_length;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_full <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
     end else begin
-      if (fill_done) slot_full[fill_slot] <= 1'b1;
-      if (release_slot) slot_full[send_slot] <= 1'b0;
+      if (fill_done) queue_write <= queue_write + 1'b1;
+      if (start) queue_read <= queue_read + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_done) slot_length[fill_slot] <= fill_length;
-  end
-
-  // Sequencer
+  // Sequencer. The read pointer runs through the frames in ring order, and a byte is free for the
+  // builder once it has been read.
   kind_t       kind;
   logic [10:0] count;
   logic [10:0] length;
   logic [10:0] last_count;
+  logic        data_end;
 
+  assign start = kind == IDLE && queue_waiting;
   assign read_enable = kind == SEND_DATA;
-  assign read_address = {send_slot, count};
-  assign release_slot = kind == SEND_DATA && count == last_count;
+  assign data_end = kind == SEND_DATA && count == last_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,16 +83,17 @@ module mac_transmit (
       count <= '0;
       length <= '0;
       last_count <= '0;
-      send_slot <= 1'b0;
+      sent_pointer <= '0;
     end else begin
       count <= count + 1'b1;
+      if (read_enable) sent_pointer <= sent_pointer + 1'b1;
       case (kind)
         IDLE: begin
           count <= '0;
-          if (slot_full[send_slot]) begin
+          if (start) begin
             kind <= SEND_PREAMBLE;
-            length <= slot_length[send_slot];
-            last_count <= slot_length[send_slot] - 1'b1;
+            length <= queue_length[queue_read[1:0]];
+            last_count <= queue_length[queue_read[1:0]] - 1'b1;
           end
         end
         SEND_PREAMBLE: if (count == 11'(PREAMBLE_BYTES - 1)) kind <= SEND_DELIMITER;
@@ -92,8 +102,7 @@ module mac_transmit (
           kind <= SEND_DATA;
         end
         SEND_DATA: begin
-          if (release_slot) begin
-            send_slot <= !send_slot;
+          if (data_end) begin
             if (length < 11'(MINIMUM_BYTES)) kind <= SEND_PAD;
             else begin
               kind <= SEND_FCS;

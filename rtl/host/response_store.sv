@@ -1,10 +1,10 @@
 // Stored responses and the sender that plays them out as UDP payloads
 //
-// One 2,048 x 64 block RAM holds ten slots of 192 words: the eight responses of the window, the
-// log stream packet being built and a scratch slot for answers that are not stored. We take one
-// send job at a time and hold one more waiting, and a slot named by either job must not be
-// written. The sender reads a slot a word ahead of the byte it puts out, so a packet leaves
-// without gaps, and it sets the replay flag in byte 15 on the way out.
+// One 2,048 x 64 block RAM holds ten slots of 192 words, the eight responses of the window and two
+// for log stream packets, and above them a scratch slot for answers that are not stored, which are
+// headers alone. We take one send job at a time and hold one more waiting, and a slot named by
+// either job must not be written. The sender reads a slot a word ahead of the byte it puts out, so
+// a packet leaves without gaps, and it sets the replay flag in byte 15 on the way out.
 module response_store (
   input  logic        clk,
   input  logic        rst,
@@ -23,7 +23,7 @@ module response_store (
   input  logic [31:0] job_ip,
   input  logic [15:0] job_port,
   input  logic [47:0] job_mac,
-  output logic [9:0]  slots_in_use,
+  output logic [10:0] slots_in_use,
 
   // UDP payloads out
   output logic        response_valid,
@@ -42,7 +42,7 @@ module response_store (
   function automatic logic [10:0] slot_base(input logic [3:0] slot);
     logic [10:0] base;
     base = '0;
-    for (int i = 1; i < 10; i++) if (slot == 4'(i)) base = 11'(i * SLOT_WORDS);
+    for (int i = 1; i < 11; i++) if (slot == 4'(i)) base = 11'(i * SLOT_WORDS);
     return base;
   endfunction
 

@@ -1806,10 +1806,28 @@ module host_sequences
   localparam real READOUT_SHARE_MBPS = 462.0;
   localparam int  CAPTURE_WORDS = 168;
 
+  // +readout_release_us=N sets the log release interval of the readout sequences, and
+  // +readout_trace prints every request, answer and stream packet of a readout window with the
+  // executor's state changes
+  real        release_every_ns;
+  bit         readout_trace;
+  logic [4:0] trace_state;
+
+  initial begin
+    real release_us;
+    release_every_ns = $value$plusargs("readout_release_us=%f", release_us) ? release_us * 1000.0 : RELEASE_EVERY_NS;
+    readout_trace = $test$plusargs("readout_trace");
+  end
+
   // Log words as the ring takes them, in the current generation
   logic [63:0] ring_written [$];
   logic [15:0] ring_generation;
   bit          ring_known;
+
+  // Words of each record type, counted through every generation
+  longint      ring_type_words [16];
+  logic [3:0]  ring_record_type;
+  int          ring_words_left;
 
   always @(posedge tb_top.dut.core_clk) begin
     if (tb_top.log_write) begin
@@ -1819,6 +1837,12 @@ module host_sequences
         ring_known = 1;
       end
       ring_written.push_back(tb_top.log_word);
+      if (ring_words_left == 0) begin
+        ring_record_type = tb_top.log_word[63:60];
+        ring_words_left = log_record_words(ring_record_type);
+      end
+      ring_type_words[ring_record_type]++;
+      ring_words_left--;
     end
   end
 
@@ -1846,6 +1870,7 @@ module host_sequences
       first = get32(frame, 16);
       count = int'(get16(frame, 20));
       generation = get16(frame, 22);
+      if (readout_trace) $display("trace %0.3f stream %0d words from %0d", $realtime / 1000.0, count, first);
       for (int i = 0; i < count; i++) begin
         stream_words_compared++;
         if (!ring_holds(generation, first + 32'(i), {get32(frame, 24 + 8 * i), get32(frame, 28 + 8 * i)})) begin
@@ -1857,16 +1882,30 @@ module host_sequences
     end
   end
 
+  // Executor states for +readout_trace
+  always @(posedge tb_top.dut.host_clk) begin
+    if (readout_trace && stream_watch && tb_top.dut.u_host_protocol.state != trace_state)
+      $display("trace %0.3f executor %0d", $realtime / 1000.0, tb_top.dut.u_host_protocol.state);
+    trace_state = tb_top.dut.u_host_protocol.state;
+  end
+
   // The stream goes first between requests: the executor never takes a request while a stream
-  // packet is due
+  // packet is due, unless a stream packet went since the request before
   int requests_before_stream;
+  bit stream_since_request;
 
   always @(posedge tb_top.dut.host_clk) begin
-    if (stream_watch && tb_top.dut.u_host_protocol.state == 5'd0 && tb_top.dut.u_host_protocol.idle_settled
-        && tb_top.dut.u_host_protocol.stream_due && tb_top.dut.u_host_protocol.buffered != 2'd0
-        && !tb_top.dut.host_rst) begin
+    bit due;
+    due = stream_watch && tb_top.dut.u_host_protocol.state == 5'd0 && tb_top.dut.u_host_protocol.idle_settled
+          && tb_top.dut.u_host_protocol.stream_due && tb_top.dut.u_host_protocol.buffered != 2'd0
+          && !tb_top.dut.host_rst && !stream_since_request;
+    if (tb_top.dut.u_host_protocol.stream_advance) stream_since_request = 1;
+    if (tb_top.dut.u_host_protocol.state == 5'd0 && tb_top.dut.u_host_protocol.buffered != 2'd0) begin
       #1.0;
-      if (tb_top.dut.u_host_protocol.state == 5'd1) requests_before_stream++;
+      if (tb_top.dut.u_host_protocol.state == 5'd1) begin
+        if (due) requests_before_stream++;
+        stream_since_request = 0;
+      end
     end
   end
 
@@ -1880,6 +1919,14 @@ module host_sequences
   // the words above are invalid with data 0 unless written since.
   string  capture_note;
   longint readout_words_valid;
+
+  // The stretch from the first answer to the last capture answer of a readout window, with the log
+  // words of each type that the ring took in it
+  real    window_started;
+  real    window_finished;
+  longint window_type_words [16];
+  longint window_type_words_at_start [16];
+  int     capture_passes;
 
   task automatic freeze_capture(logic [15:0] session_number, inout logic [31:0] sequence_number,
                                 output logic [15:0] capture, output int written);
@@ -1920,6 +1967,8 @@ module host_sequences
     bytes_t got;
 
     readout_words_valid = 0;
+    capture_passes = 0;
+    foreach (window_type_words[t]) window_type_words[t] = 0;
     read_checked("LOG_RELEASE_INDEX", session_number, sequence_number, 32'h0000_0018, release_mark);
     oldest = sequence_number;
     next = sequence_number;
@@ -1935,7 +1984,7 @@ module host_sequences
       // fill the window
       while (!stop && next - oldest < WINDOW) begin
         pending_t request;
-        if ($realtime - last_release >= RELEASE_EVERY_NS && stream_seen_to != 0) begin
+        if ($realtime - last_release >= release_every_ns && stream_seen_to != 0) begin
           request = '{WRITE, 32'h0000_0028, 2};
           send(session_number, next, WRITE, 32'h0000_0028, 2, 16'd0, {stream_seen_to, 32'(ring_generation)});
           release_mark = stream_seen_to;
@@ -1948,8 +1997,10 @@ module host_sequences
         end else begin
           request = '{CAPTURE_READ, 32'(capture_address), CAPTURE_WORDS};
           send(session_number, next, CAPTURE_READ, request.address, CAPTURE_WORDS, capture, none);
+          if (capture_address + CAPTURE_WORDS >= written) capture_passes++;
           capture_address = capture_address + CAPTURE_WORDS >= written + CAPTURE_WORDS ? 0 : capture_address + CAPTURE_WORDS;
         end
+        if (readout_trace) $display("trace %0.3f send %0d opcode %0d address %0d", $realtime / 1000.0, next, request.opcode, request.address);
         pending[next] = request;
         next++;
       end
@@ -1961,8 +2012,12 @@ module host_sequences
         fail("readout", $sformatf("no answer to request %0d", oldest));
         break;
       end
-      if (started < 0.0) started = $realtime;
+      if (started < 0.0) begin
+        started = $realtime;
+        window_type_words_at_start = ring_type_words;
+      end
       answered = pending[oldest];
+      if (readout_trace) $display("trace %0.3f answer %0d opcode %0d", $realtime / 1000.0, oldest, answered.opcode);
       case (answered.opcode)
         CAPTURE_READ: begin
           int count = answered.count;
@@ -1981,6 +2036,7 @@ module host_sequences
           words_read += count;
           reads_done++;
           finished = $realtime;
+          foreach (window_type_words[t]) window_type_words[t] = ring_type_words[t] - window_type_words_at_start[t];
         end
         LOG_READ: begin
           bit same = got.size() == 24 + 8 * answered.count && status_of(got) == OK;
@@ -1996,6 +2052,8 @@ module host_sequences
       oldest++;
     end
     sequence_number = next;
+    window_started = started;
+    window_finished = finished;
     rate_mbps = finished > started ? real'(words_read - CAPTURE_WORDS) * 64.0 / (finished - started) * 1000.0 : 0.0;
     check(!log_reads || log_reads_done > 0, "log reads among the capture reads");
   endtask
@@ -2053,6 +2111,93 @@ module host_sequences
           $sformatf("%0.1f Mb/s", readout_rate));
     $display("tb_top host: capture readout %0.1f Mb/s over %0d reads (%0d words valid, capture %s) while the log wrote %0.1f Mb/s",
              readout_rate, reads, readout_words_valid, capture_note, log_rate);
+  endtask
+
+  // Capture readout and the log, both at their full rates over the same stretch. The ring state
+  // is read first so that a PC decoding the port traffic can walk the capture from its freeze
+  // address, and the readout passes the whole capture at least once. Without lock losses the
+  // traffic cannot reach the specified full rate, so that variant checks no log rate and relies on
+  // the case's log comparison to show that every entry of every codeword was written.
+  localparam real LOG_FULL_MBPS = 464.2;
+  localparam real LOG_SHARE_RELEASE_NS = 50_000.0;
+
+  // The model ends a case 10 us after its line unless the case sets end_ns
+  localparam real LINE_END_MARGIN_NS = 10_000.0;
+
+  function automatic real window_mbps(longint words);
+    return window_finished > window_started ? real'(words) * 64.0 / (window_finished - window_started) * 1000.0 : 0.0;
+  endfunction
+
+  bit lock_losses;
+
+  task automatic readout_share_log();
+    logic [15:0] session_number = new_session();
+    logic [31:0] sequence_number;
+    logic [15:0] capture;
+    words_t ring_state;
+    int written, reads;
+    real release_before, log_rate, stream_off_sent, stream_off_ns;
+    longint log_words;
+    bytes_t got;
+
+    open_program("open", session_number, sequence_number);
+    write_checked("LOG_STREAM_ENABLE on", session_number, sequence_number, LOG_STREAM_ENABLE, 32'd1);
+    freeze_capture(session_number, sequence_number, capture, written);
+    read_block("RING_STATE to TRIGGER_ADDRESS", session_number, sequence_number, SRAM_BASE, 5, ring_state);
+    check(ring_state.size() == 5 && ring_state[3][31] && ring_state[4][31] && (!spoiled() || ring_state[0][1]),
+          "capture frozen before the readout", capture_note);
+
+    stream_words_compared = 0;
+    stream_words_wrong = 0;
+    stream_watch = 1;
+    release_before = release_every_ns;
+    if (!$test$plusargs("readout_release_us")) release_every_ns = LOG_SHARE_RELEASE_NS;
+    readout_window(session_number, sequence_number, capture, written, 1_000_000.0, 1'b0, readout_rate, reads);
+    release_every_ns = release_before;
+    stream_watch = 0;
+
+    // The stream goes off again before the port is handed back, with a long wait for the answer,
+    // since a request can wait behind a few stream packets while the log runs at its full rate
+    stream_off_sent = $realtime;
+    send(session_number, sequence_number, WRITE, LOG_STREAM_ENABLE, 1, 16'd0, one(32'd0));
+    await(session_number, sequence_number, WRITE, got, READOUT_ANSWER_NS);
+    expect_answer("LOG_STREAM_ENABLE off", got, WRITE, session_number, sequence_number, OK, 0, LOG_STREAM_ENABLE, 1,
+                  none);
+    sequence_number++;
+    stream_off_ns = $realtime - stream_off_sent;
+
+    log_words = 0;
+    foreach (window_type_words[t]) log_words += window_type_words[t];
+    log_rate = window_mbps(log_words);
+    check(window_finished <= line_start_ns() + tb_top.end_ns - LINE_END_MARGIN_NS, "rates measured inside the line",
+          $sformatf("%0.1f to %0.1f us, the line ends at %0.1f us", window_started / 1000.0, window_finished / 1000.0,
+                    (line_start_ns() + tb_top.end_ns - LINE_END_MARGIN_NS) / 1000.0));
+    check(stream_words_compared > 0 && stream_words_wrong == 0, "stream words equal the ring",
+          $sformatf("%0d compared, %0d wrong", stream_words_compared, stream_words_wrong));
+    check(capture_passes > (spoiled() ? 1000 : 0), "capture read end to end",
+          $sformatf("%0d passes over the %0d words of the capture", capture_passes, written));
+    check(window_type_words[LOG_CODEWORD] > 0 && window_type_words[LOG_BAD_FRAME] > 0
+          && (window_type_words[LOG_LOCK_LOSS] > 0 || !lock_losses) && window_type_words[LOG_FULL_STAMP] > 0
+          && (!spoiled() || window_type_words[LOG_OVERFLOW] > 0),
+          "every record type of the log rate",
+          $sformatf("%0d codeword, %0d bad-frame, %0d lock-loss and %0d full-stamp words",
+                    window_type_words[LOG_CODEWORD], window_type_words[LOG_BAD_FRAME],
+                    window_type_words[LOG_LOCK_LOSS], window_type_words[LOG_FULL_STAMP]));
+    check(readout_rate >= READOUT_SHARE_MBPS + (spoiled() ? 1000.0 : 0.0), "capture readout rate",
+          $sformatf("%0.1f Mb/s", readout_rate));
+    if (lock_losses) begin
+      check(log_rate >= LOG_FULL_MBPS + (spoiled() ? 1000.0 : 0.0), "log rate",
+            $sformatf("%0.1f Mb/s, the full rate is %0.1f", log_rate, LOG_FULL_MBPS));
+    end
+    $display("tb_top host: capture readout %0.1f Mb/s over %0d reads (%0d words valid, capture %s, %0d passes) while the log wrote %0.1f Mb/s over the same %0.1f us",
+             readout_rate, reads, readout_words_valid, capture_note, capture_passes, log_rate,
+             (window_finished - window_started) / 1000.0);
+    $display("tb_top host: log by type: codeword %0.1f, bad frame %0.1f, lock loss %0.1f, full stamp %0.1f, other %0.1f Mb/s",
+             window_mbps(window_type_words[LOG_CODEWORD]), window_mbps(window_type_words[LOG_BAD_FRAME]),
+             window_mbps(window_type_words[LOG_LOCK_LOSS]), window_mbps(window_type_words[LOG_FULL_STAMP]),
+             window_mbps(log_words - window_type_words[LOG_CODEWORD] - window_type_words[LOG_BAD_FRAME]
+                         - window_type_words[LOG_LOCK_LOSS] - window_type_words[LOG_FULL_STAMP]));
+    $display("tb_top host: the write that turned the stream off was answered after %0.1f us", stream_off_ns / 1000.0);
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -2114,6 +2259,10 @@ module host_sequences
       "first_cycle_rx": first_cycle_rx();
       "readout_meet": readout_meet();
       "readout_share": readout_share();
+      "readout_share_log", "readout_share_peak": begin
+        lock_losses = name == "readout_share_log";
+        readout_share_log();
+      end
       default: begin
         if (own_turn) end_sequence();
         record(name, 0);

@@ -186,6 +186,7 @@ network delivers late, and a "lost" answer is one that the PC ignores.
 | `network` | one at a time, request frames with a bad FCS, of 63 and 1,519 bytes, to another MAC, to broadcast, to another IP and to another UDP port, each followed by a read of the frame counters, then requests in frames of 64 and 1,518 bytes, ARP for the monitor and for another address, echo, echo with IP options and echo to another address | no bad frame answered or executed, each counted in `FRAMES_RECEIVED` and `FRAMES_DROPPED`, the legal ones answered, the ARP and echo replies byte for byte (addresses, TTL 64, identification 0, DF, both checksums, identifier, sequence and data), nothing for the others, and the counters up by exactly the frames sent, dropped and executed |
 | `readout_meet` | `CAPTURE_READ`s through a capture of link 0 with `LOG_READ`s of the newest log words, eight in flight for 100 us, while the log streams at its full rate | every `CAPTURE_READ` equals the words in the SRAM chips with good status, every `LOG_READ` and every stream packet equals the words written into the ring, and the executor never takes a request while a stream packet is due |
 | `readout_share` | the same for 1 ms, capture reads only, with a log release every 400 us | as `readout_meet`, and the capture data from the first answer to the last reaches 462 Mb/s, the figure printed in the closing lines with the log rate of the same stretch |
+| `readout_share_log`, `readout_share_peak` | `RING_STATE` to `TRIGGER_ADDRESS`, then capture reads for 1 ms with a log release every 50 us, and the stream turned off with up to 200 us for its answer | the capture frozen, the window inside the line, stream words equal to the ring, the whole capture read at least once, codeword, bad-frame and full-stamp words in the window (and lock-loss words for `readout_share_log`), readout of at least 462 Mb/s, and for `readout_share_log` the log at 464.2 Mb/s over the same window |
 | `register_map_line`, `register_map` | see below | every value read is the reset value or the state given below |
 | `first_cycle`, `first_cycle_rx` | see below | see below |
 
@@ -430,7 +431,10 @@ the design faults were edits of copies of RTL files built into another folder.
 | `first_cycle_rx` | the same: `STALE` expected for the probe | answer OK, expected STALE |
 | `network` | `+host_expect_fault=all` on `host_network`: the frame with a bad FCS sent with a good one | bad FCS answered OK, the counters one short of dropped |
 | `readout_meet` | the same: each word of the SRAM expected with bit 0 flipped | every `CAPTURE_READ` differs |
-| `readout_share` | `readout_share_full` with a log release every 50 us | 451.6 Mb/s, below 462 |
+| `readout_share` | `readout_share_full` with a log release every 50 us, on the design with two fixed transmit buffers | 451.6 Mb/s, below 462 |
+| `readout_share_log` | `+host_expect_fault=readout_share_log` | capture frozen, end to end, record types, readout rate and log rate fail |
+| `readout_share_log` | the case cut to 1,150 codewords | window from 599.3 to 1680.1 us, the line ends at 1566.3 us |
+| stream first between requests | a copy of `host_protocol` that takes a waiting request ahead of a due stream packet | 14 requests taken ahead |
 | spoiled counts | count of `G codeword 30` in `d0.expect` of `capture_post_limit` raised from 1 to 2 | tx 30: 1 frame spoiled, the model gives 2 |
 | oversize notices | spoiled bit of `G oversize 90 17` in `d1.expect` of `capture_post_limit` cleared | notice has spoiled 1, the model gives 0 |
 | capture markers | `G lock` of direction 1 and `G clock loss` of direction 0 in `capture_rearm_read` moved 20,000 decisions | clock loss and lock loss without a marker, a marker matching no loss |
@@ -450,6 +454,8 @@ compile this checker (queues of structures, output arguments of functions). The 
 `tb/icarus/tb_reset_x.sv` instead (`make four-state`).
 
 `+host_verbose` prints every request with its status and round trip.
+`+readout_trace` prints every answer and stream packet of the readout sequences with its time, and
+`+readout_release_us=N` sets their log release interval.
 
 Across the design, `clock loss spread` requires the clock-loss stamps of the four directions within
 100 ns, and `capture`, `ecc` and `lock counters` (counters 4, 5, 8 and 9 at a snapshot, within the
