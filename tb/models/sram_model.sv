@@ -9,7 +9,9 @@ module sram_model #(
   parameter real CLOCK_TO_OUTPUT = 2.6,
   parameter real OUTPUT_HOLD = 1.0,
   // Flight back (1.0 ns) and pad to input register (1.0 ns)
-  parameter real RETURN_DELAY = 2.0
+  parameter real RETURN_DELAY = 2.0,
+  parameter real SETUP = 1.2,
+  parameter real HOLD = 0.3
 ) (
   input  wire                    clock,
   input  wire [ADDRESS_BITS-1:0] address,
@@ -56,21 +58,95 @@ module sram_model #(
     errors = 0;
   end
 
-  always @(clock) chip_clock <= #(INPUT_DELAY) clock;
-  always @(address) chip_address <= #(INPUT_DELAY) address;
-  always @(ce_n, we_n, adv_ld, oe_n, zz) begin
-    chip_ce_n <= #(INPUT_DELAY) ce_n;
-    chip_we_n <= #(INPUT_DELAY) we_n;
-    chip_adv_ld <= #(INPUT_DELAY) adv_ld;
-    chip_oe_n <= #(INPUT_DELAY) oe_n;
-    chip_zz <= #(INPUT_DELAY) zz;
+  // Board delays. Every change travels in a process of its own and keeps the value it had when it
+  // left, which makes a transport delay in Icarus and in Verilator alike. A nonblocking assignment
+  // with an intra-assignment delay would not do: Verilator 5 assigns the value from the end of the
+  // delay, so a 4.0 ns delay turns a 150 MHz clock upside down and puts its edge on the same instant
+  // as the address and data it should sample. The first pass of each loop carries the value at time
+  // zero, since an input that never changes gives no event.
+  real  edge_time;
+  real  address_time;
+  real  control_time;
+  real  data_time;
+  logic edge_access;
+  logic edge_write_data;
+
+  initial begin
+    edge_time = -1.0e9;
+    address_time = -1.0e9;
+    control_time = -1.0e9;
+    data_time = -1.0e9;
+    edge_access = 1'b0;
+    edge_write_data = 1'b0;
   end
-  always @(dq) chip_dq <= #(INPUT_DELAY) dq;
+
+  // Planted faults of the unit testbench: the clock taking its value from the end of the delay, as
+  // an intra-assignment delay does in Verilator, and the chip holding our end of the bus after oe_n
+  string plant;
+  bit    late_clock;
+  bit    hold_our_end;
+
+  initial begin
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    late_clock = plant == "late_clock";
+    hold_our_end = plant == "bus_end";
+  end
+
+  task automatic arrive_clock(input logic value);
+    #(INPUT_DELAY) chip_clock = late_clock ? clock : value;
+  endtask
+
+  task automatic arrive_address(input logic [ADDRESS_BITS-1:0] value);
+    #(INPUT_DELAY);
+    if (check_enable && edge_access && $realtime - edge_time < HOLD) flag("address hold");
+    address_time = $realtime;
+    chip_address = value;
+  endtask
+
+  task automatic arrive_control(input logic [4:0] value);
+    #(INPUT_DELAY);
+    if (check_enable && value[4:2] !== {chip_ce_n, chip_we_n, chip_adv_ld} && $realtime - edge_time < HOLD)
+      flag("control hold");
+    if (value[4:2] !== {chip_ce_n, chip_we_n, chip_adv_ld}) control_time = $realtime;
+    chip_ce_n = value[4];
+    chip_we_n = value[3];
+    chip_adv_ld = value[2];
+    chip_oe_n = value[1];
+    chip_zz = value[0];
+  endtask
+
+  task automatic arrive_data(input logic [DATA_BITS-1:0] value);
+    #(INPUT_DELAY);
+    if (check_enable && edge_write_data && $realtime - edge_time < HOLD) flag("write data hold");
+    data_time = $realtime;
+    chip_dq = value;
+  endtask
+
+  initial forever begin
+    fork arrive_clock(clock); join_none
+    @(clock);
+  end
+
+  initial forever begin
+    fork arrive_address(address); join_none
+    @(address);
+  end
+
+  initial forever begin
+    fork arrive_control({ce_n, we_n, adv_ld, oe_n, zz}); join_none
+    @(ce_n, we_n, adv_ld, oe_n, zz);
+  end
+
+  initial forever begin
+    fork arrive_data(dq); join_none
+    @(dq);
+  end
 
   // Address and control are registered at the chip's rising edge. With adv_ld high the chip goes on
   // with the operation of the last cycle at the next burst address (linear, two bits). Read data
   // leaves after the second edge from then, and write data is taken at that edge. Sleep ignores the
-  // inputs and deselects.
+  // inputs and deselects. Output enable and sleep are asynchronous, so only the other inputs are
+  // timed against the edge.
   logic [LATENCY:0]        read_pipe;
   logic [LATENCY:0]        write_pipe;
   logic [ADDRESS_BITS-1:0] address_pipe [LATENCY+1];
@@ -89,8 +165,10 @@ module sram_model #(
     logic sleep, load, read, write;
     logic [ADDRESS_BITS-1:0] cycle_address;
 
-    if (check_enable && $isunknown({chip_ce_n, chip_we_n, chip_adv_ld, chip_oe_n, chip_zz})) flag("unknown control");
+    // Reduced, because Icarus 13 finds every concatenation unknown
+    if (check_enable && (^{chip_ce_n, chip_we_n, chip_adv_ld, chip_oe_n, chip_zz}) === 1'bx) flag("unknown control");
     if (check_enable && chip_zz === 1'b1) flag("sleep asserted");
+    if (check_enable && $realtime - control_time < SETUP) flag("control setup");
     sleep = chip_zz === 1'b1;
     load = chip_adv_ld !== 1'b1;
     if (sleep) begin
@@ -102,6 +180,7 @@ module sram_model #(
       write = chip_ce_n === 1'b0 && chip_we_n === 1'b0;
       cycle_address = chip_address;
       if ((read || write) && $isunknown(chip_address)) flag("unknown address in an access");
+      if (check_enable && (read || write) && $realtime - address_time < SETUP) flag("address setup");
     end else begin
       read = last_read;
       write = last_write;
@@ -110,9 +189,13 @@ module sram_model #(
     burst_address <= cycle_address;
     last_read <= read;
     last_write <= write;
+    edge_time = $realtime;
+    edge_access = load && (read || write);
+    edge_write_data = write_pipe[LATENCY-1];
 
     if (write_pipe[LATENCY-1]) begin
       if ($isunknown(chip_dq)) flag("unknown or undriven write data");
+      if (check_enable && $realtime - data_time < SETUP) flag("write data setup");
       if (driving_chip) begin
         flag("write data taken while the chip drives the bus");
         memory[address_pipe[LATENCY-1]] <= 'x;
@@ -158,7 +241,7 @@ module sram_model #(
 
   assign driving_chip = output_on && chip_oe_n === 1'b0;
 
-  // The same drive as it reaches our pins
+  // The same drive as it reaches our input registers
   logic                 driving;
   logic                 drive_known;
   logic [DATA_BITS-1:0] drive_word;
@@ -168,17 +251,25 @@ module sram_model #(
     drive_known = 1'b0;
   end
 
-  always @(driving_chip, output_known, output_word) begin
-    driving <= #(RETURN_DELAY) driving_chip;
-    drive_known <= #(RETURN_DELAY) output_known;
-    drive_word <= #(RETURN_DELAY) output_word;
+  task automatic return_drive(input logic on, input logic known, input logic [DATA_BITS-1:0] word);
+    #(RETURN_DELAY);
+    driving = on;
+    drive_known = known;
+    drive_word = word;
+  endtask
+
+  initial forever begin
+    fork return_drive(driving_chip, output_known, output_word); join_none
+    @(driving_chip, output_known, output_word);
   end
 
-  // Our pins see the chip's data until RETURN_DELAY after it stops, while our own write data leaves
-  // at the clock edge because the simulation gives our output register no delay. The chip therefore
-  // drives weakly, so that our write wins in that overlap, and real contention is caught at the chip
-  // pins, where the write data would be taken.
-  assign (weak0, weak1) dq = !driving ? 'z : drive_known ? drive_word : 'x;
+  // Our output registers have no delay in simulation, so at our end the chip's last read word would
+  // still be on the bus when our first write word leaves. A weak drive settled that in Icarus, but
+  // strengths are lost in Verilator, which ORs the two. Our end therefore carries the chip's word only
+  // while our oe_n is low there. The controller raises oe_n at the edge at which it takes the last read
+  // word, the same edge at which its drivers turn on. The chip pins keep the timing of the budget,
+  // and contention is caught there, where the write data is taken.
+  assign dq = (driving && (oe_n === 1'b0 || hold_our_end)) ? (drive_known ? drive_word : 'x) : 'z;
 
   // Real contention puts X on the bus until the chip lets go
   initial clash = 1'b0;

@@ -1,4 +1,5 @@
-# Unit testbench of the SRAM controller, with the chip model on both halves of the bus
+# Unit testbenches of the SRAM controller, with the chip model on both halves of the bus. The
+# turnaround bench runs in Verilator and in Icarus, since the chip model must behave alike in both.
 
 BUILD ?= build
 SRAM_UNIT_BUILD ?= $(BUILD)/unit/sram
@@ -7,6 +8,10 @@ SRAM_UNIT_SOURCES := rtl/common/synchronizer.sv rtl/common/reset_synchronizer.sv
   rtl/sram/sram_readout_fifo.sv rtl/sram/sram_controller_fabric.sv rtl/sram/sram_controller.sv \
   rtl/top/sram_io.sv sim/ecp5/ODDRX1F.sv sim/ecp5/OFS1P3IX.sv sim/ecp5/OFS1P3JX.sv sim/ecp5/IFS1P3IX.sv \
   sim/ecp5/BB.sv sim/ecp5/DELAYG.sv sim/ecp5/DP16KD.sv tb/models/sram_model.sv tb/unit/sram/tb_sram_controller.sv
+
+SRAM_TURNAROUND_BUILD := $(SRAM_UNIT_BUILD)/turnaround
+SRAM_TURNAROUND_SOURCES := $(filter-out tb/unit/sram/tb_sram_controller.sv,$(SRAM_UNIT_SOURCES)) \
+  tb/unit/sram/tb_sram_turnaround.sv
 
 .PHONY: unit-sram unit-sram-plant
 
@@ -17,18 +22,55 @@ $(SRAM_UNIT_BUILD)/obj/Vtb: $(SRAM_UNIT_SOURCES) tb/unit/sram/sram.mk
 	  -Wno-fatal --top-module tb_sram_controller -Mdir $(SRAM_UNIT_BUILD)/obj -o Vtb $(SRAM_UNIT_SOURCES) \
 	  > $(SRAM_UNIT_BUILD)/build.log 2>&1 || { cat $(SRAM_UNIT_BUILD)/build.log; exit 1; }
 
+$(SRAM_TURNAROUND_BUILD)/obj/Vtb: $(SRAM_TURNAROUND_SOURCES) tb/unit/sram/sram.mk
+	rm -rf $(SRAM_TURNAROUND_BUILD)/obj
+	mkdir -p $(SRAM_TURNAROUND_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -j 4 \
+	  -Wno-fatal --top-module tb_sram_turnaround -Mdir $(SRAM_TURNAROUND_BUILD)/obj -o Vtb $(SRAM_TURNAROUND_SOURCES) \
+	  > $(SRAM_TURNAROUND_BUILD)/build.log 2>&1 || { cat $(SRAM_TURNAROUND_BUILD)/build.log; exit 1; }
+
+$(SRAM_TURNAROUND_BUILD)/tb.vvp: $(SRAM_TURNAROUND_SOURCES) tb/unit/sram/sram.mk
+	mkdir -p $(SRAM_TURNAROUND_BUILD)
+	iverilog -g2012 -s tb_sram_turnaround -o $@ $(SRAM_TURNAROUND_SOURCES) > $(SRAM_TURNAROUND_BUILD)/icarus-build.log 2>&1 \
+	  || { grep -v 'constant selects' $(SRAM_TURNAROUND_BUILD)/icarus-build.log; exit 1; }
+
+# A run passes only with exit status 0, no error message and a summary line with no failures.
+# Arguments: folder, log name.
+define sram_verdict
+test "$$(cat $(1)/$(2).status)" = 0 && ! grep -q '%Error' $(1)/$(2).log \
+  && grep -Eq '^[a-z_]+: [0-9]+ passed, 0 failed$$' $(1)/$(2).log
+endef
+
 # Every flop and memory starts from a random value, so state that a reset misses shows
-unit-sram: $(SRAM_UNIT_BUILD)/obj/Vtb
+unit-sram: $(SRAM_UNIT_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/tb.vvp
 	@echo "== unit sram"
 	@cd $(SRAM_UNIT_BUILD) && ./obj/Vtb +verilator+rand+reset+2 +verilator+seed+1 > run.log 2>&1; echo $$? > run.status
+	@cd $(SRAM_TURNAROUND_BUILD) && ./obj/Vtb +verilator+rand+reset+2 +verilator+seed+1 > verilator.log 2>&1; \
+	  echo $$? > verilator.status
+	@cd $(SRAM_TURNAROUND_BUILD) && vvp -n tb.vvp > icarus.log 2>&1; echo $$? > icarus.status
 	@grep -E "^(FAIL|efficiency)|passed, [0-9]+ failed" $(SRAM_UNIT_BUILD)/run.log
-	@test "$$(cat $(SRAM_UNIT_BUILD)/run.status)" = 0 && ! grep -q '%Error' $(SRAM_UNIT_BUILD)/run.log \
-	  && grep -Eq '^[a-z_]+: [0-9]+ passed, 0 failed$$' $(SRAM_UNIT_BUILD)/run.log
+	@for simulator in verilator icarus; do \
+	  grep -E "^FAIL|passed, [0-9]+ failed" $(SRAM_TURNAROUND_BUILD)/$$simulator.log | sed "s/^/$$simulator: /"; \
+	done
+	@$(call sram_verdict,$(SRAM_UNIT_BUILD),run) && $(call sram_verdict,$(SRAM_TURNAROUND_BUILD),verilator) \
+	  && $(call sram_verdict,$(SRAM_TURNAROUND_BUILD),icarus)
 
 # Planted bad inputs must each fail: a wrong encoder example, a wrong readable range in the reference,
 # a controller forced to skip the idle cycle between a read and a write, and one byte lane's tristate
-# copy held off the bus
-unit-sram-plant: $(SRAM_UNIT_BUILD)/obj/Vtb
+# copy held off the bus. In the turnaround bench, in both simulators, a chip clock that takes its value
+# at the end of the board delay, and a chip that holds our end of the bus after oe_n.
+unit-sram-plant: $(SRAM_UNIT_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/tb.vvp
+	@for plant in late_clock bus_end; do \
+	  (cd $(SRAM_TURNAROUND_BUILD) && ./obj/Vtb +plant=$$plant > plant-$$plant-verilator.log 2>&1; \
+	   vvp -n tb.vvp +plant=$$plant > plant-$$plant-icarus.log 2>&1); \
+	  for simulator in verilator icarus; do \
+	    log=$(SRAM_TURNAROUND_BUILD)/plant-$$plant-$$simulator.log; \
+	    grep -m2 '^FAIL' $$log; \
+	    if grep -Eq '^[a-z_]+: [0-9]+ passed, [1-9][0-9]* failed$$' $$log; then \
+	      echo "unit sram: planted $$plant caught in $$simulator"; \
+	    else echo "unit sram: planted $$plant not caught in $$simulator"; exit 1; fi; \
+	  done; \
+	done
 	@for plant in example rule turnaround lane; do \
 	  (cd $(SRAM_UNIT_BUILD) && ./obj/Vtb +plant=$$plant > plant-$$plant.log 2>&1); \
 	  grep -m2 '^FAIL' $(SRAM_UNIT_BUILD)/plant-$$plant.log; \

@@ -103,7 +103,14 @@ module tb_sram_controller #(
 
   always @(posedge clk) if (!rst && pad_tristate != '0 && pad_tristate != '1) lanes_apart++;
 
-  always @(fpga_drive) fpga_drive_at_chip <= #(4.0) fpga_drive;
+  task automatic fpga_drive_arrives(input logic value);
+    #(4.0) fpga_drive_at_chip = value;
+  endtask
+
+  initial forever begin
+    fork fpga_drive_arrives(fpga_drive); join_none
+    @(fpga_drive);
+  end
 
   always @(chip0.driving_chip, chip1.driving_chip, fpga_drive_at_chip) begin
     if ((chip0.driving_chip || chip1.driving_chip) && fpga_drive_at_chip) contention++;
