@@ -40,7 +40,17 @@ module DELAYF #(
 
   initial Z = 1'b0;
 
-  always @(A) Z <= #(taps * TAP_NS) A;
+  // Each change travels in a process of its own, because Verilator gives an intra-assignment delay
+  // the value at the end of the delay rather than at its start
+  task automatic arrive(input logic value, input real delay);
+    #(delay);
+    Z = value;
+  endtask
+
+  initial forever begin
+    fork arrive(A, taps * TAP_NS); join_none
+    @(A);
+  end
 
   initial begin
     if (DEL_MODE != "USER_DEFINED") $display("DELAYF %m: DEL_MODE %s is modelled as USER_DEFINED", DEL_MODE);

@@ -13,7 +13,17 @@ module DELAYG #(
 
   initial Z = 1'b0;
 
-  always @(A) Z <= #(DELAY_NS) A;
+  // Each change travels in a process of its own, because Verilator gives an intra-assignment delay
+  // the value at the end of the delay rather than at its start
+  task automatic arrive(input logic value);
+    #(DELAY_NS);
+    Z = value;
+  endtask
+
+  initial forever begin
+    fork arrive(A); join_none
+    @(A);
+  end
 
   initial begin
     if (DEL_MODE != "USER_DEFINED") $display("DELAYG %m: DEL_MODE %s is modelled as USER_DEFINED", DEL_MODE);

@@ -93,3 +93,18 @@ endef
 $(eval $(call unit_rules,rs,tb_rs_decoder,rtl/rs,rs.vec,C 5))
 $(eval $(call unit_rules,align,tb_slice_align,rtl/slice,align.vec,C 3))
 $(eval $(call unit_rules,blocks,tb_block_decoder,rtl/slice,blocks.vec,F 3))
+
+# The ECP5 input delay models, in Verilator and Icarus, with a delay longer than the bit
+DELAY_UNIT_BUILD := $(BUILD)/unit/delay
+DELAY_UNIT_SOURCES := sim/ecp5/DELAYG.sv sim/ecp5/DELAYF.sv tb/unit/tb_delay_models.sv
+
+.PHONY: unit-delay
+
+unit-delay:
+	rm -rf $(DELAY_UNIT_BUILD)
+	mkdir -p $(DELAY_UNIT_BUILD)
+	verilator --binary --timing -Wno-fatal --top-module tb_delay_models -Mdir $(DELAY_UNIT_BUILD)/obj -o Vtb \
+	  $(DELAY_UNIT_SOURCES) > $(DELAY_UNIT_BUILD)/build.log 2>&1 || { cat $(DELAY_UNIT_BUILD)/build.log; exit 1; }
+	$(DELAY_UNIT_BUILD)/obj/Vtb | grep -E "passed, 0 failed$$"
+	iverilog -g2012 -s tb_delay_models -o $(DELAY_UNIT_BUILD)/tb.vvp $(DELAY_UNIT_SOURCES)
+	vvp -n $(DELAY_UNIT_BUILD)/tb.vvp | grep -E "passed, 0 failed$$"
