@@ -2124,7 +2124,13 @@ the read for any window position. The two values are parameters of the SRAM cont
 (``SRAM_READ_LATENCY`` = 4, ``SRAM_DQ_DELAY`` = 0) and are recomputed from the real figures.
 
 The controller leaves one idle cycle between a read and a following write, so that our write data
-never meets the chips' read data on the bus. Writes take the first slot, and reads take the cycles
+never meets the chips' read data at the chips. Counted from the edge n at which a read leaves its
+output registers, ``sram_oe_n`` is low at the pins from edge n+2 to n+4 and the DQ input registers
+take the word at n+4. A write two slots later leaves at n+2 with its data at n+4, so the DQ drivers
+turn on at the edge at which ``sram_oe_n`` rises. The chips hold the read word until 28.33 ns and our
+data reaches them at 30.67 ns, at least 1.53 ns later after the skews. At our pads the two can
+overlap by up to 0.5 ns, because the budget has no clock-to-high-impedance figure for the chips and
+takes their output hold for it (an assumed figure). Writes take the first slot, and reads take the cycles
 left over, so this turnaround costs at most one cycle per read. At the 5.56 Gb/s of gapless capture
 with 1 Gb/s of readout, writes take 57.9% of the cycles, reads 10.4% and the turnarounds up to
 another 10.4%, 78.75% in all. The unit testbench measured this with capture running gapless and

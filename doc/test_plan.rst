@@ -127,6 +127,16 @@ The CI set runs each case for 40 to 600 codewords per direction, and the release
      - capture readout with eight requests in flight for 1 ms while the log runs at its full rate
        on four directions
      - the readout share of the port, at least 462 Mb/s
+   * - ``readout_share_log_full``
+     - capture readout with eight requests in flight for 1 ms and a log release every 50 us, while
+       every codeword on four directions is corrected and holds bad frames and each direction loses
+       lock every 17 codewords (case written by ``tests/cases/lock_cycle_case.py``)
+     - readout of at least 462 Mb/s and the log at 464.2 Mb/s over the same window, every record
+       type present, the whole capture read and decoded by the PC client
+   * - ``readout_share_peak_full``
+     - the same readout while every codeword on four directions is corrected and holds bad frames,
+       two log entries per codeword and no lock loss
+     - readout of at least 462 Mb/s with every log entry written and compared with the model
    * - ``capture_paced_full``, ``capture_gapless_full``
      - both directions of link 0 captured at line rate for about 0.6 ms, 64- and 65-byte frames one
        idle block apart (4.86 Gb/s) or gapless (5.56 Gb/s), the ring read over RGMII during
@@ -178,6 +188,56 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        ``resend_write``, ``answers_reordered``, ``session_error`` and ``power_on_requests`` of
        ``doc/protocol_models.rst``, every host register, multi-word reads and writes, bad requests,
        ``DOMAIN_RESET``, log reads and releases, streaming, capture reads
+
+Checks shown failing
+--------------------
+
+Every check of the top-level testbench has been seen to fail once on a bad input, and
+``tb/top/README.md`` lists most of them with the input that was spoiled. The four checks below are
+spoiled by a plusarg of their own, which is off by default and acts only in the path of that check.
+Each case was run with and without its plusarg. Without it the case passes, and with it exactly
+this check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Check
+     - Plusarg and case
+     - FAIL line
+   * - ``capture arms``, the refusal of a post-trigger amount one past the limit
+     - ``+spoil_post_limit`` on ``capture_post_limit``, which writes the limit 0x1F_FF3F where
+       0x1F_FF40 must be refused
+     - ``POST_TRIGGER_WORDS of 2096959 answered 0``, then ``capture arms: FAIL (1 arms, 1 refusals
+       of a post-trigger amount past the limit, 1 errors)``
+   * - ``capture``, words that the capture never wrote read invalid with data 0
+     - ``+spoil_unwritten`` on ``capture_back_to_back``, which expects those words to read as the
+       SRAM holds them
+     - ``readout of 001b43 gave 0000000000000000 status 3, the SRAM holds 0000000000000000 status 0``
+       for the eight words past the freeze, then ``capture: FAIL (... 8 unwritten words read, 8
+       errors ...)``
+   * - ``one line per host sequence``, the stream first between requests in ``readout_meet``
+     - ``+spoil_stream_first`` on ``host_network``, which takes a stream packet as due in every
+       cycle
+     - ``stream first between requests: 5 requests taken ahead``, then ``readout_meet: FAIL (34
+       answers and values checked, 1 wrong)``
+   * - ``rgmii frames``, at least one frame from the monitor
+     - ``+spoil_frame_count`` on ``basic``, which leaves the frames from the monitor uncounted in
+       the PHY model
+     - ``rgmii frames: FAIL (0 frames, 0 FCS, 0 framing, 0 malformed, 0 stray, 3 stream packets, 0
+       time-outs)``
+
+The readout after a freeze covers the 336 words up to the freeze address and the eight words past
+it. A capture longer than 336 words has written every word up to the freeze, so before the ring
+wraps only the words past it can show the rule for unwritten words.
+
+The stream-first check counts requests, but the rule decides something only when a request waits
+in front of the executor as a stream packet falls due. In ``host_network`` that never happens. Its
+readout window has 6,365 idle decisions of the executor, 15 of them with a request waiting and none
+with a packet due as well, so an executor that takes requests ahead of the stream passes that case
+with the same stream words and rate. In ``readout_share_log_full`` the rule does decide: a copy of
+``host_protocol`` that takes a waiting request ahead of a due packet gave ``14 requests taken
+ahead`` there and failed the check. That copy was a scratch edit, not a row of the planted faults.
 
 Not covered
 -----------

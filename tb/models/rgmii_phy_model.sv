@@ -151,6 +151,9 @@ module rgmii_phy_model #(
     end
   end
 
+  // +spoil_frame_count leaves the frames from the monitor uncounted
+  bit spoil_frame_count = $test$plusargs("spoil_frame_count");
+
   // Preamble and SFD are stripped, the rest must leave the CRC at its residue
   task automatic finish_frame();
     int start = 0;
@@ -167,7 +170,7 @@ module rgmii_phy_model #(
     end
     frame_good = crc == CRC_RESIDUE;
     if (!frame_good) fcs_errors++;
-    frames++;
+    if (!spoil_frame_count) frames++;
     begin
       frame_t copy = new[frame_length];
       for (int i = 0; i < frame_length; i++) copy[i] = frame[i];

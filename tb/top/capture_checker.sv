@@ -579,14 +579,22 @@ module capture_checker
     end
   endtask
 
-  // The readout must return what the SRAM holds, with the status the PC would decode
-  task automatic check_readout(logic [15:0] capture, int freeze, int count, longint written);
+  // The readout must return what the SRAM holds, with the status the PC would decode. We also
+  // read a few words past the freeze, because before the ring wraps they are the only words in
+  // reach that this capture never wrote, and those must read invalid with data 0.
+  localparam int PAST_FREEZE_WORDS = 8;
+
+  bit spoil_unwritten = $test$plusargs("spoil_unwritten");
+  int unwritten_compared;
+
+  task automatic check_readout(logic [15:0] capture, int freeze, int count, int past, longint written);
     int first = (freeze - count + 1) & (RING_WORDS - 1);
-    for (int offset = 0; offset < count; offset += READ_CHUNK) begin
+    int total = count + past;
+    for (int offset = 0; offset < total; offset += READ_CHUNK) begin
       int status, chunk;
       logic [63:0] words [$];
       logic [1:0] statuses [$];
-      chunk = count - offset < READ_CHUNK ? count - offset : READ_CHUNK;
+      chunk = total - offset < READ_CHUNK ? total - offset : READ_CHUNK;
       ring_read(capture, 32'((first + offset) & (RING_WORDS - 1)), chunk, status, words, statuses);
       if (status != 0) begin
         capture_error($sformatf("CAPTURE_READ at %06h answered %0d", (first + offset) & (RING_WORDS - 1), status));
@@ -597,9 +605,13 @@ module capture_checker
         int own;
         logic [63:0] data = ring_data(address, own);
         // a word that this capture never wrote is invalid, with data 0
+        // (+spoil_unwritten expects what the SRAM holds there instead)
         if (longint'((int'(written - 1) - address) & (RING_WORDS - 1)) >= (written < RING_WORDS ? written : RING_WORDS)) begin
-          own = 3;
-          data = '0;
+          unwritten_compared++;
+          if (!spoil_unwritten) begin
+            own = 3;
+            data = '0;
+          end
         end
         if (statuses[i] != 2'(own) || (own != 2 && words[i] != data))
           capture_error($sformatf("readout of %06h gave %016h status %0d, the SRAM holds %016h status %0d", address,
@@ -1312,6 +1324,8 @@ module capture_checker
 
   localparam int POST_TRIGGER_LIMIT = 32'h1F_FF3F;
 
+  // +spoil_post_limit writes the limit itself where one more is expected to be refused
+  bit   spoil_post_limit = $test$plusargs("spoil_post_limit");
   bit   capture_done;
   bit   armed;
   bit   frozen;
@@ -1337,11 +1351,12 @@ module capture_checker
 
     // the largest amount is taken and one more is refused
     if (post_trigger_words == POST_TRIGGER_LIMIT) begin
-      write_raw(CORE_BASE + 32'h24, 32'(POST_TRIGGER_LIMIT + 1), status);
+      int past_limit = spoil_post_limit ? POST_TRIGGER_LIMIT : POST_TRIGGER_LIMIT + 1;
+      write_raw(CORE_BASE + 32'h24, 32'(past_limit), status);
       limit_refusals++;
       if (status != 6) begin
         arm_errors++;
-        complain($sformatf("POST_TRIGGER_WORDS of %0d answered %0d", POST_TRIGGER_LIMIT + 1, status));
+        complain($sformatf("POST_TRIGGER_WORDS of %0d answered %0d", past_limit, status));
       end
     end
     write_value(CORE_BASE + 32'h24, 32'(post_trigger_words));
@@ -1419,7 +1434,7 @@ module capture_checker
     end
     check_page_table(int'(freeze[20:0]));
     if (want_page_table) close_page_polls();
-    check_readout(capture_number, int'(freeze[20:0]), 2 * READ_CHUNK, longint'({written_high, written_low}));
+    check_readout(capture_number, int'(freeze[20:0]), 2 * READ_CHUNK, PAST_FREEZE_WORDS, longint'({written_high, written_low}));
     if (captures_frozen > 0) check_stale(frozen_number, frozen_written, capture_number, longint'({written_high, written_low}));
     if (want_ecc) check_ecc(capture_number, int'(freeze[20:0]), longint'({written_high, written_low}));
     captures_frozen++;
@@ -1498,9 +1513,9 @@ module capture_checker
       if (!HOST_BUILT || !CAPTURE_BUILT) report("capture", 0, "not built");
       else report("capture", capture_done && captures_frozen == trigger_at.size() && capture_errors == 0 && host_errors == 0
                              && frames_compared > 0 && !frames_error,
-                  $sformatf("%0d of %0d captures frozen, %0d records, %0d frames compared, %0d lost, %0d stamps, %0d pages, %0d errors, %0d requests at %0.1f us",
+                  $sformatf("%0d of %0d captures frozen, %0d records, %0d frames compared, %0d lost, %0d stamps, %0d pages, %0d unwritten words read, %0d errors, %0d requests at %0.1f us",
                             captures_frozen, trigger_at.size(), records.size(), frames_compared, frames_skipped, stamps_compared, pages_compared,
-                            capture_errors + host_errors, tb_top.u_host.exchanges,
+                            unwritten_compared, capture_errors + host_errors, tb_top.u_host.exchanges,
                             tb_top.u_host.exchange_ns / (tb_top.u_host.exchanges > 0 ? tb_top.u_host.exchanges : 1) / 1000.0));
       if (HOST_BUILT && CAPTURE_BUILT) begin
         if (markers_compared + markers_expected + marker_errors > 0)

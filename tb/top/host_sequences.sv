@@ -1894,10 +1894,14 @@ module host_sequences
   int requests_before_stream;
   bit stream_since_request;
 
+  // +spoil_stream_first takes a stream packet as due in every cycle, so a request that follows
+  // another with no packet between them counts against the rule
+  bit spoil_stream_first = $test$plusargs("spoil_stream_first");
+
   always @(posedge tb_top.dut.host_clk) begin
     bit due;
     due = stream_watch && tb_top.dut.u_host_protocol.state == 5'd0 && tb_top.dut.u_host_protocol.idle_settled
-          && tb_top.dut.u_host_protocol.stream_due && tb_top.dut.u_host_protocol.buffered != 2'd0
+          && (tb_top.dut.u_host_protocol.stream_due || spoil_stream_first) && tb_top.dut.u_host_protocol.buffered != 2'd0
           && !tb_top.dut.host_rst && !stream_since_request;
     if (tb_top.dut.u_host_protocol.stream_advance) stream_since_request = 1;
     if (tb_top.dut.u_host_protocol.state == 5'd0 && tb_top.dut.u_host_protocol.buffered != 2'd0) begin

@@ -102,7 +102,8 @@ post-trigger amount, arms with the capture number + 1 and triggers by command. O
 ring registers, walks the SRAM words that the chip models hold from the freeze address back to the oldest
 valid word, decodes each with its own Hsiao decoder and compares frames byte for byte and descriptor
 fields with `d<N>.frames`, the trigger record with `TRIGGER_ADDRESS`, the freeze rule, the full-stamp
-spacing, the page table and two readout responses with the stored words. For `ecc_errors` it flips the
+spacing, the page table and three readout requests with the stored words (the 336 words up to the freeze
+address and the 8 past it, which must read invalid with data 0 while the ring has not wrapped). For `ecc_errors` it flips the
 bits in the chip models, reads the words back and compares status, corrected data, `ECC_CORRECTED`,
 `ECC_UNCORRECTABLE` and `ECC_LAST`. After a damaged descriptor it walks again through the page table and
 requires exactly the damaged record and the older records of its page to be lost. With
@@ -447,7 +448,11 @@ the design faults were edits of copies of RTL files built into another folder.
 | page table while writing | no invalidation of an entry when its page's first word is written, on `capture_page_table_full` | page 2 entry 000083d1 points past the 2,309 words of capture 2, three pages so |
 | sram efficiency | `+sram_efficiency_floor=98` on `capture_paced_full` | 97.54% of the queued cycles, below the floor of 98.0% |
 | readout in post | `+readout_expect_fault` on `capture_paced_full` | 3,360 of 3,360 words differ |
-| stored words whole | the current design, on `capture_paced_full` and `capture_gapless_full` | 33 and 64 words whose check bits do not match their data |
+| stored words whole | the SRAM chip model with intra-assignment delays, on `capture_paced_full` and `capture_gapless_full` | 33 and 64 words whose check bits do not match their data |
+| capture arms (post-trigger limit) | `+spoil_post_limit` on `capture_post_limit`: the limit itself written where one more must be refused | `POST_TRIGGER_WORDS of 2096959 answered 0` |
+| capture (unwritten words) | `+spoil_unwritten` on `capture_back_to_back`: the words past the freeze expected as the SRAM holds them | 8 unwritten words read, 8 errors |
+| stream first between requests | `+spoil_stream_first` on `host_network`: a stream packet taken as due in every cycle | 5 requests taken ahead |
+| rgmii frames | `+spoil_frame_count` on `basic`: frames from the monitor left uncounted in the PHY model | 0 frames |
 
 The unknown-output check of this testbench runs only in a four-state simulator, and Icarus 13 cannot
 compile this checker (queues of structures, output arguments of functions). The four-state run is
