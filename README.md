@@ -64,42 +64,42 @@ changes, so a `build/` kept from an earlier checkout is reused safely.
 ## Status
 
 Figures come from the run records named with them. The test figures come from `make -j4 test` on a
-clean clone of commit b3834ef with an empty HOME, which took 24 minutes: every stage passed, with 25
-of 25 top-level cases and 9 of 9 planted faults caught (the equivalent row is reported and not run).
-Only this README changed after that commit. The release runs (`tb-full`, coverage, the
-netlist smoke test, four-state) ran on commit d8c1721; the RTL changed after them only by the timing
-fixes of commit 75d4537, which the CI set covers. The full-size figures come from
-`runs/2026-12-22-full-5` (netlist of commit 75d4537, the RTL of this tree).
+clean clone of commit a5f8505 with an empty HOME, which took 16 minutes while place and route and the
+release testbench shared the machine: every stage passed, with 25 of 25 top-level cases and every planted
+fault caught. After that commit only documents, run records and two cases of the release set changed.
+`tb-full` ran on commit a5f8505 (`runs/2026-12-22-tb-full-2`). Coverage, the netlist smoke test and the
+four-state run ran on commit d8c1721 and were not repeated on this RTL. The full-size figures come from
+`runs/2026-12-22-full-8` (netlist of commit cf7ed2e, the RTL of this tree) and `runs/2026-12-22-full-5`.
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
 | Four directions decoded at full width through the real top level | met in simulation | `make tb` |
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
-| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 28 of 28 (`runs/2026-12-22-tb-full`) |
+| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 32 of 35 on a5f8505, the two case faults since fixed and passing, `readout_share_log_full` a listed miss (`runs/2026-12-22-tb-full-2`) |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for every unit but `host_protocol` on one of four seeds (164.7 MHz against 167) | `runs/ooc/` |
-| Every clock met at full size on the committed seed and one other | **not met** after three attempts: core met on seeds 1 and 4 (95.57 and 93.77 MHz), host and sram missed | `runs/2026-12-22-full-5`: host 101.55 and 102.59 MHz, sram 130.07 and 139.49 MHz on seeds 1 and 4; seeds 2 and 3 stopped unrouted (known issue 1) |
-| Hold timing, every clock | met on every routed seed, worst 0.349 ns | `tools/hold_check.py`, `runs/hold/record.md`, `runs/2026-12-22-full-5` |
+| Every clock met at full size on the committed seed and one other | **not met** after four attempts: core met on seeds 1 and 4 of full-5 (95.57 and 93.77 MHz); host best 111.52 MHz (full-8 seed 4), sram best 139.49 MHz (full-5 seed 4) | `runs/2026-12-22-full-8` seed 4: core 82.73, host 111.52, sram 132.33 MHz; `runs/2026-12-22-full-5` (known issue 1) |
+| Hold timing, every clock | met on every routed seed, worst 0.349 ns | `tools/hold_check.py`, `runs/hold/record.md`, `runs/2026-12-22-full-5`, `runs/2026-12-22-full-8` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on the routed seeds: every clock pair is listed and routes in less than one destination period | `tools/crossing_check.py`, `runs/2026-12-22-full-5/crossings-seed1.txt`, `crossings-seed4.txt` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on the routed seeds: every clock pair is listed and routes in less than one destination period | `tools/crossing_check.py`, `runs/2026-12-22-full-5/crossings-seed1.txt`, `crossings-seed4.txt`, `runs/2026-12-22-full-8/crossings-seed4.txt` |
 | Timing budget per external interface | written, assumed figures marked; not checked against the routed design | `doc/specification.rst`, Interface timing |
 | Relock within 2 ms after a clock loss, other directions undisturbed | met in simulation | `clock_stop`, `reset_rx` |
 | Each domain reset alone in mid-traffic, an access right after it ends | met in simulation, resets through `RESET_REQUEST` over RGMII; a request lands in each of host cycles 0 to 5 after core, sram, osc and host resets | `reset_*`, `reset_mid_*_full`, `host_first_cycle` |
 | One event on four directions stamped within 100 ns | met in simulation | `stamp_spread`, `dead_line`, `background_error`, `clock_loss_stamp` |
 | No record dropped at the full log rate on four directions with readout running | met in simulation | `log_full_rate`, `crc_only_full_rate_full`, `unit-log` |
-| Capture of both directions of a link at line rate into SRAM | met for back-to-back 64- and 65-byte frames with readout after the freeze (`capture_back_to_back`) and in the unit testbench (SRAM at 79.0% with 2.02 Gb/s of readout). **Not met** with readout during capture: `capture_paced_full` (4.86 Gb/s) and `capture_gapless_full` (5.56 Gb/s) lose 20 and 13 frames (known issue 31); their SRAM efficiency is 97.5% and 96.5% of the cycles with work queued | `capture_*_full`, `unit-sram`, `unit-capture` |
+| Capture of both directions of a link at line rate into SRAM | met in simulation with readout during capture: `capture_paced_full` (4.61 Gb/s of writes) and `capture_gapless_full` (5.28 Gb/s) lose no frame and damage no word; SRAM efficiency 97.57% and 96.53% of the cycles with work queued, against 70% | `runs/2026-12-22-tb-full-2`, `unit-sram`, `unit-capture` |
 | Capture-ring counterexamples of the Murphi model, each a test | met | `capture_*` cases |
 | ECC: single errors corrected, double errors detected, on both SRAMs | met | `ecc_single`, `ecc_double_full`, `unit-sram` (all 72 bit positions) |
 | Host protocol rules from the Murphi model, each counterexample a test | met at the top level through the PHY model | `host_protocol`, `unit-host-protocol` |
 | Every register read and written at the top level | met | `register_map` |
-| Capture readout at its share of the port (462 Mb/s) with the log running | met at 582.6 Mb/s with the log at 401.5 Mb/s and a log release every 400 us; not at the log's full rate (known issue 20) | `readout_share_full` |
+| Capture readout at its share of the port (462 Mb/s) with the log running | met at 509.1 Mb/s (log 409.8 Mb/s) and at 475.6 Mb/s with the log at 450.2 Mb/s, the most that traffic without lock loss reaches; 494.8 Mb/s with the log at 433.8 Mb/s with lock losses. The log's 464.2 Mb/s is a bound that no traffic reaches (known issue 20) | `readout_share_full`, `readout_share_peak_full`, `readout_share_log_full` (`runs/2026-12-22-tb-full-2`) |
 | PC client decodes the recorded port traffic | met | `make client-traffic` |
 | Bitstream packs | not reached: nextpnr stops on the missed clocks | `runs/2026-12-22-full-5` |
 | Planted faults caught | met for 9 of 9 rows run; the tenth row is marked equivalent | `make faults` |
 | 90% line coverage from the top-level testbench | met, 91.6% | `runs/2026-12-22-coverage` |
 | Four-state run with no unknown control output after reset | met, 21 of 21 on a 400 us power-on run | `runs/2026-12-22-four-state` |
 | Smoke test on the synthesized netlist | met: the 17 CI cases of commit d8c1721 pass on its netlist | `runs/2026-12-22-netlist` |
-| Release-length Verilator runs at the stated rates | partly: the `_full` set, up to 3 ms of line, with `capture_paced_full` and `capture_gapless_full` failing; no 24 ms capture | known issues 22 and 31 |
+| Release-length Verilator runs at the stated rates | partly: the `_full` set, up to 3 ms of line; `readout_share_log_full` fails on the log rate; no 24 ms capture | known issues 20 and 22 |
 
 ## Known issues
 
@@ -107,19 +107,19 @@ Every missed target, failing or skipped check, part not built and weakness found
 
 Timing and implementation
 
-1. Full-size timing is not met after three attempts (`runs/2026-12-21-full-3`, `-full-4`,
-   `runs/2026-12-22-full-5`). The third met the core clock on seeds 1 and 4 (95.57 and 93.77 MHz
-   against 93.75) with the decision FIFO pair stages and the direction halves as regions, but missed
-   the host clock (101.55 and 102.59 MHz against 125) and the sram clock (130.07 and 139.49 MHz
-   against 150); the best host figure so far is 123.26 MHz (full-4, seed 3). Seeds 2 and 3 of full-5
-   were still in the static placer's legalisation after 2 hours 20 minutes and were stopped
-   unrouted, and seed 4 needed 80 minutes there. The cause is density: with 85% of the
-   logic cells used, the strict legalisation after global placement nearly doubles the wire length in
-   every run, leaving cells tens of tiles from their unit, and the worst paths are 80 to 90% routing.
-   The next steps are fewer logic cells (known issue 4), a copy of the sram reset per unit (the worst
-   sram path on both seeds is the reset fan-out), and a register stage in the request handshake from
-   the protocol through `ip_receive` to the frame FIFO (the worst host paths). A region per unit stalled the
-   legaliser, and the heap placer did not finish its first iteration in 37 minutes.
+1. Full-size timing is not met after four attempts (`runs/2026-12-21-full-3`, `-full-4`,
+   `runs/2026-12-22-full-5`, `runs/2026-12-22-full-8`; the sixth and seventh runs were stopped unrouted
+   by a machine shutdown, `runs/2026-12-22-full-6`). full-5 met the core clock on seeds 1 and 4 (95.57
+   and 93.77 MHz against 93.75); full-8 seed 4, with the sram reset copies, the registered request
+   handshake and the transmit ring, gave core 82.73, host 111.52 (best so far against 125) and sram
+   132.33 MHz (best 139.49 against 150, full-5 seed 4). The cause is density: with 85% of the logic
+   cells used, the static placer's strict legalisation doubles the wire length in every run, and the
+   worst paths are 80 to 90% routing. In full-8 the worst core path joins two flops two tiles apart
+   through 10.68 ns of congested routing, the worst sram path is the capture FIFO's read-side reset
+   taken straight from `sram_rst`, and the worst host path lies inside `host_protocol`. The next steps
+   are fewer logic cells (known issue 4), a reset copy for the capture FIFO's sram side and a register
+   stage before the protocol's execute decision. A region per unit stalled the legaliser, and the heap
+   placer did not finish its first iteration in 37 minutes.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -128,8 +128,8 @@ Timing and implementation
    declares the DP16KD black box for synthesis in its own file. A second unit that declares one would
    collide with it. A page table built with `NOREG` passes every test, because the register bus holds
    the page for three cycles, so no test sees the output register.
-4. The image is over the requirement's LUT estimate: 60,080 LUT4 and 3,603 carry cells in 71,456
-   logic cells (85% of the device) against 48,300 LUTs (`runs/2026-12-22-full-5`). The log and capture group, `core_registers` (1,924 flip-flops and
+4. The image is over the requirement's LUT estimate: 60,105 LUT4 and 3,600 carry cells in 71,423
+   logic cells (85% of the device) against 48,300 LUTs (`runs/2026-12-22-full-8`). The log and capture group, `core_registers` (1,924 flip-flops and
    about 1,480 LUTs hold the OAM message bodies) and the host port are above their shares
    (`doc/specification.rst`, Resources). The design is neither padded nor cut to the estimate.
 5. Capture at the pins is not timed. The LVDS, SRAM and RGMII budgets rest on assumed figures,
@@ -179,12 +179,12 @@ Verification
     written together with their units, so a misreading shared by a unit and its own testbench, or
     by the model and the RTL, would pass. The top-level checks were written from the specification
     separately from the RTL.
-20. Capture readout reaches its share of the port only with a log release every 400 us
-    (582.6 Mb/s). With a release every 50 us it fell to 451.6 Mb/s, below 462, because each release
-    stalls the port for about 22 us, for a reason not yet found. The log ran at 401.5 Mb/s, not its
-    full 464.2 Mb/s, because that traffic makes no lock-loss records, so 462 Mb/s at the full log rate
-    is not shown. In one earlier 150-codeword run of `host_network` the capture stayed in POST after
-    3,000 post-trigger words and did not freeze; it froze in every later run and was not investigated.
+20. The log's full rate of 464.2 Mb/s is a bound that no traffic reaches (design review TR-13): each
+    lock loss drops a codeword and a lock cycle lasts at least 17 codewords, so traffic reaches
+    437.2 Mb/s with lock losses and 450.3 Mb/s without. `readout_share_log_full`, which asks for
+    464.2 Mb/s, fails with 433.8 Mb/s and stays in as a listed miss; its readout was 494.8 Mb/s. The
+    earlier stall of readout at each log release came from two fixed transmit buffers and one stream
+    slot (TR-12) and is fixed by the transmit ring.
 21. The planted fault on `slice_top` that only the top-level testbench could catch was missed and is
     marked equivalent with its reason (argued, not proved). Its replacement `tb-log-capture` is
     caught by the top-level testbench. A fault copy that fails for any reason, a build error
@@ -194,13 +194,13 @@ Verification
     100 us of simulated time per minute with four directions, 24 ms takes about four hours. The
     SRAM unit testbench wraps the ring once (2,103,214 writes), and the gapless and paced capture
     rates are covered by `capture_back_to_back` and `unit-sram` only over short runs.
-23. Coverage, the netlist smoke test, the four-state run and `tb-full` ran on commit d8c1721, before
-    the timing fixes of 75d4537, and not on this RTL; the new CI cases are not in the coverage
+23. Coverage, the netlist smoke test and the four-state run ran on commit d8c1721, before the timing
+    fixes of 75d4537, the reset copies of 76e69fe and the transmit ring, and not on this RTL; the new CI cases are not in the coverage
     figure. The least-covered files are `spi_master` (39%), `mdio_master` (46%), `rx_delay_control`
     (48%) and `osc_registers` (57%) in that run. Keeping the probed nets adds 1,544 flip-flops to the
     smoke-test netlist, so it is further from the placed one. `make four-state` needs the Icarus
     workarounds in the RTL (flat package arrays, casts on enum conditionals, loops instead of
-    unpacked array copies), and `tools/coverage.py` has no option for its build folder.
+    unpacked array copies).
 24. Around a flush that falls inside a codeword whose start made a lock decision, the RTL gives
     extra verify or LOCKED pulses that the model does not; the RTL also counts a missed marker at a
     codeword start that a flush later cuts short. Codewords still match.
@@ -217,10 +217,9 @@ Verification
     skip directions with an outage, loss markers within 20 us of either end of a walk may be missing,
     the idle-link full-stamp spacing is checked against 2^16 cycles and not 64,512, and the
     page-table check relies on catching a page in the 2 us before its first descriptor. A bad-frame
-    entry stamped within 10 us of the end of the line is counted, not failed. The refusal of a
-    post-trigger amount one past the limit, the rule that words a capture never wrote read invalid,
-    the stream-before-requests rule of `host_network` and the frame count of `rgmii frames` have not
-    been seen failing.
+    entry stamped within 10 us of the end of the line is counted, not failed. Words that a capture never wrote are read only past the freeze, since
+    no case wraps the ring. The stream-before-requests rule decides nothing in `host_network` and is
+    only exercised by `readout_share_log_full` (`doc/test_plan.rst`, Checks shown failing).
 28. The host cases do not execute `CLEAR` (it would break the counter comparison at the end), see
     `PHY_RESET` only in its register, and play only the first power-on. The rx0 first-cycle probe
     relies on directions 0 and 1 at 0 ppm and no drift.
@@ -233,15 +232,10 @@ Specification against the requirements
 30. The requirement's 1 Gb/s of readout fits the SRAM budget but not the gigabit port, whose UDP
     payload is at most 957 Mb/s; readout gets 462 to 860 Mb/s of it at a 100 us round trip.
 
-Found last, not yet diagnosed
+Found last
 
-31. Reading the ring over the port while capture is still writing damages stored words. In
-    `capture_paced_full` 33 of 46,811 words and in `capture_gapless_full` 64 of 54,923 have check
-    bits that do not match their data, and 20 and 13 frames are lost. Every damaged word was written
-    two SRAM cycles after a read (read, turnaround, write), and in those examined, bits 0 to 35 (chip
-    0) hold chip 0's half of the word just read. With `+no_post_readout` the same case loses no frame
-    and damages no word. Whether the cause is in the controller, `sram_io` or the SRAM model's
-    sampling of a bus just released is not known; under Verilator the model's undriven-data check
-    cannot fire, so the `sram bus` check passes. The CI cases do not meet this pattern, since they read
-    after the freeze or only a few words in POST. The efficiency check of these two cases is
-    switched on by case name, not by a case key.
+31. At the SRAM pads our write data and the chips' read data can overlap by up to 0.5 ns at a
+    read-to-write turnaround, because the budget has no clock-to-high-impedance figure for the chips
+    and takes their output hold for it (`doc/specification.rst`, an assumed figure). The damaged words
+    found earlier in the capture-rate cases came from the SRAM chip model (intra-assignment delays
+    that Verilator does not keep), not from the RTL; `tb_sram_turnaround` fails on that model.
