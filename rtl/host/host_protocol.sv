@@ -280,7 +280,7 @@ module host_protocol #(
   logic [13:0] log_available;
   logic [14:0] log_end;
   logic        log_offset_ok;
-  logic        header_short;
+  logic        header_bad;
   logic        session_match;
   logic        open_repeat;
   logic        number_match;
@@ -896,7 +896,7 @@ module host_protocol #(
 
         // Differences first, so the decision compares registered values
         CLASSIFY: begin
-          header_short <= !header_full;
+          header_bad <= !header_full || field_version != 8'h01;
           sequence_ahead <= field_sequence - sequence_next;
           session_match <= session_open && field_session == session;
           open_repeat <= session_open && field_session == session && field_sequence == open_sequence;
@@ -934,7 +934,7 @@ module host_protocol #(
           log_end <= {1'b0, log_offset[13:0]} + field_count[14:0];
           capture_length <= words_length + 11'(field_count[7:2]) + {10'h0, field_count[1:0] != 2'b00};
           log_offset_ok <= log_offset[31:14] == '0 && log_offset[13:0] <= log_available;
-          if (header_short || field_version != 8'h01) begin
+          if (header_bad) begin
             answer_status <= STATUS_BAD_REQUEST;
             count_rejected <= 1'b1;
             settle_to_execute <= 1'b0;

@@ -71,7 +71,10 @@ module sram_controller_fabric #(
     $error("sram_controller_fabric: SRAM_READ_LATENCY must be 3 to 7");
   end
 
-  // Reset copies, one per group. Each is a cycle late, and the ports below look at rst too.
+  // Reset copies, one per group. Each is a cycle late. The readout and register ports look at rst
+  // too. The capture port closes on ring_rst alone, like the entries and the ring behind it, so that
+  // the capture FIFO's read enable, a block RAM clock enable, does not hang on the wide sram_rst
+  // net: a word taken in the first cycle of rst is cleared with the ring a cycle later.
   logic ring_rst;
   logic readout_rst;
   logic register_rst;
@@ -96,7 +99,7 @@ module sram_controller_fabric #(
   logic        head_take;
   logic        table_ready;
 
-  assign capture_ready = !rst && !ring_rst && table_ready && entry_count != 2'd2;
+  assign capture_ready = !ring_rst && table_ready && entry_count != 2'd2;
   assign head_data = {5'd0, entry_tags[entry_read], entry[entry_read]};
 
   // Data in distributed RAM, and the three tags in flops for the slot decision

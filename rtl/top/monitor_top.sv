@@ -89,8 +89,9 @@ module monitor_top #(
   (* keep *) always_ff @(posedge host_clk) sram_host_rst <= host_rst;
 
   // Copies of sram_rst for the capture FIFO's read side and the sram bridge. The SRAM controller
-  // takes sram_rst itself, gates its ports with it and keeps copies of its own, so every port on
-  // the sram clock is closed from the first cycle of sram_rst.
+  // takes sram_rst itself and keeps copies of its own. Its readout and register ports are closed
+  // from the first cycle of sram_rst; its capture port and the capture FIFO's read side from the
+  // second, with the copies, and the ring behind them is reset in that cycle too.
   logic capture_sram_rst, bridge_sram_rst;
 
   (* keep *) always_ff @(posedge sram_clk) capture_sram_rst <= sram_rst;
