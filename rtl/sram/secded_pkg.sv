@@ -62,12 +62,23 @@ package secded_pkg;
     return STATUS_UNCORRECTABLE;
   endfunction
 
+  // Status of every syndrome as a table, so that synthesis sees an 8-input function rather than
+  // the adders of the weight count
+  function automatic logic [511:0] status_table();
+    logic [511:0] statuses;
+
+    for (int value = 0; value < 256; value++) statuses[2 * value +: 2] = syndrome_status(8'(value));
+    return statuses;
+  endfunction
+
+  localparam logic [511:0] STATUSES = status_table();
+
   // Corrected data and status from a stored word and its syndrome
   function automatic logic [65:0] correct(logic [63:0] data, logic [7:0] syndrome);
     logic [63:0] flip;
 
     for (int i = 0; i < 64; i++) flip[i] = syndrome == COLUMNS[8 * i +: 8];
-    return {syndrome_status(syndrome), data ^ flip};
+    return {STATUSES[2 * syndrome +: 2], data ^ flip};
   endfunction
 
 endpackage
