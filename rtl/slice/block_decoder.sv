@@ -119,6 +119,7 @@ module block_decoder
   logic        event_block;
   logic        event_break;
   logic [5:0]  event_index;
+  logic        event_frame;
   logic        event_fail;
   logic [7:0]  event_codeword;
   logic [80:0] event_bits;
@@ -183,6 +184,7 @@ module block_decoder
       event_valid <= cut_valid || break_alone;
     end
     event_block    <= cut_valid;
+    event_frame    <= cut_valid && cut_index != 6'(OAM_BLOCK);
     event_break    <= break_alone || (cut_valid && cut_index == 6'd0 && break_now);
     event_index    <= cut_index;
     event_fail     <= codeword_failed;
@@ -233,6 +235,7 @@ module block_decoder
     .rst                (rst),
     .event_valid        (event_valid),
     .event_block        (event_block),
+    .event_frame        (event_frame),
     .event_break        (event_break),
     .event_index        (event_index),
     .event_codeword     (event_codeword),

@@ -10,6 +10,7 @@ module frame_assembler
 
   input  logic        event_valid,
   input  logic        event_block,
+  input  logic        event_frame,
   input  logic        event_break,
   input  logic [5:0]  event_index,
   input  logic [7:0]  event_codeword,
@@ -48,7 +49,7 @@ module frame_assembler
   logic       frame_block;
   logic [3:0] terminate_bytes;
 
-  assign frame_block     = event_valid && event_block && event_index != 6'(OAM_BLOCK);
+  assign frame_block     = event_valid && event_frame;
   assign terminate_bytes = event_bits[75:72];
 
   // Open frame
