@@ -92,21 +92,66 @@ module host_network_fabric #(
   logic [7:0]  copy_data;
   logic        frame_dropped;
 
-  logic parser_request_valid;
-  logic builder_response_ready;
+  logic       parser_request_valid;
+  logic       parser_request_ready;
+  logic       parser_request_last;
+  logic [7:0] parser_request_data;
+  logic       request_drained;
+  logic       builder_response_ready;
 
-  assign request_valid = parser_request_valid && !host_rst && !receive_rst;
   assign response_ready = builder_response_ready && !host_rst && !transmit_rst;
 
   ip_receive #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS), .UDP_PORT(UDP_PORT)) u_ip_receive (
     .clk(host_clk), .rst(receive_rst),
     .frame_open, .frame_length, .byte_valid, .byte_ready, .byte_data,
-    .request_valid(parser_request_valid), .request_ready, .request_data, .request_last,
+    .request_valid(parser_request_valid), .request_ready(parser_request_ready),
+    .request_data(parser_request_data), .request_last(parser_request_last), .request_drained,
     .request_length, .request_ip, .request_port, .request_mac,
     .local_request, .local_arp, .local_grant, .local_ip_length, .local_icmp_checksum, .local_icmp_rest,
     .copy_valid, .copy_ready, .copy_data,
     .frame_dropped
   );
+
+  // Request stage
+  // The parser sits by the RGMII pins and the protocol in the middle of the die, so the request
+  // bytes cross in a stage whose ready and valid both leave flops. The parser starts on the next
+  // packet only when the stage has been empty for a cycle, so the packet fields at the port still
+  // belong to the last byte when the protocol loads them, a cycle after taking it.
+  logic       stage_rst;
+  logic       stage_valid;
+  logic       stage_in;
+  logic       stage_out;
+  logic [1:0] stage_held;
+  logic [1:0] stage_held_next;
+
+  (* keep *) always_ff @(posedge host_clk) stage_rst <= host_rst;
+
+  skid_buffer #(.WIDTH(9)) u_request_stage (
+    .clk      (host_clk),
+    .rst      (stage_rst),
+    .flush    (1'b0),
+    .in_valid (parser_request_valid),
+    .in_ready (parser_request_ready),
+    .in_data  ({parser_request_last, parser_request_data}),
+    .out_valid(stage_valid),
+    .out_ready(request_ready),
+    .out_data ({request_last, request_data})
+  );
+
+  assign request_valid = stage_valid && !host_rst && !stage_rst;
+  assign stage_in = parser_request_valid && parser_request_ready;
+  assign stage_out = stage_valid && request_ready;
+  assign stage_held_next = stage_held + 2'(stage_in) - 2'(stage_out);
+
+  always_ff @(posedge host_clk) begin
+    if (stage_rst) begin
+      stage_held <= '0;
+      request_drained <= 1'b0;
+    end else begin
+      stage_held <= stage_held_next;
+      request_drained <= stage_held_next == '0;
+    end
+  end
 
   // Transmit
   logic [12:0] sent_pointer;

@@ -21,6 +21,7 @@ module ip_receive #(
   input  logic        request_ready,
   output logic [7:0]  request_data,
   output logic        request_last,
+  input  logic        request_drained,
   output logic [15:0] request_length,
   output logic [31:0] request_ip,
   output logic [15:0] request_port,
@@ -248,7 +249,7 @@ module ip_receive #(
   always_comb begin
     state_next = state;
     case (state)
-      IDLE: if (frame_open && !output_full && !spare_full) state_next = HEADER;
+      IDLE: if (frame_open && !output_full && !spare_full && request_drained) state_next = HEADER;
       HEADER: if (header_done) state_next = HEADER_END;
       HEADER_END: state_next = CHECK;
       CHECK: state_next = DECIDE;
@@ -259,7 +260,7 @@ module ip_receive #(
     endcase
   end
 
-  assign take_all_next = (state == IDLE && frame_open && !output_full && !spare_full)
+  assign take_all_next = (state == IDLE && frame_open && !output_full && !spare_full && request_drained)
     || (state == HEADER && !header_done)
     || (state == DECIDE && !accept_udp && !accept_local)
     || stream_done
