@@ -447,15 +447,21 @@ module monitor_top #(
   );
 
   // PHY management
-  logic mdio_out, mdio_drive, mdio_in;
+  // MDC, MDIO and its enable leave through I/O registers, a host cycle late together, because the
+  // management pins lie in a corner of the die far from the host units.
+  logic mdc_level, mdio_out, mdio_drive, mdio_in, mdio_pad_out, mdio_pad_tristate;
 
   mdio_master u_mdio (
     .clk(host_clk), .rst(mdio_rst),
     .start(mdio_start), .write(mdio_write), .phy_address(mdio_phy), .register_address(mdio_register),
     .write_data(mdio_write_data), .busy(mdio_busy), .read_data(mdio_read_data),
-    .phy_mdc, .mdio_out, .mdio_drive, .mdio_in
+    .phy_mdc(mdc_level), .mdio_out, .mdio_drive, .mdio_in
   );
 
-  BB u_mdio_pad (.I(mdio_out), .T(!mdio_drive), .O(mdio_in), .B(phy_mdio));
+  OFS1P3IX u_mdc_reg (.SCLK(host_clk), .SP(1'b1), .CD(mdio_rst), .D(mdc_level), .Q(phy_mdc));
+  OFS1P3JX u_mdio_out_reg (.SCLK(host_clk), .SP(1'b1), .PD(mdio_rst), .D(mdio_out), .Q(mdio_pad_out));
+  OFS1P3JX u_mdio_tristate_reg (.SCLK(host_clk), .SP(1'b1), .PD(mdio_rst), .D(!mdio_drive), .Q(mdio_pad_tristate));
+
+  BB u_mdio_pad (.I(mdio_pad_out), .T(mdio_pad_tristate), .O(mdio_in), .B(phy_mdio));
 
 endmodule
