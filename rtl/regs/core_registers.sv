@@ -2,9 +2,10 @@
 // the global counters, and the receive regions, which we serve from copies kept
 // here. An access is a short pipeline of registered steps (decode, field read
 // and compares, direction word and decision, answer), so a plain access is
-// answered five cycles after its request, a direction counter nine and a global
-// counter at most eleven. Snapshot and clear commands are queued and played to
-// the slices and the global counters one at a time, whenever all are idle.
+// answered five cycles after its request, an OAM body word six, a direction
+// counter nine and a global counter at most eleven. Snapshot and clear commands
+// are queued and played to the slices and the global counters one at a time,
+// whenever all are idle.
 module core_registers #(
   parameter int DIRECTIONS = 4
 ) (
@@ -41,7 +42,8 @@ module core_registers #(
   input  logic [7:0]   message_type [DIRECTIONS],
   input  logic [7:0]   message_length [DIRECTIONS],
   input  logic [1:0]   message_status [DIRECTIONS],
-  input  logic [479:0] message_body [DIRECTIONS],
+  output logic [3:0]   body_index,
+  input  logic [31:0]  body_word [DIRECTIONS],
   output logic         snapshot,
   output logic         clear,
   input  logic [DIRECTIONS-1:0] counters_busy,
@@ -78,8 +80,6 @@ module core_registers #(
 
   localparam int LANES = 8;
   localparam int DIRECTION_COUNTERS = 27;
-  localparam int BODY_WORDS = 15;
-  localparam int BODY_SLOT = 'h048 >> 2;
 
   localparam logic [2:0] STATUS_OK = 3'd0;
   localparam logic [2:0] STATUS_ADDRESS = 3'd4;
@@ -181,7 +181,6 @@ module core_registers #(
   logic        hit_indicator;
   logic        hit_messages;
   logic        hit_header;
-  logic [BODY_WORDS-1:0] body_select;
   logic        hit_receive_flags;
   logic        hit_receive_tap;
   logic        hit_timebase_low;
@@ -246,7 +245,6 @@ module core_registers #(
       hit_indicator <= offset == INDICATOR;
       hit_messages <= offset == OAM_MESSAGES;
       hit_header <= offset == OAM_HEADER;
-      for (int j = 0; j < BODY_WORDS; j++) body_select[j] <= offset[7:2] == 6'(BODY_SLOT + j);
 
       hit_receive_flags <= offset[7:0] == 8'h00;
       hit_receive_tap <= offset[7:2] >= 6'd1 && offset[7:2] <= 6'(LANES);
@@ -281,6 +279,7 @@ module core_registers #(
   logic [7:0]  indicator_max_held [DIRECTIONS];
   logic [DIRECTIONS-1:0] indicator_seen_held;
   logic [63:0] counter_edge [DIRECTIONS];
+  logic [31:0] body_edge [DIRECTIONS];
   logic [15:0] capture_number_held;
   logic [1:0]  capture_state_held;
   logic [2:0]  trigger_cause_held;
@@ -301,6 +300,7 @@ module core_registers #(
     for (int d = 0; d < DIRECTIONS; d++) indicator_max_held[d] <= indicator_max[d];
     indicator_seen_held <= indicator_seen;
     for (int d = 0; d < DIRECTIONS; d++) counter_edge[d] <= counter_value[d];
+    for (int d = 0; d < DIRECTIONS; d++) body_edge[d] <= body_word[d];
     capture_number_held <= capture_number;
     capture_state_held <= capture_state;
     trigger_cause_held <= trigger_cause;
@@ -329,7 +329,6 @@ module core_registers #(
   logic [6:0]  tap_applied [DIRECTIONS][LANES];
   logic [DIRECTIONS-1:0] taps_settled;
   logic [17:0] message_header [DIRECTIONS];
-  logic [479:0] body_held [DIRECTIONS];
   logic [DIRECTIONS-1:0] body_valid;
 
   synchronizer #(.WIDTH(DIRECTIONS)) clock_good_sync (
@@ -340,27 +339,26 @@ module core_registers #(
   );
 
   // Direction reads, all four in parallel: the fields in the second cycle,
-  // the word of each direction in the third
-  logic [31:0] body_word [DIRECTIONS];
-  logic [31:0] body_read [DIRECTIONS];
+  // the word of each direction in the third, and a body word in the fourth.
+  // The slices answer a body index two cycles after it, and the edge register
+  // adds one.
   logic [DIRECTIONS-1:0] body_readable;
+  logic        body_step;
   logic [6:0]  tap_read [DIRECTIONS];
   logic [6:0]  applied_read [DIRECTIONS];
   logic [31:0] field_read [DIRECTIONS];
   logic [31:0] direction_read [DIRECTIONS];
   logic [31:0] receive_read [DIRECTIONS];
 
-  always_comb begin
-    for (int d = 0; d < DIRECTIONS; d++) begin
-      body_word[d] = '0;
-      for (int j = 0; j < BODY_WORDS; j++) body_word[d] |= {32{body_select[j]}} & body_held[d][479 - 32 * j -: 32];
-    end
+  // OAM_BODY[j] is word 18 + j of the region, so its index is the low four
+  // bits of the word address less 2
+  always_ff @(posedge clk) begin
+    if (reg_request) body_index <= reg_address[5:2] - 4'd2;
   end
 
   always_ff @(posedge clk) begin
     if (second) begin
       for (int d = 0; d < DIRECTIONS; d++) begin
-        body_read[d] <= body_word[d];
         body_readable[d] <= body_valid[d];
         tap_read[d] <= tap_target[d][lane];
         applied_read[d] <= tap_applied[d][receive_lane];
@@ -377,14 +375,16 @@ module core_registers #(
 
     if (third) begin
       for (int d = 0; d < DIRECTIONS; d++) begin
-        if (is_body) direction_read[d] <= body_readable[d] ? body_read[d] : '0;
-        else if (is_tap_target) direction_read[d] <= 32'(tap_read[d]);
-        else direction_read[d] <= field_read[d];
+        if (!is_body) direction_read[d] <= is_tap_target ? 32'(tap_read[d]) : field_read[d];
 
         if (hit_receive_flags) receive_read[d] <= {30'd0, fifo_running_held[d], taps_settled[d]};
         else if (hit_receive_tap) receive_read[d] <= 32'(applied_read[d]);
         else receive_read[d] <= '0;
       end
+    end
+
+    if (body_step) begin
+      for (int d = 0; d < DIRECTIONS; d++) direction_read[d] <= body_readable[d] ? body_edge[d] : '0;
     end
   end
 
@@ -517,13 +517,17 @@ module core_registers #(
   // Access classes and the moment each finishes
   logic direction_counter;
   logic global_counter;
+  logic body_word_read;
 
   assign direction_counter = in_direction && is_counter && !writing;
   assign global_counter = in_core && is_global && !writing;
+  assign body_word_read = in_direction && is_body && !writing;
+  assign body_step = active && step == 4'd3 && is_body;
 
   always_comb begin
     if (direction_counter) finish = step == 4'd7;
     else if (global_counter) finish = global_taken && step >= 4'd3;
+    else if (body_word_read) finish = step == 4'd4;
     else finish = step == 4'd3;
   end
 
@@ -811,10 +815,9 @@ module core_registers #(
       else if (message_valid[d]) messages[d] <= messages[d] + 1'b1;
     end
 
-    // The slice refills its body buffer right after a message closes, so the
-    // body is taken in the cycle of message_valid. The body flops have no
-    // reset, which would cost a LUT each, and read as zero until a message
-    // has come since the last core reset.
+    // The body stays in the slice, which shows the page of the last message
+    // from the cycle of message_valid on. It reads as zero until a message has
+    // come since the last core reset.
     always_ff @(posedge clk) begin
       if (rst) begin
         message_header[d] <= '0;
@@ -823,7 +826,6 @@ module core_registers #(
         message_header[d] <= {message_status[d], message_length[d], message_type[d]};
         body_valid[d] <= 1'b1;
       end
-      if (message_valid[d]) body_held[d] <= message_body[d];
     end
   end
 

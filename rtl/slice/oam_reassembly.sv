@@ -1,14 +1,14 @@
 // OAM messages from the per-codeword fragments, and the link-quality indicator.
-// Fragments land in fixed 6-byte slots of the message buffer one cycle after they are
-// taken, so a message ended by a new first fragment still shows its own body with its
-// record. A bit-serial CRC-16 runs over each taken fragment in the 48 cycles after it,
-// since fragments come at most once a codeword. The message and its CRC bytes must
-// leave the CRC at zero, so the bytes after them are masked to zero on the way in.
+// The message buffer is a block RAM of two pages. Each taken fragment is written into the
+// open message's page as three halfwords, and when a message closes, with any status, its
+// page is shown and the next message goes into the other one. A bit-serial CRC-16 runs over
+// each taken fragment in the 48 cycles after it, since fragments come at most once a codeword.
 module oam_reassembly
   import pcs_pkg::*;
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_power_on,
 
   input  logic         oam_valid,
   input  logic         oam_failed,
@@ -25,7 +25,8 @@ module oam_reassembly
   output logic [7:0]   message_type,
   output logic [7:0]   message_length,
   output logic [1:0]   message_status,
-  output logic [479:0] message_body,
+  input  logic [3:0]   body_index,
+  output logic [31:0]  body_word,
 
   output logic         indicator_sample,
   output logic [7:0]   indicator_last,
@@ -37,6 +38,7 @@ module oam_reassembly
   localparam int FRAGMENT_BYTES = OAM_PAYLOAD_BYTES;
   localparam int FRAGMENT_BITS  = 8 * FRAGMENT_BYTES;
   localparam int SLOTS          = (OAM_MAX_BODY + 4 + FRAGMENT_BYTES - 1) / FRAGMENT_BYTES;
+  localparam int PAGE_WORDS     = 16;
 
   localparam logic [1:0] STATUS_OK       = 2'd0;
   localparam logic [1:0] STATUS_CRC      = 2'd1;
@@ -49,6 +51,7 @@ module oam_reassembly
   logic [7:0] held_type;
   logic [7:0] held_length;
   logic       break_pending;
+  logic       write_early;
 
   // Fragment decode
   logic       fragment;
@@ -61,7 +64,7 @@ module oam_reassembly
   logic       complete;
 
   assign fragment   = oam_valid && !oam_failed && oam_fragment_valid;
-  assign take_break = (stream_break || break_pending) && !oam_valid;
+  assign take_break = (stream_break || break_pending) && !oam_valid && !write_early;
   assign length     = oam_fragment_first ? oam_payload[39:32] : held_length;
   assign index      = oam_fragment_first ? 4'd0 : fragment_count;
   assign accept     = fragment && (oam_fragment_first || active && oam_sequence == next_sequence);
@@ -81,7 +84,7 @@ module oam_reassembly
     complete = length <= 8'(OAM_MAX_BODY) && index == needed - 4'd1;
   end
 
-  // Byte masks: the CRC sees bytes up to the CRC field, the buffer keeps only the body
+  // Byte mask: the CRC sees bytes up to the CRC field
   function automatic logic [5:0] keep_mask(input logic [9:0] keep);
     logic [5:0] mask;
     if (keep[9]) mask = '0;
@@ -93,19 +96,19 @@ module oam_reassembly
   logic [9:0] crc_keep;
   logic [9:0] bytes_left;
   logic [5:0] crc_mask;
-  logic [5:0] body_mask;
 
-  assign crc_keep  = oam_fragment_first ? 10'(oam_payload[39:32]) + 10'd4 : bytes_left;
-  assign crc_mask  = keep_mask(crc_keep);
-  assign body_mask = keep_mask(crc_keep - 10'd2);
+  assign crc_keep = oam_fragment_first ? 10'(oam_payload[39:32]) + 10'd4 : bytes_left;
+  assign crc_mask = keep_mask(crc_keep);
 
   // Break
-  // A break that meets an OAM block waits a cycle, so the fragment is taken first.
+  // A break that meets an OAM block waits until the fragment is taken, and then while its
+  // first two halfwords are written. The last one is written at the edge that swaps the
+  // pages, so the closed page is complete when it is shown.
   always_ff @(posedge clk) begin
     if (rst) begin
       break_pending <= 1'b0;
     end else begin
-      break_pending <= (stream_break || break_pending) && oam_valid;
+      break_pending <= (stream_break || break_pending) && (oam_valid || write_early);
     end
   end
 
@@ -135,42 +138,70 @@ module oam_reassembly
     end
   end
 
-  // Message buffer, written a cycle late
-  // Bytes past the body are cleared through the flops' synchronous reset rather than
-  // masked in the data path.
-  logic [FRAGMENT_BITS-1:0] slot_data [SLOTS];
-  logic                     write_valid;
-  logic                     write_clear;
-  logic [3:0]               write_slot;
-  logic [47:0]              write_data;
-  logic [5:0]               write_mask;
+  // Message buffer
+  // Body halfword h (body bytes 2h and 2h + 1) is kept in word h / 2 of a page, the even one in
+  // the upper half, so a word reads as an OAM_BODY word. Fragment s carries halfwords 3s - 1 to
+  // 3s + 1. Type and length (halfword -1) and the bytes after a 60-byte body land in word 15,
+  // which is never shown.
+  (* ram_style = "block" *) logic [31:0] body_memory [2 * PAGE_WORDS];
+
+  function automatic logic [16*5-1:0] first_half_table();
+    logic [16*5-1:0] table_bits;
+    for (int s = 0; s < 16; s++) table_bits[5*s +: 5] = 5'(3 * s - 1);
+    return table_bits;
+  endfunction
+
+  function automatic logic [16*7-1:0] fragment_end_table();
+    logic [16*7-1:0] table_bits;
+    for (int s = 0; s < 16; s++) table_bits[7*s +: 7] = 7'(FRAGMENT_BYTES * s + 4);
+    return table_bits;
+  endfunction
+
+  localparam logic [16*5-1:0] FIRST_HALF   = first_half_table();
+  localparam logic [16*7-1:0] FRAGMENT_END = fragment_end_table();
+
+  logic        write_page;
+  logic [2:0]  write_step;
+  logic        write_busy;
+  logic [4:0]  write_half;
+  logic [47:0] write_data;
+  logic [6:0]  write_end;
+  logic [5:0]  body_limit;
+  logic [5:0]  write_bytes;
+  logic [5:0]  shown_bytes;
+
+  assign write_busy  = write_step != '0;
+  assign write_early = write_step[0] || write_step[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_valid <= 1'b0;
+      write_step <= '0;
     end else begin
-      write_valid <= accept && index < 4'(SLOTS);
+      write_step <= {write_step[1:0], accept && index < 4'(SLOTS)};
     end
-    write_clear <= oam_fragment_first;
-    write_slot  <= index;
-    write_data  <= oam_payload;
-    write_mask  <= body_mask;
 
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int b = 0; b < FRAGMENT_BYTES; b++) begin
-        if (write_valid && (write_slot == 4'(s) ? !write_mask[5 - b] : write_clear)) begin
-          slot_data[s][FRAGMENT_BITS - 1 - 8*b -: 8] <= 8'h00;
-        end else if (write_valid && write_slot == 4'(s)) begin
-          slot_data[s][FRAGMENT_BITS - 1 - 8*b -: 8] <= write_data[FRAGMENT_BITS - 1 - 8*b -: 8];
-        end
-      end
+    // Fragment taken into the shift register, one halfword written a cycle
+    if (write_busy) begin
+      write_half <= write_half + 5'd1;
+      write_data <= {write_data[31:0], 16'd0};
+    end else begin
+      write_half <= FIRST_HALF[5*index +: 5];
+      write_data <= oam_payload;
+    end
+
+    if (write_busy) begin
+      if (write_half[0]) body_memory[{write_page, write_half[4:1]}][15:0] <= write_data[47:32];
+      else body_memory[{write_page, write_half[4:1]}][31:16] <= write_data[47:32];
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < OAM_MAX_BODY; b++) begin
-      message_body[479 - 8*b -: 8] = slot_data[(b + 2) / FRAGMENT_BYTES][FRAGMENT_BITS - 1 - 8*((b + 2) % FRAGMENT_BYTES) -: 8];
+  // Body bytes held, up to the length and up to the end of the last fragment written
+  always_ff @(posedge clk) begin
+    if (accept && oam_fragment_first) begin
+      body_limit <= (oam_payload[39:32] > 8'(OAM_MAX_BODY)) ? 6'(OAM_MAX_BODY) : oam_payload[37:32];
     end
+    if (!write_busy) write_end <= FRAGMENT_END[7*index +: 7];
+    if (write_step[0]) write_bytes <= (write_end < 7'(body_limit)) ? 6'(write_end) : body_limit;
   end
 
   // CRC-16, one bit a cycle
@@ -227,6 +258,50 @@ module oam_reassembly
       message_status <= (ending_good && crc == 16'd0) ? STATUS_OK : STATUS_CRC;
     end
   end
+
+  // Page swap as a message closes. The shown page is left alone by rst, so a slice reset
+  // on its own cannot change what the core block shows.
+  always_ff @(posedge clk) begin
+    if (rst_power_on) begin
+      write_page  <= 1'b0;
+      shown_bytes <= '0;
+    end else if (!rst && (abort || crc_done)) begin
+      write_page  <= !write_page;
+      shown_bytes <= write_bytes;
+    end
+  end
+
+  // Body reads from the shown page
+  logic [31:0] read_word;
+  logic [3:0]  read_index;
+  logic [5:0]  read_bytes;
+  logic [3:0]  read_visible;
+
+  always_ff @(posedge clk) begin
+    read_word  <= body_memory[{!write_page, body_index}];
+    read_index <= body_index;
+    read_bytes <= shown_bytes;
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      read_visible[n] = read_index < read_bytes[5:2] || read_index == read_bytes[5:2] && 2'(n) < read_bytes[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (!read_visible[n]) body_word[31 - 8*n -: 8] <= 8'h00;
+      else body_word[31 - 8*n -: 8] <= read_word[31 - 8*n -: 8];
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && accept && write_busy) $error("oam_reassembly: fragment taken while the last one is written");
+    if (!rst && (abort || crc_done) && write_early) $error("oam_reassembly: page swapped in mid-write");
+  end
+`endif
 
   // Indicator, kept from the codewords that did not fail
   // A snapshot restarts minimum and maximum, and a sample in the same cycle opens the

@@ -65,7 +65,8 @@ module slice_top
   output logic [7:0]   message_type,
   output logic [7:0]   message_length,
   output logic [1:0]   message_status,
-  output logic [479:0] message_body,
+  input  logic [3:0]   body_index,
+  output logic [31:0]  body_word,
 
   output logic [7:0]   indicator_last,
   output logic [7:0]   indicator_min,
@@ -501,6 +502,7 @@ module slice_top
   oam_reassembly u_oam (
     .clk               (clk),
     .rst               (rst),
+    .rst_power_on      (rst_power_on),
     .oam_valid         (oam_valid),
     .oam_failed        (oam_failed),
     .oam_indicator     (oam_indicator),
@@ -515,7 +517,8 @@ module slice_top
     .message_type      (message_type),
     .message_length    (message_length),
     .message_status    (message_status),
-    .message_body      (message_body),
+    .body_index        (body_index),
+    .body_word         (body_word),
     .indicator_sample  (indicator_sample),
     .indicator_last    (indicator_last),
     .indicator_min     (indicator_min),

@@ -141,7 +141,7 @@ module monitor_top #(
   logic [7:0]   indicator_last [DIRECTIONS], indicator_min [DIRECTIONS], indicator_max [DIRECTIONS];
   logic [7:0]   message_type [DIRECTIONS], message_length [DIRECTIONS];
   logic [1:0]   message_status [DIRECTIONS];
-  logic [479:0] message_body [DIRECTIONS];
+  logic [31:0]  body_word [DIRECTIONS];
   logic [63:0]  counter_value [DIRECTIONS];
   logic [7:0]   delay_load [DIRECTIONS], delay_move [DIRECTIONS], delay_direction [DIRECTIONS];
   logic [7:0]   clock_count [5];
@@ -150,6 +150,7 @@ module monitor_top #(
   logic [3:0]   log_record_dropped, capture_frame_written;
   logic         snapshot, clear;
   logic [4:0]   counter_select;
+  logic [3:0]   body_index;
 
   // Receive directions and decoder slices
   for (genvar direction = 0; direction < DIRECTIONS; direction++) begin : gen_direction
@@ -204,7 +205,7 @@ module monitor_top #(
       .capture_last(capture_last[direction]),
       .message_valid(message_valid[direction]), .message_type(message_type[direction]),
       .message_length(message_length[direction]), .message_status(message_status[direction]),
-      .message_body(message_body[direction]),
+      .body_index, .body_word(body_word[direction]),
       .indicator_last(indicator_last[direction]), .indicator_min(indicator_min[direction]),
       .indicator_max(indicator_max[direction]), .indicator_seen(indicator_seen[direction]),
       .lock_state(lock_state[direction]),
@@ -344,7 +345,7 @@ module monitor_top #(
     .rx_active, .fifo_running, .clock_good,
     .latency, .trigger_mask,
     .indicator_last, .indicator_min, .indicator_max, .indicator_seen,
-    .message_valid, .message_type, .message_length, .message_status, .message_body,
+    .message_valid, .message_type, .message_length, .message_status, .body_index, .body_word,
     .snapshot, .clear, .counters_busy, .counter_select, .counter_value,
     .delay_load, .delay_move, .delay_direction,
     .log_word_written, .log_records_dropped, .log_overflow_written,

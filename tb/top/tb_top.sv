@@ -171,6 +171,32 @@ module tb_top;
   bit  bench_clock_loss_found [DIRECTIONS];
 
   for (genvar d = 0; d < DIRECTIONS; d++) begin : gen_bench
+    // Shadow of the slice's message buffer, kept from the writes into it, so that the netlist run
+    // needs no probe inside the block RAM. The shown page is zero past the bytes it holds, as
+    // OAM_BODY reads it.
+    logic [31:0]  body_shadow [32];
+    logic [479:0] shown_body;
+
+    always @(posedge dut.core_clk) begin
+      logic [4:0] half;
+      half = dut.gen_direction[d].u_slice.u_oam.write_half;
+      if (dut.gen_direction[d].u_slice.u_oam.write_busy) begin
+        if (half[0]) body_shadow[{dut.gen_direction[d].u_slice.u_oam.write_page, half[4:1]}][15:0] =
+          dut.gen_direction[d].u_slice.u_oam.write_data[47:32];
+        else body_shadow[{dut.gen_direction[d].u_slice.u_oam.write_page, half[4:1]}][31:16] =
+          dut.gen_direction[d].u_slice.u_oam.write_data[47:32];
+      end
+    end
+
+    always_comb begin
+      for (int b = 0; b < 60; b++) begin
+        logic [31:0] word;
+        word = body_shadow[{!dut.gen_direction[d].u_slice.u_oam.write_page, 4'(b / 4)}];
+        shown_body[479 - 8 * b -: 8] = (b < int'(dut.gen_direction[d].u_slice.u_oam.shown_bytes))
+          ? word[31 - 8 * (b % 4) -: 8] : 8'h00;
+      end
+    end
+
     direction_bench #(.DIRECTION(d)) u_bench (
       .rx_clock(rx_clock_p[d]),
       .rx_data(rx_data_p[8 * d +: 8]),
@@ -223,7 +249,7 @@ module tb_top;
       .message_type(dut.gen_direction[d].u_slice.message_type),
       .message_length(dut.gen_direction[d].u_slice.message_length),
       .message_status(dut.gen_direction[d].u_slice.message_status),
-      .message_body(dut.gen_direction[d].u_slice.message_body),
+      .message_body(shown_body),
       .lock_state(dut.gen_direction[d].u_slice.lock_state),
       .lock_event_early(dut.gen_direction[d].u_slice.align_lock_event),
       .lock_event(dut.gen_direction[d].u_slice.lock_event),

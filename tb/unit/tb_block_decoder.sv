@@ -9,6 +9,7 @@ module tb_block_decoder;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic power_on = 1'b1;
 
   always #5 clk = !clk;
 
@@ -54,7 +55,8 @@ module tb_block_decoder;
   logic [7:0]   message_type;
   logic [7:0]   message_length;
   logic [1:0]   message_status;
-  logic [479:0] message_body;
+  logic [3:0]   body_index = '0;
+  logic [31:0]  body_word;
   logic         indicator_sample;
   logic [7:0]   indicator_last;
   logic [7:0]   indicator_min;
@@ -105,6 +107,7 @@ module tb_block_decoder;
   oam_reassembly oam (
     .clk,
     .rst,
+    .rst_power_on     (power_on),
     .oam_valid,
     .oam_failed,
     .oam_indicator,
@@ -119,7 +122,8 @@ module tb_block_decoder;
     .message_type,
     .message_length,
     .message_status,
-    .message_body,
+    .body_index,
+    .body_word,
     .indicator_sample,
     .indicator_last,
     .indicator_min,
@@ -337,6 +341,23 @@ module tb_block_decoder;
   int          indicator_high = 0;
   bit          indicator_any = 1'b0;
 
+  // The body shown after the last message, which only a power-on clears. A message that
+  // closes outside the checked stretch of a scenario leaves it unknown.
+  logic [7:0]  shown_expected [BODY_BYTES];
+  bit          shown_known = 1'b1;
+  logic [31:0] read_expected [2];
+  bit          read_known [2] = '{1'b0, 1'b0};
+  int          power_on_cycles = 0;
+
+  initial foreach (shown_expected[b]) shown_expected[b] = 8'h00;
+
+  // Body byte b of the shown page as OAM_BODY reads it, taken from the RAM
+  function automatic logic [7:0] shown_byte(input int b);
+    logic [31:0] word;
+    word = oam.body_memory[{!oam.write_page, 4'(b / 4)}];
+    return (b < int'(oam.shown_bytes)) ? word[31 - 8 * (b % 4) -: 8] : 8'h00;
+  endfunction
+
   always @(posedge clk) begin
     if (checking && !rst) begin
       if (indicator_due) begin
@@ -435,9 +456,11 @@ module tb_block_decoder;
         if (k < message_count.size()) begin
           bit same;
           same = 1'b1;
-          for (int b = 0; b < message_count[k] && b < BODY_BYTES; b++) begin
-            if (message_body[479 - 8*b -: 8] != message_bytes[k * BODY_BYTES + b]) same = 1'b0;
+          for (int b = 0; b < BODY_BYTES; b++) begin
+            if (shown_byte(b) != message_bytes[k * BODY_BYTES + b]) same = 1'b0;
+            shown_expected[b] = message_bytes[k * BODY_BYTES + b];
           end
+          shown_known = 1'b1;
           check(message_type == 8'(message_type_expected[k]) && message_length == 8'(message_length_expected[k])
                 && message_status == 2'(message_status_expected[k]) && same,
                 $sformatf("message %0d: type %0d length %0d status %0d body %0s, model %0d %0d %0d", k, message_type,
@@ -446,6 +469,7 @@ module tb_block_decoder;
         end else begin
           check(1'b0, $sformatf("message %0d beyond the model's %0d (type %0d length %0d status %0d)", k,
                                 message_count.size(), message_type, message_length, message_status));
+          shown_known = 1'b0;
         end
       end
 
@@ -459,6 +483,26 @@ module tb_block_decoder;
                         k < spoil_tx.size() ? spoil_count[k] : 0));
       end
     end
+
+    if (message_valid && !(checking && !rst)) shown_known = 1'b0;
+
+    // Body reads through the port, a word a cycle, answered two cycles after the index.
+    // They run through the resets between scenarios, which must leave the shown page alone.
+    if (power_on) power_on_cycles = 0;
+    else if (power_on_cycles < 3) power_on_cycles++;
+    if (power_on_cycles >= 3 && read_known[1]) begin
+      check(body_word == read_expected[1], $sformatf("body word read through the port %08h, model %08h", body_word,
+                                                      read_expected[1]));
+    end
+    read_expected[1] = read_expected[0];
+    read_known[1] = read_known[0];
+    for (int n = 0; n < 4; n++) begin
+      int b;
+      b = 4 * int'(body_index) + n;
+      read_expected[0][31 - 8 * n -: 8] = (b < BODY_BYTES) ? shown_expected[b] : 8'h00;
+    end
+    read_known[0] = shown_known;
+    body_index <= body_index + 4'd1;
   end
 
   // Driver, on the falling edge
@@ -565,7 +609,9 @@ module tb_block_decoder;
       finish();
     end
 
-    repeat (4) @(negedge clk);
+    repeat (2) @(negedge clk);
+    power_on = 1'b0;
+    repeat (2) @(negedge clk);
     forever begin
       status = read_scenario(fd);
       if (status <= 0) break;

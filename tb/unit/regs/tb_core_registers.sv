@@ -1,4 +1,5 @@
-// Self-checking testbench of core_registers with four slice counter blocks and a capture model
+// Self-checking testbench of core_registers with four slice counter blocks, slice body pages and a
+// capture model
 `timescale 1ns / 1ps
 
 module tb_core_registers;
@@ -75,7 +76,8 @@ module tb_core_registers;
   logic [7:0]   message_type [DIRECTIONS];
   logic [7:0]   message_length [DIRECTIONS];
   logic [1:0]   message_status [DIRECTIONS];
-  logic [479:0] message_body [DIRECTIONS];
+  logic [3:0]   body_index;
+  logic [31:0]  body_word [DIRECTIONS];
   logic         snapshot;
   logic         clear;
   logic [3:0]   counters_busy;
@@ -118,7 +120,6 @@ module tb_core_registers;
       message_type[d] = '0;
       message_length[d] = '0;
       message_status[d] = '0;
-      message_body[d] = '0;
     end
   end
 
@@ -147,6 +148,40 @@ module tb_core_registers;
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end
+
+  // Body pages of the slices. The page of a message is shown from the cycle of its message_valid
+  // on, and a word is answered two cycles after its index, as the slice does. Both pages start
+  // with words that core_registers must not show before the first message.
+  logic [31:0] body_page [DIRECTIONS][2][16];
+  logic [DIRECTIONS-1:0] shown_page = '0;
+  logic [31:0] body_fetch [DIRECTIONS];
+  int          shown_tag [DIRECTIONS];
+  bit          body_shown [DIRECTIONS];
+
+  // What core_registers shows: nothing from a core reset until the next message
+  always @(posedge clk) begin
+    if (rst) foreach (body_shown[d]) body_shown[d] = 1'b0;
+  end
+
+  initial begin
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      for (int p = 0; p < 2; p++) for (int w = 0; w < 16; w++) body_page[d][p][w] = {16'hDEAD, 8'(d), 8'(16 * p + w)};
+      shown_tag[d] = -1;
+      body_shown[d] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      body_fetch[d] <= body_page[d][shown_page[d]][body_index];
+      body_word[d] <= body_fetch[d];
+    end
+  end
+
+  // Body word w of message tag, with every byte apart from the same word of the tag before
+  function automatic logic [31:0] body_pattern(int direction, int w, int tag);
+    return {8'(tag), 8'(tag) ^ 8'(16 * w + 1), 8'(tag + 16 * direction), ~8'(tag)};
+  endfunction
 
   // Capture model: an arm takes effect a few cycles later, a command triggers an armed capture
   // twelve cycles later, and the testbench freezes a capture in POST
@@ -627,25 +662,67 @@ module tb_core_registers;
     counters_settle();
   endtask
 
+  // Closes a message of a direction: its page is filled, then shown in the cycle of message_valid,
+  // and the slice starts on the next message in the other page right after.
+  task automatic close_message(input int d, input int tag);
+    for (int w = 0; w < 15; w++) body_page[d][!shown_page[d]][w] = body_pattern(d, w, tag);
+    body_page[d][!shown_page[d]][15] = '0;
+    @(posedge clk);
+    message_valid[d] <= 1'b1;
+    message_type[d] <= 8'(8'h40 + d);
+    message_length[d] <= 8'(20 + d);
+    message_status[d] <= 2'(d % 3);
+    shown_page[d] <= !shown_page[d];
+    @(posedge clk);
+    message_valid[d] <= 1'b0;
+    message_type[d] <= 8'hFF;
+    for (int w = 0; w < 16; w++) body_page[d][!shown_page[d]][w] <= ~body_pattern(d, w, tag);
+    shown_tag[d] = tag;
+    body_shown[d] = 1'b1;
+  endtask
+
+  // A body read with a message closing at a given cycle after the request must give the old or
+  // the new word whole
+  task automatic body_read_across_close(input int d, input int j, input int delay, input int tag);
+    logic [31:0] word_before;
+    logic [31:0] word_after;
+    logic [31:0] value;
+    logic [2:0] status;
+    word_before = body_shown[d] ? body_pattern(d, j, shown_tag[d]) : 32'd0;
+    word_after = body_pattern(d, j, tag);
+    fork
+      access(1'b0, direction_base(d) + 20'h048 + 20'(4 * j), '0, value, status);
+      begin
+        cycles(delay);
+        close_message(d, tag);
+      end
+    join
+    check(status == OK && (value === word_before || value === word_after),
+          $sformatf("OAM_BODY[%0d] of direction %0d with a message closing %0d cycles on: %08h, expected %08h or %08h",
+                    j, d, delay, value, word_before, word_after));
+  endtask
+
   task automatic test_oam();
-    logic [479:0] body;
+    int tag;
     for (int d = 0; d < DIRECTIONS; d++) begin
-      for (int w = 0; w < 15; w++) body[479 - 32 * w -: 32] = {8'(d), 8'(w), 16'hBEEF};
-      @(posedge clk);
-      message_valid[d] <= 1'b1;
-      message_type[d] <= 8'(8'h40 + d);
-      message_length[d] <= 8'(20 + d);
-      message_status[d] <= 2'(d % 3);
-      message_body[d] <= body;
-      @(posedge clk);
-      message_valid[d] <= 1'b0;
-      message_body[d] <= ~body;
-      message_type[d] <= 8'hFF;
+      close_message(d, d + 1);
       cycles(2);
       read_expect(direction_base(d) + 20'h040, 32'd1, "OAM_MESSAGES");
       read_expect(direction_base(d) + 20'h044, {14'd0, 2'(d % 3), 8'(20 + d), 8'(8'h40 + d)}, "OAM_HEADER");
-      for (int j = 0; j < 15; j++) read_expect(direction_base(d) + 20'h048 + 20'(4 * j), {8'(d), 8'(j), 16'hBEEF}, "OAM_BODY");
+      for (int j = 0; j < 15; j++) read_expect(direction_base(d) + 20'h048 + 20'(4 * j), body_pattern(d, j, d + 1), "OAM_BODY");
     end
+
+    // Messages closing while a body read is in flight, at every cycle of the access
+    tag = 16;
+    for (int delay = 0; delay < 9; delay++) begin
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        body_read_across_close(d, (3 * delay + d) % 15, delay, tag);
+        tag++;
+        read_expect(direction_base(d) + 20'h048 + 20'(4 * ((3 * delay + d) % 15)),
+                    body_pattern(d, (3 * delay + d) % 15, shown_tag[d]), "OAM_BODY after the close");
+      end
+    end
+    for (int d = 0; d < DIRECTIONS; d++) read_expect(direction_base(d) + 20'h040, 32'd10, "OAM_MESSAGES after the closes");
   endtask
 
   task automatic test_taps();
@@ -819,7 +896,8 @@ module tb_core_registers;
     access(1'b0, direction_base(3) + 20'h008, '0, value, status);
     check(status == OK && value == 32'(16'h1234 + 3), "LATENCY kept through a core reset, first cycle after it");
     read_expect(direction_base(3) + 20'h044, 32'd0, "OAM_HEADER cleared by a core reset");
-    read_expect(direction_base(3) + 20'h040, 32'd1, "OAM_MESSAGES kept through a core reset");
+    read_expect(direction_base(3) + 20'h040, 32'd10, "OAM_MESSAGES kept through a core reset");
+    for (int j = 0; j < 15; j++) read_expect(direction_base(3) + 20'h048 + 20'(4 * j), 32'd0, "OAM_BODY cleared by a core reset");
     read_expect(direction_base(1) + 20'h02C, 32'd2, "TAP_TARGET kept through a core reset");
     read_expect(CORE + 20'h034, {16'd1, 16'h0000}, "capture idle after a core reset, number kept");
     read_value(CORE + 20'h010, value);
@@ -827,6 +905,16 @@ module tb_core_registers;
     read_counter(direction_base(0) + 20'h100 + 20'(8 * 12), wide_before);
     check(wide_before == kept_bytes, "counter kept through a core reset");
     write_ok(CORE + 20'h02C, 32'h2, "ARM after the core reset");
+
+    // The first message after a core reset, closing at every cycle of a body read
+    for (int delay = 0; delay < 9; delay++) begin
+      rst <= 1'b1;
+      cycles(4);
+      rst <= 1'b0;
+      body_read_across_close(delay % 4, (2 * delay) % 15, delay, 200 + delay);
+      read_expect(direction_base(delay % 4) + 20'h048 + 20'(4 * ((2 * delay) % 15)),
+                  body_pattern(delay % 4, (2 * delay) % 15, 200 + delay), "OAM_BODY of the first message after a core reset");
+    end
 
     // Power-on clears the rest, and the first access after it is served
     rst <= 1'b1;
