@@ -638,8 +638,10 @@ Direction region
      - value of counter i at the latest snapshot, low word at 0x100 + 8i, high word at 0x104 + 8i
 
 A multi-word ``READ`` is not atomic. The PC reads ``OAM_MESSAGES`` before and after the message
-registers and reads again if it changed. Addresses 0x200 to 0x2FC are kept for the release-2
-triggers on OAM content and indicator thresholds and answer ``ADDRESS`` in release 1.
+registers and reads again if it changed. Each ``OAM_BODY`` word is taken whole from one message, so
+a message that closes while the word is read gives the old word or the new one. Addresses 0x200 to
+0x2FC are kept for the release-2 triggers on OAM content and indicator thresholds and answer
+``ADDRESS`` in release 1.
 
 The ``LOCK`` counts follow the lock rules of the specification. The marker count is 1 when a
 session starts, adds one for each marker seen in VERIFY and stops at 3. Consecutive misses are

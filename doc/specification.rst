@@ -746,6 +746,12 @@ gives the log, the capture formatter and the register block these signals:
    * - ``status_cw_phase[4:0]``
      - out
      - ``cw_phase`` of the last codeword start sent to the decoder, 0 after a core reset
+   * - ``body_index[3:0]``
+     - in
+     - ``OAM_BODY`` word j, shared by the four slices
+   * - ``body_word[31:0]``
+     - out
+     - word j of the shown message body, byte 4j in [31:24], two core cycles after the index
 
 Reed-Solomon decoder
 ~~~~~~~~~~~~~~~~~~~~
@@ -928,6 +934,8 @@ signals), and it answers ``DOMAIN_RESET`` while that direction's ``rx_active`` i
      - Answered after
    * - core block, plain register
      - 5 core cycles
+   * - core block, ``OAM_BODY[j]``
+     - 6 core cycles
    * - core block, ``COUNTER[i]``
      - 9 core cycles
    * - core block, ``GLOBAL_COUNTER[i]``
@@ -946,9 +954,16 @@ four slices and the global counters one at a time whenever all of them are idle.
 takes up to about 260 core cycles (2.8 us) to pass through the counters, so a counter read in that
 time can still return the snapshot before (see the core region in ``doc/interface.rst``).
 
-The OAM body of the last message of each direction is held in flip-flops in the core block, because
-the slice rewrites its message buffer in the cycle after a message closes. The body flops have no
-reset and read as zero until a message has closed since the last core reset.
+Each slice keeps the body of its last closed message in a block RAM of two pages. The open message
+is written into one page, three halfwords for each fragment, and when the message closes with any
+status, that page is shown and the next message goes into the other. Bytes past the length, and
+those of fragments that never came, read as zero. The RAM is never cleared for this. Instead each
+page keeps the number of body bytes it received, and the slice masks the bytes beyond it on reading.
+The core block drives one word index to all four slices, and each answers with that ``OAM_BODY`` word
+of its shown page two core cycles later. A word is read from one page in one access, so a message
+that closes during the read gives the old word or the new one, never a mix. The slices keep the
+shown page through a core reset, and only a core power-on clears it, but the core block shows a body
+only once a message has closed since the last core reset.
 
 The DELAYF taps are moved by one stepper for all 32 lanes. It visits the lanes in turn, one every
 other core cycle, so each lane gets at most one move every 64 core cycles (the receive front end

@@ -166,7 +166,8 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        loss cause, stamp source and the pulses of counters 4, 5, 8 and 9
    * - ``tb_block_decoder``
      - frame lengths 9 to 1,600 bytes, CRC errors, runts, giants, error and sequence blocks, failed
-       codewords, OAM fragments and messages with good and bad CRC
+       codewords, OAM fragments and messages with good and bad CRC, every body byte at each message
+       and the body read port in every cycle, through the resets between scenarios
    * - ``tb_event_log``
      - every record type field by field, full rate on four directions, a full ring with overflow,
        a restart while full, core and host resets in mid-traffic
@@ -179,7 +180,8 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        register, sram and host resets, bus turnaround and efficiency
    * - ``tb_core_registers``, ``tb_osc_registers``
      - every register, every command-register rule with its modulo-2^16 wrap, snapshot and clear
-       beside increments, the tap stepper, the SPI master, reset requests, an osc-only reset
+       beside increments, the tap stepper, the SPI master, reset requests, an osc-only reset, a
+       message closing in each cycle of an ``OAM_BODY`` read, also as the first after a core reset
    * - ``tb_host_network``
      - UDP requests, every drop reason, ARP, ICMP echo, line-rate responses, host and rgmii_rxc
        resets, MDIO
