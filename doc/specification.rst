@@ -2467,9 +2467,9 @@ Several units are above their share, and we record that rather than cut them:
 * The log alone takes 2,711 TRELLIS_COMB of the 3,000 LUTs that the requirement gives the timebase,
   log, trigger and capture formatter together, and the capture unit adds 1,422 LUT4 and 178 CCU2C.
   The group comes to about 4,390 LUT-equivalents. Its 42 block RAMs fit the 52 of its share.
-* ``core_registers`` packs into 4,345 TRELLIS_COMB and has no row of its own in the requirement.
-  Its largest part is the held OAM message bodies of the four directions, 1,924 flip-flops and about
-  1,480 LUTs for their word select.
+* ``core_registers`` packs into 3,058 TRELLIS_COMB out of context and has no row of its own in the
+  requirement. It held a copy of the OAM message bodies until they moved into a block RAM in each
+  slice, which took 1,932 flip-flops and 1,295 LUT4 out of it.
 * The host port and register bus have 3,000 LUTs. ``host_network_fabric`` with the MDIO master
   comes to about 1,890 LUT-equivalents and ``host_protocol`` to about 3,290, 5,180 in all. Their 12
   block RAMs fit the 20 of the share.

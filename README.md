@@ -129,9 +129,10 @@ Timing and implementation
    collide with it. A page table built with `NOREG` passes every test, because the register bus holds
    the page for three cycles, so no test sees the output register.
 4. The image is over the requirement's LUT estimate: 60,105 LUT4 and 3,600 carry cells in 71,423
-   logic cells (85% of the device) against 48,300 LUTs (`runs/2026-12-22-full-8`). The log and capture group, `core_registers` (1,924 flip-flops and
-   about 1,480 LUTs hold the OAM message bodies) and the host port are above their shares
-   (`doc/specification.rst`, Resources). The design is neither padded nor cut to the estimate.
+   logic cells (85% of the device) against 48,300 LUTs (`runs/2026-12-22-full-8`). The log and capture group, `core_registers`
+   and the host port are above their shares (`doc/specification.rst`, Resources). The design is neither padded nor
+   cut to the estimate. The OAM message bodies have since moved from flip-flops into a block RAM in each slice, about
+   1,320 TRELLIS_COMB fewer out of context (`runs/ooc/oam_buffer.md`), and the whole image has not been run again.
 5. Capture at the pins is not timed. The LVDS, SRAM and RGMII budgets rest on assumed figures,
    DELAYF is at a placeholder of 0 taps, each SRAM DELAYG at 0 taps and each RGMII DELAYG at 40.
 6. Three nextpnr hooks (`flow/eclk_detach.py`, `flow/eclk_assign.py`, `flow/dcc_early.py`) depend on
