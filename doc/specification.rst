@@ -1978,7 +1978,10 @@ steps one word a host cycle. The core's view of free space lags by that much at 
 delays writes.
 
 The MDIO and SPI inputs are sampled by the masters that generate their clocks, so they are
-synchronous by construction.
+synchronous by construction. MDC, MDIO and the MDIO enable leave through I/O registers, one host
+cycle after the master's own edges, because the management pins lie far from the host units. The
+master therefore samples read data 8 ns earlier before the next MDC rise at the pin, which the PHY's
+300 ns output delay leaves far inside the MDC period.
 
 Pins and banks
 --------------
