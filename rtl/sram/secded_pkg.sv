@@ -62,23 +62,21 @@ package secded_pkg;
     return STATUS_UNCORRECTABLE;
   endfunction
 
-  // Status of every syndrome as a table, so that synthesis sees an 8-input function rather than
-  // the adders of the weight count
-  function automatic logic [511:0] status_table();
-    logic [511:0] statuses;
-
-    for (int value = 0; value < 256; value++) statuses[2 * value +: 2] = syndrome_status(8'(value));
-    return statuses;
-  endfunction
-
-  localparam logic [511:0] STATUSES = status_table();
-
-  // Corrected data and status from a stored word and its syndrome
+  // Corrected data and status from a stored word and its syndrome. The status is built from the
+  // column compares rather than from the weight count of syndrome_status, which synthesis would
+  // turn into adders or a ROM.
   function automatic logic [65:0] correct(logic [63:0] data, logic [7:0] syndrome);
     logic [63:0] flip;
+    logic        check_error;
+    logic [1:0]  status;
 
     for (int i = 0; i < 64; i++) flip[i] = syndrome == COLUMNS[8 * i +: 8];
-    return {STATUSES[2 * syndrome +: 2], data ^ flip};
+    check_error = 1'b0;
+    for (int j = 0; j < 8; j++) check_error |= syndrome == 8'(1 << j);
+    if (syndrome == 8'h00) status = STATUS_GOOD;
+    else if (|flip || check_error) status = STATUS_CORRECTED;
+    else status = STATUS_UNCORRECTABLE;
+    return {status, data ^ flip};
   endfunction
 
 endpackage

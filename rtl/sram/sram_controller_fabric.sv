@@ -517,43 +517,55 @@ module sram_controller_fabric #(
     else bus_oe_n <= !(tag_read[SRAM_READ_LATENCY - 2] || tag_read[SRAM_READ_LATENCY - 1]);
   end
 
-  // Decode: copy, syndrome, correction
+  // Decode: copy, syndrome, flips and status, correction
+  // The flips and the status get a stage of their own, because the 72 column compares behind them
+  // are too deep to share a cycle with the correction at full size.
   logic [71:0] read_copy;
   logic        syndrome_valid;
   logic        syndrome_read;
   logic [20:0] syndrome_address;
   logic [63:0] syndrome_data;
   logic [7:0]  syndrome;
-  logic [65:0] corrected;
+  logic        decode_valid;
+  logic        decode_read;
+  logic [20:0] decode_address;
+  logic [63:0] decode_data;
+  logic [63:0] decode_flip;
+  logic [1:0]  decode_status;
   logic [20:0] output_address;
   logic        output_corrected;
   logic        output_uncorrectable;
-
-  assign corrected = correct(syndrome_data, syndrome);
 
   always_ff @(posedge clk) begin
     read_copy <= bus_read_data;
     syndrome_address <= tag_address[TAG_STAGES];
     syndrome_data <= read_copy[63:0];
     syndrome <= read_copy[71:64] ^ encode(read_copy[63:0]);
-    output_address <= syndrome_address;
-    output_status <= syndrome_read ? corrected[65:64] : STATUS_INVALID;
-    output_word <= syndrome_read ? corrected[63:0] : '0;
+    decode_address <= syndrome_address;
+    decode_data <= syndrome_data;
+    {decode_status, decode_flip} <= correct(64'd0, syndrome);
+    output_address <= decode_address;
+    output_status <= decode_read ? decode_status : STATUS_INVALID;
+    output_word <= decode_read ? decode_data ^ decode_flip : '0;
   end
 
   always_ff @(posedge clk) begin
     if (readout_rst || !output_up) begin
       syndrome_valid <= 1'b0;
       syndrome_read <= 1'b0;
+      decode_valid <= 1'b0;
+      decode_read <= 1'b0;
       output_valid <= 1'b0;
       output_corrected <= 1'b0;
       output_uncorrectable <= 1'b0;
     end else begin
       syndrome_valid <= tag_valid[TAG_STAGES];
       syndrome_read <= tag_read[TAG_STAGES];
-      output_valid <= syndrome_valid;
-      output_corrected <= syndrome_valid && syndrome_read && corrected[65:64] == STATUS_CORRECTED;
-      output_uncorrectable <= syndrome_valid && syndrome_read && corrected[65:64] == STATUS_UNCORRECTABLE;
+      decode_valid <= syndrome_valid;
+      decode_read <= syndrome_read;
+      output_valid <= decode_valid;
+      output_corrected <= decode_valid && decode_read && decode_status == STATUS_CORRECTED;
+      output_uncorrectable <= decode_valid && decode_read && decode_status == STATUS_UNCORRECTABLE;
     end
   end
 
