@@ -115,14 +115,10 @@ module host_network_fabric #(
   // Request stage
   // The parser sits by the RGMII pins and the protocol in the middle of the die, so the request
   // bytes cross in a stage whose ready and valid both leave flops. The parser starts on the next
-  // packet only when the stage has been empty for a cycle, so the packet fields at the port still
-  // belong to the last byte when the protocol loads them, a cycle after taking it.
-  logic       stage_rst;
-  logic       stage_valid;
-  logic       stage_in;
-  logic       stage_out;
-  logic [1:0] stage_held;
-  logic [1:0] stage_held_next;
+  // packet only when the stage has been seen empty after its last byte went in, so the packet fields
+  // at the port still belong to that byte when the protocol loads them, a cycle after taking it.
+  logic stage_rst;
+  logic stage_valid;
 
   (* keep *) always_ff @(posedge host_clk) stage_rst <= host_rst;
 
@@ -139,18 +135,12 @@ module host_network_fabric #(
   );
 
   assign request_valid = stage_valid && !host_rst && !stage_rst;
-  assign stage_in = parser_request_valid && parser_request_ready;
-  assign stage_out = stage_valid && request_ready;
-  assign stage_held_next = stage_held + 2'(stage_in) - 2'(stage_out);
 
+  // Empty is taken from the stage's own flops, a cycle late, and the parser ignores it in the cycle
+  // after a byte went in, when it still shows the stage before that byte
   always_ff @(posedge host_clk) begin
-    if (stage_rst) begin
-      stage_held <= '0;
-      request_drained <= 1'b0;
-    end else begin
-      stage_held <= stage_held_next;
-      request_drained <= stage_held_next == '0;
-    end
+    if (stage_rst) request_drained <= 1'b0;
+    else request_drained <= !stage_valid && parser_request_ready;
   end
 
   // Transmit

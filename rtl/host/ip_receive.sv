@@ -209,6 +209,11 @@ module ip_receive #(
   assign local_ip_length = ip_length;
 
   assign push = streaming && byte_valid && !spare_full;
+
+  // A request byte handed on in the last cycle, which request_drained does not show yet
+  logic request_popped;
+
+  always_ff @(posedge clk) request_popped <= pop && !copy_mode;
   assign pop = output_full && (copy_mode ? copy_ready : request_ready);
   assign spare_full_next = (pop || !output_full) ? 1'b0 : (push || spare_full);
 
@@ -249,7 +254,7 @@ module ip_receive #(
   always_comb begin
     state_next = state;
     case (state)
-      IDLE: if (frame_open && !output_full && !spare_full && request_drained) state_next = HEADER;
+      IDLE: if (frame_open && !output_full && !spare_full && request_drained && !request_popped) state_next = HEADER;
       HEADER: if (header_done) state_next = HEADER_END;
       HEADER_END: state_next = CHECK;
       CHECK: state_next = DECIDE;
@@ -260,7 +265,7 @@ module ip_receive #(
     endcase
   end
 
-  assign take_all_next = (state == IDLE && frame_open && !output_full && !spare_full && request_drained)
+  assign take_all_next = (state == IDLE && frame_open && !output_full && !spare_full && request_drained && !request_popped)
     || (state == HEADER && !header_done)
     || (state == DECIDE && !accept_udp && !accept_local)
     || stream_done
