@@ -39,7 +39,8 @@ def probes():
     """Every net of the design that the testbench reads, as flat names of the netlist."""
     names = set()
     for path in PROBE.findall(TESTBENCH.read_text()):
-        path = re.sub(r"\[[^\]]*\]$", "", path)
+        # A part select such as [47:32] stops the match at the colon, so drop an open bracket too
+        path = re.sub(r"\[[^\]]*\]?$", "", path)
         for direction in range(DIRECTIONS):
             names.add(path.replace("gen_direction[d]", f"gen_direction[{direction}]"))
     return sorted(names)
