@@ -2488,4 +2488,7 @@ per direction), the log ring (32) and capture FIFO (4), the readout FIFO and pag
 and the host's response window (6), receive FIFO (2) and transmit buffer (2). As built, the log
 queues take 2 more, the frame FIFOs sit in the capture unit for the two captured directions only
 (4), and the host's response store takes 8, so the shared units use 42 + 4 + 12 = 58 block RAMs. The
-design uses no multipliers and one of the four PLLs.
+OAM message buffer takes one block RAM per slice. The design uses no multipliers and one of the four
+PLLs. The whole image synthesized from commit 1dd5cea has 59,100 LUT4, 3,665 CCU2C, 46,483
+flip-flops and 94 DP16KD, and packs into 70,660 logic cells, 84% of the device
+(``runs/2026-12-22-full-11``).
