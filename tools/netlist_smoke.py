@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT / "tools"))
 import run_tb  # noqa: E402
 
 BUILD = ROOT / "build" / "netlist"
-TESTBENCH = ROOT / "tb" / "top" / "tb_top.sv"
+TESTBENCHES = sorted((ROOT / "tb" / "top").glob("*.sv"))
 PROBE = re.compile(r"\bdut\.([A-Za-z_][\w.\[\]]*)")
 DIRECTIONS = 4
 
@@ -38,7 +38,7 @@ def run(command, log):
 def probes():
     """Every net of the design that the testbench reads, as flat names of the netlist."""
     names = set()
-    for path in PROBE.findall(TESTBENCH.read_text()):
+    for path in PROBE.findall("".join(bench.read_text() for bench in TESTBENCHES)):
         # A part select such as [47:32] stops the match at the colon, so drop an open bracket too
         path = re.sub(r"\[[^\]]*\]?$", "", path)
         for direction in range(DIRECTIONS):
@@ -212,7 +212,10 @@ def main(argv=None):
         run(["yosys", "-q", "-p", f"read_json {source}; rename monitor_top monitor_top_netlist; "
              f"select monitor_top_netlist; write_verilog -noattr -selected {verilog}"], build / "write_verilog.log")
         write_shim(netlist, nets, build / "monitor_top_shim.sv")
-        (build / "files.f").write_text("\n".join([str(build / "yosys_cells.v"), str(verilog),
+        # The testbench imports the RTL packages, which the netlist no longer carries
+        packages = [str(ROOT / line.strip()) for line in (ROOT / "flow" / "files.f").read_text().splitlines()
+                    if line.strip().endswith("_pkg.sv") and not line.startswith("#")]
+        (build / "files.f").write_text("\n".join([*packages, str(build / "yosys_cells.v"), str(verilog),
                                                   str(build / "monitor_top_shim.sv")]) + "\n")
 
         # The runner keeps its case folders in build/tb, so we move them to ours

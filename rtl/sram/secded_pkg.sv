@@ -79,4 +79,36 @@ package secded_pkg;
     return {status, data ^ flip};
   endfunction
 
+  // The status in two shallow steps for the decoder's pipeline: the weight of each syndrome nibble
+  // as a one-hot of 0 to 3 (4 is never needed) and the match with a weight-5 column, then the status
+  // from those
+  function automatic logic [3:0] nibble_weight(logic [3:0] nibble);
+    logic [3:0] weight;
+
+    weight[0] = nibble == 4'h0;
+    weight[1] = nibble == 4'h1 || nibble == 4'h2 || nibble == 4'h4 || nibble == 4'h8;
+    weight[2] = nibble == 4'h3 || nibble == 4'h5 || nibble == 4'h6 || nibble == 4'h9 || nibble == 4'hA ||
+                nibble == 4'hC;
+    weight[3] = nibble == 4'h7 || nibble == 4'hB || nibble == 4'hD || nibble == 4'hE;
+    return weight;
+  endfunction
+
+  function automatic logic wide_column(logic [7:0] syndrome);
+    logic match;
+
+    match = 1'b0;
+    for (int i = 56; i < 64; i++) match |= syndrome == COLUMNS[8 * i +: 8];
+    return match;
+  endfunction
+
+  function automatic logic [1:0] status_from_parts(logic [3:0] high, logic [3:0] low, logic wide);
+    logic single;
+
+    single = high[0] && (low[1] || low[3]) || high[1] && (low[0] || low[2]) || high[2] && low[1] ||
+             high[3] && low[0] || wide;
+    if (high[0] && low[0]) return STATUS_GOOD;
+    if (single) return STATUS_CORRECTED;
+    return STATUS_UNCORRECTABLE;
+  endfunction
+
 endpackage

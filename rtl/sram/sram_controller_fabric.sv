@@ -517,9 +517,9 @@ module sram_controller_fabric #(
     else bus_oe_n <= !(tag_read[SRAM_READ_LATENCY - 2] || tag_read[SRAM_READ_LATENCY - 1]);
   end
 
-  // Decode: copy, syndrome, flips and status, correction
-  // The flips and the status get a stage of their own, because the 72 column compares behind them
-  // are too deep to share a cycle with the correction at full size.
+  // Decode: copy, syndrome, flips and status parts, correction and status
+  // The flips and the parts of the status get a stage of their own, because the 72 column compares
+  // behind the status were ten LUT levels deep in one cycle at full size.
   logic [71:0] read_copy;
   logic        syndrome_valid;
   logic        syndrome_read;
@@ -531,10 +531,19 @@ module sram_controller_fabric #(
   logic [20:0] decode_address;
   logic [63:0] decode_data;
   logic [63:0] decode_flip;
+  logic [3:0]  decode_high_weight;
+  logic [3:0]  decode_low_weight;
+  logic        decode_wide_column;
   logic [1:0]  decode_status;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [65:0] flip_word;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [20:0] output_address;
   logic        output_corrected;
   logic        output_uncorrectable;
+
+  assign flip_word = correct(64'd0, syndrome);
+  assign decode_status = status_from_parts(decode_high_weight, decode_low_weight, decode_wide_column);
 
   always_ff @(posedge clk) begin
     read_copy <= bus_read_data;
@@ -543,7 +552,10 @@ module sram_controller_fabric #(
     syndrome <= read_copy[71:64] ^ encode(read_copy[63:0]);
     decode_address <= syndrome_address;
     decode_data <= syndrome_data;
-    {decode_status, decode_flip} <= correct(64'd0, syndrome);
+    decode_flip <= flip_word[63:0];
+    decode_high_weight <= nibble_weight(syndrome[7:4]);
+    decode_low_weight <= nibble_weight(syndrome[3:0]);
+    decode_wide_column <= wide_column(syndrome);
     output_address <= decode_address;
     output_status <= decode_read ? decode_status : STATUS_INVALID;
     output_word <= decode_read ? decode_data ^ decode_flip : '0;
