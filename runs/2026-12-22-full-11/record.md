@@ -36,9 +36,9 @@ clock and reset conflicts, which we take to be the cause, since the logic cells 
     host seed 2       protocol_rst -> port gate -> request stage load -> spare_valid, 2.56 + 3.75 ns routes
     core seed 3       frame_assembler oversize_valid -> event_log close_pending -> group_codeword, 11.22 ns
 
-Yosys turned the status table of 680cea3 into a ROM, merged the syndrome register into its read port
-as an address register and then split it out again as a data register, so the encode tree and the
-table lookup ended up in one cycle. The word counter behind the request stage's empty flag shared
+Yosys turned the status table of 680cea3 into a ROM (`memory_bmux2rom`), and in the netlist a 2-bit
+register named `corrected` sits behind the lookup, so the encode tree and the table lookup ended up
+in one cycle. The word counter behind the request stage's empty flag shared
 its increment term with the stage's spare entry, and the placer put that LUT by the parser.
 
 ## Fixes for the next run
