@@ -64,12 +64,13 @@ changes, so a `build/` kept from an earlier checkout is reused safely.
 ## Status
 
 Figures come from the run records named with them. The test figures come from `make -j4 test` on a
-clean clone of commit a5f8505 with an empty HOME, which took 16 minutes while place and route and the
-release testbench shared the machine: every stage passed, with 25 of 25 top-level cases and every planted
-fault caught. After that commit only documents, run records and two cases of the release set changed.
-`tb-full` ran on commit a5f8505 (`runs/2026-12-22-tb-full-2`). Coverage, the netlist smoke test and the
-four-state run ran on commit d8c1721 and were not repeated on this RTL. The full-size figures come from
-`runs/2026-12-22-full-8` (netlist of commit cf7ed2e, the RTL of this tree) and `runs/2026-12-22-full-5`.
+clean clone of commit dd7740f with an empty HOME, which took 12 minutes while place and route shared
+the machine: every stage passed, with 25 of 25 top-level cases and every planted fault caught. After
+that commit only documents and run records changed. `tb-full` last ran on commit a5f8505
+(`runs/2026-12-22-tb-full-2`), before the full-size fixes of this tree. Coverage, the four-state run
+and the netlist smoke test ran on the RTL of commit b9a9bbb, which lacks only the two-stage SECDED
+status of 459b93f (`runs/2026-12-22-release-checks`). The full-size figures come from
+`runs/2026-12-22-full-13` (netlist of commit 459b93f, the RTL of this tree).
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
@@ -78,10 +79,10 @@ four-state run ran on commit d8c1721 and were not repeated on this RTL. The full
 | Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 32 of 35 on a5f8505, the two case faults since fixed and passing, `readout_share_log_full` a listed miss (`runs/2026-12-22-tb-full-2`) |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for every unit but `host_protocol` on one of four seeds (164.7 MHz against 167) | `runs/ooc/` |
-| Every clock met at full size on the committed seed and one other | **not met** after four attempts: core met on seeds 1 and 4 of full-5 (95.57 and 93.77 MHz); host best 111.52 MHz (full-8 seed 4), sram best 139.49 MHz (full-5 seed 4) | `runs/2026-12-22-full-8` seed 4: core 82.73, host 111.52, sram 132.33 MHz; `runs/2026-12-22-full-5` (known issue 1) |
-| Hold timing, every clock | met on every routed seed, worst 0.349 ns | `tools/hold_check.py`, `runs/hold/record.md`, `runs/2026-12-22-full-5`, `runs/2026-12-22-full-8` |
+| Every clock met at full size on the committed seed and one other | met, with thin margins: seed 1 (the committed seed) core 93.78, host 133.46, sram 163.51 MHz; seed 2 core 96.04, host 130.48, sram 151.79 MHz; seeds 3 and 4 stalled in detailed placement (known issue 1) | `runs/2026-12-22-full-13` |
+| Hold timing, every clock | met on every routed seed, worst 0.349 ns, a figure per clock in each record | `tools/hold_check.py`, `runs/hold/record.md`, `runs/2026-12-22-full-13/hold.txt` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on the routed seeds: every clock pair is listed and routes in less than one destination period | `tools/crossing_check.py`, `runs/2026-12-22-full-5/crossings-seed1.txt`, `crossings-seed4.txt`, `runs/2026-12-22-full-8/crossings-seed4.txt` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on every seed routed since full-11: every clock pair is listed and routes in less than one destination period (core to sram 4.60 ns of 6.67 on full-13 seed 1); full-9 seed 4 failed on the MDC pin path, since moved into an I/O register | `tools/crossing_check.py`, `runs/2026-12-22-full-13/crossings.txt`, `runs/2026-12-22-full-9` |
 | Timing budget per external interface | written, assumed figures marked; not checked against the routed design | `doc/specification.rst`, Interface timing |
 | Relock within 2 ms after a clock loss, other directions undisturbed | met in simulation | `clock_stop`, `reset_rx` |
 | Each domain reset alone in mid-traffic, an access right after it ends | met in simulation, resets through `RESET_REQUEST` over RGMII; a request lands in each of host cycles 0 to 5 after core, sram, osc and host resets | `reset_*`, `reset_mid_*_full`, `host_first_cycle` |
@@ -94,11 +95,11 @@ four-state run ran on commit d8c1721 and were not repeated on this RTL. The full
 | Every register read and written at the top level | met | `register_map` |
 | Capture readout at its share of the port (462 Mb/s) with the log running | met at 509.1 Mb/s (log 409.8 Mb/s) and at 475.6 Mb/s with the log at 450.2 Mb/s, the most that traffic without lock loss reaches; 494.8 Mb/s with the log at 433.8 Mb/s with lock losses. The log's 464.2 Mb/s is a bound that no traffic reaches (known issue 20) | `readout_share_full`, `readout_share_peak_full`, `readout_share_log_full` (`runs/2026-12-22-tb-full-2`) |
 | PC client decodes the recorded port traffic | met | `make client-traffic` |
-| Bitstream packs | not reached: nextpnr stops on the missed clocks | `runs/2026-12-22-full-5` |
+| Bitstream packs | met on seeds 1 and 2 of full-13 | `flow/pack.sh`, `runs/2026-12-22-full-13` |
 | Planted faults caught | met for 9 of 9 rows run; the tenth row is marked equivalent | `make faults` |
-| 90% line coverage from the top-level testbench | met, 91.6% | `runs/2026-12-22-coverage` |
-| Four-state run with no unknown control output after reset | met, 21 of 21 on a 400 us power-on run | `runs/2026-12-22-four-state` |
-| Smoke test on the synthesized netlist | met: the 17 CI cases of commit d8c1721 pass on its netlist | `runs/2026-12-22-netlist` |
+| 90% line coverage from the top-level testbench | met, 96.3% on the RTL of b9a9bbb | `runs/2026-12-22-release-checks` |
+| Four-state run with no unknown control output after reset | met, 21 of 21 on a 400 us power-on run, RTL of b9a9bbb | `runs/2026-12-22-release-checks` |
+| Smoke test on the synthesized netlist | met for the `basic` case on the netlist of the b9a9bbb RTL, after two fixes to the tool | `runs/2026-12-22-release-checks` |
 | Release-length Verilator runs at the stated rates | partly: the `_full` set, up to 3 ms of line; `readout_share_log_full` fails on the log rate; no 24 ms capture | known issues 20 and 22 |
 
 ## Known issues
@@ -107,19 +108,19 @@ Every missed target, failing or skipped check, part not built and weakness found
 
 Timing and implementation
 
-1. Full-size timing is not met after four attempts (`runs/2026-12-21-full-3`, `-full-4`,
-   `runs/2026-12-22-full-5`, `runs/2026-12-22-full-8`; the sixth and seventh runs were stopped unrouted
-   by a machine shutdown, `runs/2026-12-22-full-6`). full-5 met the core clock on seeds 1 and 4 (95.57
-   and 93.77 MHz against 93.75); full-8 seed 4, with the sram reset copies, the registered request
-   handshake and the transmit ring, gave core 82.73, host 111.52 (best so far against 125) and sram
-   132.33 MHz (best 139.49 against 150, full-5 seed 4). The cause is density: with 85% of the logic
-   cells used, the static placer's strict legalisation doubles the wire length in every run, and the
-   worst paths are 80 to 90% routing. In full-8 the worst core path joins two flops two tiles apart
-   through 10.68 ns of congested routing, the worst sram path is the capture FIFO's read-side reset
-   taken straight from `sram_rst`, and the worst host path lies inside `host_protocol`. The next steps
-   are fewer logic cells (known issue 4), a reset copy for the capture FIFO's sram side and a register
-   stage before the protocol's execute decision. A region per unit stalled the legaliser, and the heap
-   placer did not finish its first iteration in 37 minutes.
+1. Full-size timing is met on two seeds with thin margins (`runs/2026-12-22-full-13`): core on seed 1
+   is 0.03 MHz above its 93.75 MHz, and sram on seed 2 1.78 MHz above its 150 MHz. A change that adds
+   logic to the event log, the capture FIFO or the host protocol can lose them again. The worst paths
+   left are the event log's queue write (core, 9.01 ns of routing across the die), the capture FIFO's
+   block RAM output without its output register (sram, 4.26 ns clock to out) and the log generation
+   into the protocol's answer status (host). Seeds 3 and 4 of full-13 did not finish: both stopped
+   advancing at the tenth iteration of detailed placement and were ended 38 minutes after the start, at
+   least 29 of them at that iteration, as
+   seed 1 of full-12 and seeds 1 to 3 of full-9 were before, so `make seeds` reports them as not
+   finished and exits with an error. The way there was fewer flip-flops (the OAM bodies in block RAM,
+   which let the legaliser add half as much wire) and fixes to single paths, recorded in
+   `runs/2026-12-22-full-9` to `-full-13`. A region per unit stalled the legaliser, and the heap placer
+   did not finish its first iteration in 37 minutes.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -128,11 +129,12 @@ Timing and implementation
    declares the DP16KD black box for synthesis in its own file. A second unit that declares one would
    collide with it. A page table built with `NOREG` passes every test, because the register bus holds
    the page for three cycles, so no test sees the output register.
-4. The image is over the requirement's LUT estimate: 60,105 LUT4 and 3,600 carry cells in 71,423
-   logic cells (85% of the device) against 48,300 LUTs (`runs/2026-12-22-full-8`). The log and capture group, `core_registers`
-   and the host port are above their shares (`doc/specification.rst`, Resources). The design is neither padded nor
-   cut to the estimate. The OAM message bodies have since moved from flip-flops into a block RAM in each slice, about
-   1,320 TRELLIS_COMB fewer out of context (`runs/ooc/oam_buffer.md`), and the whole image has not been run again.
+4. The image is over the requirement's LUT estimate: 59,178 LUT4 and 3,665 carry cells in 70,738
+   logic cells (84% of the device) against 48,300 LUTs (`runs/2026-12-22-full-13`). The log and capture
+   group, `core_registers` and the host port are above their shares (`doc/specification.rst`,
+   Resources). The design is neither padded nor cut to the estimate. Moving the OAM message bodies
+   from flip-flops into a block RAM per slice took 3,600 flip-flops but only about 1% of the logic
+   cells (`runs/2026-12-22-full-11`).
 5. Capture at the pins is not timed. The LVDS, SRAM and RGMII budgets rest on assumed figures,
    DELAYF is at a placeholder of 0 taps, each SRAM DELAYG at 0 taps and each RGMII DELAYG at 40.
 6. Three nextpnr hooks (`flow/eclk_detach.py`, `flow/eclk_assign.py`, `flow/dcc_early.py`) depend on
@@ -195,13 +197,14 @@ Verification
     100 us of simulated time per minute with four directions, 24 ms takes about four hours. The
     SRAM unit testbench wraps the ring once (2,103,214 writes), and the gapless and paced capture
     rates are covered by `capture_back_to_back` and `unit-sram` only over short runs.
-23. Coverage, the netlist smoke test and the four-state run ran on commit d8c1721, before the timing
-    fixes of 75d4537, the reset copies of 76e69fe and the transmit ring, and not on this RTL; the new CI cases are not in the coverage
-    figure. The least-covered files are `spi_master` (39%), `mdio_master` (46%), `rx_delay_control`
-    (48%) and `osc_registers` (57%) in that run. Keeping the probed nets adds 1,544 flip-flops to the
-    smoke-test netlist, so it is further from the placed one. `make four-state` needs the Icarus
-    workarounds in the RTL (flat package arrays, casts on enum conditionals, loops instead of
-    unpacked array copies).
+23. Coverage and the four-state run ran on commit b9a9bbb and the netlist smoke test on its RTL with
+    the tool of 459b93f, so none of them saw the two-stage SECDED status of 459b93f, which
+    `unit-sram` and the CI cases cover. The netlist smoke test runs the `basic` case only; it had not
+    built since the SRAM efficiency check (which probes the SRAM controller and imports its package)
+    and the OAM shadow copy (a part select the probe parser cut short) were added, and both are fixed.
+    Keeping the probed nets adds flip-flops to the smoke-test netlist, so it is further from the
+    placed one. `make four-state` needs the Icarus workarounds in the RTL (flat package arrays, casts
+    on enum conditionals, loops instead of unpacked array copies).
 24. Around a flush that falls inside a codeword whose start made a lock decision, the RTL gives
     extra verify or LOCKED pulses that the model does not; the RTL also counts a missed marker at a
     codeword start that a flush later cuts short. Codewords still match.
@@ -240,3 +243,14 @@ Found last
     and takes their output hold for it (`doc/specification.rst`, an assumed figure). The damaged words
     found earlier in the capture-rate cases came from the SRAM chip model (intra-assignment delays
     that Verilator does not keep), not from the RTL; `tb_sram_turnaround` fails on that model.
+32. The request stage between the parser and the protocol holds the parser in IDLE until the stage
+    has been seen empty after the last byte of a packet, so the packet fields reach the protocol with
+    that byte. `unit-host-network` stalls the consumer at random, but no test stalls the protocol on
+    the last byte while the next packet's header arrives, which is the case the rule exists for.
+33. In the OAM unit, a stream break within two cycles after a fragment is taken waits until the
+    fragment's last halfword is in the block RAM, so that message closes up to two cycles later. No
+    testbench reaches this case; a simulation `$error` flags a page swap during a write. Lengths over
+    60 with all 11 fragments received are not run either.
+34. Yosys turned the SECDED status table of 680cea3, a constant indexed by a register, into a ROM with
+    its register behind the lookup (`runs/2026-12-22-full-11`). Other constant tables in the RTL were
+    not checked for the same effect.
