@@ -10,11 +10,11 @@ machine.
 
 Seeds 1 and 2 meet every clock, so nextpnr finished without error and `flow/pack.sh` packed a
 bitstream for each (1,581,113 and 1,586,115 bytes). Seed 1 routed 22 minutes after the start and
-seed 2 after 27.Seeds 3 and 4 stopped advancing at the tenth iteration of
-detailed placement (HPWL after legalisation 554,589 and 576,260, like seeds 1 and 2 at 563,643 and 570,501) and were ended 38
+seed 2 after 27. Seeds 3 and 4 stopped advancing at the tenth iteration of detailed placement (HPWL
+after legalisation 554,589 and 576,260, like seeds 1 and 2 at 563,643 and 570,501) and were ended 38
 minutes after the start, at least 29 of them at that iteration, so `make seeds` reports them as not
-finished. The same stall ended seed 1 of full-12 and seeds 1 to 3 of full-9; its cause in nextpnr was
-not looked into.
+finished. The same stall ended seed 1 of full-12 and seeds 1 to 3 of full-9; its cause in nextpnr
+was not looked into.
 
 | Clock | Target MHz | seed 1 | seed 2 |
 |---|---|---|---|
