@@ -1829,6 +1829,17 @@ outputs as unrelated too. We do not rely on a phase relation between any two clo
 crossing below is asynchronous. Each has a bound on its routed delays, which is checked from the
 routed design.
 
+The bound follows from the mechanism. The bits of a Gray-coded pointer, index or timebase must all
+reach their synchronizer within one period of the faster of the two clocks, because the source can
+change the code again one source period later and the destination may sample at any time, so their
+bound is the smaller of the two periods. Data held stable by a request and acknowledge, and a toggle
+with a qualifier held beside it, only have to arrive before the destination acts on the request,
+which is at least one destination period after the request is seen, so their bound is one
+destination period. Single bits, reset levels and toggles need no bound, and the check still holds
+them to one destination period to catch a stray route. nextpnr reports one path per pair of clocks,
+so ``tools/crossing_check.py`` holds each pair to the strictest rule that any of its crossings
+follows and prints that rule beside the delay.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 24 28 28
@@ -1840,7 +1851,7 @@ routed design.
    * - rx_sclk[d] to core
      - decision FIFO write pointer
      - Gray pointer, two flops
-     - bus skew below one core period (10.67 ns)
+     - bus skew below one receive period (8.53 ns)
    * - rx_sclk[d] to core
      - FIFO data with time bits
      - distributed RAM, read after the write pointer has crossed
@@ -1896,7 +1907,7 @@ routed design.
    * - core to sram
      - capture FIFO, 1,024 x 72
      - dual-clock block RAM, Gray pointers
-     - write pointer skew below 6.67 ns, read pointer skew below 10.67 ns
+     - skew of either pointer below 6.67 ns
    * - sram to core
      - ``ring_frozen`` and ``ring_capture_number`` (17 bits)
      - two flops each, taken only when two samples in a row agree
@@ -1904,12 +1915,11 @@ routed design.
    * - sram to host
      - readout FIFO, 512 x 66
      - dual-clock block RAM, Gray pointers
-     - write pointer skew below 8 ns, read pointer skew below 6.67 ns
+     - skew of either pointer below 6.67 ns
    * - host to sram
      - readout requests
      - distributed-RAM FIFO, Gray pointers
-     - write pointer skew below 6.67 ns, read pointer skew below 8 ns, RAM read path below two sram
-       periods
+     - skew of either pointer below 6.67 ns, RAM read path below two sram periods
    * - core to host
      - log write index W (32 bits)
      - Gray index, two flops, changes at most once per core cycle
@@ -1926,7 +1936,7 @@ routed design.
      - log release index R, low 14 bits
      - Gray code of a follower that steps one word a host cycle towards the released index, never
        past W, two flops
-     - skew below 10.67 ns
+     - skew below 8 ns
    * - core to host
      - timebase [31:0], for the epoch
      - Gray code, two flops
@@ -2044,11 +2054,19 @@ controller, and the host port at the top centre. The capture path from the selec
 half the die, so it is pipelined for that distance.
 
 ``flow/floorplan.py`` gives nextpnr the two halves as regions: everything of directions 0 and 1
-(receive fabric and slice) in tile columns 1 to 70, and of directions 2 and 3 in columns 56 to 125.
+(receive fabric and slice) in tile columns 1 to 70, and of directions 2 and 3 in columns 55 to 125.
 Without them the placer put a slice on the far side of the die from its receive bank. The other
 units are left to the placer, because a region per unit stalled the static placer's legalisation.
 The two halves alone made that legalisation take 37 and 80 minutes on the two seeds of
 ``runs/2026-12-22-full-5`` that finished, and two seeds did not finish it.
+
+Each region edge must have bels of every type that the region holds within one tile inside it,
+wherever the die has bels of that type beyond the edge. The static placer leaves a few region cells
+a column or two outside their region, and in its last iterations the annealer that refines the
+placement picks a new bel for such a cell only within one tile of the clamped edge, retrying until
+it finds one. Columns 56 and 57 hold no block RAM, so with the right region starting at column 56 a
+slice block RAM left of it held nextpnr in that loop for good. The right region therefore starts at
+column 55, which holds block RAM, and the hook checks every edge before placement.
 
 Interface timing
 ----------------

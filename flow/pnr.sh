@@ -10,7 +10,7 @@ mkdir -p "$out"
 nextpnr-ecp5 --version >"$out/tools.txt" 2>&1
 echo "seed $seed" >>"$out/tools.txt"
 hash=$(stamp_hash flow/pnr.sh flow/eclk_detach.py flow/eclk_assign.py flow/dcc_early.py flow/floorplan.py flow/hold_arcs.py flow/placement_cells.py \
-  tools/hold_check.py constraints/pins.lpf constraints/timing.lpf \
+  tools/hold_check.py tools/check_clocks.py constraints/pins.lpf constraints/timing.lpf \
   "$synth/monitor_top.json" "$out/tools.txt")
 if stamp_current "$out/stamp" "$hash" && [ -f "$out/monitor_top.config" ]; then
   echo "pnr seed $seed: up to date"
@@ -19,6 +19,7 @@ fi
 rm -f "$out/stamp" "$out/monitor_top.config" "$out/hold.txt" "$out/placement.tsv" "$out/hold_arcs.json" "$out/monitor_top.sdf"
 
 python3 tools/check_lpf.py --netlist "$synth/monitor_top.json" constraints/pins.lpf constraints/timing.lpf
+python3 tools/check_clocks.py
 
 # The hooks give the second receive direction of each side ECLK1 and CLKDIV1, buffer the clocks
 # without block RAM or PLL loads early so that the packer's globals are routed first, and write the

@@ -15,6 +15,10 @@ status=0
 for seed in $seeds; do
   if [ -f "$root/seed$seed/stamp" ]; then
     flow/pack.sh "$seed" "$root/seed$seed" || status=1
+    python3 tools/crossing_check.py "$root/seed$seed/report.json" >"$root/seed$seed/crossings.txt" 2>&1 || {
+      tail -n 3 "$root/seed$seed/crossings.txt"
+      status=1
+    }
   else
     echo "seed $seed did not complete:"
     cat "$root/seed$seed/run.txt"

@@ -1,0 +1,41 @@
+import json
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "tools"))
+
+import crossing_check  # noqa: E402
+
+
+def report(tmp_path, source, destination, delay):
+    content = {
+        "fmax": {"$glbnet$core_clk": {"constraint": 93.75}, "$glbnet$sram_clk": {"constraint": 150.0},
+                 "osc_clk": {"constraint": 25.0}},
+        "critical_paths": [{"from": f"posedge $glbnet${source}", "to": f"posedge $glbnet${destination}",
+                            "path": [{"delay": delay / 2}, {"delay": delay / 2}]}],
+    }
+    path = tmp_path / "report.json"
+    path.write_text(json.dumps(content))
+    return path
+
+
+def test_gray_crossing_bound_by_the_faster_clock(tmp_path):
+    # 8 ns is inside one core period but not inside one sram period
+    problems, rows = crossing_check.check(report(tmp_path, "sram_clk", "core_clk", 8.0))
+    assert len(problems) == 1 and "bound 6.67 ns (gray)" in problems[0]
+    problems, rows = crossing_check.check(report(tmp_path, "sram_clk", "core_clk", 6.0))
+    assert problems == [] and rows[0][3] == 1000.0 / 150.0
+
+
+def test_handshake_crossing_bound_by_the_destination(tmp_path):
+    problems, rows = crossing_check.check(report(tmp_path, "core_clk", "osc_clk", 20.0))
+    assert problems == [] and rows[0][3] == 40.0 and "[handshake]" in rows[0][5]
+
+
+def test_unlisted_crossing_and_missing_section_fail(tmp_path):
+    problems, _ = crossing_check.check(report(tmp_path, "core_clk", "mystery_clk", 1.0))
+    assert problems and "not in the crossing list" in problems[0]
+    empty = tmp_path / "empty.json"
+    empty.write_text("{}")
+    problems, _ = crossing_check.check(empty)
+    assert problems and "no critical_paths" in problems[0]
