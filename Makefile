@@ -4,12 +4,12 @@ PYTHON ?= python3
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-.PHONY: test unit-blocks fault-tb check-generated pins-check model-test doc-check lint device-check pack-check faults \
+.PHONY: test unit-blocks fault-tb check-generated pins-check pins-doc-check model-test doc-check lint device-check pack-check faults \
   faults-logic faults-netlist fault-rtl constraint-check model release
 
 # CI set: make -j4 test. Synthesis and the top-level testbench are the longest stages, so they start
 # first, and the planted faults that do not need the netlist run beside them.
-test: synth tb faults-logic check-generated pins-check model-test doc-check lint unit unit-blocks client-traffic \
+test: synth tb faults-logic check-generated pins-check pins-doc-check model-test doc-check lint unit unit-blocks client-traffic \
   device-check faults
 
 # Verilator builds compile through ccache when it is installed. The cache lives in the build folder,
@@ -48,6 +48,11 @@ pins-check:
 	@mkdir -p $(BUILD)/ci
 	$(PYTHON) tools/pinplan.py --output $(BUILD)/ci/pins.lpf
 	diff -u constraints/pins.lpf $(BUILD)/ci/pins.lpf
+
+pins-doc-check:
+	@mkdir -p $(BUILD)/ci
+	$(PYTHON) tools/pin_table.py --output $(BUILD)/ci/pins_and_banks.rst
+	diff -u doc/pins_and_banks.rst $(BUILD)/ci/pins_and_banks.rst
 
 model-test:
 	$(PYTHON) -m pytest -q tests/tools model/tests

@@ -1986,53 +1986,7 @@ master therefore samples read data 8 ns earlier before the next MDC rise at the 
 Pins and banks
 --------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 10 40
-
-   * - Group
-     - Pins
-     - Bank (side)
-   * - Direction 0 (link 0, A to B), 8 data pairs and the clock on a PCLK pair
-     - 18
-     - 7 (left, upper)
-   * - Direction 1 (link 0, B to A)
-     - 18
-     - 6 (left, lower)
-   * - Direction 2 (link 1, A to B)
-     - 18
-     - 2 (right, upper)
-   * - Direction 3 (link 1, B to A)
-     - 18
-     - 3 (right, lower)
-   * - SRAM address, ``sram_ce_n``, ``sram_we_n``, ``sram_adv_ld``
-     - 24
-     - 4 (bottom, all of it)
-   * - SRAM clock 0, ``sram_dq[35:0]``, ``sram_zz``
-     - 38
-     - 6 (left, lowest rows)
-   * - SRAM clock 1, ``sram_dq[71:36]``, ``sram_oe_n``
-     - 38
-     - 3 (right, lowest rows)
-   * - RGMII (12), MDC, MDIO, PHY reset and interrupt
-     - 16
-     - 1 (top)
-   * - Oscillator, front-end SPI (7), front-end resets (4) and alarms (4), trigger in and out,
-       4 LEDs
-     - 22
-     - 0 (top)
-
-That is 210 of the 365 I/O. Banks 0 to 4, 6 and 7 run at 2.5 V. The LVDS inputs on the left and
-right take ``IO_TYPE=LVDS`` with ``DIFFRESISTOR=100`` for the on-chip 100-ohm termination, because
-ecppack rejects ``LVDS25`` on an input. Everything else is LVCMOS25. Bank 8 keeps the configuration
-flash. The balls are in ``constraints/pins.lpf``.
-
-The requirement that the SRAM takes the bottom side cannot be met in full on this package. The
-Trellis database gives the bottom side 24 user I/O in bank 4 and 13 configuration pins in bank 8,
-while the SRAM needs 100 pins (72 DQ, 21 address, 5 control and 2 clocks). The SRAM therefore takes
-all of bank 4 and continues up the lowest rows of banks 6 and 3, below the LVDS pairs, 38 pins each.
-Banks 6 and 3 have 64 pins, so they use 56. Each chip's data stays in one bank, which keeps its DQ
-timing uniform.
+The pin and bank plan is in ``doc/pins_and_banks.rst``.
 
 Floorplan
 ---------
