@@ -1580,58 +1580,7 @@ Murphi model described in ``doc/protocol_models.rst``.
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 34 14 20
-
-   * - Clock
-     - Frequency
-     - Source
-     - Network
-     - Domain
-   * - osc
-     - 25 MHz
-     - ``osc_in`` on B3 (ULC_GPLL1T_IN, bank 0)
-     - primary
-     - clock and reset controller
-   * - core
-     - 93.75 MHz
-     - PLL ``CLKOS``, VCO / 8
-     - primary
-     - slices, log, trigger, capture formatter
-   * - sram
-     - 150 MHz
-     - PLL ``CLKOP``, VCO / 5
-     - primary
-     - SRAM controller and its I/O
-   * - host
-     - 125 MHz
-     - PLL ``CLKOS2``, VCO / 6
-     - primary
-     - host port, RGMII transmit
-   * - rgmii_rxc
-     - 125 MHz
-     - ``rgmii_rxc`` pin (PHY)
-     - primary
-     - RGMII receive
-   * - rx_eclk[d]
-     - 234.375 MHz
-     - ``rx_clock_p[d]`` through ECLKSYNCB
-     - edge
-     - IDDRX2F of direction d
-   * - rx_sclk[d]
-     - 117.1875 MHz
-     - CLKDIVF, rx_eclk[d] / 2
-     - primary
-     - receive domain rx<d>
-   * - rx_clock[d]
-     - 234.375 MHz
-     - ``rx_clock_p[d]`` ahead of ECLKSYNCB
-     - primary
-     - clock monitor divider of direction d (six flops)
-
-That is 13 of the 16 primary clocks (osc, core, sram, host, rgmii_rxc, four rx_sclk and the four
-monitor dividers) and 4 edge clocks.
+The clocks, with their sources, settings and globals, are listed in ``doc/clocks_and_resets.rst``.
 
 The oscillator enters on the upper-left PLL's own input pin (B3), so the PLL reference takes the
 dedicated path from the pad and never crosses fabric routing. The osc domain takes a second copy of
@@ -1639,11 +1588,6 @@ the pad through a DCCA, which nextpnr routes through fabric to the primary clock
 that DCCA explicit, because a pad net promoted to a global by nextpnr feeds the PLL from the global
 too. All osc crossings are asynchronous, so the extra insertion delay of the osc copy does not
 matter.
-
-One EHXPLLL serves the fabric: ``CLKI_DIV`` = 1, ``FEEDBK_PATH`` = ``CLKOP``, ``CLKFB_DIV`` = 6,
-``CLKOP_DIV`` = 5, ``CLKOS_DIV`` = 8 and ``CLKOS2_DIV`` = 6. The phase detector runs at 25 MHz and
-the VCO at 25 x 6 x 5 = 750 MHz. The SRAM needs no fourth, phase-shifted output because its read
-data is captured on the sram clock itself (see the SRAM budget).
 
 The receive clocks use no PLL. The forwarded clock enters on the PCLK pair of its bank, goes straight
 into ECLKSYNCB and drives the IDDRX2F cells as an edge clock, and CLKDIVF divides it by two for the
@@ -1662,6 +1606,8 @@ guide gates its reset synchronizer on the lock output in "Step 2: Gate reset on 
 
 Resets
 ------
+
+The reset plan, with the source, synchronizer and reach of every reset, is in ``doc/clocks_and_resets.rst``.
 
 Power-on (configuration) resets the osc domain, and the osc domain holds the other domains in
 reset until its release condition is met. That is PLL lock for core, sram and host, and a steady
