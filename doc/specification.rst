@@ -1937,18 +1937,7 @@ The pin and bank plan is in ``doc/pins_and_banks.rst``.
 Floorplan
 ---------
 
-The receive domains stay in the I/O ring beside their banks, and only the FIFO write side runs
-there. The four slices fill the middle of the die, directions 0 and 1 left of centre and 2 and 3
-right of centre. The log, trigger and capture formatter sit at the bottom centre next to the SRAM
-controller, and the host port at the top centre. The capture path from the selected link crosses
-half the die, so it is pipelined for that distance.
-
-``flow/floorplan.py`` gives nextpnr the two halves as regions: everything of directions 0 and 1
-(receive fabric and slice) in tile columns 1 to 70, and of directions 2 and 3 in columns 56 to 125.
-Without them the placer put a slice on the far side of the die from its receive bank. The other
-units are left to the placer, because a region per unit stalled the static placer's legalisation.
-The two halves alone made that legalisation take 37 and 80 minutes on the two seeds of
-``runs/2026-12-22-full-5`` that finished, and two seeds did not finish it.
+The floorplan, its nextpnr regions and the placement of the last full-size run are in ``doc/floorplan.rst``.
 
 Interface timing
 ----------------

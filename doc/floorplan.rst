@@ -1,0 +1,188 @@
+Floorplan
+=========
+
+The plan follows the pins. Each receive direction keeps its FIFO write side in the I/O ring beside
+its bank, and its decoder slice lies between that bank and the middle of the die: directions 0 and
+1 left of centre, directions 2 and 3 right of centre. The event log, the trigger and the capture
+formatter belong at the bottom centre next to the SRAM controller, because the capture path from
+the selected link crosses half the die and ends in the SRAM pins of banks 4, 6 and 3. The host
+port belongs at the top centre, under the RGMII pins of bank 1. The capture path and the route
+from each decision FIFO to its slice are pipelined for the distance (two registered stages per
+FIFO, ``skid_buffer``), so neither depends on an exact placement.
+
+Regions
+-------
+
+``flow/floorplan.py`` gives nextpnr two regions, one per half of the die, and constrains every cell
+of a direction to its half. Tile columns run from 0 at the left edge to 126 at the right, and tile
+rows from 0 at the top to 95 at the bottom.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 32
+
+   * - Region
+     - Cells
+     - Columns
+     - Rows
+     - Cells constrained (full-13)
+   * - left
+     - ``gen_direction[0].`` and ``gen_direction[1].``
+     - 1 to 70
+     - 1 to 94
+     - 21,234 and 21,200
+   * - right
+     - ``gen_direction[2].`` and ``gen_direction[3].``
+     - 56 to 125
+     - 1 to 94
+     - 21,210 and 21,194
+
+A direction's cells are its receive fabric and its whole slice, the Reed-Solomon decoder included.
+I/O cells, I/O logic, clock primitives (PLL, CLKDIVF, ECLKSYNCB, edge clock buffers, DCCA, DCSC),
+DELAYF, DELAYG and DQSBUFM are left out, because their pins fix their places. The two halves
+overlap by 15 columns in the middle, where the log and the capture path take words from all four
+slices. The log, capture, SRAM, register and host units are left to the placer.
+
+Without the regions the placer put a slice on the far side of the die from its receive bank. A
+region per unit, as planned, stalled the static placer's strict legalisation, and the halves with a
+host region at the top added had not left it after 40 minutes (``runs/2026-12-22-full-5``). The halves alone made that
+legalisation take 37 and 80 minutes on the two seeds of full-5 that finished.
+
+Placement of the last full-size run
+-----------------------------------
+
+The picture shows where nextpnr placed every cell on seed 1 of ``runs/2026-12-22-full-13``, the
+committed seed, one square per tile with row 0 at the top. It is
+``runs/2026-12-22-full-13/placement-seed1.png``, drawn by ``tools/placement_png.py``.
+
+.. figure:: ../runs/2026-12-22-full-13/placement-seed1.png
+   :alt: placement of every unit on seed 1 of full-size run thirteen
+
+   Placement on seed 1 of full-size run thirteen, one colour per unit and direction.
+
+The table gives the same placement in figures. For each unit, the columns and rows between which
+the middle 80% of its cells lie (10th to 90th percentile) were taken from the placed-cell list of
+that seed (``placement.tsv``, written by ``flow/placement_cells.py`` beside the picture), with the
+units matched by the picture's own patterns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 30
+
+   * - Unit
+     - Cells
+     - Columns
+     - Rows
+     - Why there
+   * - direction 0, receive
+     - 1,555
+     - 3 to 48
+     - 14 to 35
+     - bank 7, left edge, upper half, with the far pair stage near the slice, hence the spread
+   * - direction 0, RS decoder
+     - 10,273
+     - 4 to 39
+     - 4 to 44
+     - upper left quarter, inside the left region
+   * - direction 0, rest of the slice
+     - 9,409
+     - 25 to 50
+     - 20 to 75
+     - between the decoder and the middle
+   * - direction 1, receive
+     - 1,558
+     - 3 to 48
+     - 27 to 89
+     - bank 6, left edge, lower half
+   * - direction 1, RS decoder
+     - 10,256
+     - 4 to 25
+     - 37 to 90
+     - lower left quarter
+   * - direction 1, rest of the slice
+     - 9,389
+     - 18 to 44
+     - 32 to 84
+     - between the decoder and the middle
+   * - direction 2, receive
+     - 1,567
+     - 70 to 123
+     - 15 to 27
+     - bank 2, right edge, upper half
+   * - direction 2, RS decoder
+     - 10,242
+     - 77 to 121
+     - 4 to 36
+     - upper right quarter
+   * - direction 2, rest of the slice
+     - 9,404
+     - 59 to 93
+     - 8 to 68
+     - between the decoder and the middle
+   * - direction 3, receive
+     - 1,564
+     - 99 to 122
+     - 37 to 83
+     - bank 3, right edge, lower half
+   * - direction 3, RS decoder
+     - 10,236
+     - 100 to 122
+     - 44 to 86
+     - lower right quarter
+   * - direction 3, rest of the slice
+     - 9,397
+     - 63 to 100
+     - 39 to 73
+     - between the decoder and the middle
+   * - event log
+     - 5,233
+     - 28 to 85
+     - 50 to 91
+     - bottom centre, taking records from all four slices
+   * - trigger and capture formatter
+     - 3,606
+     - 47 to 60
+     - 51 to 90
+     - bottom centre, between the slices and the SRAM controller
+   * - SRAM controller
+     - 3,518
+     - 61 to 108
+     - 80 to 92
+     - bottom, right of centre, nearest to banks 4 and 3
+   * - host network
+     - 3,201
+     - 55 to 105
+     - 9 to 33
+     - top, under the RGMII pins of bank 1
+   * - host protocol
+     - 6,416
+     - 74 to 96
+     - 36 to 89
+     - lower right of centre, beside the log ring and the SRAM readout FIFO that it reads, not at
+       the top centre as planned
+   * - core registers
+     - 6,561
+     - 43 to 74
+     - 6 to 55
+     - upper centre, between the four slices
+   * - osc registers
+     - 693
+     - 66 to 77
+     - 32 to 41
+     - centre, unconstrained
+   * - clock and reset
+     - 659
+     - 63 to 71
+     - 6 to 36
+     - upper centre, unconstrained, between the domains that it resets
+   * - other
+     - 3,109
+     - 34 to 97
+     - 16 to 89
+     - top-level glue and reset copies
+
+The "why" column gives the plan's reason where the placement follows it. Where it does not, as for
+the host protocol, the unit is left to the placer and the reason given is the connection that
+pulled it there, not a measured cause. The worst core path of the run crosses from direction 2's
+half to the log at the bottom centre (``runs/2026-12-22-full-13``), so the log's position is the
+first thing to revisit if the core margin is lost.

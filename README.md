@@ -19,6 +19,7 @@ model (`model/`) reads it directly, and `tools/gen_pkg.py` writes the SystemVeri
 | `doc/interface.rst` | every port and register, and the outcome where requests meet |
 | `doc/pins_and_banks.rst` | the pin and bank plan: ball, bank, I/O standard and settings of every port, VCCIO of every bank (tables generated) |
 | `doc/clocks_and_resets.rst` | the clock and reset plan: source, frequency, settings and global of every clock, source, synchronizer and reach of every reset |
+| `doc/floorplan.rst` | the floorplan: nextpnr regions, intended and placed position of every unit |
 | `doc/design_review.rst` | the review table: failing case, severity, fix, covering test |
 | `doc/test_plan.rst` | the top-level cases, the unit testbenches and the release runs |
 | `doc/protocol_models.rst` | the Murphi models of the host protocol and the capture ring |
