@@ -4,8 +4,8 @@ Backbone PCS monitor interface
 From outside, the monitor is its pins and, behind the RGMII port, a UDP command protocol that reads
 and writes a register map, reads the event log and reads the capture ring. This document gives what
 a testbench or a lab PC sees at each of them. The link format, the log and capture record formats,
-the protocol rules and the reset behaviour are in ``doc/specification.rst``, and the balls in
-``constraints/pins.lpf``.
+the protocol rules and the reset behaviour are in ``doc/specification.rst``, the balls and I/O settings
+in ``doc/pins_and_banks.rst``, and the clocks and resets in ``doc/clocks_and_resets.rst``.
 
 Pins
 ----
@@ -1078,145 +1078,311 @@ within that time, or records are dropped and counted in an overflow record.
 Where requests meet
 -------------------
 
+One executor in the host port takes requests one at a time, and each register bridge carries one
+access at a time, so two register accesses never overlap and the host never reads and writes a
+register in one cycle. Requests can still meet where the hardware changes a register or resource
+that the host also reads or writes, where a command is still at work when the next one arrives, and
+where a reset meets a transfer. The table gives the outcome of each such meeting as the RTL gives
+it, or says that the order is free. The last column names the test of ``doc/test_plan.rst`` that
+makes the two requests meet, and "none found" means that no test was found to do so.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 48
+   :widths: 14 26 40 20
 
    * - Resource
      - Requests
      - Outcome
+     - Test
+   * - any register
+     - two accesses at one time
+     - cannot happen, since requests execute one at a time. ``core_registers`` asserts in
+       simulation that no request arrives while an access is in progress
+     - every case
+   * - any register
+     - an access to a domain in reset, or one that enters reset before acknowledging
+     - ``DOMAIN_RESET``, never a hang. A bridge with no acknowledge after 256 host cycles also
+       answers ``DOMAIN_RESET``. A write answered so may have taken effect before the reset
+     - ``reset_*``, ``tb_host_protocol``
+   * - any register
+     - an access in the first cycles after a domain reset ends
+     - ``DOMAIN_RESET`` for up to 4 host cycles while the bridge learns of the release, then served
+       normally
+     - ``host_first_cycle``
+   * - two-word register
+     - a read of ``TIMEBASE_HIGH``, ``TRIGGER_TIME_HIGH`` or ``RING_WRITTEN_HIGH`` that does not
+       directly follow the read of its low word
+     - the high word latched by the latest read of the low word, from any request.
+       ``TIMEBASE_HIGH`` reads 0 before the first such read, and the other two read 0 after a
+       reset of their domain
+     - none found
    * - counter
      - ``CLEAR`` and a hardware increment in the same cycle
      - both take effect, the counter becomes value - snapshot + increment
+     - ``tb_core_registers``
    * - counter
      - ``SNAPSHOT`` and a hardware increment in the same cycle
      - order free, the increment lands in exactly one snapshot interval
-   * - counter
-     - a ``COUNTER`` or ``GLOBAL_COUNTER`` read within 2.8 us after a ``SNAPSHOT`` or ``CLEAR`` was
-       answered
-     - the read can return the values of the snapshot before
+     - ``tb_core_registers``
+   * - counter, indicator statistics
+     - a ``COUNTER``, ``GLOBAL_COUNTER`` or ``INDICATOR`` read within 2.8 us after a ``SNAPSHOT`` or
+       ``CLEAR`` was answered
+     - as given in the core region: the read can return the values of the snapshot before, and the
+       indicator minimum and maximum restart only when the snapshot reaches the slice
+     - none found
    * - counter
      - ``SNAPSHOT`` or ``CLEAR`` while seven operations are queued
      - ``REFUSED``, nothing queued
+     - none found
+   * - counter
+     - ``SNAPSHOT`` n + 1 while snapshot n is still queued, not yet started and with no ``CLEAR``
+       behind it
+     - ``OK``, and the two become one. A single copy is taken when the queue reaches it, and it
+       carries number n + 1, so snapshot n never has values of its own
+     - none found
+   * - counter
+     - ``SNAPSHOT`` or ``CLEAR`` queued when a core reset comes
+     - the queue and the counters follow power-on only, so the operations are played after the
+       reset as before it. Reads during the reset answer ``DOMAIN_RESET``
+     - ``tb_core_registers``
    * - indicator minimum and maximum
-     - ``SNAPSHOT`` and a sample in the same cycle
+     - a snapshot and a sample in the same cycle
      - order free, the sample belongs to one interval
+     - none found
+   * - ``OAM_BODY``
+     - a read while a message closes
+     - as given in the direction region: the old word or the new one, never a mix
+     - ``tb_core_registers``
    * - log ring
      - ``LOG_READ`` and a log write
      - not the same word, since reads stop at W as the host sees it and writes go only to
        released space
+     - ``log_full_rate``, ``tb_host_protocol``
    * - log ring
      - ``LOG_RELEASE`` and a log write
      - a release does not pass W, and the space it frees reaches the core one word per host cycle,
        up to 65 us for 8,192 words
+     - ``log_full_rate``
    * - log ring
-     - release and the stream
+     - a release and the stream
      - a release that passes S moves S to R
+     - ``tb_host_protocol``
+   * - log ring
+     - ``LOG_RELEASE`` after a ring reset, with the X written before it
+     - X follows power-on only and is kept. The release is refused unless X lies within the new
+       ring, so the PC writes ``LOG_RELEASE_INDEX_NEW`` again first
+     - none found
    * - log ring, full
      - new records and a release
      - records are dropped and counted until space returns, then the overflow record goes first
+     - ``tb_event_log``
    * - log ring, full
      - a record that arrives just after the overflow record took the last space
      - dropped, and a second overflow record follows when space returns
+     - ``tb_event_log``
    * - log ring
      - a restart record granted in the 3 core cycles before a ring reset
      - lost with the ring, and its mask bits are not reported again
+     - ``tb_event_log``
    * - log ring
      - a ``LOG_READ`` and a ring reset
      - ``DOMAIN_RESET`` when the ring is seen inactive during the read, otherwise ``ADDRESS`` when
        the generation has changed
+     - ``log_reset_mid_ring_full``
+   * - log stream
+     - a stream packet whose copy meets a ring reset
+     - the packet is not sent and S does not advance (the ring reset takes S to 0)
+     - none found
+   * - log stream
+     - ``LOG_STREAM_ENABLE`` cleared while stream packets wait to be sent
+     - packets already built are sent, and no new one starts. When streaming is enabled again it
+       continues from S
+     - none found
    * - log drop counts
      - a host reset
      - the counts are kept and reported by an overflow record in the new generation
+     - ``tb_event_log``
+   * - log generation
+     - a response built while the log ring is in reset (after a core or host reset)
+     - carries generation 0 until the ring is active again, and then the new generation. The PC
+       must take generation 0 with the ring inactive as a ring still in reset
+     - ``reset_core``, ``reset_host``
    * - ring word
      - ``CAPTURE_READ`` and post-trigger writing
      - one access per controller slot, writes first. A read returns the word present at its slot,
        or the invalid status if the word was never written in this capture, has been overwritten
        or can still be overwritten before the freeze
+     - ``capture_read_post``, ``tb_sram_controller``
    * - page table entry
      - read and update
      - order free, both values are consistent with the ring
+     - ``capture_page_table_full``
+   * - page table
+     - a read in the 2,048 sram cycles (13.7 us) after an sram reset
+     - zero while the table is swept, and the capture input waits for the sweep
+     - ``tb_sram_controller``
+   * - readout
+     - a ``CAPTURE_READ`` during or after an sram reset
+     - ``DOMAIN_RESET`` during the reset, invalid status for all words afterwards
+     - ``reset_sram``, ``tb_sram_controller``
+   * - readout
+     - a ``CAPTURE_READ`` and an ``ARM`` that takes effect before its SRAM read
+     - the capture number is compared again at the read, so the words get the invalid status
+     - ``capture_rearm_read``
    * - capture
      - ``ARM`` and a trigger in the same core cycle, or while the arm waits for its record boundary
      - the arm takes effect and the trigger is ignored and counted
+     - ``tb_capture_unit``
+   * - capture
+     - ``ARM`` n + 2 while the arm to n + 1 still waits for its record boundary
+     - ``OK``, and the later number replaces the waiting one. The ring is emptied once, and the
+       capture number goes straight to n + 2
+     - none found
    * - capture
      - a ``WRITE`` of ``ARM`` and then ``TRIGGER`` with the new number
      - the ``WRITE`` can stop at ``TRIGGER`` with ``REFUSED`` and count 1, since the number changes
        only at the record boundary
+     - none found
    * - capture
      - ``TRIGGER`` with the old number in ARMED while an arm waits
      - ``OK``, and the trigger is ignored and counted
+     - none found
    * - capture
      - an arm waiting at an sram reset or a core reset
      - after an sram reset the arm takes effect. A core reset drops it and the capture number stays
+     - ``tb_capture_unit``, ``capture_reset_mid_ring_full``
    * - capture
      - the freeze and words already on their way to the SRAM controller
      - the formatter stops at once, and the SRAM controller drops every word after the final
        descriptor
+     - ``capture_freeze_full``, ``tb_sram_controller``
    * - capture
      - command, external and event triggers in one cycle
      - one trigger, with the cause in the order command, external, lowest direction
+     - ``tb_capture_unit``
    * - capture
      - ``ARM`` with the next number while POST or FROZEN
      - accepted, and the old capture is discarded with the ring
+     - ``capture_arm_in_post``, ``capture_rearm_read``
    * - capture settings
-     - ``CAPTURE_LINK`` or ``POST_TRIGGER_WORDS`` written while armed
+     - ``CAPTURE_LINK`` or ``POST_TRIGGER_WORDS`` written while ARMED, POST or FROZEN
      - take effect at the next arm
+     - none found
+   * - capture settings
+     - ``CAPTURE_LINK`` or ``POST_TRIGGER_WORDS`` written after an ``ARM`` that has not yet taken
+       effect (``CAPTURE_STATE`` still shows the old number)
+     - the waiting arm takes the new value, since both are latched at the record boundary and not
+       at the write
+     - none found
+   * - trigger settings
+     - ``TRIGGER_SOURCES`` or ``TRIGGER_MASK`` written while ARMED
+     - in effect by the time the write is answered. A source that fires in the cycles around the
+       write is judged by the old or the new setting, the order is free
+     - none found
+   * - ``trigger_in``
+     - a rising edge during a core reset
+     - neither taken nor counted. The pin's synchronizer runs through the reset, so a pin that is
+       already high when the reset ends is not taken for an edge either
+     - none found
    * - ``LATENCY``
      - a write while codewords flow
      - applies from the next codeword whose first beat is decoded after the write
+     - none found
    * - ``TAP_TARGET``
      - a write while the stepper moves
      - the stepper follows the newest target
-   * - any register
-     - an access to a domain in reset, or one that enters reset before acknowledging
-     - ``DOMAIN_RESET``, never a hang. A bridge with no acknowledge after 256 host cycles also
-       answers ``DOMAIN_RESET``. A write answered so may have taken effect before the reset
-   * - any register
-     - an access in the first cycles after a domain reset ends
-     - ``DOMAIN_RESET`` for up to 4 host cycles while the bridge learns of the release, then served
-       normally
+     - ``tb_core_registers``
+   * - ``TAP_TARGET``
+     - a write while the direction's receive domain is in reset
+     - accepted, and the taps move, because the steps cross to the DELAYF cells through the osc
+       domain and no reset reaches those cells
+     - none found
+   * - clock events
+     - a clock return in the first 7 core cycles after a core reset
+     - missed, no clock record
+     - none found
+   * - ``RESET_REQUEST``
+     - a reset of the same domain from another cause between the PC's read of ``RESET_COUNT`` and
+       its write
+     - with the count one ahead of the number written, the write is taken as a repeat: ``OK`` and
+       no reset. With the count further ahead, ``REFUSED``
+     - ``tb_osc_registers`` (the rule, not the race)
+   * - ``RESET_REQUEST``
+     - a request for a receive direction that is already held because its clock is missing
+     - acts and counts. The domain stays held until its normal release condition is met
+     - none found
+   * - ``FE_ALARM``
+     - a write of 1 to a bit in the cycle in which its alarm rises again
+     - the rise wins and the bit stays set
+     - none found
+   * - ``FE_RESET``
+     - a write
+     - the pin follows at once, and the front end's clock loss is logged on its direction
+     - ``tb_osc_registers`` (the pin only)
+   * - SPI and MDIO masters
+     - ``SPI_START`` or ``MDIO_START`` with the next number while a transfer runs
+     - ``REFUSED``, as given under command registers, and the transfer in progress carries on
+     - ``tb_osc_registers`` (SPI only)
+   * - SPI master
+     - ``SPI_CONTROL`` or ``SPI_TRANSMIT`` written during a transfer, ``SPI_RECEIVE`` read during one
+     - the transfer in progress latched its selects, count and data at its start, so the writes
+       apply to the next transfer. ``SPI_RECEIVE`` gives the previous transfer's bits until the
+       selects are released
+     - none found
+   * - MDIO master
+     - ``MDIO_COMMAND`` written during a transaction, ``MDIO_DATA`` read during one
+     - the command applies to the next transaction. ``MDIO_DATA`` gives the previous read's data
+       until busy clears
+     - none found
+   * - MDIO master
+     - a host reset during a transaction
+     - the frame is cut short, MDC stays low and MDIO is released. ``MDIO_DATA`` reads 0 and the
+       transaction number is kept, so the PC starts the transaction again with the next number
+     - none found
    * - session
      - an ``OPEN`` while requests are in flight
      - requests are handled in arrival order. Those of the old session that arrive after the open
        get ``SESSION`` and are not executed
+     - ``host_protocol``
    * - session
      - two opens of different sessions, both naming the current open number
      - the first to arrive is accepted and advances the open number. The other gets ``REFUSED`` with
        the new number, and when its PC sends it again with that number it is accepted in turn and
        the first session gets ``SESSION`` from then on
+     - ``host_protocol`` (``pc_restart``, ``stale_open_restart``)
    * - session
      - an ``OPEN`` held in the network across a host reset
      - ``REFUSED``, because the host reset advanced the open number
+     - ``host_protocol`` (``stale_open_restart``)
+   * - ``RESET_REQUEST``
+     - a request for the host domain
+     - executed, and its response is usually lost with the reset, as given under command registers
+     - ``reset_host``, ``host_first_cycle``
+   * - host reset
+     - a ``READ`` or ``WRITE`` being executed
+     - no response. The registers written before the reset keep their values, and a write whose
+       request had reached its domain completes there. A resend after the new open executes again,
+       which settings take as the same value and command registers as a repeated number
+     - ``host_protocol`` (``host_reset_resend``)
+   * - host reset
+     - a ``LOG_READ`` or ``CAPTURE_READ`` being executed
+     - no response. The readout request and readout FIFOs are reset as wholes, so no word of it
+       reaches a later request
+     - none found
    * - request frame
      - a frame whose SFD arrives in the first 4 host cycles after a host reset ends
      - dropped without an answer, because the receive frame FIFO is still in its reset handshake.
        From the fifth cycle on it is received and answered ``SESSION``
-   * - log generation
-     - a response built while the log ring is in reset (after a core or host reset)
-     - carries generation 0 until the ring is active again, and then the new generation. The PC
-       must take generation 0 with the ring inactive as a ring still in reset
+     - ``host_first_cycle``
    * - response window
      - a repeat that arrives while its original is executing
      - requests are handled one at a time, so the repeat gets the stored response
-   * - readout
-     - a ``CAPTURE_READ`` during or after an sram reset
-     - ``DOMAIN_RESET`` during the reset, invalid status for all words afterwards
-   * - page table
-     - a read in the 2,048 sram cycles (13.7 us) after an sram reset
-     - zero while the table is swept, and the capture input waits for the sweep
-   * - clock events
-     - a clock return in the first 7 core cycles after a core reset
-     - missed, no clock record
+     - ``host_protocol`` (``resend_write``)
    * - transmitter
      - ARP replies, echo replies, responses and stream packets
      - they take turns, and between two requests one stream packet goes first when it is due
+     - ``host_network``
    * - receive frame FIFO
      - an rgmii_rxc reset while a request is handed to the protocol layer
      - the request is finished, and the FIFO reopens after its last byte
-   * - readout
-     - a ``CAPTURE_READ`` and an ``ARM`` that takes effect before its SRAM read
-     - the capture number is compared again at the read, so the words get the invalid status
-   * - front end
-     - ``FE_RESET`` written
-     - the pin follows at once, and the front end's clock loss is logged on its direction
+     - ``tb_host_network``
