@@ -166,7 +166,8 @@ which gives the on-chip 100-ohm termination.
    * - ``fe_reset_n[3:0]``
      - out
      - LVCMOS25
-     - reset of the front end of direction d, low while ``FE_RESET`` bit d is set
+     - reset of the front end of direction d, low while ``FE_RESET`` bit d is set and for the 255
+       osc cycles (10.2 us) of the osc power-on count after configuration
      - kept
    * - ``fe_alarm[3:0]``
      - in
