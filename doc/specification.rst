@@ -1580,58 +1580,7 @@ Murphi model described in ``doc/protocol_models.rst``.
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 34 14 20
-
-   * - Clock
-     - Frequency
-     - Source
-     - Network
-     - Domain
-   * - osc
-     - 25 MHz
-     - ``osc_in`` on B3 (ULC_GPLL1T_IN, bank 0)
-     - primary
-     - clock and reset controller
-   * - core
-     - 93.75 MHz
-     - PLL ``CLKOS``, VCO / 8
-     - primary
-     - slices, log, trigger, capture formatter
-   * - sram
-     - 150 MHz
-     - PLL ``CLKOP``, VCO / 5
-     - primary
-     - SRAM controller and its I/O
-   * - host
-     - 125 MHz
-     - PLL ``CLKOS2``, VCO / 6
-     - primary
-     - host port, RGMII transmit
-   * - rgmii_rxc
-     - 125 MHz
-     - ``rgmii_rxc`` pin (PHY)
-     - primary
-     - RGMII receive
-   * - rx_eclk[d]
-     - 234.375 MHz
-     - ``rx_clock_p[d]`` through ECLKSYNCB
-     - edge
-     - IDDRX2F of direction d
-   * - rx_sclk[d]
-     - 117.1875 MHz
-     - CLKDIVF, rx_eclk[d] / 2
-     - primary
-     - receive domain rx<d>
-   * - rx_clock[d]
-     - 234.375 MHz
-     - ``rx_clock_p[d]`` ahead of ECLKSYNCB
-     - primary
-     - clock monitor divider of direction d (six flops)
-
-That is 13 of the 16 primary clocks (osc, core, sram, host, rgmii_rxc, four rx_sclk and the four
-monitor dividers) and 4 edge clocks.
+The clocks, with their sources, settings and globals, are listed in ``doc/clocks_and_resets.rst``.
 
 The oscillator enters on the upper-left PLL's own input pin (B3), so the PLL reference takes the
 dedicated path from the pad and never crosses fabric routing. The osc domain takes a second copy of
@@ -1639,11 +1588,6 @@ the pad through a DCCA, which nextpnr routes through fabric to the primary clock
 that DCCA explicit, because a pad net promoted to a global by nextpnr feeds the PLL from the global
 too. All osc crossings are asynchronous, so the extra insertion delay of the osc copy does not
 matter.
-
-One EHXPLLL serves the fabric: ``CLKI_DIV`` = 1, ``FEEDBK_PATH`` = ``CLKOP``, ``CLKFB_DIV`` = 6,
-``CLKOP_DIV`` = 5, ``CLKOS_DIV`` = 8 and ``CLKOS2_DIV`` = 6. The phase detector runs at 25 MHz and
-the VCO at 25 x 6 x 5 = 750 MHz. The SRAM needs no fourth, phase-shifted output because its read
-data is captured on the sram clock itself (see the SRAM budget).
 
 The receive clocks use no PLL. The forwarded clock enters on the PCLK pair of its bank, goes straight
 into ECLKSYNCB and drives the IDDRX2F cells as an edge clock, and CLKDIVF divides it by two for the
@@ -1662,6 +1606,8 @@ guide gates its reset synchronizer on the lock output in "Step 2: Gate reset on 
 
 Resets
 ------
+
+The reset plan, with the source, synchronizer and reach of every reset, is in ``doc/clocks_and_resets.rst``.
 
 Power-on (configuration) resets the osc domain, and the osc domain holds the other domains in
 reset until its release condition is met. That is PLL lock for core, sram and host, and a steady
@@ -1996,77 +1942,12 @@ master therefore samples read data 8 ns earlier before the next MDC rise at the 
 Pins and banks
 --------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 10 40
-
-   * - Group
-     - Pins
-     - Bank (side)
-   * - Direction 0 (link 0, A to B), 8 data pairs and the clock on a PCLK pair
-     - 18
-     - 7 (left, upper)
-   * - Direction 1 (link 0, B to A)
-     - 18
-     - 6 (left, lower)
-   * - Direction 2 (link 1, A to B)
-     - 18
-     - 2 (right, upper)
-   * - Direction 3 (link 1, B to A)
-     - 18
-     - 3 (right, lower)
-   * - SRAM address, ``sram_ce_n``, ``sram_we_n``, ``sram_adv_ld``
-     - 24
-     - 4 (bottom, all of it)
-   * - SRAM clock 0, ``sram_dq[35:0]``, ``sram_zz``
-     - 38
-     - 6 (left, lowest rows)
-   * - SRAM clock 1, ``sram_dq[71:36]``, ``sram_oe_n``
-     - 38
-     - 3 (right, lowest rows)
-   * - RGMII (12), MDC, MDIO, PHY reset and interrupt
-     - 16
-     - 1 (top)
-   * - Oscillator, front-end SPI (7), front-end resets (4) and alarms (4), trigger in and out,
-       4 LEDs
-     - 22
-     - 0 (top)
-
-That is 210 of the 365 I/O. Banks 0 to 4, 6 and 7 run at 2.5 V. The LVDS inputs on the left and
-right take ``IO_TYPE=LVDS`` with ``DIFFRESISTOR=100`` for the on-chip 100-ohm termination, because
-ecppack rejects ``LVDS25`` on an input. Everything else is LVCMOS25. Bank 8 keeps the configuration
-flash. The balls are in ``constraints/pins.lpf``.
-
-The requirement that the SRAM takes the bottom side cannot be met in full on this package. The
-Trellis database gives the bottom side 24 user I/O in bank 4 and 13 configuration pins in bank 8,
-while the SRAM needs 100 pins (72 DQ, 21 address, 5 control and 2 clocks). The SRAM therefore takes
-all of bank 4 and continues up the lowest rows of banks 6 and 3, below the LVDS pairs, 38 pins each.
-Banks 6 and 3 have 64 pins, so they use 56. Each chip's data stays in one bank, which keeps its DQ
-timing uniform.
+The pin and bank plan is in ``doc/pins_and_banks.rst``.
 
 Floorplan
 ---------
 
-The receive domains stay in the I/O ring beside their banks, and only the FIFO write side runs
-there. The four slices fill the middle of the die, directions 0 and 1 left of centre and 2 and 3
-right of centre. The log, trigger and capture formatter sit at the bottom centre next to the SRAM
-controller, and the host port at the top centre. The capture path from the selected link crosses
-half the die, so it is pipelined for that distance.
-
-``flow/floorplan.py`` gives nextpnr the two halves as regions: everything of directions 0 and 1
-(receive fabric and slice) in tile columns 1 to 70, and of directions 2 and 3 in columns 55 to 125.
-Without them the placer put a slice on the far side of the die from its receive bank. The other
-units are left to the placer, because a region per unit stalled the static placer's legalisation.
-The two halves alone made that legalisation take 37 and 80 minutes on the two seeds of
-``runs/2026-12-22-full-5`` that finished, and two seeds did not finish it.
-
-Each region edge must have bels of every type that the region holds within one tile inside it,
-wherever the die has bels of that type beyond the edge. The static placer leaves a few region cells
-a column or two outside their region, and in its last iterations the annealer that refines the
-placement picks a new bel for such a cell only within one tile of the clamped edge, retrying until
-it finds one. Columns 56 and 57 hold no block RAM, so with the right region starting at column 56 a
-slice block RAM left of it held nextpnr in that loop for good. The right region therefore starts at
-column 55, which holds block RAM, and the hook checks every edge before placement.
+The floorplan, its nextpnr regions and the placement of the last full-size run are in ``doc/floorplan.rst``.
 
 Interface timing
 ----------------

@@ -11,15 +11,15 @@ SPEC = """Clocks
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Frequency
+   * - Clock (net)
      - Source
-   * - osc
-     - 25 MHz
+     - Frequency
+   * - ``osc_clk``
      - pin
-   * - rx_sclk[d]
-     - 117.1875 MHz
+     - 25 MHz
+   * - ``gen_direction[d].u_rx.sclk`` (rx_sclk[d])
      - CLKDIVF
+     - 117.1875 MHz
 
 That is all.
 """
@@ -35,14 +35,14 @@ def test_matching_constraints_pass():
 
 def test_halved_frequency_fails():
     problems, _ = check_clocks.check(GOOD.replace("25 MHz", "12.5 MHz"), SPEC)
-    assert problems == ["line 5: osc at 12.5 MHz, the specification gives 25 MHz"]
+    assert problems == ["line 5: osc_clk at 12.5 MHz, the clock table gives 25 MHz"]
 
 
 def test_missing_and_unknown_constraints_fail():
     text = GOOD.replace('"gen_direction[3].u_rx.sclk"', '"gen_direction[3].u_rx.eclk"')
     problems, _ = check_clocks.check(text, SPEC)
-    assert "line 4: rx_eclk[3] is missing from the specification's clock table" in problems
-    assert "rx_sclk[3]: no FREQUENCY constraint" in problems
+    assert "line 4: gen_direction[3].u_rx.eclk is missing from the clock table" in problems
+    assert "gen_direction[3].u_rx.sclk: no FREQUENCY constraint" in problems
 
 
 def test_unparsed_line_and_missing_table_fail():
