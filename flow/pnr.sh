@@ -10,13 +10,14 @@ mkdir -p "$out"
 nextpnr-ecp5 --version >"$out/tools.txt" 2>&1
 echo "seed $seed" >>"$out/tools.txt"
 hash=$(stamp_hash flow/pnr.sh flow/eclk_detach.py flow/eclk_assign.py flow/dcc_early.py flow/floorplan.py flow/hold_arcs.py flow/placement_cells.py \
-  tools/hold_check.py constraints/pins.lpf constraints/timing.lpf \
+  tools/hold_check.py tools/timing_paths.py constraints/pins.lpf constraints/timing.lpf \
   "$synth/monitor_top.json" "$out/tools.txt")
 if stamp_current "$out/stamp" "$hash" && [ -f "$out/monitor_top.config" ]; then
   echo "pnr seed $seed: up to date"
   exit 0
 fi
-rm -f "$out/stamp" "$out/monitor_top.config" "$out/hold.txt" "$out/placement.tsv" "$out/hold_arcs.json" "$out/monitor_top.sdf"
+rm -f "$out/stamp" "$out/monitor_top.config" "$out/hold.txt" "$out/placement.tsv" "$out/hold_arcs.json" "$out/monitor_top.sdf" \
+  "$out/paths.txt" "$out/paths.json"
 
 python3 tools/check_lpf.py --netlist "$synth/monitor_top.json" constraints/pins.lpf constraints/timing.lpf
 
@@ -49,6 +50,12 @@ if [ -f "$out/hold_arcs.json" ] && [ -f "$out/monitor_top.sdf" ]; then
     status=1
   }
   grep -E "^hold slack worst" "$out/hold.txt" || true
+  python3 tools/timing_paths.py "$out/hold_arcs.json" "$out/monitor_top.sdf" "$out/report.json" \
+    --json "$out/paths.json" >"$out/paths.txt" 2>&1 || {
+    echo "pnr seed $seed: setup path report failed, see $out/paths.txt"
+    grep -E "^timing_paths" "$out/paths.txt" || true
+    status=1
+  }
 fi
 [ "$status" = 0 ] || exit 1
 
