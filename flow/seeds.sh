@@ -1,5 +1,5 @@
 #!/bin/sh
-# Four seeds side by side, each packed if it routes: flow/seeds.sh [SYNTHDIR] [PNRROOT]
+# Four seeds side by side, each packed and its pins timed if it routes: flow/seeds.sh [SYNTHDIR] [PNRROOT]
 set -u
 synth=${1:-build/top/synth}
 root=${2:-build/top/pnr}
@@ -15,6 +15,10 @@ status=0
 for seed in $seeds; do
   if [ -f "$root/seed$seed/stamp" ]; then
     flow/pack.sh "$seed" "$root/seed$seed" || status=1
+    python3 tools/pin_timing.py "$root/seed$seed" >"$root/seed$seed/pins.txt" 2>&1 || {
+      echo "seed $seed: pin timing failed, see $root/seed$seed/pins.txt"
+      status=1
+    }
   else
     echo "seed $seed did not complete:"
     cat "$root/seed$seed/run.txt"
