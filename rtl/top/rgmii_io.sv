@@ -45,8 +45,8 @@ module rgmii_io (
   ODDRX1F txc_ddr (.SCLK(host_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
   // Receive on the PHY clock, RXC is already centred by the PHY. Each data pin gets a fixed
-  // 40-tap DELAYG so that its path matches the 2 ns that RXC spends in the clock tree.
-  localparam int RX_DELAY_TAPS = 40;
+  // 16-tap DELAYG, which centres the sampling window on the routed RXC and RXD paths.
+  localparam int RX_DELAY_TAPS = 16;
 
   logic [3:0] rxd_delayed, rxd_rise, rxd_fall;
   logic       ctl_delayed, ctl_rise, ctl_fall;

@@ -164,3 +164,10 @@ We also timed the network fabric and `host_protocol` joined as `monitor_top` con
 The worst joined paths after the change lie inside one unit: the protocol's stream backlog into the reset of `stream_age` (seed 1), the transmit buffer's block RAM into its byte register (seed 2), the ICMP checksum update in the parser (seed 3) and the sequence flag `is_next` into the executor state (seed 4). Out of context the units sit close together, so the figures show only that nothing got worse. The full-size run has to show the effect on the routes across the die.
 
 `make unit-host-network` passes 116 checks with none failing, and the top-level cases `host_network`, `host_protocol`, `register_map`, `host_first_cycle`, `reset_host` and `basic` pass. A request frame whose SFD comes in the first 4 host cycles after a host reset is still dropped and one from the fifth cycle on is answered `SESSION`, as before. Not checked here: the full-size run, the I/O cells of `rgmii_io` and hold.
+
+## Receive DELAYG
+
+The DELAYG of RXD and RX_CTL in `rgmii_io` went from 40 to 16 taps after the pin timing of full-size
+run thirteen (`runs/2026-12-22-full-13/pins.md`). Only that parameter value changed, and
+`host_network_fabric`, the part timed here, is untouched, so the figures above still stand. nextpnr
+refuses the DELAYG out of context, so no out-of-context run covers the change.
