@@ -2053,15 +2053,88 @@ The two halves alone made that legalisation take 37 and 80 minutes on the two se
 Interface timing
 ----------------
 
-Every figure marked ASSUMED comes from no measurement. It stands for a datasheet or board value that
-we do not have, and must be replaced when one is known.
+Each budget takes its on-chip figures from the routed design and its external figures from
+``constraints/interface_budget.toml``. Every figure in that file is marked ASSUMED there and here. It
+stands for a datasheet or board value that we do not have, and must be replaced when one is known.
+``tools/pin_timing.py`` recomputes the margins of every interface from one routed seed (its
+``hold_arcs.json``, ``monitor_top.sdf`` and ``pnr.log``) and the delay and latency parameters of the
+RTL, and proposes the DELAYF, DELAYG and latency values that centre each window. ``make seeds`` runs
+it on every seed that routes, keeps its tables in ``pins.txt`` beside the seed, and fails on a
+negative margin or a missing input. The routed figures below come from ``runs/2026-12-22-full-13``,
+seeds 1 and 2.
+
+nextpnr's timing model gives much less at the pins than inside the fabric:
+
+* Every pip of the clock networks and of the paths between the pads and the I/O logic carries 50 ps
+  in the nextpnr 0.11.1 database, whatever its length. The routed clock insertion is therefore a
+  count of pips, the same for every I/O register of a clock and on both seeds, and probably well
+  below the device's own.
+* The I/O buffers, ECLKSYNCB, the edge clock buffer, DELAYF and DELAYG have no delay in the model.
+  DELAYF and DELAYG are packed into the I/O logic and have no SDF cell of their own, so the tap step
+  stays ASSUMED, and so do the buffers.
+* The I/O logic carries fixed figures in every mode (0.5 ns clock to out of an input register,
+  0.1 ns setup on the IOLOGIC data input only, no hold) and nothing from an output register to its
+  pad. These are not speed-grade data, so the register figures stay ASSUMED as well.
+
+.. list-table:: Routed on-chip paths, the same on seeds 1 and 2 of full-13 (ns)
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Path
+     - Delay
+   * - Forwarded clock pad to each IDDRX2F edge clock input (0.25 to ECLKSYNCB, 0.10 to the edge
+       clock buffer, 0.10 on the bank edge clock)
+     - 0.45
+   * - PLL output to each I/O register on the sram or host clock (0.15 to the DCCA, 0.30 on the
+       primary network)
+     - 0.45
+   * - ``rgmii_rxc`` pad to each IDDRX1F (0.25 to the DCCA, 0.30 on the primary network)
+     - 0.55
+   * - Pad to the input register of its I/O logic (0.05 to PADDI, 0.10 on to DI)
+     - 0.15
+   * - Output register to its pad
+     - 0.10
+
+The SPI pins and the MDIO input are driven or sampled by fabric flops, whose routed paths to and from
+the pads take 1.9 to 4.4 ns and differ between seeds.
 
 LVDS receive
 ~~~~~~~~~~~~
 
 The UI at 468.75 Mb/s is 2.133 ns. The DELAYF of each lane is calibrated on the board, by sweeping
-the taps against the codeword corrections and centring, which removes the static lane-to-clock skew
-of the front end, the board and the edge clock tree. What remains is dynamic:
+the taps against the codeword corrections and centring. The sweep must centre every lane of a
+direction in the same UI, because a lane that settles a whole UI away from the others shifts its bits
+by four decisions, which no word phase can repair (the ``lane_slips`` of a test case model that
+fault).
+
+The edge clock reaches each IDDRX2F 0.45 ns after its pad and the data 0.15 ns after theirs, so the
+clock trails every lane by 0.30 ns in the routed design, with no difference between lanes, directions
+or seeds. The parts that the model leaves out and the static skews off the die widen that into the
+delay that a lane needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Routed clock path less routed data path
+     - 0.30
+   * - ECLKSYNCB and edge clock buffer (ASSUMED)
+     - 0 to 0.50
+   * - Front-end static lane-to-clock skew around a centre-aligned clock (ASSUMED)
+     - +-0.20
+   * - Board static skew of a pair against its clock pair (ASSUMED)
+     - +-0.05
+   * - DELAYF needed to centre a lane
+     - 0.05 to 1.05
+   * - DELAYF reach, 127 taps (ASSUMED 25 ps taps)
+     - 0 to 3.175
+
+Every lane can therefore be centred in one UI, with 0.05 ns to spare at the short end. A static skew
+larger by more than that would leave the earliest lanes wanting a negative delay. Such a lane sits off
+centre at 0 taps by the difference, which comes out of the dynamic margin below, since a whole UI
+more would slip its bits. What remains after calibration is dynamic:
 
 .. list-table::
    :header-rows: 1
@@ -2085,12 +2158,16 @@ of the front end, the board and the edge clock tree. What remains is dynamic:
      - 25
    * - DELAYF drift over temperature after calibration, +-50 ps (ASSUMED)
      - 100
+   * - Spread of the routed clock and data paths (one figure in the model)
+     - 0
    * - Margin
      - 1,058 (+-529)
 
-The static skew must stay well inside one UI, because a lane that settles a whole UI away from the
-others shifts its bits by four decisions, which no word phase can repair (the ``lane_slips`` of a
-test case model that fault).
+The centre of the needed delay is 22 taps (0.55 ns), but the DELAYF reload value ``DELAY_TAPS``
+stays 0. The tap stepper counts the applied taps from 0 at power-on and ``TAP_APPLIED`` reports that
+count as the DELAYF tap, so a different reload value needs the stepper's power-on count and the
+``TAP_TARGET`` reset value to follow it. Until a lane is calibrated it therefore samples 0.05 to
+1.05 ns from its centre.
 
 SRAM
 ~~~~
@@ -2100,9 +2177,10 @@ forwarded by ODDRX1F inverted, so its rising edge reaches the chips half a perio
 control and write data leave their output registers. An ECP5 I/O cell clocks its input, output and
 tristate registers from one clock, so read data is captured in the DQ input register on the sram
 clock, with a static DELAYG per DQ and a fixed read latency. Both SRAM clocks and all outputs leave
-through I/O registers on the same clock tree, so its insertion delay cancels.
+through I/O registers on the same clock network, which reaches every one of them 0.45 ns after the
+PLL in the routed design, so its insertion delay cancels.
 
-.. list-table:: Assumed figures (ns)
+.. list-table:: SRAM figures (ns)
    :header-rows: 1
    :widths: 70 30
 
@@ -2110,7 +2188,11 @@ through I/O registers on the same clock tree, so its insertion delay cancels.
      - Value
    * - Period
      - 6.667
-   * - Output register to pad, clock and data alike (ASSUMED)
+   * - PLL output to every SRAM I/O register (routed)
+     - 0.45
+   * - Output register to pad, routing (routed)
+     - 0.10
+   * - Output register clock to pad without the routing, clock and data alike (ASSUMED)
      - 3.0
    * - Output skew across banks 4, 6 and 3 (ASSUMED)
      - +-0.3
@@ -2120,26 +2202,36 @@ through I/O registers on the same clock tree, so its insertion delay cancels.
      - 2.6, 1.0
    * - SRAM setup, hold (ASSUMED)
      - 1.2, 0.3
-   * - Pad to DQ input register, without DELAYG (ASSUMED)
+   * - Pad to DQ input register without DELAYG, routing (routed)
+     - 0.15
+   * - Input buffer (ASSUMED)
      - 1.0
    * - Input register setup, hold (ASSUMED)
      - 0.3, 0.3
    * - DELAYG step (ASSUMED)
      - 0.025
 
-For writes and addresses, the SRAM clock edge arrives at 3.333 + 3.0 + 1.0 = 7.33 ns, the address at
-4.0 +-0.4 ns, so setup margin is 7.33 - 4.4 - 1.2 = 1.73 ns and hold margin 10.27 - 7.33 - 0.3 =
-2.63 ns.
+For writes and addresses, the SRAM clock edge arrives at 3.333 + 0.55 + 3.0 + 1.0 = 7.88 ns and the
+address at 0.55 + 3.0 + 1.0 = 4.55 +-0.4 ns, so setup margin is 7.88 - 4.95 - 1.2 = 1.73 ns and hold
+margin 10.82 - 7.88 - 0.3 = 2.63 ns. Clock and address take the same routed paths, so these margins
+are those of the assumed figures alone.
 
-For reads, the chips register the address at 7.33 ns and drive data 2.6 ns after the edge two periods
-later. With flight and input path the new data is valid at the input register from 25.67 ns to
-29.93 ns, after the skews are taken off both ends. The DQ input register captures at the sram edge at
-26.67 ns (read latency 4: data of an address launched at edge n is in the input register at edge
-n+4). Setup margin is 26.67 - 0.3 - 25.67 = 0.70 ns and hold margin 29.93 - 26.67 - 0.3 = 2.97 ns,
-with a DELAYG of 0 taps. The usable eye is 3.67 ns per period, and together with the 3.175 ns range
-of the DELAYG (127 taps) it covers the whole 6.667 ns period, so some latency and tap value closes
-the read for any window position. The two values are parameters of the SRAM controller
-(``SRAM_READ_LATENCY`` = 4, ``SRAM_DQ_DELAY`` = 0) and are recomputed from the real figures.
+For reads, the chips register the address at 7.88 ns and drive data 2.6 ns after the edge two periods
+later. With flight, input buffer and the routed 0.15 ns, the new data is valid at the input register
+from 26.37 ns to 30.63 ns, after the skews are taken off both ends. The DQ input register captures at
+the sram edge at 26.67 ns plus its own 0.45 ns of clock insertion, at 27.12 ns (read latency 4: data
+of an address launched at edge n is in the input register at edge n+4). Setup margin is
+27.12 - 0.3 - 26.37 = 0.45 ns and hold margin 30.63 - 27.12 - 0.3 = 3.22 ns, with a DELAYG of 0 taps.
+Against the assumed figures alone the routed paths cost the setup 0.25 ns, the 0.10 ns from the
+clock's output register to its pad and the 0.15 ns from the DQ pad to its register.
+
+The usable eye is 3.67 ns wide. Its centre lies 1.38 ns after the capture edge at latency 4 and
+5.28 ns before it at latency 5, and a DELAYG can only delay the data, by at most 3.175 ns
+(127 taps). No latency and tap value centres the window, so the tool tries latencies 3 to 7 with
+every tap and keeps the one with the largest smaller margin. That is latency 4 with 0 taps, so
+``SRAM_READ_LATENCY`` = 4 and ``SRAM_DQ_DELAY`` = 0 stay. Centring the window (+-1.83 ns) would need
+the DQ capture 1.38 ns later relative to the forwarded clock, which the one clock of an I/O cell does
+not allow.
 
 The controller leaves one idle cycle between a read and a following write, so that our write data
 never meets the chips' read data at the chips. Counted from the edge n at which a read leaves its
@@ -2187,21 +2279,115 @@ straps, since the registers are reached through this port.
      - 1.0, 1.0
    * - Board skew RXC to RXD (ASSUMED)
      - +-0.1
-   * - RXC pad to IDDRX1F through the primary clock tree (ASSUMED)
-     - 2.0 +-0.3
-   * - RXD pad to IDDRX1F without DELAYG (ASSUMED)
-     - 1.0
-   * - DELAYG on each RXD and RX_CTL, 40 taps
-     - 1.0
+   * - RXC pad to IDDRX1F through the primary clock network (routed)
+     - 0.55
+   * - Variation of the RXC path, which the model gives as one figure (ASSUMED)
+     - +-0.3
+   * - RXD pad to IDDRX1F without DELAYG (routed)
+     - 0.15
+   * - DELAYG on each RXD and RX_CTL, 16 taps (ASSUMED 25 ps taps)
+     - 0.40
    * - IDDRX1F setup, hold (ASSUMED)
      - 0.3, 0.3
    * - Setup and hold margin
-     - 0.3, 0.3
+     - 0.30, 0.30
+
+RXC and the data lines pass the same kind of LVCMOS25 input buffer in bank 1, so the buffers cancel
+and only the routed paths differ. With a DELAYG delay D, setup margin is
+1.0 - 0.1 + 0.55 - 0.3 - 0.15 - D - 0.3 = 0.70 - D and hold margin D - 0.10. The former 40 taps
+(1.0 ns), which matched an assumed 2.0 ns clock path, gave -0.30 ns of setup on the routed design, so
+the DELAYG is now 16 taps, which leaves 0.30 ns on each side. Note that the centre moves one for one
+with the RXC insertion, and the routed 0.55 ns is a count of pips.
 
 On transmit, TXD and TX_CTL leave through ODDRX1F on the host clock and TXC through an ODDRX1F
 driven 1 then 0, so clock and data leave edge-aligned and the PHY's TX delay centres them. The PHY
-accepts data within +-0.5 ns of TXC at its pins (ASSUMED). Our outputs in bank 1 are within +-0.2
-ns of each other (ASSUMED) and the board adds +-0.1 ns (ASSUMED), which leaves 0.2 ns.
+accepts data within +-0.5 ns of TXC at its pins (ASSUMED). The routed paths of TXC and the data are
+equal (0.45 ns of clock and 0.10 ns to the pad). Our output buffers in bank 1 are within +-0.2 ns of
+each other (ASSUMED) and the board adds +-0.1 ns (ASSUMED), which leaves 0.2 ns.
+
+MDIO
+~~~~
+
+MDC runs at 1.95 MHz, 64 host cycles a period. MDC, MDIO and the MDIO enable leave through I/O
+registers on the host clock, and MDIO comes back straight into a fabric flop of the master, which
+samples it one host cycle before the I/O register raises MDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item (ns)
+     - Value
+   * - Host clock at the MDC and MDIO registers, and register to pad (routed)
+     - 0.45, 0.10
+   * - MDIO pad to the sampling flop (routed, seeds 1 and 2)
+     - 3.77-4.40, 3.64-4.22
+   * - Output register clock to pad without the routing (ASSUMED, as for the SRAM)
+     - 3.0
+   * - Output skew within bank 1 (ASSUMED)
+     - +-0.2
+   * - Board flight of MDC and MDIO (ASSUMED)
+     - 1.0
+   * - PHY setup and hold to MDC rising (ASSUMED)
+     - 10, 10
+   * - PHY output delay after MDC rising, largest (ASSUMED)
+     - 300
+
+MDIO changes with MDC falling, 256 ns before the next rise, and both leave on one edge with equal
+routed paths, so setup and hold at the PHY are each 256 - 0.4 - 10 = 245.6 ns. Read data is taken
+63 host cycles (504 ns) after MDC rises at the pin. After the 4.6 ns of our output path, 300 ns in
+the PHY and about 6.4 ns back to the flop, 193.5 ns remain (193.7 ns on seed 2). The data cannot
+change before the next MDC rise at the pin, a host cycle after the sample, which leaves 17.6 ns of
+hold (17.5 ns on seed 2).
+
+Front-end SPI
+~~~~~~~~~~~~~
+
+The SPI master runs in the osc domain in mode 0, with SCK at a quarter of 25 MHz (160 ns). SCK, MOSI
+and the selects come straight from fabric flops, and MISO goes straight into one. MOSI and the
+selects change two osc cycles (80 ns) before SCK rises, and MISO is sampled on the osc edge that
+takes SCK low again, a whole SCK period after the fall that the front end answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item (ns)
+     - Value
+   * - Flop to pad, SCK, MOSI and selects (routed, seeds 1 and 2)
+     - 2.34-4.13, 1.96-3.13
+   * - MISO pad to the sampling flop (routed, seeds 1 and 2)
+     - 2.82-3.22, 1.94-2.23
+   * - Output buffer, taken as the whole output register figure (ASSUMED)
+     - 3.0
+   * - Output skew within bank 0, input buffer (ASSUMED)
+     - +-0.2, 1.0
+   * - Board flight (ASSUMED)
+     - 1.0
+   * - Front-end MOSI and select setup and hold to SCK rising (ASSUMED)
+     - 5, 5
+   * - Front-end MISO delay after SCK falling, largest (ASSUMED)
+     - 30
+
+.. list-table:: SPI margins (ns)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Check
+     - Seed 1
+     - Seed 2
+   * - MOSI and select setup at the front end
+     - 74.5
+     - 73.1
+   * - MOSI and select hold at the front end
+     - 72.3
+     - 73.5
+   * - MISO setup
+     - 115.8
+     - 118.4
+   * - MISO hold, taking a front-end output hold of 0
+     - 11.9
+     - 9.7
 
 Resources
 ---------
