@@ -1,5 +1,5 @@
 #!/bin/sh
-# Four seeds side by side, each packed if it routes: flow/seeds.sh [SYNTHDIR] [PNRROOT]
+# Four seeds side by side, each packed and its pins timed if it routes: flow/seeds.sh [SYNTHDIR] [PNRROOT]
 set -u
 synth=${1:-build/top/synth}
 root=${2:-build/top/pnr}
@@ -17,6 +17,10 @@ for seed in $seeds; do
     flow/pack.sh "$seed" "$root/seed$seed" || status=1
     python3 tools/crossing_check.py "$root/seed$seed/report.json" >"$root/seed$seed/crossings.txt" 2>&1 || {
       tail -n 3 "$root/seed$seed/crossings.txt"
+      status=1
+    }
+    python3 tools/pin_timing.py "$root/seed$seed" >"$root/seed$seed/pins.txt" 2>&1 || {
+      echo "seed $seed: pin timing failed, see $root/seed$seed/pins.txt"
       status=1
     }
   else
