@@ -3,7 +3,7 @@
 BUILD ?= build
 
 CAPTURE_BUILD ?= $(BUILD)/unit/capture
-CAPTURE_SOURCES := tb/unit/capture/tb_capture_unit.sv $(wildcard rtl/capture/*.sv rtl/common/*.sv)
+CAPTURE_SOURCES := tb/unit/capture/tb_capture_unit.sv $(wildcard rtl/capture/*.sv rtl/common/*.sv) sim/ecp5/DP16KD.sv
 CAPTURE_SEED ?= 1
 
 .PHONY: unit-capture unit-capture-run unit-capture-spoil
@@ -15,7 +15,7 @@ $(CAPTURE_BUILD)/obj/Vtb: $(CAPTURE_SOURCES) tb/unit/capture/capture.mk
 	mkdir -p $(CAPTURE_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -j 4 \
 	  --top-module tb_capture_unit -Mdir $(CAPTURE_BUILD)/obj -o Vtb +libext+.sv \
-	  -y rtl/capture -y rtl/common tb/unit/capture/tb_capture_unit.sv \
+	  -y rtl/capture -y rtl/common -y sim/ecp5 tb/unit/capture/tb_capture_unit.sv \
 	  > $(CAPTURE_BUILD)/build.log 2>&1 || { cat $(CAPTURE_BUILD)/build.log; exit 1; }
 
 # Every flop and memory starts from a random value, so state that a reset misses shows.

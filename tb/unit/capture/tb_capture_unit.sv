@@ -371,6 +371,23 @@ module tb_capture_unit;
     end
   end
 
+  // A word offered and not taken stays on the read port unchanged until the FIFO is cleared, and
+  // the longest run of words taken back to back shows whether the port keeps up with ready
+  bit        offered_held = 0;
+  bit [71:0] offered_word;
+  int        taken_run = 0;
+  int        longest_run = 0;
+
+  always @(posedge sram_clk) begin
+    if (offered_held && !dut.u_fifo.read_clear) begin
+      check(capture_fifo_valid && capture_fifo_data == offered_word, "a word not taken stays on the read port");
+    end
+    offered_held = capture_fifo_valid && !capture_fifo_ready;
+    offered_word = capture_fifo_data;
+    taken_run = capture_fifo_valid && capture_fifo_ready ? taken_run + 1 : 0;
+    if (taken_run > longest_run) longest_run = taken_run;
+  end
+
   // Any reset drops what the FIFO held, and a capture starts again only with an arm marker
   always @(posedge sram_clk) begin
     check(!(rst && capture_fifo_valid), "no capture word is offered during a core reset");
@@ -947,8 +964,10 @@ module tb_capture_unit;
     ready_percent = 0;
     cycles(12000);
     check(lost_count > lost_mark, $sformatf("frames lost with the sram side stopped: %0d", lost_count - lost_mark));
+    longest_run = 0;
     ready_percent = 100;
     cycles(8000);
+    check(longest_run >= 1000, $sformatf("full capture FIFO read back to back: longest run %0d words", longest_run));
     stop_traffic();
     drain(40000);
     check_counts("overflow", 1'b0);
