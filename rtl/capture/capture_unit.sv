@@ -244,6 +244,13 @@ module capture_unit (
     end
   end
 
+  // Event masks, registered because they are settings
+  logic [4:0] event_mask [4];
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 4; d++) event_mask[d] <= trigger_mask[d] & {5{trigger_event_enable}};
+  end
+
   // Trigger decision, command first, then the pin, then the lowest direction
   logic [4:0] fired [4];
   logic       event_any;
@@ -255,7 +262,7 @@ module capture_unit (
     event_any       = 1'b0;
     event_direction = 2'd0;
     for (int d = 3; d >= 0; d--) begin
-      fired[d] = event_seen[d] & trigger_mask[d] & {5{trigger_event_enable}};
+      fired[d] = event_seen[d] & event_mask[d];
       if (fired[d] != 5'd0) begin
         event_any       = 1'b1;
         event_direction = 2'(d);
@@ -272,9 +279,23 @@ module capture_unit (
   // the arm clears it at the next record boundary anyway.
   assign accept = trigger_any && state == STATE_ARMED && !arm_pending && fifo_active;
 
-  logic [4:0] trigger_types;
-  logic       trigger_pending;
-  logic [7:0] trigger_out_count;
+  // The accept drives only the state and the two counter pulses. Everything else that a trigger
+  // loads follows trigger_accepted a cycle later, from copies taken in the cycle of the accept,
+  // so that the wide enables start at a flop.
+  logic [2:0]  accept_cause;
+  logic [1:0]  accept_direction;
+  logic [4:0]  accept_types;
+  logic [63:0] accept_time;
+  logic [4:0]  trigger_types;
+  logic        trigger_pending;
+  logic [7:0]  trigger_out_count;
+
+  always_ff @(posedge clk) begin
+    accept_cause     <= cause;
+    accept_direction <= cause == CAUSE_EVENT ? event_direction : 2'd0;
+    accept_types     <= cause == CAUSE_EVENT ? fired[event_direction] : 5'd0;
+    accept_time      <= time_now;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -285,8 +306,8 @@ module capture_unit (
     end else begin
       trigger_accepted  <= accept;
       trigger_ignored   <= trigger_any && !accept;
-      trigger_out       <= accept || trigger_out_count != 8'd0;
-      if (accept) trigger_out_count <= 8'(TRIGGER_OUT_CYCLES - 1);
+      trigger_out       <= trigger_accepted || trigger_out_count != 8'd0;
+      if (trigger_accepted) trigger_out_count <= 8'(TRIGGER_OUT_CYCLES - 1);
       else if (trigger_out_count != 8'd0) trigger_out_count <= trigger_out_count - 8'd1;
     end
 
@@ -295,11 +316,11 @@ module capture_unit (
       trigger_direction <= '0;
       trigger_time      <= '0;
       trigger_types     <= '0;
-    end else if (accept) begin
-      trigger_cause     <= cause;
-      trigger_direction <= cause == CAUSE_EVENT ? event_direction : 2'd0;
-      trigger_time      <= time_now;
-      trigger_types     <= cause == CAUSE_EVENT ? fired[event_direction] : 5'd0;
+    end else if (trigger_accepted) begin
+      trigger_cause     <= accept_cause;
+      trigger_direction <= accept_direction;
+      trigger_time      <= accept_time;
+      trigger_types     <= accept_types;
     end
   end
 
@@ -453,7 +474,7 @@ module capture_unit (
       else if (stamp_age == STAMP_DUE_AGE) stamp_due <= 1'b1;
 
       if (do_trigger) trigger_pending <= 1'b0;
-      else if (accept) trigger_pending <= 1'b1;
+      else if (trigger_accepted) trigger_pending <= 1'b1;
     end
   end
 

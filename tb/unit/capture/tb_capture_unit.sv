@@ -276,13 +276,17 @@ module tb_capture_unit;
   int idle_cycles = 0;
   int words_while_stopped = 0;
 
+  // The trigger registers load in the cycle after the trigger_accepted pulse
+  bit accepted_previous = 0;
+
   always @(posedge clk) begin
     if (rst) trigger_out_high = 0;
+    accepted_previous <= !rst && trigger_accepted;
     if (!rst) begin
-      if (trigger_accepted) begin
+      if (accepted_previous) begin
         trigger_t t;
         accepted_count++;
-        check(trigger_time == 64'd20 * (timebase - 64'd1), "trigger time is 20 x timebase at acceptance");
+        check(trigger_time == 64'd20 * (timebase - 64'd2), "trigger time is 20 x timebase at acceptance");
         check(int'(trigger_cause) == expected_cause, $sformatf("trigger cause %0d, expected %0d", trigger_cause, expected_cause));
         check(int'(trigger_direction) == expected_direction,
               $sformatf("trigger direction %0d, expected %0d", trigger_direction, expected_direction));
