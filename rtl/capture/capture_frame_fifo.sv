@@ -62,20 +62,27 @@ module capture_frame_fifo #(
   logic [7:0]              pending_words;
 
   // Room for a word at each of the three addresses it can take, with one slot left behind it
-  // for the descriptor. We check all three at once to keep the select off the subtractors.
+  // for the descriptor. The three flags are registered, so the subtractors work a cycle ahead
+  // for every address that the pointers can move to. They see the read pointer of that cycle,
+  // so a slot that the reader frees counts a cycle late, which only drops a frame earlier.
   logic [POINTER_BITS-1:0] used_pointer;
-  logic [POINTER_BITS-1:0] used_plus;
   logic [POINTER_BITS-1:0] used_start;
   logic                    room_pointer;
   logic                    room_plus;
   logic                    room_start;
 
   assign used_pointer = write_pointer - read_pointer;
-  assign used_plus    = write_pointer_plus - read_pointer;
   assign used_start   = open_address - read_pointer;
-  assign room_pointer = !used_pointer[DEPTH_LOG2] && !(&used_pointer[DEPTH_LOG2-1:0]);
-  assign room_plus    = !used_plus[DEPTH_LOG2] && !(&used_plus[DEPTH_LOG2-1:0]);
-  assign room_start   = !used_start[DEPTH_LOG2] && !(&used_start[DEPTH_LOG2-1:0]);
+
+  // Room at the address step words (0 to 3) past one with this fill. Only the top four fills of
+  // either half of the pointer space depend on step, so this stays in LUTs rather than carry chains.
+  function automatic logic room_after(input logic [POINTER_BITS-1:0] used, input logic [1:0] step);
+    logic [2:0] last;
+    last = {1'b0, used[1:0]} + {1'b0, step};
+    if (!(&used[DEPTH_LOG2-1:2])) return !used[DEPTH_LOG2];
+    else if (used[DEPTH_LOG2]) return last[2];
+    else return last <= 3'd2;
+  endfunction
 
   logic                    first;
   logic [POINTER_BITS-1:0] word_address;
@@ -162,6 +169,27 @@ module capture_frame_fifo #(
       end else if (pending_write) begin
         pending_valid <= 1'b0;
       end
+    end
+
+    if (rst || !enable) begin
+      room_pointer <= 1'b1;
+      room_plus    <= 1'b1;
+      room_start   <= 1'b1;
+    end else begin
+      if (!store) begin
+        room_pointer <= room_after(used_pointer, 2'd0);
+        room_plus    <= room_after(used_pointer, 2'd1);
+      end else if (!first) begin
+        room_pointer <= room_after(used_pointer, 2'd1);
+        room_plus    <= room_after(used_pointer, 2'd2);
+      end else if (after_close) begin
+        room_pointer <= room_after(used_pointer, 2'd2);
+        room_plus    <= room_after(used_pointer, 2'd3);
+      end else begin
+        room_pointer <= room_after(used_start, 2'd1);
+        room_plus    <= room_after(used_start, 2'd2);
+      end
+      room_start <= first && after_close ? room_after(used_pointer, 2'd1) : room_after(used_start, 2'd0);
     end
 
     if (pending_load) begin
