@@ -220,39 +220,39 @@ module capture_unit (
 
   assign pin_rise = pin_sync[1] && !pin_previous;
 
-  logic       command_seen;
-  logic       external_seen;
-  logic [4:0] event_seen [4];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      command_seen  <= 1'b0;
-      external_seen <= 1'b0;
-      trigger_edge  <= 1'b0;
-      for (int d = 0; d < 4; d++) event_seen[d] <= '0;
-    end else begin
-      command_seen  <= trigger_command;
-      external_seen <= pin_rise && trigger_external_enable;
-      trigger_edge  <= pin_rise;
-      for (int d = 0; d < 4; d++) begin
-        event_seen[d] <= {frame_valid[d] && frame_status[d] != 6'd0,
-                          clock_event_valid[d] && !clock_event_return[d],
-                          lock_event[d][2],
-                          result_valid[d] && result_fail[d],
-                          result_valid[d] && !result_fail[d] && result_count[d] != 5'd0};
-      end
-    end
-  end
-
-  // Event masks, registered because they are settings
+  // The event masks are settings, so we register them and apply them as the events are taken.
+  // That keeps them out of the trigger decision.
   logic [4:0] event_mask [4];
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 4; d++) event_mask[d] <= trigger_mask[d] & {5{trigger_event_enable}};
   end
 
-  // Trigger decision, command first, then the pin, then the lowest direction
+  logic       command_seen;
+  logic       external_seen;
   logic [4:0] fired [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_seen  <= 1'b0;
+      external_seen <= 1'b0;
+      trigger_edge  <= 1'b0;
+      for (int d = 0; d < 4; d++) fired[d] <= '0;
+    end else begin
+      command_seen  <= trigger_command;
+      external_seen <= pin_rise && trigger_external_enable;
+      trigger_edge  <= pin_rise;
+      for (int d = 0; d < 4; d++) begin
+        fired[d] <= event_mask[d] & {frame_valid[d] && frame_status[d] != 6'd0,
+                                     clock_event_valid[d] && !clock_event_return[d],
+                                     lock_event[d][2],
+                                     result_valid[d] && result_fail[d],
+                                     result_valid[d] && !result_fail[d] && result_count[d] != 5'd0};
+      end
+    end
+  end
+
+  // Trigger decision, command first, then the pin, then the lowest direction
   logic       event_any;
   logic [1:0] event_direction;
   logic       trigger_any;
@@ -262,7 +262,6 @@ module capture_unit (
     event_any       = 1'b0;
     event_direction = 2'd0;
     for (int d = 3; d >= 0; d--) begin
-      fired[d] = event_seen[d] & event_mask[d];
       if (fired[d] != 5'd0) begin
         event_any       = 1'b1;
         event_direction = 2'(d);
