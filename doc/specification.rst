@@ -1299,6 +1299,13 @@ sram clock. The writer sees a registered space flag that keeps 16 words for the 
 behind it, so 1,008 of the 1,024 words are usable. Each FIFO word carries tags beside the data, and
 the SRAM controller decides the arm, the trigger address and the freeze from the tags alone.
 
+The read side uses the block RAM output register, because the array output alone has a clock-to-out
+of about 4.3 ns. The array latch and the output register hold up to two words ahead of the SRAM
+controller, which therefore still sees the head word in a register. The word stays there while
+``capture_ready`` is low, and one word leaves per sram cycle while it is high. A written word reaches
+the read port five sram cycles after its write pointer changes, two more than without the output
+register.
+
 .. list-table:: Capture FIFO word
    :header-rows: 1
    :widths: 20 80
@@ -2416,12 +2423,12 @@ requirement's shares.
      - 34
      - 2,613
    * - ``capture_unit``
-     - 1,422
-     - 178
-     - 1,711
-     - 1,952
+     - 1,533
+     - 168
+     - 1,793
+     - 2,035
      - 8
-     - 1,778
+     - 1,869
    * - ``sram_controller_fabric``
      - 970
      - 244
@@ -2468,8 +2475,8 @@ requirement's shares.
 Several units are above their share, and we record that rather than cut them:
 
 * The log alone takes 2,711 TRELLIS_COMB of the 3,000 LUTs that the requirement gives the timebase,
-  log, trigger and capture formatter together, and the capture unit adds 1,422 LUT4 and 178 CCU2C.
-  The group comes to about 4,390 LUT-equivalents. Its 42 block RAMs fit the 52 of its share.
+  log, trigger and capture formatter together, and the capture unit adds 1,533 LUT4 and 168 CCU2C.
+  The group comes to about 4,480 LUT-equivalents. Its 42 block RAMs fit the 52 of its share.
 * ``core_registers`` packs into 3,058 TRELLIS_COMB out of context and has no row of its own in the
   requirement. It held a copy of the OAM message bodies until they moved into a block RAM in each
   slice, which took 1,932 flip-flops and 1,295 LUT4 out of it.

@@ -22,7 +22,8 @@ The run takes about 3 seconds once the simulator is built. `CAPTURE_SEED` sets t
 | Frame record | direction of the armed link, payload word count, every byte and the zero padding, length saturated at 2,047, status and truncated bit, stamp delta, order and gaps per direction |
 | Loss markers | kind, direction of the armed link, stamp delta, and no marker for the other link or a clock return |
 | Trigger record | cause, direction, event types and stamp delta against `trigger_time` |
-| Trigger | cause priority (command, pin, lowest direction), `trigger_time` = 20 x timebase, ignored in IDLE, POST, FROZEN and in the cycle of an arm (also in ARMED), masked and disabled events, clean codewords and clock returns trigger nothing, one `trigger_out` pulse of 128 cycles per accepted trigger |
+| Trigger | cause priority (command, pin, lowest direction), `trigger_time` = 20 x timebase of the accept (read a cycle after `trigger_accepted`), ignored in IDLE, POST, FROZEN and in the cycle of an arm (also in ARMED), masked and disabled events, clean codewords and clock returns trigger nothing, one `trigger_out` pulse of 128 cycles per accepted trigger |
+| Read port | a word not taken stays unchanged until the FIFO is cleared, and after the 12,000-cycle stop the full capture FIFO is read back to back (a run of at least 1,000 words) |
 | Counters | accepted, ignored, pin edges, words written against words read, frames written per direction against frames parsed, frames lost against the gaps in the stream |
 | States | IDLE, ARMED, POST and FROZEN, a freeze reported for another capture number not taken, capture number kept over resets, nothing written a few cycles after IDLE or FROZEN |
 | Resets | no word offered during a core reset, a core and an sram reset in mid-capture, an arm in the first core cycle after each and a read in the first sram cycle after the sram reset, the first word after a reset being an arm marker |
