@@ -276,13 +276,17 @@ module tb_capture_unit;
   int idle_cycles = 0;
   int words_while_stopped = 0;
 
+  // The trigger registers load in the cycle after the trigger_accepted pulse
+  bit accepted_previous = 0;
+
   always @(posedge clk) begin
     if (rst) trigger_out_high = 0;
+    accepted_previous <= !rst && trigger_accepted;
     if (!rst) begin
-      if (trigger_accepted) begin
+      if (accepted_previous) begin
         trigger_t t;
         accepted_count++;
-        check(trigger_time == 64'd20 * (timebase - 64'd1), "trigger time is 20 x timebase at acceptance");
+        check(trigger_time == 64'd20 * (timebase - 64'd2), "trigger time is 20 x timebase at acceptance");
         check(int'(trigger_cause) == expected_cause, $sformatf("trigger cause %0d, expected %0d", trigger_cause, expected_cause));
         check(int'(trigger_direction) == expected_direction,
               $sformatf("trigger direction %0d, expected %0d", trigger_direction, expected_direction));
@@ -369,6 +373,23 @@ module tb_capture_unit;
       end
       stale_shown = stale_freeze;
     end
+  end
+
+  // A word offered and not taken stays on the read port unchanged until the FIFO is cleared, and
+  // the longest run of words taken back to back shows whether the port keeps up with ready
+  bit        offered_held = 0;
+  bit [71:0] offered_word;
+  int        taken_run = 0;
+  int        longest_run = 0;
+
+  always @(posedge sram_clk) begin
+    if (offered_held && !dut.u_fifo.read_clear) begin
+      check(capture_fifo_valid && capture_fifo_data == offered_word, "a word not taken stays on the read port");
+    end
+    offered_held = capture_fifo_valid && !capture_fifo_ready;
+    offered_word = capture_fifo_data;
+    taken_run = capture_fifo_valid && capture_fifo_ready ? taken_run + 1 : 0;
+    if (taken_run > longest_run) longest_run = taken_run;
   end
 
   // Any reset drops what the FIFO held, and a capture starts again only with an arm marker
@@ -947,8 +968,10 @@ module tb_capture_unit;
     ready_percent = 0;
     cycles(12000);
     check(lost_count > lost_mark, $sformatf("frames lost with the sram side stopped: %0d", lost_count - lost_mark));
+    longest_run = 0;
     ready_percent = 100;
     cycles(8000);
+    check(longest_run >= 1000, $sformatf("full capture FIFO read back to back: longest run %0d words", longest_run));
     stop_traffic();
     drain(40000);
     check_counts("overflow", 1'b0);
