@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Timing margins at the pins of one routed seed, from its routed arcs and SDF and the assumed external figures."""
+"""Timing margins at the pins of one routed seed, from the routed design, the Trellis timing database and assumed figures."""
 
 import argparse
+import json
 import re
+import shutil
 import sys
 import tomllib
 from collections import defaultdict
@@ -20,15 +22,20 @@ MAX_TAPS = 127
 MDC_HALF_CYCLES = 32
 SCK_CYCLES = 4
 LATENCIES = range(3, 8)
+SPEED_GRADE = 8
+DATABASE = Path("share/trellis/database/ECP5/timing/speed_%d/cells.json" % SPEED_GRADE)
+SCAN_STEP = 0.001
 
 # Cells a clock passes on its way from the pad or PLL, with the ports it takes
 PASS_THROUGH = {"DCCA": ("CLKI", "CLKO"), "TRELLIS_ECLKBUF": ("ECLKI", "ECLKO"), "ECLKSYNCB": ("ECLKI", "ECLKO"),
                 "CLKDIVF": ("CLKI", "CDIVX")}
+EDGE_CLOCK = ("ECLKSYNCB", "TRELLIS_ECLKBUF")
 IO_REGISTERS = ("IOLOGIC", "SIOLOGIC")
 BANK_SOURCE = re.compile(r"^X0/Y0/G_BANK\d+ECLK(\d+)$")
 BANK_WIRE = re.compile(r"^X\d+/Y\d+/BNK_ECLK(\d+)$")
 FEEDS = re.compile(r"^Info: (\S+) feeds TRELLIS_IO (\S+), removing")
 CONSTRAINED = re.compile(r"^Info: pin '([^']+)' constrained to Bel '([^']+)'")
+IO_TYPE = re.compile(r'^\s*IOBUF\s+PORT\s+"([^"]+)"\s.*\bIO_TYPE=(\w+)')
 
 SETTINGS = {
     "lvds_taps": ("rtl/rx/rx_frontend.sv", r"parameter int DELAY_TAPS = (\d+)"),
@@ -79,6 +86,8 @@ def read_budget(path):
                 raise PinError("%s: %s.%s does not say what it stands for" % (path, section, name))
             if "ns" not in entry and not ("low" in entry and "high" in entry):
                 raise PinError("%s: %s.%s has no value" % (path, section, name))
+            if "low" in entry and float(entry["low"]) > float(entry["high"]):
+                raise PinError("%s: %s.%s has low above high" % (path, section, name))
     return budget
 
 
@@ -95,6 +104,80 @@ class Figures:
         if "ns" in entry:
             return float(entry["ns"])
         return (float(entry["low"]), float(entry["high"]))
+
+    def range(self, section, name):
+        value = self(section, name)
+        if not isinstance(value, tuple):
+            raise PinError("budget: %s.%s must be a range (low, high)" % (section, name))
+        return value
+
+
+def installed_database():
+    tool = shutil.which("ecppack")
+    if tool is None:
+        raise PinError("ecppack not on PATH, so the Trellis database cannot be found (give --database)")
+    return Path(tool).resolve().parents[1] / DATABASE
+
+
+class Database:
+    """Cell figures of the Trellis timing database for one speed grade, in ns, and the ones we took."""
+
+    def __init__(self, path):
+        self.path = Path(path)
+        try:
+            with open(self.path) as handle:
+                self.cells = json.load(handle)
+        except (OSError, ValueError) as error:
+            raise PinError("Trellis timing database %s: %s" % (self.path, error))
+        if not isinstance(self.cells, dict):
+            raise PinError("Trellis timing database %s: not a table of cells" % self.path)
+        self.used = {}
+
+    def entries(self, cell):
+        entries = self.cells.get(cell)
+        if not isinstance(entries, list):
+            raise PinError("%s: no %s" % (self.path, cell))
+        return entries
+
+    def delay(self, cell, source, target):
+        for entry in self.entries(cell):
+            if entry.get("type") == "IOPath" and entry.get("from_pin") == source and entry.get("to_pin") == target:
+                try:
+                    values = [float(value) for value in entry["rising"] + entry["falling"]]
+                except (KeyError, TypeError, ValueError):
+                    raise PinError("%s: %s %s to %s is malformed" % (self.path, cell, source, target))
+                figure = (min(values) / 1000.0, max(values) / 1000.0)
+                self.used["%s %s->%s" % (cell, source, target)] = ns_span(figure)
+                return figure
+        raise PinError("%s: %s has no %s to %s delay" % (self.path, cell, source, target))
+
+    def window(self, cell, pin, clock):
+        for entry in self.entries(cell):
+            if entry.get("type") == "SetupHold" and entry.get("pin") == pin and entry.get("clock") == ["posedge", clock]:
+                try:
+                    setup = max(float(value) for value in entry["setup"]) / 1000.0
+                    hold = max(float(value) for value in entry["hold"]) / 1000.0
+                except (KeyError, TypeError, ValueError):
+                    raise PinError("%s: %s %s to %s check is malformed" % (self.path, cell, pin, clock))
+                self.used["%s %s to %s setup, hold" % (cell, pin, clock)] = "%s, %s" % (ns(setup), ns(hold))
+                return setup, hold
+        raise PinError("%s: %s has no setup and hold of %s to %s" % (self.path, cell, pin, clock))
+
+
+def read_io_types(root):
+    path = root / "constraints" / "pins.lpf"
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise PinError(str(error))
+    types = {}
+    for line in lines:
+        match = IO_TYPE.match(line)
+        if match:
+            types[match.group(1)] = match.group(2)
+    if not types:
+        raise PinError("%s: no IOBUF line with an IO_TYPE" % path)
+    return types
 
 
 def read_settings(root):
@@ -143,20 +226,25 @@ def setup_of(setups, cell, port):
 
 
 class Routed:
-    """Ports, routed arcs and clock arrivals of one seed, in ns."""
+    """Ports, routed arcs and clock arrivals of one seed, in ns, with the database figures of its I/O cells."""
 
-    def __init__(self, arcs, sdf, log_lines):
+    def __init__(self, arcs, sdf, log_lines, database, io_types):
         self.cells = arcs["cells"]
         self.unit = arcs["delay_unit_ns"]
         self.sdf = sdf
+        self.database = database
+        self.io_types = io_types
         self.clock_trees = arcs["clock_trees"]
         self.nets = {net["name"]: net for net in arcs["nets"]}
         self.into = {}
         self.out_of = defaultdict(list)
+        self.ports = defaultdict(set)
         for net in arcs["nets"]:
             self.out_of[tuple(net["driver"])].append(net["name"])
+            self.ports[net["driver"][0]].add(net["driver"][1])
             for user in net["users"]:
                 self.into[(user[0], user[1])] = (net["name"], user)
+                self.ports[user[0]].add(user[1])
         self.networks = {}
 
         self.pads = {}
@@ -169,12 +257,46 @@ class Routed:
                 placed += 1
         if not placed:
             raise PinError("pnr.log: no pin placement lines ('constrained to Bel')")
+        self.port_of_pad = {cell: port for port, cell in self.pads.items()}
 
     def pad(self, port):
         cell = self.pads.get(port, port + "$tr_io")
         if self.cells.get(cell, {}).get("type") != "TRELLIS_IO":
             raise PinError("port %s: no pad cell in the routed design" % port)
         return cell
+
+    def pio(self, port):
+        if port not in self.io_types:
+            raise PinError("port %s: no IO_TYPE in the constraints" % port)
+        return "PIO:IOTYPE=%s" % self.io_types[port]
+
+    def pad_port(self, cell):
+        if cell in self.port_of_pad:
+            return self.port_of_pad[cell]
+        if cell.endswith("$tr_io"):
+            return cell[:-len("$tr_io")]
+        raise PinError("pad %s: no port name" % cell)
+
+    def input_mode(self, cell):
+        # The database keys the I/O logic by mode, which the routed design shows in the ports it uses
+        ports = self.ports[cell]
+        if ports & {"RXDATA2", "RXDATA3"}:
+            return "IOLOGIC:MODE=IDDRX2F"
+        if ports & {"RXDATA0", "RXDATA1"}:
+            return "IOLOGIC:MODE=IDDRX1F"
+        if "INFF" in ports:
+            return "IOLOGIC:MODE=IREG"
+        raise PinError("%s: no input register mode in its connected ports" % cell)
+
+    def output_mode(self, cell):
+        ports = self.ports[cell]
+        if ports & {"TXDATA2", "TXDATA3"}:
+            raise PinError("%s: ODDRX2F outputs are not timed here" % cell)
+        if "TXDATA1" in ports:
+            return "IOLOGIC:MODE=ODDRX1F"
+        if "TXDATA0" in ports:
+            return "IOLOGIC:MODE=OREG"
+        raise PinError("%s: no output register mode in its connected ports" % cell)
 
     def arc(self, cell, port):
         # Delay of the routed net into one cell port, and that net's driver
@@ -212,29 +334,37 @@ class Routed:
         low, high, _ = entry["iopath"][(source, target)]
         return span(low / 1000.0, high / 1000.0)
 
-    def clock(self, cell, port):
-        # Arrival at a clock pin from its pad or PLL output, through buffers and dividers
-        total = fixed(0.0)
-        unmodelled = []
+    def clock(self, cell, port, insertion):
+        # Arrival at a clock pin from its pad or PLL, with the routed figure beside it. The routed
+        # network is a count of flat pips, so the assumed insertion of the primary or edge clock
+        # network stands in for all of it, and the database gives the pad's input buffer.
+        routed = fixed(0.0)
+        passed = set()
         while True:
             (driver, driver_port), delay = self.arc(cell, port)
-            total = add(total, delay)
+            routed = add(routed, delay)
             kind = self.kind(driver)
             if kind in ("TRELLIS_IO", "EHXPLLL"):
-                return total, (driver, driver_port), unmodelled
+                break
             if kind not in PASS_THROUGH:
                 raise PinError("clock of %s.%s comes from %s (%s), not a pad or PLL" % (cell, port, driver, kind))
-            source, target = PASS_THROUGH[kind]
-            inside = self.cell_delay(driver, source, target)
-            if inside is None:
-                unmodelled.append(kind)
-            else:
-                total = add(total, inside)
-            cell, port = driver, source
+            passed.add(kind)
+            cell, port = driver, PASS_THROUGH[kind][0]
+
+        network = "edge" if passed & set(EDGE_CLOCK) else "primary" if "DCCA" in passed else None
+        if network is None:
+            raise PinError("clock from %s.%s passes no DCC or edge clock buffer" % (driver, driver_port))
+        if network not in insertion:
+            raise PinError("clock from %s.%s: no %s clock insertion given" % (driver, driver_port, network))
+        arrival = fixed(insertion[network])
+        if kind == "TRELLIS_IO":
+            arrival = add(arrival, self.database.delay(self.pio(self.pad_port(driver)), "PAD", "PADDI"))
+        return arrival, (driver, driver_port), routed
 
     def input(self, port):
         # Pad to the register that takes it: the I/O logic (PADDI, then its DI) or a fabric flop
         pad = self.pad(port)
+        buffer = self.database.delay(self.pio(port), "PAD", "PADDI")
         sinks = self.users(pad, "O")
         if len(sinks) != 1:
             raise PinError("port %s: pad drives %d cells, expected one register" % (port, len(sinks)))
@@ -242,29 +372,37 @@ class Routed:
         _, delay = self.arc(cell, cell_port)
         if cell_port == "PADDI" and self.kind(cell) in IO_REGISTERS:
             _, inner = self.arc(cell, "DI")
-            return cell, "CLK", add(delay, inner)
+            clock = "ECLK" if self.input_mode(cell).endswith("IDDRX2F") else "CLK"
+            return cell, clock, add(buffer, delay, inner)
         if self.kind(cell) == "TRELLIS_FF":
-            return cell, cell_port, delay
+            return cell, cell_port, add(buffer, delay)
         raise PinError("port %s: pad feeds %s.%s, not a register" % (port, cell, cell_port))
 
+    def window(self, cell):
+        # Setup and hold of an input register of the I/O logic
+        mode = self.input_mode(cell)
+        return self.database.window(mode, "DI", "ECLK" if mode.endswith("IDDRX2F") else "CLK")
+
     def output(self, port):
-        # Register that drives a pad and the routed path to it, clock to out included for a fabric flop
+        # Register that drives a pad and its path to the pad, clock to out and output buffer included
         pad = self.pad(port)
+        buffer = self.database.delay(self.pio(port), "PADDO", "PAD")
         pad_port = "IOLDO" if (pad, "IOLDO") in self.into else "I"
         (cell, cell_port), delay = self.arc(pad, pad_port)
         if self.kind(cell) in IO_REGISTERS:
-            return cell, delay
+            clock_to_out = self.database.delay(self.output_mode(cell), "CLK", "IOLDO")
+            return cell, add(clock_to_out, delay, buffer)
         if self.kind(cell) == "TRELLIS_FF" and cell_port == "Q":
             clock_to_out = self.cell_delay(cell, "CLK", "Q")
             if clock_to_out is None:
                 raise PinError("port %s: flop %s has no clock to out in the SDF" % (port, cell))
-            return cell, add(delay, clock_to_out)
+            return cell, add(clock_to_out, delay, buffer)
         raise PinError("port %s: driven by %s (%s), not a register" % (port, cell, self.kind(cell)))
 
-    def launch(self, port, origin=None):
+    def launch(self, port, insertion, origin=None):
         # Clock arrival plus path to the pad for an output pin
         register, path = self.output(port)
-        arrival, source, _ = self.clock(register, "CLK")
+        arrival, source, _ = self.clock(register, "CLK", insertion)
         if origin is not None and source != origin:
             raise PinError("port %s: register clocked from %s, expected %s" % (port, source, origin))
         return add(arrival, path), source
@@ -280,7 +418,6 @@ class Report:
     def __init__(self, out):
         self.out = out
         self.margins = []
-        self.notes = []
 
     def line(self, text=""):
         self.out.write(text + "\n")
@@ -302,291 +439,343 @@ def ns_span(pair):
     return "%.3f" % pair[0] if abs(pair[1] - pair[0]) < 5e-4 else "%.3f-%.3f" % pair
 
 
-def centre_taps(setup, hold, tap, current):
-    # Taps that balance setup (falling with delay) and hold (rising with delay), within the range
-    taps = current + round((setup - hold) / (2 * tap))
-    return max(0, min(MAX_TAPS, taps))
+def ends(figure):
+    # Both ends of the assumed clock insertion, for the primary and the edge clock networks alike
+    primary = figure.range("device", "primary_clock")
+    edge = figure.range("lvds", "edge_clock")
+    return [("low", {"primary": primary[0], "edge": edge[0]}), ("high", {"primary": primary[1], "edge": edge[1]})]
+
+
+def worst_of(entries):
+    # Smallest margin of (margin, where) pairs
+    return min(entries, key=lambda entry: entry[0])
 
 
 def lvds(routed, figure, settings, report):
     tap = figure("device", "tap")
-    buffers = figure("lvds", "edge_clock_buffers")
+    edge = figure.range("lvds", "edge_clock")
     static = figure("lvds", "front_end_static_skew") + figure("lvds", "board_static_skew")
     reach = MAX_TAPS * tap
     dynamic = (figure("lvds", "front_end_jitter") + figure("lvds", "front_end_clock_jitter")
                + figure("lvds", "front_end_skew_drift") + figure("lvds", "board_skew_drift")
-               + figure("lvds", "register_window") + tap + figure("lvds", "tap_drift"))
+               + figure("lvds", "edge_clock_jitter") + tap + figure("lvds", "tap_drift"))
+    steps = max(1, int(round((edge[1] - edge[0]) / SCAN_STEP)))
+    scan = [edge[0] + index * (edge[1] - edge[0]) / steps for index in range(steps + 1)]
 
-    report.line("LVDS receive, UI %.3f ns, DELAYF reach %.3f ns (%d taps)" % (UI, reach, MAX_TAPS))
+    def room(need):
+        # Margin to both DELAYF ends in the best UI, and that UI
+        return max((min(need[0] + shift * UI, reach - need[1] - shift * UI), shift) for shift in range(-1, 3))
+
+    report.line("LVDS receive, UI %.3f ns, DELAYF reach %.3f ns (%d taps), edge clock insertion %s to %s ns (ASSUMED)"
+                % (UI, reach, MAX_TAPS, ns(edge[0]), ns(edge[1])))
     rows = []
     centres = []
     for direction in range(4):
         clock_pad = routed.pad("rx_clock_p[%d]" % direction)
         low = high = None
         spread = 0.0
-        unmodelled = set()
-        clock_paths = []
+        window = 0.0
+        routed_clocks = []
         data_paths = []
         for lane in range(8):
-            register, _, data = routed.input("rx_data_p[%d]" % (8 * direction + lane))
-            clock, source, missing = routed.clock(register, "ECLK")
+            register, clock_port, data = routed.input("rx_data_p[%d]" % (8 * direction + lane))
+            if clock_port != "ECLK":
+                raise PinError("lane %d of direction %d: %s is not an IDDRX2F" % (lane, direction, register))
+            clock, source, routed_clock = routed.clock(register, clock_port, {"edge": 0.0})
             if source[0] != clock_pad:
                 raise PinError("lane %d of direction %d: edge clock from %s, not its clock pad" %
                                (lane, direction, source[0]))
-            unmodelled.update(missing)
-            clock_paths.append(clock)
+            window = max(window, sum(routed.window(register)))
+            routed_clocks.append(routed_clock)
             data_paths.append(data)
             skew = (clock[0] - data[1], clock[1] - data[0])
-            need = (skew[0] + buffers[0] - static, skew[1] + buffers[1] + static)
-            low = need[0] if low is None else min(low, need[0])
-            high = need[1] if high is None else max(high, need[1])
+            low = skew[0] - static if low is None else min(low, skew[0] - static)
+            high = skew[1] + static if high is None else max(high, skew[1] + static)
             spread = max(spread, (clock[1] - clock[0]) + (data[1] - data[0]))
 
-        # Every lane of a direction must centre in the same UI, or its bits slip against the others
-        best = max(range(-1, 3), key=lambda k: min(low + k * UI, reach - high - k * UI))
-        room = min(low + best * UI, reach - high - best * UI)
-        centre = (low + high) / 2 + best * UI
+        # The needed delay moves one for one with the edge clock insertion. Every lane of a direction
+        # must centre in the same UI, or its bits slip against the others.
+        needs = [(low + insertion, high + insertion) for insertion in edge]
+        rooms = [room(need) for need in needs]
+        worst = min((room((low + insertion, high + insertion))[0], insertion) for insertion in scan)
+        middle = sum(edge) / 2
+        centre = (low + high) / 2 + middle + room((low + middle, high + middle))[1] * UI
         centres.append(centre)
-        left = UI - dynamic - spread
-        rows.append([direction, ns_span((min(c[0] for c in clock_paths), max(c[1] for c in clock_paths))),
+        left = UI - dynamic - window - spread
+        rows.append([direction, ns_span((min(c[0] for c in routed_clocks), max(c[1] for c in routed_clocks))),
                      ns_span((min(d[0] for d in data_paths), max(d[1] for d in data_paths))),
-                     "%s to %s" % (ns(low), ns(high)), best, ns(room), ns(left), round(centre / tap),
-                     ",".join(sorted(unmodelled)) or "-"])
-        report.margin("LVDS", "direction %d DELAYF reach" % direction, room, "UI %d" % best)
+                     "%s to %s" % (ns(needs[0][0]), ns(needs[0][1])), rooms[0][1], ns(rooms[0][0]),
+                     "%s to %s" % (ns(needs[1][0]), ns(needs[1][1])), rooms[1][1], ns(rooms[1][0]),
+                     "%s at %s" % (ns(worst[0]), ns(worst[1])), ns(left), round(centre / tap)])
+        report.margin("LVDS", "direction %d DELAYF reach" % direction, worst[0], "edge clock %s ns" % ns(worst[1]))
         report.margin("LVDS", "direction %d dynamic, each side" % direction, left / 2, "after calibration")
-    report.table(["dir", "clock ns", "data ns", "delay needed ns", "UI", "reach margin", "dynamic margin",
-                  "centre taps", "no model figure"], rows)
+    report.table(["dir", "routed clock ns", "data ns", "needed, low end", "UI", "margin", "needed, high end", "UI",
+                  "margin", "worst in range", "dynamic margin", "centre taps"], rows)
     taps = round(sum(centres) / len(centres) / tap)
-    report.line("  DELAYF reload in the RTL %d taps, centre of the needed delay %d taps" % (settings["lvds_taps"], taps))
+    report.line("  IDDRX2F setup and hold window %s ns. DELAYF reload in the RTL %d taps, centre of the needed delay "
+                "at mid-range %d taps" % (ns(window), settings["lvds_taps"], taps))
     report.line()
     return {"lvds_taps": taps}
 
 
-def sram_read(routed, figure, clocks, chips, latency, taps):
+def end_rows(check, values):
+    # One table row from (end, margin, where) per end, naming the pin of the worse
+    worst = min(values, key=lambda value: value[1])
+    if max(value[1] for value in values) - worst[1] < 5e-4:
+        worst = ("either", worst[1], worst[2])
+    return [check] + [ns(value[1]) for value in values] + [worst[2]], worst
+
+
+def sram_read(figure, case, latency, taps):
     period = SRAM_PERIOD
-    tap = figure("device", "tap")
     uncertain = figure("sram", "output_skew") + figure("sram", "flight_spread")
-    path = (figure("sram", "flight") + figure("device", "input_buffer"))
-    results = []
-    for chip, pins in enumerate(chips):
-        for port, register, data_path, capture in pins:
-            edge = clocks[chip]
-            start = add(edge, fixed(2 * period + figure("sram", "clock_to_output") + path + taps * tap), data_path)
-            end = add(edge, fixed(3 * period + figure("sram", "output_hold") + path + taps * tap), data_path)
-            setup = latency * period + capture[0] - (start[1] + uncertain) - figure("device", "input_setup")
-            hold = end[0] - uncertain - (latency * period + capture[1]) - figure("device", "input_hold")
-            results.append((port, setup, hold))
-    return results
+    delay = figure("sram", "flight") + taps * figure("device", "tap")
+    setup = hold = None
+    for chip, pins in enumerate(case["chips"]):
+        edge = case["clocks"][chip]
+        for port, path, capture, window in pins:
+            start = add(edge, fixed(2 * period + figure("sram", "clock_to_output") + delay), path)
+            end = add(edge, fixed(3 * period + figure("sram", "output_hold") + delay), path)
+            here_setup = latency * period + capture[0] - (start[1] + uncertain) - window[0]
+            here_hold = end[0] - uncertain - (latency * period + capture[1]) - window[1]
+            setup = min(setup or (here_setup, port), (here_setup, port))
+            hold = min(hold or (here_hold, port), (here_hold, port))
+    return setup, hold
 
 
 def sram(routed, figure, settings, report):
     period = SRAM_PERIOD
-    out = figure("device", "output_delay") + figure("sram", "flight")
+    flight = figure("sram", "flight")
     uncertain = figure("sram", "output_skew") + figure("sram", "flight_spread")
-
-    # Forwarded clocks, rising at the chips half a period after the launching edge
-    clocks = []
-    origin = None
-    for chip in range(2):
-        launch, origin_here = routed.launch("sram_clock[%d]" % chip, origin)
-        origin = origin_here
-        clocks.append(add(launch, fixed(period / 2 + out)))
-
     shared = ["sram_address[%d]" % bit for bit in range(21)] + ["sram_ce_n", "sram_we_n", "sram_adv_ld",
                                                                  "sram_oe_n", "sram_zz"]
     data = [["sram_dq[%d]" % bit for bit in range(36 * chip, 36 * chip + 36)] for chip in range(2)]
 
-    write_rows = []
-    worst_setup = worst_hold = None
-    for chip in range(2):
-        for port in shared + data[chip]:
-            launch, _ = routed.launch(port, origin)
-            arrive = add(launch, fixed(out))
-            setup = clocks[chip][0] - (arrive[1] + uncertain) - figure("sram", "setup")
-            hold = arrive[0] - uncertain + period - clocks[chip][1] - figure("sram", "hold")
-            if worst_setup is None or setup < worst_setup[0]:
-                worst_setup = (setup, port, chip)
-            if worst_hold is None or hold < worst_hold[0]:
-                worst_hold = (hold, port, chip)
-    write_rows.append(["write and address setup", ns(worst_setup[0]), "%s at chip %d" % worst_setup[1:]])
-    write_rows.append(["write and address hold", ns(worst_hold[0]), "%s at chip %d" % worst_hold[1:]])
-    report.margin("SRAM", "write and address setup", worst_setup[0], worst_setup[1])
-    report.margin("SRAM", "write and address hold", worst_hold[0], worst_hold[1])
+    cases = []
+    for end, insertion in ends(figure):
+        # Forwarded clocks, rising at the chips half a period after the launching edge
+        clocks = []
+        origin = None
+        for chip in range(2):
+            launch, origin = routed.launch("sram_clock[%d]" % chip, insertion, origin)
+            clocks.append(add(launch, fixed(period / 2 + flight)))
 
-    # Read data into the DQ input registers, which share the I/O cell and its clock with the write data
-    chips = []
-    for chip in range(2):
-        pins = []
-        for port in data[chip]:
-            register, _, path = routed.input(port)
-            capture, source, _ = routed.clock(register, "CLK")
-            if source != origin:
-                raise PinError("port %s: input register clocked from %s, expected %s" % (port, source, origin))
-            pins.append((port, register, path, capture))
-        chips.append(pins)
+        setup = hold = None
+        for chip in range(2):
+            for port in shared + data[chip]:
+                launch, _ = routed.launch(port, insertion, origin)
+                arrive = add(launch, fixed(flight))
+                here_setup = clocks[chip][0] - (arrive[1] + uncertain) - figure("sram", "setup")
+                here_hold = arrive[0] - uncertain + period - clocks[chip][1] - figure("sram", "hold")
+                setup = min(setup or (here_setup, port, chip), (here_setup, port, chip))
+                hold = min(hold or (here_hold, port, chip), (here_hold, port, chip))
 
-    def worst(results):
-        setup = min(results, key=lambda entry: entry[1])
-        hold = min(results, key=lambda entry: entry[2])
-        return setup, hold
+        # Read data into the DQ input registers, which share the I/O cell and its clock with the write data
+        chips = []
+        for chip in range(2):
+            pins = []
+            for port in data[chip]:
+                register, clock_port, path = routed.input(port)
+                capture, source, _ = routed.clock(register, clock_port, insertion)
+                if source != origin:
+                    raise PinError("port %s: input register clocked from %s, expected %s" % (port, source, origin))
+                pins.append((port, path, capture, routed.window(register)))
+            chips.append(pins)
+        cases.append({"end": end, "clocks": clocks, "chips": chips, "setup": setup, "hold": hold, "origin": origin})
 
-    current = worst(sram_read(routed, figure, clocks, chips, settings["sram_latency"], settings["sram_taps"]))
+    def read(latency, taps):
+        results = [sram_read(figure, case, latency, taps) for case in cases]
+        return ([(case["end"], result[0][0], result[0][1]) for case, result in zip(cases, results)],
+                [(case["end"], result[1][0], result[1][1]) for case, result in zip(cases, results)])
+
     best = None
     for latency in LATENCIES:
         for taps in range(MAX_TAPS + 1):
-            setup, hold = worst(sram_read(routed, figure, clocks, chips, latency, taps))
-            score = min(setup[1], hold[2])
+            setups, holds = read(latency, taps)
+            score = min(value[1] for value in setups + holds)
             if best is None or score > best[0] + 1e-9:
-                best = (score, latency, taps, setup, hold)
+                best = (score, latency, taps)
 
-    report.line("SRAM at %.3f ns, forwarded clocks launched at %s ns and %s ns from %s.%s" %
-                (period, ns_span(add(clocks[0], fixed(-period / 2 - out))),
-                 ns_span(add(clocks[1], fixed(-period / 2 - out))), origin[0], origin[1]))
-    write_rows.append(["read setup, latency %d, DELAYG %d" % (settings["sram_latency"], settings["sram_taps"]),
-                       ns(current[0][1]), current[0][0]])
-    write_rows.append(["read hold, latency %d, DELAYG %d" % (settings["sram_latency"], settings["sram_taps"]),
-                       ns(current[1][2]), current[1][0]])
-    write_rows.append(["read setup, best: latency %d, DELAYG %d" % best[1:3], ns(best[3][1]), best[3][0]])
-    write_rows.append(["read hold, best: latency %d, DELAYG %d" % best[1:3], ns(best[4][2]), best[4][0]])
-    report.table(["check", "margin ns", "worst pin"], write_rows)
+    report.line("SRAM at %.3f ns, forwarded clocks launched from %s.%s, primary clock insertion at each end (ASSUMED)"
+                % (period, cases[0]["origin"][0], cases[0]["origin"][1]))
+    rows = []
+    worst = {}
+    for name, key in (("write and address setup", "setup"), ("write and address hold", "hold")):
+        row, worst[name] = end_rows(name, [(case["end"], case[key][0], "%s at chip %d" % case[key][1:])
+                                           for case in cases])
+        rows.append(row)
+    current = read(settings["sram_latency"], settings["sram_taps"])
+    for name, values in (("read setup", current[0]), ("read hold", current[1])):
+        row, worst[name] = end_rows("%s, latency %d, DELAYG %d" % (name, settings["sram_latency"],
+                                                                    settings["sram_taps"]), values)
+        rows.append(row)
+    proposed = read(best[1], best[2])
+    for name, values in (("read setup", proposed[0]), ("read hold", proposed[1])):
+        rows.append(end_rows("%s, best: latency %d, DELAYG %d" % (name, best[1], best[2]), values)[0])
+    report.table(["check", "low end", "high end", "worst pin"], rows)
     report.line()
-    report.margin("SRAM", "read setup", current[0][1], current[0][0])
-    report.margin("SRAM", "read hold", current[1][2], current[1][0])
+    for name, (end, value, where) in worst.items():
+        report.margin("SRAM", name, value, "%s, %s end" % (where.split(" at ")[0], end))
     return {"sram_latency": best[1], "sram_taps": best[2]}
 
 
 def rgmii(routed, figure, settings, report):
     tap = figure("device", "tap")
+    primary = figure.range("device", "primary_clock")
     clock_pad = routed.pad("rgmii_rxc")
     valid = figure("rgmii", "valid") - figure("rgmii", "board_skew")
-    variation = figure("rgmii", "clock_variation")
 
-    # Receive: RXC and the data share the LVCMOS25 input buffer type, so only the routed paths differ
+    # Receive: the data reach the IDDRX1F straight from the pad, RXC through the primary network
     pins = []
+    routed_clocks = []
     for port in ["rgmii_rxd[%d]" % bit for bit in range(4)] + ["rgmii_rx_ctl"]:
-        register, _, data = routed.input(port)
-        clock, source, _ = routed.clock(register, "CLK")
-        if source[0] != clock_pad:
-            raise PinError("port %s: input register clocked from %s, not rgmii_rxc" % (port, source[0]))
-        pins.append((port, clock, data))
+        register, clock_port, data = routed.input(port)
+        clocks = {}
+        for end, insertion in ends(figure):
+            clocks[end], source, routed_clock = routed.clock(register, clock_port, insertion)
+            if source[0] != clock_pad:
+                raise PinError("port %s: input register clocked from %s, not rgmii_rxc" % (port, source[0]))
+        routed_clocks.append(routed_clock)
+        pins.append((port, clocks, data, routed.window(register)))
 
     def margins(taps):
-        worst_setup = worst_hold = None
-        for port, clock, data in pins:
-            setup = valid + clock[0] - variation - (data[1] + taps * tap) - figure("device", "input_setup")
-            hold = valid + data[0] + taps * tap - (clock[1] + variation) - figure("device", "input_hold")
-            worst_setup = min(worst_setup or (setup, port), (setup, port))
-            worst_hold = min(worst_hold or (hold, port), (hold, port))
-        return worst_setup, worst_hold
+        # (end, margin, pin) of the worst setup and the worst hold at each end of the RXC insertion
+        setups = []
+        holds = []
+        for end, _ in ends(figure):
+            setup = worst_of([(valid + clocks[end][0] - (data[1] + taps * tap) - window[0], port)
+                              for port, clocks, data, window in pins])
+            hold = worst_of([(valid + data[0] + taps * tap - clocks[end][1] - window[1], port)
+                             for port, clocks, data, window in pins])
+            setups.append((end, setup[0], setup[1]))
+            holds.append((end, hold[0], hold[1]))
+        return setups, holds
 
-    setup, hold = margins(settings["rgmii_taps"])
-    best = centre_taps(setup[0], hold[0], tap, settings["rgmii_taps"])
-    best_setup, best_hold = margins(best)
+    def score(taps):
+        setups, holds = margins(taps)
+        return round(min(value[1] for value in setups + holds), 9)
+
+    best = max(range(MAX_TAPS + 1), key=lambda taps: (score(taps), -taps))
+    current = margins(settings["rgmii_taps"])
+    proposed = margins(best)
+
+    # Setup falls and hold rises one for one with the DELAYG, so their sum at opposite ends is fixed
+    closing = current[0][0][1] + current[1][1][1]
+    known = closing + primary[1] - primary[0]
 
     # Transmit: TXC leaves through an ODDRX1F beside the data, so the PHY sees the skew between the two
-    txc, origin = routed.launch("rgmii_txc")
-    skew = 0.0
-    skew_port = None
-    for port in ["rgmii_txd[%d]" % bit for bit in range(4)] + ["rgmii_tx_ctl"]:
-        launch, _ = routed.launch(port, origin)
-        apart = max(abs(launch[1] - txc[0]), abs(launch[0] - txc[1]))
-        if skew_port is None or apart > skew:
-            skew, skew_port = apart, port
-    transmit = (figure("rgmii", "transmit_window") - figure("device", "output_skew")
-                - figure("rgmii", "board_skew") - skew)
+    transmit = None
+    for end, insertion in ends(figure):
+        txc, origin = routed.launch("rgmii_txc", insertion)
+        for port in ["rgmii_txd[%d]" % bit for bit in range(4)] + ["rgmii_tx_ctl"]:
+            launch, _ = routed.launch(port, insertion, origin)
+            apart = max(abs(launch[1] - txc[0]), abs(launch[0] - txc[1]))
+            here = (figure("rgmii", "transmit_window") - figure("device", "output_skew")
+                    - figure("rgmii", "board_skew") - apart)
+            transmit = min(transmit or (here, port, end), (here, port, end))
 
-    clock_paths = [pin[1] for pin in pins]
-    data_paths = [pin[2] for pin in pins]
-    report.line("RGMII, RXC path %s ns, RXD path %s ns, TXD to TXC routed skew %s ns" %
-                (ns_span((min(c[0] for c in clock_paths), max(c[1] for c in clock_paths))),
-                 ns_span((min(d[0] for d in data_paths), max(d[1] for d in data_paths))), ns(skew)))
-    report.table(["check", "margin ns", "worst pin"], [
-        ["receive setup, DELAYG %d" % settings["rgmii_taps"], ns(setup[0]), setup[1]],
-        ["receive hold, DELAYG %d" % settings["rgmii_taps"], ns(hold[0]), hold[1]],
-        ["receive setup, centred: DELAYG %d" % best, ns(best_setup[0]), best_setup[1]],
-        ["receive hold, centred: DELAYG %d" % best, ns(best_hold[0]), best_hold[1]],
-        ["transmit, each side of TXC", ns(transmit), skew_port]])
+    report.line("RGMII, RXC path %s ns routed, %s to %s ns with the primary clock insertion (ASSUMED), RXD path %s ns"
+                % (ns_span((min(c[0] for c in routed_clocks), max(c[1] for c in routed_clocks))),
+                   ns(min(pin[1]["low"][0] for pin in pins)), ns(max(pin[1]["high"][1] for pin in pins)),
+                   ns_span((min(pin[2][0] for pin in pins), max(pin[2][1] for pin in pins)))))
+    rows = []
+    for label, (setups, holds) in (("DELAYG %d" % settings["rgmii_taps"], current), ("best: DELAYG %d" % best, proposed)):
+        rows.append(end_rows("receive setup, " + label, setups)[0])
+        rows.append(end_rows("receive hold, " + label, holds)[0])
+    rows.append(["transmit, each side of TXC", ns(transmit[0]), ns(transmit[0]), transmit[1]])
+    report.table(["check", "low end", "high end", "worst pin"], rows)
+    report.line("  Receive setup at the low end plus hold at the high end is %s ns for every DELAYG, so a fixed DELAYG "
+                "keeps both positive only if the RXC insertion is known within %s ns; the assumed range is %s ns wide"
+                % (ns(closing), ns(known), ns(primary[1] - primary[0])))
     report.line()
-    report.margin("RGMII", "receive setup", setup[0], setup[1])
-    report.margin("RGMII", "receive hold", hold[0], hold[1])
-    report.margin("RGMII", "transmit", transmit, skew_port)
+    setup = end_rows("", current[0])[1]
+    hold = end_rows("", current[1])[1]
+    report.margin("RGMII", "receive setup", setup[1], "%s, %s end" % (setup[2], setup[0]))
+    report.margin("RGMII", "receive hold", hold[1], "%s, %s end" % (hold[2], hold[0]))
+    report.margin("RGMII", "transmit", transmit[0], transmit[1])
     return {"rgmii_taps": best}
 
 
 def mdio(routed, figure, setups, report):
     period = HOST_PERIOD
-    out = figure("device", "output_delay") + figure("mdio", "flight")
+    flight = figure("mdio", "flight")
     skew = 2 * figure("device", "output_skew")
-    mdc, origin = routed.launch("phy_mdc")
-    data, _ = routed.launch("phy_mdio", origin)
-
-    # MDIO changes with MDC falling, through I/O registers on one edge, and the PHY samples at the rise
     half = MDC_HALF_CYCLES * period
-    setup = half + mdc[0] - data[1] - skew - figure("mdio", "setup")
-    hold = half + data[0] - mdc[1] - skew - figure("mdio", "hold")
-
-    # Read: MDC rises at the pin one host cycle after the master samples, which is an MDC period later
     register, register_port, path = routed.input("phy_mdio")
-    sample, source, _ = routed.clock(register, "CLK")
-    if source != origin:
-        raise PinError("port phy_mdio: sampled on %s, not the MDC clock %s" % (source, origin))
-    rise = add(mdc, fixed(period + out))
-    arrive = add(rise, fixed(figure("mdio", "output_delay") + figure("mdio", "flight") + figure("device", "input_buffer")),
-                 path)
-    read_setup = 2 * half + sample[0] - arrive[1] - setup_of(setups, register, register_port)
-    read_hold = (rise[0] + figure("mdio", "flight") + figure("device", "input_buffer") + path[0] - sample[1]
-                 - routed.sdf_hold(register, register_port))
+
+    margins = defaultdict(list)
+    for end, insertion in ends(figure):
+        mdc, origin = routed.launch("phy_mdc", insertion)
+        data, _ = routed.launch("phy_mdio", insertion, origin)
+
+        # MDIO changes with MDC falling, through I/O registers on one edge, and the PHY samples at the rise
+        margins["setup at the PHY"].append(half + mdc[0] - data[1] - skew - figure("mdio", "setup"))
+        margins["hold at the PHY"].append(half + data[0] - mdc[1] - skew - figure("mdio", "hold"))
+
+        # Read: MDC rises at the pin one host cycle after the master samples, which is an MDC period later
+        sample, source, _ = routed.clock(register, "CLK", insertion)
+        if source != origin:
+            raise PinError("port phy_mdio: sampled on %s, not the MDC clock %s" % (source, origin))
+        rise = add(mdc, fixed(period + flight))
+        arrive = add(rise, fixed(figure("mdio", "output_delay") + flight), path)
+        margins["read setup"].append(2 * half + sample[0] - arrive[1] - setup_of(setups, register, register_port))
+        margins["read hold"].append(rise[0] + flight + path[0] - sample[1] - routed.sdf_hold(register, register_port))
 
     report.line("MDIO, MDC period %.0f ns, read data sampled by %s" % (2 * half, register))
-    report.table(["check", "margin ns"], [["MDIO setup at the PHY", ns(setup)], ["MDIO hold at the PHY", ns(hold)],
-                                          ["read data setup", ns(read_setup)], ["read data hold", ns(read_hold)]])
+    names = ["setup at the PHY", "hold at the PHY", "read setup", "read hold"]
+    report.table(["check", "low end", "high end"], [[name] + [ns(value) for value in margins[name]] for name in names])
     report.line()
-    for name, value in (("setup at the PHY", setup), ("hold at the PHY", hold), ("read setup", read_setup),
-                        ("read hold", read_hold)):
-        report.margin("MDIO", name, value, "")
+    for name in names:
+        report.margin("MDIO", name, min(margins[name]), "")
 
 
 def spi(routed, figure, setups, report):
     period = OSC_PERIOD
-    out = figure("device", "output_delay") + figure("spi", "flight")
+    flight = figure("spi", "flight")
     skew = 2 * figure("device", "output_skew")
-    sck, origin = routed.launch("fe_spi_sck")
-    sck = add(sck, fixed(out))
-
-    # MOSI and the selects change with SCK falling and SCK rises two osc cycles later
-    setup = hold = None
-    for port in ["fe_spi_mosi"] + ["fe_spi_cs_n[%d]" % index for index in range(4)]:
-        launch, _ = routed.launch(port, origin)
-        arrive = add(launch, fixed(out))
-        here_setup = 2 * period + sck[0] - arrive[1] - skew - figure("spi", "setup")
-        here_hold = 2 * period + arrive[0] - sck[1] - skew - figure("spi", "hold")
-        setup = min(setup or (here_setup, port), (here_setup, port))
-        hold = min(hold or (here_hold, port), (here_hold, port))
-
-    # MISO is sampled on the edge that takes SCK low again, a whole SCK period after the fall it follows
     register, register_port, path = routed.input("fe_spi_miso")
-    sample, source, _ = routed.clock(register, "CLK")
-    if source != origin:
-        raise PinError("port fe_spi_miso: sampled on %s, not the SCK clock %s" % (source, origin))
-    back = figure("spi", "flight") + figure("device", "input_buffer")
-    arrive = add(sck, fixed(figure("spi", "output_delay") + back), path)
-    read_setup = SCK_CYCLES * period + sample[0] - arrive[1] - setup_of(setups, register, register_port)
-    read_hold = sck[0] + back + path[0] - sample[1] - routed.sdf_hold(register, register_port)
+
+    margins = defaultdict(list)
+    for end, insertion in ends(figure):
+        sck, origin = routed.launch("fe_spi_sck", insertion)
+        sck = add(sck, fixed(flight))
+
+        # MOSI and the selects change with SCK falling and SCK rises two osc cycles later
+        setup = hold = None
+        for port in ["fe_spi_mosi"] + ["fe_spi_cs_n[%d]" % index for index in range(4)]:
+            launch, _ = routed.launch(port, insertion, origin)
+            arrive = add(launch, fixed(flight))
+            here_setup = 2 * period + sck[0] - arrive[1] - skew - figure("spi", "setup")
+            here_hold = 2 * period + arrive[0] - sck[1] - skew - figure("spi", "hold")
+            setup = min(setup or (here_setup, port), (here_setup, port))
+            hold = min(hold or (here_hold, port), (here_hold, port))
+        margins["MOSI and select setup"].append(setup)
+        margins["MOSI and select hold"].append(hold)
+
+        # MISO is sampled on the edge that takes SCK low again, a whole SCK period after the fall it follows
+        sample, source, _ = routed.clock(register, "CLK", insertion)
+        if source != origin:
+            raise PinError("port fe_spi_miso: sampled on %s, not the SCK clock %s" % (source, origin))
+        arrive = add(sck, fixed(figure("spi", "output_delay") + flight), path)
+        margins["MISO setup"].append((SCK_CYCLES * period + sample[0] - arrive[1]
+                                      - setup_of(setups, register, register_port), "fe_spi_miso"))
+        margins["MISO hold"].append((sck[0] + flight + path[0] - sample[1] - routed.sdf_hold(register, register_port),
+                                     "fe_spi_miso"))
 
     report.line("Front-end SPI, SCK period %.0f ns, MISO sampled by %s" % (SCK_CYCLES * period, register))
-    report.table(["check", "margin ns", "worst pin"], [
-        ["MOSI and select setup at the front end", ns(setup[0]), setup[1]],
-        ["MOSI and select hold at the front end", ns(hold[0]), hold[1]],
-        ["MISO setup", ns(read_setup), "fe_spi_miso"], ["MISO hold", ns(read_hold), "fe_spi_miso"]])
+    names = ["MOSI and select setup", "MOSI and select hold", "MISO setup", "MISO hold"]
+    rows = []
+    for name in names:
+        rows.append([name] + [ns(value[0]) for value in margins[name]] + [worst_of(margins[name])[1]])
+    report.table(["check", "low end", "high end", "worst pin"], rows)
     report.line()
-    report.margin("SPI", "MOSI and select setup", setup[0], setup[1])
-    report.margin("SPI", "MOSI and select hold", hold[0], hold[1])
-    report.margin("SPI", "MISO setup", read_setup, "fe_spi_miso")
-    report.margin("SPI", "MISO hold", read_hold, "fe_spi_miso")
+    for name in names:
+        value, where = worst_of(margins[name])
+        report.margin("SPI", name, value, where)
 
 
 def io_model_note(routed, report):
-    # The I/O registers carry nextpnr's fixed figures, which the budget does not use
+    # The I/O registers carry nextpnr's fixed figures, which the database replaces
     figures = set()
     for name, cell in routed.sdf.items():
         if cell["type"] not in IO_REGISTERS:
@@ -601,7 +790,7 @@ def io_model_note(routed, report):
     report.line("I/O register figures in the SDF (not used, the same for every I/O register): %s" % text)
 
 
-def run(seed, budget_path, root, out):
+def run(seed, budget_path, root, database_path, out):
     seed = Path(seed)
     arcs_path = seed / "hold_arcs.json"
     sdf_path = seed / "monitor_top.sdf"
@@ -610,7 +799,9 @@ def run(seed, budget_path, root, out):
         if not path.is_file():
             raise PinError("%s: missing" % path)
     figure = Figures(read_budget(budget_path))
+    database = Database(database_path or installed_database())
     settings = read_settings(root)
+    io_types = read_io_types(root)
     try:
         arcs = hold_check.read_arcs(str(arcs_path))
         with open(sdf_path) as handle:
@@ -618,7 +809,7 @@ def run(seed, budget_path, root, out):
     except hold_check.HoldError as error:
         raise PinError(str(error))
     with open(log_path) as handle:
-        routed = Routed(arcs, sdf, handle)
+        routed = Routed(arcs, sdf, handle, database, io_types)
 
     samplers = [routed.input("phy_mdio")[0], routed.input("fe_spi_miso")[0]]
     with open(sdf_path) as handle:
@@ -632,6 +823,10 @@ def run(seed, budget_path, root, out):
                 "RGMII DELAYG %d" % (seed, settings["lvds_taps"], settings["sram_taps"], settings["sram_latency"],
                                      settings["rgmii_taps"]))
     io_model_note(routed, report)
+    primary = figure.range("device", "primary_clock")
+    edge = figure.range("lvds", "edge_clock")
+    report.line("Clock insertion from the pad's input buffer or the PLL (ASSUMED, both ends timed): primary network "
+                "%s to %s ns, edge clock %s to %s ns" % (ns(primary[0]), ns(primary[1]), ns(edge[0]), ns(edge[1])))
     report.line()
     proposal = {}
     proposal.update(lvds(routed, figure, settings, report))
@@ -640,6 +835,10 @@ def run(seed, budget_path, root, out):
     mdio(routed, figure, setups, report)
     spi(routed, figure, setups, report)
 
+    report.line("Figures of the Trellis timing database, speed grade %d (%s), SIOLOGIC taking the IOLOGIC ones:"
+                % (SPEED_GRADE, database.path))
+    report.table(["cell and path", "ns"], [[name, value] for name, value in sorted(database.used.items())])
+    report.line()
     report.line("Worst margin per check:")
     report.table(["interface", "check", "margin ns", "at"],
                  [[interface, check, ns(value), where] for interface, check, value, where in report.margins])
@@ -653,10 +852,13 @@ def main(argv=None):
     parser.add_argument("seed", help="routed seed folder with hold_arcs.json, monitor_top.sdf and pnr.log")
     parser.add_argument("--budget", default=str(ROOT / "constraints" / "interface_budget.toml"),
                         help="assumed figures")
-    parser.add_argument("--root", default=str(ROOT), help="checkout whose RTL gives the delay and latency settings")
+    parser.add_argument("--root", default=str(ROOT),
+                        help="checkout whose RTL and constraints give the delay, latency and I/O type settings")
+    parser.add_argument("--database", help="cells.json of the Trellis timing database (default: the installed one, "
+                                           "speed grade %d)" % SPEED_GRADE)
     args = parser.parse_args(argv)
     try:
-        negative = run(args.seed, args.budget, Path(args.root), sys.stdout)
+        negative = run(args.seed, args.budget, Path(args.root), args.database, sys.stdout)
     except PinError as error:
         sys.stderr.write("pin_timing: %s\n" % error)
         return 2

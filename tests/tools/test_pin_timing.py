@@ -9,16 +9,36 @@ ROOT = Path(__file__).resolve().parents[2]
 TOOL = ROOT / "tools" / "pin_timing.py"
 
 BUDGET = {
-    "device": {"tap": 0.025, "input_buffer": 1.0, "output_delay": 3.0, "input_setup": 0.3, "input_hold": 0.3,
-               "output_skew": 0.2},
+    "device": {"tap": 0.025, "output_skew": 0.2, "primary_clock": (0.6, 2.8)},
     "lvds": {"front_end_jitter": 0.25, "front_end_clock_jitter": 0.1, "front_end_skew_drift": 0.1,
-             "board_skew_drift": 0.05, "register_window": 0.45, "tap_drift": 0.1, "front_end_static_skew": 0.2,
-             "board_static_skew": 0.05, "edge_clock_buffers": (0.0, 0.5)},
+             "board_skew_drift": 0.05, "edge_clock_jitter": 0.07, "tap_drift": 0.1, "front_end_static_skew": 0.2,
+             "board_static_skew": 0.05, "edge_clock": (0.5, 2.25)},
     "sram": {"output_skew": 0.3, "flight": 1.0, "flight_spread": 0.1, "clock_to_output": 2.6, "output_hold": 1.0,
              "setup": 1.2, "hold": 0.3},
-    "rgmii": {"valid": 1.0, "board_skew": 0.1, "clock_variation": 0.3, "transmit_window": 0.5},
+    "rgmii": {"valid": 1.0, "board_skew": 0.1, "transmit_window": 0.5},
     "mdio": {"output_delay": 300.0, "setup": 10.0, "hold": 10.0, "flight": 1.0},
     "spi": {"output_delay": 30.0, "setup": 5.0, "hold": 5.0, "flight": 1.0},
+}
+
+# Speed grade 8 figures of the Trellis timing database, typed in for the cells that the monitor's pins use
+DATABASE = {
+    "PIO:IOTYPE=LVCMOS25": [
+        {"type": "IOPath", "from_pin": "PAD", "to_pin": "PADDI", "rising": [826, 851, 876], "falling": [826, 851, 876]},
+        {"type": "IOPath", "from_pin": "PADDO", "to_pin": "PAD", "rising": [1736, 1751, 1766],
+         "falling": [1736, 1751, 1766]}],
+    "PIO:IOTYPE=LVDS": [
+        {"type": "IOPath", "from_pin": "PAD", "to_pin": "PADDI", "rising": [437, 437, 437], "falling": [437, 437, 437]}],
+    "IOLOGIC:MODE=IDDRX1F": [
+        {"type": "SetupHold", "clock": ["posedge", "CLK"], "pin": "DI", "setup": [305, 305, 305], "hold": [197, 197, 197]}],
+    "IOLOGIC:MODE=IDDRX2F": [
+        {"type": "SetupHold", "clock": ["posedge", "ECLK"], "pin": "DI", "setup": [284, 284, 284], "hold": [98, 98, 98]}],
+    "IOLOGIC:MODE=IREG": [
+        {"type": "SetupHold", "clock": ["posedge", "CLK"], "pin": "DI", "setup": [317, 317, 317], "hold": [258, 258, 258]}],
+    "IOLOGIC:MODE=ODDRX1F": [
+        {"type": "IOPath", "from_pin": "CLK", "to_pin": "IOLDO", "rising": [739, 741, 743], "falling": [739, 741, 743]}],
+    "IOLOGIC:MODE=OREG": [
+        {"type": "IOPath", "from_pin": "CLK", "to_pin": "IOLDO", "rising": [1018, 1018, 1018],
+         "falling": [1018, 1018, 1018]}],
 }
 
 
@@ -65,22 +85,26 @@ class Design:
         self.cell(cell, "TRELLIS_IO")
         return cell
 
-    def io_input(self, port, clock=None, kind="IOLOGIC"):
+    def io_input(self, port, clock=None, kind="IOLOGIC", outputs=("RXDATA0", "RXDATA1")):
         pad = self.pad(port)
         register = pad + "$IOL"
         self.cell(register, kind, IO_SDF)
         self.connect((pad, "O"), (register, "PADDI"), 50)
         self.connect((register, "INDD"), (register, "DI"), 100)
+        for output in outputs:
+            self.connect((register, output), (register + "_sample", "M"), 200)
         if clock:
             self.connect(clock, (register, "CLK"), 300)
         return register
 
-    def io_output(self, port, clock, pad=None):
+    def io_output(self, port, clock, pad=None, ddr=False):
         pad = self.pad(port, pad)
         register = pad + "$IOL"
         if register not in self.cells:
             self.cell(register, "SIOLOGIC", IO_SDF)
             self.connect(clock, (register, "CLK"), 300)
+        for data in ("TXDATA0", "TXDATA1") if ddr else ("TXDATA0",):
+            self.connect((register + "_data", "Q"), (register, data), 200)
         self.connect((register, "IOLDO"), (pad, "IOLDO"), 100)
         return register
 
@@ -142,7 +166,7 @@ def monitor(skip=None):
             port = "rx_data_p[%d]" % (8 * direction + lane)
             if port == skip:
                 continue
-            register = design.io_input(port)
+            register = design.io_input(port, outputs=("RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3"))
             row = 10 * direction + lane
             sink = "X0/Y%d/ECLKA_IOLOGIC" % row
             tree[sink] = ["X0/Y%d/ECLKA" % row, 50, 50]
@@ -154,12 +178,13 @@ def monitor(skip=None):
 
     # SRAM, every pin in an I/O register on the sram clock
     for chip in range(2):
-        design.io_output("sram_clock[%d]" % chip, sram_clock)
+        design.io_output("sram_clock[%d]" % chip, sram_clock, ddr=True)
     for port in (["sram_address[%d]" % bit for bit in range(21)]
                  + ["sram_ce_n", "sram_we_n", "sram_adv_ld", "sram_oe_n", "sram_zz"]):
         design.io_output(port, sram_clock)
     for bit in range(72):
-        register = design.io_input("sram_dq[%d]" % bit, sram_clock)
+        register = design.io_input("sram_dq[%d]" % bit, sram_clock, outputs=("INFF",))
+        design.connect((register + "_data", "Q"), (register, "TXDATA0"), 200)
         design.connect((register, "IOLDO"), ("sram_dq[%d]$tr_io" % bit, "IOLDO"), 100)
 
     # RGMII
@@ -168,7 +193,7 @@ def monitor(skip=None):
         if port != skip:
             design.io_input(port, rxc, "SIOLOGIC")
     for port in ["rgmii_txc", "rgmii_tx_ctl"] + ["rgmii_txd[%d]" % bit for bit in range(4)]:
-        design.io_output(port, host_clock)
+        design.io_output(port, host_clock, ddr=True)
 
     # MDIO: MDC and MDIO out through I/O registers, MDIO in straight to a fabric flop
     design.io_output("phy_mdc", host_clock)
@@ -186,25 +211,42 @@ def monitor(skip=None):
     return design
 
 
-def checkout(folder, rgmii_taps=16, sram_taps=0, latency=4, lvds_taps=0):
+def checkout(folder, rgmii_taps=52, sram_taps=0, latency=4, lvds_taps=0, untyped=None):
     files = {"rtl/rx/rx_frontend.sv": "  parameter int DELAY_TAPS = %d\n" % lvds_taps,
              "rtl/sram/sram_controller.sv": "  parameter int SRAM_READ_LATENCY = %d,\n  parameter int SRAM_DQ_DELAY = %d\n"
              % (latency, sram_taps),
-             "rtl/top/rgmii_io.sv": "  localparam int RX_DELAY_TAPS = %d;\n" % rgmii_taps}
+             "rtl/top/rgmii_io.sv": "  localparam int RX_DELAY_TAPS = %d;\n" % rgmii_taps,
+             "constraints/pins.lpf": io_types(untyped)}
     for name, text in files.items():
         (folder / name).parent.mkdir(parents=True, exist_ok=True)
         (folder / name).write_text(text)
     return folder
 
 
-def run(tmp_path, design=None, budget=None, **settings):
+def io_types(untyped=None):
+    ports = (["rx_clock_p[%d]" % direction for direction in range(4)] + ["rx_data_p[%d]" % lane for lane in range(32)])
+    lines = ['IOBUF PORT "%s" IO_TYPE=LVDS DIFFRESISTOR=100;' % port for port in ports]
+    ports = (["sram_clock[0]", "sram_clock[1]", "sram_ce_n", "sram_we_n", "sram_adv_ld", "sram_oe_n", "sram_zz"]
+             + ["sram_address[%d]" % bit for bit in range(21)] + ["sram_dq[%d]" % bit for bit in range(72)]
+             + ["rgmii_rxc", "rgmii_rx_ctl", "rgmii_txc", "rgmii_tx_ctl"] + ["rgmii_rxd[%d]" % bit for bit in range(4)]
+             + ["rgmii_txd[%d]" % bit for bit in range(4)] + ["phy_mdc", "phy_mdio", "osc_in", "fe_spi_sck",
+                                                              "fe_spi_mosi", "fe_spi_miso"]
+             + ["fe_spi_cs_n[%d]" % index for index in range(4)])
+    lines += ['IOBUF PORT "%s" IO_TYPE=LVCMOS25 SLEWRATE=FAST;' % port for port in ports]
+    return "\n".join(line for line in lines if '"%s"' % untyped not in line) + "\n"
+
+
+def run(tmp_path, design=None, budget=None, database=None, **settings):
     seed = tmp_path / "seed1"
     (design or monitor()).write(seed)
     budget_path = tmp_path / "budget.toml"
     budget_path.write_text(budget or budget_text(BUDGET))
+    database_path = database if isinstance(database, Path) else tmp_path / "cells.json"
+    if database_path != database:
+        database_path.write_text(json.dumps(DATABASE if database is None else database))
     root = checkout(tmp_path / "checkout", **settings)
-    return subprocess.run([sys.executable, str(TOOL), str(seed), "--budget", str(budget_path), "--root", str(root)],
-                          capture_output=True, text=True)
+    return subprocess.run([sys.executable, str(TOOL), str(seed), "--budget", str(budget_path), "--root", str(root),
+                           "--database", str(database_path)], capture_output=True, text=True)
 
 
 def margin(stdout, interface, check):
@@ -215,38 +257,95 @@ def margin(stdout, interface, check):
     raise AssertionError("no %s %s in\n%s" % (interface, check, stdout))
 
 
+def row(stdout, check):
+    for line in stdout.splitlines():
+        if line.strip().startswith(check + "  "):
+            return line.strip()[len(check):].split()
+    raise AssertionError("no row %s in\n%s" % (check, stdout))
+
+
+def narrow():
+    budget = {section: dict(entries) for section, entries in BUDGET.items()}
+    budget["device"]["primary_clock"] = (1.0, 2.0)
+    return budget_text(budget)
+
+
 def test_margins_from_routed_paths(tmp_path):
-    result = run(tmp_path)
+    result = run(tmp_path, budget=narrow())
     assert result.returncode == 0, result.stderr
 
-    # RGMII: RXC 250 + 300 ps, RXD 50 + 100 ps, 16 taps of 25 ps; setup 0.9 + 0.55 - 0.3 - 0.55 - 0.3
-    assert margin(result.stdout, "RGMII", "receive setup") == 0.3
-    assert margin(result.stdout, "RGMII", "receive hold") == 0.3
+    # RGMII, RXC buffer 0.826-0.876 plus 1.0 to 2.0 ns, RXD buffer plus 0.15 ns and 52 taps:
+    # setup 0.9 + 1.826 - 2.326 - 0.305 at the low end, hold 0.9 + 2.276 - 2.876 - 0.197 at the high end
+    assert margin(result.stdout, "RGMII", "receive setup") == 0.095
+    assert margin(result.stdout, "RGMII", "receive hold") == 0.103
+    assert "receive setup, best: DELAYG 52" in result.stdout
 
-    # SRAM read: the chip clock edge at 3.333 + 0.55 + 4.0, data from 2T + 2.6 + 2.0 + 0.15 + 0.4 later,
-    # captured at 4T + 0.45
-    assert margin(result.stdout, "SRAM", "read setup") == 0.45
-    assert margin(result.stdout, "SRAM", "write and address setup") == 1.733
+    # SRAM read: the chip clock edge at e + 2.609 + 3.333 + 1.0, data 2T + 2.6 + 1.0 + 1.026 later,
+    # captured at 4T + e behind a 0.317 ns setup, whatever the insertion e
+    assert margin(result.stdout, "SRAM", "read setup") == 1.048
+    assert row(result.stdout, "read setup, latency 4, DELAYG 0")[:2] == ["1.048", "1.048"]
+    assert margin(result.stdout, "SRAM", "write and address setup") == 1.424
 
-    # LVDS: clock 0.45 ns, data 0.15 ns, buffers 0 to 0.5 ns, static +-0.25 ns
-    assert margin(result.stdout, "LVDS", "direction 2 DELAYF reach") == 0.05
-    assert "DELAYF reload in the RTL 0 taps, centre of the needed delay 22 taps" in result.stdout
-    assert margin(result.stdout, "MDIO", "setup at the PHY") == 245.6
-    assert "proposed settings: DELAYF reload 22, SRAM DELAYG 0 with read latency 4, RGMII DELAYG 16" in result.stdout
+    # LVDS: need 0.1 below to 0.4 above the edge clock insertion, worst where UI 0 and UI 1 cross
+    assert margin(result.stdout, "LVDS", "direction 2 DELAYF reach") == 0.271
+    assert "edge clock 0.671 ns" in result.stdout
+    assert margin(result.stdout, "LVDS", "direction 2 dynamic, each side") == 0.528
+    assert margin(result.stdout, "MDIO", "setup at the PHY") == 245.57
+    assert "proposed settings: DELAYF reload 49, SRAM DELAYG 0 with read latency 4, RGMII DELAYG 52" in result.stdout
 
 
-def test_negative_margin_fails(tmp_path):
-    result = run(tmp_path, rgmii_taps=40)
+def test_rgmii_that_no_delay_closes_fails(tmp_path):
+    result = run(tmp_path, rgmii_taps=60)
     assert result.returncode == 1
-    assert "negative margin -0.300 ns, RGMII receive setup" in result.stderr
-    assert "receive setup, centred: DELAYG 16" in result.stdout
+
+    # 0.6 to 2.8 ns of RXC insertion: setup 0.995 - D at the low end and hold D - 1.997 at the high end
+    assert "negative margin -0.505 ns, RGMII receive setup rgmii_rxd[0], low end" in result.stderr
+    assert "negative margin -0.497 ns, RGMII receive hold rgmii_rxd[0], high end" in result.stderr
+    assert "is -1.002 ns for every DELAYG" in result.stdout
+    assert "known within 1.198 ns; the assumed range is 2.200 ns wide" in result.stdout
+    assert "RGMII DELAYG 60" in result.stdout
+
+
+def test_old_delay_fails(tmp_path):
+    result = run(tmp_path, budget=narrow(), rgmii_taps=16)
+    assert result.returncode == 1
+    assert "RGMII receive hold" in result.stderr
+    assert "receive setup, best: DELAYG 52" in result.stdout
 
 
 def test_latency_that_misses_the_window_fails(tmp_path):
-    result = run(tmp_path, latency=5)
+    result = run(tmp_path, budget=narrow(), latency=5)
     assert result.returncode == 1
     assert "SRAM read hold" in result.stderr
     assert "best: latency 4, DELAYG 0" in result.stdout
+
+
+def test_missing_database_entry_fails(tmp_path):
+    database = dict(DATABASE)
+    del database["IOLOGIC:MODE=IDDRX1F"]
+    result = run(tmp_path, budget=narrow(), database=database)
+    assert result.returncode == 2
+    assert "cells.json: no IOLOGIC:MODE=IDDRX1F" in result.stderr
+
+
+def test_database_without_a_path_fails(tmp_path):
+    database = dict(DATABASE)
+    database["PIO:IOTYPE=LVCMOS25"] = DATABASE["PIO:IOTYPE=LVCMOS25"][:1]
+    result = run(tmp_path, budget=narrow(), database=database)
+    assert result.returncode == 2
+    assert "PIO:IOTYPE=LVCMOS25 has no PADDO to PAD delay" in result.stderr
+
+
+def test_missing_database_fails(tmp_path):
+    result = run(tmp_path, budget=narrow(), database=tmp_path / "none" / "cells.json")
+    assert result.returncode == 2
+    assert "Trellis timing database" in result.stderr
+
+
+def test_port_without_io_type_fails(tmp_path):
+    result = run(tmp_path, budget=narrow(), untyped="rgmii_rxc")
+    assert result.returncode == 2
+    assert "port rgmii_rxc: no IO_TYPE" in result.stderr
 
 
 def test_missing_port_fails(tmp_path):
@@ -294,6 +393,14 @@ def test_budget_without_a_section_fails(tmp_path):
     result = run(tmp_path, budget=budget_text(budget))
     assert result.returncode == 2
     assert "no [spi] section" in result.stderr
+
+
+def test_clock_range_given_as_one_figure_fails(tmp_path):
+    budget = {section: dict(entries) for section, entries in BUDGET.items()}
+    budget["device"]["primary_clock"] = 1.5
+    result = run(tmp_path, budget=budget_text(budget))
+    assert result.returncode == 2
+    assert "device.primary_clock must be a range" in result.stderr
 
 
 def test_clock_from_the_wrong_pad_fails(tmp_path):
