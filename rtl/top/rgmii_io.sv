@@ -45,8 +45,9 @@ module rgmii_io (
   ODDRX1F txc_ddr (.SCLK(host_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
   // Receive on the PHY clock, RXC is already centred by the PHY. Each data pin gets a fixed
-  // 16-tap DELAYG, which centres the sampling window on the routed RXC and RXD paths.
-  localparam int RX_DELAY_TAPS = 16;
+  // 60-tap DELAYG, the best worst case over the assumed delay of RXC through the primary clock
+  // network. No fixed value keeps setup and hold at both ends of that range.
+  localparam int RX_DELAY_TAPS = 60;
 
   logic [3:0] rxd_delayed, rxd_rise, rxd_fall;
   logic       ctl_delayed, ctl_rise, ctl_fall;
