@@ -1952,50 +1952,90 @@ The floorplan, its nextpnr regions and the placement of the last full-size run a
 Interface timing
 ----------------
 
-Each budget takes its on-chip figures from the routed design and its external figures from
-``constraints/interface_budget.toml``. Every figure in that file is marked ASSUMED there and here. It
-stands for a datasheet or board value that we do not have, and must be replaced when one is known.
-``tools/pin_timing.py`` recomputes the margins of every interface from one routed seed (its
-``hold_arcs.json``, ``monitor_top.sdf`` and ``pnr.log``) and the delay and latency parameters of the
-RTL, and proposes the DELAYF, DELAYG and latency values that centre each window. ``make seeds`` runs
-it on every seed that routes, keeps its tables in ``pins.txt`` beside the seed, and fails on a
-negative margin or a missing input. The routed figures below come from ``runs/2026-12-22-full-13``,
-seeds 1 and 2.
+Each budget takes its on-chip figures from the routed design and from the Trellis timing database,
+speed grade 8, and its external figures from ``constraints/interface_budget.toml``. Every figure in
+that file is marked ASSUMED there and here. It stands for a datasheet or board value that we do not
+have, and must be replaced when one is known. ``tools/pin_timing.py`` recomputes the margins of every
+interface from one routed seed (its ``hold_arcs.json``, ``monitor_top.sdf`` and ``pnr.log``), the
+database as installed with the toolchain, the I/O types of ``constraints/pins.lpf`` and the delay and
+latency parameters of the RTL. It proposes the DELAYF, DELAYG and latency values with the best worst
+case. ``make seeds`` runs it on every seed that routes, keeps its tables in ``pins.txt`` beside the
+seed, and fails on a negative margin or a missing input, the database and its entries included. The
+routed figures below come from ``runs/2026-12-22-full-13``, seeds 1 and 2.
 
-nextpnr's timing model gives much less at the pins than inside the fabric:
+The figures come from three places:
 
-* Every pip of the clock networks and of the paths between the pads and the I/O logic carries 50 ps
-  in the nextpnr 0.11.1 database, whatever its length. The routed clock insertion is therefore a
-  count of pips, the same for every I/O register of a clock and on both seeds, and probably well
-  below the device's own.
-* The I/O buffers, ECLKSYNCB, the edge clock buffer, DELAYF and DELAYG have no delay in the model.
-  DELAYF and DELAYG are packed into the I/O logic and have no SDF cell of their own, so the tap step
-  stays ASSUMED, and so do the buffers.
-* The I/O logic carries fixed figures in every mode (0.5 ns clock to out of an input register,
-  0.1 ns setup on the IOLOGIC data input only, no hold) and nothing from an output register to its
-  pad. These are not speed-grade data, so the register figures stay ASSUMED as well.
+* nextpnr 0.11.1 gives every pip of the clock networks and of the paths between the pads and the I/O
+  logic 50 ps, whatever its length. It gives the I/O buffers, ECLKSYNCB, the edge clock buffer,
+  DELAYF and DELAYG no delay, and the I/O logic fixed figures in every mode (0.5 ns clock to out,
+  0.1 ns setup, no hold). We take from it only the routing between a pad and its I/O logic and the
+  fabric paths of the SPI and MDIO pins.
+* The Trellis timing database, speed grade 8, holds figures derived from the vendor's timing model
+  for the PIO buffers of each I/O type and for each mode of the I/O logic. nextpnr does not put them
+  into its SDF, so the tool reads them from the installed ``cells.json``. The tool finds the mode of
+  each I/O logic cell from the ports it uses in the routed design. The database has IOLOGIC modes
+  only, and the SIOLOGIC cells of the top and bottom edges take the same figures. It has one figure
+  per I/O type, so the ``SLEWRATE=FAST`` outputs are timed with the default one.
+* Neither source has a figure for the primary or edge clock networks (the database's
+  ``interconnect.json`` covers the fabric spans only) or for DELAYF and DELAYG. Their insertion and
+  the tap step are ASSUMED.
 
-.. list-table:: Routed on-chip paths, the same on seeds 1 and 2 of full-13 (ns)
+.. list-table:: On-chip figures (ns)
    :header-rows: 1
-   :widths: 75 25
+   :widths: 60 20 20
 
    * - Path
      - Delay
-   * - Forwarded clock pad to each IDDRX2F edge clock input (0.25 to ECLKSYNCB, 0.10 to the edge
-       clock buffer, 0.10 on the bank edge clock)
-     - 0.45
-   * - PLL output to each I/O register on the sram or host clock (0.15 to the DCCA, 0.30 on the
-       primary network)
-     - 0.45
-   * - ``rgmii_rxc`` pad to each IDDRX1F (0.25 to the DCCA, 0.30 on the primary network)
-     - 0.55
-   * - Pad to the input register of its I/O logic (0.05 to PADDI, 0.10 on to DI)
+     - Source
+   * - LVCMOS25 input buffer, pad to PADDI
+     - 0.826-0.876
+     - Trellis timing database
+   * - LVCMOS25 output buffer, PADDO to pad
+     - 1.736-1.766
+     - Trellis timing database
+   * - LVDS input buffer, pad to PADDI
+     - 0.437
+     - Trellis timing database
+   * - Output register (OREG) clock to IOLDO
+     - 1.018
+     - Trellis timing database
+   * - ODDRX1F clock to IOLDO
+     - 0.739-0.743
+     - Trellis timing database
+   * - Input register (IREG) setup, hold on DI
+     - 0.317, 0.258
+     - Trellis timing database
+   * - IDDRX1F setup, hold on DI
+     - 0.305, 0.197
+     - Trellis timing database
+   * - IDDRX2F setup, hold on DI to ECLK
+     - 0.284, 0.098
+     - Trellis timing database
+   * - PADDI to the input register of the I/O logic (0.05 to PADDI, 0.10 on to DI)
      - 0.15
+     - routed design
    * - Output register to its pad
      - 0.10
+     - routed design
+   * - Input buffer of a PCLK pad, or the PLL output, through the DCC and the primary network to an
+       I/O register or flop
+     - 0.6 to 2.8
+     - ASSUMED
+   * - Input buffer of a forwarded clock pad through ECLKSYNCB, the edge clock buffer and the bank
+       edge clock to an IDDRX2F
+     - 0.5 to 2.25
+     - ASSUMED
+   * - DELAYF and DELAYG step
+     - 0.025
+     - ASSUMED
 
-The SPI pins and the MDIO input are driven or sampled by fabric flops, whose routed paths to and from
-the pads take 1.9 to 4.4 ns and differ between seeds.
+The routed design takes ``rgmii_rxc`` to its IDDRX1F in eleven pips (0.55 ns) and each forwarded
+LVDS clock to its IDDRX2F in nine (0.45 ns). We take each pip between the fastest pip of the
+database's fabric figures (55 ps) and a typical span hop (250 ps), which gives the two assumed
+ranges. The tool times every interface at both ends of them, and the LVDS DELAYF reach over the
+whole edge range. The insertion cancels where the launching and capturing registers share one
+network (SRAM, RGMII transmit, MDIO and SPI), and both ends then give the same margin. It does not
+cancel for the LVDS and RGMII receive, because their data come straight from the pads.
 
 LVDS receive
 ~~~~~~~~~~~~
@@ -2006,10 +2046,9 @@ direction in the same UI, because a lane that settles a whole UI away from the o
 by four decisions, which no word phase can repair (the ``lane_slips`` of a test case model that
 fault).
 
-The edge clock reaches each IDDRX2F 0.45 ns after its pad and the data 0.15 ns after theirs, so the
-clock trails every lane by 0.30 ns in the routed design, with no difference between lanes, directions
-or seeds. The parts that the model leaves out and the static skews off the die widen that into the
-delay that a lane needs:
+With an edge clock insertion e, the clock reaches each IDDRX2F e + 0.437 ns after its pad and the
+data 0.587 ns after theirs, with no difference between lanes, directions or seeds. The static skews
+off the die widen that into the delay that a lane needs:
 
 .. list-table::
    :header-rows: 1
@@ -2017,23 +2056,22 @@ delay that a lane needs:
 
    * - Item
      - ns
-   * - Routed clock path less routed data path
-     - 0.30
-   * - ECLKSYNCB and edge clock buffer (ASSUMED)
-     - 0 to 0.50
+   * - Clock path less data path, LVDS buffers cancelling (routed design, ASSUMED insertion e)
+     - e - 0.15
    * - Front-end static lane-to-clock skew around a centre-aligned clock (ASSUMED)
      - +-0.20
    * - Board static skew of a pair against its clock pair (ASSUMED)
      - +-0.05
    * - DELAYF needed to centre a lane
-     - 0.05 to 1.05
+     - e - 0.40 to e + 0.10
    * - DELAYF reach, 127 taps (ASSUMED 25 ps taps)
      - 0 to 3.175
 
-Every lane can therefore be centred in one UI, with 0.05 ns to spare at the short end. A static skew
-larger by more than that would leave the earliest lanes wanting a negative delay. Such a lane sits off
-centre at 0 taps by the difference, which comes out of the dynamic margin below, since a whole UI
-more would slip its bits. What remains after calibration is dynamic:
+The reach takes the needed delay in some UI for every e in the assumed range. At the low end
+(0.10 to 0.60 ns) a lane centres one UI late with 0.44 ns to spare, and at the high end (1.85 to
+2.35 ns) in its own UI with 0.83 ns. The least room is inside the range, at e = 0.671 ns, where
+both UIs leave 0.27 ns. A static skew larger by more than that would leave a lane wanting a delay
+outside the reach in both UIs. What remains after calibration is dynamic:
 
 .. list-table::
    :header-rows: 1
@@ -2051,33 +2089,35 @@ more would slip its bits. What remains after calibration is dynamic:
      - 100
    * - Board skew drift, +-25 ps (ASSUMED)
      - 50
-   * - IDDRX2F setup and hold window with edge-clock jitter (ASSUMED)
-     - 450
+   * - IDDRX2F setup and hold (Trellis timing database)
+     - 382
+   * - Jitter of ECLKSYNCB and the edge clock tree, peak to peak (ASSUMED)
+     - 70
    * - DELAYF step, +-12.5 ps (ASSUMED 25 ps taps)
      - 25
    * - DELAYF drift over temperature after calibration, +-50 ps (ASSUMED)
      - 100
-   * - Spread of the routed clock and data paths (one figure in the model)
+   * - Spread of the clock and data paths (one figure in both sources)
      - 0
    * - Margin
-     - 1,058 (+-529)
+     - 1,056 (+-528)
 
-The centre of the needed delay is 22 taps (0.55 ns), but the DELAYF reload value ``DELAY_TAPS``
-stays 0. The tap stepper counts the applied taps from 0 at power-on and ``TAP_APPLIED`` reports that
-count as the DELAYF tap, so a different reload value needs the stepper's power-on count and the
-``TAP_TARGET`` reset value to follow it. Until a lane is calibrated it therefore samples 0.05 to
-1.05 ns from its centre.
+The centre of the needed delay at the middle of the range is 49 taps (1.23 ns), but the DELAYF
+reload value ``DELAY_TAPS`` stays 0. The tap stepper counts the applied taps from 0 at power-on and
+``TAP_APPLIED`` reports that count as the DELAYF tap, so a different reload value needs the
+stepper's power-on count and the ``TAP_TARGET`` reset value to follow it. Until a lane is calibrated
+it therefore samples without the 0.10 to 2.35 ns that it needs.
 
 SRAM
 ~~~~
 
 The SRAMs are pipelined no-bus-latency parts read two cycles after the address. The sram clock is
 forwarded by ODDRX1F inverted, so its rising edge reaches the chips half a period after the address,
-control and write data leave their output registers. An ECP5 I/O cell clocks its input, output and
-tristate registers from one clock, so read data is captured in the DQ input register on the sram
-clock, with a static DELAYG per DQ and a fixed read latency. Both SRAM clocks and all outputs leave
-through I/O registers on the same clock network, which reaches every one of them 0.45 ns after the
-PLL in the routed design, so its insertion delay cancels.
+control and write data leave their output registers (OREG). An ECP5 I/O cell clocks its input,
+output and tristate registers from one clock, so read data is captured in the DQ input register
+(IREG) on the sram clock, with a static DELAYG per DQ and a fixed read latency. Both SRAM clocks and
+all outputs leave through I/O registers on the same primary network, so its insertion cancels and is
+left out below. Its skew between the edges is taken as part of the output skew.
 
 .. list-table:: SRAM figures (ns)
    :header-rows: 1
@@ -2087,13 +2127,14 @@ PLL in the routed design, so its insertion delay cancels.
      - Value
    * - Period
      - 6.667
-   * - PLL output to every SRAM I/O register (routed)
-     - 0.45
-   * - Output register to pad, routing (routed)
+   * - ODDRX1F clock to IOLDO for the clock, OREG for address, control and data (Trellis timing
+       database)
+     - 0.739-0.743, 1.018
+   * - Output register to pad, routing (routed design)
      - 0.10
-   * - Output register clock to pad without the routing, clock and data alike (ASSUMED)
-     - 3.0
-   * - Output skew across banks 4, 6 and 3 (ASSUMED)
+   * - Output buffer (Trellis timing database)
+     - 1.736-1.766
+   * - Output skew across banks 4, 6 and 3, with the clock skew between them (ASSUMED)
      - +-0.3
    * - Board flight, clock, address and DQ, matched (ASSUMED)
      - 1.0 +-0.1
@@ -2101,35 +2142,33 @@ PLL in the routed design, so its insertion delay cancels.
      - 2.6, 1.0
    * - SRAM setup, hold (ASSUMED)
      - 1.2, 0.3
-   * - Pad to DQ input register without DELAYG, routing (routed)
+   * - Input buffer (Trellis timing database)
+     - 0.826-0.876
+   * - PADDI to DQ input register without DELAYG, routing (routed design)
      - 0.15
-   * - Input buffer (ASSUMED)
-     - 1.0
-   * - Input register setup, hold (ASSUMED)
-     - 0.3, 0.3
+   * - Input register setup, hold (Trellis timing database)
+     - 0.317, 0.258
    * - DELAYG step (ASSUMED)
      - 0.025
 
-For writes and addresses, the SRAM clock edge arrives at 3.333 + 0.55 + 3.0 + 1.0 = 7.88 ns and the
-address at 0.55 + 3.0 + 1.0 = 4.55 +-0.4 ns, so setup margin is 7.88 - 4.95 - 1.2 = 1.73 ns and hold
-margin 10.82 - 7.88 - 0.3 = 2.63 ns. Clock and address take the same routed paths, so these margins
-are those of the assumed figures alone.
+For writes and addresses, the SRAM clock edge arrives at 3.333 + 2.575 + 1.0 = 6.91 ns at the
+earliest (6.94 ns at the latest) and the address at 1.018 + 0.10 + 1.766 + 1.0 = 3.88 ns at the
+latest (3.85 ns at the earliest), both +-0.4 ns. Setup margin is 6.91 - 4.28 - 1.2 = 1.42 ns and
+hold margin 3.45 + 6.67 - 6.94 - 0.3 = 2.88 ns.
 
-For reads, the chips register the address at 7.88 ns and drive data 2.6 ns after the edge two periods
-later. With flight, input buffer and the routed 0.15 ns, the new data is valid at the input register
-from 26.37 ns to 30.63 ns, after the skews are taken off both ends. The DQ input register captures at
-the sram edge at 26.67 ns plus its own 0.45 ns of clock insertion, at 27.12 ns (read latency 4: data
-of an address launched at edge n is in the input register at edge n+4). Setup margin is
-27.12 - 0.3 - 26.37 = 0.45 ns and hold margin 30.63 - 27.12 - 0.3 = 3.22 ns, with a DELAYG of 0 taps.
-Against the assumed figures alone the routed paths cost the setup 0.25 ns, the 0.10 ns from the
-clock's output register to its pad and the 0.15 ns from the DQ pad to its register.
+For reads, the chips register the address at 6.91 to 6.94 ns and drive data 2.6 ns after the edge
+two periods later. With flight, input buffer and the routed 0.15 ns, the new data is valid at the
+input register from 25.30 ns to 29.48 ns, after the skews are taken off both ends. The DQ input
+register captures at the sram edge at 26.67 ns (read latency 4: data of an address launched at edge n
+is in the input register at edge n+4). Setup margin is 26.67 - 0.317 - 25.30 = 1.05 ns and hold
+margin 29.48 - 26.67 - 0.258 = 2.56 ns, with a DELAYG of 0 taps.
 
-The usable eye is 3.67 ns wide. Its centre lies 1.38 ns after the capture edge at latency 4 and
-5.28 ns before it at latency 5, and a DELAYG can only delay the data, by at most 3.175 ns
+The usable eye is 4.18 ns wide. Its centre lies 0.76 ns after the capture edge at latency 4 and
+5.91 ns before it at latency 5, and a DELAYG can only delay the data, by at most 3.175 ns
 (127 taps). No latency and tap value centres the window, so the tool tries latencies 3 to 7 with
 every tap and keeps the one with the largest smaller margin. That is latency 4 with 0 taps, so
-``SRAM_READ_LATENCY`` = 4 and ``SRAM_DQ_DELAY`` = 0 stay. Centring the window (+-1.83 ns) would need
-the DQ capture 1.38 ns later relative to the forwarded clock, which the one clock of an I/O cell does
+``SRAM_READ_LATENCY`` = 4 and ``SRAM_DQ_DELAY`` = 0 stay. Centring the window (+-1.80 ns) would need
+the DQ capture 0.76 ns later relative to the forwarded clock, which the one clock of an I/O cell does
 not allow.
 
 The controller leaves one idle cycle between a read and a following write, so that our write data
@@ -2178,31 +2217,40 @@ straps, since the registers are reached through this port.
      - 1.0, 1.0
    * - Board skew RXC to RXD (ASSUMED)
      - +-0.1
-   * - RXC pad to IDDRX1F through the primary clock network (routed)
-     - 0.55
-   * - Variation of the RXC path, which the model gives as one figure (ASSUMED)
-     - +-0.3
-   * - RXD pad to IDDRX1F without DELAYG (routed)
+   * - Input buffer, RXC and RXD alike (Trellis timing database)
+     - 0.826-0.876
+   * - RXC through the DCC and the primary network to each IDDRX1F (ASSUMED)
+     - 0.6 to 2.8
+   * - RXD from PADDI to IDDRX1F without DELAYG (routed design)
      - 0.15
-   * - DELAYG on each RXD and RX_CTL, 16 taps (ASSUMED 25 ps taps)
-     - 0.40
-   * - IDDRX1F setup, hold (ASSUMED)
-     - 0.3, 0.3
-   * - Setup and hold margin
-     - 0.30, 0.30
+   * - DELAYG on each RXD and RX_CTL, 60 taps (ASSUMED 25 ps taps)
+     - 1.50
+   * - IDDRX1F setup, hold (Trellis timing database)
+     - 0.305, 0.197
+   * - Setup margin at the low end, hold margin at the high end
+     - -0.505, -0.497
 
-RXC and the data lines pass the same kind of LVCMOS25 input buffer in bank 1, so the buffers cancel
-and only the routed paths differ. With a DELAYG delay D, setup margin is
-1.0 - 0.1 + 0.55 - 0.3 - 0.15 - D - 0.3 = 0.70 - D and hold margin D - 0.10. The former 40 taps
-(1.0 ns), which matched an assumed 2.0 ns clock path, gave -0.30 ns of setup on the routed design, so
-the DELAYG is now 16 taps, which leaves 0.30 ns on each side. Note that the centre moves one for one
-with the RXC insertion, and the routed 0.55 ns is a count of pips.
+With an RXC insertion e and a DELAYG delay D, setup margin is
+0.9 + 0.826 + e - 0.876 - 0.15 - D - 0.305 = 0.395 + e - D and hold margin
+0.9 + 0.826 + 0.15 + D - 0.876 - e - 0.197 = 0.803 + D - e. Setup is worst at the low end of e and
+hold at the high end, and their sum there is 1.198 - 2.2 = -1.002 ns whatever D is. No fixed DELAYG
+therefore gives a positive margin at both ends of the assumed range. A fixed delay needs the
+insertion known within 1.198 ns, and the range is 2.2 ns wide. The former 16 taps (0.40 ns) leave
+0.595 ns of setup at the low end but -1.597 ns of hold at the high end. ``RX_DELAY_TAPS`` is now 60
+(1.50 ns), the best worst case, with -0.505 ns of setup at the low end and -0.497 ns of hold at the
+high end.
+
+The receive window that remains rests entirely on the assumed range. With 60 taps the port samples
+correctly if the RXC insertion lies between 1.105 and 2.303 ns, and fails outside it. The RGMII
+receive check fails on every seed, so ``make seeds`` fails until the insertion is known or the delay
+can be set on the board.
 
 On transmit, TXD and TX_CTL leave through ODDRX1F on the host clock and TXC through an ODDRX1F
 driven 1 then 0, so clock and data leave edge-aligned and the PHY's TX delay centres them. The PHY
-accepts data within +-0.5 ns of TXC at its pins (ASSUMED). The routed paths of TXC and the data are
-equal (0.45 ns of clock and 0.10 ns to the pad). Our output buffers in bank 1 are within +-0.2 ns of
-each other (ASSUMED) and the board adds +-0.1 ns (ASSUMED), which leaves 0.2 ns.
+accepts data within +-0.5 ns of TXC at its pins (ASSUMED). TXC and the data take the same routed
+paths and cells, and the database's spread of the ODDRX1F and output buffer allows 0.034 ns between
+them. Our output buffers in bank 1 are within +-0.2 ns of each other (ASSUMED) and the board adds
++-0.1 ns (ASSUMED), which leaves 0.166 ns.
 
 MDIO
 ~~~~
@@ -2217,12 +2265,14 @@ samples it one host cycle before the I/O register raises MDC.
 
    * - Item (ns)
      - Value
-   * - Host clock at the MDC and MDIO registers, and register to pad (routed)
-     - 0.45, 0.10
-   * - MDIO pad to the sampling flop (routed, seeds 1 and 2)
+   * - Output register (OREG) clock to IOLDO, output buffer (Trellis timing database)
+     - 1.018, 1.736-1.766
+   * - Register to pad (routed design)
+     - 0.10
+   * - Input buffer (Trellis timing database)
+     - 0.826-0.876
+   * - MDIO pad to the sampling flop (routed design, seeds 1 and 2)
      - 3.77-4.40, 3.64-4.22
-   * - Output register clock to pad without the routing (ASSUMED, as for the SRAM)
-     - 3.0
    * - Output skew within bank 1 (ASSUMED)
      - +-0.2
    * - Board flight of MDC and MDIO (ASSUMED)
@@ -2232,12 +2282,12 @@ samples it one host cycle before the I/O register raises MDC.
    * - PHY output delay after MDC rising, largest (ASSUMED)
      - 300
 
-MDIO changes with MDC falling, 256 ns before the next rise, and both leave on one edge with equal
-routed paths, so setup and hold at the PHY are each 256 - 0.4 - 10 = 245.6 ns. Read data is taken
-63 host cycles (504 ns) after MDC rises at the pin. After the 4.6 ns of our output path, 300 ns in
-the PHY and about 6.4 ns back to the flop, 193.5 ns remain (193.7 ns on seed 2). The data cannot
-change before the next MDC rise at the pin, a host cycle after the sample, which leaves 17.6 ns of
-hold (17.5 ns on seed 2).
+MDIO changes with MDC falling, 256 ns before the next rise, and both leave on one edge through the
+same cells, so setup and hold at the PHY are each 256 - 0.03 - 0.4 - 10 = 245.57 ns. Read data is
+taken 63 host cycles (504 ns) after MDC rises at the pin. After 3.9 ns of our output path and
+flight, 300 ns in the PHY and about 6.3 ns back to the flop, 193.8 ns remain (194.0 ns on seed 2).
+The data cannot change before the next MDC rise at the pin, a host cycle after the sample, which
+leaves 17.2 ns of hold (17.1 ns on seed 2).
 
 Front-end SPI
 ~~~~~~~~~~~~~
@@ -2253,14 +2303,14 @@ takes SCK low again, a whole SCK period after the fall that the front end answer
 
    * - Item (ns)
      - Value
-   * - Flop to pad, SCK, MOSI and selects (routed, seeds 1 and 2)
+   * - Flop to pad, SCK, MOSI and selects (routed design, seeds 1 and 2)
      - 2.34-4.13, 1.96-3.13
-   * - MISO pad to the sampling flop (routed, seeds 1 and 2)
+   * - MISO pad to the sampling flop (routed design, seeds 1 and 2)
      - 2.82-3.22, 1.94-2.23
-   * - Output buffer, taken as the whole output register figure (ASSUMED)
-     - 3.0
-   * - Output skew within bank 0, input buffer (ASSUMED)
-     - +-0.2, 1.0
+   * - Output buffer, input buffer (Trellis timing database)
+     - 1.736-1.766, 0.826-0.876
+   * - Output skew within bank 0 (ASSUMED)
+     - +-0.2
    * - Board flight (ASSUMED)
      - 1.0
    * - Front-end MOSI and select setup and hold to SCK rising (ASSUMED)
@@ -2276,17 +2326,17 @@ takes SCK low again, a whole SCK period after the fall that the front end answer
      - Seed 1
      - Seed 2
    * - MOSI and select setup at the front end
-     - 74.5
-     - 73.1
-   * - MOSI and select hold at the front end
-     - 72.3
+     - 74.9
      - 73.5
+   * - MOSI and select hold at the front end
+     - 72.7
+     - 73.9
    * - MISO setup
-     - 115.8
-     - 118.4
+     - 117.6
+     - 120.1
    * - MISO hold, taking a front-end output hold of 0
-     - 11.9
-     - 9.7
+     - 10.9
+     - 8.7
 
 Resources
 ---------

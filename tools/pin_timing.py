@@ -860,8 +860,10 @@ def main(argv=None):
     try:
         negative = run(args.seed, args.budget, Path(args.root), args.database, sys.stdout)
     except PinError as error:
+        sys.stdout.flush()
         sys.stderr.write("pin_timing: %s\n" % error)
         return 2
+    sys.stdout.flush()
     if negative:
         for interface, check, value, where in negative:
             sys.stderr.write("pin_timing: negative margin %.3f ns, %s %s %s\n" % (value, interface, check, where))
