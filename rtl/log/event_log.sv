@@ -105,6 +105,7 @@ module event_log (
 
   // Directions
   logic [DIRECTIONS-1:0] record_valid;
+  logic [DIRECTIONS-1:0] record_more;
   logic [61:0]           record_word [DIRECTIONS];
   logic [DIRECTIONS-1:0] record_taken;
 
@@ -141,6 +142,7 @@ module event_log (
       .clock_event_return(clock_event_return[d]),
       .clock_event_stamp (clock_event_stamp[d][16:0]),
       .record_valid      (record_valid[d]),
+      .record_more       (record_more[d]),
       .record_word       (record_word[d]),
       .record_taken      (record_taken[d])
     );
@@ -249,24 +251,60 @@ module event_log (
   logic [3:0]            read_pointer [DIRECTIONS];
   logic [16:1]           fill [DIRECTIONS];
   logic [DIRECTIONS-1:0] queue_full;
-  logic [1:0]            write_direction;
   logic [DIRECTIONS-1:0] pop;
 
+  // Queue write
+  // The directions sit by their slices, far apart on the die, so the choice of the writer
+  // is made a cycle ahead into a register, and the chosen record goes through a register
+  // of its own before the block RAM. A direction is offered the next cycle when it still
+  // holds a record after this cycle's take and its queue will not be full. The word is
+  // written a cycle after its take and read at the earliest two cycles after it.
+  logic [DIRECTIONS-1:0] write_offer;
+  logic [DIRECTIONS-1:0] write_full_next;
+  logic [DIRECTIONS-1:0] write_choice;
+  logic                  queue_write;
+  logic [5:0]            queue_write_address;
+  logic [61:0]           queue_write_word;
+  logic [61:0]           taken_word;
+  logic [1:0]            taken_direction;
+
   always_comb begin
-    record_taken    = '0;
-    write_direction = '0;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (record_taken[d] && !pop[d]) write_full_next[d] = fill[d][15];
+      else if (pop[d] && !record_taken[d]) write_full_next[d] = 1'b0;
+      else write_full_next[d] = fill[d][16];
+      write_offer[d] = (record_taken[d] ? record_more[d] : record_valid[d]) && !write_full_next[d];
+    end
+
+    write_choice = '0;
     for (int d = DIRECTIONS - 1; d >= 0; d--) begin
-      if (record_valid[d] && !queue_full[d]) begin
-        record_taken    = DIRECTIONS'(1) << d;
-        write_direction = 2'(d);
-      end
+      if (write_offer[d]) write_choice = DIRECTIONS'(1) << d;
+    end
+  end
+
+  always_comb begin
+    taken_word      = '0;
+    taken_direction = '0;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      taken_word = taken_word | (record_word[d] & {62{record_taken[d]}});
+      if (record_taken[d]) taken_direction = 2'(d);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_taken != '0) begin
-      queue_memory[{write_direction, write_pointer[write_direction]}] <= record_word[write_direction];
+    if (rst) begin
+      record_taken <= '0;
+      queue_write  <= 1'b0;
+    end else begin
+      record_taken <= write_choice;
+      queue_write  <= record_taken != '0;
     end
+    queue_write_address <= {taken_direction, write_pointer[taken_direction]};
+    queue_write_word    <= taken_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_write) queue_memory[queue_write_address] <= queue_write_word;
   end
 
   always_ff @(posedge clk) begin

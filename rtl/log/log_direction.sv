@@ -44,6 +44,7 @@ module log_direction #(
   input  logic [16:0] clock_event_stamp,
 
   output logic        record_valid,
+  output logic        record_more,
   output logic [61:0] record_word,
   input  logic        record_taken
 );
@@ -290,6 +291,7 @@ module log_direction #(
 
   assign push         = hold_valid != '0 && record_taken;
   assign record_valid = hold_valid != '0;
+  assign record_more  = (hold_valid & (hold_valid - 1'b1)) != '0;
   assign record_word  = push_record;
 
   always_ff @(posedge clk) begin
