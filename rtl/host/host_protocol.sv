@@ -627,6 +627,9 @@ module host_protocol #(
   // Words come back two cycles after each read. In a stream packet we follow the record lengths in
   // the first words and count only whole records, so a record cut by the end of the copy is left
   // for the next packet.
+  // The ring state and the generation come from the far side of the die, so the copy collects
+  // both in flags and is decided from them a cycle later than the live signals were looked at
+  // before. The flags then cover the cycle in which the last word was stored too.
   logic [12:0] copy_index;
   logic [8:0]  copy_issued;
   logic [8:0]  copy_received;
@@ -634,9 +637,11 @@ module host_protocol #(
   logic [2:0]  record_left;
   logic [8:0]  item_last;
   logic        copy_complete;
+  logic        copy_decide;
   logic        copy_issuing;
   logic [8:0]  record_boundary;
   logic        ring_dropped;
+  logic        generation_moved;
   logic [15:0] copy_generation;
 
   assign host_read_enable = copy_issuing && executor_gate;
@@ -1055,7 +1060,9 @@ module host_protocol #(
           copy_issued <= '0;
           copy_received <= '0;
           copy_complete <= 1'b0;
+          copy_decide <= 1'b0;
           ring_dropped <= 1'b0;
+          generation_moved <= 1'b0;
           copy_issuing <= opcode_known && count_ok && length_ok && !is_read && !is_write && is_log_read
             && host_ring_active && generation_ok && log_range_ok;
           if (!opcode_known || !count_ok || !length_ok) begin
@@ -1135,6 +1142,8 @@ module host_protocol #(
         // Log words, for LOG_READ and stream packets
         COPY: begin
           if (!host_ring_active) ring_dropped <= 1'b1;
+          if (host_generation != copy_generation) generation_moved <= 1'b1;
+          copy_decide <= copy_complete;
           if (host_read_enable) begin
             copy_index <= copy_index + 1'b1;
             copy_issued <= copy_issued + 1'b1;
@@ -1155,15 +1164,15 @@ module host_protocol #(
               if (record_left == 3'd1) record_boundary <= copy_received + 1'b1;
             end
           end
-          if (copy_complete) begin
+          if (copy_decide) begin
             if (answer_kind == ANSWER_STREAM) begin
               answer_count <= {7'h0, record_boundary};
               answer_length <= 11'd24 + {record_boundary[7:0], 3'b000};
-              state <= state_t'(ring_dropped || host_generation != copy_generation || record_boundary == '0 ? IDLE : FINISH);
-            end else if (ring_dropped || !host_ring_active) begin
+              state <= state_t'(ring_dropped || generation_moved || record_boundary == '0 ? IDLE : FINISH);
+            end else if (ring_dropped) begin
               answer_status <= STATUS_DOMAIN_RESET;
               state <= FINISH;
-            end else if (host_generation != copy_generation) begin
+            end else if (generation_moved) begin
               answer_status <= STATUS_ADDRESS;
               state <= FINISH;
             end else begin
@@ -1186,9 +1195,11 @@ module host_protocol #(
           copy_issued <= '0;
           copy_received <= '0;
           copy_complete <= 1'b0;
+          copy_decide <= 1'b0;
           copy_issuing <= 1'b1;
           copy_generation <= host_generation;
           ring_dropped <= 1'b0;
+          generation_moved <= 1'b0;
           record_left <= '0;
           record_boundary <= '0;
           item_total <= stream_backlog >= 14'(STREAM_WORDS) ? STREAM_WORDS : stream_backlog[8:0];

@@ -508,6 +508,10 @@ module tb_host_protocol;
 
   task automatic ring_reset();
     @(negedge host_clk);
+    ring_reset_now();
+  endtask
+
+  task automatic ring_reset_now();
     host_ring_active = 1'b0;
     repeat (30) @(negedge host_clk);
     host_write_index = 0;
@@ -889,6 +893,25 @@ module tb_host_protocol;
     check(answer.status == 5, "LOG_READ while the ring is in reset");
     @(negedge host_clk);
     host_ring_active = 1'b1;
+
+    // Ring resets met during the copy, at the first read and in the cycle after the last word
+    // was stored, which is the latest cycle the answer still looks at
+    for (int late = 0; late < 2; late++) begin
+      for (int i = 0; i < 40; i++) ring_append_record(1);
+      fork
+        begin
+          @(negedge host_clk iff host_read_enable);
+          if (late == 1) @(negedge host_clk iff dut.copy_complete);
+          ring_reset_now();
+        end
+        begin
+          transact(answer, 4, pc_session, pc_sequence, 0, 40, host_generation);
+          pc_sequence++;
+        end
+      join
+      check(answer.status == 5 && answer.bytes.size() == 24,
+            late == 0 ? "LOG_READ meeting a ring reset at its first read" : "LOG_READ meeting a ring reset as it ends");
+    end
 
     // Streaming
     scenario = "stream";
