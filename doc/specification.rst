@@ -1237,6 +1237,12 @@ moves one word a core cycle into the log ring, which holds 8,192 words in 32 blo
 full-stamp records take their stamp at the arbiter grant, and their first word reaches the ring
 three core cycles later.
 
+The queue block RAM takes one record a core cycle, from the lowest direction that has one. Each
+direction keeps its records in one-word holds by its slice, far from the log, so the writing
+direction is chosen a cycle ahead into a register, and the record, its address and the write enable
+are registered again before the block RAM. A record therefore leaves its hold two cycles after it
+is loaded at the earliest, and is written to the queue a cycle after that.
+
 The directions write only while the free space exceeds what a waiting restart record and the full
 stamp behind it (3 words) or a waiting full-stamp record (2 words) needs, so that those records are
 never starved. Below that the directions wait, and they drop only when the ring or their own queue

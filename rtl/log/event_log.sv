@@ -560,9 +560,11 @@ module event_log (
         default:             sequence_state <= SEQUENCE_IDLE;
       endcase
     end
-
-    if (stamp_start) stamp_latched <= timebase;
   end
+
+  // The second full-stamp word is always granted in the cycle after the first, so the
+  // timebase of the grant is simply the one a cycle old, and no grant enables 64 flops.
+  always_ff @(posedge clk) stamp_latched <= timebase;
 
   // Full-stamp timer, due at once after any reset. The timer restarts a cycle after
   // the record, which keeps the grant off its reset path.
@@ -662,9 +664,10 @@ module event_log (
   logic [63:0] sequence_word_read;
   logic [63:0] chosen_word;
 
+  // Loaded every cycle, and read only two cycles after a sequencer grant
   always_ff @(posedge clk) begin
-    if (grant[DIRECTIONS]) sequence_word_taken <= sequence_word;
-    sequence_word_read <= sequence_word_taken;
+    sequence_word_taken <= sequence_word;
+    sequence_word_read  <= sequence_word_taken;
   end
 
   assign chosen_word = grant_read[DIRECTIONS] ? sequence_word_read
@@ -726,6 +729,9 @@ module event_log (
       end
       if (commit != (grant != '0)) begin
         $error("event_log: commit and grant disagree");
+      end
+      if (sequence_state == SEQUENCE_STAMP_1 && !grant[DIRECTIONS]) begin
+        $error("event_log: second full-stamp word not granted at once");
       end
     end
   end
