@@ -282,11 +282,15 @@ module host_protocol #(
   logic        log_offset_ok;
   logic        header_bad;
   logic        session_match;
+  logic        open_sequence_match;
   logic        open_repeat;
   logic        number_match;
   logic        open_length_ok;
   logic        opcode_known;
   logic        count_ok;
+  logic        register_count_ok;
+  logic        log_count_ok;
+  logic        capture_count_ok;
   logic        length_ok;
   logic        region_ok;
   logic        log_range_ok;
@@ -300,6 +304,7 @@ module host_protocol #(
   logic        is_next;
   logic        is_ahead;
   logic        is_recent;
+  logic        window_hit;
   logic [10:0] read_length;
   logic [10:0] words_length;
   logic [10:0] capture_length;
@@ -904,11 +909,15 @@ module host_protocol #(
           header_bad <= !header_full || field_version != 8'h01;
           sequence_ahead <= field_sequence - sequence_next;
           session_match <= session_open && field_session == session;
-          open_repeat <= session_open && field_session == session && field_sequence == open_sequence;
+          open_sequence_match <= field_sequence == open_sequence;
           number_match <= field_number == open_number;
           open_length_ok <= packet_length == 16'd16 && field_count == '0;
           last_offset <= {2'b00, field_address[15:0]} + {field_count[15:0], 2'b00} - 18'd4;
           expected_length <= field_opcode == OPCODE_WRITE ? 16'd16 + {field_count[13:0], 2'b00} : 16'd16;
+          register_count_ok <= field_count != '0 && field_count <= 16'(REGISTER_WORDS);
+          log_count_ok <= field_count != '0 && field_count <= 16'(LOG_READ_WORDS);
+          capture_count_ok <= field_count != '0 && field_count <= 16'(CAPTURE_WORDS);
+          window_hit <= window_valid[request_slot];
           is_read <= field_opcode == OPCODE_READ;
           is_write <= field_opcode == OPCODE_WRITE;
           is_log_read <= field_opcode == OPCODE_LOG_READ;
@@ -924,7 +933,8 @@ module host_protocol #(
         LOOKUP: begin
           is_next <= sequence_ahead == '0;
           is_ahead <= !sequence_ahead[31] && sequence_ahead != '0;
-          is_recent <= sequence_ahead[31:3] == '1 && window_valid[request_slot];
+          is_recent <= sequence_ahead[31:3] == '1 && window_hit;
+          open_repeat <= session_match && open_sequence_match;
           state <= DECIDE;
         end
 
@@ -1027,15 +1037,15 @@ module host_protocol #(
           case (field_opcode)
             OPCODE_READ, OPCODE_WRITE: begin
               opcode_known <= 1'b1;
-              count_ok <= field_count != '0 && field_count <= 16'(REGISTER_WORDS);
+              count_ok <= register_count_ok;
             end
             OPCODE_LOG_READ: begin
               opcode_known <= 1'b1;
-              count_ok <= field_count != '0 && field_count <= 16'(LOG_READ_WORDS);
+              count_ok <= log_count_ok;
             end
             OPCODE_CAPTURE_READ: begin
               opcode_known <= 1'b1;
-              count_ok <= field_count != '0 && field_count <= 16'(CAPTURE_WORDS);
+              count_ok <= capture_count_ok;
             end
             default: begin
               opcode_known <= 1'b0;
