@@ -189,7 +189,8 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
      - ``host_reset_resend``, ``pc_restart``, ``stale_open``, ``stale_open_restart``,
        ``resend_write``, ``answers_reordered``, ``session_error`` and ``power_on_requests`` of
        ``doc/protocol_models.rst``, every host register, multi-word reads and writes, bad requests,
-       ``DOMAIN_RESET``, log reads and releases, streaming, capture reads
+       ``DOMAIN_RESET``, log reads and releases, log reads that meet a ring reset at their first read
+       and as their copy ends, streaming, capture reads
 
 Checks shown failing
 --------------------

@@ -2,10 +2,11 @@
 
 The event log builds the records of the four directions and of the log itself and moves one word a core cycle into
 the log ring. Each direction keeps one-word holds for its codeword, bad-frame, lock-loss and clock records. The holds
-feed four 16-word queues that share one block RAM, and a small sequencer writes the restart, overflow and full-stamp
-records. The arbiter decides in one cycle from registered room flags, the chosen queue pops and its head is read from
-the block RAM in the next, and the word reaches the ring register in the cycle after. The ring is 8,192 x 64 bits in 32
-DP16KD, written on the core clock and read on the host clock.
+feed four 16-word queues that share one block RAM. The direction that writes the queue RAM is chosen a cycle ahead
+into a register, and its record goes through a register of its own before the RAM. A small sequencer writes the
+restart, overflow and full-stamp records. The arbiter decides in one cycle from registered room flags, the chosen queue
+pops and its head is read from the block RAM in the next, and the word reaches the ring register in the cycle after.
+The ring is 8,192 x 64 bits in 32 DP16KD, written on the core clock and read on the host clock.
 
 ## Command
 
@@ -20,28 +21,31 @@ against its own target of 167 MHz. Only the second pair of Fmax lines, after rou
 
 ## Results
 
-Every seed meets both targets after routing.
+The figures are from the RTL of commit 79eadde (`rtl/log` is the same at a26a339). Every seed meets both targets
+after routing.
 
 | Seed | Core Fmax (MHz) | Slack at 125 MHz (ns) | Host Fmax (MHz) | Slack at 167 MHz (ns) |
 | --- | --- | --- | --- | --- |
-| 1 | 146.13 | 1.16 | 188.86 | 0.69 |
-| 2 | 151.54 | 1.40 | 189.11 | 0.70 |
-| 3 | 135.85 | 0.64 | 191.61 | 0.77 |
-| 4 | 143.99 | 1.05 | 191.02 | 0.75 |
+| 1 | 144.43 | 1.08 | 189.11 | 0.72 |
+| 2 | 149.01 | 1.29 | 193.05 | 0.83 |
+| 3 | 159.92 | 1.75 | 184.13 | 0.58 |
+| 4 | 149.39 | 1.31 | 191.57 | 0.79 |
 
-On seeds 1 and 3 the core path runs from a direction's hold through the choice of the writing direction to a queue
-fill or the queue RAM's write data, on seed 2 from the free count into the registered room flag, and on seed 4 from a
-drop decision to the register of the direction being read. All are mostly routing. On the host clock every seed is
-limited by the ring's block RAM output (4.26 ns from clock to output, no output register) into `host_read_data`.
+No core path now runs from a direction's hold into the queue RAM or into the queue state of another direction. On
+seed 3 the worst path is the new one from a hold through the record choice inside the direction to the registered
+queue word. On seed 1 it runs from a queue fill through the commit into the free count, on seed 2 from the sequencer
+state through the drop choice to the register of the direction being read, and on seed 4 from the full-stamp timer
+into the registered room flag. All are mostly routing. On the host clock every seed is limited by the ring's block
+RAM output (4.26 ns from clock to output, no output register) into `host_read_data`.
 
-    Info:   clk-to-q  0.40  0.40 Source gen_direction[2].u_direction.hold_valid_TRELLIS_FF_Q_1.Q
-    Info:      setup  0.00  7.36 Source queue_memory.0.1_DIA3_TRELLIS_FF_Q.DI
-    Info: 1.65 ns logic, 5.71 ns routing
-    Info: Max frequency for clock 'host_clk': 191.61 MHz (PASS at 125.00 MHz)
-    Info: Max frequency for clock      'clk': 135.85 MHz (PASS at 125.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source gen_direction[3].u_direction.hold_valid_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  6.25 Source queue_write_word_TRELLIS_FF_Q_57.DI
+    Info: 1.65 ns logic, 4.60 ns routing
+    Info: Max frequency for clock 'host_clk': 184.13 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock      'clk': 159.92 MHz (PASS at 125.00 MHz)
 
 The paths between the two clocks are the synchronizer inputs and the Gray index buses. The largest routed delay on
-any seed is 1.56 ns, well inside the bounds of the crossings (8 ns for W and 10.67 ns for R).
+any seed is 1.74 ns, well inside the bounds of the crossings (8 ns for W and 10.67 ns for R).
 
 ## Utilization
 
@@ -49,14 +53,14 @@ The same on every seed.
 
 | Resource | Count |
 | --- | --- |
-| LUT4 (yosys) | 2,353 |
-| CCU2C | 130 |
-| TRELLIS_FF | 2,530 |
-| TRELLIS_COMB (nextpnr) | 2,711 |
+| LUT4 (yosys) | 2,286 |
+| CCU2C | 133 |
+| TRELLIS_FF | 2,625 |
+| TRELLIS_COMB (nextpnr) | 2,654 |
 | DP16KD | 34 (32 ring, 2 queues) |
 
 The requirement gives 3,000 LUTs and 52 block RAMs to the timebase, event log, trigger and capture formatter together.
-The log alone takes 2,711 of the LUTs, so the share is not met once the capture unit is added. The block RAMs fit.
+The log alone takes 2,654 of the LUTs, so the share is not met once the capture unit is added. The block RAMs fit.
 
 ## How it got there
 
@@ -79,7 +83,49 @@ of LUTs.
 Moving the queues from distributed RAM into one block RAM saved about 500 COMB, but then the block RAM address and
 its output (4.3 ns clock to output) sat on the grant path, which the last two steps took off again.
 
+## Registered queue write
+
+In the full-size run of the committed seed the worst core path (10.66 ns against 10.67, 9.01 ns of it routing) ran
+from the hold of direction 2 through the choice of the writing direction and the record multiplexer into the data
+input of the queue RAM. The directions sit by their slices across the die, so the choice and the multiplexer gathered
+five long routes. Out of context the same shape showed on seeds 3 and 4, from the hold of direction 1 into the fill of
+direction 3:
+
+    Info:   clk-to-q  0.40  0.40 Source gen_direction[1].u_direction.hold_valid_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.29  6.93 Source fill[3]_TRELLIS_FF_Q_14.LSR
+    Info: 1.94 ns logic, 4.99 ns routing
+
+The writing direction is now chosen a cycle ahead into `record_taken`, a register of the log. A direction is offered
+when it still holds a record after this cycle's take (`record_more` from the direction covers the direction taken now)
+and its queue will not be full after this cycle's take and pop. The taken record, its address and the write enable are
+registered once more before the RAM. So from a hold there is one long route into the choice register or the queue word
+register, and from the choice register one long route back into the holds. The queues still take one record a cycle,
+lowest direction first, and a direction can be taken in back-to-back cycles. A record leaves its hold one cycle later
+than before and is written a cycle after its take. The earliest read of a queue word comes two cycles after its take,
+so the written word is always in the RAM by then.
+
+On the seeds after that change the grant drove the clock enable of the 64 second-word flops of the full stamp (seeds 2
+and 4) and the enable of the 64-bit sequencer word. The second word is always granted in the cycle after the first, so
+it is now the timebase of a cycle before, loaded every cycle, and the sequencer word is loaded every cycle, since it is
+read only two cycles after a sequencer grant. A simulation check holds the sequencer to the first rule.
+
+| RTL | Core Fmax, seeds 1 to 4 (MHz) | Host Fmax (MHz) | COMB |
+| --- | --- | --- | --- |
+| Before (main at 91bdca5) | 154.49, 149.72, 144.22, 149.57 | 193.54, 191.42, 191.64, 191.72 | 2,749 |
+| Writer chosen a cycle ahead, queue write registered (a7fb6af) | 151.65, 153.37, 148.90, 145.18 | 196.54, 184.03, 188.54, 189.07 | 2,676 |
+| Stamp and sequencer word loaded every cycle (79eadde) | 144.43, 149.01, 159.92, 149.39 | 189.11, 193.05, 184.13, 191.57 | 2,654 |
+
+Out of context the directions sit close together, so the change barely moves Fmax here. What it removes is the number
+of long routes between a hold and its endpoint, which only the full-size run can show.
+
+`make unit-log` passes after each step (411,988 checks, with the same record counts, 1,181 drops paid by two overflow
+records and 18,327 ring writes as before), and its planted expectation still fails. `make tb` passes its 25 cases on
+5f34dbf and on a26a339.
+
 ## Not checked here
 
 Hold times are not reported by the script. The unit was not placed together with the slices and the capture unit,
-so the routing of the Gray buses in the full design still has to be checked against the bounds above.
+so the routing of the Gray buses in the full design still has to be checked against the bounds above. The full-size
+run of the registered queue write has not been made yet, so the gain on the core clock is not measured. The holds
+now wait a cycle longer, and nothing but the simulation check in `log_direction` guards a source that fires again
+before its hold has been taken.

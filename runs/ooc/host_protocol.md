@@ -166,3 +166,28 @@ Post-route Fmax in MHz of `host_protocol` alone at 167 MHz, the four seeds side 
 | Gate copy and drained flag (final) | 190.40, 178.22, 189.11, 186.32 | header into `open_repeat` (seed 1), store state into its read address (seed 2, 4.68 ns routing), header into `settle_to_execute` (seeds 3, 4) | 2,573 | 2,811 |
 
 `make unit-host-protocol` passes 658 checks with none failing, and the copy with the expected IDENTITY spoiled fails, as it must. Not checked here: the full-size run and hold.
+
+## Copy decided from registered flags
+
+In the full-size run of the committed seed the worst host path (7.49 ns against 8.00) began at `host_generation` in the log ring, at the bottom of the die, and ran through the generation compare of the finished copy (5 LUT levels) and the enable of `answer_status` (4 more) into the enable of `answer_count`. The copy now gathers two flags while it runs, `ring_dropped` for a ring seen inactive and `generation_moved` for a generation that differs from the one taken when the request was checked, and is decided from them in `copy_decide`, a cycle after `copy_complete`. The compare ends in a flop, and the answer enables see only local flops.
+
+The decision is one host cycle later than before, so the flags cover the cycle in which the live signals used to be read, and every `LOG_READ` keeps its outcome. The generation changes only while the ring is inactive, so a change inside the copy always gives `DOMAIN_RESET` first. A stream packet whose copy sees the ring go inactive in that last cycle is now dropped like one that saw it earlier, where before it was sent. A response to `LOG_READ` or a stream packet starts one host cycle later, and no document gives that time in cycles.
+
+Two testbench cases reset the ring during a 40-word `LOG_READ`, at its first read and in the first cycle with `copy_complete` set, and expect `DOMAIN_RESET` without data. Both pass on this RTL and on the RTL before it. The second fails on a copy decided from the flags at `copy_complete`, without the extra cycle (status OK), and both fail when `ring_dropped` is never set (ADDRESS and OK), each tried in a copy of the tree.
+
+The worst paths of three seeds of that build ended in checks of the header in EXECUTE and LOOKUP: the count limit (seed 1, through three carry chains), the window bit of the request's slot in `is_recent` (seed 2) and the open sequence compare in `open_repeat` (seed 3). The three count limits, the window bit and the open sequence compare are now flags set in CLASSIFY, and EXECUTE and LOOKUP pick among them.
+
+Post-route Fmax in MHz of `host_protocol` alone at 167 MHz, the four seeds side by side:
+
+| RTL | host_clk, seeds 1-4 | Worst path | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| Before (main at 91bdca5) | 185.39, 188.39, 175.50, 180.47 | `release_span` into `release_fits` (seed 1), access done into the `answer_count` enable (seed 2), store state into its read address (seed 3), header into `open_repeat` (seed 4) | 2,592 | 2,814 |
+| Copy decided from flags (5f34dbf) | 182.78, 169.32, 187.02, 187.97 | header into `count_ok` (seed 1), `sequence_ahead` into `is_recent` (seed 2), header into `open_repeat` (seed 3) | | |
+| Header checks registered in CLASSIFY (a26a339) | 191.46, 177.87, 169.61, 178.22 | executor state into the store pointer (seed 3, 5.90 ns, 4.13 ns routing), access status into `access_start` (seed 4) | 2,599 | 2,821 |
+
+    Info:   clk-to-q  0.40  0.40 Source state_TRELLIS_FF_Q_14.Q
+    Info:      setup  0.29  5.90 Source store_pointer_TRELLIS_FF_Q_9.LSR
+    Info: 1.76 ns logic, 4.13 ns routing
+    Info: Max frequency for clock 'host_clk': 169.61 MHz (PASS at 167.00 MHz)
+
+Every seed passes, but the lowest seed has 1.6% to spare at 167 MHz rather than the 10% of the best. The paths left are the executor's own state decode, spread by placement, and no seed shows the same one twice. `make unit-host-protocol` passes 666 checks with none failing, and the copy with the expected IDENTITY spoiled fails, as it must. Not checked here: the full-size run, the joined run with `host_network_fabric`, and hold.
