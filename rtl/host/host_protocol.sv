@@ -282,11 +282,15 @@ module host_protocol #(
   logic        log_offset_ok;
   logic        header_bad;
   logic        session_match;
+  logic        open_sequence_match;
   logic        open_repeat;
   logic        number_match;
   logic        open_length_ok;
   logic        opcode_known;
   logic        count_ok;
+  logic        register_count_ok;
+  logic        log_count_ok;
+  logic        capture_count_ok;
   logic        length_ok;
   logic        region_ok;
   logic        log_range_ok;
@@ -300,6 +304,7 @@ module host_protocol #(
   logic        is_next;
   logic        is_ahead;
   logic        is_recent;
+  logic        window_hit;
   logic [10:0] read_length;
   logic [10:0] words_length;
   logic [10:0] capture_length;
@@ -627,6 +632,9 @@ module host_protocol #(
   // Words come back two cycles after each read. In a stream packet we follow the record lengths in
   // the first words and count only whole records, so a record cut by the end of the copy is left
   // for the next packet.
+  // The ring state and the generation come from the far side of the die, so the copy collects
+  // both in flags and is decided from them a cycle later than the live signals were looked at
+  // before. The flags then cover the cycle in which the last word was stored too.
   logic [12:0] copy_index;
   logic [8:0]  copy_issued;
   logic [8:0]  copy_received;
@@ -634,9 +642,11 @@ module host_protocol #(
   logic [2:0]  record_left;
   logic [8:0]  item_last;
   logic        copy_complete;
+  logic        copy_decide;
   logic        copy_issuing;
   logic [8:0]  record_boundary;
   logic        ring_dropped;
+  logic        generation_moved;
   logic [15:0] copy_generation;
 
   assign host_read_enable = copy_issuing && executor_gate;
@@ -899,11 +909,15 @@ module host_protocol #(
           header_bad <= !header_full || field_version != 8'h01;
           sequence_ahead <= field_sequence - sequence_next;
           session_match <= session_open && field_session == session;
-          open_repeat <= session_open && field_session == session && field_sequence == open_sequence;
+          open_sequence_match <= field_sequence == open_sequence;
           number_match <= field_number == open_number;
           open_length_ok <= packet_length == 16'd16 && field_count == '0;
           last_offset <= {2'b00, field_address[15:0]} + {field_count[15:0], 2'b00} - 18'd4;
           expected_length <= field_opcode == OPCODE_WRITE ? 16'd16 + {field_count[13:0], 2'b00} : 16'd16;
+          register_count_ok <= field_count != '0 && field_count <= 16'(REGISTER_WORDS);
+          log_count_ok <= field_count != '0 && field_count <= 16'(LOG_READ_WORDS);
+          capture_count_ok <= field_count != '0 && field_count <= 16'(CAPTURE_WORDS);
+          window_hit <= window_valid[request_slot];
           is_read <= field_opcode == OPCODE_READ;
           is_write <= field_opcode == OPCODE_WRITE;
           is_log_read <= field_opcode == OPCODE_LOG_READ;
@@ -919,7 +933,8 @@ module host_protocol #(
         LOOKUP: begin
           is_next <= sequence_ahead == '0;
           is_ahead <= !sequence_ahead[31] && sequence_ahead != '0;
-          is_recent <= sequence_ahead[31:3] == '1 && window_valid[request_slot];
+          is_recent <= sequence_ahead[31:3] == '1 && window_hit;
+          open_repeat <= session_match && open_sequence_match;
           state <= DECIDE;
         end
 
@@ -1022,15 +1037,15 @@ module host_protocol #(
           case (field_opcode)
             OPCODE_READ, OPCODE_WRITE: begin
               opcode_known <= 1'b1;
-              count_ok <= field_count != '0 && field_count <= 16'(REGISTER_WORDS);
+              count_ok <= register_count_ok;
             end
             OPCODE_LOG_READ: begin
               opcode_known <= 1'b1;
-              count_ok <= field_count != '0 && field_count <= 16'(LOG_READ_WORDS);
+              count_ok <= log_count_ok;
             end
             OPCODE_CAPTURE_READ: begin
               opcode_known <= 1'b1;
-              count_ok <= field_count != '0 && field_count <= 16'(CAPTURE_WORDS);
+              count_ok <= capture_count_ok;
             end
             default: begin
               opcode_known <= 1'b0;
@@ -1055,7 +1070,9 @@ module host_protocol #(
           copy_issued <= '0;
           copy_received <= '0;
           copy_complete <= 1'b0;
+          copy_decide <= 1'b0;
           ring_dropped <= 1'b0;
+          generation_moved <= 1'b0;
           copy_issuing <= opcode_known && count_ok && length_ok && !is_read && !is_write && is_log_read
             && host_ring_active && generation_ok && log_range_ok;
           if (!opcode_known || !count_ok || !length_ok) begin
@@ -1135,6 +1152,8 @@ module host_protocol #(
         // Log words, for LOG_READ and stream packets
         COPY: begin
           if (!host_ring_active) ring_dropped <= 1'b1;
+          if (host_generation != copy_generation) generation_moved <= 1'b1;
+          copy_decide <= copy_complete;
           if (host_read_enable) begin
             copy_index <= copy_index + 1'b1;
             copy_issued <= copy_issued + 1'b1;
@@ -1155,15 +1174,15 @@ module host_protocol #(
               if (record_left == 3'd1) record_boundary <= copy_received + 1'b1;
             end
           end
-          if (copy_complete) begin
+          if (copy_decide) begin
             if (answer_kind == ANSWER_STREAM) begin
               answer_count <= {7'h0, record_boundary};
               answer_length <= 11'd24 + {record_boundary[7:0], 3'b000};
-              state <= state_t'(ring_dropped || host_generation != copy_generation || record_boundary == '0 ? IDLE : FINISH);
-            end else if (ring_dropped || !host_ring_active) begin
+              state <= state_t'(ring_dropped || generation_moved || record_boundary == '0 ? IDLE : FINISH);
+            end else if (ring_dropped) begin
               answer_status <= STATUS_DOMAIN_RESET;
               state <= FINISH;
-            end else if (host_generation != copy_generation) begin
+            end else if (generation_moved) begin
               answer_status <= STATUS_ADDRESS;
               state <= FINISH;
             end else begin
@@ -1186,9 +1205,11 @@ module host_protocol #(
           copy_issued <= '0;
           copy_received <= '0;
           copy_complete <= 1'b0;
+          copy_decide <= 1'b0;
           copy_issuing <= 1'b1;
           copy_generation <= host_generation;
           ring_dropped <= 1'b0;
+          generation_moved <= 1'b0;
           record_left <= '0;
           record_boundary <= '0;
           item_total <= stream_backlog >= 14'(STREAM_WORDS) ? STREAM_WORDS : stream_backlog[8:0];
