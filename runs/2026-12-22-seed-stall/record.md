@@ -34,8 +34,18 @@ beyond which the die has bels of that type. With the old edge the check stops ne
 
     RuntimeError: floorplan: right region left edge 56 has no DP16KD bel within one tile inside
 
-With the new edge, seeds 3 and 4 of the full-13 netlist ran again as a test of the fix; their
-outcome is below. The next full-size run uses the new edge on all four seeds.
+With the new edge, seeds 3 and 4 of the full-13 netlist ran again as a test of the fix (seed 4 with
+`--verbose`). Both went through refinement at a diameter of 1 and routed; the netlist is the old one,
+so the clocks show only that the seeds now finish:
+
+| Seed, full-13 netlist, new edge | core_clk | host_clk | sram_clk |
+|---|---|---|---|
+| 3 | 94.59 | 109.52 (FAIL) | 143.18 (FAIL) |
+| 4 | 92.37 (FAIL) | 129.07 | 155.98 |
+
+The host figure of seed 3 comes from the receive frame FIFO of the host port, whose `spare_valid`
+flop was placed 47 rows from the logic that resets it (3.29 and 3.19 ns of routing on one path).
+The next full-size run uses the new edge on all four seeds.
 
 No placement picture is kept for the stalled runs, because nextpnr writes cell locations only after
 routing.
