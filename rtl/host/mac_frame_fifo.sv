@@ -51,12 +51,21 @@ module mac_frame_fifo #(
     else if (!frame_busy) clear_pending <= 1'b0;
   end
 
-  assign read_clear = read_rst || ((clear_request || clear_pending) && !frame_busy);
+  // The clear is a flop, because it resets the whole read side and a decision from the output
+  // stage placed it across the die. A frame cannot start while a clear waits, so the clear a cycle
+  // later still finds the read side idle.
+  logic clear_now;
+
+  always_ff @(posedge read_clk) begin
+    clear_now <= (clear_request || clear_pending) && !frame_busy;
+  end
+
+  assign read_clear = read_rst || clear_now;
 
   // Up follows the pointer clear by a cycle, so the write side never sees up with the read pointer
   // still on its way to zero
   always_ff @(posedge read_clk) begin
-    read_up <= !clear_request && !clear_pending;
+    read_up <= !clear_request && !clear_pending && !clear_now;
   end
 
   synchronizer read_up_sync (.clk(write_clk), .rst(write_clear), .data_in(read_up), .data_out(read_side_up));
@@ -200,7 +209,8 @@ module mac_frame_fifo #(
 
       case (phase)
         IDLE: begin
-          if (read_active && frames_written_synced != frames_read_gray && stage_empty) begin
+          if (read_active && !clear_request && !clear_pending && frames_written_synced != frames_read_gray
+              && stage_empty) begin
             phase <= LENGTH_HIGH;
             fetch_remaining <= 11'd2;
             fetch_more <= 1'b1;
