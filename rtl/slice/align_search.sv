@@ -139,20 +139,37 @@ module align_search
   end
 
   // First hits
+  // We pick the first hit with a tree of pairs rather than a loop from the top
+  // offset down, because synthesis kept the loop as a chain of up to 12 LUT
+  // levels and the tree takes at most 6. An empty half gives index 0, as the
+  // loop did, so the registers hold the same values in every cycle.
+  localparam int PICK_LEVELS = $clog2(OFFSETS);
+  localparam int PICK_SPAN = 1 << PICK_LEVELS;
+
+  function automatic logic [PICK_LEVELS-1:0] first_set(input logic [OFFSETS-1:0] hits);
+    logic [PICK_SPAN-1:0]   any;
+    logic [PICK_LEVELS-1:0] index [PICK_SPAN];
+
+    any = PICK_SPAN'(hits);
+    for (int n = 0; n < PICK_SPAN; n++) index[n] = '0;
+
+    for (int level = 0; level < PICK_LEVELS; level++) begin
+      for (int n = 0; n < (PICK_SPAN >> (level + 1)); n++) begin
+        index[n] = any[2*n] ? index[2*n] : index[2*n+1] | (PICK_LEVELS'(any[2*n+1]) << level);
+        any[n] = any[2*n] || any[2*n+1];
+      end
+    end
+
+    return index[0];
+  endfunction
+
   logic [OFFSETS-1:0] later_hits;
   logic [4:0]         first_hit;
   logic [4:0]         first_later_hit;
 
   assign later_hits = match_hits & later_mask;
-
-  always_comb begin
-    first_hit = '0;
-    first_later_hit = '0;
-    for (int o = OFFSETS - 1; o >= 0; o--) begin
-      if (match_hits[o]) first_hit = 5'(o);
-      if (later_hits[o]) first_later_hit = 5'(o);
-    end
-  end
+  assign first_hit = first_set(match_hits);
+  assign first_later_hit = first_set(later_hits);
 
   logic        pick_valid;
   logic        pick_hunt_any;
