@@ -3,7 +3,8 @@
 // Each raw beat is joined with the one after it into a 47-decision window, and
 // the marker is compared exactly at all 24 offsets. We pick the first hit for a
 // hunt and the first hit after the current codeword offset for a hunt that
-// restarts inside this beat. Results that depend on the offset lag it by a few
+// restarts inside this beat, first in each group of four offsets and then across
+// the groups one stage later. Results that depend on the offset lag it by a few
 // beats. That is harmless at codeword starts, and right after a new session it
 // can only move the end of a flushed codeword by one beat.
 module align_search
@@ -47,12 +48,14 @@ module align_search
   localparam int OFFSETS = BEAT_DECISIONS;
   localparam int MARKER_SPAN = 2 * MARKER_DECISIONS;
 
+  localparam int GROUP = 4;
+  localparam int GROUP_BITS = $clog2(GROUP);
+  localparam int GROUPS = OFFSETS / GROUP;
+
   // Offset-derived constants
-  logic [OFFSETS-1:0] later_mask;
-  logic [2:0]         beat_groups;
+  logic [2:0] beat_groups;
 
   always_ff @(posedge clk) begin
-    for (int o = 0; o < OFFSETS; o++) later_mask[o] <= 5'(o) > offset;
     beat_groups <= 3'((6'(offset) + 6'(BEAT_DECISIONS) + 6'd7) >> 3);
   end
 
@@ -100,17 +103,37 @@ module align_search
 
   // Exact compare at every offset
   logic [OFFSETS-1:0] match;
+  logic [OFFSETS-1:0] later;
   logic [2:0]         real_groups;
 
   for (genvar o = 0; o < OFFSETS; o++) begin : g_offset
     assign match[o] = window[2*o +: MARKER_SPAN] == MARKER_CODES;
   end
 
+  always_comb begin
+    for (int o = 0; o < OFFSETS; o++) later[o] = 5'(o) > offset;
+  end
+
   // Raw beats are real or pad in groups of 8 decisions
   assign real_groups = (window_real == 2'd3) ? 3'd3 + 3'(window_real_next) : 3'(window_real);
 
+  // First hit in each group
+  // The later hits take the offset of the cycle that registers them, where the
+  // pick one stage on used to mask with it. The lock never holds the beat right
+  // after a session start, so the offset is the same at both points whenever the
+  // pick is loaded from a valid beat (asserted below).
+  function automatic logic [GROUP_BITS:0] group_first(input logic [GROUP-1:0] hits);
+    group_first = '0;
+    for (int i = GROUP - 1; i >= 0; i--) begin
+      if (hits[i]) group_first = {1'b1, GROUP_BITS'(i)};
+    end
+  endfunction
+
   logic               match_valid;
-  logic [OFFSETS-1:0] match_hits;
+  logic [GROUPS-1:0]  hunt_group_any;
+  logic [GROUP_BITS-1:0] hunt_group_first [GROUPS];
+  logic [GROUPS-1:0]  later_group_any;
+  logic [GROUP_BITS-1:0] later_group_first [GROUPS];
   logic [93:0]        match_window;
   logic [7:0]         match_sample;
   logic [7:0]         match_sample_next;
@@ -128,7 +151,10 @@ module align_search
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      match_hits <= match;
+      for (int g = 0; g < GROUPS; g++) begin
+        {hunt_group_any[g], hunt_group_first[g]} <= group_first(match[GROUP*g +: GROUP]);
+        {later_group_any[g], later_group_first[g]} <= group_first(match[GROUP*g +: GROUP] & later[GROUP*g +: GROUP]);
+      end
       match_window <= window;
       match_sample <= window_sample;
       match_sample_next <= window_sample_next;
@@ -138,38 +164,18 @@ module align_search
     end
   end
 
-  // First hits
-  // We pick the first hit with a tree of pairs rather than a loop from the top
-  // offset down, because synthesis kept the loop as a chain of up to 12 LUT
-  // levels and the tree takes at most 6. An empty half gives index 0, as the
-  // loop did, so the registers hold the same values in every cycle.
-  localparam int PICK_LEVELS = $clog2(OFFSETS);
-  localparam int PICK_SPAN = 1 << PICK_LEVELS;
+  // First hits across the groups
+  logic [4:0] first_hit;
+  logic [4:0] first_later_hit;
 
-  function automatic logic [PICK_LEVELS-1:0] first_set(input logic [OFFSETS-1:0] hits);
-    logic [PICK_SPAN-1:0]   any;
-    logic [PICK_LEVELS-1:0] index [PICK_SPAN];
-
-    any = PICK_SPAN'(hits);
-    for (int n = 0; n < PICK_SPAN; n++) index[n] = '0;
-
-    for (int level = 0; level < PICK_LEVELS; level++) begin
-      for (int n = 0; n < (PICK_SPAN >> (level + 1)); n++) begin
-        index[n] = any[2*n] ? index[2*n] : index[2*n+1] | (PICK_LEVELS'(any[2*n+1]) << level);
-        any[n] = any[2*n] || any[2*n+1];
-      end
+  always_comb begin
+    first_hit = '0;
+    first_later_hit = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (hunt_group_any[g]) first_hit = {(5 - GROUP_BITS)'(g), hunt_group_first[g]};
+      if (later_group_any[g]) first_later_hit = {(5 - GROUP_BITS)'(g), later_group_first[g]};
     end
-
-    return index[0];
-  endfunction
-
-  logic [OFFSETS-1:0] later_hits;
-  logic [4:0]         first_hit;
-  logic [4:0]         first_later_hit;
-
-  assign later_hits = match_hits & later_mask;
-  assign first_hit = first_set(match_hits);
-  assign first_later_hit = first_set(later_hits);
+  end
 
   logic        pick_valid;
   logic        pick_hunt_any;
@@ -193,9 +199,9 @@ module align_search
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      pick_hunt_any <= |match_hits;
+      pick_hunt_any <= |hunt_group_any;
       pick_hunt_offset <= first_hit;
-      pick_rehunt_any <= |later_hits;
+      pick_rehunt_any <= |later_group_any;
       pick_rehunt_offset <= first_later_hit;
       pick_window <= match_window;
       pick_sample <= match_sample;
@@ -257,5 +263,22 @@ module align_search
       beat_real <= pick_real;
     end
   end
+
+`ifndef SYNTHESIS
+  logic [4:0] offset_last;
+  logic [4:0] match_offset;
+
+  always_ff @(posedge clk) begin
+    offset_last <= offset;
+    if (advance) match_offset <= offset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && advance && match_valid && offset_last != match_offset) begin
+      $error("align_search: offset moved between the later hits and their pick (%0d, then %0d)",
+             match_offset, offset_last);
+    end
+  end
+`endif
 
 endmodule
