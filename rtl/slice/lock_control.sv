@@ -132,6 +132,7 @@ module lock_control
   logic holding;
   logic ready;
   logic step;
+  logic hunt_step;
   logic check;
   logic seen;
   logic [FAIL_BITS-1:0] fail_next;
@@ -170,10 +171,14 @@ module lock_control
   assign lose = fail_lose || (!seen && miss_ends);
   assign restart = check && lose;
 
+  // A hunt never holds its beat, because at_start stays low in HUNT, so a hunt
+  // start reads neither advance nor the hold state behind it.
+  assign hunt_step = found_valid && mode == HUNT && !flush_done;
+  assign hunt_done = hunt_step && draining && found_all_pad;
+  assign start_hunt = hunt_step && !hunt_done && hunt_any;
+
   assign pad_end = found_valid && at_start && pad_stop;
-  assign hunt_done = step && mode == HUNT && draining && found_all_pad;
   assign session_end = pad_end || restart;
-  assign start_hunt = step && mode == HUNT && !hunt_done && hunt_any;
   assign start_rehunt = restart && rehunt_any;
 
   always_ff @(posedge clk) begin
@@ -415,8 +420,8 @@ module lock_control
       if (held >= 32) begin
         $error("lock_control: held at a codeword start for %0d cycles", held);
       end
-      if (settled && !(found_valid && at_start) || flush_done && at_start) begin
-        $error("lock_control: codeword start held without its beat, or during a flush");
+      if (settled && !(found_valid && at_start) || flush_done && at_start || mode == HUNT && at_start) begin
+        $error("lock_control: codeword start held without its beat, during a flush or in HUNT");
       end
       if (skip_empty != (skip == '0) || queue_any != (queue_count != '0) || settled != (settle == 3'(SETTLE))) begin
         $error("lock_control: empty or settled flag out of step with its count");
