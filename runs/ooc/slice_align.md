@@ -11,8 +11,8 @@ own. Counting from the clock edge that accepts the pair holding a beat's last de
 | --- | --- |
 | Pair written to the ring | 0 |
 | Window register (needs the following raw beat too) | +1 or later |
-| Exact marker compare at 24 offsets | +2 |
-| First hit and first hit after the codeword offset | +3 |
+| Exact marker compare at 24 offsets, first hit in each group of four | +2 |
+| First hit and first hit after the codeword offset, across the groups | +3 |
 | Start phases and time borrow | +4 |
 | Lock decision, beat out of the lock | +5 |
 | Coarse shift (0, 8 or 16 decisions), mask lookup | +6 |
@@ -280,4 +280,88 @@ solver and the result queue, and the one lock path left (seed 1 after) ends in t
 
 Each seed was run with `flow/ooc.sh slice_align 125` on the files listed under Command, before from the committed
 sources and after from the changed ones. Hold was not checked, and the full-size build was not run again, so the
+margin of the core clock at full size is still to be measured.
+
+## Hunt and rehunt pick in two stages
+
+The second full-size run met the core clock on seed 1, but with 0.188 ns of slack, short of the 0.32 ns (3%) that
+every core path should keep. Its worst path ran from the registered match hits of direction 3 to the rehunt offset
+pick, 12 LUT levels and mostly routing:
+
+    slack 0.188 ns  data 10.478 = 2.555 logic + 7.923 routing, 12 LUT levels
+    gen_direction[3].u_slice.u_align.u_search.match_hits_TRELLIS_FF_Q_22.Q
+      -> gen_direction[3].u_slice.u_align.u_search.pick_rehunt_offset_TRELLIS_FF_Q_1.DI
+
+The pick was a loop from the top offset down, and synthesis kept it as a priority chain. Out of context the same
+pick mapped to 8 levels. ABC appears to relax every path that its own delay model sees as short, up to the longest
+one in the netlist, to save area, and in the whole design that limit is set elsewhere.
+
+We first wrote the pick as a tree of pairs. Out of context it fell to 6 levels and seed 1 reached 172.77 MHz, but a
+whole-design synthesis of that tree still gave 11 levels into the hunt offset and 9 into the rehunt offset. Only a
+register keeps ABC from relaxing a cone, so the match stage now registers, for each group of four offsets, whether it
+has a hit and which one comes first, once for all hits and once for the hits after the codeword offset. The pick
+stage only chooses across the six groups. The beat passes the same registers as before, so no latency changes.
+
+The later hits are now masked with the offset of the cycle that registers them, where the pick used to mask with the
+offset of the cycle before its own load. The lock changes the offset only at a session start, and at_start is low
+after a start, so the lock cannot hold the next beat and both offsets are equal for every valid beat. `align_search`
+asserts this in simulation.
+
+With the pick shortened, the deepest paths out of context ran from `draining` and `beat_real` through `advance` and
+the hunt start into `pending` and the session counters (8 levels), and in the whole design into `pending`
+(10 levels). at_start is also low in HUNT, so the lock never holds a beat there, and the hunt start now reads
+`found_valid`, `mode` and `flush_done` instead of `step`. `lock_control` asserts that at_start is low in HUNT.
+
+Levels were counted on the synthesized netlists as LUT4 and CCU2C cells between flip-flops, not counting the carry
+input, as the full-size path report does. Packing can still change a count by one. The figures come from f6ead78
+(before), 1f652c5 (tree of pairs), b5fbc7b (group registers) and 58625ef (final).
+
+| Endpoint | Whole design, tree of pairs | Whole design, final | Out of context, before | Out of context, final |
+| --- | --- | --- | --- | --- |
+| `pick_hunt_offset` | 11 | 4 | 8 | 4 |
+| `pick_rehunt_offset` | 9 | 4 | 8 | 4 |
+| Group registers (new) | | 8 | | 6 |
+| `u_lock.pending` | 10 | 7 | 8 | 6 |
+| `u_lock.codeword_index` | 8 | 8 | 7 | 8 |
+| `marker_errors` | 8 | 8 | 8 | 6 |
+
+| Build | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Before | 1,242 | 95 | 2,016 | 158.33 | 164.26 | 164.91 | 149.39 |
+| Tree of pairs | 1,235 | 95 | 2,016 | 172.77 | not run | not run | not run |
+| Group registers | 1,240 | 89 | 2,005 | 137.04 | not run | not run | not run |
+| Group registers, hunt start (final) | 1,240 | 95 | 2,005 | 144.70 | 164.42 | 162.73 | 151.86 |
+| Before, slack at 125 MHz (ns) | | | | 1.68 | 1.91 | 1.94 | 1.31 |
+| Final, slack at 125 MHz (ns) | | | | 1.09 | 1.92 | 1.85 | 1.42 |
+
+Every seed still meets 125 MHz, but seed 1 lost 14 MHz out of context. On all four seeds the worst path is now the
+enable of `codeword_index`, 8 levels from `draining` or `beat_real` through the start check, 1.84 ns of logic and
+4.25 to 5.08 ns of routing:
+
+    Info:   clk-to-q  0.40  0.40 Source u_gearbox.draining_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  6.91 Source u_lock.codeword_index_TRELLIS_FF_Q.CE
+    Info: 1.84 ns logic, 5.08 ns routing
+    Info: Max frequency for clock 'clk': 144.70 MHz (PASS at 125.00 MHz)
+
+At a start the counters move only on `check && !lose`, so that enable could be taken from the start check alone. We
+left it, because it is at the 8 levels that we aimed for, as are the marker error count and the group registers in
+the whole design, where the group registers take `advance` into a synchronous reset.
+
+## Checks of the two-stage pick
+
+A SAT miter in yosys (`miter -equiv`, `sat -prove`) compared the group pick with the old loop over every 24-bit hit
+vector and every mask and proved them equal. It found a counterexample on a copy that took the last group with a hit
+instead of the first, and the tree of pairs was proved the same way. A scratch testbench, not in the repository, ran
+the `slice_align` of the commit before this work and the final one side by side on the unit vectors from a zero
+initial state and compared every output in every cycle. There was no difference in 103,421 cycles, and the unit
+testbench passed (340,459 checks). With the rehunt offset planted one off, the comparison reported the first
+difference and the unit testbench failed 2 checks. The offset assertion fired on a copy of `lock_control` that kept
+at_start high after a rehunt, and the HUNT assertion on a copy that kept it over a session end.
+
+The rehunt pick is thin in the unit vectors. They contain 8 returns to HUNT, and only one finds a later marker in
+the same beat (offset 12 to 13). Faults planted in the later pick of the group of offsets 8 to 11 or 20 to 23 were
+caught by neither the unit testbench nor the comparison, so the SAT proof is what covers the pick itself.
+
+`make lint`, `make unit` and `make tb` (25 cases) passed on the final tree. The release-length unit vectors, the
+four-state run and a hold check were not run. The whole design was synthesized but not placed or routed, so the
 margin of the core clock at full size is still to be measured.
