@@ -184,12 +184,27 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        message closing in each cycle of an ``OAM_BODY`` read, also as the first after a core reset
    * - ``tb_host_network``
      - UDP requests, every drop reason, ARP, ICMP echo, line-rate responses, host and rgmii_rxc
-       resets, MDIO
+       resets, MDIO, and the last byte of a request stalled at the port while the next request
+       frame arrives (see below)
    * - ``tb_host_protocol``
      - ``host_reset_resend``, ``pc_restart``, ``stale_open``, ``stale_open_restart``,
        ``resend_write``, ``answers_reordered``, ``session_error`` and ``power_on_requests`` of
        ``doc/protocol_models.rst``, every host register, multi-word reads and writes, bad requests,
        ``DOMAIN_RESET``, log reads and releases, streaming, capture reads
+
+The request stage between the parser and the protocol is tested where its rule decides. In 96
+rounds, ``tb_host_network`` sends two UDP requests back to back with their own source addresses and
+ports, and holds ``request_ready`` low while the last byte of the first request is at the port. The
+first request grows by one byte a round, so its last byte reaches the port before, during and after
+the second frame enters the receive FIFO, and the stall ends 0 to 130 cycles later. Both requests
+must arrive whole and in order with their own length, address, port and MAC. The fields must also
+stay unchanged through every take and the cycle after it, when the protocol loads them. In the
+committed run the second frame was already in the FIFO when the stall began in 42 rounds and arrived
+during it in 37. With the parser let out of IDLE before the stage is empty (``request_drained``
+tied high), the fields changed in 137 takes and the check failed. The guard on ``request_popped``
+cannot be seen at the ports, because the receive FIFO keeps ``frame_open`` low for at least 5 cycles
+between frames, so the parser is never in IDLE with a frame open in the cycle after a byte went into
+the stage. Without that guard the testbench passes.
 
 Checks shown failing
 --------------------

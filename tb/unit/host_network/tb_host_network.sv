@@ -33,6 +33,8 @@ module tb_host_network;
 
   // Design
   logic        request_valid, request_ready, request_last;
+  logic        ready_draw = 1'b0;
+  bit          hold_last = 0;
   logic [7:0]  request_data;
   logic [15:0] request_length, request_port;
   logic [31:0] request_ip;
@@ -90,13 +92,19 @@ module tb_host_network;
   request_t    requests [$];
   logic [7:0]  request_bytes [$];
   int          request_field_errors = 0;
+  bit          fields_due = 0;
   int          stall_percent = 30;
   int          request_transfers_in_reset = 0;
   logic [15:0] held_length, held_port;
   logic [31:0] held_ip;
   logic [47:0] held_mac;
 
+  // The protocol loads the fields a cycle after each take, so they must hold for that cycle too
   always @(posedge host_clk) begin
+    if (fields_due && !host_rst
+        && {held_length, held_ip, held_port, held_mac} !== {request_length, request_ip, request_port, request_mac})
+      request_field_errors++;
+    fields_due = request_valid && request_ready && !host_rst;
     if (request_valid && host_rst) request_transfers_in_reset++;
     if (request_valid && request_ready && !host_rst) begin
       if (request_bytes.size() == 0) begin
@@ -121,8 +129,11 @@ module tb_host_network;
       end
     end
     if (host_rst) request_bytes.delete();
-    request_ready <= $urandom_range(99) >= stall_percent;
+    ready_draw <= $urandom_range(99) >= stall_percent;
   end
+
+  // With hold_last the last byte of a request waits at the port until the test lets it go
+  assign request_ready = ready_draw && !(hold_last && request_valid && request_last);
 
   // Frame building
   function automatic logic [15:0] ones_sum(frame_t data, int first, int count);
@@ -145,13 +156,14 @@ module tb_host_network;
   // Ethernet and IPv4 header with a payload, options_words of zero options, checksum fixed last
   function automatic frame_t ip_frame(logic [47:0] destination_mac, logic [31:0] destination_ip,
                                       logic [7:0] protocol, frame_t body, int options_words = 0,
-                                      logic [15:0] flags = 16'h4000, bit spoil_checksum = 0);
+                                      logic [15:0] flags = 16'h4000, bit spoil_checksum = 0,
+                                      logic [47:0] source_mac = PC_MAC, logic [31:0] source_ip = PC_IP);
     int header = 20 + 4 * options_words;
     int total = 14 + header + body.size();
     frame_t data = new[total < 60 ? 60 : total];
     foreach (data[i]) data[i] = 8'h00;
     put(data, 0, 64'(destination_mac), 6);
-    put(data, 6, 64'(PC_MAC), 6);
+    put(data, 6, 64'(source_mac), 6);
     put(data, 12, 64'h0800, 2);
     data[14] = 8'(8'h40 | header / 4);
     put(data, 16, 64'(header + body.size()), 2);
@@ -159,7 +171,7 @@ module tb_host_network;
     put(data, 20, 64'(flags), 2);
     data[22] = 8'd64;
     data[23] = protocol;
-    put(data, 26, 64'(PC_IP), 4);
+    put(data, 26, 64'(source_ip), 4);
     put(data, 30, 64'(destination_ip), 4);
     put(data, 24, 64'(~ones_sum(data, 14, header) ^ (spoil_checksum ? 16'h0100 : 16'h0000)), 2);
     foreach (body[i]) data[14 + header + i] = body[i];
@@ -169,14 +181,17 @@ module tb_host_network;
   function automatic frame_t udp_frame(frame_t payload, logic [15:0] destination_port = 16'd5040,
                                        logic [47:0] destination_mac = OUR_MAC,
                                        logic [31:0] destination_ip = OUR_IP, int options_words = 0,
-                                       logic [15:0] flags = 16'h4000, bit spoil_checksum = 0);
+                                       logic [15:0] flags = 16'h4000, bit spoil_checksum = 0,
+                                       logic [47:0] source_mac = PC_MAC, logic [31:0] source_ip = PC_IP,
+                                       logic [15:0] source_port = PC_PORT);
     frame_t body = new[8 + payload.size()];
-    put(body, 0, 64'(PC_PORT), 2);
+    put(body, 0, 64'(source_port), 2);
     put(body, 2, 64'(destination_port), 2);
     put(body, 4, 64'(8 + payload.size()), 2);
     put(body, 6, 64'h0000, 2);
     foreach (payload[i]) body[8 + i] = payload[i];
-    return ip_frame(destination_mac, destination_ip, 8'd17, body, options_words, flags, spoil_checksum);
+    return ip_frame(destination_mac, destination_ip, 8'd17, body, options_words, flags, spoil_checksum, source_mac,
+                    source_ip);
   endfunction
 
   function automatic frame_t random_bytes(int count);
@@ -297,6 +312,75 @@ module tb_host_network;
     requests.delete();
   endtask
 
+  // The last byte of a request stalls at the port while the next request frame comes in. The
+  // parser holds that frame until the byte has gone, so the fields at the port stay those of the
+  // first request through the take and the cycle after it. The first request grows by a byte in
+  // each round, which moves its last byte across the arrival of the second frame, and the stall
+  // ends at a different delay in each round.
+  task automatic test_last_byte_stall();
+    localparam int ROUNDS = 96;
+    int wrong = 0;
+    int waiting_before = 0;
+    int arriving_during = 0;
+    int field_errors_before = request_field_errors;
+    requests.delete();
+    for (int round = 0; round < ROUNDS; round++) begin
+      request_t sent [2];
+      int received_at_hold;
+      int hold_cycles = (round * 37) % 131;
+      foreach (sent[k]) begin
+        sent[k].payload = random_bytes(k == 0 ? 1 + round : (round % 5 == 0 ? 1 : 1 + $urandom_range(120)));
+        sent[k].length = 16'(sent[k].payload.size());
+        sent[k].mac = PC_MAC + 48'(2 * round + k);
+        sent[k].ip = PC_IP + 32'(256 * round + 16 * k);
+        sent[k].port = PC_PORT + 16'(2 * round + k);
+      end
+      stall_percent = 20 * (round % 3);
+      hold_last = 1;
+      received_before = frames_received;
+      fork
+        foreach (sent[k])
+          u_phy.send_frame(udp_frame(sent[k].payload, 16'd5040, OUR_MAC, OUR_IP, 0, 16'h4000, 0, sent[k].mac, sent[k].ip,
+                                     sent[k].port));
+        begin
+          for (int i = 0; i < 20000 && !(request_valid && request_last); i++) @(posedge host_clk);
+          received_at_hold = frames_received - received_before;
+          wait_cycles(hold_cycles);
+          if (received_at_hold == 2) waiting_before++;
+          else if (frames_received - received_before == 2) arriving_during++;
+          hold_last = 0;
+        end
+      join
+      wait_requests(2);
+      foreach (sent[k]) begin
+        if (requests.size() <= k) wrong++;
+        else if (requests[k].payload.size() != sent[k].payload.size()
+                 || !same_bytes(requests[k].payload, sent[k].payload, 0, 0, sent[k].payload.size())
+                 || {requests[k].length, requests[k].ip, requests[k].port, requests[k].mac}
+                    !== {sent[k].length, sent[k].ip, sent[k].port, sent[k].mac}) begin
+          wrong++;
+          if (wrong < 5)
+            $display("round %0d request %0d: %0d bytes, length %0d, %h %h %h against %0d bytes from %h %h %h", round, k,
+                     requests[k].payload.size(), requests[k].length, requests[k].ip, requests[k].port, requests[k].mac,
+                     sent[k].payload.size(), sent[k].ip, sent[k].port, sent[k].mac);
+        end
+      end
+      if (requests.size() != 2) wrong++;
+      requests.delete();
+    end
+    stall_percent = 30;
+    check("last byte stalled: both requests whole, in order, with their fields", wrong == 0,
+          $sformatf("%0d of %0d wrong", wrong, 2 * ROUNDS));
+    check("last byte stalled: fields held through each take and the cycle after",
+          request_field_errors == field_errors_before,
+          $sformatf("%0d changes", request_field_errors - field_errors_before));
+    $display("last byte stalled: %0d rounds with the next frame waiting before the stall, %0d with it arriving during it",
+             waiting_before, arriving_during);
+    check("last byte stalled: next frame in the FIFO before the stall and arriving during it",
+          waiting_before > 0 && arriving_during > 0,
+          $sformatf("%0d rounds with it waiting, %0d with it arriving", waiting_before, arriving_during));
+  endtask
+
   // Tests
   initial begin
     frame_t payload, data, reply;
@@ -327,6 +411,7 @@ module tb_host_network;
     expect_request("udp request 3 bytes", payload);
 
     test_close_frames();
+    test_last_byte_stall();
 
     // Every kind of bad frame is dropped and counted
     mark_counts();
