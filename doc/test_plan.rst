@@ -186,6 +186,11 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
      - UDP requests, every drop reason, ARP, ICMP echo, line-rate responses, host and rgmii_rxc
        resets, MDIO, and the last byte of a request stalled at the port while the next request
        frame arrives (see below)
+   * - ``tb_oam_reassembly``
+     - ``oam_reassembly`` with the message counters of ``slice_counters``: every length up to 60,
+       CRC and fragment-count errors, sequence gaps, failed codewords, stray fragments, lengths
+       past 60 with 11, 12 and 17 fragments, breaks from 3 cycles before to 4 cycles after a
+       fragment, and random traffic of all of these (see below)
    * - ``tb_host_protocol``
      - ``host_reset_resend``, ``pc_restart``, ``stale_open``, ``stale_open_restart``,
        ``resend_write``, ``answers_reordered``, ``session_error`` and ``power_on_requests`` of
@@ -205,6 +210,30 @@ tied high), the fields changed in 137 takes and the check failed. The guard on `
 cannot be seen at the ports, because the receive FIFO keeps ``frame_open`` low for at least 5 cycles
 between frames, so the parser is never in IDLE with a frame open in the cycle after a byte went into
 the stage. Without that guard the testbench passes.
+
+``tb_oam_reassembly`` drives the OAM unit directly, one OAM block every 108 cycles as at the line
+rate, and keeps its own reassembler written from the message rules of the specification. Every
+message must close in order with its type, length byte, status and the 60 body bytes that
+``OAM_BODY`` shows, read through the body port in every cycle. Counters 20 to 22, read after a
+snapshot, must equal the messages closed ok, crc and sequence since power-on. A message whose
+length byte is past 60 closes with status crc even when all 11 fragments come and the CRC matches
+(lengths 61 and 62). It is reported with its length byte and the first 60 body bytes, and counted
+in counter 21. A break is placed from 3 cycles before to 4 cycles after a fragment in the middle
+of a message, a first fragment, the 11th fragment of an over-length message, a last fragment and
+a fragment of a failed codeword. The message it closes must hold every byte of a fragment taken
+before it and close within 3 cycles of the break. The specification gives no order for a break
+and an OAM block in the same cycle, so the testbench takes the block first, as the unit does.
+Inside ``slice_top`` the two never meet, because block 0 of a codeword reaches the OAM unit at
+least 5 cycles after the first beat that carries the break. The unit closed messages 0, 1, 2 and
+3 cycles after the break, 3 for a break in the cycle of the fragment. The run log prints these
+counts. Any ``$error`` of the unit fails the run.
+
+Three copies of the unit, not committed, each failed. A break taken while the fragment is still
+being written gave the unit's page-swap ``$error`` and 11 of 49 messages with bodies short of the
+fragment. A message past 60 bytes judged by CRC and fragment count alone closed ok 3 times and
+moved 3 messages from counter 21 to counter 20. A body limit taken from the low 6 bits of the
+length showed wrong bodies for 4 of the 11 over-length messages. ``make unit-oam-spoil`` runs the
+committed testbench with ``+spoil``, which expects status ok for lengths past 60, and must fail.
 
 Checks shown failing
 --------------------
