@@ -178,6 +178,9 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
      - the freeze rule, readout statuses in every state and across a re-arm, a full wrap of 2^21
        words, single errors on all 72 bits and double errors on both chips, page table, every SRAM
        register, sram and host resets, bus turnaround and efficiency
+   * - ``tb_sram_page_table``
+     - the sweep after a reset, zero reads during it, a new page read in every cycle with writes
+       to the same pages, a page held for three cycles
    * - ``tb_core_registers``, ``tb_osc_registers``
      - every register, every command-register rule with its modulo-2^16 wrap, snapshot and clear
        beside increments, the tap stepper, the SPI master, reset requests, an osc-only reset, a
@@ -234,6 +237,20 @@ fragment. A message past 60 bytes judged by CRC and fragment count alone closed 
 moved 3 messages from counter 21 to counter 20. A body limit taken from the low 6 bits of the
 length showed wrong bodies for 4 of the 11 over-length messages. ``make unit-oam-spoil`` runs the
 committed testbench with ``+spoil``, which expects status ok for lengths past 60, and must fail.
+
+The page table gives the entry of ``read_page`` two sram cycles after the edge that takes the page,
+through the output register of its DP16KD. No test of the controller can see that register. The
+register bus presents the page with the request and holds it until ``reg_done``, and the fabric
+takes the entry three cycles after the request. With the register the entry is there one cycle
+before that, and without it (``REGMODE_B`` of ``NOREG``) two cycles before, so every register read
+gives the same answer. ``tb_sram_page_table`` therefore checks the timing at the page table's own
+ports. After a reset every read must give zero until ``ready`` rises 2,048 cycles later. Then a new
+page is read in every cycle, first on four pages with writes in 30% of the cycles and then on all
+2,048, and each entry must appear exactly two cycles after its page, the written entry when a write
+to that page lands at the same edge (390 times in the run). A copy of the page table built with
+``NOREG``, not committed, failed 20,633 of 24,000 of these reads, and 1,208 of 4,001 with each page
+held for three cycles. ``make unit-sram-plant`` runs the bench expecting the entry a cycle early,
+which must fail.
 
 Checks shown failing
 --------------------

@@ -13,10 +13,10 @@ HOST_NETWORK_SOURCES := rtl/pkg/pcs_pkg.sv rtl/top/ethernet_pkg.sv rtl/top/rgmii
 
 # Function splitting is off, because Verilator 5.046 then loses the sync variable of a fork in the
 # long initial block and the C++ does not compile
-$(HOST_NETWORK_BUILD)/obj/Vtb: $(HOST_NETWORK_SOURCES) tb/unit/host_network/host_network.mk
+$(HOST_NETWORK_BUILD)/obj/Vtb: $(HOST_NETWORK_SOURCES) tb/unit/unit_checks.svh tb/unit/host_network/host_network.mk
 	rm -rf $(HOST_NETWORK_BUILD)/obj
 	mkdir -p $(HOST_NETWORK_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -j 4 \
+	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique +incdir+tb/unit -j 4 \
 	  -Wno-fatal --output-split-cfuncs 0 --top-module tb_host_network -Mdir $(HOST_NETWORK_BUILD)/obj -o Vtb \
 	  $(HOST_NETWORK_SOURCES) > $(HOST_NETWORK_BUILD)/build.log 2>&1 || { cat $(HOST_NETWORK_BUILD)/build.log; exit 1; }
 

@@ -68,17 +68,8 @@ module tb_host_network;
   );
 
   // Checks
-  int  passed = 0;
-  int  failed = 0;
   bit  spoil;
-
-  function automatic void check(string name, bit condition, string detail = "");
-    if (condition) passed++;
-    else begin
-      failed++;
-      $display("FAIL %0t %s %s", $realtime, name, detail);
-    end
-  endfunction
+  `include "unit_checks.svh"
 
   // Requests taken from the design, with random stalls
   typedef struct {

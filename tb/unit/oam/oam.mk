@@ -9,10 +9,10 @@ OAM_UNIT_SOURCES := rtl/pkg/pcs_pkg.sv rtl/slice/oam_reassembly.sv rtl/slice/sli
 
 .PHONY: unit-oam unit-oam-spoil
 
-$(OAM_UNIT_BUILD)/obj/Vtb: $(OAM_UNIT_SOURCES) tb/unit/oam/oam.mk
+$(OAM_UNIT_BUILD)/obj/Vtb: $(OAM_UNIT_SOURCES) tb/unit/unit_checks.svh tb/unit/oam/oam.mk
 	rm -rf $(OAM_UNIT_BUILD)/obj
 	mkdir -p $(OAM_UNIT_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -j 2 \
+	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique +incdir+tb/unit -j 2 \
 	  -Wno-fatal --top-module tb_oam_reassembly -Mdir $(OAM_UNIT_BUILD)/obj -o Vtb $(OAM_UNIT_SOURCES) \
 	  > $(OAM_UNIT_BUILD)/build.log 2>&1 || { cat $(OAM_UNIT_BUILD)/build.log; exit 1; }
 

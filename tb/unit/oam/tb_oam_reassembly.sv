@@ -69,17 +69,8 @@ module tb_oam_reassembly;
   );
 
   // Checks
-  int passed = 0;
-  int failed = 0;
   bit spoil;
-
-  function automatic void check(string name, bit condition, string detail = "");
-    if (condition) passed++;
-    else begin
-      failed++;
-      $display("FAIL %0t %s %s", $realtime, name, detail);
-    end
-  endfunction
+  `include "unit_checks.svh"
 
   //--------------------------------------------------------------------------------------------
   // Stimulus: one OAM block per codeword slot, at cycle BLOCK_CYCLE of the slot, and a break at
