@@ -119,6 +119,12 @@ The CI set runs each case for 40 to 600 codewords per direction, and the release
        locked lines with a frozen capture, and unmapped offsets of every region
      - reset values and states of the register map, read-back or effect of each write, ``ADDRESS``
        and ``BAD_REQUEST`` for bad addresses
+   * - ``counter_clear``
+     - ``SNAPSHOT`` and ``CLEAR`` over RGMII 50 us into a line with corrections, failed codewords,
+       bad frames, giants and OAM messages on four directions, a second snapshot 30 us after the
+       clear and the counter check after the line
+     - the ``CLEAR`` command rules, counters unchanged in their registers by a clear, and every
+       counter after it holding only what came since the cleared snapshot
    * - ``host_first_cycle``
      - a request in each of host cycles 0 to 5 after core, sram, osc and host resets, and in cycle
        0 after an rx0 reset
@@ -252,6 +258,22 @@ to that page lands at the same edge (390 times in the run). A copy of the page t
 held for three cycles. ``make unit-sram-plant`` runs the bench expecting the entry a cycle early,
 which must fail.
 
+``counter_clear`` executes ``CLEAR`` at the top level. Its host sequence takes ``SNAPSHOT`` n about
+28 us into the line and reads every counter of the four directions and the global counters, then
+refuses ``CLEAR`` of n + 1, clears n (118 us into the line), clears n again with no effect and reads
+the counters again, which must still hold snapshot n. It then takes ``SNAPSHOT`` n + 1 about 91 us
+after the clear, and every direction counter must equal its count since snapshot n and every global
+counter must lie between the counts since then at the write and at its answer. Each read comes
+2.8 us after the answer to the command before it, since a read inside that time may return the
+snapshot before. The counter check after the line takes snapshot n + 2 and compares it in the same
+way, with the counts of snapshot n taken off. The expected counts are those of the slice outputs,
+which the direction checks compare with the model codeword for codeword, so the lock counters
+(4, 5, 8 and 9) are not compared here with the model's own counts. A copy of ``slice_counters``
+whose clear round takes off one more than the snapshot, not committed, failed both the sequence and
+the counter check after the line (``reads 156, the slice gave 157`` for counter 0, and 2^64 - 1 for
+counters that had not moved). ``+host_expect_fault=counter_clear`` expects the counts from power-on
+after the clear and fails the sequence.
+
 Checks shown failing
 --------------------
 
@@ -312,6 +334,12 @@ largest post-trigger amount would need 2^21 words, about 28.6 ms of both directi
 so the top-level testbench does not show the trigger record still in the ring at that freeze, and
 ``capture_read_post`` compares the words it read with the SRAM at the end of the case rather than
 after a freeze.
+
+At the top level ``CLEAR`` runs only in ``counter_clear``. It cannot share a case with
+``register_map`` or the lock counters, which compare counts from power-on, or with another snapshot
+taken while it runs. No
+test queues seven counter operations, so the refusal of ``SNAPSHOT`` and ``CLEAR`` with a full
+queue is not run.
 
 Release runs
 ------------

@@ -1531,6 +1531,95 @@ module host_sequences
   endtask
 
   //--------------------------------------------------------------------------------------------
+  //--------------------------------------------------------------------------------------------
+  // CLEAR in mid-line. Snapshot n is compared, cleared and read again unchanged, and snapshot n + 1
+  // must hold only what came since snapshot n. The counter check after the line compares its own
+  // snapshot the same way, with the counts of snapshot n that tb_top takes off.
+
+  localparam int COUNTERS_USED = 27;
+  localparam real COUNTER_SETTLE_NS = 2_800.0;
+  localparam real CLEAR_INTERVAL_NS = 10_000.0;
+
+  typedef longint direction_counts_t [DIRECTIONS][COUNTERS_USED];
+  typedef longint global_counts_t [8];
+
+  // SNAPSHOT with the next number, the PC's wait before it reads, and the global counts seen at the
+  // write and at its answer
+  task automatic take_snapshot(logic [15:0] session_number, inout logic [31:0] sequence_number,
+                               output logic [15:0] number, output global_counts_t low, output global_counts_t high);
+    logic [31:0] latest;
+    int earlier [DIRECTIONS];
+    read_checked("SNAPSHOT", session_number, sequence_number, CORE_BASE + 32'h10, latest);
+    number = latest[15:0] + 16'd1;
+    earlier = tb_top.snapshots_taken;
+    low = tb_top.global_counts;
+    write_checked($sformatf("SNAPSHOT of %0d", number), session_number, sequence_number, CORE_BASE + 32'h10, 32'(number));
+    high = tb_top.global_counts;
+    #(COUNTER_SETTLE_NS);
+    for (int d = 0; d < DIRECTIONS; d++)
+      check(tb_top.snapshots_taken[d] == earlier[d] + 1, $sformatf("direction %0d took snapshot %0d", d, number));
+  endtask
+
+  // Every counter of every direction, and the global counters between two bounds
+  task automatic compare_counters(string what, logic [15:0] session_number, inout logic [31:0] sequence_number,
+                                  input direction_counts_t expected, input global_counts_t low,
+                                  input global_counts_t high, output global_counts_t globals);
+    words_t values;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      read_block($sformatf("%s: direction %0d COUNTER", what, d), session_number, sequence_number,
+                 direction_base(d) + 32'h100, 2 * COUNTERS_USED, values);
+      for (int i = 0; i < COUNTERS_USED; i++)
+        check({values[2 * i + 1], values[2 * i]} == 64'(expected[d][i]), $sformatf("%s: direction %0d COUNTER[%0d]", what, d, i),
+              $sformatf("reads %0d, the slice gave %0d", {values[2 * i + 1], values[2 * i]}, expected[d][i]));
+    end
+    read_block($sformatf("%s: GLOBAL_COUNTER", what), session_number, sequence_number, CORE_BASE + 32'h100, 16, values);
+    for (int i = 0; i < 8; i++) begin
+      globals[i] = longint'({values[2 * i + 1], values[2 * i]});
+      check(globals[i] >= low[i] && globals[i] <= high[i], $sformatf("%s: GLOBAL_COUNTER[%0d]", what, i),
+            $sformatf("reads %0d, %0d to %0d were counted", globals[i], low[i], high[i]));
+    end
+  endtask
+
+  task automatic counter_clear();
+    logic [15:0] session_number = new_session();
+    logic [31:0] sequence_number, cleared;
+    logic [15:0] number, next_number;
+    direction_counts_t at_snapshot, since;
+    global_counts_t low, high, globals, unused;
+    real cleared_at, next_at;
+
+    open_program("open", session_number, sequence_number);
+    take_snapshot(session_number, sequence_number, number, low, high);
+    at_snapshot = tb_top.snapshot_counts;
+    compare_counters("snapshot", session_number, sequence_number, at_snapshot, low, high, globals);
+
+    // The clear acts once, on the latest snapshot only
+    read_checked("CLEAR", session_number, sequence_number, CORE_BASE + 32'h14, cleared);
+    write_status("CLEAR of a snapshot not taken", session_number, sequence_number, CORE_BASE + 32'h14, 32'(number + 16'd1),
+                 REFUSED);
+    write_checked("CLEAR of the latest snapshot", session_number, sequence_number, CORE_BASE + 32'h14, 32'(number));
+    cleared_at = $realtime;
+    tb_top.counter_base = at_snapshot;
+    tb_top.global_base = globals;
+    write_checked("CLEAR of the latest snapshot again", session_number, sequence_number, CORE_BASE + 32'h14, 32'(number));
+    read_expect("CLEAR", session_number, sequence_number, CORE_BASE + 32'h14, 32'(number));
+
+    // The registers keep the snapshot, the counters go on from what came since
+    #(COUNTER_SETTLE_NS);
+    compare_counters("after the clear", session_number, sequence_number, at_snapshot, low, high, unused);
+    #(CLEAR_INTERVAL_NS);
+    next_at = $realtime;
+    take_snapshot(session_number, sequence_number, next_number, low, high);
+    foreach (since[d, i]) since[d][i] = tb_top.snapshot_counts[d][i] - (spoiled() ? 0 : at_snapshot[d][i]);
+    foreach (low[i]) begin
+      low[i] -= globals[i];
+      high[i] -= globals[i];
+    end
+    compare_counters("snapshot after the clear", session_number, sequence_number, since, low, high, unused);
+    $display("tb_top counter_clear: snapshot %0d cleared %0.1f us into the line, snapshot %0d asked %0.1f us later, %0d codewords of direction 0 between them",
+             number, (cleared_at - line_start_ns()) / 1000.0, next_number, (next_at - cleared_at) / 1000.0, since[0][0]);
+  endtask
+
   // A request in the first host cycle after each reset ends
   //
   // Every clock here runs at a fixed period, so the time from a request frame to the host cycle in
@@ -2259,6 +2348,7 @@ module host_sequences
       "network": network();
       "register_map_line": register_map_line();
       "register_map": register_map();
+      "counter_clear": counter_clear();
       "first_cycle": first_cycle();
       "first_cycle_rx": first_cycle_rx();
       "readout_meet": readout_meet();

@@ -622,6 +622,15 @@ module tb_top;
   localparam logic [31:0] GLOBAL_COUNTER_BASE = 32'h0001_8100;
   localparam real SNAPSHOT_WAIT_NS = 10_000.0;
 
+  // Counts of the snapshot that a CLEAR took off the counters, set by the host sequence that clears
+  longint counter_base [DIRECTIONS][COUNTERS];
+  longint global_base [GLOBAL_COUNTERS];
+
+  initial begin
+    foreach (counter_base[d, i]) counter_base[d][i] = 0;
+    foreach (global_base[i]) global_base[i] = 0;
+  end
+
   int  register_counters_compared;
   int  register_counter_errors;
   int  register_counter_reads;
@@ -673,9 +682,9 @@ module tb_top;
       for (int i = 0; i < COUNTERS; i++) begin
         logic [63:0] value = {words[2 * i + 1], words[2 * i]};
         register_counters_compared++;
-        if (value != 64'(snapshot_counts[d][i]))
+        if (value != 64'(snapshot_counts[d][i] - counter_base[d][i]))
           counter_error($sformatf("direction %0d counter %0d is %0d, the slice outputs gave %0d", d, i, value,
-                                  snapshot_counts[d][i]));
+                                  snapshot_counts[d][i] - counter_base[d][i]));
       end
       if (want_no_drops && {words[51], words[50]} != 64'd0)
         counter_error($sformatf("direction %0d dropped %0d log records", d, {words[51], words[50]}));
@@ -689,8 +698,9 @@ module tb_top;
     for (int i = 0; i < GLOBAL_COUNTERS; i++) begin
       logic [63:0] value = {words[2 * i + 1], words[2 * i]};
       register_counters_compared++;
-      if (value < 64'(low[i]) || value > 64'(high[i]))
-        counter_error($sformatf("global counter %0d is %0d, %0d to %0d were seen", i, value, low[i], high[i]));
+      if (value < 64'(low[i] - global_base[i]) || value > 64'(high[i] - global_base[i]))
+        counter_error($sformatf("global counter %0d is %0d, %0d to %0d were seen", i, value, low[i] - global_base[i],
+                                high[i] - global_base[i]));
     end
     if (want_no_drops && {words[3], words[2]} != 64'd0)
       counter_error($sformatf("%0d log records dropped", {words[3], words[2]}));

@@ -160,7 +160,9 @@ each direction and compares them exactly with the counts of the slice outputs at
 (counter 25 from the log's `record_dropped`, counter 26 from the capture's `frame_written`). The
 eight global counters must lie between the counts seen when the `SNAPSHOT` write was sent and when
 its answer came. Log words and overflow records are counted from the ring writes, trigger edges are
-zero because `trigger_in` stays low, and the rest are taken from the unit outputs.
+zero because `trigger_in` stays low, and the rest are taken from the unit outputs. After a `CLEAR`
+of `counter_clear` each expected count is less its count at the cleared snapshot, and each global
+counter less the value read at that snapshot.
 
 ### Host sequences
 
@@ -189,6 +191,7 @@ network delivers late, and a "lost" answer is one that the PC ignores.
 | `readout_share` | the same for 1 ms, capture reads only, with a log release every 400 us | as `readout_meet`, and the capture data from the first answer to the last reaches 462 Mb/s, the figure printed in the closing lines with the log rate of the same stretch |
 | `readout_share_log`, `readout_share_peak` | `RING_STATE` to `TRIGGER_ADDRESS`, then capture reads for 1 ms with a log release every 50 us, and the stream turned off with up to 200 us for its answer | the capture frozen, the window inside the line, stream words equal to the ring, the whole capture read at least once, codeword, bad-frame and full-stamp words in the window (and lock-loss words for `readout_share_log`), readout of at least 462 Mb/s, and for `readout_share_log` the log at 464.2 Mb/s over the same window |
 | `register_map_line`, `register_map` | see below | every value read is the reset value or the state given below |
+| `counter_clear` | in mid-line, `SNAPSHOT` n, every counter read, `CLEAR` of n + 1 (not taken), of n and of n again, the counters read again, and after 10 us `SNAPSHOT` n + 1 and every counter read, each read 2.8 us after the command's answer | `CLEAR` n + 1 `REFUSED`, both `CLEAR` n `OK` and `CLEAR` reading n, the counters at n and after the clear equal to the slice counts at snapshot n, at n + 1 equal to the counts since snapshot n, the global counters between the counts at the write and at its answer (less those at n after the clear) |
 | `first_cycle`, `first_cycle_rx` | see below | see below |
 
 `register_map_line` runs while the four clean lines are locked. It reads `STATUS` (LOCKED, clock
@@ -213,8 +216,8 @@ rising flags of driven alarms and clears them on a write of 1, `PHY_STATUS` foll
 `SPI_TRANSMIT` out and return the slave's bits in `SPI_RECEIVE`. Unmapped offsets of every region,
 an unaligned address and one outside every region answer `ADDRESS`, as do writes to read-only
 registers, and a `READ` across two regions answers `BAD_REQUEST`. `CLEAR` is written only with the
-number already cleared and with a refused one, because a real clear would spoil the counter
-comparison at the end of the case.
+number already cleared and with a refused one, because `register_map` compares the counters as
+counted from power-on.
 
 `first_cycle` places a request in each of host cycles 0 to 5 after the end of a core, sram, osc
 and host reset, one reset per cycle. The clocks of the testbench have fixed periods, so when the
@@ -480,7 +483,7 @@ not compared with the ring writes, only decoded by `make client-traffic`. Frames
 outage are skipped when they carry the sequence status. A false marker found by the hunt after an
 outage where the model did not hunt would be reported as an unmatched codeword.
 
-The host sequences leave these out. `CLEAR` is never executed (see Host sequences), and
+The host sequences leave these out. `CLEAR` is executed only in `counter_clear`, and
 `PHY_RESET` is seen only in its register and on a pin that power-on still holds low, since the PHY
 reset of 10.5 ms outlasts every case. An answer whose generation field is 0 is accepted while the
 log ring is in reset, because the port gives 0 then (`doc/interface.rst`, where requests meet). The readout sequences read the capture in POST when it has not frozen, and then accept the
