@@ -433,6 +433,8 @@ the design faults were edits of copies of RTL files built into another folder.
 | `register_map` | the same: `IDENTITY` expected one higher | reads 50434d01, expected 50434d02 |
 | `first_cycle` | `+host_expect_fault=all` on `host_first_cycle`: `DOMAIN_RESET` expected in cycle 4 | answer OK, expected DOMAIN_RESET |
 | `first_cycle_rx` | the same: `STALE` expected for the probe | answer OK, expected STALE |
+| `counter_clear` | `+host_expect_fault=counter_clear` on `counter_clear`: the counts from power-on expected after the clear | direction 0 `COUNTER[0]` reads 157, the slice gave 182 |
+| `counter_clear`, counter registers | a copy of `slice_counters` whose clear round takes off one more than the snapshot | counter 0 reads 156 where the slice gave 157, and 2^64 - 1 for counters that had not moved |
 | `network` | `+host_expect_fault=all` on `host_network`: the frame with a bad FCS sent with a good one | bad FCS answered OK, the counters one short of dropped |
 | `readout_meet` | the same: each word of the SRAM expected with bit 0 flipped | every `CAPTURE_READ` differs |
 | `readout_share` | `readout_share_full` with a log release every 50 us, on the design with two fixed transmit buffers | 451.6 Mb/s, below 462 |
