@@ -119,6 +119,12 @@ The CI set runs each case for 40 to 600 codewords per direction, and the release
        locked lines with a frozen capture, and unmapped offsets of every region
      - reset values and states of the register map, read-back or effect of each write, ``ADDRESS``
        and ``BAD_REQUEST`` for bad addresses
+   * - ``counter_clear``
+     - ``SNAPSHOT`` and ``CLEAR`` over RGMII 50 us into a line with corrections, failed codewords,
+       bad frames, giants and OAM messages on four directions, a second snapshot 30 us after the
+       clear and the counter check after the line
+     - the ``CLEAR`` command rules, counters unchanged in their registers by a clear, and every
+       counter after it holding only what came since the cleared snapshot
    * - ``host_first_cycle``
      - a request in each of host cycles 0 to 5 after core, sram, osc and host resets, and in cycle
        0 after an rx0 reset
@@ -178,19 +184,96 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
      - the freeze rule, readout statuses in every state and across a re-arm, a full wrap of 2^21
        words, single errors on all 72 bits and double errors on both chips, page table, every SRAM
        register, sram and host resets, bus turnaround and efficiency
+   * - ``tb_sram_page_table``
+     - the sweep after a reset, zero reads during it, a new page read in every cycle with writes
+       to the same pages, a page held for three cycles
    * - ``tb_core_registers``, ``tb_osc_registers``
      - every register, every command-register rule with its modulo-2^16 wrap, snapshot and clear
        beside increments, the tap stepper, the SPI master, reset requests, an osc-only reset, a
        message closing in each cycle of an ``OAM_BODY`` read, also as the first after a core reset
    * - ``tb_host_network``
      - UDP requests, every drop reason, ARP, ICMP echo, line-rate responses, host and rgmii_rxc
-       resets, MDIO
+       resets, MDIO, and the last byte of a request stalled at the port while the next request
+       frame arrives (see below)
+   * - ``tb_oam_reassembly``
+     - ``oam_reassembly`` with the message counters of ``slice_counters``: every length up to 60,
+       CRC and fragment-count errors, sequence gaps, failed codewords, stray fragments, lengths
+       past 60 with 11, 12 and 17 fragments, breaks from 3 cycles before to 4 cycles after a
+       fragment, and random traffic of all of these (see below)
    * - ``tb_host_protocol``
      - ``host_reset_resend``, ``pc_restart``, ``stale_open``, ``stale_open_restart``,
        ``resend_write``, ``answers_reordered``, ``session_error`` and ``power_on_requests`` of
        ``doc/protocol_models.rst``, every host register, multi-word reads and writes, bad requests,
        ``DOMAIN_RESET``, log reads and releases, log reads that meet a ring reset at their first read
        and as their copy ends, streaming, capture reads
+
+The request stage between the parser and the protocol is tested where its rule decides. In 96
+rounds, ``tb_host_network`` sends two UDP requests back to back with their own source addresses and
+ports, and holds ``request_ready`` low while the last byte of the first request is at the port. The
+first request grows by one byte a round, so its last byte reaches the port before, during and after
+the second frame enters the receive FIFO, and the stall ends 0 to 130 cycles later. Both requests
+must arrive whole and in order with their own length, address, port and MAC. The fields must also
+stay unchanged through every take and the cycle after it, when the protocol loads them. In the
+committed run the second frame was already in the FIFO when the stall began in 42 rounds and arrived
+during it in 37. With the parser let out of IDLE before the stage is empty (``request_drained``
+tied high), the fields changed in 137 takes and the check failed. The guard on ``request_popped``
+cannot be seen at the ports, because the receive FIFO keeps ``frame_open`` low for at least 5 cycles
+between frames, so the parser is never in IDLE with a frame open in the cycle after a byte went into
+the stage. Without that guard the testbench passes.
+
+``tb_oam_reassembly`` drives the OAM unit directly, one OAM block every 108 cycles as at the line
+rate, and keeps its own reassembler written from the message rules of the specification. Every
+message must close in order with its type, length byte, status and the 60 body bytes that
+``OAM_BODY`` shows, read through the body port in every cycle. Counters 20 to 22, read after a
+snapshot, must equal the messages closed ok, crc and sequence since power-on. A message whose
+length byte is past 60 closes with status crc even when all 11 fragments come and the CRC matches
+(lengths 61 and 62). It is reported with its length byte and the first 60 body bytes, and counted
+in counter 21. A break is placed from 3 cycles before to 4 cycles after a fragment in the middle
+of a message, a first fragment, the 11th fragment of an over-length message, a last fragment and
+a fragment of a failed codeword. The message it closes must hold every byte of a fragment taken
+before it and close within 3 cycles of the break. The specification gives no order for a break
+and an OAM block in the same cycle, so the testbench takes the block first, as the unit does.
+Inside ``slice_top`` the two never meet, because block 0 of a codeword reaches the OAM unit at
+least 5 cycles after the first beat that carries the break. The unit closed messages 0, 1, 2 and
+3 cycles after the break, 3 for a break in the cycle of the fragment. The run log prints these
+counts. Any ``$error`` of the unit fails the run.
+
+Three copies of the unit, not committed, each failed. A break taken while the fragment is still
+being written gave the unit's page-swap ``$error`` and 11 of 49 messages with bodies short of the
+fragment. A message past 60 bytes judged by CRC and fragment count alone closed ok 3 times and
+moved 3 messages from counter 21 to counter 20. A body limit taken from the low 6 bits of the
+length showed wrong bodies for 4 of the 11 over-length messages. ``make unit-oam-spoil`` runs the
+committed testbench with ``+spoil``, which expects status ok for lengths past 60, and must fail.
+
+The page table gives the entry of ``read_page`` two sram cycles after the edge that takes the page,
+through the output register of its DP16KD. No test of the controller can see that register. The
+register bus presents the page with the request and holds it until ``reg_done``, and the fabric
+takes the entry three cycles after the request. With the register the entry is there one cycle
+before that, and without it (``REGMODE_B`` of ``NOREG``) two cycles before, so every register read
+gives the same answer. ``tb_sram_page_table`` therefore checks the timing at the page table's own
+ports. After a reset every read must give zero until ``ready`` rises 2,048 cycles later. Then a new
+page is read in every cycle, first on four pages with writes in 30% of the cycles and then on all
+2,048, and each entry must appear exactly two cycles after its page, the written entry when a write
+to that page lands at the same edge (390 times in the run). A copy of the page table built with
+``NOREG``, not committed, failed 20,633 of 24,000 of these reads, and 1,208 of 4,001 with each page
+held for three cycles. ``make unit-sram-plant`` runs the bench expecting the entry a cycle early,
+which must fail.
+
+``counter_clear`` executes ``CLEAR`` at the top level. Its host sequence takes ``SNAPSHOT`` n about
+28 us into the line and reads every counter of the four directions and the global counters, then
+refuses ``CLEAR`` of n + 1, clears n (118 us into the line), clears n again with no effect and reads
+the counters again, which must still hold snapshot n. It then takes ``SNAPSHOT`` n + 1 about 91 us
+after the clear, and every direction counter must equal its count since snapshot n and every global
+counter must lie between the counts since then at the write and at its answer. Each read comes
+2.8 us after the answer to the command before it, since a read inside that time may return the
+snapshot before. The counter check after the line takes snapshot n + 2 and compares it in the same
+way, with the counts of snapshot n taken off. The expected counts are those of the slice outputs,
+which the direction checks compare with the model codeword for codeword, so the lock counters
+(4, 5, 8 and 9) are not compared here with the model's own counts. A copy of ``slice_counters``
+whose clear round takes off one more than the snapshot, not committed, failed both the sequence and
+the counter check after the line (``reads 156, the slice gave 157`` for counter 0, and 2^64 - 1 for
+counters that had not moved). ``+host_expect_fault=counter_clear`` expects the counts from power-on
+after the clear and fails the sequence.
 
 Checks shown failing
 --------------------
@@ -252,6 +335,12 @@ largest post-trigger amount would need 2^21 words, about 28.6 ms of both directi
 so the top-level testbench does not show the trigger record still in the ring at that freeze, and
 ``capture_read_post`` compares the words it read with the SRAM at the end of the case rather than
 after a freeze.
+
+At the top level ``CLEAR`` runs only in ``counter_clear``. It cannot share a case with
+``register_map`` or the lock counters, which compare counts from power-on, or with another snapshot
+taken while it runs. No
+test queues seven counter operations, so the refusal of ``SNAPSHOT`` and ``CLEAR`` with a full
+queue is not run.
 
 Release runs
 ------------
