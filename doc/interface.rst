@@ -1371,9 +1371,10 @@ makes the two requests meet, and "none found" means that no test was found to do
        reaches a later request
      - none found
    * - request frame
-     - a frame whose SFD arrives in the first 4 host cycles after a host reset ends
-     - dropped without an answer, because the receive frame FIFO is still in its reset handshake.
-       From the fifth cycle on it is received and answered ``SESSION``
+     - a frame whose SFD arrives in the first 5 host cycles after a host reset ends
+     - dropped without an answer, because the receive frame FIFO is still in its reset handshake
+       (its clear is a register, one cycle behind the reset). From the sixth cycle on it is received
+       and answered ``SESSION``
      - ``host_first_cycle``
    * - response window
      - a repeat that arrives while its original is executing

@@ -1632,6 +1632,7 @@ module host_sequences
   localparam real HOST_PERIOD_NS = 8.0;
   localparam real GRID_NS = 160.0;
   localparam int  SERVED_FROM = 4;
+  localparam int  HOST_SERVED_FROM = 5;
   localparam int  CYCLES_SWEPT = 6;
 
   // Host clock edges and the reset and bridge-start times of the domains, by code
@@ -1757,7 +1758,7 @@ module host_sequences
       end else if (code == HOST_CODE) begin
         // a frame in the first cycles may still meet the receive FIFO in its reset handshake
         open_expected++;
-        if (k < SERVED_FROM && status == NONE && !spoiled()) items++;
+        if (k < HOST_SERVED_FROM && status == NONE && !spoiled()) items++;
         else expect_answer($sformatf("probe in host cycle %0d", k), answer, READ, session_number, sequence_number - 1,
                            SESSION, 0, IDENTITY, 0, none);
         session_number = new_session();

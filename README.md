@@ -170,7 +170,7 @@ Function
     snapshot's values, and `SNAPSHOT` and `CLEAR` are refused with seven operations queued.
 16. No clock return is taken in the first 7 core cycles after a core reset. After a core or host
     reset the restart record waits 16 core cycles, so that the ring reset of the same event has
-    emptied the ring first. A request frame whose SFD arrives in the first 4 host cycles after a host
+    emptied the ring first. A request frame whose SFD arrives in the first 5 host cycles after a host
     reset is dropped, and responses built while the log ring is in reset carry generation 0; both
     outcomes are written in `doc/interface.rst` as the RTL gives them.
 17. The bad-frame grouping in the log relies on the block decoder's output timing with one cycle of
