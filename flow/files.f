@@ -55,6 +55,7 @@ rtl/host/mac_transmit.sv
 rtl/host/mdio_master.sv
 rtl/host/register_bridge.sv
 rtl/host/response_store.sv
+rtl/host/rgmii_delay_search.sv
 rtl/log/event_log.sv
 rtl/log/log_direction.sv
 rtl/log/log_gray_decoder.sv

@@ -1,5 +1,6 @@
 // Network side of the host port without its I/O cells: receive MAC and frame FIFO, header parser,
-// frame builder and transmit MAC, and the two frame counters.
+// frame builder and transmit MAC, and the two frame counters. The line status of the receive MAC
+// leaves on the PHY clock for the receive delay search.
 module host_network_fabric #(
   parameter logic [47:0] MAC_ADDRESS = 48'h02_00_00_50_43_4D,
   parameter logic [31:0] IP_ADDRESS = 32'hC0_A8_0A_02
@@ -34,7 +35,11 @@ module host_network_fabric #(
   input  logic [47:0] response_mac,
 
   output logic [31:0] frames_received,
-  output logic [31:0] frames_dropped
+  output logic [31:0] frames_dropped,
+
+  output logic        burst_ended,
+  output logic        burst_intact,
+  output logic        receiving
 );
 
   localparam logic [15:0] UDP_PORT = 16'd5040;
@@ -65,7 +70,8 @@ module host_network_fabric #(
     .clk(rx_clk), .rst(rgmii_rx_rst), .fifo_clear, .fifo_active,
     .rx_valid, .rx_error, .rx_data,
     .write_enable, .write_address, .write_data, .read_pointer(write_read_pointer),
-    .frames_written, .frames_seen, .frames_refused
+    .frames_written, .frames_seen, .frames_refused,
+    .burst_ended, .burst_intact, .receiving
   );
 
   // Receive frame FIFO

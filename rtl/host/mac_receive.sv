@@ -1,7 +1,8 @@
 // Receive MAC on the PHY clock. We strip the preamble, check the FCS and the length, and write
 // each frame into the receive frame FIFO behind a two-byte length header. The header and the frame
 // count are written only for a good frame, so a bad one is overwritten by the next and the host side
-// never sees it. We count every frame and every refused one for the host clock.
+// never sees it. We count every frame and every refused one for the host clock, and report the end
+// of every burst on the line with its FCS and symbol status for the receive delay search.
 module mac_receive #(
   parameter int ADDRESS_BITS = 12
 ) (
@@ -20,7 +21,11 @@ module mac_receive #(
   input  logic [ADDRESS_BITS:0]   read_pointer,
   output logic [7:0]              frames_written,
   output logic [3:0]              frames_seen,
-  output logic [3:0]              frames_refused
+  output logic [3:0]              frames_refused,
+
+  output logic                    burst_ended,
+  output logic                    burst_intact,
+  output logic                    receiving
 );
 
   import ethernet_pkg::*;
@@ -144,6 +149,20 @@ module mac_receive #(
       write_enable = 1'b1;
       write_address = header_start + 1'b1;
       write_data = header_length[7:0];
+    end
+  end
+
+  // Line status. A burst that never reached its SFD counts as broken, because a nibble or a whole
+  // byte phase sampled wrong loses the SFD and would otherwise look like silence.
+  assign receiving = state != IDLE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      burst_ended <= 1'b0;
+      burst_intact <= 1'b0;
+    end else begin
+      burst_ended <= state != IDLE && !rx_valid;
+      burst_intact <= frame_end && crc32_good(crc) && !errored;
     end
   end
 

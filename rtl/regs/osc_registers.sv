@@ -2,7 +2,8 @@
 // master and the front-end and PHY reset pins. Every access is answered in the
 // cycle after its request. The settings, the command numbers and the pins
 // follow power-on only, so an osc reset restarts the SPI master and the alarm
-// synchronizers and leaves the front ends and the PHY alone.
+// synchronizers and leaves the front ends and the PHY alone. The RGMII receive
+// delay search lives in the host port and is only shown and commanded here.
 module osc_registers (
   input  logic        clk,
   input  logic        rst,
@@ -32,7 +33,13 @@ module osc_registers (
   output logic        fe_spi_sck,
   output logic        fe_spi_mosi,
   input  logic        fe_spi_miso,
-  output logic [3:0]  fe_spi_cs_n
+  output logic [3:0]  fe_spi_cs_n,
+
+  output logic        rgmii_delay_command,
+  output logic        rgmii_delay_restart,
+  output logic [6:0]  rgmii_delay_tap,
+  input  logic [31:0] rgmii_delay_state,
+  input  logic [31:0] rgmii_delay_run
 );
 
   localparam logic [2:0] STATUS_OK = 3'd0;
@@ -49,6 +56,8 @@ module osc_registers (
   localparam logic [11:0] SPI_TRANSMIT = 12'h094;
   localparam logic [11:0] SPI_START = 12'h098;
   localparam logic [11:0] SPI_RECEIVE = 12'h09C;
+  localparam logic [11:0] RGMII_DELAY = 12'h0A0;
+  localparam logic [11:0] RGMII_DELAY_RUN = 12'h0A4;
 
   localparam int DOMAINS = 9;
 
@@ -111,6 +120,7 @@ module osc_registers (
   logic [15:0] request_count;
   logic        request_acts;
   logic        spi_acts;
+  logic        delay_acts;
   logic        write_setting;
 
   assign offset = reg_address[11:0];
@@ -124,6 +134,7 @@ module osc_registers (
     status = STATUS_OK;
     request_acts = 1'b0;
     spi_acts = 1'b0;
+    delay_acts = 1'b0;
     write_setting = 1'b0;
 
     if (!in_region || offset[1:0] != 2'b00) begin
@@ -188,6 +199,14 @@ module osc_registers (
           if (writing) status = STATUS_ADDRESS;
           else read_value = spi_receive;
         end
+        RGMII_DELAY: begin
+          read_value = rgmii_delay_state;
+          delay_acts = writing;
+        end
+        RGMII_DELAY_RUN: begin
+          if (writing) status = STATUS_ADDRESS;
+          else read_value = rgmii_delay_run;
+        end
         default: status = STATUS_ADDRESS;
       endcase
     end
@@ -203,14 +222,23 @@ module osc_registers (
       reg_status <= STATUS_OK;
       spi_start <= 1'b0;
       reset_request <= '0;
+      rgmii_delay_command <= 1'b0;
     end else begin
       reg_done <= reg_request;
       spi_start <= reg_request && spi_acts;
+      rgmii_delay_command <= reg_request && delay_acts;
       reset_request <= (reg_request && request_acts) ? 9'(1 << request_code) : '0;
       if (reg_request) begin
         reg_read_data <= read_value;
         reg_status <= status;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_request && delay_acts) begin
+      rgmii_delay_restart <= reg_write_data[8];
+      rgmii_delay_tap <= reg_write_data[6:0];
     end
   end
 

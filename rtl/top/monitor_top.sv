@@ -376,6 +376,9 @@ module monitor_top #(
   logic [19:0] osc_reg_address;
   logic [31:0] osc_reg_write_data, osc_reg_read_data;
   logic [2:0]  osc_reg_status;
+  logic        rgmii_delay_command, rgmii_delay_restart;
+  logic [6:0]  rgmii_delay_tap;
+  logic [31:0] rgmii_delay_state, rgmii_delay_run;
 
   osc_registers u_osc_registers (
     .clk(osc_clk), .rst(osc_rst), .power_on_rst(osc_power_on_rst),
@@ -387,7 +390,8 @@ module monitor_top #(
     .clock_count,
     .reset_request, .reset_count,
     .fe_reset_n, .fe_alarm, .phy_released, .phy_reset_n, .phy_interrupt_n,
-    .fe_spi_sck, .fe_spi_mosi, .fe_spi_miso, .fe_spi_cs_n
+    .fe_spi_sck, .fe_spi_mosi, .fe_spi_miso, .fe_spi_cs_n,
+    .rgmii_delay_command, .rgmii_delay_restart, .rgmii_delay_tap, .rgmii_delay_state, .rgmii_delay_run
   );
 
   // Host port
@@ -410,7 +414,10 @@ module monitor_top #(
     .request_ip, .request_port, .request_mac,
     .response_valid, .response_ready, .response_data, .response_last, .response_length,
     .response_ip, .response_port, .response_mac,
-    .frames_received, .frames_dropped
+    .frames_received, .frames_dropped,
+    .osc_clk, .osc_power_on_rst,
+    .delay_command(rgmii_delay_command), .delay_restart(rgmii_delay_restart),
+    .delay_tap_written(rgmii_delay_tap), .delay_state(rgmii_delay_state), .delay_run(rgmii_delay_run)
   );
 
   logic        mdio_start, mdio_write, mdio_busy;

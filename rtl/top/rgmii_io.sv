@@ -1,5 +1,7 @@
 // RGMII pins at 1000 Mb/s
-module rgmii_io (
+module rgmii_io #(
+  parameter int RX_DELAY_TAPS
+) (
   input  logic       host_clk,
   input  logic       host_rst,
   input  logic       tx_enable,
@@ -15,7 +17,11 @@ module rgmii_io (
   output logic [3:0] rgmii_txd,
   input  logic       rgmii_rxc,
   input  logic       rgmii_rx_ctl,
-  input  logic [3:0] rgmii_rxd
+  input  logic [3:0] rgmii_rxd,
+
+  input  logic       delay_loadn,
+  input  logic       delay_move,
+  input  logic       delay_direction
 );
 
   logic       tx_enable_reg;
@@ -44,19 +50,18 @@ module rgmii_io (
   // TXC leaves edge-aligned with the data because the PHY adds the 2 ns skew itself (strapped)
   ODDRX1F txc_ddr (.SCLK(host_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
-  // Receive on the PHY clock, RXC is already centred by the PHY. Each data pin gets a fixed
-  // 60-tap DELAYG, the best worst case over the assumed delay of RXC through the primary clock
-  // network. No fixed value keeps setup and hold at both ends of that range.
-  localparam int RX_DELAY_TAPS = 60;
-
+  // Receive on the PHY clock, RXC is already centred by the PHY. The five DELAYF cells move together
+  // under the receive delay search and reload to RX_DELAY_TAPS.
   logic [3:0] rxd_delayed, rxd_rise, rxd_fall;
   logic       ctl_delayed, ctl_rise, ctl_fall;
+  logic [4:0] unused_limit;
 
   assign rx_clk = rgmii_rxc;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_rxd
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxd_delay (
-      .A(rgmii_rxd[lane]), .Z(rxd_delayed[lane])
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxd_delay (
+      .A(rgmii_rxd[lane]), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction),
+      .Z(rxd_delayed[lane]), .CFLAG(unused_limit[lane])
     );
 
     IDDRX1F rxd_ddr (
@@ -64,7 +69,10 @@ module rgmii_io (
     );
   end
 
-  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rx_ctl_delay (.A(rgmii_rx_ctl), .Z(ctl_delayed));
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rx_ctl_delay (
+    .A(rgmii_rx_ctl), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_direction),
+    .Z(ctl_delayed), .CFLAG(unused_limit[4])
+  );
 
   IDDRX1F rx_ctl_ddr (.SCLK(rgmii_rxc), .RST(1'b0), .D(ctl_delayed), .Q0(ctl_rise), .Q1(ctl_fall));
 

@@ -42,6 +42,33 @@ module rgmii_phy_model #(
   // Both directions go into the pcap named by +pcap, when there is one
   pcap_writer #(.PLUSARG("pcap")) u_pcap ();
 
+  // Receive skew at the pins. RXD and RX_CTL leave rx_skew_ns later than a centred PHY drives them,
+  // or RXC leaves that much later for a negative skew. +rgmii_rx_skew_ps sets it at time 0, and a
+  // testbench may change it while the line is idle.
+  real  rx_skew_ns = 0.0;
+  logic rx_clock = 1'b0;
+
+  initial begin
+    int skew_ps;
+    if ($value$plusargs("rgmii_rx_skew_ps=%d", skew_ps)) rx_skew_ns = skew_ps / 1000.0;
+  end
+
+  task automatic arrive_clock(input logic value, input real delay);
+    #(delay);
+    rgmii_rxc = value;
+  endtask
+
+  task automatic arrive_data(input logic [4:0] value, input real delay);
+    #(delay);
+    {rgmii_rx_ctl, rgmii_rxd} = value;
+  endtask
+
+  // Each skewed change travels in a process of its own, as in the DELAYF model
+  task automatic put_nibble(input logic [3:0] nibble, input logic control);
+    if (rx_skew_ns > 0.0) fork arrive_data({control, nibble}, rx_skew_ns); join_none
+    else {rgmii_rx_ctl, rgmii_rxd} = {control, nibble};
+  endtask
+
   initial begin
     rgmii_rxc = 1'b0;
     rgmii_rx_ctl = 1'b0;
@@ -50,7 +77,12 @@ module rgmii_phy_model #(
     fcs_errors = 0;
     framing_errors = 0;
     unknown_samples = 0;
-    forever #(RX_HALF_NS) rgmii_rxc = !rgmii_rxc;
+    forever begin
+      #(RX_HALF_NS);
+      rx_clock = !rx_clock;
+      if (rx_skew_ns < 0.0) fork arrive_clock(rx_clock, -rx_skew_ns); join_none
+      else rgmii_rxc = rx_clock;
+    end
   end
 
   function automatic logic [31:0] crc_byte(logic [31:0] crc, logic [7:0] data);
@@ -71,16 +103,14 @@ module rgmii_phy_model #(
   int      frames_sent;
 
   task automatic drive_byte(input logic [7:0] value, input logic valid, input logic error);
-    @(negedge rgmii_rxc);
+    @(negedge rx_clock);
     #(RX_HALF_NS / 2.0);
-    rgmii_rxd = value[3:0];
-    rgmii_rx_ctl = valid;
-    @(posedge rgmii_rxc);
+    put_nibble(value[3:0], valid);
+    @(posedge rx_clock);
     if (sfd_next) sfd_at = $realtime;
     sfd_next = 1'b0;
     #(RX_HALF_NS / 2.0);
-    rgmii_rxd = value[7:4];
-    rgmii_rx_ctl = valid ^ error;
+    put_nibble(value[7:4], valid ^ error);
   endtask
 
   task automatic send_frame(input frame_t data, input bit add_fcs = 1'b1, input logic [31:0] fcs_flip = '0,

@@ -6,7 +6,8 @@ BUILD ?= build
 HOST_NETWORK_BUILD ?= $(BUILD)/unit/host_network
 HOST_NETWORK_SOURCES := rtl/pkg/pcs_pkg.sv rtl/top/ethernet_pkg.sv rtl/top/rgmii_io.sv \
   $(wildcard rtl/common/*.sv) $(wildcard rtl/host/host_network*.sv rtl/host/mac_*.sv rtl/host/ip_*.sv) \
-  rtl/host/mdio_master.sv sim/ecp5/DELAYG.sv sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv \
+  rtl/host/rgmii_delay_search.sv rtl/rx/rx_delay_control.sv rtl/host/mdio_master.sv \
+  sim/ecp5/DELAYF.sv sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv \
   tb/models/pcap_writer.sv tb/models/rgmii_phy_model.sv tb/unit/host_network/tb_host_network.sv
 
 .PHONY: unit-host-network unit-host-network-spoil

@@ -1,5 +1,6 @@
 `timescale 1ns / 1ps
-// Unit testbench of host_network and mdio_master through the RGMII PHY model
+// Unit testbench of host_network and mdio_master through the RGMII PHY model, with the receive delay
+// search
 module tb_host_network;
 
   typedef logic [7:0] frame_t [];
@@ -16,6 +17,17 @@ module tb_host_network;
   logic rgmii_rx_rst = 1'b1;
 
   always #4.001 host_clk = !host_clk;
+
+  // Oscillator for the receive delay search
+  logic osc_clk = 1'b0;
+  logic osc_power_on_rst = 1'b1;
+
+  always #20 osc_clk = !osc_clk;
+
+  initial begin
+    repeat (4) @(posedge osc_clk);
+    osc_power_on_rst <= 1'b0;
+  end
 
   // Pins
   wire        rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
@@ -43,6 +55,9 @@ module tb_host_network;
   logic [31:0] response_ip = '0;
   logic [47:0] response_mac = '0;
   logic [31:0] frames_received, frames_dropped;
+  logic        delay_command = 1'b0, delay_restart = 1'b0;
+  logic [6:0]  delay_tap_written = '0;
+  logic [31:0] delay_state, delay_run;
 
   host_network dut (
     .host_clk, .host_rst, .rgmii_rx_rst,
@@ -51,7 +66,8 @@ module tb_host_network;
     .request_length, .request_ip, .request_port, .request_mac,
     .response_valid, .response_ready, .response_data, .response_last,
     .response_length, .response_ip, .response_port, .response_mac,
-    .frames_received, .frames_dropped
+    .frames_received, .frames_dropped,
+    .osc_clk, .osc_power_on_rst, .delay_command, .delay_restart, .delay_tap_written, .delay_state, .delay_run
   );
 
   logic        mdio_start = 1'b0, mdio_write = 1'b0, mdio_busy;
@@ -297,6 +313,88 @@ module tb_host_network;
     requests.delete();
   endtask
 
+  // Receive delay search
+  localparam int MODE_HOLD = 1;
+  localparam int MODE_SEARCH = 2;
+
+  function automatic int search_tap();
+    return int'(delay_state[6:0]);
+  endfunction
+
+  function automatic int search_mode();
+    return int'(delay_state[9:8]);
+  endfunction
+
+  function automatic int searches();
+    return int'(delay_state[23:16]);
+  endfunction
+
+  task automatic delay_write(input bit restart, input int tap);
+    @(posedge osc_clk);
+    delay_command <= 1'b1;
+    delay_restart <= restart;
+    delay_tap_written <= 7'(tap);
+    @(posedge osc_clk);
+    delay_command <= 1'b0;
+  endtask
+
+  // Short frames every 2 us until the search holds still, or the time runs out
+  task automatic feed_until_settled(input int limit_us, input int count);
+    for (int i = 0; i < limit_us / 2; i++) begin
+      u_phy.send_frame(random_bytes(60));
+      #1500;
+      if (search_mode() == MODE_HOLD && !delay_state[10] && searches() == count) break;
+    end
+  endtask
+
+  task automatic expect_held(string name, int tap, int count);
+    check({name, ": tap held"}, search_mode() == MODE_HOLD && search_tap() == tap && searches() == count && !delay_state[10],
+          $sformatf("mode %0d, tap %0d, %0d searches, state %08h", search_mode(), search_tap(), searches(), delay_state));
+  endtask
+
+  // In the model the DELAYF taps add to the skew, and RXD is sampled right while their sum stays
+  // below 2 ns (79 taps at no skew). At 1.1 ns of skew taps 0 to 35 work and the probes at 0 to 32
+  // are good, so the search must settle at 16.
+  task automatic test_delay_search();
+    frame_t payload;
+    expect_held("clean line after every frame test", 60, 0);
+
+    // Silence with the default tap, then a skew that breaks it
+    #200us;
+    expect_held("silence", 60, 0);
+    u_phy.rx_skew_ns = 1.1;
+    requests.delete();
+    feed_until_settled(4000, 1);
+    expect_held("search after the skew", 16, 1);
+    check("good run 0 to 32", delay_run == {1'b1, 8'd0, 7'd32, 9'd0, 7'd0}, $sformatf("%08h", delay_run));
+    requests.delete();
+    payload = random_bytes(100);
+    u_phy.send_frame(udp_frame(payload));
+    expect_request("request after the search", payload);
+
+    // Good frames and silence keep the tap
+    for (int i = 0; i < 50; i++) u_phy.send_frame(random_bytes(60));
+    #300us;
+    expect_held("good frames and silence", 16, 1);
+
+    // A forced tap, and a forced tap in the middle of a restarted search
+    delay_write(1'b0, 24);
+    #100us;
+    expect_held("forced tap 24", 24, 1);
+    delay_write(1'b1, 0);
+    #20us;
+    check("restart begins a search", search_mode() == MODE_SEARCH && searches() == 2,
+          $sformatf("mode %0d, %0d searches", search_mode(), searches()));
+    delay_write(1'b0, 8);
+    #200us;
+    expect_held("forced tap during a search", 8, 2);
+    requests.delete();
+    payload = random_bytes(30);
+    u_phy.send_frame(udp_frame(payload));
+    expect_request("request at the forced tap", payload);
+    u_phy.rx_skew_ns = 0.0;
+  endtask
+
   // Tests
   initial begin
     frame_t payload, data, reply;
@@ -497,12 +595,15 @@ module tb_host_network;
       fork
         send_response(random_bytes(1000));
       join_none
+      // The reset rises at a falling edge, because Verilator can run the checker above after this
+      // process at the same rising edge, and it would then see the new reset with the old valid
       while (request_bytes.size() <= 100) @(posedge host_clk);
+      @(negedge host_clk);
       host_rst <= 1'b1;
       response_abort = 1'b1;
       wait_cycles(20);
       response_abort = 1'b0;
-      check("no transfer in host reset", request_transfers_in_reset == 0 && !response_ready);
+      check("no transfer in host reset", request_transfers_in_reset == 0 && !response_ready, $sformatf("%0d %b", request_transfers_in_reset, response_ready));
       check("at most the frame in flight cut by host reset", u_phy.framing_errors - framing_before <= 1,
             $sformatf("%0d cut", u_phy.framing_errors - framing_before));
       framing_before = u_phy.framing_errors;
@@ -589,6 +690,8 @@ module tb_host_network;
             $sformatf("%0.1f ns", u_phy.mdc_shortest));
     end
 
+    test_delay_search();
+
     // Whole run
     check("held request fields", request_field_errors == 0, $sformatf("%0d changes", request_field_errors));
     check("sent frames well formed", u_phy.fcs_errors == 0 && u_phy.framing_errors == framing_before && u_phy.unknown_samples == 0
@@ -600,7 +703,7 @@ module tb_host_network;
   end
 
   initial begin
-    #20ms;
+    #40ms;
     $display("FAIL time-out");
     $display("host_network: %0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -23,6 +23,8 @@ module tb_osc_registers;
   localparam logic [19:0] SPI_TRANSMIT = BASE + 20'h094;
   localparam logic [19:0] SPI_START = BASE + 20'h098;
   localparam logic [19:0] SPI_RECEIVE = BASE + 20'h09C;
+  localparam logic [19:0] RGMII_DELAY = BASE + 20'h0A0;
+  localparam logic [19:0] RGMII_DELAY_RUN = BASE + 20'h0A4;
 
   function automatic logic [19:0] clock_count_address(int index);
     return BASE + 20'h004 + 20'(4 * index);
@@ -140,8 +142,25 @@ module tb_osc_registers;
     .clock_count,
     .reset_request, .reset_count,
     .fe_reset_n, .fe_alarm, .phy_released, .phy_reset_n, .phy_interrupt_n,
-    .fe_spi_sck, .fe_spi_mosi, .fe_spi_miso, .fe_spi_cs_n
+    .fe_spi_sck, .fe_spi_mosi, .fe_spi_miso, .fe_spi_cs_n,
+    .rgmii_delay_command, .rgmii_delay_restart, .rgmii_delay_tap, .rgmii_delay_state, .rgmii_delay_run
   );
+
+  // RGMII receive delay search stand-in: the state and run words are plain values, and every
+  // command is recorded
+  logic        rgmii_delay_command, rgmii_delay_restart;
+  logic [6:0]  rgmii_delay_tap;
+  logic [31:0] rgmii_delay_state = 32'h0003_013C;
+  logic [31:0] rgmii_delay_run = 32'h8050_0028;
+  int          delay_commands = 0;
+  logic [7:0]  delay_last_command;
+
+  always @(posedge osc_clk) begin
+    if (!osc_rst && rgmii_delay_command) begin
+      delay_commands++;
+      delay_last_command = {rgmii_delay_restart, rgmii_delay_tap};
+    end
+  end
 
   // SPI slave model, mode 0: samples MOSI on the rising edge and shifts MISO on the falling edge
   logic [31:0] slave_transmit = '0;
@@ -434,6 +453,21 @@ module tb_osc_registers;
     read_expect(SPI_START, 32'(number), "SPI_START number");
   endtask
 
+  task automatic test_rgmii_delay();
+    read_expect(RGMII_DELAY, 32'h0003_013C, "RGMII_DELAY shows the search");
+    read_expect(RGMII_DELAY_RUN, 32'h8050_0028, "RGMII_DELAY_RUN shows the run");
+    check(delay_commands == 0, "no delay command from reads");
+    write_ok(RGMII_DELAY, 32'h0000_0025, "RGMII_DELAY forced tap");
+    cycles(2);
+    check(delay_commands == 1 && delay_last_command == 8'h25, "forced tap 0x25 passed on once");
+    write_ok(RGMII_DELAY, 32'h0000_017F, "RGMII_DELAY restart");
+    cycles(2);
+    check(delay_commands == 2 && delay_last_command[7], "restart passed on once");
+    status_expect(1'b1, RGMII_DELAY_RUN, 32'h0, ADDRESS, "RGMII_DELAY_RUN is read only");
+    cycles(2);
+    check(delay_commands == 2, "no command from the refused write");
+  endtask
+
   task automatic test_spi();
     logic [15:0] number;
     read_expect(SPI_CONTROL, 32'd0, "SPI_CONTROL after power-on");
@@ -531,7 +565,7 @@ module tb_osc_registers;
   endtask
 
   localparam logic [19:0] read_only [8] = '{20'h000, 20'h004, 20'h014, 20'h040, 20'h060, 20'h08C, 20'h09C, 20'h010};
-  localparam logic [19:0] holes [8] = '{20'h018, 20'h01C, 20'h024, 20'h03C, 20'h064, 20'h07C, 20'h0A0, 20'hFFC};
+  localparam logic [19:0] holes [8] = '{20'h018, 20'h01C, 20'h024, 20'h03C, 20'h064, 20'h07C, 20'h0A8, 20'hFFC};
 
   // An osc reset in the middle of an SPI transfer and of alarm traffic
   task automatic test_osc_reset();
@@ -599,6 +633,7 @@ module tb_osc_registers;
     test_pins();
     test_reset_requests();
     test_spi();
+    test_rgmii_delay();
     test_osc_reset();
     cycles(10);
     $display("tb_osc_registers: %0d passed, %0d failed", passed, failed);
