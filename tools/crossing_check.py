@@ -28,7 +28,7 @@ CROSSINGS = [
                                     ("reset levels", "level")]),
     (OSC, r"<async>", [("ECLKSYNCB stop, CLKDIVF reset, pins", "pins")]),
     (OSC, RGMII, [("receive reset synchronizer", "level")]),
-    (RGMII, OSC, [("clock monitor divider", "level")]),
+    (RGMII, OSC, [("receive delay search burst counts", "gray"), ("clock monitor divider, line busy", "level")]),
     (r"core_clk", r"host_clk", [("log ring Gray write index, generation, Gray timebase", "gray"),
                                 ("register bridge", "handshake")]),
     (r"host_clk", r"core_clk", [("log release follower", "gray"), ("register bridge", "handshake")]),

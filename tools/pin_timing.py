@@ -41,7 +41,8 @@ SETTINGS = {
     "lvds_taps": ("rtl/rx/rx_frontend.sv", r"parameter int DELAY_TAPS = (\d+)"),
     "sram_taps": ("rtl/sram/sram_controller.sv", r"parameter int SRAM_DQ_DELAY = (\d+)"),
     "sram_latency": ("rtl/sram/sram_controller.sv", r"parameter int SRAM_READ_LATENCY = (\d+)"),
-    "rgmii_taps": ("rtl/top/rgmii_io.sv", r"localparam int RX_DELAY_TAPS = (\d+)"),
+    "rgmii_taps": ("rtl/host/host_network.sv", r"localparam int RX_DELAY_TAPS = (\d+)"),
+    "rgmii_step": ("rtl/host/rgmii_delay_search.sv", r"parameter int STEP = (\d+)"),
 }
 
 
@@ -624,44 +625,69 @@ def rgmii(routed, figure, settings, report):
     primary = figure.range("device", "primary_clock")
     clock_pad = routed.pad("rgmii_rxc")
     valid = figure("rgmii", "valid") - figure("rgmii", "board_skew")
+    step = settings["rgmii_step"]
+    if not 0 < step <= MAX_TAPS:
+        raise PinError("RGMII search step of %d taps" % step)
+    top = MAX_TAPS // step * step
+    reach = top * tap
+    loss = step * tap + figure("rgmii", "tap_drift") + figure("rgmii", "clock_drift")
 
     # Receive: the data reach the IDDRX1F straight from the pad, RXC through the primary network
     pins = []
     routed_clocks = []
     for port in ["rgmii_rxd[%d]" % bit for bit in range(4)] + ["rgmii_rx_ctl"]:
         register, clock_port, data = routed.input(port)
-        clocks = {}
-        for end, insertion in ends(figure):
-            clocks[end], source, routed_clock = routed.clock(register, clock_port, insertion)
-            if source[0] != clock_pad:
-                raise PinError("port %s: input register clocked from %s, not rgmii_rxc" % (port, source[0]))
+        clock, source, routed_clock = routed.clock(register, clock_port, {"primary": 0.0})
+        if source[0] != clock_pad:
+            raise PinError("port %s: input register clocked from %s, not rgmii_rxc" % (port, source[0]))
         routed_clocks.append(routed_clock)
-        pins.append((port, clocks, data, routed.window(register)))
+        pins.append((port, clock, data, routed.window(register)))
 
     def margins(taps):
         # (end, margin, pin) of the worst setup and the worst hold at each end of the RXC insertion
         setups = []
         holds = []
-        for end, _ in ends(figure):
-            setup = worst_of([(valid + clocks[end][0] - (data[1] + taps * tap) - window[0], port)
-                              for port, clocks, data, window in pins])
-            hold = worst_of([(valid + data[0] + taps * tap - clocks[end][1] - window[1], port)
-                             for port, clocks, data, window in pins])
+        for end, insertion in ends(figure):
+            shift = insertion["primary"]
+            setup = worst_of([(valid + clock[0] + shift - (data[1] + taps * tap) - window[0], port)
+                              for port, clock, data, window in pins])
+            hold = worst_of([(valid + data[0] + taps * tap - clock[1] - shift - window[1], port)
+                             for port, clock, data, window in pins])
             setups.append((end, setup[0], setup[1]))
             holds.append((end, hold[0], hold[1]))
         return setups, holds
+
+    def needed(insertion):
+        # Data delay range in which every pin meets setup and hold, at one RXC insertion
+        low = max(clock[1] + insertion + window[1] - valid - data[0] for _, clock, data, window in pins)
+        high = min(valid + clock[0] + insertion - data[1] - window[0] for _, clock, data, window in pins)
+        return low, high
 
     def score(taps):
         setups, holds = margins(taps)
         return round(min(value[1] for value in setups + holds), 9)
 
     best = max(range(MAX_TAPS + 1), key=lambda taps: (score(taps), -taps))
-    current = margins(settings["rgmii_taps"])
-    proposed = margins(best)
+    reload = margins(settings["rgmii_taps"])
 
-    # Setup falls and hold rises one for one with the DELAYG, so their sum at opposite ends is fixed
-    closing = current[0][0][1] + current[1][1][1]
-    known = closing + primary[1] - primary[0]
+    # The search settles in the centre of the good probes, which lies within half a step of the
+    # centre of the part of the needed range that the probes reach. Tap and clock drift after it
+    # come off the window as well.
+    steps = max(1, int(round((primary[1] - primary[0]) / SCAN_STEP)))
+    reach_worst = window_worst = None
+    for index in range(steps + 1):
+        insertion = primary[0] + index * (primary[1] - primary[0]) / steps
+        low, high = needed(insertion)
+        centre = (low + high) / 2
+        here = (min(centre, reach - centre), insertion)
+        reach_worst = min(reach_worst or here, here)
+        here = ((min(high, reach) - max(low, 0.0) - loss) / 2, insertion)
+        window_worst = min(window_worst or here, here)
+    rows_needed = []
+    for end, insertion in zip(("low", "high"), primary):
+        low, high = needed(insertion)
+        rows_needed.append([end, ns(insertion), "%s to %s" % (ns(low), ns(high)), ns(high - low),
+                            round((low + high) / 2 / tap), ns((min(high, reach) - max(low, 0.0) - loss) / 2)])
 
     # Transmit: TXC leaves through an ODDRX1F beside the data, so the PHY sees the skew between the two
     transmit = None
@@ -674,24 +700,26 @@ def rgmii(routed, figure, settings, report):
                     - figure("rgmii", "board_skew") - apart)
             transmit = min(transmit or (here, port, end), (here, port, end))
 
-    report.line("RGMII, RXC path %s ns routed, %s to %s ns with the primary clock insertion (ASSUMED), RXD path %s ns"
-                % (ns_span((min(c[0] for c in routed_clocks), max(c[1] for c in routed_clocks))),
-                   ns(min(pin[1]["low"][0] for pin in pins)), ns(max(pin[1]["high"][1] for pin in pins)),
-                   ns_span((min(pin[2][0] for pin in pins), max(pin[2][1] for pin in pins)))))
+    report.line("RGMII, RXC path %s ns routed, RXD path %s ns, RXC insertion %s to %s ns (ASSUMED); DELAYF probes every "
+                "%d taps from 0 to %d (%s ns)" % (
+                    ns_span((min(c[0] for c in routed_clocks), max(c[1] for c in routed_clocks))),
+                    ns_span((min(pin[2][0] for pin in pins), max(pin[2][1] for pin in pins))),
+                    ns(primary[0]), ns(primary[1]), step, top, ns(reach)))
+    report.table(["end", "RXC insertion", "needed delay", "width", "centre taps", "left each side"], rows_needed)
+    report.line("  Left each side is half the needed range within the probes, less %s ns for a step of %d taps, the "
+                "tap drift and the clock drift (ASSUMED)" % (ns(loss), step))
     rows = []
-    for label, (setups, holds) in (("DELAYG %d" % settings["rgmii_taps"], current), ("best: DELAYG %d" % best, proposed)):
-        rows.append(end_rows("receive setup, " + label, setups)[0])
-        rows.append(end_rows("receive hold, " + label, holds)[0])
+    for label, (setups, holds) in (("reload %d" % settings["rgmii_taps"], reload),
+                                   ("best fixed: %d" % best, margins(best))):
+        rows.append(end_rows("receive setup, DELAYF " + label, setups)[0])
+        rows.append(end_rows("receive hold, DELAYF " + label, holds)[0])
     rows.append(["transmit, each side of TXC", ns(transmit[0]), ns(transmit[0]), transmit[1]])
     report.table(["check", "low end", "high end", "worst pin"], rows)
-    report.line("  Receive setup at the low end plus hold at the high end is %s ns for every DELAYG, so a fixed DELAYG "
-                "keeps both positive only if the RXC insertion is known within %s ns; the assumed range is %s ns wide"
-                % (ns(closing), ns(known), ns(primary[1] - primary[0])))
+    report.line("  The reload value holds only until the search has run, so its margins are not checked")
     report.line()
-    setup = end_rows("", current[0])[1]
-    hold = end_rows("", current[1])[1]
-    report.margin("RGMII", "receive setup", setup[1], "%s, %s end" % (setup[2], setup[0]))
-    report.margin("RGMII", "receive hold", hold[1], "%s, %s end" % (hold[2], hold[0]))
+    report.margin("RGMII", "receive DELAYF reach", reach_worst[0], "RXC insertion %s ns" % ns(reach_worst[1]))
+    report.margin("RGMII", "receive window after the search, each side", window_worst[0],
+                  "RXC insertion %s ns" % ns(window_worst[1]))
     report.margin("RGMII", "transmit", transmit[0], transmit[1])
     return {"rgmii_taps": best}
 
@@ -820,8 +848,9 @@ def run(seed, budget_path, root, database_path, out):
 
     report = Report(out)
     report.line("Pin timing of %s (ns), settings from the RTL: DELAYF reload %d, SRAM DELAYG %d, read latency %d, "
-                "RGMII DELAYG %d" % (seed, settings["lvds_taps"], settings["sram_taps"], settings["sram_latency"],
-                                     settings["rgmii_taps"]))
+                "RGMII DELAYF reload %d and search step %d" % (seed, settings["lvds_taps"], settings["sram_taps"],
+                                                               settings["sram_latency"], settings["rgmii_taps"],
+                                                               settings["rgmii_step"]))
     io_model_note(routed, report)
     primary = figure.range("device", "primary_clock")
     edge = figure.range("lvds", "edge_clock")
@@ -843,7 +872,7 @@ def run(seed, budget_path, root, database_path, out):
     report.table(["interface", "check", "margin ns", "at"],
                  [[interface, check, ns(value), where] for interface, check, value, where in report.margins])
     report.line("proposed settings: DELAYF reload %(lvds_taps)d, SRAM DELAYG %(sram_taps)d with read latency "
-                "%(sram_latency)d, RGMII DELAYG %(rgmii_taps)d" % proposal)
+                "%(sram_latency)d, RGMII DELAYF reload %(rgmii_taps)d" % proposal)
     return [entry for entry in report.margins if entry[2] < 0]
 
 

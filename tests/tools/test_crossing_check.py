@@ -39,3 +39,15 @@ def test_unlisted_crossing_and_missing_section_fail(tmp_path):
     empty.write_text("{}")
     problems, _ = crossing_check.check(empty)
     assert problems and "no critical_paths" in problems[0]
+
+
+def test_rgmii_counts_to_osc_bound_by_the_receive_clock(tmp_path):
+    # The burst counts of the receive delay search are Gray, so 9 ns fails on the 8 ns RXC period
+    path = report(tmp_path, "rgmii_rxc$TRELLIS_IO_IN", "osc_clk", 9.0)
+    content = json.loads(path.read_text())
+    content["fmax"]["rgmii_rxc$TRELLIS_IO_IN"] = {"constraint": 125.0}
+    content["critical_paths"][0]["from"] = "posedge rgmii_rxc$TRELLIS_IO_IN"
+    content["critical_paths"][0]["to"] = "posedge osc_clk"
+    path.write_text(json.dumps(content))
+    problems, rows = crossing_check.check(path)
+    assert len(problems) == 1 and "bound 8.00 ns (gray)" in problems[0]

@@ -15,7 +15,7 @@ BUDGET = {
              "board_static_skew": 0.05, "edge_clock": (0.5, 2.25)},
     "sram": {"output_skew": 0.3, "flight": 1.0, "flight_spread": 0.1, "clock_to_output": 2.6, "output_hold": 1.0,
              "setup": 1.2, "hold": 0.3},
-    "rgmii": {"valid": 1.0, "board_skew": 0.1, "transmit_window": 0.5},
+    "rgmii": {"valid": 1.0, "board_skew": 0.1, "transmit_window": 0.5, "tap_drift": 0.1, "clock_drift": 0.3},
     "mdio": {"output_delay": 300.0, "setup": 10.0, "hold": 10.0, "flight": 1.0},
     "spi": {"output_delay": 30.0, "setup": 5.0, "hold": 5.0, "flight": 1.0},
 }
@@ -211,11 +211,12 @@ def monitor(skip=None):
     return design
 
 
-def checkout(folder, rgmii_taps=52, sram_taps=0, latency=4, lvds_taps=0, untyped=None):
+def checkout(folder, rgmii_taps=60, rgmii_step=8, sram_taps=0, latency=4, lvds_taps=0, untyped=None):
     files = {"rtl/rx/rx_frontend.sv": "  parameter int DELAY_TAPS = %d\n" % lvds_taps,
              "rtl/sram/sram_controller.sv": "  parameter int SRAM_READ_LATENCY = %d,\n  parameter int SRAM_DQ_DELAY = %d\n"
              % (latency, sram_taps),
-             "rtl/top/rgmii_io.sv": "  localparam int RX_DELAY_TAPS = %d;\n" % rgmii_taps,
+             "rtl/host/host_network.sv": "  localparam int RX_DELAY_TAPS = %d;\n" % rgmii_taps,
+             "rtl/host/rgmii_delay_search.sv": "  parameter int STEP = %d,\n" % rgmii_step,
              "constraints/pins.lpf": io_types(untyped)}
     for name, text in files.items():
         (folder / name).parent.mkdir(parents=True, exist_ok=True)
@@ -274,11 +275,13 @@ def test_margins_from_routed_paths(tmp_path):
     result = run(tmp_path, budget=narrow())
     assert result.returncode == 0, result.stderr
 
-    # RGMII, RXC buffer 0.826-0.876 plus 1.0 to 2.0 ns, RXD buffer plus 0.15 ns and 52 taps:
-    # setup 0.9 + 1.826 - 2.326 - 0.305 at the low end, hold 0.9 + 2.276 - 2.876 - 0.197 at the high end
-    assert margin(result.stdout, "RGMII", "receive setup") == 0.095
-    assert margin(result.stdout, "RGMII", "receive hold") == 0.103
-    assert "receive setup, best: DELAYG 52" in result.stdout
+    # RGMII, RXC buffer 0.826-0.876 plus 1.0 to 2.0 ns, RXD buffer plus 0.15 ns: every pin meets setup
+    # and hold for a data delay from e - 0.803 to e + 0.395. At e = 1.0 that is 0.197 to 1.395 ns, whose
+    # centre 0.796 ns lies 0.796 ns inside the reach, and half of 1.198 less 0.2 + 0.1 + 0.3 leaves 0.299.
+    assert margin(result.stdout, "RGMII", "receive DELAYF reach") == 0.796
+    assert margin(result.stdout, "RGMII", "receive window after the search, each side") == 0.299
+    assert row(result.stdout, "receive setup, DELAYF best fixed: 52")[:2] == ["0.095", "1.095"]
+    assert row(result.stdout, "low")[:4] == ["1.000", "0.197", "to", "1.395"]
 
     # SRAM read: the chip clock edge at e + 2.609 + 3.333 + 1.0, data 2T + 2.6 + 1.0 + 1.026 later,
     # captured at 4T + e behind a 0.317 ns setup, whatever the insertion e
@@ -291,26 +294,52 @@ def test_margins_from_routed_paths(tmp_path):
     assert "edge clock 0.671 ns" in result.stdout
     assert margin(result.stdout, "LVDS", "direction 2 dynamic, each side") == 0.528
     assert margin(result.stdout, "MDIO", "setup at the PHY") == 245.57
-    assert "proposed settings: DELAYF reload 49, SRAM DELAYG 0 with read latency 4, RGMII DELAYG 52" in result.stdout
+    assert "proposed settings: DELAYF reload 49, SRAM DELAYG 0 with read latency 4, RGMII DELAYF reload 52" in result.stdout
 
 
-def test_rgmii_that_no_delay_closes_fails(tmp_path):
-    result = run(tmp_path, rgmii_taps=60)
+def test_rgmii_search_covers_the_whole_insertion_range(tmp_path):
+    result = run(tmp_path)
+    assert result.returncode == 0, result.stderr
+
+    # 0.6 to 2.8 ns of RXC insertion: the needed range runs from -0.203 to 0.995 ns at the low end,
+    # which the probes reach from 0 only, so 0.995 less 0.6 leaves 0.198 each side. At the high end it
+    # runs from 1.997 to 3.195 ns and the probes stop at 120 taps (3.0 ns).
+    assert margin(result.stdout, "RGMII", "receive window after the search, each side") == 0.198
+    assert any("window after the search" in line and line.endswith("RXC insertion 0.600 ns")
+               for line in result.stdout.splitlines())
+    assert margin(result.stdout, "RGMII", "receive DELAYF reach") == 0.396
+    assert row(result.stdout, "high")[:4] == ["2.800", "1.997", "to", "3.195"]
+
+    # The fixed reload value of 60 fails at both ends, which the search makes harmless
+    assert row(result.stdout, "receive setup, DELAYF reload 60")[:2] == ["-0.505", "1.695"]
+    assert row(result.stdout, "receive hold, DELAYF reload 60")[:2] == ["1.703", "-0.497"]
+    assert "RGMII DELAYF reload 60" in result.stdout
+
+
+def test_rgmii_insertion_beyond_the_reach_fails(tmp_path):
+    budget = {section: dict(entries) for section, entries in BUDGET.items()}
+    budget["device"]["primary_clock"] = (0.6, 3.6)
+    result = run(tmp_path, budget=budget_text(budget))
     assert result.returncode == 1
 
-    # 0.6 to 2.8 ns of RXC insertion: setup 0.995 - D at the low end and hold D - 1.997 at the high end
-    assert "negative margin -0.505 ns, RGMII receive setup rgmii_rxd[0], low end" in result.stderr
-    assert "negative margin -0.497 ns, RGMII receive hold rgmii_rxd[0], high end" in result.stderr
-    assert "is -1.002 ns for every DELAYG" in result.stdout
-    assert "known within 1.198 ns; the assumed range is 2.200 ns wide" in result.stdout
-    assert "RGMII DELAYG 60" in result.stdout
+    # At 3.6 ns the centre of the needed range lies at 3.396 ns, past the top probe at 3.0 ns
+    assert "negative margin -0.396 ns, RGMII receive DELAYF reach RXC insertion 3.600 ns" in result.stderr
+    assert "RGMII receive window after the search" in result.stderr
 
 
-def test_old_delay_fails(tmp_path):
-    result = run(tmp_path, budget=narrow(), rgmii_taps=16)
+def test_rgmii_coarse_search_step_fails(tmp_path):
+    result = run(tmp_path, rgmii_step=24)
     assert result.returncode == 1
-    assert "RGMII receive hold" in result.stderr
-    assert "receive setup, best: DELAYG 52" in result.stdout
+
+    # Probes every 24 taps (0.6 ns) stop at 120 and lose up to 0.3 ns on one side
+    assert "RGMII receive window after the search, each side RXC insertion 0.600 ns" in result.stderr
+    assert "RGMII receive DELAYF reach" not in result.stderr
+
+
+def test_rgmii_search_step_out_of_range_fails(tmp_path):
+    result = run(tmp_path, rgmii_step=0)
+    assert result.returncode == 2
+    assert "RGMII search step of 0 taps" in result.stderr
 
 
 def test_latency_that_misses_the_window_fails(tmp_path):
