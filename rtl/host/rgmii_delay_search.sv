@@ -136,6 +136,9 @@ module rgmii_delay_search #(
   logic [3:0]  probe_intact;
   logic        in_run;
   logic [6:0]  current_first;
+  logic        widest_found;
+  logic [6:0]  widest_first;
+  logic [6:0]  widest_last;
   logic [2:0]  broken_since;
   logic [WATCH_BITS-1:0] watch;
   logic        watch_expired;
@@ -149,16 +152,16 @@ module rgmii_delay_search #(
   assign start_search = broken_since == 3'(BROKEN_LIMIT) && intact_new == '0
                         && (mode == MODE_START || mode == MODE_HOLD && watch_expired);
 
-  // Widest run so far, with the probe being decided
+  // Widest run so far, with the probe being decided. The run outputs change only when a search ends.
   logic       wider;
   logic [6:0] here_first;
   logic [6:0] best_first;
   logic [6:0] best_last;
 
   assign here_first = in_run ? current_first : probe_tap;
-  assign wider = verdict_good && (!run_found || probe_tap - here_first > run_last - run_first);
-  assign best_first = wider ? here_first : run_first;
-  assign best_last = wider ? probe_tap : run_last;
+  assign wider = verdict_good && (!widest_found || probe_tap - here_first > widest_last - widest_first);
+  assign best_first = wider ? here_first : widest_first;
+  assign best_last = wider ? probe_tap : widest_last;
 
   // Watch for a line that gives broken bursts only
   always_ff @(posedge clk) begin
@@ -187,6 +190,9 @@ module rgmii_delay_search #(
       probe_intact <= '0;
       in_run <= 1'b0;
       current_first <= '0;
+      widest_found <= 1'b0;
+      widest_first <= '0;
+      widest_last <= '0;
     end else if (command && !command_restart) begin
       // A forced tap ends a search in progress at once
       mode <= MODE_HOLD;
@@ -195,7 +201,9 @@ module rgmii_delay_search #(
       mode <= MODE_SEARCH;
       target <= '0;
       searches <= searches + 1'b1;
-      run_found <= 1'b0;
+      widest_found <= 1'b0;
+      widest_first <= '0;
+      widest_last <= '0;
       probe_step <= PLACE;
       probe_tap <= '0;
       in_run <= 1'b0;
@@ -223,17 +231,20 @@ module rgmii_delay_search #(
           if (verdict_good || verdict_bad) begin
             in_run <= verdict_good;
             if (verdict_good && !in_run) current_first <= probe_tap;
-            run_found <= run_found || verdict_good;
-            run_first <= best_first;
-            run_last <= best_last;
+            widest_found <= widest_found || verdict_good;
+            widest_first <= best_first;
+            widest_last <= best_last;
             probe_step <= PLACE;
             probe_tap <= probe_tap + 7'(STEP);
             target <= probe_tap + 7'(STEP);
 
             // After the top probe, the centre of the widest run, or the reload value without one
             if (probe_tap == 7'(TOP_PROBE)) begin
-              no_window <= !run_found && !verdict_good;
-              if (run_found || verdict_good) begin
+              no_window <= !widest_found && !verdict_good;
+              run_found <= widest_found || verdict_good;
+              run_first <= best_first;
+              run_last <= best_last;
+              if (widest_found || verdict_good) begin
                 mode <= MODE_HOLD;
                 target <= 7'(({1'b0, best_first} + {1'b0, best_last}) >> 1);
               end else begin
