@@ -970,10 +970,34 @@ Clock and reset region
      - RO
      - D
      - bits received in the last transfer, right-aligned
+   * - 0x0A0
+     - ``RGMII_DELAY``
+     - RW
+     - P
+     - read: [6:0] tap of the five RGMII receive DELAYF cells, [9:8] search state (0 waiting after
+       power-on, 1 holding, 2 searching), [10] moving towards its target, [11] the last search found
+       no good probe, [23:16] searches since power-on. Write: [8] set restarts the search, clear
+       forces the tap to [6:0]
+   * - 0x0A4
+     - ``RGMII_DELAY_RUN``
+     - RO
+     - P
+     - [6:0] first and [22:16] last tap of the widest run of good probes of the last search that
+       ended, [31] set when it found one. Reads 0 until the first search ends
 
 The domain codes are 0 to 3 for rx0 to rx3, 4 core, 5 sram, 6 host, 7 rgmii_rxc and 8 osc. The same
 codes are the bit numbers of the domain mask in a log restart record. A ``RESET_REQUEST`` with a
 code of 9 to 15 is refused. ``PHY_STATUS`` is read from a two-flop copy in the osc domain.
+
+``RGMII_DELAY`` and ``RGMII_DELAY_RUN`` show the receive delay search of the host port
+(``doc/specification.rst``, Interface timing, RGMII), which follows power-on only, so an osc reset
+leaves both alone. The search holds its tap while intact frames arrive and while the line is
+silent. A write acts one osc cycle after the region takes it, before its answer reaches the PC. A
+forced tap ends any search,
+moves the taps to the value written at one tap per 2 us and holds it, and a later search starts
+only on the usual conditions or on a restart. A restart begins a new search from tap 0 at once. A
+forced tap that misses the window is left again by a search once four broken frames have come
+and 1 ms has passed without an intact one, so the port cannot be locked out by a write.
 
 Receive region
 ~~~~~~~~~~~~~~
@@ -1312,6 +1336,21 @@ makes the two requests meet, and "none found" means that no test was found to do
      - a request for a receive direction that is already held because its clock is missing
      - acts and counts. The domain stays held until its normal release condition is met
      - none found
+   * - ``RGMII_DELAY``
+     - a write during a search
+     - a forced tap ends the search and the taps move from where they are to the value written. A
+       restart begins the search again from tap 0. Either way the probes of the search in progress
+       are dropped, and ``RGMII_DELAY_RUN`` keeps the run of the last search that ended
+     - ``tb_host_network``
+   * - ``RGMII_DELAY``
+     - a write while the taps still move towards an earlier target
+     - the newest target is followed, one tap per 2 us from the tap reached
+     - ``tb_host_network``
+   * - RGMII receive delay
+     - a request frame that arrives during a search
+     - received if the probe in place at the time is inside the window, otherwise lost as a broken
+       frame. The PC resends it
+     - ``rgmii_delay_search``
    * - ``FE_ALARM``
      - a write of 1 to a bit in the cycle in which its alarm rises again
      - the rise wins and the bit stays set

@@ -1673,14 +1673,16 @@ The sram domain keeps no such state.
    * - rgmii_rxc
      - Resets the receive frame FIFO as a whole. Frames being received are lost, and frames that
        arrive during the reset are not counted. A request already being handed to the protocol
-       layer is finished first, and the FIFO reopens after its last byte.
-     - transmit side, everything else
+       layer is finished first, and the FIFO reopens after its last byte. A burst cut by the reset
+       counts as broken for the receive delay search.
+     - transmit side, the burst counts and the receive delay search, everything else
    * - osc
      - Restarts the clock monitor windows, the reset sequencer, the SPI master and the alarm and
        PHY interrupt synchronizers. It asserts no other domain's reset, and a direction already
        held in reset starts its steady count again. The front-end and PHY reset outputs keep their
        values.
-     - all other domains
+     - all other domains, and the RGMII receive delay search with its taps, which follows power-on
+       only
 
 Receive clock loss and relock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1837,6 +1839,12 @@ follows and prints that rule beside the delay.
      - monitor divider top bit
      - single bit, two flops, level of 256 ns
      - none needed
+   * - rgmii_rxc to osc
+     - intact and broken burst counts of the receive delay search (4 bits each), and the line busy
+       beside them
+     - Gray counts without a reset, two flops, at most one burst per two RXC cycles. Line busy is a
+       single bit taken only after two idle samples in a row
+     - skew below 8 ns
    * - osc to all domains
      - domain resets
      - asynchronous assert, two-flop synchronous release
@@ -2228,29 +2236,87 @@ straps, since the registers are reached through this port.
      - 0.826-0.876
    * - RXC through the DCC and the primary network to each IDDRX1F (ASSUMED)
      - 0.6 to 2.8
-   * - RXD from PADDI to IDDRX1F without DELAYG (routed design)
+   * - RXD from PADDI to IDDRX1F without DELAYF (routed design)
      - 0.15
-   * - DELAYG on each RXD and RX_CTL, 60 taps (ASSUMED 25 ps taps)
-     - 1.50
    * - IDDRX1F setup, hold (Trellis timing database)
      - 0.305, 0.197
-   * - Setup margin at the low end, hold margin at the high end
-     - -0.505, -0.497
+   * - DELAYF step (ASSUMED)
+     - 0.025
+   * - DELAYF drift over temperature after the search, +-50 ps (ASSUMED)
+     - 0.1
+   * - RXC insertion drift against the RXD path over voltage and temperature after the search,
+       +-150 ps (ASSUMED)
+     - 0.3
 
-With an RXC insertion e and a DELAYG delay D, setup margin is
+With an RXC insertion e and a DELAYF delay D, setup margin is
 0.9 + 0.826 + e - 0.876 - 0.15 - D - 0.305 = 0.395 + e - D and hold margin
-0.9 + 0.826 + 0.15 + D - 0.876 - e - 0.197 = 0.803 + D - e. Setup is worst at the low end of e and
-hold at the high end, and their sum there is 1.198 - 2.2 = -1.002 ns whatever D is. No fixed DELAYG
-therefore gives a positive margin at both ends of the assumed range. A fixed delay needs the
-insertion known within 1.198 ns, and the range is 2.2 ns wide. The former 16 taps (0.40 ns) leave
-0.595 ns of setup at the low end but -1.597 ns of hold at the high end. ``RX_DELAY_TAPS`` is now 60
-(1.50 ns), the best worst case, with -0.505 ns of setup at the low end and -0.497 ns of hold at the
-high end.
+0.9 + 0.826 + 0.15 + D - 0.876 - e - 0.197 = 0.803 + D - e. The port therefore samples correctly
+for D from e - 0.803 to e + 0.395, a window 1.198 ns wide that moves one for one with e. Over the
+assumed range it runs from -0.203 to 0.995 ns at the low end and from 1.997 to 3.195 ns at the high
+end, so no fixed delay serves both ends. The best fixed value, 60 taps (1.50 ns), gives -0.505 ns
+of setup at the low end and -0.497 ns of hold at the high end.
 
-The receive window that remains rests entirely on the assumed range. With 60 taps the port samples
-correctly if the RXC insertion lies between 1.105 and 2.303 ns, and fails outside it. The RGMII
-receive check fails on every seed, so ``make seeds`` fails until the insertion is known or the delay
-can be set on the board.
+The delay is therefore found on the line. RXD[3:0] and RX_CTL each pass a DELAYF that reloads to
+60 taps, and the five move together under ``rgmii_delay_search`` in the osc domain. The receive MAC
+reports the end of every burst on RX_CTL, intact when it reached its SFD and ended with a good FCS
+and no symbol error, and broken otherwise. A burst that never reached its SFD is broken too,
+because a whole byte or a nibble sampled at the wrong edge loses the SFD and would otherwise pass
+for silence. A search moves to tap 0 and then probes taps 0, 8, ... 120. At each probe it waits
+until the last move has played out and the line has been seen idle, calls the probe good after two
+intact bursts and bad at the first broken one, and after the last probe moves to the centre of the
+widest run of good probes (the lowest of equal runs). Without a good probe it returns to 60 taps
+and waits for broken bursts again. The search waits at a probe for as long as the line is silent,
+so it never moves without frames.
+
+A search starts on these conditions, and never while intact bursts arrive:
+
+* after power-on, once four broken bursts have arrived and no intact one, since a PHY that comes
+  up or a cable that is plugged in can spoil one or two frames;
+* afterwards, once four broken bursts have arrived and 1 ms has passed since the first of them
+  without an intact burst. That is far longer than a burst of interference and far shorter than
+  the PC client's resend time-out of 250 ms, so a port that has lost its window searches after
+  four resends;
+* on a restart written to ``RGMII_DELAY``, which also forces a tap (``doc/interface.rst``).
+
+Each tap moves through ``rx_delay_control`` as the LVDS taps do, with both of its sides on osc, one
+move every 50 osc cycles (2 us). A search from the reload value moves 60 taps down, 120 up and at
+most 120 back, about 0.6 ms, and takes two frames at every good probe and one at every bad one, so
+its length depends on the frames that the PC sends. A probe of 8 taps (0.2 ns) costs at most
+0.1 ns on one side and needs 16 probes over the range. The probes end at 120 taps (3.0 ns), inside
+the 127 taps of the DELAYF.
+
+``tools/pin_timing.py`` checks what the search relies on at every RXC insertion of the assumed
+range, in 1 ps steps. The centre of the needed delay must lie inside the probes, and half of the
+needed range inside the probes, less the step, the tap drift and the clock drift (0.6 ns in all),
+must stay positive on each side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 16 20 20
+
+   * - RXC insertion (ns)
+     - Needed delay (ns)
+     - Centre (taps)
+     - Centre inside the probes (ns)
+     - Left each side (ns)
+   * - 0.6
+     - -0.203 to 0.995
+     - 16
+     - 0.396
+     - 0.198
+   * - 2.8
+     - 1.997 to 3.195
+     - 104
+     - 0.404
+     - 0.202
+
+At the low end the probes reach the range from 0 only, so 0.995 ns of it is usable, and
+(0.995 - 0.6) / 2 leaves 0.198 ns. At the high end they stop at 3.0 ns and leave 1.003 ns. Inside
+the range all 1.198 ns are usable and 0.299 ns remain. These figures come from the tool's test design,
+which carries the routed paths of ``runs/2026-12-22-full-13`` (0.15 ns from PADDI to the IDDRX1F),
+and the tool has not yet run with this check on a routed seed. The reload value of 60 taps holds only
+until the first search and is not checked. After a search the margin rests on the drift figures, which
+are assumed, and a larger drift is met by a new search once frames break.
 
 On transmit, TXD and TX_CTL leave through ODDRX1F on the host clock and TXC through an ODDRX1F
 driven 1 then 0, so clock and data leave edge-aligned and the PHY's TX delay centres them. The PHY

@@ -123,6 +123,15 @@ The CI set runs each case for 40 to 600 codewords per direction, and the release
      - a request in each of host cycles 0 to 5 after core, sram, osc and host resets, and in cycle
        0 after an rx0 reset
      - DR-1, ``DOMAIN_RESET`` for at most 4 host cycles and correct data from then on
+   * - ``rgmii_delay_search``
+     - RXC 3.7 ns late at the PHY model's pins, so the RGMII receive DELAYF at its reload value of
+       60 taps samples every nibble half a cycle early. ARP requests for another address every 2 us
+       from power-on until the search holds still, then an open, reads and a write
+     - the search after power-on settles at 96 taps with the run 72 to 120 (``RGMII_DELAY`` and
+       ``RGMII_DELAY_RUN`` over the port), and every request after it is answered
+   * - every case but ``rgmii_delay_search``
+     - a clean RGMII line
+     - ``receive delay held still``: no search has run and the taps are still at 60 at the end
    * - ``readout_share_full``
      - capture readout with eight requests in flight for 1 ms while the log runs at its full rate
        on four directions
@@ -181,10 +190,14 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
    * - ``tb_core_registers``, ``tb_osc_registers``
      - every register, every command-register rule with its modulo-2^16 wrap, snapshot and clear
        beside increments, the tap stepper, the SPI master, reset requests, an osc-only reset, a
-       message closing in each cycle of an ``OAM_BODY`` read, also as the first after a core reset
+       message closing in each cycle of an ``OAM_BODY`` read, also as the first after a core reset,
+       and the two RGMII delay registers against a stand-in search
    * - ``tb_host_network``
      - UDP requests, every drop reason, ARP, ICMP echo, line-rate responses, host and rgmii_rxc
-       resets, MDIO
+       resets, MDIO. The receive delay search held at 60 taps through all of these and 200 us of
+       silence, then 1.1 ns of RXD skew, which it must leave after 1 ms of broken frames and settle
+       at 16 taps with the run 0 to 32, good frames and silence after it, a forced tap, a restart
+       and a forced tap during the search it began
    * - ``tb_host_protocol``
      - ``host_reset_resend``, ``pc_restart``, ``stale_open``, ``stale_open_restart``,
        ``resend_write``, ``answers_reordered``, ``session_error`` and ``power_on_requests`` of

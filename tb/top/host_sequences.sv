@@ -54,8 +54,20 @@ module host_sequences
   localparam logic [31:0] RESET_REQUEST = 32'h0003_0020;
   localparam logic [31:0] RESET_COUNT = 32'h0003_0040;
   localparam logic [31:0] SPI_TRANSMIT = 32'h0003_0094;
+  localparam logic [31:0] RGMII_DELAY = 32'h0003_00A0;
+  localparam logic [31:0] RGMII_DELAY_RUN = 32'h0003_00A4;
 
   localparam logic [31:0] IDENTITY_VALUE = 32'h5043_4D01;
+
+  // Receive delay search. RXC reaches the pins 3.7 ns late, and in the DELAYF model the data then
+  // sample right from 1.7 ns of delay up. The reload value of 60 taps (1.5 ns) takes every nibble
+  // half a cycle early, the probes at 72 to 120 taps are good, and the search must settle at 96.
+  localparam real SEARCH_SKEW_NS = -3.7;
+  localparam logic [31:0] DELAY_AT_RELOAD = 32'h0000_003C;
+  localparam logic [31:0] DELAY_HELD_AT_RELOAD = 32'h0000_013C;
+  localparam logic [31:0] DELAY_SETTLED = 32'h0001_0160;
+  localparam logic [31:0] DELAY_RUN_FOUND = 32'h8078_0048;
+  localparam real SEARCH_LIMIT_NS = 2_000_000.0;
   localparam int HOST_CODE = 6;
 
   //--------------------------------------------------------------------------------------------
@@ -63,6 +75,7 @@ module host_sequences
 
   string sequences [$];
   real   start_times [$];
+  bit    searched;
 
   task automatic read_case();
     string path = {case_dir(), "/case.txt"};
@@ -74,6 +87,10 @@ module host_sequences
     while ($fgets(line, fd)) begin
       count = split(line, words);
       if (count == 2 && words[0] == "host_sequence") sequences.push_back(words[1]);
+      if (count == 2 && words[0] == "host_sequence" && words[1] == "rgmii_delay_search") begin
+        searched = 1;
+        tb_top.u_phy.rx_skew_ns = SEARCH_SKEW_NS;
+      end
       if (count == 2 && words[0] == "host") begin
         real at;
         void'($sscanf(words[1], "%f", at));
@@ -1526,7 +1543,10 @@ module host_sequences
           $sformatf("%0d transfers, %0d bits, %08h sent", spi_transfers, spi_bits, spi_received));
     spi_drive = 0;
     write_status("CLOCK_STATUS is read only", session_number, sequence_number, OSC_BASE, 32'd1, ADDRESS);
-    holes = {32'h018, 32'h024, 32'h064, 32'h0A0, 32'hFFFC};
+    read_expect("RGMII_DELAY on a clean line", session_number, sequence_number, RGMII_DELAY, DELAY_HELD_AT_RELOAD);
+    read_expect("RGMII_DELAY_RUN before any search", session_number, sequence_number, RGMII_DELAY_RUN, 32'h0);
+    write_status("RGMII_DELAY_RUN is read only", session_number, sequence_number, RGMII_DELAY_RUN, 32'd1, ADDRESS);
+    holes = {32'h018, 32'h024, 32'h064, 32'h0A8, 32'hFFFC};
     read_holes("osc offset %03h", session_number, sequence_number, OSC_BASE, holes);
   endtask
 
@@ -2205,6 +2225,42 @@ module host_sequences
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Receive delay search from power-on
+
+  task automatic rgmii_delay_search();
+    logic [15:0] session_number = new_session();
+    logic [31:0] sequence_number;
+    real started;
+    int fed = 0;
+
+    wait (tb_top.dut.host_rst === 1'b0 && tb_top.dut.rgmii_rx_rst === 1'b0);
+    host_resets_at_power_on = host_resets_seen;
+    check(tb_top.dut.rgmii_delay_state == DELAY_AT_RELOAD, "search waits at the reload value",
+          $sformatf("RGMII_DELAY %08h", tb_top.dut.rgmii_delay_state));
+
+    // ARP requests for another address, which the port drops, until the search holds still
+    started = $realtime;
+    while ((tb_top.dut.rgmii_delay_state[11:8] != 4'h1 || tb_top.dut.rgmii_delay_state[23:16] == 8'd0)
+           && $realtime < started + SEARCH_LIMIT_NS) begin
+      send_frame(arp_request(MONITOR_IP + 1));
+      fed++;
+      #(1_500.0);
+    end
+    $display("tb_top host: the search held still after %0d frames and %0.1f us", fed, ($realtime - started) / 1000.0);
+    check(tb_top.dut.rgmii_delay_state == (spoiled() ? 32'd0 : DELAY_SETTLED), "search settles at 96 taps",
+          $sformatf("RGMII_DELAY %08h after %0d frames", tb_top.dut.rgmii_delay_state, fed));
+
+    // Every request is answered from here on
+    open_any(session_number, sequence_number);
+    read_expect("RGMII_DELAY", session_number, sequence_number, RGMII_DELAY, DELAY_SETTLED);
+    read_expect("RGMII_DELAY_RUN", session_number, sequence_number, RGMII_DELAY_RUN, DELAY_RUN_FOUND);
+    for (int i = 0; i < 16; i++) read_expect("IDENTITY after the search", session_number, sequence_number, IDENTITY,
+                                             IDENTITY_VALUE);
+    write_checked("MDIO_COMMAND after the search", session_number, sequence_number, MDIO_COMMAND, 32'h0000_0A5A);
+    read_expect("MDIO_COMMAND after the search", session_number, sequence_number, MDIO_COMMAND, 32'h0000_0A5A);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Run
 
   string results [$];
@@ -2241,7 +2297,7 @@ module host_sequences
   endfunction
 
   task automatic play(string name);
-    bit own_turn = name != "power_on_requests" && name != "first_cycle_rx";
+    bit own_turn = name != "power_on_requests" && name != "first_cycle_rx" && name != "rgmii_delay_search";
     errors = 0;
     items = 0;
     current = name;
@@ -2256,6 +2312,7 @@ module host_sequences
       "stale_open_restart": stale_open_restart();
       "session_error": session_error();
       "power_on_requests": power_on_requests();
+      "rgmii_delay_search": rgmii_delay_search();
       "network": network();
       "register_map_line": register_map_line();
       "register_map": register_map();
@@ -2289,11 +2346,16 @@ module host_sequences
       done = 1;
     end else begin
       bit power_on = 0;
+      bit search = 0;
       engine_on = 1;
       foreach (sequences[i]) if (sequences[i] == "power_on_requests") power_on = 1;
+      foreach (sequences[i]) if (sequences[i] == "rgmii_delay_search") search = 1;
       tb_top.u_host.take_turn();
       if (power_on) begin
         play("power_on_requests");
+        tb_top.u_host.open_number = open_expected;
+      end else if (search) begin
+        play("rgmii_delay_search");
         tb_top.u_host.open_number = open_expected;
       end else begin
         wait (tb_top.dut.host_rst === 1'b0 && tb_top.dut.rgmii_rx_rst === 1'b0);
@@ -2302,7 +2364,7 @@ module host_sequences
       tb_top.u_host.end_turn();
       timed = 0;
       foreach (sequences[i]) begin
-        if (sequences[i] == "power_on_requests") continue;
+        if (sequences[i] == "power_on_requests" || sequences[i] == "rgmii_delay_search") continue;
         if (timed < start_times.size()) wait_until(line_start_ns() + start_times[timed]);
         timed++;
         play(sequences[i]);
@@ -2311,8 +2373,13 @@ module host_sequences
     end
   end
 
+  // On every other case the line is clean, so the search must never start and the tap must stay
   initial begin : closing
     wait (finish);
+    if (HOST_BUILT && !searched)
+      report("receive delay held still", tb_top.dut.rgmii_delay_state[23:16] == 8'd0
+             && tb_top.dut.rgmii_delay_state[6:0] == DELAY_AT_RELOAD[6:0],
+             $sformatf("RGMII_DELAY %08h", tb_top.dut.rgmii_delay_state));
     if (sequences.size() > 0 && !HOST_BUILT) report("host sequences", 0, "not built");
     else if (sequences.size() > 0 && !done) report("host sequences", 0, $sformatf("%s not finished by the end", current));
     foreach (results[i])

@@ -171,3 +171,42 @@ The DELAYG of RXD and RX_CTL in `rgmii_io` went from 40 to 16 taps after the pin
 run thirteen (`runs/2026-12-22-full-13/pins.md`). Only that parameter value changed, and
 `host_network_fabric`, the part timed here, is untouched, so the figures above still stand. nextpnr
 refuses the DELAYG out of context, so no out-of-context run covers the change.
+
+## Receive delay search
+
+The five receive DELAYG cells became DELAYF cells, moved by `rgmii_delay_search` (osc domain), and
+the receive MAC now reports the end of every burst with its FCS and symbol status. In
+`host_network_fabric` that adds two status flops and the `receiving` level on the PHY clock, and
+the host-clock logic is unchanged. nextpnr refuses DELAYF out of context as it does DELAYG, so the
+fabric and the search are timed apart, with the same file list as above plus
+`rtl/common/skid_buffer.sv` for the fabric, and for the search:
+
+```
+SEED=n sh flow/ooc.sh rgmii_delay_search 167 build/ooc/rgmii_delay_search/seedn \
+  rtl/common/synchronizer.sv rtl/common/gray_decoder.sv rtl/rx/rx_delay_control.sv rtl/host/rgmii_delay_search.sv
+```
+
+Both clocks of each unit were held to 167 MHz, the four seeds side by side. The osc clock of the
+search needs only 33 MHz (25 MHz and a third), so `flow/ooc.sh` reports a FAIL for it at 167 MHz
+and exits with an error although it passes its own target by a factor of three and a half.
+
+| Unit and clock (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| `host_network_fabric`, `host_clk` | 178.79 | 185.12 | 181.19 | 182.62 |
+| `host_network_fabric`, `rx_clk` (rgmii_rxc) | 194.10 | 198.29 | 200.48 | 199.24 |
+| `rgmii_delay_search`, `rx_clk` (rgmii_rxc) | 702.25 | 648.93 | 663.57 | 648.51 |
+| `rgmii_delay_search`, `clk` (osc, needs 33) | 121.97 | 121.79 | 119.33 | 115.31 |
+
+The worst osc paths of the search are the width compare of the widest run and the probe tap adder,
+each a carry chain. The routed delays between the clocks are at most 2.10 ns (host to rx) and
+1.37 ns (rx to host) in the fabric, and at most 1.26 ns from rgmii_rxc to osc in the search,
+inside the 8 ns bound of the Gray burst counts.
+
+| Netlist (yosys) | LUT4 | CCU2C | TRELLIS_FF | DP16KD |
+| --- | --- | --- | --- | --- |
+| `host_network_fabric`, before (7ae074a) | 1,270 | 343 | 1,371 | 4 |
+| `host_network_fabric`, after | 1,277 | 343 | 1,373 | 4 |
+| `rgmii_delay_search` with its `rx_delay_control` | 210 | 41 | 168 | 0 |
+
+Not checked here: the DELAYF and IDDRX1F cells, which only the full-size run places, the host-clock
+figures of the fabric before this change on the same seeds, and hold.

@@ -190,6 +190,7 @@ network delivers late, and a "lost" answer is one that the PC ignores.
 | `readout_share_log`, `readout_share_peak` | `RING_STATE` to `TRIGGER_ADDRESS`, then capture reads for 1 ms with a log release every 50 us, and the stream turned off with up to 200 us for its answer | the capture frozen, the window inside the line, stream words equal to the ring, the whole capture read at least once, codeword, bad-frame and full-stamp words in the window (and lock-loss words for `readout_share_log`), readout of at least 462 Mb/s, and for `readout_share_log` the log at 464.2 Mb/s over the same window |
 | `register_map_line`, `register_map` | see below | every value read is the reset value or the state given below |
 | `first_cycle`, `first_cycle_rx` | see below | see below |
+| `rgmii_delay_search` | from power-on, with RXC 3.7 ns late at the PHY model's pins, an ARP request for another address every 2 us until the receive delay search holds still, then an open, 19 reads and a write | the search starts from 60 taps, settles at 96 with the run 72 to 120 (`RGMII_DELAY`, `RGMII_DELAY_RUN`), and every request after it is answered |
 
 `register_map_line` runs while the four clean lines are locked. It reads `STATUS` (LOCKED, clock
 within tolerance, the slice's `cw_phase`), `LOCK` (3), `LATENCY`, `TRIGGER_MASK`, `INDICATOR` (the
@@ -240,6 +241,11 @@ The `access_after_reset` check covers what these leave out: a reset request foll
 in the same burst, every answer `DOMAIN_RESET` or `OK`, and the restart record of the new log
 generation. Its reads are about 0.7 us apart, so none lands in a known cycle, and it compares no
 data but `IDENTITY`.
+
+Every case that does not play `rgmii_delay_search` also gets the check `receive delay held still`:
+on a clean line no search may have run by the end and the taps must still be at 60. The PHY model's
+skew (`rx_skew_ns`, or `+rgmii_rx_skew_ps`) delays RXD and RX_CTL, or RXC when negative, and
+`rgmii_delay_search` sets it from the case.
 
 `+host_expect_fault=NAME` spoils one expected value of the sequence NAME, or of every sequence with
 `all`, to see its check fail.
