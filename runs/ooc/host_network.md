@@ -192,6 +192,8 @@ and exits with an error although it passes its own target by a factor of three a
 
 | Unit and clock (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 | --- | --- | --- | --- | --- |
+| `host_network_fabric` before (7ae074a), `host_clk` | 175.13 | 187.55 | 179.76 | 183.86 |
+| `host_network_fabric` before (7ae074a), `rx_clk` | 196.81 | 205.00 | 204.12 | 183.96 |
 | `host_network_fabric`, `host_clk` | 178.79 | 185.12 | 181.19 | 182.62 |
 | `host_network_fabric`, `rx_clk` (rgmii_rxc) | 194.10 | 198.29 | 200.48 | 199.24 |
 | `rgmii_delay_search`, `rx_clk` (rgmii_rxc) | 702.25 | 648.93 | 663.57 | 648.51 |
@@ -208,5 +210,6 @@ inside the 8 ns bound of the Gray burst counts.
 | `host_network_fabric`, after | 1,277 | 343 | 1,373 | 4 |
 | `rgmii_delay_search` with its `rx_delay_control` | 210 | 41 | 168 | 0 |
 
-Not checked here: the DELAYF and IDDRX1F cells, which only the full-size run places, the host-clock
-figures of the fabric before this change on the same seeds, and hold.
+The fabric moves within the spread of the seeds, as two flops and a level on the PHY clock should.
+The figures come from commit 42340f8 for the fabric and 7b2d4d0 for the search. Not checked here:
+the DELAYF and IDDRX1F cells, which only the full-size run places, and hold.
