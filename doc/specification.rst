@@ -1843,7 +1843,7 @@ follows and prints that rule beside the delay.
      - intact and broken burst counts of the receive delay search (4 bits each), and the line busy
        beside them
      - Gray counts without a reset, two flops, at most one burst per two RXC cycles. Line busy is a
-       single bit taken only after two idle samples in a row
+       single bit taken only after three idle samples in a row
      - skew below 8 ns
    * - osc to all domains
      - domain resets
