@@ -193,6 +193,7 @@ network delivers late, and a "lost" answer is one that the PC ignores.
 | `register_map_line`, `register_map` | see below | every value read is the reset value or the state given below |
 | `counter_clear` | in mid-line, `SNAPSHOT` n, every counter read, `CLEAR` of n + 1 (not taken), of n and of n again, the counters read again, and after 10 us `SNAPSHOT` n + 1 and every counter read, each read 2.8 us after the command's answer | `CLEAR` n + 1 `REFUSED`, both `CLEAR` n `OK` and `CLEAR` reading n, the counters at n and after the clear equal to the slice counts at snapshot n, at n + 1 equal to the counts since snapshot n, the global counters between the counts at the write and at its answer (less those at n after the clear) |
 | `first_cycle`, `first_cycle_rx` | see below | see below |
+| `rgmii_delay_search` | from power-on, with RXC 3.7 ns late at the PHY model's pins, an ARP request for another address every 2 us until the receive delay search holds still, then an open, 19 reads and a write | the search starts from 60 taps, settles at 96 with the run 72 to 120 (`RGMII_DELAY`, `RGMII_DELAY_RUN`), and every request after it is answered |
 
 `register_map_line` runs while the four clean lines are locked. It reads `STATUS` (LOCKED, clock
 within tolerance, the slice's `cw_phase`), `LOCK` (3), `LATENCY`, `TRIGGER_MASK`, `INDICATOR` (the
@@ -243,6 +244,11 @@ The `access_after_reset` check covers what these leave out: a reset request foll
 in the same burst, every answer `DOMAIN_RESET` or `OK`, and the restart record of the new log
 generation. Its reads are about 0.7 us apart, so none lands in a known cycle, and it compares no
 data but `IDENTITY`.
+
+Every case that does not play `rgmii_delay_search` also gets the check `receive delay held still`:
+on a clean line no search may have run by the end and the taps must still be at 60. The PHY model's
+skew (`rx_skew_ns`, or `+rgmii_rx_skew_ps`) delays RXD and RX_CTL, or RXC when negative, and
+`rgmii_delay_search` sets it from the case.
 
 `+host_expect_fault=NAME` spoils one expected value of the sequence NAME, or of every sequence with
 `all`, to see its check fail.
