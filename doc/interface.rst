@@ -1000,6 +1000,9 @@ Receive region
 
 The receive region is served by the core-domain block. ``TAP_APPLIED`` is the tap stepper's own
 count in the core domain, which follows power-on only, like the DELAYF cells that no reset reaches.
+``RX_STATE`` bit 0 falls with every ``TAP_TARGET`` write of its direction, so a read after the
+write's answer never shows the taps of an earlier target as settled. The PC's lane calibration
+relies on this (see Lane deskew calibration in ``doc/specification.rst``).
 
 Command registers
 ~~~~~~~~~~~~~~~~~

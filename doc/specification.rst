@@ -2092,6 +2092,202 @@ The static skew must stay well inside one UI, because a lane that settles a whol
 others shifts its bits by four decisions, which no word phase can repair (the ``lane_slips`` of a
 test case model that fault).
 
+Lane deskew calibration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The PC client's ``deskew`` command sets the DELAYF of every lane of the directions it is given, so
+that the forwarded clock samples each lane in the middle of its eye. It works through the registers
+alone and times everything on the monitor's timebase, so the same code runs against the board and
+against the top-level testbench. A lane is judged by what its direction decodes. A set of eight
+taps is clean when a dwell at those taps shows no corrected or failed codeword and no lock event.
+The line must carry codewords and be free of errors of its own while the command runs, because
+a line error looks like a sampling error.
+
+A DELAYF only adds delay to the data. Moving a lane up by one tap moves its sampling point 25 ps
+(ASSUMED) earlier in its bit, and 127 taps span 3.2 ns, about 1.5 UI.
+
+Probe
+^^^^^
+
+Each set of taps is tried in one probe, which uses these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Register
+     - Use
+   * - ``TAP_TARGET[0..7]``
+     - the eight taps, in one ``WRITE`` per direction
+   * - ``RX_STATE``, ``TAP_APPLIED[0..7]``
+     - the taps have settled and equal the targets
+   * - ``STATUS``
+     - lock state before and after the dwell
+   * - ``TIMEBASE_LOW``, ``TIMEBASE_HIGH``
+     - every wait, in core cycles
+   * - ``SNAPSHOT``
+     - one snapshot at each end of the dwell
+   * - ``COUNTER[0]`` to ``COUNTER[10]``
+     - codewords reported, and the counters that must stay still (below)
+
+A probe runs these steps:
+
+1. It writes the targets and reads ``RX_STATE`` until bit 0 shows the taps settled. The stepper
+   moves a lane one tap every 64 core cycles, so a probe that moves a lane by n taps is an error
+   when the taps have not settled 64 x (n + 4) cycles after the write.
+2. It waits until the direction is LOCKED, and at least 6 codewords (648 core cycles) after the
+   settle. Those codewords keep the results of codewords sampled at the old taps out of the dwell,
+   since a result leaves the decoder 279 cycles after its codeword's first beat and the lock applies
+   it four codewords later. A direction that is not LOCKED 32 codewords (3,456 cycles) after the
+   settle gives an unclean probe without a dwell. A relock from HUNT takes about 6 codewords.
+3. It takes a snapshot, waits 263 cycles (2.8 us) on the timebase and reads the counters. It then
+   waits until D codewords (108 x D cycles) have passed since that snapshot, takes a second one,
+   waits again and reads the counters and ``STATUS``.
+4. The probe is clean when the codewords reported (counter 0) rose by at least D - 1, counters 1,
+   2, 4, 5, 7, 8, 9 and 10 (corrected, failed, dropped at HUNT, markers missed, lock losses, VERIFY
+   misses, failure limits, clock losses) did not change, and ``STATUS`` shows LOCKED at the end.
+
+The dwell is timed on the timebase and proved by the codeword count, so a slow PC, a resent
+request or a simulator that runs far slower than the board only stretches the wall-clock time. The
+command writes ``SNAPSHOT`` but never ``CLEAR``, so it advances the snapshot number that other
+programs read, and it needs the port to itself while it runs.
+
+Search
+^^^^^^
+
+The search for one direction is the step table below. S\ :sub:`c` is the common step, S\ :sub:`l`
+the lane step, R the reference tap, and every lane not named in a step stays at R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Step
+     - Taps probed
+     - Clean
+     - Not clean
+   * - Common sweep
+     - all eight lanes at 0, S\ :sub:`c`, 2 S\ :sub:`c` and so on to 127. When none is clean, all
+       eight at each tap skipped
+     - recorded
+     - recorded
+   * - Reference
+     - none. The clean taps with no unclean probe between them form runs, and R is the middle of
+       the run whose middle lies nearest tap 63
+     - \
+     - no run: taps restored, direction never locked
+   * - Upper edge of lane i
+     - lane i at R + S\ :sub:`l`, R + 2 S\ :sub:`l` and so on, the last at 127
+     - next tap, or no edge after 127
+     - bisect down to one tap between the last clean tap and this one. H\ :sub:`i` is the highest
+       clean tap
+   * - Lower edge of lane i
+     - lane i at R - S\ :sub:`l`, R - 2 S\ :sub:`l` and so on, the last at 0
+     - next tap, or no edge after 0
+     - bisect, L\ :sub:`i` is the lowest clean tap
+   * - Centring
+     - every lane at its centre, for a final dwell of D\ :sub:`f` codewords
+     - done
+     - reference taps restored and reported
+
+A lane with both edges in range is set to C = floor((L + H) / 2). Its eye is W\ :sub:`i` = H - L +
+1 taps, and the direction's eye W is the lower median of W\ :sub:`i` over those lanes. Without any
+such lane, W is the nominal ``--eye-taps``. A lane with only its upper edge in range is set to H -
+floor((W - 1) / 2), and one with only its lower edge to L + floor((W - 1) / 2). A centre outside 0
+to 127 is clamped to the nearer end. The command reports one line per lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Status
+     - Meaning
+     - Exit status
+   * - ``centred``
+     - both edges found
+     - 0
+   * - ``from_upper``, ``from_lower``
+     - one edge lies beyond the range, the centre comes from the other edge and W
+     - 0
+   * - ``below N``, ``above N``
+     - the centre lies N taps beyond 0 or 127, the lane is at the end with less margin
+     - 5
+   * - ``no_edge``
+     - clean over the whole range, which a working lane cannot be since the range is longer than a
+       UI. The lane stays at R
+     - 5
+
+A direction that never locked, or whose final dwell was not clean, also gives exit status 5. The
+nominal eye of 53 taps is the UI less the front end's data and clock jitter and the IDDRX2F window
+of the budget above, 2,133 - 250 - 100 - 450 = 1,333 ps (ASSUMED). A wrong nominal width moves a
+one-edge lane by half the error. With an eye as narrow as that, nearly every lane shows both edges.
+
+Several directions run side by side. Each probe carries the taps of every direction still running,
+and the snapshots serve them all, so four directions take about as long as the slowest one.
+
+Slipped lanes
+^^^^^^^^^^^^^
+
+When a lane crosses an edge of its eye it samples the bit of the UI before or after, which belongs to
+the decision four decisions away, while the other seven lanes stay in step. About half of its bits
+are then wrong on scrambled data. Every symbol carries a bit of every lane, so at least half of the
+symbols are hit and every codeword fails. No word phase repairs this, because the shift is in one lane
+only. The search relies on the following consequences.
+
+* With the other lanes fixed, the clean taps of one lane form one interval. Beyond each end the lane
+  is slipped by a whole UI and stays unclean, so the edges can be bisected.
+* Only three of the twelve marker decisions carry a given lane, and some of those agree with the
+  shifted bits, so the slice can stay LOCKED with every codeword failing until the failure limit
+  (64 codewords). Lock state alone would pass such a probe, and the failed-codeword count fails it.
+* When all eight lanes cross together, the word phase repairs the shift and the direction decodes
+  again one UI later. The common sweep therefore finds clean runs in more than one bit alignment,
+  and taking the run nearest the middle of the range leaves the lanes the most room on both sides.
+  For example, eight lanes 1 ns behind the clock are centred near tap 45 in the later alignment,
+  where the earlier one would put their centres 40 taps below the range.
+* When the static skews of a direction spread over more than the eye, no common tap is clean and
+  the direction never locks. The taps it had before are then restored.
+
+Settings and duration
+^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Setting
+     - Default
+     - Note
+   * - ``--dwell`` D
+     - 10,000 codewords
+     - 11.52 ms, about 4 x 10^6 bits on each lane
+   * - ``--final-dwell`` D\ :sub:`f`
+     - 100,000 codewords
+     - 115.2 ms at the centres
+   * - ``--common-step`` S\ :sub:`c`
+     - 4 taps
+     - must be narrower than the common clean run
+   * - ``--lane-step`` S\ :sub:`l`
+     - 16 taps
+     - bisection then takes 4 probes per edge
+   * - ``--eye-taps``
+     - 53 taps
+     - used only without a two-edge lane
+   * - ``--lanes``
+     - 0 to 7
+     - lanes searched, the others stay at R
+
+On the board a probe holds the dwell and about 16 requests. With the host protocol's PC round trip
+of 100 us (ASSUMED) that is 11.52 + 1.6 = 13.1 ms, against which the settle (at most 127 x 64
+cycles, 87 us) and the 6-codeword guard (6.9 us) are small. The common sweep takes 32 probes. For
+a lane, the coarse steps over a 53-tap eye take about 6 probes and the two bisections 8. A
+direction of eight lanes with skews within 300 ps of each other took 100 to 136 probes in the
+client's lane model, which is 136 x 13.1 ms + 117 ms = 1.9 s at most. A direction that never locks
+stops after 128 probes (1.7 s).
+
+The procedure keeps the alignment of the run it chose. A lane whose centre lies beyond the range in
+that alignment is reported as ``below`` or ``above``, although moving the whole direction one UI
+might centre it, because the UI in taps is known only as far as the tap size is.
+
 SRAM
 ~~~~
 
