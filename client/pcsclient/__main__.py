@@ -6,6 +6,7 @@ import sys
 from . import capture as ring
 from . import commands
 from . import decode as traffic_decode
+from . import deskew as lane_deskew
 from . import logrecords
 from . import protocol as p
 from . import registers as regs
@@ -19,6 +20,13 @@ def endpoint(text, default_port):
 
 def number(text):
     return int(text, 0)
+
+
+def lane_list(text):
+    lanes = tuple(sorted({int(item) for item in text.split(",")}))
+    if not all(0 <= lane < lane_deskew.LANES for lane in lanes):
+        raise argparse.ArgumentTypeError(f"lanes lie in 0..{lane_deskew.LANES - 1}")
+    return lanes
 
 
 def parser():
@@ -69,6 +77,22 @@ def parser():
     decode.add_argument("--summary", help="write the capture summary here")
     decode.add_argument("--quiet", action="store_true", help="leave out the packet lines")
 
+    defaults = lane_deskew.Settings()
+    deskew = commands_parser.add_parser("deskew", help="centre the DELAYF taps of every lane of the directions")
+    deskew.add_argument("directions", type=int, nargs="+", choices=range(regs.DIRECTIONS))
+    deskew.add_argument("--dwell", type=int, default=defaults.dwell, help="codewords per probe")
+    deskew.add_argument("--final-dwell", type=int, default=defaults.final_dwell,
+                        help="codewords of the probe at the centres")
+    deskew.add_argument("--common-step", type=int, default=defaults.common_step,
+                        help="taps between the probes of the common sweep")
+    deskew.add_argument("--lane-step", type=int, default=defaults.lane_step,
+                        help="taps between the probes of a lane before the bisection")
+    deskew.add_argument("--eye-taps", type=int, default=defaults.eye_taps,
+                        help="eye width when no lane of a direction shows both edges")
+    deskew.add_argument("--lanes", type=lane_list, default=defaults.lanes,
+                        help="lanes to centre, for example 0,5 (the others stay at the reference)")
+    deskew.add_argument("--output", help="write the lines to this file")
+
     commands_parser.add_parser("registers", help="list the register map")
     return top
 
@@ -104,8 +128,14 @@ def run_decode(arguments):
 
 
 def run_live(arguments):
+    code = 0
     if arguments.command in ("read", "write"):
         regs.lookup(arguments.register)
+    if arguments.command == "deskew":
+        settings = lane_deskew.Settings(arguments.dwell, arguments.final_dwell, arguments.common_step,
+                                        arguments.lane_step, arguments.eye_taps, arguments.lanes)
+        if min(settings.dwell, settings.final_dwell, settings.common_step, settings.lane_step, settings.eye_taps) < 1:
+            raise ValueError("dwells, steps and the eye width must be at least 1")
     monitor = endpoint(arguments.monitor, p.MONITOR_PORT)
     with Session(monitor, arguments.timeout, arguments.tries, endpoint(arguments.bind, 0)) as session:
         opened = session.open()
@@ -139,10 +169,15 @@ def run_live(arguments):
             summary = ring.summary(result.walk, result.freeze_address, result.trigger_address, result.written,
                                    result.number)
             emit([summary.rstrip("\n"), f"{frames} frames written to {arguments.pcap}"], arguments.summary)
+        elif arguments.command == "deskew":
+            results, cycles = lane_deskew.calibrate(session, sorted(set(arguments.directions)), settings)
+            emit(lane_deskew.format_results(results, cycles), arguments.output)
+            if any(result.failed for result in results.values()):
+                code = 5
         if session.epoch_changed:
             print("note: the epoch changed, so captures, counters and the log of the earlier power-on are gone",
                   file=sys.stderr)
-    return 0
+    return code
 
 
 def main(argv=None):

@@ -1,0 +1,223 @@
+import pytest
+
+from fake_monitor import CORE_BASE, DIRECTION_BASE, RECEIVE_BASE, FakeMonitor
+from lane_model import UI_PS, Lanes
+from pcsclient import deskew
+from pcsclient.__main__ import main
+
+SIMULATED = deskew.Settings(dwell=8, final_dwell=32, common_step=8, lane_step=16, eye_taps=85)
+# the skews of the testbench case deskew_full, lane 6 beyond the range
+CASE_SKEWS = [-1500, -1200, -300, -900, -1600, -700, 250, -1150]
+
+
+def drive(models, settings, start=None):
+    start = start or {d: [0] * deskew.LANES for d in models}
+    probes = []
+
+    def probe(steps):
+        probes.append({d: list(step.taps) for d, step in steps.items()})
+        return {d: deskew.Outcome(models[d].clean(step.taps), "model") for d, step in steps.items()}
+
+    return deskew.run(probe, start, settings), probes
+
+
+def test_case_skews_centred_and_one_lane_below():
+    model = Lanes(CASE_SKEWS)
+    assert not model.clean([0] * 8)
+    results, probes = drive({1: model}, SIMULATED)
+    result = results[1]
+    assert result.status == "done" and result.failed
+    assert result.reference == 28 and result.eye in (85, 86) and result.eye_lanes == 4
+    final = [lane.tap for lane in result.lanes]
+    shift = model.alignment(final)
+    assert shift == 0
+    for lane in result.lanes:
+        ideal = model.centre(lane.lane, shift)
+        if lane.lane == 6:
+            assert lane.status == "below" and lane.tap == 0 and abs(lane.beyond + ideal) <= 2
+        else:
+            assert lane.status in ("centred", "from_upper") and abs(lane.tap - ideal) <= 2
+    assert {lane.lane for lane in result.lanes if lane.status == "centred"} == {0, 1, 4, 7}
+    assert len(probes) == result.probes < 140
+
+
+def test_every_lane_centred_when_the_skews_fit():
+    skews = [-1500, -1200, -300, -900, -1600, -700, -150, -1150]
+    results, _ = drive({0: Lanes(skews)}, SIMULATED)
+    result = results[0]
+    assert not result.failed
+    final = [lane.tap for lane in result.lanes]
+    shift = Lanes(skews).alignment(final)
+    assert shift is not None
+    assert all(abs(lane.tap - Lanes(skews).centre(lane.lane, shift)) <= 1.5 for lane in result.lanes)
+
+
+def test_late_data_takes_the_next_bit():
+    """Data a nanosecond behind the clock is centred one UI later, where the range has room."""
+    model = Lanes([1000] * 8)
+    results, _ = drive({2: model}, SIMULATED)
+    result = results[2]
+    assert not result.failed
+    final = [lane.tap for lane in result.lanes]
+    assert model.alignment(final) == 1
+    assert all(abs(tap - model.centre(0, 1)) <= 1 for tap in final)
+
+
+def test_narrow_eye():
+    """With the budget's eye of 53 taps every lane shows both edges."""
+    model = Lanes([-900, -950, -1000, -920, -880, -990, -940, -960], eye_ps=1333)
+    settings = deskew.Settings(dwell=8, final_dwell=32, common_step=4, lane_step=8)
+    results, _ = drive({3: model}, settings)
+    result = results[3]
+    assert not result.failed and result.eye in (53, 54) and result.eye_lanes == 8
+    for lane in result.lanes:
+        assert lane.status == "centred" and abs(lane.tap - model.centre(lane.lane, 0)) <= 1
+
+
+def test_nominal_width_without_both_edges():
+    """No lane shows its upper edge, so the centres come from the lower edges and --eye-taps, and a
+    nominal width that is wrong moves them by half the error."""
+    model = Lanes([-20, 10, 0, 15, -5, 20, -10, 5])
+    for eye_taps, error in ((85, 1.5), (53, 17.5)):
+        settings = deskew.Settings(dwell=8, final_dwell=32, common_step=8, lane_step=16, eye_taps=eye_taps)
+        results, _ = drive({3: model}, settings)
+        result = results[3]
+        assert not result.failed and result.eye == eye_taps and result.eye_lanes == 0
+        for lane in result.lanes:
+            offset = abs(lane.tap - model.centre(lane.lane, 1))
+            assert lane.status == "from_lower" and (offset <= 1.5 if error < 2 else 14.5 <= offset <= error)
+
+
+def test_directions_side_by_side_share_probes():
+    models = {0: Lanes([0] * 8), 1: Lanes(CASE_SKEWS)}
+    results, probes = drive(models, SIMULATED)
+    assert results[0].probes < results[1].probes == len(probes)
+    # a clean direction at 0 taps is centred one UI later, where both ends of its eye are in range
+    final = [lane.tap for lane in results[0].lanes]
+    assert models[0].alignment(final) == 1 and all(abs(tap - models[0].centre(0, 1)) <= 1 for tap in final)
+    alone, _ = drive({1: Lanes(CASE_SKEWS)}, SIMULATED)
+    assert [lane.tap for lane in alone[1].lanes] == [lane.tap for lane in results[1].lanes]
+
+
+def test_a_lane_a_whole_ui_away_never_locks():
+    skews = [0, 0, 0, 0, 0, 0, 0, 0]
+    skews[3] = -1.2 * UI_PS - 400
+    model = Lanes(skews, eye_ps=1333)
+    start = {0: [5, 6, 7, 8, 9, 10, 11, 12]}
+    results, probes = drive({0: model}, SIMULATED, start)
+    assert results[0].status == "never_locked" and results[0].failed
+    assert len(probes) == 129 and probes[-1][0] == start[0]
+
+
+def test_final_dwell_failure_restores_the_reference():
+    model = Lanes(CASE_SKEWS)
+    calls = []
+
+    def probe(steps):
+        calls.append(steps)
+        final = any(step.final for step in steps.values())
+        return {d: deskew.Outcome(model.clean(step.taps) and not final, "spoiled") for d, step in steps.items()}
+
+    results = deskew.run(probe, {1: [0] * 8}, SIMULATED)
+    result = results[1]
+    assert result.status == "final_not_clean" and result.failed
+    assert calls[-1][1].taps == [result.reference] * 8
+    assert all(lane.tap == result.reference for lane in result.lanes)
+
+
+def test_lanes_subset_leaves_the_others_at_the_reference():
+    settings = deskew.Settings(**{**SIMULATED.__dict__, "lanes": (2, 6)})
+    results, probes = drive({1: Lanes(CASE_SKEWS)}, settings)
+    result = results[1]
+    assert [lane.lane for lane in result.lanes] == [2, 6]
+    final = probes[-1][1]
+    assert [final[i] for i in (0, 1, 3, 4, 5, 7)] == [result.reference] * 6
+    assert result.lanes[1].status == "below"
+
+
+@pytest.mark.parametrize("skews, status", [([-3400] * 8, "from_lower"), ([2400] * 8, "from_upper")])
+def test_edges_near_the_range_ends(skews, status):
+    model = Lanes(skews)
+    results, _ = drive({0: model}, SIMULATED)
+    final = [lane.tap for lane in results[0].lanes]
+    assert all(lane.status in ("centred", status) for lane in results[0].lanes)
+    shift = model.alignment(final)
+    assert shift is not None and all(abs(tap - model.centre(0, shift)) <= 1.5 for tap in final)
+
+
+# The command through the port, against the fake monitor with lanes behind its registers
+
+class LaneMonitor(FakeMonitor):
+    """Directions with lane models. Taps apply at once and settle two stepper rounds later, and a
+    direction whose lanes disagree stays LOCKED and fails every codeword, as a slipped lane does
+    when its marker decisions still match."""
+
+    def __init__(self, models):
+        self.models = models
+        self.changed = {d: 0 for d in models}
+        self.counted = {d: 0 for d in models}
+        super().__init__()
+
+    def taps(self, d):
+        return [self.plain.get(DIRECTION_BASE + 0x1000 * d + 0x20 + 4 * i, 0) & 0x7F for i in range(8)]
+
+    def advance(self):
+        now = self.timebase()
+        for d, model in self.models.items():
+            codewords = (now - self.counted[d]) // 108
+            self.counted[d] += codewords * 108
+            self.counters[d][0] += codewords
+            if not model.clean(self.taps(d)):
+                self.counters[d][2] += codewords
+
+    def register_read(self, address):
+        self.advance()
+        d = (address - RECEIVE_BASE) >> 8
+        if RECEIVE_BASE <= address < 0x40400 and d in self.models:
+            offset = address & 0xFF
+            if offset == 0:
+                return (self.timebase() > self.changed[d] + 128) | 2
+            if 4 <= offset <= 0x20:
+                return self.taps(d)[(offset - 4) >> 2]
+        return super().register_read(address)
+
+    def register_write(self, address, value):
+        self.advance()
+        d = (address - DIRECTION_BASE) >> 12
+        if DIRECTION_BASE <= address < CORE_BASE and 0x20 <= address & 0xFFF <= 0x3C and d in self.models:
+            self.changed[d] = self.timebase()
+        return super().register_write(address, value & 0x7F if d in self.models else value)
+
+
+def test_deskew_command_through_the_port(capsys, tmp_path):
+    monitor = LaneMonitor({1: Lanes(CASE_SKEWS), 2: Lanes([-1500, -1200, -300, -900, -1600, -700, -150, -1150])})
+    monitor.lock_state = [2, 2, 2, 2]
+    output = tmp_path / "deskew.txt"
+    try:
+        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "0.2",
+                     "deskew", "1", "2", "--dwell", "8", "--final-dwell", "32", "--common-step", "8",
+                     "--eye-taps", "85", "--output", str(output)])
+    finally:
+        monitor.close()
+    out = capsys.readouterr().out
+    assert code == 5 and output.read_text() == out
+    lines = {tuple(line.split()[:4]): line.split() for line in out.splitlines() if " lane " in line}
+    assert lines[("direction", "1", "lane", "6")][5:] == ["0", "clean", "0", "32", "below", "10"]
+    for d, skews in ((1, CASE_SKEWS), (2, monitor.models[2].skews)):
+        taps = [int(lines[("direction", str(d), "lane", str(lane))][5]) for lane in range(8)]
+        assert taps == monitor.taps(d) and monitor.models[d].alignment(taps) == 0
+        for lane in range(8):
+            if (d, lane) != (1, 6):
+                assert abs(taps[lane] - monitor.models[d].centre(lane, 0)) <= 2
+    assert "direction 2 final clean" in out and "direction 1 final clean" in out
+
+
+def test_deskew_command_needs_a_receive_clock(capsys):
+    monitor = LaneMonitor({0: Lanes([0] * 8)})
+    monitor.in_reset.add(0)
+    try:
+        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "0.2",
+                     "deskew", "0"])
+    finally:
+        monitor.close()
+    assert code == 4 and "direction 0 has no receive clock" in capsys.readouterr().err

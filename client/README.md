@@ -24,6 +24,7 @@ random session number.
 | `log [--stream S] [--first I --count N] [--release] [--output FILE]` | event log records, one line each, sorted by extended stamp |
 | `capture [--link L] [--post P] [--no-trigger] [--read-only] [--pcap FILE] [--summary FILE]` | arm, trigger, wait for the freeze, read the ring and write the frames |
 | `decode TRAFFIC [--log FILE] [--pcap FILE] [--summary FILE] [--quiet]` | the packets of a recorded pcap, the log it carried and the capture it read |
+| `deskew D... [--dwell N] [--final-dwell N] [--common-step S] [--lane-step S] [--eye-taps W] [--lanes L,...] [--output FILE]` | centres the DELAYF taps of every lane of the directions named |
 | `registers` | the register map with addresses, types and reset classes |
 
 A register is named by region and name (`CORE.ARM`, `DIRECTION[2].COUNTER[13]`,
@@ -31,8 +32,8 @@ A register is named by region and name (`CORE.ARM`, `DIRECTION[2].COUNTER[13]`,
 `EPOCH`) or by byte address (`0x18034`). The regions are `HOST`, `DIRECTION[d]`, `CORE`, `SRAM`,
 `CLOCK` and `RECEIVE[d]`. A direction counter is read as one 64-bit value.
 
-The exit status is 0 on success, 2 when the session was lost, 3 when the monitor did not answer
-and 4 for an error status or a bad argument.
+The exit status is 0 on success, 2 when the session was lost, 3 when the monitor did not answer,
+4 for an error status or a bad argument and 5 when `deskew` could not centre every lane.
 
 ## Examples
 
@@ -63,6 +64,23 @@ A capture of link 1 with 50,000 words after the trigger:
 Decoding a recording of the port's traffic, with the frames of the capture it read written out:
 
     $ python3 -m pcsclient decode port.pcap --quiet --log log.txt --pcap frames.pcapng
+
+Centring the lanes of direction 1, here against the fake monitor of the tests with the lane model
+of the testbench case `deskew_full` behind it. Its samplers are ideal, so the eye is a whole UI and
+`--eye-taps 85` goes with it. Lane 6 lies beyond the range:
+
+    $ python3 -m pcsclient deskew 1 --eye-taps 85
+    direction 1 reference 28 eye 85 from 4 lanes probes 122
+    direction 1 lane 0 tap 60 clean 18 102 centred
+    direction 1 lane 1 tap 48 clean 6 90 centred
+    direction 1 lane 2 tap 12 clean 0 54 from_upper
+    direction 1 lane 3 tap 36 clean 0 78 from_upper
+    direction 1 lane 4 tap 64 clean 22 106 centred
+    direction 1 lane 5 tap 28 clean 0 70 from_upper
+    direction 1 lane 6 tap 0 clean 0 32 below 10
+    direction 1 lane 7 tap 46 clean 4 88 centred
+    direction 1 final clean, 100723 codewords
+    # 122 probes in 1848.40 ms of device time
 
 ## Session handling
 
@@ -116,6 +134,22 @@ Each packet's comment holds the ring address, direction, stamp, length and statu
 frame longer than 1,536 bytes keeps its true length as the original length. The summary lists the
 full-stamp, trigger and loss records, the damaged descriptors and the totals.
 
+## Deskew
+
+`deskew` follows the procedure of the specification (Interface timing, Lane deskew calibration).
+Each probe writes the eight `TAP_TARGET` registers of every direction still running, waits for
+`RX_STATE` to show the taps settled with `TAP_APPLIED` equal to the targets, waits for LOCKED and
+six codewords, and dwells between two snapshots. Every wait polls `TIMEBASE`, and between polls
+the client sleeps for the device time still to go, at most 50 ms, so that a simulated monitor
+only sees more polls. The procedure of one direction is a generator that yields the taps to probe
+and is sent each outcome, so the directions share their probes and the tests can drive it from a
+lane model without a monitor.
+
+Each lane line gives the final tap, the lowest and highest clean taps found and the status
+(`centred`, `from_upper`, `from_lower`, `below N`, `above N` or `no_edge`). The direction line
+gives the reference tap, the eye width and how many lanes it came from, and the last line the
+outcome of the final dwell. A direction that never locked gets one line and its earlier taps back.
+
 ## Recorded traffic
 
 `decode` reads pcap (microsecond or nanosecond) and pcapng files of Ethernet frames, with or
@@ -150,6 +184,7 @@ of `pcap_writer` in `build/client/pcap_selftest` and reads its file back.
 | `test_capture.py` | capture of both directions, damaged descriptor, word statuses, post-trigger wait, a wrapped ring |
 | `test_cli.py` | every command through the command line, and decoding traffic recorded by the fake monitor |
 | `test_pcap_writer.py` | two frames written by the testbench model and read back |
+| `test_deskew.py` | the procedure against `tests/lane_model.py` (lanes with static skews behind ideal samplers): the skews of the testbench case with one lane below the range, late data centred one UI later, a narrow eye, the nominal width, two directions side by side, a direction that never locks, a final dwell that fails, a lane subset, edges near the range ends; and the command through the port against the fake monitor with lane models behind its registers |
 
 The fake monitor's capture is written at once when it is armed and triggered, so the readout rule
 during post-trigger writing is exercised only at the freeze, and a wrapped ring is tested on the
