@@ -2138,7 +2138,7 @@ A probe runs these steps:
 2. It waits until the direction is LOCKED, and at least 6 codewords (648 core cycles) after the
    settle. Those codewords keep the results of codewords sampled at the old taps out of the dwell,
    since a result leaves the decoder 279 cycles after its codeword's first beat and the lock applies
-   it four codewords later. A direction that is not LOCKED 32 codewords (3,456 cycles) after the
+   it four codewords later. A direction that is not LOCKED 16 codewords (1,728 cycles) after the
    settle gives an unclean probe without a dwell. A relock from HUNT takes about 6 codewords.
 3. It takes a snapshot, waits 263 cycles (2.8 us) on the timebase and reads the counters. It then
    waits until D codewords (108 x D cycles) have passed since that snapshot, takes a second one,
@@ -2276,13 +2276,15 @@ Settings and duration
      - 0 to 7
      - lanes searched, the others stay at R
 
-On the board a probe holds the dwell and about 16 requests. With the host protocol's PC round trip
-of 100 us (ASSUMED) that is 11.52 + 1.6 = 13.1 ms, against which the settle (at most 127 x 64
-cycles, 87 us) and the 6-codeword guard (6.9 us) are small. The common sweep takes 32 probes. For
-a lane, the coarse steps over a 53-tap eye take about 6 probes and the two bisections 8. A
-direction of eight lanes with skews within 300 ps of each other took 100 to 136 probes in the
-client's lane model, which is 136 x 13.1 ms + 117 ms = 1.9 s at most. A direction that never locks
-stops after 128 probes (1.7 s).
+On the board a probe holds the dwell and about 17 requests, which go out in groups in about 11
+round trips. With the host protocol's PC round trip of 100 us (ASSUMED) that is 11.52 + 1.1 =
+12.6 ms, against which the settle (at most 127 x 64 cycles, 87 us) and the 6-codeword guard
+(6.9 us) are small. The common sweep takes 32 probes. For a lane, the coarse steps over a 53-tap
+eye take about 6 probes and the two bisections 8. A direction of eight lanes with skews within
+300 ps of each other took 100 to 136 probes in the client's lane model, which is 136 x 12.6 ms +
+117 ms = 1.8 s at most. A direction that never locks stops after 128 probes. A probe that does not
+lock ends at the lock limit without a dwell, in about 0.4 ms, so such a run takes between 0.05 s
+and 1.6 s.
 
 The procedure keeps the alignment of the run it chose. A lane whose centre lies beyond the range in
 that alignment is reported as ``below`` or ``above``, although moving the whole direction one UI

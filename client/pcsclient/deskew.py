@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 from . import protocol as p
 from . import registers as regs
-from .session import MonitorError
+from .session import MonitorError, Operation
 
 LANES = 8
 TAP_LAST = 127
@@ -14,7 +14,7 @@ CODEWORD_CYCLES = 108
 STEPPER_CYCLES = 64
 SNAPSHOT_CYCLES = 263
 GUARD_CODEWORDS = 6
-LOCK_CODEWORDS = 32
+LOCK_CODEWORDS = 16
 LOCKED = 2
 
 # Counters that must stay still over a clean dwell: corrected, failed, dropped at HUNT, markers
@@ -229,18 +229,26 @@ def _address(name):
 
 
 class MonitorProbe:
-    """One probe is a write of the taps, the settle, the lock and a dwell between two snapshots."""
+    """One probe is a write of the taps, the settle, the lock and a dwell between two snapshots.
+    Reads that belong together go out in one window, so a probe waits for few round trips."""
 
-    def __init__(self, session, settings):
+    def __init__(self, session, settings, start):
         self.session = session
         self.settings = settings
         self.snapshot = None
-        self.current = {}
+        self.current = {d: list(taps) for d, taps in start.items()}
         self.started = self.timebase()
 
+    def _reads(self, reads):
+        """Values of several READs (address, count), the timebase always last."""
+        operations = [Operation(p.READ, address, count) for address, count in reads]
+        operations.append(Operation(p.READ, _address("CORE.TIMEBASE_LOW"), 2))
+        responses = self.session.transact(operations)
+        low, high = responses[-1].values
+        return [response.values for response in responses[:-1]], high << 32 | low
+
     def timebase(self):
-        low, high = self.session.read(_address("CORE.TIMEBASE_LOW"), 2)
-        return high << 32 | low
+        return self._reads([])[1]
 
     def wait_until(self, cycles):
         while True:
@@ -250,91 +258,80 @@ class MonitorProbe:
             # the board's time in seconds, which a simulation only stretches
             time.sleep(min(0.05, (cycles - now) / CORE_HZ))
 
-    def taps(self, direction):
-        return [value & 0x7F for value in self.session.read(_address(f"DIRECTION[{direction}].TAP_TARGET[0]"), LANES)]
-
-    def _settle(self, steps, travel):
-        limit = self.timebase() + STEPPER_CYCLES * (travel + 4)
-        waiting = set(steps)
-        while waiting:
-            for d in sorted(waiting):
-                state, *applied = self.session.read(_address(f"RECEIVE[{d}].RX_STATE"), 1 + LANES)
-                if state & 1:
-                    if [tap & 0x7F for tap in applied] != steps[d].taps:
-                        raise RuntimeError(f"direction {d}: the taps settled at {applied}, not at {steps[d].taps}")
-                    waiting.discard(d)
-            if waiting and self.timebase() > limit:
-                raise RuntimeError(f"taps of direction {min(waiting)} not settled after {travel} taps of travel")
-        return self.timebase()
-
-    def _states(self, directions):
-        return {d: self.session.read(_address(f"DIRECTION[{d}].STATUS"))[0] & 3 for d in directions}
-
     def _take_snapshot(self):
+        """A snapshot, and the time from which its counters may be read."""
         if self.snapshot is None:
             self.snapshot = self.session.read(_address("CORE.SNAPSHOT"))[0] & 0xFFFF
         number = (self.snapshot + 1) & 0xFFFF
-        try:
-            self.session.command(_address("CORE.SNAPSHOT"), number)
-        except MonitorError as error:
-            # refused while seven operations are queued: wait a snapshot's time and write it again
-            if error.status != p.REFUSED:
-                raise
-            self.wait_until(self.timebase() + SNAPSHOT_CYCLES)
-            self.session.command(_address("CORE.SNAPSHOT"), number)
+        write = Operation(p.WRITE, _address("CORE.SNAPSHOT"), 1, data=p.words32([number]))
+        clock = Operation(p.READ, _address("CORE.TIMEBASE_LOW"), 2)
+        while True:
+            answer, timebase = self.session.transact([write, clock], check=False)
+            if answer.status == p.OK:
+                break
+            # refused while seven operations are queued: write it again a snapshot's time later
+            if answer.status != p.REFUSED:
+                raise MonitorError(write, answer)
+            self.wait_until((timebase.values[1] << 32 | timebase.values[0]) + SNAPSHOT_CYCLES)
         self.snapshot = number
-        return self.wait_until(self.timebase() + SNAPSHOT_CYCLES)
-
-    def _counters(self, directions):
-        counts = {}
-        for d in directions:
-            values = self.session.read(_address(f"DIRECTION[{d}].COUNTER[0]"), 2 * COUNTERS_READ)
-            counts[d] = [values[2 * i + 1] << 32 | values[2 * i] for i in range(COUNTERS_READ)]
-        return counts
+        return (timebase.values[1] << 32 | timebase.values[0]) + SNAPSHOT_CYCLES
 
     def __call__(self, steps):
         dwell = self.settings.final_dwell if any(step.final for step in steps.values()) else self.settings.dwell
 
         # taps, then the settle of the stepper
-        travel = 0
+        travel = max(abs(a - b) for d, step in steps.items() for a, b in zip(step.taps, self.current[d]))
+        writes = [Operation(p.WRITE, _address(f"DIRECTION[{d}].TAP_TARGET[0]"), LANES, data=p.words32(step.taps))
+                  for d, step in steps.items()]
+        self.session.transact(writes)
         for d, step in steps.items():
-            if d not in self.current:
-                self.current[d] = self.taps(d)
-            travel = max(travel, max(abs(a - b) for a, b in zip(step.taps, self.current[d])))
-            self.session.write(_address(f"DIRECTION[{d}].TAP_TARGET[0]"), step.taps)
             self.current[d] = list(step.taps)
-        settled = self._settle(steps, travel)
+        limit = None
+        waiting = sorted(steps)
+        while waiting:
+            values, now = self._reads([(_address(f"RECEIVE[{d}].RX_STATE"), 1 + LANES) for d in waiting])
+            limit = limit or now + STEPPER_CYCLES * (travel + 4)
+            for d, (state, *applied) in zip(list(waiting), values):
+                if state & 1:
+                    if [tap & 0x7F for tap in applied] != steps[d].taps:
+                        raise RuntimeError(f"direction {d}: the taps settled at {applied}, not at {steps[d].taps}")
+                    waiting.remove(d)
+            if waiting and now > limit:
+                raise RuntimeError(f"taps of direction {waiting[0]} not settled after {travel} taps of travel")
+        settled = now
 
         # lock, at the earliest once the codewords sampled at the old taps are through the decoder
         outcomes = {}
         guard = settled + GUARD_CODEWORDS * CODEWORD_CYCLES
         limit = settled + LOCK_CODEWORDS * CODEWORD_CYCLES
-        waiting = set(steps)
+        waiting = sorted(steps)
         while waiting:
-            now = self.timebase()
-            states = self._states(waiting)
-            for d, state in states.items():
-                if state == LOCKED and now >= guard:
-                    waiting.discard(d)
+            values, now = self._reads([(_address(f"DIRECTION[{d}].STATUS"), 1) for d in waiting])
+            for d, (state,) in zip(list(waiting), values):
+                if state & 3 == LOCKED and now >= guard:
+                    waiting.remove(d)
                 elif now > limit:
                     outcomes[d] = Outcome(False, f"not locked {LOCK_CODEWORDS} codewords after the settle")
-                    waiting.discard(d)
-        dwelling = [d for d in steps if d not in outcomes]
+                    waiting.remove(d)
+        dwelling = [d for d in sorted(steps) if d not in outcomes]
         if not dwelling:
             return outcomes
 
         # dwell between two snapshots, timed on the timebase and checked by the codewords counted
-        opened = self._take_snapshot()
-        before = self._counters(dwelling)
-        self.wait_until(opened + dwell * CODEWORD_CYCLES)
-        self._take_snapshot()
-        after = self._counters(dwelling)
-        states = self._states(dwelling)
-        for d in dwelling:
-            delta = [b - a for a, b in zip(before[d], after[d])]
+        counters = [(_address(f"DIRECTION[{d}].COUNTER[0]"), 2 * COUNTERS_READ) for d in dwelling]
+        readable = self._take_snapshot()
+        self.wait_until(readable)
+        before, _ = self._reads(counters)
+        self.wait_until(readable - SNAPSHOT_CYCLES + dwell * CODEWORD_CYCLES)
+        readable = self._take_snapshot()
+        self.wait_until(readable)
+        after, _ = self._reads(counters + [(_address(f"DIRECTION[{d}].STATUS"), 1) for d in dwelling])
+        for d, first, last, (state,) in zip(dwelling, before, after, after[len(dwelling):]):
+            delta = [(last[2 * i + 1] << 32 | last[2 * i]) - (first[2 * i + 1] << 32 | first[2 * i])
+                     for i in range(COUNTERS_READ)]
             noisy = [f"{regs.DIRECTION_COUNTER_NAMES[i]} {delta[i]}" for i in QUIET_COUNTERS if delta[i]]
-            if states[d] != LOCKED:
-                noisy.append(f"state {regs.LOCK_STATES.get(states[d], states[d])} at the end")
+            if state & 3 != LOCKED:
+                noisy.append(f"state {regs.LOCK_STATES.get(state & 3, state & 3)} at the end")
             if delta[0] < dwell - 1:
                 noisy.append(f"{delta[0]} codewords reported")
             outcomes[d] = Outcome(not noisy, ", ".join(noisy) if noisy else f"{delta[0]} codewords")
@@ -343,6 +340,7 @@ class MonitorProbe:
 
 def calibrate(session, directions, settings):
     """Every lane of the directions centred, the results and the device time it took in cycles."""
+    start = {}
     for d in directions:
         try:
             session.read(_address(f"RECEIVE[{d}].RX_STATE"))
@@ -350,8 +348,8 @@ def calibrate(session, directions, settings):
             if error.status == p.DOMAIN_RESET:
                 raise RuntimeError(f"direction {d} has no receive clock") from error
             raise
-    probe = MonitorProbe(session, settings)
-    start = {d: probe.taps(d) for d in directions}
+        start[d] = [value & 0x7F for value in session.read(_address(f"DIRECTION[{d}].TAP_TARGET[0]"), LANES)]
+    probe = MonitorProbe(session, settings, start)
     results = run(probe, start, settings)
     return results, probe.timebase() - probe.started
 
