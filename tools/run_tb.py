@@ -6,6 +6,7 @@ import concurrent.futures
 import hashlib
 import os
 import re
+import socket
 import subprocess
 import sys
 import time
@@ -26,6 +27,7 @@ TB_SOURCES = [
     "tb/top/capture_checker.sv",
     "tb/top/host_sequences.sv",
     "tb/top/sram_efficiency.sv",
+    "tb/top/client_bridge.sv",
     "tb/top/tb_top.sv",
     "tb/top/tb_support.cpp",
 ]
@@ -173,10 +175,46 @@ def generate(name, build_root):
     return outdir
 
 
+def run_with_client(command, outdir, handle, client, timeout):
+    """The simulation, and the PC client on the port that its bridge names in bridge_port.
+
+    The client's resend time-out is in wall-clock seconds, and the simulation runs about 60,000
+    times slower than the board, so it gets 20 s. Once it exits, the bridge is told its status.
+    """
+    deadline = time.time() + timeout
+    port_file = outdir / "bridge_port"
+    port_file.unlink(missing_ok=True)
+    simulation = subprocess.Popen(command, cwd=outdir, stdout=handle, stderr=subprocess.STDOUT)
+    runner = None
+    try:
+        while not port_file.exists() and simulation.poll() is None and time.time() < deadline:
+            time.sleep(0.2)
+        if port_file.exists():
+            port = int(port_file.read_text())
+            with open(outdir / "client.txt", "w") as output, open(outdir / "client.err", "w") as errors:
+                runner = subprocess.Popen([sys.executable, "-m", "pcsclient", "--monitor", f"127.0.0.1:{port}",
+                                           "--bind", "127.0.0.1:0", "--timeout", "20", "--tries", "8", *client],
+                                          cwd=ROOT / "client", stdout=output, stderr=errors)
+                while runner.poll() is None and simulation.poll() is None and time.time() < deadline:
+                    time.sleep(0.2)
+            if runner.poll() is not None:
+                with socket.socket(socket.AF_INET, socket.SOCK_DGRAM) as sender:
+                    sender.sendto(f"end {runner.returncode}".encode(), ("127.0.0.1", port))
+        return simulation.wait(timeout=max(1.0, deadline - time.time()))
+    except subprocess.TimeoutExpired:
+        return None
+    finally:
+        for process in (runner, simulation):
+            if process is not None and process.poll() is None:
+                process.kill()
+                process.wait()
+
+
 def run_case(binary, name, timeout, plusargs, build_root):
     started = time.time()
     try:
         outdir = generate(name, build_root)
+        client = tomllib.loads((CASES / f"{name}.toml").read_text()).get("testbench", {}).get("client")
     except (RuntimeError, OSError, tomllib.TOMLDecodeError) as error:
         return name, f"tb_top {name}: 0 passed, 1 failed ({error})", False, 0.0
     log = outdir / "tb.log"
@@ -184,8 +222,11 @@ def run_case(binary, name, timeout, plusargs, build_root):
                "+verilator+error+limit+1000000", *plusargs]
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(command, cwd=outdir, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-        code = result.returncode
+            if client:
+                code = run_with_client(command, outdir, handle, client, timeout)
+            else:
+                code = subprocess.run(command, cwd=outdir, stdout=handle, stderr=subprocess.STDOUT,
+                                      timeout=timeout).returncode
     except subprocess.TimeoutExpired:
         code = None
     elapsed = time.time() - started

@@ -21,6 +21,7 @@ TOP_KEYS = {"seed", "codewords", "directions", "end_ns", "rx_settle_ns", "resets
 DIRECTION_KEYS = {
     "ppm", "drift_ps", "drift_period_us", "symbol_error_rate", "decision_error_rate", "invalid_rate",
     "bursts", "dead", "lane_slips", "clock_stops", "frames", "oam_messages", "indicator", "start_offset",
+    "lane_skew_ps",
 }
 FRAME_KEYS = {"min_length", "max_length", "gap_blocks", "fill", "bad_crc"}
 END_MARGIN_NS = 10_000
@@ -28,9 +29,10 @@ END_MARGIN_NS = 10_000
 # Testbench actions and the checks a case asks for
 TESTBENCH_CHECKS = {"log", "capture", "ecc", "counters", "access_after_reset", "clock_spread", "no_log_drops",
                     "page_table"}
-TESTBENCH_TIMES = {"arm_ns", "trigger_ns", "counters_ns", "readout_ns", "post_read_ns", "indicator_ns", "host_ns"}
+TESTBENCH_TIMES = {"arm_ns", "trigger_ns", "counters_ns", "readout_ns", "post_read_ns", "indicator_ns", "host_ns",
+                   "client_ns"}
 TESTBENCH_KEYS = TESTBENCH_CHECKS | TESTBENCH_TIMES | {"checks", "capture_link", "post_trigger_words", "ecc_errors",
-                                                       "final_records", "host_sequences"}
+                                                       "final_records", "host_sequences", "client", "client_exit"}
 FINAL_RECORDS = ("frame", "full_stamp", "lock_loss", "clock_loss")
 POST_TRIGGER_LIMIT = 0x1F_FF3F
 SRAM_WORD_BITS = 72
@@ -54,6 +56,7 @@ class Direction:
     drift_ps: float
     drift_period_us: float
     clock_stops: list
+    lane_skews: list
     start_offset: int | None
     transmit: TransmitSettings
     channel: channel.ChannelSettings
@@ -102,6 +105,9 @@ def parse_direction(index, defaults, own, fmt):
         for entry in merged.get(name, []):
             if len(entry) != 3 or min(entry) < 0:
                 raise CaseError(f"{where}: {name} entries are [codeword, first_symbol, length_symbols]")
+    skews = merged.get("lane_skew_ps", [0] * fmt.lanes)
+    if len(skews) != fmt.lanes or not all(isinstance(s, (int, float)) for s in skews):
+        raise CaseError(f"{where}: lane_skew_ps gives {fmt.lanes} numbers, the data delay of each lane in ps")
     start_value, step = merged.get("indicator", [0, 1])
     start_offset = merged.get("start_offset")
     if start_offset is not None and not 0 < start_offset < fmt.cw_decisions:
@@ -112,6 +118,7 @@ def parse_direction(index, defaults, own, fmt):
         drift_ps=float(merged.get("drift_ps", 0)),
         drift_period_us=float(merged.get("drift_period_us", 10)),
         clock_stops=sorted([int(ui), float(ns)] for ui, ns in merged.get("clock_stops", [])),
+        lane_skews=[float(s) for s in skews],
         start_offset=start_offset,
         transmit=TransmitSettings(
             frames=_frames(frames, where + ".frames"),
@@ -176,6 +183,18 @@ def parse_testbench(table):
         if len(entry) == 4 and entry[2] == entry[3]:
             raise CaseError("testbench: the two bits of a double error must differ")
         lines.append("ecc_error " + " ".join(str(v) for v in entry))
+    # the PC client runs beside the simulation from client_ns on, see tools/run_tb.py
+    client = table.get("client", [])
+    if not isinstance(client, list) or not all(isinstance(word, str) and word and " " not in word for word in client):
+        raise CaseError("testbench: client is a list of command-line words")
+    if bool(client) != ("client_ns" in table):
+        raise CaseError("testbench: client and client_ns go together")
+    if client:
+        lines.append("client_command " + " ".join(client))
+        exit_status = table.get("client_exit", 0)
+        if not isinstance(exit_status, int) or exit_status < 0:
+            raise CaseError("testbench: client_exit is the exit status the client must give")
+        lines.append(f"client_exit {exit_status}")
     return lines
 
 
@@ -348,6 +367,8 @@ def generate(case_path, outdir, fmt=None):
         summary += [f"ppm.{d} {number(direction.ppm)}", f"drift_ps.{d} {number(direction.drift_ps)}",
                     f"drift_period_us.{d} {number(direction.drift_period_us)}"]
         summary += [f"clock_stop.{d} {ui} {number(ns)}" for ui, ns in direction.clock_stops]
+        if any(direction.lane_skews):
+            summary.append(f"lane_skew_ps.{d} " + " ".join(number(s) for s in direction.lane_skews))
         last_ns = max(last_ns, clock.time(decisions // fmt.decisions_per_ui))
 
     summary += [f"reset {domain} {number(t)} {number(ns)}" for domain, t, ns in resets]

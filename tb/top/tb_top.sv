@@ -356,6 +356,14 @@ module tb_top;
   int efficiency_passed;
   int efficiency_failed;
 
+  int  bridge_passed;
+  int  bridge_failed;
+  bit  bridge_done;
+
+  client_bridge #(.HOST_BUILT(HOST_BUILT)) u_bridge (
+    .finish(finish), .checks_passed(bridge_passed), .checks_failed(bridge_failed), .done(bridge_done)
+  );
+
   sram_efficiency #(.HOST_BUILT(HOST_BUILT), .CAPTURE_BUILT(CAPTURE_BUILT)) u_sram_efficiency (
     .finish(finish), .checks_passed(efficiency_passed), .checks_failed(efficiency_failed)
   );
@@ -548,6 +556,10 @@ module tb_top;
         ok = is_number(words[1]);
       end else if ((base == "host_sequence" || base == "host") && count == 2) begin
         ok = base == "host_sequence" || is_number(words[1]);
+      end else if ((base == "client" || base == "client_exit") && count == 2) begin
+        ok = is_number(words[1]);
+      end else if (base == "client_command" && count >= 2) begin
+        ok = 1;
       end else if (base == "final_record" && count == 2) begin
         ok = words[1] == "frame" || words[1] == "full_stamp" || words[1] == "lock_loss" || words[1] == "clock_loss";
       end else if (base == "ecc_error" && (count == 4 || count == 5)) begin
@@ -561,6 +573,9 @@ module tb_top;
         ok = is_number(words[1]);
       end else if (index >= 0 && index < DIRECTIONS && (base == "ppm" || base == "drift_ps" || base == "drift_period_us")) begin
         ok = count == 2 && is_number(words[1]);
+      end else if (index >= 0 && index < DIRECTIONS && base == "lane_skew_ps") begin
+        ok = count == 9;
+        for (int lane = 1; lane < count; lane++) ok &= is_number(words[lane]);
       end else if (index >= 0 && index < DIRECTIONS && base == "clock_stop") begin
         ok = count == 3 && is_number(words[1]) && is_number(words[2]);
         clock_stop_count++;
@@ -736,6 +751,7 @@ module tb_top;
     if (HOST_BUILT) u_host.log_follow = 1;
     if (!case_error) #(end_ns);
     wait (u_host_sequences.done);
+    wait (bridge_done);
     if (HOST_BUILT && !case_error) check_counter_registers();
 
     finish = 1;
@@ -868,6 +884,8 @@ module tb_top;
     failed += sequence_failed;
     passed += efficiency_passed;
     failed += efficiency_failed;
+    passed += bridge_passed;
+    failed += bridge_failed;
     $display("tb_top %s: %0d passed, %0d failed", case_name, passed, failed);
     if (failed > 0) $fatal(1, "tb_top %s failed", case_name);
     $finish;

@@ -47,7 +47,7 @@ recompiles only the generated C++ that its change alters.
 | `lint` | `verilator --lint-only -Wall` on the whole top level |
 | `unit` | unit testbenches of the RS decoder, the aligner and the block decoder against model vectors |
 | `unit-blocks` | unit testbenches of the event log, capture unit, SRAM controller, register blocks, host network and host protocol |
-| `tb` | the top-level testbench on the 25 CI cases in `tests/cases/` |
+| `tb` | the top-level testbench on the 26 CI cases in `tests/cases/` |
 | `client-traffic` | the PC client decodes the port traffic that a CI case recorded and rebuilds its captured frames |
 | `device-check` | whole-design synthesis, every unit present, constraint check, packing for the device |
 | `faults` | the planted faults of `tests/faults/faults.toml`, each in a copy of the tree under `build/faults`, each caught (`faults-netlist` runs the rows of `constraint-check` after synthesis, `faults-logic` the others) |

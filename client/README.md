@@ -186,6 +186,10 @@ of `pcap_writer` in `build/client/pcap_selftest` and reads its file back.
 | `test_pcap_writer.py` | two frames written by the testbench model and read back |
 | `test_deskew.py` | the procedure against `tests/lane_model.py` (lanes with static skews behind ideal samplers): the skews of the testbench case with one lane below the range, late data centred one UI later, a narrow eye, the nominal width, two directions side by side, a direction that never locks, a final dwell that fails, a lane subset, edges near the range ends; and the command through the port against the fake monitor with lane models behind its registers |
 
+The top-level testbench also runs `deskew` itself against the simulated monitor through a UDP
+bridge (`tb/top/README.md`, PC client and lane skews), in the cases `deskew_lanes` and
+`deskew_full`.
+
 The fake monitor's capture is written at once when it is armed and triggered, so the readout rule
 during post-trigger writing is exercised only at the freeze, and a wrapped ring is tested on the
 walk alone.

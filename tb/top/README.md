@@ -32,7 +32,7 @@ reset is forced.
 | Command | Runs |
 | --- | --- |
 | `make tb` | the CI set, every `tests/cases/*.toml` except `model_*` and `*_full` |
-| `make tb-full` | the release set, the `*_full` cases at 2 ms per direction |
+| `make tb-full` | the release set, the `*_full` cases, most at 2 ms per direction |
 | `make tb TB_FLAGS=...` | either, with more options for `tools/run_tb.py` |
 | `tools/run_tb.py basic errors` | named cases |
 | `tools/run_tb.py --build-only` | the Verilator binary alone |
@@ -320,6 +320,40 @@ model's sampling of a bus that was just released is at fault.
 | readout words that differ | 10 of 3,360 | 8 of 3,360 |
 | wall time | 160 s | 162 s |
 
+### PC client and lane skews
+
+A case can run the PC client itself against the simulation. Its `[testbench]` table names the
+command line in `client` (for example `["deskew", "1", "--dwell", "8"]`), the time from the line
+start in `client_ns` and the exit status the client must give in `client_exit`. At that time
+`client_bridge.sv` takes the host client, turns the log stream off, opens a UDP socket on a free
+loopback port (through `tb_support.cpp`) and writes the port into `bridge_port` in the case folder.
+`tools/run_tb.py` waits for that file, starts `python3 -m pcsclient --monitor 127.0.0.1:PORT
+--timeout 20 --tries 8` with the case's words from `client/`, and writes its output into
+`client.txt` and `client.err`. The bridge polls the socket every 200 ns, sends each datagram into
+the PHY model in a UDP frame from the lab PC, and sends the payload of every answer back. When the
+client exits, `run_tb.py` sends `end N` with its exit status, and the bridge opens a session of
+its own again, turns the stream on and hands the host client back. The client times its waits on
+the monitor's timebase, so only its resend time-out is in wall-clock seconds, and a resend is
+harmless under the port's rules.
+
+`lane_skew_ps = [s0, ..., s7]` in a direction's table delays lane i of that direction by si ps
+behind the forwarded clock (a negative value puts it ahead). The driver then schedules every lane
+change and clock edge from the UI edge in a process of its own, with the clock delayed by the
+largest lead so that no delay is negative. The model's line files do not know the skews, so the
+bench of a skewed direction compares nothing with the model after its setup, and the calibration
+checks below stand in for it. The other directions are checked as usual.
+
+| Check | Passes when |
+| --- | --- |
+| client | the client ended before the line leaves room for the final dwell, with the exit status of `client_exit` |
+| deskew dN one alignment | every lane of direction N, at the taps that `TAP_APPLIED` gives over the port once `RX_STATE` shows them settled after the client, samples the same UI (the UI shift of a lane is round(d / UI) for d = skew + 25 ps x tap) |
+| deskew dN lanes centred | every lane that `client.txt` reports sits at its register's tap, within 2 taps (50 ps) of the middle of that UI, and is reported `below N` or `above N` at tap 0 or 127, with N within 2 taps of the true distance, exactly when the middle lies outside 0 to 127 |
+| deskew dN final dwell | over 64 codewords from 8 codewords after the client ended, the slice of direction N stays LOCKED, reports every codeword, corrects and fails none, has no lock event and passes good frames and no bad one |
+
+The tolerance of 2 taps covers the half tap of the centre's rounding and a tap of an eye width
+taken from other lanes. The detail of the first check also gives how many lanes the skews alone
+put in another UI at 0 taps.
+
 ## Checks
 
 Each direction reports these checks, and a check with nothing to compare fails unless the case
@@ -453,6 +487,8 @@ the design faults were edits of copies of RTL files built into another folder.
 | capture (unwritten words) | `+spoil_unwritten` on `capture_back_to_back`: the words past the freeze expected as the SRAM holds them | 8 unwritten words read, 8 errors |
 | stream first between requests | `+spoil_stream_first` on `host_network`: a stream packet taken as due in every cycle | 5 requests taken ahead |
 | rgmii frames | `+spoil_frame_count` on `basic`: frames from the monitor left uncounted in the PHY model | 0 frames |
+| client, deskew d1 lanes centred | `deskew_lanes` with the client's centre replaced by the reference tap (a scratch edit of `client/pcsclient/deskew.py`) | exit status 0 where 5 is wanted, lane 2 at tap 32 with its centre at 12.00, lane 6 reported `from_upper` at tap 32 with its centre 10.00 taps below the range |
+| deskew d1 one alignment, lanes centred, final dwell | `deskew_lanes` with the client writing lane 0 to tap 127 after its report (the same kind of edit) | 7 lanes off the UI shift 1, 2 lanes wrong, 65 corrections, failures and lock events with 33 bad frames in the final dwell |
 
 The unknown-output check of this testbench runs only in a four-state simulator, and Icarus 13 cannot
 compile this checker (queues of structures, output arguments of functions). The four-state run is
