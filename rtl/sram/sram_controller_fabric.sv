@@ -1,8 +1,9 @@
 // Fabric side of the SRAM controller: the capture ring, the readout and the SRAM region registers.
-// Capture words become ring writes with SECDED check bits, at most one SRAM access a cycle, writes
-// first and reads in the cycles left over. Each readout word is checked against the readable range
-// in the same cycle in which its read is made, and a word outside it goes down the read pipeline as
-// invalid without an SRAM cycle. The I/O cells are in sram_io, so this module can be timed alone.
+// Capture words become ring writes with SECDED check bits, at most one SRAM access a cycle. Reads go
+// in groups that start only in a cycle without a waiting write, and every group is followed by two
+// idle cycles before the next write. Each readout word is checked against the readable range in the
+// same cycle in which its read is made, and a word outside it goes down the read pipeline as invalid
+// without an SRAM cycle. The I/O cells are in sram_io, so this module can be timed alone.
 // Each group of logic is reset from its own copy of rst, and the capture and register ports are
 // gated with rst as well, so they are closed from its first cycle.
 module sram_controller_fabric #(
@@ -62,6 +63,10 @@ module sram_controller_fabric #(
 
   localparam int LONGEST_RECORD = 193;
   localparam logic [20:0] POST_LIMIT = 21'((1 << 21) - LONGEST_RECORD);
+
+  // Read group length while a write waits, and the readout FIFO room a group needs to start
+  localparam int READ_GROUP = 16;
+  localparam int GROUP_BITS = $clog2(READ_GROUP);
 
   // Read data reaches bus_read_data SRAM_READ_LATENCY cycles after the I/O cells launch the address,
   // and they launch it two cycles after the slot. We copy it once more before decoding.
@@ -140,7 +145,6 @@ module sram_controller_fabric #(
   logic [1:0]  state;
   logic [15:0] capture_number;
   logic [20:0] post_words;
-  logic        arm_last;
   logic [21:0] trigger_span;
   logic [20:0] written_low;
   logic [42:0] written_high;
@@ -156,14 +160,17 @@ module sram_controller_fabric #(
   logic [20:0] freeze_address;
   logic        freeze_valid;
 
-  // Write slot
+  // Write slot. The issue decision comes from flops alone (head valid and tags, state, write_open
+  // and read_mode), so the next state no longer waits for the read slot.
   logic head_arm;
   logic head_descriptor;
   logic head_trigger;
   logic ring_open;
   logic write_wanted;
+  logic write_open;
   logic write_issue;
-  logic read_last;
+  logic read_mode;
+  logic read_mode_last;
   logic trigger;
   logic freeze;
 
@@ -172,10 +179,20 @@ module sram_controller_fabric #(
   assign head_trigger = head_tags[1] && head_tags[0];
   assign ring_open = state == ARMED || state == POST;
   assign write_wanted = head_valid && !head_tags[2] && ring_open;
-  assign write_issue = write_wanted && !read_last && !arm_last;
+  assign write_issue = head_valid && !head_tags[2] && write_open && !read_mode;
   assign head_take = head_arm || (head_valid && !ring_open) || write_issue;
   assign trigger = write_issue && state == ARMED && head_trigger;
   assign freeze = write_issue && state == POST && head_descriptor && freeze_due;
+
+  // A write may go while the ring was open in the cycle before, without an arm or the freeze there,
+  // and with no read group in the two cycles before. We need the second idle cycle because the
+  // chips let go of DQ well after the edge that ends a read, and after one idle cycle our drivers
+  // would meet their read data at our pads. The arm holds the slot for the cycle in which P + 193 is
+  // summed.
+  always_ff @(posedge clk) begin
+    if (ring_rst) write_open <= 1'b0;
+    else write_open <= ring_open && !head_arm && !freeze && !read_mode && !read_mode_last;
+  end
 
   // Oldest readable address if this write is the trigger record: W + 1 + P + 192 past the end of the
   // ring, or zero while that stays inside it
@@ -255,13 +272,9 @@ module sram_controller_fabric #(
     end
   end
 
-  // P is clamped to 2^21 - 193 at the arm. P + 193 is ready a cycle later, and the arm holds the
+  // P is clamped to 2^21 - 193 at the arm. P + 193 is ready a cycle later, and write_open holds the
   // write slot for that cycle.
-  always_ff @(posedge clk) begin
-    if (ring_rst) arm_last <= 1'b0;
-    else arm_last <= head_arm;
-    trigger_span <= 22'(post_words) + 22'(LONGEST_RECORD);
-  end
+  always_ff @(posedge clk) trigger_span <= 22'(post_words) + 22'(LONGEST_RECORD);
 
   always_ff @(posedge clk) begin
     if (ring_rst) ring_frozen <= 1'b0;
@@ -382,8 +395,11 @@ module sram_controller_fabric #(
   logic [20:0] read_address;
   logic [20:0] read_address_next;
   logic [7:0]  read_count;
+  logic        count_last;
   logic [4:0]  in_flight;
+  logic [10:0] occupancy;
   logic        space;
+  logic        read_room;
   logic        read_go;
   logic        readable;
   logic        read_issue;
@@ -393,18 +409,17 @@ module sram_controller_fabric #(
   assign request_load = request_take && request_waiting;
 
   // The range check runs a cycle ahead of the slot, for the address in hand and the one after it, on
-  // the state of that cycle. In the slot itself we only have to add the word written in between,
-  // which is the newest and so readable. Any other change of the range (arm, trigger, freeze, R
-  // reaching zero, a new request) holds the slot for a cycle while the check catches up.
+  // the state of that cycle. No write is made in the cycle before a read, because a read group
+  // starts only after a cycle without a waiting write and holds writes off, so the check is exact.
+  // Any other change of the range in the cycle before (an arm, a trigger, the freeze, R reaching
+  // zero or a new request) holds the slot for a cycle while the check catches up.
   logic [1:0]  after_first;
   logic [1:0]  before_last;
   logic        ordered;
   logic        whole_ring;
-  logic [1:0]  written_ahead;
   logic [1:0]  in_window;
   logic        settle;
   logic        advance_last;
-  logic        write_last;
   logic        range_open;
 
   always_ff @(posedge clk) begin
@@ -415,8 +430,6 @@ module sram_controller_fabric #(
     after_first[1] <= read_address_next >= oldest;
     before_last[0] <= read_address <= last_address;
     before_last[1] <= read_address_next <= last_address;
-    written_ahead[0] <= read_address == written_low;
-    written_ahead[1] <= read_address_next == written_low;
   end
 
   // The window from the oldest readable word to the last one written may wrap around the ring
@@ -428,31 +441,52 @@ module sram_controller_fabric #(
   end
 
   always_ff @(posedge clk) begin
-    if (readout_rst) begin
-      settle <= 1'b1;
-      write_last <= 1'b0;
-    end else begin
-      settle <= head_arm || trigger || freeze || (write_issue && state == POST && remaining == 22'd1)
-                || request_load;
-      write_last <= write_issue;
-    end
+    if (readout_rst) settle <= 1'b1;
+    else settle <= head_arm || trigger || freeze || (write_issue && state == POST && remaining == 22'd1)
+                   || request_load;
     if (readout_rst || !output_up) advance_last <= 1'b0;
     else advance_last <= advance;
   end
 
-  assign readable = range_open && (whole_ring || in_window[advance_last] || (write_last && written_ahead[advance_last]));
+  assign readable = range_open && (whole_ring || in_window[advance_last]);
   assign read_go = request_open && space && !settle && output_up;
-  assign read_issue = read_go && readable && !write_wanted;
-  assign advance = read_go && (read_issue || !readable);
+  assign advance = read_mode && read_go;
+  assign read_issue = advance && readable;
+
+  // Read groups, decided a cycle ahead. A group starts in a cycle in which no write waits, once the
+  // readout FIFO has room for READ_GROUP words, and it runs to the end of the request. A write that
+  // comes in the meantime ends it after READ_GROUP cycles, so a write waits at most READ_GROUP + 2
+  // cycles behind a group.
+  logic [GROUP_BITS-1:0] group_cycles;
+  logic                  group_done;
+
+  always_ff @(posedge clk) begin
+    if (readout_rst || !output_up) read_mode <= 1'b0;
+    else if (read_mode) read_mode <= request_open && !(advance && count_last) && (!group_done || !write_wanted);
+    else read_mode <= request_open && read_room && !write_wanted;
+
+    if (readout_rst) read_mode_last <= 1'b0;
+    else read_mode_last <= read_mode;
+
+    if (readout_rst || !read_mode) begin
+      group_cycles <= '0;
+      group_done <= 1'b0;
+    end else if (!group_done) begin
+      group_cycles <= group_cycles + 1'b1;
+      group_done <= group_cycles == GROUP_BITS'(READ_GROUP - 2);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (readout_rst || !output_up) begin
       request_open <= 1'b0;
+      count_last <= 1'b0;
       read_address <= '0;
       read_address_next <= 21'd1;
     end else if (request_load) begin
       request_open <= request_word[7:0] != '0;
       read_count <= request_word[7:0];
+      count_last <= request_word[7:0] == 8'd1;
       read_address <= request_word[28:8];
       read_address_next <= request_word[28:8] + 1'b1;
       read_number <= request_word[44:29];
@@ -460,19 +494,25 @@ module sram_controller_fabric #(
       read_address <= read_address_next;
       read_address_next <= read_address_next + 1'b1;
       read_count <= read_count - 1'b1;
-      if (read_count == 8'd1) request_open <= 1'b0;
+      count_last <= read_count == 8'd2;
+      if (count_last) request_open <= 1'b0;
     end
   end
 
-  // Words in flight are counted from the registered advance and the space flag is registered too, so
-  // the limit leaves room for the three slots that neither has seen yet
+  // Words in flight are counted from the registered advance, and their sum with the FIFO fill and the
+  // compares behind it are registered too, so the limit leaves room for the four slots that none of
+  // them has seen yet
   always_ff @(posedge clk) begin
     if (readout_rst || !output_up) begin
       in_flight <= '0;
+      occupancy <= '0;
       space <= 1'b0;
+      read_room <= 1'b0;
     end else begin
       in_flight <= in_flight + 5'(advance_last) - 5'(output_valid);
-      space <= 11'(output_used) + 11'(in_flight) <= 11'd508;
+      occupancy <= 11'(output_used) + 11'(in_flight);
+      space <= occupancy <= 11'd507;
+      read_room <= occupancy <= 11'(507 - READ_GROUP);
     end
   end
 
@@ -481,16 +521,14 @@ module sram_controller_fabric #(
     if (ring_rst) begin
       bus_ce_n <= 1'b1;
       bus_we_n <= 1'b1;
-      read_last <= 1'b0;
     end else begin
       bus_ce_n <= !(write_issue || read_issue);
       bus_we_n <= !write_issue;
-      read_last <= read_issue;
     end
   end
 
   // The address is free while sram_ce_n is high, so it needs no enable
-  assign slot_address = write_wanted ? written_low : read_address;
+  assign slot_address = read_mode ? read_address : written_low;
 
   always_ff @(posedge clk) bus_address <= slot_address;
 

@@ -8,6 +8,7 @@ module sram_model #(
   parameter real INPUT_DELAY = 4.0,
   parameter real CLOCK_TO_OUTPUT = 2.6,
   parameter real OUTPUT_HOLD = 1.0,
+  parameter real CLOCK_TO_HIGH_Z = 3.0,
   // Flight back (1.0 ns) and pad to input register (1.0 ns)
   parameter real RETURN_DELAY = 2.0,
   parameter real SETUP = 1.2,
@@ -25,6 +26,10 @@ module sram_model #(
 );
 
   localparam int LATENCY = 2;
+
+  if (!(OUTPUT_HOLD <= CLOCK_TO_OUTPUT && CLOCK_TO_OUTPUT <= CLOCK_TO_HIGH_Z)) begin : timing_check
+    $error("sram_model: OUTPUT_HOLD, CLOCK_TO_OUTPUT and CLOCK_TO_HIGH_Z must not decrease");
+  end
 
   logic [DATA_BITS-1:0] memory [1 << ADDRESS_BITS];
 
@@ -80,16 +85,14 @@ module sram_model #(
     edge_write_data = 1'b0;
   end
 
-  // Planted faults of the unit testbench: the clock taking its value from the end of the delay, as
-  // an intra-assignment delay does in Verilator, and the chip holding our end of the bus after oe_n
+  // Planted fault of the unit testbench: the clock taking its value from the end of the delay, as an
+  // intra-assignment delay does in Verilator
   string plant;
   bit    late_clock;
-  bit    hold_our_end;
 
   initial begin
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     late_clock = plant == "late_clock";
-    hold_our_end = plant == "bus_end";
   end
 
   task automatic arrive_clock(input logic value);
@@ -213,30 +216,42 @@ module sram_model #(
   end
 
   // Output stage at the chip pins: the old word holds for OUTPUT_HOLD after the edge, the bus is
-  // undefined until CLOCK_TO_OUTPUT and then carries the new word. Output enable acts at once.
+  // undefined until CLOCK_TO_OUTPUT and then carries the new word. After the last word of a read
+  // the chip goes on driving an undefined value until CLOCK_TO_HIGH_Z. Output enable acts at once.
+  // may_drive spans every time at which the chip can drive whatever oe_n does, from the edge that
+  // starts a word (clock to low impedance taken as zero) to CLOCK_TO_HIGH_Z after the one that ends it.
   logic                 output_on;
   logic                 output_known;
   logic [DATA_BITS-1:0] output_word;
+  logic                 may_drive;
 
   initial begin
     output_on = 1'b0;
     output_known = 1'b0;
+    may_drive = 1'b0;
   end
 
   always @(posedge chip_clock) begin
     logic                 next_on;
     logic [DATA_BITS-1:0] next_word;
 
+    if (read_pipe[LATENCY-1]) may_drive = 1'b1;
     #(OUTPUT_HOLD);
     next_on = read_pipe[LATENCY];
     next_word = memory[address_pipe[LATENCY]];
-    if (output_on && next_on) output_known = 1'b0;
-    else output_on = 1'b0;
+    output_known = 1'b0;
     #(CLOCK_TO_OUTPUT - OUTPUT_HOLD);
-    output_on = next_on;
-    output_known = 1'b1;
-    output_word = next_word;
-    if (next_on) reads++;
+    if (next_on) begin
+      output_on = 1'b1;
+      output_known = 1'b1;
+      output_word = next_word;
+      reads++;
+    end
+    #(CLOCK_TO_HIGH_Z - CLOCK_TO_OUTPUT);
+    if (!next_on) begin
+      output_on = 1'b0;
+      may_drive = 1'b0;
+    end
   end
 
   assign driving_chip = output_on && chip_oe_n === 1'b0;
@@ -263,13 +278,10 @@ module sram_model #(
     @(driving_chip, output_known, output_word);
   end
 
-  // Our output registers have no delay in simulation, so at our end the chip's last read word would
-  // still be on the bus when our first write word leaves. A weak drive settled that in Icarus, but
-  // strengths are lost in Verilator, which ORs the two. Our end therefore carries the chip's word only
-  // while our oe_n is low there. The controller raises oe_n at the edge at which it takes the last read
-  // word, the same edge at which its drivers turn on. The chip pins keep the timing of the budget,
-  // and contention is caught there, where the write data is taken.
-  assign dq = (driving && (oe_n === 1'b0 || hold_our_end)) ? (drive_known ? drive_word : 'x) : 'z;
+  // Our output registers have no delay in simulation, so the chip's drive reaches our end later than
+  // it would reach our pads. Verilator ORs two drivers, so a write that met it there would store
+  // wrong data.
+  assign dq = driving ? (drive_known ? drive_word : 'x) : 'z;
 
   // Real contention puts X on the bus until the chip lets go
   initial clash = 1'b0;

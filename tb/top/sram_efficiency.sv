@@ -2,9 +2,10 @@
 // SRAM bus efficiency over the capture window, with capture readout over the port in POST.
 //
 // From the arm to the freeze we count every sram clock cycle in which the controller has work
-// queued (a ring write waiting, or a readout request open with room for its words) and every word
-// that the chips see written or read at their pins. The ratio is the share of loaded bus cycles that
-// carry data, which is what the 70% efficiency of the SRAM budget stands for. While the ring is in
+// queued (a ring write waiting, or a readout request open with a read group running or room in the
+// readout FIFO for one to start) and every word that the chips see written or read at their pins.
+// The ratio is the share of loaded bus cycles that carry data, which is what the 70% efficiency of
+// the SRAM budget stands for. While the ring is in
 // POST we read it back through the host client, oldest words first, and compare every word with
 // the chips.
 module sram_efficiency #(
@@ -59,7 +60,8 @@ module sram_efficiency #(
   wire [1:0]  ring_state = tb_top.dut.u_sram_controller.fabric.state;
   wire        write_wanted = tb_top.dut.u_sram_controller.fabric.write_wanted;
   wire        read_waiting = tb_top.dut.u_sram_controller.fabric.request_open
-                             && tb_top.dut.u_sram_controller.fabric.space;
+                             && (tb_top.dut.u_sram_controller.fabric.read_mode
+                                 || tb_top.dut.u_sram_controller.fabric.read_room);
   wire [15:0] ring_number = tb_top.dut.u_sram_controller.fabric.capture_number;
   wire [20:0] ring_written = tb_top.dut.u_sram_controller.fabric.written_low;
   wire        in_window = ring_state == ARMED || ring_state == POST;

@@ -7,7 +7,8 @@ SRAM_UNIT_SOURCES := rtl/common/synchronizer.sv rtl/common/reset_synchronizer.sv
   rtl/common/gray_decoder.sv rtl/common/async_fifo.sv rtl/sram/secded_pkg.sv rtl/sram/sram_page_table.sv \
   rtl/sram/sram_readout_fifo.sv rtl/sram/sram_controller_fabric.sv rtl/sram/sram_controller.sv \
   rtl/top/sram_io.sv sim/ecp5/ODDRX1F.sv sim/ecp5/OFS1P3IX.sv sim/ecp5/OFS1P3JX.sv sim/ecp5/IFS1P3IX.sv \
-  sim/ecp5/BB.sv sim/ecp5/DELAYG.sv sim/ecp5/DP16KD.sv tb/models/sram_model.sv tb/unit/sram/tb_sram_controller.sv
+  sim/ecp5/BB.sv sim/ecp5/DELAYG.sv sim/ecp5/DP16KD.sv tb/models/sram_model.sv tb/unit/sram/bus_owner_monitor.sv \
+  tb/unit/sram/tb_sram_controller.sv
 
 SRAM_TURNAROUND_BUILD := $(SRAM_UNIT_BUILD)/turnaround
 SRAM_TURNAROUND_SOURCES := $(filter-out tb/unit/sram/tb_sram_controller.sv,$(SRAM_UNIT_SOURCES)) \
@@ -56,11 +57,11 @@ unit-sram: $(SRAM_UNIT_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/obj/Vtb $(SRAM_TU
 	  && $(call sram_verdict,$(SRAM_TURNAROUND_BUILD),icarus)
 
 # Planted bad inputs must each fail: a wrong encoder example, a wrong readable range in the reference,
-# a controller forced to skip the idle cycle between a read and a write, and one byte lane's tristate
+# a controller forced down to one idle cycle between a read and a write, and one byte lane's tristate
 # copy held off the bus. In the turnaround bench, in both simulators, a chip clock that takes its value
-# at the end of the board delay, and a chip that holds our end of the bus after oe_n.
+# at the end of the board delay, and the same one idle cycle.
 unit-sram-plant: $(SRAM_UNIT_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/tb.vvp
-	@for plant in late_clock bus_end; do \
+	@for plant in late_clock one_idle; do \
 	  (cd $(SRAM_TURNAROUND_BUILD) && ./obj/Vtb +plant=$$plant > plant-$$plant-verilator.log 2>&1; \
 	   vvp -n tb.vvp +plant=$$plant > plant-$$plant-icarus.log 2>&1); \
 	  for simulator in verilator icarus; do \

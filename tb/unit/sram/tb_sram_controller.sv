@@ -116,6 +116,21 @@ module tb_sram_controller #(
     if ((chip0.driving_chip || chip1.driving_chip) && fpga_drive_at_chip) contention++;
   end
 
+  // The same with the skews of the SRAM budget, at our pads and at the chip pins
+  wire [1:0] our_drive = {!(&pad_tristate[71:36]), !(&pad_tristate[35:0])};
+  wire [1:0] chip_drive = {chip1.may_drive, chip0.may_drive};
+
+  bus_owner_monitor owner (.enable(!rst), .our_drive, .chip_drive);
+
+  task automatic check_owner(string when);
+    owner.measure();
+    check(owner.read_write_pads > 0.0 && owner.read_write_chips > 0.0 && owner.write_read_pads > 0.0
+          && owner.write_read_chips > 0.0,
+          $sformatf("%s: %0d read-to-write turnarounds, margin at least %0.2f ns at our pads and %0.2f ns at the chips, write to read %0.2f and %0.2f ns",
+                    when, owner.turnarounds, owner.read_write_pads, owner.read_write_chips, owner.write_read_pads,
+                    owner.write_read_chips));
+  endtask
+
   // Capture words
   function automatic logic [71:0] arm_word(int number, int post_words);
     return {8'h04, 16'd0, 16'(number), 11'd0, 21'(post_words)};
@@ -204,15 +219,17 @@ module tb_sram_controller #(
     return flips == 0 ? STATUS_GOOD : flips == 1 ? STATUS_CORRECTED : STATUS_UNCORRECTABLE;
   endfunction
 
-  task automatic ref_reset();
+  task automatic ref_reset_ring();
     ref_written = 0;
     ref_state = IDLE;
     ref_trigger_address = -1;
     ref_freeze_address = -1;
     taken.delete();
-    current.count = 0;
-    requests.delete();
-    expected.delete();
+  endtask
+
+  task automatic ref_reset();
+    ref_reset_ring();
+    ref_reset_host();
   endtask
 
   always @(posedge clk) begin
@@ -500,17 +517,59 @@ module tb_sram_controller #(
 
   always @(posedge clk) if (int'(dut.fabric.output_used) > fill_max) fill_max = int'(dut.fabric.output_used);
 
-  // Bus use over a window
-  int bus_cycles, bus_writes, bus_reads, bus_idle_turn;
+  // Bus use over a window. A cycle is loaded while a write waits or a read group can run, and a write
+  // is held either by a read group or by the two idle cycles after one (or an arm).
+  int bus_cycles, bus_loaded, bus_writes, bus_reads, bus_held_group, bus_held_turn, bus_groups;
+  bit bus_counting = 1'b0;
+
+  task automatic bus_start();
+    bus_counting = 1'b1;
+    bus_cycles = 0;
+    bus_loaded = 0;
+    bus_writes = 0;
+    bus_reads = 0;
+    bus_held_group = 0;
+    bus_held_turn = 0;
+    bus_groups = 0;
+    source_backlog_max = 0;
+  endtask
 
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && bus_counting) begin
       bus_cycles++;
+      if (dut.fabric.write_wanted || (dut.fabric.request_open && (dut.fabric.read_mode || dut.fabric.read_room)))
+        bus_loaded++;
       if (dut.fabric.write_issue) bus_writes++;
       if (dut.fabric.read_issue) bus_reads++;
-      if (dut.fabric.write_wanted && !dut.fabric.write_issue) bus_idle_turn++;
+      if (dut.fabric.write_wanted && dut.fabric.read_mode) bus_held_group++;
+      if (dut.fabric.write_wanted && !dut.fabric.read_mode && !dut.fabric.write_issue) bus_held_turn++;
+      if (dut.fabric.read_mode && !dut.fabric.read_mode_last) bus_groups++;
     end
   end
+
+  // Readout taken by the host at one word in readout_pace host cycles, or at every cycle with 0
+  int readout_pace = 0;
+  int pace_count = 0;
+
+  always @(posedge host_clk) begin
+    if (readout_pace > 0) begin
+      pace_count = pace_count >= readout_pace - 1 ? 0 : pace_count + 1;
+      readout_ready <= pace_count == 0;
+    end
+  end
+
+  task automatic bus_report(string what, output real write_rate, output real read_rate, output real share,
+                            output real efficiency);
+    bus_counting = 1'b0;
+    write_rate = 64.0 * 150.0e6 * bus_writes / bus_cycles / 1.0e9;
+    read_rate = 64.0 * 150.0e6 * bus_reads / bus_cycles / 1.0e9;
+    share = 100.0 * (bus_writes + bus_reads) / bus_cycles;
+    efficiency = 100.0 * (bus_writes + bus_reads) / bus_loaded;
+    $display("efficiency %s: %0d cycles, %0d loaded, %0d writes, %0d reads in %0d groups, writes held %0d cycles by groups and %0d by turnarounds",
+             what, bus_cycles, bus_loaded, bus_writes, bus_reads, bus_groups, bus_held_group, bus_held_turn);
+    $display("efficiency %s: capture %.2f Gb/s, readout %.2f Gb/s, together %.2f Gb/s of 9.6, %.1f%% of cycles, %.1f%% of loaded cycles, capture backlog at most %0d words",
+             what, write_rate, read_rate, write_rate + read_rate, share, efficiency, source_backlog_max);
+  endtask
 
   // Sequence
   logic [31:0] value;
@@ -539,8 +598,8 @@ module tb_sram_controller #(
     end
     plant_stop();
 
-    // Planted faults: no idle cycle between a read and a following write, one lane kept off the bus
-    if (plant == "turnaround") force dut.fabric.read_last = 1'b0;
+    // Planted faults: one idle cycle between a read and a following write, one lane kept off the bus
+    if (plant == "turnaround") force dut.fabric.read_mode_last = 1'b0;
     if (plant == "lane") force dut.fabric.bus_dq_tristate[5] = 1'b1;
 
     // Out of reset
@@ -683,32 +742,48 @@ module tb_sram_controller #(
     readout_phase("FROZEN after the wrap");
     check_table("after the wrap");
 
-    // Arbitration efficiency at the gapless capture rate with readout as fast as the host takes it
+    // Bus efficiency at the gapless capture rate, first with readout as fast as the host takes it,
+    // where every cycle is loaded, then with the host taking 1 Gb/s
     source_rate = 5.56e9 / 64.0 / 150.0e6;
     source.push_back(arm_word(7, RING - LONGEST_RECORD));
     push_record(0, 1'b1);
     push_records(40_000);
     wait_sram(2000);
-    bus_cycles = 0;
-    bus_writes = 0;
-    bus_reads = 0;
-    bus_idle_turn = 0;
-    source_backlog_max = 0;
+    bus_start();
     for (int i = 0; i < 50; i++) request(7, 10 + 168 * i, 168);
     begin
-      real write_rate, read_rate, data_rate;
+      real write_rate, read_rate, share, efficiency;
 
-      write_rate = 64.0 * 150.0e6 * bus_writes / bus_cycles / 1.0e9;
-      read_rate = 64.0 * 150.0e6 * bus_reads / bus_cycles / 1.0e9;
-      data_rate = write_rate + read_rate;
-      $display("efficiency: %0d cycles, %0d writes, %0d reads, %0d write cycles lost to turnaround",
-               bus_cycles, bus_writes, bus_reads, bus_idle_turn);
-      $display("efficiency: capture %.2f Gb/s, readout %.2f Gb/s, together %.2f Gb/s of 9.6, %.1f%% of cycles, capture backlog at most %0d words",
-               write_rate, read_rate, data_rate, 100.0 * (bus_writes + bus_reads) / bus_cycles, source_backlog_max);
-      check(write_rate > 5.5 && read_rate >= 1.0 && source_backlog_max < 1024,
-            "capture keeps up at 5.56 Gb/s with readout of at least 1 Gb/s");
+      bus_report("unpaced", write_rate, read_rate, share, efficiency);
+      check(write_rate > 5.5 && read_rate >= 1.0 && share >= 70.0 && source_backlog_max < 1024,
+            $sformatf("capture keeps up at 5.56 Gb/s with readout as fast as the host takes it, data in %.1f%% of the cycles",
+                      share));
     end
     readout_phase("readout beside gapless capture");
+
+    wait_source();
+    push_records(60_000);
+    wait_sram(2000);
+    readout_pace = 8;
+    fork
+      for (int i = 0; i < 40; i++) request(7, 20_000 + 168 * i, 168);
+      begin
+        real write_rate, read_rate, share, efficiency;
+
+        wait_sram(4000);
+        bus_start();
+        wait_sram(40_000);
+        bus_report("at 1 Gb/s", write_rate, read_rate, share, efficiency);
+        check(write_rate > 5.5 && read_rate >= 0.98 && efficiency >= 70.0 && source_backlog_max < 1024,
+              $sformatf("capture keeps up at 5.56 Gb/s with readout at 1 Gb/s, data in %.1f%% of the loaded cycles",
+                        efficiency));
+      end
+    join
+    readout_phase("readout at 1 Gb/s beside gapless capture");
+    readout_pace = 0;
+    @(posedge host_clk);
+    #0.1 readout_ready = 1'b1;
+    check_owner("after the efficiency runs");
     source_rate = 1.0;
 
     // The host holds the readout back: the FIFO fills and the reads wait for space
@@ -732,7 +807,12 @@ module tb_sram_controller #(
         #1.3;
         rst = 1'b1;
         source.delete();
-        ref_reset();
+        ref_reset_ring();
+
+        // The host side learns of the reset through its synchronizers and can take words from
+        // before the reset until then, so the expected words go only once the port has closed
+        wait (!readout_active);
+        ref_reset_host();
         for (int page = 0; page < 2048; page++) table_entry[page] = '0;
       end
     join
@@ -831,6 +911,7 @@ module tb_sram_controller #(
     readout_phase("capture 9 reads across the wrap");
 
     check(contention == 0, $sformatf("%0d bus contentions", contention));
+    check_owner("whole run");
     check(lanes_apart == 0, $sformatf("%0d cycles with the byte lane tristates apart", lanes_apart));
     check(chip0.errors + chip1.errors == 0, $sformatf("%0d chip model errors", chip0.errors + chip1.errors));
     $display("chips: %0d reads, %0d writes", chip0.reads + chip1.reads, chip0.writes + chip1.writes);
@@ -841,6 +922,7 @@ module tb_sram_controller #(
   // A planted run stops at the first phase that caught it
   task automatic plant_stop();
     if (plant == "turnaround") begin
+      check_owner("so far");
       check(contention == 0, $sformatf("%0d bus contentions so far", contention));
       check(chip0.errors + chip1.errors == 0, $sformatf("%0d chip model errors so far", chip0.errors + chip1.errors));
     end

@@ -10,6 +10,10 @@ module tb_sram_turnaround;
   localparam int  READ_COUNT = int'(READ_COUNT_BITS);
   localparam int  TRACE_EVENTS = 48;
 
+  string plant;
+
+  initial if (!$value$plusargs("plant=%s", plant)) plant = "";
+
   int passed = 0;
   int failed = 0;
 
@@ -86,7 +90,7 @@ module tb_sram_turnaround;
   endfunction
 
   // Capture stream: an arm marker, the trigger record, then data words on two cycles of three, so
-  // reads find free slots and every read is followed by a turnaround before the next write
+  // reads find free slots and every read group is followed by a turnaround before the next write
   int   sent = 0;
   int   phase = 0;
   logic streaming = 1'b0;
@@ -146,10 +150,12 @@ module tb_sram_turnaround;
     request_valid = 1'b0;
   endtask
 
-  // Accesses at chip 0's pins: a write registered two cycles after a read (read, turnaround, write)
-  logic [1:0] read_history = '0;
+  // Accesses at chip 0's pins: a write must be registered three or more cycles after a read (read,
+  // two idle cycles, write). We count the writes at exactly three and any closer one.
+  logic [2:0] read_history = '0;
   bit         after_read [0:WORDS];
   int         turnaround_writes = 0;
+  int         close_writes = 0;
   int         trace_events = 0;
   real        trace_start = -1.0;
 
@@ -159,12 +165,25 @@ module tb_sram_turnaround;
 
     selected = chip0.chip_ce_n === 1'b0 && chip0.chip_adv_ld !== 1'b1;
     writing = selected && chip0.chip_we_n === 1'b0;
-    if (!rst && writing && read_history[1] && int'(chip0.chip_address) <= WORDS) begin
+    if (!rst && writing && read_history != '0 && int'(chip0.chip_address) <= WORDS) begin
       after_read[int'(chip0.chip_address)] = 1'b1;
-      turnaround_writes++;
+      if (read_history[1:0] != '0) close_writes++;
+      else turnaround_writes++;
     end
-    read_history <= {read_history[0], selected && !writing};
+    read_history <= {read_history[1:0], selected && !writing};
   end
+
+  // Our drive and the times at which each chip may drive, for the bus ownership check
+  logic [71:0] pad_tristate;
+
+  for (genvar bit_index = 0; bit_index < 72; bit_index++) begin : gen_pad_tristate
+    assign pad_tristate[bit_index] = dut.io.gen_dq[bit_index].pad_tristate;
+  end
+
+  wire [1:0] our_drive = {!(&pad_tristate[71:36]), !(&pad_tristate[35:0])};
+  wire [1:0] chip_drive = {chip1.may_drive, chip0.may_drive};
+
+  bus_owner_monitor owner (.enable(!rst), .our_drive, .chip_drive);
 
   // One read, turnaround, write at our pins and at the chip pins, from the read to the write data
   always @(posedge clk) begin
@@ -190,6 +209,10 @@ module tb_sram_turnaround;
     int turnaround_errors;
 
     for (int address = 0; address <= WORDS; address++) after_read[address] = 1'b0;
+
+    // Planted fault: one idle cycle at a read-to-write turnaround, as the controller had before
+    if (plant == "one_idle") force dut.fabric.read_mode_last = 1'b0;
+
     repeat (10) @(posedge clk);
     #0.1 rst = 1'b0;
     @(posedge host_clk);
@@ -217,7 +240,7 @@ module tb_sram_turnaround;
       if (stored !== {encode(ring_value(address)), ring_value(address)}) begin
         if (errors < 5)
           $display("chip word %0d: %h, want %h%s", address, stored, {encode(ring_value(address)), ring_value(address)},
-                   after_read[address] ? ", written two cycles after a read" : "");
+                   after_read[address] ? ", written right after a read" : "");
         errors++;
         if (after_read[address]) turnaround_errors++;
       end
@@ -229,8 +252,16 @@ module tb_sram_turnaround;
     $display("simulator: Icarus");
 `endif
     check(int'(dut.fabric.written_low) == WORDS, $sformatf("%0d words written, want %0d", dut.fabric.written_low, WORDS));
-    check(turnaround_writes >= 100, $sformatf("%0d writes two cycles after a read", turnaround_writes));
-    check(errors == 0, $sformatf("%0d ring words wrong in the chips, %0d of them written two cycles after a read",
+    owner.measure();
+    check(turnaround_writes >= 50 && close_writes == 0,
+          $sformatf("%0d writes three cycles after a read, %0d closer", turnaround_writes, close_writes));
+    check(owner.turnarounds >= 100 && owner.read_write_pads > 0.0 && owner.read_write_chips > 0.0,
+          $sformatf("%0d read-to-write turnarounds on both chips, margin at least %0.2f ns at our pads and %0.2f ns at the chips",
+                    owner.turnarounds, owner.read_write_pads, owner.read_write_chips));
+    check(owner.write_read_pads > 0.0 && owner.write_read_chips > 0.0,
+          $sformatf("write-to-read margin at least %0.2f ns at our pads and %0.2f ns at the chips",
+                    owner.write_read_pads, owner.write_read_chips));
+    check(errors == 0, $sformatf("%0d ring words wrong in the chips, %0d of them written right after a read",
                                  errors, turnaround_errors));
     check(readout_words >= 600 && readout_words == requests * READ_COUNT && readout_errors == 0,
           $sformatf("%0d readout words during capture of %0d requested, %0d wrong", readout_words,
