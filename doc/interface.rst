@@ -84,6 +84,11 @@ which gives the on-chip 100-ohm termination.
      - [35:0] to chip 0, [71:36] to chip 1, word {check, data}
      - released
 
+The SRAM pins carry at most one access per sram cycle, a read or a write. Reads come in groups, and
+after the last read of a group at least two cycles pass with ``sram_ce_n`` high before the next
+write. ``sram_oe_n`` is low in the second and third cycles after each read, and our DQ drivers are on
+only in the second cycle after each write, which carries its data.
+
 .. list-table:: RGMII and PHY management, bank 1
    :header-rows: 1
    :widths: 22 6 12 40 20
@@ -1130,9 +1135,10 @@ Where requests meet
      - the counts are kept and reported by an overflow record in the new generation
    * - ring word
      - ``CAPTURE_READ`` and post-trigger writing
-     - one access per controller slot, writes first. A read returns the word present at its slot,
-       or the invalid status if the word was never written in this capture, has been overwritten
-       or can still be overwritten before the freeze
+     - one access per controller slot, with reads in groups that start only when no write waits.
+       A write waits at most 18 sram cycles behind a group. A read returns the word present at its
+       slot, or the invalid status if the word was never written in this capture, has been
+       overwritten or can still be overwritten before the freeze
    * - page table entry
      - read and update
      - order free, both values are consistent with the ring

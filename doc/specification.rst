@@ -1382,7 +1382,9 @@ The format itself does not force a gap. A transmitter that packs frames into con
 five 65-byte frames of seven blocks each into the 35 data blocks of a codeword. We then store 400
 bytes per 1.152 us, 2.78 Gb/s per direction and 5.56 Gb/s per link. That exceeds the requirement's
 5.25 Gb/s, but with 1 Gb/s of readout it still fits the 6.72 Gb/s that the SRAMs give at 70%
-(6.56 Gb/s, 98% of it). We keep the external 5.25 Gb/s as the budget and record this case. The ring
+(6.56 Gb/s, 98% of it). The controller carries that load with data in 97% of the cycles in which
+it has work, read groups and their idle cycles included (see the SRAM timing). We keep the external
+5.25 Gb/s as the budget and record this case. The ring
 of 134 Mbit then holds 24.2 ms, and 28.6 ms at 4.7 Gb/s, against the requirement's 24 ms.
 
 Trigger and ring
@@ -1438,9 +1440,10 @@ the words more than 2^21 - 793 back are already invalid.
 The capture number is compared again when the SRAM read is made, so a re-arm between the request and
 the read gives the invalid status. The check and the read happen in the same controller slot, so a
 read returns the data present at that slot or the invalid status, never stale data. An invalid
-word carries data 0 and uses no SRAM cycle. The check runs a cycle ahead of the slot, so any change
-of the readable range other than the newest write (an arm, a trigger, the freeze, R reaching zero
-or a new request) holds the read slot for one cycle while the check catches up.
+word carries data 0 and uses no SRAM cycle. The check runs a cycle ahead of the slot. No write is
+made in the cycle before a read (see the SRAM timing), so the check has seen every write, and any
+other change of the readable range (an arm, a trigger, the freeze, R reaching zero or a new
+request) holds the read slot for one cycle while the check catches up.
 
 Page table
 ~~~~~~~~~~
@@ -2118,6 +2121,8 @@ through I/O registers on the same clock tree, so its insertion delay cancels.
      - 1.0 +-0.1
    * - SRAM clock to output, output hold (ASSUMED)
      - 2.6, 1.0
+   * - SRAM clock to high impedance (ASSUMED)
+     - 3.0
    * - SRAM setup, hold (ASSUMED)
      - 1.2, 0.3
    * - Pad to DQ input register, without DELAYG (ASSUMED)
@@ -2141,33 +2146,91 @@ of the DELAYG (127 taps) it covers the whole 6.667 ns period, so some latency an
 the read for any window position. The two values are parameters of the SRAM controller
 (``SRAM_READ_LATENCY`` = 4, ``SRAM_DQ_DELAY`` = 0) and are recomputed from the real figures.
 
-The controller leaves one idle cycle between a read and a following write, so that our write data
-never meets the chips' read data at the chips. Counted from the edge n at which a read leaves its
-output registers, ``sram_oe_n`` is low at the pins from edge n+2 to n+4 and the DQ input registers
-take the word at n+4. A write two slots later leaves at n+2 with its data at n+4, so the DQ drivers
-turn on at the edge at which ``sram_oe_n`` rises. The chips hold the read word until 28.33 ns and our
-data reaches them at 30.67 ns, at least 1.53 ns later after the skews. At our pads the two can
-overlap by up to 0.5 ns, because the budget has no clock-to-high-impedance figure for the chips and
-takes their output hold for it (an assumed figure). Writes take the first slot, and reads take the cycles
-left over, so this turnaround costs at most one cycle per read. At the 5.56 Gb/s of gapless capture
-with 1 Gb/s of readout, writes take 57.9% of the cycles, reads 10.4% and the turnarounds up to
-another 10.4%, 78.75% in all. The unit testbench measured this with capture running gapless and
-readout as fast as the testbench took it:
+The chips let go of DQ a clock-to-high-impedance time after the edge that ends a read word. Pipelined
+synchronous SRAMs of the 166 and 200 MHz grades give 2.6 to 3.0 ns for it as a maximum. We take 3.0
+ns, the upper end, because the chips run at 150 MHz and a slower grade may be fitted.
+
+Reads go in groups, and the controller leaves two idle cycles between the last read of a group and
+the next write. The table follows a read that leaves its output registers at edge n and the earliest
+write after it, with the chips' signals at their latest and ours at their earliest.
+
+.. list-table:: Read followed by the earliest write
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Time (ns)
+     - Event
+   * - 0 (edge n)
+     - the read leaves our output registers
+   * - 7.33 +-0.4
+     - the chips register the read
+   * - 13.33 (edge n+2)
+     - ``sram_oe_n`` leaves low
+   * - 20.00 (edge n+3)
+     - the write leaves our output registers
+   * - 23.27 to 28.33
+     - the chips drive the read word
+   * - 26.67 (edge n+4)
+     - the DQ input registers take the word, and ``sram_oe_n`` leaves high
+   * - 30.73
+     - the chips have let go of DQ (27.33 + 0.4 + 3.0)
+   * - 31.83
+     - their drive has left our pads
+   * - 33.33 (edge n+5)
+     - the write data leaves its output registers and the DQ drivers turn on
+   * - 36.03
+     - our drive reaches our pads (33.33 + 3.0 - 0.3)
+   * - 36.93
+     - our drive reaches the chips
+   * - 40.67 +-0.4
+     - the chips take the write data
+
+The margin is 36.03 - 31.83 = 4.20 ns at our pads and 36.93 - 30.73 = 6.20 ns at the chips.
+``sram_oe_n`` rises at the chips from 30.27 ns, which can only end their drive sooner, so the bound
+does not depend on it. With a single idle cycle the drivers turned on at edge n+4, and they
+overlapped the chips' drive by up to 2.46 ns at our pads and 0.46 ns at the chips.
+
+In the other direction, our drivers let go at the edge after a write's data, and a read group starts
+at the earliest two slots after a write. At our pads the chips then drive no earlier than 11.20 ns
+after our drive has gone, and at the chips 9.20 ns after, with their clock-to-low-impedance time
+taken as zero. A read in the very next slot would still leave 4.53 ns and 2.53 ns.
+
+A group starts one cycle after a cycle in which no write waits and the readout FIFO has room for 16
+words. It runs to the end of its request, or for 16 cycles once a write waits, so a write waits at
+most 18 cycles behind a group. A group that ends for a waiting write costs three cycles without
+data: the cycle in which it is decided and the two idle cycles. At the 5.56 Gb/s of gapless capture
+with 1 Gb/s of readout, writes take 57.9% of the cycles, reads 10.4% and the groups at most
+3 x 10.4 / 16 = 1.95%, 70.3% in all, so 97.2% of the cycles in which the bus has work carry data.
+With readout as fast as the host takes it, the 42.1% of the cycles left by the writes go to groups
+of 16 reads in 19 cycles, so reads reach 35.5% and data 93.4% of the cycles (8.96 Gb/s).
+
+The unit testbench measured this with capture running gapless:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - Quantity
-     - Measured
+     - Readout as fast as taken
+     - Readout at 1 Gb/s
    * - Capture writes
      - 5.56 Gb/s
+     - 5.56 Gb/s
    * - Readout
-     - 2.02 Gb/s
-   * - Bus used for data
-     - 7.58 Gb/s, 79.0% of 9.6 Gb/s
-   * - Idle cycles
-     - one per read-to-write turnaround
+     - 3.38 Gb/s
+     - 1.00 Gb/s
+   * - Reads per group
+     - 15.3
+     - 15.2
+   * - Cycles that carry data
+     - 93.1%
+     - 68.3%
+   * - Cycles with work that carry data
+     - 93.1%
+     - 97.1%
+   * - Capture backlog, at most
+     - 11 words
+     - 11 words
 
 The efficiency exceeds the 70% that the requirements assume, and the 6.72 Gb/s budget holds.
 
