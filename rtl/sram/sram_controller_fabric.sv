@@ -56,8 +56,7 @@ module sram_controller_fabric #(
 
   import secded_pkg::*;
 
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] ARMED = 2'd1;
+  // Values of state that the range check and the registers test (IDLE is 0, ARMED 1)
   localparam logic [1:0] POST = 2'd2;
   localparam logic [1:0] FROZEN = 2'd3;
 
@@ -141,8 +140,12 @@ module sram_controller_fabric #(
     end
   end
 
-  // Ring state
+  // Ring state, one flop for each state but IDLE, so that a transition is one LUT from the arm,
+  // trigger and freeze
   logic [1:0]  state;
+  logic        armed;
+  logic        post;
+  logic        frozen;
   logic [15:0] capture_number;
   logic [20:0] post_words;
   logic [21:0] trigger_span;
@@ -152,6 +155,7 @@ module sram_controller_fabric #(
   logic        wrapped;
   logic [20:0] last_address;
   logic [21:0] remaining;
+  logic        remaining_one;
   logic        freeze_due;
   logic        post_full;
   logic [20:0] oldest;
@@ -161,28 +165,43 @@ module sram_controller_fabric #(
   logic        freeze_valid;
 
   // Write slot. The issue decision comes from flops alone (head valid and tags, state, write_open
-  // and read_mode), so the next state no longer waits for the read slot.
-  logic head_arm;
-  logic head_descriptor;
-  logic head_trigger;
-  logic ring_open;
-  logic write_wanted;
-  logic write_open;
-  logic write_issue;
-  logic read_mode;
-  logic read_mode_last;
-  logic trigger;
-  logic freeze;
+  // and read_mode), so the next state no longer waits for the read slot. The arm, the issue, the
+  // trigger and the freeze are kept as nets of their own. Without that, synthesis of the whole design
+  // shared them with the range check and ring enables and reached the state through six LUTs.
+  (* keep *) logic head_arm;
+  logic            head_descriptor;
+  logic            head_trigger;
+  logic            ring_open;
+  logic            write_wanted;
+  logic            write_open;
+  (* keep *) logic write_issue;
+  logic            read_mode;
+  logic            read_mode_last;
+  (* keep *) logic trigger;
+  (* keep *) logic freeze;
 
   assign head_arm = head_valid && head_tags[2];
   assign head_descriptor = head_tags[0];
   assign head_trigger = head_tags[1] && head_tags[0];
-  assign ring_open = state == ARMED || state == POST;
+  assign state = {post || frozen, armed || frozen};
+  assign ring_open = armed || post;
   assign write_wanted = head_valid && !head_tags[2] && ring_open;
   assign write_issue = head_valid && !head_tags[2] && write_open && !read_mode;
   assign head_take = head_arm || (head_valid && !ring_open) || write_issue;
-  assign trigger = write_issue && state == ARMED && head_trigger;
-  assign freeze = write_issue && state == POST && head_descriptor && freeze_due;
+  assign trigger = write_issue && armed && head_trigger;
+  assign freeze = write_issue && post && head_descriptor && freeze_due;
+
+  always_ff @(posedge clk) begin
+    if (ring_rst) begin
+      armed <= 1'b0;
+      post <= 1'b0;
+      frozen <= 1'b0;
+    end else begin
+      armed <= head_arm || (armed && !trigger);
+      post <= !head_arm && (trigger || (post && !freeze));
+      frozen <= !head_arm && (frozen || freeze);
+    end
+  end
 
   // A write may go while the ring was open in the cycle before, without an arm or the freeze there,
   // and with no read group in the two cycles before. We need the second idle cycle because the
@@ -211,7 +230,6 @@ module sram_controller_fabric #(
   // is while R is at most 193, and every word is readable in a wrapped ring once R reaches zero.
   always_ff @(posedge clk) begin
     if (ring_rst) begin
-      state <= IDLE;
       capture_number <= '0;
       post_words <= '0;
       written_low <= '0;
@@ -220,6 +238,7 @@ module sram_controller_fabric #(
       wrapped <= 1'b0;
       last_address <= '0;
       remaining <= '0;
+      remaining_one <= 1'b0;
       freeze_due <= 1'b0;
       post_full <= 1'b0;
       oldest <= '0;
@@ -228,7 +247,6 @@ module sram_controller_fabric #(
       freeze_address <= '0;
       freeze_valid <= 1'b0;
     end else if (head_arm) begin
-      state <= ARMED;
       capture_number <= head_data[47:32];
       post_words <= (&head_data[20:8] && |head_data[7:6]) ? POST_LIMIT : head_data[20:0];
       written_low <= '0;
@@ -249,22 +267,22 @@ module sram_controller_fabric #(
       last_address <= written_low;
 
       if (trigger) begin
-        state <= POST;
         trigger_address <= written_low;
         trigger_valid <= 1'b1;
         remaining <= trigger_span - 1'b1;
+        remaining_one <= trigger_span == 22'd2;
         freeze_due <= at_most_record(trigger_span);
         oldest <= trigger_oldest;
       end
 
-      if (state == POST) begin
+      if (post) begin
         if (remaining != '0) remaining <= remaining - 1'b1;
+        remaining_one <= remaining == 22'd2;
         freeze_due <= at_most_record(remaining);
         post_full <= remaining[21:1] == '0;
       end
 
       if (freeze) begin
-        state <= FROZEN;
         freeze_address <= written_low;
         freeze_valid <= 1'b1;
         oldest <= '0;
@@ -278,7 +296,7 @@ module sram_controller_fabric #(
 
   always_ff @(posedge clk) begin
     if (ring_rst) ring_frozen <= 1'b0;
-    else ring_frozen <= (state == FROZEN && !head_arm) || freeze;
+    else ring_frozen <= (frozen && !head_arm) || freeze;
   end
 
   assign ring_capture_number = capture_number;
@@ -442,8 +460,7 @@ module sram_controller_fabric #(
 
   always_ff @(posedge clk) begin
     if (readout_rst) settle <= 1'b1;
-    else settle <= head_arm || trigger || freeze || (write_issue && state == POST && remaining == 22'd1)
-                   || request_load;
+    else settle <= head_arm || trigger || freeze || (write_issue && post && remaining_one) || request_load;
     if (readout_rst || !output_up) advance_last <= 1'b0;
     else advance_last <= advance;
   end
