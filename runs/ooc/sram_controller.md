@@ -148,3 +148,94 @@ Post-route Fmax in MHz at 200 MHz for both clocks, the host side read against 16
 The worst sram path is the same on both versions and every seed that misses 200 MHz: the read slot, from `write_last` or `written_ahead` through the readable-range decision and `advance` into the enables of `read_address` (5.20 to 5.32 ns, five LUTs, about 3.9 ns routing). The differences between the rows are placement. Out of context the unit is too small to show the reset route across the die, so the full-size run has to show the effect.
 
 `make unit-sram` passes 92 checks with none failing. At the top level `reset_sram`, `host_first_cycle`, `register_map`, `capture_read_post`, `ecc_single` and `basic` pass. In `host_first_cycle` the `READ_TIMING` probe now gets `DOMAIN_RESET` in host cycles 0 to 2 after an sram reset and is served from cycle 3, one cycle later than before, because the bridge learns of the release from its own copy. That is inside the 4 host cycles that `doc/interface.rst` allows. Not checked here: the full-size run and hold.
+
+## Read groups, and the slot decision from flops
+
+Full-size run thirteen reached 151.79 MHz on the sram clock on seed 2, short of the 154.5 MHz (3%)
+it needs, through the slot decision:
+
+```
+6.59 ns  u_sram_controller.fabric.head_tags -> head_valid -> write_issue -> freeze_due (2 LUTs)
+         -> request_fifo.holding -> state next-state (2 LUTs) -> state, routes of 0.6 to 0.9 ns
+```
+
+Out of context the same RTL (91bdca5) meets 200 MHz on all four seeds, so the out-of-context Fmax
+does not show this path. We also counted the LUT levels in front of each register in the
+whole-design netlist of `flow/synth.sh`, walking the yosys JSON from the flops through the LUT4
+cells with a carry chain as one level (a scratch script, not committed). It gives the seven levels
+into `state` of the path above.
+
+The changes, in the order they were made:
+
+- Reads go in groups decided a cycle ahead (`read_mode`), with two idle cycles before the next write
+  (see the turnaround in the specification). `write_open` is a flop that holds the ring state, the
+  arm, the freeze and the last two `read_mode` cycles, so `write_issue` is one LUT of flops, and
+  `advance` no longer waits for the range check. Commit 6a1f2ef.
+- The group room compare made the sum of the readout FIFO fill and the words in flight the worst
+  path (`in_flight -> read_room`, 4.71 ns, seed 1, and `write_used -> space`, 4.62 ns, seed 2). The
+  sum is registered first (`occupancy`) and the limits allow for one more unseen slot. Commit 6a1f2ef.
+- In the whole-design netlist of 6a1f2ef the state was still six LUTs deep, because synthesis built
+  the next state through the enable of `oldest`, which it shared with the trigger and freeze. The
+  ring state is now three flags (`armed`, `post`, `frozen`, with `state` derived from them), and
+  `head_arm`, `write_issue`, `trigger` and `freeze` are kept nets. A version with the kept nets
+  and the two-bit state still had six levels. Commit b305776.
+- `settle` took `remaining == 1` in series with the issue (seven levels). It now takes a flop,
+  `remaining_one`, set beside `remaining`. Commit b305776.
+
+LUT levels in front of each register in the whole-design netlist:
+
+| Register | 91bdca5 | 6a1f2ef | b305776 |
+| --- | --- | --- | --- |
+| `state` (now `armed`, `post`, `frozen`) | 7 | 6 | 3, 4, 4 |
+| `head_valid`, `head_tags` | 5 | 4 | 4 |
+| `bus_ce_n` | 5 | 4 | 4 |
+| `read_address` | 5 | 4 | 4 |
+| `read_count` | 6 | 4 | 4 |
+| `ring_frozen` | 5 | 4 | 4 |
+| `settle` | 7 | 7 | 5 |
+| `freeze_due` | 5 | 5 | 6 |
+
+`freeze_due` gained a level: its remaining compare now shares LUTs with `remaining_one` and
+`post_full` behind the carry chain of `remaining`. It does not depend on the issue decision.
+
+Post-route Fmax in MHz out of context at 200 MHz, seeds 1 to 4 side by side, the host side read
+against 167 MHz:
+
+| Run | `clk` (sram), seeds 1-4 | `host_clk`, seeds 1-4 |
+| --- | --- | --- |
+| 91bdca5 | 211.77, 204.88, 206.78, 208.64 | 194.14, 187.34, 186.19, 187.16 |
+| 6a1f2ef | 205.13, 207.60, 209.78, 211.51 | 195.24, 174.73, 192.01, 181.62 |
+| b305776 | 215.70, 209.47, 221.48, 207.94 | 188.61, 173.67, 184.16, 188.93 |
+
+Every seed passes on both clocks. The worst sram paths on b305776:
+
+```
+seed 1  4.64 ns  read_mode -> write_issue, trigger, freeze -> oldest enable (3.52 ns routing)
+seed 2  4.77 ns  read_mode -> advance -> read_count enable (3.66 ns routing)
+seed 3  4.51 ns  request_fifo write pointer synchronizer -> read_data enable
+seed 4  4.81 ns  corrected_count -> its saturation test -> corrected_count enable
+```
+
+On 6a1f2ef they were the SECDED syndrome into `decode_wide_column` (4.88 ns), `oldest` into the
+`ordered` compare (4.82 and 4.77 ns) and the readout FIFO's synchronized read pointer into
+`write_used` (4.73 ns). All of them are one to three LUTs with most of the delay in routing, and
+they pass, so they were left as they are. In the netlist `write_issue` drives 73 cells and
+`read_mode` 27, which a full-size placement may stretch.
+
+The crossings routed in 1.48 ns (sram to host) and 1.27 ns (host to sram) at most, on seed 4.
+
+| Resource | 91bdca5 | b305776 |
+| --- | --- | --- |
+| LUT4 (yosys) | 1,047 | 1,003 |
+| CCU2C | 230 | 237 |
+| TRELLIS_DPR16X4 | 28 | 28 |
+| TRELLIS_FF | 1,697 | 1,714 |
+| TRELLIS_COMB (nextpnr, seed 1) | 1,785 | 1,759 |
+| DP16KD | 4 | 4 |
+
+That is 1,477 LUT-equivalents with a carry cell as two, against the requirement's 1,500. 91bdca5
+was at 1,507, above it.
+
+Not checked here: full-size place and route and hold, which have to show whether the state path
+is gone at full size. The LUT counts above come from synthesis alone, and the full-size router
+decides the route lengths between them.
