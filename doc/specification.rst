@@ -2232,6 +2232,8 @@ The unit testbench measured this with capture running gapless:
      - 11 words
      - 11 words
 
+At the top level, ``capture_paced_full`` and ``capture_gapless_full`` (4.61 and 5.28 Gb/s of ring
+writes, 0.32 Gb/s of readout over the port) moved a word in 98.84% and 98.88% of the cycles with work.
 The efficiency exceeds the 70% that the requirements assume, and the 6.72 Gb/s budget holds.
 
 RGMII

@@ -273,16 +273,18 @@ check bits that the chips hold, and it prints the first damaged words with their
 reads among the eight bus cycles before the write, next to the times of the readout requests.
 
 The specification gives the SRAM efficiency as the share of sram cycles that carry a data word on a
-loaded bus. That is the 70% of 9.6 Gb/s (6.72 Gb/s) in its budget and the 79.0% that the unit
+loaded bus. That is the 70% of 9.6 Gb/s (6.72 Gb/s) in its budget and the 93.1% that the unit
 testbench measured with readout as fast as it could take words. Readout over the port carries at most
 1 Gb/s, so it cannot load the bus, and the plain share of all cycles would only repeat the offered
 load (about 51% paced and 58% gapless). We therefore count, from the arm to the freeze, the cycles in
 which the controller has work queued, that is a ring write waiting (`write_wanted` in
-`sram_controller_fabric`) or a readout request open with room for its words (`request_open` and
-`space`). The words that the chips see written or read at their pins are divided by those cycles. On
-a fully loaded bus this is the specification's figure, and on a partly loaded one an idle cycle with
-nothing queued does not count against it. The read-to-write turnaround, the held slot after an arm,
-trigger or new request, and the first cycles of each request all fall into queued cycles.
+`sram_controller_fabric`) or a readout request open while a read group runs or the readout FIFO has
+room for one to start (`request_open` with `read_mode` or `read_room`). The words that the chips see
+written or read at their pins are divided by those cycles. On a fully loaded bus this is the
+specification's figure, and on a partly loaded one an idle cycle with nothing queued does not count
+against it. The cycle in which a read group is decided, the two idle
+cycles of the read-to-write turnaround, the held slot after an arm, trigger or new request, and the
+first cycles of each request all fall into queued cycles.
 
 The floor of 70% applies to both cases. In each, ring writes are queued in most cycles of the window
 and the readout's reads are interleaved with them through the whole of POST, so every turnaround that
@@ -298,27 +300,23 @@ then have nothing to measure.
 | readout in post | at least one word was read in POST, and every word read has status good and the chips' data |
 | sram efficiency | the window was seen, reads reached the bus, and words moved per queued cycle are at least the floor |
 
-Both cases fail on the current design. The efficiency is well above its floor, but words written
-two cycles after a read (read, turnaround, write) can reach the chips damaged, so the walk loses
-frames and the readout sees ECC statuses. In the damaged words we looked at, the chip 0 half (bits 0
-to 35) holds that half of a word that the readout had just read, and every damaged word had a read
-two bus cycles before its write. With `+no_post_readout` the paced case walks 4,931 frames with none
-lost and no damaged word, so the damage needs the reads in POST. The CI capture cases read only after the freeze or a few words in
-POST, so they do not meet this pattern. It is not yet known whether the SRAM controller or the chip
-model's sampling of a bus that was just released is at fault.
+Both cases pass on commit b305776, with read groups and two idle cycles before a write. No word in
+the chips has check bits that differ from its data, the walk loses no frame and every readout word
+matches the chips. Readout over the port reaches only 0.32 Gb/s here, so the 1 Gb/s of the budget
+is measured in the unit testbench alone.
 
 | Figure | `capture_paced_full` | `capture_gapless_full` |
 | --- | --- | --- |
-| capture window, arm to freeze | 649.3 us | 666.3 us |
+| capture window, arm to freeze | 649.8 us | 666.5 us |
 | ring writes | 4.61 Gb/s | 5.28 Gb/s |
-| readout reads over the port | 0.31 Gb/s | 0.32 Gb/s |
-| cycles with work queued | 51,266 of 97,395 | 60,391 of 99,941 |
-| words moved per queued cycle | 97.54% | 96.51% |
-| bus busy, all cycles | 51.34% | 58.32% |
-| words damaged in the chips | 33 of 46,811 | 64 of 54,923 |
-| frames lost in the walk | 20 | 13 |
-| readout words that differ | 10 of 3,360 | 8 of 3,360 |
-| wall time | 160 s | 162 s |
+| readout reads over the port | 0.32 Gb/s | 0.32 Gb/s |
+| cycles with work queued | 50,677 of 97,467 | 58,962 of 99,969 |
+| words moved per queued cycle | 98.84% | 98.88% |
+| bus busy, all cycles | 51.39% | 58.32% |
+| words damaged in the chips | 0 of 46,820 | 0 of 54,941 |
+| frames lost in the walk | 0 | 0 |
+| readout words that differ | 0 of 3,360 | 0 of 3,360 |
+| wall time | 92 s | 92 s |
 
 ## Checks
 
@@ -446,7 +444,7 @@ the design faults were edits of copies of RTL files built into another folder.
 | reads after a re-arm | the SRAM controller's readout range check without the capture number, on `capture_rearm_read` | word 0 of the earlier capture reads 000000000000baaa, status good |
 | capture (all triggers) | the arm fault above delays the second trigger past the end of `capture_rearm_read` | 1 of 2 captures frozen |
 | page table while writing | no invalidation of an entry when its page's first word is written, on `capture_page_table_full` | page 2 entry 000083d1 points past the 2,309 words of capture 2, three pages so |
-| sram efficiency | `+sram_efficiency_floor=98` on `capture_paced_full` | 97.54% of the queued cycles, below the floor of 98.0% |
+| sram efficiency | `+sram_efficiency_floor=99` on `capture_paced_full` | 98.84% of the queued cycles, below the floor of 99.0% |
 | readout in post | `+readout_expect_fault` on `capture_paced_full` | 3,360 of 3,360 words differ |
 | stored words whole | the SRAM chip model with intra-assignment delays, on `capture_paced_full` and `capture_gapless_full` | 33 and 64 words whose check bits do not match their data |
 | capture arms (post-trigger limit) | `+spoil_post_limit` on `capture_post_limit`: the limit itself written where one more must be refused | `POST_TRIGGER_WORDS of 2096959 answered 0` |
