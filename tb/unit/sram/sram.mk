@@ -7,7 +7,8 @@ SRAM_UNIT_SOURCES := rtl/common/synchronizer.sv rtl/common/reset_synchronizer.sv
   rtl/common/gray_decoder.sv rtl/common/async_fifo.sv rtl/sram/secded_pkg.sv rtl/sram/sram_page_table.sv \
   rtl/sram/sram_readout_fifo.sv rtl/sram/sram_controller_fabric.sv rtl/sram/sram_controller.sv \
   rtl/top/sram_io.sv sim/ecp5/ODDRX1F.sv sim/ecp5/OFS1P3IX.sv sim/ecp5/OFS1P3JX.sv sim/ecp5/IFS1P3IX.sv \
-  sim/ecp5/BB.sv sim/ecp5/DELAYG.sv sim/ecp5/DP16KD.sv tb/models/sram_model.sv tb/unit/sram/tb_sram_controller.sv
+  sim/ecp5/BB.sv sim/ecp5/DELAYG.sv sim/ecp5/DP16KD.sv tb/models/sram_model.sv tb/unit/sram/bus_owner_monitor.sv \
+  tb/unit/sram/tb_sram_controller.sv
 
 SRAM_TABLE_BUILD := $(SRAM_UNIT_BUILD)/page_table
 SRAM_TABLE_SOURCES := rtl/sram/sram_page_table.sv sim/ecp5/DP16KD.sv tb/unit/sram/tb_sram_page_table.sv
@@ -64,16 +65,16 @@ unit-sram: $(SRAM_UNIT_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/obj/Vtb $(SRAM_TU
 	  && $(call sram_verdict,$(SRAM_TURNAROUND_BUILD),icarus) && $(call sram_verdict,$(SRAM_TABLE_BUILD),run)
 
 # Planted bad inputs must each fail: a wrong encoder example, a wrong readable range in the reference,
-# a controller forced to skip the idle cycle between a read and a write, and one byte lane's tristate
+# a controller forced down to one idle cycle between a read and a write, and one byte lane's tristate
 # copy held off the bus. In the turnaround bench, in both simulators, a chip clock that takes its value
-# at the end of the board delay, and a chip that holds our end of the bus after oe_n. In the page
-# table bench, entries expected a cycle early.
+# at the end of the board delay, and the same one idle cycle. In the page table bench, entries
+# expected a cycle early.
 unit-sram-plant: $(SRAM_UNIT_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/tb.vvp $(SRAM_TABLE_BUILD)/obj/Vtb
 	@(cd $(SRAM_TABLE_BUILD) && ./obj/Vtb +plant=latency > plant-latency.log 2>&1); grep -m2 '^FAIL' $(SRAM_TABLE_BUILD)/plant-latency.log; \
 	if grep -Eq '^sram_page_table: [0-9]+ passed, [1-9][0-9]* failed$$' $(SRAM_TABLE_BUILD)/plant-latency.log; then \
 	  echo "unit sram: planted page table latency caught"; \
 	else echo "unit sram: planted page table latency not caught"; exit 1; fi
-	@for plant in late_clock bus_end; do \
+	@for plant in late_clock one_idle; do \
 	  (cd $(SRAM_TURNAROUND_BUILD) && ./obj/Vtb +plant=$$plant > plant-$$plant-verilator.log 2>&1; \
 	   vvp -n tb.vvp +plant=$$plant > plant-$$plant-icarus.log 2>&1); \
 	  for simulator in verilator icarus; do \
