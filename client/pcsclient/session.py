@@ -52,10 +52,12 @@ class Operation:
 
 class Session:
     def __init__(self, monitor=(p.MONITOR_ADDRESS, p.MONITOR_PORT), timeout=0.25, tries=8, local=("0.0.0.0", 0),
-                 rng=None, sock=None):
+                 rng=None, sock=None, wake_seconds=2.0, wake_interval=0.02):
         self.monitor = monitor
         self.timeout = timeout
         self.tries = tries
+        self.wake_seconds = wake_seconds
+        self.wake_interval = wake_interval
         self.random = rng or random.SystemRandom()
         self.socket = sock or socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
         if sock is None:
@@ -129,17 +131,22 @@ class Session:
         request = p.Request(p.OPEN, session, 0, number=self.open_number)
         refusals = 0
         tries = 0
+        # A monitor whose receive delay is still searching needs a few dozen frames to find its
+        # window, so an unanswered OPEN is first resent quickly for a while
+        waking_until = time.monotonic() + self.wake_seconds
         self._send(request)
-        deadline = time.monotonic() + self.timeout
+        deadline = time.monotonic() + (self.wake_interval if self.wake_seconds > 0 else self.timeout)
         while True:
             response = self._receive(deadline)
             if response is None:
-                tries += 1
+                waking = time.monotonic() < waking_until
+                if not waking:
+                    tries += 1
                 if tries >= self.tries:
                     raise MonitorTimeout(f"no answer to OPEN from {self.monitor[0]}:{self.monitor[1]}")
                 self.resent += 1
                 self._send(request)
-                deadline = time.monotonic() + self.timeout
+                deadline = time.monotonic() + (self.wake_interval if waking else self.timeout)
                 continue
             if response.opcode != p.OPEN or response.session != session or response.sequence != 0:
                 self.ignored += 1

@@ -30,7 +30,7 @@ def test_errors_have_their_own_exit_codes(monitor, capsys):
     assert code == 4 and "ADDRESS" in err
     code, _, err = run(monitor, capsys, "read", "STATUS")
     assert code == 4 and "ambiguous" in err
-    monitor.drop("request", lambda request: True, times=100)
+    monitor.drop("request", lambda request: True, times=10**6)
     code, _, err = run(monitor, capsys, "status")
     assert code == 3 and "no answer" in err
 

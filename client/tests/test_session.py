@@ -12,7 +12,8 @@ TAP = address_of("DIRECTION[1].TAP_TARGET[0]")
 
 
 def new_session(monitor, seed=1):
-    return Session(monitor.address, timeout=0.05, tries=6, local=("127.0.0.1", 0), rng=random.Random(seed))
+    return Session(monitor.address, timeout=0.05, tries=6, local=("127.0.0.1", 0), rng=random.Random(seed),
+                   wake_seconds=0)
 
 
 def executed(monitor, opcode):
@@ -189,6 +190,21 @@ def test_lost_open_response_is_answered_again(monitor):
     client.close()
 
 
+def test_open_wakes_a_receive_delay_search(monitor):
+    # The monitor takes no frame until 30 have arrived, as while its receive delay searches
+    monitor.drop("request", lambda request: request.opcode == p.OPEN, times=30)
+    client = Session(monitor.address, timeout=0.05, tries=6, local=("127.0.0.1", 0), rng=random.Random(3),
+                     wake_seconds=2.0, wake_interval=0.005)
+    response = client.open()
+    assert response.status == p.OK and client.resent >= 30
+    client.close()
+    quiet = new_session(monitor, seed=4)
+    monitor.drop("request", lambda request: request.opcode == p.OPEN, times=30)
+    with pytest.raises(Exception):
+        quiet.open()
+    quiet.close()
+
+
 def test_held_open_after_host_reset_is_refused(monitor):
     client = new_session(monitor)
     client.open()
@@ -215,7 +231,7 @@ def test_stream_packets_are_kept_aside(session, monitor):
 def test_no_answer_raises_a_timeout():
     from pcsclient.session import MonitorTimeout
     silent = FakeMonitor()
-    silent.drop("request", lambda request: True, times=100)
+    silent.drop("request", lambda request: True, times=10**6)
     client = Session(silent.address, timeout=0.01, tries=3, local=("127.0.0.1", 0))
     with pytest.raises(MonitorTimeout):
         client.open()

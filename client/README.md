@@ -10,7 +10,9 @@ Commands are run from this folder:
     python3 -m pcsclient [--monitor 192.168.10.2:5040] [--timeout 0.25] [--tries 8] COMMAND ...
 
 Every live command is a new program to the monitor, so it opens its own session first under a
-random session number.
+random session number. For the first 2 s an unanswered `OPEN` is resent every 20 ms, because a
+monitor whose RGMII receive delay is still searching for its window needs a few dozen frames to find
+it; after that the `--timeout` and `--tries` rule applies.
 
 ## Commands
 
