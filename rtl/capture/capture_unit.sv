@@ -354,7 +354,9 @@ module capture_unit (
   localparam logic [1:0] ISSUE_FRAME    = 2'd1;
   localparam logic [1:0] ISSUE_STAMP    = 2'd2;
 
-  logic [1:0]  issue_state;
+  // Kept in its own encoding, because the recoded state machine took the reset in at the front of
+  // its next-state logic instead of at the flop
+  (* fsm_encoding = "none" *) logic [1:0] issue_state;
   logic        issue_direction;
   logic [7:0]  remaining;
   logic        served_direction;
@@ -363,34 +365,47 @@ module capture_unit (
   logic [3:0]  marker_pending;
   logic [39:0] marker_stamp [4];
 
+  // The next record is chosen a cycle ahead from the pending flags, so that the space flag and
+  // the trigger only enable a record and never select its word. A record is issued only while its
+  // own flag is still set, so a choice made before a flag cleared costs a cycle and nothing more.
+  // The reset stays out of these decisions, because every flop that they load is cleared by it
+  // anyway, except the capture number.
+  logic        choose_arm;
+  logic        choose_stamp;
+  logic        choose_trigger;
+  logic        choose_marker;
+  logic        choose_frame;
+  logic [1:0]  marker_choice;
+  logic        frame_choice;
+
   logic        go;
   logic        boundary;
+  logic        start;
   logic        do_stamp;
   logic        do_trigger;
   logic        do_marker;
   logic        do_frame;
   logic        do_frame_word;
   logic        do_stamp_descriptor;
-  logic [1:0]  marker_choice;
-  logic        frame_choice;
+  logic        last_word;
+  logic [1:0]  marker_first;
 
-  assign go       = fifo_space && fifo_active && !rst;
-  assign boundary = issue_state == ISSUE_BOUNDARY;
+  assign go        = fifo_space && fifo_active;
+  assign boundary  = issue_state == ISSUE_BOUNDARY;
+  assign start     = go && boundary;
+  assign last_word = remaining == 8'd1;
 
   always_comb begin
-    marker_choice = 2'd0;
+    marker_first = 2'd0;
     for (int m = 3; m >= 0; m--) begin
-      if (marker_pending[m]) marker_choice = 2'(m);
+      if (marker_pending[m]) marker_first = 2'(m);
     end
-    frame_choice = frame_ready[!served_direction] ? !served_direction : served_direction;
 
-    do_arm     = go && boundary && arm_pending;
-    do_stamp   = go && boundary && !arm_pending && running && stamp_due;
-    do_trigger = go && boundary && !arm_pending && running && !stamp_due && trigger_pending;
-    do_marker  = go && boundary && !arm_pending && running && !stamp_due && !trigger_pending &&
-                 marker_pending != 4'd0;
-    do_frame   = go && boundary && !arm_pending && running && !stamp_due && !trigger_pending &&
-                 marker_pending == 4'd0 && frame_enable && (frame_ready[0] || frame_ready[1]);
+    do_arm     = start && choose_arm && arm_pending;
+    do_stamp   = start && running && choose_stamp && stamp_due;
+    do_trigger = start && running && choose_trigger && trigger_pending;
+    do_marker  = start && running && choose_marker && marker_pending[marker_choice];
+    do_frame   = start && running && choose_frame && frame_enable && frame_ready[frame_choice];
 
     do_frame_word       = go && running && issue_state == ISSUE_FRAME;
     do_stamp_descriptor = go && running && issue_state == ISSUE_STAMP;
@@ -399,6 +414,27 @@ module capture_unit (
       frame_start[d] = do_frame && frame_choice == 1'(d);
       frame_read[d]  = frame_start[d] || do_frame_word && issue_direction == 1'(d);
     end
+  end
+
+  // Record choice, arm first, then the full stamp, the trigger, loss markers and frames
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      choose_arm     <= 1'b0;
+      choose_stamp   <= 1'b0;
+      choose_trigger <= 1'b0;
+      choose_marker  <= 1'b0;
+      choose_frame   <= 1'b0;
+    end else begin
+      choose_arm     <= arm_pending;
+      choose_stamp   <= !arm_pending && stamp_due;
+      choose_trigger <= !arm_pending && !stamp_due && trigger_pending;
+      choose_marker  <= !arm_pending && !stamp_due && !trigger_pending && marker_pending != 4'd0;
+      choose_frame   <= !arm_pending && !stamp_due && !trigger_pending && marker_pending == 4'd0 &&
+                        (frame_ready[0] || frame_ready[1]);
+    end
+
+    marker_choice <= marker_first;
+    frame_choice <= frame_ready[!served_direction] ? !served_direction : served_direction;
   end
 
   always_ff @(posedge clk) begin
@@ -410,7 +446,7 @@ module capture_unit (
       issue_state <= ISSUE_BOUNDARY;
     end else if (do_frame) begin
       issue_state <= ISSUE_FRAME;
-    end else if (do_frame_word && remaining == 8'd1) begin
+    end else if (do_frame_word && last_word) begin
       issue_state <= ISSUE_BOUNDARY;
     end
 
@@ -420,7 +456,8 @@ module capture_unit (
       served_direction <= frame_choice;
     end
 
-    if (do_frame) begin
+    // Loaded at every boundary, and only used once a frame starts there
+    if (boundary) begin
       issue_direction <= frame_choice;
       remaining       <= frame_words[frame_choice];
     end else if (do_frame_word) begin
@@ -455,22 +492,29 @@ module capture_unit (
   always_ff @(posedge clk) begin
     if (power_on_rst) begin
       capture_number <= '0;
-    end else if (do_arm) begin
+    end else if (do_arm && !rst) begin
       capture_number <= arm_pending_number;
     end
   end
 
+  // An arm can meet the first cycle of a reset, and the reset wins
   always_ff @(posedge clk) begin
+    if (rst) begin
+      stamp_due <= 1'b0;
+    end else if (!running || do_arm) begin
+      stamp_due <= do_arm;
+    end else if (do_stamp) begin
+      stamp_due <= 1'b0;
+    end else if (stamp_age == STAMP_DUE_AGE) begin
+      stamp_due <= 1'b1;
+    end
+
     if (rst || !running || do_arm) begin
-      stamp_due       <= do_arm;
       stamp_age       <= '0;
       trigger_pending <= 1'b0;
     end else begin
       if (do_stamp) stamp_age <= '0;
       else if (stamp_age != 16'hffff) stamp_age <= stamp_age + 16'd1;
-
-      if (do_stamp) stamp_due <= 1'b0;
-      else if (stamp_age == STAMP_DUE_AGE) stamp_due <= 1'b1;
 
       if (do_trigger) trigger_pending <= 1'b0;
       else if (trigger_accepted) trigger_pending <= 1'b1;
@@ -510,6 +554,8 @@ module capture_unit (
   logic        first_closes_frame;
   logic [1:0]  first_direction_index;
 
+  // The word is built every cycle from the state and the choice, and first_valid alone says
+  // whether a record took it
   always_ff @(posedge clk) begin
     if (rst) begin
       first_valid <= 1'b0;
@@ -518,30 +564,48 @@ module capture_unit (
                      do_frame || do_frame_word;
     end
 
-    first_from_frame      <= do_frame || do_frame_word;
-    first_frame_direction <= do_frame ? frame_choice : issue_direction;
-    first_direction_index <= {link, do_frame ? frame_choice : issue_direction};
-    first_closes_frame    <= do_frame_word && remaining == 8'd1;
-    first_delta           <= do_trigger || do_marker || do_frame_word && remaining == 8'd1;
-    first_base_load       <= do_stamp;
-    first_base            <= time_now[39:0];
-    first_ring            <= !do_arm;
+    first_base <= time_now[39:0];
 
-    if (do_arm) begin
-      first_word <= {TAG_ARM, 16'd0, arm_pending_number, 11'd0, post_trigger_words};
-    end else if (do_stamp) begin
-      first_word <= {8'd0, timebase};
-    end else if (do_stamp_descriptor) begin
-      first_word <= {TAG_DESCRIPTOR, descriptor(KIND_STAMP, 2'd0, 11'd0, 8'd0, 40'd0)};
-    end else if (do_trigger) begin
-      first_word <= {TAG_TRIGGER, descriptor(KIND_TRIGGER, trigger_direction, {8'd0, trigger_cause},
-                                             {3'd0, trigger_types}, trigger_time[39:0])};
-    end else if (do_marker) begin
-      first_word <= {TAG_DESCRIPTOR, descriptor(marker_choice[1] ? KIND_CLOCK : KIND_LOCK,
-                                                {link, marker_choice[0]}, 11'd0, 8'd0,
-                                                marker_stamp[marker_choice])};
+    if (issue_state == ISSUE_FRAME) begin
+      first_from_frame      <= 1'b1;
+      first_frame_direction <= issue_direction;
+      first_direction_index <= {link, issue_direction};
+      first_closes_frame    <= last_word;
+      first_delta           <= last_word;
+      first_base_load       <= 1'b0;
+      first_ring            <= 1'b1;
+      first_word            <= {last_word ? TAG_DESCRIPTOR : 8'd0, 64'd0};
+    end else if (issue_state == ISSUE_STAMP) begin
+      first_from_frame      <= 1'b0;
+      first_frame_direction <= issue_direction;
+      first_direction_index <= {link, issue_direction};
+      first_closes_frame    <= 1'b0;
+      first_delta           <= 1'b0;
+      first_base_load       <= 1'b0;
+      first_ring            <= 1'b1;
+      first_word            <= {TAG_DESCRIPTOR, descriptor(KIND_STAMP, 2'd0, 11'd0, 8'd0, 40'd0)};
     end else begin
-      first_word <= {do_frame_word && remaining == 8'd1 ? TAG_DESCRIPTOR : 8'd0, 64'd0};
+      first_from_frame      <= choose_frame;
+      first_frame_direction <= frame_choice;
+      first_direction_index <= {link, frame_choice};
+      first_closes_frame    <= 1'b0;
+      first_delta           <= choose_trigger || choose_marker;
+      first_base_load       <= choose_stamp;
+      first_ring            <= !choose_arm;
+      if (choose_arm) begin
+        first_word <= {TAG_ARM, 16'd0, arm_pending_number, 11'd0, post_trigger_words};
+      end else if (choose_stamp) begin
+        first_word <= {8'd0, timebase};
+      end else if (choose_trigger) begin
+        first_word <= {TAG_TRIGGER, descriptor(KIND_TRIGGER, trigger_direction, {8'd0, trigger_cause},
+                                               {3'd0, trigger_types}, trigger_time[39:0])};
+      end else if (choose_marker) begin
+        first_word <= {TAG_DESCRIPTOR, descriptor(marker_choice[1] ? KIND_CLOCK : KIND_LOCK,
+                                                  {link, marker_choice[0]}, 11'd0, 8'd0,
+                                                  marker_stamp[marker_choice])};
+      end else begin
+        first_word <= '0;
+      end
     end
   end
 
