@@ -1306,11 +1306,13 @@ behind it, so 1,008 of the 1,024 words are usable. Each FIFO word carries tags b
 the SRAM controller decides the arm, the trigger address and the freeze from the tags alone.
 
 The read side uses the block RAM output register, because the array output alone has a clock-to-out
-of about 4.3 ns. The array latch and the output register hold up to two words ahead of the SRAM
-controller, which therefore still sees the head word in a register. The word stays there while
-``capture_ready`` is low, and one word leaves per sram cycle while it is high. A written word reaches
-the read port five sram cycles after its write pointer changes, two more than without the output
-register.
+of about 4.3 ns. Behind it a two-entry skid drives the read port, so the SRAM controller sees the head
+word in a register. The word stays there while ``capture_ready`` is low, and one word leaves per sram
+cycle while it is high. ``capture_ready`` comes from the controller at the far side of the die and
+only loads the skid. The block RAM enables and the read pointer follow the skid's registered fill,
+and the output register moves a word into the skid whenever its second entry is free. A written word
+reaches the read port six sram cycles after its write pointer changes, three more than without the
+output register and the skid.
 
 .. list-table:: Capture FIFO word
    :header-rows: 1

@@ -1,9 +1,9 @@
 // Dual-clock capture FIFO in block RAM, with Gray pointers and a first-word-fall-through read.
 // The writer gets a registered space flag instead of a full flag, so that it can keep a
-// pipeline of words in flight behind the flag. The read port uses the block RAM output register,
-// and the array latch and that register form a two-word prefetch, so read_data still comes
-// straight from a register. Either side's reset clears both sides as a whole, and neither port
-// moves a word until both sides are out of reset.
+// pipeline of words in flight behind the flag. The read port is a two-entry skid fed through the
+// block RAM output register, and the block RAM enables look only at the skid's registered fill,
+// so read_ready loads the skid and nothing else. Either side's reset clears both sides as a
+// whole, and neither port moves a word until both sides are out of reset.
 module capture_fifo #(
   parameter int WIDTH = 72,
   parameter int DEPTH_LOG2 = 10,
@@ -125,8 +125,9 @@ module capture_fifo #(
   // Read side
   // The block RAM returns a word two cycles after its address, through the array latch (CEB) and
   // the output register (OCEB). Each stage has a valid flag and moves only when the stage after
-  // it is empty or moving, so the register holds the head word while read_ready is low and a
-  // word leaves every cycle while it is high.
+  // it is empty or moving. The output register moves into the skid whenever the skid's spare
+  // entry is free, which is known from flops, because read_ready comes from the SRAM controller
+  // at the far side of the die and must not reach the block RAM enables or the read pointer.
   logic [DEPTH_LOG2-1:0]   read_pointer;
   logic [POINTER_BITS-1:0] read_pointer_next;
   logic [POINTER_BITS-1:0] read_pointer_next_gray;
@@ -137,6 +138,9 @@ module capture_fifo #(
   logic                    holding;
   logic                    fetch;
   logic                    advance;
+  logic                    push;
+  logic                    pop;
+  logic [WIDTH-1:0]        memory_data;
 
   gray_encoder #(.WIDTH(POINTER_BITS)) read_encoder (
     .binary(read_pointer_next + 1'b1),
@@ -150,8 +154,15 @@ module capture_fifo #(
     .data_out(write_pointer_gray_synced)
   );
 
-  assign advance = !holding || read_ready;
+  // Skid entries: head drives the port, spare takes the word that arrives while head is held
+  logic             head_valid;
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+
+  assign advance = !holding || !spare_valid;
   assign fetch   = available && (!fetched || advance);
+  assign push    = holding && !spare_valid;
+  assign pop     = head_valid && read_ready;
 
   // available is registered against the pointer of the next cycle. It compares with a write
   // pointer one cycle older, which only delays a word.
@@ -164,6 +175,8 @@ module capture_fifo #(
       available              <= 1'b0;
       fetched                <= 1'b0;
       holding                <= 1'b0;
+      head_valid             <= 1'b0;
+      spare_valid            <= 1'b0;
     end else begin
       if (fetch) begin
         read_pointer           <= read_pointer_next[DEPTH_LOG2-1:0];
@@ -176,11 +189,22 @@ module capture_fifo #(
       if (fetch) fetched <= 1'b1;
       else if (advance) fetched <= 1'b0;
       if (advance) holding <= fetched;
+
+      head_valid  <= spare_valid || push || head_valid && !pop;
+      spare_valid <= head_valid && !pop && (spare_valid || push);
     end
   end
 
+  // The head loads whenever it is empty or taken, from the spare if that is full and else from
+  // the output register. The spare loads whenever it is free, and only a push into a held head
+  // makes it valid.
+  always_ff @(posedge read_clk) begin
+    if (read_ready || !head_valid) read_data <= spare_valid ? spare_data : memory_data;
+    if (!spare_valid) spare_data <= memory_data;
+  end
+
   // Valid drops in the first cycle of a reset, ahead of the synchronized clear
-  assign read_valid = holding && !read_clear;
+  assign read_valid = head_valid && !read_clear;
 
   // Storage
   // Four DP16KD of 1,024 x 18, written on port A and read on port B. We instantiate them because
@@ -207,7 +231,7 @@ module capture_fifo #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign data_in = write_data[18*b +: 18];
-    assign read_data[18*b +: 18] = data_out;
+    assign memory_data[18*b +: 18] = data_out;
 
     DP16KD #(
       .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
