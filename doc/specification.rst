@@ -2566,12 +2566,12 @@ requirement's shares.
      - 34
      - 2,613
    * - ``capture_unit``
-     - 1,533
+     - 1,537
      - 168
-     - 1,793
-     - 2,035
+     - 1,947
+     - 2,039
      - 8
-     - 1,869
+     - 1,873
    * - ``sram_controller_fabric``
      - 970
      - 244
@@ -2618,8 +2618,8 @@ requirement's shares.
 Several units are above their share, and we record that rather than cut them:
 
 * The log alone takes 2,711 TRELLIS_COMB of the 3,000 LUTs that the requirement gives the timebase,
-  log, trigger and capture formatter together, and the capture unit adds 1,533 LUT4 and 168 CCU2C.
-  The group comes to about 4,480 LUT-equivalents. Its 42 block RAMs fit the 52 of its share.
+  log, trigger and capture formatter together, and the capture unit adds 1,537 LUT4 and 168 CCU2C.
+  The group comes to about 4,490 LUT-equivalents. Its 42 block RAMs fit the 52 of its share.
 * ``core_registers`` packs into 3,058 TRELLIS_COMB out of context and has no row of its own in the
   requirement. It held a copy of the OAM message bodies until they moved into a block RAM in each
   slice, which took 1,932 flip-flops and 1,295 LUT4 out of it.

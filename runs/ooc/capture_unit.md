@@ -6,9 +6,9 @@ with Gray pointers. The core clock must meet 125 MHz and the sram side 200 MHz.
 
 ## Command
 
-Each seed of the current version (c1e26b8) was run from the repository root as
+Each seed of the current version (c9ebe9b) was run from the repository root as
 
-    SEED=1 flow/ooc.sh capture_unit 125 build/capture/ooc-e/seed1 rtl/sram/sram_page_table.sv \
+    SEED=1 flow/ooc.sh capture_unit 125 build/capture/ooc-g/seed1 rtl/sram/sram_page_table.sv \
       rtl/common/reset_synchronizer.sv rtl/common/synchronizer.sv rtl/common/gray_encoder.sv \
       rtl/common/gray_decoder.sv rtl/capture/capture_fifo.sv rtl/capture/capture_frame_fifo.sv \
       rtl/capture/capture_unit.sv
@@ -16,10 +16,10 @@ Each seed of the current version (c1e26b8) was run from the repository root as
 with yosys 0.69 and nextpnr-ecp5 0.11.1, four seeds side by side. The capture FIFO instantiates DP16KD, and
 `sram_page_table.sv` is in the list only for its black-box declaration of that cell (the page table itself is
 not elaborated under `capture_unit`). The full design takes the same declaration from `flow/files.f`. The script
-gives one frequency to every clock, so the four seeds were run again at 200 MHz (`ooc-e200`). Both sets report
-the same figures to the last digit, and so did the two sets of 02fd73d. Only the second Fmax line of the script,
-after routing, counts. The version before these changes (91bdca5) was run again without the page table and gave
-the figures of the earlier record.
+gives one frequency to every clock, so the four seeds were run again at 200 MHz (`ooc-g200`). Both sets report
+the same figures to the last digit, and so did the two sets of 02fd73d and of c1e26b8. Only the second Fmax line
+of the script, after routing, counts. The version before these changes (91bdca5) was run again without the page
+table and gave the figures of the earlier record.
 
 ## Cause and fix
 
@@ -49,6 +49,46 @@ of `after_close` (132.21 MHz on seed 4, of which 5.51 ns routing). The three roo
 cycle ahead for every address that the pointers can move to (88e66b5). That path is gone and the core clock is
 back above the version before.
 
+In the full-size run of the whole image on c1e26b8 the core clock kept 0.024 ns of slack on seed 2, against the
+0.32 ns that the full-size runs ask for. All twenty worst core paths of that seed, and the capture paths on the
+other seeds (0.7 to 2.0 ns), started at the core reset and ran through the capture FIFO's space flag, the record
+decision and the trigger flags into `first_word`, `first_delta`, `remaining`, `issue_state` and the enable of
+`stamp_due`:
+
+    0.024  data 10.642 = 1.835 + 8.807  levels 8  core_rst.Q -> u_capture.first_word[65].DI
+           through core_rst > u_capture.do_arm > u_capture.u_fifo.write_space > u_capture.stamp_due
+           > u_capture.trigger_pending > u_capture.do_frame > u_capture.trigger_types > u_capture.first_word
+
+The reset entered the issue decision as logic (`go` held `!rst`), and the decision selected the record word in
+the same cycle. The issue stage now chooses the next record a cycle ahead from the pending flags (`choose_arm`
+to `choose_frame`, `marker_choice`, `frame_choice`), and the record word is built every cycle from that choice
+and the issue state. The space flag only enables the record, and a record is issued only while its own flag is
+still set, so a choice made before its flag cleared costs one idle cycle (after a single-word record, for
+example). The reset is left out of the decisions, because every flop that they load is cleared by it, except the
+capture number, which now checks the reset on its own enable. yosys recoded `issue_state` and took the reset in
+at the front of the new next-state logic (four levels), so the state keeps its own encoding.
+
+On the sram clock the worst capture path, 0.148 ns on seed 4, ran from the SRAM controller's `page_table.ready`
+through `capture_ready` into the capture FIFO's block RAM clock enables, the read pointer and `available` (5.3
+ns of routing across the die). The read port is now a two-entry skid behind the block RAM output register. The
+output register moves a word into the skid whenever its spare entry is free, which is known from flops, and
+`capture_ready` only loads the skid. A word reaches the port one sram cycle later than before.
+
+Out of context the ports are not timed, so the reset and `capture_ready` cannot show in the figures below. We
+counted the LUT levels from each of them in the synthesized netlist instead, with a short script over
+the yosys JSON that is not part of the repository (LUT4, carry and distributed-RAM read cells count as one
+level each):
+
+| From | To, c1e26b8 | Levels | To, c9ebe9b | Levels |
+| --- | --- | --- | --- | --- |
+| `rst` | `first_word` D | 7 | `issue_state`, `state`, `marker_pending` LSR | 2 |
+| `fifo_space` (FIFO space flag) | `first_word` D | 7 | `stamp_due`, `issue_state` enable | 5 |
+| `capture_fifo_ready` | `available` D | 5 | skid `head_valid`, `spare_valid` D | 2 |
+| `capture_fifo_ready` | block RAM CEB | 2 | block RAM CEB, OCEB, read pointer | none |
+
+The space flag no longer reaches `first_word` at all, and `capture_fifo_ready` reaches only the skid flags and
+the enable of the head word.
+
 ## Results
 
 | Version | Seed | `clk` (MHz) | `sram_clk` (MHz) | clk to sram_clk (ns) | sram_clk to clk (ns) |
@@ -65,43 +105,47 @@ back above the version before.
 | c1e26b8 | 2 | 155.01 | 282.65 | 1.24 | 1.24 |
 | c1e26b8 | 3 | 152.74 | 247.10 | 1.67 | 1.44 |
 | c1e26b8 | 4 | 147.43 | 259.81 | 1.25 | 1.15 |
+| c9ebe9b | 1 | 161.13 | 239.75 | 1.10 | 1.25 |
+| c9ebe9b | 2 | 156.40 | 259.54 | 1.25 | 1.08 |
+| c9ebe9b | 3 | 153.52 | 257.27 | 1.47 | 1.07 |
+| c9ebe9b | 4 | 155.21 | 287.27 | 1.23 | 1.12 |
 
-Every seed of c1e26b8 meets 125 MHz on the core clock and 200 MHz on the sram clock. The sram side ends its worst
-path at the registered available flag instead of the block RAM clock enable:
+Every seed of c9ebe9b meets 125 MHz on the core clock and 200 MHz on the sram clock. The core clock gained
+0.8 to 7.8 MHz over c1e26b8. The sram clock lost 23 and 26 MHz on seeds 1 and 2 and gained 10 and 27 MHz on
+seeds 3 and 4, and it stays 39.75 MHz above its target at worst. The sram side still ends its worst path at the
+registered available flag, now from the synchronized write pointer or the output register flag:
 
-    Info:   clk-to-q  0.40  0.40 Source u_fifo.read_pointer_gray_TRELLIS_FF_Q_4.Q
-    Info:      setup  0.00  4.05 Source u_fifo.available_TRELLIS_FF_Q.DI
-    Info: 1.29 ns logic, 2.75 ns routing
-    Info: Max frequency for clock 'sram_clk': 247.10 MHz (PASS at 200.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source u_fifo.write_pointer_sync.stage[0]_TRELLIS_FF_Q_9.Q
+    Info:      setup  0.00  4.17 Source u_fifo.available_TRELLIS_FF_Q.DI
+    Info: 1.29 ns logic, 2.88 ns routing
+    Info: Max frequency for clock 'sram_clk': 239.75 MHz (PASS at 200.00 MHz)
 
-The core side now has two kinds of worst path. On seed 1 it is a frame FIFO block RAM, which still has no output
-register, into the record word of stage 2. On seeds 2 to 4 it is the new room flag logic, from a frame FIFO
-pointer through the subtractor into `room_plus` or `room_pointer`:
+On every seed the core side ends at a frame FIFO block RAM, which has no output register, into the record word
+of stage 2:
 
-    Info:   clk-to-q  4.10  4.10 Source gen_direction[1].u_frames.memory.0.1.DOA10
-    Info:      setup  0.00  6.52 Source second_word_TRELLIS_FF_Q_40.DI
-    Info: 4.46 ns logic, 2.06 ns routing
-
-    Info:   clk-to-q  0.40  0.40 Source gen_direction[1].u_frames.write_pointer_TRELLIS_FF_Q_1.Q
-    Info:      setup  0.00  6.78 Source gen_direction[1].u_frames.room_plus_TRELLIS_FF_Q.DI
-    Info: 2.06 ns logic, 4.73 ns routing
-    Info: Max frequency for clock      'clk': 147.43 MHz (PASS at 125.00 MHz)
+    Info:   clk-to-q  4.26  4.26 Source gen_direction[1].u_frames.memory.0.0.DOB6
+    Info:      setup  0.00  6.21 Source second_word_TRELLIS_FF_Q_37.DI
+    Info: 4.62 ns logic, 1.58 ns routing
+    Info: Max frequency for clock      'clk': 161.13 MHz (PASS at 125.00 MHz)
 
 The paths between the clocks are the Gray pointers, the reset synchronizers and the two up flags. Their largest
-routed delay is 1.67 ns, against the bounds of one destination period (6.67 ns into sram, 10.67 ns into core).
+routed delay is 1.47 ns, against the bounds of one destination period (6.67 ns into sram, 10.67 ns into core).
 
 ## Utilization
 
-After `synth_ecp5 -nowidelut`: 1,533 LUT4, 168 CCU2C, 1,793 flip-flops, 8 DP16KD and 8 TRELLIS_DPR16X4 (the frame
-word counts). nextpnr packs this into 2,035 TRELLIS_COMB. Against 91bdca5 that is 111 LUT4 and 82 flip-flops more
-and 10 CCU2C fewer. Most of the added flip-flops are the 64-bit copy of the trigger time, and most of the added
-LUT4 are the room checks of the frame FIFOs. This is above the 1,200 LUTs derived for the trigger and the
+After `synth_ecp5 -nowidelut`: 1,537 LUT4, 168 CCU2C, 1,947 flip-flops, 8 DP16KD and 8 TRELLIS_DPR16X4 (the frame
+word counts). nextpnr packs this into 2,039 TRELLIS_COMB. Against c1e26b8 that is 4 LUT4 and 154 flip-flops more,
+of which 144 are the two skid entries of the capture FIFO. Against 91bdca5 the trigger time copy and the frame FIFO
+room checks had added 111 LUT4 and 82 flip-flops. This is above the 1,200 LUTs derived for the trigger and the
 formatter.
 
 ## Not checked
 
-Out of context the ports are not timed, so neither the block RAM output into the SRAM controller nor
-`capture_ready` into the prefetch enables is covered here. Both need the full-size run. The frame FIFO block RAM
+Out of context the ports are not timed, so the core reset, `capture_ready` and the block RAM output into the
+SRAM controller are covered only by the level counts above until the next full-size run. The frame FIFO block RAM
 output into stage 2 was not given an output register. The synchronizer of `ring_frozen` and
 `ring_capture_number` starts at input ports here, so its skew is only bounded in the full design. Hold was not
-reported separately.
+reported separately. The reset check on the capture number's enable is not exercised by the unit testbench,
+because the capture FIFO's clear is set asynchronously by the same reset and drops the write side in that cycle
+anyway. In hardware that route goes through an asynchronous set, which nextpnr does not time, so we keep the
+check.
