@@ -1306,11 +1306,13 @@ behind it, so 1,008 of the 1,024 words are usable. Each FIFO word carries tags b
 the SRAM controller decides the arm, the trigger address and the freeze from the tags alone.
 
 The read side uses the block RAM output register, because the array output alone has a clock-to-out
-of about 4.3 ns. The array latch and the output register hold up to two words ahead of the SRAM
-controller, which therefore still sees the head word in a register. The word stays there while
-``capture_ready`` is low, and one word leaves per sram cycle while it is high. A written word reaches
-the read port five sram cycles after its write pointer changes, two more than without the output
-register.
+of about 4.3 ns. Behind it a two-entry skid drives the read port, so the SRAM controller sees the head
+word in a register. The word stays there while ``capture_ready`` is low, and one word leaves per sram
+cycle while it is high. ``capture_ready`` comes from the controller at the far side of the die and
+only loads the skid. The block RAM enables and the read pointer follow the skid's registered fill,
+and the output register moves a word into the skid whenever its second entry is free. A written word
+reaches the read port six sram cycles after its write pointer changes, three more than without the
+output register and the skid.
 
 .. list-table:: Capture FIFO word
    :header-rows: 1
@@ -2893,12 +2895,12 @@ requirement's shares.
      - 34
      - 2,613
    * - ``capture_unit``
-     - 1,533
+     - 1,537
      - 168
-     - 1,793
-     - 2,035
+     - 1,947
+     - 2,039
      - 8
-     - 1,869
+     - 1,873
    * - ``sram_controller_fabric``
      - 970
      - 244
@@ -2945,8 +2947,8 @@ requirement's shares.
 Several units are above their share, and we record that rather than cut them:
 
 * The log alone takes 2,711 TRELLIS_COMB of the 3,000 LUTs that the requirement gives the timebase,
-  log, trigger and capture formatter together, and the capture unit adds 1,533 LUT4 and 168 CCU2C.
-  The group comes to about 4,480 LUT-equivalents. Its 42 block RAMs fit the 52 of its share.
+  log, trigger and capture formatter together, and the capture unit adds 1,537 LUT4 and 168 CCU2C.
+  The group comes to about 4,490 LUT-equivalents. Its 42 block RAMs fit the 52 of its share.
 * ``core_registers`` packs into 3,058 TRELLIS_COMB out of context and has no row of its own in the
   requirement. It held a copy of the OAM message bodies until they moved into a block RAM in each
   slice, which took 1,932 flip-flops and 1,295 LUT4 out of it.
