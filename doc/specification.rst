@@ -1802,9 +1802,13 @@ bound is the smaller of the two periods. Data held stable by a request and ackno
 with a qualifier held beside it, only have to arrive before the destination acts on the request,
 which is at least one destination period after the request is seen, so their bound is one
 destination period. Single bits, reset levels and toggles need no bound, and the check still holds
-them to one destination period to catch a stray route. nextpnr reports one path per pair of clocks,
-so ``tools/crossing_check.py`` holds each pair to the strictest rule that any of its crossings
-follows and prints that rule beside the delay.
+them to one destination period to catch a stray route. The asynchronous set of a reset synchronizer
+is released through the synchronizer, so its route is held to two destination periods only.
+nextpnr reports one path per pair of clocks, so ``tools/crossing_check.py`` reads the setup path
+report of the same seed (``tools/timing_paths.py``), which lists the endpoints of every pair with
+their routed delays, and holds each endpoint to the rule of its synchronizer. Endpoints beyond the
+listed ones must fall under the strictest bound of their pair. Without that report it holds each
+pair to its strictest rule.
 
 .. list-table::
    :header-rows: 1

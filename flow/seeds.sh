@@ -13,8 +13,8 @@ wait
 
 status=0
 for seed in $seeds; do
-  if [ -f "$root/seed$seed/stamp" ]; then
-    flow/pack.sh "$seed" "$root/seed$seed" || status=1
+  # A routed seed gets its crossing and pin checks even when it missed a clock
+  if [ -f "$root/seed$seed/report.json" ] && [ -f "$root/seed$seed/paths.json" ]; then
     python3 tools/crossing_check.py "$root/seed$seed/report.json" >"$root/seed$seed/crossings.txt" 2>&1 || {
       tail -n 3 "$root/seed$seed/crossings.txt"
       status=1
@@ -23,6 +23,9 @@ for seed in $seeds; do
       echo "seed $seed: pin timing failed, see $root/seed$seed/pins.txt"
       status=1
     }
+  fi
+  if [ -f "$root/seed$seed/stamp" ]; then
+    flow/pack.sh "$seed" "$root/seed$seed" || status=1
   else
     echo "seed $seed did not complete:"
     cat "$root/seed$seed/run.txt"

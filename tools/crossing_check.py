@@ -44,7 +44,14 @@ CROSSINGS = [
     (r"<async>", OSC, [("alarm and PHY interrupt synchronizers", "level")]),
     (r"(core|host|sram)_clk", r"<async>", [("pins", "pins")]),
 ]
-RULES = ("gray", "handshake", "level", "pins")
+RULES = ("gray", "handshake", "level", "pins", "reset")
+
+# With the setup path report of the same seed, each endpoint of a pair is held to its own rule: a
+# reset synchronizer's asynchronous set to two destination periods (its release is synchronized), a
+# Gray synchronizer to the smaller period, anything else to the pair's other rule.
+RESET_ENDPOINT = re.compile(r"(reset_sync\.|_rst|rst\.|_clear|clear_request|clear)[^.]*\.LSR$")
+GRAY_ENDPOINT = re.compile(r"(pointer_sync|index_sync|generation_sync|timebase_sync|time_sync|release_sync|"
+                           r"frames_written_sync|count_sync|burst_sync)\.stage")
 
 
 def rule_bound(rule, source_period, destination_period):
@@ -54,7 +61,63 @@ def rule_bound(rule, source_period, destination_period):
         return min(source_period, destination_period)
     if rule == "pins":
         return min(source_period, 1000.0 / 125.0) if source_period is not None else None
+    if rule == "reset":
+        return 2 * destination_period if destination_period is not None else None
     return destination_period
+
+
+def endpoint_rule(endpoint, mechanisms):
+    rules = {rule for _, rule in mechanisms}
+    if RESET_ENDPOINT.search(endpoint):
+        return "reset"
+    if GRAY_ENDPOINT.search(endpoint) and "gray" in rules:
+        return "gray"
+    others = sorted(rules - {"gray"})
+    return others[0] if others else "gray"
+
+
+def check_endpoints(paths_path, periods, problems):
+    # Every clock-to-clock pair from the setup path report, one row per rule met in the pair
+    with open(paths_path) as handle:
+        paths = json.load(handle)
+    if "crossings" not in paths:
+        problems.append(f"{paths_path}: no crossings section")
+        return [], set()
+    rows, seen = [], set()
+    for crossing in paths["crossings"]:
+        source, destination = clock_name(crossing["launch_clock"]), clock_name(crossing["capture_clock"])
+        seen.add((source, destination))
+        listed = [mechanisms for src, dst, mechanisms in CROSSINGS
+                  if re.fullmatch(src, source) and re.fullmatch(dst, destination)]
+        if not listed:
+            problems.append(f"{paths_path}: crossing {source} -> {destination} is not in the crossing list")
+            continue
+        mechanisms = listed[0]
+        worst = {}
+        for entry in crossing["longest"]:
+            rule = endpoint_rule(entry["end"], mechanisms)
+            bound = rule_bound(rule, periods.get(source), periods.get(destination))
+            if bound is None:
+                problems.append(f"{paths_path}: no period for {source} -> {destination}")
+                continue
+            if entry["data"] >= bound:
+                problems.append(f"{paths_path}: {source} -> {destination} reaches {entry['end']} in "
+                                f"{entry['data']:.2f} ns, bound {bound:.2f} ns ({rule})")
+            if rule not in worst or entry["data"] > worst[rule][0]:
+                worst[rule] = (entry["data"], bound, entry["end"])
+        # Endpoints beyond the listed ones arrive no later than the last listed, and must meet the
+        # strictest rule of the pair
+        if crossing["endpoints"] > len(crossing["longest"]) and crossing["longest"]:
+            floor = min(entry["data"] for entry in crossing["longest"])
+            strictest = min(rule_bound(rule, periods.get(source), periods.get(destination)) or float("inf")
+                            for _, rule in mechanisms)
+            if floor >= strictest:
+                problems.append(f"{paths_path}: {source} -> {destination}: {crossing['endpoints']} endpoints, "
+                                f"the unlisted ones are only known to be under {floor:.2f} ns")
+        for rule, (delay, bound, end) in sorted(worst.items()):
+            verdict = "ok" if delay < bound else "FAIL"
+            rows.append((source, destination, delay, bound, verdict, f"[{rule}] {end}"))
+    return rows, seen
 
 
 def clock_name(endpoint):
@@ -62,16 +125,23 @@ def clock_name(endpoint):
     return name.replace("$glbnet$", "").replace("$earlynet$", "")
 
 
-def check(report_path):
+def check(report_path, paths_path=None):
     with open(report_path) as handle:
         report = json.load(handle)
     if "critical_paths" not in report or "fmax" not in report:
         return [f"{report_path}: no critical_paths or fmax section"], []
     periods = {clock_name(name): 1000.0 / entry["constraint"] for name, entry in report["fmax"].items()}
     problems, rows = [], []
+    timed = set()
+    if paths_path is not None:
+        rows, timed = check_endpoints(paths_path, periods, problems)
     for path in report["critical_paths"]:
         source, destination = clock_name(path["from"]), clock_name(path["to"])
-        if source == destination:
+        if source == destination or (source, destination) in timed:
+            continue
+        if paths_path is not None and "<async>" not in (source, destination):
+            problems.append(f"{paths_path}: {source} -> {destination} is in the nextpnr report but not in the setup "
+                            f"path report")
             continue
         delay = sum(step["delay"] for step in path["path"])
         listed = [mechanisms for src, dst, mechanisms in CROSSINGS
@@ -109,7 +179,10 @@ def main():
         if not report.exists():
             problems.append(f"{report}: missing")
             continue
-        found, rows = check(report)
+        paths = report.parent / "paths.json"
+        found, rows = check(report, paths if paths.exists() else None)
+        if not paths.exists():
+            print(f"{report}: no paths.json beside it, each clock pair held to its strictest rule")
         problems += found
         print(f"{report}:")
         for source, destination, delay, bound, verdict, mechanism in rows:

@@ -51,3 +51,27 @@ def test_rgmii_counts_to_osc_bound_by_the_receive_clock(tmp_path):
     path.write_text(json.dumps(content))
     problems, rows = crossing_check.check(path)
     assert len(problems) == 1 and "bound 8.00 ns (gray)" in problems[0]
+
+
+def endpoint_report(tmp_path, endpoints, total=None):
+    report(tmp_path, "sram_clk", "core_clk", 3.0)
+    crossings = [{"launch_clock": "$glbnet$sram_clk", "capture_clock": "$glbnet$core_clk",
+                  "endpoints": total or len(endpoints),
+                  "longest": [{"data": data, "start": "a.Q", "end": end} for end, data in endpoints]}]
+    (tmp_path / "paths.json").write_text(json.dumps({"crossings": crossings}))
+    return tmp_path / "report.json", tmp_path / "paths.json"
+
+
+def test_each_endpoint_held_to_its_own_rule(tmp_path):
+    pointer = "u_capture.u_fifo.read_pointer_sync.stage[0]_TRELLIS_FF_Q_3.M"
+    reset = "u_capture.u_fifo.write_reset_sync.stage_TRELLIS_FF_Q.LSR"
+    problems, rows = crossing_check.check(*endpoint_report(tmp_path, [(reset, 9.0), (pointer, 2.0)]))
+    assert problems == [] and {row[5].split("]")[0] for row in rows} == {"[gray", "[reset"}
+    problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(reset, 9.0), (pointer, 7.0)]))
+    assert len(problems) == 1 and "bound 6.67 ns (gray)" in problems[0]
+
+
+def test_unlisted_endpoints_must_fall_under_the_strictest_bound(tmp_path):
+    reset = "u_capture.u_fifo.write_reset_sync.stage_TRELLIS_FF_Q.LSR"
+    problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(reset, 9.0)], total=30))
+    assert len(problems) == 1 and "unlisted" in problems[0]
