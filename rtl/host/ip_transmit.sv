@@ -57,6 +57,7 @@ module ip_transmit #(
   logic [10:0] copy_remaining;
   logic        copy_empty;
   logic        copy_last;
+  logic        copy_take;
 
   // Job fields
   logic [47:0] peer_mac;
@@ -69,38 +70,43 @@ module ip_transmit #(
   // write base, and a job may start while a frame of the largest size fits behind them. The room
   // flag is two registers late, so we decide only from the fourth idle cycle, by which time it has
   // seen the write base of the frame just finished, or the reset values. The read pointer only
-  // moves on, so a late flag can only be short of room.
+  // moves on, so a late flag can only be short of room. The decision is registered once more in
+  // start_ready, which therefore rises in the fifth idle cycle.
   logic [12:0] write_base;
   logic [12:0] ring_used;
   logic        ring_room;
   logic [1:0]  idle_age;
-  logic        frame_room;
+  logic        start_ready;
 
   always_ff @(posedge clk) begin
     ring_used <= write_base - sent_pointer;
     ring_room <= ring_used <= 13'(RING_BYTES - FRAME_BYTES_MAX);
   end
 
-  assign frame_room = ring_room && queue_room && idle_age == 2'd3;
-
   // Arbitration. The job's fields are loaded a cycle after the choice, in LOAD, so the choice
   // does not drive the wide enable. Both sources hold their fields until their last byte, and the
   // grant is a flop, so the parser leaves LOCAL_WAIT a cycle after we have chosen it.
-  logic take_response, take_local;
+  // The protocol's response_valid comes from the far side of the die, so we choose from its copy
+  // registered a cycle late. The response store holds valid until its first byte is taken, and no
+  // byte is taken before the choice, so the copy is never stale.
+  logic response_pending;
+  logic take_response, take_local, taking;
   logic load_response, load_local;
-  logic body_udp, body_icmp;
-  logic response_take, copy_take, body_take, body_end;
-  logic header_end;
 
-  assign take_local = state == IDLE && frame_room && local_request && (local_turn || !response_valid);
-  assign take_response = state == IDLE && frame_room && response_valid && !take_local;
+  assign take_local = start_ready && local_request && (local_turn || !response_pending);
+  assign take_response = start_ready && response_pending && !(local_request && local_turn);
+  assign taking = take_local || take_response;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      response_pending <= 1'b0;
+      start_ready <= 1'b0;
       local_grant <= 1'b0;
       load_response <= 1'b0;
       load_local <= 1'b0;
     end else begin
+      response_pending <= response_valid;
+      start_ready <= state == IDLE && idle_age == 2'd3 && ring_room && queue_room && !taking;
       local_grant <= take_local;
       load_response <= take_response;
       load_local <= take_local;
@@ -197,14 +203,46 @@ module ip_transmit #(
     header_byte <= group_byte[group_select];
   end
 
-  // Sequence. Ready comes straight from flops, and the end of the body is known from the last
-  // flag or a precomputed count, so a take reaches the state in two levels.
+  // Body bytes
+  // Both sources are registered once before anything else sees them, so the protocol's response
+  // signals, which cross the die, end in one LUT and a flop here. The ready flags are flops. Each
+  // falls in the cycle after its last byte was taken, from the raw valid and last, which is the same
+  // single LUT level.
+  logic       body_udp, body_icmp;
+  logic       start_udp, start_icmp;
+  logic       body_valid;
+  logic       body_last;
+  logic [7:0] body_byte;
+
   assign response_ready = body_udp;
   assign copy_ready = body_icmp;
-  assign response_take = response_valid && body_udp;
   assign copy_take = copy_valid && body_icmp;
-  assign body_take = response_take || copy_take;
-  assign body_end = (response_take && response_last) || (copy_take && copy_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      body_udp <= 1'b0;
+      body_icmp <= 1'b0;
+      body_valid <= 1'b0;
+    end else begin
+      body_udp <= start_udp || (body_udp && !(response_valid && response_last));
+      body_icmp <= start_icmp || (body_icmp && !(copy_valid && copy_last));
+      body_valid <= (response_valid && body_udp) || copy_take;
+    end
+    body_byte <= body_udp ? response_data : copy_data;
+    body_last <= body_udp ? response_last : copy_last;
+  end
+
+  // Sequence. Every term of the state and write enables is a flop of this block.
+  logic       header_end;
+  logic       frame_full;
+  logic       writing;
+
+  assign writing = state == HEADER || (state == BODY && body_valid && !frame_full);
+
+  always_ff @(posedge clk) begin
+    write_data <= state == HEADER ? header_byte : body_byte;
+    write_address <= write_base[11:0] + 12'(position);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,23 +250,34 @@ module ip_transmit #(
       local_turn <= 1'b0;
       position <= '0;
       header_end <= 1'b0;
+      frame_full <= 1'b0;
+      start_udp <= 1'b0;
+      start_icmp <= 1'b0;
       write_base <= '0;
       idle_age <= '0;
       fill_done <= 1'b0;
       fill_length <= '0;
       write_enable <= 1'b0;
-      body_udp <= 1'b0;
-      body_icmp <= 1'b0;
     end else begin
       fill_done <= 1'b0;
-      write_enable <= 1'b0;
+      start_udp <= 1'b0;
+      start_icmp <= 1'b0;
+      write_enable <= writing;
       if (state != IDLE) idle_age <= '0;
       else if (idle_age != 2'd3) idle_age <= idle_age + 1'b1;
+
+      // Bytes past the largest frame are dropped, so the ring is never overrun
+      if (writing) begin
+        position <= position + 1'b1;
+        frame_full <= position == 11'(FRAME_BYTES_MAX - 1);
+      end
+
       case (state)
         IDLE: begin
           position <= '0;
           header_end <= 1'b0;
-          if (take_local || take_response) begin
+          frame_full <= 1'b0;
+          if (taking) begin
             state <= LOAD;
             local_turn <= take_response;
           end
@@ -237,31 +286,12 @@ module ip_transmit #(
         PREPARE_GROUP: state <= PREPARE_BYTE;
         PREPARE_BYTE: state <= HEADER;
         HEADER: begin
-          write_enable <= 1'b1;
-          write_data <= header_byte;
-          write_address <= write_base[11:0] + 12'(position);
-          position <= position + 1'b1;
           header_end <= position == 11'(HEADER_BYTES - 2);
-          if (header_end) begin
-            state <= state_t'(job == ARP || (job == ICMP && copy_empty) ? DONE : BODY);
-            body_udp <= job == UDP;
-            body_icmp <= job == ICMP && !copy_empty;
-          end
+          start_udp <= position == 11'(HEADER_BYTES - 2) && job == UDP;
+          start_icmp <= position == 11'(HEADER_BYTES - 2) && job == ICMP && !copy_empty;
+          if (header_end) state <= state_t'(job == ARP || (job == ICMP && copy_empty) ? DONE : BODY);
         end
-        // Bytes past the largest frame are dropped, so the ring is never overrun
-        BODY: begin
-          if (body_take && position != 11'(FRAME_BYTES_MAX)) begin
-            write_enable <= 1'b1;
-            write_data <= job == UDP ? response_data : copy_data;
-            write_address <= write_base[11:0] + 12'(position);
-            position <= position + 1'b1;
-          end
-          if (body_end) begin
-            state <= DONE;
-            body_udp <= 1'b0;
-            body_icmp <= 1'b0;
-          end
-        end
+        BODY: if (body_valid && body_last) state <= DONE;
         default: begin
           fill_done <= 1'b1;
           fill_length <= position;
@@ -274,7 +304,7 @@ module ip_transmit #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst && state == BODY && body_take && position == 11'(FRAME_BYTES_MAX)) begin
+    if (!rst && state == BODY && body_valid && frame_full) begin
       $error("ip_transmit: frame longer than %0d bytes", FRAME_BYTES_MAX);
     end
   end
