@@ -177,12 +177,12 @@ module response_store (
       byte_index <= '0;
       read_address <= '0;
     end else begin
-      if (read_enable) read_address <= read_address + 1'b1;
+      // The read address follows the waiting job's base through IDLE, so the start of a job
+      // loads no wide register. Nothing is read in IDLE.
+      if (state == IDLE) read_address <= waiting_base;
+      else if (read_enable) read_address <= read_address + 1'b1;
       case (state)
-        IDLE: if (take_waiting) begin
-          state <= FETCH;
-          read_address <= waiting_base;
-        end
+        IDLE: if (take_waiting) state <= FETCH;
         FETCH: state <= HOLD;
         HOLD: state <= LOAD;
         LOAD: begin
