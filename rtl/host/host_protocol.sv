@@ -165,12 +165,16 @@ module host_protocol #(
   // cycle of host_rst to the last cycle of the copy behind it, so the port stays quiet while either
   // is asserted. The gates take a copy of their own, so no port of another unit hangs on the wide
   // reset nets of the executor or the store. The bridges keep copies of their own.
+  //
+  // request_ready and response_valid leave without a gate, because the network sits across the die
+  // and a reset through logic on both sides did not fit in a host cycle. The network closes
+  // request_valid and response_ready in exactly our window, from its own copy of host_rst, which is
+  // registered in the same cycle as ours, so no transfer is made while either side is in reset.
   logic executor_rst;
   logic registers_rst;
   logic store_rst;
   logic port_rst;
   logic executor_gate;
-  logic store_gate;
 
   (* keep *) always_ff @(posedge host_clk) executor_rst <= host_rst;
   (* keep *) always_ff @(posedge host_clk) registers_rst <= host_rst;
@@ -178,7 +182,6 @@ module host_protocol #(
   (* keep *) always_ff @(posedge host_clk) port_rst <= host_rst;
 
   assign executor_gate = !host_rst && !port_rst;
-  assign store_gate = !host_rst && !port_rst;
 
   // State kept from power-on
   logic [15:0] open_number;
@@ -231,6 +234,7 @@ module host_protocol #(
   logic         header_shift;
   logic [7:0]   header_byte;
   logic         packet_done;
+  logic         last_taken;
   logic [15:0]  packet_length;
   logic [31:0]  source_ip;
   logic [15:0]  source_port;
@@ -285,6 +289,7 @@ module host_protocol #(
   logic        open_sequence_match;
   logic        open_repeat;
   logic        number_match;
+  logic        execute_next;
   logic        open_length_ok;
   logic        opcode_known;
   logic        count_ok;
@@ -483,6 +488,7 @@ module host_protocol #(
   logic        access_good;
   logic        local_done;
   target_t     route;
+  logic [15:0] region_mask;
 
   // The route is the same for every word of a request, since no request crosses a region
   assign access_address = {field_address[19:16], access_offset};
@@ -555,7 +561,6 @@ module host_protocol #(
   logic [15:0] job_port;
   logic [47:0] job_mac;
   logic [10:0] slots_in_use;
-  logic        store_valid;
 
   response_store u_store (
     .clk            (host_clk),
@@ -572,7 +577,7 @@ module host_protocol #(
     .job_port       (job_port),
     .job_mac        (job_mac),
     .slots_in_use   (slots_in_use),
-    .response_valid (store_valid),
+    .response_valid (response_valid),
     .response_ready (response_ready),
     .response_data  (response_data),
     .response_last  (response_last),
@@ -582,7 +587,6 @@ module host_protocol #(
     .response_mac   (response_mac)
   );
 
-  assign response_valid = store_valid && store_gate;
   assign job_valid = state == PUSH;
   assign job_ip = answer_kind == ANSWER_STREAM ? pc_ip : source_ip;
   assign job_port = answer_kind == ANSWER_STREAM ? pc_port : source_port;
@@ -663,6 +667,8 @@ module host_protocol #(
   // Two bytes are buffered in front of the executor, so the ready output comes from flops and
   // the wide enables behind it see registered signals only. No byte of the next packet is taken
   // before the executor is back in IDLE, so the fields at the port belong to the bytes held.
+  // taken_last is set in reset, which holds the ready low from the first cycle of executor_rst to
+  // the first idle cycle after it without a reset term in the output.
   logic [1:0] buffered;
   logic [8:0] buffer_head;
   logic [8:0] buffer_tail;
@@ -676,9 +682,8 @@ module host_protocol #(
   logic       fields_load;
 
   assign request_room = buffered != 2'd2 && !taken_last;
-  assign request_ready = request_room && executor_gate;
-  assign byte_wanted = ((state == HEADER && !header_full) || state == WRITE_FETCH || state == DRAIN)
-    && !packet_done;
+  assign request_ready = request_room;
+  assign byte_wanted = (state == HEADER && !header_full) || state == WRITE_FETCH || state == DRAIN;
   assign byte_take = buffered != 2'd0 && byte_wanted;
   assign byte_data = buffer_head[7:0];
   assign byte_last = buffer_head[8];
@@ -687,7 +692,7 @@ module host_protocol #(
   always_ff @(posedge host_clk) begin
     if (executor_rst) begin
       buffered <= '0;
-      taken_last <= 1'b0;
+      taken_last <= 1'b1;
     end else begin
       case ({request_take, byte_take})
         2'b10: begin
@@ -845,6 +850,7 @@ module host_protocol #(
       header_count <= '0;
       header_full <= 1'b0;
       packet_done <= 1'b0;
+      last_taken <= 1'b0;
       session <= '0;
       session_open <= 1'b0;
       open_sequence <= '0;
@@ -876,7 +882,10 @@ module host_protocol #(
       count_rejected <= 1'b0;
       copy_pipe <= {copy_pipe[0], host_read_enable};
 
-      if (byte_take && byte_last) packet_done <= 1'b1;
+      // The last byte is seen a cycle after its take, so packet_done is set from flops. The
+      // buffer holds no byte of the next packet, so nothing is taken in between.
+      last_taken <= byte_take && byte_last;
+      if (last_taken) packet_done <= 1'b1;
 
       case (state)
         IDLE: begin
@@ -913,7 +922,6 @@ module host_protocol #(
           number_match <= field_number == open_number;
           open_length_ok <= packet_length == 16'd16 && field_count == '0;
           last_offset <= {2'b00, field_address[15:0]} + {field_count[15:0], 2'b00} - 18'd4;
-          expected_length <= field_opcode == OPCODE_WRITE ? 16'd16 + {field_count[13:0], 2'b00} : 16'd16;
           register_count_ok <= field_count != '0 && field_count <= 16'(REGISTER_WORDS);
           log_count_ok <= field_count != '0 && field_count <= 16'(LOG_READ_WORDS);
           capture_count_ok <= field_count != '0 && field_count <= 16'(CAPTURE_WORDS);
@@ -927,6 +935,8 @@ module host_protocol #(
           log_offset <= field_address - release_index;
           log_available <= ring_span;
           copy_generation <= host_generation;
+          region_mask <= region_of(field_address[31:15]);
+          route <= route_of(field_address[31:16], field_address[15:10], field_address[1:0]);
           state <= LOOKUP;
         end
 
@@ -935,6 +945,8 @@ module host_protocol #(
           is_ahead <= !sequence_ahead[31] && sequence_ahead != '0;
           is_recent <= sequence_ahead[31:3] == '1 && window_hit;
           open_repeat <= session_match && open_sequence_match;
+          execute_next <= !header_bad && !is_open && session_match && sequence_ahead == '0;
+          expected_length <= is_write ? 16'd16 + {field_count[13:0], 2'b00} : 16'd16;
           state <= DECIDE;
         end
 
@@ -946,25 +958,23 @@ module host_protocol #(
           answer_slot <= SLOT_SCRATCH;
           header_word <= '0;
           settled <= 1'b0;
+          settle_to_execute <= execute_next;
           log_end <= {1'b0, log_offset[13:0]} + field_count[14:0];
           capture_length <= words_length + 11'(field_count[7:2]) + {10'h0, field_count[1:0] != 2'b00};
           log_offset_ok <= log_offset[31:14] == '0 && log_offset[13:0] <= log_available;
           if (header_bad) begin
             answer_status <= STATUS_BAD_REQUEST;
             count_rejected <= 1'b1;
-            settle_to_execute <= 1'b0;
             state <= SETTLE;
           end else if (is_open) begin
             if (!open_length_ok) begin
               answer_status <= STATUS_BAD_REQUEST;
               count_rejected <= 1'b1;
-              settle_to_execute <= 1'b0;
               state <= SETTLE;
             end else if (open_repeat) begin
               answer_status <= STATUS_OK;
               answer_replay <= 1'b1;
               count_replayed <= 1'b1;
-              settle_to_execute <= 1'b0;
               state <= SETTLE;
             end else if (number_match) begin
               answer_status <= STATUS_OK;
@@ -973,19 +983,16 @@ module host_protocol #(
             end else begin
               answer_status <= STATUS_REFUSED;
               count_rejected <= 1'b1;
-              settle_to_execute <= 1'b0;
               state <= SETTLE;
             end
           end else if (!session_match) begin
             answer_status <= STATUS_SESSION;
             count_rejected <= 1'b1;
-            settle_to_execute <= 1'b0;
             state <= SETTLE;
           end else if (is_next) begin
             answer_kind <= ANSWER_STORED;
             answer_slot <= {1'b0, window_slot};
             answer_status <= STATUS_OK;
-            settle_to_execute <= 1'b1;
             state <= SETTLE;
           end else if (is_ahead) begin
             count_rejected <= 1'b1;
@@ -1000,7 +1007,6 @@ module host_protocol #(
           end else begin
             answer_status <= STATUS_STALE;
             count_rejected <= 1'b1;
-            settle_to_execute <= 1'b0;
             state <= SETTLE;
           end
         end
@@ -1014,7 +1020,6 @@ module host_protocol #(
           pc_port <= source_port;
           pc_mac <= source_mac;
           stream_number <= '0;
-          settle_to_execute <= 1'b0;
           state <= SETTLE;
         end
 
@@ -1053,8 +1058,8 @@ module host_protocol #(
             end
           endcase
           length_ok <= packet_length == expected_length;
-          region_ok <= last_offset[17:16] == 2'b00 && (last_offset[15:0] & region_of(field_address[31:15]))
-            == (field_address[15:0] & region_of(field_address[31:15]));
+          region_ok <= last_offset[17:16] == 2'b00
+            && ((last_offset[15:0] ^ field_address[15:0]) & region_mask) == '0;
           log_range_ok <= log_offset_ok && log_end <= {1'b0, log_available};
           generation_ok <= field_number == copy_generation;
           capture_address_ok <= field_address[31:21] == '0;
@@ -1065,7 +1070,6 @@ module host_protocol #(
         // The copy counters are loaded in every CHECK, since both ways into COPY load them, and
         // so the wide enable does not wait for the decision below
         CHECK: begin
-          route <= route_of(field_address[31:16], field_address[15:10], field_address[1:0]);
           copy_index <= field_address[12:0];
           copy_issued <= '0;
           copy_received <= '0;
