@@ -50,6 +50,7 @@ module ip_transmit #(
   typedef enum logic [2:0] {IDLE, LOAD, PREPARE_GROUP, PREPARE_BYTE, HEADER, BODY, DONE} state_t;
   typedef enum logic [1:0] {UDP, ICMP, ARP} job_t;
 
+  (* fsm_encoding = "one-hot" *)
   state_t      state;
   job_t        job;
   logic        local_turn;
