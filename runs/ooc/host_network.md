@@ -171,3 +171,50 @@ The DELAYG of RXD and RX_CTL in `rgmii_io` went from 40 to 16 taps after the pin
 run thirteen (`runs/2026-12-22-full-13/pins.md`). Only that parameter value changed, and
 `host_network_fabric`, the part timed here, is untouched, so the figures above still stand. nextpnr
 refuses the DELAYG out of context, so no out-of-context run covers the change.
+
+## Response bytes registered in the frame builder
+
+In full-size run fourteen the frame builder sat at the top centre and the protocol's response store
+at the bottom centre, and two groups of host paths missed through `ip_transmit`. The protocol's reset
+gate on `response_valid` fed the builder's take, state and write enables (seed 2, -0.180 ns, 5 LUT
+levels, 6.885 ns routing), and on seed 4 the builder's own state reached its state enables through
+a LUT that also takes `response_last` from the store, so the placer pulled that LUT towards the
+bottom of the die:
+
+    seed 4  -0.458  8.458 = 1.655 + 6.803  7 levels  u_ip_transmit.state[1] -> u_ip_transmit.state[2].CE
+      through state > header_end > ring_room > take_local > u_host_protocol.u_store.response_last > state
+
+The builder now registers the body bytes of both sources once, in `body_valid`, `body_byte` and
+`body_last`, before any enable sees them, and writes from those flops a cycle later. The ready flags
+`body_udp` and `body_icmp` are still flops with the same value in every cycle as before. Each is set
+from a pulse formed with `header_end` and cleared from the raw valid and last of its source, which
+is one LUT. The job is chosen from `start_ready`, the room decision registered once more, and from
+`response_pending`, a copy of `response_valid` registered a cycle late. The store holds its valid
+until the first byte is taken, and no byte is taken before the choice, so the late copy is never
+stale. yosys did not take the builder's state for an FSM by its own rule, so it is marked for one-hot
+coding. The protocol's `response_valid` now comes straight from the store's output flop (see
+`runs/ooc/host_protocol.md`), so every signal of the response stream crosses from a flop into at
+most one LUT here.
+
+In the netlist of `ip_transmit` alone the builder's state and write enables now take at most two LUT
+levels, where the state into the write data and address enables took four. A frame is complete one
+cycle later than before, and a job starts in the fifth idle cycle instead of the fourth.
+
+The fabric was run with every file of `rtl/common` (it now instantiates `skid_buffer`) and the
+network files listed at the top, both clocks held to 167 MHz, post-route Fmax in MHz:
+
+| RTL | host_clk, seeds 1-4 | rx_clk, seeds 1-4 | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| Before (78bf8a2) | 185.49, 182.58, 182.38, 180.21 | 209.07, 204.88, 214.64, 194.21 | 1,269 | 1,372 |
+| Registered body bytes (db10d83) | 180.96, 178.76, 186.39, not run | 198.18, 202.02, 192.79, not run | | |
+| One-hot state (518ccac) | 171.35, 183.12, 181.69, 177.30 | 199.72, 203.58, 219.83, 204.54 | 1,283 | 1,391 |
+
+The worst host path of the final RTL is the ICMP checksum update in the parser on every seed (5.46
+to 5.84 ns), which the change does not touch. Before, seed 3 was limited by the builder itself
+(`body_icmp` into the write address enable, 5.48 ns). Seed 1 lost 14 MHz on that checksum path by
+placement alone and keeps 2.6% over 167 MHz. Out of context the units sit close together, so the
+routes across the die do not show here.
+
+`make unit-host-network` passes 119 checks with none failing, and `make unit-host-network-spoil`
+fails one check, as it must. `make tb` passes its 26 cases. Not checked here: the full-size run,
+the I/O cells of `rgmii_io` and hold.

@@ -191,3 +191,87 @@ Post-route Fmax in MHz of `host_protocol` alone at 167 MHz, the four seeds side 
     Info: Max frequency for clock 'host_clk': 169.61 MHz (PASS at 167.00 MHz)
 
 Every seed passes, but the lowest seed has 1.6% to spare at 167 MHz rather than the 10% of the best. The paths left are the executor's own state decode, spread by placement, and no seed shows the same one twice. `make unit-host-protocol` passes 666 checks with none failing, and the copy with the expected IDENTITY spoiled fails, as it must. Not checked here: the full-size run, the joined run with `host_network_fabric`, and hold.
+
+## Handshakes across the die and enables from flops
+
+Full-size run fourteen missed the host clock on three seeds (116.50, 123.72 and 118.23 MHz, seed 1
+at 126.04). In that placement the network sits at the top centre by the RGMII pins and this unit
+at the bottom centre by the SRAM controller and the log ring, so every route between the two takes
+6 to 7 ns. Apart from the frame FIFO's `spare_valid`, which was fixed in the FIFO, the host paths
+under the 0.24 ns we want fall into three groups:
+
+    seed 2  -0.180  8.180 = 1.295 + 6.885  5 levels  u_host_protocol.port_rst -> u_ip_transmit.write_data[6].CE
+    seed 4  -0.458  8.458 = 1.655 + 6.803  7 levels  u_ip_transmit.state[1] -> u_ip_transmit.state[2].CE
+    seed 4  -0.197  8.197 = 1.402 + 6.795  4 levels  u_host_protocol.open_length_ok -> settle_to_execute.LSR
+    seed 4  -0.099  8.099 = 0.755 + 7.344  2 levels  u_host_protocol.packet_done -> packet_done.CE
+    seed 4   0.295  7.705 = 1.042 + 6.663  2 levels  u_fabric.transmit_rst -> u_store.spare_full.LSR
+    seed 3   0.553  7.447 = 1.115 + 6.332  4 levels  u_store.state[2] -> u_store.read_address[0].DI
+
+The first two are the response stream. Our reset gate on `response_valid` (port_rst and host_rst)
+fed the frame builder's take, state and write enables on the far side, so a reset ran through logic
+at both ends of the route (seed 1 shows the same path from `protocol_rst`). The network closes
+`response_ready` and `request_valid` from its own copy of host_rst, which `monitor_top` registers in
+the same cycle as ours, so our gates on `response_valid` and `request_ready` only repeat a window
+that is already closed. Both now leave without them. `response_valid` is the store's output flop,
+which its reset clears from the second reset cycle on, and `request_ready` is the buffer's room, with
+`taken_last` set in reset so that the ready stays low while `executor_rst` is asserted and for one
+idle cycle after. On the network side the builder takes the response bytes into flops before any
+enable sees them (see `runs/ooc/host_network.md`).
+
+The other three groups are our own enables reached through logic from flops that the placer spread
+out. `packet_done` is now set from `last_taken`, the registered take of a last byte, one cycle later,
+and the byte take no longer looks at it, because no byte of the next packet is buffered before IDLE.
+`settle_to_execute` is loaded in DECIDE from `execute_next`, which LOOKUP forms from the registered
+checks. The store's read address follows the waiting job's base in every idle cycle, so the start of
+a job no longer selects it through `take_waiting`. The first out-of-context build of these changes
+failed seed 1 at 162.65 MHz on the opcode compare into the sync reset of `expected_length` (5 LUT
+levels, seed 3 had the same path), so the expected length now comes from the registered `is_write`
+in LOOKUP. The region mask of the address check and the route are registered in CLASSIFY, which took
+the header compare out of the 7-level paths into `region_ok` and `route` of seed 4.
+
+A response now leaves up to two host cycles later than before, from the builder's registered bytes
+and its later start, and a request cut short is answered a cycle later. Neither is specified in
+cycles.
+
+Post-route Fmax in MHz of `host_protocol` alone at 167 MHz, from `flow/ooc.sh` with the files above:
+
+| RTL | host_clk, seeds 1-4 | Worst path | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| Before (78bf8a2) | 191.46, 177.87, 169.61, 178.22 | executor state into the store pointer (seed 3) | 2,599 | 2,821 |
+| Gates off, enables from flops, first build | 162.65 (fail), 184.64, 187.55, 180.05 | opcode compare into `expected_length` (seeds 1 and 3) | 2,589 | 2,826 |
+| Expected length in LOOKUP (147b533) | 180.31, 185.15, 183.15, 187.79 | `item` into the executor state (seed 1, 6 levels, 4.07 ns routing) | 2,571 | 2,826 |
+
+Out of context the two units sit side by side, so the routes of the full design do not show. We
+therefore counted LUT levels between the flops of the two units in the yosys netlist of the joined
+wrapper (the network fabric and this unit connected as `monitor_top` connects them, with
+`network_rst` and `protocol_rst` registered from a synchronizer flop), a LUT4 or carry cell counting
+one level and a carry input none:
+
+| Joined netlist | Protocol to network, most levels | Network to protocol, most levels |
+| --- | --- | --- |
+| Before | 5, `protocol_rst` through the `response_valid` gate into the builder's `state`, `body_udp` and `position` enables | 3, `network_rst` through the fabric's gates into the request buffer and the store's output stage |
+| After | 5, `taken_last` through `request_ready` into the request stage's `spare_data` enable (1 level here, the rest in `skid_buffer`) | 3, the same |
+
+Every path from the store into the builder now has one LUT level at most, on the network side. Three
+handshake paths still have logic on both sides, because the gates on `request_valid` and
+`response_ready` are combinational in `host_network_fabric` and `request_ready` is one LUT here:
+`request_ready` into the request stage, `request_valid` into the request buffer, and `response_ready`
+into the store's output stage (the seed 4 path from `transmit_rst`, 0.295 ns). They were left as
+they are, so the next full-size run has to show whether they hold 0.24 ns.
+
+The joined wrapper was also placed and routed at 167 MHz on seeds 1 and 3:
+
+| Joined run | host_clk, seeds 1, 3 (MHz) | rx_clk, seeds 1, 3 (MHz) | Worst host path | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- | --- |
+| Before (78bf8a2) | 179.99, 171.50 | 185.08, 196.39 | `item` into the `answer_count` enable (seed 1), store state into its read address (seed 3) | 3,857 | 4,197 |
+| After (518ccac) | 178.60, 162.55 (fail) | 184.88, 205.13 | `answer_kind` into the `answer_status` enable (seed 1), `buffered` into the executor state (seed 3) | 3,844 | 4,221 |
+
+The seed 3 miss lies inside this unit. The request buffer's count reaches the executor's next state
+through the byte take in 5 LUT levels with 4.5 ns of routing, because the placer pulls the buffer
+towards the network that loads it. That path has 5 levels in the joined netlist before the change
+too, so the miss is placement, but the full-size run may show it. Seeds 2 and 4 of the joined run
+were not run.
+
+`make unit-host-protocol` passes 666 checks with none failing, and the copy with the expected
+IDENTITY spoiled fails, as it must. `make tb` passes its 26 cases, among them `host_protocol`,
+`host_first_cycle` and `reset_host`. Not checked here: the full-size run and hold.
