@@ -32,9 +32,13 @@ module mdio_master #(
   logic        reading;
   logic        rising;
   logic        falling;
+  logic        mdc_low;
 
-  assign rising = busy && !phy_mdc && phase == '1;
-  assign falling = busy && phy_mdc && phase == '1;
+  // The edges are decided from an inverted copy of MDC, because phy_mdc feeds the pad register at
+  // the top of the die and the shift register sits with the host logic. Being inverted, the copy
+  // is not merged back into phy_mdc by synthesis.
+  assign rising = busy && mdc_low && phase == '1;
+  assign falling = busy && !mdc_low && phase == '1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -45,11 +49,13 @@ module mdio_master #(
       reading <= 1'b0;
       read_data <= '0;
       phy_mdc <= 1'b0;
+      mdc_low <= 1'b1;
       mdio_out <= 1'b1;
       mdio_drive <= 1'b0;
     end else if (!busy) begin
       phase <= '0;
       phy_mdc <= 1'b0;
+      mdc_low <= 1'b1;
       mdio_drive <= 1'b0;
       mdio_out <= 1'b1;
       if (start) begin
@@ -65,12 +71,14 @@ module mdio_master #(
       // Rising edge: the PHY samples, and so do we for read data
       if (rising) begin
         phy_mdc <= 1'b1;
+        mdc_low <= 1'b0;
         if (reading && bit_index >= 6'(FRAME_BITS - 16)) read_data <= {read_data[14:0], mdio_in};
       end
 
       // Falling edge: next bit out, or the end of the frame
       if (falling) begin
         phy_mdc <= 1'b0;
+        mdc_low <= 1'b1;
         bit_index <= bit_index + 1'b1;
         if (bit_index == 6'(FRAME_BITS - 1)) begin
           busy <= 1'b0;
