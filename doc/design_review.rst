@@ -4,7 +4,11 @@ Design review
 The plan was reviewed twice before design work, and each fault below was shown with a concrete case
 and fixed in the plan. DR rows come from the first review and SR rows from the second. The plan of the
 event log, capture, SRAM controller and host port was reviewed a third time while those units were
-built, and its TR rows give the fix taken in the RTL or the reason for none.
+built, and its TR rows give the fix taken in the RTL or the reason for none. Four later changes were
+reviewed after they were built, as the TR rows were: the RGMII receive delay search, the SRAM read
+groups with two idle cycles before a write, the lane deskew calibration of the PC client, and the
+capture FIFO read skid with the capture record chosen a cycle ahead. Their LR rows give the fix
+proposed for each fault, and rows with "none needed" record a case worked through without a fault.
 
 The last column names what covers each fix. A case is ``tests/cases/NAME.toml``, run by the
 top-level testbench in ``tb/top`` through ``tools/run_tb.py``. Unit testbenches are in ``tb/unit``
@@ -283,3 +287,92 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
        reaches, 437.2 Mb/s with lock losses and 450.3 Mb/s without. The target is not changed.
      - ``readout_share_log_full`` (not yet passing: the log-rate check fails at 433.8 Mb/s),
        ``readout_share_peak_full``
+   * - LR-1
+     - At an RXC insertion of 0.6 ns the window is -0.203 to 0.995 ns, so the reload value of 60 taps
+       breaks every frame and four unanswered ``OPEN`` frames start a search. Probes 0 to 32 are good,
+       and the first intact ``OPEN`` is answered, which ends the client's 20 ms resends. The command's
+       own next nine requests finish those probes, and probes 40 to 120 then need 11 broken frames.
+       The client resends only every 250 ms and gives up after 8 tries, so a command of ten or more
+       requests (``deskew``, a capture readout) ends with a time-out after 2 s, the search waiting at
+       104 taps. Every insertion below 1.1 ns fails this way after power-on, and below 1.2 ns when a
+       lost window starts a search within a session.
+     - medium
+     - End the search at the first bad probe after a good run. The window is one interval and
+       shorter than the probe range, so no good probe can follow, and one broken frame is then the
+       most a search needs after its window.
+     - none. ``rgmii_delay_search`` has its window at the high end (72 to 120, all bad probes first)
+       and sends ARP requests every 2 us, and ``tb_host_network`` sends its own frames
+   * - LR-2
+     - A frame cut by an rgmii_rxc reset, or by a link drop, counts as broken and makes a probe inside
+       the window bad. At an insertion of 1.002 ns the window is 0.199 to 1.397 ns and probes 8 to 48
+       are good, so the search settles at 28 taps (0.70 ns) with 0.30 ns of hold left after drift. A
+       cut frame at probe 32 leaves runs 8 to 24 and 40 to 48, and the search settles at 16 taps
+       (0.40 ns) with no hold margin left after drift, against the 0.198 ns that the specification
+       derives.
+     - low
+     - Take a bad verdict right after a good probe only at a second broken burst, so one cut frame
+       cannot split a run.
+     - none
+   * - LR-3
+     - ``tools/crossing_check.py`` finds Gray endpoints by the name ``burst_sync``, but the burst
+       counts cross in ``u_delay_search.status_sync``, so they are held to the level bound of one osc
+       period (40 ns) instead of one RXC period (8 ns), as ``runs/2026-12-23-full-15/crossings.txt``
+       shows. With one of those paths of seed 1 set to 20 ns, the check still passes. Two bursts can
+       end 16 ns apart, and a skew that large mixes their Gray codes.
+     - low
+     - Match the synchronizer's name in the check. The routed paths take about 1 ns today.
+     - none
+   * - LR-4
+     - The front end facing direction 1 resets for 1 ms during a probe of the common sweep. The next
+       probe's ``RX_STATE`` read meets rx1 in reset and gets ``DOMAIN_RESET``, and ``deskew`` exits
+       with status 4 and leaves all eight lanes at the probe's tap (88 taps in a run against the
+       client's fake monitor, where direction 1 does not decode). An ``OPEN`` from another program
+       ends it the same way through ``SESSION``. A loss inside a dwell makes a clean probe unclean
+       and moves an edge by up to 16 taps.
+     - medium
+     - The probe waits out ``DOMAIN_RESET`` and repeats a probe that saw a clock loss, and the command
+       writes the starting taps back whenever it stops early.
+     - none. ``test_deskew.py`` covers a receive clock missing at the start only
+   * - LR-5
+     - The dwell counts every corrected codeword as a sampling error. With one corrected codeword
+       per 10^5 codewords, 121 of 200 runs of the procedure against the client's lane model (default
+       settings) failed the final dwell and restored the reference taps, and the other 79 left a lane
+       up to 20 taps from its centre. At one per 10^6 it was 17 runs, and a lane 12 taps off. With 30%
+       of codewords corrected, every probe is unclean and the direction is reported never locked,
+       although it locks.
+     - medium
+     - Measure the corrected rate at the reference taps first and call a probe unclean only when it
+       exceeds that rate clearly, with failed codewords and lock events judged as now. Report a
+       locked direction without a clean probe as a noisy line. The specification should give the
+       error rate that the line must stay below.
+     - none. ``deskew_lanes`` and ``deskew_full`` run on lines without errors
+   * - LR-6
+     - Gapless capture of one link with 1 Gb/s of readout: writes take 57.9% of the sram cycles,
+       reads 10.4%, and three idle cycles per group of 16 reads 1.95%, 70.3% in all. A write waits at
+       most 18 cycles behind a group, in which gapless capture brings 10.4 words (11.3 at one word
+       per core cycle) against the 1,008 usable words of the capture FIFO, so the frame FIFOs never
+       wait for the SRAM. A group starts only when no write waits, and that backlog drains in
+       11 / 0.421 = 26 cycles (0.17 us), which is all the delay that readout sees.
+     - none
+     - none needed
+     - ``tb_sram_controller`` (at most 11 words of backlog), ``capture_gapless_full``
+   * - LR-7
+     - Capture FIFO read skid: a word reaches the port six sram cycles after its write pointer
+       changes. The read pointer counts words fetched, so up to four words wait in the array latch,
+       the output register and the skid beyond the 1,024 in block RAM. A word issued in core cycle t
+       reaches the space flag at t + 5, so at most five words pass a set flag and the fill stays at
+       most 1,013.
+     - none
+     - none needed
+     - ``tb_capture_unit``, ``capture_gapless_full``
+   * - LR-8
+     - Record chosen a cycle ahead: a marker, trigger or arm issued in cycle t is chosen again in
+       t + 1, and a flag cleared by the end of ARMED or POST after its choice. Each record is issued
+       only while its own flag is set, and its word comes from the same choice, so either case costs
+       one idle cycle and no record carries another's word. A trigger already accepted when an arm
+       request arrives between choice and issue is now written ahead of the arm marker, and the arm
+       then empties the ring as before.
+     - none
+     - none needed
+     - ``tb_capture_unit``, ``capture_arm_in_post``. A trigger and an arm one cycle apart are not a
+       case
