@@ -297,11 +297,12 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
        104 taps. Every insertion below 1.1 ns fails this way after power-on, and below 1.2 ns when a
        lost window starts a search within a session.
      - medium
-     - End the search at the first bad probe after a good run. The window is one interval and
-       shorter than the probe range, so no good probe can follow, and one broken frame is then the
-       most a search needs after its window.
-     - none. ``rgmii_delay_search`` has its window at the high end (72 to 120, all bad probes first)
-       and sends ARP requests every 2 us, and ``tb_host_network`` sends its own frames
+     - The client now resends quickly for 2 s at the first stall of any request, not only at the
+       ``OPEN``, which gives the search the frames it needs. Ending the search at the first bad probe
+       after a good run would also fix it in the device, and is not built, because it needs another
+       full-size run.
+     - ``test_session.py`` (``test_requests_wake_a_search_that_starts_mid_session``); the device
+       side none
    * - LR-2
      - A frame cut by an rgmii_rxc reset, or by a link drop, counts as broken and makes a probe inside
        the window bad. At an insertion of 1.002 ns the window is 0.199 to 1.397 ns and probes 8 to 48
@@ -320,8 +321,9 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
        shows. With one of those paths of seed 1 set to 20 ns, the check still passes. Two bursts can
        end 16 ns apart, and a skew that large mixes their Gray codes.
      - low
-     - Match the synchronizer's name in the check. The routed paths take about 1 ns today.
-     - none
+     - The check now names ``status_sync``, and holds the burst counts to 8 ns. The routed paths
+       take about 1.1 ns.
+     - ``tools/crossing_check.py`` on full-15 seed 1: ``status_sync`` 1.12 ns of 8.00 ns, gray
    * - LR-4
      - The front end facing direction 1 resets for 1 ms during a probe of the common sweep. The next
        probe's ``RX_STATE`` read meets rx1 in reset and gets ``DOMAIN_RESET``, and ``deskew`` exits
@@ -330,9 +332,10 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
        ends it the same way through ``SESSION``. A loss inside a dwell makes a clean probe unclean
        and moves an edge by up to 16 taps.
      - medium
-     - The probe waits out ``DOMAIN_RESET`` and repeats a probe that saw a clock loss, and the command
-       writes the starting taps back whenever it stops early.
-     - none. ``test_deskew.py`` covers a receive clock missing at the start only
+     - The command now writes the starting taps back whenever it stops early. Waiting out
+       ``DOMAIN_RESET`` and repeating a probe that saw a clock loss are not built.
+     - ``test_deskew.py`` (``test_a_stop_part_way_puts_the_starting_taps_back``), which fails
+       without the write-back; the rest none
    * - LR-5
      - The dwell counts every corrected codeword as a sampling error. With one corrected codeword
        per 10^5 codewords, 121 of 200 runs of the procedure against the client's lane model (default

@@ -51,7 +51,7 @@ RULES = ("gray", "handshake", "level", "pins", "reset")
 # Gray synchronizer to the smaller period, anything else to the pair's other rule.
 RESET_ENDPOINT = re.compile(r"(reset_sync\.|_rst|rst\.|_clear|clear_request|clear)[^.]*\.LSR$")
 GRAY_ENDPOINT = re.compile(r"(pointer_sync|index_sync|generation_sync|timebase_sync|time_sync|release_sync|"
-                           r"frames_written_sync|count_sync|burst_sync)\.stage")
+                           r"frames_written_sync|count_sync|status_sync)\.stage")
 
 
 def rule_bound(rule, source_period, destination_period):

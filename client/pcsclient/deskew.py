@@ -350,7 +350,17 @@ def calibrate(session, directions, settings):
             raise
         start[d] = [value & 0x7F for value in session.read(_address(f"DIRECTION[{d}].TAP_TARGET[0]"), LANES)]
     probe = MonitorProbe(session, settings, start)
-    results = run(probe, start, settings)
+    try:
+        results = run(probe, start, settings)
+    except Exception:
+        # A stop part way leaves the taps of the last probe, which need not decode, so the starting
+        # taps go back when the session still allows it
+        try:
+            session.transact([Operation(p.WRITE, _address(f"DIRECTION[{d}].TAP_TARGET[0]"), LANES,
+                                        data=p.words32(taps)) for d, taps in start.items()])
+        except Exception:
+            pass
+        raise
     return results, probe.timebase() - probe.started
 
 

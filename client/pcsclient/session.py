@@ -186,6 +186,7 @@ class Session:
         oldest = 0
         following = 0
         tries = 0
+        waking_until = None
         deadline = None
         while oldest < len(requests):
             self.oldest_unanswered = (base + oldest) & SEQUENCE_MASK
@@ -197,7 +198,13 @@ class Session:
 
             response = self._receive(deadline)
             if response is None:
-                tries += 1
+                # A stall may be the monitor's receive delay searching again, which needs frames, so
+                # the first stall after progress is resent quickly before tries count
+                if waking_until is None:
+                    waking_until = time.monotonic() + self.wake_seconds
+                waking = time.monotonic() < waking_until
+                if not waking:
+                    tries += 1
                 if tries >= self.tries:
                     self._abandon()
                     raise MonitorTimeout(f"no answer to sequence {requests[oldest].sequence} after {tries} tries")
@@ -205,7 +212,7 @@ class Session:
                     if responses[i] is None:
                         self.resent += 1
                         self._send(requests[i])
-                deadline = time.monotonic() + self.timeout
+                deadline = time.monotonic() + (self.wake_interval if waking else self.timeout)
                 continue
 
             if response.session != self.session:
@@ -231,6 +238,7 @@ class Session:
                 while oldest < len(requests) and responses[oldest] is not None:
                     oldest += 1
                 tries = 0
+                waking_until = None
                 deadline = time.monotonic() + self.timeout
         self.next_sequence = (base + len(requests)) & SEQUENCE_MASK
         if check:

@@ -221,3 +221,27 @@ def test_deskew_command_needs_a_receive_clock(capsys):
     finally:
         monitor.close()
     assert code == 4 and "direction 0 has no receive clock" in capsys.readouterr().err
+
+
+def test_a_stop_part_way_puts_the_starting_taps_back(capsys, monkeypatch):
+    monitor = LaneMonitor({1: Lanes(CASE_SKEWS)})
+    monitor.lock_state = [2, 2, 2, 2]
+    for lane in range(8):
+        monitor.register_write(DIRECTION_BASE + 0x1000 + 0x20 + 4 * lane, 5)
+    probe_call = deskew.MonitorProbe.__call__
+    calls = []
+
+    def failing(self, steps):
+        calls.append(1)
+        if len(calls) == 6:
+            raise RuntimeError("receive domain in reset")
+        return probe_call(self, steps)
+
+    monkeypatch.setattr(deskew.MonitorProbe, "__call__", failing)
+    try:
+        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "0.2",
+                     "deskew", "1", "--dwell", "8", "--common-step", "8", "--eye-taps", "85"])
+    finally:
+        monitor.close()
+    assert code != 0 and "receive domain in reset" in capsys.readouterr().err
+    assert monitor.taps(1) == [5] * 8

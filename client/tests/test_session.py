@@ -205,6 +205,16 @@ def test_open_wakes_a_receive_delay_search(monitor):
     quiet.close()
 
 
+def test_requests_wake_a_search_that_starts_mid_session(monitor):
+    client = Session(monitor.address, timeout=0.05, tries=3, local=("127.0.0.1", 0), rng=random.Random(5),
+                     wake_seconds=2.0, wake_interval=0.005)
+    client.open()
+    monitor.drop("request", lambda request: request.opcode == p.READ, times=25)
+    assert client.read(LATENCY) == [0]
+    assert client.resent >= 25
+    client.close()
+
+
 def test_held_open_after_host_reset_is_refused(monitor):
     client = new_session(monitor)
     client.open()
