@@ -193,7 +193,7 @@ def run_with_client(command, outdir, handle, client, timeout):
             port = int(port_file.read_text())
             with open(outdir / "client.txt", "w") as output, open(outdir / "client.err", "w") as errors:
                 runner = subprocess.Popen([sys.executable, "-m", "pcsclient", "--monitor", f"127.0.0.1:{port}",
-                                           "--bind", "127.0.0.1:0", "--timeout", "20", "--tries", "8", *client],
+                                           "--bind", "127.0.0.1:0", "--timeout", "20", "--tries", "8", "--wake", "0", *client],
                                           cwd=ROOT / "client", stdout=output, stderr=errors)
                 while runner.poll() is None and simulation.poll() is None and time.time() < deadline:
                     time.sleep(0.2)

@@ -36,6 +36,8 @@ def parser():
     top.add_argument("--bind", default="0.0.0.0:0", help="local address and port")
     top.add_argument("--timeout", type=float, default=0.25, help="resend time-out in seconds")
     top.add_argument("--tries", type=int, default=8, help="sends of one request before giving up")
+    top.add_argument("--wake", type=float, default=2.0,
+                     help="seconds of 20 ms resends at a stall, for a receive delay search (0 for none)")
     commands_parser = top.add_subparsers(dest="command", required=True)
 
     commands_parser.add_parser("open", help="open a session and show epoch and open number")
@@ -137,7 +139,8 @@ def run_live(arguments):
         if min(settings.dwell, settings.final_dwell, settings.common_step, settings.lane_step, settings.eye_taps) < 1:
             raise ValueError("dwells, steps and the eye width must be at least 1")
     monitor = endpoint(arguments.monitor, p.MONITOR_PORT)
-    with Session(monitor, arguments.timeout, arguments.tries, endpoint(arguments.bind, 0)) as session:
+    with Session(monitor, arguments.timeout, arguments.tries, endpoint(arguments.bind, 0),
+                 wake_seconds=arguments.wake) as session:
         opened = session.open()
         if arguments.command == "open":
             print(f"session 0x{session.session:04X} open, epoch 0x{opened.epoch:08X}, open number now "

@@ -489,6 +489,10 @@ module host_protocol #(
   logic        local_done;
   target_t     route;
   logic [15:0] region_mask;
+  logic        route_high_zero;
+  logic [2:0]  route_region;
+  logic        route_receive_zero;
+  logic        route_aligned;
 
   // The route is the same for every word of a request, since no request crosses a region
   assign access_address = {field_address[19:16], access_offset};
@@ -936,11 +940,18 @@ module host_protocol #(
           log_available <= ring_span;
           copy_generation <= host_generation;
           region_mask <= region_of(field_address[31:15]);
-          route <= route_of(field_address[31:16], field_address[15:10], field_address[1:0]);
+          route_high_zero <= field_address[31:19] == '0;
+          route_region <= field_address[18:16];
+          route_receive_zero <= field_address[15:10] == '0;
+          route_aligned <= field_address[1:0] == '0;
           state <= LOOKUP;
         end
 
+        // The route is decided from the flags of CLASSIFY, because the whole address compare in one
+        // step took eight LUT levels at full size; no access starts before EXECUTE
         LOOKUP: begin
+          route <= route_of({13'h0, route_region} | {!route_high_zero, 15'h0}, route_receive_zero ? 6'h0 : 6'h1,
+                            route_aligned ? 2'b00 : 2'b01);
           is_next <= sequence_ahead == '0;
           is_ahead <= !sequence_ahead[31] && sequence_ahead != '0;
           is_recent <= sequence_ahead[31:3] == '1 && window_hit;

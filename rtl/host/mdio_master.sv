@@ -33,16 +33,35 @@ module mdio_master #(
   logic        rising;
   logic        falling;
   logic        mdc_low;
+  logic        busy_shifting;
+  logic        start_taken;
+  logic        write_taken;
+  logic [4:0]  phy_taken;
+  logic [4:0]  register_taken;
+  logic [15:0] data_taken;
+
+  // The register block sits with the host logic and the master by its pads, so the request is
+  // taken into flops first. The register block holds the fields through the transaction, and busy
+  // covers the extra cycle.
+  always_ff @(posedge clk) begin
+    start_taken <= start && !rst;
+    write_taken <= write;
+    phy_taken <= phy_address;
+    register_taken <= register_address;
+    data_taken <= write_data;
+  end
+
+  assign busy = busy_shifting || start_taken;
 
   // The edges are decided from an inverted copy of MDC, because phy_mdc feeds the pad register at
   // the top of the die and the shift register sits with the host logic. Being inverted, the copy
   // is not merged back into phy_mdc by synthesis.
-  assign rising = busy && mdc_low && phase == '1;
-  assign falling = busy && !mdc_low && phase == '1;
+  assign rising = busy_shifting && mdc_low && phase == '1;
+  assign falling = busy_shifting && !mdc_low && phase == '1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
+      busy_shifting <= 1'b0;
       phase <= '0;
       bit_index <= '0;
       shift <= '0;
@@ -52,17 +71,17 @@ module mdio_master #(
       mdc_low <= 1'b1;
       mdio_out <= 1'b1;
       mdio_drive <= 1'b0;
-    end else if (!busy) begin
+    end else if (!busy_shifting) begin
       phase <= '0;
       phy_mdc <= 1'b0;
       mdc_low <= 1'b1;
       mdio_drive <= 1'b0;
       mdio_out <= 1'b1;
-      if (start) begin
-        busy <= 1'b1;
+      if (start_taken) begin
+        busy_shifting <= 1'b1;
         bit_index <= '0;
-        reading <= !write;
-        shift <= {2'b01, write ? 2'b01 : 2'b10, phy_address, register_address, write ? 2'b10 : 2'b00, write_data};
+        reading <= !write_taken;
+        shift <= {2'b01, write_taken ? 2'b01 : 2'b10, phy_taken, register_taken, write_taken ? 2'b10 : 2'b00, data_taken};
         mdio_drive <= 1'b1;
       end
     end else begin
@@ -81,7 +100,7 @@ module mdio_master #(
         mdc_low <= 1'b1;
         bit_index <= bit_index + 1'b1;
         if (bit_index == 6'(FRAME_BITS - 1)) begin
-          busy <= 1'b0;
+          busy_shifting <= 1'b0;
           mdio_drive <= 1'b0;
         end else if (bit_index >= 6'd31) begin
           mdio_out <= shift[31];

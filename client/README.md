@@ -7,12 +7,14 @@ needs Python 3.11 and nothing outside the standard library (numpy is used by one
 
 Commands are run from this folder:
 
-    python3 -m pcsclient [--monitor 192.168.10.2:5040] [--timeout 0.25] [--tries 8] COMMAND ...
+    python3 -m pcsclient [--monitor 192.168.10.2:5040] [--timeout 0.25] [--tries 8] [--wake 2] COMMAND ...
 
 Every live command is a new program to the monitor, so it opens its own session first under a
-random session number. For the first 2 s an unanswered `OPEN` is resent every 20 ms, because a
-monitor whose RGMII receive delay is still searching for its window needs a few dozen frames to find
-it; after that the `--timeout` and `--tries` rule applies.
+random session number. For the first 2 s (`--wake`) of a stall, at the `OPEN` or at any request, the
+unanswered requests are resent every 20 ms, because a monitor whose RGMII receive delay is searching
+for its window needs a few dozen frames to find it; after that the `--timeout` and `--tries` rule
+applies. Against the simulation, whose round trip takes seconds of wall-clock time, the testbench
+runs the client with `--wake 0`, since quick resends would only pile up refused `OPEN`s there.
 
 ## Commands
 
