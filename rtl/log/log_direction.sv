@@ -9,39 +9,39 @@ module log_direction #(
   input  logic        clk,
   input  logic        rst,
 
-  input  logic        result_valid,
-  input  logic        result_fail,
-  input  logic [4:0]  result_count,
-  input  logic [23:0] result_parts,
-  input  logic        result_coarse,
-  input  logic [3:0]  result_offset,
-  input  logic [16:0] result_stamp,
+  input  logic        slice_result_valid,
+  input  logic        slice_result_fail,
+  input  logic [4:0]  slice_result_count,
+  input  logic [23:0] slice_result_parts,
+  input  logic        slice_result_coarse,
+  input  logic [3:0]  slice_result_offset,
+  input  logic [16:0] slice_result_stamp,
 
-  input  logic        spoiled_valid,
-  input  logic [7:0]  spoiled_number,
-  input  logic [5:0]  spoiled_count,
-  input  logic        spoiled_open_frame,
+  input  logic        slice_spoiled_valid,
+  input  logic [7:0]  slice_spoiled_number,
+  input  logic [5:0]  slice_spoiled_count,
+  input  logic        slice_spoiled_open_frame,
 
-  input  logic        frame_valid,
-  input  logic [7:0]  frame_codeword,
-  input  logic [5:0]  frame_status,
-  input  logic [5:0]  frame_block,
-  input  logic [16:0] frame_stamp,
+  input  logic        slice_frame_valid,
+  input  logic [7:0]  slice_frame_codeword,
+  input  logic [5:0]  slice_frame_status,
+  input  logic [5:0]  slice_frame_block,
+  input  logic [16:0] slice_frame_stamp,
 
-  input  logic        oversize_valid,
-  input  logic [7:0]  oversize_codeword,
-  input  logic [5:0]  oversize_block,
-  input  logic        oversize_spoiled,
-  input  logic [16:0] oversize_stamp,
+  input  logic        slice_oversize_valid,
+  input  logic [7:0]  slice_oversize_codeword,
+  input  logic [5:0]  slice_oversize_block,
+  input  logic        slice_oversize_spoiled,
+  input  logic [16:0] slice_oversize_stamp,
 
-  input  logic        lock_loss,
-  input  logic [16:0] lock_lost_stamp,
-  input  logic        lock_lost_cause,
-  input  logic [1:0]  lock_lost_source,
+  input  logic        slice_lock_loss,
+  input  logic [16:0] slice_lock_lost_stamp,
+  input  logic        slice_lock_lost_cause,
+  input  logic [1:0]  slice_lock_lost_source,
 
-  input  logic        clock_event_valid,
-  input  logic        clock_event_return,
-  input  logic [16:0] clock_event_stamp,
+  input  logic        slice_clock_event_valid,
+  input  logic        slice_clock_event_return,
+  input  logic [16:0] slice_clock_event_stamp,
 
   output logic        record_valid,
   output logic        record_more,
@@ -63,6 +63,81 @@ module log_direction #(
                                          input logic [40:0] fields);
     return {kind, stamp, fields};
   endfunction
+
+  // Slice outputs at the log
+  // The slice sits in its half of the die and the log at the bottom centre, so every
+  // slice output is registered here once before any decision. The bad-frame grouping
+  // depends on the relative timing of these outputs, so all of them take the same single
+  // stage, and the stage drops events of reset cycles just as the logic below does.
+  logic        result_valid;
+  logic        result_fail;
+  logic [4:0]  result_count;
+  logic [23:0] result_parts;
+  logic        result_coarse;
+  logic [3:0]  result_offset;
+  logic [16:0] result_stamp;
+  logic        spoiled_valid;
+  logic [7:0]  spoiled_number;
+  logic [5:0]  spoiled_count;
+  logic        spoiled_open_frame;
+  logic        frame_valid;
+  logic [7:0]  frame_codeword;
+  logic [5:0]  frame_status;
+  logic [5:0]  frame_block;
+  logic [16:0] frame_stamp;
+  logic        oversize_valid;
+  logic [7:0]  oversize_codeword;
+  logic [5:0]  oversize_block;
+  logic        oversize_spoiled;
+  logic [16:0] oversize_stamp;
+  logic        lock_loss;
+  logic [16:0] lock_lost_stamp;
+  logic        lock_lost_cause;
+  logic [1:0]  lock_lost_source;
+  logic        clock_event_valid;
+  logic        clock_event_return;
+  logic [16:0] clock_event_stamp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid      <= 1'b0;
+      spoiled_valid     <= 1'b0;
+      frame_valid       <= 1'b0;
+      oversize_valid    <= 1'b0;
+      lock_loss         <= 1'b0;
+      clock_event_valid <= 1'b0;
+    end else begin
+      result_valid      <= slice_result_valid;
+      spoiled_valid     <= slice_spoiled_valid;
+      frame_valid       <= slice_frame_valid;
+      oversize_valid    <= slice_oversize_valid;
+      lock_loss         <= slice_lock_loss;
+      clock_event_valid <= slice_clock_event_valid;
+    end
+
+    result_fail        <= slice_result_fail;
+    result_count       <= slice_result_count;
+    result_parts       <= slice_result_parts;
+    result_coarse      <= slice_result_coarse;
+    result_offset      <= slice_result_offset;
+    result_stamp       <= slice_result_stamp;
+    spoiled_number     <= slice_spoiled_number;
+    spoiled_count      <= slice_spoiled_count;
+    spoiled_open_frame <= slice_spoiled_open_frame;
+    frame_codeword     <= slice_frame_codeword;
+    frame_status       <= slice_frame_status;
+    frame_block        <= slice_frame_block;
+    frame_stamp        <= slice_frame_stamp;
+    oversize_codeword  <= slice_oversize_codeword;
+    oversize_block     <= slice_oversize_block;
+    oversize_spoiled   <= slice_oversize_spoiled;
+    oversize_stamp     <= slice_oversize_stamp;
+    lock_lost_stamp    <= slice_lock_lost_stamp;
+    lock_lost_cause    <= slice_lock_lost_cause;
+    lock_lost_source   <= slice_lock_lost_source;
+    clock_event_return <= slice_clock_event_return;
+    clock_event_stamp  <= slice_clock_event_stamp;
+  end
 
   // Codeword entries
   // The block decoder numbers codewords from its reset, and slice_result gives one
