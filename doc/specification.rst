@@ -1237,6 +1237,18 @@ moves one word a core cycle into the log ring, which holds 8,192 words in 32 blo
 full-stamp records take their stamp at the arbiter grant, and their first word reaches the ring
 three core cycles later.
 
+Every slice output that a direction of the log uses is registered once as it enters the log. The
+slices sit in their halves of the die and the log at the bottom centre, so the long route from a
+slice ends in that register and no decision is taken in the cycle that crosses the die. All of these
+outputs pass through the same single stage, which keeps their relative timing exactly as the slice
+gives it, and the bad-frame grouping relies on that timing (one cycle of margin on each side of the
+block decoder's output timing). Each record of a direction is therefore built one core cycle after
+the slice gives its event. The stamps travel with the events, so the stage changes no field of any
+record, and the order rules above still hold. The timebase and the restart toggles reach only the
+sequencer, which never compares them with a slice event, so they take no stage. The stage is cleared
+during a core reset. An event given in the last cycle before the reset is then lost, like every
+record that has not reached the ring when the reset empties it.
+
 The queue block RAM takes one record a core cycle, from the lowest direction that has one. Each
 direction keeps its records in one-word holds by its slice, far from the log, so the writing
 direction is chosen a cycle ahead into a register, and the record, its address and the write enable

@@ -1,18 +1,19 @@
 # event_log out of context
 
 The event log builds the records of the four directions and of the log itself and moves one word a core cycle into
-the log ring. Each direction keeps one-word holds for its codeword, bad-frame, lock-loss and clock records. The holds
-feed four 16-word queues that share one block RAM. The direction that writes the queue RAM is chosen a cycle ahead
-into a register, and its record goes through a register of its own before the RAM. A small sequencer writes the
-restart, overflow and full-stamp records. The arbiter decides in one cycle from registered room flags, the chosen queue
-pops and its head is read from the block RAM in the next, and the word reaches the ring register in the cycle after.
-The ring is 8,192 x 64 bits in 32 DP16KD, written on the core clock and read on the host clock.
+the log ring. Each direction registers the slice outputs it uses as they enter and keeps one-word holds for its
+codeword, bad-frame, lock-loss and clock records. The holds feed four 16-word queues that share one block RAM. The
+direction that writes the queue RAM is chosen a cycle ahead into a register, and its record goes through a register
+of its own before the RAM. A small sequencer writes the restart, overflow and full-stamp records. The arbiter
+decides in one cycle from registered room flags, the chosen queue pops and its head is read from the block RAM in
+the next, and the word reaches the ring register in the cycle after. The ring is 8,192 x 64 bits in 32 DP16KD,
+written on the core clock and read on the host clock.
 
 ## Command
 
 Each seed was run from the repository root as
 
-    SEED=1 sh flow/ooc.sh event_log 125 build/log/ooc11/s1 rtl/common/synchronizer.sv \
+    SEED=1 sh flow/ooc.sh event_log 125 build/log/ooc12/s1 rtl/common/synchronizer.sv \
       rtl/common/reset_synchronizer.sv rtl/log/log_gray_decoder.sv rtl/log/log_ring.sv \
       rtl/log/log_direction.sv rtl/log/event_log.sv
 
@@ -21,31 +22,32 @@ against its own target of 167 MHz. Only the second pair of Fmax lines, after rou
 
 ## Results
 
-The figures are from the RTL of commit 79eadde (`rtl/log` is the same at a26a339). Every seed meets both targets
-after routing.
+The figures are from the RTL of commit abd5088, with every slice output registered as it enters its
+direction (see Slice outputs registered at the log). Every seed meets both targets after routing.
 
 | Seed | Core Fmax (MHz) | Slack at 125 MHz (ns) | Host Fmax (MHz) | Slack at 167 MHz (ns) |
 | --- | --- | --- | --- | --- |
-| 1 | 144.43 | 1.08 | 189.11 | 0.72 |
-| 2 | 149.01 | 1.29 | 193.05 | 0.83 |
-| 3 | 159.92 | 1.75 | 184.13 | 0.58 |
-| 4 | 149.39 | 1.31 | 191.57 | 0.79 |
+| 1 | 146.28 | 1.16 | 189.90 | 0.72 |
+| 2 | 136.65 | 0.68 | 197.24 | 0.92 |
+| 3 | 130.82 | 0.36 | 197.98 | 0.94 |
+| 4 | 147.25 | 1.21 | 195.12 | 0.86 |
 
-No core path now runs from a direction's hold into the queue RAM or into the queue state of another direction. On
-seed 3 the worst path is the new one from a hold through the record choice inside the direction to the registered
-queue word. On seed 1 it runs from a queue fill through the commit into the free count, on seed 2 from the sequencer
-state through the drop choice to the register of the direction being read, and on seed 4 from the full-stamp timer
-into the registered room flag. All are mostly routing. On the host clock every seed is limited by the ring's block
-RAM output (4.26 ns from clock to output, no output register) into `host_read_data`.
+On every seed the worst core path now runs from a registered slice output (`oversize_valid`,
+`oversize_codeword` or `frame_codeword` of the stage) through the choice of the deciding record, the
+codeword compare and the group close into the clock enable of `group_stamp`. It has seven levels and
+is mostly routing. Out of context the slice outputs were ports without timing before, so this cone
+never showed in the earlier figures of this record, and the drop in core Fmax on seeds 2 and 3 is the
+cone becoming visible, not a slower design. On the host clock the ring's block RAM output into
+`host_read_data` still limits.
 
-    Info:   clk-to-q  0.40  0.40 Source gen_direction[3].u_direction.hold_valid_TRELLIS_FF_Q_1.Q
-    Info:      setup  0.00  6.25 Source queue_write_word_TRELLIS_FF_Q_57.DI
-    Info: 1.65 ns logic, 4.60 ns routing
-    Info: Max frequency for clock 'host_clk': 184.13 MHz (PASS at 125.00 MHz)
-    Info: Max frequency for clock      'clk': 159.92 MHz (PASS at 125.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source gen_direction[0].u_direction.oversize_valid_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  7.64 Source gen_direction[0].u_direction.group_stamp_TRELLIS_FF_Q_11.CE
+    Info: 1.65 ns logic, 5.99 ns routing
+    Info: Max frequency for clock 'host_clk': 197.98 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock      'clk': 130.82 MHz (PASS at 125.00 MHz)
 
 The paths between the two clocks are the synchronizer inputs and the Gray index buses. The largest routed delay on
-any seed is 1.74 ns, well inside the bounds of the crossings (8 ns for W and 10.67 ns for R).
+any seed is 1.67 ns, well inside the bounds of the crossings (8 ns for W and 10.67 ns for R).
 
 ## Utilization
 
@@ -53,14 +55,14 @@ The same on every seed.
 
 | Resource | Count |
 | --- | --- |
-| LUT4 (yosys) | 2,286 |
+| LUT4 (yosys) | 2,311 |
 | CCU2C | 133 |
-| TRELLIS_FF | 2,625 |
-| TRELLIS_COMB (nextpnr) | 2,654 |
+| TRELLIS_FF | 3,345 |
+| TRELLIS_COMB (nextpnr) | 2,679 |
 | DP16KD | 34 (32 ring, 2 queues) |
 
 The requirement gives 3,000 LUTs and 52 block RAMs to the timebase, event log, trigger and capture formatter together.
-The log alone takes 2,654 of the LUTs, so the share is not met once the capture unit is added. The block RAMs fit.
+The log alone takes 2,679 of the LUTs, so the share is not met once the capture unit is added. The block RAMs fit.
 
 ## How it got there
 
@@ -122,10 +124,62 @@ of long routes between a hold and its endpoint, which only the full-size run can
 records and 18,327 ring writes as before), and its planted expectation still fails. `make tb` passes its 25 cases on
 5f34dbf and on a26a339.
 
+## Slice outputs registered at the log
+
+In the full-size run after the registered queue write, the core clock failed on seed 3 and was thin
+on seed 2 in one cone. It started at the frame assembler's `oversize_valid` in the slice of direction 1
+and crossed the die into the bad-frame group of that direction, which was decided in the same cycle.
+
+    seed 3  -0.025  10.691 = 1.655 + 9.036  7 levels  gen_direction[1].u_slice.u_blocks.u_assembler.oversize_valid.Q
+            -> u_event_log.gen_direction[1].u_direction.group_codeword[*].CE
+    seed 2   0.363  10.303 = 1.655 + 8.648  same cone
+
+Every input that `log_direction` takes from its slice (codeword result, spoiled count, frame record,
+oversize notice, lock loss and clock event, with their stamps and fields) now passes one register
+stage as it enters the direction, 180 flops per direction. The long route from the slice ends in
+that stage, and the decisions start from it a cycle later. All inputs take the same stage, so their
+relative timing is exactly the slice's, and the bad-frame grouping, which has one cycle of margin on
+each side of the block decoder's output timing, sees the same sequence as before. The valid bits are
+cleared in reset, so an event in the last cycle before a core reset is lost, together with everything
+else that the reset empties. The capture unit and the slice counters read the same slice outputs
+without the stage.
+
+Nothing else reaches a direction. The timebase and the restart toggles feed only the sequencer, which
+never compares them with a slice event, and every record carries its own stamp, so a record written a
+cycle later is the same record. The round-robin and drop rules are unchanged.
+
+| RTL | Core Fmax, seeds 1 to 4 (MHz) | Host Fmax (MHz) | FF | COMB |
+| --- | --- | --- | --- | --- |
+| Before (79eadde, slice outputs untimed ports) | 144.43, 149.01, 159.92, 149.39 | 189.11, 193.05, 184.13, 191.57 | 2,625 | 2,654 |
+| Slice outputs registered (abd5088) | 146.28, 136.65, 130.82, 147.25 | 189.90, 197.24, 197.98, 195.12 | 3,345 | 2,679 |
+| Both codewords compared before the choice (not kept) | 148.46, 140.85, 142.07, 138.95 | 154.63, 184.74, 160.80, 190.29 | 3,345 | 2,763 |
+
+The last row tried to take the valid bits off the codeword compare. The cone kept its 1.65 ns of logic
+in seven levels and cost 84 COMB, so the better worst seed is placement noise and the change was
+dropped.
+
+`make unit-log` passes with the same figures as before (411,988 checks, 1,181 drops paid by two
+overflow records, 18,327 ring writes), and its planted expectation still fails. To see that the
+testbench notices a stage that is not common to all inputs, two copies of `log_direction` were run
+that left one group of inputs unregistered. With the spoiled count a cycle early the run reported 501
+failures (bad-frame entries written before their last frame was decided, and entries split
+differently). With the frame records a cycle early it passed, because that shift lies inside the
+margin of the grouping.
+
+`make tb` on abd5088 passes 27 of its 28 cases, and every log record compared with the model matches
+in all of them. `deskew_lanes` fails with its client ending on `OPEN refused 64 times`, before any
+deskew step. The same case fails in the same way when built from the commit before the stage, so the
+failure lies with the client's session opening and not with the log.
+
 ## Not checked here
 
-Hold times are not reported by the script. The unit was not placed together with the slices and the capture unit,
-so the routing of the Gray buses in the full design still has to be checked against the bounds above. The full-size
-run of the registered queue write has not been made yet, so the gain on the core clock is not measured. The holds
-now wait a cycle longer, and nothing but the simulation check in `log_direction` guards a source that fires again
-before its hold has been taken.
+Hold times are not reported by the script. The full-size run with the stage has not been made, so
+the core slack of the full design, which must reach 0.32 ns on every seed, is not measured. Out of
+context the stage sits next to its direction, so these figures say nothing about where the placer
+puts it between the slice and the log. In the full design the cone above (7.64 ns at most here) and
+the route from the slice into the stage share the 10.67 ns of the core clock between them. The
+routing of the Gray buses in the full design still has to be checked against the bounds above. A
+skew of one cycle between the frame records and the other inputs passes the unit testbench, so only
+a skew of the spoiled count or beyond the margin would be caught. The holds now wait a cycle longer,
+and nothing but the simulation check in `log_direction` guards a source that fires again before its
+hold has been taken.
