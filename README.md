@@ -45,17 +45,19 @@ recompiles only the generated C++ that its change alters.
 | --- | --- |
 | `check-generated` | the committed package is current with `spec/linkformat.toml` |
 | `pins-check` | the committed `constraints/pins.lpf` is current with `tools/pinplan.py` |
+| `pins-doc-check` | the committed `doc/pins_and_banks.rst` is current with `tools/pin_table.py` |
+| `clock-check` | every FREQUENCY of `constraints/timing.lpf` matches the clock table of `doc/clocks_and_resets.rst` |
 | `model-test` | pytest on the model, the project's tools and the PC client |
 | `doc-check` | every document parses without a warning |
 | `lint` | `verilator --lint-only -Wall` on the whole top level |
 | `unit` | unit testbenches of the RS decoder, the aligner and the block decoder against model vectors |
-| `unit-blocks` | unit testbenches of the event log, capture unit, SRAM controller, register blocks, host network and host protocol |
-| `tb` | the top-level testbench on the 26 CI cases in `tests/cases/` |
+| `unit-blocks` | unit testbenches of the event log, capture unit, SRAM controller and page table, register blocks, host network, host protocol and OAM unit |
+| `tb` | the top-level testbench on the 28 CI cases in `tests/cases/` |
 | `client-traffic` | the PC client decodes the port traffic that a CI case recorded and rebuilds its captured frames |
 | `device-check` | whole-design synthesis, every unit present, constraint check, packing for the device |
 | `faults` | the planted faults of `tests/faults/faults.toml`, each in a copy of the tree under `build/faults`, each caught (`faults-netlist` runs the rows of `constraint-check` after synthesis, `faults-logic` the others) |
 | `model` | the Murphi models with rumur (outside CI, about two minutes) |
-| `seeds` | full-size place and route on seeds 1 to 4 side by side, with the hold check and a floorplan picture per seed, then ecppack (outside CI) |
+| `seeds` | full-size place and route on seeds 1 to 4 side by side, with the hold check, the setup path report (`tools/timing_paths.py`), the crossing check, the pin timing (`tools/pin_timing.py`) and a floorplan picture per routed seed, then ecppack on each seed that meets every clock (outside CI) |
 | `coverage` | line coverage of the RTL from the top-level testbench, 90% required (outside CI) |
 | `four-state` | a 400 us power-on run of the top level in Icarus, no unknown control pin (outside CI) |
 | `netlist-smoke` | the `basic` case on the synthesized netlist (outside CI) |
@@ -129,17 +131,26 @@ Timing and implementation
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
    `tools/hold_check.py` now fails a seed with an unrouted clock.
 3. The page table instantiates DP16KD with its output register, because yosys infers none, and
-   declares the DP16KD black box for synthesis in its own file. A second unit that declares one would
-   collide with it. A page table built with `NOREG` passes every test, because the register bus holds
-   the page for three cycles, so no test sees the output register.
+   declares the DP16KD black box for synthesis in its own file; the capture FIFO relies on that
+   declaration, and a second one would collide with it. No port of the design can see the page
+   table's output register, so `tb_sram_page_table` checks it at the page table's own ports (a
+   `NOREG` build fails 20,633 of 24,000 reads).
 4. The image is over the requirement's LUT estimate: 59,178 LUT4 and 3,665 carry cells in 70,738
    logic cells (84% of the device) against 48,300 LUTs (`runs/2026-12-22-full-13`). The log and capture
    group, `core_registers` and the host port are above their shares (`doc/specification.rst`,
    Resources). The design is neither padded nor cut to the estimate. Moving the OAM message bodies
    from flip-flops into a block RAM per slice took 3,600 flip-flops but only about 1% of the logic
    cells (`runs/2026-12-22-full-11`).
-5. Capture at the pins is not timed. The LVDS, SRAM and RGMII budgets rest on assumed figures,
-   DELAYF is at a placeholder of 0 taps, each SRAM DELAYG at 0 taps and each RGMII DELAYG at 40.
+5. The pin timing of `tools/pin_timing.py` takes the pad buffers and I/O register figures from the
+   Trellis timing database (speed grade 8) and the routing from the routed design, but nextpnr's
+   model gives every clock-network and pad-path pip a flat 50 ps and the clock buffers, DELAYF and
+   DELAYG no delay. The clock insertion is therefore an ASSUMED range (primary network 0.6 to 2.8 ns,
+   edge clock 0.5 to 2.25 ns, judged from pip counts) and the 25 ps tap step is ASSUMED, and every
+   margin is computed at both ends of the range. No fixed RGMII receive delay covers the range,
+   which is why the receive delay searches for its window on the board. The DELAYF reload value
+   stays 0 against the 49 taps the tool proposes, because the tap stepper counts applied taps from 0
+   at power-on and `TAP_APPLIED` reports that count, and the simulation models have no clock
+   insertion; the lane deskew procedure sets each lane on the board.
 6. Three nextpnr hooks (`flow/eclk_detach.py`, `flow/eclk_assign.py`, `flow/dcc_early.py`) depend on
    nextpnr's bel, wire and global names and on its global router's order, and must be rechecked on
    any nextpnr upgrade.
@@ -174,7 +185,9 @@ Function
     reset is dropped, and responses built while the log ring is in reset carry generation 0; both
     outcomes are written in `doc/interface.rst` as the RTL gives them.
 17. The bad-frame grouping in the log relies on the block decoder's output timing with one cycle of
-    margin on each side.
+    margin on each side. All slice outputs that a log direction takes now pass one register stage
+    together, so their relative timing is unchanged, and the log unit testbench cannot catch a
+    one-cycle skew of the frame records against the other inputs, which falls inside that margin.
 18. An event whose first 48 ns part also holds a background correction, or follows one, is placed
     up to one part early and can miss the 100 ns limit. Lock loss with no unused pair and failed
     codewords with no located position carry a coarse stamp by design.
@@ -200,14 +213,13 @@ Verification
     100 us of simulated time per minute with four directions, 24 ms takes about four hours. The
     SRAM unit testbench wraps the ring once (2,103,214 writes), and the gapless and paced capture
     rates are covered by `capture_back_to_back` and `unit-sram` only over short runs.
-23. Coverage and the four-state run ran on commit b9a9bbb and the netlist smoke test on its RTL with
-    the tool of 459b93f, so none of them saw the two-stage SECDED status of 459b93f, which
-    `unit-sram` and the CI cases cover. The netlist smoke test runs the `basic` case only; it had not
-    built since the SRAM efficiency check (which probes the SRAM controller and imports its package)
-    and the OAM shadow copy (a part select the probe parser cut short) were added, and both are fixed.
-    Keeping the probed nets adds flip-flops to the smoke-test netlist, so it is further from the
-    placed one. `make four-state` needs the Icarus workarounds in the RTL (flat package arrays, casts
-    on enum conditionals, loops instead of unpacked array copies).
+23. Coverage, the four-state run and the netlist smoke test last ran on the RTL of b9a9bbb
+    (`runs/2026-12-22-release-checks`), and `tb-full`, `unit-full` and the Murphi models on older
+    RTL still. None has run on the RTL of this tree, which changed in the event log, capture, SRAM
+    controller, host port, aligner and RGMII receive since. The netlist smoke test runs the `basic`
+    case only and now probes the RGMII delay search state, which it was not run with. `make
+    four-state` needs the Icarus workarounds in the RTL (flat package arrays, casts on enum
+    conditionals, loops instead of unpacked array copies).
 24. Around a flush that falls inside a codeword whose start made a lock decision, the RTL gives
     extra verify or LOCKED pulses that the model does not; the RTL also counts a missed marker at a
     codeword start that a flush later cuts short. Codewords still match.
@@ -227,8 +239,10 @@ Verification
     entry stamped within 10 us of the end of the line is counted, not failed. Words that a capture never wrote are read only past the freeze, since
     no case wraps the ring. The stream-before-requests rule decides nothing in `host_network` and is
     only exercised by `readout_share_log_full` (`doc/test_plan.rst`, Checks shown failing).
-28. The host cases do not execute `CLEAR` (it would break the counter comparison at the end), see
-    `PHY_RESET` only in its register, and play only the first power-on. The rx0 first-cycle probe
+28. `counter_clear` executes `CLEAR` in mid-line and compares the counters after it, but its expected
+    counts come from the slice outputs, so the lock counters (4, 5, 8, 9) are not compared with the
+    model's own counts after a clear, and no test fills the seven-deep operation queue. The host cases
+    see `PHY_RESET` only in its register and play only the first power-on. The rx0 first-cycle probe
     relies on directions 0 and 1 at 0 ppm and no drift.
 
 Specification against the requirements
@@ -241,19 +255,62 @@ Specification against the requirements
 
 Found last
 
-31. At the SRAM pads our write data and the chips' read data can overlap by up to 0.5 ns at a
-    read-to-write turnaround, because the budget has no clock-to-high-impedance figure for the chips
-    and takes their output hold for it (`doc/specification.rst`, an assumed figure). The damaged words
-    found earlier in the capture-rate cases came from the SRAM chip model (intra-assignment delays
-    that Verilator does not keep), not from the RTL; `tb_sram_turnaround` fails on that model.
-32. The request stage between the parser and the protocol holds the parser in IDLE until the stage
-    has been seen empty after the last byte of a packet, so the packet fields reach the protocol with
-    that byte. `unit-host-network` stalls the consumer at random, but no test stalls the protocol on
-    the last byte while the next packet's header arrives, which is the case the rule exists for.
-33. In the OAM unit, a stream break within two cycles after a fragment is taken waits until the
-    fragment's last halfword is in the block RAM, so that message closes up to two cycles later. No
-    testbench reaches this case; a simulation `$error` flags a page swap during a write. Lengths over
-    60 with all 11 fragments received are not run either.
+31. The SRAM read-to-write turnaround now has two idle cycles, with reads in groups of up to 16
+    (4.20 ns of margin at our pads, 6.20 ns at the chips). It rests on an ASSUMED 3.0 ns clock to high
+    impedance of the chips and takes their clock to low impedance as zero. Over the port the capture
+    cases read out only 0.32 Gb/s, so the efficiency at 1 Gb/s of readout (97.1%) is shown by
+    `unit-sram` alone. While the capture FIFO drains a backlog, a read group waits for the whole drain.
+32. `unit-host-network` stalls the last byte of a request while the next request frame arrives (96
+    rounds) and checks both requests whole and in order. The `request_popped` guard in `ip_receive`
+    decides nothing at the ports, because the receive FIFO keeps `frame_open` low for at least 5
+    cycles between frames; a copy without it passes every test.
+33. `tb_oam_reassembly` drives the OAM unit with breaks from 3 cycles before to 4 cycles after a
+    fragment and lengths 61 to 255 with 11, 12 and 17 fragments. The specification does not say
+    which of a break and an OAM block in the same cycle comes first; the unit takes the fragment
+    first, and the testbench's 3-cycle closing bound is its own choice. Over-length messages are
+    reached only by this unit testbench, because the model builds no body over 60 bytes.
 34. Yosys turned the SECDED status table of 680cea3, a constant indexed by a register, into a ROM with
     its register behind the lookup (`runs/2026-12-22-full-11`). Other constant tables in the RTL were
     not checked for the same effect.
+35. The LPF sets no `DRIVE` on the LVCMOS25 outputs, and nextpnr 0.11.1 writes drive settings only
+    for LVCMOS33, so the routed configuration has the drive bits of every LVCMOS25 output clear, a
+    pattern that matches none of the 4, 8, 12 and 16 mA settings of the Trellis database. Single-ended
+    pins without `PULLMODE` get the default pull-down. Neither can be checked without vendor data.
+36. The RGMII receive delay search needs frames to move. A search started at power-on at a low RXC
+    insertion (below about 1.1 ns) needs about 11 broken frames after its window, which the client
+    now gives by resending every 20 ms for 2 s at any stall (LR-1); ending the search in the device at
+    the first bad probe after a good run is not built. One frame cut by a reset or a link drop inside
+    the window can split a good run and cost the hold margin (LR-2). The 1 ms restart rule is tested
+    only in `unit-host-network`, and no test has a search find no window. A search moves one tap
+    every 2 us.
+37. The lane deskew procedure is shown only on an ideal simulated eye (no jitter, sharp edges). A
+    lane with one edge in range is centred from an assumed eye width (53 taps by default; the cases
+    pass 85). Background corrections on the line make probes unclean (LR-5), so a noisy lab link can
+    fail the final dwell or leave a lane off centre; the specification gives no error rate that the
+    line must stay below. The procedure does not wait out a receive reset or repeat a probe that saw
+    a clock loss (LR-4, only the starting taps are written back on an early stop), the `above` and
+    `no_edge` outcomes are not run, and it needs the port to itself.
+38. `tools/crossing_check.py` gives each crossing endpoint its rule from the name of its
+    synchronizer, so a synchronizer renamed without the check falls to another rule, as the burst
+    counts of the RGMII search did (LR-3, fixed). The setup path report lists the 20 longest
+    endpoints of each clock pair, and the others are bounded only by the shortest of those.
+39. A `LOG_READ` answer takes its generation field from the live host generation when it is sent,
+    not from the generation it copied from, so a ring reset just after a good copy can give `OK`
+    with the new generation or 0.
+40. In the capture unit a frame FIFO slot freed by the reader counts one cycle late, so a frame that
+    would only just fit can be dropped; the specification does not say so. The frame FIFO block RAMs
+    have no output register (about 4.2 ns of clock to out into the record word).
+41. Some outcomes are written in `doc/interface.rst` as the RTL gives them, though a user may not want
+    them: a `SNAPSHOT` sent while the previous one is still queued merges with it, a
+    `RESET_REQUEST` whose count moved because of a reset from another cause is answered `OK` without
+    a reset, and `LOG_RELEASE_INDEX_NEW` survives a ring reset.
+42. The host protocol is placed at the bottom centre, next to the SRAM controller and the log ring,
+    and the host network at the top by the RGMII pins, so every signal between them crosses the die;
+    registers at the boundary carry them, but the skid buffer between the parser and the protocol
+    still has logic on both sides (up to 5 LUT levels).
+43. The Reed-Solomon solver's discrepancy is 10 LUT levels, and missed the core clock by 0.09 ns on
+    seed 3 of `runs/2026-12-23-full-16`, a placement with 8.56 ns of routing on it.
+44. `deskew_lanes` is the longest CI case (about 2 minutes unloaded, 5 on a loaded machine), and the
+    testbench starts the PC client beside the simulation through a UDP bridge on loopback, with
+    `--wake 0` because a round trip through the simulation takes seconds.
+
