@@ -159,6 +159,13 @@ module monitor_top #(
     logic [63:0]  dec_data;
     logic [7:0]   dec_time;
 
+    // A core reset copy for each direction, because one register cannot reach both halves of the
+    // die in a cycle. The slice and the core side of its receive FIFO leave reset a cycle after the
+    // other core units, which take nothing from the slice in that cycle.
+    logic direction_rst;
+
+    (* keep *) always_ff @(posedge core_clk) direction_rst <= core_rst;
+
     rx_frontend #(.DIRECTION(direction), .STABLE_TIME(STABLE_TIME)) u_rx (
       .rx_clock_in(rx_clock_p[direction]),
       .rx_data_in(rx_data_p[8 * direction +: 8]),
@@ -167,7 +174,7 @@ module monitor_top #(
       .clock_count(clock_count[direction]),
       .clock_good(clock_good[direction]),
       .receive_held(rx_held[direction]),
-      .clk(core_clk), .rst(core_rst),
+      .clk(core_clk), .rst(direction_rst),
       .time_low(timebase[7:0]),
       .delay_load(delay_load[direction]),
       .delay_move(delay_move[direction]),
@@ -179,7 +186,7 @@ module monitor_top #(
     );
 
     slice_top #(.DIRECTION(direction)) u_slice (
-      .clk(core_clk), .rst(core_rst), .rst_power_on(core_power_on_rst),
+      .clk(core_clk), .rst(direction_rst), .rst_power_on(core_power_on_rst),
       .timebase,
       .latency(latency[direction]),
       .dec_valid, .dec_ready, .dec_data, .dec_time, .dec_restart,

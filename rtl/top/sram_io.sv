@@ -32,18 +32,23 @@ module sram_io #(
   // Reset copies for address and control, for each chip's other pins and for each byte lane, since
   // one register cannot reach 100 I/O cells on three sides in a cycle. Each copy needs a block of its
   // own with keep, or synthesis merges them.
-  logic       control_rst;
-  logic [1:0] chip_rst;
-  logic [7:0] lane_rst;
+  // The copies are fed through a first stage of their own, because a single stage still took 6.9 ns
+  // of routing from sram_rst to the farthest lane; the pins leave reset a cycle later for it.
+  logic       control_rst, control_stage;
+  logic [1:0] chip_rst, chip_stage;
+  logic [7:0] lane_rst, lane_stage;
 
-  (* keep *) always_ff @(posedge clk) control_rst <= rst;
+  (* keep *) always_ff @(posedge clk) control_stage <= rst;
+  (* keep *) always_ff @(posedge clk) control_rst <= control_stage;
 
   for (genvar chip = 0; chip < 2; chip++) begin : gen_chip_reset
-    (* keep *) always_ff @(posedge clk) chip_rst[chip] <= rst;
+    (* keep *) always_ff @(posedge clk) chip_stage[chip] <= rst;
+    (* keep *) always_ff @(posedge clk) chip_rst[chip] <= chip_stage[chip];
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane_reset
-    (* keep *) always_ff @(posedge clk) lane_rst[lane] <= rst;
+    (* keep *) always_ff @(posedge clk) lane_stage[lane] <= rst;
+    (* keep *) always_ff @(posedge clk) lane_rst[lane] <= lane_stage[lane];
   end
 
   // Forwarded clocks, inverted so the SRAM samples half a cycle after our outputs change
