@@ -131,8 +131,7 @@ module host_protocol #(
 
   // Epoch source
   logic [31:0] timebase_gray_synced;
-  logic [15:0] upper_decoded, lower_decoded;
-  logic [15:0] upper_binary, lower_partial;
+  logic [3:0]  nibble_suffix [8];
   logic [31:0] timebase_low;
 
   synchronizer #(.WIDTH(32)) u_timebase_sync (
@@ -142,22 +141,22 @@ module host_protocol #(
     .data_out(timebase_gray_synced)
   );
 
-  // Decoded in two halves over two cycles, because the 32-bit chain of XORs alone took most of a
-  // host cycle. Each lower bit still needs the parity of the upper half, which is upper bit 0.
-  gray_decoder #(.WIDTH(16)) u_upper_decoder (
-    .gray  (timebase_gray_synced[31:16]),
-    .binary(upper_decoded)
-  );
-
-  gray_decoder #(.WIDTH(16)) u_lower_decoder (
-    .gray  (timebase_gray_synced[15:0]),
-    .binary(lower_decoded)
-  );
+  // Gray decode in two registered steps, because synthesis turned each half's XOR chain into 11 LUT
+  // levels at full size. First the XOR of each bit up to the top of its nibble, then each bit takes
+  // the parity of the nibbles above it.
+  always_ff @(posedge host_clk) begin
+    for (int nibble = 0; nibble < 8; nibble++)
+      for (int bit_index = 0; bit_index < 4; bit_index++)
+        nibble_suffix[nibble][bit_index] <= ^(timebase_gray_synced[4 * nibble + 3 -: 4] >> bit_index);
+  end
 
   always_ff @(posedge host_clk) begin
-    upper_binary <= upper_decoded;
-    lower_partial <= lower_decoded;
-    timebase_low <= {upper_binary, lower_partial ^ {16{upper_binary[0]}}};
+    for (int nibble = 0; nibble < 8; nibble++) begin
+      logic above;
+      above = 1'b0;
+      for (int higher = nibble + 1; higher < 8; higher++) above ^= nibble_suffix[higher][0];
+      timebase_low[4 * nibble +: 4] <= nibble_suffix[nibble] ^ {4{above}};
+    end
   end
 
   // Reset copies, one per block, so that host_rst itself drives only the port gates. Each copy is

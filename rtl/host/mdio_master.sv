@@ -56,8 +56,19 @@ module mdio_master #(
   // The edges are decided from an inverted copy of MDC, because phy_mdc feeds the pad register at
   // the top of the die and the shift register sits with the host logic. Being inverted, the copy
   // is not merged back into phy_mdc by synthesis.
-  assign rising = busy_shifting && mdc_low && phase == '1;
-  assign falling = busy_shifting && !mdc_low && phase == '1;
+
+  // The edge and the shift window are flops set a cycle ahead, so the shift register's enable is
+  // one LUT from flops wherever the placer spreads the master
+  logic edge_next;
+  logic shift_window;
+
+  always_ff @(posedge clk) begin
+    edge_next <= busy_shifting && phase == $bits(phase)'(HALF_PERIOD - 2);
+    shift_window <= bit_index >= 6'd31 && bit_index != 6'(FRAME_BITS - 1);
+  end
+
+  assign rising = edge_next && mdc_low;
+  assign falling = edge_next && !mdc_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,7 +113,7 @@ module mdio_master #(
         if (bit_index == 6'(FRAME_BITS - 1)) begin
           busy_shifting <= 1'b0;
           mdio_drive <= 1'b0;
-        end else if (bit_index >= 6'd31) begin
+        end else if (shift_window) begin
           mdio_out <= shift[31];
           shift <= {shift[30:0], 1'b0};
           if (reading && bit_index + 1'b1 >= 6'(TURNAROUND_BIT)) mdio_drive <= 1'b0;
