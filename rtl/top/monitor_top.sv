@@ -162,7 +162,10 @@ module monitor_top #(
     // A core reset copy for each direction, because one register cannot reach both halves of the
     // die in a cycle. The slice and the core side of its receive FIFO leave reset a cycle after the
     // other core units, which take nothing from the slice in that cycle.
-    logic direction_rst;
+    // Configuration loads it set, as core_rst, so no slice leaves reset before the first core edge
+    /* verilator lint_off PROCASSINIT */
+    logic direction_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     (* keep *) always_ff @(posedge core_clk) direction_rst <= core_rst;
 

@@ -34,9 +34,14 @@ module sram_io #(
   // own with keep, or synthesis merges them.
   // The copies are fed through a first stage of their own, because a single stage still took 6.9 ns
   // of routing from sram_rst to the farthest lane; the pins leave reset a cycle later for it.
-  logic       control_rst, control_stage;
-  logic [1:0] chip_rst, chip_stage;
-  logic [7:0] lane_rst, lane_stage;
+  /* verilator lint_off PROCASSINIT */
+  logic       control_stage = 1'b1;
+  logic [1:0] chip_stage = '1;
+  logic [7:0] lane_stage = '1;
+  /* verilator lint_on PROCASSINIT */
+  logic       control_rst;
+  logic [1:0] chip_rst;
+  logic [7:0] lane_rst;
 
   (* keep *) always_ff @(posedge clk) control_stage <= rst;
   (* keep *) always_ff @(posedge clk) control_rst <= control_stage;
