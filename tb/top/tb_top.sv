@@ -201,7 +201,7 @@ module tb_top;
       .rx_clock(rx_clock_p[d]),
       .rx_data(rx_data_p[8 * d +: 8]),
       .clk(dut.core_clk),
-      .rst(dut.core_rst),
+      .rst(dut.gen_direction[d].direction_rst),
       .timebase(dut.timebase),
       .rx_reset(dut.gen_direction[d].u_rx.fabric.rx_rst),
       .dec_valid(dut.gen_direction[d].dec_valid),
