@@ -69,13 +69,14 @@ changes, so a `build/` kept from an earlier checkout is reused safely.
 ## Status
 
 Figures come from the run records named with them. The test figures come from `make -j4 test` on a
-clean clone of commit dd7740f with an empty HOME, which took 12 minutes while place and route shared
-the machine: every stage passed, with 25 of 25 top-level cases and every planted fault caught. After
-that commit only documents and run records changed. `tb-full` last ran on commit a5f8505
-(`runs/2026-12-22-tb-full-2`), before the full-size fixes of this tree. Coverage, the four-state run
-and the netlist smoke test ran on the RTL of commit b9a9bbb, which lacks only the two-stage SECDED
-status of 459b93f (`runs/2026-12-22-release-checks`). The full-size figures come from
-`runs/2026-12-22-full-13` (netlist of commit 459b93f, the RTL of this tree).
+clean clone of commit 614e331 with an empty HOME, which took 19 minutes while place and route shared
+the machine: every stage passed, with 28 of 28 top-level cases and every planted fault caught (10 of
+10 rows run; the eleventh is marked equivalent). After that commit the RTL changed only in the reset
+copies, the MDIO master and the epoch decode, and `make tb` passed 28 of 28 on them (c13b0c4 (the reset, host_first_cycle, basic and deskew cases rerun after it)).
+`tb-full` last ran on commit a5f8505 (`runs/2026-12-22-tb-full-2`), and coverage, the four-state
+run and the netlist smoke test on the RTL of b9a9bbb (`runs/2026-12-22-release-checks`); none has
+run on the RTL of this tree (known issue 23). The full-size figures come from
+`runs/2026-12-23-full-18` (netlist of commit a774cdf, the RTL of this tree).
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
@@ -83,28 +84,32 @@ status of 459b93f (`runs/2026-12-22-release-checks`). The full-size figures come
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
 | Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 32 of 35 on a5f8505, the two case faults since fixed and passing, `readout_share_log_full` a listed miss (`runs/2026-12-22-tb-full-2`) |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
-| Out-of-context timing a third above the clock | met for every unit but `host_protocol` on one of four seeds (164.7 MHz against 167) | `runs/ooc/` |
-| Every clock met at full size on the committed seed and one other | met, with thin margins: seed 1 (the committed seed) core 93.78, host 133.46, sram 163.51 MHz; seed 2 core 96.04, host 130.48, sram 151.79 MHz; seeds 3 and 4 stalled in detailed placement (known issue 1) | `runs/2026-12-22-full-13` |
-| Hold timing, every clock | met on every routed seed, worst 0.349 ns, a figure per clock in each record | `tools/hold_check.py`, `runs/hold/record.md`, `runs/2026-12-22-full-13/hold.txt` |
-| Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on every seed routed since full-11: every clock pair is listed and routes in less than one destination period (core to sram 4.60 ns of 6.67 on full-13 seed 1); full-9 seed 4 failed on the MDC pin path, since moved into an I/O register | `tools/crossing_check.py`, `runs/2026-12-22-full-13/crossings.txt`, `runs/2026-12-22-full-9` |
-| Timing budget per external interface | written, assumed figures marked; not checked against the routed design | `doc/specification.rst`, Interface timing |
+| Out-of-context timing a third above the clock | met for every changed unit on four seeds (event log, host protocol, host network fabric, capture unit, SRAM controller, aligner, RGMII delay search) | `runs/ooc/` |
+| Every clock met at full size on the committed seed and one other | not met: on full-18 seeds 2 and 3 meet every clock (core 100.35 and 101.40, host 140.10 and 150.78, sram 166.28 and 171.50 MHz) and pack, but the committed seed 1 misses core at 91.50 MHz and seed 4 at 88.55 (known issue 1). Full-15 met every clock on seed 1 with 3.8% to spare and no other seed | `runs/2026-12-23-full-18`, `runs/2026-12-23-full-15` |
+| All four seeds finish and are reported | met since the right floorplan region starts at column 55; seeds 3 and 4 had spun in nextpnr's refinement on a block RAM outside the region | `runs/2026-12-22-seed-stall`, `runs/2026-12-23-full-14` to `runs/2026-12-23-full-18` |
+| Hold timing, every clock | met on every routed seed of full-14 to full-18, worst 0.349 ns | `tools/hold_check.py`, `hold.txt` of each seed |
+| Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check`, `doc/pins_and_banks.rst` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on every seed of full-15 to full-18: each endpoint is held to the rule of its synchronizer from the setup path report (a Gray pointer, index or timebase to the smaller of the two periods, handshake data and single bits to the destination period, a reset synchronizer's set to two destination periods); the Gray pointers route in at most 2.2 ns | `tools/crossing_check.py`, `crossings.txt` of each run |
+| Timing budget per external interface, from the routed design | met on every seed of full-15 to full-18, with the routing from the routed design, the buffer and I/O register figures from the Trellis timing database and an ASSUMED clock insertion range (known issue 5); worst margins: SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns | `tools/pin_timing.py`, `doc/specification.rst` (Interface timing) |
+| SRAM read-to-write turnaround without overlap, efficiency above 70% | met: two idle cycles and read groups, 4.20 ns of margin at our pads; 93.1% of cycles carry data at gapless capture with unlimited readout, 97.1% at 1 Gb/s of readout (`unit-sram`); 98.84% and 98.88% in `capture_paced_full` and `capture_gapless_full` (commit b305776) | `unit-sram`, `tb_sram_turnaround`, `runs/ooc/sram_controller.md` |
+| Lane deskew calibration through the port | met in simulation: the PC client's own procedure, through a UDP bridge to the simulation, centres every lane within 2 taps and reports a lane beyond the range (`deskew_lanes` in CI, `deskew_full`) | `client/pcsclient/deskew.py`, `doc/specification.rst` (Lane deskew calibration) |
+| RGMII receive window found on the board | met in simulation: the receive delay search settles in the widest run of good frames (`rgmii_delay_search`, `unit-host-network`) | known issue 36 |
 | Relock within 2 ms after a clock loss, other directions undisturbed | met in simulation | `clock_stop`, `reset_rx` |
 | Each domain reset alone in mid-traffic, an access right after it ends | met in simulation, resets through `RESET_REQUEST` over RGMII; a request lands in each of host cycles 0 to 5 after core, sram, osc and host resets | `reset_*`, `reset_mid_*_full`, `host_first_cycle` |
 | One event on four directions stamped within 100 ns | met in simulation | `stamp_spread`, `dead_line`, `background_error`, `clock_loss_stamp` |
 | No record dropped at the full log rate on four directions with readout running | met in simulation | `log_full_rate`, `crc_only_full_rate_full`, `unit-log` |
-| Capture of both directions of a link at line rate into SRAM | met in simulation with readout during capture: `capture_paced_full` (4.61 Gb/s of writes) and `capture_gapless_full` (5.28 Gb/s) lose no frame and damage no word; SRAM efficiency 97.57% and 96.53% of the cycles with work queued, against 70% | `runs/2026-12-22-tb-full-2`, `unit-sram`, `unit-capture` |
+| Capture of both directions of a link at line rate into SRAM | met in simulation with readout during capture: `capture_paced_full` and `capture_gapless_full` lose no frame and damage no word (commit b305776) | `unit-sram`, `unit-capture` |
 | Capture-ring counterexamples of the Murphi model, each a test | met | `capture_*` cases |
 | ECC: single errors corrected, double errors detected, on both SRAMs | met | `ecc_single`, `ecc_double_full`, `unit-sram` (all 72 bit positions) |
 | Host protocol rules from the Murphi model, each counterexample a test | met at the top level through the PHY model | `host_protocol`, `unit-host-protocol` |
-| Every register read and written at the top level | met | `register_map` |
-| Capture readout at its share of the port (462 Mb/s) with the log running | met at 509.1 Mb/s (log 409.8 Mb/s) and at 475.6 Mb/s with the log at 450.2 Mb/s, the most that traffic without lock loss reaches; 494.8 Mb/s with the log at 433.8 Mb/s with lock losses. The log's 464.2 Mb/s is a bound that no traffic reaches (known issue 20) | `readout_share_full`, `readout_share_peak_full`, `readout_share_log_full` (`runs/2026-12-22-tb-full-2`) |
+| Every register read and written at the top level | met | `register_map`, `counter_clear` |
+| Capture readout at its share of the port (462 Mb/s) with the log running | met at 509.1 Mb/s (log 409.8 Mb/s) and at 475.6 Mb/s with the log at 450.2 Mb/s on a5f8505; the log's 464.2 Mb/s is a bound that no traffic reaches (known issue 20) | `runs/2026-12-22-tb-full-2` |
 | PC client decodes the recorded port traffic | met | `make client-traffic` |
-| Bitstream packs | met on seeds 1 and 2 of full-13 | `flow/pack.sh`, `runs/2026-12-22-full-13` |
-| Planted faults caught | met for 9 of 9 rows run; the tenth row is marked equivalent | `make faults` |
-| 90% line coverage from the top-level testbench | met, 96.3% on the RTL of b9a9bbb | `runs/2026-12-22-release-checks` |
-| Four-state run with no unknown control output after reset | met, 21 of 21 on a 400 us power-on run, RTL of b9a9bbb | `runs/2026-12-22-release-checks` |
-| Smoke test on the synthesized netlist | met for the `basic` case on the netlist of the b9a9bbb RTL, after two fixes to the tool | `runs/2026-12-22-release-checks` |
+| Bitstream packs | met on seeds 2 and 3 of full-18 (not on the committed seed) | `flow/pack.sh` |
+| Planted faults caught | met for 10 of 10 rows run, among them the clock-constraint row caught by `clock-check`; the eleventh row is marked equivalent | `make faults` |
+| 90% line coverage from the top-level testbench | met, 96.3% on the RTL of b9a9bbb; not rerun | `runs/2026-12-22-release-checks` |
+| Four-state run with no unknown control output after reset | met, 21 of 21 on the RTL of b9a9bbb; not rerun | `runs/2026-12-22-release-checks` |
+| Smoke test on the synthesized netlist | met for the `basic` case on the netlist of the b9a9bbb RTL; not rerun | `runs/2026-12-22-release-checks` |
 | Release-length Verilator runs at the stated rates | partly: the `_full` set, up to 3 ms of line; `readout_share_log_full` fails on the log rate; no 24 ms capture | known issues 20 and 22 |
 
 ## Known issues
@@ -113,19 +118,16 @@ Every missed target, failing or skipped check, part not built and weakness found
 
 Timing and implementation
 
-1. Full-size timing is met on two seeds with thin margins (`runs/2026-12-22-full-13`): core on seed 1
-   is 0.03 MHz above its 93.75 MHz, and sram on seed 2 1.78 MHz above its 150 MHz. A change that adds
-   logic to the event log, the capture FIFO or the host protocol can lose them again. The worst paths
-   left are the event log's queue write (core, 9.01 ns of routing across the die), the capture FIFO's
-   block RAM output without its output register (sram, 4.26 ns clock to out) and the log generation
-   into the protocol's answer status (host). Seeds 3 and 4 of full-13 did not finish: both stopped
-   advancing at the tenth iteration of detailed placement and were ended 38 minutes after the start, at
-   least 29 of them at that iteration, as
-   seed 1 of full-12 and seeds 1 to 3 of full-9 were before, so `make seeds` reports them as not
-   finished and exits with an error. The way there was fewer flip-flops (the OAM bodies in block RAM,
-   which let the legaliser add half as much wire) and fixes to single paths, recorded in
-   `runs/2026-12-22-full-9` to `-full-13`. A region per unit stalled the legaliser, and the heap placer
-   did not finish its first iteration in 37 minutes.
+1. Full-size timing is not met on the committed seed. On `runs/2026-12-23-full-18` (netlist of the RTL
+   of this tree) seeds 2 and 3 meet every clock with at least 7% to spare on core, host and sram,
+   but seed 1, the committed seed, misses core at 91.50 MHz and seed 4 at 88.55 MHz. The core misses
+   are in the event log: the bad-frame grouping of a log direction still has 7 LUT levels with 8.8 to
+   9.6 ns of routing, because the placer put the new register stage on the slice outputs beside the
+   slices, and on seed 1 the log ring's clear reaches the queue's read grant through 5 levels. The
+   earlier runs each missed one clock on some seed (full-15 met every clock on seed 1 only, full-16 on
+   seed 4 only, full-17 on none); every run from full-14 on is recorded with its worst paths and the
+   fixes that followed. The detailed-placement stall of earlier runs is fixed
+   (`runs/2026-12-22-seed-stall`): all four seeds of every run since finish.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -135,12 +137,11 @@ Timing and implementation
    declaration, and a second one would collide with it. No port of the design can see the page
    table's output register, so `tb_sram_page_table` checks it at the page table's own ports (a
    `NOREG` build fails 20,633 of 24,000 reads).
-4. The image is over the requirement's LUT estimate: 59,178 LUT4 and 3,665 carry cells in 70,738
-   logic cells (84% of the device) against 48,300 LUTs (`runs/2026-12-22-full-13`). The log and capture
-   group, `core_registers` and the host port are above their shares (`doc/specification.rst`,
-   Resources). The design is neither padded nor cut to the estimate. Moving the OAM message bodies
-   from flip-flops into a block RAM per slice took 3,600 flip-flops but only about 1% of the logic
-   cells (`runs/2026-12-22-full-11`).
+4. The image is over the requirement's LUT estimate: 59,472 LUT4 and 3,674 carry cells against 48,300
+   LUTs, with 47,826 flip-flops (`runs/2026-12-23-full-18`, synthesis). The log and capture group,
+   `core_registers` and the host port are above their shares (`doc/specification.rst`, Resources);
+   the register stages of this round added about 1,200 flip-flops. The design is neither padded nor
+   cut to the estimate.
 5. The pin timing of `tools/pin_timing.py` takes the pad buffers and I/O register figures from the
    Trellis timing database (speed grade 8) and the routing from the routed design, but nextpnr's
    model gives every clock-network and pad-path pip a flat 50 ps and the clock buffers, DELAYF and
