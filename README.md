@@ -69,10 +69,10 @@ changes, so a `build/` kept from an earlier checkout is reused safely.
 ## Status
 
 Figures come from the run records named with them. The test figures come from `make -j4 test` on a
-clean clone of commit 614e331 with an empty HOME, which took 19 minutes while place and route shared
-the machine: every stage passed, with 28 of 28 top-level cases and every planted fault caught (10 of
-10 rows run; the eleventh is marked equivalent). After that commit the RTL changed only in the reset
-copies, the MDIO master and the epoch decode, and `make tb` passed 28 of 28 on them (c13b0c4 (the reset, host_first_cycle, basic and deskew cases rerun after it)).
+clean clone of commit be908c8 (the RTL of this tree) with an empty HOME, which took 24 minutes while
+other simulations shared the machine: every stage passed, with 28 of 28 top-level cases and every
+planted fault caught (10 of 10 rows run; the eleventh is marked equivalent). After that commit only
+documents changed.
 `tb-full` last ran on commit a5f8505 (`runs/2026-12-22-tb-full-2`), and coverage, the four-state
 run and the netlist smoke test on the RTL of b9a9bbb (`runs/2026-12-22-release-checks`); none has
 run on the RTL of this tree (known issue 23). The full-size figures come from
