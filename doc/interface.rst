@@ -1214,8 +1214,8 @@ makes the two requests meet, and "none found" means that no test was found to do
      - dropped, and a second overflow record follows when space returns
      - ``tb_event_log``
    * - log ring
-     - a restart record granted in the 3 core cycles before a ring reset
-     - lost with the ring, and its mask bits are not reported again
+     - a record granted in the 4 core cycles before a ring reset
+     - lost with the ring, and the mask bits of a lost restart record are not reported again
      - ``tb_event_log``
    * - log ring
      - a ``LOG_READ`` and a ring reset

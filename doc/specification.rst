@@ -1237,17 +1237,20 @@ moves one word a core cycle into the log ring, which holds 8,192 words in 32 blo
 full-stamp records take their stamp at the arbiter grant, and their first word reaches the ring
 three core cycles later.
 
-Every slice output that a direction of the log uses is registered once as it enters the log. The
+Every slice output that a direction of the log uses passes two registers as it enters the log. The
 slices sit in their halves of the die and the log at the bottom centre, so the long route from a
-slice ends in that register and no decision is taken in the cycle that crosses the die. All of these
-outputs pass through the same single stage, which keeps their relative timing exactly as the slice
-gives it, and the bad-frame grouping relies on that timing (one cycle of margin on each side of the
-block decoder's output timing). Each record of a direction is therefore built one core cycle after
-the slice gives its event. The stamps travel with the events, so the stage changes no field of any
-record, and the order rules above still hold. The timebase and the restart toggles reach only the
-sequencer, which never compares them with a slice event, so they take no stage. The stage is cleared
-during a core reset. An event given in the last cycle before the reset is then lost, like every
-record that has not reached the ring when the reset empties it.
+slice ends in the first register, the second sits at the log, and no decision is taken in a cycle
+that crosses the die. All of these outputs pass through the same two stages, which keeps their
+relative timing exactly as the slice gives it, and the bad-frame grouping relies on that timing (one
+cycle of margin on each side of the block decoder's output timing). The frame decision (end of frame
+or oversize notice, its start codeword, stamp, block bit and whether it is bad) is worked out
+between the two stages, so it reaches the grouping from flops. Each record of a direction is
+therefore built two core cycles after the slice gives its event. The stamps travel with the events,
+so the stages change no field of any record, and the order rules above still hold. The timebase and
+the restart toggles reach only the sequencer, which never compares them with a slice event, so they
+take no stage. The stages are cleared during a core reset. An event given in the last two cycles
+before the reset is then lost, like every record that has not reached the ring when the reset
+empties it.
 
 The queue block RAM takes one record a core cycle, from the lowest direction that has one. Each
 direction keeps its records in one-word holds by its slice, far from the log, so the writing
@@ -1268,8 +1271,8 @@ counts either way.
 The ring holds 8,192 x 64 bits, 1.13 ms of the log at its full 464.2 Mb/s.
 
 A reset of the ring (core or host reset) empties it and advances the generation. Power-on leaves the
-generation at 0. A restart record granted in the three core cycles before a ring reset is lost with
-the ring, and its mask bits are not reported again. The drop counts keep running through a host
+generation at 0. A record granted in the four core cycles before a ring reset is lost with the
+ring, and the mask bits of a restart record lost this way are not reported again. The drop counts keep running through a host
 reset and are reported in the new generation.
 
 Log rate

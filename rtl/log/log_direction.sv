@@ -66,9 +66,28 @@ module log_direction #(
 
   // Slice outputs at the log
   // The slice sits in its half of the die and the log at the bottom centre, so every
-  // slice output is registered here once before any decision. The bad-frame grouping
-  // depends on the relative timing of these outputs, so all of them take the same single
-  // stage, and the stage drops events of reset cycles just as the logic below does.
+  // slice output crosses two register stages before any decision, one free to sit near
+  // the slice and one at the log. The bad-frame grouping depends on the relative timing
+  // of these outputs, so all of them take the same two stages, and the stages drop
+  // events of reset cycles just as the logic below does. The frame decision is worked
+  // out between the stages.
+  localparam int RESULT_BITS = 1 + 5 + 24 + 1 + 4 + 17;
+  localparam int OTHER_BITS  = 8 + 6 + 1 + 17 + 1 + 2 + 1 + 17;
+
+  logic [3:0]             early_valid;
+  logic [RESULT_BITS-1:0] early_result;
+  logic [OTHER_BITS-1:0]  early_other;
+  logic                   early_frame_valid;
+  logic [7:0]             early_frame_codeword;
+  logic [5:0]             early_frame_status;
+  logic [5:0]             early_frame_block;
+  logic [16:0]            early_frame_stamp;
+  logic                   early_oversize_valid;
+  logic [7:0]             early_oversize_codeword;
+  logic [5:0]             early_oversize_block;
+  logic                   early_oversize_spoiled;
+  logic [16:0]            early_oversize_stamp;
+
   logic        result_valid;
   logic        result_fail;
   logic [4:0]  result_count;
@@ -80,16 +99,6 @@ module log_direction #(
   logic [7:0]  spoiled_number;
   logic [5:0]  spoiled_count;
   logic        spoiled_open_frame;
-  logic        frame_valid;
-  logic [7:0]  frame_codeword;
-  logic [5:0]  frame_status;
-  logic [5:0]  frame_block;
-  logic [16:0] frame_stamp;
-  logic        oversize_valid;
-  logic [7:0]  oversize_codeword;
-  logic [5:0]  oversize_block;
-  logic        oversize_spoiled;
-  logic [16:0] oversize_stamp;
   logic        lock_loss;
   logic [16:0] lock_lost_stamp;
   logic        lock_lost_cause;
@@ -98,45 +107,65 @@ module log_direction #(
   logic        clock_event_return;
   logic [16:0] clock_event_stamp;
 
+  // First stage
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_valid      <= 1'b0;
-      spoiled_valid     <= 1'b0;
-      frame_valid       <= 1'b0;
-      oversize_valid    <= 1'b0;
-      lock_loss         <= 1'b0;
-      clock_event_valid <= 1'b0;
+      early_valid          <= '0;
+      early_frame_valid    <= 1'b0;
+      early_oversize_valid <= 1'b0;
     end else begin
-      result_valid      <= slice_result_valid;
-      spoiled_valid     <= slice_spoiled_valid;
-      frame_valid       <= slice_frame_valid;
-      oversize_valid    <= slice_oversize_valid;
-      lock_loss         <= slice_lock_loss;
-      clock_event_valid <= slice_clock_event_valid;
+      early_valid          <= {slice_result_valid, slice_spoiled_valid, slice_lock_loss, slice_clock_event_valid};
+      early_frame_valid    <= slice_frame_valid;
+      early_oversize_valid <= slice_oversize_valid;
     end
 
-    result_fail        <= slice_result_fail;
-    result_count       <= slice_result_count;
-    result_parts       <= slice_result_parts;
-    result_coarse      <= slice_result_coarse;
-    result_offset      <= slice_result_offset;
-    result_stamp       <= slice_result_stamp;
-    spoiled_number     <= slice_spoiled_number;
-    spoiled_count      <= slice_spoiled_count;
-    spoiled_open_frame <= slice_spoiled_open_frame;
-    frame_codeword     <= slice_frame_codeword;
-    frame_status       <= slice_frame_status;
-    frame_block        <= slice_frame_block;
-    frame_stamp        <= slice_frame_stamp;
-    oversize_codeword  <= slice_oversize_codeword;
-    oversize_block     <= slice_oversize_block;
-    oversize_spoiled   <= slice_oversize_spoiled;
-    oversize_stamp     <= slice_oversize_stamp;
-    lock_lost_stamp    <= slice_lock_lost_stamp;
-    lock_lost_cause    <= slice_lock_lost_cause;
-    lock_lost_source   <= slice_lock_lost_source;
-    clock_event_return <= slice_clock_event_return;
-    clock_event_stamp  <= slice_clock_event_stamp;
+    early_result <= {slice_result_fail, slice_result_count, slice_result_parts, slice_result_coarse,
+                     slice_result_offset, slice_result_stamp};
+    early_other  <= {slice_spoiled_number, slice_spoiled_count, slice_spoiled_open_frame,
+                     slice_lock_lost_stamp, slice_lock_lost_cause, slice_lock_lost_source,
+                     slice_clock_event_return, slice_clock_event_stamp};
+
+    early_frame_codeword    <= slice_frame_codeword;
+    early_frame_status      <= slice_frame_status;
+    early_frame_block       <= slice_frame_block;
+    early_frame_stamp       <= slice_frame_stamp;
+    early_oversize_codeword <= slice_oversize_codeword;
+    early_oversize_block    <= slice_oversize_block;
+    early_oversize_spoiled  <= slice_oversize_spoiled;
+    early_oversize_stamp    <= slice_oversize_stamp;
+  end
+
+  // Frame decisions
+  // A frame is decided at its end, or when it passes the largest size. The record at
+  // the end of a giant repeats that decision, so it is left out.
+  logic        decided;
+  logic [7:0]  decided_codeword;
+  logic [16:0] decided_stamp;
+  logic        decided_bad;
+  logic [34:0] decided_bit;
+  logic [5:0]  early_decided_block;
+
+  assign early_decided_block = early_oversize_valid ? early_oversize_block : early_frame_block;
+
+  // Second stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {result_valid, spoiled_valid, lock_loss, clock_event_valid} <= '0;
+      decided <= 1'b0;
+    end else begin
+      {result_valid, spoiled_valid, lock_loss, clock_event_valid} <= early_valid;
+      decided <= early_oversize_valid || early_frame_valid && !early_frame_status[STATUS_GIANT];
+    end
+
+    {result_fail, result_count, result_parts, result_coarse, result_offset, result_stamp} <= early_result;
+    {spoiled_number, spoiled_count, spoiled_open_frame, lock_lost_stamp, lock_lost_cause, lock_lost_source,
+     clock_event_return, clock_event_stamp} <= early_other;
+
+    decided_codeword <= early_oversize_valid ? early_oversize_codeword : early_frame_codeword;
+    decided_stamp    <= early_oversize_valid ? early_oversize_stamp : early_frame_stamp;
+    decided_bad      <= early_oversize_valid ? !early_oversize_spoiled
+                                             : early_frame_status != 6'd0 && !early_frame_status[STATUS_SPOILED];
+    decided_bit      <= 35'd1 << (early_decided_block - 6'd1);
   end
 
   // Codeword entries
@@ -181,24 +210,6 @@ module log_direction #(
       held_offset <= result_offset;
       held_stamp  <= result_stamp;
     end
-  end
-
-  // Frame decisions
-  // A frame is decided at its end, or when it passes the largest size. The record at
-  // the end of a giant repeats that decision, so it is left out.
-  logic        decided;
-  logic [7:0]  decided_codeword;
-  logic [5:0]  decided_block;
-  logic [16:0] decided_stamp;
-  logic        decided_bad;
-
-  always_comb begin
-    decided          = oversize_valid || frame_valid && !frame_status[STATUS_GIANT];
-    decided_codeword = oversize_valid ? oversize_codeword : frame_codeword;
-    decided_block    = oversize_valid ? oversize_block : frame_block;
-    decided_stamp    = oversize_valid ? oversize_stamp : frame_stamp;
-    decided_bad      = oversize_valid ? !oversize_spoiled
-                                      : frame_status != 6'd0 && !frame_status[STATUS_SPOILED];
   end
 
   // Last frame of a codeword
@@ -271,9 +282,7 @@ module log_direction #(
   logic [34:0] group_map;
   logic        group_close;
   logic        group_join;
-  logic [34:0] decided_bit;
 
-  assign decided_bit      = 35'd1 << (decided_block - 6'd1);
   assign group_close      = group_valid && (close_pending || decided && decided_codeword != group_codeword);
   assign group_join       = group_valid && !group_close;
 
@@ -396,7 +405,7 @@ module log_direction #(
         $error("log_direction %0d: result of codeword %0d before the spoiled count of the last", DIRECTION,
                result_number);
       end
-      if (frame_valid && oversize_valid) begin
+      if (early_frame_valid && early_oversize_valid) begin
         $error("log_direction %0d: frame record and oversize notice in one cycle", DIRECTION);
       end
       if (record_taken && !record_valid) begin

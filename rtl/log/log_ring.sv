@@ -60,8 +60,12 @@ module log_ring (
     .data_out(core_side_up)
   );
 
-  assign active           = !clear && host_side_up;
   assign host_ring_active = !host_clear && core_side_up;
+
+  // The log's arbiter and room flags start from this flop, which sits at the log. It
+  // trails the clear by a cycle, so one more record can be granted into a ring that is
+  // being reset and is lost with it.
+  always_ff @(posedge clk) active <= !clear && host_side_up;
 
   // Generation
   // The clear is asserted asynchronously by a host reset, so we take it through two

@@ -49,6 +49,23 @@ cone becoming visible, not a slower design. On the host clock the ring's block R
 The paths between the two clocks are the synchronizer inputs and the Gray index buses. The largest routed delay on
 any seed is 1.67 ns, well inside the bounds of the crossings (8 ns for W and 10.67 ns for R).
 
+## Two stages at the log
+
+At full size the placer put the single input stage beside the slices, and the grouping cone above
+then carried 8.8 to 9.6 ns of routing (runs/2026-12-23-full-18). Each direction now takes the slice
+outputs through two stages, with the frame decision (its codeword, stamp, block bit and whether it
+is bad) worked out between them, and `ring_active` leaves `log_ring` from a flop instead of the LUT of
+`clear` and `host_side_up`. Seeds 1 and 2 out of context on that RTL (build/log/ooc13):
+
+| Seed | Core Fmax (MHz) | Host Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| 1 | 153.44 | 194.97 | 2,658 | 4,030 |
+| 2 | 160.46 | 193.01 | | |
+
+The worst core path of seed 1 is now the codeword entry (`held_fail` through `codeword_ready` into
+the clock enable of `hold_codeword_fields`, 1.48 ns logic and 5.04 ns routing). Seeds 3 and 4 were
+not run.
+
 ## Utilization
 
 The same on every seed.
