@@ -20,5 +20,7 @@ pnr: synth
 pack: pnr
 	flow/pack.sh $(SEED) $(TOP_BUILD)/pnr/seed$(SEED)
 
+SEEDS_RULE ?=
+
 seeds: synth
-	flow/seeds.sh $(TOP_BUILD)/synth $(TOP_BUILD)/pnr
+	SEEDS_RULE=$(SEEDS_RULE) flow/seeds.sh $(TOP_BUILD)/synth $(TOP_BUILD)/pnr

@@ -121,9 +121,25 @@ def summarize(run):
             "edge_inputs": edge_inputs}
 
 
+def release_verdict(labels, failed, committed):
+    """Problems that fail the release rule: the committed seed and one other must pass everything."""
+    if committed not in labels:
+        return ["committed seed %s has no run" % committed]
+    problems = []
+    if committed in failed:
+        problems.append("committed seed %s failed" % committed)
+    if not [label for label in labels if label != committed and label not in failed]:
+        problems.append("no seed besides %s passed" % committed)
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="run directories holding pnr.log and report.json")
+    parser.add_argument("--failed", action="append", default=[],
+                        help="label of a run that failed a check outside this script (crossings, pins, packing)")
+    parser.add_argument("--release", metavar="LABEL",
+                        help="pass when run LABEL and at least one other pass, instead of every run")
     args = parser.parse_args()
 
     results = {}
@@ -188,7 +204,19 @@ def main():
         for problem in results[run]["problems"]:
             print("pnr_summary: %s: %s" % (label, problem), file=sys.stderr)
             failed = True
-    return 1 if failed else 0
+
+    failed_labels = set(args.failed) | {label for run, label in zip(runs, labels) if results[run]["problems"]}
+    failed_labels |= {os.path.basename(os.path.normpath(run)) for run in args.runs if run not in results}
+    print()
+    print("Runs that failed a check: %s" % (", ".join(sorted(failed_labels)) or "none"))
+    if args.release is None:
+        return 1 if failed or failed_labels else 0
+    problems = release_verdict([os.path.basename(os.path.normpath(run)) for run in args.runs], failed_labels,
+                               args.release)
+    for problem in problems:
+        print("pnr_summary: release rule: %s" % problem, file=sys.stderr)
+    print("Release rule (%s and one other pass): %s" % (args.release, "FAIL" if problems else "PASS"))
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":
