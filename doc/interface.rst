@@ -809,7 +809,9 @@ Core region
    * - i
      - Counts
    * - 0
-     - log words written
+     - log words written into the ring. A word moved in the cycle that a core reset begins is lost
+       with the ring and not counted, and one moved as a host reset empties the ring is counted
+       although it is lost too.
    * - 1
      - log records dropped
    * - 2

@@ -148,7 +148,8 @@ module tb_top;
         if (log_word[63:60] == 4'(LOG_OVERFLOW)) global_counts[2] += 1;
       end
     end
-    global_counts[0] += longint'(log_write);
+    // A word moved as a core reset begins is lost with the ring and not counted
+    global_counts[0] += longint'(log_write && !dut.core_rst);
     global_counts[1] += longint'(dut.log_records_dropped);
     global_counts[3] += longint'(dut.trigger_accepted);
     global_counts[4] += longint'(dut.trigger_ignored);
