@@ -88,10 +88,12 @@ def design_files(file_list):
     return models + files
 
 
-def build(sources, jobs, obj):
+def build(sources, jobs, obj, threads=0):
     binary = obj / "Vtb_top"
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True, check=True).stdout
     flags = VERILATOR_FLAGS + unit_defines() + ["-MAKEFLAGS", "-f large.mk"]
+    if threads > 1:
+        flags += ["--threads", str(threads)]
     stamp = digest(sources, version + " ".join(flags) + LARGE_FILE_RULES)
     if binary.exists() and (obj / "stamp").exists() and (obj / "stamp").read_text() == stamp:
         print("tb: binary up to date")
@@ -246,15 +248,15 @@ def run_case(binary, name, timeout, plusargs, build_root):
 
 def case_names(selection):
     names = sorted(p.stem for p in CASES.glob("*.toml") if not p.stem.startswith("model_"))
-    if selection == "full":
-        return [n for n in names if n.endswith("_full")]
-    return [n for n in names if not n.endswith("_full")]
+    if selection in ("full", "long"):
+        return [n for n in names if n.endswith(f"_{selection}")]
+    return [n for n in names if not n.endswith(("_full", "_long"))]
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names (default: the set)")
-    parser.add_argument("--set", choices=("ci", "full"), default="ci")
+    parser.add_argument("--set", choices=("ci", "full", "long"), default="ci")
     parser.add_argument("--jobs", type=int, default=15)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per case")
     parser.add_argument("--file-list", default="flow/files.f")
@@ -263,6 +265,8 @@ def main(argv=None):
     parser.add_argument("--build", default=str(BUILD), help="build folder of the cases (and of the binary)")
     parser.add_argument("--obj", help="build folder of the binary (default: obj in the build folder)")
     parser.add_argument("--build-only", action="store_true")
+    parser.add_argument("--threads", type=int, default=0,
+                        help="Verilator threads per simulation, built into obj-threads-N unless --obj is given")
     args = parser.parse_args(argv)
 
     # the stand-in log writer probes the slices only while the event log is missing
@@ -272,7 +276,8 @@ def main(argv=None):
     if missing:
         sys.exit(f"tb: missing sources: {' '.join(missing)}")
     build_root = Path(args.build).resolve()
-    binary = build(sources, args.jobs, Path(args.obj).resolve() if args.obj else build_root / "obj")
+    obj = build_root / (f"obj-threads-{args.threads}" if args.threads > 1 else "obj")
+    binary = build(sources, args.jobs, Path(args.obj).resolve() if args.obj else obj, args.threads)
     if args.build_only:
         return 0
 
