@@ -32,7 +32,8 @@ TESTBENCH_CHECKS = {"log", "capture", "ecc", "counters", "access_after_reset", "
 TESTBENCH_TIMES = {"arm_ns", "trigger_ns", "counters_ns", "readout_ns", "post_read_ns", "indicator_ns", "host_ns",
                    "client_ns"}
 TESTBENCH_KEYS = TESTBENCH_CHECKS | TESTBENCH_TIMES | {"checks", "capture_link", "post_trigger_words", "ecc_errors",
-                                                       "final_records", "host_sequences", "client", "client_exit"}
+                                                       "final_records", "host_sequences", "client", "client_exit",
+                                                       "ring_wrap"}
 FINAL_RECORDS = ("frame", "full_stamp", "lock_loss", "clock_loss")
 POST_TRIGGER_LIMIT = 0x1F_FF3F
 SRAM_WORD_BITS = 72
@@ -159,6 +160,10 @@ def parse_testbench(table):
             if not isinstance(words, int) or not 0 <= words <= POST_TRIGGER_LIMIT:
                 raise CaseError(f"testbench: post_trigger_words must lie in 0..{POST_TRIGGER_LIMIT}")
             lines.append(f"post_trigger_words {words}")
+    if not isinstance(table.get("ring_wrap", False), bool):
+        raise CaseError("testbench: ring_wrap is true or false")
+    if table.get("ring_wrap", False):
+        lines.append("ring_wrap")
     for name in table.get("host_sequences", []):
         if not isinstance(name, str) or not name.isidentifier():
             raise CaseError("testbench: host_sequences entries are sequence names")

@@ -47,6 +47,11 @@ module sram_model #(
     memory[word_address][bit_index] = !memory[word_address][bit_index];
   endtask
 
+  // Stored word written directly, for the testbench's own ring content
+  task automatic store(input int unsigned word_address, input logic [DATA_BITS-1:0] value);
+    memory[word_address] = value;
+  endtask
+
   logic driving_chip;
   logic clash;
 

@@ -48,7 +48,7 @@ module capture_checker
   //--------------------------------------------------------------------------------------------
   // Case settings
 
-  bit      want_capture, want_ecc, want_counters, want_access, want_page_table;
+  bit      want_capture, want_ecc, want_counters, want_access, want_page_table, want_wrap;
   string   reset_domain [$];
   real     reset_end [$];
   int      capture_link;
@@ -95,6 +95,8 @@ module capture_checker
       end else if (count == 2 && words[0] == "post_trigger_words") begin
         void'($sscanf(words[1], "%d", value));
         post_trigger_list.push_back(value);
+      end else if (count == 1 && words[0] == "ring_wrap") begin
+        want_wrap = 1;
       end else if (count == 2 && words[0] == "final_record") begin
         final_kinds.push_back(words[1]);
       end else if (count == 2 && (words[0] == "arm" || words[0] == "trigger" || words[0] == "counters"
@@ -374,28 +376,30 @@ module capture_checker
   // At a descriptor that cannot be read we go on from the last descriptor of the nearest older
   // page with a valid entry, as the PC does. Only pages written since the arm count.
   int          restarts;
+  bit          walk_ended_whole;
   int          restart_from [$];
   int          restart_to [$];
 
   task automatic walk_ring(int freeze, longint written, bit use_table);
     int address = freeze;
     longint valid = written < RING_WORDS ? written : RING_WORDS;
+    longint back = (int'(written - 1) - address) & (RING_WORDS - 1);
     records.delete();
     restart_from.delete();
     restart_to.delete();
     while (1) begin
       record_t record;
-      int status, back;
-      back = (int'(written - 1) - address) & (RING_WORDS - 1);
+      int status;
       if (back >= valid) break;
       record.address = address;
       record.descriptor = ring_data(address, status);
       if (status == 2 && use_table) begin
         int resume = -1;
-        for (int page = address / PAGE_WORDS; page >= 0; page--) begin
+        for (int step = 1; step < RING_WORDS / PAGE_WORDS; step++) begin
+          int page = (address / PAGE_WORDS - step) & (RING_WORDS / PAGE_WORDS - 1);
           logic [31:0] entry;
           int candidate;
-          if (page == address / PAGE_WORDS) continue;
+          if (page == freeze / PAGE_WORDS) break;
           read_value(SRAM_BASE + 32'h8000 + 4 * page, entry);
           candidate = page * PAGE_WORDS + int'(entry[9:0]);
           if (((int'(written - 1) - page * PAGE_WORDS) & (RING_WORDS - 1)) >= valid) break;
@@ -409,6 +413,7 @@ module capture_checker
         restart_to.push_back(resume);
         if (resume < 0) break;
         address = resume;
+        back = (int'(written - 1) - address) & (RING_WORDS - 1);
         continue;
       end
       if (status == 2 || (status != 0 && !use_table)) begin
@@ -423,21 +428,24 @@ module capture_checker
       if (back + record.words >= valid) break;
       records.push_front(record);
       address = (address - 1 - record.words) & (RING_WORDS - 1);
+      back += 1 + record.words;
     end
+    walk_ended_whole = back == valid;
   endtask
 
   // Each page the walk covers in full must name its last descriptor
   int pages_compared;
 
-  task automatic check_page_table(int freeze);
-    int first_page = records.size() > 0 ? records[0].address / PAGE_WORDS + 1 : 0;
+  // In a wrapped ring we take the 16 pages below the freeze page. The wrap shortcut puts filler
+  // records in the older pages, and those have no entries.
+  task automatic check_page_table(int freeze, bit wrapped);
     int last_page = freeze / PAGE_WORDS;
-    for (int page = first_page; page <= last_page && page < first_page + 16; page++) begin
+    int first_page = wrapped ? last_page - 16 : records.size() > 0 ? records[0].address / PAGE_WORDS + 1 : 0;
+    for (int step = first_page; step < last_page && step < first_page + 16; step++) begin
+      int page = step & (RING_WORDS / PAGE_WORDS - 1);
       logic [31:0] entry;
       int last = -1;
-      foreach (records[r]) if (records[r].address / PAGE_WORDS == page && (page != last_page || records[r].address <= freeze))
-        last = records[r].address;
-      if (page == last_page) continue;
+      foreach (records[r]) if (records[r].address / PAGE_WORDS == page) last = records[r].address;
       read_value(SRAM_BASE + 32'h8000 + 4 * page, entry);
       pages_compared++;
       if (last >= 0 && (!entry[15] || int'(entry[9:0]) != last % PAGE_WORDS))
@@ -581,11 +589,13 @@ module capture_checker
 
   // The readout must return what the SRAM holds, with the status the PC would decode. We also
   // read a few words past the freeze, because before the ring wraps they are the only words in
-  // reach that this capture never wrote, and those must read invalid with data 0.
+  // reach that this capture never wrote, and those must read invalid with data 0. Once the ring
+  // has wrapped they hold the oldest words of the capture and must read as stored.
   localparam int PAST_FREEZE_WORDS = 8;
 
   bit spoil_unwritten = $test$plusargs("spoil_unwritten");
   int unwritten_compared;
+  int older_compared;
 
   task automatic check_readout(logic [15:0] capture, int freeze, int count, int past, longint written);
     int first = (freeze - count + 1) & (RING_WORDS - 1);
@@ -612,12 +622,57 @@ module capture_checker
             own = 3;
             data = '0;
           end
+        end else if (offset + i >= count) begin
+          older_compared++;
         end
         if (statuses[i] != 2'(own) || (own != 2 && words[i] != data))
           capture_error($sformatf("readout of %06h gave %016h status %0d, the SRAM holds %016h status %0d", address,
                                   words[i], statuses[i], data, own));
       end
     end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Wrap shortcut, a test of this checker only. With +wrap_shortcut_words=N the first arm moves the
+  // controller's write address to N words before the end of the ring, so a short capture crosses
+  // address 0 and the controller counts the ring as wrapped. After the freeze we fill the words
+  // that the capture never wrote with full-stamp records that repeat its first stamp, so the walk
+  // runs through the whole ring. It tests neither the RTL's wrap nor a real older pass.
+
+  int wrap_shortcut_words;
+  bit wrap_shortcut = $value$plusargs("wrap_shortcut_words=%d", wrap_shortcut_words) != 0;
+  int filler_records;
+
+  task automatic store_word(int address, logic [63:0] data);
+    logic [71:0] word = {hsiao_check(data), data};
+    tb_top.gen_sram[0].u_chip.store(address, word[35:0]);
+    tb_top.gen_sram[1].u_chip.store(address, word[71:36]);
+  endtask
+
+`ifdef TB_CAPTURE
+  initial if (wrap_shortcut) begin
+    // the arm clears the address at this edge, and no write follows in the next cycle
+    @(posedge tb_top.dut.u_sram_controller.fabric.clk iff tb_top.dut.u_sram_controller.fabric.head_arm);
+    #1;
+    tb_top.dut.u_sram_controller.fabric.written_low = 21'(RING_WORDS - wrap_shortcut_words);
+  end
+`endif
+
+  task automatic fill_unwritten(int freeze, longint written);
+    int first = (freeze + 1) & (RING_WORDS - 1);
+    int status;
+    logic [63:0] stamp = ring_data(RING_WORDS - wrap_shortcut_words, status);
+    int address = RING_WORDS - wrap_shortcut_words - 1;
+    int count = (address - first + 1) / 2;
+    if (written < RING_WORDS) return;
+    for (int r = 0; r < count; r++) begin
+      store_word(address, {3'(KIND_FULL_STAMP), 61'd0});
+      store_word(address - 1, stamp);
+      address -= 2;
+    end
+    filler_records = count;
+    // an odd word left at the bottom is the descriptor of a record cut by the freeze
+    if (address == first) store_word(address, {3'(KIND_FULL_STAMP), 61'd0});
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1411,8 +1466,17 @@ module capture_checker
       capture_error($sformatf("ring state %08h, freeze %08h, trigger %08h", ring, freeze, trigger));
       return;
     end
+    if (wrap_shortcut) fill_unwritten(int'(freeze[20:0]), longint'({written_high, written_low}));
     walk_ring(int'(freeze[20:0]), longint'({written_high, written_low}), 0);
     check_records(int'(freeze[20:0]), int'(trigger[20:0]), capture_number);
+
+    // The ring must have wrapped before the trigger record was written
+    if (want_wrap || wrap_shortcut) begin
+      longint after = longint'((int'(freeze[20:0]) - int'(trigger[20:0])) & (RING_WORDS - 1));
+      if (!ring[1] || longint'({written_high, written_low}) - after - 1 < RING_WORDS)
+        capture_error($sformatf("%0d words written, %0d of them after the trigger, so the ring had not wrapped at the trigger",
+                                longint'({written_high, written_low}), after));
+    end
     check_markers();
     if (final_kinds.size() > captures_frozen && records.size() > 0) begin
       int kind = int'(records[records.size() - 1].descriptor[63:61]);
@@ -1432,7 +1496,7 @@ module capture_checker
       else if (trigger_stamp < 0 || longint'({times[1], times[0]}) != trigger_stamp)
         capture_error($sformatf("trigger record stamped %0d, TRIGGER_TIME gives %0d", trigger_stamp, {times[1], times[0]}));
     end
-    check_page_table(int'(freeze[20:0]));
+    check_page_table(int'(freeze[20:0]), longint'({written_high, written_low}) >= RING_WORDS);
     if (want_page_table) close_page_polls();
     check_readout(capture_number, int'(freeze[20:0]), 2 * READ_CHUNK, PAST_FREEZE_WORDS, longint'({written_high, written_low}));
     if (captures_frozen > 0) check_stale(frozen_number, frozen_written, capture_number, longint'({written_high, written_low}));
@@ -1512,11 +1576,18 @@ module capture_checker
     if (want_capture || want_ecc) begin
       if (!HOST_BUILT || !CAPTURE_BUILT) report("capture", 0, "not built");
       else report("capture", capture_done && captures_frozen == trigger_at.size() && capture_errors == 0 && host_errors == 0
-                             && frames_compared > 0 && !frames_error,
-                  $sformatf("%0d of %0d captures frozen, %0d records, %0d frames compared, %0d lost, %0d stamps, %0d pages, %0d unwritten words read, %0d errors, %0d requests at %0.1f us",
+                             && frames_compared > 0 && !frames_error
+                             && (!(want_wrap || wrap_shortcut) || older_compared == PAST_FREEZE_WORDS * captures_frozen),
+                  $sformatf("%0d of %0d captures frozen, %0d records, %0d frames compared, %0d lost, %0d stamps, %0d pages, %0d unwritten words read, %0d older words read past the freeze, %0d errors, %0d requests at %0.1f us",
                             captures_frozen, trigger_at.size(), records.size(), frames_compared, frames_skipped, stamps_compared, pages_compared,
-                            unwritten_compared, capture_errors + host_errors, tb_top.u_host.exchanges,
+                            unwritten_compared, older_compared, capture_errors + host_errors, tb_top.u_host.exchanges,
                             tb_top.u_host.exchange_ns / (tb_top.u_host.exchanges > 0 ? tb_top.u_host.exchanges : 1) / 1000.0));
+      if (wrap_shortcut) begin
+        string ending = "at a record cut by the freeze";
+        if (walk_ended_whole) ending = "exactly at the oldest word";
+        $display("tb_top capture: wrap shortcut of %0d words, a test of the checker only: %0d filler records, the walk ended %s",
+                 wrap_shortcut_words, filler_records, ending);
+      end
       if (HOST_BUILT && CAPTURE_BUILT) begin
         if (markers_compared + markers_expected + marker_errors > 0)
           report("capture markers", marker_errors == 0 && markers_compared > 0,

@@ -560,6 +560,8 @@ module tb_top;
         ok = is_number(words[1]);
       end else if (base == "client_command" && count >= 2) begin
         ok = 1;
+      end else if (base == "ring_wrap" && count == 1) begin
+        ok = 1;
       end else if (base == "final_record" && count == 2) begin
         ok = words[1] == "frame" || words[1] == "full_stamp" || words[1] == "lock_loss" || words[1] == "clock_loss";
       end else if (base == "ecc_error" && (count == 4 || count == 5)) begin
