@@ -113,5 +113,5 @@ model:
 	formal/murphi/run.sh
 
 # Full-size runs outside CI, from a clean checkout
-release: seeds unit-full tb-full model coverage four-state netlist-smoke
+release: seeds unit-full tb-full tb-long model coverage four-state netlist-smoke
 	$(PYTHON) tools/crossing_check.py $(TOP_BUILD)/pnr/seed*/report.json

@@ -8,7 +8,7 @@ with traffic of their own. The top-level testbench drives the real top level at 
 model's line files, talks to it only through the RGMII port as the lab PC does, and compares
 everything the four slices report, every log record and every captured frame with the model. The
 protocol rules of the host port and the capture ring are also model-checked in Murphi. Every case
-below runs in ``make test`` or, with ``_full``, in ``make tb-full``.
+below runs in ``make test``, with ``_full`` in ``make tb-full`` and with ``_long`` in ``make tb-long``.
 
 Top-level cases
 ---------------
@@ -169,6 +169,16 @@ the release set runs a ``_full`` copy of each for about 2 ms per direction (``ma
        post-trigger writing
      - no frame lost at either capture rate, readout words against the SRAM, SRAM efficiency of at
        least 70% in the cycles with work queued
+   * - ``capture_two_links_full``
+     - both directions of link 0 gapless and link 1 with ordinary traffic, a trigger at 0.5 ms and
+       0.44 ms of post-trigger writing, also run with the wrap shortcut (``tb/top/README.md``)
+     - the capture of one link beside a busy other link, and the checker's walk and readout of a
+       wrapped ring (a test of the checker only)
+   * - ``capture_wrap_long``
+     - the same traffic for 26.7 ms, armed at 15 us and triggered at 25.8 ms, 0.35 ms after the
+       ring has wrapped at 2^21 words
+     - every frame of the whole ring against the model, the oldest valid word after the freeze
+       address, the 8 words past it read as stored, and the PC client's frames from ``port.pcap``
 
 Unit testbenches
 ----------------
@@ -370,8 +380,8 @@ Release runs
 ------------
 
 A release also needs, from a clean checkout: ``make seeds`` (four seeds of the full-size place and
-route, every clock met on the committed seed and one other, and the crossing check), ``make tb-full``
-and ``make unit-full`` at the stated rates, ``make model``, line coverage of at least 90% from the
-top-level testbench (``make coverage``), and a short four-state power-on run in Icarus with no unknown
-control output after reset (``make four-state``), and the ``basic`` case on the synthesized netlist
-(``make netlist-smoke``).
+route, every clock met on the committed seed and one other, and the crossing check), ``make tb-full``,
+``make tb-long`` (the 24 ms capture) and ``make unit-full`` at the stated rates, ``make model``, line
+coverage of at least 90% from the top-level testbench (``make coverage``), and a short four-state
+power-on run in Icarus with no unknown control output after reset (``make four-state``), and the
+``basic`` case on the synthesized netlist (``make netlist-smoke``).

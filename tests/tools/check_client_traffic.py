@@ -3,6 +3,7 @@
 Run by `make client-traffic` after `make tb`, since it reads the pcap that a testbench case wrote.
 """
 
+import functools
 import os
 import sys
 from pathlib import Path
@@ -64,6 +65,7 @@ def test_log_lines_decode(traffic):
     assert {record.name for record in records} >= {"codeword", "full_stamp"}
 
 
+@functools.cache
 def model_frames(folder, direction):
     frames = []
     for line in (folder / f"d{direction}.frames").read_text().splitlines():

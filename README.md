@@ -61,7 +61,8 @@ recompiles only the generated C++ that its change alters.
 | `coverage` | line coverage of the RTL from the top-level testbench, 90% required (outside CI) |
 | `four-state` | a 400 us power-on run of the top level in Icarus, no unknown control pin (outside CI) |
 | `netlist-smoke` | the `basic` case on the synthesized netlist (outside CI) |
-| `release` | `seeds`, `unit-full`, `tb-full`, `model`, `coverage`, `four-state`, `netlist-smoke` and the crossing check |
+| `tb-long` | the wrap shortcut on a short capture as a test of the capture checker, then `capture_wrap_long`, which wraps the capture ring, each with the client check of its `port.pcap` (outside CI) |
+| `release` | `seeds`, `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state`, `netlist-smoke` and the crossing check |
 
 `build/` holds every output. Each stage redoes its work only when the content of its inputs
 changes, so a `build/` kept from an earlier checkout is reused safely.

@@ -31,8 +31,9 @@ reset is forced.
 
 | Command | Runs |
 | --- | --- |
-| `make tb` | the CI set, every `tests/cases/*.toml` except `model_*` and `*_full` |
+| `make tb` | the CI set, every `tests/cases/*.toml` except `model_*`, `*_full` and `*_long` |
 | `make tb-full` | the release set, the `*_full` cases, most at 2 ms per direction |
+| `make tb-long` | the wrap shortcut on `capture_two_links_full`, then the `*_long` set (`capture_wrap_long`, 26.7 ms of line), each followed by the client check of its `port.pcap` |
 | `make tb TB_FLAGS=...` | either, with more options for `tools/run_tb.py` |
 | `tools/run_tb.py basic errors` | named cases |
 | `tools/run_tb.py --build-only` | the Verilator binary alone |
@@ -103,7 +104,10 @@ ring registers, walks the SRAM words that the chip models hold from the freeze a
 valid word, decodes each with its own Hsiao decoder and compares frames byte for byte and descriptor
 fields with `d<N>.frames`, the trigger record with `TRIGGER_ADDRESS`, the freeze rule, the full-stamp
 spacing, the page table and three readout requests with the stored words (the 336 words up to the freeze
-address and the 8 past it, which must read invalid with data 0 while the ring has not wrapped). For `ecc_errors` it flips the
+address and the 8 past it). Before the ring wraps, the words past the freeze address were never written
+and must read invalid with data 0. Once it has wrapped, the oldest valid word is the one after the freeze
+address, and those 8 words must read back as stored. With `ring_wrap = true` in the case's
+`[testbench]` table the ring must have wrapped before the trigger record. For `ecc_errors` it flips the
 bits in the chip models, reads the words back and compares status, corrected data, `ECC_CORRECTED`,
 `ECC_UNCORRECTABLE` and `ECC_LAST`. After a damaged descriptor it walks again through the page table and
 requires exactly the damaged record and the older records of its page to be lost. With
@@ -423,6 +427,19 @@ of each direction into `events.txt` when all four fall within 10 ns of each othe
 burst hidden behind an earlier correction is placed by the parts map and the part offset, as the PC
 does. A dead stretch is checked by its failed codeword and by its lock-loss stamp.
 
+## Wrap shortcut
+
+A ring wraps only after 2^21 words, 25.4 ms of gapless traffic on a link, so the checker's handling
+of a wrapped ring is first tried on a short capture. With `+wrap_shortcut_words=N` the testbench
+writes N words before the end of the ring into the SRAM controller's write address in the cycle
+after the first arm takes effect. The capture then crosses address 0 and the controller counts
+the ring as wrapped. After the freeze the testbench fills every word that the capture never wrote
+with full-stamp records that repeat the capture's first stamp, so the walk covers all 2^21 words,
+and the 8 words past the freeze hold filler, which must read back as stored. In a wrapped ring the
+page entries are compared for the 16 pages below the freeze page, which hold real records here
+too. This is a test of the checker only. The RTL never wraps on its own in it, and the filler is
+no older pass of the capture. `capture_wrap_long` runs without it.
+
 ## Checks seen failing
 
 Each check was run once on a bad input. The expected-file faults were edits of a generated case,
@@ -494,6 +511,8 @@ the design faults were edits of copies of RTL files built into another folder.
 | stored words whole | the SRAM chip model with intra-assignment delays, on `capture_paced_full` and `capture_gapless_full` | 33 and 64 words whose check bits do not match their data |
 | capture arms (post-trigger limit) | `+spoil_post_limit` on `capture_post_limit`: the limit itself written where one more must be refused | `POST_TRIGGER_WORDS of 2096959 answered 0` |
 | capture (unwritten words) | `+spoil_unwritten` on `capture_back_to_back`: the words past the freeze expected as the SRAM holds them | 8 unwritten words read, 8 errors |
+| capture (wrapped before the trigger) | `+wrap_shortcut_words=60000` on `capture_two_links_full`, so the ring wraps only after the trigger | 2112449 words written, 36000 of them after the trigger, so the ring had not wrapped at the trigger |
+| `make tb-long` client check | one byte of the model frame behind a frame of the readout changed in a copy of the shortcut run's `capture_two_links_full` folder | frame matches no model frame |
 | stream first between requests | `+spoil_stream_first` on `host_network`: a stream packet taken as due in every cycle | 5 requests taken ahead |
 | rgmii frames | `+spoil_frame_count` on `basic`: frames from the monitor left uncounted in the PHY model | 0 frames |
 | client, deskew d1 lanes centred | `deskew_lanes` with the client's centre replaced by the reference tap (a scratch edit of `client/pcsclient/deskew.py`) | exit status 0 where 5 is wanted, lane 2 at tap 32 with its centre at 12.00, lane 6 reported `from_upper` at tap 32 with its centre 10.00 taps below the range |
@@ -518,9 +537,10 @@ for codewords matched in the model's sequence away from an outage, and a bad-fra
 that the end of the line leaves open is counted, not failed. The indicator is not compared on a
 direction with an outage, and the interval is placed by the slice's own sample pulses, so a sample
 that the slice drops or adds would show only as a shifted interval. Loss markers stamped
-within 20 us of either end of a walk may be missing. No case wraps the ring, so the readout bound
-is checked only before the freeze, and the freeze at the largest post-trigger amount is never
-reached (about 28.6 ms of traffic). Outside `readout_meet` and `readout_share` the words of the log stream are
+within 20 us of either end of a walk may be missing. Only `capture_wrap_long` wraps the ring, and
+it reads nothing in POST, so the readout bound is checked only on rings that have not wrapped. The
+freeze at the largest post-trigger amount is never reached (about 28.6 ms of traffic), and no
+damaged descriptor is walked around in a wrapped ring. Outside `readout_meet` and `readout_share` the words of the log stream are
 not compared with the ring writes, only decoded by `make client-traffic`. Frames and messages next to an
 outage are skipped when they carry the sequence status. A false marker found by the hunt after an
 outage where the model did not hunt would be reported as an unmatched codeword.
