@@ -512,6 +512,7 @@ the design faults were edits of copies of RTL files built into another folder.
 | capture arms (post-trigger limit) | `+spoil_post_limit` on `capture_post_limit`: the limit itself written where one more must be refused | `POST_TRIGGER_WORDS of 2096959 answered 0` |
 | capture (unwritten words) | `+spoil_unwritten` on `capture_back_to_back`: the words past the freeze expected as the SRAM holds them | 8 unwritten words read, 8 errors |
 | capture (wrapped before the trigger) | `+wrap_shortcut_words=60000` on `capture_two_links_full`, so the ring wraps only after the trigger | 2112449 words written, 36000 of them after the trigger, so the ring had not wrapped at the trigger |
+| capture walk of a wrapped ring | a copy of the checker that takes the distance back modulo the ring, with `+wrap_shortcut_words=20480` on `capture_two_links_full`, whose walk reaches the oldest word at a record boundary | the walk starts over at the freeze address, more than 4.8 GB after 4.5 minutes, time-out after 420 s |
 | `make tb-long` client check | one byte of the model frame behind a frame of the readout changed in a copy of the shortcut run's `capture_two_links_full` folder | frame matches no model frame |
 | stream first between requests | `+spoil_stream_first` on `host_network`: a stream packet taken as due in every cycle | 5 requests taken ahead |
 | rgmii frames | `+spoil_frame_count` on `basic`: frames from the monitor left uncounted in the PHY model | 0 frames |
