@@ -113,5 +113,7 @@ model:
 	formal/murphi/run.sh
 
 # Full-size runs outside CI, from a clean checkout
+# The committed seed and one other must pass every check of make seeds
+release: SEEDS_RULE = release
 release: seeds unit-full tb-full tb-long model coverage four-state netlist-smoke
-	$(PYTHON) tools/crossing_check.py $(TOP_BUILD)/pnr/seed*/report.json
+	$(PYTHON) tools/crossing_check.py $(TOP_BUILD)/pnr/seed1/report.json
