@@ -25,17 +25,17 @@ rows from 0 at the top to 95 at the bottom.
      - Cells
      - Columns
      - Rows
-     - Cells constrained (full-13)
+     - Cells constrained (full-19)
    * - left
      - ``gen_direction[0].`` and ``gen_direction[1].``
      - 1 to 70
      - 1 to 94
-     - 21,234 and 21,200
+     - 21,177 and 21,189
    * - right
      - ``gen_direction[2].`` and ``gen_direction[3].``
      - 55 to 125
      - 1 to 94
-     - 21,210 and 21,194
+     - 21,214 and 21,212
 
 A direction's cells are its receive fabric and its whole slice, the Reed-Solomon decoder included.
 I/O cells, I/O logic, clock primitives (PLL, CLKDIVF, ECLKSYNCB, edge clock buffers, DCCA, DCSC),
@@ -60,19 +60,20 @@ column 55, which holds block RAM, and the hook checks every edge before placemen
 Placement of the last full-size run
 -----------------------------------
 
-The picture shows where nextpnr placed every cell on seed 1 of ``runs/2026-12-22-full-13``, the
-committed seed, one square per tile with row 0 at the top. It is
-``runs/2026-12-22-full-13/placement-seed1.png``, drawn by ``tools/placement_png.py``.
+The picture shows where nextpnr placed every cell on seed 1 of ``runs/2026-12-23-full-19``, the
+committed seed and the seed of the release, one square per tile with row 0 at the top. It is
+``runs/2026-12-23-full-19/placement-seed1.png``, drawn by ``tools/placement_png.py``.
 
-.. figure:: ../runs/2026-12-22-full-13/placement-seed1.png
-   :alt: placement of every unit on seed 1 of full-size run thirteen
+.. figure:: ../runs/2026-12-23-full-19/placement-seed1.png
+   :alt: placement of every unit on seed 1 of full-size run nineteen
 
-   Placement on seed 1 of full-size run thirteen, one colour per unit and direction.
+   Placement on seed 1 of full-size run nineteen, one colour per unit and direction.
 
 The table gives the same placement in figures. For each unit, the columns and rows between which
-the middle 80% of its cells lie (10th to 90th percentile) were taken from the placed-cell list of
-that seed (``placement.tsv``, written by ``flow/placement_cells.py`` beside the picture), with the
-units matched by the picture's own patterns.
+the middle 80% of its cells lie (10th to 90th percentile) come from ``tools/placement_png.py
+--spread`` on the placed-cell list of that seed (``placement.tsv``, written by
+``flow/placement_cells.py`` beside the picture), with the units matched by the picture's own
+patterns.
 
 .. list-table::
    :header-rows: 1
@@ -84,114 +85,115 @@ units matched by the picture's own patterns.
      - Rows
      - Why there
    * - direction 0, receive
-     - 1,555
-     - 3 to 48
-     - 14 to 35
+     - 1,559
+     - 4 to 56
+     - 5 to 30
      - bank 7, left edge, upper half, with the far pair stage near the slice, hence the spread
    * - direction 0, RS decoder
-     - 10,273
-     - 4 to 39
-     - 4 to 44
+     - 10,239
+     - 4 to 38
+     - 4 to 38
      - upper left quarter, inside the left region
    * - direction 0, rest of the slice
-     - 9,409
-     - 25 to 50
-     - 20 to 75
+     - 9,381
+     - 24 to 46
+     - 14 to 52
      - between the decoder and the middle
    * - direction 1, receive
-     - 1,558
-     - 3 to 48
-     - 27 to 89
-     - bank 6, left edge, lower half
+     - 1,564
+     - 5 to 56
+     - 5 to 80
+     - bank 6, left edge, lower half, with the far pair stage near the slice
    * - direction 1, RS decoder
-     - 10,256
-     - 4 to 25
-     - 37 to 90
+     - 10,248
+     - 4 to 39
+     - 55 to 91
      - lower left quarter
    * - direction 1, rest of the slice
-     - 9,389
-     - 18 to 44
-     - 32 to 84
+     - 9,379
+     - 16 to 44
+     - 42 to 79
      - between the decoder and the middle
    * - direction 2, receive
-     - 1,567
-     - 70 to 123
-     - 15 to 27
+     - 1,569
+     - 78 to 123
+     - 7 to 28
      - bank 2, right edge, upper half
    * - direction 2, RS decoder
-     - 10,242
-     - 77 to 121
-     - 4 to 36
+     - 10,256
+     - 95 to 121
+     - 4 to 38
      - upper right quarter
    * - direction 2, rest of the slice
-     - 9,404
-     - 59 to 93
-     - 8 to 68
+     - 9,391
+     - 59 to 94
+     - 14 to 52
      - between the decoder and the middle
    * - direction 3, receive
-     - 1,564
-     - 99 to 122
-     - 37 to 83
-     - bank 3, right edge, lower half
+     - 1,572
+     - 80 to 122
+     - 9 to 72
+     - bank 3, right edge, lower half, with the far pair stage near the slice
    * - direction 3, RS decoder
-     - 10,236
-     - 100 to 122
-     - 44 to 86
+     - 10,242
+     - 97 to 122
+     - 49 to 89
      - lower right quarter
    * - direction 3, rest of the slice
-     - 9,397
-     - 63 to 100
-     - 39 to 73
+     - 9,400
+     - 66 to 103
+     - 41 to 73
      - between the decoder and the middle
    * - event log
-     - 5,233
-     - 28 to 85
-     - 50 to 91
-     - bottom centre, taking records from all four slices
+     - 6,589
+     - 28 to 75
+     - 40 to 88
+     - lower centre, taking records from all four slices
    * - trigger and capture formatter
-     - 3,606
-     - 47 to 60
-     - 51 to 90
+     - 3,887
+     - 44 to 56
+     - 51 to 87
      - bottom centre, between the slices and the SRAM controller
    * - SRAM controller
-     - 3,518
-     - 61 to 108
-     - 80 to 92
-     - bottom, right of centre, nearest to banks 4 and 3
+     - 3,543
+     - 48 to 102
+     - 83 to 92
+     - bottom centre, nearest to banks 4 and 3
    * - host network
-     - 3,201
-     - 55 to 105
-     - 9 to 33
-     - top, under the RGMII pins of bank 1
+     - 3,672
+     - 74 to 97
+     - 5 to 41
+     - top right of centre, under the RGMII pins of bank 1
    * - host protocol
-     - 6,416
-     - 74 to 96
-     - 36 to 89
+     - 6,270
+     - 73 to 95
+     - 41 to 89
      - lower right of centre, beside the log ring and the SRAM readout FIFO that it reads, not at
        the top centre as planned
    * - core registers
-     - 6,561
-     - 43 to 74
-     - 6 to 55
+     - 6,567
+     - 45 to 69
+     - 6 to 67
      - upper centre, between the four slices
    * - osc registers
-     - 693
-     - 66 to 77
-     - 32 to 41
-     - centre, unconstrained
+     - 910
+     - 65 to 78
+     - 11 to 18
+     - upper centre, unconstrained
    * - clock and reset
-     - 659
-     - 63 to 71
-     - 6 to 36
+     - 673
+     - 60 to 72
+     - 3 to 19
      - upper centre, unconstrained, between the domains that it resets
    * - other
-     - 3,109
-     - 34 to 97
-     - 16 to 89
+     - 3,162
+     - 29 to 93
+     - 9 to 85
      - top-level glue and reset copies
 
 The "why" column gives the plan's reason where the placement follows it. Where it does not, as for
 the host protocol, the unit is left to the placer and the reason given is the connection that
-pulled it there, not a measured cause. The worst core path of the run crosses from direction 2's
-half to the log at the bottom centre (``runs/2026-12-22-full-13``), so the log's position is the
-first thing to revisit if the core margin is lost.
+pulled it there, not a measured cause. The event log spreads over the middle third of the die,
+and the worst core path of the run lies inside one log direction's bad-frame grouping
+(``runs/2026-12-23-full-19``), so the log's position is the first thing to revisit if the core
+margin is lost.

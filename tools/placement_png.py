@@ -230,16 +230,40 @@ def write_png(path, image, palette):
     return len(data)
 
 
+def spread(cells):
+    """Cells, and the 10th to 90th percentile of columns and rows, of each unit of the picture."""
+    by_unit = {}
+    for name, _, x, y in cells:
+        by_unit.setdefault(classify(name), []).append((x, y))
+    labels = [unit[1] for unit in UNITS] + [OTHER[0]]
+    rows = []
+    for index, label in enumerate(labels):
+        places = by_unit.get(index, [])
+        if not places:
+            continue
+        columns = sorted(place[0] for place in places)
+        lines = sorted(place[1] for place in places)
+        low, high = int(0.1 * (len(places) - 1)), int(0.9 * (len(places) - 1))
+        rows.append((label, len(places), columns[low], columns[high], lines[low], lines[high]))
+    return rows
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placement", help="cell list from the flow/placement_cells.py hook")
     parser.add_argument("output", help="PNG file to write")
     parser.add_argument("--title", default=None, help="line above the picture")
+    parser.add_argument("--spread", help="also write each unit's cells and middle 80%% of columns and rows here")
     args = parser.parse_args(argv)
     try:
         grid, cells = read_placement(args.placement)
         image, palette = render(grid, cells, args.title or "PLACEMENT %d CELLS" % len(cells))
         size = write_png(args.output, image, palette)
+        if args.spread:
+            with open(args.spread, "w") as handle:
+                handle.write("unit\tcells\tcolumn_low\tcolumn_high\trow_low\trow_high\n")
+                for row in spread(cells):
+                    handle.write("\t".join(str(field) for field in row) + "\n")
     except PictureError as error:
         sys.stderr.write("placement_png: %s\n" % error)
         return 1

@@ -104,3 +104,11 @@ def test_malformed_line_fails(tmp_path):
 def test_cell_outside_grid_fails(tmp_path):
     write_cells(tmp_path / "cells.tsv", [("u_capture.word", 30, 2)])
     assert placement_png.main([str(tmp_path / "cells.tsv"), str(tmp_path / "plan.png")]) == 1
+
+
+def test_spread_gives_the_middle_of_each_unit():
+    cells = [("u_event_log.cell%d" % index, "TRELLIS_COMB", index, 50 + index % 3) for index in range(11)]
+    cells.append(("u_capture.cell", "TRELLIS_FF", 7, 8))
+    rows = {row[0]: row[1:] for row in placement_png.spread(cells)}
+    assert rows["EVENT LOG"] == (11, 1, 9, 50, 52)
+    assert rows["CAPTURE"] == (1, 7, 7, 8, 8)
