@@ -12,8 +12,8 @@ way, how the domains cross and what a reset of one domain alone does are in
 Clocks
 ------
 
-The global numbers are those that nextpnr 0.11.1 reported for seeds 1 and 2 of
-``runs/2026-12-22-full-13``, which agree. They follow from the promotion order that
+The global numbers are those that nextpnr 0.11.1 reported for all four seeds of
+``runs/2026-12-23-full-19``, which agree. They follow from the promotion order that
 ``flow/dcc_early.py`` sets up, not from a constraint, so another netlist can get other numbers. The
 edge clock and CLKDIVF places are fixed by ``flow/eclk_assign.py``.
 
