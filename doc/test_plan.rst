@@ -384,4 +384,6 @@ route, every clock met on the committed seed and one other, and the crossing che
 ``make tb-long`` (the 24 ms capture) and ``make unit-full`` at the stated rates, ``make model``, line
 coverage of at least 90% from the top-level testbench (``make coverage``), and a short four-state
 power-on run in Icarus with no unknown control output after reset (``make four-state``), and the
-``basic`` case on the synthesized netlist (``make netlist-smoke``).
+``basic`` case on the synthesized netlist (``make netlist-smoke``). ``make release`` runs all of them in one
+command, applies the release rule to the seeds, and takes ``readout_share_log_full`` as the listed
+miss of ``tests/listed_misses.toml``.

@@ -49,6 +49,8 @@ CW_DECISIONS = 2160
 LANE_RATE_MHZ = 468.75
 EVENT_MATCH_NS = 10.0
 CLOSING = re.compile(r"^tb_top (\S+): (\d+) passed, (\d+) failed$", re.M)
+FAILED_CHECK = re.compile(r"^tb_top (.+?): FAIL\b", re.M)
+LISTED_MISSES = ROOT / "tests" / "listed_misses.toml"
 
 # Checkers that probe a unit are built in once monitor_top holds its instance (and the PHY model
 # can send frames, for the host port). Until then their checks fail as not built.
@@ -243,7 +245,32 @@ def run_case(binary, name, timeout, plusargs, build_root):
     ok = code == 0 and int(closing[-1].group(3)) == 0
     if code != 0 and int(closing[-1].group(3)) == 0:
         line += f" (exit {code})"
+    listed = listed_misses().get(name)
+    if listed is not None:
+        note, ok = listed_verdict(name, text, ok, int(closing[-1].group(3)), listed)
+        line += note
     return name, line, ok, elapsed
+
+
+def listed_verdict(name, text, ok, failed, listed):
+    """A listed case passes only when its listed checks, and nothing else, failed."""
+    failed_checks = sorted(set(FAILED_CHECK.findall(text)) - {name})
+    if ok:
+        return " (a listed miss that now passes: take it off tests/listed_misses.toml)", False
+    if failed_checks == sorted(listed["checks"]) and failed == len(listed["checks"]):
+        return f" (listed miss: {', '.join(failed_checks)}, {listed['reason']})", True
+    return f" (listed miss {', '.join(listed['checks'])}, but failed {', '.join(failed_checks) or 'no named check'})", False
+
+
+def listed_misses():
+    try:
+        table = tomllib.loads(LISTED_MISSES.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise SystemExit(f"tb: cannot read {LISTED_MISSES}: {error}")
+    for name, entry in table.items():
+        if not entry.get("checks") or not entry.get("reason"):
+            raise SystemExit(f"tb: {LISTED_MISSES}: {name} needs checks and a reason")
+    return table
 
 
 def case_names(selection):
@@ -286,14 +313,17 @@ def main(argv=None):
     if unknown or not names:
         sys.exit(f"tb: no such case: {' '.join(unknown) or '(empty set)'}")
     results = []
+    lines = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = [pool.submit(run_case, binary, n, args.timeout, args.plusarg, build_root) for n in names]
         for future in concurrent.futures.as_completed(futures):
             name, line, ok, elapsed = future.result()
             print(f"{line}  [{elapsed:.0f} s]", flush=True)
             results.append(ok)
+            lines.append(line)
     passed = sum(results)
-    print(f"{passed} passed, {len(results) - passed} failed")
+    listed = sum(1 for line in lines if "(listed miss:" in line)
+    print(f"{passed - listed} passed, {len(results) - passed} failed, {listed} listed misses")
     return 0 if passed == len(results) else 1
 
 

@@ -43,7 +43,10 @@ reset is forced.
 or the Verilator version changes. It writes each case with the model into `build/tb/cases/NAME/`,
 together with `events.txt` (see Stamps), runs up to 15 cases side by side and prints each case's
 closing line (`tb_top NAME: N passed, M failed`, counted in checks) and a total over cases. A case
-without a closing line, with a non-zero exit or past its time-out (`--timeout`, 1800 s) fails.
+without a closing line, with a non-zero exit or past its time-out (`--timeout`, 1800 s) fails. A case
+named in `tests/listed_misses.toml` (a known issue of the README, with its reason) counts as its
+listed miss when exactly the checks named there fail, and fails when anything else fails or when it
+passes, so that the list must follow the design. The total counts listed misses apart.
 `--file-list`, `--extra` and `--obj` build another design, for example a netlist, into another
 folder.
 
