@@ -35,9 +35,11 @@ The test command is
 
 which CI runs through `.ci/run` after installing its packages. It needs the tools of the machine
 image (yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, the Trellis
-database), Python 3.11 with numpy, pytest and docutils, and ccache. It takes about 25 minutes
-while full-size runs share the machine. Nearly all of that is whole-design synthesis, and the
-top-level testbench and every planted fault that does not need the netlist run beside it. Verilator
+database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 080e2cc
+with an empty HOME it passed in 33 minutes while `make release` shared the machine (24 minutes on
+be908c8 beside other simulations), against the aim of about 20. Nearly all of that is
+whole-design synthesis, and the top-level testbench and every planted fault that does not need the
+netlist run beside it. Verilator
 builds compile through ccache, with the cache in `build/ccache`, so the copy of a planted fault
 recompiles only the generated C++ that its change alters.
 
@@ -57,61 +59,60 @@ recompiles only the generated C++ that its change alters.
 | `device-check` | whole-design synthesis, every unit present, constraint check, packing for the device |
 | `faults` | the planted faults of `tests/faults/faults.toml`, each in a copy of the tree under `build/faults`, each caught (`faults-netlist` runs the rows of `constraint-check` after synthesis, `faults-logic` the others) |
 | `model` | the Murphi models with rumur (outside CI, about two minutes) |
-| `seeds` | full-size place and route on seeds 1 to 4 side by side, with the hold check, the setup path report (`tools/timing_paths.py`), the crossing check, the pin timing (`tools/pin_timing.py`) and a floorplan picture per routed seed, then ecppack on each seed that meets every clock (outside CI) |
+| `seeds` | full-size place and route on seeds 1 to 4 side by side, with the hold check, the setup path report (`tools/timing_paths.py`), the crossing check, the pin timing (`tools/pin_timing.py`) and a floorplan picture per routed seed, then ecppack on each seed that meets every clock; fails when any seed fails (outside CI) |
 | `coverage` | line coverage of the RTL from the top-level testbench, 90% required (outside CI) |
 | `four-state` | a 400 us power-on run of the top level in Icarus, no unknown control pin (outside CI) |
 | `netlist-smoke` | the `basic` case on the synthesized netlist (outside CI) |
-| `tb-long` | the wrap shortcut on a short capture as a test of the capture checker, then `capture_wrap_long`, which wraps the capture ring, each with the client check of its `port.pcap` (outside CI) |
-| `release` | `seeds`, `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state`, `netlist-smoke` and the crossing check |
+| `tb-long` | the 24 ms capture with a ring wrap, after a short run of the checker's wrap shortcut, each followed by the PC client's rebuild of the frames read over the port (outside CI, about an hour) |
+| `release` | `seeds` under the release rule (seed 1 and one other pass every check), `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state` and `netlist-smoke`, with `readout_share_log_full` taken as the listed miss of `tests/listed_misses.toml` (outside CI, about 70 minutes with `make -j8 release`) |
 
 `build/` holds every output. Each stage redoes its work only when the content of its inputs
 changes, so a `build/` kept from an earlier checkout is reused safely.
 
 ## Status
 
-Figures come from the run records named with them. The test figures come from `make -j4 test` on a
-clean clone of commit be908c8 (the RTL of this tree) with an empty HOME, which took 24 minutes while
-other simulations shared the machine: every stage passed, with 28 of 28 top-level cases and every
-planted fault caught (10 of 10 rows run; the eleventh is marked equivalent). After that commit only
-documents changed.
-`tb-full` last ran on commit a5f8505 (`runs/2026-12-22-tb-full-2`), and coverage, the four-state
-run and the netlist smoke test on the RTL of b9a9bbb (`runs/2026-12-22-release-checks`); none has
-run on the RTL of this tree (known issue 23). The full-size figures come from
-`runs/2026-12-23-full-18` (netlist of commit a774cdf, the RTL of this tree).
+This is release 1.0 of the image, commit 080e2cc. `make release` ran on a clean clone of that
+commit with an empty `build/` (`runs/2026-12-23-release`), and its netlist, placement and bitstreams
+are those of `runs/2026-12-23-full-19` (the netlist of 86b0da0, whose RTL is the release RTL), byte for
+byte. Figures come from the run records named with them. The test figures come from `make -j4 test`
+on a clean clone of commit 080e2cc with an empty HOME: every stage passed, with 28 of 28 top-level
+cases and every planted fault caught (10 of 10 rows run; the eleventh is marked equivalent). Later
+commits change only documents and run records.
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
 | Four directions decoded at full width through the real top level | met in simulation | `make tb` |
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
-| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 32 of 35 on a5f8505, the two case faults since fixed and passing, `readout_share_log_full` a listed miss (`runs/2026-12-22-tb-full-2`) |
+| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 36 of 37 on the release RTL with `readout_share_log_full` the listed miss (known issue 20), `make tb-long` 2 of 2 (`runs/2026-12-23-release`) |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for every changed unit on four seeds (event log, host protocol, host network fabric, capture unit, SRAM controller, aligner, RGMII delay search) | `runs/ooc/` |
-| Every clock met at full size on the committed seed and one other | not met: on full-18 seeds 2 and 3 meet every clock (core 100.35 and 101.40, host 140.10 and 150.78, sram 166.28 and 171.50 MHz) and pack, but the committed seed 1 misses core at 91.50 MHz and seed 4 at 88.55 (known issue 1). Full-15 met every clock on seed 1 with 3.8% to spare and no other seed | `runs/2026-12-23-full-18`, `runs/2026-12-23-full-15` |
-| All four seeds finish and are reported | met since the right floorplan region starts at column 55; seeds 3 and 4 had spun in nextpnr's refinement on a block RAM outside the region | `runs/2026-12-22-seed-stall`, `runs/2026-12-23-full-14` to `runs/2026-12-23-full-18` |
-| Hold timing, every clock | met on every routed seed of full-14 to full-18, worst 0.349 ns | `tools/hold_check.py`, `hold.txt` of each seed |
+| Every clock met at full size on the committed seed and one other | met: seeds 1, 2 and 3 meet every clock, the committed seed 1 with core 98.87, host 132.19 and sram 169.92 MHz (5.2%, 5.4% and 11.7% to spare); seed 4 misses host at 123.62 MHz (known issue 1) | `runs/2026-12-23-full-19`, `runs/2026-12-23-release` |
+| All four seeds finish and are reported | met since the right floorplan region starts at column 55; seeds 3 and 4 had spun in nextpnr's refinement on a block RAM outside the region | `runs/2026-12-22-seed-stall`, `runs/2026-12-23-full-14` to `runs/2026-12-23-full-19` |
+| Hold timing, every clock | met on every routed seed of full-14 to full-19, worst 0.349 ns | `tools/hold_check.py`, `hold.txt` of each seed |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check`, `doc/pins_and_banks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on every seed of full-15 to full-18: each endpoint is held to the rule of its synchronizer from the setup path report (a Gray pointer, index or timebase to the smaller of the two periods, handshake data and single bits to the destination period, a reset synchronizer's set to two destination periods); the Gray pointers route in at most 2.2 ns | `tools/crossing_check.py`, `crossings.txt` of each run |
-| Timing budget per external interface, from the routed design | met on every seed of full-15 to full-18, with the routing from the routed design, the buffer and I/O register figures from the Trellis timing database and an ASSUMED clock insertion range (known issue 5); worst margins: SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns | `tools/pin_timing.py`, `doc/specification.rst` (Interface timing) |
-| SRAM read-to-write turnaround without overlap, efficiency above 70% | met: two idle cycles and read groups, 4.20 ns of margin at our pads; 93.1% of cycles carry data at gapless capture with unlimited readout, 97.1% at 1 Gb/s of readout (`unit-sram`); 98.84% and 98.88% in `capture_paced_full` and `capture_gapless_full` (commit b305776) | `unit-sram`, `tb_sram_turnaround`, `runs/ooc/sram_controller.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on every seed of full-15 to full-19: each endpoint is held to the rule of its synchronizer from the setup path report (a Gray pointer, index or timebase to the smaller of the two periods, handshake data and single bits to the destination period, a reset synchronizer's set to two destination periods); the Gray pointers route in at most 2.2 ns | `tools/crossing_check.py`, `crossings.txt` of each run |
+| Timing budget per external interface, from the routed design | met on every seed of full-15 to full-19, with the routing from the routed design, the buffer and I/O register figures from the Trellis timing database and an ASSUMED clock insertion range (known issue 5); worst margins: SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns | `tools/pin_timing.py`, `doc/specification.rst` (Interface timing) |
+| SRAM read-to-write turnaround without overlap, efficiency above 70% | met: two idle cycles and read groups, 4.20 ns of margin at our pads; 93.1% of cycles carry data at gapless capture with unlimited readout, 97.1% at 1 Gb/s of readout (`unit-sram`); 98.86% and 98.88% in `capture_paced_full` and `capture_gapless_full` on the release RTL (`runs/2026-12-23-release`) | `unit-sram`, `tb_sram_turnaround`, `runs/ooc/sram_controller.md` |
 | Lane deskew calibration through the port | met in simulation: the PC client's own procedure, through a UDP bridge to the simulation, centres every lane within 2 taps and reports a lane beyond the range (`deskew_lanes` in CI, `deskew_full`) | `client/pcsclient/deskew.py`, `doc/specification.rst` (Lane deskew calibration) |
 | RGMII receive window found on the board | met in simulation: the receive delay search settles in the widest run of good frames (`rgmii_delay_search`, `unit-host-network`) | known issue 36 |
 | Relock within 2 ms after a clock loss, other directions undisturbed | met in simulation | `clock_stop`, `reset_rx` |
 | Each domain reset alone in mid-traffic, an access right after it ends | met in simulation, resets through `RESET_REQUEST` over RGMII; a request lands in each of host cycles 0 to 5 after core, sram, osc and host resets | `reset_*`, `reset_mid_*_full`, `host_first_cycle` |
 | One event on four directions stamped within 100 ns | met in simulation | `stamp_spread`, `dead_line`, `background_error`, `clock_loss_stamp` |
 | No record dropped at the full log rate on four directions with readout running | met in simulation | `log_full_rate`, `crc_only_full_rate_full`, `unit-log` |
-| Capture of both directions of a link at line rate into SRAM | met in simulation with readout during capture: `capture_paced_full` and `capture_gapless_full` lose no frame and damage no word (commit b305776) | `unit-sram`, `unit-capture` |
+| Capture of both directions of a link at line rate into SRAM | met in simulation with readout during capture: `capture_paced_full`, `capture_gapless_full` and the 24 ms `capture_wrap_long` lose no frame and damage no word on the release RTL (`runs/2026-12-23-release`) | `unit-sram`, `unit-capture` |
 | Capture-ring counterexamples of the Murphi model, each a test | met | `capture_*` cases |
 | ECC: single errors corrected, double errors detected, on both SRAMs | met | `ecc_single`, `ecc_double_full`, `unit-sram` (all 72 bit positions) |
 | Host protocol rules from the Murphi model, each counterexample a test | met at the top level through the PHY model | `host_protocol`, `unit-host-protocol` |
 | Every register read and written at the top level | met | `register_map`, `counter_clear` |
-| Capture readout at its share of the port (462 Mb/s) with the log running | met at 509.1 Mb/s (log 409.8 Mb/s) and at 475.6 Mb/s with the log at 450.2 Mb/s on a5f8505; the log's 464.2 Mb/s is a bound that no traffic reaches (known issue 20) | `runs/2026-12-22-tb-full-2` |
+| Capture readout at its share of the port (462 Mb/s) with the log running | met at 509.1 Mb/s (log 409.8 Mb/s) and at 480.2 Mb/s with the log at 450.3 Mb/s on the release RTL; the log's 464.2 Mb/s is a bound that no traffic reaches (known issue 20) | `runs/2026-12-23-release` |
 | PC client decodes the recorded port traffic | met | `make client-traffic` |
-| Bitstream packs | met on seeds 2 and 3 of full-18 (not on the committed seed) | `flow/pack.sh` |
+| Bitstream packs | met on seeds 1, 2 and 3 of full-19 and of the release run | `flow/pack.sh` |
 | Planted faults caught | met for 10 of 10 rows run, among them the clock-constraint row caught by `clock-check`; the eleventh row is marked equivalent | `make faults` |
-| 90% line coverage from the top-level testbench | met, 96.3% on the RTL of b9a9bbb; not rerun | `runs/2026-12-22-release-checks` |
-| Four-state run with no unknown control output after reset | met, 21 of 21 on the RTL of b9a9bbb; not rerun | `runs/2026-12-22-release-checks` |
-| Smoke test on the synthesized netlist | met for the `basic` case on the netlist of the b9a9bbb RTL; not rerun | `runs/2026-12-22-release-checks` |
-| Release-length Verilator runs at the stated rates | partly: the `_full` set, up to 3 ms of line; `readout_share_log_full` fails on the log rate; no 24 ms capture | known issues 20 and 22 |
+| 90% line coverage from the top-level testbench | met, 96.4% on the release RTL | `runs/2026-12-23-release` |
+| Four-state run with no unknown control output after reset | met, 21 of 21 on the release RTL | `runs/2026-12-23-release` |
+| Smoke test on the synthesized netlist | met for the `basic` case on the release netlist | `runs/2026-12-23-release` |
+| Release-length Verilator runs at the stated rates | met but for the listed miss: the `_full` set, up to 3 ms of line, and a 26.7 ms case that captures both directions of link 0 at gapless line rate with link 1 running, wraps the ring once at 2^21 words before the trigger and compares 220,734 frames with none lost, with part of it rebuilt by the PC client from the port | `runs/2026-12-23-release`, known issue 20 |
+| `make release` from a clean checkout in one command | met on 080e2cc | `runs/2026-12-23-release` |
 
 ## Known issues
 
@@ -119,16 +120,15 @@ Every missed target, failing or skipped check, part not built and weakness found
 
 Timing and implementation
 
-1. Full-size timing is not met on the committed seed. On `runs/2026-12-23-full-18` (netlist of the RTL
-   of this tree) seeds 2 and 3 meet every clock with at least 7% to spare on core, host and sram,
-   but seed 1, the committed seed, misses core at 91.50 MHz and seed 4 at 88.55 MHz. The core misses
-   are in the event log: the bad-frame grouping of a log direction still has 7 LUT levels with 8.8 to
-   9.6 ns of routing, because the placer put the new register stage on the slice outputs beside the
-   slices, and on seed 1 the log ring's clear reaches the queue's read grant through 5 levels. The
-   earlier runs each missed one clock on some seed (full-15 met every clock on seed 1 only, full-16 on
-   seed 4 only, full-17 on none); every run from full-14 on is recorded with its worst paths and the
-   fixes that followed. The detailed-placement stall of earlier runs is fixed
-   (`runs/2026-12-22-seed-stall`): all four seeds of every run since finish.
+1. Full-size timing is met on the committed seed with 5.2% to spare on core, 5.4% on host and 11.7%
+   on sram (`runs/2026-12-23-full-19`, seed 1), and on seeds 2 and 3, but seed 4 misses host at
+   123.62 MHz on the host protocol's `taken_last` into its own synchronous reset (3 LUT levels,
+   6.9 ns of routing), a path that also missed on full-17 seed 1 and is not fixed. The core margin
+   of seed 1 rests on a log direction's bad-frame grouping, which still carries 8.5 ns of routing
+   over 7 levels, and seeds 2 and 3 are limited by the RS solver's discrepancy (known issue 43).
+   Runs full-14 to full-18 each missed a clock on the committed seed or on every seed; their
+   records give the paths and the fixes that followed. The detailed-placement stall of earlier runs
+   is fixed (`runs/2026-12-22-seed-stall`): all four seeds of every run since finish.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -138,10 +138,10 @@ Timing and implementation
    declaration, and a second one would collide with it. No port of the design can see the page
    table's output register, so `tb_sram_page_table` checks it at the page table's own ports (a
    `NOREG` build fails 20,633 of 24,000 reads).
-4. The image is over the requirement's LUT estimate: 59,472 LUT4 and 3,674 carry cells against 48,300
-   LUTs, with 47,826 flip-flops (`runs/2026-12-23-full-18`, synthesis). The log and capture group,
+4. The image is over the requirement's LUT estimate: 59,532 LUT4 and 3,672 carry cells against 48,300
+   LUTs, with 48,507 flip-flops (`runs/2026-12-23-full-19`, synthesis). The log and capture group,
    `core_registers` and the host port are above their shares (`doc/specification.rst`, Resources);
-   the register stages of this round added about 1,200 flip-flops. The design is neither padded nor
+   the register stages added for closure account for about 1,900 flip-flops. The design is neither padded nor
    cut to the estimate.
 5. The pin timing of `tools/pin_timing.py` takes the pad buffers and I/O register figures from the
    Trellis timing database (speed grade 8) and the routing from the routed design, but nextpnr's
@@ -187,7 +187,7 @@ Function
     reset is dropped, and responses built while the log ring is in reset carry generation 0; both
     outcomes are written in `doc/interface.rst` as the RTL gives them.
 17. The bad-frame grouping in the log relies on the block decoder's output timing with one cycle of
-    margin on each side. All slice outputs that a log direction takes now pass one register stage
+    margin on each side. All slice outputs that a log direction takes now pass two register stages
     together, so their relative timing is unchanged, and the log unit testbench cannot catch a
     one-cycle skew of the frame records against the other inputs, which falls inside that margin.
 18. An event whose first 48 ns part also holds a background correction, or follows one, is placed
@@ -203,25 +203,22 @@ Verification
 20. The log's full rate of 464.2 Mb/s is a bound that no traffic reaches (design review TR-13): each
     lock loss drops a codeword and a lock cycle lasts at least 17 codewords, so traffic reaches
     437.2 Mb/s with lock losses and 450.3 Mb/s without. `readout_share_log_full`, which asks for
-    464.2 Mb/s, fails with 433.8 Mb/s and stays in as a listed miss; its readout was 494.8 Mb/s. The
-    earlier stall of readout at each log release came from two fixed transmit buffers and one stream
-    slot (TR-12) and is fixed by the transmit ring.
+    464.2 Mb/s, fails with 433.9 Mb/s on the release RTL and stays in as a listed miss
+    (`tests/listed_misses.toml`); its readout was 494.8 Mb/s. The earlier stall of readout at each
+    log release came from two fixed transmit buffers and one stream slot (TR-12) and is fixed by the
+    transmit ring.
 21. The planted fault on `slice_top` that only the top-level testbench could catch was missed and is
     marked equivalent with its reason (argued, not proved). Its replacement `tb-log-capture` is
     caught by the top-level testbench. A fault copy that fails for any reason, a build error
     included, counts as caught; the runner prints the failing target so that this can be seen, and
     the planted reset-flop check of `tb/unit/regs` counts any failure of its tool.
-22. No Verilator run captures for 24 ms or wraps the ring at 2^21 words at the top level. At about
-    100 us of simulated time per minute with four directions, 24 ms takes about four hours. The
-    SRAM unit testbench wraps the ring once (2,103,214 writes), and the gapless and paced capture
-    rates are covered by `capture_back_to_back` and `unit-sram` only over short runs.
-23. Coverage, the four-state run and the netlist smoke test last ran on the RTL of b9a9bbb
-    (`runs/2026-12-22-release-checks`), and `tb-full`, `unit-full` and the Murphi models on older
-    RTL still. None has run on the RTL of this tree, which changed in the event log, capture, SRAM
-    controller, host port, aligner and RGMII receive since. The netlist smoke test runs the `basic`
-    case only and now probes the RGMII delay search state, which it was not run with. `make
-    four-state` needs the Icarus workarounds in the RTL (flat package arrays, casts on enum
-    conditionals, loops instead of unpacked array copies).
+22. The 24 ms capture (`capture_wrap_long`) runs one ring wrap at one seed: 26.7 ms of line, the
+    trigger 0.35 ms after the wrap, 43 to 49 minutes of wall time on one thread (two Verilator threads
+    gained 2%). Its pcap check rebuilds only the words read over the port, and the words past the freeze
+    are compared only as far as the 8 that the readout check takes.
+23. The netlist smoke test runs the `basic` case only. `make four-state` needs the Icarus
+    workarounds in the RTL (flat package arrays, casts on enum conditionals, loops instead of
+    unpacked array copies).
 24. Around a flush that falls inside a codeword whose start made a lock decision, the RTL gives
     extra verify or LOCKED pulses that the model does not; the RTL also counts a missed marker at a
     codeword start that a flush later cuts short. Codewords still match.
@@ -238,8 +235,9 @@ Verification
     skip directions with an outage, loss markers within 20 us of either end of a walk may be missing,
     the idle-link full-stamp spacing is checked against 2^16 cycles and not 64,512, and the
     page-table check relies on catching a page in the 2 us before its first descriptor. A bad-frame
-    entry stamped within 10 us of the end of the line is counted, not failed. Words that a capture never wrote are read only past the freeze, since
-    no case wraps the ring. The stream-before-requests rule decides nothing in `host_network` and is
+    entry stamped within 10 us of the end of the line is counted, not failed. Words that a capture
+    never wrote are read past the freeze only in cases that do not wrap the ring (known issue 46 for
+    the wrapped ring). The stream-before-requests rule decides nothing in `host_network` and is
     only exercised by `readout_share_log_full` (`doc/test_plan.rst`, Checks shown failing).
 28. `counter_clear` executes `CLEAR` in mid-line and compares the counters after it, but its expected
     counts come from the slice outputs, so the lock counters (4, 5, 8, 9) are not compared with the
@@ -310,9 +308,23 @@ Found last
     and the host network at the top by the RGMII pins, so every signal between them crosses the die;
     registers at the boundary carry them, but the skid buffer between the parser and the protocol
     still has logic on both sides (up to 5 LUT levels).
-43. The Reed-Solomon solver's discrepancy is 10 LUT levels, and missed the core clock by 0.09 ns on
-    seed 3 of `runs/2026-12-23-full-16`, a placement with 8.56 ns of routing on it.
+43. The Reed-Solomon solver's discrepancy is 10 LUT levels. It missed the core clock by 0.09 ns on
+    seed 3 of `runs/2026-12-23-full-16`, a placement with 8.56 ns of routing on it, and it is the
+    worst core path of seeds 2 and 3 of `runs/2026-12-23-full-19` (slack 1.143 and 0.573 ns).
 44. `deskew_lanes` is the longest CI case (about 2 minutes unloaded, 5 on a loaded machine), and the
     testbench starts the PC client beside the simulation through a UDP bridge on loopback, with
     `--wake 0` because a round trip through the simulation takes seconds.
-
+45. The wrap shortcut of the capture checker (`+wrap_shortcut_words`) writes the SRAM controller's
+    low write address from the testbench and fills the words that were never written with filler
+    records, so it proves the checker's walk of a wrapped ring and nothing of the RTL. The write is
+    compiled into every top-level binary and runs only with the plusarg.
+46. In a wrapped ring the page-table check covers the 16 pages below the freeze page only, the client
+    check covers only the words read over the port, and the readout bound in POST after a wrap and
+    the restart after a damaged descriptor in a wrapped ring are not run. The rule that the words
+    past the freeze read back as stored in a wrapped ring has not been seen failing on its own.
+47. The log's active flag trails the ring clear by one core cycle, so a record granted in the four
+    core cycles before a ring reset is lost with the ring (three before). `GLOBAL_COUNTER` 0 counts a
+    word moved as a host reset empties the ring, although that word is lost too
+    (`doc/interface.rst`).
+48. `make model`, and so `make release`, needs rumur, which neither `.ci/run` nor the release target
+    installs (`apt-get install rumur`).
