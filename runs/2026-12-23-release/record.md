@@ -27,7 +27,13 @@ The netlist, the placement of every seed and the three bitstreams are byte for b
 the two changed the testbench, the flow scripts and documents only, so the placement picture,
 worst paths, hold, crossings and pin margins of that record are the release figures. The committed
 seed has 5.2% to spare on core (98.87 MHz), 5.4% on host (132.19 MHz) and 11.7% on sram
-(169.92 MHz), hold 0.349 ns.
+(169.92 MHz), hold 0.349 ns. `placement-seed1.png` is the release run's own picture of seed 1.
+
+    | core_clk | 93.76 | 98.87 PASS | 105.01 PASS | 99.08 PASS | 102.39 PASS |
+    | host_clk | 125 | 132.19 PASS | 142.55 PASS | 144.57 PASS | 123.62 FAIL |
+    | sram_clk | 150 | 169.92 PASS | 169.64 PASS | 164.93 PASS | 154.82 PASS |
+    Runs that failed a check: seed4
+    Release rule (seed1 and one other pass): PASS
 
 ## The 24 ms capture
 
