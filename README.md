@@ -35,9 +35,9 @@ The test command is
 
 which CI runs through `.ci/run` after installing its packages. It needs the tools of the machine
 image (yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, the Trellis
-database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 080e2cc
-with an empty HOME it passed in 33 minutes while `make release` shared the machine (24 minutes on
-be908c8 beside other simulations), against the aim of about 20. Nearly all of that is
+database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 984d3fe
+with an empty HOME it passed in 17 minutes on an otherwise idle machine, and on 080e2cc in 33
+minutes while `make release` shared the machine. Nearly all of that is
 whole-design synthesis, and the top-level testbench and every planted fault that does not need the
 netlist run beside it. Verilator
 builds compile through ccache, with the cache in `build/ccache`, so the copy of a planted fault
