@@ -609,7 +609,7 @@ Direction region
      - RW
      - P
      - events that trigger: [0] corrected codeword, [1] failed codeword, [2] lock loss, [3] clock
-       loss, [4] bad frame
+       loss, [4] bad frame, [5] OAM match, [6] indicator threshold
    * - 0x010
      - ``INDICATOR``
      - RO
@@ -642,12 +642,39 @@ Direction region
      - RO
      - P
      - value of counter i at the latest snapshot, low word at 0x100 + 8i, high word at 0x104 + 8i
+   * - 0x200 + 4k
+     - ``MATCH_STAGED[k]``
+     - RW
+     - P
+     - OAM match byte k (k = 0 to 11), staged: [7:0] value, [15:8] mask. Byte 0 is the type, byte 1
+       the length L and byte k the body byte k - 2. Writes are refused in ARMED
+   * - 0x230
+     - ``THRESHOLD_STAGED``
+     - RW
+     - P
+     - staged: [7:0] indicator level, [15:8] run length N (0 stops the threshold), [16] sense
+       (0 below, 1 above), [17] OAM match on any status. Writes are refused in ARMED
+   * - 0x240 + 4k
+     - ``MATCH_ACTIVE[k]``
+     - RO
+     - P
+     - OAM match byte k in force, as ``MATCH_STAGED[k]``
+   * - 0x270
+     - ``THRESHOLD_ACTIVE``
+     - RO
+     - P
+     - settings in force, as ``THRESHOLD_STAGED``
 
 A multi-word ``READ`` is not atomic. The PC reads ``OAM_MESSAGES`` before and after the message
 registers and reads again if it changed. Each ``OAM_BODY`` word is taken whole from one message, so
 a message that closes while the word is read gives the old word or the new one. Addresses 0x200 to
-0x2FC are kept for the release-2 triggers on OAM content and indicator thresholds and answer
-``ADDRESS`` in release 1.
+0x2FC that no register above occupies answer ``ADDRESS``.
+
+The trigger settings are staged and loaded. A write changes only the staged copy. The staged
+settings of all four directions load into the active ones in one step, when an arm takes effect and
+when ``TRIGGER_COMMIT`` acts, so the settings in force are never a mix of old and new words. A load
+takes at most 32 core cycles, and an access to 0x200 to 0x2FC of any direction in that time waits
+for it to finish. The specification's section on OAM and indicator triggers gives the function.
 
 The ``LOCK`` counts follow the lock rules of the specification. The marker count is 1 when a
 session starts, adds one for each marker seen in VERIFY and stops at 3. Consecutive misses are
@@ -701,7 +728,11 @@ the next session starts, and a core reset sets all three to 0.
      - log records of this direction dropped
    * - 26
      - frames written to capture
-   * - 27 to 31
+   * - 27
+     - OAM matches, in ARMED or not
+   * - 28
+     - indicator threshold fires, in ARMED or not
+   * - 29 to 31
      - reserved, read zero
 
 Counters 4, 5, 8 and 9 count these events exactly:
@@ -785,7 +816,8 @@ Core region
      - RO
      - D
      - [1:0] state (0 IDLE, 1 ARMED, 2 POST, 3 FROZEN), [4:2] cause (0 none, 1 command,
-       2 external, 3 event), [6:5] event direction, [31:16] capture number
+       2 external, 3 event), [6:5] event direction, [13:7] event kind, one bit set as in
+       ``TRIGGER_MASK``, [31:16] capture number
    * - 0x038
      - ``TRIGGER_TIME_LOW``
      - RO
@@ -796,6 +828,11 @@ Core region
      - RO
      - D
      - trigger stamp [63:32] as latched
+   * - 0x040
+     - ``TRIGGER_COMMIT``
+     - CMD
+     - P
+     - [15:0] number of the last commit
    * - 0x100 + 8i
      - ``GLOBAL_COUNTER[i]``
      - RO
@@ -1079,6 +1116,11 @@ A command register acts on a number written to it, so a resent write is harmless
      - domain c (0 to 8) with the count equal to ``RESET_COUNT[c]``. Domain c is reset
      - the count equal to ``RESET_COUNT[c]`` - 1
      - ``REFUSED``
+   * - ``TRIGGER_COMMIT``
+     - the last commit + 1, outside ARMED. The staged trigger settings of all four directions load
+       into the active ones, and the last commit becomes n
+     - the last commit
+     - ``REFUSED``, also in ARMED
    * - ``MDIO_START``, ``SPI_START``
      - the last number + 1 while not busy. The transaction starts
      - the last number
@@ -1315,6 +1357,54 @@ makes the two requests meet, and "none found" means that no test was found to do
      - in effect by the time the write is answered. A source that fires in the cycles around the
        write is judged by the old or the new setting, the order is free
      - none found
+   * - trigger settings
+     - ``MATCH_STAGED`` or ``THRESHOLD_STAGED`` written while ARMED
+     - ``REFUSED``, and the staged copy is unchanged
+     - ``trigger_settings_load``
+   * - trigger settings
+     - ``MATCH_STAGED`` or ``THRESHOLD_STAGED`` written after an ``ARM`` that has not yet taken
+       effect
+     - accepted, and the write is in the load when the arm takes effect
+     - ``trigger_settings_load``
+   * - trigger settings
+     - ``TRIGGER_COMMIT`` acting in the cycle in which an arm takes effect
+     - one load. Both load the same staged settings
+     - ``tb_oam_trigger``
+   * - trigger settings
+     - a load while an OAM message is open, or a message that opens while a load is in progress
+     - the message cannot match. The threshold run and its excursion restart at the load
+     - ``trigger_pattern_change``
+   * - trigger settings
+     - an access to 0x200 to 0x2FC while a load is in progress
+     - waits until the load ends (at most 32 core cycles), then reads or writes as usual
+     - ``tb_oam_trigger``
+   * - trigger settings
+     - a core reset with settings staged and not loaded
+     - staged and active settings are kept. A load in progress completes. The open message, the
+       threshold run and its excursion restart
+     - ``trigger_core_reset``
+   * - OAM triggers
+     - a match or threshold fire in the cycle of a load
+     - the fire was decided under the settings before the load and is counted. The trigger takes
+       it by its own rules, so at an arm it is ignored and counted
+     - ``tb_oam_trigger``
+   * - OAM triggers
+     - a match and a threshold fire of one direction in one cycle
+     - the threshold fire is given one cycle later, so each fire carries its own stamp
+     - ``tb_oam_trigger``
+   * - OAM triggers
+     - fires of several sources or directions in one cycle
+     - one trigger, cause in the order command, external, lowest direction, and within a direction
+       the lowest ``TRIGGER_MASK`` bit. Every fire is counted in its own direction's counter
+     - ``tb_capture_unit``
+   * - OAM triggers
+     - a fire while an arm waits for its record boundary, or outside ARMED
+     - counted in the fire counter, and as an enabled event it is ignored and counted
+     - ``trigger_fires_outside_armed``
+   * - OAM triggers
+     - a stream break in the middle of a threshold excursion
+     - the run and the excursion end without a fire
+     - ``trigger_threshold``
    * - ``trigger_in``
      - a rising edge during a core reset
      - neither taken nor counted. The pin's synchronizer runs through the reset, so a pin that is

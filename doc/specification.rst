@@ -1140,8 +1140,12 @@ record is one or more 64-bit words, and the type is in bits [63:60] of its first
      - full stamp
      - 2
      - the 64-bit timebase
+   * - 0x8
+     - trigger
+     - 1
+     - the capture accepted a trigger
 
-Types 0x8 to 0xF are reserved. The fields of each first word follow, with bits not listed written
+Types 0x9 to 0xF are reserved. The fields of each first word follow, with bits not listed written
 as zero. Every record except the overflow and full-stamp records has the direction in [59:58] and the
 low 17 bits of its stamp, in decision units, in [57:41].
 
@@ -1212,6 +1216,11 @@ spoiled by a failed codeword are counted in that codeword's entry instead.
    * - full stamp
      - word 0: [57:41] the same low bits as word 1 in decision units. Word 1: the timebase at the
        arbiter grant, in core cycles
+   * - trigger
+     - direction of the cause (0 for the command and the external input), [57:41] stamp of the OAM
+       match or threshold fire, or 20 times the trigger time for every other cause, [40:38] cause
+       (1 command, 2 external input, 3 event), [37:31] event kind as in the trigger mask, [15:0]
+       capture number
 
 Low stamp bits are extended against the most recent full-stamp record before the record in the ring.
 The PC takes the value congruent to the 17 bits modulo 2^17 that lies nearest to 20 times that full
@@ -1368,8 +1377,8 @@ any descriptor.
      - frame: length in bytes, saturating at 2,047. Trigger: cause (1 command, 2 external input,
        3 event)
    * - [47:40]
-     - frame: status bits 0 to 5 as above, bit 6 truncated. Trigger: event type bit as in the
-       trigger mask
+     - frame: status bits 0 to 5 as above, bit 6 truncated. Trigger: event kind, one bit set as
+       in the trigger mask (bits 0 to 6)
    * - [39:0]
      - stamp delta, signed, in decisions: the record's stamp less 20 times the timebase of the
        most recent full-stamp record before it in the stream
@@ -1451,6 +1460,57 @@ frame. A trigger in that time is ignored and counted, because the arm would clea
 capture number changes only when the arm takes effect (the ``TRIGGER`` register outcome is in
 ``doc/interface.rst``). A pending arm survives an sram reset and takes effect after it. A core reset
 drops it, and the capture number then stays as it was.
+
+OAM and indicator triggers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each direction has two more trigger sources, built into its OAM unit: a match on the head of an OAM
+message and a threshold on the link-quality indicator. They enter the trigger as direction events
+with ``TRIGGER_MASK`` bits 5 and 6 and follow the rules above. A fire is counted in direction
+counter 27 (match) or 28 (threshold) whether or not the capture takes it, so a user can tune the
+settings without capturing.
+
+The match looks at the first 12 bytes of a message, which are fragments 0 and 1: type, length L and
+body bytes 0 to 9. We call them head bytes 0 to 11. Each head byte k has a value V[k] and a mask
+M[k]. A message matches when it closes with status ok, or with any status when the any-status bit
+is set, and for every k with M[k] non-zero all of these hold:
+
+* the fragment holding byte k (fragment 0 for k < 6, fragment 1 otherwise) was taken into the
+  message,
+* byte k is the type, the length or a body byte below L (k < L + 2),
+* the masked bits of the byte equal those of V[k].
+
+So a message with L = 1 never matches a mask on head byte 8, whatever its padding and CRC hold. A
+message that closes with a sequence status under the any-status bit can match on the fragments it
+took. The compare runs a byte a cycle in the cycles after each fragment, while the bit-serial
+CRC-16 runs, and only a mismatch flag, two taken bits and the length check reach the close. The
+match fires at most three core cycles after the message closes, with the stamp of the codeword that
+carried the last fragment taken.
+
+A sample of the threshold is the indicator of a codeword that did not fail. With sense below a
+sample lies beyond the level when it is less than the level, and with sense above when it is
+greater. The threshold fires when N consecutive samples lie beyond the level, with the stamp of the
+N-th sample's codeword, and then not again until a sample has come back inside. A failed codeword
+gives no sample and neither extends nor ends the run. A stream break (lock loss, clock loss or
+receive reset) ends the run and the excursion without a fire, so the next N samples beyond the
+level fire again. N = 0 stops the threshold. For example, with sense below, level 40 and N = 3, the
+samples 50, 39, 38, 37, 36, 41, 39 fire once, at 37.
+
+The settings (``MATCH_STAGED``, ``THRESHOLD_STAGED``) are written to a staged copy, and writes are
+refused in ARMED. The staged settings of all four directions load into the active settings in one
+step, in the core cycle in which an arm takes effect and when ``TRIGGER_COMMIT`` acts, which is
+refused in ARMED. The trigger in force is therefore exactly the one staged when the arm took effect.
+The load copies the words in the unit's block RAM and takes at most 32 core cycles. Any message open
+during those cycles cannot match, and the threshold run and its excursion restart. Both copies are
+kept through a core reset and cleared only at power-on, and a load in progress completes through a
+core reset. The core reset restarts the open message, the run and the excursion.
+
+A match and a threshold fire of one direction can fall in one cycle when a message is closed by the
+fragment of the codeword whose sample completes the run. The threshold fire then follows a cycle
+later, so every fire carries its own stamp to the trigger.
+
+An accepted trigger writes one trigger record to the event log (type 0x8), once per capture. Its
+stamp is the fire's for the OAM sources and the trigger time for every other cause.
 
 Readout
 ~~~~~~~
@@ -2762,15 +2822,15 @@ without a measured figure has no run yet.
      - 4
      - 3,200
      - 3,200
-     - 
+     - 2,372
      - 12
      - 12
-     - 
+     - 16
    * - Timebase, event log, trigger, capture formatter
      - 1
      - 3,000
      - 3,000
-     - 3,775
+     - 3,840
      - 52
      - 36
      - 42
@@ -2978,9 +3038,7 @@ Several units are above their share, and we record that rather than cut them:
 * The SRAM controller fits its 1,500 LUTs with 1,458 LUT-equivalents and 4 block RAMs.
 
 The derived total is about 55,000 LUTs, 65% of the 83,640 in the device, and 90 of the 208 block
-RAMs. We neither pad nor cut the design to meet the requirement's estimate. The release-2 triggers
-on OAM message content and indicator thresholds go into the OAM units, which may grow by a tenth (to
-about 880 LUTs each) on the same pins. The block RAMs per unit are the scrambler mask (1 per
+RAMs. We neither pad nor cut the design to meet the requirement's estimate. The block RAMs per unit are the scrambler mask (1 per
 direction), the decoder's data and error buffers and two copies of the inverse table (4 per
 decoder), the frame FIFOs toward capture (2 per direction), the counters and OAM message buffer (3
 per direction), the log ring (32) and capture FIFO (4), the readout FIFO and page table (2 each),
@@ -2991,3 +3049,40 @@ OAM message buffer takes one block RAM per slice. The design uses no multipliers
 PLLs. The whole image synthesized from commit 1dd5cea has 59,100 LUT4, 3,665 CCU2C, 46,483
 flip-flops and 94 DP16KD, and packs into 70,660 logic cells, 84% of the device
 (``runs/2026-12-22-full-11``).
+
+Trigger budget
+~~~~~~~~~~~~~~
+
+The OAM and indicator triggers may grow the OAM unit and the trigger group by a tenth each, in LUT4
+positions and in block RAMs. ``make size`` synthesizes each module of the two units on its own with
+``synth_ecp5 -nowidelut`` and counts one position per LUT4, two per CCU2C and six per
+TRELLIS_DPR16X4, which is how nextpnr packs them. On the RTL of release 1.0
+(``runs/2026-12-23-size-baseline``) the OAM unit of one direction (``oam_reassembly`` and
+``slice_counters``) came to 833 positions and 4 block RAMs, and the trigger group (``timebase``,
+``event_log``, ``capture_unit``) to 4,554 positions and 42 block RAMs. The OAM unit therefore has 83
+positions and no block RAM for everything that the triggers add to it, and the growth of
+``core_registers``, which decodes the new registers, is charged to it whole. The trigger group has
+455 positions and 4 block RAMs.
+
+A 96-bit masked compare against flip-flop settings and two 64-bit fire counters in carry logic would
+alone take about 210 positions, so we derived the structure from the room instead:
+
+* The staged and active settings live in 32 spare words of the message buffer's block RAM, one
+  word per head byte (value and mask) and one for the threshold. A write enters through the fill
+  input of the fragment write register and a load copies 13 words through the same path, so the
+  only new multiplexers are on the write address and on the fill data, about 15 positions with the
+  load sequencer.
+* The match compares one byte in every eighth CRC cycle, reading that byte's settings word from the
+  block RAM while no fragment is written. The masked compare and its reduction take 11 positions,
+  the length check 6 and the taken bits and close decision 6.
+* The threshold compares the sample with the level in four carry cells and counts the run in four
+  more, and the run check against N and the excursion take 9, about 25.
+* The fire counters take slots 27 and 28 of the direction counter store, which adds two 2-bit
+  pre-counters and their chain stages, about 8.
+* The register decode for 0x200 to 0x2FC and ``TRIGGER_COMMIT`` in ``core_registers`` takes about
+  10.
+
+That is about 81 of the 83 positions, with no room to spare, and the measured figures are in the
+README. In the trigger group the two new mask bits in the cause order, the 4:1 select of the 17-bit
+fire stamp and the trigger record of the log take about 100 positions.
+
