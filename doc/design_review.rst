@@ -9,6 +9,8 @@ reviewed after they were built, as the TR rows were: the RGMII receive delay sea
 groups with two idle cycles before a write, the lane deskew calibration of the PC client, and the
 capture FIFO read skid with the capture record chosen a cycle ahead. Their LR rows give the fix
 proposed for each fault, and rows with "none needed" record a case worked through without a fault.
+The plan of the release-2 triggers on OAM content and indicator thresholds was reviewed before its
+RTL, and DR-12 to DR-15 at the end of the table come from that review.
 
 The last column names what covers each fix. A case is ``tests/cases/NAME.toml``, run by the
 top-level testbench in ``tb/top`` through ``tools/run_tb.py``. Unit testbenches are in ``tb/unit``
@@ -379,3 +381,41 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
      - none needed
      - ``tb_capture_unit``, ``capture_arm_in_post``. A trigger and an arm one cycle apart are not a
        case
+   * - DR-12
+     - An OAM unit near 800 LUT4s may grow by about 80. Two new 64-bit fire counters in carry logic
+       take about 128, a 96-bit masked compare against flip-flop settings at least 80 and the
+       threshold about 25, so the unit would grow by about 230, and a 64-bit stamp select in the
+       trigger by another 128.
+     - high
+     - The count is derived from the measured release 1.0 figures before the RTL ("Trigger budget"
+       in the specification). The settings live in spare words of the message buffer's block RAM,
+       the compare runs a byte a cycle inside the CRC cycles, the fire counters take spare slots of
+       the counter store and the fire carries the 17-bit record stamp.
+     - ``make size`` against ``runs/2026-12-23-size-baseline``
+   * - DR-13
+     - Pattern A (type 0x10) is active, an 11-fragment type-0x10 message opens, the PC writes pattern
+       B and arms. The open message closes ok against A in ARMED and freezes the capture on the
+       wrong message. A message start between two value writes is compared with new word 0 and old
+       words 1 and 2, and a threshold run of 150 samples carries into new settings with N = 151.
+     - high
+     - Staged settings of all four directions load into the active ones in one step at every arm
+       and at ``TRIGGER_COMMIT`` outside ARMED. The load voids the open message and restarts the
+       threshold run and excursion, and both copies are readable.
+     - ``trigger_pattern_change``, ``trigger_settings_load`` (not built)
+   * - DR-14
+     - The mask covers type 0x30 and body byte 6 (fragment 1). A one-fragment type-0x30 message with
+       L = 1 closes ok, fragment 1 is never compared, the mismatch flag stays clear and the match
+       fires. The same happens when fragment 1 is lost in a failed codeword under the any-status bit.
+     - medium
+     - A taken bit per compared fragment, and no match when the mask reaches a fragment that was not
+       taken or a body byte at or past L.
+     - ``tb_oam_trigger``, ``trigger_match`` (not built)
+   * - DR-15
+     - Back-to-back 64-byte frames with bad CRCs on clean codewords gave one log entry per frame in
+       the plan, 925 Mb/s for four directions, above the port.
+     - medium
+     - Release 1.0 already groups CRC-only bad frames into at most one entry per codeword, so the log
+       is bounded at 464.2 Mb/s. The trigger record is written once per capture and leaves the
+       bound unchanged.
+     - ``log_full_rate``, ``crc_only_full_rate_full`` on the release-2 RTL (not yet run)
+
