@@ -1881,7 +1881,11 @@ them to one destination period to catch a stray route. The asynchronous set of a
 is released through the synchronizer, so its route is held to two destination periods only.
 nextpnr reports one path per pair of clocks, so ``tools/crossing_check.py`` reads the setup path
 report of the same seed (``tools/timing_paths.py``), which lists the endpoints of every pair with
-their routed delays, and holds each endpoint to the rule of its synchronizer. Endpoints beyond the
+their routed delays, and holds each endpoint to the rule of its synchronizer. The check lists the
+flops of every synchronizer by instance name, and an endpoint that belongs to none of the
+synchronizers of its pair fails it. The last stage of a reset synchronizer is named after the reset
+it drives (``read_clear``, ``core_rst``) or the port that takes it (``read_pointer_sync.rst``), and
+only those names and the synchronizer's own stages get the reset rule. Endpoints beyond the
 listed ones must fall under the strictest bound of their pair. Without that report it holds each
 pair to its strictest rule.
 

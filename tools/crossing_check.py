@@ -7,51 +7,136 @@ import re
 import sys
 from pathlib import Path
 
-# Crossings of the specification: source clock, destination clock, mechanisms with their rule.
-# nextpnr reports one path per clock pair, so a pair is held to the strictest rule it carries.
+# Crossings of the specification: source clock, destination clock, and the synchronizers of the pair,
+# each with its rule and the endpoints that belong to it. nextpnr reports one path per clock pair, so
+# without the setup path report a pair is held to the strictest rule it carries.
 #   gray       a Gray pointer, index or timebase: bit skew under the smaller of the two periods
 #   handshake  data held by a request and acknowledge, or a toggle with its held qualifier:
 #              under one destination period
 #   level      single bits, reset levels and toggles: under one destination period
+#   reset      the asynchronous set of a reset synchronizer: under two destination periods
 #   pins       to or from a pin without a clock: under the source period, at most 8 ns
 OSC = r"(osc_clk|osc_in\$TRELLIS_IO_IN)"
 RGMII = r"rgmii_rxc\$TRELLIS_IO_IN"
 SCLK = r"gen_direction\[(\d)\]\.u_rx\.sclk"
+
+# Endpoint names are those of the routed flops: the cell is named after a net it drives, so the last
+# stage of a reset synchronizer carries the name of the reset it gives (read_clear, core_rst) or of
+# the port that takes it (read_pointer_sync.rst). A reset endpoint is always the LSR pin.
+FF = r"_TRELLIS_FF_Q(_\d+)?"
+STAGE = r"\.stage\[\d+\]" + FF + r"\.(M|DI)$"
+
+
+def synchronizer(*names):
+    return r"(^|\.)(" + "|".join(names) + r")" + STAGE
+
+
+def reset(*names):
+    return r"(^|\.)(" + "|".join(names) + r")" + FF + r"\.LSR$"
+
+
+def held(*names):
+    return r"(^|\.)(" + "|".join(names) + r")" + FF + r"\.(M|DI|CE|LSR)$"
+
+
+def fifo_reset(fifo, write_side):
+    # Reset synchronizers of a dual-clock FIFO, on the write side or on the read side
+    if write_side:
+        return reset(fr"{fifo}\.write_reset_sync\.stage", fr"{fifo}\.write_clear", fr"{fifo}\.read_pointer_sync\.rst")
+    return reset(fr"{fifo}\.read_reset_sync\.stage", fr"{fifo}\.read_clear", fr"{fifo}\.write_pointer_sync\.rst")
+
+
+IOL = r"\$tr_io\$IOL\.(DIRECTION|LOADN|MOVE|LSR)$"
+ANY = r""
 CROSSINGS = [
-    (SCLK, r"core_clk", [("decision FIFO Gray pointers", "gray"), ("reset handshake", "level")]),
-    (r"core_clk", SCLK, [("Gray read pointer and timebase", "gray"), ("reset handshake", "level")]),
-    (r"rx_clock_p\[(\d)\](\$TRELLIS_IO_IN)?", OSC, [("clock monitor divider, two-flop synchronizer", "level")]),
-    (OSC, SCLK, [("receive reset sequence", "level")]),
-    (OSC, r"(core|sram|host)_clk", [("reset synchronizers, reset toggles", "level"),
-                                    ("register bridge acknowledge", "handshake")]),
-    (r"(core|sram|host)_clk", OSC, [("DELAYF requests, register bridge request", "handshake"),
-                                    ("reset levels", "level")]),
-    (OSC, r"<async>", [("ECLKSYNCB stop, CLKDIVF reset, pins", "pins")]),
-    (OSC, RGMII, [("receive reset synchronizer", "level")]),
-    (RGMII, OSC, [("receive delay search burst counts", "gray"), ("clock monitor divider, line busy", "level")]),
-    (r"core_clk", r"host_clk", [("log ring Gray write index, generation, Gray timebase", "gray"),
-                                ("register bridge", "handshake")]),
-    (r"host_clk", r"core_clk", [("log release follower", "gray"), ("register bridge", "handshake")]),
-    (r"core_clk", r"sram_clk", [("capture FIFO Gray write pointer", "gray"), ("reset handshake", "level")]),
-    (r"sram_clk", r"core_clk", [("capture FIFO Gray read pointer", "gray"), ("ring state, reset handshake", "level")]),
-    (r"sram_clk", r"host_clk", [("readout FIFO write pointer, request FIFO read pointer", "gray"),
-                                ("register bridge", "handshake")]),
-    (r"host_clk", r"sram_clk", [("request FIFO write pointer, readout FIFO read pointer", "gray"),
-                                ("register bridge", "handshake")]),
-    (r"host_clk", RGMII, [("receive frame FIFO read pointer", "gray"), ("reset synchronizer", "level")]),
-    (RGMII, r"host_clk", [("receive frame FIFO Gray counters", "gray")]),
-    (r"<async>", r"(core|host|sram)_clk", [("pin synchronizers", "level")]),
-    (r"<async>", OSC, [("alarm and PHY interrupt synchronizers", "level")]),
-    (r"(core|host|sram)_clk", r"<async>", [("pins", "pins")]),
+    (SCLK, r"core_clk", [
+        ("decision FIFO Gray write pointer", "gray", synchronizer(r"decision_fifo\.write_pointer_sync")),
+        ("decision FIFO reset synchronizer", "reset", fifo_reset("decision_fifo", write_side=False)),
+        ("decision FIFO up flag, receive domain running", "level",
+         synchronizer(r"decision_fifo\.write_up_sync", r"u_rx\.fabric\.running_sync"))]),
+    (r"core_clk", SCLK, [
+        ("decision FIFO Gray read pointer", "gray", synchronizer(r"decision_fifo\.read_pointer_sync")),
+        ("Gray timebase", "gray", synchronizer(r"u_rx\.fabric\.time_sync")),
+        ("decision FIFO reset synchronizer", "reset", fifo_reset("decision_fifo", write_side=True)),
+        ("decision FIFO up flag", "level", synchronizer(r"decision_fifo\.read_up_sync"))]),
+    (r"rx_clock_p\[(\d)\](\$TRELLIS_IO_IN)?", OSC, [
+        ("clock monitor divider, two-flop synchronizer", "level", synchronizer(r"monitor\.divided_sync"))]),
+    (OSC, SCLK, [
+        ("receive reset synchronizer", "reset", reset(r"u_rx\.fabric\.rx_reset_sync\.stage", r"decision_fifo\.write_rst")),
+        ("receive reset sequence and DELAYF controls", "level", r"^rx_data_p\[\d+\]" + IOL)]),
+    (OSC, r"(core|sram|host)_clk", [
+        ("domain reset synchronizers", "reset",
+         reset(r"u_clock_reset\.(core|sram|host|power_on|host_power_on)_reset_sync\.stage",
+               r"(core|sram|host)(_power_on)?_rst")),
+        ("clock loss and clock good, reset-event toggles", "level",
+         synchronizer(r"u_core_registers\.clock_good_sync", r"u_event_log\.toggle_sync")
+         + "|" + held(r"u_rx\.fabric\.loss_sync\.sampled")),
+        ("register bridge acknowledge and data", "handshake",
+         held(r"u_osc_bridge\.(acknowledge_sync|down_sync|read_data|status)"))]),
+    (r"(core|sram|host)_clk", OSC, [
+        ("DELAYF requests", "handshake", synchronizer(r"delay_control\.request_sync")),
+        ("register bridge request and held data", "handshake",
+         held(r"u_osc_registers\.\w+", r"u_rx\.fabric\.reset_request"))]),
+    (OSC, r"<async>", [("ECLKSYNCB stop, CLKDIVF reset, pins", "pins", ANY)]),
+    (OSC, RGMII, [
+        ("receive reset synchronizer", "reset", reset(r"u_clock_reset\.rgmii_reset_sync\.stage", r"rgmii_rx_rst")),
+        ("receive DELAYF controls", "level", r"^rgmii_(rx_ctl|rxd\[\d\])" + IOL)]),
+    (RGMII, OSC, [
+        ("receive delay search burst counts", "gray", synchronizer(r"u_delay_search\.status_sync")),
+        ("clock monitor divider", "level", synchronizer(r"rgmii_monitor\.divided_sync"))]),
+    (r"core_clk", r"host_clk", [
+        ("log ring Gray write index, generation, Gray timebase", "gray",
+         synchronizer(r"u_ring\.(write_index_sync|generation_sync)", r"u_timebase_sync")),
+        ("register bridge", "handshake", held(r"u_core_bridge\.(acknowledge_sync|down_sync|read_data|status)")),
+        ("log ring reset synchronizer", "reset", reset(r"u_ring\.host_reset_sync\.stage", r"u_ring\.core_up_sync\.rst")),
+        ("log ring up flag", "level", synchronizer(r"u_ring\.core_up_sync"))]),
+    (r"host_clk", r"core_clk", [
+        ("log release follower", "gray", synchronizer(r"u_ring\.release_sync")),
+        ("register bridge", "handshake",
+         held(r"u_core_bridge\.request_sync", r"u_core_registers\.(address|body_index|data|writing)")),
+        ("log ring reset synchronizer", "reset", reset(r"u_ring\.core_reset_sync\.stage", r"u_ring\.clear")),
+        ("log ring up flag", "level", synchronizer(r"u_ring\.host_up_sync"))]),
+    (r"core_clk", r"sram_clk", [
+        ("capture FIFO Gray write pointer", "gray", synchronizer(r"u_capture\.u_fifo\.write_pointer_sync")),
+        ("capture FIFO reset synchronizer", "reset", fifo_reset(r"u_capture\.u_fifo", write_side=False)),
+        ("capture FIFO up flag", "level", synchronizer(r"u_capture\.u_fifo\.write_up_sync"))]),
+    (r"sram_clk", r"core_clk", [
+        ("capture FIFO Gray read pointer", "gray", synchronizer(r"u_capture\.u_fifo\.read_pointer_sync")),
+        ("capture FIFO reset synchronizer", "reset", fifo_reset(r"u_capture\.u_fifo", write_side=True)),
+        ("ring state, capture FIFO up flag", "level",
+         synchronizer(r"u_capture\.u_ring_sync", r"u_capture\.u_fifo\.read_up_sync"))]),
+    (r"sram_clk", r"host_clk", [
+        ("readout FIFO write pointer, request FIFO read pointer", "gray",
+         synchronizer(r"readout_fifo\.write_pointer_sync", r"request_fifo\.read_pointer_sync")),
+        ("register bridge", "handshake", held(r"u_sram_bridge\.(acknowledge_sync|down_sync|read_data|status)")),
+        ("readout and request FIFO reset synchronizers", "reset",
+         fifo_reset(r"readout_fifo", write_side=False) + "|" + fifo_reset(r"request_fifo", write_side=True)),
+        ("readout and request FIFO up flags", "level",
+         synchronizer(r"readout_fifo\.write_up_sync", r"request_fifo\.read_up_sync"))]),
+    (r"host_clk", r"sram_clk", [
+        ("request FIFO write pointer, readout FIFO read pointer", "gray",
+         synchronizer(r"request_fifo\.write_pointer_sync", r"readout_fifo\.read_pointer_sync")),
+        ("register bridge", "handshake",
+         held(r"u_sram_bridge\.request_sync", r"u_sram_controller\.fabric\.(reg_value|written_latched)")),
+        ("readout and request FIFO reset synchronizers", "reset",
+         fifo_reset(r"request_fifo", write_side=False) + "|" + fifo_reset(r"readout_fifo", write_side=True)),
+        ("readout and request FIFO up flags", "level",
+         synchronizer(r"request_fifo\.write_up_sync", r"readout_fifo\.read_up_sync"))]),
+    (r"host_clk", RGMII, [
+        ("receive frame FIFO read pointer", "gray", synchronizer(r"u_frame_fifo\.read_pointer_sync")),
+        ("receive frame FIFO reset synchronizer", "reset",
+         reset(r"u_frame_fifo\.write_reset_sync\.stage", r"u_fabric\.fifo_clear")),
+        ("receive frame FIFO up flag", "level", synchronizer(r"u_frame_fifo\.read_up_sync"))]),
+    (RGMII, r"host_clk", [
+        ("receive frame FIFO Gray counters", "gray", synchronizer(r"u_frame_fifo\.(frames_written_sync|count_sync)")),
+        ("receive frame FIFO reset synchronizer", "reset",
+         reset(r"u_frame_fifo\.read_reset_sync\.stage", r"u_frame_fifo\.clear_request")),
+        ("receive frame FIFO up flag", "level", synchronizer(r"u_frame_fifo\.write_up_sync"))]),
+    (r"<async>", r"(core|host|sram)_clk", [("pin synchronizers", "level", ANY)]),
+    (r"<async>", OSC, [("alarm and PHY interrupt synchronizers", "level", ANY)]),
+    (r"(core|host|sram)_clk", r"<async>", [("pins", "pins", ANY)]),
 ]
 RULES = ("gray", "handshake", "level", "pins", "reset")
-
-# With the setup path report of the same seed, each endpoint of a pair is held to its own rule: a
-# reset synchronizer's asynchronous set to two destination periods (its release is synchronized), a
-# Gray synchronizer to the smaller period, anything else to the pair's other rule.
-RESET_ENDPOINT = re.compile(r"(reset_sync\.|_rst|rst\.|_clear|clear_request|clear)[^.]*\.LSR$")
-GRAY_ENDPOINT = re.compile(r"(pointer_sync|index_sync|generation_sync|timebase_sync|time_sync|release_sync|"
-                           r"frames_written_sync|count_sync|status_sync)\.stage")
 
 
 def rule_bound(rule, source_period, destination_period):
@@ -66,14 +151,9 @@ def rule_bound(rule, source_period, destination_period):
     return destination_period
 
 
-def endpoint_rule(endpoint, mechanisms):
-    rules = {rule for _, rule in mechanisms}
-    if RESET_ENDPOINT.search(endpoint):
-        return "reset"
-    if GRAY_ENDPOINT.search(endpoint) and "gray" in rules:
-        return "gray"
-    others = sorted(rules - {"gray"})
-    return others[0] if others else "gray"
+def endpoint_synchronizer(endpoint, mechanisms):
+    # An endpoint takes the rule of the one synchronizer that it belongs to, and none other
+    return [(name, rule) for name, rule, pattern in mechanisms if re.search(pattern, endpoint)]
 
 
 def check_endpoints(paths_path, periods, problems):
@@ -95,7 +175,12 @@ def check_endpoints(paths_path, periods, problems):
         mechanisms = listed[0]
         worst = {}
         for entry in crossing["longest"]:
-            rule = endpoint_rule(entry["end"], mechanisms)
+            matches = endpoint_synchronizer(entry["end"], mechanisms)
+            if len(matches) != 1:
+                names = ", ".join(name for name, _ in matches) or "no synchronizer of the pair"
+                problems.append(f"{paths_path}: {source} -> {destination}: {entry['end']} matches {names}")
+                continue
+            rule = matches[0][1]
             bound = rule_bound(rule, periods.get(source), periods.get(destination))
             if bound is None:
                 problems.append(f"{paths_path}: no period for {source} -> {destination}")
@@ -110,7 +195,7 @@ def check_endpoints(paths_path, periods, problems):
         if crossing["endpoints"] > len(crossing["longest"]) and crossing["longest"]:
             floor = min(entry["data"] for entry in crossing["longest"])
             strictest = min(rule_bound(rule, periods.get(source), periods.get(destination)) or float("inf")
-                            for _, rule in mechanisms)
+                            for _, rule, _ in mechanisms)
             if floor >= strictest:
                 problems.append(f"{paths_path}: {source} -> {destination}: {crossing['endpoints']} endpoints, "
                                 f"the unlisted ones are only known to be under {floor:.2f} ns")
@@ -150,7 +235,7 @@ def check(report_path, paths_path=None):
             problems.append(f"{report_path}: crossing {source} -> {destination} is not in the crossing list")
             continue
         bounds = []
-        for mechanism, rule in listed[0]:
+        for mechanism, rule, _ in listed[0]:
             if rule not in RULES:
                 problems.append(f"{report_path}: {source} -> {destination}: unknown rule {rule}")
                 continue
@@ -165,7 +250,7 @@ def check(report_path, paths_path=None):
         if delay >= bound:
             problems.append(f"{report_path}: {source} -> {destination} routes in {delay:.2f} ns, "
                             f"bound {bound:.2f} ns ({rule})")
-        text = ", ".join(f"{name} ({kind})" for name, kind in listed[0])
+        text = ", ".join(f"{name} ({kind})" for name, kind, _ in listed[0])
         rows.append((source, destination, delay, bound, verdict, f"[{rule}] {text}"))
     return problems, rows
 

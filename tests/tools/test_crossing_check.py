@@ -75,3 +75,21 @@ def test_unlisted_endpoints_must_fall_under_the_strictest_bound(tmp_path):
     reset = "u_capture.u_fifo.write_reset_sync.stage_TRELLIS_FF_Q.LSR"
     problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(reset, 9.0)], total=30))
     assert len(problems) == 1 and "unlisted" in problems[0]
+
+
+def test_renamed_synchronizer_matches_no_rule(tmp_path):
+    # The capture FIFO's read pointer synchronizer under a new name, routed well inside every bound
+    renamed = "u_capture.u_fifo.read_ptr_sync.stage[0]_TRELLIS_FF_Q_3.M"
+    problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(renamed, 2.0)]))
+    assert len(problems) == 1 and f"{renamed} matches no synchronizer of the pair" in problems[0]
+
+
+def test_reset_rule_only_for_reset_synchronizers(tmp_path):
+    # The last stage of a reset synchronizer is named after the port that takes its output, and
+    # holds to two core periods. A flop that only has clear in its name gets no rule.
+    synchronized = "u_capture.u_fifo.read_pointer_sync.rst_TRELLIS_FF_Q.LSR"
+    problems, rows = crossing_check.check(*endpoint_report(tmp_path, [(synchronized, 15.0)]))
+    assert problems == [] and rows[0][3] == 2 * 1000.0 / 93.75 and "[reset]" in rows[0][5]
+    pending = "u_capture.u_fifo.clear_pending_TRELLIS_FF_Q.LSR"
+    problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(pending, 15.0)]))
+    assert len(problems) == 1 and "matches no synchronizer" in problems[0]
