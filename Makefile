@@ -5,7 +5,7 @@ BUILD ?= build
 export TMPDIR ?= /tmp
 
 .PHONY: test unit-blocks fault-tb check-generated pins-check pins-doc-check clock-check model-test doc-check lint device-check pack-check faults \
-  faults-logic faults-netlist fault-rtl constraint-check model release
+  faults-logic faults-netlist fault-rtl constraint-check model release release-stages release-tools
 
 # CI set: make -j4 test. Synthesis and the top-level testbench are the longest stages, so they start
 # first, and the planted faults that do not need the netlist run beside them.
@@ -112,8 +112,27 @@ constraint-check: pins-check device-check
 model:
 	formal/murphi/run.sh
 
-# Full-size runs outside CI, from a clean checkout
+# Full-size runs outside CI, from a clean checkout. The tools are checked before any stage starts,
+# so the stages run in a make of their own.
+release: release-tools
+	$(MAKE) --no-print-directory release-stages
+
 # The committed seed and one other must pass every check of make seeds
-release: SEEDS_RULE = release
-release: seeds unit-full tb-full tb-long model coverage four-state netlist-smoke
+release-stages: SEEDS_RULE = release
+release-stages: seeds unit-full tb-full tb-long model coverage four-state netlist-smoke
 	$(PYTHON) tools/crossing_check.py $(TOP_BUILD)/pnr/seed1/report.json
+
+# Tools, Python modules and device data of the release stages
+RELEASE_TOOLS := make timeout cc gcc g++ yosys yosys-config nextpnr-ecp5 ecppack verilator verilator_coverage \
+  iverilog vvp rumur
+RELEASE_MODULES := numpy pytest tomllib
+TRELLIS_DATABASE := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+
+release-tools:
+	@missing=""; \
+	for tool in $(RELEASE_TOOLS); do command -v $$tool >/dev/null || missing="$$missing $$tool"; done; \
+	for module in $(RELEASE_MODULES); do $(PYTHON) -c "import $$module" 2>/dev/null || missing="$$missing python3:$$module"; done; \
+	if command -v yosys >/dev/null && ! yosys -q -p "help read_slang" >/dev/null 2>&1; then missing="$$missing yosys:read_slang"; fi; \
+	test -f $(TRELLIS_DATABASE) || missing="$$missing $(TRELLIS_DATABASE)"; \
+	if [ -n "$$missing" ]; then echo "release: missing, so nothing was run:$$missing" >&2; exit 1; fi; \
+	echo "release: every tool found"

@@ -64,7 +64,7 @@ recompiles only the generated C++ that its change alters.
 | `four-state` | a 400 us power-on run of the top level in Icarus, no unknown control pin (outside CI) |
 | `netlist-smoke` | the `basic` case on the synthesized netlist (outside CI) |
 | `tb-long` | the 24 ms capture with a ring wrap, after a short run of the checker's wrap shortcut, each followed by the PC client's rebuild of the frames read over the port (outside CI, about an hour) |
-| `release` | `seeds` under the release rule (seed 1 and one other pass every check), `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state` and `netlist-smoke`, with `readout_share_log_full` taken as the listed miss of `tests/listed_misses.toml` (outside CI, about 70 minutes with `make -j8 release`) |
+| `release` | a check that every tool, Python module and database it needs is present, then `seeds` under the release rule (seed 1 and one other pass every check), `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state` and `netlist-smoke`, with `readout_share_log_full` taken as the listed miss of `tests/listed_misses.toml` (outside CI, about 70 minutes with `make -j8 release`) |
 
 `build/` holds every output. Each stage redoes its work only when the content of its inputs
 changes, so a `build/` kept from an earlier checkout is reused safely.
@@ -329,4 +329,6 @@ Found last
     word moved as a host reset empties the ring, although that word is lost too
     (`doc/interface.rst`).
 48. `make model`, and so `make release`, needs rumur, which neither `.ci/run` nor the release target
-    installs (`apt-get install rumur`).
+    installs (`apt-get install rumur`). `make release` checks its tools, Python modules and the
+    Trellis database before any stage starts and stops with the list of what is missing, but it
+    checks presence only, not versions.
