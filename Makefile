@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 # CI set: make -j4 test. Synthesis and the top-level testbench are the longest stages, so they start
 # first, and the planted faults that do not need the netlist run beside them.
 test: synth tb faults-logic check-generated pins-check pins-doc-check clock-check model-test doc-check lint unit unit-blocks client-traffic \
-  device-check faults
+  device-check faults size
 
 # Verilator builds compile through ccache when it is installed. The cache lives in the build folder,
 # and the copies of the planted faults inherit its place, so they reuse the objects of the main build.

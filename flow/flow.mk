@@ -3,7 +3,7 @@
 TOP_BUILD ?= $(BUILD)/top
 SEED ?= 1
 
-.PHONY: pins check-lpf synth pnr seeds pack
+.PHONY: pins check-lpf synth pnr seeds pack size
 
 pins:
 	$(PYTHON) tools/pinplan.py --output constraints/pins.lpf
@@ -24,3 +24,7 @@ SEEDS_RULE ?=
 
 seeds: synth
 	SEEDS_RULE=$(SEEDS_RULE) flow/seeds.sh $(TOP_BUILD)/synth $(TOP_BUILD)/pnr
+
+# Out-of-context size of the units with a growth limit, against flow/size_baseline.toml
+size:
+	$(PYTHON) tools/size_check.py --build $(BUILD)/size --jobs 3

@@ -57,7 +57,8 @@ recompiles only the generated C++ that its change alters.
 | `tb` | the top-level testbench on the 28 CI cases in `tests/cases/` |
 | `client-traffic` | the PC client decodes the port traffic that a CI case recorded and rebuilds its captured frames |
 | `device-check` | whole-design synthesis, every unit present, constraint check, packing for the device |
-| `faults` | the planted faults of `tests/faults/faults.toml`, each in a copy of the tree under `build/faults`, each caught (`faults-netlist` runs the rows of `constraint-check` after synthesis, `faults-logic` the others) |
+| `size` | out-of-context synthesis of the modules of the OAM unit and the trigger group, each unit held to 110% of its release 1.0 size in LUT4 positions and block RAMs (`flow/size_baseline.toml`), table in `build/size/report.txt` |
+| `faults` | the planted faults of `tests/faults/faults.toml`, each built and then checked in a copy of the tree under `build/faults`, each caught (`faults-netlist` runs the rows of `constraint-check` after synthesis, `faults-logic` the others) |
 | `model` | the Murphi models with rumur (outside CI, about two minutes) |
 | `seeds` | full-size place and route on seeds 1 to 4 side by side, with the hold check, the setup path report (`tools/timing_paths.py`), the crossing check, the pin timing (`tools/pin_timing.py`) and a floorplan picture per routed seed, then ecppack on each seed that meets every clock; fails when any seed fails (outside CI) |
 | `coverage` | line coverage of the RTL from the top-level testbench, 90% required (outside CI) |
