@@ -103,11 +103,49 @@ fault-rtl: lint
 	$(MAKE) --no-print-directory tb
 
 # Check of a planted fault that only the top-level testbench can see
-fault-tb: lint
+fault-tb:
 	$(MAKE) --no-print-directory tb
 
 # Check of a planted constraints fault
 constraint-check: pins-check device-check
+
+# Build stage of each check. The fault runner makes CHECK-build in the copy before CHECK, and a copy
+# that fails there counts as not built. Every compile that a check runs must be in its build stage,
+# because a compile error inside the check would pass for a caught fault. Testbenches build with
+# -Wno-fatal, so a warning fails lint only. Lint is a stage ahead of the top-level testbench, so a
+# fault-tb row that lint rejects was never seen by the testbench.
+UNIT_BINARIES := $(foreach name,$(UNIT_NAMES),$(UNIT_BUILD)/$(name)/obj/Vtb) $(LOG_UNIT_BUILD)/obj/Vtb \
+  $(CAPTURE_BUILD)/obj/Vtb $(SRAM_UNIT_BUILD)/obj/Vtb $(SRAM_TABLE_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/obj/Vtb \
+  $(SRAM_TURNAROUND_BUILD)/tb.vvp $(REGS_BUILD)/tb_core_registers/Vtb $(REGS_BUILD)/tb_osc_registers/Vtb \
+  $(REGS_BUILD)/reset-flops/clock_reset.json $(HOST_NETWORK_BUILD)/obj/Vtb $(HOST_PROTOCOL_BUILD)/obj/Vtb \
+  $(OAM_UNIT_BUILD)/obj/Vtb
+
+.PHONY: elaborate lpf-parse unit-binaries fault-rtl-build fault-tb-build constraint-check-build clock-check-build model-test-build
+
+# Errors only: the warnings of -Wall belong to lint
+elaborate:
+	verilator --lint-only -Wno-fatal --timing --top-module monitor_top flow/lint.vlt sim/ecp5/*.sv $$(cat flow/files.f)
+
+lpf-parse:
+	$(PYTHON) tools/check_lpf.py --parse-only constraints/pins.lpf constraints/timing.lpf
+
+unit-binaries: $(UNIT_BINARIES)
+
+fault-rtl-build: elaborate
+	$(MAKE) --no-print-directory -j 4 unit-binaries tb-build
+
+fault-tb-build: elaborate
+	$(MAKE) --no-print-directory lint
+	$(MAKE) --no-print-directory tb-build
+
+constraint-check-build: synth lpf-parse
+
+clock-check-build: lpf-parse
+
+model-test-build:
+	$(PYTHON) -m compileall -q model tools client tests
+	cd model && $(PYTHON) -c "import importlib, pkgutil, pcsmodel; \
+	  [importlib.import_module('pcsmodel.' + module.name) for module in pkgutil.iter_modules(pcsmodel.__path__)]"
 
 model:
 	formal/murphi/run.sh

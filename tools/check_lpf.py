@@ -227,11 +227,22 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="yosys JSON of the synthesized top level")
+    parser.add_argument("--netlist", help="yosys JSON of the synthesized top level")
+    parser.add_argument("--parse-only", action="store_true", help="only parse the LPF statements")
     parser.add_argument("--top", default="monitor_top")
     parser.add_argument("--database", default=os.environ.get("TRELLIS_IODB", DATABASE))
     parser.add_argument("lpf", nargs="+")
     args = parser.parse_args()
+    if args.parse_only:
+        errors = []
+        for path in args.lpf:
+            parse_lpf(path, errors)
+        for error in errors:
+            print("check_lpf: %s" % error, file=sys.stderr)
+        print("check_lpf: %s, %d unparsed statements" % (" ".join(args.lpf), len(errors)))
+        return 1 if errors else 0
+    if not args.netlist:
+        parser.error("--netlist is required")
     try:
         errors, ports, lvds = check(args)
     except (OSError, KeyError, ValueError) as error:

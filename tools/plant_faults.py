@@ -16,7 +16,7 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TABLE = ROOT / "tests" / "faults" / "faults.toml"
+TABLE = Path("tests") / "faults" / "faults.toml"
 
 # Fixed operator list: name -> (pattern, replacement)
 OPERATORS = {
@@ -57,6 +57,7 @@ def mutate(text, operator):
 
 
 def draw(args):
+    root = Path(args.root)
     rng = random.Random(args.seed)
     rows = []
     for group in args.group:
@@ -64,7 +65,7 @@ def draw(args):
         operators = operators.split(",")
         candidates = []
         for pattern in files.split(","):
-            for path in sorted(ROOT.glob(pattern)):
+            for path in sorted(root.glob(pattern)):
                 for number, text, body in code_lines(path):
                     usable = applicable(body, operators)
                     if usable:
@@ -73,8 +74,8 @@ def draw(args):
             raise SystemExit(f"group {name}: no candidate line")
         path, number, text, usable = rng.choice(candidates)
         operator = rng.choice(usable)
-        rows.append((name, path.relative_to(ROOT), number, text, operator, check))
-    with open(TABLE, "a") as table:
+        rows.append((name, path.relative_to(root), number, text, operator, check))
+    with open(root / TABLE, "a") as table:
         for name, path, number, text, operator, check in rows:
             table.write(f'\n[[fault]]\nid = "{name}"\nfile = "{path}"\nline = {number}\n')
             table.write(f"original = {toml_string(text.strip())}\noperator = \"{operator}\"\ncheck = \"{check}\"\n")
@@ -85,8 +86,8 @@ def toml_string(text):
     return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
-def load_table():
-    with open(TABLE, "rb") as handle:
+def load_table(root):
+    with open(root / TABLE, "rb") as handle:
         return tomllib.load(handle).get("fault", [])
 
 
@@ -112,56 +113,84 @@ def apply(root, fault):
     return lines[index].strip()
 
 
-def copy_tree(destination):
+def copy_tree(root, destination):
     # The copy holds what the main build reads: tracked files as they are now, and new files that
     # are not ignored. A tracked file deleted from the tree stays out.
     listing = ["git", "ls-files", "-z", "--cached", "--others", "--exclude-standard"]
-    files = subprocess.run(listing, cwd=ROOT, capture_output=True, check=True).stdout
+    files = subprocess.run(listing, cwd=root, capture_output=True, check=True).stdout
     for name in sorted(set(files.decode().split("\0"))):
-        if name and (ROOT / name).is_file():
+        if name and (root / name).is_file():
             target = destination / name
             target.parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy2(ROOT / name, target)
+            shutil.copy2(root / name, target)
 
 
 def failed_targets(output):
     return [line.strip() for line in output.splitlines() if "*** [" in line]
 
 
-def run_one(args, fault):
-    started = time.time()
+def planted_copy(args, fault):
+    root = Path(args.root)
     work = Path(tempfile.mkdtemp(prefix=f"fault-{fault['id']}-", dir=args.workdir))
-    copy_tree(work)
+    copy_tree(root, work)
     if args.seed_build:
         # Stages redo their work only when their inputs' content changes, so an untouched
         # netlist is reused and a fault in its sources still forces a new one.
         seed = Path(args.seed_build).resolve()
-        target = work / "build" / seed.relative_to(ROOT / "build")
+        target = work / "build" / seed.relative_to(root.resolve() / "build")
         shutil.copytree(seed, target)
     changed = apply(work, fault)
-    lines = [f"{fault['id']}: {fault['file']}: {changed}"]
+    return work, changed
+
+
+def make(args, work, target, log):
     # The copy's make runs on its own, without the job slots or the command-line variables (such as
-    # BUILD) of a calling make
+    # BUILD) of a calling make. It runs in a session of its own, so that a time-out stops the
+    # compilers and simulators under make as well.
     environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
-    # The check runs in a session of its own, so that a time-out stops the compilers and simulators
-    # under make as well
-    process = subprocess.Popen(["make", "-C", str(work), fault["check"]], env=environment, text=True,
-                               stdout=subprocess.PIPE, stderr=subprocess.PIPE, start_new_session=True)
-    try:
-        stdout, stderr = process.communicate(timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGKILL)
-        process.communicate()
-        lines.append(f"{fault['id']}: MISSED, make {fault['check']} timed out")
-        return fault["id"], False, lines
-    (work / "fault.log").write_text(stdout + stderr)
-    caught = process.returncode != 0
-    verdict = "caught" if caught else "MISSED"
-    lines.append(f"{fault['id']}: {verdict} by make {fault['check']} in {time.time() - started:.0f} s")
-    lines += [f"{fault['id']}:   {line}" for line in failed_targets(stdout + stderr)[:2]]
-    if caught and not args.keep:
-        shutil.rmtree(work, ignore_errors=True)
-    return fault["id"], caught, lines
+    with open(log, "w") as handle:
+        process = subprocess.Popen(["make", "-C", str(work), target], env=environment, text=True,
+                                   stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            process.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return None
+    return process.returncode
+
+
+def run_one(args, fault):
+    started = time.time()
+    work, changed = planted_copy(args, fault)
+    lines = [f"{fault['id']}: {fault['file']}: {changed}"]
+    stages = [("build", f"{fault['check']}-build"), ("check", fault["check"])][:1 if args.build_only else 2]
+    for stage, target in stages:
+        log = work / f"fault-{stage}.log"
+        status = make(args, work, target, log)
+        output = log.read_text()
+        if status == 0 and stage == "build":
+            if args.build_only:
+                lines.append(f"{fault['id']}: built by make {target} in {time.time() - started:.0f} s")
+                shutil.rmtree(work, ignore_errors=True)
+                return fault["id"], "built", lines
+            continue
+        if status is None:
+            verdict = "NOT BUILT" if stage == "build" else "MISSED"
+            lines.append(f"{fault['id']}: {verdict}, make {target} timed out after {args.timeout} s")
+        elif stage == "build":
+            verdict = "NOT BUILT"
+            lines.append(f"{fault['id']}: NOT BUILT, make {target} failed; the row leaves the table "
+                         f"(plant_faults.py retire {fault['id']}) and a new row is drawn")
+        else:
+            verdict = "caught" if status != 0 else "MISSED"
+            lines.append(f"{fault['id']}: {verdict} by make {target} in {time.time() - started:.0f} s")
+        lines += [f"{fault['id']}:   {line}" for line in failed_targets(output)[:2]]
+        lines.append(f"{fault['id']}:   log {log}")
+        if verdict == "caught" and not args.keep:
+            shutil.rmtree(work, ignore_errors=True)
+            lines.pop()
+        return fault["id"], verdict, lines
 
 
 def selected(args, fault):
@@ -172,8 +201,17 @@ def selected(args, fault):
     return fault["check"] not in args.not_check
 
 
+def make_targets(root, checks):
+    # A target that make does not know would fail in every copy and look like a caught fault
+    for target in checks:
+        question = subprocess.run(["make", "-q", "-C", str(root), target], capture_output=True, text=True)
+        if question.returncode not in (0, 1):
+            raise SystemExit(f"{target} is not a make target: {question.stderr.strip()}")
+
+
 def run(args):
-    faults = [f for f in load_table() if selected(args, f)]
+    root = Path(args.root)
+    faults = [f for f in load_table(root) if selected(args, f)]
     if not faults:
         raise SystemExit("no row of the table is selected")
     if args.workdir:
@@ -181,31 +219,66 @@ def run(args):
     # Every row is located before any copy is made, so a stale row fails at once. A row shown to be
     # equivalent stays in the table with its reason and is not run.
     for fault in faults:
-        locate(ROOT, fault)
+        locate(root, fault)
 
-    # A check that make does not know would fail in every copy and look like a caught fault
-    for check in sorted({fault["check"] for fault in faults}):
-        question = subprocess.run(["make", "-q", "-C", str(ROOT), check], capture_output=True, text=True)
-        if question.returncode not in (0, 1):
-            raise SystemExit(f"check {check} is not a make target: {question.stderr.strip()}")
+    checks = sorted({fault["check"] for fault in faults})
+    make_targets(root, [name for check in checks for name in (f"{check}-build", check)])
     for fault in faults:
         if "equivalent" in fault:
             print(f"{fault['id']}: equivalent, not run: {fault['equivalent']}", flush=True)
     faults = [fault for fault in faults if "equivalent" not in fault]
     if not faults:
         raise SystemExit("every fault in the table is marked equivalent")
-    missed = []
+    verdicts = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for fault_id, caught, lines in pool.map(lambda fault: run_one(args, fault), faults):
+        for fault_id, verdict, lines in pool.map(lambda fault: run_one(args, fault), faults):
             print("\n".join(lines), flush=True)
-            if not caught:
-                missed.append(fault_id)
-    print(f"{len(faults) - len(missed)} caught, {len(missed)} missed")
-    return 1 if missed else 0
+            verdicts[fault_id] = verdict
+    if args.build_only:
+        unbuilt = [name for name, verdict in verdicts.items() if verdict != "built"]
+        print(f"{len(verdicts) - len(unbuilt)} built, {len(unbuilt)} not built")
+        return 1 if unbuilt else 0
+    caught = [name for name, verdict in verdicts.items() if verdict == "caught"]
+    missed = [name for name, verdict in verdicts.items() if verdict == "MISSED"]
+    unbuilt = [name for name, verdict in verdicts.items() if verdict == "NOT BUILT"]
+    print(f"{len(caught)} caught, {len(missed)} missed, {len(unbuilt)} not built")
+    for name in unbuilt:
+        print(f"not built: {name}")
+    for name in missed:
+        print(f"missed: {name}")
+    return 0 if len(caught) == len(verdicts) else 1
+
+
+def retire(args):
+    # A row leaves the table only when its copy does not build. The build stage is run again here,
+    # and the row is replaced by a comment that keeps its line and operator.
+    root = Path(args.root)
+    rows = {fault["id"]: fault for fault in load_table(root)}
+    if args.id not in rows:
+        raise SystemExit(f"{args.id}: no such row")
+    fault = rows[args.id]
+    target = f"{fault['check']}-build"
+    make_targets(root, [target])
+    if args.workdir:
+        Path(args.workdir).mkdir(parents=True, exist_ok=True)
+    work, _ = planted_copy(args, fault)
+    status = make(args, work, target, work / "fault-build.log")
+    if status == 0:
+        raise SystemExit(f"{args.id}: make {target} passes on its copy, so the row stays")
+    blocks = re.split(r"(?m)^(?=\[\[fault\]\]$)", (root / TABLE).read_text())
+    note = (f"# {fault['id']} ({fault['file']}, {fault['operator']} on \"{fault['original']}\") left the table: "
+            f"make {target} fails on its copy\n\n")
+    kept = [note if tomllib.loads(block).get("fault", [{}])[0].get("id") == args.id else block
+            for block in blocks]
+    (root / TABLE).write_text("".join(kept))
+    shutil.rmtree(work, ignore_errors=True)
+    print(f"{args.id}: not built, removed from {TABLE}; draw a new row for it")
+    return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--root", default=str(ROOT), help="top of the tree that holds the table")
     sub = parser.add_subparsers(dest="command", required=True)
     draw_parser = sub.add_parser("draw", help="append new rows to the table")
     draw_parser.add_argument("--seed", type=int, required=True)
@@ -218,12 +291,20 @@ def main():
     run_parser.add_argument("--workdir", default=None)
     run_parser.add_argument("--timeout", type=int, default=1800)
     run_parser.add_argument("--keep", action="store_true")
+    run_parser.add_argument("--build-only", action="store_true", help="run the build stage alone, e.g. on new rows")
     run_parser.add_argument("--jobs", type=int, default=1, help="faults run side by side")
     run_parser.add_argument("--seed-build", help="build folder to copy into each copy, e.g. build/top/synth")
+    retire_parser = sub.add_parser("retire", help="remove a row whose copy does not build")
+    retire_parser.add_argument("id")
+    retire_parser.add_argument("--workdir", default=None)
+    retire_parser.add_argument("--timeout", type=int, default=1800)
+    retire_parser.add_argument("--seed-build", help="build folder to copy into the copy")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
         return 0
+    if args.command == "retire":
+        return retire(args)
     return run(args)
 
 

@@ -2,10 +2,13 @@
 PYTHON ?= python3
 TB_FLAGS ?=
 
-.PHONY: tb tb-full tb-long client-traffic
+.PHONY: tb tb-build tb-full tb-long client-traffic
 
 tb:
 	$(PYTHON) tools/run_tb.py --set ci --build $(abspath $(BUILD))/tb $(TB_FLAGS)
+
+tb-build:
+	$(PYTHON) tools/run_tb.py --build-only --build $(abspath $(BUILD))/tb $(TB_FLAGS)
 
 tb-full:
 	$(PYTHON) tools/run_tb.py --set full --timeout 14400 --build $(abspath $(BUILD))/tb $(TB_FLAGS)

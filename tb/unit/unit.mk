@@ -51,7 +51,7 @@ $(UNIT_BUILD)/$(1)/obj/Vtb: tb/unit/$(2).sv tb/unit/unit.mk rtl/pkg/pcs_pkg.sv $
 	rm -rf $(UNIT_BUILD)/$(1)/obj
 	mkdir -p $(UNIT_BUILD)/$(1)
 	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -j $(UNIT_JOBS) \
-	  --top-module $(2) -Mdir $(UNIT_BUILD)/$(1)/obj \
+	  -Wno-fatal --top-module $(2) -Mdir $(UNIT_BUILD)/$(1)/obj \
 	  -o Vtb +libext+.sv -y $(3) -y rtl/common rtl/pkg/pcs_pkg.sv tb/unit/$(2).sv \
 	  > $(UNIT_BUILD)/$(1)/build.log 2>&1 || { cat $(UNIT_BUILD)/$(1)/build.log; exit 1; }
 

@@ -14,7 +14,7 @@ $(CAPTURE_BUILD)/obj/Vtb: $(CAPTURE_SOURCES) tb/unit/capture/capture.mk
 	rm -rf $(CAPTURE_BUILD)/obj
 	mkdir -p $(CAPTURE_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -j 4 \
-	  --top-module tb_capture_unit -Mdir $(CAPTURE_BUILD)/obj -o Vtb +libext+.sv \
+	  -Wno-fatal --top-module tb_capture_unit -Mdir $(CAPTURE_BUILD)/obj -o Vtb +libext+.sv \
 	  -y rtl/capture -y rtl/common -y sim/ecp5 tb/unit/capture/tb_capture_unit.sv \
 	  > $(CAPTURE_BUILD)/build.log 2>&1 || { cat $(CAPTURE_BUILD)/build.log; exit 1; }
 

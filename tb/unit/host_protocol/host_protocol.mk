@@ -14,7 +14,7 @@ $(HOST_PROTOCOL_BUILD)/obj/Vtb: tb/unit/host_protocol/tb_host_protocol.sv tb/uni
 	rm -rf $(HOST_PROTOCOL_BUILD)/obj
 	mkdir -p $(HOST_PROTOCOL_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-IMPLICITSTATIC \
-	  --top-module tb_host_protocol -Mdir $(HOST_PROTOCOL_BUILD)/obj -o Vtb \
+	  -Wno-fatal --top-module tb_host_protocol -Mdir $(HOST_PROTOCOL_BUILD)/obj -o Vtb \
 	  $(HOST_PROTOCOL_RTL) tb/unit/host_protocol/tb_host_protocol.sv \
 	  > $(HOST_PROTOCOL_BUILD)/build.log 2>&1 || { cat $(HOST_PROTOCOL_BUILD)/build.log; exit 1; }
 

@@ -14,7 +14,7 @@ $(LOG_UNIT_BUILD)/obj/Vtb: tb/unit/log/tb_event_log.sv tb/unit/log/log.mk $(LOG_
 	rm -rf $(LOG_UNIT_BUILD)/obj
 	mkdir -p $(LOG_UNIT_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -j $(LOG_UNIT_JOBS) \
-	  --top-module tb_event_log -Mdir $(LOG_UNIT_BUILD)/obj -o Vtb \
+	  -Wno-fatal --top-module tb_event_log -Mdir $(LOG_UNIT_BUILD)/obj -o Vtb \
 	  $(LOG_UNIT_SOURCES) tb/unit/log/tb_event_log.sv \
 	  > $(LOG_UNIT_BUILD)/build.log 2>&1 || { cat $(LOG_UNIT_BUILD)/build.log; exit 1; }
 

@@ -74,9 +74,11 @@ endef
 
 .PHONY: unit-regs-reset-flops
 
-unit-regs-reset-flops:
+$(REGS_BUILD)/reset-flops/clock_reset.json: $(REGS_CLOCK_RESET) rtl/rx/clock_reset.sv tb/unit/regs/regs.mk
 	@mkdir -p $(REGS_BUILD)/reset-flops
 	@$(call regs_synth_clock_reset,rtl/rx/clock_reset.sv,$(REGS_BUILD)/reset-flops/clock_reset)
+
+unit-regs-reset-flops: $(REGS_BUILD)/reset-flops/clock_reset.json
 	$(PYTHON) tb/unit/regs/check_reset_flops.py $(REGS_BUILD)/reset-flops/clock_reset.json
 	@sed "s/osc_reset <= power_on_count != '1 || request_active\[CODE_OSC\];/osc_reset <= power_on_count != '1;/" \
 	  rtl/rx/clock_reset.sv > $(REGS_BUILD)/reset-flops/planted.sv

@@ -70,6 +70,24 @@ recompiles only the generated C++ that its change alters.
 `build/` holds every output. Each stage redoes its work only when the content of its inputs
 changes, so a `build/` kept from an earlier checkout is reused safely.
 
+### Planted faults
+
+`tools/plant_faults.py draw` picks a line and an operator for each new row of
+`tests/faults/faults.toml`, and `make faults` plants every row in its own copy of the tree. The copy
+is first built with the build stage of the row's check (the make target `CHECK-build`) and only then
+checked. A copy that fails its build stage is reported as not built, never as caught, and fails
+`make faults` with the row named. Such a row leaves the table through `plant_faults.py retire ID`,
+which builds the copy again and refuses to remove a row that builds, and a new row is drawn.
+`tests/tools/test_plant_faults.py` shows a copy that does not build being refused.
+
+| Check | Build stage | Check stage |
+| --- | --- | --- |
+| `fault-rtl` | Verilator elaboration (errors only), every unit testbench binary, the reset-flop netlist of `clock_reset`, the top-level testbench binary | `lint`, `unit`, `unit-blocks`, `tb` |
+| `fault-tb` | Verilator elaboration, `lint`, the top-level testbench binary | `tb` |
+| `constraint-check` | synthesis, LPF statements parsed | `pins-check`, `device-check` |
+| `clock-check` | LPF statements parsed | `tools/check_clocks.py` |
+| `model-test` | Python byte-compiled, every model module imported | pytest |
+
 ## Status
 
 This is release 1.0 of the image, commit 080e2cc. `make release` ran on a clean clone of that
@@ -210,9 +228,11 @@ Verification
     transmit ring.
 21. The planted fault on `slice_top` that only the top-level testbench could catch was missed and is
     marked equivalent with its reason (argued, not proved). Its replacement `tb-log-capture` is
-    caught by the top-level testbench. A fault copy that fails for any reason, a build error
-    included, counts as caught; the runner prints the failing target so that this can be seen, and
-    the planted reset-flop check of `tb/unit/regs` counts any failure of its tool.
+    caught by the top-level testbench. The build stages are listed by hand in the Makefile, so a
+    compile that a check runs and its build stage lacks would still count as a catch. Every
+    testbench builds with `-Wno-fatal`, so that a warning fails `lint` only, and a Verilator warning
+    in a unit testbench's own code now fails nothing, because `lint` reads the design alone. The
+    planted reset-flop check of `tb/unit/regs` counts any failure of its tool.
 22. The 24 ms capture (`capture_wrap_long`) runs one ring wrap at one seed: 26.7 ms of line, the
     trigger 0.35 ms after the wrap, 43 to 49 minutes of wall time on one thread (two Verilator threads
     gained 2%). Its pcap check rebuilds only the words read over the port, and the words past the freeze
