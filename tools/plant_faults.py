@@ -265,6 +265,8 @@ def retire(args):
     status = make(args, work, target, work / "fault-build.log")
     if status == 0:
         raise SystemExit(f"{args.id}: make {target} passes on its copy, so the row stays")
+    if status is None:
+        raise SystemExit(f"{args.id}: make {target} timed out on its copy, so the row stays")
     blocks = re.split(r"(?m)^(?=\[\[fault\]\]$)", (root / TABLE).read_text())
     note = (f"# {fault['id']} ({fault['file']}, {fault['operator']} on \"{fault['original']}\") left the table: "
             f"make {target} fails on its copy\n\n")
