@@ -78,7 +78,8 @@ is first built with the build stage of the row's check (the make target `CHECK-b
 checked. A copy that fails its build stage is reported as not built, never as caught, and fails
 `make faults` with the row named. Such a row leaves the table through `plant_faults.py retire ID`,
 which builds the copy again and refuses to remove a row that builds, and a new row is drawn.
-`tests/tools/test_plant_faults.py` shows a copy that does not build being refused.
+`plant_faults.py run --build-only` runs the build stages alone. `tests/tools/test_plant_faults.py`
+shows a copy that does not build being refused.
 
 | Check | Build stage | Check stage |
 | --- | --- | --- |
