@@ -5,12 +5,12 @@ BUILD ?= build
 export TMPDIR ?= /tmp
 
 .PHONY: test unit-blocks fault-tb check-generated pins-check pins-doc-check clock-check model-test doc-check lint device-check pack-check faults \
-  faults-logic faults-netlist fault-rtl constraint-check model release
+  faults-logic faults-netlist fault-rtl constraint-check model release release-stages release-tools
 
 # CI set: make -j4 test. Synthesis and the top-level testbench are the longest stages, so they start
 # first, and the planted faults that do not need the netlist run beside them.
 test: synth tb faults-logic check-generated pins-check pins-doc-check clock-check model-test doc-check lint unit unit-blocks client-traffic \
-  device-check faults
+  device-check faults size
 
 # Verilator builds compile through ccache when it is installed. The cache lives in the build folder,
 # and the copies of the planted faults inherit its place, so they reuse the objects of the main build.
@@ -103,17 +103,74 @@ fault-rtl: lint
 	$(MAKE) --no-print-directory tb
 
 # Check of a planted fault that only the top-level testbench can see
-fault-tb: lint
+fault-tb:
 	$(MAKE) --no-print-directory tb
 
 # Check of a planted constraints fault
 constraint-check: pins-check device-check
 
+# Build stage of each check. The fault runner makes CHECK-build in the copy before CHECK, and a copy
+# that fails there counts as not built. Every compile that a check runs must be in its build stage,
+# because a compile error inside the check would pass for a caught fault. Testbenches build with
+# -Wno-fatal, so a warning fails lint only. Lint is a stage ahead of the top-level testbench, so a
+# fault-tb row that lint rejects was never seen by the testbench.
+UNIT_BINARIES := $(foreach name,$(UNIT_NAMES),$(UNIT_BUILD)/$(name)/obj/Vtb) $(LOG_UNIT_BUILD)/obj/Vtb \
+  $(CAPTURE_BUILD)/obj/Vtb $(SRAM_UNIT_BUILD)/obj/Vtb $(SRAM_TABLE_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/obj/Vtb \
+  $(SRAM_TURNAROUND_BUILD)/tb.vvp $(REGS_BUILD)/tb_core_registers/Vtb $(REGS_BUILD)/tb_osc_registers/Vtb \
+  $(REGS_BUILD)/reset-flops/clock_reset.json $(HOST_NETWORK_BUILD)/obj/Vtb $(HOST_PROTOCOL_BUILD)/obj/Vtb \
+  $(OAM_UNIT_BUILD)/obj/Vtb
+
+.PHONY: elaborate lpf-parse unit-binaries fault-rtl-build fault-tb-build constraint-check-build clock-check-build model-test-build
+
+# Errors only: the warnings of -Wall belong to lint
+elaborate:
+	verilator --lint-only -Wno-fatal --timing --top-module monitor_top flow/lint.vlt sim/ecp5/*.sv $$(cat flow/files.f)
+
+lpf-parse:
+	$(PYTHON) tools/check_lpf.py --parse-only constraints/pins.lpf constraints/timing.lpf
+
+unit-binaries: $(UNIT_BINARIES)
+
+fault-rtl-build: elaborate
+	$(MAKE) --no-print-directory -j 4 unit-binaries tb-build
+
+fault-tb-build: elaborate
+	$(MAKE) --no-print-directory lint
+	$(MAKE) --no-print-directory tb-build
+
+constraint-check-build: synth lpf-parse
+
+clock-check-build: lpf-parse
+
+model-test-build:
+	$(PYTHON) -m compileall -q model tools client tests
+	cd model && $(PYTHON) -c "import importlib, pkgutil, pcsmodel; \
+	  [importlib.import_module('pcsmodel.' + module.name) for module in pkgutil.iter_modules(pcsmodel.__path__)]"
+
 model:
 	formal/murphi/run.sh
 
-# Full-size runs outside CI, from a clean checkout
+# Full-size runs outside CI, from a clean checkout. The tools are checked before any stage starts,
+# so the stages run in a make of their own.
+release: release-tools
+	$(MAKE) --no-print-directory release-stages
+
 # The committed seed and one other must pass every check of make seeds
-release: SEEDS_RULE = release
-release: seeds unit-full tb-full tb-long model coverage four-state netlist-smoke
+release-stages: SEEDS_RULE = release
+release-stages: seeds unit-full tb-full tb-long model coverage four-state netlist-smoke
 	$(PYTHON) tools/crossing_check.py $(TOP_BUILD)/pnr/seed1/report.json
+
+# Tools, Python modules and device data of the release stages
+RELEASE_TOOLS := make timeout cc gcc g++ yosys yosys-config nextpnr-ecp5 ecppack verilator verilator_coverage \
+  iverilog vvp rumur
+RELEASE_MODULES := numpy pytest tomllib
+TRELLIS_DATABASE := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+
+release-tools:
+	@missing=""; \
+	for tool in $(RELEASE_TOOLS); do command -v $$tool >/dev/null || missing="$$missing $$tool"; done; \
+	for module in $(RELEASE_MODULES); do $(PYTHON) -c "import $$module" 2>/dev/null || missing="$$missing python3:$$module"; done; \
+	if command -v yosys >/dev/null && ! yosys -q -p "help read_slang" >/dev/null 2>&1; then missing="$$missing yosys:read_slang"; fi; \
+	test -f $(TRELLIS_DATABASE) || missing="$$missing $(TRELLIS_DATABASE)"; \
+	if [ -n "$$missing" ]; then echo "release: missing, so nothing was run:$$missing" >&2; exit 1; fi; \
+	echo "release: every tool found"

@@ -57,17 +57,37 @@ recompiles only the generated C++ that its change alters.
 | `tb` | the top-level testbench on the 28 CI cases in `tests/cases/` |
 | `client-traffic` | the PC client decodes the port traffic that a CI case recorded and rebuilds its captured frames |
 | `device-check` | whole-design synthesis, every unit present, constraint check, packing for the device |
-| `faults` | the planted faults of `tests/faults/faults.toml`, each in a copy of the tree under `build/faults`, each caught (`faults-netlist` runs the rows of `constraint-check` after synthesis, `faults-logic` the others) |
+| `size` | out-of-context synthesis of the modules of the OAM unit and the trigger group, each unit held to 110% of its release 1.0 size in LUT4 positions and block RAMs (`flow/size_baseline.toml`), table in `build/size/report.txt` |
+| `faults` | the planted faults of `tests/faults/faults.toml`, each built and then checked in a copy of the tree under `build/faults`, each caught (`faults-netlist` runs the rows of `constraint-check` after synthesis, `faults-logic` the others) |
 | `model` | the Murphi models with rumur (outside CI, about two minutes) |
 | `seeds` | full-size place and route on seeds 1 to 4 side by side, with the hold check, the setup path report (`tools/timing_paths.py`), the crossing check, the pin timing (`tools/pin_timing.py`) and a floorplan picture per routed seed, then ecppack on each seed that meets every clock; fails when any seed fails (outside CI) |
 | `coverage` | line coverage of the RTL from the top-level testbench, 90% required (outside CI) |
 | `four-state` | a 400 us power-on run of the top level in Icarus, no unknown control pin (outside CI) |
 | `netlist-smoke` | the `basic` case on the synthesized netlist (outside CI) |
 | `tb-long` | the 24 ms capture with a ring wrap, after a short run of the checker's wrap shortcut, each followed by the PC client's rebuild of the frames read over the port (outside CI, about an hour) |
-| `release` | `seeds` under the release rule (seed 1 and one other pass every check), `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state` and `netlist-smoke`, with `readout_share_log_full` taken as the listed miss of `tests/listed_misses.toml` (outside CI, about 70 minutes with `make -j8 release`) |
+| `release` | a check that every tool, Python module and database it needs is present, then `seeds` under the release rule (seed 1 and one other pass every check), `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state` and `netlist-smoke`, with `readout_share_log_full` taken as the listed miss of `tests/listed_misses.toml` (outside CI, about 70 minutes with `make -j8 release`) |
 
 `build/` holds every output. Each stage redoes its work only when the content of its inputs
 changes, so a `build/` kept from an earlier checkout is reused safely.
+
+### Planted faults
+
+`tools/plant_faults.py draw` picks a line and an operator for each new row of
+`tests/faults/faults.toml`, and `make faults` plants every row in its own copy of the tree. The copy
+is first built with the build stage of the row's check (the make target `CHECK-build`) and only then
+checked. A copy that fails its build stage is reported as not built, never as caught, and fails
+`make faults` with the row named. Such a row leaves the table through `plant_faults.py retire ID`,
+which builds the copy again and refuses to remove a row that builds, and a new row is drawn.
+`plant_faults.py run --build-only` runs the build stages alone. `tests/tools/test_plant_faults.py`
+shows a copy that does not build being refused.
+
+| Check | Build stage | Check stage |
+| --- | --- | --- |
+| `fault-rtl` | Verilator elaboration (errors only), every unit testbench binary, the reset-flop netlist of `clock_reset`, the top-level testbench binary | `lint`, `unit`, `unit-blocks`, `tb` |
+| `fault-tb` | Verilator elaboration, `lint`, the top-level testbench binary | `tb` |
+| `constraint-check` | synthesis, LPF statements parsed | `pins-check`, `device-check` |
+| `clock-check` | LPF statements parsed | `tools/check_clocks.py` |
+| `model-test` | Python byte-compiled, every model module imported | pytest |
 
 ## Status
 
@@ -209,9 +229,11 @@ Verification
     transmit ring.
 21. The planted fault on `slice_top` that only the top-level testbench could catch was missed and is
     marked equivalent with its reason (argued, not proved). Its replacement `tb-log-capture` is
-    caught by the top-level testbench. A fault copy that fails for any reason, a build error
-    included, counts as caught; the runner prints the failing target so that this can be seen, and
-    the planted reset-flop check of `tb/unit/regs` counts any failure of its tool.
+    caught by the top-level testbench. The build stages are listed by hand in the Makefile, so a
+    compile that a check runs and its build stage lacks would still count as a catch. Every
+    testbench builds with `-Wno-fatal`, so that a warning fails `lint` only, and a Verilator warning
+    in a unit testbench's own code now fails nothing, because `lint` reads the design alone. The
+    planted reset-flop check of `tb/unit/regs` counts any failure of its tool.
 22. The 24 ms capture (`capture_wrap_long`) runs one ring wrap at one seed: 26.7 ms of line, the
     trigger 0.35 ms after the wrap, 43 to 49 minutes of wall time on one thread (two Verilator threads
     gained 2%). Its pcap check rebuilds only the words read over the port, and the words past the freeze
@@ -290,10 +312,12 @@ Found last
     line must stay below. The procedure does not wait out a receive reset or repeat a probe that saw
     a clock loss (LR-4, only the starting taps are written back on an early stop), the `above` and
     `no_edge` outcomes are not run, and it needs the port to itself.
-38. `tools/crossing_check.py` gives each crossing endpoint its rule from the name of its
-    synchronizer, so a synchronizer renamed without the check falls to another rule, as the burst
-    counts of the RGMII search did (LR-3, fixed). The setup path report lists the 20 longest
-    endpoints of each clock pair, and the others are bounded only by the shortest of those.
+38. `tools/crossing_check.py` knows each synchronizer by the instance names of its flops, so a
+    synchronizer renamed in the RTL fails the check until its pattern is updated, and a check on a
+    new synchronizer needs a new pattern. The names come from yosys and nextpnr, which name a flop
+    after a net it drives; the reset names were checked against the `src` attributes of the full-19
+    netlist only. The setup path report lists the 20 longest endpoints of each clock pair, and the
+    others are bounded only by the shortest of those.
 39. A `LOG_READ` answer takes its generation field from the live host generation when it is sent,
     not from the generation it copied from, so a ring reset just after a good copy can give `OK`
     with the new generation or 0.
@@ -327,4 +351,6 @@ Found last
     word moved as a host reset empties the ring, although that word is lost too
     (`doc/interface.rst`).
 48. `make model`, and so `make release`, needs rumur, which neither `.ci/run` nor the release target
-    installs (`apt-get install rumur`).
+    installs (`apt-get install rumur`). `make release` checks its tools, Python modules and the
+    Trellis database before any stage starts and stops with the list of what is missing, but it
+    checks presence only, not versions.
