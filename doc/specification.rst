@@ -1482,10 +1482,10 @@ is set, and for every k with M[k] non-zero all of these hold:
 
 So a message with L = 1 never matches a mask on head byte 8, whatever its padding and CRC hold. A
 message that closes with a sequence status under the any-status bit can match on the fragments it
-took. The compare runs a byte a cycle in the cycles after each fragment, while the bit-serial
-CRC-16 runs, and only a mismatch flag, two taken bits and the length check reach the close. The
-match fires at most three core cycles after the message closes, with the stamp of the codeword that
-carried the last fragment taken.
+took. The compare takes one byte in every eighth cycle of the bit-serial CRC-16 of fragments 0 and 1,
+and only a mismatch flag, the taken bit of fragment 1 and the length check reach the close.
+``match_fire`` is asserted in the cycle after ``message_valid`` of the message, with the stamp of
+the codeword that carried the last fragment taken.
 
 A sample of the threshold is the indicator of a codeword that did not fail. With sense below a
 sample lies beyond the level when it is less than the level, and with sense above when it is
@@ -1494,16 +1494,29 @@ N-th sample's codeword, and then not again until a sample has come back inside. 
 gives no sample and neither extends nor ends the run. A stream break (lock loss, clock loss or
 receive reset) ends the run and the excursion without a fire, so the next N samples beyond the
 level fire again. N = 0 stops the threshold. For example, with sense below, level 40 and N = 3, the
-samples 50, 39, 38, 37, 36, 41, 39 fire once, at 37.
+samples 50, 39, 38, 37, 36, 41, 39 fire once, at 37. ``threshold_fire`` is asserted two cycles after
+the ``oam_valid`` of the N-th sample.
 
 The settings (``MATCH_STAGED``, ``THRESHOLD_STAGED``) are written to a staged copy, and writes are
 refused in ARMED. The staged settings of all four directions load into the active settings in one
 step, in the core cycle in which an arm takes effect and when ``TRIGGER_COMMIT`` acts, which is
 refused in ARMED. The trigger in force is therefore exactly the one staged when the arm took effect.
-The load copies the words in the unit's block RAM and takes at most 32 core cycles. Any message open
-during those cycles cannot match, and the threshold run and its excursion restart. Both copies are
-kept through a core reset and cleared only at power-on, and a load in progress completes through a
-core reset. The core reset restarts the open message, the run and the excursion.
+The load copies the 13 words in the unit's block RAM, one every two cycles, and ``settings_busy`` is
+high from the cycle after ``settings_load`` to the 28th cycle after it. An OAM block that falls in
+the load adds up to 4 cycles, each change of ``body_index`` adds one, and a staged write that is
+still waiting goes first. Any message open while the load runs cannot match, one that opens during
+it included, and samples are not counted, so the threshold run and its excursion restart when the
+load ends. A staged word is written within three cycles of ``settings_write``, later only when an
+OAM block pushes it out and it is sent again. Both copies are kept through a core reset and cleared
+only at power-on, and a load or a staged write in progress completes through a core reset. The core
+reset restarts the open message, the run and the excursion.
+
+The compare and the load read the block RAM through the port of the register reads. They take a
+cycle only when ``body_index`` has not changed since the cycle before, and the register path then
+keeps its last word, which was read at the same address, so a register read never sees a word from
+another address and is at most one cycle old. The compare therefore needs ``body_index`` to stay
+unchanged for one cycle in every eight, which each register access gives. A compare that finds no
+such cycle counts as a mismatch.
 
 A match and a threshold fire of one direction can fall in one cycle when a message is closed by the
 fragment of the codeword whose sample completes the run. The threshold fire then follows a cycle

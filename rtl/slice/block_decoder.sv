@@ -43,13 +43,15 @@ module block_decoder
   output logic [63:0] oversize_stamp,
 
   output logic        oam_valid,
+  output logic        oam_next,
   output logic        oam_failed,
   output logic [7:0]  oam_indicator,
   output logic        oam_fragment_valid,
   output logic        oam_fragment_first,
   output logic        oam_fragment_last,
   output logic [3:0]  oam_sequence,
-  output logic [47:0] oam_payload
+  output logic [47:0] oam_payload,
+  output logic [16:0] oam_stamp
 );
 
   localparam int GROUP_BEATS     = 9;
@@ -200,12 +202,17 @@ module block_decoder
   end
 
   // OAM block fields, bit 0 of the block is event_bits[80]
+  // The stamp is held until the next OAM block, and oam_next tells a cycle ahead that
+  // oam_valid comes.
+  assign oam_next = event_valid && event_block && event_index == 6'(OAM_BLOCK);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       oam_valid <= 1'b0;
     end else begin
-      oam_valid <= event_valid && event_block && event_index == 6'(OAM_BLOCK);
+      oam_valid <= oam_next;
     end
+    if (oam_next) oam_stamp <= event_stamp[16:0];
     oam_failed         <= event_fail;
     oam_indicator      <= event_bits[80 - OAM_INDICATOR_FIRST -: OAM_INDICATOR_BITS];
     oam_fragment_valid <= event_bits[80 - OAM_VALID_BIT];

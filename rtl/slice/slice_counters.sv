@@ -27,6 +27,8 @@ module slice_counters (
   input  logic        count_indicator_sample,
   input  logic        count_log_dropped,
   input  logic        count_capture_frame,
+  input  logic        count_match,
+  input  logic        count_threshold,
 
   input  logic        snapshot,
   input  logic        clear,
@@ -37,7 +39,7 @@ module slice_counters (
   output logic [63:0] counter_value
 );
 
-  localparam int COUNTERS = 27;
+  localparam int COUNTERS = 29;
   localparam int SLOTS    = 32;
 
   // Pre-counter widths hold what can arrive in the 128 cycles between two visits:
@@ -78,6 +80,8 @@ module slice_counters (
     increment[24] = 12'(count_indicator_sample);
     increment[25] = 12'(count_log_dropped);
     increment[26] = 12'(count_capture_frame);
+    increment[27] = 12'(count_match);
+    increment[28] = 12'(count_threshold);
   end
 
   // Rounds

@@ -65,8 +65,18 @@ module slice_top
   output logic [7:0]   message_type,
   output logic [7:0]   message_length,
   output logic [1:0]   message_status,
-  input  logic [3:0]   body_index,
+  input  logic [5:0]   body_index,
   output logic [31:0]  body_word,
+
+  input  logic         settings_write,
+  input  logic [3:0]   settings_word,
+  input  logic [17:0]  settings_data,
+  input  logic         settings_load,
+  output logic         settings_busy,
+
+  output logic         match_fire,
+  output logic         threshold_fire,
+  output logic [16:0]  fire_stamp,
 
   output logic [7:0]   indicator_last,
   output logic [7:0]   indicator_min,
@@ -447,6 +457,7 @@ module slice_top
 
   // Blocks, frames and the OAM block
   logic        oam_valid;
+  logic        oam_next;
   logic        oam_failed;
   logic [7:0]  oam_indicator;
   logic        oam_fragment_valid;
@@ -454,6 +465,7 @@ module slice_top
   logic        oam_fragment_last;
   logic [3:0]  oam_sequence;
   logic [47:0] oam_payload;
+  logic [16:0] oam_stamp;
 
   block_decoder u_blocks (
     .clk                (clk),
@@ -487,13 +499,15 @@ module slice_top
     .oversize_spoiled   (oversize_spoiled),
     .oversize_stamp     (oversize_stamp),
     .oam_valid          (oam_valid),
+    .oam_next           (oam_next),
     .oam_failed         (oam_failed),
     .oam_indicator      (oam_indicator),
     .oam_fragment_valid (oam_fragment_valid),
     .oam_fragment_first (oam_fragment_first),
     .oam_fragment_last  (oam_fragment_last),
     .oam_sequence       (oam_sequence),
-    .oam_payload        (oam_payload)
+    .oam_payload        (oam_payload),
+    .oam_stamp          (oam_stamp)
   );
 
   logic snapshot_taken;
@@ -504,6 +518,7 @@ module slice_top
     .rst               (rst),
     .rst_power_on      (rst_power_on),
     .oam_valid         (oam_valid),
+    .oam_next          (oam_next),
     .oam_failed        (oam_failed),
     .oam_indicator     (oam_indicator),
     .oam_fragment_valid(oam_fragment_valid),
@@ -511,6 +526,7 @@ module slice_top
     .oam_fragment_last (oam_fragment_last),
     .oam_sequence      (oam_sequence),
     .oam_payload       (oam_payload),
+    .oam_stamp         (oam_stamp),
     .stream_break      (stream_break),
     .snapshot          (snapshot_taken),
     .message_valid     (message_valid),
@@ -519,6 +535,14 @@ module slice_top
     .message_status    (message_status),
     .body_index        (body_index),
     .body_word         (body_word),
+    .settings_write    (settings_write),
+    .settings_word     (settings_word),
+    .settings_data     (settings_data),
+    .settings_load     (settings_load),
+    .settings_busy     (settings_busy),
+    .match_fire        (match_fire),
+    .threshold_fire    (threshold_fire),
+    .fire_stamp        (fire_stamp),
     .indicator_sample  (indicator_sample),
     .indicator_last    (indicator_last),
     .indicator_min     (indicator_min),
@@ -554,6 +578,8 @@ module slice_top
     .count_indicator_sample(indicator_sample),
     .count_log_dropped     (count_log_dropped),
     .count_capture_frame   (count_capture_frame),
+    .count_match           (match_fire),
+    .count_threshold       (threshold_fire),
     .snapshot              (snapshot),
     .clear                 (clear),
     .snapshot_taken        (snapshot_taken),

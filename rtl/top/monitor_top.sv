@@ -152,6 +152,12 @@ module monitor_top #(
   logic         snapshot, clear;
   logic [4:0]   counter_select;
   logic [3:0]   body_index;
+  // Trigger settings and sources of the OAM units, not yet taken by the registers and the capture
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]   settings_busy;
+  logic [3:0]   match_fire, threshold_fire;
+  logic [16:0]  fire_stamp [DIRECTIONS];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Receive directions and decoder slices
   for (genvar direction = 0; direction < DIRECTIONS; direction++) begin : gen_direction
@@ -216,7 +222,10 @@ module monitor_top #(
       .capture_last(capture_last[direction]),
       .message_valid(message_valid[direction]), .message_type(message_type[direction]),
       .message_length(message_length[direction]), .message_status(message_status[direction]),
-      .body_index, .body_word(body_word[direction]),
+      .body_index({2'b00, body_index}), .body_word(body_word[direction]),
+      .settings_write(1'b0), .settings_word(4'd0), .settings_data(18'd0), .settings_load(1'b0),
+      .settings_busy(settings_busy[direction]), .match_fire(match_fire[direction]),
+      .threshold_fire(threshold_fire[direction]), .fire_stamp(fire_stamp[direction]),
       .indicator_last(indicator_last[direction]), .indicator_min(indicator_min[direction]),
       .indicator_max(indicator_max[direction]), .indicator_seen(indicator_seen[direction]),
       .lock_state(lock_state[direction]),

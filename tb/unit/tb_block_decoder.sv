@@ -50,6 +50,10 @@ module tb_block_decoder;
   logic        oam_fragment_last;
   logic [3:0]  oam_sequence;
   logic [47:0] oam_payload;
+  logic        oam_next;
+  logic [16:0] oam_stamp;
+  logic        settings_busy, match_fire, threshold_fire;
+  logic [16:0] fire_stamp;
 
   logic         message_valid;
   logic [7:0]   message_type;
@@ -101,7 +105,9 @@ module tb_block_decoder;
     .oam_fragment_first,
     .oam_fragment_last,
     .oam_sequence,
-    .oam_payload
+    .oam_payload,
+    .oam_next,
+    .oam_stamp
   );
 
   oam_reassembly oam (
@@ -116,14 +122,24 @@ module tb_block_decoder;
     .oam_fragment_last,
     .oam_sequence,
     .oam_payload,
+    .oam_next,
+    .oam_stamp,
     .stream_break,
     .snapshot         (1'b0),
     .message_valid,
     .message_type,
     .message_length,
     .message_status,
-    .body_index,
+    .body_index       ({2'b00, body_index}),
     .body_word,
+    .settings_write   (1'b0),
+    .settings_word    (4'd0),
+    .settings_data    (18'd0),
+    .settings_load    (1'b0),
+    .settings_busy,
+    .match_fire,
+    .threshold_fire,
+    .fire_stamp,
     .indicator_sample,
     .indicator_last,
     .indicator_min,
@@ -353,8 +369,10 @@ module tb_block_decoder;
 
   // Body byte b of the shown page as OAM_BODY reads it, taken from the RAM
   function automatic logic [7:0] shown_byte(input int b);
+    logic [33:0] stored;
     logic [31:0] word;
-    word = oam.body_memory[{!oam.write_page, 4'(b / 4)}];
+    stored = oam.body_memory[{1'b0, !oam.write_page, 4'(b / 4)}];
+    word = {stored[33:18], stored[15:0]};
     return (b < int'(oam.shown_bytes)) ? word[31 - 8 * (b % 4) -: 8] : 8'h00;
   endfunction
 

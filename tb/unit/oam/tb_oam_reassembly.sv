@@ -36,6 +36,9 @@ module tb_oam_reassembly;
   logic [7:0]  message_length;
   logic [1:0]  message_status;
   logic [3:0]  body_index = '0;
+  logic        oam_next = 1'b0;
+  logic [16:0] fire_stamp;
+  logic        settings_busy, match_fire, threshold_fire;
   logic [31:0] body_word;
   logic        indicator_sample;
   logic [7:0]  indicator_last, indicator_min, indicator_max;
@@ -44,8 +47,10 @@ module tb_oam_reassembly;
   oam_reassembly dut (
     .clk, .rst, .rst_power_on(power_on),
     .oam_valid, .oam_failed, .oam_indicator, .oam_fragment_valid, .oam_fragment_first, .oam_fragment_last,
-    .oam_sequence, .oam_payload, .stream_break, .snapshot(snapshot_taken),
-    .message_valid, .message_type, .message_length, .message_status, .body_index, .body_word,
+    .oam_next, .oam_sequence, .oam_payload, .oam_stamp(17'd0), .stream_break, .snapshot(snapshot_taken),
+    .message_valid, .message_type, .message_length, .message_status, .body_index({2'b00, body_index}), .body_word,
+    .settings_write(1'b0), .settings_word(4'd0), .settings_data(18'd0), .settings_load(1'b0), .settings_busy,
+    .match_fire, .threshold_fire, .fire_stamp,
     .indicator_sample, .indicator_last, .indicator_min, .indicator_max, .indicator_seen
   );
 
@@ -63,7 +68,7 @@ module tb_oam_reassembly;
     .count_good_bytes(11'd0), .count_bad_frame(1'b0), .count_frame_status(6'd0),
     .count_message_status(message_valid ? 3'(1 << message_status) : 3'd0),
     .count_indicator_sum(8'd0), .count_indicator_sample(1'b0), .count_log_dropped(1'b0),
-    .count_capture_frame(1'b0),
+    .count_capture_frame(1'b0), .count_match(1'b0), .count_threshold(1'b0),
     .snapshot, .clear(1'b0), .snapshot_taken, .busy(counters_busy),
     .counter_select, .counter_value
   );
@@ -263,6 +268,7 @@ module tb_oam_reassembly;
       for (int c = 0; c < CODEWORD_CYCLES; c++) begin
         @(negedge clk);
         oam_valid = c == BLOCK_CYCLE;
+        oam_next = c == BLOCK_CYCLE - 1;
         oam_failed = slot.failed;
         oam_fragment_valid = slot.fragment;
         oam_fragment_first = slot.first;
@@ -280,6 +286,7 @@ module tb_oam_reassembly;
     @(negedge clk);
     stream_break = 1'b0;
     oam_valid = 1'b0;
+    oam_next = 1'b0;
   endtask
 
   //--------------------------------------------------------------------------------------------

@@ -142,7 +142,7 @@ module tb_core_registers;
       .count_verify_miss(1'b0), .count_fail_limit(1'b0), .count_clock_loss(1'b0), .count_good_frame(1'b0),
       .count_good_bytes(good_bytes[d]), .count_bad_frame(1'b0), .count_frame_status(6'd0),
       .count_message_status(3'd0), .count_indicator_sum(8'd0), .count_indicator_sample(1'b0),
-      .count_log_dropped(1'b0), .count_capture_frame(1'b0),
+      .count_log_dropped(1'b0), .count_capture_frame(1'b0), .count_match(1'b0), .count_threshold(1'b0),
       .snapshot, .clear, .snapshot_taken(), .busy(counters_busy[d]),
       .counter_select, .counter_value(counter_value[d])
     );
