@@ -1504,7 +1504,8 @@ refused in ARMED. The trigger in force is therefore exactly the one staged when 
 The load copies the 13 words in the unit's block RAM, one every two cycles, and ``settings_busy`` is
 high from the cycle after ``settings_load`` to the 28th cycle after it. An OAM block that falls in
 the load adds up to 4 cycles, each change of ``body_index`` adds one, and a staged write that is
-still waiting goes first. Any message open while the load runs cannot match, one that opens during
+still waiting goes first, which takes at most 7 cycles. Register accesses change ``body_index`` at
+most once in 8 cycles, so a load ends within 40 cycles. Any message open while the load runs cannot match, one that opens during
 it included, and samples are not counted, so the threshold run and its excursion restart when the
 load ends. A staged word is written within three cycles of ``settings_write``, later only when an
 OAM block pushes it out and it is sent again. Both copies are kept through a core reset and cleared
@@ -3080,22 +3081,54 @@ positions and no block RAM for everything that the triggers add to it, and the g
 A 96-bit masked compare against flip-flop settings and two 64-bit fire counters in carry logic would
 alone take about 210 positions, so we derived the structure from the room instead:
 
-* The staged and active settings live in 32 spare words of the message buffer's block RAM, one
-  word per head byte (value and mask) and one for the threshold. A write enters through the fill
-  input of the fragment write register and a load copies 13 words through the same path, so the
-  only new multiplexers are on the write address and on the fill data, about 15 positions with the
-  load sequencer.
-* The match compares one byte in every eighth CRC cycle, reading that byte's settings word from the
-  block RAM while no fragment is written. The masked compare and its reduction take 11 positions,
-  the length check 6 and the taken bits and close decision 6.
-* The threshold compares the sample with the level in four carry cells and counts the run in four
-  more, and the run check against N and the excursion take 9, about 25.
-* The fire counters take slots 27 and 28 of the direction counter store, which adds two 2-bit
-  pre-counters and their chain stages, about 8.
-* The register decode for 0x200 to 0x2FC and ``TRIGGER_COMMIT`` in ``core_registers`` takes about
-  10.
+* The staged and active settings live in spare words of the message buffer's block RAM, which is
+  widened to 36 bits so that a settings word takes the low 18 bits of a word. A staged word enters
+  the write register of the fragments at bits [31:16] and a copied word at bits [47:32], both
+  through the fill input, and a load copies the 13 words one every two cycles.
+* The match compares one byte in every eighth CRC cycle against its settings word, which it reads
+  through the read port of the register path.
+* The threshold compares the sample with the level, counts the run in 9 bits and checks it against
+  N.
+* The fire counters take slots 27 and 28 of the direction counter store.
 
-That is about 81 of the 83 positions, with no room to spare, and the measured figures are in the
-README. In the trigger group the two new mask bits in the cause order, the 4:1 select of the 17-bit
-fire stamp and the trigger record of the log take about 100 positions.
+The parts came out larger than we derived. Each was measured by removing it from ``oam_reassembly``
+after the ones above it in the table and synthesizing again, on the RTL of commit 7427e79.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - LUT4 positions
+   * - threshold: level compare with sense, run counter, run check, restart, fire
+     - 34
+   * - fire stamp select (match or threshold)
+     - 16
+   * - head compare, its sequencing and the match decision
+     - 31
+   * - staged writes
+     - 22
+   * - load, sharing of the read port, settings read-back
+     - 35
+   * - 36-bit buffer words, turning CRC register, write register fill
+     - 11
+   * - ``oam_reassembly`` (307 before)
+     - 454
+   * - ``slice_counters`` (526 before)
+     - 535
+   * - OAM unit (833 before, limit 916)
+     - 989
+
+The settings path is where the estimate went wrong. A settings word cannot take the write port in
+any free cycle, because a fragment block that arrives in the next cycle reloads the write register,
+so a staged write needs a retry and the load a one-cycle warning of the next OAM block from the
+block decoder. The read port belongs to the register path, which expects its word two cycles after
+``body_index`` and keeps no request of its own, so the compare and the load may only borrow it when
+the index has not moved, and the register path must hold its word across a borrowed cycle. The
+fire stamp needs a 17-bit select, because a match carries the stamp of the last fragment taken and a
+threshold fire that of its sample. The OAM unit is therefore about 70 positions above its limit
+before the growth of ``core_registers``, and the target is not met. The attempts and their figures are in
+``runs/2026-12-23-oam-trigger-size``.
+
+In the trigger group the two new mask bits in the cause order, the 4:1 select of the 17-bit fire
+stamp and the trigger record of the log take about 100 positions.

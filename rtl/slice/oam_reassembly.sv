@@ -1,11 +1,9 @@
-// OAM messages from the per-codeword fragments, and the link-quality indicator.
-// The message buffer is a block RAM of two pages. Each taken fragment is written into the
-// open message's page as three halfwords, and when a message closes, with any status, its
-// page is shown and the next message goes into the other one. A bit-serial CRC-16 runs over
-// each taken fragment in the 48 cycles after it, since fragments come at most once a codeword.
-// The same block RAM holds the staged and active trigger settings. The head bytes of a message
-// are compared with the active settings a byte at a time while the CRC runs, and the indicator
-// samples are checked against the threshold as they come.
+// OAM messages from the per-codeword fragments, the link-quality indicator and the two trigger
+// sources on them. The message buffer is a block RAM of two pages, and each taken fragment is written
+// into the open message's page as three halfwords. When a message closes, with any status, its page
+// is shown and the next message goes into the other one. A bit-serial CRC-16 runs over each taken
+// fragment in the 48 cycles after it, and meanwhile the head bytes are compared a byte at a time with
+// the active trigger settings, which spare words of the same RAM hold.
 module oam_reassembly
   import pcs_pkg::*;
 (
@@ -162,6 +160,9 @@ module oam_reassembly
   // (no_rw_check), so yosys adds no bypass: no access reads a settings word while it is written,
   // and the two pages are never read and written at one address.
   (* ram_style = "block", no_rw_check *) logic [33:0] body_memory [4 * PAGE_WORDS];
+
+  // Zero, as the block RAM is configured, so the active settings match any message at power-on
+  initial body_memory = '{default: '0};
 
   function automatic logic [16*5-1:0] first_half_table();
     logic [16*5-1:0] table_bits;
@@ -423,7 +424,8 @@ module oam_reassembly
   // Load
   // The staged words are copied to the active ones in order 0 to 12, one every two cycles:
   // read from the staged word, then into the write register at bits [47:32] unless a fragment
-  // block is taken now or comes next. Word 12 also goes to the threshold registers.
+  // block comes in that cycle, the one before or the next, when the word is read again. Word 12
+  // also goes to the threshold registers.
   logic        load_second;
   logic        load_fill;
   logic        load_last;
@@ -462,22 +464,35 @@ module oam_reassembly
       if (load_ok) copy_word <= sequence_word;
       else if (!loading) copy_word <= '0;
     end
+  end
 
-    // Shortest length byte that reaches every masked head byte, which is the index of the word
-    // written before the highest masked one, and whether a mask reaches fragment 1
-    if (settings_load) begin
-      previous_word <= '0;
-      length_least  <= '0;
-      needs_second  <= 1'b0;
-    end else if (copy_written && !load_last) begin
-      previous_word <= copy_word;
-      if (write_data[47:40] != 8'd0) begin
-        length_least <= previous_word;
-        needs_second <= copy_word > 4'd5;
+  // Active settings that act outside the compare, zero from power-on like the block RAM
+  // length_least is the shortest length byte that reaches every masked head byte, the index of the
+  // word written before the highest masked one, and needs_second tells that a mask reaches fragment 1.
+  always_ff @(posedge clk) begin
+    if (rst_power_on) begin
+      previous_word    <= '0;
+      length_least     <= '0;
+      needs_second     <= 1'b0;
+      threshold_level  <= '0;
+      threshold_count  <= '0;
+      threshold_sense  <= 1'b0;
+      match_any_status <= 1'b0;
+    end else begin
+      if (settings_load) begin
+        previous_word <= '0;
+        length_least  <= '0;
+        needs_second  <= 1'b0;
+      end else if (copy_written && !load_last) begin
+        previous_word <= copy_word;
+        if (write_data[47:40] != 8'd0) begin
+          length_least <= previous_word;
+          needs_second <= copy_word > 4'd5;
+        end
       end
-    end
-    if (copy_written && load_last) begin
-      {match_any_status, threshold_sense, threshold_count, threshold_level} <= {write_extra, write_data[47:32]};
+      if (copy_written && load_last) begin
+        {match_any_status, threshold_sense, threshold_count, threshold_level} <= {write_extra, write_data[47:32]};
+      end
     end
   end
 
@@ -502,7 +517,7 @@ module oam_reassembly
   assign differs       = ((crc_shift[7:0] ^ compare_word[7:0]) & compare_word[15:8]) != 8'd0;
 
   always_ff @(posedge clk) begin
-    if (rst || loading) begin
+    if (rst || settings_load || loading) begin
       compare_active  <= 1'b0;
       compare_request <= 1'b0;
     end else begin
@@ -530,7 +545,8 @@ module oam_reassembly
   logic match_length;
   logic match_taken;
 
-  // length >= length_least, as logic rather than a carry chain
+  // Length byte at least length_least, written as logic because yosys puts a compare in carry
+  // cells that cost more here
   always_comb begin
     match_length = 1'b1;
     for (int b = 0; b < 4; b++) begin
@@ -540,8 +556,8 @@ module oam_reassembly
   end
 
   assign match_taken = !needs_second || closed_second;
-  assign match_next   = message_valid && !mismatch && !voided && match_length && match_taken
-                        && (message_status == STATUS_OK || match_any_status);
+  assign match_next  = message_valid && !mismatch && !voided && match_length && match_taken
+                       && (message_status == STATUS_OK || match_any_status);
 
   always_ff @(posedge clk) begin
     if (rst) match_fire <= 1'b0;
@@ -622,7 +638,7 @@ module oam_reassembly
     if (!rst_power_on) begin
       if (match_fire && threshold_fire) $error("oam_reassembly: match and threshold fire in one cycle");
       if (write_busy && settings_written) $error("oam_reassembly: fragment and settings written in one cycle");
-      if (load_cycles > 32) $error("oam_reassembly: load takes more than 32 cycles");
+      if (load_cycles > 40) $error("oam_reassembly: load takes more than 40 cycles");
       if (settings_write && (loading || staged_pending)) $error("oam_reassembly: settings written while busy");
     end
   end

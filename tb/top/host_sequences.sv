@@ -1396,7 +1396,7 @@ module host_sequences
       read_block($sformatf("direction %0d COUNTER", d), session_number, sequence_number, direction_base(d) + 32'h100, 64,
                  values);
       for (int i = 0; i < 32; i++) begin
-        logic [63:0] expected = i < 27 ? 64'(tb_top.snapshot_counts[d][i]) : 64'd0;
+        logic [63:0] expected = i < tb_top.COUNTERS ? 64'(tb_top.snapshot_counts[d][i]) : 64'd0;
         check({values[2 * i + 1], values[2 * i]} == expected, $sformatf("direction %0d COUNTER[%0d]", d, i),
               $sformatf("reads %0d, the slice gave %0d", {values[2 * i + 1], values[2 * i]}, expected));
       end
@@ -1556,7 +1556,7 @@ module host_sequences
   // must hold only what came since snapshot n. The counter check after the line compares its own
   // snapshot the same way, with the counts of snapshot n that tb_top takes off.
 
-  localparam int COUNTERS_USED = 27;
+  localparam int COUNTERS_USED = 29;
   localparam real COUNTER_SETTLE_NS = 2_800.0;
   localparam real CLEAR_INTERVAL_NS = 10_000.0;
 

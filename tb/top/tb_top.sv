@@ -8,7 +8,7 @@ module tb_top;
 `endif
 
   localparam real OSC_HALF_NS = 20.0;
-  localparam int COUNTERS = 27;
+  localparam int COUNTERS = 29;
   localparam int GLOBAL_COUNTERS = 8;
   localparam real EVENT_LIMIT_NS = 100.0;
   localparam int MAX_RESETS = 8;
@@ -314,6 +314,8 @@ module tb_top;
       increment[24] = dut.gen_direction[d].u_slice.indicator_sample;
       increment[25] = dut.log_record_dropped[d];
       increment[26] = dut.capture_frame_written[d];
+      increment[27] = dut.gen_direction[d].u_slice.match_fire;
+      increment[28] = dut.gen_direction[d].u_slice.threshold_fire;
       foreach (counts[i]) counts[i] += increment[i];
       if (dut.gen_direction[d].u_slice.u_counters.snapshot_taken) begin
         snapshot_counts[d] = counts;
