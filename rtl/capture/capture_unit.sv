@@ -33,6 +33,9 @@ module capture_unit (
   input  logic [4:0]  result_count       [4],
   input  logic        clock_event_valid  [4],
   input  logic        clock_event_return [4],
+  input  logic        match_fire         [4],
+  input  logic        threshold_fire     [4],
+  input  logic [16:0] fire_stamp         [4],
 
   input  logic        trigger_in,
   output logic        trigger_out,
@@ -41,7 +44,7 @@ module capture_unit (
   input  logic [20:0] post_trigger_words,
   input  logic        trigger_external_enable,
   input  logic        trigger_event_enable,
-  input  logic [4:0]  trigger_mask [4],
+  input  logic [6:0]  trigger_mask [4],
   input  logic        arm_request,
   input  logic [15:0] arm_number,
   input  logic        trigger_command,
@@ -50,8 +53,12 @@ module capture_unit (
   output logic [2:0]  trigger_cause,
   output logic [1:0]  trigger_direction,
   output logic [63:0] trigger_time,
+  output logic [6:0]  trigger_kind,
+  output logic        settings_arm_load,
 
   output logic        trigger_accepted,
+  output logic [6:0]  trigger_event,
+  output logic [16:0] trigger_stamp,
   output logic        trigger_ignored,
   output logic        word_written,
   output logic        frame_lost,
@@ -90,9 +97,9 @@ module capture_unit (
   // second monitor on a slow input to see every accepted trigger.
   localparam int TRIGGER_OUT_CYCLES = 128;
 
-  // A full stamp falls due 1,024 cycles ahead of the 2^16 limit, which covers the longest
+  // A full stamp falls due 1,024 cycles ahead of the 2^12 limit, which covers the longest
   // record in progress and the records that go ahead of it.
-  localparam logic [15:0] STAMP_DUE_AGE = 16'd64512;
+  localparam logic [11:0] STAMP_DUE_AGE = 12'd3072;
 
   function automatic logic [63:0] descriptor(input logic [2:0] kind, input logic [1:0] direction,
                                              input logic [10:0] field, input logic [7:0] flags,
@@ -222,15 +229,16 @@ module capture_unit (
 
   // The event masks are settings, so we register them and apply them as the events are taken.
   // That keeps them out of the trigger decision.
-  logic [4:0] event_mask [4];
+  logic [6:0] event_mask [4];
 
   always_ff @(posedge clk) begin
-    for (int d = 0; d < 4; d++) event_mask[d] <= trigger_mask[d] & {5{trigger_event_enable}};
+    for (int d = 0; d < 4; d++) event_mask[d] <= trigger_mask[d] & {7{trigger_event_enable}};
   end
 
-  logic       command_seen;
-  logic       external_seen;
-  logic [4:0] fired [4];
+  logic        command_seen;
+  logic        external_seen;
+  logic [6:0]  fired [4];
+  logic [16:0] fired_stamp [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -243,13 +251,17 @@ module capture_unit (
       external_seen <= pin_rise && trigger_external_enable;
       trigger_edge  <= pin_rise;
       for (int d = 0; d < 4; d++) begin
-        fired[d] <= event_mask[d] & {frame_valid[d] && frame_status[d] != 6'd0,
+        fired[d] <= event_mask[d] & {threshold_fire[d],
+                                     match_fire[d],
+                                     frame_valid[d] && frame_status[d] != 6'd0,
                                      clock_event_valid[d] && !clock_event_return[d],
                                      lock_event[d][2],
                                      result_valid[d] && result_fail[d],
                                      result_valid[d] && !result_fail[d] && result_count[d] != 5'd0};
       end
     end
+
+    for (int d = 0; d < 4; d++) fired_stamp[d] <= fire_stamp[d];
   end
 
   // Trigger decision, command first, then the pin, then the lowest direction
@@ -262,7 +274,7 @@ module capture_unit (
     event_any       = 1'b0;
     event_direction = 2'd0;
     for (int d = 3; d >= 0; d--) begin
-      if (fired[d] != 5'd0) begin
+      if (fired[d] != 7'd0) begin
         event_any       = 1'b1;
         event_direction = 2'(d);
       end
@@ -275,26 +287,46 @@ module capture_unit (
   end
 
   // A trigger that meets a pending arm is ignored like one in the cycle of the arm, because
-  // the arm clears it at the next record boundary anyway.
-  assign accept = trigger_any && state == STATE_ARMED && !arm_pending && fifo_active;
+  // the arm clears it at the next record boundary anyway. The same goes for the three cycles
+  // after the arm, because a match or threshold fire in them was still decided under the trigger
+  // settings that the arm replaces (the load reaches the slices two cycles after the arm).
+  logic [2:0] arm_settling;
+
+  always_ff @(posedge clk) begin
+    if (rst) arm_settling <= '0;
+    else arm_settling <= {arm_settling[1:0], do_arm};
+  end
+
+  assign accept = trigger_any && state == STATE_ARMED && !arm_pending && fifo_active && arm_settling == '0;
 
   // The accept drives only the state and the two counter pulses. Everything else that a trigger
   // loads follows trigger_accepted a cycle later, from copies taken in the cycle of the accept,
   // so that the wide enables start at a flop.
+  // Within a direction the lowest mask bit names the event, and only the OAM sources (bits 5
+  // and 6) bring a stamp of their own.
   logic [2:0]  accept_cause;
   logic [1:0]  accept_direction;
-  logic [4:0]  accept_types;
+  logic [6:0]  accept_types;
   logic [63:0] accept_time;
-  logic [4:0]  trigger_types;
+  logic [16:0] accept_stamp;
   logic        trigger_pending;
   logic [7:0]  trigger_out_count;
+  logic [6:0]  event_fired;
+  logic        event_oam;
+
+  assign event_fired = fired[event_direction];
+  assign event_oam   = cause == CAUSE_EVENT && event_fired[4:0] == 5'd0;
 
   always_ff @(posedge clk) begin
     accept_cause     <= cause;
     accept_direction <= cause == CAUSE_EVENT ? event_direction : 2'd0;
-    accept_types     <= cause == CAUSE_EVENT ? fired[event_direction] : 5'd0;
+    accept_types     <= cause == CAUSE_EVENT ? event_fired & -event_fired : 7'd0;
     accept_time      <= time_now;
+    accept_stamp     <= event_oam ? fired_stamp[event_direction] : time_now[16:0];
   end
+
+  assign trigger_event = accept_types;
+  assign trigger_stamp = accept_stamp;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,12 +346,12 @@ module capture_unit (
       trigger_cause     <= '0;
       trigger_direction <= '0;
       trigger_time      <= '0;
-      trigger_types     <= '0;
+      trigger_kind      <= '0;
     end else if (trigger_accepted) begin
       trigger_cause     <= accept_cause;
       trigger_direction <= accept_direction;
       trigger_time      <= accept_time;
-      trigger_types     <= accept_types;
+      trigger_kind      <= accept_types;
     end
   end
 
@@ -361,7 +393,7 @@ module capture_unit (
   logic [7:0]  remaining;
   logic        served_direction;
   logic        stamp_due;
-  logic [15:0] stamp_age;
+  logic [11:0] stamp_age;
   logic [3:0]  marker_pending;
   logic [39:0] marker_stamp [4];
 
@@ -489,6 +521,12 @@ module capture_unit (
     if (arm_request) arm_pending_number <= arm_number;
   end
 
+  // The trigger settings of the slices load with every arm that takes effect
+  always_ff @(posedge clk) begin
+    if (rst) settings_arm_load <= 1'b0;
+    else settings_arm_load <= do_arm;
+  end
+
   always_ff @(posedge clk) begin
     if (power_on_rst) begin
       capture_number <= '0;
@@ -514,7 +552,7 @@ module capture_unit (
       trigger_pending <= 1'b0;
     end else begin
       if (do_stamp) stamp_age <= '0;
-      else if (stamp_age != 16'hffff) stamp_age <= stamp_age + 16'd1;
+      else if (stamp_age != 12'hfff) stamp_age <= stamp_age + 12'd1;
 
       if (do_trigger) trigger_pending <= 1'b0;
       else if (trigger_accepted) trigger_pending <= 1'b1;
@@ -598,7 +636,7 @@ module capture_unit (
         first_word <= {8'd0, timebase};
       end else if (choose_trigger) begin
         first_word <= {TAG_TRIGGER, descriptor(KIND_TRIGGER, trigger_direction, {8'd0, trigger_cause},
-                                               {3'd0, trigger_types}, trigger_time[39:0])};
+                                               {1'b0, trigger_kind}, trigger_time[39:0])};
       end else if (choose_marker) begin
         first_word <= {TAG_DESCRIPTOR, descriptor(marker_choice[1] ? KIND_CLOCK : KIND_LOCK,
                                                   {link, marker_choice[0]}, 11'd0, 8'd0,

@@ -1,6 +1,6 @@
 // Event log: records of four directions and of the log itself, merged into one ring.
-// Each direction fills its own queue, and restart, overflow and full-stamp records
-// come from a small sequencer that plays the part of a fifth queue. A round-robin
+// Each direction fills its own queue, and restart, overflow, full-stamp and trigger
+// records come from a small sequencer that plays the part of a fifth queue. A round-robin
 // arbiter moves one word a core cycle into the ring. When the ring is full we drop
 // whole records at the heads of the direction queues and count them, and once space
 // returns the overflow record goes first, followed by a full stamp.
@@ -48,6 +48,13 @@ module event_log (
   input  logic        clock_event_return [4],
   input  logic [63:0] clock_event_stamp [4],
 
+  input  logic        trigger_accepted,
+  input  logic [6:0]  trigger_event,
+  input  logic [16:0] trigger_stamp,
+  input  logic [2:0]  trigger_cause,
+  input  logic [1:0]  trigger_direction,
+  input  logic [15:0] capture_number,
+
   input  logic [8:0]  domain_reset_toggle,
   output logic [3:0]  record_dropped,
   output logic        word_written,
@@ -70,6 +77,7 @@ module event_log (
   localparam logic [3:0] TYPE_RESTART    = 4'h5;
   localparam logic [3:0] TYPE_OVERFLOW   = 4'h6;
   localparam logic [3:0] TYPE_FULL_STAMP = 4'h7;
+  localparam logic [3:0] TYPE_TRIGGER    = 4'h8;
 
   // Full stamps fall due a little before 2^11 cycles, to leave room for arbitration.
   localparam logic [10:0] STAMP_DUE = 11'd1984;
@@ -215,6 +223,36 @@ module event_log (
   end
 
   assign restart_mask = toggle_settled ^ toggle_written;
+
+  // Trigger record
+  // The event and its stamp come with the accept, and the cause, direction and capture number
+  // are held by the capture unit from the next cycle on. The record waits like the other
+  // sequencer records, and a later trigger replaces one still waiting.
+  logic        trigger_arrived;
+  logic [6:0]  trigger_event_taken;
+  logic [16:0] trigger_stamp_taken;
+  logic        trigger_pending;
+  logic [63:0] trigger_word;
+  logic        trigger_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) trigger_arrived <= 1'b0;
+    else trigger_arrived <= trigger_accepted;
+
+    if (trigger_accepted) begin
+      trigger_event_taken <= trigger_event;
+      trigger_stamp_taken <= trigger_stamp;
+    end
+
+    if (trigger_arrived) begin
+      trigger_word <= {TYPE_TRIGGER, trigger_direction, trigger_stamp_taken, trigger_cause, trigger_event_taken,
+                       15'd0, capture_number};
+    end
+
+    if (rst) trigger_pending <= 1'b0;
+    else if (trigger_arrived) trigger_pending <= 1'b1;
+    else if (trigger_start) trigger_pending <= 1'b0;
+  end
 
   // Sequencer states
   typedef enum logic [2:0] {
@@ -371,7 +409,7 @@ module event_log (
   logic        commit;
   logic        overflow_start;
 
-  assign reserve        = restart_pending ? 4'd3 : stamp_due ? 4'd2 : 4'd0;
+  assign reserve        = restart_pending ? 4'd3 : stamp_due ? 4'd2 : trigger_pending ? 4'd1 : 4'd0;
   assign sequence_need  = dropping ? 4'd7 : reserve;
   assign sequence_ready = ring_active && ready_flag;
   assign direction_room = ring_active && room_flag;
@@ -396,15 +434,17 @@ module event_log (
   logic [3:0]  reserve_next;
   logic [3:0]  need_next;
   logic        plenty_next;
+  logic        trigger_next;
   logic [4:0]  low_next;
   logic [1:0]  room_if;
   logic [1:0]  ready_if;
   logic [1:0]  full_if;
   logic        drop_now;
 
-  assign busy_next    = sequence_busy ? sequence_state != SEQUENCE_STAMP_1 : grant[DIRECTIONS];
+  assign busy_next    = sequence_busy ? sequence_state != SEQUENCE_STAMP_1 : grant[DIRECTIONS] && !trigger_start;
   assign due_next     = !stamp_started && (stamp_due || stamp_age == STAMP_DUE - 11'd1);
-  assign reserve_next = restart_mask != '0 ? 4'd3 : due_next ? 4'd2 : 4'd0;
+  assign trigger_next = trigger_arrived || trigger_pending && !trigger_start;
+  assign reserve_next = restart_mask != '0 ? 4'd3 : due_next ? 4'd2 : trigger_next ? 4'd1 : 4'd0;
   assign need_next    = dropping ? 4'd7 : reserve_next;
   assign plenty_next  = space >= 14'd9 || !ring_active;
   assign low_next     = {1'b0, space[3:0]} + release_step[4:0];
@@ -521,7 +561,8 @@ module event_log (
   assign stamp_now          = {timebase[12:0], 4'd0} + {timebase[14:0], 2'd0};
   assign restart_start      = grant[DIRECTIONS] && !sequence_busy && !dropping && restart_pending;
   assign stamp_start        = grant[DIRECTIONS] && (sequence_busy ? sequence_state == SEQUENCE_STAMP_0
-                                                                  : !dropping && !restart_pending);
+                                                                  : !dropping && !restart_pending && stamp_due);
+  assign trigger_start      = grant[DIRECTIONS] && !sequence_busy && !dropping && !restart_pending && !stamp_due;
 
   always_comb begin
     sequence_word = '0;
@@ -531,8 +572,10 @@ module event_log (
           sequence_word = {TYPE_OVERFLOW, 2'd0, first_stamp, 9'd0, dropped_total};
         end else if (restart_pending) begin
           sequence_word = {TYPE_RESTART, 2'd0, stamp_now, 4'd0, restart_mask, 12'd0, generation};
-        end else begin
+        end else if (stamp_due) begin
           sequence_word = {TYPE_FULL_STAMP, 2'd0, stamp_now, 41'd0};
+        end else begin
+          sequence_word = trigger_word;
         end
       end
       SEQUENCE_OVERFLOW_1, SEQUENCE_OVERFLOW_2, SEQUENCE_OVERFLOW_3, SEQUENCE_OVERFLOW_4: begin
@@ -551,7 +594,8 @@ module event_log (
     end else if (grant[DIRECTIONS]) begin
       case (sequence_state)
         SEQUENCE_IDLE:       sequence_state <= sequence_state_t'(dropping ? SEQUENCE_OVERFLOW_1
-                                             : restart_pending ? SEQUENCE_STAMP_0 : SEQUENCE_STAMP_1);
+                                             : restart_pending ? SEQUENCE_STAMP_0
+                                             : stamp_due ? SEQUENCE_STAMP_1 : SEQUENCE_IDLE);
         SEQUENCE_OVERFLOW_1: sequence_state <= SEQUENCE_OVERFLOW_2;
         SEQUENCE_OVERFLOW_2: sequence_state <= SEQUENCE_OVERFLOW_3;
         SEQUENCE_OVERFLOW_3: sequence_state <= SEQUENCE_OVERFLOW_4;

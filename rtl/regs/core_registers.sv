@@ -3,9 +3,10 @@
 // here. An access is a short pipeline of registered steps (decode, field read
 // and compares, direction word and decision, answer), so a plain access is
 // answered five cycles after its request, an OAM body word six, a direction
-// counter nine and a global counter at most eleven. Snapshot and clear commands
-// are queued and played to the slices and the global counters one at a time,
-// whenever all are idle.
+// counter nine and a global counter at most eleven. An access to the trigger
+// settings (0x200 to 0x2FC) starts only while no slice is busy with them.
+// Snapshot and clear commands are queued and played to the slices and the
+// global counters one at a time, whenever all are idle.
 module core_registers #(
   parameter int DIRECTIONS = 4
 ) (
@@ -33,7 +34,7 @@ module core_registers #(
   input  logic [DIRECTIONS-1:0] fifo_running,
   input  logic [DIRECTIONS-1:0] clock_good,
   output logic [15:0]  latency [DIRECTIONS],
-  output logic [4:0]   trigger_mask [DIRECTIONS],
+  output logic [6:0]   trigger_mask [DIRECTIONS],
   input  logic [7:0]   indicator_last [DIRECTIONS],
   input  logic [7:0]   indicator_min [DIRECTIONS],
   input  logic [7:0]   indicator_max [DIRECTIONS],
@@ -42,8 +43,13 @@ module core_registers #(
   input  logic [7:0]   message_type [DIRECTIONS],
   input  logic [7:0]   message_length [DIRECTIONS],
   input  logic [1:0]   message_status [DIRECTIONS],
-  output logic [3:0]   body_index,
+  output logic [5:0]   body_index,
   input  logic [31:0]  body_word [DIRECTIONS],
+  output logic [DIRECTIONS-1:0] settings_write,
+  output logic [3:0]   settings_word,
+  output logic [17:0]  settings_data,
+  output logic         settings_load,
+  input  logic [DIRECTIONS-1:0] settings_busy,
   output logic         snapshot,
   output logic         clear,
   input  logic [DIRECTIONS-1:0] counters_busy,
@@ -75,11 +81,13 @@ module core_registers #(
   input  logic [1:0]   capture_state,
   input  logic [2:0]   trigger_cause,
   input  logic [1:0]   trigger_direction,
-  input  logic [63:0]  trigger_time
+  input  logic [63:0]  trigger_time,
+  input  logic [6:0]   trigger_kind,
+  input  logic         settings_arm_load
 );
 
   localparam int LANES = 8;
-  localparam int DIRECTION_COUNTERS = 27;
+  localparam int DIRECTION_COUNTERS = 29;
 
   localparam logic [2:0] STATUS_OK = 3'd0;
   localparam logic [2:0] STATUS_ADDRESS = 3'd4;
@@ -113,6 +121,7 @@ module core_registers #(
   localparam logic [11:0] CAPTURE_STATE = 12'h034;
   localparam logic [11:0] TRIGGER_TIME_LOW = 12'h038;
   localparam logic [11:0] TRIGGER_TIME_HIGH = 12'h03C;
+  localparam logic [11:0] TRIGGER_COMMIT = 12'h040;
 
   // Access sequence. The request cycle holds the address, the first cycle
   // decodes it, the second reads every direction and compares the written
@@ -126,6 +135,22 @@ module core_registers #(
   logic        writing;
   logic        finish;
   logic [19:0] address;
+
+  // Trigger settings hold. A settings access waits while a slice is busy or a
+  // load has just gone out, since busy shows only from two cycles after the
+  // load. A load from an arm can still start during a settings read, and the
+  // read is then made again from its first cycle.
+  logic        waiting;
+  logic        go;
+  logic        hold;
+  logic        replay;
+  logic        disturbed;
+  logic        busy_held;
+  logic        load_previous;
+
+  assign hold = busy_held || settings_load || load_previous;
+  assign go   = reg_request ? !(reg_address[19:14] == 6'b0001_00 && reg_address[11:8] == 4'h2 && hold)
+                            : waiting && !hold;
   // Bits above the widest field are ignored on write
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] data;
@@ -134,22 +159,25 @@ module core_registers #(
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
+      waiting <= 1'b0;
       step <= '0;
       first <= 1'b0;
       second <= 1'b0;
       third <= 1'b0;
     end else begin
-      first <= reg_request;
+      first <= go;
       second <= first;
       third <= second;
-      if (reg_request) begin
-        active <= 1'b1;
-        step <= '0;
-      end else if (active) begin
-        step <= step + 1'b1;
-        if (finish) active <= 1'b0;
-      end
+      if (reg_request) active <= 1'b1;
+      else if (active && finish) active <= 1'b0;
+      if (go) step <= '0;
+      else if (active && !waiting) step <= step + 1'b1;
+      if (go) waiting <= 1'b0;
+      else if (reg_request || replay) waiting <= 1'b1;
     end
+
+    if (go) disturbed <= 1'b0;
+    else if (hold) disturbed <= 1'b1;
     if (reg_request) begin
       writing <= reg_write;
       data <= reg_write_data;
@@ -168,6 +196,8 @@ module core_registers #(
   logic        in_receive;
   logic        is_tap_target;
   logic        is_body;
+  logic        is_settings;
+  logic        is_staged;
   logic        is_counter;
   logic        is_global;
   logic        is_reserved;
@@ -195,6 +225,7 @@ module core_registers #(
   logic        hit_capture_state;
   logic        hit_trigger_time_low;
   logic        hit_trigger_time_high;
+  logic        hit_commit;
 
   assign offset = address[11:0];
 
@@ -203,6 +234,7 @@ module core_registers #(
   logic        decode_receive;
   logic        decode_tap_target;
   logic        decode_body;
+  logic        decode_settings;
   logic        decode_counter;
   logic        decode_global;
   logic        decode_receive_mapped;
@@ -211,7 +243,8 @@ module core_registers #(
   assign decode_core = address[19:12] == 8'h18;
   assign decode_receive = address[19:10] == 10'h100;
   assign decode_tap_target = offset >= 12'h020 && offset <= 12'h03C;
-  assign decode_body = offset >= 12'h048 && offset <= 12'h080;
+  assign decode_settings = offset[11:7] == 5'b0010_0 && offset[5:2] <= 4'd12;
+  assign decode_body = offset >= 12'h048 && offset <= 12'h080 || decode_settings;
   assign decode_counter = offset >= 12'h100 && offset <= 12'h1FC;
   assign decode_global = offset >= 12'h100 && offset <= 12'h13C;
   assign decode_receive_mapped = offset[7:0] <= 8'h20;
@@ -227,6 +260,8 @@ module core_registers #(
       receive_lane <= offset[4:2] - 1'b1;
       is_tap_target <= decode_tap_target;
       is_body <= decode_body;
+      is_settings <= decode_settings;
+      is_staged <= !offset[6];
       is_counter <= decode_counter;
       is_global <= decode_global;
       is_reserved <= offset[7:3] >= 5'(DIRECTION_COUNTERS);
@@ -235,7 +270,7 @@ module core_registers #(
       core_mapped <= decode_global || offset == TIMEBASE_LOW || offset == TIMEBASE_HIGH || offset == SNAPSHOT
         || offset == CLEAR || offset == CAPTURE_LINK || offset == POST_TRIGGER_WORDS || offset == TRIGGER_SOURCES
         || offset == ARM || offset == TRIGGER || offset == CAPTURE_STATE || offset == TRIGGER_TIME_LOW
-        || offset == TRIGGER_TIME_HIGH;
+        || offset == TRIGGER_TIME_HIGH || offset == TRIGGER_COMMIT;
       receive_mapped <= decode_receive_mapped;
 
       hit_status <= offset == STATUS;
@@ -261,6 +296,7 @@ module core_registers #(
       hit_capture_state <= decode_core && offset == CAPTURE_STATE;
       hit_trigger_time_low <= decode_core && offset == TRIGGER_TIME_LOW;
       hit_trigger_time_high <= decode_core && offset == TRIGGER_TIME_HIGH;
+      hit_commit <= decode_core && offset == TRIGGER_COMMIT;
     end
   end
 
@@ -285,6 +321,7 @@ module core_registers #(
   logic [2:0]  trigger_cause_held;
   logic [1:0]  trigger_direction_held;
   logic [63:0] trigger_time_held;
+  logic [6:0]  trigger_kind_held;
   logic [63:0] timebase_held;
 
   always_ff @(posedge clk) begin
@@ -306,6 +343,8 @@ module core_registers #(
     trigger_cause_held <= trigger_cause;
     trigger_direction_held <= trigger_direction;
     trigger_time_held <= trigger_time;
+    trigger_kind_held <= trigger_kind;
+    busy_held <= settings_busy != '0;
     timebase_held <= timebase;
   end
 
@@ -319,6 +358,8 @@ module core_registers #(
   logic [15:0] arm_reference;
   logic [15:0] arm_next;
   logic [15:0] snapshot_next;
+  logic [15:0] commit_last;
+  logic [15:0] commit_next;
   logic        arm_pending;
   logic [15:0] trigger_last;
   logic        trigger_pending;
@@ -351,9 +392,13 @@ module core_registers #(
   logic [31:0] receive_read [DIRECTIONS];
 
   // OAM_BODY[j] is word 18 + j of the region, so its index is the low four
-  // bits of the word address less 2
+  // bits of the word address less 2. The settings words are regions 1
+  // (staged) and 2 (active) of the index.
   always_ff @(posedge clk) begin
-    if (reg_request) body_index <= reg_address[5:2] - 4'd2;
+    if (reg_request) begin
+      if (reg_address[9]) body_index <= {reg_address[6], !reg_address[6], reg_address[5:2]};
+      else body_index <= {2'b00, reg_address[5:2] - 4'd2};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -384,7 +429,7 @@ module core_registers #(
     end
 
     if (body_step) begin
-      for (int d = 0; d < DIRECTIONS; d++) direction_read[d] <= body_readable[d] ? body_edge[d] : '0;
+      for (int d = 0; d < DIRECTIONS; d++) direction_read[d] <= body_readable[d] || is_settings ? body_edge[d] : '0;
     end
   end
 
@@ -404,9 +449,11 @@ module core_registers #(
         | {32{hit_trigger_sources}} & {30'd0, trigger_event_enable, trigger_external_enable}
         | {32{hit_arm}} & 32'(arm_reference)
         | {32{hit_trigger}} & 32'(trigger_last)
-        | {32{hit_capture_state}} & {capture_number_held, 9'd0, trigger_direction_held, trigger_cause_held, capture_state_held}
+        | {32{hit_capture_state}} & {capture_number_held, 2'd0, trigger_kind_held, trigger_direction_held, trigger_cause_held,
+                                     capture_state_held}
         | {32{hit_trigger_time_low}} & trigger_time_held[31:0]
-        | {32{hit_trigger_time_high}} & trigger_time_high_latched;
+        | {32{hit_trigger_time_high}} & trigger_time_high_latched
+        | {32{hit_commit}} & 32'(commit_last);
     end
   end
 
@@ -496,6 +543,9 @@ module core_registers #(
   logic        queue_was_full;
   logic        capture_armed;
   logic        capture_idle;
+  logic        settings_locked;
+  logic        number_is_commit_next;
+  logic        number_is_commit_last;
 
   assign number = data[15:0];
 
@@ -511,6 +561,9 @@ module core_registers #(
       queue_was_full <= queue_full;
       capture_armed <= capture_state_held == CAPTURE_ARMED && !trigger_pending;
       capture_idle <= capture_state_held == 2'd0;
+      settings_locked <= capture_state_held == CAPTURE_ARMED || settings_arm_load;
+      number_is_commit_next <= number == commit_next;
+      number_is_commit_last <= number == commit_last;
     end
   end
 
@@ -523,9 +576,11 @@ module core_registers #(
   assign global_counter = in_core && is_global && !writing;
   assign body_word_read = in_direction && is_body && !writing;
   assign body_step = active && step == 4'd3 && is_body;
+  assign replay = body_step && is_settings && (disturbed || hold);
 
   always_comb begin
-    if (direction_counter) finish = step == 4'd7;
+    if (waiting) finish = 1'b0;
+    else if (direction_counter) finish = step == 4'd7;
     else if (global_counter) finish = global_taken && step >= 4'd3;
     else if (body_word_read) finish = step == 4'd4;
     else finish = step == 4'd3;
@@ -539,12 +594,14 @@ module core_registers #(
   logic        act_clear;
   logic        act_arm;
   logic        act_trigger;
+  logic        act_commit;
 
   assign command = third && writing;
   assign act_snapshot = command && hit_snapshot && number_is_snapshot_next && !queue_was_full;
   assign act_clear = command && hit_clear && number_is_snapshot_latest && !number_is_snapshot_cleared && !queue_was_full;
   assign act_arm = command && hit_arm && number_is_arm_next;
   assign act_trigger = command && hit_trigger && number_is_capture && capture_armed;
+  assign act_commit = command && hit_commit && number_is_commit_next && !settings_locked;
 
   always_comb begin
     write_status = STATUS_ADDRESS;
@@ -552,6 +609,7 @@ module core_registers #(
       write_status = STATUS_ADDRESS;
     end else if (in_direction) begin
       if (is_tap_target || hit_latency || hit_mask) write_status = STATUS_OK;
+      if (is_settings && is_staged) write_status = settings_locked ? STATUS_REFUSED : STATUS_OK;
     end else if (in_core) begin
       if (hit_capture_link || hit_trigger_sources) write_status = STATUS_OK;
       if (hit_post_trigger) write_status = post_trigger_over ? STATUS_REFUSED : STATUS_OK;
@@ -569,6 +627,10 @@ module core_registers #(
       end
       if (hit_trigger) begin
         if (number_is_capture && (capture_armed || !capture_idle)) write_status = STATUS_OK;
+        else write_status = STATUS_REFUSED;
+      end
+      if (hit_commit) begin
+        if (number_is_commit_next && !settings_locked || number_is_commit_last) write_status = STATUS_OK;
         else write_status = STATUS_REFUSED;
       end
     end else if (in_receive) begin
@@ -623,6 +685,7 @@ module core_registers #(
       tap_write <= '0;
       latency_write <= '0;
       mask_write <= '0;
+      settings_write <= '0;
       capture_link_write <= 1'b0;
       post_trigger_write <= 1'b0;
       sources_write <= 1'b0;
@@ -631,6 +694,8 @@ module core_registers #(
         tap_write[d] <= second && writing && aligned && in_direction && is_tap_target && direction == 2'(d);
         latency_write[d] <= second && writing && aligned && in_direction && hit_latency && direction == 2'(d);
         mask_write[d] <= second && writing && aligned && in_direction && hit_mask && direction == 2'(d);
+        settings_write[d] <= second && writing && aligned && in_direction && is_settings && is_staged && direction == 2'(d)
+          && !(capture_state_held == CAPTURE_ARMED || settings_arm_load);
       end
       capture_link_write <= command && hit_capture_link;
       post_trigger_write <= command && hit_post_trigger && !post_trigger_over;
@@ -653,7 +718,7 @@ module core_registers #(
       for (int d = 0; d < DIRECTIONS; d++) begin
         if (tap_write[d]) tap_target[d][lane] <= data[6:0];
         if (latency_write[d]) latency[d] <= data[15:0];
-        if (mask_write[d]) trigger_mask[d] <= data[4:0];
+        if (mask_write[d]) trigger_mask[d] <= data[6:0];
       end
       if (capture_link_write) capture_link <= data[0];
       if (post_trigger_write) post_trigger_words <= data[20:0];
@@ -679,6 +744,27 @@ module core_registers #(
   always_ff @(posedge clk) begin
     if (power_on_rst) trigger_last <= '0;
     else if (act_trigger) trigger_last <= number;
+  end
+
+  // Trigger settings load, from a commit or an arm, in the same cycle in every
+  // slice
+  assign settings_word = address[5:2];
+  assign settings_data = data[17:0];
+
+  always_ff @(posedge clk) begin
+    commit_next <= commit_last + 1'b1;
+    if (power_on_rst) commit_last <= '0;
+    else if (act_commit) commit_last <= number;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settings_load <= 1'b0;
+      load_previous <= 1'b0;
+    end else begin
+      settings_load <= act_commit || settings_arm_load;
+      load_previous <= settings_load;
+    end
   end
 
   // The capture unit's answers are compared a cycle ahead. A compare taken in

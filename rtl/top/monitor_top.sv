@@ -138,7 +138,7 @@ module monitor_top #(
   logic [3:0]   status_misses [DIRECTIONS];
   logic [6:0]   status_failures [DIRECTIONS];
   logic [15:0]  latency [DIRECTIONS];
-  logic [4:0]   trigger_mask [DIRECTIONS];
+  logic [6:0]   trigger_mask [DIRECTIONS];
   logic [7:0]   indicator_last [DIRECTIONS], indicator_min [DIRECTIONS], indicator_max [DIRECTIONS];
   logic [7:0]   message_type [DIRECTIONS], message_length [DIRECTIONS];
   logic [1:0]   message_status [DIRECTIONS];
@@ -151,7 +151,13 @@ module monitor_top #(
   logic [3:0]   log_record_dropped, capture_frame_written;
   logic         snapshot, clear;
   logic [4:0]   counter_select;
-  logic [3:0]   body_index;
+  logic [5:0]   body_index;
+  logic [3:0]   settings_write, settings_busy;
+  logic [3:0]   settings_word;
+  logic [17:0]  settings_data;
+  logic         settings_load;
+  logic         match_fire [DIRECTIONS], threshold_fire [DIRECTIONS];
+  logic [16:0]  fire_stamp [DIRECTIONS];
 
   // Receive directions and decoder slices
   for (genvar direction = 0; direction < DIRECTIONS; direction++) begin : gen_direction
@@ -217,6 +223,10 @@ module monitor_top #(
       .message_valid(message_valid[direction]), .message_type(message_type[direction]),
       .message_length(message_length[direction]), .message_status(message_status[direction]),
       .body_index, .body_word(body_word[direction]),
+      .settings_write(settings_write[direction]), .settings_word, .settings_data, .settings_load,
+      .settings_busy(settings_busy[direction]),
+      .match_fire(match_fire[direction]), .threshold_fire(threshold_fire[direction]),
+      .fire_stamp(fire_stamp[direction]),
       .indicator_last(indicator_last[direction]), .indicator_min(indicator_min[direction]),
       .indicator_max(indicator_max[direction]), .indicator_seen(indicator_seen[direction]),
       .lock_state(lock_state[direction]),
@@ -242,6 +252,19 @@ module monitor_top #(
     end
   end
 
+  // Trigger and capture state, shared by the log, the formatter and the registers
+  logic        capture_link, trigger_external_enable, trigger_event_enable;
+  logic [20:0] post_trigger_words;
+  logic        arm_request, trigger_command;
+  logic [15:0] arm_number, capture_number;
+  logic [1:0]  capture_state, trigger_direction;
+  logic [2:0]  trigger_cause;
+  logic [63:0] trigger_time;
+  logic        trigger_accepted, trigger_ignored, capture_word_written, capture_frame_lost, trigger_edge;
+  logic [6:0]  trigger_event, trigger_kind;
+  logic [16:0] trigger_stamp;
+  logic        settings_arm_load;
+
   // Event log
   logic        log_word_written, log_overflow_written;
   logic [2:0]  log_records_dropped;
@@ -262,6 +285,7 @@ module monitor_top #(
     .oversize_valid, .oversize_codeword, .oversize_block, .oversize_spoiled, .oversize_stamp,
     .lock_event, .lock_lost_stamp, .lock_lost_cause, .lock_lost_source,
     .clock_event_valid, .clock_event_return, .clock_event_stamp,
+    .trigger_accepted, .trigger_event, .trigger_stamp, .trigger_cause, .trigger_direction, .capture_number,
     .domain_reset_toggle(reset_event_toggle),
     .record_dropped(log_record_dropped),
     .word_written(log_word_written),
@@ -278,14 +302,6 @@ module monitor_top #(
   );
 
   // Trigger and capture formatter
-  logic        capture_link, trigger_external_enable, trigger_event_enable;
-  logic [20:0] post_trigger_words;
-  logic        arm_request, trigger_command;
-  logic [15:0] arm_number, capture_number;
-  logic [1:0]  capture_state, trigger_direction;
-  logic [2:0]  trigger_cause;
-  logic [63:0] trigger_time;
-  logic        trigger_accepted, trigger_ignored, capture_word_written, capture_frame_lost, trigger_edge;
   logic        capture_fifo_valid, capture_fifo_ready;
   logic [71:0] capture_fifo_data;
   logic        ring_frozen;
@@ -299,11 +315,13 @@ module monitor_top #(
     .lock_event, .lock_lost_stamp, .clock_event_stamp,
     .result_valid, .result_fail, .result_count,
     .clock_event_valid, .clock_event_return,
+    .match_fire, .threshold_fire, .fire_stamp,
     .trigger_in, .trigger_out,
     .capture_link, .post_trigger_words, .trigger_external_enable, .trigger_event_enable,
     .trigger_mask, .arm_request, .arm_number, .trigger_command,
     .capture_number, .capture_state, .trigger_cause, .trigger_direction, .trigger_time,
-    .trigger_accepted, .trigger_ignored,
+    .trigger_kind, .settings_arm_load,
+    .trigger_accepted, .trigger_event, .trigger_stamp, .trigger_ignored,
     .word_written(capture_word_written),
     .frame_lost(capture_frame_lost),
     .trigger_edge,
@@ -357,13 +375,15 @@ module monitor_top #(
     .latency, .trigger_mask,
     .indicator_last, .indicator_min, .indicator_max, .indicator_seen,
     .message_valid, .message_type, .message_length, .message_status, .body_index, .body_word,
+    .settings_write, .settings_word, .settings_data, .settings_load, .settings_busy,
     .snapshot, .clear, .counters_busy, .counter_select, .counter_value,
     .delay_load, .delay_move, .delay_direction,
     .log_word_written, .log_records_dropped, .log_overflow_written,
     .trigger_accepted, .trigger_ignored, .capture_word_written, .capture_frame_lost, .trigger_edge,
     .capture_link, .post_trigger_words, .trigger_external_enable, .trigger_event_enable,
     .arm_request, .arm_number, .trigger_command,
-    .capture_number, .capture_state, .trigger_cause, .trigger_direction, .trigger_time
+    .capture_number, .capture_state, .trigger_cause, .trigger_direction, .trigger_time,
+    .trigger_kind, .settings_arm_load
   );
 
   // PHY power-on reset

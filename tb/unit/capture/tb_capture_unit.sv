@@ -36,6 +36,9 @@ module tb_capture_unit;
   logic        clock_event_valid  [4];
   logic        clock_event_return [4];
   logic [63:0] clock_event_stamp  [4];
+  logic        match_fire         [4];
+  logic        threshold_fire     [4];
+  logic [16:0] fire_stamp         [4];
 
   logic        trigger_in;
   logic        trigger_out;
@@ -43,7 +46,7 @@ module tb_capture_unit;
   logic [20:0] post_trigger_words;
   logic        trigger_external_enable;
   logic        trigger_event_enable;
-  logic [4:0]  trigger_mask [4];
+  logic [6:0]  trigger_mask [4];
   logic        arm_request;
   logic [15:0] arm_number;
   logic        trigger_command;
@@ -52,7 +55,11 @@ module tb_capture_unit;
   logic [2:0]  trigger_cause;
   logic [1:0]  trigger_direction;
   logic [63:0] trigger_time;
+  logic [6:0]  trigger_kind;
+  logic        settings_arm_load;
   logic        trigger_accepted;
+  logic [6:0]  trigger_event;
+  logic [16:0] trigger_stamp;
   logic        trigger_ignored;
   logic        word_written;
   logic        frame_lost;
@@ -329,6 +336,7 @@ module tb_capture_unit;
   bit [63:0]   base_time;
   bit [63:0]   previous_stamp_time;
   longint      largest_stamp_gap = 0;
+  bit [63:0]   stopped_time = 0;
   int          full_stamps = 0;
   int          link_open = 0;
   int          last_id [4];
@@ -363,6 +371,7 @@ module tb_capture_unit;
       model_counting      = 0;
     end else begin
       ready_random <= $urandom_range(0, 99) < ready_percent;
+      if (ready_percent == 0) stopped_time = timebase;
       if (capture_fifo_valid && capture_fifo_ready) take_word(capture_fifo_data);
       if (stale_freeze) begin
         ring_frozen         <= 1'b1;
@@ -488,9 +497,10 @@ module tb_capture_unit;
         check(payload == 1 && direction == 0 && field == 0 && flags == 0 && delta == 0, "full-stamp record layout");
         stamp_time = record_words[0][63:0];
         check(stamp_time <= timebase, "full stamp is not in the future");
-        if (base_valid) begin
+        // The spacing holds only while the sram side takes words
+        if (base_valid && previous_stamp_time > stopped_time) begin
           if (longint'(stamp_time - previous_stamp_time) > largest_stamp_gap) largest_stamp_gap = longint'(stamp_time - previous_stamp_time);
-          check(stamp_time - previous_stamp_time <= 64'd65536,
+          check(stamp_time - previous_stamp_time <= 64'd4096,
                 $sformatf("full stamps %0d cycles apart", stamp_time - previous_stamp_time));
         end
         previous_stamp_time = stamp_time;
@@ -550,11 +560,11 @@ module tb_capture_unit;
 
       4: begin
         trigger_t t;
-        check(payload == 0 && field[10:3] == 0 && flags[7:5] == 0, "trigger record layout");
+        check(payload == 0 && field[10:3] == 0 && flags[7] == 0, "trigger record layout");
         if (triggers_taken.size() != 0) begin
           t = triggers_taken.pop_front();
-          check(field == t.cause && direction == t.direction && flags[4:0] == t.types,
-                $sformatf("trigger record cause %0d direction %0d types %b", field, direction, flags[4:0]));
+          check(field == t.cause && direction == t.direction && flags[6:0] == {2'b00, t.types & -t.types},
+                $sformatf("trigger record cause %0d direction %0d kind %b", field, direction, flags[6:0]));
           check(delta == 40'((t.time_value - 64'd20 * base_time) & MASK40), "trigger record stamp delta");
         end else begin
           check(0, "trigger record without an accepted trigger");
@@ -633,7 +643,7 @@ module tb_capture_unit;
   bit [4:0] fire_mask [4] = '{5'b11111, 5'b11111, 5'b11111, 5'b11111};
 
   task automatic fire(input bit command, input bit external, input bit [4:0] events [4]);
-    for (int d = 0; d < 4; d++) trigger_mask[d] = fire_mask[d] & events[d];
+    for (int d = 0; d < 4; d++) trigger_mask[d] = 7'(fire_mask[d] & events[d]);
     if (external) begin
       trigger_in = 1'b1;
       edges_driven++;
@@ -647,7 +657,7 @@ module tb_capture_unit;
     cycles(3);
     trigger_in = 1'b0;
     cycles(3);
-    for (int d = 0; d < 4; d++) trigger_mask[d] = 5'd0;
+    for (int d = 0; d < 4; d++) trigger_mask[d] = 7'd0;
   endtask
 
   task automatic expect_trigger(input int cause, input int direction, input bit [4:0] types);
@@ -776,6 +786,9 @@ module tb_capture_unit;
       clock_event_valid[d]    = 1'b0;
       clock_event_return[d]   = 1'b0;
       clock_event_stamp[d]    = '0;
+      match_fire[d]           = 1'b0;
+      threshold_fire[d]       = 1'b0;
+      fire_stamp[d]           = '0;
       frame_length[d]         = '0;
       frame_status[d]         = '0;
       frame_stamp[d]          = '0;
@@ -812,7 +825,7 @@ module tb_capture_unit;
     // Events that trigger nothing: no corrections, a clock return, masked types, events disabled.
     // Elsewhere a mask holds only the events being fired, and only while they are, so loss events
     // and bad frames in the traffic trigger nothing.
-    for (int d = 0; d < 4; d++) trigger_mask[d] = 5'b11111;
+    for (int d = 0; d < 4; d++) trigger_mask[d] = 7'b0011111;
     ignored_before = ignored_count;
     result_valid[0] = 1'b1;
     result_fail[0]  = 1'b0;
@@ -996,8 +1009,8 @@ module tb_capture_unit;
     stamps_before = full_stamps;
     cycles(200000);
     check(full_stamps - stamps_before >= 3, $sformatf("full stamps on an idle link: %0d", full_stamps - stamps_before));
-    check(largest_stamp_gap <= 65536 && largest_stamp_gap > 60000,
-          $sformatf("full-stamp spacing at most 2^16 cycles (largest %0d)", largest_stamp_gap));
+    check(largest_stamp_gap <= 4096 && largest_stamp_gap > 3000,
+          $sformatf("full-stamp spacing at most 2^12 cycles (largest %0d)", largest_stamp_gap));
     check_counts("idle", 1'b1);
 
     // Core reset in mid-capture with traffic, then an arm in the first cycle after it

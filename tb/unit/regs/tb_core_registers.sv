@@ -67,7 +67,7 @@ module tb_core_registers;
   logic [3:0]   fifo_running = '0;
   logic [3:0]   clock_good = '0;
   logic [15:0]  latency [DIRECTIONS];
-  logic [4:0]   trigger_mask [DIRECTIONS];
+  logic [6:0]   trigger_mask [DIRECTIONS];
   logic [7:0]   indicator_last [DIRECTIONS];
   logic [7:0]   indicator_min [DIRECTIONS];
   logic [7:0]   indicator_max [DIRECTIONS];
@@ -76,8 +76,15 @@ module tb_core_registers;
   logic [7:0]   message_type [DIRECTIONS];
   logic [7:0]   message_length [DIRECTIONS];
   logic [1:0]   message_status [DIRECTIONS];
-  logic [3:0]   body_index;
+  logic [5:0]   body_index;
   logic [31:0]  body_word [DIRECTIONS];
+  logic [3:0]   settings_write;
+  logic [3:0]   settings_word;
+  logic [17:0]  settings_data;
+  logic         settings_load;
+  logic [3:0]   settings_busy = '0;
+  logic [6:0]   trigger_kind = '0;
+  logic         settings_arm_load = 1'b0;
   logic         snapshot;
   logic         clear;
   logic [3:0]   counters_busy;
@@ -173,7 +180,7 @@ module tb_core_registers;
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < DIRECTIONS; d++) begin
-      body_fetch[d] <= body_page[d][shown_page[d]][body_index];
+      body_fetch[d] <= body_page[d][shown_page[d]][body_index[3:0]];
       body_word[d] <= body_fetch[d];
     end
   end
@@ -410,7 +417,7 @@ module tb_core_registers;
   localparam logic [19:0] read_only_direction [8] = '{20'h000, 20'h004, 20'h010, 20'h040, 20'h044, 20'h048, 20'h100, 20'h1FC};
   localparam logic [19:0] direction_holes [7] = '{20'h014, 20'h018, 20'h01C, 20'h084, 20'h0FC, 20'h300, 20'hFFC};
   localparam logic [19:0] read_only_core [7] = '{20'h000, 20'h004, 20'h034, 20'h038, 20'h03C, 20'h100, 20'h13C};
-  localparam logic [19:0] core_holes [8] = '{20'h008, 20'h00C, 20'h018, 20'h01C, 20'h040, 20'h0FC, 20'h140, 20'hFFC};
+  localparam logic [19:0] core_holes [8] = '{20'h008, 20'h00C, 20'h018, 20'h01C, 20'h044, 20'h0FC, 20'h140, 20'hFFC};
 
   // Tests
   logic [31:0] value;
@@ -451,9 +458,9 @@ module tb_core_registers;
       write_ok(base + 20'h008, 32'hFFFF_0000 | 32'(16'h1234 + d), "LATENCY write");
       read_expect(base + 20'h008, 32'(16'h1234 + d), "LATENCY");
       check(latency[d] == 16'(16'h1234 + d), "latency output");
-      write_ok(base + 20'h00C, 32'hFFFF_FFE0 | 32'(5'h15 ^ d), "TRIGGER_MASK write");
-      read_expect(base + 20'h00C, 32'(5'h15 ^ d), "TRIGGER_MASK");
-      check(trigger_mask[d] == 5'(5'h15 ^ d), "trigger_mask output");
+      write_ok(base + 20'h00C, 32'hFFFF_FF80 | 32'(7'h55 ^ d), "TRIGGER_MASK write");
+      read_expect(base + 20'h00C, 32'(7'h55 ^ d), "TRIGGER_MASK");
+      check(trigger_mask[d] == 7'(7'h55 ^ d), "trigger_mask output");
       read_expect(base + 20'h010, {7'd0, indicator_seen[d], 8'(200 + d), 8'(3 + d), 8'(10 + d)}, "INDICATOR");
       read_expect(base + 20'h040, 32'd0, "OAM_MESSAGES at start");
       read_expect(base + 20'h044, 32'd0, "OAM_HEADER at start");
@@ -469,12 +476,14 @@ module tb_core_registers;
         read_expect(base + 20'h104 + 20'(8 * i), 32'd0, "COUNTER high at start");
       end
 
-      // Read-only registers refuse writes, holes and the release-2 range answer ADDRESS
+      // Read-only registers refuse writes, and holes, also those of the trigger settings range,
+      // answer ADDRESS
       foreach (read_only_direction[k])
         status_expect(1'b1, base + read_only_direction[k],
                       32'hFFFF_FFFF, ADDRESS, "read-only direction register");
-      for (int a = 20'h200; a <= 20'h2FC; a += 4) status_expect(1'b0, base + 20'(a), '0, ADDRESS, "release-2 range");
-      status_expect(1'b1, base + 20'h200, 32'h1, ADDRESS, "release-2 range write");
+      for (int a = 20'h200; a <= 20'h2FC; a += 4)
+        if (a[7] || a[5:2] > 4'd12) status_expect(1'b0, base + 20'(a), '0, ADDRESS, "trigger settings hole");
+      status_expect(1'b1, base + 20'h240, 32'h1, ADDRESS, "MATCH_ACTIVE write");
       foreach (direction_holes[k])
         status_expect(1'b0, base + direction_holes[k], '0, ADDRESS, "direction hole");
     end

@@ -18,7 +18,7 @@ The run takes about 3 seconds once the simulator is built. `CAPTURE_SEED` sets t
 | Item | Check |
 | --- | --- |
 | Arm marker | tag, P and capture number of each arm in order, only between records, spare bits zero |
-| Full stamp | first record after every arm, payload not in the future, at most 2^16 cycles after the previous one |
+| Full stamp | first record after every arm, payload not in the future, at most 2^12 cycles after the previous one |
 | Frame record | direction of the armed link, payload word count, every byte and the zero padding, length saturated at 2,047, status and truncated bit, stamp delta, order and gaps per direction |
 | Loss markers | kind, direction of the armed link, stamp delta, and no marker for the other link or a clock return |
 | Trigger record | cause, direction, event types and stamp delta against `trigger_time` |
