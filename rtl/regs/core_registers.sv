@@ -356,10 +356,7 @@ module core_registers #(
   logic [15:0] snapshot_latest;
   logic [15:0] snapshot_cleared;
   logic [15:0] arm_reference;
-  logic [15:0] arm_next;
-  logic [15:0] snapshot_next;
   logic [15:0] commit_last;
-  logic [15:0] commit_next;
   logic        arm_pending;
   logic [15:0] trigger_last;
   logic        trigger_pending;
@@ -531,8 +528,11 @@ module core_registers #(
     end
   end
 
-  // Compares of a written number, in the second cycle
+  // Compares of a written number, in the second cycle. A command acts on the
+  // number after the one it holds, which we find as number - 1 equal to that,
+  // so one decrement serves every command register.
   logic [15:0] number;
+  logic [15:0] number_before;
   logic        number_is_snapshot_next;
   logic        number_is_snapshot_latest;
   logic        number_is_snapshot_cleared;
@@ -550,11 +550,12 @@ module core_registers #(
   assign number = data[15:0];
 
   always_ff @(posedge clk) begin
+    if (first) number_before <= number - 1'b1;
     if (second) begin
-      number_is_snapshot_next <= number == snapshot_next;
+      number_is_snapshot_next <= number_before == snapshot_latest;
       number_is_snapshot_latest <= number == snapshot_latest;
       number_is_snapshot_cleared <= number == snapshot_cleared;
-      number_is_arm_next <= number == arm_next;
+      number_is_arm_next <= number_before == arm_reference;
       number_is_arm_reference <= number == arm_reference;
       number_is_capture <= number == capture_number_held;
       post_trigger_over <= data[20:0] > POST_TRIGGER_LIMIT;
@@ -562,7 +563,7 @@ module core_registers #(
       capture_armed <= capture_state_held == CAPTURE_ARMED && !trigger_pending;
       capture_idle <= capture_state_held == 2'd0;
       settings_locked <= capture_state_held == CAPTURE_ARMED || settings_arm_load;
-      number_is_commit_next <= number == commit_next;
+      number_is_commit_next <= number_before == commit_last;
       number_is_commit_last <= number == commit_last;
     end
   end
@@ -737,8 +738,6 @@ module core_registers #(
   // access compares with it.
   always_ff @(posedge clk) begin
     arm_reference <= arm_pending ? arm_number : capture_number_held;
-    arm_next <= arm_reference + 1'b1;
-    snapshot_next <= snapshot_latest + 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -752,17 +751,22 @@ module core_registers #(
   assign settings_data = data[17:0];
 
   always_ff @(posedge clk) begin
-    commit_next <= commit_last + 1'b1;
     if (power_on_rst) commit_last <= '0;
     else if (act_commit) commit_last <= number;
   end
 
+  // A commit waits a cycle, so that one acting in the cycle in which an arm
+  // takes effect gives one load with it
+  logic commit_load;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      commit_load <= 1'b0;
       settings_load <= 1'b0;
       load_previous <= 1'b0;
     end else begin
-      settings_load <= act_commit || settings_arm_load;
+      commit_load <= act_commit;
+      settings_load <= commit_load || settings_arm_load;
       load_previous <= settings_load;
     end
   end
