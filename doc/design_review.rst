@@ -239,8 +239,10 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
      - After the ring wraps, records older than the first surviving full stamp have no time
        reference, up to 699 us of the 24 ms.
      - medium
-     - None in this release. Listed in the README's known issues.
-     - none
+     - Full-stamp records at least every 2^12 core cycles, so those records lie at most 43.7 us
+       before the first surviving full stamp, for 3.9 Mb/s of the capture stream.
+     - ``unit-capture`` (spacing at most 2^12 cycles while the sram side takes words), the capture
+       checker of the top-level cases
    * - TR-8
      - The SRAM turnaround was not derived. One idle cycle per read at 5.56 Gb/s of writes and 1 Gb/s
        of readout uses 78.75% of the cycles, above the 70% the budget names.

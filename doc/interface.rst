@@ -674,7 +674,9 @@ The trigger settings are staged and loaded. A write changes only the staged copy
 settings of all four directions load into the active ones in one step, when an arm takes effect and
 when ``TRIGGER_COMMIT`` acts, so the settings in force are never a mix of old and new words. A load
 takes at most 32 core cycles, and an access to 0x200 to 0x2FC of any direction in that time waits
-for it to finish. The specification's section on OAM and indicator triggers gives the function.
+for it to finish. A settings read that a load meets after it has started is made again, so it can be
+answered up to about 40 core cycles later than usual. The specification's section on OAM and
+indicator triggers gives the function and the cycle of the load.
 
 The ``LOCK`` counts follow the lock rules of the specification. The marker count is 1 when a
 session starts, adds one for each marker seen in VERIFY and stops at 3. Consecutive misses are
@@ -1308,7 +1310,8 @@ makes the two requests meet, and "none found" means that no test was found to do
      - the capture number is compared again at the read, so the words get the invalid status
      - ``capture_rearm_read``
    * - capture
-     - ``ARM`` and a trigger in the same core cycle, or while the arm waits for its record boundary
+     - ``ARM`` and a trigger in the same core cycle, while the arm waits for its record boundary, or
+       in the three core cycles after it takes effect
      - the arm takes effect and the trigger is ignored and counted
      - ``tb_capture_unit``
    * - capture
@@ -1367,6 +1370,11 @@ makes the two requests meet, and "none found" means that no test was found to do
      - accepted, and the write is in the load when the arm takes effect
      - ``trigger_settings_load``
    * - trigger settings
+     - ``MATCH_STAGED`` or ``THRESHOLD_STAGED`` written as the arm takes effect
+     - ``REFUSED`` when the arm's load is already on its way as the write is decided, otherwise
+       accepted and in the load. A write never lands after the load
+     - none found
+   * - trigger settings
      - ``TRIGGER_COMMIT`` acting in the cycle in which an arm takes effect
      - one load. Both load the same staged settings
      - ``tb_oam_trigger``
@@ -1378,6 +1386,11 @@ makes the two requests meet, and "none found" means that no test was found to do
      - an access to 0x200 to 0x2FC while a load is in progress
      - waits until the load ends (at most 32 core cycles), then reads or writes as usual
      - ``tb_oam_trigger``
+   * - trigger settings
+     - a load that starts while a read of 0x200 to 0x2FC is under way
+     - the read is made again from its first cycle once the load has ended, so it returns the
+       settings after the load
+     - none found
    * - trigger settings
      - a core reset with settings staged and not loaded
      - staged and active settings are kept. A load in progress completes. The open message, the

@@ -1240,11 +1240,18 @@ Records of one direction come from that slice in the order they are produced, an
 arrival order. No order by stamp is promised, even within one direction, because a bad-frame entry
 can follow later codeword entries. The PC sorts by extended stamp.
 
-Each direction has a queue of 16 words (the four share one block RAM), and restart, overflow and
-full-stamp records come from a small sequencer that acts as a fifth queue. A round-robin arbiter
-moves one word a core cycle into the log ring, which holds 8,192 words in 32 block RAMs. Restart and
-full-stamp records take their stamp at the arbiter grant, and their first word reaches the ring
-three core cycles later.
+Each direction has a queue of 16 words (the four share one block RAM), and restart, overflow,
+full-stamp and trigger records come from a small sequencer that acts as a fifth queue. A round-robin
+arbiter moves one word a core cycle into the log ring, which holds 8,192 words in 32 block RAMs.
+Restart and full-stamp records take their stamp at the arbiter grant, and their first word reaches
+the ring three core cycles later.
+
+The trigger record is built from what the capture unit gives with ``trigger_accepted`` (event kind
+and stamp) and holds from the next cycle (cause, direction and capture number), so it is ready for
+the sequencer two core cycles after the accept. The sequencer writes a due full-stamp record ahead of
+it, so the record always has a full stamp before it in the ring. A trigger record that waits for
+space is replaced by the record of a later trigger, which can only happen when the ring stays full
+across a re-arm.
 
 Every slice output that a direction of the log uses passes two registers as it enters the log. The
 slices sit in their halves of the die and the log at the bottom centre, so the long route from a
@@ -1268,8 +1275,8 @@ are registered again before the block RAM. A record therefore leaves its hold tw
 is loaded at the earliest, and is written to the queue a cycle after that.
 
 The directions write only while the free space exceeds what a waiting restart record and the full
-stamp behind it (3 words) or a waiting full-stamp record (2 words) needs, so that those records are
-never starved. Below that the directions wait, and they drop only when the ring or their own queue
+stamp behind it (3 words), a waiting full-stamp record (2 words) or a waiting trigger record (1 word)
+needs, so that those records are never starved. Below that the directions wait, and they drop only when the ring or their own queue
 is full. Dropped records go whole from the head of their queue and are counted per direction and
 type. The sequencer's records wait instead. When space returns, one overflow record with those
 counts is written first and a full-stamp record follows it. A full-stamp record that falls due while
@@ -1293,8 +1300,8 @@ At most two entries per codeword per direction come from codewords and frames:
 
 Only a loss from LOCKED is logged, and a lock cycle then lasts at least 16 codewords (four to reach
 LOCKED and twelve misses), so lock-loss records add at most 4 x 868,056 / 16 x 64 bits = 13.9 Mb/s.
-Full-stamp records add 128 bits per 21.8 us, 5.9 Mb/s, and clock, restart and overflow records well
-under 0.1 Mb/s. The log therefore needs at most 464.2 Mb/s.
+Full-stamp records add 128 bits per 21.8 us, 5.9 Mb/s, and clock, restart, overflow and trigger
+records well under 0.1 Mb/s. The log therefore needs at most 464.2 Mb/s.
 
 These maxima do not occur together, so 464.2 Mb/s is a bound for the port budget that no traffic
 reaches. A lock loss drops the codeword at which it is decided and the hunt then finds the next
@@ -1406,8 +1413,16 @@ any descriptor.
 
 A trigger record from the command or the external input has direction 0 and event type 0. The
 frame stamp is that of its start block. A full-stamp record is the first record after an arm
-and follows at least every 2^16 core cycles (699 us) while the ring is written. It falls due 1,024
-core cycles before that limit, at 64,512 cycles, to leave time for the record in progress.
+and follows at least every 2^12 core cycles (43.7 us) while the ring is written. It falls due 1,024
+core cycles before that limit, at 3,072 cycles, to leave time for the record in progress. The limit
+holds while the SRAM controller takes words, and a longer stall of the capture FIFO (an sram reset,
+for example) stretches it by the stall.
+
+The limit also bounds what a wrapped ring loses. Once the ring has wrapped, the full-stamp record
+that the oldest surviving records were written against has been overwritten, and the PC can only
+extend them against the first full-stamp record after them. These records lie at most 2^12 core
+cycles (43.7 us) before that one, where the interval of 2^16 cycles used before left up to 699 us of
+the oldest line time without a time reference.
 
 Bandwidth
 ~~~~~~~~~
@@ -1426,6 +1441,9 @@ it has work, read groups and their idle cycles included (see the SRAM timing). W
 5.25 Gb/s as the budget and record this case. The ring
 of 134 Mbit then holds 24.2 ms, and 28.6 ms at 4.7 Gb/s, against the requirement's 24 ms.
 
+Full-stamp records cost 128 bits per 3,072 core cycles (32.8 us) at most, 3.9 Mb/s for the link.
+That is 0.08% of 4.7 Gb/s and leaves every figure above unchanged at the precision given.
+
 Trigger and ring
 ~~~~~~~~~~~~~~~~
 
@@ -1440,7 +1458,7 @@ controller reports the freeze address and the address of the trigger record.
 
 Freezing only at a descriptor keeps the last record whole, and the formatter writes on past P words
 to the end of the record in progress. The full-stamp records bound the wait for that descriptor to
-2^16 core cycles on an idle link. At the freeze at most P + 192 words follow the trigger record,
+2^12 core cycles (43.7 us) on an idle link. At the freeze at most P + 192 words follow the trigger record,
 because the longest record is 193 words. P is therefore at most 2^21 - 193, so the trigger record is
 still in the ring at the freeze. The register refuses a larger P, and the SRAM controller clamps P
 to 2^21 - 193 again at the arm.
@@ -1451,7 +1469,8 @@ The SRAM controller drops every word after the freeze, so the ring ends at the f
 
 Triggers come from the trigger command, the external input (rising edge) and the events selected in
 each direction's trigger mask. A trigger outside ARMED is ignored and counted, and so is one in the
-same core cycle as an arm. When several sources fire in one cycle, the cause is recorded in the
+core cycle in which an arm takes effect or in the three core cycles after it, while the trigger
+settings load (see below). When several sources fire in one cycle, the cause is recorded in the
 order command, external input, event of the lowest direction. Each accepted trigger drives
 ``trigger_out`` high for 128 core cycles (1.37 us).
 
@@ -1498,19 +1517,37 @@ samples 50, 39, 38, 37, 36, 41, 39 fire once, at 37.
 
 The settings (``MATCH_STAGED``, ``THRESHOLD_STAGED``) are written to a staged copy, and writes are
 refused in ARMED. The staged settings of all four directions load into the active settings in one
-step, in the core cycle in which an arm takes effect and when ``TRIGGER_COMMIT`` acts, which is
-refused in ARMED. The trigger in force is therefore exactly the one staged when the arm took effect.
-The load copies the words in the unit's block RAM and takes at most 32 core cycles. Any message open
-during those cycles cannot match, and the threshold run and its excursion restart. Both copies are
-kept through a core reset and cleared only at power-on, and a load in progress completes through a
-core reset. The core reset restarts the open message, the run and the excursion.
+step, when an arm takes effect and when ``TRIGGER_COMMIT`` acts, which is refused in ARMED. The trigger
+in force is therefore exactly the one staged when the arm took effect. The load copies the words in
+the unit's block RAM and takes at most 32 core cycles. Any message open during those cycles cannot
+match, and the threshold run and its excursion restart. Both copies are kept through a core reset
+and cleared only at power-on, and a load in progress completes through a core reset. The core reset
+restarts the open message, the run and the excursion.
+
+The load pulse (``settings_load``) reaches the four slices in one cycle, two core cycles after the
+arm takes effect, because the capture unit and the register block each register it once on its way
+across the die. A fire in those cycles or in the cycle of the load was decided under the old
+settings, and it reaches the trigger at most one cycle later. The trigger therefore ignores (and
+counts) every trigger in the cycle in which the arm takes effect and the three cycles after it. A
+commit is delayed by one cycle in the register block, so a commit that acts in the cycle in which an
+arm takes effect gives one load with it.
+
+A settings write that meets an arm is either refused or lands in the staged copy before the load.
+The register block refuses the write when the capture shows ARMED, or the arm's load pulse is on its
+way, in the cycle in which it decides, and an accepted write reaches its slice at least one cycle
+before any load. Every access to 0x200 to 0x2FC of a direction waits while a slice shows
+``settings_busy`` or a load pulse left in the two cycles before, because busy shows only from two
+cycles after the pulse. A load can still start while a settings read is under way, and the read is
+then made again from its first cycle.
 
 A match and a threshold fire of one direction can fall in one cycle when a message is closed by the
 fragment of the codeword whose sample completes the run. The threshold fire then follows a cycle
 later, so every fire carries its own stamp to the trigger.
 
 An accepted trigger writes one trigger record to the event log (type 0x8), once per capture. Its
-stamp is the fire's for the OAM sources and the trigger time for every other cause.
+stamp is the fire's for the OAM sources and the trigger time for every other cause. Within a
+direction the event kind is the lowest mask bit among the events that fired in the cycle, and the
+stamp is the fire's only when that bit is 5 or 6.
 
 Readout
 ~~~~~~~

@@ -587,7 +587,7 @@ class FakeMonitor:
             record(self)
 
     def capture_idle(self):
-        """An idle link, where the formatter writes a full-stamp record at least every 2^16 cycles."""
+        """An idle link, where the formatter writes a full-stamp record at least every 2^12 cycles."""
         for _ in range(100):
             if self.state != POST:
                 break

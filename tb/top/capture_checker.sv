@@ -556,7 +556,7 @@ module capture_checker
           int status;
           logic [63:0] value = ring_data((record.address - 1) & (RING_WORDS - 1), status);
           if (record.descriptor[39:0] != '0) capture_error("full-stamp record with a non-zero delta");
-          if (last_full >= 0 && longint'(value) - last_full > (longint'(1) << 16))
+          if (last_full >= 0 && longint'(value) - last_full > (longint'(1) << 12))
             capture_error($sformatf("full stamps %0d core cycles apart", longint'(value) - last_full));
           last_full = longint'(value);
           full_stamp = longint'(value);
