@@ -1522,7 +1522,8 @@ module direction_bench
       log_full_known = 1;
       return;
     end
-    if (kind == 4'(LOG_RESTART) || kind == 4'(LOG_OVERFLOW) || first[59:58] != 2'(DIRECTION)) return;
+    if (kind == 4'(LOG_RESTART) || kind == 4'(LOG_OVERFLOW) || kind == 4'(LOG_TRIGGER) || first[59:58] != 2'(DIRECTION))
+      return;
     if (!log_full_known) begin
       log_before_stamp++;
       log_error($sformatf("record %016h before any full stamp", first));
