@@ -67,14 +67,6 @@ module slice_top
   output logic [1:0]   message_status,
   input  logic [5:0]   body_index,
   output logic [31:0]  body_word,
-  input  logic         settings_write,
-  input  logic [3:0]   settings_word,
-  input  logic [17:0]  settings_data,
-  input  logic         settings_load,
-  output logic         settings_busy,
-  output logic         match_fire,
-  output logic         threshold_fire,
-  output logic [16:0]  fire_stamp,
 
   input  logic         settings_write,
   input  logic [3:0]   settings_word,
@@ -541,7 +533,7 @@ module slice_top
     .message_type      (message_type),
     .message_length    (message_length),
     .message_status    (message_status),
-    .body_index        (body_index[3:0]),
+    .body_index        (body_index),
     .body_word         (body_word),
     .settings_write    (settings_write),
     .settings_word     (settings_word),
@@ -595,18 +587,6 @@ module slice_top
     .counter_select        (counter_select),
     .counter_value         (counter_value)
   );
-
-  // OAM trigger sources, not built in this slice: no fires, and the settings
-  // ports are left open
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [25:0] settings_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign settings_unused = {settings_write, settings_word, settings_data, settings_load, body_index[5:4]};
-  assign settings_busy   = 1'b0;
-  assign match_fire      = 1'b0;
-  assign threshold_fire  = 1'b0;
-  assign fire_stamp      = '0;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
