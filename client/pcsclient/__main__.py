@@ -10,6 +10,7 @@ from . import deskew as lane_deskew
 from . import logrecords
 from . import protocol as p
 from . import registers as regs
+from . import triggers
 from .session import MonitorError, MonitorTimeout, Session, SessionLost
 
 
@@ -95,6 +96,34 @@ def parser():
                         help="lanes to centre, for example 0,5 (the others stay at the reference)")
     deskew.add_argument("--output", help="write the lines to this file")
 
+    trigger = commands_parser.add_parser("trigger", help="OAM match and indicator threshold settings")
+    trigger_commands = trigger.add_subparsers(dest="trigger_command", required=True)
+    show = trigger_commands.add_parser("show", help="staged and active settings, sources and the last commit")
+    show.add_argument("directions", type=int, nargs="*", choices=range(regs.DIRECTIONS))
+    match = trigger_commands.add_parser("match", help="stage the OAM match of a direction")
+    match.add_argument("direction", type=int, choices=range(regs.DIRECTIONS))
+    match.add_argument("terms", nargs="*", metavar="FIELD=VALUE[/MASK]",
+                       help="type, length or body0 to body9, for example body2=0x5A/0xF0")
+    match.add_argument("--value", help="head bytes from the type on in hex, x for a free nibble (10:xx:5a)")
+    match.add_argument("--mask", help="hex mask over the bytes of --value")
+    match.add_argument("--keep", action="store_true", help="change only the bytes named, keep the other staged ones")
+    status_group = match.add_mutually_exclusive_group()
+    status_group.add_argument("--any-status", dest="any_status", action="store_true", default=None)
+    status_group.add_argument("--ok-only", dest="any_status", action="store_false")
+    threshold = trigger_commands.add_parser("threshold", help="stage the indicator threshold of a direction")
+    threshold.add_argument("direction", type=int, choices=range(regs.DIRECTIONS))
+    threshold.add_argument("--level", type=number)
+    threshold.add_argument("--run", type=number, help="samples in a row beyond the level (1 to 255)")
+    sense_group = threshold.add_mutually_exclusive_group()
+    sense_group.add_argument("--below", dest="above", action="store_false", default=None)
+    sense_group.add_argument("--above", dest="above", action="store_true")
+    threshold.add_argument("--off", action="store_true", help="stop the threshold (run length 0)")
+    trigger_commands.add_parser("commit", help="load the staged settings of every direction (outside ARMED)")
+    for name in ("enable", "disable"):
+        sources = trigger_commands.add_parser(name, help=f"{name} trigger sources in TRIGGER_MASK")
+        sources.add_argument("direction", type=int, choices=range(regs.DIRECTIONS))
+        sources.add_argument("sources", nargs="+", choices=list(triggers.SOURCES))
+
     commands_parser.add_parser("registers", help="list the register map")
     return top
 
@@ -127,6 +156,31 @@ def run_decode(arguments):
     for problem in traffic.problems:
         print(f"problem: {problem}", file=sys.stderr)
     return 1 if traffic.problems else 0
+
+
+def run_trigger(session, arguments):
+    action = arguments.trigger_command
+    if action == "show":
+        return triggers.show(session, arguments.directions or range(regs.DIRECTIONS))
+    if action == "commit":
+        return [f"commit {triggers.commit(session)}: staged settings of every direction loaded"]
+    if action in ("enable", "disable"):
+        names = arguments.sources
+        mask = triggers.set_sources(session, arguments.direction, *((names, ()) if action == "enable" else ((), names)))
+        return [f"direction {arguments.direction} sources {triggers.source_text(mask)}"]
+    staged = triggers.read_settings(session, arguments.direction)
+    if action == "match":
+        settings = triggers.apply_match(staged, arguments.value, arguments.mask, arguments.terms, arguments.keep)
+        if arguments.any_status is not None:
+            settings.any_status = arguments.any_status
+    else:
+        settings = triggers.apply_threshold(staged, arguments.level, 0 if arguments.off else arguments.run,
+                                            arguments.above)
+    triggers.write_settings(session, arguments.direction, settings)
+    lines = [f"direction {arguments.direction} staged {settings.match_text()}, {settings.threshold_text()}"]
+    if settings.never_matches():
+        lines.append(f"direction {arguments.direction} staged never matches: {settings.never_matches()}")
+    return lines
 
 
 def run_live(arguments):
@@ -172,6 +226,8 @@ def run_live(arguments):
             summary = ring.summary(result.walk, result.freeze_address, result.trigger_address, result.written,
                                    result.number)
             emit([summary.rstrip("\n"), f"{frames} frames written to {arguments.pcap}"], arguments.summary)
+        elif arguments.command == "trigger":
+            emit(run_trigger(session, arguments))
         elif arguments.command == "deskew":
             results, cycles = lane_deskew.calibrate(session, sorted(set(arguments.directions)), settings)
             emit(lane_deskew.format_results(results, cycles), arguments.output)
@@ -183,8 +239,21 @@ def run_live(arguments):
     return code
 
 
+def parse(argv):
+    """Arguments, with match terms taken after options too, since argparse ends a positional list
+    at the first option."""
+    top = parser()
+    arguments, extra = top.parse_known_args(argv)
+    if extra and getattr(arguments, "trigger_command", None) == "match" and not any(
+            item.startswith("-") or "=" not in item for item in extra):
+        arguments.terms += extra
+    elif extra:
+        top.error(f"unrecognized arguments: {' '.join(extra)}")
+    return arguments
+
+
 def main(argv=None):
-    arguments = parser().parse_args(argv)
+    arguments = parse(argv)
     try:
         if arguments.command == "registers":
             emit([f"0x{r.address:05X} {r.access:<8} {r.cleared:<2} {r.full_name}" for r in regs.REGISTERS])

@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from . import protocol as p
-from .logrecords import DECISION_NS, DECISIONS_PER_CYCLE
+from .logrecords import DECISION_NS, DECISIONS_PER_CYCLE, event_text
 
 RING_WORDS = 1 << 21
 PAGE_WORDS = 1024
@@ -16,7 +16,6 @@ FRAME, FULL_STAMP, LOCK_LOSS, CLOCK_LOSS, TRIGGER = range(5)
 KIND_NAMES = {FRAME: "frame", FULL_STAMP: "full_stamp", LOCK_LOSS: "lock_loss", CLOCK_LOSS: "clock_loss",
               TRIGGER: "trigger"}
 TRIGGER_CAUSES = {1: "command", 2: "external", 3: "event"}
-EVENT_BITS = {0: "corrected", 1: "failed", 2: "lock_loss", 3: "clock_loss", 4: "bad_frame"}
 FRAME_STATUS_BITS = ["crc_error", "spoiled", "aborted", "runt", "giant", "sequence", "truncated"]
 
 
@@ -196,8 +195,7 @@ def describe(record):
     elif record.kind == TRIGGER:
         text += f" cause={TRIGGER_CAUSES.get(descriptor.length, descriptor.length)}"
         if descriptor.length == 3:
-            event = ",".join(name for bit, name in EVENT_BITS.items() if descriptor.status >> bit & 1)
-            text += f" event={event}"
+            text += f" event={event_text(descriptor.status)}"
     elif record.kind == FULL_STAMP:
         text += f" timebase={record.timebase}"
     if record.damaged_payload:

@@ -89,7 +89,7 @@ def counters(session, clear=False):
 def format_counters(result):
     lines = [f"snapshot {result.snapshot}",
              f"{'i':>2} {'counter':<28}" + "".join(f"{'direction ' + str(d):>20}" for d in range(regs.DIRECTIONS))]
-    for i, name in enumerate(regs.DIRECTION_COUNTER_NAMES[:27]):
+    for i, name in enumerate(regs.DIRECTION_COUNTER_NAMES[:29]):
         lines.append(f"{i:>2} {name:<28}" + "".join(f"{values[i]:>20}" for values in result.directions))
     lines.append("")
     lines.append(f"{'i':>2} {'global counter':<28}{'value':>20}")

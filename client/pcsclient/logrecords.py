@@ -2,12 +2,14 @@
 
 from dataclasses import dataclass, field
 
+from .registers import TRIGGER_EVENTS
+
 DECISION_NS = 8.0 / 15.0
 DECISIONS_PER_CYCLE = 20
 STAMP_BITS = 17
 STAMP_MODULUS = 1 << STAMP_BITS
 
-NONE, CODEWORD, BAD_FRAME, LOCK_LOSS, CLOCK, RESTART, OVERFLOW, FULL_STAMP = range(8)
+NONE, CODEWORD, BAD_FRAME, LOCK_LOSS, CLOCK, RESTART, OVERFLOW, FULL_STAMP, TRIGGER = range(9)
 TYPE_NAMES = {
     CODEWORD: "codeword",
     BAD_FRAME: "bad_frame",
@@ -16,11 +18,18 @@ TYPE_NAMES = {
     RESTART: "restart",
     OVERFLOW: "overflow",
     FULL_STAMP: "full_stamp",
+    TRIGGER: "trigger",
 }
-RECORD_WORDS = {CODEWORD: 1, BAD_FRAME: 1, LOCK_LOSS: 1, CLOCK: 1, RESTART: 1, OVERFLOW: 5, FULL_STAMP: 2}
+RECORD_WORDS = {CODEWORD: 1, BAD_FRAME: 1, LOCK_LOSS: 1, CLOCK: 1, RESTART: 1, OVERFLOW: 5, FULL_STAMP: 2, TRIGGER: 1}
 DOMAIN_NAMES = ["rx0", "rx1", "rx2", "rx3", "core", "sram", "host", "rgmii_rxc", "osc"]
 LOSS_CAUSES = {0: "marker_misses", 1: "failure_limit"}
 LOSS_SOURCES = {0: "first_missed_marker", 1: "unused_pair", 2: "codeword_start"}
+TRIGGER_CAUSES = {1: "command", 2: "external", 3: "event"}
+
+
+def event_text(kind):
+    """Names of the bits set in a 7-bit event kind, or none."""
+    return ",".join(name for bit, name in enumerate(TRIGGER_EVENTS) if kind >> bit & 1) or "none"
 
 
 def bits(word, msb, lsb):
@@ -101,6 +110,10 @@ def _decode(index, words):
         for d in range(4):
             word = words[1 + d]
             fields[f"d{d}"] = "/".join(str(bits(word, 16 * k + 15, 16 * k)) for k in (3, 2, 1, 0))
+    elif kind == TRIGGER:
+        cause = bits(first, 40, 38)
+        fields.update(cause=TRIGGER_CAUSES.get(cause, cause), event=event_text(bits(first, 37, 31)),
+                      capture=bits(first, 15, 0))
     elif kind == FULL_STAMP:
         fields.update(timebase=words[1])
         if bits(words[1] * DECISIONS_PER_CYCLE, STAMP_BITS - 1, 0) != record.low_stamp:

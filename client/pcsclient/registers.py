@@ -20,6 +20,10 @@ LOCK_STATES = {0: "HUNT", 1: "VERIFY", 2: "LOCKED"}
 CAPTURE_STATES = {0: "IDLE", 1: "ARMED", 2: "POST", 3: "FROZEN"}
 TRIGGER_CAUSES = {0: "none", 1: "command", 2: "external", 3: "event"}
 OAM_STATUSES = {0: "ok", 1: "crc", 2: "sequence"}
+TRIGGER_EVENTS = ["corrected", "failed", "lock_loss", "clock_loss", "bad_frame", "oam_match", "threshold"]
+EVENT_KINDS = {1 << bit: name for bit, name in enumerate(TRIGGER_EVENTS)}
+THRESHOLD_SENSES = {0: "below", 1: "above"}
+MATCH_BYTES = 12
 DOMAIN_NAMES = ["rx0", "rx1", "rx2", "rx3", "core", "sram", "host", "rgmii_rxc", "osc"]
 
 DIRECTION_COUNTER_NAMES = [
@@ -50,8 +54,8 @@ DIRECTION_COUNTER_NAMES = [
     "indicator samples",
     "log records dropped",
     "frames captured",
-    "reserved 27",
-    "reserved 28",
+    "OAM matches",
+    "threshold fires",
     "reserved 29",
     "reserved 30",
     "reserved 31",
@@ -152,6 +156,10 @@ def _host():
             for name, offset, access, cleared, fields in rows]
 
 
+MATCH_FIELDS = (_f("value", 7, 0), _f("mask", 15, 8))
+THRESHOLD_FIELDS = (_f("level", 7, 0), _f("run", 15, 8), _f("sense", 16, 16, THRESHOLD_SENSES), _f("any_status", 17))
+
+
 def _direction(d):
     region = f"DIRECTION[{d}]"
     base = DIRECTION_BASE + DIRECTION_STRIDE * d
@@ -160,18 +168,23 @@ def _direction(d):
          (_f("lock", 1, 0, LOCK_STATES), _f("rx_reset", 2), _f("clock_ok", 3), _f("cw_phase", 8, 4))),
         ("LOCK", 0x004, "RO", "D", (_f("markers", 1, 0), _f("misses", 5, 2), _f("failures", 14, 8))),
         ("LATENCY", 0x008, "RW", "P", (_f("decisions", 15, 0),)),
-        ("TRIGGER_MASK", 0x00C, "RW", "P",
-         (_f("corrected", 0), _f("failed", 1), _f("lock_loss", 2), _f("clock_loss", 3), _f("bad_frame", 4))),
+        ("TRIGGER_MASK", 0x00C, "RW", "P", tuple(_f(name, bit) for bit, name in enumerate(TRIGGER_EVENTS))),
         ("INDICATOR", 0x010, "RO", "D",
          (_f("last", 7, 0), _f("minimum", 15, 8), _f("maximum", 23, 16), _f("sampled", 24))),
         ("OAM_MESSAGES", 0x040, "RO", "P", ()),
         ("OAM_HEADER", 0x044, "RO", "D", (_f("type", 7, 0), _f("length", 15, 8), _f("status", 17, 16, OAM_STATUSES))),
+        ("THRESHOLD_STAGED", 0x230, "RW", "P", THRESHOLD_FIELDS),
+        ("THRESHOLD_ACTIVE", 0x270, "RO", "P", THRESHOLD_FIELDS),
     ]
     registers = [Register(name, region, base + offset, access, cleared, fields)
                  for name, offset, access, cleared, fields in rows]
     registers += [Register(f"TAP_TARGET[{i}]", region, base + 0x020 + 4 * i, "RW", "P", (_f("target", 6, 0),))
                   for i in range(8)]
     registers += [Register(f"OAM_BODY[{j}]", region, base + 0x048 + 4 * j, "RO", "D") for j in range(15)]
+    registers += [Register(f"MATCH_STAGED[{k}]", region, base + 0x200 + 4 * k, "RW", "P", MATCH_FIELDS)
+                  for k in range(MATCH_BYTES)]
+    registers += [Register(f"MATCH_ACTIVE[{k}]", region, base + 0x240 + 4 * k, "RO", "P", MATCH_FIELDS)
+                  for k in range(MATCH_BYTES)]
     registers += [Register(f"COUNTER[{i}]", region, base + 0x100 + 8 * i, "RO", "P", words=2)
                   for i in range(DIRECTION_COUNTERS)]
     return registers
@@ -190,9 +203,10 @@ def _core():
         ("TRIGGER", 0x030, "CMD", "P", (_f("number", 15, 0),)),
         ("CAPTURE_STATE", 0x034, "RO", "D",
          (_f("state", 1, 0, CAPTURE_STATES), _f("cause", 4, 2, TRIGGER_CAUSES), _f("direction", 6, 5),
-          _f("number", 31, 16))),
+          _f("event", 13, 7, EVENT_KINDS), _f("number", 31, 16))),
         ("TRIGGER_TIME_LOW", 0x038, "RO", "D", ()),
         ("TRIGGER_TIME_HIGH", 0x03C, "RO", "D", ()),
+        ("TRIGGER_COMMIT", 0x040, "CMD", "P", (_f("number", 15, 0),)),
     ]
     registers = [Register(name, "CORE", CORE_BASE + offset, access, cleared, fields)
                  for name, offset, access, cleared, fields in rows]

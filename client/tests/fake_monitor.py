@@ -15,6 +15,7 @@ from pcsclient import pcap
 from pcsclient import protocol as p
 
 RING = 1 << 21
+SETTINGS_WORDS = 13
 PAGE = 1024
 LOG_WORDS = 8192
 MASK32 = 0xFFFF_FFFF
@@ -104,6 +105,9 @@ class FakeMonitor:
             self.reset_counts = [0] * 9
             self.capture_number = 0
             self.trigger_number = 0
+            self.staged = [[0] * SETTINGS_WORDS for _ in range(4)]
+            self.active = [[0] * SETTINGS_WORDS for _ in range(4)]
+            self.commit_number = 0
             self.in_reset = set()
             self.lock_state = [2, 2, 0, 1]
             self.executed_log = []
@@ -137,6 +141,8 @@ class FakeMonitor:
     def _capture_reset(self):
         self.state = IDLE
         self.cause = 0
+        self.trigger_direction = 0
+        self.event = 0
         self.ring = {}
         self.written = 0
         self.page_table = [0] * (RING // PAGE)
@@ -365,6 +371,10 @@ class FakeMonitor:
             if 0x100 <= offset < 0x200:
                 value = self.snapshot_counters[d][(offset - 0x100) >> 3]
                 return value >> 32 if offset & 4 else value & MASK32
+            if 0x200 <= offset <= 0x230:
+                return self.staged[d][(offset - 0x200) >> 2]
+            if 0x240 <= offset <= 0x270:
+                return self.active[d][(offset - 0x240) >> 2]
             return None
         if CORE_BASE <= address < 0x19000:
             offset = address - CORE_BASE
@@ -374,7 +384,7 @@ class FakeMonitor:
             if offset == 0x004:
                 return getattr(self, "timebase_latch", 0) >> 32
             simple = {0x010: self.snapshot, 0x014: self.cleared, 0x02C: self.capture_number,
-                      0x030: self.trigger_number, 0x038: self.trigger_time & MASK32, 0x03C: self.trigger_time >> 32}
+                      0x030: self.trigger_number, 0x040: self.commit_number, 0x038: self.trigger_time & MASK32, 0x03C: self.trigger_time >> 32}
             if offset in simple:
                 return simple[offset]
             if offset in (0x020, 0x024, 0x028):
@@ -382,7 +392,8 @@ class FakeMonitor:
             if offset == 0x034:
                 if self.state == POST and not self.post_script:
                     self.capture_idle()
-                return self.state | self.cause << 2 | self.capture_number << 16
+                return (self.state | self.cause << 2 | self.trigger_direction << 5 | self.event << 7
+                        | self.capture_number << 16)
             if 0x100 <= offset < 0x140:
                 value = self.snapshot_globals[(offset - 0x100) >> 3]
                 return value >> 32 if offset & 4 else value & MASK32
@@ -432,6 +443,12 @@ class FakeMonitor:
             if offset in (0x008, 0x00C) or 0x020 <= offset <= 0x03C:
                 self.plain[address] = value
                 return p.OK
+            if 0x200 <= offset <= 0x230:
+                if self.state == ARMED:
+                    return p.REFUSED
+                self.staged[(address - DIRECTION_BASE) >> 12][(offset - 0x200) >> 2] = value & (
+                    0x3FFFF if offset == 0x230 else 0xFFFF)
+                return p.OK
             return p.ADDRESS
         if CORE_BASE <= address < 0x19000:
             offset = address - CORE_BASE
@@ -451,6 +468,8 @@ class FakeMonitor:
                 return self._arm(value & 0xFFFF)
             if offset == 0x030:
                 return self._trigger(value & 0xFFFF)
+            if offset == 0x040:
+                return self._commit(value & 0xFFFF)
             return p.ADDRESS
         if CLOCK_BASE <= address < 0x31000:
             offset = address - CLOCK_BASE
@@ -558,6 +577,7 @@ class FakeMonitor:
             self.link = self.plain.get(CORE_BASE + 0x20, 0) & 1
             self.post_words = self.plain.get(CORE_BASE + 0x24, 0x10_0000)
             self.state = ARMED
+            self._load_settings()
             self.capture_full_stamp(self.timebase())
             self._write_script(self.pre_script)
             return p.OK
@@ -570,15 +590,48 @@ class FakeMonitor:
             return p.OK
         if self.state != ARMED:
             return p.REFUSED
-        self.trigger_number = number
-        self.cause = 1
+        self._accept(1, 0, 0, None)
+        return p.OK
+
+    def _accept(self, cause, direction, event, stamp):
+        """Trigger record in the ring and in the log. The log takes the fire's stamp for the OAM
+        sources and the trigger time otherwise, the ring always the trigger time."""
+        self.trigger_number = self.capture_number
+        self.cause, self.trigger_direction, self.event = cause, direction, event
         self.trigger_time = self.timebase() * 20
+        self.global_counters[3] += 1
+        self.log_append([log_stamp(8, direction, self.trigger_time if stamp is None else stamp,
+                                   cause << 38 | event << 31 | self.capture_number)])
         self.state = POST
-        self.trigger_address = self._write_record([], 4, 0, 1, 0, self.trigger_time)
+        self.trigger_address = self._write_record([], 4, direction, cause, event, self.trigger_time)
         self.after_trigger = 0
         self._write_script(self.post_script)
         self.post_script = []
-        return p.OK
+
+    def fire(self, direction, bit, stamp):
+        """An OAM match (bit 5) or threshold (bit 6) fire, counted whether taken or not."""
+        with self.lock:
+            self.counters[direction][22 + bit] += 1
+            mask = self.plain.get(DIRECTION_BASE + 0x1000 * direction + 0x00C, 0)
+            if not (self.plain.get(CORE_BASE + 0x028, 0) >> 1 & 1 and mask >> bit & 1):
+                return False
+            if self.state != ARMED:
+                self.global_counters[4] += 1
+                return False
+            self._accept(3, direction, 1 << bit, stamp)
+            return True
+
+    # Trigger settings
+
+    def _load_settings(self):
+        self.active = [list(words) for words in self.staged]
+
+    def _commit(self, number):
+        if number == (self.commit_number + 1) & 0xFFFF and self.state != ARMED:
+            self._load_settings()
+            self.commit_number = number
+            return p.OK
+        return p.OK if number == self.commit_number else p.REFUSED
 
     def _write_script(self, script):
         for record in script:

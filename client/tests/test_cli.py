@@ -75,8 +75,9 @@ def test_decode_of_recorded_traffic(tmp_path, capsys):
     assert any("response CAPTURE_READ" in line and "replayed" in line for line in result.lines)
     assert any(" stream LOG_STREAM " in line for line in result.lines)
     records = result.log_records()
-    assert [record.name for record in records] == ["full_stamp", "lock_loss"]
+    assert [record.name for record in records] == ["full_stamp", "lock_loss", "trigger"]
     assert records[1].fields == {"cause": "failure_limit", "source": "codeword_start"}
+    assert records[2].fields == {"cause": "command", "event": "none", "capture": 1}
 
     rebuilt = tmp_path / "rebuilt.pcapng"
     summary = tmp_path / "summary.txt"

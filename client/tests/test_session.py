@@ -40,7 +40,7 @@ def test_read_and_write(session, monitor):
 
 def test_error_status_is_raised(session):
     with pytest.raises(MonitorError) as error:
-        session.read(address_of("DIRECTION[0].STATUS") + 0x200)
+        session.read(address_of("DIRECTION[0].STATUS") + 0x234)
     assert error.value.status == p.ADDRESS
 
 

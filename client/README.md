@@ -29,6 +29,11 @@ runs the client with `--wake 0`, since quick resends would only pile up refused 
 | `capture [--link L] [--post P] [--no-trigger] [--read-only] [--pcap FILE] [--summary FILE]` | arm, trigger, wait for the freeze, read the ring and write the frames |
 | `decode TRAFFIC [--log FILE] [--pcap FILE] [--summary FILE] [--quiet]` | the packets of a recorded pcap, the log it carried and the capture it read |
 | `deskew D... [--dwell N] [--final-dwell N] [--common-step S] [--lane-step S] [--eye-taps W] [--lanes L,...] [--output FILE]` | centres the DELAYF taps of every lane of the directions named |
+| `trigger match D [FIELD=VALUE[/MASK]...] [--value HEX] [--mask HEX] [--keep] [--any-status \| --ok-only]` | stages the OAM match of direction D |
+| `trigger threshold D [--level L] [--run N] [--below \| --above] [--off]` | stages the indicator threshold of direction D |
+| `trigger show [D...]` | trigger sources, staged and active settings of the directions, and the last commit |
+| `trigger commit` | loads the staged settings of every direction with `TRIGGER_COMMIT` |
+| `trigger enable D SOURCE...`, `trigger disable D SOURCE...` | sets or clears bits of `TRIGGER_MASK` (`oam_match`, `threshold` and the five release 1.0 events) |
 | `registers` | the register map with addresses, types and reset classes |
 
 A register is named by region and name (`CORE.ARM`, `DIRECTION[2].COUNTER[13]`,
@@ -44,7 +49,7 @@ The exit status is 0 on success, 2 when the session was lost, 3 when the monitor
 Reading a register and its fields:
 
     $ python3 -m pcsclient read CORE.CAPTURE_STATE
-    CORE.CAPTURE_STATE = 0x00030007  state=3 (FROZEN) cause=1 (command) direction=0 number=0x3
+    CORE.CAPTURE_STATE = 0x00030007  state=3 (FROZEN) cause=1 (command) direction=0 event=0 number=0x3
 
 Setting a latency correction and reading it back:
 
@@ -86,6 +91,21 @@ of the testbench case `deskew_full` behind it. Its samplers are ideal, so the ey
     direction 1 final clean, 100723 codewords
     # 122 probes in 1848.40 ms of device time
 
+Setting up a capture on an OAM message of type 0x30 on direction 2 whose body byte 6 has 0x5 in its
+high nibble, plus an indicator threshold of three samples below 40, then loading and enabling both:
+
+    $ python3 -m pcsclient trigger match 2 --value 30 body6=0x50/0xF0
+    direction 2 staged match type=0x30 body[6]=0x50/0xF0 on ok, threshold off
+    $ python3 -m pcsclient trigger threshold 2 --level 40 --below --run 3
+    direction 2 staged match type=0x30 body[6]=0x50/0xF0 on ok, threshold below 40 for 3 samples
+    $ python3 -m pcsclient trigger commit
+    commit 1: staged settings of every direction loaded
+    $ python3 -m pcsclient trigger enable 2 oam_match threshold
+    direction 2 sources oam_match,threshold
+    $ python3 -m pcsclient write CORE.TRIGGER_SOURCES 2
+    CORE.TRIGGER_SOURCES: 1 written
+    $ python3 -m pcsclient capture --link 1 --no-trigger --pcap link1.pcapng
+
 ## Session handling
 
 The first `OPEN` names open number 0. When it is refused, the same open goes again with the number
@@ -105,6 +125,39 @@ Side effects go through command registers, so a resent command is harmless. `cou
 `SNAPSHOT` and writes the number after it, `capture` reads `ARM` and writes the number after it and
 then writes that number to `TRIGGER`, and `log --release` writes the release index and then the
 generation to `LOG_RELEASE`.
+
+## Triggers
+
+The OAM match compares head bytes 0 to 11 of a message (type, length L and body bytes 0 to 9) under
+a mask per byte. The `trigger match` command builds all twelve bytes from two readable forms, which
+can be mixed:
+
+* `--value` gives the head bytes from the type on as hex, with optional separators (`30:04:xx:5a`).
+  An `x` or `?` nibble is not compared, and bytes past the end of the string are not compared
+  either. `--mask` can narrow the compare further with a hex mask over the same bytes.
+* A term `FIELD=VALUE` or `FIELD=VALUE/MASK` sets one byte, with `FIELD` one of `type`, `length`
+  and `body0` to `body9` (`body[6]` is accepted too). The mask defaults to 0xFF, and a mask of 0
+  leaves the byte out.
+
+Bytes that neither form names are not compared, unless `--keep` starts from the staged bytes.
+`--any-status` lets a message that closes with a crc or sequence status match as well, and
+`--ok-only` takes that back. The any-status bit sits in `THRESHOLD_STAGED`, so the command reads the
+staged words of the direction first and writes all thirteen back in one `WRITE`, keeping the
+threshold. `trigger threshold` changes only the options given, and `--off` stops the threshold
+(N = 0). When the length byte is compared exactly and a body byte past L is masked, no message can
+match, and the client says so.
+
+Every write goes to the staged copy and is refused while the capture is ARMED, which the client
+reports as an error (exit status 4). `trigger commit` reads `TRIGGER_COMMIT` and writes the number
+after it, which loads the staged settings of all four directions. The load also happens at every
+arm. A commit is refused in ARMED, and a resent commit is answered `OK` without a second load.
+`trigger show` prints both copies and notes when they differ, so a user can see what the next arm
+will load.
+
+The trigger record of the event log (type 0x8) is printed as `trigger` with its cause, event kind
+and capture number. Its stamp is the fire's stamp for `oam_match` and `threshold` and the trigger
+time otherwise. The capture's trigger descriptor, `CAPTURE_STATE` and `TRIGGER_MASK` name the event
+kind the same way, and `counters` shows the fire counters 27 (OAM matches) and 28 (threshold fires).
 
 ## Log
 
@@ -175,9 +228,10 @@ with the current simulation time. Nothing is written without the plusarg.
 
 from the repository root. The tests run the client against `tests/fake_monitor.py`, a monitor in
 Python on a loopback UDP socket with the port's session, window and open rules, the log ring and
-stream, a sparse capture ring with word statuses and the registers the client uses. Network faults
-are one-shot rules that drop or hold a packet. `test_pcap_writer.py` builds the Verilator self-test
-of `pcap_writer` in `build/client/pcap_selftest` and reads its file back.
+stream, a sparse capture ring with word statuses, the registers the client uses with the staged and
+active trigger settings, and OAM fires that a test calls. Network faults are one-shot rules that
+drop or hold a packet. `test_pcap_writer.py` builds the Verilator self-test of `pcap_writer` in
+`build/client/pcap_selftest` and reads its file back.
 
 | File | Covers |
 | --- | --- |
@@ -188,6 +242,7 @@ of `pcap_writer` in `build/client/pcap_selftest` and reads its file back.
 | `test_capture.py` | capture of both directions, damaged descriptor, word statuses, post-trigger wait, a wrapped ring |
 | `test_cli.py` | every command through the command line, and decoding traffic recorded by the fake monitor |
 | `test_pcap_writer.py` | two frames written by the testbench model and read back |
+| `test_triggers.py` | the readable match forms and their errors, settings words, the never-match warning, staged and active copies, commit and its number rule, refusals in ARMED, `TRIGGER_MASK` bits 5 and 6, the trigger log record, event kinds in `CAPTURE_STATE` and the descriptor, fire counters, the `trigger` commands, and a capture triggered by an OAM match fire |
 | `test_deskew.py` | the procedure against `tests/lane_model.py` (lanes with static skews behind ideal samplers): the skews of the testbench case with one lane below the range, late data centred one UI later, a narrow eye, the nominal width, two directions side by side, a direction that never locks, a final dwell that fails, a lane subset, edges near the range ends; and the command through the port against the fake monitor with lane models behind its registers |
 
 The top-level testbench also runs `deskew` itself against the simulated monitor through a UDP
