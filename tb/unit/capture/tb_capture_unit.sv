@@ -258,7 +258,7 @@ module tb_capture_unit;
     bit [63:0] time_value;
     int        cause;
     int        direction;
-    bit [4:0]  types;
+    bit [6:0]  types;
   } trigger_t;
 
   arm_t      arms_expected [$];
@@ -267,7 +267,8 @@ module tb_capture_unit;
 
   int  expected_cause = 0;
   int  expected_direction = 0;
-  bit [4:0] expected_types = 0;
+  bit [6:0] expected_types = 0;
+  int  expected_stamp = -1;
   int  ignored_expected = 0;
   int  accepted_count = 0;
   int  ignored_count = 0;
@@ -283,20 +284,39 @@ module tb_capture_unit;
   int idle_cycles = 0;
   int words_while_stopped = 0;
 
-  // The trigger registers load in the cycle after the trigger_accepted pulse
-  bit accepted_previous = 0;
+  // The trigger registers load in the cycle after the trigger_accepted pulse. Event kind and
+  // stamp come with the pulse, and the stamp is the fire's only for mask bits 5 and 6.
+  bit        accepted_previous = 0;
+  bit [6:0]  accepted_event;
+  bit [16:0] accepted_stamp;
+  longint    accepted_cycle = 0;
 
   always @(posedge clk) begin
     if (rst) trigger_out_high = 0;
     accepted_previous <= !rst && trigger_accepted;
+    if (!rst && trigger_accepted) begin
+      accepted_event = trigger_event;
+      accepted_stamp = trigger_stamp;
+      accepted_cycle = cycle;
+    end
     if (!rst) begin
       if (accepted_previous) begin
         trigger_t t;
+        bit [6:0] kind;
         accepted_count++;
+        kind = expected_cause == 3 ? expected_types & -expected_types : 7'd0;
         check(trigger_time == 64'd20 * (timebase - 64'd2), "trigger time is 20 x timebase at acceptance");
         check(int'(trigger_cause) == expected_cause, $sformatf("trigger cause %0d, expected %0d", trigger_cause, expected_cause));
         check(int'(trigger_direction) == expected_direction,
               $sformatf("trigger direction %0d, expected %0d", trigger_direction, expected_direction));
+        check(accepted_event == kind && trigger_kind == kind,
+              $sformatf("event kind %b with the accept and %b held, expected %b", accepted_event, trigger_kind, kind));
+        if (kind[5] || kind[6])
+          check(int'(accepted_stamp) == expected_stamp,
+                $sformatf("trigger stamp %05h, expected the fire's %05h", accepted_stamp, expected_stamp));
+        else
+          check(accepted_stamp == trigger_time[16:0],
+                $sformatf("trigger stamp %05h, expected the trigger time's %05h", accepted_stamp, trigger_time[16:0]));
         t.time_value = trigger_time;
         t.cause      = int'(trigger_cause);
         t.direction  = int'(trigger_direction);
@@ -324,6 +344,45 @@ module tb_capture_unit;
       if (word_written && idle_cycles > 8) words_while_stopped++;
     end
   end
+
+  // One settings_arm_load pulse of one cycle for every arm that takes effect, next to the cycle
+  // in which the new capture number shows, and none in a core reset. The first cycle of a reset
+  // is left out, since a synchronous reset has not acted on the flops yet.
+  longint    load_pulses [$];
+  longint    number_changes [$];
+  int        load_offsets [3] = '{0, 0, 0};
+  bit        load_previous = 0;
+  bit        reset_previous = 0;
+  bit [15:0] number_previous = '0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      if (reset_previous) check(!settings_arm_load, "no settings_arm_load in a core reset");
+    end else begin
+      if (settings_arm_load) begin
+        check(!load_previous, "settings_arm_load lasts one cycle");
+        load_pulses.push_back(cycle);
+      end
+      if (capture_number != number_previous) number_changes.push_back(cycle);
+    end
+    load_previous   = !rst && settings_arm_load;
+    reset_previous  = rst;
+    number_previous = capture_number;
+  end
+
+  task automatic check_arm_loads(input string phase);
+    check(load_pulses.size() == number_changes.size(),
+          $sformatf("%s: %0d settings_arm_load pulses for %0d arms taking effect", phase, load_pulses.size(),
+                    number_changes.size()));
+    while (load_pulses.size() != 0 && number_changes.size() != 0) begin
+      longint offset;
+      offset = load_pulses.pop_front() - number_changes.pop_front();
+      check(offset >= -1 && offset <= 1, $sformatf("%s: settings_arm_load %0d cycles from the new capture number", phase, offset));
+      if (offset >= -1 && offset <= 1) load_offsets[int'(offset) + 1]++;
+    end
+    load_pulses.delete();
+    number_changes.delete();
+  endtask
 
   // SRAM side: stalls, the freeze model and the record parser
   int          ready_percent = 75;
@@ -563,7 +622,7 @@ module tb_capture_unit;
         check(payload == 0 && field[10:3] == 0 && flags[7] == 0, "trigger record layout");
         if (triggers_taken.size() != 0) begin
           t = triggers_taken.pop_front();
-          check(field == t.cause && direction == t.direction && flags[6:0] == {2'b00, t.types & -t.types},
+          check(field == t.cause && direction == t.direction && flags[6:0] == (t.cause == 3 ? t.types & -t.types : 7'd0),
                 $sformatf("trigger record cause %0d direction %0d kind %b", field, direction, flags[6:0]));
           check(delta == 40'((t.time_value - 64'd20 * base_time) & MASK40), "trigger record stamp delta");
         end else begin
@@ -642,28 +701,54 @@ module tb_capture_unit;
   // cycles more than the others through its synchronizer.
   bit [4:0] fire_mask [4] = '{5'b11111, 5'b11111, 5'b11111, 5'b11111};
 
-  task automatic fire(input bit command, input bit external, input bit [4:0] events [4]);
-    for (int d = 0; d < 4; d++) trigger_mask[d] = 7'(fire_mask[d] & events[d]);
+  // Bits 5 and 6 drive match_fire and threshold_fire with the direction's stamp for that cycle
+  // only, so a stamp taken from any other cycle shows as wrong.
+  task automatic fire_sources(input bit command, input bit external, input bit [6:0] driven [4],
+                              input bit [6:0] masks [4], input bit [16:0] stamps [4]);
+    for (int d = 0; d < 4; d++) trigger_mask[d] = masks[d];
     if (external) begin
       trigger_in = 1'b1;
       edges_driven++;
     end
     cycles(2);
     trigger_command = command;
-    for (int d = 0; d < 4; d++) if (events[d] != 5'd0) drive_events(d, events[d]);
+    for (int d = 0; d < 4; d++) begin
+      if (driven[d][4:0] != 5'd0) drive_events(d, driven[d][4:0]);
+      match_fire[d]     = driven[d][5];
+      threshold_fire[d] = driven[d][6];
+      fire_stamp[d]     = stamps[d];
+    end
     cycles(1);
     trigger_command = 1'b0;
-    for (int d = 0; d < 4; d++) if (events[d] != 5'd0) drive_events(d, 5'd0);
+    for (int d = 0; d < 4; d++) begin
+      if (driven[d][4:0] != 5'd0) drive_events(d, 5'd0);
+      match_fire[d]     = 1'b0;
+      threshold_fire[d] = 1'b0;
+      fire_stamp[d]     = ~stamps[d];
+    end
     cycles(3);
     trigger_in = 1'b0;
     cycles(3);
     for (int d = 0; d < 4; d++) trigger_mask[d] = 7'd0;
   endtask
 
-  task automatic expect_trigger(input int cause, input int direction, input bit [4:0] types);
+  task automatic fire(input bit command, input bit external, input bit [4:0] events [4]);
+    bit [6:0]  driven [4];
+    bit [6:0]  masks [4];
+    bit [16:0] stamps [4];
+    for (int d = 0; d < 4; d++) begin
+      driven[d] = 7'(events[d]);
+      masks[d]  = 7'(fire_mask[d] & events[d]);
+      stamps[d] = 17'($urandom);
+    end
+    fire_sources(command, external, driven, masks, stamps);
+  endtask
+
+  task automatic expect_trigger(input int cause, input int direction, input bit [6:0] types, input int stamp = -1);
     expected_cause     = cause;
     expected_direction = direction;
     expected_types     = types;
+    expected_stamp     = stamp;
   endtask
 
   // A loss event alone, lock (kind 0) or clock (kind 1)
@@ -747,6 +832,29 @@ module tb_capture_unit;
   endtask
 
   bit [4:0] no_events [4] = '{5'd0, 5'd0, 5'd0, 5'd0};
+  bit [6:0] no_kinds [4] = '{7'd0, 7'd0, 7'd0, 7'd0};
+  localparam bit [6:0] MATCH = 7'b0100000, THRESHOLD = 7'b1000000;
+
+  // A fresh capture of link 1 triggered by sources that fire in one cycle, with the expected
+  // cause, direction and event bits of the winner
+  task automatic meet(inout int number, input bit command, input bit external, input bit [6:0] driven [4],
+                      input int cause, input int direction, input string what);
+    bit [16:0] stamps [4];
+    int        accepted_before;
+    bit [6:0]  kind;
+    number++;
+    arm(number, 60, 1);
+    wait_state(STATE_ARMED, 400, {"arm for ", what});
+    cycles(int'($urandom_range(100, 300)));
+    for (int d = 0; d < 4; d++) stamps[d] = 17'($urandom);
+    kind = cause == 3 ? driven[direction] & -driven[direction] : 7'd0;
+    expect_trigger(cause, direction, cause == 3 ? driven[direction] : 7'd0,
+                   kind[5] || kind[6] ? int'(stamps[direction]) : -1);
+    accepted_before = accepted_count;
+    fire_sources(command, external, driven, driven, stamps);
+    check(capture_state == 2'(STATE_POST) && accepted_count == accepted_before + 1, {what, ": one trigger taken"});
+    wait_state(STATE_FROZEN, 5000, {"freeze after ", what});
+  endtask
 
   initial begin
     bit [4:0] events [4];
@@ -818,6 +926,14 @@ module tb_capture_unit;
     events = '{5'b00001, 5'd0, 5'd0, 5'd0};
     fire(1'b0, 1'b0, events);
     ignored_expected++;
+    begin
+      bit [6:0]  kinds [4];
+      bit [16:0] stamps [4];
+      kinds = '{MATCH, 7'd0, 7'd0, THRESHOLD};
+      foreach (stamps[d]) stamps[d] = 17'($urandom);
+      fire_sources(1'b0, 1'b0, kinds, kinds, stamps);
+      ignored_expected++;
+    end
     check(ignored_count == ignored_expected && accepted_count == 0, "IDLE: triggers ignored and counted");
     check(edge_count == edges_driven, "pin edges counted");
     check(capture_fifo_valid == 1'b0, "nothing written in IDLE");
@@ -871,7 +987,7 @@ module tb_capture_unit;
     check(full_stamps - stamps_before >= 2, $sformatf("full stamps while traffic runs: %0d", full_stamps - stamps_before));
 
     // Trigger in ARMED with every source at once: command first
-    expect_trigger(1, 0, 5'd0);
+    expect_trigger(1, 0, 7'd0);
     events = '{5'b00010, 5'b00001, 5'd0, 5'd0};
     fire(1'b1, 1'b1, events);
     check(accepted_count == 1, "command trigger accepted");
@@ -903,7 +1019,7 @@ module tb_capture_unit;
     traffic(1, MODE_MIXED);
     ready_percent = 80;
     cycles(3000);
-    expect_trigger(2, 0, 5'd0);
+    expect_trigger(2, 0, 7'd0);
     events = '{5'd0, 5'd0, 5'b00100, 5'd0};
     fire(1'b0, 1'b1, events);
     wait_state(STATE_FROZEN, 5000, "freeze of capture 2");
@@ -916,7 +1032,7 @@ module tb_capture_unit;
     loss(2, 1);
     loss(3, 0);
     cycles(2000);
-    expect_trigger(3, 1, 5'b00110);
+    expect_trigger(3, 1, 7'b0000110);
     events = '{5'd0, 5'b00110, 5'd0, 5'b00001};
     fire(1'b0, 1'b0, events);
     cycles(300);
@@ -931,7 +1047,7 @@ module tb_capture_unit;
     arm(number, 500, 1);
     wait_state(STATE_ARMED, 400, "arm 4 from POST");
     cycles(1000);
-    expect_trigger(3, 2, 5'b00110);
+    expect_trigger(3, 2, 7'b0000110);
     events = '{5'd0, 5'd0, 5'b00110, 5'd0};
     fire(1'b0, 1'b0, events);
     wait_state(STATE_FROZEN, 5000, "freeze of capture 4");
@@ -942,7 +1058,7 @@ module tb_capture_unit;
       arm(number, 50, 1);
       wait_state(STATE_ARMED, 400, "arm for an event type");
       cycles(200);
-      expect_trigger(3, 0, 5'(1 << k));
+      expect_trigger(3, 0, 7'(1 << k));
       events = '{5'(1 << k), 5'd0, 5'd0, 5'd0};
       fire(1'b0, 1'b0, events);
       check(capture_state == 2'(STATE_POST), $sformatf("event type %0d triggers", k));
@@ -970,6 +1086,154 @@ module tb_capture_unit;
     stop_traffic();
     drain(20000);
     check_counts("re-arm", 1'b1);
+    check_arm_loads("release 1.0 sources");
+
+    // OAM match and threshold of every direction through mask bits 5 and 6, each with its fire's
+    // stamp, and the other OAM source of the direction ignored in POST and in FROZEN
+    traffic(1, MODE_MIXED);
+    ready_percent = 90;
+    for (int k = 5; k <= 6; k++) begin
+      for (int d = 0; d < 4; d++) begin
+        bit [6:0]  kinds [4];
+        bit [16:0] stamps [4];
+        kinds    = no_kinds;
+        kinds[d] = 7'(1 << k);
+        meet(number, 1'b0, 1'b0, kinds, 3, d, $sformatf("mask bit %0d of direction %0d", k, d));
+        foreach (stamps[e]) stamps[e] = 17'($urandom);
+        kinds[d] = k == 5 ? THRESHOLD : MATCH;
+        fire_sources(1'b0, 1'b0, kinds, kinds, stamps);
+        ignored_expected++;
+      end
+    end
+    begin
+      bit [6:0]  kinds [4];
+      bit [16:0] stamps [4];
+      kinds = '{MATCH, 7'd0, THRESHOLD, 7'd0};
+      foreach (stamps[e]) stamps[e] = 17'($urandom);
+      fire_sources(1'b0, 1'b0, kinds, kinds, stamps);
+      ignored_expected++;
+      check(ignored_count == ignored_expected,
+            $sformatf("OAM fires in POST and FROZEN ignored and counted: %0d, expected %0d", ignored_count, ignored_expected));
+    end
+
+    // Masked OAM fires and disabled events trigger nothing, and are not counted as ignored
+    number++;
+    arm(number, 60, 1);
+    wait_state(STATE_ARMED, 400, "arm for masked OAM fires");
+    cycles(200);
+    begin
+      bit [6:0]  driven [4];
+      bit [6:0]  masks [4];
+      bit [16:0] stamps [4];
+      int        accepted_before;
+      driven = '{MATCH, THRESHOLD, MATCH, THRESHOLD};
+      masks  = '{THRESHOLD, MATCH, 7'b0011111, 7'b0011111};
+      foreach (stamps[e]) stamps[e] = 17'($urandom);
+      ignored_before  = ignored_count;
+      accepted_before = accepted_count;
+      fire_sources(1'b0, 1'b0, driven, masks, stamps);
+      trigger_event_enable = 1'b0;
+      fire_sources(1'b0, 1'b0, driven, driven, stamps);
+      trigger_event_enable = 1'b1;
+      cycles(4);
+      check(capture_state == 2'(STATE_ARMED) && accepted_count == accepted_before && ignored_count == ignored_before,
+            "OAM fires outside the mask or with events disabled trigger nothing");
+    end
+    expect_trigger(1, 0, 7'd0);
+    fire(1'b1, 1'b0, no_events);
+    wait_state(STATE_FROZEN, 5000, "freeze after the masked fires");
+
+    // Sources meeting in one cycle: lowest direction first, then the lowest mask bit within it,
+    // and the command and the pin ahead of every event. A bad frame is driven only on link 0,
+    // since its frame_valid would cut into a frame of the captured link.
+    begin
+      bit [6:0] kinds [4];
+      kinds = '{7'd0, THRESHOLD, 7'd0, MATCH};
+      meet(number, 1'b0, 1'b0, kinds, 3, 1, "threshold on 1 and match on 3");
+      kinds = '{7'd0, MATCH | 7'b0010000, 7'd0, 7'd0};
+      meet(number, 1'b0, 1'b0, kinds, 3, 1, "match and bad frame on 1");
+      kinds = '{THRESHOLD | 7'b0000001, 7'd0, 7'd0, 7'd0};
+      meet(number, 1'b0, 1'b0, kinds, 3, 0, "threshold and corrected codeword on 0");
+      kinds = '{7'b0000100, MATCH, 7'd0, 7'd0};
+      meet(number, 1'b0, 1'b0, kinds, 3, 0, "lock loss on 0 and match on 1");
+      kinds = '{MATCH, 7'd0, 7'd0, THRESHOLD};
+      meet(number, 1'b1, 1'b0, kinds, 1, 0, "command with a match and a threshold");
+      kinds = '{7'd0, MATCH, THRESHOLD, 7'd0};
+      meet(number, 1'b0, 1'b1, kinds, 2, 0, "pin with a match and a threshold");
+    end
+
+    // A match fire while an arm waits for its record boundary behind long frames: ignored and
+    // counted, and the new capture stays ARMED
+    traffic(1, MODE_LONG);
+    number++;
+    arm(number, 100000, 1);
+    wait_state(STATE_ARMED, 400, "arm before the waiting arms");
+    trigger_mask[3] = MATCH;
+    begin
+      int waited;
+      waited = 0;
+      for (int attempt = 0; attempt < 40 && waited < 3; attempt++) begin
+        int accepted_before;
+        cycles(int'($urandom_range(50, 400)));
+        accepted_before = accepted_count;
+        number++;
+        arm(number, 100000, 1);
+        if (capture_number != 16'(number)) begin
+          waited++;
+          match_fire[3] = 1'b1;
+          fire_stamp[3] = 17'($urandom);
+          cycles(1);
+          match_fire[3] = 1'b0;
+          ignored_expected++;
+        end
+        for (int c = 0; c < 400 && capture_number != 16'(number); c++) cycles(1);
+        check(capture_number == 16'(number) && capture_state == 2'(STATE_ARMED), "the waiting arm takes effect");
+        cycles(20);
+        check(capture_state == 2'(STATE_ARMED) && accepted_count == accepted_before,
+              "a fire while the arm waits triggers nothing");
+      end
+      check(waited == 3, $sformatf("fires while an arm waited: %0d of 3", waited));
+      check(ignored_count == ignored_expected,
+            $sformatf("fires while an arm waits ignored and counted: %0d, expected %0d", ignored_count, ignored_expected));
+    end
+    trigger_mask[3] = 7'd0;
+    stop_traffic();
+
+    // A match held from the arm request on a quiet link. The trigger ignores the cycle in which
+    // the arm takes effect and the three after it, and settings_arm_load comes one cycle after
+    // the arm, so the first accept is at least three cycles after the pulse.
+    begin
+      int     held;
+      int     accepted_before;
+      longint pulse;
+      held = 0;
+      trigger_mask[0] = MATCH;
+      fire_stamp[0]   = 17'($urandom);
+      expect_trigger(3, 0, MATCH, int'(fire_stamp[0]));
+      accepted_before = accepted_count;
+      match_fire[0]   = 1'b1;
+      number++;
+      arm(number, 1, 1);
+      while (accepted_count == accepted_before && held < 60) begin
+        cycles(1);
+        held++;
+      end
+      match_fire[0]   = 1'b0;
+      trigger_mask[0] = 7'd0;
+      check(accepted_count == accepted_before + 1 && load_pulses.size() != 0, "a held match is taken after the arm");
+      pulse = load_pulses.size() != 0 ? load_pulses[load_pulses.size() - 1] : 0;
+      check(accepted_cycle - pulse >= 3 && accepted_cycle - pulse <= 8,
+            $sformatf("held match taken %0d cycles after settings_arm_load", accepted_cycle - pulse));
+      $display("held match: taken %0d cycles after settings_arm_load", accepted_cycle - pulse);
+      // How often a held fire counts as ignored depends on the unit's input stages, so the count
+      // is taken over from here
+      wait_state(STATE_FROZEN, 10000, "freeze after a held match");
+      ignored_expected = ignored_count;
+    end
+    drain(40000);
+    check_counts("OAM sources", 1'b0);
+    check(triggers_taken.size() == 0, "every OAM trigger record written");
+    check_arm_loads("OAM sources");
 
     // Frame FIFO overflow: the sram side stops while both directions send
     number++;
@@ -1020,7 +1284,7 @@ module tb_capture_unit;
     traffic(0, MODE_LINE);
     ready_percent = 70;
     cycles(3000);
-    expect_trigger(1, 0, 5'd0);
+    expect_trigger(1, 0, 7'd0);
     fire(1'b1, 1'b0, no_events);
     cycles(37);
     rst = 1'b1;
@@ -1036,7 +1300,7 @@ module tb_capture_unit;
     wait_state(STATE_ARMED, 400, "arm in the first cycle after a core reset");
     check(capture_number == 16'(number), "capture number after the arm");
     cycles(3000);
-    expect_trigger(1, 0, 5'd0);
+    expect_trigger(1, 0, 7'd0);
     fire(1'b1, 1'b0, no_events);
     wait_state(STATE_FROZEN, 8000, "freeze after a core reset");
     stop_traffic();
@@ -1064,13 +1328,16 @@ module tb_capture_unit;
     wait_state(STATE_ARMED, 400, "arm in the first cycle after an sram reset");
     check(capture_number == 16'(number), "capture number after the sram reset");
     cycles(2000);
-    expect_trigger(1, 0, 5'd0);
+    expect_trigger(1, 0, 7'd0);
     fire(1'b1, 1'b0, no_events);
     wait_state(STATE_FROZEN, 8000, "freeze after an sram reset");
     stop_traffic();
     drain(20000);
     mark_counts();
 
+    check_arm_loads("resets");
+    $display("settings_arm_load one cycle before, in and after the cycle the new number shows: %0d %0d %0d",
+             load_offsets[0], load_offsets[1], load_offsets[2]);
     check(arms_expected.size() == 0, "every arm marker seen");
     check(arm_markers_seen == number, $sformatf("%0d arm markers for %0d arms", arm_markers_seen, number));
     check(triggers_taken.size() == 0, "every trigger record seen");

@@ -21,8 +21,10 @@ The run takes about 3 seconds once the simulator is built. `CAPTURE_SEED` sets t
 | Full stamp | first record after every arm, payload not in the future, at most 2^12 cycles after the previous one |
 | Frame record | direction of the armed link, payload word count, every byte and the zero padding, length saturated at 2,047, status and truncated bit, stamp delta, order and gaps per direction |
 | Loss markers | kind, direction of the armed link, stamp delta, and no marker for the other link or a clock return |
-| Trigger record | cause, direction, event types and stamp delta against `trigger_time` |
+| Trigger record | cause, direction, event kind (the lowest mask bit of the winning direction, bits 0 to 6, zero for the command and the pin) and stamp delta against `trigger_time` |
 | Trigger | cause priority (command, pin, lowest direction), `trigger_time` = 20 x timebase of the accept (read a cycle after `trigger_accepted`), ignored in IDLE, POST, FROZEN and in the cycle of an arm (also in ARMED), masked and disabled events, clean codewords and clock returns trigger nothing, one `trigger_out` pulse of 128 cycles per accepted trigger |
+| OAM sources | `match_fire` and `threshold_fire` of every direction through mask bits 5 and 6, `trigger_event` and `trigger_kind` one-hot, `trigger_stamp` the fire's `fire_stamp` of that cycle for bits 5 and 6 and `trigger_time` [16:0] otherwise, fires in IDLE, POST and FROZEN ignored and counted, fires outside the mask or with events disabled not counted, sources meeting in one cycle (two directions, an OAM source with a release 1.0 event, the command and the pin with OAM fires), a fire while an arm waits behind long frames, and a match held from the arm request taken no earlier than three cycles after `settings_arm_load` |
+| `settings_arm_load` | one pulse of one cycle for each arm that takes effect, within a cycle of the new capture number showing, none in a core reset or for an arm that a core reset drops |
 | Read port | a word not taken stays unchanged until the FIFO is cleared, and after the 12,000-cycle stop the full capture FIFO is read back to back (a run of at least 1,000 words) |
 | Counters | accepted, ignored, pin edges, words written against words read, frames written per direction against frames parsed, frames lost against the gaps in the stream |
 | States | IDLE, ARMED, POST and FROZEN, a freeze reported for another capture number not taken, capture number kept over resets, nothing written a few cycles after IDLE or FROZEN |
@@ -30,7 +32,8 @@ The run takes about 3 seconds once the simulator is built. `CAPTURE_SEED` sets t
 
 The traffic runs in these phases: back-to-back 64- and 65-byte frames on all four directions at five frames per
 107 cycles for 138,000 cycles with the sram side ready 75% of the time (no frame may be lost), mixed frame sizes and
-statuses with triggers of every kind, a frame FIFO overflow with the sram side stopped for 12,000 cycles, frames of
+statuses with triggers of every kind, one capture of link 1 for each OAM source of each direction and for each
+meeting of sources, re-arms behind long frames with a match fired while the arm waits, a frame FIFO overflow with the sram side stopped for 12,000 cycles, frames of
 1,522 to 3,000 bytes, bursts of 9- to 30-byte frames with a word every cycle, and 200,000 idle cycles for the
 full-stamp spacing. The bursts and long frames arrive faster than a slice can deliver them, so they lose frames, and
 the check is that every loss is counted and no frame is stored in part.
