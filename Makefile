@@ -36,7 +36,7 @@ include tb/icarus/icarus.mk
 # Unit testbenches of the log, capture, SRAM, register and host blocks. They run in a make of their
 # own, because synthesis, the top-level testbench and the planted faults hold most job slots of CI.
 UNIT_BLOCKS := unit-delay unit-log unit-capture unit-sram unit-sram-plant unit-regs unit-host-network unit-host-network-spoil \
-  unit-host-protocol unit-oam unit-oam-spoil
+  unit-host-protocol unit-oam unit-oam-spoil unit-oam-trigger unit-oam-trigger-spoil
 
 unit-blocks:
 	$(MAKE) --no-print-directory -j 4 $(UNIT_BLOCKS)

@@ -209,7 +209,9 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        a restart while full, core and host resets in mid-traffic
    * - ``tb_capture_unit``
      - records of two links, trigger causes and priorities, ignored triggers, full-stamp spacing,
-       frame FIFO overflow, back-to-back 64- and 65-byte frames, core and sram resets
+       frame FIFO overflow, back-to-back 64- and 65-byte frames, core and sram resets, the OAM match
+       and threshold of every direction with event kind and stamp, sources meeting in one cycle,
+       fires while an arm waits and outside ARMED, and ``settings_arm_load``
    * - ``tb_sram_controller``
      - the freeze rule, readout statuses in every state and across a re-arm, a full wrap of 2^21
        words, single errors on all 72 bits and double errors on both chips, page table, every SRAM
@@ -234,6 +236,13 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        CRC and fragment-count errors, sequence gaps, failed codewords, stray fragments, lengths
        past 60 with 11, 12 and 17 fragments, breaks from 3 cycles before to 4 cycles after a
        fragment, and random traffic of all of these (see below)
+   * - ``tb_oam_trigger``
+     - ``oam_reassembly`` with the trigger settings: staged and active words, loads, the masked
+       compare of every head byte, the length rule, taken bits, the any-status bit, loads in and
+       before a message, accesses during a load, writes 1 to 5 cycles before a load, the threshold
+       with both senses and N = 0, 1, 3 and 255, breaks, failed codewords, a match and a threshold
+       fire due in one cycle, core resets during a load and in mid-message and mid-excursion, and
+       random rounds (see below)
    * - ``tb_host_protocol``
      - ``host_reset_resend``, ``pc_restart``, ``stale_open``, ``stale_open_restart``,
        ``resend_write``, ``answers_reordered``, ``session_error`` and ``power_on_requests`` of
@@ -278,6 +287,30 @@ fragment. A message past 60 bytes judged by CRC and fragment count alone closed 
 moved 3 messages from counter 21 to counter 20. A body limit taken from the low 6 bits of the
 length showed wrong bodies for 4 of the 11 over-length messages. ``make unit-oam-spoil`` runs the
 committed testbench with ``+spoil``, which expects status ok for lengths past 60, and must fail.
+
+``tb_oam_trigger`` drives the OAM unit like ``tb_oam_reassembly`` and reaches the settings as the
+register block does, with every access held while ``settings_busy`` is high or a load was given in
+the two cycles before. Its reference keeps the staged and active words, reassembles each message
+with the taken bit of fragments 0 and 1, and decides the match and the threshold from the rules of
+the specification, so no expected value comes from the unit. Every close must be the next one the
+rules give, ``match_fire`` must follow its ``message_valid`` by one cycle with the stamp of the
+codeword of the last fragment taken, and ``threshold_fire`` must come two cycles after the N-th
+sample with that codeword's stamp, or three when a match fire took the second cycle. The two never
+fire in one cycle, no fire may be missing or extra, and ``settings_busy`` must rise in the cycle
+after ``settings_load`` and fall within 32 cycles of it. The reference treats a byte that never
+arrived as equal, so only the taken rule keeps a message with fragment 1 lost from matching, as in
+the failure that the rule was made for. A sample in a codeword that falls inside a load is not
+counted, and the run starts again after the load.
+
+A run of ``make unit-oam-trigger`` (seed 1) closed 295 messages and checked 210 match fires and 76
+threshold fires, and a threshold fire was delayed by a match fire 5 times. Two faults of the unit
+fail 7 checks. The staged and active words are not cleared by the power-on reset and read back the
+random start value of the simulation. A staged write given 1, 2 or 3 cycles before ``settings_load``
+is lost from both copies, although the register block may send a write one cycle before a load, and
+a write 4 or 5 cycles before is kept. ``make unit-oam-trigger-spoil`` runs it with ``+plant=stamp``,
+which expects every match stamp one bit off, and must report more failures than the clean run. Every
+check was also seen to fail once on a copy of the testbench with a wrong expectation or reference
+rule.
 
 The page table gives the entry of ``read_page`` two sram cycles after the edge that takes the page,
 through the output register of its DP16KD. No test of the controller can see that register. The
