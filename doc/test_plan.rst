@@ -241,8 +241,8 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        compare of every head byte, the length rule, taken bits, the any-status bit, loads in and
        before a message, accesses during a load, writes 1 to 5 cycles before a load, the threshold
        with both senses and N = 0, 1, 3 and 255, breaks, failed codewords, a match and a threshold
-       fire due in one cycle, core resets during a load and in mid-message and mid-excursion, and
-       random rounds (see below)
+       fire due in one cycle, fires in the cycle of a load, core resets during a load and in
+       mid-message and mid-excursion, and random rounds (see below)
    * - ``tb_host_protocol``
      - ``host_reset_resend``, ``pc_restart``, ``stale_open``, ``stale_open_restart``,
        ``resend_write``, ``answers_reordered``, ``session_error`` and ``power_on_requests`` of
@@ -302,7 +302,7 @@ arrived as equal, so only the taken rule keeps a message with fragment 1 lost fr
 the failure that the rule was made for. A sample in a codeword that falls inside a load is not
 counted, and the run starts again after the load.
 
-A run of ``make unit-oam-trigger`` (seed 1) closed 295 messages and checked 210 match fires and 76
+A run of ``make unit-oam-trigger`` (seed 1) closed 291 messages and checked 207 match fires and 71
 threshold fires, and a threshold fire was delayed by a match fire 5 times. Two faults of the unit
 fail 7 checks. The staged and active words are not cleared by the power-on reset and read back the
 random start value of the simulation. A staged write given 1, 2 or 3 cycles before ``settings_load``

@@ -381,6 +381,7 @@ module tb_oam_trigger;
   longint reset_fall = -1;
 
   int     match_fires = 0;
+  int     fires_in_load_cycle [2] = '{0, 0};
   int     threshold_fires = 0;
   int     meetings = 0;
   int     closes_seen = 0;
@@ -419,6 +420,8 @@ module tb_oam_trigger;
 
       check("never a match and a threshold fire in one cycle", !(match_fire && threshold_fire));
 
+      if (match_fire && now == load_cycle) fires_in_load_cycle[0]++;
+      if (threshold_fire && now == load_cycle) fires_in_load_cycle[1]++;
       if (match_fire) begin
         match_fires++;
         if (matches_expected.size() == 0) begin
@@ -867,6 +870,28 @@ module tb_oam_trigger;
     settle("match and threshold in one cycle");
     counted("match and threshold in one cycle", m0, 4, t0, 4);
     check("a threshold fire was delayed by a match fire", meetings > 0, $sformatf("%0d", meetings));
+
+    // A match fire and a threshold fire in the cycle of a load were decided before it and stay
+    write_match('{8'h62}, '{8'hFF});
+    write_threshold(50, 1, 0, 0);
+    load_at(40);
+    m0 = matches_decided;
+    t0 = thresholds_decided;
+    idle_indicator = 8'd90;
+    add_message('{8'h62}, 10);
+    @(posedge clk iff message_valid);
+    @(negedge clk);
+    load();
+    add_samples('{8'd10});
+    while (slots.size() > 0) @(negedge clk);
+    @(posedge clk iff oam_valid);
+    repeat (2) @(negedge clk);
+    load();
+    settle("fires in the cycle of a load");
+    counted("fires in the cycle of a load", m0, 1, t0, 1);
+    check("a match fire and a threshold fire fell in the cycle of a load",
+          fires_in_load_cycle[0] == 1 && fires_in_load_cycle[1] == 1,
+          $sformatf("%0d and %0d", fires_in_load_cycle[0], fires_in_load_cycle[1]));
 
     // Core reset alone during a load: the load completes
     write_match('{8'h71}, '{8'hFF});
