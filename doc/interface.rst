@@ -673,7 +673,7 @@ a message that closes while the word is read gives the old word or the new one. 
 The trigger settings are staged and loaded. A write changes only the staged copy. The staged
 settings of all four directions load into the active ones in one step, when an arm takes effect and
 when ``TRIGGER_COMMIT`` acts, so the settings in force are never a mix of old and new words. A load
-takes 28 core cycles and at most 40, and an access to 0x200 to 0x2FC of any direction in that time
+takes 28 core cycles and at most 42, and an access to 0x200 to 0x2FC of any direction in that time
 waits for it to finish. The specification's section on OAM and indicator triggers gives the function.
 
 The ``LOCK`` counts follow the lock rules of the specification. The marker count is 1 when a
@@ -1376,7 +1376,7 @@ makes the two requests meet, and "none found" means that no test was found to do
      - ``trigger_pattern_change``
    * - trigger settings
      - an access to 0x200 to 0x2FC while a load is in progress
-     - waits until the load ends (at most 40 core cycles), then reads or writes as usual
+     - waits until the load ends (at most 42 core cycles), then reads or writes as usual
      - ``tb_oam_trigger``
    * - trigger settings
      - a core reset with settings staged and not loaded

@@ -1504,11 +1504,12 @@ refused in ARMED. The trigger in force is therefore exactly the one staged when 
 The load copies the 13 words in the unit's block RAM, one every two cycles, and ``settings_busy`` is
 high from the cycle after ``settings_load`` to the 28th cycle after it. An OAM block that falls in
 the load adds up to 4 cycles, each change of ``body_index`` adds one, and a staged write that is
-still waiting goes first, which takes at most 7 cycles. Register accesses change ``body_index`` at
-most once in 8 cycles, so a load ends within 40 cycles. Any message open while the load runs cannot match, one that opens during
-it included, and samples are not counted, so the threshold run and its excursion restart when the
-load ends. A staged word is written within three cycles of ``settings_write``, later only when an
-OAM block pushes it out and it is sent again. Both copies are kept through a core reset and cleared
+still waiting goes first, which takes at most 8 cycles. Register accesses change ``body_index`` at
+most once in 8 cycles, so a load ends within 42 cycles. Any message open while the load runs cannot
+match, one that opens during it included, and samples are not counted, so the threshold run and its
+excursion restart when the load ends. A staged word is written in the fourth cycle after
+``settings_write`` and ``settings_busy`` falls in the fifth, four cycles later when an OAM block
+pushes the word out and it is sent again. Both copies are kept through a core reset and cleared
 only at power-on, and a load or a staged write in progress completes through a core reset. The core
 reset restarts the open message, the run and the excursion.
 

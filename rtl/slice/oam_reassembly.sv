@@ -638,7 +638,7 @@ module oam_reassembly
     if (!rst_power_on) begin
       if (match_fire && threshold_fire) $error("oam_reassembly: match and threshold fire in one cycle");
       if (write_busy && settings_written) $error("oam_reassembly: fragment and settings written in one cycle");
-      if (load_cycles > 40) $error("oam_reassembly: load takes more than 40 cycles");
+      if (load_cycles > 42) $error("oam_reassembly: load takes more than 42 cycles");
       if (settings_write && (loading || staged_pending)) $error("oam_reassembly: settings written while busy");
     end
   end

@@ -49,4 +49,5 @@ left out the sharing of the read port with the register path, the retry of a set
 OAM block pushes out, the 17-bit select of the fire stamp and the read-back of settings words, and it
 put the threshold at 25 positions where yosys gives 34.
 
-Not run: place and route of the changed image, so no timing figure exists for the new paths.
+Not run: place and route of the changed image, so no timing figure exists for the new paths, and
+the full-size release runs.
