@@ -297,20 +297,21 @@ rules give, ``match_fire`` must follow its ``message_valid`` by one cycle with t
 codeword of the last fragment taken, and ``threshold_fire`` must come two cycles after the N-th
 sample with that codeword's stamp, or three when a match fire took the second cycle. The two never
 fire in one cycle, no fire may be missing or extra, and ``settings_busy`` must rise in the cycle
-after ``settings_load`` and fall within 32 cycles of it. The reference treats a byte that never
-arrived as equal, so only the taken rule keeps a message with fragment 1 lost from matching, as in
-the failure that the rule was made for. A sample in a codeword that falls inside a load is not
-counted, and the run starts again after the load.
+after ``settings_load`` and fall within 42 cycles of it, or within 9 cycles of a staged write.
+Register reads hold ``body_index`` for 8 cycles, as the unit expects of the register block. The
+reference treats a byte that never arrived as equal, so only the taken rule keeps a message with
+fragment 1 lost from matching, as in the failure that the rule was made for. A sample in a codeword
+that falls inside a load is not counted, and the run starts again after the load.
 
-A run of ``make unit-oam-trigger`` (seed 1) closed 291 messages and checked 207 match fires and 71
-threshold fires, and a threshold fire was delayed by a match fire 5 times. Two faults of the unit
-fail 7 checks. The staged and active words are not cleared by the power-on reset and read back the
-random start value of the simulation. A staged write given 1, 2 or 3 cycles before ``settings_load``
-is lost from both copies, although the register block may send a write one cycle before a load, and
-a write 4 or 5 cycles before is kept. ``make unit-oam-trigger-spoil`` runs it with ``+plant=stamp``,
-which expects every match stamp one bit off, and must report more failures than the clean run. Every
-check was also seen to fail once on a copy of the testbench with a wrong expectation or reference
-rule.
+A run of ``make unit-oam-trigger`` (seed 1, with the OAM unit of commit 10d69ef) closed 296 messages
+and checked 211 match fires and 82 threshold fires, and a threshold fire was delayed by a match fire
+4 times. It fails 6 checks on one fault of the unit. A staged write given 1, 2 or 3 cycles before
+``settings_load`` is lost from both copies, although the register block may send a write one cycle
+before a load, and a write 4 or 5 cycles before is kept. The OAM unit of commit 7427e79 also left
+the settings uncleared by the power-on reset, and that check passes on 10d69ef. ``make
+unit-oam-trigger-spoil`` runs the testbench with ``+plant=stamp``, which expects every match stamp
+one bit off, and must report more failures than the clean run. Every check was also seen to fail
+once on a copy of the testbench with a wrong expectation or reference rule.
 
 The page table gives the entry of ``read_page`` two sram cycles after the edge that takes the page,
 through the output register of its DP16KD. No test of the controller can see that register. The

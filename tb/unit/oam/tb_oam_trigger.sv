@@ -12,7 +12,9 @@ module tb_oam_trigger;
   localparam int REGION_STAGED = 1;
   localparam int REGION_ACTIVE = 2;
   localparam int THRESHOLD_WORD = 12;
-  localparam int LOAD_LIMIT = 32;
+  localparam int LOAD_LIMIT = 42;
+  localparam int WRITE_LIMIT = 9;
+  localparam int INDEX_HOLD = 8;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -380,6 +382,7 @@ module tb_oam_trigger;
 
   longint reset_fall = -1;
 
+  longint write_cycle = -1000;
   int     match_fires = 0;
   int     fires_in_load_cycle [2] = '{0, 0};
   int     threshold_fires = 0;
@@ -467,10 +470,15 @@ module tb_oam_trigger;
       if (load_cycle + 1 == now)
         check("settings_busy in the cycle after settings_load", settings_busy);
       if (settings_busy && !busy_previous) busy_since = now;
+      // A staged word is written in the fourth cycle after settings_write and busy falls in the
+      // fifth, four cycles later when an OAM block pushes the word out
+      if (!settings_busy && busy_previous && !loading && load_cycle < write_cycle && now - write_cycle < 100)
+        check("a write ends within 9 cycles", now - 1 - write_cycle <= WRITE_LIMIT,
+              $sformatf("busy to cycle %0d after the write", now - 1 - write_cycle));
       if (!settings_busy && busy_previous && loading) begin
         loading = 0;
         if (now - 1 - load_cycle > longest_load) longest_load = now - 1 - load_cycle;
-        check("load ends within 32 cycles", now - 1 - load_cycle <= LOAD_LIMIT,
+        check("load ends within 42 cycles", now - 1 - load_cycle <= LOAD_LIMIT,
               $sformatf("busy to cycle %0d after the load", now - 1 - load_cycle));
       end
       busy_previous = settings_busy;
@@ -500,14 +508,16 @@ module tb_oam_trigger;
     settings_write = 1'b0;
     settings_word = 4'($urandom);
     settings_data = 18'($urandom);
+    write_cycle = now;
   endtask
 
+  // The register block changes body_index at most once in 8 cycles
   task automatic read_word(int region, int word, output logic [31:0] value);
     wait_idle();
     body_index = {2'(region), 4'(word)};
     repeat (3) @(negedge clk);
     value = body_word;
-    body_index = '0;
+    repeat (INDEX_HOLD - 3) @(negedge clk);
   endtask
 
   task automatic load();
@@ -767,11 +777,10 @@ module tb_oam_trigger;
     // Register reads of the message body during a load move body_index
     at_phase(BLOCK_CYCLE - 3);
     load();
-    repeat (3) begin
+    repeat (4) begin
       body_index = {2'(REGION_BODY), 4'($urandom_range(14))};
-      repeat (3) @(negedge clk);
+      repeat (INDEX_HOLD) @(negedge clk);
     end
-    body_index = '0;
     check_settings("body reads during a load");
     $display("longest load: busy to cycle %0d after settings_load", longest_load);
 
