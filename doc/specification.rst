@@ -2044,6 +2044,232 @@ cycle after the master's own edges, because the management pins lie far from the
 master therefore samples read data 8 ns earlier before the next MDC rise at the pin, which the PHY's
 300 ns output delay leaves far inside the MDC period.
 
+Dual-clock FIFO
+---------------
+
+The capture FIFO, the SRAM readout FIFO and the receive frame FIFO are one module,
+``dual_clock_fifo``, in block RAM. It holds the storage, the write and read pointers with their Gray
+crossings, the fill count on the write side and the read pipeline. The reset handshake is not part
+of it: each user keeps its own and drives the module's clears and enables from it. Words are
+written in order at the write pointer and read first-word-fall-through, and the read port's ready
+only loads flops, so it never reaches the block RAM enables or the read pointer.
+
+.. list-table:: Parameters
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``WIDTH``
+     - 72
+     - word width in bits
+   * - ``DEPTH_LOG2``
+     - 10
+     - block RAM words ``DEPTH`` = 2^``DEPTH_LOG2``, at least 4 words
+   * - ``MARGIN``
+     - 1
+     - words that ``write_space`` keeps back, 1 to ``DEPTH``
+   * - ``COMMIT``
+     - 0
+     - 0: a word can be read once it is written. 1: words can be read only after a commit, and the
+       write side can patch or discard the words it has not committed yet
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 24 8 12 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``write_clk``
+     - in
+     - 1
+     - write clock, every write-side port is synchronous to it
+   * - ``write_clear``
+     - in
+     - 1
+     - synchronous clear of the write side
+   * - ``write_enable``
+     - in
+     - 1
+     - the user's handshake has both sides out of reset. While it is low no word is accepted
+   * - ``write_valid``
+     - in
+     - 1
+     - a word is offered on ``write_data``
+   * - ``write_data``
+     - in
+     - ``WIDTH``
+     - word to append, or the word to patch in a patch cycle
+   * - ``write_ready``
+     - out
+     - 1
+     - ``write_enable`` high, the FIFO not full and no patch in this cycle. A word is accepted in a
+       cycle with ``write_valid`` and ``write_ready`` both high, and is ignored otherwise
+   * - ``write_used``
+     - out
+     - ``DEPTH_LOG2`` + 1
+     - registered count of the block RAM words in use, as below
+   * - ``write_space``
+     - out
+     - 1
+     - registered, high when ``write_enable`` was high and the same update of ``write_used`` is at
+       most ``DEPTH`` - ``MARGIN``
+   * - ``write_commit``
+     - in
+     - 1
+     - ``COMMIT`` = 1 only: publishes every word accepted so far, the one accepted in the same cycle
+       included
+   * - ``write_discard``
+     - in
+     - 1
+     - ``COMMIT`` = 1 only: drops every word accepted since the last commit. A word offered in the
+       same cycle is not accepted
+   * - ``write_patch``
+     - in
+     - 1
+     - ``COMMIT`` = 1 only: writes ``write_data`` over the uncommitted word at
+       ``write_patch_offset``. ``write_ready`` is low in a patch cycle
+   * - ``write_patch_offset``
+     - in
+     - ``DEPTH_LOG2``
+     - offset of the patched word from the first uncommitted word, below the number of uncommitted
+       words
+   * - ``read_clk``
+     - in
+     - 1
+     - read clock, every read-side port is synchronous to it
+   * - ``read_clear``
+     - in
+     - 1
+     - synchronous clear of the read side
+   * - ``read_enable``
+     - in
+     - 1
+     - the user's handshake has both sides out of reset. While it is low no word is fetched from the
+       block RAM
+   * - ``read_valid``
+     - out
+     - 1
+     - a word is offered on ``read_data``. Low in every cycle with ``read_clear`` high
+   * - ``read_ready``
+     - in
+     - 1
+     - the reader takes the offered word. It may be held high
+   * - ``read_data``
+     - out
+     - ``WIDTH``
+     - the offered word, held while ``read_valid`` is high and ``read_ready`` low
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+Words leave in the order they were accepted, each exactly once. The read side fetches a word out of
+the block RAM when the write pointer that it sees is ahead of its read pointer, and passes it
+through two registers (the array latch and an output register) into a skid of two entries, whose
+head drives ``read_data``. The read pointer counts words fetched out of the block RAM, so the
+pipeline holds up to four words beyond the ``DEPTH`` in the block RAM. With ``read_ready`` held low
+the writer can therefore place ``DEPTH`` + 4 words before ``write_ready`` stays low, and with
+``read_ready`` held high the reader takes one word every read cycle for as long as words arrive one
+every read cycle.
+
+With ``COMMIT`` = 0 the write pointer crosses in Gray code through two flops. A word accepted at a
+write clock edge is offered on ``read_valid`` after the sixth read clock edge that follows that
+edge, or the seventh when the synchronizer resolves late, provided the pipeline ahead of it is empty.
+
+The read pointer crosses back in Gray code through two flops, is decoded and registered, and
+``write_used`` is the number of words accepted up to and including the previous cycle less the read
+pointer so seen. A fetch therefore reaches ``write_used`` within five write clock edges, and
+``write_used`` never counts fewer words than the block RAM holds. ``write_space`` is registered in
+the same edge as ``write_used``. A writer that keeps to it may still offer up to ``MARGIN`` - 1
+words in the cycles in which it is low, and it never meets a full FIFO. The FIFO is full when the
+write pointer is ``DEPTH`` words ahead of the read pointer that the write side sees.
+
+Commit mode
+~~~~~~~~~~~
+
+With ``COMMIT`` = 1 the write pointer is not published as it moves. A commit publishes it. The
+published pointer crosses as a held value with a request toggle, which the read side acknowledges
+with a toggle of its own, so it may jump by any number of words. A commit that comes while a crossing
+is in flight is published with the next crossing. A crossing starts at the write clock edge after
+the commit, or after the acknowledge of the one in flight, and its first word is offered on
+``read_valid`` after the seventh (at most eighth) read clock edge that follows that start. The
+acknowledge is back on the write side within four read and four write clock edges of the start.
+
+A discard sets the write pointer back to the published one, so the space that the discarded words
+held is free again at once. A patch writes the block RAM at the first uncommitted word plus
+``write_patch_offset`` and moves no pointer. A patch may come in the same cycle as a commit, and the
+patched word is published with it. ``write_commit`` and ``write_discard`` must not be high in the
+same cycle. ``write_used`` counts uncommitted words too.
+
+Clears and the reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_clear`` sets the write, published and committed pointers, the write side's copy of the read
+pointer, ``write_used`` and ``write_space`` to zero, and ``write_ready`` is low while it is high.
+``read_clear`` empties the read pipeline and sets the read pointer and the read side's copy of the
+write pointer to zero. Neither clears the block RAM. The module keeps the FIFO consistent only when
+it is cleared as a whole, so the user's handshake must clear both sides and hold both enables low
+until both clears have ended. A word already in the read pipeline when ``read_enable`` falls is
+still offered until ``read_clear``.
+
+Every use clears the whole FIFO when either of its domains is reset. The reset of each side goes
+into a reset synchronizer on each side (asserted at once, released after two cycles of that side's
+clock), whose output is that side's clear. Each side's not-in-clear level crosses to the other side
+through two flops, and each enable is its own side out of clear with the other side seen up. The
+receive frame FIFO adds one rule: its read side holds its clear off until the frame that it has
+started is handed on, and its up level follows the end of that clear by one cycle.
+
+Storage
+~~~~~~~
+
+The block RAM is written on port A on the write clock and read on port B on the read clock. For
+1,024 words in slices of 18 bits we instantiate DP16KD with its output register, because yosys maps
+none, and other shapes infer the RAM and put the second register in the fabric. The reader never
+fetches a word that is being written, because it fetches only below the write pointer that it has
+seen, so the block RAMs need no collision logic. A patch only touches words that the reader has not
+seen.
+
+.. list-table:: Uses
+   :header-rows: 1
+   :widths: 22 18 8 10 8 8 26
+
+   * - FIFO
+     - Write to read clock
+     - ``WIDTH``
+     - ``DEPTH_LOG2``
+     - ``MARGIN``
+     - ``COMMIT``
+     - Write side keeps to
+   * - capture FIFO (``capture_fifo``)
+     - core to sram
+     - 72
+     - 10
+     - 16
+     - 0
+     - ``write_space``, with up to 15 words of records in flight, DP16KD output register
+   * - SRAM readout FIFO (``sram_readout_fifo``)
+     - sram to host
+     - 66
+     - 9
+     - 1
+     - 0
+     - ``write_used``, counted with the SRAM reads in flight, fabric output register
+   * - receive frame FIFO (``mac_frame_fifo``)
+     - rgmii_rxc to host
+     - 8
+     - 12
+     - 1
+     - 1
+     - ``write_used`` in the receive MAC's room check, fabric output register
+
+The receive MAC appends two placeholder bytes and the bytes of a frame, patches the length into the
+placeholders when the frame is good and commits it, and discards a bad frame. The read side of the
+receive frame FIFO reads the length and then the frame, so it starts a frame only when its length and
+bytes are all published.
+
 Pins and banks
 --------------
 
