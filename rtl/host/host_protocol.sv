@@ -671,7 +671,10 @@ module host_protocol #(
   // the wide enables behind it see registered signals only. No byte of the next packet is taken
   // before the executor is back in IDLE, so the fields at the port belong to the bytes held.
   // taken_last is set in reset, which holds the ready low from the first cycle of executor_rst to
-  // the first idle cycle after it without a reset term in the output.
+  // the first idle cycle after it without a reset term in the output. It is a plain next-state
+  // function with the offered last byte kept in a LUT of its own, so that its loop through the byte
+  // take is one LUT deep. As a flop with a synchronous reset that loop ran three LUTs deep into the
+  // reset pin.
   logic [1:0] buffered;
   logic [8:0] buffer_head;
   logic [8:0] buffer_tail;
@@ -692,10 +695,17 @@ module host_protocol #(
   assign byte_last = buffer_head[8];
   assign request_take = request_valid && request_room;
 
+  (* keep *) logic last_offered;
+
+  assign last_offered = request_valid && request_last && buffered != 2'd2;
+
+  always_ff @(posedge host_clk) begin
+    taken_last <= executor_rst || (taken_last ? state != IDLE : last_offered);
+  end
+
   always_ff @(posedge host_clk) begin
     if (executor_rst) begin
       buffered <= '0;
-      taken_last <= 1'b1;
     end else begin
       case ({request_take, byte_take})
         2'b10: begin
@@ -717,8 +727,6 @@ module host_protocol #(
         end
         default: ;
       endcase
-      if (request_take && request_last) taken_last <= 1'b1;
-      else if (state == IDLE) taken_last <= 1'b0;
     end
   end
 
