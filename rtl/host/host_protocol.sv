@@ -699,8 +699,16 @@ module host_protocol #(
 
   assign last_offered = request_valid && request_last && buffered != 2'd2;
 
+  logic taken_last_next;
+
+  always_comb begin
+    taken_last_next = last_offered;
+    if (taken_last) taken_last_next = 1'b1;
+    if (taken_last && state == IDLE) taken_last_next = 1'b0;
+  end
+
   always_ff @(posedge host_clk) begin
-    taken_last <= executor_rst || (taken_last ? state != IDLE : last_offered);
+    taken_last <= executor_rst || taken_last_next;
   end
 
   always_ff @(posedge host_clk) begin
