@@ -2148,8 +2148,9 @@ only loads flops, so it never reaches the block RAM enables or the read pointer.
    * - ``read_enable``
      - in
      - 1
-     - the user's handshake has both sides out of reset. While it is low no word is fetched from the
-       block RAM
+     - the user's handshake has both sides out of reset. While it is low the read side takes no
+       new write pointer. With ``COMMIT`` = 0 it then fetches nothing, and with ``COMMIT`` = 1 it
+       still fetches the words below the pointer it had taken
    * - ``read_valid``
      - out
      - 1
@@ -2213,10 +2214,13 @@ pointer, ``write_used`` and ``write_space`` to zero, and ``write_ready`` is low 
 write pointer to zero. Neither clears the block RAM. The module keeps the FIFO consistent only when
 it is cleared as a whole, so the user's handshake must clear both sides and hold both enables low
 until both clears have ended. A word already in the read pipeline when ``read_enable`` falls is
-still offered until ``read_clear``.
+still offered until ``read_clear``. In commit mode the read side can thus finish a frame that it has
+seen while its clear waits, because the write side's clear can change the published pointer but not
+the pointer that the read side has taken.
 
-Every use clears the whole FIFO when either of its domains is reset. The reset of each side goes
-into a reset synchronizer on each side (asserted at once, released after two cycles of that side's
+Every use clears the whole FIFO when either of its domains is reset. The capture and SRAM readout
+FIFOs take the handshake from ``fifo_reset_handshake``. The reset of each side goes into a reset
+synchronizer on each side (asserted at once, released after two cycles of that side's
 clock), whose output is that side's clear. Each side's not-in-clear level crosses to the other side
 through two flops, and each enable is its own side out of clear with the other side seen up. The
 receive frame FIFO adds one rule: its read side holds its clear off until the frame that it has

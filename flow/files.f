@@ -2,6 +2,8 @@ rtl/pkg/pcs_pkg.sv
 rtl/top/ethernet_pkg.sv
 rtl/sram/secded_pkg.sv
 rtl/common/async_fifo.sv
+rtl/common/dual_clock_fifo.sv
+rtl/common/fifo_reset_handshake.sv
 rtl/common/skid_buffer.sv
 rtl/common/gray_decoder.sv
 rtl/common/gray_encoder.sv
@@ -68,5 +70,4 @@ rtl/regs/tap_stepper.sv
 rtl/sram/sram_controller.sv
 rtl/sram/sram_controller_fabric.sv
 rtl/sram/sram_page_table.sv
-rtl/sram/sram_readout_fifo.sv
 rtl/top/monitor_top.sv

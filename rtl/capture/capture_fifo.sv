@@ -1,9 +1,6 @@
-// Dual-clock capture FIFO in block RAM, with Gray pointers and a first-word-fall-through read.
-// The writer gets a registered space flag instead of a full flag, so that it can keep a
-// pipeline of words in flight behind the flag. The read port is a two-entry skid fed through the
-// block RAM output register, and the block RAM enables look only at the skid's registered fill,
-// so read_ready loads the skid and nothing else. Either side's reset clears both sides as a
-// whole, and neither port moves a word until both sides are out of reset.
+// Capture FIFO from the core clock to the sram clock, 1,024 x 72 in block RAM with its output
+// register. The writer keeps to the registered space flag, which leaves MARGIN words for the
+// records it has in flight.
 module capture_fifo #(
   parameter int WIDTH = 72,
   parameter int DEPTH_LOG2 = 10,
@@ -23,259 +20,36 @@ module capture_fifo #(
   output logic [WIDTH-1:0] read_data
 );
 
-  localparam int DEPTH = 1 << DEPTH_LOG2;
-  localparam int POINTER_BITS = DEPTH_LOG2 + 1;
-
-  // Whole-FIFO reset
   logic write_clear;
   logic read_clear;
-
-  reset_synchronizer write_reset_sync (
-    .clk      (write_clk),
-    .reset_in (write_rst || read_rst),
-    .reset_out(write_clear)
-  );
-
-  reset_synchronizer read_reset_sync (
-    .clk      (read_clk),
-    .reset_in (read_rst || write_rst),
-    .reset_out(read_clear)
-  );
-
-  logic read_side_up;
-  logic write_side_up;
-
-  synchronizer read_up_sync (
-    .clk     (write_clk),
-    .rst     (write_clear),
-    .data_in (!read_clear),
-    .data_out(read_side_up)
-  );
-
-  synchronizer write_up_sync (
-    .clk     (read_clk),
-    .rst     (read_clear),
-    .data_in (!write_clear),
-    .data_out(write_side_up)
-  );
-
   logic read_active;
 
-  assign write_active = !write_clear && read_side_up;
-  assign read_active  = !read_clear && write_side_up;
-
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] write_pointer_gray;
-  logic [POINTER_BITS-1:0] read_pointer_gray;
-
-  // Write side
-  logic                    write_accept;
-  logic [POINTER_BITS-1:0] write_pointer_next;
-  logic [POINTER_BITS-1:0] write_pointer_next_gray;
-  logic [POINTER_BITS-1:0] read_pointer_gray_synced;
-  logic [POINTER_BITS-1:0] read_pointer_synced;
-  logic [POINTER_BITS-1:0] read_pointer_seen;
-  logic [POINTER_BITS-1:0] used;
-
-  // The full check only guards the pointers, the writer keeps to write_space
-  logic full;
-
-  assign full = write_pointer_gray == {~read_pointer_gray_synced[POINTER_BITS-1 -: 2],
-                                       read_pointer_gray_synced[POINTER_BITS-3:0]};
-
-  assign write_accept       = write_valid && write_active && !full;
-  assign write_pointer_next = write_pointer + 1'b1;
-  assign used               = write_pointer - read_pointer_seen;
-
-  gray_encoder #(.WIDTH(POINTER_BITS)) write_encoder (
-    .binary(write_pointer_next),
-    .gray  (write_pointer_next_gray)
+  fifo_reset_handshake u_reset (
+    .write_clk, .write_rst, .write_clear, .write_active,
+    .read_clk, .read_rst, .read_clear, .read_active
   );
 
-  synchronizer #(.WIDTH(POINTER_BITS)) read_pointer_sync (
-    .clk     (write_clk),
-    .rst     (write_clear),
-    .data_in (read_pointer_gray),
-    .data_out(read_pointer_gray_synced)
+  /* verilator lint_off PINCONNECTEMPTY */
+  dual_clock_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .MARGIN(MARGIN)) u_fifo (
+    .write_clk,
+    .write_clear,
+    .write_enable      (write_active),
+    .write_valid,
+    .write_data,
+    .write_ready       (),
+    .write_used        (),
+    .write_space,
+    .write_commit      (1'b0),
+    .write_discard     (1'b0),
+    .write_patch       (1'b0),
+    .write_patch_offset('0),
+    .read_clk,
+    .read_clear,
+    .read_enable       (read_active),
+    .read_valid,
+    .read_ready,
+    .read_data
   );
-
-  gray_decoder #(.WIDTH(POINTER_BITS)) read_pointer_decoder (
-    .gray  (read_pointer_gray_synced),
-    .binary(read_pointer_synced)
-  );
-
-  // Space is registered, so it trails the pointers by a cycle. MARGIN covers that cycle
-  // and the words that the writer has in flight.
-  always_ff @(posedge write_clk) begin
-    if (write_clear) begin
-      write_pointer      <= '0;
-      write_pointer_gray <= '0;
-      read_pointer_seen  <= '0;
-      write_space        <= 1'b0;
-    end else begin
-      if (write_accept) begin
-        write_pointer      <= write_pointer_next;
-        write_pointer_gray <= write_pointer_next_gray;
-      end
-      read_pointer_seen <= read_pointer_synced;
-      write_space       <= read_side_up && used <= POINTER_BITS'(DEPTH - MARGIN);
-    end
-  end
-
-  // Read side
-  // The block RAM returns a word two cycles after its address, through the array latch (CEB) and
-  // the output register (OCEB). Each stage has a valid flag and moves only when the stage after
-  // it is empty or moving. The output register moves into the skid whenever the skid's spare
-  // entry is free, which is known from flops, because read_ready comes from the SRAM controller
-  // at the far side of the die and must not reach the block RAM enables or the read pointer.
-  logic [DEPTH_LOG2-1:0]   read_pointer;
-  logic [POINTER_BITS-1:0] read_pointer_next;
-  logic [POINTER_BITS-1:0] read_pointer_next_gray;
-  logic [POINTER_BITS-1:0] read_pointer_after_gray;
-  logic [POINTER_BITS-1:0] write_pointer_gray_synced;
-  logic                    available;
-  logic                    fetched;
-  logic                    holding;
-  logic                    fetch;
-  logic                    advance;
-  logic                    push;
-  logic                    pop;
-  logic [WIDTH-1:0]        memory_data;
-
-  gray_encoder #(.WIDTH(POINTER_BITS)) read_encoder (
-    .binary(read_pointer_next + 1'b1),
-    .gray  (read_pointer_after_gray)
-  );
-
-  synchronizer #(.WIDTH(POINTER_BITS)) write_pointer_sync (
-    .clk     (read_clk),
-    .rst     (read_clear),
-    .data_in (write_pointer_gray),
-    .data_out(write_pointer_gray_synced)
-  );
-
-  // Skid entries: head drives the port, spare takes the word that arrives while head is held
-  logic             head_valid;
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-
-  assign advance = !holding || !spare_valid;
-  assign fetch   = available && (!fetched || advance);
-  assign push    = holding && !spare_valid;
-  assign pop     = head_valid && read_ready;
-
-  // available is registered against the pointer of the next cycle. It compares with a write
-  // pointer one cycle older, which only delays a word.
-  always_ff @(posedge read_clk) begin
-    if (read_clear) begin
-      read_pointer           <= '0;
-      read_pointer_gray      <= '0;
-      read_pointer_next      <= POINTER_BITS'(1);
-      read_pointer_next_gray <= POINTER_BITS'(1);
-      available              <= 1'b0;
-      fetched                <= 1'b0;
-      holding                <= 1'b0;
-      head_valid             <= 1'b0;
-      spare_valid            <= 1'b0;
-    end else begin
-      if (fetch) begin
-        read_pointer           <= read_pointer_next[DEPTH_LOG2-1:0];
-        read_pointer_gray      <= read_pointer_next_gray;
-        read_pointer_next      <= read_pointer_next + 1'b1;
-        read_pointer_next_gray <= read_pointer_after_gray;
-      end
-      available <= read_active && (fetch ? write_pointer_gray_synced != read_pointer_next_gray
-                                         : write_pointer_gray_synced != read_pointer_gray);
-      if (fetch) fetched <= 1'b1;
-      else if (advance) fetched <= 1'b0;
-      if (advance) holding <= fetched;
-
-      head_valid  <= spare_valid || push || head_valid && !pop;
-      spare_valid <= head_valid && !pop && (spare_valid || push);
-    end
-  end
-
-  // The head loads whenever it is empty or taken, from the spare if that is full and else from
-  // the output register. The spare loads whenever it is free, and only a push into a held head
-  // makes it valid.
-  always_ff @(posedge read_clk) begin
-    if (read_ready || !head_valid) read_data <= spare_valid ? spare_data : memory_data;
-    if (!spare_valid) spare_data <= memory_data;
-  end
-
-  // Valid drops in the first cycle of a reset, ahead of the synchronized clear
-  assign read_valid = head_valid && !read_clear;
-
-  // Storage
-  // Four DP16KD of 1,024 x 18, written on port A and read on port B. We instantiate them because
-  // yosys maps no output register, and without it the array's clock-to-out of about 4.3 ns lands
-  // on the SRAM controller's capture input. The reader never reaches a word that is being written,
-  // so the blocks need no collision logic.
-  localparam int BLOCKS = WIDTH / 18;
-
-  if (DEPTH_LOG2 != 10 || WIDTH % 18 != 0) begin : gen_shape_check
-    $error("capture_fifo: the block RAMs hold 1,024 words in slices of 18 bits");
-  end
-
-  logic [13:0] write_address;
-  logic [13:0] read_address;
-
-  assign write_address = {write_pointer[DEPTH_LOG2-1:0], 4'b0011};
-  assign read_address  = {read_pointer, 4'b0000};
-
-  for (genvar b = 0; b < BLOCKS; b++) begin : gen_block
-    logic [17:0] data_in;
-    logic [17:0] data_out;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [17:0] port_a_data;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign data_in = write_data[18*b +: 18];
-    assign memory_data[18*b +: 18] = data_out;
-
-    DP16KD #(
-      .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
-      .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
-      .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
-      .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
-      .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
-      .GSR("AUTO")
-    ) memory (
-      .CLKA(write_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(write_accept), .RSTA(1'b0),
-      .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
-      .ADA13(write_address[13]), .ADA12(write_address[12]), .ADA11(write_address[11]),
-      .ADA10(write_address[10]), .ADA9(write_address[9]), .ADA8(write_address[8]),
-      .ADA7(write_address[7]), .ADA6(write_address[6]), .ADA5(write_address[5]),
-      .ADA4(write_address[4]), .ADA3(write_address[3]), .ADA2(write_address[2]),
-      .ADA1(write_address[1]), .ADA0(write_address[0]),
-      .DIA17(data_in[17]), .DIA16(data_in[16]), .DIA15(data_in[15]), .DIA14(data_in[14]),
-      .DIA13(data_in[13]), .DIA12(data_in[12]), .DIA11(data_in[11]), .DIA10(data_in[10]),
-      .DIA9(data_in[9]), .DIA8(data_in[8]), .DIA7(data_in[7]), .DIA6(data_in[6]),
-      .DIA5(data_in[5]), .DIA4(data_in[4]), .DIA3(data_in[3]), .DIA2(data_in[2]),
-      .DIA1(data_in[1]), .DIA0(data_in[0]),
-      .DOA17(port_a_data[17]), .DOA16(port_a_data[16]), .DOA15(port_a_data[15]),
-      .DOA14(port_a_data[14]), .DOA13(port_a_data[13]), .DOA12(port_a_data[12]),
-      .DOA11(port_a_data[11]), .DOA10(port_a_data[10]), .DOA9(port_a_data[9]),
-      .DOA8(port_a_data[8]), .DOA7(port_a_data[7]), .DOA6(port_a_data[6]),
-      .DOA5(port_a_data[5]), .DOA4(port_a_data[4]), .DOA3(port_a_data[3]),
-      .DOA2(port_a_data[2]), .DOA1(port_a_data[1]), .DOA0(port_a_data[0]),
-
-      .CLKB(read_clk), .CEB(fetch), .OCEB(advance), .WEB(1'b0), .RSTB(1'b0),
-      .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
-      .ADB13(read_address[13]), .ADB12(read_address[12]), .ADB11(read_address[11]),
-      .ADB10(read_address[10]), .ADB9(read_address[9]), .ADB8(read_address[8]),
-      .ADB7(read_address[7]), .ADB6(read_address[6]), .ADB5(read_address[5]),
-      .ADB4(read_address[4]), .ADB3(read_address[3]), .ADB2(read_address[2]),
-      .ADB1(read_address[1]), .ADB0(read_address[0]),
-      .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
-      .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
-      .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
-      .DOB17(data_out[17]), .DOB16(data_out[16]), .DOB15(data_out[15]), .DOB14(data_out[14]),
-      .DOB13(data_out[13]), .DOB12(data_out[12]), .DOB11(data_out[11]), .DOB10(data_out[10]),
-      .DOB9(data_out[9]), .DOB8(data_out[8]), .DOB7(data_out[7]), .DOB6(data_out[6]),
-      .DOB5(data_out[5]), .DOB4(data_out[4]), .DOB3(data_out[3]), .DOB2(data_out[2]),
-      .DOB1(data_out[1]), .DOB0(data_out[0])
-    );
-  end
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

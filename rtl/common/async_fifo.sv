@@ -33,37 +33,10 @@ module async_fifo #(
   logic write_clear;
   logic read_clear;
 
-  reset_synchronizer write_reset_sync (
-    .clk      (write_clk),
-    .reset_in (write_rst || read_rst),
-    .reset_out(write_clear)
+  fifo_reset_handshake u_reset (
+    .write_clk, .write_rst, .write_clear, .write_active,
+    .read_clk, .read_rst, .read_clear, .read_active
   );
-
-  reset_synchronizer read_reset_sync (
-    .clk      (read_clk),
-    .reset_in (read_rst || write_rst),
-    .reset_out(read_clear)
-  );
-
-  logic read_side_up;
-  logic write_side_up;
-
-  synchronizer read_up_sync (
-    .clk     (write_clk),
-    .rst     (write_clear),
-    .data_in (!read_clear),
-    .data_out(read_side_up)
-  );
-
-  synchronizer write_up_sync (
-    .clk     (read_clk),
-    .rst     (read_clear),
-    .data_in (!write_clear),
-    .data_out(write_side_up)
-  );
-
-  assign write_active = !write_clear && read_side_up;
-  assign read_active = !read_clear && write_side_up;
 
   // Storage and pointers
   logic [WIDTH-1:0] memory [DEPTH];

@@ -389,20 +389,42 @@ module sram_controller_fabric #(
   logic [9:0]  output_used;
   logic        readout_up;
 
-  sram_readout_fifo #(.WIDTH(66), .DEPTH_LOG2(9)) readout_fifo (
+  logic readout_write_clear;
+  logic readout_read_clear;
+
+  fifo_reset_handshake readout_reset (
     .write_clk   (clk),
     .write_rst   (readout_rst),
-    .write_valid (output_valid),
-    .write_data  ({output_status, output_word}),
+    .write_clear (readout_write_clear),
     .write_active(output_up),
-    .write_used  (output_used),
     .read_clk    (host_clk),
     .read_rst    (host_rst),
-    .read_valid  (readout_valid),
-    .read_ready  (readout_ready),
-    .read_data   (readout_data),
+    .read_clear  (readout_read_clear),
     .read_active (readout_up)
   );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  dual_clock_fifo #(.WIDTH(66), .DEPTH_LOG2(9)) readout_fifo (
+    .write_clk         (clk),
+    .write_clear       (readout_write_clear),
+    .write_enable      (output_up),
+    .write_valid       (output_valid),
+    .write_data        ({output_status, output_word}),
+    .write_ready       (),
+    .write_used        (output_used),
+    .write_space       (),
+    .write_commit      (1'b0),
+    .write_discard     (1'b0),
+    .write_patch       (1'b0),
+    .write_patch_offset('0),
+    .read_clk          (host_clk),
+    .read_clear        (readout_read_clear),
+    .read_enable       (readout_up),
+    .read_valid        (readout_valid),
+    .read_ready        (readout_ready),
+    .read_data         (readout_data)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign readout_active = request_fifo_up && readout_up;
 

@@ -5,7 +5,7 @@ BUILD ?= build
 SRAM_UNIT_BUILD ?= $(BUILD)/unit/sram
 SRAM_UNIT_SOURCES := rtl/common/synchronizer.sv rtl/common/reset_synchronizer.sv rtl/common/gray_encoder.sv \
   rtl/common/gray_decoder.sv rtl/common/async_fifo.sv rtl/sram/secded_pkg.sv rtl/sram/sram_page_table.sv \
-  rtl/sram/sram_readout_fifo.sv rtl/sram/sram_controller_fabric.sv rtl/sram/sram_controller.sv \
+  rtl/common/dual_clock_fifo.sv rtl/common/fifo_reset_handshake.sv rtl/sram/sram_controller_fabric.sv rtl/sram/sram_controller.sv \
   rtl/top/sram_io.sv sim/ecp5/ODDRX1F.sv sim/ecp5/OFS1P3IX.sv sim/ecp5/OFS1P3JX.sv sim/ecp5/IFS1P3IX.sv \
   sim/ecp5/BB.sv sim/ecp5/DELAYG.sv sim/ecp5/DP16KD.sv tb/models/sram_model.sv tb/unit/sram/bus_owner_monitor.sv \
   tb/unit/sram/tb_sram_controller.sv
