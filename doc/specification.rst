@@ -1324,6 +1324,16 @@ frames of the two directions are written whole and do not interleave. Beside its
 frame FIFO keeps the word counts of its frames in a distributed-RAM FIFO, so it holds at most 31
 frames. A frame that finds either full is lost whole and counted (global counter 6).
 
+Every word of a frame, and its descriptor, takes one slot. The room check of a word is registered,
+so it sees the read pointer of the cycle before the word. A slot that the issue stage frees by a
+read in cycle t therefore counts for a word in cycle t + 2 and later, and not for a word in cycle
+t + 1. For example, with 511 of the 512 slots in use, a frame of one payload word needs the slot of
+a read in cycle t. It is kept when its word comes in cycle t + 2 and lost when it comes in cycle
+t + 1, although the slot is free by then. A frame is therefore lost up to one cycle of reads
+earlier than the free slots alone would say. We keep this delay, because counting the slot in the
+cycle it is freed puts the read enable in front of the room subtractors and costs 28 LUT positions
+of the trigger group's budget.
+
 One issue stage writes whole records into the capture FIFO, 1,024 x 72 bits in block RAM toward the
 sram clock. The writer sees a registered space flag that keeps 16 words for the words in flight
 behind it, so 1,008 of the 1,024 words are usable. Each FIFO word carries tags beside the data, and

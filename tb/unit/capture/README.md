@@ -34,3 +34,12 @@ statuses with triggers of every kind, a frame FIFO overflow with the sram side s
 1,522 to 3,000 bytes, bursts of 9- to 30-byte frames with a word every cycle, and 200,000 idle cycles for the
 full-stamp spacing. The bursts and long frames arrive faster than a slice can deliver them, so they lose frames, and
 the check is that every loss is counted and no frame is stored in part.
+
+## Frame FIFO boundary
+
+`tb_capture_frame_fifo` (`make unit-capture-frame`, part of `make unit-capture`) drives one `capture_frame_fifo`
+directly. It fills 511 of the 512 slots, frees one slot with a single read and then sends a frame of one payload
+word, which needs two slots. The frame must be lost when its word comes in the cycle after the read and kept when
+it comes two or more cycles after it, as the specification states for the registered room check. A copy of the
+frame FIFO that counts the freed slot in the same cycle (read enable added in front of the room subtractors) fails
+the first check, so the bench tells the two apart.
