@@ -331,7 +331,8 @@ All multi-byte fields are big-endian.
      - words or records that follow, or that a ``WRITE`` completed
    * - 22..23
      - generation
-     - current log generation
+     - the generation that the words were copied from, for a ``LOG_READ`` answered ``OK`` and a
+       stream packet, and the current log generation for every other answer
    * - 24..
      - data
      - ``READ``: count x 4 bytes. ``LOG_READ`` and ``LOG_STREAM``: count x 8 bytes.
@@ -1147,7 +1148,10 @@ refused or answered with ``ADDRESS``. Power-on leaves the generation at 0.
 While the ring is in reset (not active), R and S read as 0 and a ``LOG_READ`` answers
 ``DOMAIN_RESET``. A ``LOG_READ`` that meets a ring reset answers ``DOMAIN_RESET`` when the ring is
 seen inactive while its words are copied, and ``ADDRESS`` when the generation has changed since the
-request was checked, since the words it copied may belong to the old ring.
+request was checked, since the words it copied may belong to the old ring. A ring reset after the
+last word has been copied does not change the outcome. The answer is then ``OK`` with the words and
+the generation that the request named, which is already the old one when the answer is sent, so
+the PC learns of the reset from its next request.
 
 The ring holds 1.13 ms of the log at the bound of 464.2 Mb/s. The PC must read and release
 within that time, or records are dropped and counted in an overflow record.
@@ -1264,8 +1268,9 @@ makes the two requests meet, and "none found" means that no test was found to do
    * - log ring
      - a ``LOG_READ`` and a ring reset
      - ``DOMAIN_RESET`` when the ring is seen inactive during the read, otherwise ``ADDRESS`` when
-       the generation has changed
-     - ``log_reset_mid_ring_full``
+       the generation has changed. A reset after the copy gives ``OK`` with the generation copied
+       from, never with the new generation or 0
+     - ``log_reset_mid_ring_full``, ``tb_host_protocol``
    * - log stream
      - a stream packet whose copy meets a ring reset
      - the packet is not sent and S does not advance (the ring reset takes S to 0)
@@ -1280,7 +1285,8 @@ makes the two requests meet, and "none found" means that no test was found to do
      - the counts are kept and reported by an overflow record in the new generation
      - ``tb_event_log``
    * - log generation
-     - a response built while the log ring is in reset (after a core or host reset)
+     - a response other than a ``LOG_READ`` answered ``OK`` or a stream packet, built while the log
+       ring is in reset (after a core or host reset)
      - carries generation 0 until the ring is active again, and then the new generation. The PC
        must take generation 0 with the ring inactive as a ring still in reset
      - ``reset_core``, ``reset_host``

@@ -815,6 +815,13 @@ module host_protocol #(
 
   assign finish_word = state == FINISH ? header_word + 1'b1 : header_word;
 
+  // Log words leave with the generation they were copied from, because the ring can be reset
+  // between the copy decision and this word
+  logic [15:0] answer_generation;
+
+  assign answer_generation = answer_status == STATUS_OK && (is_log_read || answer_kind == ANSWER_STREAM)
+    ? copy_generation : host_generation;
+
   always_ff @(posedge host_clk) begin
     case (finish_word)
       2'd0: finish_data <= answer_kind == ANSWER_STREAM
@@ -822,8 +829,8 @@ module host_protocol #(
         : {8'h01, field_opcode, field_session, field_sequence};
       2'd1: finish_data <= {epoch, open_number, 5'h0, answer_status, 8'h00};
       default: finish_data <= answer_kind == ANSWER_STREAM
-        ? {stream_index, answer_count, host_generation}
-        : {field_address, answer_count, host_generation};
+        ? {stream_index, answer_count, answer_generation}
+        : {field_address, answer_count, answer_generation};
     endcase
   end
 

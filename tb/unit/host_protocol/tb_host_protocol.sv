@@ -913,6 +913,36 @@ module tb_host_protocol;
             late == 0 ? "LOG_READ meeting a ring reset at its first read" : "LOG_READ meeting a ring reset as it ends");
     end
 
+    // A ring reset in the cycle of the copy decision, with the generation at 0 while the ring is in
+    // reset as the log ring gives it. The answer is OK and carries the generation it copied from.
+    begin
+      logic [15:0] copied_generation;
+
+      copied_generation = host_generation;
+      for (int i = 0; i < 40; i++) ring_append_record(1);
+      fork
+        begin
+          @(negedge host_clk iff host_read_enable);
+          @(negedge host_clk iff dut.copy_decide);
+          host_ring_active = 1'b0;
+          host_generation = 16'h0000;
+          repeat (30) @(negedge host_clk);
+          host_write_index = 0;
+          host_generation = copied_generation + 1'b1;
+          repeat (10) @(negedge host_clk);
+          host_ring_active = 1'b1;
+          repeat (4) @(negedge host_clk);
+        end
+        begin
+          transact(answer, 4, pc_session, pc_sequence, 0, 40, copied_generation);
+          pc_sequence++;
+        end
+      join
+      check(answer.status == 0 && answer.generation == copied_generation && answer.bytes.size() == 24 + 8 * 40,
+            $sformatf("LOG_READ meeting a ring reset after its copy decision: status %0d, generation %0d for %0d",
+                      answer.status, answer.generation, copied_generation));
+    end
+
     // Streaming
     scenario = "stream";
     stream_packets.delete();
