@@ -275,3 +275,40 @@ were not run.
 `make unit-host-protocol` passes 666 checks with none failing, and the copy with the expected
 IDENTITY spoiled fails, as it must. `make tb` passes its 26 cases, among them `host_protocol`,
 `host_first_cycle` and `reset_host`. Not checked here: the full-size run and hold.
+
+## `taken_last` without a synchronous reset
+
+Seed 4 of `runs/2026-12-23-full-19` missed the host clock at 123.62 MHz on `taken_last` into its own
+synchronous reset (3 LUT levels, 6.9 ns of routing), a path that had also missed on seed 1 of full-17.
+yosys had mapped the flop with `executor_rst` and the clear in IDLE onto LSR and CE, so the loop from
+`taken_last` through the buffer's room and the byte take reached the reset pin through four LUTs in
+the out-of-context netlist. `taken_last` is now a plain next-state function: the offered last byte
+(`request_valid`, `request_last` and the buffer count) is kept in a LUT of its own, and one LUT
+combines it with `taken_last`, IDLE and `executor_rst` into D. The loop is one LUT deep, and the
+function is unchanged, since a byte is never taken while `taken_last` is set.
+
+The first version wrote the next state as `taken_last ? state != IDLE : last_offered`. yosys then no
+longer recoded the executor one-hot ("Users of register don't seem to benefit from recoding"), and
+the executor's decode limited seeds 1 to 4 at 145.29, 162.47, 161.34 and 159.06 MHz. Written as plain
+ifs, the executor is recoded one-hot again.
+
+Post-route Fmax of `host_protocol` alone from `flow/ooc.sh host_protocol 125 ...` with the files
+above, the seeds two at a time side by side. Levels are LUTs from `taken_last` to its own D, LSR or
+CE in the synthesized netlist.
+
+| RTL | host_clk, seeds 1-4 (MHz) | `taken_last` loop | LUT4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| Before (775a31f) | 185.56, 182.45, 180.15, 181.16 | 4 levels into LSR | 2,587 | 2,832 |
+| After (483acc5) | 189.50, 165.98, 178.28, 177.97 | 1 level into D | 2,550 | 2,817 |
+
+No seed after the change has `taken_last` on its worst path:
+
+    seed 1  u_store.memory.0.1.DOB1 -> u_store.read_hold.M                 4.26 ns logic, 1.01 ns routing
+    seed 2  u_sram_bridge.request_toggle -> u_sram_bridge.request_toggle.CE 0.94 ns logic, 5.09 ns routing
+    seed 3  buffered -> state (executor)                                    1.29 ns logic, 4.31 ns routing
+    seed 4  state -> state (executor)                                       1.29 ns logic, 4.32 ns routing
+
+Seed 2 falls 0.7 MHz short of a third above 125 MHz (166.7 MHz) on a register bridge toggle with
+5.09 ns of routing, a placement that this change does not touch. `make unit-host-protocol` passes with
+none failing. Not checked here: the full-size run, so whether seed 4 of the image now meets the host
+clock is open, and hold.
