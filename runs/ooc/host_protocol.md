@@ -299,7 +299,7 @@ CE in the synthesized netlist.
 | RTL | host_clk, seeds 1-4 (MHz) | `taken_last` loop | LUT4 | TRELLIS_FF |
 | --- | --- | --- | --- | --- |
 | Before (775a31f) | 185.56, 182.45, 180.15, 181.16 | 4 levels into LSR | 2,587 | 2,832 |
-| After (483acc5) | 189.50, 165.98, 178.28, 177.97 | 1 level into D | 2,550 | 2,817 |
+| After (483acc5) | 189.50, 165.98, 178.28, 177.97 | 1 level into D | 2,587 | 2,832 |
 
 No seed after the change has `taken_last` on its worst path:
 
