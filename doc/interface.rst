@@ -847,9 +847,8 @@ Core region
    * - i
      - Counts
    * - 0
-     - log words written into the ring. A word moved in the cycle that a core reset begins is lost
-       with the ring and not counted, and one moved as a host reset empties the ring is counted
-       although it is lost too.
+     - log words that land in the ring. A word on its way into the ring when a core or host reset
+       empties it is lost and not counted (Event log in ``doc/specification.rst`` gives which words)
    * - 1
      - log records dropped
    * - 2
@@ -1263,8 +1262,9 @@ makes the two requests meet, and "none found" means that no test was found to do
      - ``tb_event_log``
    * - log ring
      - a record granted in the 4 core cycles before a ring reset
-     - lost with the ring, and the mask bits of a lost restart record are not reported again
-     - ``tb_event_log``
+     - lost with the ring and not counted in global counter 0, and the mask bits of a lost restart
+       record are not reported again
+     - ``tb_event_log``, ``reset_mid_host_full``, ``reset_mid_core_full``
    * - log ring
      - a ``LOG_READ`` and a ring reset
      - ``DOMAIN_RESET`` when the ring is seen inactive during the read, otherwise ``ADDRESS`` when

@@ -1280,9 +1280,16 @@ counts either way.
 The ring holds 8,192 x 64 bits, 1.13 ms of the log at its full 464.2 Mb/s.
 
 A reset of the ring (core or host reset) empties it and advances the generation. Power-on leaves the
-generation at 0. A record granted in the four core cycles before a ring reset is lost with the
-ring, and the mask bits of a restart record lost this way are not reported again. The drop counts keep running through a host
-reset and are reported in the new generation.
+generation at 0. The ring reset starts at the first core clock edge at which the ring's clear is
+asserted, which is the first core edge of a core reset or the first core edge after a host reset is
+asserted (edge C). A word that the arbiter grants in cycle g is written into the ring at edge g + 4,
+and it lands only when that edge comes before C. Every word granted in the four core cycles before
+C, and every word that the sequencer grants at or after C to finish a record, has left its queue
+and is in neither generation. A word granted five or more cycles before C has landed in the old
+ring and is lost with it unless it was read. A record whose words straddle this boundary loses its
+tail, and the mask bits of a restart record lost this way are not reported again. Global counter 0
+counts exactly the words that land, so no word lost on its way into the ring is counted. The drop
+counts keep running through a host reset and are reported in the new generation.
 
 Log rate
 ~~~~~~~~

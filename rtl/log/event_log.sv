@@ -153,6 +153,7 @@ module event_log (
   logic        ring_write;
   logic [63:0] ring_write_word;
   logic        ring_active;
+  logic        ring_clearing;
   logic [13:0] release_step;
   logic [15:0] generation;
 
@@ -163,6 +164,7 @@ module event_log (
     .write             (ring_write),
     .write_word        (ring_write_word),
     .active            (ring_active),
+    .clearing          (ring_clearing),
     .release_step      (release_step),
     .generation        (generation),
     .host_clk          (host_clk),
@@ -700,7 +702,7 @@ module event_log (
     end else begin
       record_dropped   <= drop_step ? 4'd1 << drop_index_step[3:2] : 4'd0;
       records_dropped  <= 3'(drop_step);
-      word_written     <= ring_write;
+      word_written     <= ring_write && !ring_clearing;
       overflow_written <= overflow_start;
     end
   end

@@ -10,6 +10,7 @@ module log_ring (
   input  logic        write,
   input  logic [63:0] write_word,
   output logic        active,
+  output logic        clearing,
   output logic [13:0] release_step,
   output logic [15:0] generation,
 
@@ -61,6 +62,9 @@ module log_ring (
   );
 
   assign host_ring_active = !host_clear && core_side_up;
+
+  // A word written while this is high is lost, since the index clears in the same edge
+  assign clearing = clear;
 
   // The log's arbiter and room flags start from this flop, which sits at the log. It
   // trails the clear by a cycle, so one more record can be granted into a ring that is

@@ -148,8 +148,8 @@ module tb_top;
         if (log_word[63:60] == 4'(LOG_OVERFLOW)) global_counts[2] += 1;
       end
     end
-    // A word moved as a core reset begins is lost with the ring and not counted
-    global_counts[0] += longint'(log_write && !dut.core_rst);
+    // A word written in an edge where the ring is being reset is lost with the ring and not counted
+    global_counts[0] += longint'(log_write && !dut.u_event_log.u_ring.clear);
     global_counts[1] += longint'(dut.log_records_dropped);
     global_counts[3] += longint'(dut.trigger_accepted);
     global_counts[4] += longint'(dut.trigger_ignored);

@@ -568,6 +568,15 @@ module tb_event_log;
   longint counted_drops = 0;
   longint counted_overflows = 0;
 
+  // Words that land in the ring are the steps of its write index, seen between the edges
+  longint landed_words = 0;
+  logic [31:0] index_seen = '0;
+
+  always @(negedge clk) begin
+    if (!power_on_rst && dut.u_ring.write_index == index_seen + 32'd1) landed_words++;
+    index_seen = dut.u_ring.write_index;
+  end
+
   always @(posedge clk) begin
     if (!power_on_rst) begin
       if (dut.ring_write && dut.u_ring.active) begin
@@ -874,9 +883,10 @@ module tb_event_log;
     check(type_count[6] >= 1, $sformatf("%0d overflow records", type_count[6]));
     check(fill_max >= 8190 && fill_max <= 8192, $sformatf("ring filled to %0d words", fill_max));
 
-    // Host reset in mid-traffic, a read in the first cycle after it
+    // Host reset in mid-traffic, asserted while a word is on its way into the ring, and a read in
+    // the first cycle after it
     $display("phase 4: host reset");
-    @(posedge host_clk);
+    @(negedge clk iff dut.ring_write);
     host_rst <= 1'b1;
     toggle_domain(6);
     generation++;
@@ -936,6 +946,8 @@ module tb_event_log;
                                                                  counted_overflows, type_count[6]));
     check(counted_drops == longint'(credit_skips), $sformatf("records_dropped %0d, dropped records found %0d",
                                                              counted_drops, credit_skips));
+    check(counted_words == landed_words, $sformatf("word_written %0d, words that landed in the ring %0d",
+                                                   counted_words, landed_words));
     $display("records read by type: codeword %0d, bad frame %0d, lock loss %0d, clock %0d, restart %0d, overflow %0d, %s",
              type_count[1], type_count[2], type_count[3], type_count[4], type_count[5], type_count[6],
              $sformatf("full stamp %0d", type_count[7]));

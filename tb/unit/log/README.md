@@ -12,14 +12,15 @@ stamp, and the reader compares each record read from the ring field by field wit
 missing from the ring must be paid for by an overflow record, or be older than the last ring reset. The reader also
 extends every low stamp against the last full stamp and compares it with the full value, checks that each bad-frame
 entry is written after its last frame was decided and soon after its codeword is done, checks the restart masks
-against the toggles driven, the generation after each ring reset, the full-stamp spacing and the counter outputs.
+against the toggles driven, the generation after each ring reset, the full-stamp spacing and the counter outputs. `word_written` must add up to
+the steps of the ring's write index, so a word lost on its way into a ring that is being reset is never counted.
 
 | Phase | Core cycles | What happens |
 | --- | --- | --- |
 | 1 | 40,000 | mixed traffic with failed codewords, giants, stream breaks, lock losses and clock events, one receive restart |
 | 2 | 60,000 | every codeword corrected with a bad frame in each, on all four directions, readout keeping up |
 | 3 | 185,000 | readout stopped until the ring overflows, a restart while it is full, then readout again |
-| 4 | 20,000 | host reset in mid-traffic, with a read and a release in its first cycle after the reset |
+| 4 | 20,000 | host reset in mid-traffic, asserted while a word is on its way into the ring, with a read and a release in its first cycle after the reset |
 | 5 | 32,000 | core reset in mid-traffic, with a clock record in its first cycle after the reset |
 
 ## Running
