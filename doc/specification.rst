@@ -2019,9 +2019,9 @@ pair to its strictest rule.
        flops
      - none needed
    * - rgmii_rxc to host
-     - frames committed to the receive frame FIFO (8 bits)
-     - Gray count, two flops
-     - skew below 8 ns
+     - published byte pointer of the receive frame FIFO (13 bits)
+     - held with a request toggle through two flops, acknowledged by a toggle through two flops
+     - data delay below one host period (8 ns)
    * - host to rgmii_rxc
      - receive frame FIFO byte read pointer (13 bits)
      - Gray pointer, two flops
@@ -2032,7 +2032,7 @@ pair to its strictest rule.
      - skew below 8 ns
    * - rgmii_rxc to host
      - frame bytes, 4,096 x 8
-     - dual-clock block RAM, read only after the frame count has crossed
+     - dual-clock block RAM, read only below the published pointer that has crossed
      - none needed
    * - rgmii_rxc and host
      - receive frame FIFO reset
@@ -2286,10 +2286,15 @@ seen.
      - 1
      - ``write_used`` in the receive MAC's room check, fabric output register
 
-The receive MAC appends two placeholder bytes and the bytes of a frame, patches the length into the
-placeholders when the frame is good and commits it, and discards a bad frame. The read side of the
-receive frame FIFO reads the length and then the frame, so it starts a frame only when its length and
-bytes are all published.
+The receive MAC appends two placeholder bytes and the bytes of a frame without its FCS, patches the
+length into the placeholders in the two cycles after the frame ends when it is good, commits it with
+the second patch, and discards a bad frame. The bytes pass a four-byte delay on their way in, so the
+four bytes left in it at the end of a frame are the FCS and are never written. The delay also keeps
+the next frame's first byte at least six cycles behind the end of the frame (an idle byte, a
+preamble byte and the SFD come between), which leaves room for the two patches and the next two
+placeholders. The read side reads the length and then the frame, and since the length is published
+with the frame, it starts a frame only when all its bytes are published. A frame takes its length
+plus two bytes of the 4,096.
 
 Pins and banks
 --------------

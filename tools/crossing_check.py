@@ -39,7 +39,8 @@ CROSSINGS = [
     (r"host_clk", r"sram_clk", [("request FIFO write pointer, readout FIFO read pointer", "gray"),
                                 ("register bridge", "handshake")]),
     (r"host_clk", RGMII, [("receive frame FIFO read pointer", "gray"), ("reset synchronizer", "level")]),
-    (RGMII, r"host_clk", [("receive frame FIFO Gray counters", "gray")]),
+    (RGMII, r"host_clk", [("receive frame FIFO Gray counters", "gray"),
+                          ("receive frame FIFO published pointer and its toggle", "handshake")]),
     (r"<async>", r"(core|host|sram)_clk", [("pin synchronizers", "level")]),
     (r"<async>", OSC, [("alarm and PHY interrupt synchronizers", "level")]),
     (r"(core|host|sram)_clk", r"<async>", [("pins", "pins")]),
@@ -51,7 +52,7 @@ RULES = ("gray", "handshake", "level", "pins", "reset")
 # Gray synchronizer to the smaller period, anything else to the pair's other rule.
 RESET_ENDPOINT = re.compile(r"(reset_sync\.|_rst|rst\.|_clear|clear_request|clear)[^.]*\.LSR$")
 GRAY_ENDPOINT = re.compile(r"(pointer_sync|index_sync|generation_sync|timebase_sync|time_sync|release_sync|"
-                           r"frames_written_sync|count_sync|status_sync)\.stage")
+                           r"count_sync|status_sync)\.stage")
 
 
 def rule_bound(rule, source_period, destination_period):

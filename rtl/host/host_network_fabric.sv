@@ -59,18 +59,16 @@ module host_network_fabric #(
 
   // Receive, PHY clock
   logic        fifo_clear, fifo_active;
-  logic        write_enable;
-  logic [11:0] write_address;
+  logic        write_valid, write_ready;
   logic [7:0]  write_data;
-  logic [12:0] write_read_pointer;
-  logic [7:0]  frames_written;
+  logic        write_commit, write_discard, write_patch, write_patch_offset;
   logic [3:0]  frames_seen, frames_refused;
 
   mac_receive u_mac_receive (
     .clk(rx_clk), .rst(rgmii_rx_rst), .fifo_clear, .fifo_active,
     .rx_valid, .rx_error, .rx_data,
-    .write_enable, .write_address, .write_data, .read_pointer(write_read_pointer),
-    .frames_written, .frames_seen, .frames_refused,
+    .write_valid, .write_data, .write_ready, .write_commit, .write_discard, .write_patch, .write_patch_offset,
+    .frames_seen, .frames_refused,
     .burst_ended, .burst_intact, .receiving
   );
 
@@ -83,8 +81,8 @@ module host_network_fabric #(
 
   mac_frame_fifo u_frame_fifo (
     .write_clk(rx_clk), .write_rst(rgmii_rx_rst), .write_clear(fifo_clear), .write_active(fifo_active),
-    .write_enable, .write_address, .write_data, .write_read_pointer,
-    .frames_written, .frames_seen, .frames_refused,
+    .write_valid, .write_data, .write_ready, .write_commit, .write_discard, .write_patch, .write_patch_offset,
+    .frames_seen, .frames_refused,
     .read_clk(host_clk), .read_rst(fifo_rst),
     .frame_open, .frame_length, .byte_valid, .byte_ready, .byte_data,
     .seen_increment, .refused_increment

@@ -1,11 +1,9 @@
-// Receive MAC on the PHY clock. We strip the preamble, check the FCS and the length, and write
-// each frame into the receive frame FIFO behind a two-byte length header. The header and the frame
-// count are written only for a good frame, so a bad one is overwritten by the next and the host side
-// never sees it. We count every frame and every refused one for the host clock, and report the end
-// of every burst on the line with its FCS and symbol status for the receive delay search.
-module mac_receive #(
-  parameter int ADDRESS_BITS = 12
-) (
+// Receive MAC on the PHY clock. We strip the preamble, check the FCS and the length, and append
+// each frame to the receive frame FIFO behind two placeholder bytes, which take its length when the
+// frame is good. A good frame is then committed and a bad one discarded, so the host side never
+// sees it. We count every frame and every refused one for the host clock, and report the end of
+// every burst on the line with its FCS and symbol status for the receive delay search.
+module mac_receive (
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    fifo_clear,
@@ -15,11 +13,13 @@ module mac_receive #(
   input  logic                    rx_error,
   input  logic [7:0]              rx_data,
 
-  output logic                    write_enable,
-  output logic [ADDRESS_BITS-1:0] write_address,
+  output logic                    write_valid,
   output logic [7:0]              write_data,
-  input  logic [ADDRESS_BITS:0]   read_pointer,
-  output logic [7:0]              frames_written,
+  input  logic                    write_ready,
+  output logic                    write_commit,
+  output logic                    write_discard,
+  output logic                    write_patch,
+  output logic                    write_patch_offset,
   output logic [3:0]              frames_seen,
   output logic [3:0]              frames_refused,
 
@@ -35,33 +35,30 @@ module mac_receive #(
 
   typedef enum logic [1:0] {WAIT_IDLE, IDLE, IN_PREAMBLE, IN_FRAME} state_t;
 
-  state_t                state;
-  logic [31:0]           crc;
-  logic [10:0]           count;
-  logic                  errored;
-  logic                  overflow;
-  logic [ADDRESS_BITS:0] frame_start;
-  logic [ADDRESS_BITS:0] data_pointer;
-  logic [ADDRESS_BITS:0] used;
-  logic                  room;
-  logic                  store;
+  state_t      state;
+  logic [31:0] crc;
+  logic [10:0] count;
+  logic        errored;
+  logic        overflow;
 
-  // A byte is stored only while it stays clear of the oldest unread byte. The room flag is a cycle
-  // old, and the pointer moves by one a cycle at most, so it leaves one byte spare.
-  localparam int DEPTH = 1 << ADDRESS_BITS;
+  // The FCS never reaches the FIFO: the bytes pass a four-byte delay, and the four left in it when
+  // the frame ends are its FCS. The delay also leaves at least six cycles between the end of a frame
+  // and the first byte of the next one, for the two header patches and the two placeholders.
+  logic [3:0][7:0] delayed;
+  logic [2:0]  delayed_count;
+  logic        data_cycle;
+  logic        store;
+  logic [1:0]  reserved;
+  logic        placeholder;
+  logic [1:0]  header_pending;
+  logic        frame_end;
+  logic        frame_good;
 
-  assign used = data_pointer - read_pointer;
-  assign store = state == IN_FRAME && rx_valid && !overflow && room && !fifo_clear;
-
-  always_ff @(posedge clk) begin
-    if (fifo_clear) room <= 1'b0;
-    else room <= used < (ADDRESS_BITS + 1)'(DEPTH - 2);
-  end
+  assign data_cycle = state == IN_FRAME && rx_valid && delayed_count[2];
+  assign store = data_cycle && !overflow && reserved[1] && !fifo_clear;
+  assign placeholder = !reserved[1] && !data_cycle && header_pending == '0 && !frame_end && !fifo_clear;
 
   // Framing and CRC
-  logic frame_end;
-  logic frame_good;
-
   assign frame_end = state == IN_FRAME && !rx_valid;
   logic length_ok;
 
@@ -98,58 +95,47 @@ module mac_receive #(
         if (count != '1) count <= count + 1'b1;
         length_ok <= count >= 11'(MINIMUM_BYTES - 1) && count <= 11'(MAXIMUM_BYTES - 1);
         errored <= errored || rx_error;
-        overflow <= overflow || !store || !fifo_active || count >= 11'(MAXIMUM_BYTES);
+        overflow <= overflow || data_cycle && !(store && write_ready) || !fifo_active
+                    || count >= 11'(MAXIMUM_BYTES);
       end
     end
   end
 
-  // Storage. A good frame gets its length header in the two cycles after it ends, which are before
-  // the next frame's first byte, because at least an idle byte, a preamble byte and the SFD come
-  // between. The header write is a flop ahead of the RAM, away from the CRC compare.
-  logic [1:0]              header_pending;
-  logic [ADDRESS_BITS-1:0] header_start;
-  logic [10:0]             header_length;
+  // Storage. A good frame gets its length in the placeholders in the two cycles after it ends and
+  // is committed with the second. The patches are a flop ahead of the FIFO, away from the CRC
+  // compare.
+  logic [10:0] header_length;
+
+  always_ff @(posedge clk) begin
+    if (state != IN_FRAME) begin
+      delayed_count <= '0;
+    end else if (rx_valid) begin
+      delayed <= {rx_data, delayed[3:1]};
+      if (!delayed_count[2]) delayed_count <= delayed_count + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fifo_clear) begin
-      frame_start <= '0;
-      data_pointer <= (ADDRESS_BITS + 1)'(2);
-      frames_written <= '0;
+      reserved <= '0;
       header_pending <= '0;
     end else begin
       header_pending <= {header_pending[0], frame_end && frame_good};
-      if (frame_end && frame_good) begin
-        frame_start <= frame_start + (ADDRESS_BITS + 1)'(count - 11'd2);
-        data_pointer <= frame_start + (ADDRESS_BITS + 1)'(count);
-      end else if (frame_end) begin
-        data_pointer <= frame_start + (ADDRESS_BITS + 1)'(2);
-      end else if (store) begin
-        data_pointer <= data_pointer + 1'b1;
-      end
-      if (header_pending[1]) frames_written <= frames_written + 1'b1;
+      if (header_pending[1] || frame_end && !frame_good) reserved <= '0;
+      else if (placeholder && write_ready) reserved <= reserved + 1'b1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (frame_end) begin
-      header_start <= frame_start[ADDRESS_BITS-1:0];
-      header_length <= count - 11'd4;
-    end
+    if (frame_end) header_length <= count - 11'd4;
   end
 
   always_comb begin
-    write_enable = store;
-    write_address = data_pointer[ADDRESS_BITS-1:0];
-    write_data = rx_data;
-    if (header_pending[0]) begin
-      write_enable = 1'b1;
-      write_address = header_start;
-      write_data = {5'd0, header_length[10:8]};
-    end else if (header_pending[1]) begin
-      write_enable = 1'b1;
-      write_address = header_start + 1'b1;
-      write_data = header_length[7:0];
-    end
+    write_valid = store || placeholder;
+    write_data = store ? delayed[0] : 8'h00;
+    write_patch = header_pending != '0;
+    write_patch_offset = header_pending[1];
+    write_commit = header_pending[1];
+    write_discard = frame_end && !frame_good;
+    if (header_pending[0]) write_data = {5'd0, header_length[10:8]};
+    else if (header_pending[1]) write_data = header_length[7:0];
   end
 
   // Line status. A burst that never reached its SFD counts as broken, because a nibble or a whole
