@@ -206,10 +206,14 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        and the body read port in every cycle, through the resets between scenarios
    * - ``tb_event_log``
      - every record type field by field, full rate on four directions, a full ring with overflow,
-       a restart while full, core and host resets in mid-traffic
+       a restart while full, core and host resets in mid-traffic, the host reset while a word is on
+       its way into the ring, with ``word_written`` against the steps of the write index
    * - ``tb_capture_unit``
      - records of two links, trigger causes and priorities, ignored triggers, full-stamp spacing,
        frame FIFO overflow, back-to-back 64- and 65-byte frames, core and sram resets
+   * - ``tb_capture_frame_fifo``
+     - one frame FIFO with 511 of 512 slots in use, a slot freed one, two and eight cycles ahead of
+       a one-word frame
    * - ``tb_sram_controller``
      - the freeze rule, readout statuses in every state and across a re-arm, a full wrap of 2^21
        words, single errors on all 72 bits and double errors on both chips, page table, every SRAM
@@ -238,8 +242,8 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
      - ``host_reset_resend``, ``pc_restart``, ``stale_open``, ``stale_open_restart``,
        ``resend_write``, ``answers_reordered``, ``session_error`` and ``power_on_requests`` of
        ``doc/protocol_models.rst``, every host register, multi-word reads and writes, bad requests,
-       ``DOMAIN_RESET``, log reads and releases, log reads that meet a ring reset at their first read
-       and as their copy ends, streaming, capture reads
+       ``DOMAIN_RESET``, log reads and releases, log reads that meet a ring reset at their first read,
+       as their copy ends and right after the copy decision, streaming, capture reads
 
 The request stage between the parser and the protocol is tested where its rule decides. In 96
 rounds, ``tb_host_network`` sends two UDP requests back to back with their own source addresses and
