@@ -260,3 +260,27 @@ routes across the die do not show here.
 `make unit-host-network` passes 119 checks with none failing, and `make unit-host-network-spoil`
 fails one check, as it must. `make tb` passes its 26 cases. Not checked here: the full-size run,
 the I/O cells of `rgmii_io` and hold.
+
+## Receive frame FIFO on the shared dual-clock FIFO
+
+The receive frame FIFO now uses `dual_clock_fifo` in commit mode (b520e8e). Post-route Fmax of
+`host_network_fabric` at 167 MHz from `flow/ooc.sh` with the files above plus
+`rtl/common/gray_encoder.sv`, `rtl/common/skid_buffer.sv` and, after the change,
+`rtl/common/dual_clock_fifo.sv`, seeds 1 and 2, two runs side by side at a time:
+
+| RTL | rx_clk, seeds 1, 2 (MHz) | host_clk, seeds 1, 2 (MHz) | Worst paths |
+| --- | --- | --- | --- |
+| Before (775a31f) | 201.37, 193.84 | 180.73, 184.67 | |
+| After (b520e8e) | 164.10 (fail), 158.40 (fail) | 146.86 (fail), 167.31 | rx: the full compare and the discard into `write_pointer` of the FIFO (6.10 and 6.31 ns, 4.0 ns routing); host: `ip_length` into `ip_length_ok` in `ip_receive` |
+
+    seed 1 rx_clk  u_frame_fifo.u_fifo.write_pointer -> u_frame_fifo.u_fifo.write_pointer.DI   2.06 ns logic, 4.04 ns routing
+    seed 2 rx_clk  u_frame_fifo.u_fifo.read_pointer_seen -> u_frame_fifo.u_fifo.write_pointer.DI 2.26 ns logic, 4.05 ns routing
+
+The write side of the shared FIFO misses a third above the receive clock: the MAC's store waits on
+`write_ready` (full compare of the registered read pointer) and the write pointer's next value
+selects between the increment and the committed pointer of a discard. The old FIFO had a registered
+room flag with one byte spare. This is not fixed. A registered ready with a spare slot in commit
+mode is the likely fix. The host path lies in `ip_receive`, which did not change, so it is placement.
+Synthesis sizes (`synth_ecp5 -nowidelut`, flat): 1,260 LUT4, 290 CCU2C and 1,435 flip-flops after,
+against 1,281, 343 and 1,393 before. Seeds 3 and 4, the joined run with `host_protocol` and hold were
+not run.
