@@ -39,26 +39,30 @@ def held(*names):
     return r"(^|\.)(" + "|".join(names) + r")" + FF + r"\.(M|DI|CE|LSR)$"
 
 
+# The shared FIFO and its reset handshake sit one level below some FIFO wrappers
+INNER = r"(\.u_fifo|\.u_reset)?"
+
+
 def fifo_reset(fifo, write_side):
     # Reset synchronizers of a dual-clock FIFO, on the write side or on the read side
     if write_side:
-        return reset(fr"{fifo}\.write_reset_sync\.stage", fr"{fifo}\.write_clear", fr"{fifo}\.read_pointer_sync\.rst")
-    return reset(fr"{fifo}\.read_reset_sync\.stage", fr"{fifo}\.read_clear", fr"{fifo}\.write_pointer_sync\.rst")
+        return reset(fr"{fifo}{INNER}\.write_reset_sync\.stage", fr"{fifo}{INNER}\.write_clear", fr"{fifo}{INNER}\.read_pointer_sync\.rst")
+    return reset(fr"{fifo}{INNER}\.read_reset_sync\.stage", fr"{fifo}{INNER}\.read_clear", fr"{fifo}{INNER}\.write_pointer_sync\.rst")
 
 
 IOL = r"\$tr_io\$IOL\.(DIRECTION|LOADN|MOVE|LSR)$"
 ANY = r""
 CROSSINGS = [
     (SCLK, r"core_clk", [
-        ("decision FIFO Gray write pointer", "gray", synchronizer(r"decision_fifo\.write_pointer_sync")),
+        ("decision FIFO Gray write pointer", "gray", synchronizer(r"decision_fifo(\.u_fifo|\.u_reset)?\.write_pointer_sync")),
         ("decision FIFO reset synchronizer", "reset", fifo_reset("decision_fifo", write_side=False)),
         ("decision FIFO up flag, receive domain running", "level",
-         synchronizer(r"decision_fifo\.write_up_sync", r"u_rx\.fabric\.running_sync"))]),
+         synchronizer(r"decision_fifo(\.u_fifo|\.u_reset)?\.write_up_sync", r"u_rx\.fabric\.running_sync"))]),
     (r"core_clk", SCLK, [
-        ("decision FIFO Gray read pointer", "gray", synchronizer(r"decision_fifo\.read_pointer_sync")),
+        ("decision FIFO Gray read pointer", "gray", synchronizer(r"decision_fifo(\.u_fifo|\.u_reset)?\.read_pointer_sync")),
         ("Gray timebase", "gray", synchronizer(r"u_rx\.fabric\.time_sync")),
         ("decision FIFO reset synchronizer", "reset", fifo_reset("decision_fifo", write_side=True)),
-        ("decision FIFO up flag", "level", synchronizer(r"decision_fifo\.read_up_sync"))]),
+        ("decision FIFO up flag", "level", synchronizer(r"decision_fifo(\.u_fifo|\.u_reset)?\.read_up_sync"))]),
     (r"rx_clock_p\[(\d)\](\$TRELLIS_IO_IN)?", OSC, [
         ("clock monitor divider, two-flop synchronizer", "level", synchronizer(r"monitor\.divided_sync"))]),
     (OSC, SCLK, [
@@ -97,38 +101,43 @@ CROSSINGS = [
         ("log ring reset synchronizer", "reset", reset(r"u_ring\.core_reset_sync\.stage", r"u_ring\.clear")),
         ("log ring up flag", "level", synchronizer(r"u_ring\.host_up_sync"))]),
     (r"core_clk", r"sram_clk", [
-        ("capture FIFO Gray write pointer", "gray", synchronizer(r"u_capture\.u_fifo\.write_pointer_sync")),
+        ("capture FIFO Gray write pointer", "gray", synchronizer(r"u_capture\.u_fifo(\.u_fifo|\.u_reset)?\.write_pointer_sync")),
         ("capture FIFO reset synchronizer", "reset", fifo_reset(r"u_capture\.u_fifo", write_side=False)),
-        ("capture FIFO up flag", "level", synchronizer(r"u_capture\.u_fifo\.write_up_sync"))]),
+        ("capture FIFO up flag", "level", synchronizer(r"u_capture\.u_fifo(\.u_fifo|\.u_reset)?\.write_up_sync"))]),
     (r"sram_clk", r"core_clk", [
-        ("capture FIFO Gray read pointer", "gray", synchronizer(r"u_capture\.u_fifo\.read_pointer_sync")),
+        ("capture FIFO Gray read pointer", "gray", synchronizer(r"u_capture\.u_fifo(\.u_fifo|\.u_reset)?\.read_pointer_sync")),
         ("capture FIFO reset synchronizer", "reset", fifo_reset(r"u_capture\.u_fifo", write_side=True)),
         ("ring state, capture FIFO up flag", "level",
-         synchronizer(r"u_capture\.u_ring_sync", r"u_capture\.u_fifo\.read_up_sync"))]),
+         synchronizer(r"u_capture\.u_ring_sync", r"u_capture\.u_fifo(\.u_fifo|\.u_reset)?\.read_up_sync"))]),
     (r"sram_clk", r"host_clk", [
         ("readout FIFO write pointer, request FIFO read pointer", "gray",
-         synchronizer(r"readout_fifo\.write_pointer_sync", r"request_fifo\.read_pointer_sync")),
+         synchronizer(r"readout_fifo(\.u_fifo|\.u_reset)?\.write_pointer_sync", r"request_fifo(\.u_fifo|\.u_reset)?\.read_pointer_sync")),
         ("register bridge", "handshake", held(r"u_sram_bridge\.(acknowledge_sync|down_sync|read_data|status)")),
         ("readout and request FIFO reset synchronizers", "reset",
-         fifo_reset(r"readout_fifo", write_side=False) + "|" + fifo_reset(r"request_fifo", write_side=True)),
+         fifo_reset(r"readout_(fifo|reset)", write_side=False) + "|" + fifo_reset(r"request_fifo", write_side=True)),
         ("readout and request FIFO up flags", "level",
-         synchronizer(r"readout_fifo\.write_up_sync", r"request_fifo\.read_up_sync"))]),
+         synchronizer(r"readout_reset\.write_up_sync", r"request_fifo(\.u_fifo|\.u_reset)?\.read_up_sync"))]),
     (r"host_clk", r"sram_clk", [
         ("request FIFO write pointer, readout FIFO read pointer", "gray",
-         synchronizer(r"request_fifo\.write_pointer_sync", r"readout_fifo\.read_pointer_sync")),
+         synchronizer(r"request_fifo(\.u_fifo|\.u_reset)?\.write_pointer_sync", r"readout_fifo(\.u_fifo|\.u_reset)?\.read_pointer_sync")),
         ("register bridge", "handshake",
          held(r"u_sram_bridge\.request_sync", r"u_sram_controller\.fabric\.(reg_value|written_latched)")),
         ("readout and request FIFO reset synchronizers", "reset",
-         fifo_reset(r"request_fifo", write_side=False) + "|" + fifo_reset(r"readout_fifo", write_side=True)),
+         fifo_reset(r"request_fifo", write_side=False) + "|" + fifo_reset(r"readout_(fifo|reset)", write_side=True)),
         ("readout and request FIFO up flags", "level",
-         synchronizer(r"request_fifo\.write_up_sync", r"readout_fifo\.read_up_sync"))]),
+         synchronizer(r"request_fifo(\.u_fifo|\.u_reset)?\.write_up_sync", r"readout_reset\.read_up_sync"))]),
     (r"host_clk", RGMII, [
-        ("receive frame FIFO read pointer", "gray", synchronizer(r"u_frame_fifo\.read_pointer_sync")),
+        ("receive frame FIFO read pointer", "gray", synchronizer(r"u_frame_fifo(\.u_fifo)?\.read_pointer_sync")),
+        ("receive frame FIFO publish acknowledge", "handshake",
+         synchronizer(r"u_frame_fifo\.u_fifo(\.\w+)?\.acknowledge_sync")),
         ("receive frame FIFO reset synchronizer", "reset",
          reset(r"u_frame_fifo\.write_reset_sync\.stage", r"u_fabric\.fifo_clear")),
         ("receive frame FIFO up flag", "level", synchronizer(r"u_frame_fifo\.read_up_sync"))]),
     (RGMII, r"host_clk", [
-        ("receive frame FIFO Gray counters", "gray", synchronizer(r"u_frame_fifo\.(frames_written_sync|count_sync)")),
+        ("receive frame FIFO Gray counters", "gray", synchronizer(r"u_frame_fifo\.count_sync")),
+        ("receive frame FIFO published pointer and its toggle", "handshake",
+         synchronizer(r"u_frame_fifo\.u_fifo(\.\w+)?\.(publish_sync|write_pointer_sync)")
+         + "|" + held(r"u_frame_fifo\.u_fifo(\.\w+)?\.published\w*")),
         ("receive frame FIFO reset synchronizer", "reset",
          reset(r"u_frame_fifo\.read_reset_sync\.stage", r"u_frame_fifo\.clear_request")),
         ("receive frame FIFO up flag", "level", synchronizer(r"u_frame_fifo\.write_up_sync"))]),
