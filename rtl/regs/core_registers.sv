@@ -79,7 +79,7 @@ module core_registers #(
 );
 
   localparam int LANES = 8;
-  localparam int DIRECTION_COUNTERS = 27;
+  localparam int DIRECTION_COUNTERS = 29;
 
   localparam logic [2:0] STATUS_OK = 3'd0;
   localparam logic [2:0] STATUS_ADDRESS = 3'd4;
