@@ -93,6 +93,8 @@ def parser():
                         help="eye width when no lane of a direction shows both edges")
     deskew.add_argument("--lanes", type=lane_list, default=defaults.lanes,
                         help="lanes to centre, for example 0,5 (the others stay at the reference)")
+    deskew.add_argument("--line-errors", type=float, default=defaults.line_errors,
+                        help="symbol error rate that the line may carry by itself")
     deskew.add_argument("--output", help="write the lines to this file")
 
     commands_parser.add_parser("registers", help="list the register map")
@@ -135,9 +137,11 @@ def run_live(arguments):
         regs.lookup(arguments.register)
     if arguments.command == "deskew":
         settings = lane_deskew.Settings(arguments.dwell, arguments.final_dwell, arguments.common_step,
-                                        arguments.lane_step, arguments.eye_taps, arguments.lanes)
+                                        arguments.lane_step, arguments.eye_taps, arguments.lanes, arguments.line_errors)
         if min(settings.dwell, settings.final_dwell, settings.common_step, settings.lane_step, settings.eye_taps) < 1:
             raise ValueError("dwells, steps and the eye width must be at least 1")
+        if not 0 <= settings.line_errors <= 0.01:
+            raise ValueError("the line's symbol error rate must lie in 0 to 0.01")
     monitor = endpoint(arguments.monitor, p.MONITOR_PORT)
     with Session(monitor, arguments.timeout, arguments.tries, endpoint(arguments.bind, 0),
                  wake_seconds=arguments.wake) as session:

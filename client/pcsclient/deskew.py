@@ -1,5 +1,6 @@
 """Lane deskew: DELAYF taps of every lane centred in its eye, judged by the codewords decoded."""
 
+import math
 import time
 from dataclasses import dataclass, field
 
@@ -16,10 +17,13 @@ SNAPSHOT_CYCLES = 263
 GUARD_CODEWORDS = 6
 LOCK_CODEWORDS = 16
 LOCKED = 2
+CODEWORD_SYMBOLS = 360
 
-# Counters that must stay still over a clean dwell: corrected, failed, dropped at HUNT, markers
-# missed, lock losses, VERIFY misses, failure limits and clock losses
-QUIET_COUNTERS = (1, 2, 4, 5, 7, 8, 9, 10)
+# Counters that must stay still over a clean dwell: failed, dropped at HUNT, lock losses, VERIFY
+# misses, failure limits and clock losses. Corrected symbols are held to the line's own rate, and a
+# missed marker is a corrected symbol too, because the marker symbols are RS data symbols 0 and 1.
+QUIET_COUNTERS = (2, 4, 7, 8, 9, 10)
+CORRECTED_SYMBOLS = 3
 COUNTERS_READ = 11
 
 
@@ -31,6 +35,7 @@ class Settings:
     lane_step: int = 16
     eye_taps: int = 53
     lanes: tuple = tuple(range(LANES))
+    line_errors: float = 1e-3
 
 
 @dataclass
@@ -43,6 +48,34 @@ class Step:
 class Outcome:
     clean: bool
     detail: str = ""
+    # locked throughout with no failure or lock event, so only the corrections can make it unclean
+    quiet: bool = None
+    rate: float = None
+
+
+def corrected_bound(codewords, line_errors):
+    """Corrected symbols that the line's own errors can give over a dwell. Five standard deviations
+    above the mean, plus five symbols, keep a false verdict below about 1e-6 per probe."""
+    mean = codewords * CODEWORD_SYMBOLS * line_errors
+    return mean + 5 * (math.sqrt(mean) + 1)
+
+
+def judge(delta, locked, dwell, line_errors):
+    """Verdict of a dwell from the rises of counters 0 to 10 and the lock state at its end."""
+    noisy = [f"{regs.DIRECTION_COUNTER_NAMES[i]} {delta[i]}" for i in QUIET_COUNTERS if delta[i]]
+    if not locked:
+        noisy.append("not LOCKED at the end")
+    if delta[0] < dwell - 1:
+        noisy.append(f"{delta[0]} codewords reported")
+    quiet = not noisy
+    corrected = delta[CORRECTED_SYMBOLS]
+    bound = corrected_bound(max(delta[0], dwell), line_errors)
+    rate = corrected / max(delta[0], 1)
+    if corrected > bound:
+        noisy.append(f"{corrected} symbols corrected, {bound:.0f} allowed")
+    if noisy:
+        return Outcome(False, ", ".join(noisy), quiet, rate)
+    return Outcome(True, f"{delta[0]} codewords, {corrected} symbols corrected", quiet, rate)
 
 
 @dataclass
@@ -70,6 +103,8 @@ class Direction:
     probes: int = 0
     final: str = ""
     lanes: list = field(default_factory=list)
+    best_rate: float = None
+    line_errors: float = None
 
     @property
     def failed(self):
@@ -79,6 +114,10 @@ class Direction:
         head = f"direction {self.direction}"
         if self.status == "never_locked":
             return [f"{head} never_locked probes {self.probes}, the taps it had are restored"]
+        if self.status == "noisy":
+            return [f"{head} noisy probes {self.probes}, decoded without a failure but at best "
+                    f"{self.best_rate:.3f} symbols corrected per codeword against "
+                    f"{CODEWORD_SYMBOLS * self.line_errors:.3f} from the line, the taps it had are restored"]
         lines = [f"{head} reference {self.reference} eye {self.eye} from {self.eye_lanes} lanes probes {self.probes}"]
         lines += [f"{head} {lane.line}" for lane in self.lanes]
         lines.append(f"{head} final {self.final}")
@@ -143,15 +182,25 @@ def procedure(result, start_taps, settings):
     # common sweep over the whole range, coarse first and then the taps it skipped if nothing was clean
     coarse = list(range(0, TAP_LAST + 1, settings.common_step))
     probed = {}
+    quiet_rates = []
     for sweep in (coarse, [tap for tap in range(TAP_LAST + 1) if tap not in coarse]):
         for tap in sweep:
             outcome = yield Step([tap] * LANES)
             probed[tap] = outcome.clean
+            if outcome.quiet:
+                quiet_rates.append(outcome.rate)
         if any(probed.values()):
             break
     runs = _runs(probed)
     if not runs:
-        result.status = "never_locked"
+        # Decoding without failures somewhere, but never within the line's rate. Either the line is
+        # noisier than stated or the skews leave almost no eye, and the counts cannot tell which.
+        if quiet_rates:
+            result.status = "noisy"
+            result.best_rate = min(quiet_rates)
+            result.line_errors = settings.line_errors
+        else:
+            result.status = "never_locked"
         yield Step(list(start_taps))
         return result
 
@@ -329,12 +378,9 @@ class MonitorProbe:
         for d, first, last, (state,) in zip(dwelling, before, after, after[len(dwelling):]):
             delta = [(last[2 * i + 1] << 32 | last[2 * i]) - (first[2 * i + 1] << 32 | first[2 * i])
                      for i in range(COUNTERS_READ)]
-            noisy = [f"{regs.DIRECTION_COUNTER_NAMES[i]} {delta[i]}" for i in QUIET_COUNTERS if delta[i]]
+            outcomes[d] = judge(delta, state & 3 == LOCKED, dwell, self.settings.line_errors)
             if state & 3 != LOCKED:
-                noisy.append(f"state {regs.LOCK_STATES.get(state & 3, state & 3)} at the end")
-            if delta[0] < dwell - 1:
-                noisy.append(f"{delta[0]} codewords reported")
-            outcomes[d] = Outcome(not noisy, ", ".join(noisy) if noisy else f"{delta[0]} codewords")
+                outcomes[d].detail += f" ({regs.LOCK_STATES.get(state & 3, state & 3)})"
         return outcomes
 
 

@@ -3,7 +3,8 @@
 `pcsclient` is the lab PC's side of the monitor's UDP command protocol. It opens a session, reads
 and writes registers by name, takes counter snapshots, reads the event log and reads out a capture
 into a pcapng file. It can also decode a recorded pcap of the port's traffic without a monitor. It
-needs Python 3.11 and nothing outside the standard library (numpy is used by one test only).
+needs Python 3.11 and nothing outside the standard library (numpy is used by the capture and deskew
+tests only).
 
 Commands are run from this folder:
 
@@ -28,7 +29,7 @@ runs the client with `--wake 0`, since quick resends would only pile up refused 
 | `log [--stream S] [--first I --count N] [--release] [--output FILE]` | event log records, one line each, sorted by extended stamp |
 | `capture [--link L] [--post P] [--no-trigger] [--read-only] [--pcap FILE] [--summary FILE]` | arm, trigger, wait for the freeze, read the ring and write the frames |
 | `decode TRAFFIC [--log FILE] [--pcap FILE] [--summary FILE] [--quiet]` | the packets of a recorded pcap, the log it carried and the capture it read |
-| `deskew D... [--dwell N] [--final-dwell N] [--common-step S] [--lane-step S] [--eye-taps W] [--lanes L,...] [--output FILE]` | centres the DELAYF taps of every lane of the directions named |
+| `deskew D... [--dwell N] [--final-dwell N] [--common-step S] [--lane-step S] [--eye-taps W] [--lanes L,...] [--line-errors E] [--output FILE]` | centres the DELAYF taps of every lane of the directions named |
 | `registers` | the register map with addresses, types and reset classes |
 
 A register is named by region and name (`CORE.ARM`, `DIRECTION[2].COUNTER[13]`,
@@ -83,7 +84,7 @@ of the testbench case `deskew_full` behind it. Its samplers are ideal, so the ey
     direction 1 lane 5 tap 28 clean 0 70 from_upper
     direction 1 lane 6 tap 0 clean 0 32 below 10
     direction 1 lane 7 tap 46 clean 4 88 centred
-    direction 1 final clean, 100723 codewords
+    direction 1 final clean, 100723 codewords, 0 symbols corrected
     # 122 probes in 1848.40 ms of device time
 
 ## Session handling
@@ -149,10 +150,16 @@ only sees more polls. The procedure of one direction is a generator that yields 
 and is sent each outcome, so the directions share their probes and the tests can drive it from a
 lane model without a monitor.
 
+A probe is clean when the direction stayed LOCKED, reported its codewords, failed none, had no lock
+event and corrected no more symbols than a line with the symbol error rate of `--line-errors`
+(1e-3 by default) gives over the dwell, with five standard deviations and five symbols to spare
+(`deskew.judge`).
+
 Each lane line gives the final tap, the lowest and highest clean taps found and the status
 (`centred`, `from_upper`, `from_lower`, `below N`, `above N` or `no_edge`). The direction line
 gives the reference tap, the eye width and how many lanes it came from, and the last line the
-outcome of the final dwell. A direction that never locked gets one line and its earlier taps back.
+outcome of the final dwell. A direction that never locked gets one line and its earlier taps back,
+and so does one that decoded without failures somewhere but never within the line's rate (`noisy`).
 
 ## Recorded traffic
 
@@ -188,7 +195,7 @@ of `pcap_writer` in `build/client/pcap_selftest` and reads its file back.
 | `test_capture.py` | capture of both directions, damaged descriptor, word statuses, post-trigger wait, a wrapped ring |
 | `test_cli.py` | every command through the command line, and decoding traffic recorded by the fake monitor |
 | `test_pcap_writer.py` | two frames written by the testbench model and read back |
-| `test_deskew.py` | the procedure against `tests/lane_model.py` (lanes with static skews behind ideal samplers): the skews of the testbench case with one lane below the range, late data centred one UI later, a narrow eye, the nominal width, two directions side by side, a direction that never locks, a final dwell that fails, a lane subset, edges near the range ends; and the command through the port against the fake monitor with lane models behind its registers |
+| `test_deskew.py` | the procedure against `tests/lane_model.py` (lanes with static skews behind samplers, ideal or with the front end's jitter and a line error rate, whose counters are drawn codeword by codeword): the skews of the testbench case with one lane below the range, late data centred one UI later, a narrow eye, the nominal width, two directions side by side, a direction that never locks, a final dwell that fails, a lane subset, edges near the range ends; the verdict from the counters; under jitter at line error rates of 0, 1e-5 and 1e-3 every lane within 2 taps at the default and the testbench settings, the strict verdict of earlier releases never locking, skews wider than the jittered eye, a line noisier than allowed, `above` with 16 ps taps, `no_edge` with 12 ps taps, no lane beyond the range in 200 directions within twice the budget's skew; and the command through the port against the fake monitor with lane models behind its registers, ideal and under jitter |
 
 The top-level testbench also runs `deskew` itself against the simulated monitor through a UDP
 bridge (`tb/top/README.md`, PC client and lane skews), in the cases `deskew_lanes` and
