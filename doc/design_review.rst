@@ -344,11 +344,15 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
        of codewords corrected, every probe is unclean and the direction is reported never locked,
        although it locks.
      - medium
-     - Measure the corrected rate at the reference taps first and call a probe unclean only when it
-       exceeds that rate clearly, with failed codewords and lock events judged as now. Report a
-       locked direction without a clean probe as a noisy line. The specification should give the
-       error rate that the line must stay below.
-     - none. ``deskew_lanes`` and ``deskew_full`` run on lines without errors
+     - A probe is now judged against a stated line error rate (``--line-errors``, 1e-3 by
+       default) rather than a rate measured at the reference, which the common sweep would need
+       before it has a reference: the corrected symbols may reach m + 5 (sqrt(m) + 1) for the m
+       that the line gives, and failed codewords and lock events are judged as before. A direction
+       that decodes without failures but never within that bound is reported ``noisy``. The
+       specification gives the rule and the rate (Lane deskew calibration, Line errors and jitter).
+     - ``test_deskew.py`` under the front end's jitter at line rates of 0, 1e-5 and 1e-3, where the
+       earlier verdict never locked; ``deskew_lanes`` and ``deskew_jitter_full`` with jitter and a
+       line at 1e-3
    * - LR-6
      - Gapless capture of one link with 1 Gb/s of readout: writes take 57.9% of the sram cycles,
        reads 10.4%, and three idle cycles per group of 16 reads 1.95%, 70.3% in all. A write waits at

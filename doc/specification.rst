@@ -2221,9 +2221,10 @@ The PC client's ``deskew`` command sets the DELAYF of every lane of the directio
 that the forwarded clock samples each lane in the middle of its eye. It works through the registers
 alone and times everything on the monitor's timebase, so the same code runs against the board and
 against the top-level testbench. A lane is judged by what its direction decodes. A set of eight
-taps is clean when a dwell at those taps shows no corrected or failed codeword and no lock event.
-The line must carry codewords and be free of errors of its own while the command runs, because
-a line error looks like a sampling error.
+taps is clean when a dwell at those taps shows no failed codeword, no lock event and no more
+corrected symbols than the line's own errors can give. The line must carry codewords while the
+command runs, and its own symbol error rate must stay below the one given with ``--line-errors``
+(1e-3 by default), because a line error looks like a sampling error.
 
 A DELAYF only adds delay to the data. Moving a lane up by one tap moves its sampling point 25 ps
 (ASSUMED) earlier in its bit, and 127 taps span 3.2 ns, about 1.5 UI.
@@ -2265,9 +2266,12 @@ A probe runs these steps:
 3. It takes a snapshot, waits 263 cycles (2.8 us) on the timebase and reads the counters. It then
    waits until D codewords (108 x D cycles) have passed since that snapshot, takes a second one,
    waits again and reads the counters and ``STATUS``.
-4. The probe is clean when the codewords reported (counter 0) rose by at least D - 1, counters 1,
-   2, 4, 5, 7, 8, 9 and 10 (corrected, failed, dropped at HUNT, markers missed, lock losses, VERIFY
-   misses, failure limits, clock losses) did not change, and ``STATUS`` shows LOCKED at the end.
+4. The probe is clean when the codewords reported (counter 0) rose by at least D - 1, counters 2,
+   4, 7, 8, 9 and 10 (failed, dropped at HUNT, lock losses, VERIFY misses, failure limits, clock
+   losses) did not change, the symbols corrected (counter 3) rose by no more than the bound of Line
+   errors and jitter below, and ``STATUS`` shows LOCKED at the end. Corrected codewords and missed
+   markers are not judged on their own. The marker symbols are RS data symbols 0 and 1, so a marker
+   missed in a codeword that decodes is already a corrected symbol.
 
 The dwell is timed on the timebase and proved by the codeword count, so a slow PC, a resent
 request or a simulator that runs far slower than the board only stretches the wall-clock time. The
@@ -2335,11 +2339,12 @@ to 127 is clamped to the nearer end. The command reports one line per lane:
      - the centre lies N taps beyond 0 or 127, the lane is at the end with less margin
      - 5
    * - ``no_edge``
-     - clean over the whole range, which a working lane cannot be since the range is longer than a
-       UI. The lane stays at R
+     - clean over the whole range, which a working lane cannot be with 25 ps taps since the range
+       is then longer than a UI. The lane stays at R
      - 5
 
-A direction that never locked, or whose final dwell was not clean, also gives exit status 5. The
+A direction that never locked, one reported ``noisy`` (below), or one whose final dwell was not
+clean also gives exit status 5. The
 nominal eye of 53 taps is the UI less the front end's data and clock jitter and the IDDRX2F window
 of the budget above, 2,133 - 250 - 100 - 450 = 1,333 ps (ASSUMED). A wrong nominal width moves a
 one-edge lane by half the error. With an eye as narrow as that, nearly every lane shows both edges.
@@ -2369,6 +2374,50 @@ only. The search relies on the following consequences.
 * When the static skews of a direction spread over more than the eye, no common tap is clean and
   the direction never locks. The taps it had before are then restored.
 
+Line errors and jitter
+^^^^^^^^^^^^^^^^^^^^^^
+
+The line's own errors and the front end's jitter both make a probe correct symbols where an ideal
+one would not, and the procedure has to tell them from a lane near the edge of its eye.
+
+With a line symbol error rate E, a dwell of N codewords expects m = 360 N E corrected symbols from
+the line alone, and a clean probe may correct at most m + 5 (sqrt(m) + 1). The corrections of a
+line with independent symbol errors are binomial, so the bound lies five standard deviations above
+the mean and a good probe is judged unclean with a chance below about 10^-6, while the five extra
+symbols let a line without errors of its own pass a stray one. Over the default dwell at the default
+E of 1e-3 the bound is 3,600 + 305 = 3,905 symbols. We take 1e-3 because it is the lowest rate of
+the model's table of error rates, where about a third of the codewords are corrected and none
+fails. A failed codeword is never allowed, since a line at 1e-3 fails one in about 10^26.
+
+Near an edge, a lane samples the neighbouring bit with a chance that rises with the jitter. A
+lane carries 540 bits of each codeword, and a bit from the neighbouring UI is wrong about half the
+time on scrambled data, so each such sample costs about half a symbol. With the default settings
+the bound is crossed once a lane takes the neighbouring bit in about 1 of 700 samples on a line
+without errors of its own, and in about 1 of 9,000 on a line at 1e-3. Jitter therefore moves both
+edges of an eye inwards by the same amount. W shrinks, and the centre stays where it was as long as
+the jitter is the same on both edges. For example, in the testbench the front end's 250 ps of data
+jitter and 100 ps of clock jitter of the budget above close the 85-tap UI of the ideal sampler to
+71 taps, and the client's lane model finds eyes of 71 to 75 taps at the testbench settings
+(``deskew_lanes`` found 73).
+
+The common sweep needs a tap at which every lane is inside its jittered eye, so the static skews
+of a direction must spread over less than that eye. The 1,850 ps of skew in ``deskew_full`` fit the
+ideal eye of 2,133 ps but not the 1,783 ps left by the jitter, so that case keeps an ideal eye. The
+budget's static skew of +-0.25 ns spreads over 500 ps.
+
+With 25 ps taps the range spans about 1.5 UI, and when a lane would end beyond one end of the range
+in the alignment chosen, the neighbouring alignment usually has a clean run nearer the middle.
+``below`` and ``above`` then need skews that spread over most of the jittered eye, and no lane ended
+beyond the range in 200 directions of the client's lane model with skews spread up to 1 ns. They
+arise readily when the taps are smaller than we assume. With 16 ps taps the range is less than a
+UI, and a lane that needs 150 taps is reported ``above 23``. With 12 ps taps the jittered eye is
+149 taps wide, and lanes near its middle are reported ``no_edge``.
+
+A direction that decoded without a failure at some taps but never within the bound is reported
+``noisy`` with the lowest rate of corrected symbols that it saw. The counts cannot tell a line
+noisier than ``--line-errors`` from static skews that leave almost no eye, so both give this status,
+and a line much noisier than stated can also end as never locked. The taps it had are restored.
+
 Settings and duration
 ^^^^^^^^^^^^^^^^^^^^^
 
@@ -2397,6 +2446,9 @@ Settings and duration
    * - ``--lanes``
      - 0 to 7
      - lanes searched, the others stay at R
+   * - ``--line-errors`` E
+     - 1e-3
+     - symbol error rate that the line may carry by itself, at most 1e-2
 
 On the board a probe holds the dwell and about 17 requests, which go out in groups in about 11
 round trips. With the host protocol's PC round trip of 100 us (ASSUMED) that is 11.52 + 1.1 =

@@ -21,7 +21,7 @@ TOP_KEYS = {"seed", "codewords", "directions", "end_ns", "rx_settle_ns", "resets
 DIRECTION_KEYS = {
     "ppm", "drift_ps", "drift_period_us", "symbol_error_rate", "decision_error_rate", "invalid_rate",
     "bursts", "dead", "lane_slips", "clock_stops", "frames", "oam_messages", "indicator", "start_offset",
-    "lane_skew_ps",
+    "lane_skew_ps", "jitter_ps",
 }
 FRAME_KEYS = {"min_length", "max_length", "gap_blocks", "fill", "bad_crc"}
 END_MARGIN_NS = 10_000
@@ -58,6 +58,7 @@ class Direction:
     drift_period_us: float
     clock_stops: list
     lane_skews: list
+    jitter: list
     start_offset: int | None
     transmit: TransmitSettings
     channel: channel.ChannelSettings
@@ -109,6 +110,9 @@ def parse_direction(index, defaults, own, fmt):
     skews = merged.get("lane_skew_ps", [0] * fmt.lanes)
     if len(skews) != fmt.lanes or not all(isinstance(s, (int, float)) for s in skews):
         raise CaseError(f"{where}: lane_skew_ps gives {fmt.lanes} numbers, the data delay of each lane in ps")
+    jitter = merged.get("jitter_ps", [0, 0])
+    if len(jitter) != 2 or not all(isinstance(j, (int, float)) and 0 <= j < 1000 for j in jitter):
+        raise CaseError(f"{where}: jitter_ps gives the peak-to-peak data and clock jitter in ps, each below 1000")
     start_value, step = merged.get("indicator", [0, 1])
     start_offset = merged.get("start_offset")
     if start_offset is not None and not 0 < start_offset < fmt.cw_decisions:
@@ -120,6 +124,7 @@ def parse_direction(index, defaults, own, fmt):
         drift_period_us=float(merged.get("drift_period_us", 10)),
         clock_stops=sorted([int(ui), float(ns)] for ui, ns in merged.get("clock_stops", [])),
         lane_skews=[float(s) for s in skews],
+        jitter=[float(j) for j in jitter],
         start_offset=start_offset,
         transmit=TransmitSettings(
             frames=_frames(frames, where + ".frames"),
@@ -374,6 +379,10 @@ def generate(case_path, outdir, fmt=None):
         summary += [f"clock_stop.{d} {ui} {number(ns)}" for ui, ns in direction.clock_stops]
         if any(direction.lane_skews):
             summary.append(f"lane_skew_ps.{d} " + " ".join(number(s) for s in direction.lane_skews))
+        if any(direction.jitter):
+            summary.append(f"jitter_ps.{d} " + " ".join(number(j) for j in direction.jitter))
+        if direction.channel.symbol_error_rate:
+            summary.append(f"symbol_error_rate.{d} {number(direction.channel.symbol_error_rate)}")
         last_ns = max(last_ns, clock.time(decisions // fmt.decisions_per_ui))
 
     summary += [f"reset {domain} {number(t)} {number(ns)}" for domain, t, ns in resets]

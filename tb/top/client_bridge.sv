@@ -39,6 +39,7 @@ module client_bridge
   real   end_ns;
   real   lane_skew_ns [DIRECTIONS][8];
   bit    skewed [DIRECTIONS];
+  real   symbol_error_rate [DIRECTIONS];
 
   task automatic read_case();
     string path = {case_dir(), "/case.txt"};
@@ -61,6 +62,8 @@ module client_bridge
         end
         skewed[index] = 1;
       end
+      if (base == "symbol_error_rate" && count == 2 && index >= 0 && index < DIRECTIONS)
+        void'($sscanf(words[1], "%f", symbol_error_rate[index]));
     end
     $fclose(fd);
   endtask
@@ -298,20 +301,25 @@ module client_bridge
     report($sformatf("deskew %s lanes centred", name), reported > 0 && wrong == 0,
            $sformatf("%0d lanes reported, %0d wrong, tolerance %0.0f taps", reported, wrong, TOLERANCE_TAPS));
 
-    // the corrections stop
+    // no failure or lock event, and no more corrections than the line's own errors give
     if (!dwell_done) begin
       report($sformatf("deskew %s final dwell", name), 0, "not run, the client did not end");
     end else begin
-      longint codewords, noisy, frames, bad;
+      longint codewords, noisy, corrected, frames, bad;
+      real    expected, bound;
       codewords = dwell_after[d][0] - dwell_before[d][0];
       noisy = 0;
-      for (int i = 0; i < 14; i++) if (i inside {1, 2, 4, 5, 7, 8, 9}) noisy += dwell_after[d][i] - dwell_before[d][i];
+      for (int i = 0; i < 14; i++) if (i inside {2, 4, 7, 8, 9}) noisy += dwell_after[d][i] - dwell_before[d][i];
+      corrected = dwell_after[d][3] - dwell_before[d][3];
+      expected = real'(codewords) * real'(CW_DECISIONS / 6) * symbol_error_rate[d];
+      bound = expected + 5.0 * ($sqrt(expected) + 1.0);
       frames = dwell_after[d][11] - dwell_before[d][11];
       bad = dwell_after[d][13] - dwell_before[d][13];
       report($sformatf("deskew %s final dwell", name),
-             dwell_locked[d] && codewords >= FINAL_CODEWORDS - 1 && noisy == 0 && frames > 0 && bad == 0,
-             $sformatf("%0d codewords, %0d corrections, failures and lock events, %0d good and %0d bad frames, locked %0d",
-                       codewords, noisy, frames, bad, dwell_locked[d]));
+             dwell_locked[d] && codewords >= FINAL_CODEWORDS - 1 && noisy == 0 && real'(corrected) <= bound
+             && frames > 0 && bad == 0,
+             $sformatf("%0d codewords, %0d failures and lock events, %0d symbols corrected of %0.1f allowed, %0d good and %0d bad frames, locked %0d",
+                       codewords, noisy, corrected, bound, frames, bad, dwell_locked[d]));
     end
   endtask
 

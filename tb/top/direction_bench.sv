@@ -133,6 +133,8 @@ module direction_bench
   bit      want_log;
   real     lane_skew_ns [8];
   bit      skewed;
+  real     jitter_data_ns;
+  real     jitter_clock_ns;
 
   // Outages that may cost codewords, in line time and as ranges of transmit indices
   int      window_count;
@@ -203,6 +205,12 @@ module direction_bench
             lane_skew_ns[lane] *= 1.0e-3;
             if (lane_skew_ns[lane] != 0.0) skewed = 1;
           end
+        end
+        else if (base == "jitter_ps" && count == 3) begin
+          void'($sscanf(words[1], "%f", jitter_data_ns));
+          void'($sscanf(words[2], "%f", jitter_clock_ns));
+          jitter_data_ns *= 1.0e-3;
+          jitter_clock_ns *= 1.0e-3;
         end
         else if (base == "clock_stop" && count == 3 && stop_count < MAX_STOPS) begin
           void'($sscanf(words[1], "%d", stop_ui[stop_count]));
@@ -630,8 +638,8 @@ module direction_bench
   end
 
   // Lane skews delay each lane's data behind the forwarded clock. Every change is scheduled from
-  // the UI edge in a process of its own, the clock as well, delayed by the earliest lane's lead so
-  // that no delay is negative.
+  // the UI edge in a process of its own, the clock as well, delayed by the earliest lane's lead and
+  // half the jitter so that no delay is negative.
   task automatic lane_after(int lane, logic level, real delay_ns);
     #(delay_ns);
     rx_data[lane] = level;
@@ -642,15 +650,30 @@ module direction_bench
     rx_clock = !rx_clock;
   endtask
 
+  // Jitter moves every data edge of every lane and every clock edge on its own, by an amount drawn
+  // uniformly over the peak-to-peak figure. The generator is our own, so that a case gives the same
+  // edges under any simulator seed.
+  int unsigned jitter_state = 32'h2545_F491 + 32'(DIRECTION);
+
+  function automatic real jitter_ns(real peak_to_peak_ns);
+    if (peak_to_peak_ns == 0.0) return 0.0;
+    jitter_state ^= jitter_state << 13;
+    jitter_state ^= jitter_state >> 17;
+    jitter_state ^= jitter_state << 5;
+    return peak_to_peak_ns * (real'(jitter_state >> 8) / 16777216.0 - 0.5);
+  endfunction
+
   initial begin : drive
     longint ui;
     real    edge_ns, clock_ns, lead_ns;
     int     value;
     logic [7:0] level;
-    bit     change;
+    bit     change, separate;
     wait (setup_done);
+    separate = skewed || jitter_data_ns > 0.0 || jitter_clock_ns > 0.0;
     lead_ns = 0.0;
     foreach (lane_skew_ns[lane]) if (-lane_skew_ns[lane] > lead_ns) lead_ns = -lane_skew_ns[lane];
+    lead_ns += 0.5 * (jitter_data_ns + jitter_clock_ns);
     ui = -longint'($floor(start_ns / ui_length)) + 1;
     forever begin
       edge_ns = ui_time(ui);
@@ -673,15 +696,16 @@ module direction_bench
         change = 0;
       end
       clock_ns = edge_ns + 0.5 * ui_length;
-      if (!skewed) begin
+      if (!separate) begin
         if (change) rx_data = level;
         #(clock_ns - $realtime);
         if (!clock_gated(clock_ns)) rx_clock = !rx_clock;
       end else begin
         if (change) for (int lane = 0; lane < 8; lane++) begin
-          fork lane_after(lane, level[lane], lane_skew_ns[lane] + lead_ns); join_none
+          fork lane_after(lane, level[lane], lane_skew_ns[lane] + lead_ns + jitter_ns(jitter_data_ns)); join_none
         end
-        if (!clock_gated(clock_ns)) fork clock_after(0.5 * ui_length + lead_ns); join_none
+        if (!clock_gated(clock_ns))
+          fork clock_after(0.5 * ui_length + lead_ns + jitter_ns(jitter_clock_ns)); join_none
       end
       ui++;
     end

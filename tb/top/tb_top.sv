@@ -579,6 +579,10 @@ module tb_top;
       end else if (index >= 0 && index < DIRECTIONS && base == "lane_skew_ps") begin
         ok = count == 9;
         for (int lane = 1; lane < count; lane++) ok &= is_number(words[lane]);
+      end else if (index >= 0 && index < DIRECTIONS && base == "jitter_ps") begin
+        ok = count == 3 && is_number(words[1]) && is_number(words[2]);
+      end else if (index >= 0 && index < DIRECTIONS && base == "symbol_error_rate") begin
+        ok = count == 2 && is_number(words[1]);
       end else if (index >= 0 && index < DIRECTIONS && base == "clock_stop") begin
         ok = count == 3 && is_number(words[1]) && is_number(words[2]);
         clock_stop_count++;

@@ -357,12 +357,20 @@ largest lead so that no delay is negative. The model's line files do not know th
 bench of a skewed direction compares nothing with the model after its setup, and the calibration
 checks below stand in for it. The other directions are checked as usual.
 
+`jitter_ps = [data, clock]` moves every data change of every lane and every forwarded clock edge
+of the direction by its own draw, uniform over the peak-to-peak figure in ps. The cases use the
+front end's 250 ps and 100 ps of the LVDS budget (ASSUMED), which close the simulated eye from
+2,133 to 1,783 ps, since the IDDRX2F model samples at the clock edge without a setup or hold
+window. The draws come from a generator in the bench seeded by the direction, so a case gives the
+same edges under any simulator seed. Background errors come from the model's `symbol_error_rate`
+as usual, and `case.txt` passes that rate to the final dwell below.
+
 | Check | Passes when |
 | --- | --- |
 | client | the client ended before the line leaves room for the final dwell, with the exit status of `client_exit` |
 | deskew dN one alignment | every lane of direction N, at the taps that `TAP_APPLIED` gives over the port once `RX_STATE` shows them settled after the client, samples the same UI (the UI shift of a lane is round(d / UI) for d = skew + 25 ps x tap) |
 | deskew dN lanes centred | every lane that `client.txt` reports sits at its register's tap, within 2 taps (50 ps) of the middle of that UI, and is reported `below N` or `above N` at tap 0 or 127, with N within 2 taps of the true distance, exactly when the middle lies outside 0 to 127 |
-| deskew dN final dwell | over 64 codewords from 8 codewords after the client ended, the slice of direction N stays LOCKED, reports every codeword, corrects and fails none, has no lock event and passes good frames and no bad one |
+| deskew dN final dwell | over 64 codewords from 8 codewords after the client ended, the slice of direction N stays LOCKED, reports every codeword, fails none, has no lock event, corrects no more symbols than the client's rule allows for the direction's `symbol_error_rate` (`doc/specification.rst`, Lane deskew calibration), and passes good frames and no bad one |
 
 The tolerance of 2 taps covers the half tap of the centre's rounding and a tap of an eye width
 taken from other lanes. The detail of the first check also gives how many lanes the skews alone
