@@ -28,15 +28,17 @@ include tb/unit/regs/regs.mk
 include tb/unit/host_network/host_network.mk
 include tb/unit/host_protocol/host_protocol.mk
 include tb/unit/oam/oam.mk
+include tb/unit/common/common.mk
 include flow/flow.mk
 include tb/top/tb.mk
 include tb/top/release.mk
 include tb/icarus/icarus.mk
 
-# Unit testbenches of the log, capture, SRAM, register and host blocks. They run in a make of their
-# own, because synthesis, the top-level testbench and the planted faults hold most job slots of CI.
+# Unit testbenches of the log, capture, SRAM, register and host blocks and the dual-clock FIFO. They
+# run in a make of their own, because synthesis, the top-level testbench and the planted faults hold
+# most job slots of CI.
 UNIT_BLOCKS := unit-delay unit-log unit-capture unit-sram unit-sram-plant unit-regs unit-host-network unit-host-network-spoil \
-  unit-host-protocol unit-oam unit-oam-spoil
+  unit-host-protocol unit-oam unit-oam-spoil unit-fifo
 
 unit-blocks:
 	$(MAKE) --no-print-directory -j 4 $(UNIT_BLOCKS)
