@@ -14,9 +14,9 @@ Top-level cases
 ---------------
 
 Each case is a file in ``tests/cases/`` that the model turns into line files and expected results.
-The CI set runs each case for 40 to 600 codewords per direction, ``deskew_lanes`` for 1,500, and
+The CI set runs each case for 40 to 600 codewords per direction, ``deskew_lanes`` for 2,000, and
 the release set runs a ``_full`` copy of each for about 2 ms per direction (``make tb-full``),
-``deskew_full`` for 6.9 ms.
+``deskew_full`` for 6.9 ms and ``deskew_jitter_full`` for 11.5 ms.
 
 .. list-table::
    :header-rows: 1
@@ -155,14 +155,22 @@ the release set runs a ``_full`` copy of each for about 2 ms per direction (``ma
      - readout of at least 462 Mb/s with every log entry written and compared with the model
    * - ``deskew_lanes``
      - static lane-to-clock skews on direction 1 that put four lanes a UI away from the others at 0
-       taps and the centre of lane 6 below the DELAYF range, and the PC client's ``deskew`` of lanes
-       2 and 6 run over RGMII with a common step of 16 taps
-     - the lane calibration through the port: both lanes within 2 taps of their centres, lane 6
-       reported below the range by the right amount, no correction or lock event over a final dwell
+       taps, the front end's 250 ps of data jitter and 100 ps of clock jitter, a line symbol error
+       rate of 1e-3, and the PC client's ``deskew`` of lanes 2 and 6 run over RGMII with a common
+       step of 16 taps
+     - the lane calibration through the port under jitter and line errors: lane 2 from both edges
+       and lane 6 from one edge and the eye of lane 2, both within 2 taps of their centres, no
+       failure or lock event and no more corrections than the line's rate allows over a final dwell
    * - ``deskew_full``
-     - the same skews, all eight lanes calibrated with a common step of 8 taps
+     - static skews over 1,850 ps with the ideal eye, the centre of lane 6 below the DELAYF range, all
+       eight lanes calibrated with a common step of 8 taps
      - the same for every lane, four of them centred from both edges and three from one edge and the
-       eye width of the others
+       eye width of the others, and lane 6 reported below the range by the right amount
+   * - ``deskew_jitter_full``
+     - the skews, jitter and line errors of ``deskew_lanes`` on direction 1, and late data with the
+       same jitter on a line at 1e-4 on direction 3, both calibrated side by side with all eight
+       lanes
+     - the same for every lane of both directions, direction 3 centred one UI later
    * - ``capture_paced_full``, ``capture_gapless_full``
      - both directions of link 0 captured at line rate for about 0.6 ms, 64- and 65-byte frames one
        idle block apart (4.86 Gb/s) or gapless (5.56 Gb/s), the ring read over RGMII during
