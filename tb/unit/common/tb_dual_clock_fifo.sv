@@ -62,8 +62,10 @@ module fifo_bench #(
   // The user's reset handshake: either reset clears both sides at once, each clear ends two cycles
   // of its own clock after the resets, and each enable waits for the other side to be seen up
 
-  logic write_rst = 1;
-  logic read_rst = 1;
+  // Both resets rise just after time 0, so that the synchronizers see an edge and every flop that
+  // starts from a random value is cleared before the first checks
+  logic write_rst = 0;
+  logic read_rst = 0;
   wire  any_reset = write_rst || read_rst;
   logic [1:0] write_sync;
   logic [1:0] read_sync;
@@ -510,6 +512,9 @@ module fifo_bench #(
 
   initial begin : phases
     done = 0;
+    #0.1;
+    write_rst = 1;
+    read_rst = 1;
     flush();
     reset_count = 0;
     force_offer = 1;
