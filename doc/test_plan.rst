@@ -222,6 +222,11 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
    * - ``tb_capture_frame_fifo``
      - one frame FIFO with 511 of 512 slots in use, a slot freed one, two and eight cycles ahead of
        a one-word frame
+   * - ``tb_dual_clock_fifo``
+     - ``dual_clock_fifo`` in the shapes of the capture, SRAM readout and receive frame FIFOs on
+       clocks with a drifting ratio: bursts and stalls on both sides, latency into an empty FIFO,
+       the capacity with the reader stopped, a writer that keeps to ``write_space``, commit, patch
+       and discard, each side reset alone in mid-traffic and with the FIFO full (see below)
    * - ``tb_sram_controller``
      - the freeze rule, readout statuses in every state and across a re-arm, a full wrap of 2^21
        words, single errors on all 72 bits and double errors on both chips, page table, every SRAM
@@ -290,6 +295,78 @@ fragment. A message past 60 bytes judged by CRC and fragment count alone closed 
 moved 3 messages from counter 21 to counter 20. A body limit taken from the low 6 bits of the
 length showed wrong bodies for 4 of the 11 over-length messages. ``make unit-oam-spoil`` runs the
 committed testbench with ``+spoil``, which expects status ok for lengths past 60, and must fail.
+
+``tb_dual_clock_fifo`` was written from the specification of the shared FIFO (Dual-clock FIFO)
+without the module's RTL. It runs three benches side by side: 72 bits by 1,024 words with a margin
+of 16, 66 by 512, and 8 by 4,096 in commit mode, where the writer sends a receive MAC's frames (two
+placeholders, 3 to 600 bytes, the length patched in with the commit, one frame in five discarded).
+Each bench has its own two clocks, whose periods swing 45% either side of their nominal on slow
+sines of different periods, so the ratio of the two drifts between about 0.4 and 2.5. The reset
+handshake is the testbench's own, built as the specification describes it. Every word is checked
+against a scoreboard of the words accepted, in order and once, and a reset empties the scoreboard,
+so no word from before it may come out after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Rule
+   * - ``order``
+     - every word read is the next one published, with the patches applied
+   * - ``drain``
+     - every word published has been read by the end of each phase
+   * - ``ready``
+     - ``write_ready`` low while ``write_clear`` is high, ``write_enable`` low or a patch is offered
+   * - ``full``
+     - ``write_ready`` low only when the words written less those read six write edges earlier reach
+       ``DEPTH``
+   * - ``capacity``
+     - with the reader stopped, exactly ``DEPTH`` + 4 words held once ``write_ready`` stays low
+   * - ``used``
+     - ``write_used`` at most ``DEPTH``, no less than the words written less those read less 4, no
+       more than the words written less those read six write edges earlier, and 0 after a clear
+   * - ``space``
+     - ``write_space`` exactly ``write_enable`` of the edge before with ``write_used`` at most
+       ``DEPTH`` - ``MARGIN``, and 0 after a clear
+   * - ``contract``
+     - a writer that offers while ``write_space`` is high and ``MARGIN`` - 1 words more never meets a
+       full FIFO
+   * - ``latency``
+     - a word written into an empty FIFO is offered after read edge 6 or 7 of its write edge, a
+       committed word after read edge 7 or 8 of the write edge after a commit with no crossing in
+       flight
+   * - ``commit``
+     - no word is read before its commit
+   * - ``discard``
+     - ``write_ready`` is high in the cycle after a discard of a full FIFO of uncommitted words
+   * - ``hold``
+     - an offered word that is not taken stays offered and unchanged
+   * - ``read_clear``
+     - ``read_valid`` low while ``read_clear`` is high
+   * - ``first_write``
+     - a word offered in the first cycle of ``write_enable`` after each reset is taken
+   * - ``first_read``
+     - no word is offered in the first cycle of ``read_enable`` after each reset
+
+The phases are: mixed traffic with bursts of up to 200 words and stalls of up to 400 cycles on both
+sides, 60 single words into an empty FIFO, the reader stopped until ``write_ready`` stays low, a
+writer that keeps to ``write_space`` against a stopped reader, a discard of a FIFO full of
+uncommitted words, each side reset alone in mid-traffic three times (one cycle long, then 2 to 40
+cycles), each side reset once with the FIFO full, and a last run of traffic. In the merged module
+run (seed 1) 95, 114 and 96 words were timed, all at the early edge (6, or 7 in commit mode), so the
+later edge that a late synchronizer would give is never seen in simulation.
+
+``fifo_plant.sv`` passes the module through, or with ``+plant=NAME`` gives a copy broken at its
+ports: a word dropped, repeated or with a bit flipped, a patch ignored, reads stopped,
+``write_ready`` high in a clear or low for one cycle in 97, the FIFO full three words early, a word
+refused in the first cycle of ``write_enable``, ``write_ready`` low for two cycles after a discard,
+``write_used`` halved or eight cycles late, ``write_space`` a cycle late or always high, every word
+committed at once, the first word after an empty spell held back three cycles, an offered word
+changed while stalled, ``read_valid`` high in a clear, and a stale word in the first cycle of
+``read_enable``. ``make unit-fifo`` runs each of the 19 and requires its own check to fail. They
+break the ports only, so a fault inside the module that shows at no port in these phases, a
+synchronizer that resolves late among them, is not covered.
 
 The page table gives the entry of ``read_page`` two sram cycles after the edge that takes the page,
 through the output register of its DP16KD. No test of the controller can see that register. The

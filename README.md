@@ -53,7 +53,7 @@ recompiles only the generated C++ that its change alters.
 | `doc-check` | every document parses without a warning |
 | `lint` | `verilator --lint-only -Wall` on the whole top level |
 | `unit` | unit testbenches of the RS decoder, the aligner and the block decoder against model vectors |
-| `unit-blocks` | unit testbenches of the event log, capture unit, SRAM controller and page table, register blocks, host network, host protocol and OAM unit |
+| `unit-blocks` | unit testbenches of the event log, capture unit, SRAM controller and page table, register blocks, host network, host protocol, OAM unit and the shared dual-clock FIFO (with its 19 broken copies) |
 | `tb` | the top-level testbench on the 28 CI cases in `tests/cases/` |
 | `client-traffic` | the PC client decodes the port traffic that a CI case recorded and rebuilds its captured frames |
 | `device-check` | whole-design synthesis, every unit present, constraint check, packing for the device |
@@ -93,7 +93,7 @@ commits change only documents and run records.
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on every seed of full-15 to full-19: each endpoint is held to the rule of its synchronizer from the setup path report (a Gray pointer, index or timebase to the smaller of the two periods, handshake data and single bits to the destination period, a reset synchronizer's set to two destination periods); the Gray pointers route in at most 2.2 ns | `tools/crossing_check.py`, `crossings.txt` of each run |
 | Timing budget per external interface, from the routed design | met on every seed of full-15 to full-19, with the routing from the routed design, the buffer and I/O register figures from the Trellis timing database and an ASSUMED clock insertion range (known issue 5); worst margins: SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns | `tools/pin_timing.py`, `doc/specification.rst` (Interface timing) |
 | SRAM read-to-write turnaround without overlap, efficiency above 70% | met: two idle cycles and read groups, 4.20 ns of margin at our pads; 93.1% of cycles carry data at gapless capture with unlimited readout, 97.1% at 1 Gb/s of readout (`unit-sram`); 98.86% and 98.88% in `capture_paced_full` and `capture_gapless_full` on the release RTL (`runs/2026-12-23-release`) | `unit-sram`, `tb_sram_turnaround`, `runs/ooc/sram_controller.md` |
-| Lane deskew calibration through the port | met in simulation: the PC client's own procedure, through a UDP bridge to the simulation, centres every lane within 2 taps and reports a lane beyond the range (`deskew_lanes` in CI, `deskew_full`) | `client/pcsclient/deskew.py`, `doc/specification.rst` (Lane deskew calibration) |
+| Lane deskew calibration through the port | met in simulation: the PC client's own procedure, through a UDP bridge to the simulation, centres every lane within 2 taps under the front end's assumed jitter on a line at a symbol error rate of 1e-3 (`deskew_lanes` in CI, `deskew_jitter_full`), and reports a lane beyond the range on an ideal eye (`deskew_full`) | `client/pcsclient/deskew.py`, `doc/specification.rst` (Lane deskew calibration) |
 | RGMII receive window found on the board | met in simulation: the receive delay search settles in the widest run of good frames (`rgmii_delay_search`, `unit-host-network`) | known issue 36 |
 | Relock within 2 ms after a clock loss, other directions undisturbed | met in simulation | `clock_stop`, `reset_rx` |
 | Each domain reset alone in mid-traffic, an access right after it ends | met in simulation, resets through `RESET_REQUEST` over RGMII; a request lands in each of host cycles 0 to 5 after core, sram, osc and host resets | `reset_*`, `reset_mid_*_full`, `host_first_cycle` |
@@ -283,13 +283,19 @@ Found last
     the window can split a good run and cost the hold margin (LR-2). The 1 ms restart rule is tested
     only in `unit-host-network`, and no test has a search find no window. A search moves one tap
     every 2 us.
-37. The lane deskew procedure is shown only on an ideal simulated eye (no jitter, sharp edges). A
-    lane with one edge in range is centred from an assumed eye width (53 taps by default; the cases
-    pass 85). Background corrections on the line make probes unclean (LR-5), so a noisy lab link can
-    fail the final dwell or leave a lane off centre; the specification gives no error rate that the
-    line must stay below. The procedure does not wait out a receive reset or repeat a probe that saw
-    a clock loss (LR-4, only the starting taps are written back on an early stop), the `above` and
-    `no_edge` outcomes are not run, and it needs the port to itself.
+37. The lane deskew procedure judges a probe against a stated line symbol error rate (1e-3 by
+    default), not a measured one, so a line noisier than stated gives `noisy` or never locks, and
+    one far quieter has its edges found at a higher sampling error rate (about 1 in 700 samples),
+    which narrows W but leaves the centre. The simulated eye carries the front end's jitter drawn
+    uniformly over its peak-to-peak figures, with an IDDRX2F model that has no setup or hold
+    window, and the jitter is the same on both edges of every eye, so an asymmetric eye is not
+    tested. `above` and `no_edge` are run only in the client's lane model with taps smaller than
+    25 ps, since the simulation's DELAYF has 25 ps taps, and `below` at the top level only on the
+    ideal eye of `deskew_full`. The procedure does not wait out a receive reset or repeat a probe
+    that saw a clock loss (LR-4, only the starting taps are written back on an early stop), a single
+    burst of line errors during a probe can still move an edge, and it needs the port to itself. The
+    testbench turns the log stream off while the client runs, so a long calibration of noisy lines
+    fills the log ring (seen in the first run of `deskew_jitter_full`).
 38. `tools/crossing_check.py` gives each crossing endpoint its rule from the name of its
     synchronizer, so a synchronizer renamed without the check falls to another rule, as the burst
     counts of the RGMII search did (LR-3, fixed). The setup path report lists the 20 longest
