@@ -527,8 +527,9 @@ the design faults were edits of copies of RTL files built into another folder.
 | `make tb-long` client check | one byte of the model frame behind a frame of the readout changed in a copy of the shortcut run's `capture_two_links_full` folder | frame matches no model frame |
 | stream first between requests | `+spoil_stream_first` on `host_network`: a stream packet taken as due in every cycle | 5 requests taken ahead |
 | rgmii frames | `+spoil_frame_count` on `basic`: frames from the monitor left uncounted in the PHY model | 0 frames |
-| client, deskew d1 lanes centred | `deskew_lanes` with the client's centre replaced by the reference tap (a scratch edit of `client/pcsclient/deskew.py`) | exit status 0 where 5 is wanted, lane 2 at tap 32 with its centre at 12.00, lane 6 reported `from_upper` at tap 32 with its centre 10.00 taps below the range |
-| deskew d1 one alignment, lanes centred, final dwell | `deskew_lanes` with the client writing lane 0 to tap 127 after its report (the same kind of edit) | 7 lanes off the UI shift 1, 2 lanes wrong, 65 corrections, failures and lock events with 33 bad frames in the final dwell |
+| deskew d1 lanes centred | `deskew_lanes` with the client's centre replaced by the reference tap (a scratch edit of `client/pcsclient/deskew.py`) | lane 6 reported `from_upper` at tap 40 with its centre at 20.00 (lane 2 sits at its centre, 40, by chance) |
+| deskew d1 final dwell (corrections) | a copy of `deskew_lanes`, not committed, whose line errors come from `decision_error_rate = 1e-4` instead of `symbol_error_rate`, so the check allows the corrections of a line without errors | 10 symbols corrected of 5.0 allowed, no failure or lock event |
+| deskew d1 one alignment, lanes centred, final dwell | `deskew_lanes` with the client writing lane 0 to tap 127 after its report (the same kind of edit) | taps 127 40 40 40 40 40 20 40, 7 lanes off the UI shift 1, 2 lanes wrong, 10 failures and lock events in 7 codewords with 2 bad frames in the final dwell |
 
 The unknown-output check of this testbench runs only in a four-state simulator, and Icarus 13 cannot
 compile this checker (queues of structures, output arguments of functions). The four-state run is
