@@ -170,7 +170,8 @@ the release set runs a ``_full`` copy of each for about 2 ms per direction (``ma
      - the skews, jitter and line errors of ``deskew_lanes`` on direction 1, and late data with the
        same jitter on a line at 1e-4 on direction 3, both calibrated side by side with all eight
        lanes
-     - the same for every lane of both directions, direction 3 centred one UI later
+     - the same for every lane of both directions, direction 3 centred one UI later. A listed miss:
+       direction 0's log check fails on two full stamps far apart after the client's 9.8 ms
    * - ``capture_paced_full``, ``capture_gapless_full``
      - both directions of link 0 captured at line rate for about 0.6 ms, 64- and 65-byte frames one
        idle block apart (4.86 Gb/s) or gapless (5.56 Gb/s), the ring read over RGMII during

@@ -294,8 +294,12 @@ Found last
     ideal eye of `deskew_full`. The procedure does not wait out a receive reset or repeat a probe
     that saw a clock loss (LR-4, only the starting taps are written back on an early stop), a single
     burst of line errors during a probe can still move an edge, and it needs the port to itself. The
-    testbench turns the log stream off while the client runs, so a long calibration of noisy lines
-    fills the log ring (seen in the first run of `deskew_jitter_full`).
+    testbench turns the log stream off while the client runs. In `deskew_jitter_full`, whose client
+    holds the port for 9.8 ms, direction 0's log check then sees two full stamps 136,170 core cycles
+    apart just after the client ends (54,474 in a first run of 8 ms), against the 2^11 that the
+    specification gives. We take it for the log ring filling with the corrections of the noisy
+    lines, but this was not confirmed from the ring state. The case is a listed miss
+    (`tests/listed_misses.toml`); its deskew checks pass.
 38. `tools/crossing_check.py` gives each crossing endpoint its rule from the name of its
     synchronizer, so a synchronizer renamed without the check falls to another rule, as the burst
     counts of the RGMII search did (LR-3, fixed). The setup path report lists the 20 longest
