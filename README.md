@@ -322,10 +322,12 @@ Found last
     specification gives. We take it for the log ring filling with the corrections of the noisy
     lines, but this was not confirmed from the ring state. The case is a listed miss
     (`tests/listed_misses.toml`); its deskew checks pass.
-38. `tools/crossing_check.py` gives each crossing endpoint its rule from the name of its
-    synchronizer, so a synchronizer renamed without the check falls to another rule, as the burst
-    counts of the RGMII search did (LR-3, fixed). The setup path report lists the 20 longest
-    endpoints of each clock pair, and the others are bounded only by the shortest of those.
+38. `tools/crossing_check.py` knows each synchronizer by the instance names of its flops, so a
+    synchronizer renamed in the RTL fails the check until its pattern is updated, and a check on a
+    new synchronizer needs a new pattern. The names come from yosys and nextpnr, which name a flop
+    after a net it drives; the reset names were checked against the `src` attributes of the full-19
+    netlist only. The setup path report lists the 20 longest endpoints of each clock pair, and the
+    others are bounded only by the shortest of those.
 39. A `LOG_READ` answer takes its generation field from the live host generation when it is sent,
     not from the generation it copied from, so a ring reset just after a good copy can give `OK`
     with the new generation or 0.
