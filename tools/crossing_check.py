@@ -97,7 +97,7 @@ CROSSINGS = [
     (r"host_clk", r"core_clk", [
         ("log release follower", "gray", synchronizer(r"u_ring\.release_sync")),
         ("register bridge", "handshake",
-         held(r"u_core_bridge\.request_sync", r"u_core_registers\.(address|body_index|data|writing)")),
+         held(r"u_core_bridge\.request_sync", r"u_core_registers\.(address|body_index|data|writing|first|step|waiting|disturbed)")),
         ("log ring reset synchronizer", "reset", reset(r"u_ring\.core_reset_sync\.stage", r"u_ring\.clear")),
         ("log ring up flag", "level", synchronizer(r"u_ring\.host_up_sync"))]),
     (r"core_clk", r"sram_clk", [

@@ -238,7 +238,21 @@ module capture_unit (
   logic        command_seen;
   logic        external_seen;
   logic [6:0]  fired [4];
+  logic [6:0]  firing [4];
+  logic [3:0]  fired_any;
   logic [16:0] fired_stamp [4];
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      firing[d] = event_mask[d] & {threshold_fire[d],
+                                   match_fire[d],
+                                   frame_valid[d] && frame_status[d] != 6'd0,
+                                   clock_event_valid[d] && !clock_event_return[d],
+                                   lock_event[d][2],
+                                   result_valid[d] && result_fail[d],
+                                   result_valid[d] && !result_fail[d] && result_count[d] != 5'd0};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -246,18 +260,15 @@ module capture_unit (
       external_seen <= 1'b0;
       trigger_edge  <= 1'b0;
       for (int d = 0; d < 4; d++) fired[d] <= '0;
+      fired_any <= '0;
     end else begin
       command_seen  <= trigger_command;
       external_seen <= pin_rise && trigger_external_enable;
       trigger_edge  <= pin_rise;
+      // One flop per direction says that any source fired, so the accept sees four bits and not 28
       for (int d = 0; d < 4; d++) begin
-        fired[d] <= event_mask[d] & {threshold_fire[d],
-                                     match_fire[d],
-                                     frame_valid[d] && frame_status[d] != 6'd0,
-                                     clock_event_valid[d] && !clock_event_return[d],
-                                     lock_event[d][2],
-                                     result_valid[d] && result_fail[d],
-                                     result_valid[d] && !result_fail[d] && result_count[d] != 5'd0};
+        fired[d]     <= firing[d];
+        fired_any[d] <= firing[d] != 7'd0;
       end
     end
 
@@ -274,7 +285,7 @@ module capture_unit (
     event_any       = 1'b0;
     event_direction = 2'd0;
     for (int d = 3; d >= 0; d--) begin
-      if (fired[d] != 7'd0) begin
+      if (fired_any[d]) begin
         event_any       = 1'b1;
         event_direction = 2'(d);
       end

@@ -212,7 +212,7 @@ module oam_reassembly
   assign write_busy       = write_step != '0;
   assign write_early      = write_step[0] || write_step[1];
   assign settings_written = staged_written && !accept_held || copy_written;
-  assign write_address    = write_busy ? {1'b0, write_page, write_half[4:1]} : {1'b1, loading, staged_word | copy_word};
+  assign write_address    = write_busy ? {1'b0, write_page, write_half[4:1]} : {1'b1, copy_written, staged_word | copy_word};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -513,6 +513,22 @@ module slice_top
   logic snapshot_taken;
   logic indicator_sample;
 
+  // The OAM unit takes the break a cycle late from a flop, since its abort fans out to the whole
+  // message state. Its OAM block comes out of the block decoder at least three cycles after the
+  // break, so the order of the two is kept.
+  logic oam_break;
+
+  always_ff @(posedge clk) begin
+    if (rst) oam_break <= 1'b0;
+    else oam_break <= stream_break;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && oam_break && oam_valid) $error("slice_top: OAM block in the cycle after a break");
+  end
+`endif
+
   oam_reassembly u_oam (
     .clk               (clk),
     .rst               (rst),
@@ -527,7 +543,7 @@ module slice_top
     .oam_sequence      (oam_sequence),
     .oam_payload       (oam_payload),
     .oam_stamp         (oam_stamp),
-    .stream_break      (stream_break),
+    .stream_break      (oam_break),
     .snapshot          (snapshot_taken),
     .message_valid     (message_valid),
     .message_type      (message_type),
