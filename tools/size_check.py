@@ -84,9 +84,21 @@ def judge(config, stats):
             now_luts += max(0, measured[module][0] - positions(baseline[module], weights, module))
             now_rams += max(0, measured[module][1] - baseline[module][BLOCK_RAM])
         inside = now_luts * 100 <= base_luts * percent and now_rams * 100 <= base_rams * percent
-        passed &= inside
+        verdict = "ok" if inside else "FAIL"
+
+        # A listed miss is taken only while the unit stays above its limit and at or below the
+        # listed figure, so the listing must follow the design
+        listed = config.get("listed_misses", {}).get(name)
+        if listed is not None:
+            if inside:
+                verdict = "FAIL, listed miss now inside the limit"
+            elif now_luts <= listed["positions"] and now_rams <= listed["block_rams"]:
+                verdict = "listed miss"
+            else:
+                verdict = f"FAIL, above the listed {listed['positions']} / {listed['block_rams']}"
+        passed &= verdict in ("ok", "listed miss")
         unit_rows.append((name, (base_luts, base_rams), (now_luts, now_rams),
-                          (base_luts * percent // 100, base_rams * percent // 100), "ok" if inside else "FAIL"))
+                          (base_luts * percent // 100, base_rams * percent // 100), verdict))
     return module_rows, unit_rows, passed
 
 
@@ -169,7 +181,7 @@ def main():
     if not passed:
         print("size: FAIL, a unit is above its limit")
         return 1
-    print("size: every unit inside its limit")
+    print("size: every unit inside its limit or at its listed miss")
     return 0
 
 

@@ -9,7 +9,8 @@ sys.path.insert(0, str(ROOT / "tools"))
 
 import size_check  # noqa: E402
 
-CONFIG = tomllib.loads((ROOT / "flow" / "size_baseline.toml").read_text())
+LISTED = tomllib.loads((ROOT / "flow" / "size_baseline.toml").read_text())
+CONFIG = {key: value for key, value in LISTED.items() if key != "listed_misses"}
 
 
 def stat(module, cells):
@@ -68,3 +69,21 @@ def test_bad_inputs_fail():
     del stats["timebase"]
     with pytest.raises(size_check.SizeError, match="timebase: not synthesized"):
         size_check.judge(CONFIG, stats)
+
+
+def grown_oam(extra):
+    stats = baseline_stats()
+    stats["oam_reassembly"] = dict(stats["oam_reassembly"], LUT4=stats["oam_reassembly"]["LUT4"] + extra)
+    return stats
+
+
+def test_listed_miss_taken_only_above_the_limit_and_at_its_figure():
+    config = dict(CONFIG, listed_misses={"oam": {"positions": 1000, "block_rams": 4}})
+    _, units, passed = size_check.judge(config, grown_oam(1000 - 833))
+    assert passed and units[0][4] == "listed miss"
+
+    _, units, passed = size_check.judge(config, grown_oam(1001 - 833))
+    assert not passed and units[0][4].startswith("FAIL, above the listed")
+
+    _, units, passed = size_check.judge(config, grown_oam(0))
+    assert not passed and units[0][4] == "FAIL, listed miss now inside the limit"
