@@ -9,11 +9,11 @@ from pathlib import Path
 
 import numpy as np
 
-from . import channel, logrecords
+from . import channel, logrecords, trigger
 from .linkformat import load
 from .receiver import ReferenceReceiver, decode_at
 from .rs import ReedSolomon
-from .transmitter import FrameSettings, TransmitSettings, transmit
+from .transmitter import FrameSettings, PlacedMessage, TransmitSettings, transmit
 
 DOMAINS = ("core", "sram", "host", "osc", "rx0", "rx1", "rx2", "rx3")
 TOP_KEYS = {"seed", "codewords", "directions", "end_ns", "rx_settle_ns", "resets", "defaults", "direction",
@@ -21,19 +21,23 @@ TOP_KEYS = {"seed", "codewords", "directions", "end_ns", "rx_settle_ns", "resets
 DIRECTION_KEYS = {
     "ppm", "drift_ps", "drift_period_us", "symbol_error_rate", "decision_error_rate", "invalid_rate",
     "bursts", "dead", "lane_slips", "clock_stops", "frames", "oam_messages", "indicator", "start_offset",
-    "lane_skew_ps",
+    "lane_skew_ps", "messages", "indicator_levels",
 }
 FRAME_KEYS = {"min_length", "max_length", "gap_blocks", "fill", "bad_crc"}
+MESSAGE_KEYS = {"codeword", "type", "body", "body_length", "spacing", "bad_crc"}
 END_MARGIN_NS = 10_000
 
 # Testbench actions and the checks a case asks for
 TESTBENCH_CHECKS = {"log", "capture", "ecc", "counters", "access_after_reset", "clock_spread", "no_log_drops",
                     "page_table"}
 TESTBENCH_TIMES = {"arm_ns", "trigger_ns", "counters_ns", "readout_ns", "post_read_ns", "indicator_ns", "host_ns",
-                   "client_ns"}
-TESTBENCH_KEYS = TESTBENCH_CHECKS | TESTBENCH_TIMES | {"checks", "capture_link", "post_trigger_words", "ecc_errors",
-                                                       "final_records", "host_sequences", "client", "client_exit",
-                                                       "ring_wrap"}
+                   "client_ns", "capture_ns"}
+TRIGGER_KEYS = {"trigger_masks", "trigger_sources", "trigger_settings", "commit_ns"}
+TESTBENCH_KEYS = TESTBENCH_CHECKS | TESTBENCH_TIMES | TRIGGER_KEYS | {
+    "checks", "capture_link", "post_trigger_words", "ecc_errors", "final_records", "host_sequences", "client",
+    "client_exit", "ring_wrap"}
+SETTINGS_KEYS = {"at_ns", "direction", "match", "first_byte", "threshold"}
+THRESHOLD_KEYS = {"level", "run", "sense", "any_status"}
 FINAL_RECORDS = ("frame", "full_stamp", "lock_loss", "clock_loss")
 POST_TRIGGER_LIMIT = 0x1F_FF3F
 SRAM_WORD_BITS = 72
@@ -91,6 +95,23 @@ def _frames(table, where):
     return frames
 
 
+def _placed_message(table, where, fmt):
+    """A message placed at a codeword. A body given by length is 0x11 * (i + 1) for byte i."""
+    _unknown(table, MESSAGE_KEYS, where + ".messages")
+    if "codeword" not in table or "type" not in table:
+        raise CaseError(f"{where}: a placed message needs codeword and type")
+    if "body" in table:
+        body = bytes(table["body"])
+    else:
+        body = bytes((0x11 * (i + 1)) & 0xFF for i in range(int(table.get("body_length", 0))))
+    if len(body) > fmt.oam_max_body:
+        raise CaseError(f"{where}: a placed message body holds at most {fmt.oam_max_body} bytes")
+    spacing = int(table.get("spacing", 1))
+    if spacing < 1 or int(table["codeword"]) < 0 or not 0 <= int(table["type"]) <= 255:
+        raise CaseError(f"{where}: a placed message needs codeword >= 0, type 0..255 and spacing >= 1")
+    return PlacedMessage(int(table["codeword"]), int(table["type"]), body, spacing, bool(table.get("bad_crc", False)))
+
+
 def parse_direction(index, defaults, own, fmt):
     where = f"direction.{index}"
     _unknown(own, DIRECTION_KEYS, where)
@@ -110,6 +131,9 @@ def parse_direction(index, defaults, own, fmt):
     if len(skews) != fmt.lanes or not all(isinstance(s, (int, float)) for s in skews):
         raise CaseError(f"{where}: lane_skew_ps gives {fmt.lanes} numbers, the data delay of each lane in ps")
     start_value, step = merged.get("indicator", [0, 1])
+    levels = merged.get("indicator_levels", [])
+    if not all(isinstance(e, list) and len(e) == 2 and e[0] >= 0 and 0 <= e[1] <= 255 for e in levels):
+        raise CaseError(f"{where}: indicator_levels entries are [codeword, value 0..255]")
     start_offset = merged.get("start_offset")
     if start_offset is not None and not 0 < start_offset < fmt.cw_decisions:
         raise CaseError(f"{where}: start_offset must lie in 1..{fmt.cw_decisions - 1}")
@@ -125,6 +149,8 @@ def parse_direction(index, defaults, own, fmt):
             frames=_frames(frames, where + ".frames"),
             oam_messages=int(merged.get("oam_messages", 0)),
             indicator=(int(start_value), int(step)),
+            messages=[_placed_message(m, where, fmt) for m in merged.get("messages", [])],
+            indicator_levels=[(int(c), int(v)) for c, v in levels],
         ),
         channel=channel.ChannelSettings(
             symbol_error_rate=_rate(merged.get("symbol_error_rate", 0), "symbol_error_rate"),
@@ -201,6 +227,90 @@ def parse_testbench(table):
             raise CaseError("testbench: client_exit is the exit status the client must give")
         lines.append(f"client_exit {exit_status}")
     return lines
+
+
+def _times(table, key):
+    value = table.get(key, [])
+    return [float(v) for v in (value if isinstance(value, list) else [value])]
+
+
+def trigger_actions(table):
+    """Host actions that load or use the trigger settings, from the [testbench] table."""
+    actions = [trigger.Action(at, "arm") for at in _times(table, "arm_ns")]
+    actions += [trigger.Action(at, "trigger") for at in _times(table, "trigger_ns") + _times(table, "post_read_ns")]
+    actions += [trigger.Action(at, "capture") for at in _times(table, "capture_ns")]
+    actions += [trigger.Action(at, "commit") for at in _times(table, "commit_ns")]
+    for entry in table.get("trigger_settings", []):
+        where = "testbench.trigger_settings"
+        _unknown(entry, SETTINGS_KEYS, where)
+        if "at_ns" not in entry or "direction" not in entry:
+            raise CaseError(f"{where}: each entry needs at_ns and direction")
+        directions = entry["direction"] if isinstance(entry["direction"], list) else [entry["direction"]]
+        first = int(entry.get("first_byte", 0))
+        pairs = entry.get("match", [])
+        if first < 0 or first + len(pairs) > trigger.MATCH_BYTES or not all(len(pair) == 2 for pair in pairs):
+            raise CaseError(f"{where}: match is a list of [value, mask] from first_byte, at most head byte 11")
+        words = [(first + k, trigger.match_word(value, mask)) for k, (value, mask) in enumerate(pairs)]
+        if "threshold" in entry:
+            limit = entry["threshold"]
+            _unknown(limit, THRESHOLD_KEYS, where + ".threshold")
+            if limit.get("sense", "below") not in ("below", "above") or not 0 <= limit.get("run", 0) <= 255:
+                raise CaseError(f"{where}.threshold: sense is below or above, run 0..255")
+            words.append((trigger.THRESHOLD_WORD, trigger.threshold_word(
+                int(limit.get("level", 0)), int(limit.get("run", 0)), limit.get("sense", "below") == "above",
+                bool(limit.get("any_status", False)))))
+        for d in directions:
+            actions += [trigger.Action(float(entry["at_ns"]), "stage", int(d), word, value) for word, value in words]
+    return actions
+
+
+def trigger_expectations(fmt, table, directions, results, resets, settle_ns):
+    """Case lines for the testbench and the fire lines of each direction, from the trigger model."""
+    streams = []
+    for direction, result in zip(directions, results):
+        _, clock = outages(fmt, direction, resets, settle_ns)
+        core = [(domain, t, ns) for domain, t, ns in resets if domain == "core"]
+        core_cuts, _ = outages(fmt, Direction(**{**direction.__dict__, "clock_stops": []}), core, 0.0)
+        per_ui = fmt.decisions_per_ui
+        streams.append(trigger.DirectionStream(
+            steps=trigger.stream_steps(result.records),
+            time_of=lambda decision, clock=clock: clock.time(decision // per_ui),
+            position_at=lambda time_ns, clock=clock: per_ui * clock.ui_at(time_ns),
+            core_cuts=core_cuts))
+    masks = table.get("trigger_masks", [0] * len(directions))
+    if len(masks) != len(directions) or not all(isinstance(m, int) and 0 <= m < 128 for m in masks):
+        raise CaseError(f"testbench: trigger_masks gives {len(directions)} masks of bits 0 to 6")
+    sources = int(table.get("trigger_sources", trigger.SOURCE_EVENTS if "trigger_masks" in table else 0))
+    model = trigger.CaptureModel(fmt, streams, masks, sources)
+    try:
+        actions = model.play(trigger_actions(table))
+    except trigger.NotDecided as error:
+        raise CaseError(f"trigger outcome not decided: {error}") from None
+
+    for d, (result, (_, closed)) in enumerate(zip(results, model.fires)):
+        received = [(r[1].type, r[1].length, r[1].status) for r in result.records if r[0] == "M"]
+        if received != closed:
+            raise AssertionError(f"direction {d}: the trigger unit closed other messages than the receiver")
+
+    lines = []
+    if "trigger_masks" in table:
+        lines += [f"trigger_mask {d} {mask}" for d, mask in enumerate(masks)]
+        lines.append(f"trigger_sources {sources}")
+    for action in actions:
+        if action.kind == "stage":
+            lines.append(f"stage {number(action.at)} {action.direction} {action.word} {action.value:05x} {action.status}")
+        elif action.kind == "commit":
+            lines.append(f"commit {number(action.at)} {action.status}")
+        elif action.kind == "capture":
+            taken = action.taken
+            fire = taken.fire
+            lines.append(f"expect_trigger {taken.cause} {taken.direction} {taken.event} {fire.tx} {fire.stamp}")
+    if "trigger_settings" in table:
+        for d in range(len(directions)):
+            for copy, settings in (("staged", model.staged[d]), ("active", model.active[d])):
+                lines += [f"settings {d} {copy} {word} {value:05x}" for word, value in enumerate(settings.words)]
+    fire_lines = [[trigger.fire_line(fire, optional) for fire, optional in fires] for fires, _ in model.fires]
+    return lines, fire_lines
 
 
 def parse_case(case, fmt):
@@ -346,6 +456,7 @@ def generate(case_path, outdir, fmt=None):
     summary = [f"directions {len(directions)}", f"decisions {decisions}"]
     last_ns = 0.0
     results = []
+    expected = []
     for direction in directions:
         result = run_direction(fmt, rs, seed, codewords, direction, resets, settle_ns)
         results.append(result)
@@ -365,7 +476,7 @@ def generate(case_path, outdir, fmt=None):
         lines += [logrecords.oversize_line(notice) for notice in log.oversize]
         lines += [logrecords.indicator_line(sample) for sample in logrecords.indicator_samples(result.records)]
         lines += logrecords.counter_lines(log.counters)
-        (outdir / f"d{d}.expect").write_text("\n".join(lines) + "\n")
+        expected.append(lines)
         frames = [logrecords.frame_line(frame) for frame in log.frames]
         (outdir / f"d{d}.frames").write_text("".join(line + "\n" for line in frames))
 
@@ -376,8 +487,13 @@ def generate(case_path, outdir, fmt=None):
             summary.append(f"lane_skew_ps.{d} " + " ".join(number(s) for s in direction.lane_skews))
         last_ns = max(last_ns, clock.time(decisions // fmt.decisions_per_ui))
 
+    trigger_lines, fire_lines = trigger_expectations(fmt, case.get("testbench", {}), directions, results, resets,
+                                                     settle_ns)
+    for d, lines in enumerate(expected):
+        (outdir / f"d{d}.expect").write_text("\n".join(lines + fire_lines[d]) + "\n")
+
     summary += [f"reset {domain} {number(t)} {number(ns)}" for domain, t, ns in resets]
-    summary += testbench
+    summary += testbench + trigger_lines
     summary.append(f"end_ns {number(case.get('end_ns', math.ceil(last_ns) + END_MARGIN_NS))}")
     (outdir / "case.txt").write_text("\n".join(summary) + "\n")
     return results

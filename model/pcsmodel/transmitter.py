@@ -19,10 +19,23 @@ class FrameSettings:
 
 
 @dataclass
+class PlacedMessage:
+    """A message sent from a given codeword, its fragments spacing codewords apart."""
+
+    codeword: int
+    type: int
+    body: bytes
+    spacing: int = 1
+    bad_crc: bool = False
+
+
+@dataclass
 class TransmitSettings:
     frames: FrameSettings | None = field(default_factory=FrameSettings)
     oam_messages: int = 0
     indicator: tuple = (0, 1)
+    messages: list = field(default_factory=list)
+    indicator_levels: list = field(default_factory=list)
 
 
 @dataclass
@@ -90,12 +103,45 @@ def block_stream(fmt, settings, count, rng):
     return np.frombuffer(joined, dtype=np.uint8).reshape(count, -1), frames
 
 
+def _placed_fragments(fmt, placed, count):
+    """Slots of the placed messages, as (index, message number, fragment, fragments, payload)."""
+    slots = []
+    for number, message in enumerate(placed):
+        data = oam.message_bytes(fmt, message.type, message.body)
+        if message.bad_crc:
+            data = data[:-2] + bytes(byte ^ 0xFF for byte in data[-2:])
+        parts = oam.fragments(fmt, data)
+        for j, payload in enumerate(parts):
+            index = message.codeword + 1 + j * message.spacing
+            if not 0 <= index < count:
+                raise ValueError(f"placed OAM message at codeword {message.codeword} runs past the line")
+            slots.append((index, number, j, len(parts), payload))
+    return slots
+
+
 def _schedule_messages(fmt, settings, codewords, rng):
-    """OAM blocks for codewords -1 .. codewords, messages spread evenly."""
+    """OAM blocks for codewords -1 .. codewords, random messages spread evenly around placed ones."""
     count = codewords + 2
     oam_blocks = [None] * count
     messages = []
-    sequence = 0
+    placed = _placed_fragments(fmt, settings.messages, count)
+    spans = {}
+    for index, number, _, _, _ in placed:
+        first, last = spans.get(number, (index, index))
+        spans[number] = (min(first, index), max(last, index))
+    taken = sorted(spans.values())
+    for (_, last), (first, _) in zip(taken, taken[1:]):
+        if first <= last:
+            raise ValueError("placed OAM messages overlap")
+
+    def clear_of_placed(start, length):
+        for first, last in taken:
+            if start <= last and start + length > first:
+                return last + 1
+        return None
+
+    # sequence numbers are given in order of sending once everything is placed
+    slots = [(index, 1, number, j, parts, payload) for index, number, j, parts, payload in placed]
     next_free = 1
     total = settings.oam_messages
     for i in range(total):
@@ -103,19 +149,32 @@ def _schedule_messages(fmt, settings, codewords, rng):
         body = rng.integers(0, 256, int(rng.integers(0, fmt.oam_max_body + 1)), dtype=np.uint8).tobytes()
         msg_type = int(rng.integers(0, 256))
         parts = oam.fragments(fmt, oam.message_bytes(fmt, msg_type, body))
+        while (moved := clear_of_placed(start, len(parts))) is not None:
+            start = moved
         if start + len(parts) <= count:
             messages.append(SentMessage(start - 1, msg_type, body, len(parts)))
-        for j, payload in enumerate(parts):
-            if start + j < count:
-                oam_blocks[start + j] = oam.OamBlock(
-                    valid=1, first=int(j == 0), last=int(j == len(parts) - 1), sequence=sequence, payload=payload)
-            sequence = (sequence + 1) % (1 << fmt.oam["sequence_bits"])
+        slots += [(start + j, 0, i, j, len(parts), payload) for j, payload in enumerate(parts)]
         next_free = start + len(parts)
+    for message in settings.messages:
+        data = oam.message_bytes(fmt, message.type, message.body)
+        messages.append(SentMessage(message.codeword, message.type, message.body, len(oam.fragments(fmt, data))))
+
+    sequence = 0
+    for index, _, _, j, parts, payload in sorted(slots, key=lambda slot: slot[0]):
+        if index < count:
+            oam_blocks[index] = oam.OamBlock(valid=1, first=int(j == 0), last=int(j == parts - 1), sequence=sequence,
+                                             payload=payload)
+        sequence = (sequence + 1) % (1 << fmt.oam["sequence_bits"])
     start_value, step = settings.indicator
+    levels = sorted(settings.indicator_levels)
     for index in range(count):
         if oam_blocks[index] is None:
             oam_blocks[index] = oam.OamBlock()
-        oam_blocks[index].indicator = (start_value + step * (index - 1)) % (1 << fmt.oam["indicator_bits"])
+        value = start_value + step * (index - 1)
+        for codeword, level in levels:
+            if index - 1 >= codeword:
+                value = level
+        oam_blocks[index].indicator = value % (1 << fmt.oam["indicator_bits"])
     return oam_blocks, messages
 
 

@@ -44,7 +44,7 @@ def test_lane_slips():
     assert (bits[:, 1:7] == original[:, 1:7]).all()
 
 
-FIELDS = {"C": 9, "X": 9, "F": 5, "O": 8, "M": 6, "L": 3, "N": 3, "I": 3}
+FIELDS = {"C": 9, "X": 9, "F": 5, "O": 8, "M": 6, "L": 3, "N": 3, "I": 3, "T": 5}
 LOG_FIELDS = {"codeword": 10, "frames": 5, "lock": 6, "clock": 4, "oversize": 6}
 
 
