@@ -174,6 +174,36 @@ the release set runs a ``_full`` copy of each for about 2 ms per direction (``ma
        0.44 ms of post-trigger writing, also run with the wrap shortcut (``tb/top/README.md``)
      - the capture of one link beside a busy other link, and the checker's walk and readout of a
        wrapped ring (a test of the checker only)
+   * - ``trigger_match_other_link``
+     - a content match on direction 0 with link 1 captured, the same match once before the arm
+     - the capture of the other link, ``CAPTURE_STATE``, the trigger record and the type 0x8 log
+       record against the model, the earlier fire counted and not taken
+   * - ``trigger_match_rules``
+     - placed messages on four directions under two committed sets of match settings: masked and
+       unmasked bits, non-matches, bad CRCs with and without the any-status bit, head bytes past L,
+       a one-fragment message against a mask on fragment 1, fragment 1 lost in a failed codeword
+     - every fire and its stamp against the model, the length rule and DR-14, counter 27
+   * - ``trigger_threshold``
+     - indicator levels on four directions: the specification's example, one excursion, N = 255,
+       lock losses in an excursion and in a run, failed codewords in a run
+     - every threshold fire and its stamp against the model, once per excursion, breaks, counter 28
+   * - ``trigger_pattern_change``
+     - pattern B staged and armed inside an 11-fragment message of pattern A, a message between two
+       staged writes, a write and a commit in ARMED
+     - DR-13, the open message voided, no mix of old and new words, ``REFUSED`` in ARMED
+   * - ``trigger_settings_load``
+     - a threshold run of 140 samples under N = 200, then N = 151 committed inside 61 failed
+       codewords, a write and a commit in ARMED
+     - DR-13, the run restarted at the load, ``REFUSED`` in ARMED, the staged settings unchanged
+   * - ``trigger_fires_outside_armed``
+     - enabled match and threshold (N = 1) fires of one direction before the arm, in ARMED and after
+       the trigger
+     - only the first fire in ARMED taken, the others counted in counters 27 and 28 and in global
+       counter 4 as the model counts them
+   * - ``trigger_core_reset``
+     - a core reset while a message is open, a run counts and an excursion has fired, then requests
+       to the staged and active settings in host cycles 0 to 5 after further core resets
+     - the message, run and excursion restarted, the settings kept, DR-1 for the settings registers
    * - ``capture_wrap_long``
      - the same traffic for 26.7 ms, armed at 15 us and triggered at 25.8 ms, 0.35 ms after the
        ring has wrapped at 2^21 words
@@ -309,6 +339,38 @@ the counter check after the line (``reads 156, the slice gave 157`` for counter 
 counters that had not moved). ``+host_expect_fault=counter_clear`` expects the counts from power-on
 after the clear and fails the sequence.
 
+``tests/cases/trigger_*`` depend on the trigger model of ``model/pcsmodel/trigger.py``, whose unit
+tests (``model/tests/test_trigger.py``) cover the rules one by one: masked bits, the length rule,
+taken bits, the any-status bit, once per excursion, breaks, failed codewords, N = 1 and 255, and the
+loads. Each rule was changed once in a scratch copy of the model, and the tests failed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule changed
+     - Tests that failed
+   * - no length rule
+     - ``test_length_rule_for_bytes_past_length``
+   * - no taken bits
+     - ``test_any_status_and_a_lost_fragment``
+   * - status ok required under the any-status bit
+     - ``test_any_status_and_a_lost_fragment``, ``test_bad_crc_matches_only_under_any_status``
+   * - a fire on every sample past the run
+     - the five threshold tests that have more than one sample beyond the level
+   * - a break that keeps the run
+     - ``test_threshold_break_ends_run_and_excursion``
+   * - N + 1 samples for a fire
+     - the six tests with a threshold fire
+   * - a load that does not void the open message
+     - ``test_load_voids_the_open_message``, ``test_load_inside_a_message_voids_it``
+   * - a load that keeps the run
+     - ``test_load_restarts_run_and_excursion``
+
+The taken bits decide only for a message whose fragment 1 is missing although its length asks for
+it, such as one cut by a sequence error under the any-status bit. A message with L up to 2 has one
+fragment, and there the length rule alone refuses a mask on fragment 1.
+
 Checks shown failing
 --------------------
 
@@ -369,6 +431,12 @@ largest post-trigger amount would need 2^21 words, about 28.6 ms of both directi
 so the top-level testbench does not show the trigger record still in the ring at that freeze, and
 ``capture_read_post`` compares the words it read with the SRAM at the end of the case rather than
 after a freeze.
+
+No case writes ``MATCH_STAGED`` or ``THRESHOLD_STAGED`` between an ``ARM`` and the record boundary
+at which it takes effect, because that time is at most about 2 us and a request cannot be placed in
+it from the port. The specification does not say whether a message cut by a core reset can match
+under the any-status bit, so the model refuses such a case and ``trigger_core_reset`` keeps the bit
+clear.
 
 At the top level ``CLEAR`` runs only in ``counter_clear``. It cannot share a case with
 ``register_map`` or the lock counters, which compare counts from power-on, or with another snapshot

@@ -59,6 +59,8 @@ UNIT_DEFINES = {
     "TB_CAPTURE": [("rtl/top/monitor_top.sv", r"\bu_capture\b"), ("rtl/top/monitor_top.sv", r"\bu_sram_controller\b")],
     "TB_HOST": [("rtl/top/monitor_top.sv", r"\bu_host_protocol\b"),
                 ("tb/models/rgmii_phy_model.sv", r"\btask\b[^;]*\bsend_frame\b")],
+    "TB_TRIGGERS": [("rtl/slice/slice_top.sv", r"\boutput\b[^;]*\bmatch_fire\b"),
+                    ("rtl/top/monitor_top.sv", r"\bsettings_load\b")],
 }
 
 

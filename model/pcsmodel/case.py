@@ -31,7 +31,7 @@ END_MARGIN_NS = 10_000
 TESTBENCH_CHECKS = {"log", "capture", "ecc", "counters", "access_after_reset", "clock_spread", "no_log_drops",
                     "page_table"}
 TESTBENCH_TIMES = {"arm_ns", "trigger_ns", "counters_ns", "readout_ns", "post_read_ns", "indicator_ns", "host_ns",
-                   "client_ns", "capture_ns"}
+                   "client_ns", "capture_ns", "settings_read_ns"}
 TRIGGER_KEYS = {"trigger_masks", "trigger_sources", "trigger_settings", "commit_ns"}
 TESTBENCH_KEYS = TESTBENCH_CHECKS | TESTBENCH_TIMES | TRIGGER_KEYS | {
     "checks", "capture_link", "post_trigger_words", "ecc_errors", "final_records", "host_sequences", "client",
@@ -292,7 +292,15 @@ def trigger_expectations(fmt, table, directions, results, resets, settle_ns):
         if received != closed:
             raise AssertionError(f"direction {d}: the trigger unit closed other messages than the receiver")
 
+    ignored = model.ignored()
+    last_action = max((a.at for a in actions if a.kind in ("stage", "commit", "arm")), default=0.0)
+    reads = _times(table, "settings_read_ns")
+    if any(at <= last_action + trigger.LOAD_LATE_NS for at in reads):
+        raise CaseError("testbench: settings_read_ns must follow every settings write, commit and arm")
+
     lines = []
+    if ignored is not None:
+        lines.append(f"expect_ignored {ignored}")
     if "trigger_masks" in table:
         lines += [f"trigger_mask {d} {mask}" for d, mask in enumerate(masks)]
         lines.append(f"trigger_sources {sources}")

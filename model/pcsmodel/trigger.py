@@ -22,7 +22,7 @@ CAUSE_COMMAND, CAUSE_EVENT = 1, 3
 # A host action lands at most LOAD_LATE_NS after its case time, which the testbench checks. A
 # codeword's OAM block reaches the OAM unit PIPE_MIN_NS to PIPE_MAX_NS after the codeword starts on
 # the line, and a fire follows within a few core cycles.
-LOAD_LATE_NS = 30_000.0
+LOAD_LATE_NS = 50_000.0
 PIPE_MIN_NS = 1_000.0
 PIPE_MAX_NS = 10_000.0
 
@@ -303,6 +303,7 @@ class CaptureModel:
         self.armed_at = None
         self.arms = 0
         self.accepted = []
+        self.commands = 0
         self.fires = None
 
     def window(self, stream, fire):
@@ -371,6 +372,7 @@ class CaptureModel:
                 self.armed_at = action.at
                 self.arms += 1
             elif action.kind == "trigger":
+                self.commands += 1
                 if self.state == "armed":
                     self.state = "post"
                     self.accepted.append(Accepted(CAUSE_COMMAND, 0, 0, None, self.arms))
@@ -383,6 +385,22 @@ class CaptureModel:
             self.resolve(float("inf"))
         self.fires = self.all_fires()
         return actions
+
+    def ignored(self):
+        """Enabled fires that the capture does not take, or None when a command trigger or a fire
+        that depends on a load makes the count uncertain."""
+        if self.commands or not self.sources & SOURCE_EVENTS:
+            return None
+        taken = {(a.direction, a.fire) for a in self.accepted}
+        count = 0
+        for d, (fires, _) in enumerate(self.fires):
+            for fire, optional in fires:
+                if not self.masks[d] >> EVENT_BITS[fire.kind] & 1:
+                    continue
+                if optional:
+                    return None
+                count += (d, fire) not in taken
+        return count
 
     def load(self, at):
         snapshot = [Settings(list(s.words)) for s in self.staged]

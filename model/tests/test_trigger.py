@@ -145,20 +145,20 @@ def test_load_restarts_run_and_excursion(fmt):
 
 CASE = """
 seed = 4
-codewords = 140
+codewords = 180
 
 [testbench]
 trigger_masks = [32, 0, 0, 0]
 arm_ns = [{arm}]
-capture_ns = [150000]
+capture_ns = [200000]
 trigger_settings = [{{ at_ns = 5000, direction = 0, match = [[0x30, 0xFF]] }}]
 
 [defaults]
 frames = false
 
 [direction.0]
-messages = [{{ codeword = 40, type = 0x30, body_length = 60, spacing = {spacing} }},
-            {{ codeword = 110, type = 0x30, body_length = 2 }}]
+messages = [{{ codeword = 60, type = 0x30, body_length = 60, spacing = {spacing} }},
+            {{ codeword = 150, type = 0x30, body_length = 2 }}]
 """
 
 
@@ -171,18 +171,18 @@ def generate(tmp_path, arm, spacing=1):
 def test_capture_takes_the_first_match_after_the_arm(tmp_path):
     lines = generate(tmp_path, 10000)
     taken = [line for line in lines if line.startswith("expect_trigger")]
-    # the eleven-fragment message at codeword 40 closes at codeword 50, well after the arm
-    assert taken and taken[0].split()[1:5] == ["3", "0", "32", "50"]
+    # the eleven-fragment message at codeword 60 closes at codeword 70, well after the arm
+    assert taken and taken[0].split()[1:5] == ["3", "0", "32", "70"]
     assert "stage 5000 0 0 0ff30 ok" in lines
 
 
 def test_load_inside_a_message_voids_it(tmp_path):
     # fragments six codewords apart, so the arm's load falls well inside the message
-    lines = generate(tmp_path, 60000, spacing=6)
+    lines = generate(tmp_path, 80000, spacing=6)
     taken = [line for line in lines if line.startswith("expect_trigger")]
-    assert taken[0].split()[1:5] == ["3", "0", "32", "110"]
+    assert taken[0].split()[1:5] == ["3", "0", "32", "150"]
 
 
 def test_a_load_near_a_message_is_not_decided(tmp_path):
     with pytest.raises(case.CaseError, match="not decided"):
-        generate(tmp_path, 40000)
+        generate(tmp_path, 60000)

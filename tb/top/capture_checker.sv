@@ -4,7 +4,8 @@ module capture_checker
   import tb_pkg::*;
 #(
   parameter bit HOST_BUILT = 0,
-  parameter bit CAPTURE_BUILT = 0
+  parameter bit CAPTURE_BUILT = 0,
+  parameter bit TRIGGERS_BUILT = 0
 ) (
   input  logic        clk,
   input  logic [63:0] timebase,
@@ -61,6 +62,8 @@ module capture_checker
   real     post_read_at [$];
   real     counters_at [$];
   real     indicator_at [$];
+  real     capture_at [$];
+  real     settings_read_at [$];
   string   ecc_target [$];
   int      ecc_back [$];
   int      ecc_first [$];
@@ -107,6 +110,15 @@ module capture_checker
         else if (words[0] == "post_read") post_read_at.push_back(at);
         else if (words[0] == "indicator") indicator_at.push_back(at);
         else counters_at.push_back(at);
+      end else if (count == 2 && words[0] == "capture") begin
+        void'($sscanf(words[1], "%f", at));
+        capture_at.push_back(at);
+      end else if (count == 2 && words[0] == "settings_read") begin
+        void'($sscanf(words[1], "%f", at));
+        settings_read_at.push_back(at);
+      end else if (words[0] == "trigger_mask" || words[0] == "trigger_sources" || words[0] == "stage"
+                   || words[0] == "commit" || words[0] == "expect_trigger" || words[0] == "settings") begin
+        read_trigger_line(words, count);
       end else if ((count == 4 || count == 5) && words[0] == "ecc_error") begin
         ecc_target.push_back(words[1]);
         void'($sscanf(words[2], "%d", value));
@@ -119,6 +131,266 @@ module capture_checker
       end
     end
     $fclose(fd);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Trigger settings, their host actions and the triggers the model expects
+
+  // A host action must land within this time of its case time, which the model assumes
+  localparam real ACTION_LATE_NS = 50_000.0;
+  localparam int  SETTINGS_WORDS = 13;
+  localparam logic [31:0] MATCH_STAGED = 32'h200;
+  localparam logic [31:0] MATCH_ACTIVE = 32'h240;
+  localparam logic [31:0] TRIGGER_COMMIT = CORE_BASE + 32'h40;
+  localparam int  REFUSED = 6;
+
+  bit          masks_given;
+  logic [6:0]  mask_value [DIRECTIONS];
+  logic [1:0]  sources_value;
+  real         stage_at [$];
+  int          stage_direction [$];
+  int          stage_word [$];
+  logic [31:0] stage_value [$];
+  bit          stage_refused [$];
+  real         commit_at [$];
+  bit          commit_refused [$];
+  int          want_cause [$];
+  int          want_direction [$];
+  logic [6:0]  want_event [$];
+  int          want_tx [$];
+  longint      want_stamp [$];
+  bit          settings_given;
+  logic [31:0] settings_expected [DIRECTIONS][2][SETTINGS_WORDS];
+
+  function automatic logic [31:0] direction_base(int d);
+    return 32'h0001_0000 + 32'h1000 * d;
+  endfunction
+
+  task automatic read_trigger_line(string words [12], int count);
+    int d, value;
+    real at;
+    logic [31:0] bits;
+    if (words[0] == "trigger_mask" && count == 3) begin
+      void'($sscanf(words[1], "%d", d));
+      void'($sscanf(words[2], "%d", value));
+      mask_value[d] = 7'(value);
+      masks_given = 1;
+    end else if (words[0] == "trigger_sources" && count == 2) begin
+      void'($sscanf(words[1], "%d", value));
+      sources_value = 2'(value);
+    end else if (words[0] == "stage" && count == 6) begin
+      void'($sscanf(words[1], "%f", at));
+      void'($sscanf(words[2], "%d", d));
+      void'($sscanf(words[3], "%d", value));
+      void'($sscanf(words[4], "%h", bits));
+      stage_at.push_back(at);
+      stage_direction.push_back(d);
+      stage_word.push_back(value);
+      stage_value.push_back(bits);
+      stage_refused.push_back(words[5] == "refused");
+    end else if (words[0] == "commit" && count == 3) begin
+      void'($sscanf(words[1], "%f", at));
+      commit_at.push_back(at);
+      commit_refused.push_back(words[2] == "refused");
+    end else if (words[0] == "expect_trigger" && count == 6) begin
+      longint stamp;
+      void'($sscanf(words[1], "%d", value));
+      want_cause.push_back(value);
+      void'($sscanf(words[2], "%d", value));
+      want_direction.push_back(value);
+      void'($sscanf(words[3], "%d", value));
+      want_event.push_back(7'(value));
+      void'($sscanf(words[4], "%d", value));
+      want_tx.push_back(value);
+      void'($sscanf(words[5], "%d", stamp));
+      want_stamp.push_back(stamp);
+    end else if (words[0] == "settings" && count == 5) begin
+      void'($sscanf(words[1], "%d", d));
+      void'($sscanf(words[3], "%d", value));
+      void'($sscanf(words[4], "%h", bits));
+      settings_expected[d][words[2] == "active"][value] = bits;
+      settings_given = 1;
+    end
+  endtask
+
+  // Loads as all four slices give them, one cycle in all four at once
+  real load_at [$];
+  int  load_split;
+
+  always @(posedge clk) begin
+    if (tb_top.settings_load != '0) begin
+      if (tb_top.settings_load != '1) load_split++;
+      load_at.push_back($realtime);
+    end
+  end
+
+  // Trigger records of the event log, with the timebase at which each was written
+  logic [63:0] trigger_log_word [$];
+  logic [63:0] trigger_log_cycle [$];
+  int          trigger_log_taken;
+  int          log_words_left;
+
+  bit log_reset_since_arm;
+
+  always @(posedge clk) begin
+    if (tb_top.dut.core_rst || tb_top.dut.host_rst) log_reset_since_arm <= 1'b1;
+    if (tb_top.dut.core_rst) begin
+      log_words_left <= 0;
+    end else if (tb_top.log_write) begin
+      if (log_words_left > 0) begin
+        log_words_left <= log_words_left - 1;
+      end else begin
+        log_words_left <= log_record_words(tb_top.log_word[63:60]) - 1;
+        if (tb_top.log_word[63:60] == 4'(LOG_TRIGGER)) begin
+          trigger_log_word.push_back(tb_top.log_word);
+          trigger_log_cycle.push_back(timebase);
+        end
+      end
+    end
+  end
+
+  int action_errors;
+  int actions_done;
+  int loads_wanted;
+  real load_wanted_at [$];
+
+  function automatic void action_error(string text);
+    action_errors++;
+    complain(text);
+  endfunction
+
+  task automatic action_in_time(string what, real at, real answered);
+    if (answered > start_ns + at + ACTION_LATE_NS)
+      action_error($sformatf("%s of %0.0f ns answered %0.1f us late", what, at, (answered - start_ns - at) / 1000.0));
+  endtask
+
+  task automatic write_masks();
+    for (int d = 0; d < DIRECTIONS; d++) write_value(direction_base(d) + 32'h0C, 32'(mask_value[d]));
+    write_value(CORE_BASE + 32'h28, 32'(sources_value));
+    actions_done++;
+  endtask
+
+  task automatic stage_write(int i);
+    int status;
+    logic [31:0] address = direction_base(stage_direction[i]) + MATCH_STAGED + 4 * stage_word[i];
+    write_raw(address, stage_value[i], status);
+    action_in_time("settings write", stage_at[i], $realtime);
+    if (status != (stage_refused[i] ? REFUSED : 0))
+      action_error($sformatf("write of %05h to %05h answered %0d, the model expects %s", stage_value[i], address, status,
+                             stage_refused[i] ? "REFUSED" : "OK"));
+    actions_done++;
+  endtask
+
+  task automatic commit(int i);
+    int status;
+    logic [31:0] last, after;
+    read_value(TRIGGER_COMMIT, last);
+    write_raw(TRIGGER_COMMIT, 32'(last[15:0] + 16'd1), status);
+    action_in_time("TRIGGER_COMMIT", commit_at[i], $realtime);
+    read_value(TRIGGER_COMMIT, after);
+    if (status != (commit_refused[i] ? REFUSED : 0) || after[15:0] != (commit_refused[i] ? last[15:0] : last[15:0] + 16'd1))
+      action_error($sformatf("TRIGGER_COMMIT of %0d answered %0d and reads %0d after it, the model expects %s",
+                             last[15:0] + 16'd1, status, after[15:0], commit_refused[i] ? "REFUSED" : "OK"));
+    if (!commit_refused[i]) load_wanted_at.push_back(commit_at[i]);
+    actions_done++;
+  endtask
+
+  // Every arm and every commit that acts loads the settings once, within the time the model allows
+  int loads_matched;
+
+  task automatic check_loads();
+    bit used [$];
+    foreach (load_at[i]) used.push_back(0);
+    foreach (load_wanted_at[w]) begin
+      int found = -1;
+      foreach (load_at[i])
+        if (found < 0 && !used[i] && load_at[i] >= start_ns + load_wanted_at[w]
+            && load_at[i] <= start_ns + load_wanted_at[w] + ACTION_LATE_NS) found = i;
+      if (found < 0) action_error($sformatf("no settings load within %0.0f us of the action at %0.0f ns",
+                                            ACTION_LATE_NS / 1000.0, load_wanted_at[w]));
+      else begin
+        used[found] = 1;
+        loads_matched++;
+      end
+    end
+    foreach (load_at[i]) if (!used[i]) action_error($sformatf("a settings load at %0.1f us that no action asked for",
+                                                              (load_at[i] - start_ns) / 1000.0));
+    if (load_split > 0) action_error($sformatf("%0d loads not in all four slices in one cycle", load_split));
+  endtask
+
+  // Staged and active settings of every direction after the line, against the model
+  int settings_compared;
+  int settings_errors;
+
+  task automatic check_settings();
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        int status;
+        logic [31:0] values [$];
+        read_values(direction_base(d) + (copy ? MATCH_ACTIVE : MATCH_STAGED), SETTINGS_WORDS, status, values);
+        if (status != 0 || values.size() != SETTINGS_WORDS) begin
+          settings_errors++;
+          complain($sformatf("READ of the %s settings of direction %0d answered %0d", copy ? "active" : "staged", d, status));
+          continue;
+        end
+        foreach (values[w]) begin
+          settings_compared++;
+          if (values[w] != settings_expected[d][copy][w]) begin
+            settings_errors++;
+            complain($sformatf("direction %0d %s word %0d reads %05h, the model gives %05h", d, copy ? "active" : "staged", w,
+                               values[w], settings_expected[d][copy][w]));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic check_settings_at_end();
+    if (!settings_given || !TRIGGERS_BUILT || settings_read_at.size() > 0) return;
+    wait (actions_finished);
+    check_settings();
+  endtask
+
+  // The trigger record of the event log for the capture just checked: one per accepted trigger,
+  // with the cause, direction, event kind and capture number, and the fire's stamp or the trigger
+  // time
+  int trigger_records_compared;
+
+  task automatic check_trigger_log(int cause, int direction, logic [6:0] event_kind, longint fire_decision,
+                                   logic [15:0] number, longint trigger_time);
+    logic [63:0] word, cycle, stamp;
+    // a core reset since the arm empties the log ring, and the record may go with it
+    if (log_reset_since_arm) begin
+      trigger_log_taken = trigger_log_word.size();
+      return;
+    end
+    if (trigger_log_word.size() != trigger_log_taken + 1) begin
+      capture_error($sformatf("%0d trigger records in the log for capture %0d", trigger_log_word.size() - trigger_log_taken,
+                              number));
+      trigger_log_taken = trigger_log_word.size();
+      return;
+    end
+    word = trigger_log_word[trigger_log_taken];
+    cycle = trigger_log_cycle[trigger_log_taken];
+    trigger_log_taken++;
+    trigger_records_compared++;
+    if (int'(word[40:38]) != cause || int'(word[59:58]) != direction || word[37:31] != event_kind || word[15:0] != number
+        || word[30:16] != '0)
+      capture_error($sformatf("log trigger record %016h, expected cause %0d, direction %0d, event %02h, capture %0d", word,
+                              cause, direction, event_kind, number));
+    if (cause != 3) begin
+      if (word[57:41] != trigger_time[16:0])
+        capture_error($sformatf("log trigger record stamp %05h, TRIGGER_TIME gives %0d", word[57:41], trigger_time));
+    end else begin
+      real offset, fire_ns;
+      stamp = extend_stamp(word[57:41], cycle);
+      fire_ns = stamp_ns(longint'(stamp));
+      offset = fire_ns - tb_top.line_time(direction, fire_decision);
+      if (!tb_top.offset_plausible(direction, offset) || offset < -300.0 || offset > 300.0)
+        capture_error($sformatf("log trigger record stamped %0.1f ns from the start of its codeword", offset));
+      if (stamp_ns(trigger_time) < fire_ns || stamp_ns(trigger_time) > fire_ns + 20_000.0)
+        capture_error($sformatf("trigger time %0.1f us after the fire's stamp", (stamp_ns(trigger_time) - fire_ns) / 1000.0));
+    end
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -525,6 +797,10 @@ module capture_checker
   real span_from_ns;
   real span_to_ns;
 
+  int         record_cause = 1;
+  int         record_direction;
+  logic [6:0] record_event;
+
   task automatic check_records(int freeze, int trigger_address, logic [15:0] capture);
     longint full_stamp;
     bit     stamp_known;
@@ -568,7 +844,10 @@ module capture_checker
           if (stamp_known) trigger_stamp = 20 * full_stamp + longint'($signed(record.descriptor[39:0]));
           if (record.address != trigger_address)
             capture_error($sformatf("trigger record at %06h, TRIGGER_ADDRESS gives %06h", record.address, trigger_address));
-          if (record.descriptor[58:48] != 11'd1) capture_error($sformatf("trigger cause %0d, the command was 1", record.descriptor[58:48]));
+          if (record.descriptor[58:48] != 11'(record_cause) || int'(record.descriptor[60:59]) != record_direction
+              || record.descriptor[47:40] != {1'b0, record_event})
+            capture_error($sformatf("trigger record %016h, expected cause %0d, direction %0d, event %02h", record.descriptor,
+                                    record_cause, record_direction, record_event));
         end
         default: ;
       endcase
@@ -1290,6 +1569,7 @@ module capture_checker
       return;
     end
     #(20_000.0);
+    trigger_log_taken = trigger_log_word.size();
 
     read_value(SRAM_BASE + 32'h10, trigger);
     read_value(SRAM_BASE + 32'h04, written_first);
@@ -1420,6 +1700,8 @@ module capture_checker
     frozen = 0;
     write_value(CORE_BASE + 32'h2C, 32'(capture_number));
     armed = 1;
+    log_reset_since_arm = 0;
+    trigger_log_taken = trigger_log_word.size();
 
     // The arm takes effect at a record boundary, and the ring registers follow once the arm
     // marker has passed the capture FIFO. Then the capture is ARMED with no trigger.
@@ -1438,14 +1720,31 @@ module capture_checker
     if (want_page_table && captures_frozen > 0) fork poll_pages(capture_number); join_none
   endtask
 
-  task automatic run_capture();
+  int expected_taken;
+
+  task automatic run_capture(bit by_command);
     logic [31:0] state, ring, freeze, trigger, written_low, written_high;
     int limit;
+    longint fire_decision = -1;
     if (!armed) begin
       capture_error("the case never armed the capture");
       return;
     end
-    write_value(CORE_BASE + 32'h30, 32'(capture_number));
+    record_cause = 1;
+    record_direction = 0;
+    record_event = '0;
+    if (by_command) begin
+      write_value(CORE_BASE + 32'h30, 32'(capture_number));
+    end else if (expected_taken >= want_cause.size()) begin
+      capture_error("the model gives no trigger for this capture");
+      return;
+    end else begin
+      record_cause = want_cause[expected_taken];
+      record_direction = want_direction[expected_taken];
+      record_event = want_event[expected_taken];
+      fire_decision = want_stamp[expected_taken];
+      expected_taken++;
+    end
     for (limit = 0; limit < 200; limit++) begin
       read_value(CORE_BASE + 32'h34, state);
       if (state[1:0] == 2'd3) break;
@@ -1455,6 +1754,9 @@ module capture_checker
       capture_error($sformatf("capture state %08h, never frozen", state));
       return;
     end
+    if (int'(state[4:2]) != record_cause || int'(state[6:5]) != record_direction || state[13:7] != record_event)
+      capture_error($sformatf("CAPTURE_STATE %08h, expected cause %0d, direction %0d and event %02h", state, record_cause,
+                              record_direction, record_event));
     frozen = 1;
     wait (!page_polling);
     read_value(SRAM_BASE + 32'h00, ring);
@@ -1495,6 +1797,8 @@ module capture_checker
       if (status != 0 || times.size() != 2) capture_error($sformatf("TRIGGER_TIME read answered %0d", status));
       else if (trigger_stamp < 0 || longint'({times[1], times[0]}) != trigger_stamp)
         capture_error($sformatf("trigger record stamped %0d, TRIGGER_TIME gives %0d", trigger_stamp, {times[1], times[0]}));
+      else if (TRIGGERS_BUILT)
+        check_trigger_log(record_cause, record_direction, record_event, fire_decision, capture_number, trigger_stamp);
     end
     check_page_table(int'(freeze[20:0]), longint'({written_high, written_low}) >= RING_WORDS);
     if (want_page_table) close_page_polls();
@@ -1508,6 +1812,17 @@ module capture_checker
   endtask
 
   // Arms, triggers and reads in POST in the order of their times
+  function automatic void add_actions(real at [$], int kind, ref real times [$], ref int kinds [$]);
+    foreach (at[i]) begin
+      times.push_back(at[i]);
+      kinds.push_back(kind);
+    end
+  endfunction
+
+  bit actions_finished;
+  int commits_played;
+  int stages_played;
+
   initial begin : actions
     real  times [$];
     int   kinds [$];
@@ -1522,18 +1837,22 @@ module capture_checker
       counters_at.delete();
       indicator_at.delete();
     end
-    foreach (arm_at[i]) begin
-      times.push_back(arm_at[i]);
-      kinds.push_back(0);
+    if (!HOST_BUILT || !TRIGGERS_BUILT) begin
+      capture_at.delete();
+      stage_at.delete();
+      commit_at.delete();
+      settings_read_at.delete();
+      masks_given = 0;
     end
-    foreach (post_read_at[i]) begin
-      times.push_back(post_read_at[i]);
-      kinds.push_back(1);
-    end
-    foreach (trigger_at[i]) begin
-      times.push_back(trigger_at[i]);
-      kinds.push_back(2);
-    end
+    if (masks_given) add_actions('{-1.0}, 6, times, kinds);
+    add_actions(arm_at, 0, times, kinds);
+    add_actions(post_read_at, 1, times, kinds);
+    add_actions(trigger_at, 2, times, kinds);
+    add_actions(capture_at, 3, times, kinds);
+    add_actions(commit_at, 4, times, kinds);
+    add_actions(stage_at, 5, times, kinds);
+    add_actions(settings_read_at, 7, times, kinds);
+    foreach (arm_at[i]) load_wanted_at.push_back(arm_at[i]);
     while (times.size() > 0) begin
       int next = 0;
       foreach (times[i]) if (times[i] < times[next]) next = i;
@@ -1541,11 +1860,17 @@ module capture_checker
       case (kinds[next])
         0: arm();
         1: post_read();
-        default: run_capture();
+        2: run_capture(1);
+        3: run_capture(0);
+        4: commit(commits_played++);
+        5: stage_write(stages_played++);
+        7: check_settings();
+        default: write_masks();
       endcase
       times.delete(next);
       kinds.delete(next);
     end
+    actions_finished = 1;
   end
 
   // Snapshots keep their own times, so a long capture walk does not push them past the line
@@ -1575,12 +1900,14 @@ module capture_checker
     wait (finish);
     if (want_capture || want_ecc) begin
       if (!HOST_BUILT || !CAPTURE_BUILT) report("capture", 0, "not built");
-      else report("capture", capture_done && captures_frozen == trigger_at.size() && capture_errors == 0 && host_errors == 0
+      else report("capture", capture_done && captures_frozen == trigger_at.size() + capture_at.size() && capture_errors == 0
+                             && host_errors == 0
                              && frames_compared > 0 && !frames_error
                              && (!(want_wrap || wrap_shortcut) || older_compared == PAST_FREEZE_WORDS * captures_frozen),
-                  $sformatf("%0d of %0d captures frozen, %0d records, %0d frames compared, %0d lost, %0d stamps, %0d pages, %0d unwritten words read, %0d older words read past the freeze, %0d errors, %0d requests at %0.1f us",
-                            captures_frozen, trigger_at.size(), records.size(), frames_compared, frames_skipped, stamps_compared, pages_compared,
-                            unwritten_compared, older_compared, capture_errors + host_errors, tb_top.u_host.exchanges,
+                  $sformatf("%0d of %0d captures frozen, %0d records, %0d frames compared, %0d lost, %0d stamps, %0d pages, %0d unwritten words read, %0d older words read past the freeze, %0d log trigger records, %0d errors, %0d requests at %0.1f us",
+                            captures_frozen, trigger_at.size() + capture_at.size(), records.size(), frames_compared, frames_skipped, stamps_compared, pages_compared,
+                            unwritten_compared, older_compared, trigger_records_compared, capture_errors + host_errors,
+                            tb_top.u_host.exchanges,
                             tb_top.u_host.exchange_ns / (tb_top.u_host.exchanges > 0 ? tb_top.u_host.exchanges : 1) / 1000.0));
       if (wrap_shortcut) begin
         string ending = "at a record cut by the freeze";
@@ -1596,6 +1923,20 @@ module capture_checker
         if (captures_frozen > 1 || stale_errors > 0)
           report("reads after a re-arm", stale_errors == 0 && stale_reads >= 3,
                  $sformatf("%0d reads, %0d errors", stale_reads, stale_errors));
+      end
+    end
+    if (masks_given || stage_at.size() + commit_at.size() > 0 || settings_given) begin
+      if (!HOST_BUILT || !TRIGGERS_BUILT) begin
+        report("trigger actions", 0, "not built");
+      end else begin
+        check_loads();
+        report("trigger actions", action_errors == 0 && actions_done == stage_at.size() + commit_at.size() + int'(masks_given)
+                                  && (!settings_given || settings_compared > 0
+                                      && settings_compared % (2 * DIRECTIONS * SETTINGS_WORDS) == 0)
+                                  && settings_errors == 0,
+               $sformatf("%0d of %0d actions played, %0d loads matched, %0d settings words compared, %0d errors", actions_done,
+                         stage_at.size() + commit_at.size() + int'(masks_given), loads_matched, settings_compared,
+                         action_errors + settings_errors));
       end
     end
     if (arm_at.size() > 0 && HOST_BUILT && CAPTURE_BUILT)

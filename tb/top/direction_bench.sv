@@ -73,6 +73,10 @@ module direction_bench
   input  logic [63:0]  lock_lost_stamp,
 
   input  logic [3:0]   lock_rules,
+  input  logic         triggers_built,
+  input  logic         match_fire,
+  input  logic         threshold_fire,
+  input  logic [16:0]  fire_stamp,
   input  logic         log_built,
   input  logic         log_write,
   input  logic [63:0]  log_word,
@@ -179,6 +183,8 @@ module direction_bench
       index = key_direction(words[0], base);
       if (base == "check" && count == 2) begin
         if (words[1] == "log") want_log = 1;
+      end else if (base == "trigger_mask" || base == "settings") begin
+        want_fires = 1;
       end else if (base == "reset" && count == 4) begin
         void'($sscanf(words[2], "%f", first));
         void'($sscanf(words[3], "%f", second));
@@ -332,6 +338,16 @@ module direction_bench
   real           expect_clock_return [$];
   int            expect_counter [$];
   int            expect_counter_tx [$];
+
+  // OAM match (0) and threshold (1) fires, each with the line decision of its stamp
+  typedef struct {
+    int     tx;
+    longint stamp;
+    bit     optional;
+  } fire_t;
+
+  fire_t expect_fire [2][$];
+  bit    want_fires;
 
   function automatic bit read_log_record(string words [12], int count);
     int tx, value;
@@ -513,6 +529,15 @@ module direction_bench
         ok = decimal(words[1], tx) && decimal(words[2], value);
         expect_sample_tx.push_back(tx);
         expect_sample_value.push_back(value);
+      end else if (words[0] == "T" && count == 5) begin
+        fire_t record;
+        int tx;
+        ok = (words[1] == "match" || words[1] == "threshold") && decimal(words[2], tx) && is_number(words[3])
+             && (words[4] == "firm" || words[4] == "optional");
+        record.tx = tx;
+        void'($sscanf(words[3], "%d", record.stamp));
+        record.optional = words[4] == "optional";
+        expect_fire[words[1] == "threshold"].push_back(record);
       end else if (words[0] == "N" && count == 3) begin
         int counter, tx;
         ok = decimal(words[1], counter) && decimal(words[2], tx);
@@ -1522,7 +1547,8 @@ module direction_bench
       log_full_known = 1;
       return;
     end
-    if (kind == 4'(LOG_RESTART) || kind == 4'(LOG_OVERFLOW) || first[59:58] != 2'(DIRECTION)) return;
+    if (kind == 4'(LOG_RESTART) || kind == 4'(LOG_OVERFLOW) || kind == 4'(LOG_TRIGGER) || first[59:58] != 2'(DIRECTION))
+      return;
     if (!log_full_known) begin
       log_before_stamp++;
       log_error($sformatf("record %016h before any full stamp", first));
@@ -1560,6 +1586,67 @@ module direction_bench
         log_words_left--;
       end
       if (log_words_left == 0 && !skewed) take_log_record(log_first, log_extra);
+    end
+  end
+
+  // OAM fires against the model's T records. Each fire must be the next one the model gives, with
+  // its stamp on the start of its codeword, and an expected fire may be missing only where the
+  // model marks it optional (a load may void it), in an outage or at the end of the line.
+  localparam real FIRE_MATCH_NS = 300.0;
+  localparam int  FIRE_SEARCH = 16;
+
+  int fire_cursor [2];
+  int fires_checked [2];
+  int fires_loose;
+  int fires_skipped;
+  int fire_errors;
+
+  function automatic void fire_error(string text);
+    fire_errors++;
+    complain({"fires: ", text});
+  endfunction
+
+  function automatic void skip_fires(int kind, int upto);
+    for (int i = fire_cursor[kind]; i < upto; i++) begin
+      if (expect_fire[kind][i].optional || in_window(expect_fire[kind][i].tx) || near_end(expect_fire[kind][i].tx))
+        fires_skipped++;
+      else fire_error($sformatf("%s fire of tx %0d never came", kind ? "threshold" : "match", expect_fire[kind][i].tx));
+    end
+  endfunction
+
+  task automatic check_fire(int kind, logic [16:0] low);
+    logic [63:0] stamp = extend_stamp(low, timebase);
+    real stamp_ns, offset;
+    int found = -1;
+    if (!stamp_time(stamp, stamp_ns)) begin
+      fire_error($sformatf("fire stamp %0d is not a recent core cycle", stamp));
+      return;
+    end
+    for (int i = fire_cursor[kind]; i < expect_fire[kind].size() && i < fire_cursor[kind] + FIRE_SEARCH; i++) begin
+      offset = stamp_ns - line_time(expect_fire[kind][i].stamp);
+      if (offset > -FIRE_MATCH_NS && offset < FIRE_MATCH_NS) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      if (loose_time(stamp_ns) || past_line()) fires_loose++;
+      else fire_error($sformatf("%s fire stamped at %0.1f us matches no expected fire", kind ? "threshold" : "match",
+                                stamp_ns / 1000.0));
+      return;
+    end
+    skip_fires(kind, found);
+    fire_cursor[kind] = found + 1;
+    fires_checked[kind]++;
+    if (!offset_plausible(offset))
+      fire_error($sformatf("%s fire of tx %0d stamped %0.1f ns from its codeword start, codeword stamps %0.1f to %0.1f ns",
+                           kind ? "threshold" : "match", expect_fire[kind][found].tx, offset, direction_min, direction_max));
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst && triggers_built && !skewed && (match_fire || threshold_fire)) begin
+      if (match_fire && threshold_fire) fire_error("a match and a threshold fire in one cycle");
+      else check_fire(int'(threshold_fire), fire_stamp);
     end
   end
 
@@ -1999,6 +2086,18 @@ module direction_bench
                          log_lost_expected, log_loose, log_errors));
       end else if (want_log) begin
         report("log records", 0, "not built");
+      end
+      if (triggers_built) begin
+        int expected = 0;
+        for (int kind = 0; kind < 2; kind++) begin
+          skip_fires(kind, expect_fire[kind].size());
+          expected += expect_fire[kind].size();
+        end
+        report("oam fires", fire_errors == 0 && (fires_checked[0] + fires_checked[1] > 0 || expected == 0),
+               $sformatf("%0d match and %0d threshold fires compared, %0d expected, %0d optional or in outages left out, %0d loose, %0d errors",
+                         fires_checked[0], fires_checked[1], expected, fires_skipped, fires_loose, fire_errors));
+      end else if (want_fires) begin
+        report("oam fires", 0, "not built");
       end
       close_decoder_reports();
       if (expect_spoiled.size() > 0 || spoiled_errors > 0)

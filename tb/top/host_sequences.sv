@@ -1291,6 +1291,52 @@ module host_sequences
   endfunction
 
   // Readings and writes after the line, with the capture frozen
+`ifdef TB_TRIGGERS
+  localparam bit TRIGGERS_BUILT = 1;
+  localparam logic [31:0] TRIGGER_MASK_ALL = 32'h0000_007F;
+  localparam int COUNTERS_USED = 29;
+`else
+  localparam bit TRIGGERS_BUILT = 0;
+  localparam logic [31:0] TRIGGER_MASK_ALL = 32'h0000_001F;
+  localparam int COUNTERS_USED = 27;
+`endif
+
+  // Staged trigger settings read back, the active ones read only, and a commit that loads them.
+  // Every word of direction 1 is written with its own pattern, and at the end each goes back to the
+  // value it had.
+  task automatic trigger_registers(logic [15:0] session_number, inout logic [31:0] sequence_number);
+    logic [31:0] kept [13];
+    logic [31:0] last, value;
+    for (int k = 0; k < 13; k++) begin
+      logic [31:0] pattern = k < 12 ? 32'(16'hA500 + 16'(k * 17)) : 32'h0003_7F28;
+      read_checked($sformatf("settings word %0d", k), session_number, sequence_number, direction_base(1) + 32'h200 + 4 * k,
+                   kept[k]);
+      write_checked($sformatf("settings word %0d", k), session_number, sequence_number, direction_base(1) + 32'h200 + 4 * k,
+                    pattern | 32'hFFFC_0000);
+      read_expect($sformatf("settings word %0d", k), session_number, sequence_number, direction_base(1) + 32'h200 + 4 * k,
+                  pattern);
+    end
+    read_checked("TRIGGER_COMMIT", session_number, sequence_number, CORE_BASE + 32'h40, last);
+    write_checked("TRIGGER_COMMIT", session_number, sequence_number, CORE_BASE + 32'h40, 32'(last[15:0] + 16'd1));
+    read_expect("TRIGGER_COMMIT", session_number, sequence_number, CORE_BASE + 32'h40, 32'(last[15:0] + 16'd1));
+    write_checked("TRIGGER_COMMIT again", session_number, sequence_number, CORE_BASE + 32'h40, 32'(last[15:0] + 16'd1));
+    write_status("TRIGGER_COMMIT ahead", session_number, sequence_number, CORE_BASE + 32'h40, 32'(last[15:0] + 16'd3),
+                 REFUSED);
+    for (int k = 0; k < 13; k++) begin
+      logic [31:0] pattern = k < 12 ? 32'(16'hA500 + 16'(k * 17)) : 32'h0003_7F28;
+      read_expect($sformatf("active word %0d after the commit", k), session_number, sequence_number,
+                  direction_base(1) + 32'h240 + 4 * k, pattern);
+      write_status($sformatf("active word %0d is read only", k), session_number, sequence_number,
+                   direction_base(1) + 32'h240 + 4 * k, 32'd0, ADDRESS);
+      write_checked($sformatf("settings word %0d back", k), session_number, sequence_number,
+                    direction_base(1) + 32'h200 + 4 * k, kept[k]);
+    end
+    write_checked("TRIGGER_COMMIT of the old settings", session_number, sequence_number, CORE_BASE + 32'h40,
+                  32'(last[15:0] + 16'd2));
+    read_checked("THRESHOLD_ACTIVE", session_number, sequence_number, direction_base(1) + 32'h270, value);
+    expect_word("THRESHOLD_ACTIVE back", value, kept[12]);
+  endtask
+
   task automatic register_map();
     logic [15:0] session_number = new_session();
     logic [31:0] sequence_number, value, latest, executed;
@@ -1396,7 +1442,7 @@ module host_sequences
       read_block($sformatf("direction %0d COUNTER", d), session_number, sequence_number, direction_base(d) + 32'h100, 64,
                  values);
       for (int i = 0; i < 32; i++) begin
-        logic [63:0] expected = i < 27 ? 64'(tb_top.snapshot_counts[d][i]) : 64'd0;
+        logic [63:0] expected = i < COUNTERS_USED ? 64'(tb_top.snapshot_counts[d][i]) : 64'd0;
         check({values[2 * i + 1], values[2 * i]} == expected, $sformatf("direction %0d COUNTER[%0d]", d, i),
               $sformatf("reads %0d, the slice gave %0d", {values[2 * i + 1], values[2 * i]}, expected));
       end
@@ -1419,8 +1465,8 @@ module host_sequences
     write_checked("LATENCY", session_number, sequence_number, direction_base(1) + 32'h08, 32'h0000_1234);
     read_expect("LATENCY", session_number, sequence_number, direction_base(1) + 32'h08, 32'h0000_1234);
     write_checked("LATENCY", session_number, sequence_number, direction_base(1) + 32'h08, 32'd0);
-    write_checked("TRIGGER_MASK", session_number, sequence_number, direction_base(2) + 32'h0C, 32'h0000_001F);
-    read_expect("TRIGGER_MASK", session_number, sequence_number, direction_base(2) + 32'h0C, 32'h0000_001F);
+    write_checked("TRIGGER_MASK", session_number, sequence_number, direction_base(2) + 32'h0C, TRIGGER_MASK_ALL);
+    read_expect("TRIGGER_MASK", session_number, sequence_number, direction_base(2) + 32'h0C, TRIGGER_MASK_ALL);
     write_checked("TRIGGER_MASK", session_number, sequence_number, direction_base(2) + 32'h0C, 32'd0);
     write_checked("TAP_TARGET", session_number, sequence_number, direction_base(1) + 32'h2C, 32'd5);
     read_expect("TAP_TARGET", session_number, sequence_number, direction_base(1) + 32'h2C, 32'd5);
@@ -1435,9 +1481,14 @@ module host_sequences
     write_checked("TRIGGER_SOURCES", session_number, sequence_number, CORE_BASE + 32'h28, 32'd3);
     read_expect("TRIGGER_SOURCES", session_number, sequence_number, CORE_BASE + 32'h28, 32'd3);
     write_checked("TRIGGER_SOURCES", session_number, sequence_number, CORE_BASE + 32'h28, 32'd0);
-    holes = {32'h014, 32'h018, 32'h01C, 32'h200, 32'h2FC, 32'h300, 32'hFFC};
+    if (TRIGGERS_BUILT) begin
+      trigger_registers(session_number, sequence_number);
+      holes = {32'h014, 32'h018, 32'h01C, 32'h234, 32'h23C, 32'h274, 32'h2FC, 32'h300, 32'hFFC};
+    end else begin
+      holes = {32'h014, 32'h018, 32'h01C, 32'h200, 32'h2FC, 32'h300, 32'hFFC};
+    end
     read_holes("direction offset %03h", session_number, sequence_number, direction_base(3), holes);
-    holes = {32'h008, 32'h018, 32'h040, 32'h140, 32'h7FFC};
+    holes = {32'h008, 32'h018, TRIGGERS_BUILT ? 32'h044 : 32'h040, 32'h140, 32'h7FFC};
     read_holes("core offset %03h", session_number, sequence_number, CORE_BASE, holes);
     write_status("TIMEBASE_LOW is read only", session_number, sequence_number, CORE_BASE, 32'd1, ADDRESS);
     write_status("CAPTURE_STATE is read only", session_number, sequence_number, CORE_BASE + 32'h34, 32'd1, ADDRESS);
@@ -1556,7 +1607,6 @@ module host_sequences
   // must hold only what came since snapshot n. The counter check after the line compares its own
   // snapshot the same way, with the counts of snapshot n that tb_top takes off.
 
-  localparam int COUNTERS_USED = 27;
   localparam real COUNTER_SETTLE_NS = 2_800.0;
   localparam real CLEAR_INTERVAL_NS = 10_000.0;
 
@@ -1710,9 +1760,9 @@ module host_sequences
 
   // One reset with a probe `delay` after the request frame. Returns the host cycle k of the probe
   // after the end of the reset, the probe's answer and the time from frame to bridge start.
-  task automatic reset_with_probe(int code, logic [15:0] session_number, inout logic [31:0] sequence_number,
-                                  input real delay, output int k, output bytes_t answer, output real reset_end,
-                                  output real latency, output logic [31:0] count);
+  task automatic reset_with_probe(int code, logic [31:0] probe, logic [15:0] session_number,
+                                  inout logic [31:0] sequence_number, input real delay, output int k, output bytes_t answer,
+                                  output real reset_end, output real latency, output logic [31:0] count);
     real sent_write, sent_probe, first_cycle, landed;
     bytes_t got;
     logic [31:0] write_number;
@@ -1725,7 +1775,7 @@ module host_sequences
     send(session_number, write_number, WRITE, RESET_REQUEST, 1, 16'd0, one({count[15:0], 12'd0, 4'(code)}));
     wait_until(sent_write + delay);
     sent_probe = $realtime;
-    send(session_number, write_number + 1, READ, probe_register(code), 1, 16'd0, none);
+    send(session_number, write_number + 1, READ, probe, 1, 16'd0, none);
     sequence_number = write_number + 2;
     if (code == HOST_CODE) begin
       await(session_number, write_number + 1, READ, answer, SILENCE_NS);
@@ -1751,7 +1801,8 @@ module host_sequences
     endcase
   endfunction
 
-  task automatic first_cycle_domain(int code);
+  // The probe is a register of the domain with a known value, by default the one of probe_register
+  task automatic first_cycle_domain(int code, logic [31:0] probe = '0, logic [31:0] value = '0);
     logic [15:0] session_number = new_session();
     logic [31:0] sequence_number, count;
     logic [31:0] resets;
@@ -1760,12 +1811,15 @@ module host_sequences
     bytes_t answer;
     string seen = "";
 
+    bit own_probe = probe != '0;
     open_program("open", session_number, sequence_number);
-    if (code == 4) write_checked("POST_TRIGGER_WORDS", session_number, sequence_number, POST_TRIGGER_WORDS, 32'd64);
+    if (!own_probe) probe = probe_register(code);
+    if (code == 4 && !own_probe) write_checked("POST_TRIGGER_WORDS", session_number, sequence_number, POST_TRIGGER_WORDS, 32'd64);
     delay = 1_360.0;
     for (int attempt = -1; attempt < CYCLES_SWEPT; attempt++) begin
       int status;
-      reset_with_probe(code, session_number, sequence_number, delay, k, answer, reset_end, latency, count);
+      reset_with_probe(code, probe, session_number, sequence_number, delay, k, answer, reset_end, latency, count);
+      if (!own_probe) value = probe_value(code, count);
       status = status_of(answer);
       if (attempt < 0) begin
         // the first reset only measures, its probe may come before the end of the reset
@@ -1788,21 +1842,20 @@ module host_sequences
               $sformatf("answered %s", status_name(status)));
       end else if (spoiled() && k == SERVED_FROM) begin
         expect_answer($sformatf("probe in host cycle %0d", k), answer, READ, session_number, sequence_number - 1,
-                      DOMAIN_RESET, 0, probe_register(code), 0, none);
+                      DOMAIN_RESET, 0, probe, 0, none);
       end else if (k < SERVED_FROM && status == DOMAIN_RESET) begin
         expect_answer($sformatf("probe in host cycle %0d", k), answer, READ, session_number, sequence_number - 1,
-                      DOMAIN_RESET, 0, probe_register(code), 0, none);
+                      DOMAIN_RESET, 0, probe, 0, none);
       end else begin
         expect_answer($sformatf("probe in host cycle %0d", k), answer, READ, session_number, sequence_number - 1,
-                      OK, 0, probe_register(code), 1, one(probe_value(code, count)));
+                      OK, 0, probe, 1, one(value));
       end
       if (attempt >= 0) begin
         check(k == attempt, $sformatf("probe placed in host cycle %0d", attempt), $sformatf("landed in cycle %0d", k));
         seen = {seen, $sformatf(" %0d:%s", k, status_name(status))};
       end
       if (code != HOST_CODE)
-        read_expect("served after the reset", session_number, sequence_number, probe_register(code),
-                    probe_value(code, count));
+        read_expect("served after the reset", session_number, sequence_number, probe, value);
       // the next probe goes where the measured times put cycle attempt + 1
       delay = HOST_PERIOD_NS * ($ceil((reset_end - latency) / HOST_PERIOD_NS - 0.01) + attempt + 1);
     end
@@ -1811,6 +1864,32 @@ module host_sequences
                 {count[15:0], 12'd0, 4'(code)});
     first_cycle_table.push_back($sformatf("code %0d:%s", code, seen));
     $display("tb_top host: first host cycles after the resets of domain %0d, cycle:answer%s", code, seen);
+  endtask
+
+  // The trigger settings in the first host cycles after core resets: a staged word of direction 0,
+  // then an active word of direction 2 after a commit. Both copies are kept through the resets.
+  localparam logic [31:0] PROBE_STAGED = 32'h0001_020C;
+  localparam logic [31:0] PROBE_STAGED_VALUE = 32'h0000_C35A;
+  localparam logic [31:0] PROBE_ACTIVE = 32'h0001_2270;
+  localparam logic [31:0] PROBE_ACTIVE_VALUE = 32'h0002_9D3C;
+
+  task automatic first_cycle_settings();
+    logic [15:0] session_number = new_session();
+    logic [31:0] sequence_number, last;
+    open_program("open", session_number, sequence_number);
+    write_checked("MATCH_STAGED[3] of direction 0", session_number, sequence_number, PROBE_STAGED, PROBE_STAGED_VALUE);
+    write_checked("THRESHOLD_STAGED of direction 2", session_number, sequence_number, PROBE_ACTIVE - 32'h40,
+                  PROBE_ACTIVE_VALUE);
+    read_checked("TRIGGER_COMMIT", session_number, sequence_number, CORE_BASE + 32'h40, last);
+    write_checked("TRIGGER_COMMIT", session_number, sequence_number, CORE_BASE + 32'h40, 32'(last[15:0] + 16'd1));
+    write_checked("THRESHOLD_STAGED of direction 2 after the commit", session_number, sequence_number,
+                  PROBE_ACTIVE - 32'h40, 32'd0);
+    first_cycle_domain(4, PROBE_STAGED, PROBE_STAGED_VALUE);
+    first_cycle_domain(4, PROBE_ACTIVE, PROBE_ACTIVE_VALUE);
+    session_number = new_session();
+    open_program("open after the resets", session_number, sequence_number);
+    read_expect("THRESHOLD_STAGED of direction 2 kept", session_number, sequence_number, PROBE_ACTIVE - 32'h40, 32'd0);
+    read_expect("TRIGGER_COMMIT kept", session_number, sequence_number, CORE_BASE + 32'h40, 32'(last[15:0] + 16'd1));
   endtask
 
   task automatic first_cycle();
@@ -2409,6 +2488,7 @@ module host_sequences
       "counter_clear": counter_clear();
       "first_cycle": first_cycle();
       "first_cycle_rx": first_cycle_rx();
+      "first_cycle_settings": first_cycle_settings();
       "readout_meet": readout_meet();
       "readout_share": readout_share();
       "readout_share_log", "readout_share_peak": begin

@@ -202,6 +202,7 @@ package tb_pkg;
   localparam int LOG_RESTART = 5;
   localparam int LOG_OVERFLOW = 6;
   localparam int LOG_FULL_STAMP = 7;
+  localparam int LOG_TRIGGER = 8;
 
   function automatic int log_record_words(logic [3:0] kind);
     case (kind)

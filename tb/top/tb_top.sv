@@ -8,7 +8,13 @@ module tb_top;
 `endif
 
   localparam real OSC_HALF_NS = 20.0;
+`ifdef TB_TRIGGERS
+  localparam bit TRIGGERS_BUILT = 1;
+  localparam int COUNTERS = 29;
+`else
+  localparam bit TRIGGERS_BUILT = 0;
   localparam int COUNTERS = 27;
+`endif
   localparam int GLOBAL_COUNTERS = 8;
   localparam real EVENT_LIMIT_NS = 100.0;
   localparam int MAX_RESETS = 8;
@@ -171,6 +177,26 @@ module tb_top;
   real bench_clock_loss_offset [DIRECTIONS];
   bit  bench_clock_loss_found [DIRECTIONS];
 
+  // OAM fires and settings loads of the slices, where the slices give them
+  logic [DIRECTIONS-1:0] match_fire;
+  logic [DIRECTIONS-1:0] threshold_fire;
+  logic [16:0]           fire_stamp [DIRECTIONS];
+  logic [DIRECTIONS-1:0] settings_load;
+
+  for (genvar d = 0; d < DIRECTIONS; d++) begin : gen_fires
+`ifdef TB_TRIGGERS
+    assign match_fire[d] = dut.gen_direction[d].u_slice.match_fire;
+    assign threshold_fire[d] = dut.gen_direction[d].u_slice.threshold_fire;
+    assign fire_stamp[d] = dut.gen_direction[d].u_slice.fire_stamp;
+    assign settings_load[d] = dut.gen_direction[d].u_slice.settings_load;
+`else
+    assign match_fire[d] = 1'b0;
+    assign threshold_fire[d] = 1'b0;
+    assign fire_stamp[d] = '0;
+    assign settings_load[d] = 1'b0;
+`endif
+  end
+
   for (genvar d = 0; d < DIRECTIONS; d++) begin : gen_bench
     // Shadow of the slice's message buffer, kept from the writes into it, so that the netlist run
     // needs no probe inside the block RAM. The shown page is zero past the bytes it holds, as
@@ -257,6 +283,10 @@ module tb_top;
       .lock_lost_stamp(dut.gen_direction[d].u_slice.lock_lost_stamp),
       .lock_rules({dut.gen_direction[d].u_slice.lock_fail_limit, dut.gen_direction[d].u_slice.lock_verify_miss,
                    dut.gen_direction[d].u_slice.lock_missed, dut.gen_direction[d].u_slice.lock_dropped}),
+      .triggers_built(TRIGGERS_BUILT),
+      .match_fire(match_fire[d]),
+      .threshold_fire(threshold_fire[d]),
+      .fire_stamp(fire_stamp[d]),
 `ifdef TB_EVENT_LOG
       .log_built(1'b1),
 `else
@@ -314,6 +344,10 @@ module tb_top;
       increment[24] = dut.gen_direction[d].u_slice.indicator_sample;
       increment[25] = dut.log_record_dropped[d];
       increment[26] = dut.capture_frame_written[d];
+`ifdef TB_TRIGGERS
+      increment[27] = match_fire[d];
+      increment[28] = threshold_fire[d];
+`endif
       foreach (counts[i]) counts[i] += increment[i];
       if (dut.gen_direction[d].u_slice.u_counters.snapshot_taken) begin
         snapshot_counts[d] = counts;
@@ -342,7 +376,7 @@ module tb_top;
 
   host_client u_host ();
 
-  capture_checker #(.HOST_BUILT(HOST_BUILT), .CAPTURE_BUILT(CAPTURE_BUILT)) u_capture_check (
+  capture_checker #(.HOST_BUILT(HOST_BUILT), .CAPTURE_BUILT(CAPTURE_BUILT), .TRIGGERS_BUILT(TRIGGERS_BUILT)) u_capture_check (
     .clk(dut.core_clk), .timebase(dut.timebase), .finish(finish),
     .checks_passed(capture_passed), .checks_failed(capture_failed)
   );
@@ -563,6 +597,16 @@ module tb_top;
         ok = 1;
       end else if (base == "ring_wrap" && count == 1) begin
         ok = 1;
+      end else if ((base == "trigger_mask" && count == 3) || (base == "trigger_sources" && count == 2)
+                   || (base == "capture" && count == 2) || (base == "commit" && count == 3)
+                   || (base == "stage" && count == 6) || (base == "expect_trigger" && count == 6)
+                   || (base == "settings" && count == 5) || (base == "settings_read" && count == 2)
+                   || (base == "expect_ignored" && count == 2)) begin
+        if (base == "expect_ignored") void'($sscanf(words[1], "%d", ignored_expected));
+        ok = 1;
+        for (int w = 1; w < count; w++)
+          ok &= is_number(words[w]) || is_hex(words[w]) || words[w] == "ok" || words[w] == "refused"
+                || words[w] == "staged" || words[w] == "active";
       end else if (base == "final_record" && count == 2) begin
         ok = words[1] == "frame" || words[1] == "full_stamp" || words[1] == "lock_loss" || words[1] == "clock_loss";
       end else if (base == "ecc_error" && (count == 4 || count == 5)) begin
@@ -649,6 +693,9 @@ module tb_top;
     foreach (global_base[i]) global_base[i] = 0;
   end
 
+  // Triggers ignored, as the model counts the fires of enabled sources that the capture does not take
+  int  ignored_expected = -1;
+
   int  register_counters_compared;
   int  register_counter_errors;
   int  register_counter_reads;
@@ -722,6 +769,8 @@ module tb_top;
     end
     if (want_no_drops && {words[3], words[2]} != 64'd0)
       counter_error($sformatf("%0d log records dropped", {words[3], words[2]}));
+    if (ignored_expected >= 0 && {words[9], words[8]} != 64'(ignored_expected))
+      counter_error($sformatf("global counter 4 is %0d, the model ignores %0d fires", {words[9], words[8]}, ignored_expected));
     register_counter_reads++;
   endtask
 
@@ -765,6 +814,7 @@ module tb_top;
     if (!case_error) #(end_ns);
     wait (u_host_sequences.done);
     wait (bridge_done);
+    if (HOST_BUILT && !case_error) u_capture_check.check_settings_at_end();
     if (HOST_BUILT && !case_error) check_counter_registers();
 
     finish = 1;

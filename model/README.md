@@ -45,9 +45,15 @@ Per-direction keys go in `[defaults]` and can be overridden in `[direction.N]`:
 | `lane_slips` | `[]` | `[ui, lane, step]`, step +1 drops the lane's bit at that UI and -1 repeats it |
 | `clock_stops` | `[]` | `[ui, duration_ns]`, clock and data stop after that UI |
 | `start_offset` | random | decision of codeword -1 at which the line starts (1..2159) |
-| `oam_messages` | 0 | random messages spread evenly over the codewords |
+| `oam_messages` | 0 | random messages spread evenly over the codewords, around the placed ones |
+| `messages` | `[]` | placed messages: `codeword` of the first fragment, `type`, `body` (bytes) or `body_length` (byte i is 0x11 (i + 1)), `spacing` (codewords between fragments, 1) and `bad_crc` |
 | `indicator` | `[0, 1]` | indicator of codeword tx is start + step * tx, modulo 256 |
+| `indicator_levels` | `[]` | `[codeword, value]`: from that codeword on the indicator is the value |
 | `frames` | table below | `false` sends idle blocks only |
+
+The `[testbench]` table of a case is described in `tb/top/README.md`. Its trigger keys also drive
+the trigger model (`pcsmodel/trigger.py`), which gives the fires of each direction and the trigger
+that each capture takes.
 
 The `frames` table has `min_length` and `max_length` (bytes including the FCS, at least 9),
 `gap_blocks` (idle blocks after every frame) and `fill` (`"random"` or a byte value for every byte
@@ -77,6 +83,14 @@ These rules go beyond the link format and the lock algorithm, and the RTL follow
   stream breaks. It is ok when its length is at most 60, it has exactly the fragments that its length
   needs, and its CRC matches, and crc otherwise. The `M` record carries the tx of the first fragment,
   the bytes received up to its length, and `-` for an empty body.
+- The trigger unit reassembles as above and also keeps which of fragments 0 and 1 it took. A match
+  fire carries the start of the codeword of the last fragment taken, and a threshold fire the start
+  of the codeword of its N-th sample. We take the stamp of a codeword to be that of its first
+  decision.
+- Settings load at the arms and commits of the case. Because neither the time a host action lands
+  nor the decoder latency is modelled, each load is tried at every codeword boundary from 10 us
+  before its case time to 49 us after it. A fire that only some of these give is written as
+  optional, and a case whose capture or ignored count depends on one is refused as not decided.
 - A clock stop or a reset of the core or of the direction's receive domain cuts the stream. The
   codeword in progress is dropped, open frames and messages end with sequence, and the hunt starts
   again where the stream resumes. Resets of the sram, host and osc domains are not modelled.

@@ -65,6 +65,7 @@ the frames as received, for the capture. Stamps are line decisions (decision 0 i
 | `G clock return` | line time in ns at which the clock ran again |
 | `G oversize` | tx and block of the frame's start, spoiled (0 or 1) when it passed 1,522 bytes, stamp decision of its start block |
 | `I` | tx and indicator of a codeword that did not fail, one for every such `C` record, in order |
+| `T` | an OAM match or threshold fire: kind, tx and line decision of the codeword that gives its stamp, and `firm` or `optional` (only some of the places where a load may act give it) |
 | `N` | counter (4, 5, 8 or 9) and the tx of the codeword at which it counts one |
 | `P` (in `d<N>.frames`) | tx, start block, length, status (hex), stamp decision of the start block, received bytes (hex) |
 
@@ -87,6 +88,11 @@ of `case.txt`:
 | `final_records` | kind of the final descriptor of each capture in turn: `frame`, `full_stamp`, `lock_loss` or `clock_loss` |
 | `host_sequences`, `host_ns` | host-port sequences to play (see Host sequences), and times from the line start at which they start, taken one per sequence in order, the others following on |
 | `ecc_errors` | `[target, index, bit, second bit]` put into a stored word after the freeze. The target is `word` (index words back from the freeze address), `descriptor` (index descriptors back) or `page_first` (first descriptor of the page index pages back). Bits 0 to 71 of `{check, data}`, so 0 to 35 hit chip 0 |
+| `trigger_masks`, `trigger_sources` | `TRIGGER_MASK` of each direction and `TRIGGER_SOURCES` (2 by default), written at the line start |
+| `trigger_settings` | settings writes: `at_ns`, `direction` (one or a list), `match` (`[value, mask]` of head bytes from `first_byte`, 0 by default) and `threshold` (`level`, `run`, `sense` `below` or `above`, `any_status`), one `WRITE` per register word |
+| `commit_ns` | `TRIGGER_COMMIT` with the next number |
+| `capture_ns` | no trigger command: the capture must freeze on the trigger the model gives, then the capture checks |
+| `settings_read_ns` | the staged and active settings of every direction read and compared with the model (by default after the last action) |
 
 The log checker takes every word written into the log ring (`u_event_log.ring_write` and
 `ring_write_word`), extends the 17 stamp bits against the latest full-stamp record before it, and
@@ -120,6 +126,22 @@ answer must be `DOMAIN_RESET` or `OK`, and for the host domain also `SESSION` or
 host reset loses what is in flight. The reset request itself must be answered `OK`, after a resend
 for the host. After a core or host reset, word 0 of the new log generation must be a restart
 record naming that domain.
+
+The trigger model turns the trigger keys into `case.txt` lines: each settings write and commit with
+the answer it must get (`REFUSED` in ARMED), the trigger each `capture_ns` must freeze on (cause,
+direction, event kind and the fire's codeword), the staged and active settings after the last
+action, and the number of triggers ignored. The model assumes that a host action lands within 50 us
+of its case time and tries every place in that time where a load may act, so a case must keep its
+loads and arms well away from the messages and runs whose outcome they would change (see
+`model/README.md`). The checker plays the writes and commits in time order with the arms and
+triggers, and checks that each answer comes within those 50 us and that every arm and commit that
+acts gives exactly one settings load (`settings_load`, in all four slices in one cycle) within them.
+At a `capture_ns` time it waits for the freeze, and `CAPTURE_STATE`, the trigger record in the ring
+and the type 0x8 record of the log must give the expected cause, direction and event kind. The log
+record must carry the capture number and, for an OAM source, a stamp that lies on the start of the
+fire's codeword within the direction's band of located stamps, with `TRIGGER_TIME` at most 20 us
+after it. A command trigger gives a log record with direction 0, event kind 0 and the low 17 bits of
+`TRIGGER_TIME`, which is checked in every capture case.
 
 Arms, triggers and reads in POST run in the order of their times, and every trigger of the case must
 end in a frozen, checked capture whose final descriptor has the kind that `final_records` gives.
@@ -161,6 +183,11 @@ stream packets in index order, reads a gap with `LOG_READ` and every 10 us relea
 (`LOG_RELEASE_INDEX_NEW` and `LOG_RELEASE` in one `WRITE`). A new generation starts it again from
 index 0. `+no_log_release` reads without releasing, as a PC that lets the ring fill.
 
+With the release 2 slices, counters 27 and 28 are counted from `match_fire` and `threshold_fire`, and
+when the case has enabled fires and no command trigger, global counter 4 must equal the model's count
+of enabled fires that the capture did not take. With every mask at zero after power-on, every message
+that closes ok is a match, so every case with messages checks the fires.
+
 After the line the testbench reads the counters through the registers. It reads `SNAPSHOT`,
 writes the next number and, once every direction has taken the snapshot, reads counters 0 to 26 of
 each direction and compares them exactly with the counts of the slice outputs at that snapshot
@@ -199,8 +226,15 @@ network delivers late, and a "lost" answer is one that the PC ignores.
 | `readout_share_log`, `readout_share_peak` | `RING_STATE` to `TRIGGER_ADDRESS`, then capture reads for 1 ms with a log release every 50 us, and the stream turned off with up to 200 us for its answer | the capture frozen, the window inside the line, stream words equal to the ring, the whole capture read at least once, codeword, bad-frame and full-stamp words in the window (and lock-loss words for `readout_share_log`), readout of at least 462 Mb/s, and for `readout_share_log` the log at 464.2 Mb/s over the same window |
 | `register_map_line`, `register_map` | see below | every value read is the reset value or the state given below |
 | `counter_clear` | in mid-line, `SNAPSHOT` n, every counter read, `CLEAR` of n + 1 (not taken), of n and of n again, the counters read again, and after 10 us `SNAPSHOT` n + 1 and every counter read, each read 2.8 us after the command's answer | `CLEAR` n + 1 `REFUSED`, both `CLEAR` n `OK` and `CLEAR` reading n, the counters at n and after the clear equal to the slice counts at snapshot n, at n + 1 equal to the counts since snapshot n, the global counters between the counts at the write and at its answer (less those at n after the clear) |
-| `first_cycle`, `first_cycle_rx` | see below | see below |
+| `first_cycle`, `first_cycle_rx`, `first_cycle_settings` | see below | see below |
 | `rgmii_delay_search` | from power-on, with RXC 3.7 ns late at the PHY model's pins, an ARP request for another address every 2 us until the receive delay search holds still, then an open, 19 reads and a write | the search starts from 60 taps, settles at 96 with the run 72 to 120 (`RGMII_DELAY`, `RGMII_DELAY_RUN`), and every request after it is answered |
+
+With the release 2 slices, `register_map` also writes every staged settings word of direction 1 with
+a pattern and the unused bits set, reads it back without them, commits, reads the pattern from the
+active words, which refuse writes with `ADDRESS`, takes a repeated commit as done and one two ahead
+as `REFUSED`, and then puts the old settings back with another commit. The holes it reads move to
+0x234, 0x23C, 0x274 and 0x2FC of a direction and 0x044 of the core region, and counters 27 and 28
+are compared like the others.
 
 `register_map_line` runs while the four clean lines are locked. It reads `STATUS` (LOCKED, clock
 within tolerance, the slice's `cw_phase`), `LOCK` (3), `LATENCY`, `TRIGGER_MASK`, `INDICATOR` (the
@@ -246,6 +280,14 @@ probe must land in the cycle it was placed in, and `RESET_COUNT` must count ever
 and the time from the monitor's stable count reaching `STABLE_TIME` - 250 to the end of rx1's reset
 places the probe (`TAP_APPLIED[0]`) after rx0's. It must land in cycle 0 and get `DOMAIN_RESET` or
 `OK` with 0, and reads go on until the region is served.
+
+`first_cycle_settings` stages `MATCH_STAGED[3]` of direction 0, stages `THRESHOLD_STAGED` of
+direction 2, commits and stages direction 2 again with 0, so the staged and active words of direction
+2 differ. It then places a read of the staged word and, in a second sweep, of `THRESHOLD_ACTIVE` of
+direction 2 in each of host cycles 0 to 5 after the end of a core reset, as `first_cycle` does for
+core, and reads the staged word and `TRIGGER_COMMIT` again after the resets. Every answer that is
+not `DOMAIN_RESET` in cycles 0 to 3 must give the value written, since both copies are kept through
+a core reset.
 
 The `access_after_reset` check covers what these leave out: a reset request followed by eight reads
 in the same burst, every answer `DOMAIN_RESET` or `OK`, and the restart record of the new log
@@ -387,6 +429,7 @@ has nothing of that kind.
 | log records | every log record of this direction matches its `G` record, see above |
 | spoiled counts | the block decoder gives one count per codeword, in order, and away from outages each equals the `G codeword` count of a failed codeword and 0 otherwise |
 | oversize notices | every notice of a frame passing 1,522 bytes matches a `G oversize` record in order, with its spoiled bit and a start-block stamp inside the direction's band |
+| oam fires | every `match_fire` and `threshold_fire` of the slice is the next `T` record of its kind, stamped (`fire_stamp`) within the direction's band of located stamps from the start of that codeword, and a `T` record is passed over only when it is optional, in an outage or at the end of the line |
 
 Across the design the testbench checks that the receive domains run at the line start, that each
 reset reaches its own domain and no other within the case's window, that the timebase never falls,
@@ -402,6 +445,7 @@ port it checks these:
 | log read and released | the log was followed, released at least once, and no gap was unreadable |
 | no log record dropped | (with `no_log_drops`) the log's `records_dropped` never rose, and counter 25 and global counter 1 read zero |
 | capture arms | every arm reached ARMED with its number and no trigger, and a post-trigger amount past the limit was refused |
+| trigger actions | (with trigger keys) every settings write and commit got the answer the model gives within 50 us, every arm and acting commit gave one settings load in all four slices, and the settings read back are the model's |
 | capture markers | every loss marker of a walk matches the model, and the model's losses inside the walk have one |
 | reads after a re-arm | the earlier capture's number, the words past the new end and address 2^21 give nothing of the earlier capture |
 | readout bound | (with `post_read_ns`) the reads in POST return exactly the words the remaining writes cannot reach |
