@@ -186,3 +186,42 @@ def test_load_inside_a_message_voids_it(tmp_path):
 def test_a_load_near_a_message_is_not_decided(tmp_path):
     with pytest.raises(case.CaseError, match="not decided"):
         generate(tmp_path, 60000)
+
+
+ARMED_CASE = """
+seed = 6
+codewords = 250
+
+[testbench]
+trigger_masks = [0, 96, 0, 0]
+arm_ns = 80000
+capture_ns = 230000
+trigger_settings = [
+  { at_ns = 1000, direction = 1, match = [[0x55, 0xFF]], threshold = { level = 180, run = 1, sense = "above" } },
+  { at_ns = 100000, direction = 1, match = [[0x56, 0xFF]] },
+  { at_ns = 200000, direction = 2, match = [[0x77, 0xFF]] },
+]
+commit_ns = [3000, 110000, 210000]
+
+[defaults]
+frames = false
+indicator = [100, 0]
+
+[direction.1]
+messages = [{ codeword = 47, type = 0x55, body = [1] }, { codeword = 140, type = 0x55, body = [2] },
+            { codeword = 200, type = 0x55, body = [3] }]
+indicator_levels = [[52, 200], [53, 100], [235, 190], [237, 100]]
+"""
+
+
+def test_settings_refused_in_armed_and_fires_ignored_outside(tmp_path):
+    (tmp_path / "case.toml").write_text(ARMED_CASE)
+    case.generate(tmp_path / "case.toml", tmp_path / "out")
+    lines = (tmp_path / "out" / "case.txt").read_text().splitlines()
+    assert "stage 100000 1 0 0ff56 refused" in lines
+    assert "commit 110000 refused" in lines
+    assert "stage 200000 2 0 0ff77 ok" in lines and "commit 210000 ok" in lines
+    assert [line.split()[1:5] for line in lines if line.startswith("expect_trigger")] == [["3", "1", "32", "140"]]
+    # the match before the arm, the threshold fire before it, and both fires after the trigger
+    assert "expect_ignored 4" in lines
+    assert "settings 1 active 0 0ff55" in lines and "settings 2 active 0 0ff77" in lines
