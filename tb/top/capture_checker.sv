@@ -313,8 +313,10 @@ module capture_checker
         loads_matched++;
       end
     end
-    foreach (load_at[i]) if (!used[i]) action_error($sformatf("a settings load at %0.1f us that no action asked for",
-                                                              (load_at[i] - start_ns) / 1000.0));
+    // host sequences may load the settings once the actions are done
+    foreach (load_at[i])
+      if (!used[i] && load_at[i] <= actions_finished_at + ACTION_LATE_NS)
+        action_error($sformatf("a settings load at %0.1f us that no action asked for", (load_at[i] - start_ns) / 1000.0));
     if (load_split > 0) action_error($sformatf("%0d loads not in all four slices in one cycle", load_split));
   endtask
 
@@ -1812,20 +1814,23 @@ module capture_checker
   endtask
 
   // Arms, triggers and reads in POST in the order of their times
-  function automatic void add_actions(real at [$], int kind, ref real times [$], ref int kinds [$]);
-    foreach (at[i]) begin
-      times.push_back(at[i]);
-      kinds.push_back(kind);
-    end
-  endfunction
+  real action_time [$];
+  int  action_kind [$];
 
-  bit actions_finished;
+  task automatic add_actions(real at [$], int kind);
+    foreach (at[i]) begin
+      action_time.push_back(at[i]);
+      action_kind.push_back(kind);
+    end
+  endtask
+
+  bit  actions_finished;
+  real actions_finished_at;
   int commits_played;
   int stages_played;
 
   initial begin : actions
-    real  times [$];
-    int   kinds [$];
+    real first_action [$];
     read_case();
     for (int d = 0; d < DIRECTIONS; d++) read_frames(d);
     start_ns = line_start_ns();
@@ -1844,33 +1849,43 @@ module capture_checker
       settings_read_at.delete();
       masks_given = 0;
     end
-    if (masks_given) add_actions('{-1.0}, 6, times, kinds);
-    add_actions(arm_at, 0, times, kinds);
-    add_actions(post_read_at, 1, times, kinds);
-    add_actions(trigger_at, 2, times, kinds);
-    add_actions(capture_at, 3, times, kinds);
-    add_actions(commit_at, 4, times, kinds);
-    add_actions(stage_at, 5, times, kinds);
-    add_actions(settings_read_at, 7, times, kinds);
+    first_action.push_back(-1.0);
+    if (masks_given) add_actions(first_action, 6);
+    add_actions(arm_at, 0);
+    add_actions(post_read_at, 1);
+    add_actions(trigger_at, 2);
+    add_actions(capture_at, 3);
+    add_actions(commit_at, 4);
+    add_actions(stage_at, 5);
+    add_actions(settings_read_at, 7);
     foreach (arm_at[i]) load_wanted_at.push_back(arm_at[i]);
-    while (times.size() > 0) begin
+    while (action_time.size() > 0) begin
       int next = 0;
-      foreach (times[i]) if (times[i] < times[next]) next = i;
-      if (start_ns + times[next] > $realtime) #(start_ns + times[next] - $realtime);
-      case (kinds[next])
+      int kind;
+      foreach (action_time[i]) if (action_time[i] < action_time[next]) next = i;
+      if (start_ns + action_time[next] > $realtime) #(start_ns + action_time[next] - $realtime);
+      kind = action_kind[next];
+      action_time.delete(next);
+      action_kind.delete(next);
+      case (kind)
         0: arm();
         1: post_read();
         2: run_capture(1);
         3: run_capture(0);
-        4: commit(commits_played++);
-        5: stage_write(stages_played++);
+        4: begin
+          commit(commits_played);
+          commits_played++;
+        end
+        5: begin
+          stage_write(stages_played);
+          stages_played++;
+        end
         7: check_settings();
         default: write_masks();
       endcase
-      times.delete(next);
-      kinds.delete(next);
     end
     actions_finished = 1;
+    actions_finished_at = $realtime;
   end
 
   // Snapshots keep their own times, so a long capture walk does not push them past the line

@@ -1638,9 +1638,19 @@ module direction_bench
     skip_fires(kind, found);
     fire_cursor[kind] = found + 1;
     fires_checked[kind]++;
-    if (!offset_plausible(offset))
-      fire_error($sformatf("%s fire of tx %0d stamped %0.1f ns from its codeword start, codeword stamps %0.1f to %0.1f ns",
-                           kind ? "threshold" : "match", expect_fire[kind][found].tx, offset, direction_min, direction_max));
+    fire_offset.push_back(offset);
+    fire_tx.push_back(expect_fire[kind][found].tx);
+  endtask
+
+  // The band of located stamps is known only at the end, so the fire stamps are judged then
+  real fire_offset [$];
+  int  fire_tx [$];
+
+  task automatic check_fire_offsets();
+    foreach (fire_offset[i])
+      if (fire_offset[i] < direction_min - 5.0 || fire_offset[i] > direction_max + 5.0)
+        fire_error($sformatf("fire of tx %0d stamped %0.1f ns from its codeword start, codeword stamps %0.1f to %0.1f ns",
+                             fire_tx[i], fire_offset[i], direction_min, direction_max));
   endtask
 
   always @(posedge clk) begin
@@ -2089,6 +2099,7 @@ module direction_bench
       end
       if (triggers_built) begin
         int expected = 0;
+        check_fire_offsets();
         for (int kind = 0; kind < 2; kind++) begin
           skip_fires(kind, expect_fire[kind].size());
           expected += expect_fire[kind].size();
