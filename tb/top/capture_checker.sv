@@ -64,6 +64,7 @@ module capture_checker
   real     indicator_at [$];
   real     capture_at [$];
   real     settings_read_at [$];
+  real     sequences_from = -1.0;
   string   ecc_target [$];
   int      ecc_back [$];
   int      ecc_first [$];
@@ -113,6 +114,9 @@ module capture_checker
       end else if (count == 2 && words[0] == "capture") begin
         void'($sscanf(words[1], "%f", at));
         capture_at.push_back(at);
+      end else if (count == 2 && words[0] == "host") begin
+        void'($sscanf(words[1], "%f", at));
+        if (sequences_from < 0.0 || at < sequences_from) sequences_from = at;
       end else if (count == 2 && words[0] == "settings_read") begin
         void'($sscanf(words[1], "%f", at));
         settings_read_at.push_back(at);
@@ -313,9 +317,9 @@ module capture_checker
         loads_matched++;
       end
     end
-    // host sequences may load the settings once the actions are done
+    // host sequences may load the settings themselves
     foreach (load_at[i])
-      if (!used[i] && load_at[i] <= actions_finished_at + ACTION_LATE_NS)
+      if (!used[i] && (sequences_from < 0.0 || load_at[i] < start_ns + sequences_from))
         action_error($sformatf("a settings load at %0.1f us that no action asked for", (load_at[i] - start_ns) / 1000.0));
     if (load_split > 0) action_error($sformatf("%0d loads not in all four slices in one cycle", load_split));
   endtask
@@ -1825,7 +1829,6 @@ module capture_checker
   endtask
 
   bit  actions_finished;
-  real actions_finished_at;
   int commits_played;
   int stages_played;
 
@@ -1885,7 +1888,6 @@ module capture_checker
       endcase
     end
     actions_finished = 1;
-    actions_finished_at = $realtime;
   end
 
   // Snapshots keep their own times, so a long capture walk does not push them past the line

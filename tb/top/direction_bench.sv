@@ -1642,15 +1642,25 @@ module direction_bench
     fire_tx.push_back(expect_fire[kind][found].tx);
   endtask
 
-  // The band of located stamps is known only at the end, so the fire stamps are judged then
+  // The band of located stamps is known only at the end, so the fire stamps are judged then. With
+  // them the band must stay within the spread that the stamps check allows.
   real fire_offset [$];
   int  fire_tx [$];
 
   task automatic check_fire_offsets();
-    foreach (fire_offset[i])
-      if (fire_offset[i] < direction_min - 5.0 || fire_offset[i] > direction_max + 5.0)
-        fire_error($sformatf("fire of tx %0d stamped %0.1f ns from its codeword start, codeword stamps %0.1f to %0.1f ns",
-                             fire_tx[i], fire_offset[i], direction_min, direction_max));
+    real low = direction_min;
+    real high = direction_max;
+    foreach (fire_offset[i]) begin
+      if (fire_offset[i] < low) low = fire_offset[i];
+      if (fire_offset[i] > high) high = fire_offset[i];
+    end
+    if (fire_offset.size() > 0 && high - low > DIRECTION_SPREAD_NS)
+      foreach (fire_offset[i])
+        if (fire_offset[i] < direction_max - DIRECTION_SPREAD_NS || fire_offset[i] > direction_min + DIRECTION_SPREAD_NS)
+          fire_error($sformatf("fire of tx %0d stamped %0.1f ns from its codeword start, codeword stamps %0.1f to %0.1f ns",
+                               fire_tx[i], fire_offset[i], direction_min, direction_max));
+    if (fire_offset.size() > 0 && high - low > DIRECTION_SPREAD_NS && fire_errors == 0)
+      fire_error($sformatf("fire stamps and codeword stamps spread over %0.1f ns", high - low));
   endtask
 
   always @(posedge clk) begin
