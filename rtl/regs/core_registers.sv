@@ -529,10 +529,12 @@ module core_registers #(
   end
 
   // Compares of a written number, in the second cycle. A command acts on the
-  // number after the one it holds, which we find as number - 1 equal to that,
-  // so one decrement serves every command register.
+  // number after the one it holds, so for each register a difference of 0 or 1
+  // from one subtraction gives both of its compares.
   logic [15:0] number;
-  logic [15:0] number_before;
+  logic [15:0] snapshot_distance;
+  logic [15:0] arm_distance;
+  logic [15:0] commit_distance;
   logic        number_is_snapshot_next;
   logic        number_is_snapshot_latest;
   logic        number_is_snapshot_cleared;
@@ -548,23 +550,25 @@ module core_registers #(
   logic        number_is_commit_last;
 
   assign number = data[15:0];
+  assign snapshot_distance = number - snapshot_latest;
+  assign arm_distance = number - arm_reference;
+  assign commit_distance = number - commit_last;
 
   always_ff @(posedge clk) begin
-    if (first) number_before <= number - 1'b1;
     if (second) begin
-      number_is_snapshot_next <= number_before == snapshot_latest;
-      number_is_snapshot_latest <= number == snapshot_latest;
+      number_is_snapshot_next <= snapshot_distance == 16'd1;
+      number_is_snapshot_latest <= snapshot_distance == 16'd0;
       number_is_snapshot_cleared <= number == snapshot_cleared;
-      number_is_arm_next <= number_before == arm_reference;
-      number_is_arm_reference <= number == arm_reference;
+      number_is_arm_next <= arm_distance == 16'd1;
+      number_is_arm_reference <= arm_distance == 16'd0;
       number_is_capture <= number == capture_number_held;
       post_trigger_over <= data[20:0] > POST_TRIGGER_LIMIT;
       queue_was_full <= queue_full;
       capture_armed <= capture_state_held == CAPTURE_ARMED && !trigger_pending;
       capture_idle <= capture_state_held == 2'd0;
       settings_locked <= capture_state_held == CAPTURE_ARMED || settings_arm_load;
-      number_is_commit_next <= number_before == commit_last;
-      number_is_commit_last <= number == commit_last;
+      number_is_commit_next <= commit_distance == 16'd1;
+      number_is_commit_last <= commit_distance == 16'd0;
     end
   end
 
@@ -577,7 +581,7 @@ module core_registers #(
   assign global_counter = in_core && is_global && !writing;
   assign body_word_read = in_direction && is_body && !writing;
   assign body_step = active && step == 4'd3 && is_body;
-  assign replay = body_step && is_settings && (disturbed || hold);
+  assign replay = body_step && is_settings && !writing && (disturbed || hold);
 
   always_comb begin
     if (waiting) finish = 1'b0;
