@@ -1435,9 +1435,9 @@ module host_sequences
     write_checked("TRIGGER_SOURCES", session_number, sequence_number, CORE_BASE + 32'h28, 32'd3);
     read_expect("TRIGGER_SOURCES", session_number, sequence_number, CORE_BASE + 32'h28, 32'd3);
     write_checked("TRIGGER_SOURCES", session_number, sequence_number, CORE_BASE + 32'h28, 32'd0);
-    holes = {32'h014, 32'h018, 32'h01C, 32'h200, 32'h2FC, 32'h300, 32'hFFC};
+    holes = {32'h014, 32'h018, 32'h01C, 32'h234, 32'h2FC, 32'h300, 32'hFFC};
     read_holes("direction offset %03h", session_number, sequence_number, direction_base(3), holes);
-    holes = {32'h008, 32'h018, 32'h040, 32'h140, 32'h7FFC};
+    holes = {32'h008, 32'h018, 32'h044, 32'h140, 32'h7FFC};
     read_holes("core offset %03h", session_number, sequence_number, CORE_BASE, holes);
     write_status("TIMEBASE_LOW is read only", session_number, sequence_number, CORE_BASE, 32'd1, ADDRESS);
     write_status("CAPTURE_STATE is read only", session_number, sequence_number, CORE_BASE + 32'h34, 32'd1, ADDRESS);
