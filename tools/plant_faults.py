@@ -65,10 +65,13 @@ def draw(args):
         operators = operators.split(",")
         candidates = []
         for pattern in files.split(","):
+            # PATTERN@REV draws only from the lines added since REV
+            pattern, _, since = pattern.partition("@")
             for path in sorted(root.glob(pattern)):
+                added = added_lines(root, path, since) if since else None
                 for number, text, body in code_lines(path):
                     usable = applicable(body, operators)
-                    if usable:
+                    if usable and (added is None or number in added):
                         candidates.append((path, number, text, usable))
         if not candidates:
             raise SystemExit(f"group {name}: no candidate line")
@@ -80,6 +83,15 @@ def draw(args):
             table.write(f'\n[[fault]]\nid = "{name}"\nfile = "{path}"\nline = {number}\n')
             table.write(f"original = {toml_string(text.strip())}\noperator = \"{operator}\"\ncheck = \"{check}\"\n")
             print(f"{name}: {path}:{number} {operator}")
+
+
+def added_lines(root, path, since):
+    diff = subprocess.run(["git", "-C", str(root), "diff", "-U0", since, "--", str(path.relative_to(root))],
+                          capture_output=True, text=True, check=True).stdout
+    added = set()
+    for start, count in re.findall(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, flags=re.M):
+        added.update(range(int(start), int(start) + int(count or 1)))
+    return added
 
 
 def toml_string(text):
