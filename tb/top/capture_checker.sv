@@ -1829,6 +1829,8 @@ module capture_checker
   endtask
 
   bit  actions_finished;
+  // +action_trace prints each action as it starts
+  bit  action_trace = $test$plusargs("action_trace");
   int commits_played;
   int stages_played;
 
@@ -1863,11 +1865,16 @@ module capture_checker
     add_actions(settings_read_at, 7);
     foreach (arm_at[i]) load_wanted_at.push_back(arm_at[i]);
     while (action_time.size() > 0) begin
-      int next = 0;
+      // a declaration with a value is set once in a static process, so next is set here
+      int next;
       int kind;
+      next = 0;
       foreach (action_time[i]) if (action_time[i] < action_time[next]) next = i;
       if (start_ns + action_time[next] > $realtime) #(start_ns + action_time[next] - $realtime);
       kind = action_kind[next];
+      if (action_trace)
+        $display("tb_top capture: action %0d of case time %0.0f ns at %0.1f us, %0d left", kind, action_time[next],
+                 ($realtime - start_ns) / 1000.0, action_time.size() - 1);
       action_time.delete(next);
       action_kind.delete(next);
       case (kind)
