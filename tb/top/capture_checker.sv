@@ -274,27 +274,34 @@ module capture_checker
     actions_done++;
   endtask
 
+  // A string chosen by ?: comes out padded in Verilator, so the answers wanted are variables
   task automatic stage_write(int i);
     int status;
     logic [31:0] address = direction_base(stage_direction[i]) + MATCH_STAGED + 4 * stage_word[i];
+    string wanted;
     write_raw(address, stage_value[i], status);
     action_in_time("settings write", stage_at[i], $realtime);
+    if (stage_refused[i]) wanted = "REFUSED";
+    else wanted = "OK";
     if (status != (stage_refused[i] ? REFUSED : 0))
       action_error($sformatf("write of %05h to %05h answered %0d, the model expects %s", stage_value[i], address, status,
-                             stage_refused[i] ? "REFUSED" : "OK"));
+                             wanted));
     actions_done++;
   endtask
 
   task automatic commit(int i);
     int status;
     logic [31:0] last, after;
+    string wanted;
     read_value(TRIGGER_COMMIT, last);
     write_raw(TRIGGER_COMMIT, 32'(last[15:0] + 16'd1), status);
     action_in_time("TRIGGER_COMMIT", commit_at[i], $realtime);
     read_value(TRIGGER_COMMIT, after);
+    if (commit_refused[i]) wanted = "REFUSED";
+    else wanted = "OK";
     if (status != (commit_refused[i] ? REFUSED : 0) || after[15:0] != (commit_refused[i] ? last[15:0] : last[15:0] + 16'd1))
       action_error($sformatf("TRIGGER_COMMIT of %0d answered %0d and reads %0d after it, the model expects %s",
-                             last[15:0] + 16'd1, status, after[15:0], commit_refused[i] ? "REFUSED" : "OK"));
+                             last[15:0] + 16'd1, status, after[15:0], wanted));
     if (!commit_refused[i]) load_wanted_at.push_back(commit_at[i]);
     actions_done++;
   endtask

@@ -563,6 +563,13 @@ the design faults were edits of copies of RTL files built into another folder.
 | `make tb-long` client check | one byte of the model frame behind a frame of the readout changed in a copy of the shortcut run's `capture_two_links_full` folder | frame matches no model frame |
 | stream first between requests | `+spoil_stream_first` on `host_network`: a stream packet taken as due in every cycle | 5 requests taken ahead |
 | rgmii frames | `+spoil_frame_count` on `basic`: frames from the monitor left uncounted in the PHY model | 0 frames |
+| oam fires | `T match 51` of `d0.expect` of `trigger_match_rules` moved 40 decisions later | fire of tx 51 stamped -25.8 ns from its codeword start, codeword stamps -11.4 to -0.1 ns |
+| oam fires | `T threshold 153` of `d2.expect` of `trigger_threshold` moved to tx 154 | threshold fire matches no expected fire, threshold fire of tx 154 never came |
+| trigger actions | the refused write of `trigger_fires_outside_armed` expected `OK` in `case.txt` | write of 0ff56 to 12200 answered 6 |
+| trigger actions | active word 1 of direction 1 of `trigger_pattern_change` expected 0ff04 | reads 0ff05, the model gives 0ff04 |
+| capture (trigger cause) | the expected trigger of `trigger_fires_outside_armed` given direction 1 | `CAPTURE_STATE`, the trigger record and the log trigger record each differ |
+| capture (log trigger record) | the expected fire of `trigger_match_other_link` moved 40 decisions later | log trigger record stamped -31.7 ns from the start of its codeword |
+| counter registers (ignored triggers) | `expect_ignored` of `trigger_fires_outside_armed` lowered to 4 | global counter 4 is 5, the model ignores 4 fires |
 | client, deskew d1 lanes centred | `deskew_lanes` with the client's centre replaced by the reference tap (a scratch edit of `client/pcsclient/deskew.py`) | exit status 0 where 5 is wanted, lane 2 at tap 32 with its centre at 12.00, lane 6 reported `from_upper` at tap 32 with its centre 10.00 taps below the range |
 | deskew d1 one alignment, lanes centred, final dwell | `deskew_lanes` with the client writing lane 0 to tap 127 after its report (the same kind of edit) | 7 lanes off the UI shift 1, 2 lanes wrong, 65 corrections, failures and lock events with 33 bad frames in the final dwell |
 
