@@ -574,6 +574,13 @@ the design faults were edits of copies of RTL files built into another folder.
 | deskew d1 lanes centred | `deskew_lanes` with the client's centre replaced by the reference tap (a scratch edit of `client/pcsclient/deskew.py`) | lane 6 reported `from_upper` at tap 40 with its centre at 20.00 (lane 2 sits at its centre, 40, by chance) |
 | deskew d1 final dwell (corrections) | a copy of `deskew_lanes`, not committed, whose line errors come from `decision_error_rate = 1e-4` instead of `symbol_error_rate`, so the check allows the corrections of a line without errors | 10 symbols corrected of 5.0 allowed, no failure or lock event |
 | deskew d1 one alignment, lanes centred, final dwell | `deskew_lanes` with the client writing lane 0 to tap 127 after its report (the same kind of edit) | taps 127 40 40 40 40 40 20 40, 7 lanes off the UI shift 1, 2 lanes wrong, 10 failures and lock events in 7 codewords with 2 bad frames in the final dwell |
+| oam fires | `T match 51` of `d0.expect` of `trigger_match_rules` moved 40 decisions later | fire of tx 51 stamped -25.8 ns from its codeword start, codeword stamps -11.4 to -0.1 ns |
+| oam fires | `T threshold 153` of `d2.expect` of `trigger_threshold` moved to tx 154 | threshold fire matches no expected fire, threshold fire of tx 154 never came |
+| trigger actions | the refused write of `trigger_fires_outside_armed` expected `OK` in `case.txt` | write of 0ff56 to 12200 answered 6 |
+| trigger actions | active word 1 of direction 1 of `trigger_pattern_change` expected 0ff04 | reads 0ff05, the model gives 0ff04 |
+| capture (trigger cause) | the expected trigger of `trigger_fires_outside_armed` given direction 1 | `CAPTURE_STATE`, the trigger record and the log trigger record each differ |
+| capture (log trigger record) | the expected fire of `trigger_match_other_link` moved 40 decisions later | log trigger record stamped -31.7 ns from the start of its codeword |
+| counter registers (ignored triggers) | `expect_ignored` of `trigger_fires_outside_armed` lowered to 4 | global counter 4 is 5, the model ignores 4 fires |
 
 The unknown-output check of this testbench runs only in a four-state simulator, and Icarus 13 cannot
 compile this checker (queues of structures, output arguments of functions). The four-state run is
