@@ -7,7 +7,8 @@ the image decodes each one at the full 2.5 Gb/s: codeword lock, 3B2T demap, desc
 Reed-Solomon RS(360,324) over GF(2^9), 80b/81b, Ethernet CRC and OAM. One timebase stamps every
 event into one event log. A trigger captures the traffic of one link into two SRAMs with (72,64)
 SECDED, and a gigabit RGMII port gives the lab PC register access, the log stream and capture
-readout through a UDP command protocol. `client/` holds the PC-side client.
+readout through a UDP command protocol. Each direction can also trigger the capture on the content
+of an OAM message and on an indicator threshold. `client/` holds the PC-side client.
 
 The link format lives in one machine-readable file, `spec/linkformat.toml`. The bit-exact Python
 model (`model/`) reads it directly, and `tools/gen_pkg.py` writes the SystemVerilog package
@@ -54,7 +55,7 @@ recompiles only the generated C++ that its change alters.
 | `lint` | `verilator --lint-only -Wall` on the whole top level |
 | `unit` | unit testbenches of the RS decoder, the aligner and the block decoder against model vectors |
 | `unit-blocks` | unit testbenches of the event log, capture unit, SRAM controller and page table, register blocks, host network, host protocol, OAM unit and the shared dual-clock FIFO (with its 19 broken copies) |
-| `tb` | the top-level testbench on the 28 CI cases in `tests/cases/` |
+| `tb` | the top-level testbench on the 35 CI cases in `tests/cases/` |
 | `client-traffic` | the PC client decodes the port traffic that a CI case recorded and rebuilds its captured frames |
 | `device-check` | whole-design synthesis, every unit present, constraint check, packing for the device |
 | `size` | out-of-context synthesis of the modules of the OAM unit and the trigger group, each unit held to 110% of its release 1.0 size in LUT4 positions and block RAMs (`flow/size_baseline.toml`), table in `build/size/report.txt` |
@@ -91,13 +92,35 @@ shows a copy that does not build being refused.
 
 ## Status
 
-This is release 1.0 of the image, commit 080e2cc. `make release` ran on a clean clone of that
-commit with an empty `build/` (`runs/2026-12-23-release`), and its netlist, placement and bitstreams
-are those of `runs/2026-12-23-full-19` (the netlist of 86b0da0, whose RTL is the release RTL), byte for
-byte. Figures come from the run records named with them. The test figures come from `make -j4 test`
-on a clean clone of commit 080e2cc with an empty HOME: every stage passed, with 28 of 28 top-level
-cases and every planted fault caught (10 of 10 rows run; the eleventh is marked equivalent). Later
-commits change only documents and run records.
+Release 1.0 is commit 080e2cc (`runs/2026-12-23-release`), and the table below gives its figures
+unless a row names a later run. Main now holds the release-2 RTL with the triggers on OAM message
+content and indicator thresholds, and the fixes listed in the known issues. It is not released: its
+full-size closure on the pins of release 1.0 and its release run are open (known issue 1). Of the
+release-2 RTL, `make -j4 test` ran on a clean clone of a5a561b with an empty HOME on a machine that
+an unfinished `make release` of the same commit shared. Every stage but the planted faults passed,
+with 35 of 35 top-level cases, the seven new trigger cases among them, and `make size` at its listed
+miss. The planted-fault stage timed out on five rows under that load. `make faults-logic` was then
+run again alone on the same clone, and each of the seven rows that had finished was caught (79 to
+874 s a row). `tb-log-capture` was still running when these figures were written, and the
+clock-constraint row had not started. The unfinished release
+run (`make -j8 release` on a clean clone of a5a561b) passed `crc_only_full_rate_full`,
+`background_error_full` and every other `_full` case that it reached, with `readout_share_log_full`
+as its listed miss, before it was stopped. It had not reached place and route.
+
+The release-2 triggers:
+
+| Item | State | Figure and source |
+| --- | --- | --- |
+| OAM match and indicator threshold per direction, `TRIGGER_MASK` bits 5 and 6 | built, passes in simulation | `trigger_*` cases against the model, `tb_oam_trigger`, `tb_capture_unit` |
+| Staged settings loaded in one step at every arm and commit (DR-13) | built, passes in simulation | `trigger_pattern_change`, `trigger_settings_load`, `tb_oam_trigger` |
+| Taken bit per compared fragment (DR-14) | built, passes in simulation | `trigger_match_rules`, `tb_oam_trigger` |
+| Fire counters 27 and 28, trigger record event kind, type 0x8 log record | built, passes in simulation | every trigger case, `register_map` |
+| A match on the link that is not captured freezes the captured link | passes in simulation | `trigger_match_other_link`; the 24 ms `capture_wrap_long` now triggers this way and has not been run since (known issue 22) |
+| Core reset in mid-message and mid-excursion, first cycles after each reset | passes in simulation | `trigger_core_reset`, `host_first_cycle` |
+| DR-15 log rate on the new RTL | passes | `log_full_rate` (CI), `crc_only_full_rate_full` (release run, not finished) |
+| OAM unit within 110% of release 1.0 | missed, listed: 1,036 LUT4 positions against 916 (833 before) | `make size`, `runs/2026-12-23-oam-trigger-size`, known issue 12 |
+| Trigger group within 110% of release 1.0 | met: 4,707 against 5,009, 42 block RAMs against 46 | `make size` on a5a561b |
+| Closed again on the same pins | open: `constraints/` is unchanged from 080e2cc, but full-20 missed core and host, and the fixes that followed were not placed and routed | `runs/2026-12-23-full-20`, known issue 1 |
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
@@ -140,15 +163,14 @@ Every missed target, failing or skipped check, part not built and weakness found
 
 Timing and implementation
 
-1. Full-size timing is met on the committed seed with 5.2% to spare on core, 5.4% on host and 11.7%
-   on sram (`runs/2026-12-23-full-19`, seed 1), and on seeds 2 and 3, but seed 4 misses host at
-   123.62 MHz on the host protocol's `taken_last` into its own synchronous reset (3 LUT levels,
-   6.9 ns of routing), a path that also missed on full-17 seed 1 and is not fixed. The core margin
-   of seed 1 rests on a log direction's bad-frame grouping, which still carries 8.5 ns of routing
-   over 7 levels, and seeds 2 and 3 are limited by the RS solver's discrepancy (known issue 43).
-   Runs full-14 to full-18 each missed a clock on the committed seed or on every seed; their
-   records give the paths and the fixes that followed. The detailed-placement stall of earlier runs
-   is fixed (`runs/2026-12-22-seed-stall`): all four seeds of every run since finish.
+1. Release 2 is not closed at full size. Full-20 (`runs/2026-12-23-full-20`, the first merge of
+   the trigger RTL) met every clock on seed 1 only (core 94.57 MHz, 0.9% to spare) and missed core on
+   seeds 2 and 4 (79.28, 80.78 MHz) on the OAM unit's stream break, and host on seed 3 (120.92 MHz)
+   on the host protocol's `taken_last`. The break now comes from a flop, the trigger accept sees one
+   fired flag per direction and `taken_last` has no synchronous reset, but no full-size run has been
+   made since, so neither the 3% margins on core, host and sram nor the release rule (seed 1 and one
+   other) are shown, and the RS solver's discrepancy (known issue 43) was not pipelined. Release 1.0
+   met every clock on seeds 1 to 3 of full-19. `constraints/` is unchanged from 080e2cc.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -187,15 +209,27 @@ Timing and implementation
 10. The receive STOP and reset sequence lengths (4, 4 and 8 osc cycles) are not checked against
     device data, and the primitive models in `sim/ecp5/` are idealized from the documented
     behaviour (DELAYF steps of about 25 ps, a fixed PLL lock time).
-11. Three dual-clock FIFOs with block RAM (`async_fifo`, `capture_fifo`, `sram_readout_fifo`) repeat
-    the same pointer and reset-handshake logic with small differences (a registered space flag, a
-    fill level); one shared FIFO would serve all three.
+11. The capture FIFO, the SRAM readout FIFO and the receive frame FIFO share `dual_clock_fifo`,
+    each with the reset handshake of `fifo_reset_handshake` (which `async_fifo`, in distributed RAM,
+    uses too). The shared read skid grew the SRAM controller by 66 LUT4, and the receive frame FIFO
+    in commit mode took the host network's rgmii_rxc out of context from 201 and 194 MHz to 164 and
+    158 MHz (a third above 125 MHz is 167), on the full check and discard into the write pointer
+    (`runs/ooc/host_network.md`). The receive MAC now needs 6 cycles between frames. The FIFO's unit
+    testbench breaks the module only at its ports and never sees the later latency edge.
 
 Function
 
-12. The release-2 triggers on OAM content and indicator thresholds are not built.
-13. After the ring wraps, captured records older than the first surviving full-stamp record have no
-    time reference, up to 699 us of the 24 ms (TR-7).
+12. The OAM unit misses its size limit: 1,036 LUT4 positions against 916 (833 in release 1.0),
+    4 block RAMs as before, after the structure derived in the specification and three other
+    attempts (`runs/2026-12-23-oam-trigger-size`). The causes are the settings sharing the message
+    buffer's only read and write ports with the register path and the fragments, the retry of a
+    staged write, the fire-stamp select, the threshold in carry logic (34 positions) and 88 positions
+    of `core_registers` for the commit number, the hold and the replay. `make size` takes it as a
+    listed miss at exactly that figure (`flow/size_baseline.toml`).
+13. After a ring wrap the oldest records lie at most 2^12 core cycles (43.7 us) before the first
+    full-stamp record, while the SRAM controller takes words; a capture FIFO stall stretches it. The
+    checker holds the spacing, but no check reads the stamps of the oldest records of a wrapped ring,
+    and the 24 ms case has not been run on the release-2 RTL.
 14. A `TRIGGER` written while an arm waits for its record boundary is refused, so an `ARM` and a
     `TRIGGER` in one `WRITE` stop at the trigger (TR-6). A trigger while an arm waits is ignored
     and counted.
@@ -234,13 +268,14 @@ Verification
     testbench builds with `-Wno-fatal`, so that a warning fails `lint` only, and a Verilator warning
     in a unit testbench's own code now fails nothing, because `lint` reads the design alone. The
     planted reset-flop check of `tb/unit/regs` counts any failure of its tool.
-22. The 24 ms capture (`capture_wrap_long`) runs one ring wrap at one seed: 26.7 ms of line, the
-    trigger 0.35 ms after the wrap, 43 to 49 minutes of wall time on one thread (two Verilator threads
-    gained 2%). Its pcap check rebuilds only the words read over the port, and the words past the freeze
-    are compared only as far as the 8 that the readout check takes.
-23. The netlist smoke test runs the `basic` case only. `make four-state` needs the Icarus
-    workarounds in the RTL (flat package arrays, casts on enum conditionals, loops instead of
-    unpacked array copies).
+22. The 24 ms capture (`capture_wrap_long`) is now triggered by an OAM content match on direction 2,
+    of the link that is not captured, and has not been run in that form. On release 1.0 it ran one
+    ring wrap at one seed, 26.7 ms of line, the trigger 0.35 ms after the wrap, 43 to 49 minutes of
+    wall time. Its pcap check rebuilds only the words read over the port.
+23. The netlist smoke test runs the `basic` case only. `make four-state` fails to build on the
+    release-2 RTL: Icarus rejects a statement at `rtl/slice/oam_reassembly.sv` line 165, so the
+    four-state run was not made. Coverage was not measured on the release-2 RTL (its Verilator build
+    was killed for memory on a loaded machine).
 24. Around a flush that falls inside a codeword whose start made a lock decision, the RTL gives
     extra verify or LOCKED pulses that the model does not; the RTL also counts a missed marker at a
     codeword start that a flush later cuts short. Codewords still match.
@@ -328,12 +363,12 @@ Found last
     after a net it drives; the reset names were checked against the `src` attributes of the full-19
     netlist only. The setup path report lists the 20 longest endpoints of each clock pair, and the
     others are bounded only by the shortest of those.
-39. A `LOG_READ` answer takes its generation field from the live host generation when it is sent,
-    not from the generation it copied from, so a ring reset just after a good copy can give `OK`
-    with the new generation or 0.
-40. In the capture unit a frame FIFO slot freed by the reader counts one cycle late, so a frame that
-    would only just fit can be dropped; the specification does not say so. The frame FIFO block RAMs
-    have no output register (about 4.2 ns of clock to out into the record word).
+39. A `LOG_READ` answer and each stream packet carry the generation that their words were copied
+    from. The top-level count of `GLOBAL_COUNTER` 0 uses the ring's internal clear signal, the same
+    one the RTL gates on, so only the unit testbench checks it against the ring's write index.
+40. A frame FIFO slot freed by the reader counts from the second cycle after the read, as the
+    specification now states, because counting it at once cost 28 LUT positions of the trigger
+    group. The frame FIFO block RAMs have no output register.
 41. Some outcomes are written in `doc/interface.rst` as the RTL gives them, though a user may not want
     them: a `SNAPSHOT` sent while the previous one is still queued merges with it, a
     `RESET_REQUEST` whose count moved because of a reset from another cause is answered `OK` without
@@ -356,11 +391,29 @@ Found last
     check covers only the words read over the port, and the readout bound in POST after a wrap and
     the restart after a damaged descriptor in a wrapped ring are not run. The rule that the words
     past the freeze read back as stored in a wrapped ring has not been seen failing on its own.
-47. The log's active flag trails the ring clear by one core cycle, so a record granted in the four
-    core cycles before a ring reset is lost with the ring (three before). `GLOBAL_COUNTER` 0 counts a
-    word moved as a host reset empties the ring, although that word is lost too
-    (`doc/interface.rst`).
+47. A ring reset loses the words granted in the four core cycles before its first edge and those
+    that the sequencer grants after it, and `GLOBAL_COUNTER` 0 counts only words that land in the
+    ring (`doc/specification.rst`, Event log). A trigger record still waiting for space is replaced by
+    a later trigger's record, and a core reset drops it.
 48. `make model`, and so `make release`, needs rumur, which neither `.ci/run` nor the release target
     installs (`apt-get install rumur`). `make release` checks its tools, Python modules and the
     Trellis database before any stage starts and stops with the list of what is missing, but it
     checks presence only, not versions.
+49. Every trigger, command and external input included, is ignored and counted in the core cycle in
+    which an arm takes effect and the three after it, so that no fire decided under the settings
+    before the load is taken.
+50. The OAM compare and the settings load borrow the message buffer's read port only in cycles when
+    `body_index` has not changed, so the register block must hold it for a cycle in every eight; a
+    compare that finds no such cycle counts as a mismatch. With every mask byte zero every message
+    that closes ok matches, so counter 27 counts every ok message from power-on. The plan said that
+    settings writes in ARMED are refused "as `TRIGGER_MASK` writes are today", but `TRIGGER_MASK`
+    writes are taken in ARMED; they still are, and only the new settings are refused.
+51. Trigger test gaps: loads are modelled at every codeword boundary within 10 us before and 49 us
+    after the case time, so an outcome that depends on the exact load cycle is refused as not
+    decided; fire stamps are checked to the direction's 25 ns spread; no case writes settings in the
+    2 us between an `ARM` and its effect (the interface row names `trigger_settings_load`); the
+    capture checker's action-loop fix and the last trigger-test commits on their branch were not
+    merged. No planted fault sits in the new trigger logic yet.
+52. The release-2 RTL had its `_full` set only partly run, and `make model`, coverage, four-state,
+    the netlist smoke test and `tb-long` were not run on it. `deskew_jitter_full` is a listed miss
+    (known issue 37).
