@@ -162,7 +162,9 @@ module oam_reassembly
   (* ram_style = "block", no_rw_check *) logic [33:0] body_memory [4 * PAGE_WORDS];
 
   // Zero, as the block RAM is configured, so the active settings match any message at power-on
-  initial body_memory = '{default: '0};
+  initial begin
+    for (int i = 0; i < 4 * PAGE_WORDS; i++) body_memory[i] = '0;
+  end
 
   function automatic logic [16*5-1:0] first_half_table();
     logic [16*5-1:0] table_bits;
