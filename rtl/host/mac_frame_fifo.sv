@@ -165,7 +165,8 @@ module mac_frame_fifo #(
           if (fifo_ready) begin
             frame_length[7:0] <= fifo_data;
             remaining <= {frame_length[10:8], fifo_data};
-            phase <= {frame_length[10:8], fifo_data} == '0 ? IDLE : FRAME;
+            if ({frame_length[10:8], fifo_data} == '0) phase <= IDLE;
+            else phase <= FRAME;
           end
         end
         default: begin
