@@ -90,7 +90,10 @@ NETLIST_CHECKS := constraint-check
 
 faults: faults-logic faults-netlist
 
-faults-logic:
+# The copies compile the same generated C++ as this tree, so they start once its top-level
+# testbench is built and take their objects from the compiler cache instead of compiling them
+# side by side.
+faults-logic: tb-build
 	nice -n 10 $(PYTHON) tools/plant_faults.py run --jobs 4 --workdir $(FAULT_BUILD) \
 	  $(addprefix --not-check ,$(NETLIST_CHECKS))
 
@@ -98,15 +101,18 @@ faults-netlist: synth
 	$(PYTHON) tools/plant_faults.py run --jobs 3 --workdir $(FAULT_BUILD) --seed-build $(TOP_BUILD)/synth \
 	  $(addprefix --check ,$(NETLIST_CHECKS))
 
-# Check of a planted RTL fault: lint, then the unit and top-level testbenches
+# Check of a planted RTL fault: lint, then the unit and top-level testbenches. The top-level set
+# ends at its first failed case, since one failure catches the fault, and runs fewer cases at a
+# time, since the fault runner checks several copies side by side.
+FAULT_TB_FLAGS ?= --fail-fast --jobs 5
 fault-rtl: lint
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory unit-blocks
-	$(MAKE) --no-print-directory tb
+	$(MAKE) --no-print-directory tb TB_FLAGS="$(FAULT_TB_FLAGS)"
 
 # Check of a planted fault that only the top-level testbench can see
 fault-tb:
-	$(MAKE) --no-print-directory tb
+	$(MAKE) --no-print-directory tb TB_FLAGS="$(FAULT_TB_FLAGS)"
 
 # Check of a planted constraints fault
 constraint-check: pins-check device-check

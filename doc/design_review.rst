@@ -407,7 +407,7 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
      - Staged settings of all four directions load into the active ones in one step at every arm
        and at ``TRIGGER_COMMIT`` outside ARMED. The load voids the open message and restarts the
        threshold run and excursion, and both copies are readable.
-     - ``trigger_pattern_change``, ``trigger_settings_load`` (not built)
+     - ``trigger_pattern_change``, ``trigger_settings_load`` (CI set)
    * - DR-14
      - The mask covers type 0x30 and body byte 6 (fragment 1). A one-fragment type-0x30 message with
        L = 1 closes ok, fragment 1 is never compared, the mismatch flag stays clear and the match
@@ -415,7 +415,7 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
      - medium
      - A taken bit per compared fragment, and no match when the mask reaches a fragment that was not
        taken or a body byte at or past L.
-     - ``tb_oam_trigger``, ``trigger_match`` (not built)
+     - ``tb_oam_trigger`` (unit), ``trigger_match_rules`` (CI set)
    * - DR-15
      - Back-to-back 64-byte frames with bad CRCs on clean codewords gave one log entry per frame in
        the plan, 925 Mb/s for four directions, above the port.
@@ -423,5 +423,5 @@ Every case and test named without a mark passes in ``make test``, or in ``make t
      - Release 1.0 already groups CRC-only bad frames into at most one entry per codeword, so the log
        is bounded at 464.2 Mb/s. The trigger record is written once per capture and leaves the
        bound unchanged.
-     - ``log_full_rate``, ``crc_only_full_rate_full`` on the release-2 RTL (not yet run)
+     - ``log_full_rate`` (CI set) and ``crc_only_full_rate_full`` (release set) on the release-2 RTL
 

@@ -9,6 +9,7 @@ import re
 import socket
 import subprocess
 import sys
+import threading
 import time
 import tomllib
 from pathlib import Path
@@ -16,6 +17,24 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "tb"
 CASES = ROOT / "tests" / "cases"
+# Set by --fail-fast at the first failed case: cases not yet started are not run, and running
+# simulations are ended. A planted-fault check needs only one failure.
+STOP = threading.Event()
+
+
+class Stopped(Exception):
+    """The run was ended because another case failed under --fail-fast."""
+
+
+def wait_process(process, deadline):
+    """Exit status of process, None at the deadline; Stopped when another case failed."""
+    while process.poll() is None:
+        if STOP.is_set():
+            raise Stopped
+        if time.time() >= deadline:
+            return None
+        time.sleep(0.2)
+    return process.returncode
 TB_SOURCES = [
     "tb/top/tb_pkg.sv",
     "tb/models/sram_model.sv",
@@ -194,6 +213,8 @@ def run_with_client(command, outdir, handle, client, timeout):
     runner = None
     try:
         while not port_file.exists() and simulation.poll() is None and time.time() < deadline:
+            if STOP.is_set():
+                raise Stopped
             time.sleep(0.2)
         if port_file.exists():
             port = int(port_file.read_text())
@@ -202,13 +223,13 @@ def run_with_client(command, outdir, handle, client, timeout):
                                            "--bind", "127.0.0.1:0", "--timeout", "20", "--tries", "8", "--wake", "0", *client],
                                           cwd=ROOT / "client", stdout=output, stderr=errors)
                 while runner.poll() is None and simulation.poll() is None and time.time() < deadline:
+                    if STOP.is_set():
+                        raise Stopped
                     time.sleep(0.2)
             if runner.poll() is not None:
                 with socket.socket(socket.AF_INET, socket.SOCK_DGRAM) as sender:
                     sender.sendto(f"end {runner.returncode}".encode(), ("127.0.0.1", port))
-        return simulation.wait(timeout=max(1.0, deadline - time.time()))
-    except subprocess.TimeoutExpired:
-        return None
+        return wait_process(simulation, deadline)
     finally:
         for process in (runner, simulation):
             if process is not None and process.poll() is None:
@@ -218,6 +239,8 @@ def run_with_client(command, outdir, handle, client, timeout):
 
 def run_case(binary, name, timeout, plusargs, build_root):
     started = time.time()
+    if STOP.is_set():
+        return name, f"tb_top {name}: not run (stopped after a failed case)", False, 0.0
     try:
         outdir = generate(name, build_root)
         client = tomllib.loads((CASES / f"{name}.toml").read_text()).get("testbench", {}).get("client")
@@ -231,10 +254,15 @@ def run_case(binary, name, timeout, plusargs, build_root):
             if client:
                 code = run_with_client(command, outdir, handle, client, timeout)
             else:
-                code = subprocess.run(command, cwd=outdir, stdout=handle, stderr=subprocess.STDOUT,
-                                      timeout=timeout).returncode
-    except subprocess.TimeoutExpired:
-        code = None
+                simulation = subprocess.Popen(command, cwd=outdir, stdout=handle, stderr=subprocess.STDOUT)
+                try:
+                    code = wait_process(simulation, started + timeout)
+                finally:
+                    if simulation.poll() is None:
+                        simulation.kill()
+                        simulation.wait()
+    except Stopped:
+        return name, f"tb_top {name}: not finished (stopped after a failed case)", False, time.time() - started
     elapsed = time.time() - started
     text = log.read_text(errors="replace")
     closing = [m for m in CLOSING.finditer(text) if m.group(1) == name]
@@ -294,6 +322,8 @@ def main(argv=None):
     parser.add_argument("--build", default=str(BUILD), help="build folder of the cases (and of the binary)")
     parser.add_argument("--obj", help="build folder of the binary (default: obj in the build folder)")
     parser.add_argument("--build-only", action="store_true")
+    parser.add_argument("--fail-fast", action="store_true",
+                        help="end the run at the first failed case; the cases not finished are named and fail")
     parser.add_argument("--threads", type=int, default=0,
                         help="Verilator threads per simulation, built into obj-threads-N unless --obj is given")
     args = parser.parse_args(argv)
@@ -323,6 +353,8 @@ def main(argv=None):
             print(f"{line}  [{elapsed:.0f} s]", flush=True)
             results.append(ok)
             lines.append(line)
+            if args.fail_fast and not ok:
+                STOP.set()
     passed = sum(results)
     listed = sum(1 for line in lines if "(listed miss:" in line)
     print(f"{passed - listed} passed, {len(results) - passed} failed, {listed} listed misses")

@@ -4,7 +4,7 @@ TB_FLAGS ?=
 
 .PHONY: tb tb-build tb-full tb-long client-traffic
 
-tb:
+tb: tb-build
 	$(PYTHON) tools/run_tb.py --set ci --build $(abspath $(BUILD))/tb $(TB_FLAGS)
 
 tb-build:
