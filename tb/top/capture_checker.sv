@@ -1887,8 +1887,8 @@ module capture_checker
       case (kind)
         0: arm();
         1: post_read();
-        2: run_capture(1);
-        3: run_capture(0);
+        // one call site: Verilator copies a task's body into each place it is called
+        2, 3: run_capture(kind == 2);
         4: begin
           commit(commits_played);
           commits_played++;

@@ -2518,27 +2518,36 @@ module host_sequences
     end else begin
       bit power_on = 0;
       bit search = 0;
+      bit first_at_power_on;
+      string order [$];
       engine_on = 1;
       foreach (sequences[i]) if (sequences[i] == "power_on_requests") power_on = 1;
       foreach (sequences[i]) if (sequences[i] == "rgmii_delay_search") search = 1;
+      // A power-on sequence (or else the delay search) plays first, in the PC client's turn. play
+      // has this one call site, since Verilator copies a task's body into each place it is called
+      // and the copies made one coroutine too large to compile quickly.
+      first_at_power_on = power_on || search;
+      if (power_on) order.push_back("power_on_requests");
+      else if (search) order.push_back("rgmii_delay_search");
+      foreach (sequences[i])
+        if (sequences[i] != "power_on_requests" && sequences[i] != "rgmii_delay_search") order.push_back(sequences[i]);
       tb_top.u_host.take_turn();
-      if (power_on) begin
-        play("power_on_requests");
-        tb_top.u_host.open_number = open_expected;
-      end else if (search) begin
-        play("rgmii_delay_search");
-        tb_top.u_host.open_number = open_expected;
-      end else begin
+      if (!first_at_power_on) begin
         wait (tb_top.dut.host_rst === 1'b0 && tb_top.dut.rgmii_rx_rst === 1'b0);
         host_resets_at_power_on = host_resets_seen;
+        tb_top.u_host.end_turn();
       end
-      tb_top.u_host.end_turn();
       timed = 0;
-      foreach (sequences[i]) begin
-        if (sequences[i] == "power_on_requests" || sequences[i] == "rgmii_delay_search") continue;
-        if (timed < start_times.size()) wait_until(line_start_ns() + start_times[timed]);
-        timed++;
-        play(sequences[i]);
+      foreach (order[i]) begin
+        if (i > 0 || !first_at_power_on) begin
+          if (timed < start_times.size()) wait_until(line_start_ns() + start_times[timed]);
+          timed++;
+        end
+        play(order[i]);
+        if (i == 0 && first_at_power_on) begin
+          tb_top.u_host.open_number = open_expected;
+          tb_top.u_host.end_turn();
+        end
       end
       done = 1;
     end
