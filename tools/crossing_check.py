@@ -39,8 +39,9 @@ def held(*names):
     return r"(^|\.)(" + "|".join(names) + r")" + FF + r"\.(M|DI|CE|LSR)$"
 
 
-# The shared FIFO and its reset handshake sit one level below some FIFO wrappers
-INNER = r"(\.u_fifo|\.u_reset)?"
+# The shared FIFO and its reset handshake sit one level below some FIFO wrappers, and the shared
+# FIFO's pointer crossing sits in its generate block for the streaming or the commit mode
+INNER = r"(\.u_fifo|\.u_reset)?(\.gen_stream|\.gen_commit)?"
 
 
 def fifo_reset(fifo, write_side):
@@ -54,19 +55,19 @@ IOL = r"\$tr_io\$IOL\.(DIRECTION|LOADN|MOVE|LSR)$"
 ANY = r""
 CROSSINGS = [
     (SCLK, r"core_clk", [
-        ("decision FIFO Gray write pointer", "gray", synchronizer(r"decision_fifo(\.u_fifo|\.u_reset)?\.write_pointer_sync")),
+        ("decision FIFO Gray write pointer", "gray", synchronizer(r"decision_fifo" + INNER + r"\.write_pointer_sync")),
         ("decision FIFO reset synchronizer", "reset", fifo_reset("decision_fifo", write_side=False)),
         ("decision FIFO up flag, receive domain running", "level",
-         synchronizer(r"decision_fifo(\.u_fifo|\.u_reset)?\.write_up_sync", r"u_rx\.fabric\.running_sync"))]),
+         synchronizer(r"decision_fifo" + INNER + r"\.write_up_sync", r"u_rx\.fabric\.running_sync"))]),
     (r"core_clk", SCLK, [
-        ("decision FIFO Gray read pointer", "gray", synchronizer(r"decision_fifo(\.u_fifo|\.u_reset)?\.read_pointer_sync")),
+        ("decision FIFO Gray read pointer", "gray", synchronizer(r"decision_fifo" + INNER + r"\.read_pointer_sync")),
         ("Gray timebase", "gray", synchronizer(r"u_rx\.fabric\.time_sync")),
         ("decision FIFO reset synchronizer", "reset", fifo_reset("decision_fifo", write_side=True)),
-        ("decision FIFO up flag", "level", synchronizer(r"decision_fifo(\.u_fifo|\.u_reset)?\.read_up_sync"))]),
+        ("decision FIFO up flag", "level", synchronizer(r"decision_fifo" + INNER + r"\.read_up_sync"))]),
     (r"rx_clock_p\[(\d)\](\$TRELLIS_IO_IN)?", OSC, [
         ("clock monitor divider, two-flop synchronizer", "level", synchronizer(r"monitor\.divided_sync"))]),
     (OSC, SCLK, [
-        ("receive reset synchronizer", "reset", reset(r"u_rx\.fabric\.rx_reset_sync\.stage", r"decision_fifo\.write_rst")),
+        ("receive reset synchronizer", "reset", reset(r"u_rx\.fabric\.rx_reset_sync\.stage", r"decision_fifo" + INNER + r"\.write_rst")),
         ("receive reset sequence and DELAYF controls", "level", r"^rx_data_p\[\d+\]" + IOL)]),
     (OSC, r"(core|sram|host)_clk", [
         ("domain reset synchronizers", "reset",
@@ -98,34 +99,34 @@ CROSSINGS = [
         ("log release follower", "gray", synchronizer(r"u_ring\.release_sync")),
         ("register bridge", "handshake",
          held(r"u_core_bridge\.request_sync", r"u_core_registers\.(address|body_index|data|writing|first|step|waiting|disturbed)")),
-        ("log ring reset synchronizer", "reset", reset(r"u_ring\.core_reset_sync\.stage", r"u_ring\.clear")),
+        ("log ring reset synchronizer", "reset", reset(r"u_ring\.core_reset_sync\.stage", r"u_ring\.clear", r"u_event_log\.ring_clearing")),
         ("log ring up flag", "level", synchronizer(r"u_ring\.host_up_sync"))]),
     (r"core_clk", r"sram_clk", [
-        ("capture FIFO Gray write pointer", "gray", synchronizer(r"u_capture\.u_fifo(\.u_fifo|\.u_reset)?\.write_pointer_sync")),
+        ("capture FIFO Gray write pointer", "gray", synchronizer(r"u_capture\.u_fifo" + INNER + r"\.write_pointer_sync")),
         ("capture FIFO reset synchronizer", "reset", fifo_reset(r"u_capture\.u_fifo", write_side=False)),
-        ("capture FIFO up flag", "level", synchronizer(r"u_capture\.u_fifo(\.u_fifo|\.u_reset)?\.write_up_sync"))]),
+        ("capture FIFO up flag", "level", synchronizer(r"u_capture\.u_fifo" + INNER + r"\.write_up_sync"))]),
     (r"sram_clk", r"core_clk", [
-        ("capture FIFO Gray read pointer", "gray", synchronizer(r"u_capture\.u_fifo(\.u_fifo|\.u_reset)?\.read_pointer_sync")),
+        ("capture FIFO Gray read pointer", "gray", synchronizer(r"u_capture\.u_fifo" + INNER + r"\.read_pointer_sync")),
         ("capture FIFO reset synchronizer", "reset", fifo_reset(r"u_capture\.u_fifo", write_side=True)),
         ("ring state, capture FIFO up flag", "level",
-         synchronizer(r"u_capture\.u_ring_sync", r"u_capture\.u_fifo(\.u_fifo|\.u_reset)?\.read_up_sync"))]),
+         synchronizer(r"u_capture\.u_ring_sync", r"u_capture\.u_fifo" + INNER + r"\.read_up_sync"))]),
     (r"sram_clk", r"host_clk", [
         ("readout FIFO write pointer, request FIFO read pointer", "gray",
-         synchronizer(r"readout_fifo(\.u_fifo|\.u_reset)?\.write_pointer_sync", r"request_fifo(\.u_fifo|\.u_reset)?\.read_pointer_sync")),
+         synchronizer(r"readout_fifo" + INNER + r"\.write_pointer_sync", r"request_fifo" + INNER + r"\.read_pointer_sync")),
         ("register bridge", "handshake", held(r"u_sram_bridge\.(acknowledge_sync|down_sync|read_data|status)")),
         ("readout and request FIFO reset synchronizers", "reset",
          fifo_reset(r"readout_(fifo|reset)", write_side=False) + "|" + fifo_reset(r"request_fifo", write_side=True)),
         ("readout and request FIFO up flags", "level",
-         synchronizer(r"readout_reset\.write_up_sync", r"request_fifo(\.u_fifo|\.u_reset)?\.read_up_sync"))]),
+         synchronizer(r"readout_reset\.write_up_sync", r"request_fifo" + INNER + r"\.read_up_sync"))]),
     (r"host_clk", r"sram_clk", [
         ("request FIFO write pointer, readout FIFO read pointer", "gray",
-         synchronizer(r"request_fifo(\.u_fifo|\.u_reset)?\.write_pointer_sync", r"readout_fifo(\.u_fifo|\.u_reset)?\.read_pointer_sync")),
+         synchronizer(r"request_fifo" + INNER + r"\.write_pointer_sync", r"readout_fifo" + INNER + r"\.read_pointer_sync")),
         ("register bridge", "handshake",
          held(r"u_sram_bridge\.request_sync", r"u_sram_controller\.fabric\.(reg_value|written_latched)")),
         ("readout and request FIFO reset synchronizers", "reset",
          fifo_reset(r"request_fifo", write_side=False) + "|" + fifo_reset(r"readout_(fifo|reset)", write_side=True)),
         ("readout and request FIFO up flags", "level",
-         synchronizer(r"request_fifo(\.u_fifo|\.u_reset)?\.write_up_sync", r"readout_reset\.read_up_sync"))]),
+         synchronizer(r"request_fifo" + INNER + r"\.write_up_sync", r"readout_reset\.read_up_sync"))]),
     (r"host_clk", RGMII, [
         ("receive frame FIFO read pointer", "gray", synchronizer(r"u_frame_fifo(\.u_fifo)?\.read_pointer_sync")),
         ("receive frame FIFO publish acknowledge", "handshake",
@@ -137,7 +138,7 @@ CROSSINGS = [
         ("receive frame FIFO Gray counters", "gray", synchronizer(r"u_frame_fifo\.count_sync")),
         ("receive frame FIFO published pointer and its toggle", "handshake",
          synchronizer(r"u_frame_fifo\.u_fifo(\.\w+)?\.(publish_sync|write_pointer_sync)")
-         + "|" + held(r"u_frame_fifo\.u_fifo(\.\w+)?\.published\w*")),
+         + "|" + held(r"u_frame_fifo\.u_fifo(\.\w+)?\.(published\w*|write_pointer_seen)")),
         ("receive frame FIFO reset synchronizer", "reset",
          reset(r"u_frame_fifo\.read_reset_sync\.stage", r"u_frame_fifo\.clear_request")),
         ("receive frame FIFO up flag", "level", synchronizer(r"u_frame_fifo\.write_up_sync"))]),

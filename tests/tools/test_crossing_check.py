@@ -53,9 +53,9 @@ def test_rgmii_counts_to_osc_bound_by_the_receive_clock(tmp_path):
     assert len(problems) == 1 and "bound 8.00 ns (gray)" in problems[0]
 
 
-def endpoint_report(tmp_path, endpoints, total=None):
-    report(tmp_path, "sram_clk", "core_clk", 3.0)
-    crossings = [{"launch_clock": "$glbnet$sram_clk", "capture_clock": "$glbnet$core_clk",
+def endpoint_report(tmp_path, endpoints, total=None, source="sram_clk", destination="core_clk"):
+    report(tmp_path, source, destination, 3.0)
+    crossings = [{"launch_clock": f"$glbnet${source}", "capture_clock": f"$glbnet${destination}",
                   "endpoints": total or len(endpoints),
                   "longest": [{"data": data, "start": "a.Q", "end": end} for end, data in endpoints]}]
     (tmp_path / "paths.json").write_text(json.dumps({"crossings": crossings}))
@@ -92,4 +92,18 @@ def test_reset_rule_only_for_reset_synchronizers(tmp_path):
     assert problems == [] and rows[0][3] == 2 * 1000.0 / 93.75 and "[reset]" in rows[0][5]
     pending = "u_capture.u_fifo.clear_pending_TRELLIS_FF_Q.LSR"
     problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(pending, 15.0)]))
+    assert len(problems) == 1 and "matches no synchronizer" in problems[0]
+
+
+def test_shared_fifo_names_of_the_routed_design(tmp_path):
+    # Endpoint names as full-size run 21 routed them: the shared FIFO one level below its wrapper,
+    # with the Gray pointer crossing inside the streaming mode's generate block
+    pointer = "u_capture.u_fifo.u_fifo.gen_stream.write_pointer_sync.stage[0]_TRELLIS_FF_Q_19.M"
+    reset = "u_capture.u_fifo.u_fifo.gen_stream.write_pointer_sync.rst_TRELLIS_FF_Q.LSR"
+    pair = {"source": "core_clk", "destination": "sram_clk"}
+    problems, rows = crossing_check.check(*endpoint_report(tmp_path, [(pointer, 2.0), (reset, 9.0)], **pair))
+    assert problems == [] and {row[5].split("]")[0] for row in rows} == {"[gray", "[reset"}
+    # a generate block of another name is not the FIFO's
+    other = "u_capture.u_fifo.u_fifo.gen_other.write_pointer_sync.stage[0]_TRELLIS_FF_Q_19.M"
+    problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(other, 2.0)], **pair))
     assert len(problems) == 1 and "matches no synchronizer" in problems[0]
