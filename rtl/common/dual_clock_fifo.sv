@@ -81,7 +81,30 @@ module dual_clock_fifo #(
     if (discarding) write_pointer_next = committed_pointer;
   end
 
-  assign used_next = write_pointer_next - read_pointer_seen;
+  // The fill level and the space flag are worked out for each outcome of the cycle in parallel with
+  // the full flag, and write_accept only picks one, so it ends one LUT before the flops instead of
+  // feeding an adder and a compare
+  logic [POINTER_BITS-1:0] used_held;
+  logic [POINTER_BITS-1:0] used_accepted;
+  logic [POINTER_BITS-1:0] used_committed;
+  logic                    space_next;
+
+  assign used_held      = write_pointer - read_pointer_seen;
+  assign used_accepted  = write_pointer + 1'b1 - read_pointer_seen;
+  assign used_committed = committed_pointer - read_pointer_seen;
+
+  always_comb begin
+    if (discarding) begin
+      used_next  = used_committed;
+      space_next = used_committed <= POINTER_BITS'(DEPTH - MARGIN);
+    end else if (write_accept) begin
+      used_next  = used_accepted;
+      space_next = used_accepted <= POINTER_BITS'(DEPTH - MARGIN);
+    end else begin
+      used_next  = used_held;
+      space_next = used_held <= POINTER_BITS'(DEPTH - MARGIN);
+    end
+  end
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
@@ -93,7 +116,7 @@ module dual_clock_fifo #(
       write_pointer     <= write_pointer_next;
       read_pointer_seen <= read_pointer_synced;
       write_used        <= used_next;
-      write_space       <= write_enable && used_next <= POINTER_BITS'(DEPTH - MARGIN);
+      write_space       <= write_enable && space_next;
     end
   end
 
@@ -189,7 +212,6 @@ module dual_clock_fifo #(
   logic [POINTER_BITS-1:0] read_pointer_next;
   logic [POINTER_BITS-1:0] read_pointer_next_gray;
   logic [POINTER_BITS-1:0] read_pointer_after_gray;
-  logic [POINTER_BITS-1:0] write_pointer_compare;
   logic                    available;
   logic                    fetched;
   logic                    holding;
@@ -208,11 +230,16 @@ module dual_clock_fifo #(
   );
 
   // The stream compares in Gray code and the commit mode in binary, against the pointer of the
-  // next cycle when it fetches
+  // next cycle when it fetches. Both compares run from flops, and fetch only picks one.
+  logic more_after_fetch;
+  logic more_held;
+
   if (COMMIT) begin : gen_compare_binary
-    assign write_pointer_compare = fetch ? read_pointer_next : read_pointer;
+    assign more_after_fetch = write_pointer_seen != read_pointer_next;
+    assign more_held        = write_pointer_seen != read_pointer;
   end else begin : gen_compare_gray
-    assign write_pointer_compare = fetch ? read_pointer_next_gray : read_pointer_gray;
+    assign more_after_fetch = write_pointer_seen != read_pointer_next_gray;
+    assign more_held        = write_pointer_seen != read_pointer_gray;
   end
 
   assign advance = !holding || !spare_valid;
@@ -238,7 +265,7 @@ module dual_clock_fifo #(
         read_pointer_next      <= read_pointer_next + 1'b1;
         read_pointer_next_gray <= read_pointer_after_gray;
       end
-      available <= (COMMIT || read_enable) && write_pointer_seen != write_pointer_compare;
+      available <= (COMMIT || read_enable) && (fetch ? more_after_fetch : more_held);
       if (fetch) fetched <= 1'b1;
       else if (advance) fetched <= 1'b0;
       if (advance) holding <= fetched;

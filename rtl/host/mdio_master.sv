@@ -57,14 +57,17 @@ module mdio_master #(
   // the top of the die and the shift register sits with the host logic. Being inverted, the copy
   // is not merged back into phy_mdc by synthesis.
 
-  // The edge and the shift window are flops set a cycle ahead, so the shift register's enable is
-  // one LUT from flops wherever the placer spreads the master
+  // The edge and the shift step are flops set a cycle ahead, so the shift register's enable is
+  // one LUT from flops wherever the placer spreads the master. No edge falls in the cycle before an
+  // edge, so MDC and bit_index are the same in both cycles, and shift_step is set exactly for a
+  // falling edge that shifts: bit 31 (the first after the preamble) to bit 62.
   logic edge_next;
-  logic shift_window;
+  logic shift_step;
 
   always_ff @(posedge clk) begin
     edge_next <= busy_shifting && phase == $bits(phase)'(HALF_PERIOD - 2);
-    shift_window <= bit_index >= 6'd31 && bit_index != 6'(FRAME_BITS - 1);
+    shift_step <= busy_shifting && phase == $bits(phase)'(HALF_PERIOD - 2) && !mdc_low
+                  && bit_index >= 6'd31 && bit_index != 6'(FRAME_BITS - 1);
   end
 
   assign rising = edge_next && mdc_low;
@@ -113,11 +116,12 @@ module mdio_master #(
         if (bit_index == 6'(FRAME_BITS - 1)) begin
           busy_shifting <= 1'b0;
           mdio_drive <= 1'b0;
-        end else if (shift_window) begin
-          mdio_out <= shift[31];
-          shift <= {shift[30:0], 1'b0};
-          if (reading && bit_index + 1'b1 >= 6'(TURNAROUND_BIT)) mdio_drive <= 1'b0;
         end
+      end
+      if (shift_step) begin
+        mdio_out <= shift[31];
+        shift <= {shift[30:0], 1'b0};
+        if (reading && bit_index + 1'b1 >= 6'(TURNAROUND_BIT)) mdio_drive <= 1'b0;
       end
     end
   end

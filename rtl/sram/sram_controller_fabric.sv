@@ -115,6 +115,14 @@ module sram_controller_fabric #(
     if (capture_valid && capture_ready) entry_tags[entry_write] <= capture_data[66:64];
   end
 
+  // Whether an arm entry's post-trigger count is at the limit, decided as the entry is written so
+  // that the arm takes post_words through one multiplexer
+  logic entry_at_limit [2];
+
+  always_ff @(posedge clk) begin
+    if (capture_valid && capture_ready) entry_at_limit[entry_write] <= &capture_data[20:8] && |capture_data[7:6];
+  end
+
   always_ff @(posedge clk) begin
     if (ring_rst) begin
       entry_write <= 1'b0;
@@ -248,7 +256,7 @@ module sram_controller_fabric #(
       freeze_valid <= 1'b0;
     end else if (head_arm) begin
       capture_number <= head_data[47:32];
-      post_words <= (&head_data[20:8] && |head_data[7:6]) ? POST_LIMIT : head_data[20:0];
+      post_words <= entry_at_limit[entry_read] ? POST_LIMIT : head_data[20:0];
       written_low <= '0;
       written_high <= '0;
       low_full <= 1'b0;
