@@ -433,10 +433,7 @@ module event_log (
   // sequencer record in progress, a record it starts now or a drop now clears both.
   logic        busy_next;
   logic        due_next;
-  logic [3:0]  reserve_next;
-  logic [3:0]  need_next;
   logic        plenty_next;
-  logic        trigger_next;
   logic [4:0]  low_next;
   logic [1:0]  room_if;
   logic [1:0]  ready_if;
@@ -445,16 +442,29 @@ module event_log (
 
   assign busy_next    = sequence_busy ? sequence_state != SEQUENCE_STAMP_1 : grant[DIRECTIONS] && !trigger_start;
   assign due_next     = !stamp_started && (stamp_due || stamp_age == STAMP_DUE - 11'd1);
-  assign trigger_next = trigger_arrived || trigger_pending && !trigger_start;
-  assign reserve_next = restart_mask != '0 ? 4'd3 : due_next ? 4'd2 : trigger_next ? 4'd1 : 4'd0;
-  assign need_next    = dropping ? 4'd7 : reserve_next;
   assign plenty_next  = space >= 14'd9 || !ring_active;
   assign low_next     = {1'b0, space[3:0]} + release_step[4:0];
 
+  // trigger_start comes from the grant, as late as commit, so the reserve and the flags are worked
+  // out for both of its values (t) as well as both values of commit (c), and the two pick at the end
+  logic [3:0] reserve_if [2];
+  logic [3:0] need_if [2];
+  logic [1:0] room_if_t [2];
+  logic [1:0] ready_if_t [2];
+
   always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      reserve_if[t] = restart_mask != '0 ? 4'd3 : due_next ? 4'd2
+                      : (trigger_arrived || trigger_pending && t == 0) ? 4'd1 : 4'd0;
+      need_if[t]    = dropping ? 4'd7 : reserve_if[t];
+      for (int c = 0; c < 2; c++) begin
+        room_if_t[t][c]  = !dropping && (plenty_next || low_next - 5'(c) > 5'(reserve_if[t]));
+        ready_if_t[t][c] = need_if[t] != 4'd0 && (plenty_next || low_next - 5'(c) >= 5'(need_if[t]));
+      end
+    end
     for (int c = 0; c < 2; c++) begin
-      room_if[c]  = !dropping && (plenty_next || low_next - 5'(c) > 5'(reserve_next));
-      ready_if[c] = need_next != 4'd0 && (plenty_next || low_next - 5'(c) >= 5'(need_next));
+      room_if[c]  = room_if_t[trigger_start][c];
+      ready_if[c] = ready_if_t[trigger_start][c];
       full_if[c]  = dropping || !plenty_next && low_next - 5'(c) == 5'd0;
     end
   end
