@@ -1374,7 +1374,7 @@ makes the two requests meet, and "none found" means that no test was found to do
      - ``MATCH_STAGED`` or ``THRESHOLD_STAGED`` written after an ``ARM`` that has not yet taken
        effect
      - accepted, and the write is in the load when the arm takes effect
-     - ``trigger_settings_load``
+     - none (no case writes in the 2 us between an ``ARM`` and its effect)
    * - trigger settings
      - ``MATCH_STAGED`` or ``THRESHOLD_STAGED`` written as the arm takes effect
      - ``REFUSED`` when the arm's load is already on its way as the write is decided, otherwise

@@ -753,6 +753,20 @@ module capture_checker
     return 1;
   endfunction
 
+  // Line time of the oldest frame that the walk meets before any full-stamp record. In a wrapped
+  // ring that frame's own full stamp was overwritten, and the specification bounds how long the
+  // oldest records may go without a reference: a full stamp every 2^12 core cycles (43.7 us), plus
+  // the longest frame, whose stamp is its start, plus 10 us for the capture FIFO and the writes.
+  // +oldest_reference_us=N replaces the bound, to see the check fail.
+  real oldest_unreferenced_ns;
+  real oldest_reference_gap_us = -1.0;
+  real oldest_reference_bound_us;
+  initial begin
+    real bound_us;
+    oldest_reference_bound_us = $value$plusargs("oldest_reference_us=%f", bound_us) ? bound_us
+                                : 4096.0 * CORE_PERIOD_NS / 1000.0 + 1526.0 * 8.0 / 2500.0 + 10.0;
+  end
+
   task automatic check_frame(record_t record, longint full_stamp, bit stamp_known);
     int direction = int'(record.descriptor[60:59]);
     logic [7:0] bytes [$];
@@ -789,6 +803,8 @@ module capture_checker
     frame_started[direction] = 1;
     frame_cursor[direction] = found + 1;
     frames_compared++;
+    if (!stamp_known && oldest_unreferenced_ns < 0.0)
+      oldest_unreferenced_ns = tb_top.line_time(direction, frames[direction][found].stamp);
     if (stamp_known) begin
       longint stamp = 20 * full_stamp + longint'($signed(record.descriptor[39:0]));
       real offset = stamp_ns(stamp) - tb_top.line_time(direction, frames[direction][found].stamp);
@@ -824,6 +840,7 @@ module capture_checker
     marker_ns.delete();
     span_from_ns = -1.0;
     span_to_ns = -1.0;
+    oldest_unreferenced_ns = -1.0;
     foreach (frame_started[d]) frame_started[d] = 0;
     foreach (records[r]) begin
       record_t record = records[r];
@@ -847,6 +864,13 @@ module capture_checker
           if (record.descriptor[39:0] != '0) capture_error("full-stamp record with a non-zero delta");
           if (last_full >= 0 && longint'(value) - last_full > (longint'(1) << 12))
             capture_error($sformatf("full stamps %0d core cycles apart", longint'(value) - last_full));
+          if (!stamp_known && oldest_unreferenced_ns < 0.0) oldest_reference_gap_us = 0.0;
+          if (!stamp_known && oldest_unreferenced_ns >= 0.0) begin
+            oldest_reference_gap_us = (stamp_ns(20 * longint'(value)) - oldest_unreferenced_ns) / 1000.0;
+            if (oldest_reference_gap_us > oldest_reference_bound_us)
+              capture_error($sformatf("the oldest frame lies %0.1f us before the first full stamp of the ring, bound %0.1f us",
+                                      oldest_reference_gap_us, oldest_reference_bound_us));
+          end
           last_full = longint'(value);
           full_stamp = longint'(value);
           stamp_known = 1;
@@ -1940,6 +1964,11 @@ module capture_checker
                             unwritten_compared, older_compared, trigger_records_compared, capture_errors + host_errors,
                             tb_top.u_host.exchanges,
                             tb_top.u_host.exchange_ns / (tb_top.u_host.exchanges > 0 ? tb_top.u_host.exchanges : 1) / 1000.0));
+      if (want_wrap)
+        report("oldest records referenced", oldest_reference_gap_us >= 0.0 && oldest_reference_gap_us <= oldest_reference_bound_us,
+               oldest_reference_gap_us < 0.0 ? "no full stamp in the walk"
+               : $sformatf("the oldest frame lies %0.1f us before the first full stamp, bound %0.1f us",
+                           oldest_reference_gap_us, oldest_reference_bound_us));
       if (wrap_shortcut) begin
         string ending = "at a record cut by the freeze";
         if (walk_ended_whole) ending = "exactly at the oldest word";
