@@ -569,6 +569,7 @@ the design faults were edits of copies of RTL files built into another folder.
 | capture (wrapped before the trigger) | `+wrap_shortcut_words=60000` on `capture_two_links_full`, so the ring wraps only after the trigger | 2112449 words written, 36000 of them after the trigger, so the ring had not wrapped at the trigger |
 | capture walk of a wrapped ring | a copy of the checker that takes the distance back modulo the ring, with `+wrap_shortcut_words=20480` on `capture_two_links_full`, whose walk reaches the oldest word at a record boundary | the walk starts over at the freeze address, more than 4.8 GB after 4.5 minutes, time-out after 420 s |
 | `make tb-long` client check | one byte of the model frame behind a frame of the readout changed in a copy of the shortcut run's `capture_two_links_full` folder | frame matches no model frame |
+| oldest records referenced | `+oldest_reference_us=1` on `capture_wrap_long` (the checker of bf8fc80 on the RTL of da20082, 26.8 ms of line) | the oldest frame lies 25.3 us before the first full stamp, bound 1.0 us; the same run without the plusarg passes against 58.6 us |
 | stream first between requests | `+spoil_stream_first` on `host_network`: a stream packet taken as due in every cycle | 5 requests taken ahead |
 | rgmii frames | `+spoil_frame_count` on `basic`: frames from the monitor left uncounted in the PHY model | 0 frames |
 | deskew d1 lanes centred | `deskew_lanes` with the client's centre replaced by the reference tap (a scratch edit of `client/pcsclient/deskew.py`) | lane 6 reported `from_upper` at tap 40 with its centre at 20.00 (lane 2 sits at its centre, 40, by chance) |
