@@ -80,12 +80,15 @@ checked. A copy that fails its build stage is reported as not built, never as ca
 `make faults` with the row named. Such a row leaves the table through `plant_faults.py retire ID`,
 which builds the copy again and refuses to remove a row that builds, and a new row is drawn.
 `plant_faults.py run --build-only` runs the build stages alone. `tests/tools/test_plant_faults.py`
-shows a copy that does not build being refused.
+shows a copy that does not build being refused. The copies start once the tree's own top-level
+testbench is built, so that they take its compiled objects from the compiler cache, and their
+top-level set runs five cases at a time and ends at the first failed case (`run_tb.py --fail-fast`),
+since one failure catches the fault.
 
 | Check | Build stage | Check stage |
 | --- | --- | --- |
-| `fault-rtl` | Verilator elaboration (errors only), every unit testbench binary, the reset-flop netlist of `clock_reset`, the top-level testbench binary | `lint`, `unit`, `unit-blocks`, `tb` |
-| `fault-tb` | Verilator elaboration, `lint`, the top-level testbench binary | `tb` |
+| `fault-rtl` | Verilator elaboration (errors only), every unit testbench binary, the reset-flop netlist of `clock_reset`, the top-level testbench binary | `lint`, `unit`, `unit-blocks`, `tb` ending at its first failed case |
+| `fault-tb` | Verilator elaboration, `lint`, the top-level testbench binary | `tb` ending at its first failed case |
 | `constraint-check` | synthesis, LPF statements parsed | `pins-check`, `device-check` |
 | `clock-check` | LPF statements parsed | `tools/check_clocks.py` |
 | `model-test` | Python byte-compiled, every model module imported | pytest |
