@@ -68,20 +68,8 @@ module dual_clock_fifo #(
     .binary(read_pointer_synced)
   );
 
-  // Full against the registered read pointer, which is a cycle older and only delays a word. The
-  // flag is a flop: it is worked out a cycle ahead for each outcome of the cycle, against the read
-  // pointer that read_pointer_seen takes at the same edge, so full_flag always equals the compare
-  // of write_pointer with read_pointer_seen.
-  localparam logic [POINTER_BITS-1:0] FULL_DISTANCE = {1'b1, {DEPTH_LOG2{1'b0}}};
-  logic full_flag;
-  logic full_held;
-  logic full_accepted;
-  logic full_committed;
-
-  assign full           = full_flag;
-  assign full_held      = (write_pointer ^ read_pointer_synced) == FULL_DISTANCE;
-  assign full_accepted  = ((write_pointer + 1'b1) ^ read_pointer_synced) == FULL_DISTANCE;
-  assign full_committed = (committed_pointer ^ read_pointer_synced) == FULL_DISTANCE;
+  // Full against the registered read pointer, which is a cycle older and only delays a word
+  assign full = (write_pointer ^ read_pointer_seen) == {1'b1, {DEPTH_LOG2{1'b0}}};
 
   assign patching     = COMMIT && write_patch;
   assign discarding   = COMMIT && write_discard;
@@ -124,9 +112,7 @@ module dual_clock_fifo #(
       read_pointer_seen <= '0;
       write_used        <= '0;
       write_space       <= 1'b0;
-      full_flag         <= 1'b0;
     end else begin
-      full_flag         <= discarding ? full_committed : write_accept ? full_accepted : full_held;
       write_pointer     <= write_pointer_next;
       read_pointer_seen <= read_pointer_synced;
       write_used        <= used_next;
