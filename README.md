@@ -217,22 +217,27 @@ Timing and implementation
     uses too). The shared read skid grew the SRAM controller by 66 LUT4, and the receive frame FIFO
     in commit mode took the host network's rgmii_rxc out of context from 201 and 194 MHz to 164 and
     158 MHz (a third above 125 MHz is 167), on the full check and discard into the write pointer
-    (`runs/ooc/host_network.md`). The receive MAC now needs 6 cycles between frames. The FIFO's unit
-    testbench breaks the module only at its ports and never sees the later latency edge.
+    (`runs/ooc/host_network.md`); the full flag, fill level and availability are now worked out a
+    cycle ahead for each outcome (`runs/2026-12-23-full-21`, `runs/2026-12-23-release-da20082`), and
+    the out-of-context runs were not repeated. The receive MAC needs 6 cycles between frames. The
+    FIFO's unit testbench breaks the module only at its ports and never sees the later latency edge.
 
 Function
 
-12. The OAM unit misses its size limit: 1,036 LUT4 positions against 916 (833 in release 1.0),
+12. The OAM unit misses its size limit: 1,037 LUT4 positions against 916 (833 in release 1.0),
     4 block RAMs as before, after the structure derived in the specification and three other
     attempts (`runs/2026-12-23-oam-trigger-size`). The causes are the settings sharing the message
     buffer's only read and write ports with the register path and the fragments, the retry of a
     staged write, the fire-stamp select, the threshold in carry logic (34 positions) and 88 positions
     of `core_registers` for the commit number, the hold and the replay. `make size` takes it as a
-    listed miss at exactly that figure (`flow/size_baseline.toml`).
+    listed miss at exactly that figure (`flow/size_baseline.toml`); it was 1,036 on a5a561b, before
+    the power-on clear was rewritten for Icarus (known issue 23).
 13. After a ring wrap the oldest records lie at most 2^12 core cycles (43.7 us) before the first
     full-stamp record, while the SRAM controller takes words; a capture FIFO stall stretches it. The
-    checker holds the spacing, but no check reads the stamps of the oldest records of a wrapped ring,
-    and the 24 ms case has not been run on the release-2 RTL.
+    capture checker holds the spacing and, in a wrapped ring, bounds the oldest frame to 58.6 us
+    before the first full stamp (2^12 cycles, the longest frame and 10 us). In `capture_wrap_long` it
+    lay 25.3 us before it (checker of bf8fc80 on the RTL of da20082), and the check failed with the
+    bound set to 1 us. Only the one wrap of that case reaches the check.
 14. A `TRIGGER` written while an arm waits for its record boundary is refused, so an `ARM` and a
     `TRIGGER` in one `WRITE` stop at the trigger (TR-6). A trigger while an arm waits is ignored
     and counted.
@@ -275,17 +280,20 @@ Verification
     of the link that is not captured, and has not been run in that form. On release 1.0 it ran one
     ring wrap at one seed, 26.7 ms of line, the trigger 0.35 ms after the wrap, 43 to 49 minutes of
     wall time. Its pcap check rebuilds only the words read over the port.
-23. The netlist smoke test runs the `basic` case only. `make four-state` fails to build on the
-    release-2 RTL: Icarus rejects a statement at `rtl/slice/oam_reassembly.sv` line 165, so the
-    four-state run was not made. Coverage was not measured on the release-2 RTL (its Verilator build
-    was killed for memory on a loaded machine).
+23. The netlist smoke test runs the `basic` case only. Icarus had rejected the message buffer's
+    power-on clear and a conditional enum assignment in the receive frame FIFO; both are now written
+    so that it compiles them, with the same function; yosys now maps `oam_reassembly` to one more
+    LUT4 (known issue 12).
 24. Around a flush that falls inside a codeword whose start made a lock decision, the RTL gives
     extra verify or LOCKED pulses that the model does not; the RTL also counts a missed marker at a
     codeword start that a flush later cuts short. Codewords still match.
 25. The top-level testbench is not clean under `verilator --lint-only -Wall`. Verilator copies a
     task into every place that calls it, so `host_sequences` and `capture_checker` route their
-    requests through one process each, and generated files above 8 MB are compiled at `-O0`. The
-    `tb` target and `tests/tools/check_client_traffic.py` always use `build/tb`.
+    requests through one process each and call `play` and `run_capture` from one place, and
+    generated files above 8 MB are compiled at `-O0`; the two largest are 16 and 20 MB and the
+    binary builds in about 3 minutes. Tasks that read module variables cannot be kept out of line
+    (Verilator refuses them), so a new call site of a large task grows the build again. The `tb`
+    target and `tests/tools/check_client_traffic.py` always use `build/tb`.
 26. The Murphi models run at their smallest sizes (two requests in flight, a ring of 8 words) and
     leave out sequence wrap, register ordering, the direction FIFOs, ECC errors and sram resets.
 27. The capture checks leave gaps. `capture_post_limit` never reaches the freeze at the largest
@@ -363,9 +371,11 @@ Found last
 38. `tools/crossing_check.py` knows each synchronizer by the instance names of its flops, so a
     synchronizer renamed in the RTL fails the check until its pattern is updated, and a check on a
     new synchronizer needs a new pattern. The names come from yosys and nextpnr, which name a flop
-    after a net it drives; the reset names were checked against the `src` attributes of the full-19
-    netlist only. The setup path report lists the 20 longest endpoints of each clock pair, and the
-    others are bounded only by the shortest of those.
+    after a net it drives, so a change elsewhere can rename an endpoint: full-21 named the event log's
+    ring clear after the net `ring_clearing`, and the release run of da20082 met the SRAM register
+    block's `reg_mapped`, held data of its bridge, for the first time. The setup path report lists
+    the 20 longest endpoints of each clock pair, and the others are bounded only by the shortest of
+    those.
 39. A `LOG_READ` answer and each stream packet carry the generation that their words were copied
     from. The top-level count of `GLOBAL_COUNTER` 0 uses the ring's internal clear signal, the same
     one the RTL gates on, so only the unit testbench checks it against the ring's write index.
@@ -414,9 +424,9 @@ Found last
 51. Trigger test gaps: loads are modelled at every codeword boundary within 10 us before and 49 us
     after the case time, so an outcome that depends on the exact load cycle is refused as not
     decided; fire stamps are checked to the direction's 25 ns spread; no case writes settings in the
-    2 us between an `ARM` and its effect (the interface row names `trigger_settings_load`); the
-    capture checker's action-loop fix and the last trigger-test commits on their branch were not
-    merged. No planted fault sits in the new trigger logic yet.
+    2 us between an `ARM` and its effect, so that row of `doc/interface.rst` names no case. The two
+    planted faults in the trigger logic were caught by unit testbenches (`rtl-oam-trigger` by the
+    OAM unit's, `rtl-trigger-source` by the core register block's), not by a top-level case.
 52. The release-2 RTL had its `_full` set only partly run, and `make model`, coverage, four-state,
     the netlist smoke test and `tb-long` were not run on it. `deskew_jitter_full` is a listed miss
     (known issue 37).
