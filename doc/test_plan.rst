@@ -214,10 +214,12 @@ the release set runs a ``_full`` copy of each for about 2 ms per direction (``ma
        to the staged and active settings in host cycles 0 to 5 after further core resets
      - the message, run and excursion restarted, the settings kept, DR-1 for the settings registers
    * - ``capture_wrap_long``
-     - the same traffic for 26.7 ms, armed at 15 us and triggered at 25.8 ms, 0.35 ms after the
-       ring has wrapped at 2^21 words
+     - the same traffic for 26.7 ms, armed at 15 us and triggered by an OAM content match on
+       direction 2, of the link that is not captured, about 0.35 ms after the ring has wrapped at
+       2^21 words
      - every frame of the whole ring against the model, the oldest valid word after the freeze
-       address, the 8 words past it read as stored, and the PC client's frames from ``port.pcap``
+       address, the 8 words past it read as stored, the oldest frame within 58.6 us of the first
+       full stamp of the ring, and the PC client's frames from ``port.pcap``
 
 Unit testbenches
 ----------------
