@@ -36,11 +36,11 @@ The test command is
 
 which CI runs through `.ci/run` after installing its packages. It needs the tools of the machine
 image (yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, the Trellis
-database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 984d3fe
-with an empty HOME it passed in 17 minutes on an otherwise idle machine, and on 080e2cc in 33
-minutes while `make release` shared the machine. Nearly all of that is
-whole-design synthesis, and the top-level testbench and every planted fault that does not need the
-netlist run beside it. Verilator
+database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 2e5d408
+with an empty HOME it passed in 15 minutes (914 s) while a full-size place and route of the same
+commit shared the machine. Whole-design synthesis runs beside the top-level testbench, whose
+binary builds in about 3 minutes, and the planted faults that do not need the netlist start once
+that binary is built. Verilator
 builds compile through ccache, with the cache in `build/ccache`, so the copy of a planted fault
 recompiles only the generated C++ that its change alters.
 
@@ -95,70 +95,80 @@ since one failure catches the fault.
 
 ## Status
 
-Release 1.0 is commit 080e2cc (`runs/2026-12-23-release`), and the table below gives its figures
-unless a row names a later run. Main now holds the release-2 RTL with the triggers on OAM message
-content and indicator thresholds, and the fixes listed in the known issues. It is not released: its
-full-size closure on the pins of release 1.0 and its release run are open (known issue 1). Of the
-release-2 RTL, `make -j4 test` ran on a clean clone of a5a561b with an empty HOME on a machine that
-an unfinished `make release` of the same commit shared. Every stage but the planted faults passed,
-with 35 of 35 top-level cases, the seven new trigger cases among them, and `make size` at its listed
-miss. The planted-fault stage timed out on five rows under that load. `make faults-logic` was then
-run again alone on the same clone, and each of the seven rows that had finished was caught (79 to
-874 s a row). `tb-log-capture` was still running when these figures were written, and the
-clock-constraint row had not started. The unfinished release
-run (`make -j8 release` on a clean clone of a5a561b) passed `crc_only_full_rate_full`,
-`background_error_full` and every other `_full` case that it reached, with `readout_share_log_full`
-as its listed miss, before it was stopped. It had not reached place and route.
+Release 1.0 is commit 080e2cc (`runs/2026-12-23-release`). Main holds the release-2 RTL with the
+triggers on OAM message content and indicator thresholds and the fixes of the release-2 issue list.
+Release 2.0 is not made: no full-size run of the release-2 RTL has met every clock on the committed
+seed and one other (known issue 1). Everything else that the release asks for ran and passed on the
+release-2 RTL in `make release` from clean clones of da20082 and 683f7ff
+(`runs/2026-12-23-release-da20082`, `runs/2026-12-23-release-683f7ff`). The commit on main, 2e5d408
+and the documents after it, differs from 683f7ff only in the readout and frame FIFOs' full flag,
+which is back to the form of da20082. `make -j4 test` passed on a clean clone of 2e5d408 with an empty HOME
+in 15 minutes (914 s), with a full-size run of the same commit on the machine: 35 of 35 top-level
+cases, 12 of 12 planted faults caught and `make size` at its listed miss.
 
 The release-2 triggers:
 
 | Item | State | Figure and source |
 | --- | --- | --- |
-| OAM match and indicator threshold per direction, `TRIGGER_MASK` bits 5 and 6 | built, passes in simulation | `trigger_*` cases against the model, `tb_oam_trigger`, `tb_capture_unit` |
-| Staged settings loaded in one step at every arm and commit (DR-13) | built, passes in simulation | `trigger_pattern_change`, `trigger_settings_load`, `tb_oam_trigger` |
-| Taken bit per compared fragment (DR-14) | built, passes in simulation | `trigger_match_rules`, `tb_oam_trigger` |
-| Fire counters 27 and 28, trigger record event kind, type 0x8 log record | built, passes in simulation | every trigger case, `register_map` |
-| A match on the link that is not captured freezes the captured link | passes in simulation | `trigger_match_other_link`; the 24 ms `capture_wrap_long` now triggers this way and has not been run since (known issue 22) |
+| OAM match and indicator threshold per direction, `TRIGGER_MASK` bits 5 and 6 | passes in simulation | `trigger_*` cases against the model, `tb_oam_trigger`, `tb_capture_unit` |
+| Staged settings loaded in one step at every arm and commit (DR-13) | passes in simulation | `trigger_pattern_change`, `trigger_settings_load`, `tb_oam_trigger` |
+| Taken bit per compared fragment (DR-14) | passes in simulation | `trigger_match_rules`, `tb_oam_trigger` |
+| Fire counters 27 and 28, trigger record event kind, type 0x8 log record | passes in simulation | every trigger case, `register_map` |
+| A match on the link that is not captured freezes the captured link | passes in simulation, also in the 24 ms wrapped capture (58 of 58 checks) | `trigger_match_other_link`, `capture_wrap_long` (`runs/2026-12-23-release-683f7ff`) |
 | Core reset in mid-message and mid-excursion, first cycles after each reset | passes in simulation | `trigger_core_reset`, `host_first_cycle` |
-| DR-15 log rate on the new RTL | passes | `log_full_rate` (CI), `crc_only_full_rate_full` (release run, not finished) |
-| OAM unit within 110% of release 1.0 | missed, listed: 1,036 LUT4 positions against 916 (833 before) | `make size`, `runs/2026-12-23-oam-trigger-size`, known issue 12 |
-| Trigger group within 110% of release 1.0 | met: 4,707 against 5,009, 42 block RAMs against 46 | `make size` on a5a561b |
-| Closed again on the same pins | open: `constraints/` is unchanged from 080e2cc, but full-20 missed core and host, and the fixes that followed were not placed and routed | `runs/2026-12-23-full-20`, known issue 1 |
+| DR-15 log rate on the new RTL | passes | `log_full_rate` (CI), `crc_only_full_rate_full` (both release runs) |
+| Planted faults in the new logic | both caught, by unit testbenches | `rtl-oam-trigger` (337 s), `rtl-trigger-source` (490 s), `tests/faults/faults.toml` |
+| OAM unit within 110% of release 1.0 | missed, listed: 1,037 LUT4 positions against 916 (833 before) | `make size`, `runs/2026-12-23-oam-trigger-size`, known issue 12 |
+| Trigger group within 110% of release 1.0 | met: 4,752 against 5,009, 42 block RAMs against 46 | `make size` in CI of 2e5d408 |
+| Closed again on the same pins | missed (known issue 1): `constraints/` is unchanged from 080e2cc, and the best run met every clock on seed 1 only | `runs/2026-12-23-full-21`, `runs/2026-12-23-release-da20082`, `runs/2026-12-23-release-683f7ff` |
+
+The release-2 fixes:
+
+| Item | State | Figure and source |
+| --- | --- | --- |
+| A fault copy that does not build counts as not built | met | `tests/tools/test_plant_faults.py` |
+| Crossing endpoints classified by synchronizer, an unknown one fails | met; the names of the shared FIFO, the event log's clear and two SRAM register flags were added from routed designs | `tests/tools/test_crossing_check.py`, known issue 38 |
+| `LOG_READ` carries the generation of its words | met; a ring reset after the copy decision answers `OK` with the generation copied from | `unit-host-protocol` |
+| `GLOBAL_COUNTER` 0 exact | met in the unit testbench | known issue 39 |
+| A time reference for the oldest records of a wrapped ring | met: a full stamp every 2^12 core cycles; in the 24 ms case the oldest frame lay 25.3 us before the first full stamp (bound 58.6 us), and the check fails at a 1 us bound | `capture_wrap_long`, known issue 13 |
+| Lane deskew under the front end's jitter | met in simulation but for the listed `deskew_jitter_full` log check | known issue 37 |
+| One shared dual-clock FIFO with a unit testbench | met | `unit-fifo`, known issue 11 |
+| Frame FIFO slot delay stated | met | known issue 40 |
+| `taken_last` without its synchronous reset | met; no host miss on that path since | `runs/2026-12-23-full-21` |
+| The release checks its tools first | met | `make release-tools` |
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
 | Four directions decoded at full width through the real top level | met in simulation | `make tb` |
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
-| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 36 of 37 on the release RTL with `readout_share_log_full` the listed miss (known issue 20), `make tb-long` 2 of 2 (`runs/2026-12-23-release`) |
+| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 36 passed with `readout_share_log_full` and `deskew_jitter_full` the listed misses (known issues 20 and 37), `make tb-long` 2 of 2 (`runs/2026-12-23-release-683f7ff`) |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
-| Out-of-context timing a third above the clock | met for every changed unit on four seeds (event log, host protocol, host network fabric, capture unit, SRAM controller, aligner, RGMII delay search) | `runs/ooc/` |
-| Every clock met at full size on the committed seed and one other | met: seeds 1, 2 and 3 meet every clock, the committed seed 1 with core 98.87, host 132.19 and sram 169.92 MHz (5.2%, 5.4% and 11.7% to spare); seed 4 misses host at 123.62 MHz (known issue 1) | `runs/2026-12-23-full-19`, `runs/2026-12-23-release` |
-| All four seeds finish and are reported | met since the right floorplan region starts at column 55; seeds 3 and 4 had spun in nextpnr's refinement on a block RAM outside the region | `runs/2026-12-22-seed-stall`, `runs/2026-12-23-full-14` to `runs/2026-12-23-full-19` |
-| Hold timing, every clock | met on every routed seed of full-14 to full-19, worst 0.349 ns | `tools/hold_check.py`, `hold.txt` of each seed |
+| Out-of-context timing a third above the clock | met for the units changed up to release 1.0 (`runs/ooc/`); of the release-2 changes only the receive frame FIFO was timed out of context, and it missed (known issue 11) | `runs/ooc/` |
+| Every clock met at full size on the committed seed and one other | missed on the release-2 RTL (known issue 1); release 1.0 met it on seeds 1 to 3 | `runs/2026-12-23-full-19` |
+| All four seeds finish and are reported | met on full-21 and the release run of 683f7ff; one seed of the release run of da20082 was ended unrouted | `runs/` |
+| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check`, `doc/pins_and_banks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on every seed of full-15 to full-19: each endpoint is held to the rule of its synchronizer from the setup path report (a Gray pointer, index or timebase to the smaller of the two periods, handshake data and single bits to the destination period, a reset synchronizer's set to two destination periods); the Gray pointers route in at most 2.2 ns | `tools/crossing_check.py`, `crossings.txt` of each run |
-| Timing budget per external interface, from the routed design | met on every seed of full-15 to full-19, with the routing from the routed design, the buffer and I/O register figures from the Trellis timing database and an ASSUMED clock insertion range (known issue 5); worst margins: SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns | `tools/pin_timing.py`, `doc/specification.rst` (Interface timing) |
-| SRAM read-to-write turnaround without overlap, efficiency above 70% | met: two idle cycles and read groups, 4.20 ns of margin at our pads; 93.1% of cycles carry data at gapless capture with unlimited readout, 97.1% at 1 Gb/s of readout (`unit-sram`); 98.86% and 98.88% in `capture_paced_full` and `capture_gapless_full` on the release RTL (`runs/2026-12-23-release`) | `unit-sram`, `tb_sram_turnaround`, `runs/ooc/sram_controller.md` |
-| Lane deskew calibration through the port | met in simulation: the PC client's own procedure, through a UDP bridge to the simulation, centres every lane within 2 taps under the front end's assumed jitter on a line at a symbol error rate of 1e-3 (`deskew_lanes` in CI, `deskew_jitter_full`), and reports a lane beyond the range on an ideal eye (`deskew_full`) | `client/pcsclient/deskew.py`, `doc/specification.rst` (Lane deskew calibration) |
-| RGMII receive window found on the board | met in simulation: the receive delay search settles in the widest run of good frames (`rgmii_delay_search`, `unit-host-network`) | known issue 36 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed of the two release runs once the new names were known (each endpoint held to the rule of its synchronizer) | `tools/crossing_check.py`, known issue 38 |
+| Timing budget per external interface, from the routed design | met on seed 1 of the release run of da20082 with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, known issue 5 |
+| SRAM read-to-write turnaround without overlap, efficiency above 70% | met | `unit-sram`, `tb_sram_turnaround`, `capture_paced_full`, `capture_gapless_full` |
+| Lane deskew calibration through the port | met in simulation | `deskew_lanes`, `deskew_full`, known issue 37 |
+| RGMII receive window found on the board | met in simulation | `rgmii_delay_search`, `unit-host-network`, known issue 36 |
 | Relock within 2 ms after a clock loss, other directions undisturbed | met in simulation | `clock_stop`, `reset_rx` |
-| Each domain reset alone in mid-traffic, an access right after it ends | met in simulation, resets through `RESET_REQUEST` over RGMII; a request lands in each of host cycles 0 to 5 after core, sram, osc and host resets | `reset_*`, `reset_mid_*_full`, `host_first_cycle` |
+| Each domain reset alone in mid-traffic, an access right after it ends | met in simulation | `reset_*`, `reset_mid_*_full`, `host_first_cycle` |
 | One event on four directions stamped within 100 ns | met in simulation | `stamp_spread`, `dead_line`, `background_error`, `clock_loss_stamp` |
 | No record dropped at the full log rate on four directions with readout running | met in simulation | `log_full_rate`, `crc_only_full_rate_full`, `unit-log` |
-| Capture of both directions of a link at line rate into SRAM | met in simulation with readout during capture: `capture_paced_full`, `capture_gapless_full` and the 24 ms `capture_wrap_long` lose no frame and damage no word on the release RTL (`runs/2026-12-23-release`) | `unit-sram`, `unit-capture` |
-| Capture-ring counterexamples of the Murphi model, each a test | met | `capture_*` cases |
-| ECC: single errors corrected, double errors detected, on both SRAMs | met | `ecc_single`, `ecc_double_full`, `unit-sram` (all 72 bit positions) |
-| Host protocol rules from the Murphi model, each counterexample a test | met at the top level through the PHY model | `host_protocol`, `unit-host-protocol` |
+| Capture of both directions of a link at line rate into SRAM | met in simulation with readout during capture | `capture_paced_full`, `capture_gapless_full`, `capture_wrap_long` |
+| ECC: single errors corrected, double errors detected, on both SRAMs | met | `ecc_single`, `ecc_double_full`, `unit-sram` |
+| Host protocol rules from the Murphi model, each counterexample a test | met at the top level through the PHY model | `host_protocol`, `unit-host-protocol`, `make model` |
 | Every register read and written at the top level | met | `register_map`, `counter_clear` |
-| Capture readout at its share of the port (462 Mb/s) with the log running | met at 509.1 Mb/s (log 409.8 Mb/s) and at 480.2 Mb/s with the log at 450.3 Mb/s on the release RTL; the log's 464.2 Mb/s is a bound that no traffic reaches (known issue 20) | `runs/2026-12-23-release` |
-| PC client decodes the recorded port traffic | met | `make client-traffic` |
-| Bitstream packs | met on seeds 1, 2 and 3 of full-19 and of the release run | `flow/pack.sh` |
-| Planted faults caught | met for 10 of 10 rows run, among them the clock-constraint row caught by `clock-check`; the eleventh row is marked equivalent | `make faults` |
-| 90% line coverage from the top-level testbench | met, 96.4% on the release RTL | `runs/2026-12-23-release` |
-| Four-state run with no unknown control output after reset | met, 21 of 21 on the release RTL | `runs/2026-12-23-release` |
-| Smoke test on the synthesized netlist | met for the `basic` case on the release netlist | `runs/2026-12-23-release` |
-| Release-length Verilator runs at the stated rates | met but for the listed miss: the `_full` set, up to 3 ms of line, and a 26.7 ms case that captures both directions of link 0 at gapless line rate with link 1 running, wraps the ring once at 2^21 words before the trigger and compares 220,734 frames with none lost, with part of it rebuilt by the PC client from the port | `runs/2026-12-23-release`, known issue 20 |
-| `make release` from a clean checkout in one command | met on 080e2cc | `runs/2026-12-23-release` |
+| Capture readout at its share of the port (462 Mb/s) with the log running | met, with the log's 464.2 Mb/s a bound that no traffic reaches (known issue 20) | `readout_share_full` |
+| PC client decodes the recorded port traffic | met | `make client-traffic`, `make tb-long` |
+| Bitstream packs | met on release 1.0 and on seed 1 of full-21; of the two release runs only seed 1 of da20082 met every clock, and its record does not give its pack result | `flow/pack.sh` |
+| Planted faults caught | met: 12 of 12 rows caught in CI of 2e5d408, among them the two rows in the trigger logic and the clock-constraint row; `rtl-slice-glue` is marked equivalent | `make faults` |
+| 90% line coverage from the top-level testbench | met, 96.6% on both release runs | `runs/2026-12-23-release-683f7ff` |
+| Four-state run with no unknown control output after reset | met, 21 of 21 on both release runs | `runs/2026-12-23-release-683f7ff` |
+| Smoke test on the synthesized netlist | met for the `basic` case on both release runs | `runs/2026-12-23-release-683f7ff` |
+| `make release` from a clean checkout in one command | runs through; it exits 2 on the seeds' release rule | `runs/2026-12-23-release-683f7ff` |
 
 ## Known issues
 
@@ -166,14 +176,19 @@ Every missed target, failing or skipped check, part not built and weakness found
 
 Timing and implementation
 
-1. Release 2 is not closed at full size. Full-20 (`runs/2026-12-23-full-20`, the first merge of
-   the trigger RTL) met every clock on seed 1 only (core 94.57 MHz, 0.9% to spare) and missed core on
-   seeds 2 and 4 (79.28, 80.78 MHz) on the OAM unit's stream break, and host on seed 3 (120.92 MHz)
-   on the host protocol's `taken_last`. The break now comes from a flop, the trigger accept sees one
-   fired flag per direction and `taken_last` has no synchronous reset, but no full-size run has been
-   made since, so neither the 3% margins on core, host and sram nor the release rule (seed 1 and one
-   other) are shown, and the RS solver's discrepancy (known issue 43) was not pipelined. Release 1.0
-   met every clock on seeds 1 to 3 of full-19. `constraints/` is unchanged from 080e2cc.
+1. Release 2 is not closed at full size, after four runs, each with the fixes its predecessor's
+   reports gave. Full-21 (`runs/2026-12-23-full-21`) met every clock on seed 1 only, with sram 2.2%
+   to spare, and missed host on the MDIO shift enable and sram on the readout FIFO's fill level on
+   the other seeds. The release run of da20082 met every clock on seed 1 only (core 95.47, host
+   136.15, sram 154.54 MHz: 1.8%, 8.9% and 3.0% to spare); seeds 3 and 4 missed on a register and a
+   reset placed far from their users, and seed 2 was ended unrouted. The release run of 683f7ff met
+   every clock on no seed, because the readout FIFO's full flag, made a flop worked out a cycle
+   ahead, grew to 10 levels; it is back to the compare of da20082 on main. A full-size run of that RTL (2e5d408) was ended unrouted by a machine stop. The committed
+   seed has not kept 3% on core, host and sram in one run. The placements vary widely between seeds
+   of one netlist (core 90.94 to 106.00 MHz on the four seeds of 683f7ff), and at 86% of the logic
+   cells a register or reset placed far from its users decides a seed. The RS solver's discrepancy
+   was not pipelined, since it was not the worst core path of a committed seed in these runs.
+   Release 1.0 met every clock on seeds 1 to 3 of full-19. `constraints/` is unchanged from 080e2cc.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -276,10 +291,10 @@ Verification
     testbench builds with `-Wno-fatal`, so that a warning fails `lint` only, and a Verilator warning
     in a unit testbench's own code now fails nothing, because `lint` reads the design alone. The
     planted reset-flop check of `tb/unit/regs` counts any failure of its tool.
-22. The 24 ms capture (`capture_wrap_long`) is now triggered by an OAM content match on direction 2,
-    of the link that is not captured, and has not been run in that form. On release 1.0 it ran one
-    ring wrap at one seed, 26.7 ms of line, the trigger 0.35 ms after the wrap, 43 to 49 minutes of
-    wall time. Its pcap check rebuilds only the words read over the port.
+22. The 24 ms capture (`capture_wrap_long`) is triggered by an OAM content match on direction 2, of
+    the link that is not captured. It ran one ring wrap at one seed, 26.7 ms of line, in 2,899 s and
+    2,978 s in the two release runs (57 of 57, then 58 of 58 with the oldest-record check). Its pcap
+    check rebuilds only the words read over the port.
 23. The netlist smoke test runs the `basic` case only. Icarus had rejected the message buffer's
     power-on clear and a conditional enum assignment in the receive frame FIFO; both are now written
     so that it compiles them, with the same function; yosys now maps `oam_reassembly` to one more
@@ -427,6 +442,8 @@ Found last
     2 us between an `ARM` and its effect, so that row of `doc/interface.rst` names no case. The two
     planted faults in the trigger logic were caught by unit testbenches (`rtl-oam-trigger` by the
     OAM unit's, `rtl-trigger-source` by the core register block's), not by a top-level case.
-52. The release-2 RTL had its `_full` set only partly run, and `make model`, coverage, four-state,
-    the netlist smoke test and `tb-long` were not run on it. `deskew_jitter_full` is a listed miss
-    (known issue 37).
+52. The release-2 RTL on main (2e5d408) has not itself been through `make release`: the release
+    runs are of da20082 and 683f7ff, and main differs from 683f7ff in the two FIFOs' full flag only.
+    `deskew_jitter_full` is a listed miss (known issue 37). The `time` wrapper of the `make release`
+    of 683f7ff ended early while make went on, so its duration is taken from its log's times and
+    its exit status from make's last line.
