@@ -43,6 +43,7 @@ module dual_clock_fifo #(
   // Write side
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [POINTER_BITS-1:0] write_pointer_plus_one;
   logic [POINTER_BITS-1:0] committed_pointer;
   logic [POINTER_BITS-1:0] read_pointer_gray;
   logic [POINTER_BITS-1:0] read_pointer_gray_synced;
@@ -68,16 +69,35 @@ module dual_clock_fifo #(
     .binary(read_pointer_synced)
   );
 
-  // Full against the registered read pointer, which is a cycle older and only delays a word
-  assign full = (write_pointer ^ read_pointer_seen) == {1'b1, {DEPTH_LOG2{1'b0}}};
+  // Full against the registered read pointer, which is a cycle older and only delays a word. The
+  // flag is a flop: read_pointer_seen takes the decoded synchronizer output at each edge, so the
+  // flag compares the write pointer of the next cycle with that synchronizer output in Gray code,
+  // where a pointer DEPTH words ahead differs in the two top bits only. It is worked out for each
+  // outcome of the cycle, from flops and without the decoder, and write_accept picks one. It equals
+  // the compare of the two binary pointers in every cycle.
+  logic [POINTER_BITS-1:0] full_gray;
+  logic                    full_held;
+  logic                    full_accepted;
+  logic                    full_committed;
+
+  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  assign full_gray      = read_pointer_gray_synced ^ {2'b11, {(POINTER_BITS - 2){1'b0}}};
+  assign full_held      = to_gray(write_pointer) == full_gray;
+  assign full_accepted  = to_gray(write_pointer_plus_one) == full_gray;
+  assign full_committed = to_gray(committed_pointer) == full_gray;
 
   assign patching     = COMMIT && write_patch;
   assign discarding   = COMMIT && write_discard;
   assign write_ready  = write_enable && !full && !patching;
   assign write_accept = write_valid && write_ready && !discarding;
 
+  // The write pointer plus one is kept in a flop beside the pointer, so write_accept only picks
+  // between two flops and no adder follows the full compare and the user's accept
   always_comb begin
-    write_pointer_next = write_pointer + POINTER_BITS'(write_accept);
+    write_pointer_next = write_accept ? write_pointer_plus_one : write_pointer;
     if (discarding) write_pointer_next = committed_pointer;
   end
 
@@ -90,7 +110,7 @@ module dual_clock_fifo #(
   logic                    space_next;
 
   assign used_held      = write_pointer - read_pointer_seen;
-  assign used_accepted  = write_pointer + 1'b1 - read_pointer_seen;
+  assign used_accepted  = write_pointer_plus_one - read_pointer_seen;
   assign used_committed = committed_pointer - read_pointer_seen;
 
   always_comb begin
@@ -108,12 +128,17 @@ module dual_clock_fifo #(
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
+      full              <= 1'b0;
       write_pointer     <= '0;
+      write_pointer_plus_one <= POINTER_BITS'(1);
       read_pointer_seen <= '0;
       write_used        <= '0;
       write_space       <= 1'b0;
     end else begin
+      full              <= discarding ? full_committed : write_accept ? full_accepted : full_held;
       write_pointer     <= write_pointer_next;
+      if (discarding) write_pointer_plus_one <= committed_pointer + 1'b1;
+      else if (write_accept) write_pointer_plus_one <= write_pointer_plus_one + 1'b1;
       read_pointer_seen <= read_pointer_synced;
       write_used        <= used_next;
       write_space       <= write_enable && space_next;
@@ -143,7 +168,7 @@ module dual_clock_fifo #(
         published_pointer <= '0;
         publish_toggle    <= 1'b0;
       end else begin
-        if (write_commit) committed_pointer <= write_pointer + POINTER_BITS'(write_accept);
+        if (write_commit) committed_pointer <= write_accept ? write_pointer_plus_one : write_pointer;
         if (!in_flight && published_pointer != committed_pointer) begin
           published_pointer <= committed_pointer;
           publish_toggle    <= !publish_toggle;
@@ -184,7 +209,7 @@ module dual_clock_fifo #(
     assign committed_pointer = write_pointer;
 
     gray_encoder #(.WIDTH(POINTER_BITS)) write_encoder (
-      .binary(write_pointer + 1'b1),
+      .binary(write_pointer_plus_one),
       .gray  (write_pointer_next_gray)
     );
 

@@ -143,7 +143,7 @@ The release-2 fixes:
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
 | Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 36 passed with `readout_share_log_full` and `deskew_jitter_full` the listed misses (known issues 20 and 37), `make tb-long` 2 of 2 (`runs/2026-12-23-release-683f7ff`) |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
-| Out-of-context timing a third above the clock | met for the units changed up to release 1.0 (`runs/ooc/`); of the release-2 changes only the receive frame FIFO was timed out of context, and it missed (known issue 11) | `runs/ooc/` |
+| Out-of-context timing a third above the clock | met for the units changed up to release 1.0 and for every unit that release 2 changed, on four seeds each, once the shared FIFO's write side kept its pointer plus one and its full flag as flops (known issue 11) | `runs/ooc/`, `runs/ooc/release2_units.md` |
 | Every clock met at full size on the committed seed and one other | missed on the release-2 RTL (known issue 1); release 1.0 met it on seeds 1 to 3 | `runs/2026-12-23-full-19` |
 | All four seeds finish and are reported | met on full-21 and the release run of 683f7ff; one seed of the release run of da20082 was ended unrouted | `runs/` |
 | Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed |
@@ -232,9 +232,11 @@ Timing and implementation
     uses too). The shared read skid grew the SRAM controller by 66 LUT4, and the receive frame FIFO
     in commit mode took the host network's rgmii_rxc out of context from 201 and 194 MHz to 164 and
     158 MHz (a third above 125 MHz is 167), on the full check and discard into the write pointer
-    (`runs/ooc/host_network.md`); the full flag, fill level and availability are now worked out a
-    cycle ahead for each outcome (`runs/2026-12-23-full-21`, `runs/2026-12-23-release-da20082`), and
-    the out-of-context runs were not repeated. The receive MAC needs 6 cycles between frames. The
+    (`runs/ooc/host_network.md`). On 2e5d408 it was at 168.89, 161.08, 156.42 and 146.58 MHz on
+    seeds 1 to 4, on the full compare and the accept into the write pointer's adder. With the write
+    pointer plus one and the full flag kept as flops, the flag compared in Gray code against the
+    synchronizer output, it reached 179.63 to 197.20 MHz and the SRAM controller's sram clock 202.31
+    to 219.97 MHz (`runs/ooc/release2_units.md`). The receive MAC needs 6 cycles between frames. The
     FIFO's unit testbench breaks the module only at its ports and never sees the later latency edge.
 
 Function
