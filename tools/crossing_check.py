@@ -122,7 +122,9 @@ CROSSINGS = [
         ("request FIFO write pointer, readout FIFO read pointer", "gray",
          synchronizer(r"request_fifo" + INNER + r"\.write_pointer_sync", r"readout_fifo" + INNER + r"\.read_pointer_sync")),
         ("register bridge", "handshake",
-         held(r"u_sram_bridge\.request_sync", r"u_sram_controller\.fabric\.(reg_value|written_latched|reg_mapped|reg_from_table)")),
+         held(r"u_sram_bridge\.request_sync",
+              r"u_sram_controller\.fabric\.(reg_value|written_latched|reg_mapped|reg_from_table|page_table\.collided)")
+         + r"|(^|\.)u_sram_controller\.fabric\.page_table\.gen_memory\[\d\]\.memory\.ADB\d+$"),
         ("readout and request FIFO reset synchronizers", "reset",
          fifo_reset(r"request_fifo", write_side=False) + "|" + fifo_reset(r"readout_(fifo|reset)", write_side=True)),
         ("readout and request FIFO up flags", "level",

@@ -10,7 +10,7 @@ import crossing_check  # noqa: E402
 def report(tmp_path, source, destination, delay):
     content = {
         "fmax": {"$glbnet$core_clk": {"constraint": 93.75}, "$glbnet$sram_clk": {"constraint": 150.0},
-                 "osc_clk": {"constraint": 25.0}},
+                 "osc_clk": {"constraint": 25.0}, "$glbnet$host_clk": {"constraint": 125.0}},
         "critical_paths": [{"from": f"posedge $glbnet${source}", "to": f"posedge $glbnet${destination}",
                             "path": [{"delay": delay / 2}, {"delay": delay / 2}]}],
     }
@@ -106,4 +106,17 @@ def test_shared_fifo_names_of_the_routed_design(tmp_path):
     # a generate block of another name is not the FIFO's
     other = "u_capture.u_fifo.u_fifo.gen_other.write_pointer_sync.stage[0]_TRELLIS_FF_Q_19.M"
     problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(other, 2.0)], **pair))
+    assert len(problems) == 1 and "matches no synchronizer" in problems[0]
+
+
+def test_sram_register_bridge_held_address(tmp_path):
+    # The SRAM register bridge's held address reaches the page table's collision flag and its block
+    # RAM read address (seed 1 of full-size run 23); the entry beside the flag is SRAM-side data
+    pair = {"source": "host_clk", "destination": "sram_clk"}
+    flag = "u_sram_controller.fabric.page_table.collided_TRELLIS_FF_Q.DI"
+    address = "u_sram_controller.fabric.page_table.gen_memory[1].memory.ADB7"
+    problems, rows = crossing_check.check(*endpoint_report(tmp_path, [(flag, 4.39), (address, 4.0)], **pair))
+    assert problems == [] and {row[5].split("]")[0] for row in rows} == {"[handshake"}
+    entry = "u_sram_controller.fabric.page_table.collided_entry_TRELLIS_FF_Q_3.DI"
+    problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(entry, 4.0)], **pair))
     assert len(problems) == 1 and "matches no synchronizer" in problems[0]
