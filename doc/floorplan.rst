@@ -57,6 +57,33 @@ slice block RAM left of it held nextpnr in that loop for good. The right region 
 column 55, which holds block RAM, and the hook checks every edge before placement
 (``runs/2026-12-22-seed-stall``).
 
+Stranded cells
+--------------
+
+At 86% of the logic cells the static placer's strict legalisation now and then leaves a single
+flop or LUT tens of columns away from every cell it connects to, and the refinement does not bring
+it back: a flop of the host receive request stage 130 tiles from its users on seed 2 of
+``runs/2026-12-24-full-22``, the SRAM error register and an SRAM reset copy on seeds 3 and 4 of
+``runs/2026-12-23-release-da20082``. One such cell decides a seed. Several of them are the
+``spare_valid`` flop of a ``skid_buffer``, whose enable and reset no other flop shares.
+
+``flow/stranded_cells.py`` is a pre-route hook for nextpnr that moves such cells. It takes each flop
+fed through its M input and each logic LUT that feeds no flop's DI, with the cells it connects to
+over nets that are not clocks and have at most 48 users. A cell is far when it lies at least 20
+tiles (Manhattan) from the median place of those cells, and stranded when it is far and every one of
+those cells that is not far itself lies at least 20 tiles away; a cell between two groups, with a
+neighbour close by, stays. A stranded cell moves to the nearest free bel of its type around the
+median place of its neighbours that are not far, at which the slice stays valid. Carry, RAM and I/O
+cells stay where they are. ``tests/tools/test_stranded_flow.py`` moves one flop of a shift chain 60
+tiles away and sees the hook bring it back, and sees it move nothing on the chain as placed.
+
+The hook is not part of ``flow/pnr.sh``. Added to it, on the netlist and seed 2 of full-22, it found
+728 stranded cells and moved 583 (the request stage's flop 127 tiles back towards its users), and
+the seed met every clock (core 95.17, host 140.10, sram 172.18, rgmii_rxc 128.01 MHz against core
+98.38, host 83.13, sram 162.73 and rgmii_rxc 135.83 without it), with hold and the crossing check
+passed. Full-size run 23 met every clock on all four seeds without the hook, so the release flow
+was left as it was.
+
 Placement of the last full-size run
 -----------------------------------
 
