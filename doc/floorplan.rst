@@ -87,14 +87,15 @@ was left as it was.
 Placement of the last full-size run
 -----------------------------------
 
-The picture shows where nextpnr placed every cell on seed 1 of ``runs/2026-12-23-full-19``, the
-committed seed and the seed of the release, one square per tile with row 0 at the top. It is
-``runs/2026-12-23-full-19/placement-seed1.png``, drawn by ``tools/placement_png.py``.
+The picture shows where nextpnr placed every cell on seed 1 of the release run of cead3b4
+(``runs/2026-12-24-release-cead3b4``, the same routing as seed 1 of ``runs/2026-12-24-full-23``),
+the committed seed, one square per tile with row 0 at the top. It was drawn by
+``tools/placement_png.py``.
 
-.. figure:: ../runs/2026-12-23-full-19/placement-seed1.png
-   :alt: placement of every unit on seed 1 of full-size run nineteen
+.. figure:: ../runs/2026-12-24-release-cead3b4/placement-seed1.png
+   :alt: placement of every unit on seed 1 of the release 2.0 run
 
-   Placement on seed 1 of full-size run nineteen, one colour per unit and direction.
+   Placement on seed 1 of the release 2.0 run, one colour per unit and direction.
 
 The table gives the same placement in figures. For each unit, the columns and rows between which
 the middle 80% of its cells lie (10th to 90th percentile) come from ``tools/placement_png.py
@@ -113,114 +114,114 @@ patterns.
      - Why there
    * - direction 0, receive
      - 1,559
-     - 4 to 56
+     - 3 to 56
      - 5 to 30
      - bank 7, left edge, upper half, with the far pair stage near the slice, hence the spread
    * - direction 0, RS decoder
-     - 10,239
-     - 4 to 38
-     - 4 to 38
+     - 10,232
+     - 5 to 45
+     - 6 to 33
      - upper left quarter, inside the left region
    * - direction 0, rest of the slice
-     - 9,381
-     - 24 to 46
-     - 14 to 52
+     - 9,719
+     - 22 to 46
+     - 6 to 55
      - between the decoder and the middle
    * - direction 1, receive
-     - 1,564
-     - 5 to 56
-     - 5 to 80
+     - 1,552
+     - 3 to 45
+     - 6 to 87
      - bank 6, left edge, lower half, with the far pair stage near the slice
    * - direction 1, RS decoder
-     - 10,248
-     - 4 to 39
-     - 55 to 91
+     - 10,246
+     - 4 to 31
+     - 50 to 90
      - lower left quarter
    * - direction 1, rest of the slice
-     - 9,379
+     - 9,749
      - 16 to 44
-     - 42 to 79
+     - 37 to 89
      - between the decoder and the middle
    * - direction 2, receive
-     - 1,569
-     - 78 to 123
+     - 1,553
+     - 82 to 121
      - 7 to 28
      - bank 2, right edge, upper half
    * - direction 2, RS decoder
-     - 10,256
-     - 95 to 121
-     - 4 to 38
-     - upper right quarter
+     - 10,234
+     - 96 to 121
+     - 40 to 90
+     - lower right, below its receive bank: the placer swapped the two right decoders against the plan
    * - direction 2, rest of the slice
-     - 9,391
-     - 59 to 94
-     - 14 to 52
-     - between the decoder and the middle
+     - 9,774
+     - 58 to 96
+     - 18 to 61
+     - between its receive cells, its decoder and the middle
    * - direction 3, receive
-     - 1,572
-     - 80 to 122
-     - 9 to 72
+     - 1,555
+     - 82 to 123
+     - 9 to 68
      - bank 3, right edge, lower half, with the far pair stage near the slice
    * - direction 3, RS decoder
-     - 10,242
-     - 97 to 122
-     - 49 to 89
-     - lower right quarter
+     - 10,266
+     - 91 to 123
+     - 4 to 47
+     - upper right quarter, above its receive bank (swapped as for direction 2)
    * - direction 3, rest of the slice
-     - 9,400
-     - 66 to 103
-     - 41 to 73
-     - between the decoder and the middle
+     - 9,717
+     - 58 to 112
+     - 33 to 87
+     - right of centre over most of the height, between its decoder and the middle
    * - event log
-     - 6,589
-     - 28 to 75
-     - 40 to 88
+     - 6,691
+     - 30 to 75
+     - 33 to 83
      - lower centre, taking records from all four slices
    * - trigger and capture formatter
-     - 3,887
-     - 44 to 56
-     - 51 to 87
+     - 4,187
+     - 44 to 58
+     - 53 to 91
      - bottom centre, between the slices and the SRAM controller
    * - SRAM controller
-     - 3,543
-     - 48 to 102
-     - 83 to 92
-     - bottom centre, nearest to banks 4 and 3
+     - 3,829
+     - 73 to 100
+     - 79 to 92
+     - bottom right of centre, nearest to banks 4 and 3
    * - host network
-     - 3,672
-     - 74 to 97
-     - 5 to 41
+     - 3,707
+     - 77 to 106
+     - 8 to 33
      - top right of centre, under the RGMII pins of bank 1
    * - host protocol
-     - 6,270
-     - 73 to 95
-     - 41 to 89
-     - lower right of centre, beside the log ring and the SRAM readout FIFO that it reads, not at
+     - 6,482
+     - 78 to 99
+     - 35 to 80
+     - right of centre, between the host network and the SRAM readout FIFO that it reads, not at
        the top centre as planned
    * - core registers
-     - 6,567
-     - 45 to 69
+     - 6,607
+     - 42 to 73
      - 6 to 67
      - upper centre, between the four slices
    * - osc registers
-     - 910
-     - 65 to 78
-     - 11 to 18
+     - 771
+     - 69 to 78
+     - 12 to 20
      - upper centre, unconstrained
    * - clock and reset
-     - 673
-     - 60 to 72
-     - 3 to 19
+     - 659
+     - 62 to 72
+     - 2 to 26
      - upper centre, unconstrained, between the domains that it resets
    * - other
-     - 3,162
-     - 29 to 93
-     - 9 to 85
+     - 3,216
+     - 30 to 95
+     - 7 to 84
      - top-level glue and reset copies
 
 The "why" column gives the plan's reason where the placement follows it. Where it does not, as for
-the host protocol, the unit is left to the placer and the reason given is the connection that
-pulled it there, not a measured cause. The event log spreads over the middle third of the die,
-and the worst core path of the run lies inside one log direction's bad-frame grouping
-(``runs/2026-12-23-full-19``), so the log's position is the first thing to revisit if the core
-margin is lost.
+the host protocol and the two right-hand RS decoders, the units are left to the placer and the
+reason given is the connection that pulled them there, not a measured cause. The event log spreads
+over the middle third of the die. The worst core path of this seed lies in direction 2's result
+queue (slack 0.667 ns, 7.80 ns of routing), and seed 4 keeps only 0.5% on core, so the core margin
+depends on the placement of each seed.

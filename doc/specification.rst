@@ -2374,8 +2374,9 @@ database as installed with the toolchain, the I/O types of ``constraints/pins.lp
 latency parameters of the RTL. It proposes the DELAYF, DELAYG and latency values with the best worst
 case. ``make seeds`` runs it on every seed that routes, keeps its tables in ``pins.txt`` beside the
 seed, and fails on a negative margin or a missing input, the database and its entries included. The
-routed figures below are those of all four seeds of ``runs/2026-12-23-full-19``, the netlist of the
-release, and the worst margins of each interface were the same on every seed of full-18.
+routed figures below are those of all four seeds of ``runs/2026-12-23-full-19``, the netlist of
+release 1.0. The worst margins of each interface were the same on every seed of full-18 and on every
+seed of the release 2.0 run (``runs/2026-12-24-release-cead3b4``).
 
 The figures come from three places:
 
@@ -3024,7 +3025,7 @@ must stay positive on each side:
 At the low end the probes reach the range from 0 only, so 0.995 ns of it is usable, and
 (0.995 - 0.6) / 2 leaves 0.198 ns. At the high end they stop at 3.0 ns and leave 1.003 ns. Inside
 the range all 1.198 ns are usable and 0.299 ns remain. These figures come from ``pins.txt`` of every
-seed of ``runs/2026-12-23-full-19`` (RXC 0.550 ns and RXD 0.976 to 1.026 ns routed from the pads,
+seed of ``runs/2026-12-23-full-19`` and of the release 2.0 run (RXC 0.550 ns and RXD 0.976 to 1.026 ns routed from the pads,
 0.15 ns from PADDI to the IDDRX1F). The reload value of 60 taps holds only
 until the first search and is not checked. After a search the margin rests on the drift figures, which
 are assumed, and a larger drift is met by a new search once frames break.

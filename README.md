@@ -36,9 +36,9 @@ The test command is
 
 which CI runs through `.ci/run` after installing its packages. It needs the tools of the machine
 image (yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, the Trellis
-database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 2e5d408
-with an empty HOME it passed in 15 minutes (914 s) while a full-size place and route of the same
-commit shared the machine. Whole-design synthesis runs beside the top-level testbench, whose
+database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 732dfd4
+with an empty HOME it passed in 14 minutes (850 s) on an otherwise idle machine, and on 2e5d408 in
+15 minutes (914 s) while a full-size place and route shared the machine. Whole-design synthesis runs beside the top-level testbench, whose
 binary builds in about 3 minutes, and the planted faults that do not need the netlist start once
 that binary is built. Verilator
 builds compile through ccache, with the cache in `build/ccache`, so the copy of a planted fault
@@ -66,7 +66,7 @@ recompiles only the generated C++ that its change alters.
 | `four-state` | a 400 us power-on run of the top level in Icarus, no unknown control pin (outside CI) |
 | `netlist-smoke` | the `basic` case on the synthesized netlist (outside CI) |
 | `tb-long` | the 24 ms capture with a ring wrap, after a short run of the checker's wrap shortcut, each followed by the PC client's rebuild of the frames read over the port (outside CI, about an hour) |
-| `release` | a check that every tool, Python module and database it needs is present, then `seeds` under the release rule (seed 1 and one other pass every check), `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state` and `netlist-smoke`, with `readout_share_log_full` taken as the listed miss of `tests/listed_misses.toml` (outside CI, about 70 minutes with `make -j8 release`) |
+| `release` | a check that every tool, Python module and database it needs is present, then `seeds` under the release rule (seed 1 and one other pass every check), `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state` and `netlist-smoke`, with `readout_share_log_full` and `deskew_jitter_full` taken as the listed misses of `tests/listed_misses.toml` (outside CI, about 60 to 70 minutes with `make -j8 release`) |
 
 `build/` holds every output. Each stage redoes its work only when the content of its inputs
 changes, so a `build/` kept from an earlier checkout is reused safely.
@@ -95,16 +95,11 @@ since one failure catches the fault.
 
 ## Status
 
-Release 1.0 is commit 080e2cc (`runs/2026-12-23-release`). Main holds the release-2 RTL with the
-triggers on OAM message content and indicator thresholds and the fixes of the release-2 issue list.
-Release 2.0 is not made: no full-size run of the release-2 RTL has met every clock on the committed
-seed and one other (known issue 1). Everything else that the release asks for ran and passed on the
-release-2 RTL in `make release` from clean clones of da20082 and 683f7ff
-(`runs/2026-12-23-release-da20082`, `runs/2026-12-23-release-683f7ff`). The commit on main, 2e5d408
-and the documents after it, differs from 683f7ff only in the readout and frame FIFOs' full flag,
-which is back to the form of da20082. `make -j4 test` passed on a clean clone of 2e5d408 with an empty HOME
-in 15 minutes (914 s), with a full-size run of the same commit on the machine: 35 of 35 top-level
-cases, 12 of 12 planted faults caught and `make size` at its listed miss.
+Release 1.0 is commit 080e2cc (`runs/2026-12-23-release`). Release 2.0, with the triggers on OAM
+message content and indicator thresholds and the fixes of the release-2 issue list, is commit
+cead3b4 (`runs/2026-12-24-release-cead3b4`); the commits after it on main hold run records, documents and a placement
+hook that the flow does not use. `make -j8 release` on a clean clone of cead3b4 with an empty `build/` exited 0 in 58 minutes: every seed met every clock with hold, crossings and pin margins and packed, the committed seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram, and every simulation stage passed, with `readout_share_log_full` and `deskew_jitter_full` as the listed misses of `tb-full`. Full-size run 23 on 74d8231, the same RTL and flow,
+met every clock on all four seeds (`runs/2026-12-24-full-23`). `make -j4 test` passed on a clean clone of 732dfd4 (the release record's commit) with an empty HOME in 14 minutes (850 s) on an otherwise idle machine: 35 of 35 top-level cases, 12 of 12 planted faults caught and `make size` at its listed miss.
 
 The release-2 triggers:
 
@@ -114,20 +109,20 @@ The release-2 triggers:
 | Staged settings loaded in one step at every arm and commit (DR-13) | passes in simulation | `trigger_pattern_change`, `trigger_settings_load`, `tb_oam_trigger` |
 | Taken bit per compared fragment (DR-14) | passes in simulation | `trigger_match_rules`, `tb_oam_trigger` |
 | Fire counters 27 and 28, trigger record event kind, type 0x8 log record | passes in simulation | every trigger case, `register_map` |
-| A match on the link that is not captured freezes the captured link | passes in simulation, also in the 24 ms wrapped capture (58 of 58 checks) | `trigger_match_other_link`, `capture_wrap_long` (`runs/2026-12-23-release-683f7ff`) |
+| A match on the link that is not captured freezes the captured link | passes in simulation, also in the 24 ms wrapped capture (58 of 58 checks) | `trigger_match_other_link`, `capture_wrap_long` (`runs/2026-12-24-release-cead3b4`) |
 | Core reset in mid-message and mid-excursion, first cycles after each reset | passes in simulation | `trigger_core_reset`, `host_first_cycle` |
-| DR-15 log rate on the new RTL | passes | `log_full_rate` (CI), `crc_only_full_rate_full` (both release runs) |
+| DR-15 log rate on the new RTL | passes | `log_full_rate` (CI), `crc_only_full_rate_full` (the release runs of da20082, 683f7ff and cead3b4) |
 | Planted faults in the new logic | both caught, by unit testbenches | `rtl-oam-trigger` (337 s), `rtl-trigger-source` (490 s), `tests/faults/faults.toml` |
 | OAM unit within 110% of release 1.0 | missed, listed: 1,037 LUT4 positions against 916 (833 before) | `make size`, `runs/2026-12-23-oam-trigger-size`, known issue 12 |
-| Trigger group within 110% of release 1.0 | met: 4,752 against 5,009, 42 block RAMs against 46 | `make size` in CI of 2e5d408 |
-| Closed again on the same pins | missed (known issue 1): `constraints/` is unchanged from 080e2cc, and the best run met every clock on seed 1 only | `runs/2026-12-23-full-21`, `runs/2026-12-23-release-da20082`, `runs/2026-12-23-release-683f7ff` |
+| Trigger group within 110% of release 1.0 | met: 4,750 against 5,009, 42 block RAMs against 46 | `make size` in CI of 732dfd4 |
+| Closed again on the same pins | met: `constraints/` is unchanged from 080e2cc, and all four seeds meet every clock and pack, seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram | `runs/2026-12-24-release-cead3b4`, `runs/2026-12-24-full-23`, known issue 1 |
 
 The release-2 fixes:
 
 | Item | State | Figure and source |
 | --- | --- | --- |
 | A fault copy that does not build counts as not built | met | `tests/tools/test_plant_faults.py` |
-| Crossing endpoints classified by synchronizer, an unknown one fails | met; the names of the shared FIFO, the event log's clear and two SRAM register flags were added from routed designs | `tests/tools/test_crossing_check.py`, known issue 38 |
+| Crossing endpoints classified by synchronizer, an unknown one fails | met; the names of the shared FIFO, the event log's clear and the SRAM register block's held-address endpoints were added from routed designs | `tests/tools/test_crossing_check.py`, known issue 38 |
 | `LOG_READ` carries the generation of its words | met; a ring reset after the copy decision answers `OK` with the generation copied from | `unit-host-protocol` |
 | `GLOBAL_COUNTER` 0 exact | met in the unit testbench | known issue 39 |
 | A time reference for the oldest records of a wrapped ring | met: a full stamp every 2^12 core cycles; in the 24 ms case the oldest frame lay 25.3 us before the first full stamp (bound 58.6 us), and the check fails at a 1 us bound | `capture_wrap_long`, known issue 13 |
@@ -135,21 +130,21 @@ The release-2 fixes:
 | One shared dual-clock FIFO with a unit testbench | met | `unit-fifo`, known issue 11 |
 | Frame FIFO slot delay stated | met | known issue 40 |
 | `taken_last` without its synchronous reset | met; no host miss on that path since | `runs/2026-12-23-full-21` |
-| The release checks its tools first | met | `make release-tools` |
+| The release checks its tools first | met; seen stopping on a machine without rumur | `make release-tools`, `runs/2026-12-24-release-cead3b4` |
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
 | Four directions decoded at full width through the real top level | met in simulation | `make tb` |
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
-| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 36 passed with `readout_share_log_full` and `deskew_jitter_full` the listed misses (known issues 20 and 37), `make tb-long` 2 of 2 (`runs/2026-12-23-release-683f7ff`) |
+| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 36 passed with `readout_share_log_full` and `deskew_jitter_full` the listed misses (known issues 20 and 37), `make tb-long` 2 of 2 (`runs/2026-12-24-release-cead3b4`) |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for the units changed up to release 1.0 and for every unit that release 2 changed, on four seeds each, once the shared FIFO's write side kept its pointer plus one and its full flag as flops (known issue 11) | `runs/ooc/`, `runs/ooc/release2_units.md` |
-| Every clock met at full size on the committed seed and one other | missed on the release-2 RTL (known issue 1); release 1.0 met it on seeds 1 to 3 | `runs/2026-12-23-full-19` |
-| All four seeds finish and are reported | met on full-21 and the release run of 683f7ff; one seed of the release run of da20082 was ended unrouted | `runs/` |
-| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed |
+| Every clock met at full size on the committed seed and one other | met on all four seeds of the release RTL, seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram (known issue 1) | `runs/2026-12-24-release-cead3b4`, `runs/2026-12-24-full-23` |
+| All four seeds finish and are reported | met on every run since full-21 but the release run of da20082, one seed of which was ended unrouted | `runs/2026-12-24-release-cead3b4` |
+| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-24-release-cead3b4` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check`, `doc/pins_and_banks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed of the two release runs once the new names were known (each endpoint held to the rule of its synchronizer) | `tools/crossing_check.py`, known issue 38 |
-| Timing budget per external interface, from the routed design | met on seed 1 of the release run of da20082 with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, known issue 5 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of the release RTL (each of the 20 longest endpoints of a clock pair held to the rule of its synchronizer, the rest to the pair's strictest rule) | `tools/crossing_check.py`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
+| Timing budget per external interface, from the routed design | met on all four seeds of the release RTL with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
 | SRAM read-to-write turnaround without overlap, efficiency above 70% | met | `unit-sram`, `tb_sram_turnaround`, `capture_paced_full`, `capture_gapless_full` |
 | Lane deskew calibration through the port | met in simulation | `deskew_lanes`, `deskew_full`, known issue 37 |
 | RGMII receive window found on the board | met in simulation | `rgmii_delay_search`, `unit-host-network`, known issue 36 |
@@ -163,12 +158,12 @@ The release-2 fixes:
 | Every register read and written at the top level | met | `register_map`, `counter_clear` |
 | Capture readout at its share of the port (462 Mb/s) with the log running | met, with the log's 464.2 Mb/s a bound that no traffic reaches (known issue 20) | `readout_share_full` |
 | PC client decodes the recorded port traffic | met | `make client-traffic`, `make tb-long` |
-| Bitstream packs | met on release 1.0 and on seed 1 of full-21; of the two release runs only seed 1 of da20082 met every clock, and its record does not give its pack result | `flow/pack.sh` |
-| Planted faults caught | met: 12 of 12 rows caught in CI of 2e5d408, among them the two rows in the trigger logic and the clock-constraint row; `rtl-slice-glue` is marked equivalent | `make faults` |
-| 90% line coverage from the top-level testbench | met, 96.6% on both release runs | `runs/2026-12-23-release-683f7ff` |
-| Four-state run with no unknown control output after reset | met, 21 of 21 on both release runs | `runs/2026-12-23-release-683f7ff` |
-| Smoke test on the synthesized netlist | met for the `basic` case on both release runs | `runs/2026-12-23-release-683f7ff` |
-| `make release` from a clean checkout in one command | runs through; it exits 2 on the seeds' release rule | `runs/2026-12-23-release-683f7ff` |
+| Bitstream packs | met on all four seeds of the release RTL | `flow/pack.sh`, `runs/2026-12-24-release-cead3b4` |
+| Planted faults caught | met: 12 of 12 rows caught in CI of 732dfd4, among them the two rows in the trigger logic and the clock-constraint row; `rtl-slice-glue` is marked equivalent | `make faults` |
+| 90% line coverage from the top-level testbench | met, 96.6% on the release RTL | `runs/2026-12-24-release-cead3b4` |
+| Four-state run with no unknown control output after reset | met, 21 of 21 on the release RTL | `runs/2026-12-24-release-cead3b4` |
+| Smoke test on the synthesized netlist | met for the `basic` case on the release netlist | `runs/2026-12-24-release-cead3b4` |
+| `make release` from a clean checkout in one command | met on cead3b4, exit 0 in 58 minutes | `runs/2026-12-24-release-cead3b4` |
 
 ## Known issues
 
@@ -176,19 +171,16 @@ Every missed target, failing or skipped check, part not built and weakness found
 
 Timing and implementation
 
-1. Release 2 is not closed at full size, after four runs, each with the fixes its predecessor's
-   reports gave. Full-21 (`runs/2026-12-23-full-21`) met every clock on seed 1 only, with sram 2.2%
-   to spare, and missed host on the MDIO shift enable and sram on the readout FIFO's fill level on
-   the other seeds. The release run of da20082 met every clock on seed 1 only (core 95.47, host
-   136.15, sram 154.54 MHz: 1.8%, 8.9% and 3.0% to spare); seeds 3 and 4 missed on a register and a
-   reset placed far from their users, and seed 2 was ended unrouted. The release run of 683f7ff met
-   every clock on no seed, because the readout FIFO's full flag, made a flop worked out a cycle
-   ahead, grew to 10 levels; it is back to the compare of da20082 on main. A full-size run of that RTL (2e5d408) was ended unrouted by a machine stop. The committed
-   seed has not kept 3% on core, host and sram in one run. The placements vary widely between seeds
-   of one netlist (core 90.94 to 106.00 MHz on the four seeds of 683f7ff), and at 86% of the logic
-   cells a register or reset placed far from its users decides a seed. The RS solver's discrepancy
-   was not pipelined, since it was not the worst core path of a committed seed in these runs.
-   Release 1.0 met every clock on seeds 1 to 3 of full-19. `constraints/` is unchanged from 080e2cc.
+1. Release 2 closed at full size on its sixth run. Full-20, full-21, the release runs of da20082
+   and 683f7ff, and full-22 each missed on some seeds, first on the event log's room flag, then on the
+   dual-clock FIFO's write side (the full compare and the pointer adder behind the accept, which
+   took rgmii_rxc to 115.51 to 123.23 MHz on three seeds of full-22) and on cells placed far from
+   their users. With the FIFO's pointer plus one and full flag kept as flops, full-23 met every clock
+   on all four seeds (`runs/2026-12-24-full-23`), the committed seed 1 with 6.7% on core, 21.0% on
+   host and 11.5% on sram. The release run of cead3b4 reproduced those four routed seeds byte for byte and passed its
+   release rule (`runs/2026-12-24-release-cead3b4`). Seed 4 keeps only 0.5% on core (94.20 MHz), and
+   the placements still vary widely between seeds of one netlist. The RS solver's discrepancy was
+   not pipelined, since no committed seed was limited by it. `constraints/` is unchanged from 080e2cc.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -294,9 +286,9 @@ Verification
     in a unit testbench's own code now fails nothing, because `lint` reads the design alone. The
     planted reset-flop check of `tb/unit/regs` counts any failure of its tool.
 22. The 24 ms capture (`capture_wrap_long`) is triggered by an OAM content match on direction 2, of
-    the link that is not captured. It ran one ring wrap at one seed, 26.7 ms of line, in 2,899 s and
-    2,978 s in the two release runs (57 of 57, then 58 of 58 with the oldest-record check). Its pcap
-    check rebuilds only the words read over the port.
+    the link that is not captured. It ran one ring wrap at one seed, 26.7 ms of line, in 2,899 s,
+    2,978 s and 2,444 s in the release runs of da20082, 683f7ff and cead3b4 (57 of 57, then 58 of 58 with the
+    oldest-record check). Its pcap check rebuilds only the words read over the port.
 23. The netlist smoke test runs the `basic` case only. Icarus had rejected the message buffer's
     power-on clear and a conditional enum assignment in the receive frame FIFO; both are now written
     so that it compiles them, with the same function; yosys now maps `oam_reassembly` to one more
@@ -390,7 +382,8 @@ Found last
     new synchronizer needs a new pattern. The names come from yosys and nextpnr, which name a flop
     after a net it drives, so a change elsewhere can rename an endpoint: full-21 named the event log's
     ring clear after the net `ring_clearing`, and the release run of da20082 met the SRAM register
-    block's `reg_mapped`, held data of its bridge, for the first time. The setup path report lists
+    block's `reg_mapped`, held data of its bridge, for the first time, and seed 1 of full-23 the page
+    table's `collided` flag, which takes the same held address. The setup path report lists
     the 20 longest endpoints of each clock pair, and the others are bounded only by the shortest of
     those.
 39. A `LOG_READ` answer and each stream packet carry the generation that their words were copied
@@ -428,7 +421,8 @@ Found last
 48. `make model`, and so `make release`, needs rumur, which neither `.ci/run` nor the release target
     installs (`apt-get install rumur`). `make release` checks its tools, Python modules and the
     Trellis database before any stage starts and stops with the list of what is missing, but it
-    checks presence only, not versions.
+    checks presence only, not versions. On a machine without rumur it stopped with `release:
+    missing, so nothing was run: rumur` before any stage.
 49. Every trigger, command and external input included, is ignored and counted in the core cycle in
     which an arm takes effect and the three after it, so that no fire decided under the settings
     before the load is taken.
@@ -444,8 +438,14 @@ Found last
     2 us between an `ARM` and its effect, so that row of `doc/interface.rst` names no case. The two
     planted faults in the trigger logic were caught by unit testbenches (`rtl-oam-trigger` by the
     OAM unit's, `rtl-trigger-source` by the core register block's), not by a top-level case.
-52. The release-2 RTL on main (2e5d408) has not itself been through `make release`: the release
-    runs are of da20082 and 683f7ff, and main differs from 683f7ff in the two FIFOs' full flag only.
+52. Main after cead3b4 holds run records, documents and the stranded-cell hook with its test
+    only; the hook is not in `flow/pnr.sh`, so every full-size figure of the release stands for main.
     `deskew_jitter_full` is a listed miss (known issue 37). The `time` wrapper of the `make release`
     of 683f7ff ended early while make went on, so its duration is taken from its log's times and
     its exit status from make's last line.
+53. At 86% of the logic cells the static placer leaves single flops and LUTs far from every cell they
+    connect to, many of them the `spare_valid` flop of a `skid_buffer`, whose enable and reset no
+    other flop shares. One such flop missed host on seed 2 of full-22 at 83.13 MHz. The pre-route hook
+    `flow/stranded_cells.py` found 728 such cells on that seed and moved 583, and the seed then met
+    every clock, but with 3.2 MHz less on core; it is not in the flow (`doc/floorplan.rst`). The
+    skid buffer was not rewritten to share a control set.
