@@ -96,7 +96,7 @@ since one failure catches the fault.
 ## Status
 
 Release 1.0 is commit 080e2cc (`runs/2026-12-23-release`). Release 2.0, with the triggers on OAM
-message content and indicator thresholds and the fixes of the release-2 issue list, is commit
+message content and indicator thresholds and the release-2 fixes listed below, is commit
 cead3b4 (`runs/2026-12-24-release-cead3b4`); the commits after it on main hold run records, documents and a placement
 hook that the flow does not use. `make -j8 release` on a clean clone of cead3b4 with an empty `build/` exited 0 in 58 minutes: every seed met every clock with hold, crossings and pin margins and packed, the committed seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram, and every simulation stage passed, with `readout_share_log_full` and `deskew_jitter_full` as the listed misses of `tb-full`. Full-size run 23 on 74d8231, the same RTL and flow,
 met every clock on all four seeds (`runs/2026-12-24-full-23`). `make -j4 test` passed on a clean clone of 732dfd4 (the release record's commit) with an empty HOME in 14 minutes (850 s) on an otherwise idle machine: 35 of 35 top-level cases, 12 of 12 planted faults caught and `make size` at its listed miss.
