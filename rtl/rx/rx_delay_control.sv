@@ -38,6 +38,8 @@ module rx_delay_control (
   logic [2:0] synced;
   logic load_previous;
   logic move_previous;
+  logic load_arrived;
+  logic move_arrived;
 
   synchronizer #(.WIDTH(3)) request_sync (
     .clk     (osc_clk),
@@ -45,6 +47,15 @@ module rx_delay_control (
     .data_in ({direction_held, move_toggle, load_toggle}),
     .data_out(synced)
   );
+
+  // A request is counted a cycle after its toggle is seen, when the direction flop that crossed
+  // with the toggle has settled
+  always_ff @(posedge osc_clk) begin
+    load_previous <= synced[0];
+    move_previous <= synced[1];
+    load_arrived <= synced[0] != load_previous;
+    move_arrived <= synced[1] != move_previous;
+  end
 
   typedef enum logic [2:0] {
     IDLE,
@@ -54,69 +65,81 @@ module rx_delay_control (
     MOVE_LOW
   } step_t;
 
-  step_t step;
+  // The steps and pulses have no reset and start idle from configuration
+  /* verilator lint_off PROCASSINIT */
+  step_t step = IDLE;
+  logic loadn = 1'b1;
+  logic move_pulse = 1'b0;
+  logic direction = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [1:0] step_count;
 
-  // An osc reset restarts the steps but keeps the requests that have come
-  // in, since the core side never learns that one was dropped
+  assign delay_loadn = loadn;
+  assign delay_move_pulse = move_pulse;
+  assign delay_direction_out = direction;
+
+  // Requests that have arrived and not been played out: a load, and the moves since the last load as
+  // one signed count, DIRECTION 1 moves minus DIRECTION 0 moves. A load makes the moves before it
+  // void, and the moves in a count end at the same tap in any order, since each lies inside the tap
+  // range. An osc reset keeps them, because the core side never learns that one was dropped.
   /* verilator lint_off PROCASSINIT */
-  logic load_pending = 1'b0;
-  logic move_pending = 1'b0;
+  logic load_waiting = 1'b0;
+  logic signed [3:0] moves_waiting = '0;
   /* verilator lint_on PROCASSINIT */
+  logic take_load;
+  logic take_move;
+
+  // An osc reset holds the steps in IDLE, and a step that has left IDLE runs to its end through it,
+  // so every move that the core side counts reaches the DELAYF
+  assign take_load = step == IDLE && !osc_rst && load_waiting;
+  assign take_move = step == IDLE && !osc_rst && !load_waiting && moves_waiting != '0;
 
   always_ff @(posedge osc_clk) begin
-    load_previous <= synced[0];
-    move_previous <= synced[1];
-    if (synced[0] != load_previous) load_pending <= 1'b1;
-    if (synced[1] != move_previous) move_pending <= 1'b1;
+    if (load_arrived) load_waiting <= 1'b1;
+    else if (take_load) load_waiting <= 1'b0;
 
-    // DIRECTION is left alone, because a MOVE pulse that the reset cuts
-    // short still falls here and the DELAYF takes the direction as it falls
-    if (osc_rst) begin
-      step <= IDLE;
-      step_count <= '0;
-      delay_loadn <= 1'b1;
-      delay_move_pulse <= 1'b0;
-    end else begin
-      step_count <= step_count + 1'b1;
+    if (load_arrived) moves_waiting <= '0;
+    else moves_waiting <= moves_waiting + (move_arrived ? (synced[2] ? 4'sd1 : -4'sd1) : 4'sd0)
+                          - (take_move ? (moves_waiting > 0 ? 4'sd1 : -4'sd1) : 4'sd0);
+  end
 
-      case (step)
-        IDLE: begin
+  always_ff @(posedge osc_clk) begin
+    step_count <= step_count + 1'b1;
+
+    case (step)
+      IDLE: begin
+        step_count <= '0;
+        loadn <= 1'b1;
+        move_pulse <= 1'b0;
+        if (take_load) begin
+          loadn <= 1'b0;
+          step <= LOAD;
+        end else if (take_move) begin
+          direction <= moves_waiting > 0;
+          step <= SETUP;
+        end
+      end
+      LOAD: begin
+        if (step_count == 2'd1) loadn <= 1'b1;
+        if (step_count == 2'd3) step <= IDLE;
+      end
+      SETUP: begin
+        move_pulse <= 1'b1;
+        step <= MOVE_HIGH;
+        step_count <= '0;
+      end
+      MOVE_HIGH: begin
+        if (step_count == 2'd1) begin
+          move_pulse <= 1'b0;
+          step <= MOVE_LOW;
           step_count <= '0;
-          if (load_pending) begin
-            load_pending <= 1'b0;
-            delay_loadn <= 1'b0;
-            step <= LOAD;
-          end else if (move_pending) begin
-            // The direction flop crossed with the toggle and has settled
-            // by now, one cycle after the toggle was seen
-            move_pending <= 1'b0;
-            delay_direction_out <= synced[2];
-            step <= SETUP;
-          end
         end
-        LOAD: begin
-          if (step_count == 2'd1) delay_loadn <= 1'b1;
-          if (step_count == 2'd3) step <= IDLE;
-        end
-        SETUP: begin
-          delay_move_pulse <= 1'b1;
-          step <= MOVE_HIGH;
-          step_count <= '0;
-        end
-        MOVE_HIGH: begin
-          if (step_count == 2'd1) begin
-            delay_move_pulse <= 1'b0;
-            step <= MOVE_LOW;
-            step_count <= '0;
-          end
-        end
-        MOVE_LOW: begin
-          if (step_count == 2'd1) step <= IDLE;
-        end
-        default: step <= IDLE;
-      endcase
-    end
+      end
+      MOVE_LOW: begin
+        if (step_count == 2'd1) step <= IDLE;
+      end
+      default: step <= IDLE;
+    endcase
   end
 
 `ifndef SYNTHESIS
@@ -133,6 +156,12 @@ module rx_delay_control (
     end else if (cycles_since_request < MIN_REQUEST_SPACING) begin
       cycles_since_request <= cycles_since_request + 1;
     end
+  end
+
+  always @(posedge osc_clk) begin
+    if (load_arrived && move_arrived) $error("rx_delay_control: load and move seen in one osc cycle");
+    if (move_arrived && !load_arrived && (moves_waiting == 4'sd7 || moves_waiting == -4'sd8))
+      $error("rx_delay_control: more than 7 moves waiting");
   end
 `endif
 

@@ -314,7 +314,9 @@ module sram_controller_fabric #(
   logic [63:0] write_word;
   logic        write_word_valid;
   logic [71:0] encoded_word;
-  logic        encoded_idle;
+  /* verilator lint_off PROCASSINIT */
+  logic        encoded_idle = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     write_word <= head_data[63:0];
@@ -322,21 +324,21 @@ module sram_controller_fabric #(
     bus_write_data <= encoded_word;
   end
 
+  // A write issued in the last cycle before ring_rst still reaches the pins, because the control I/O
+  // registers leave reset a cycle after ring_rst. encoded_idle has no reset, so that write and the
+  // one before it keep their data cycles, and the DQ lanes in sram_io stay out of reset until both
+  // have been driven. write_word_valid is cleared by ring_rst, so nothing issued later is driven.
   always_ff @(posedge clk) begin
-    if (ring_rst) begin
-      write_word_valid <= 1'b0;
-      encoded_idle <= 1'b1;
-    end else begin
-      write_word_valid <= write_issue;
-      encoded_idle <= !write_word_valid;
-    end
+    if (ring_rst) write_word_valid <= 1'b0;
+    else write_word_valid <= write_issue;
+    encoded_idle <= !write_word_valid;
   end
 
   // DQ tristate, one copy per byte lane next to its nine I/O cells. encoded_idle already holds the
-  // inverted value and the reset, so no LUT sits before the copies or the tristate registers. The
-  // copies have no reset because yosys turns a reset on a kept flop into a LUT. They follow
-  // encoded_idle one cycle later, and the I/O cells hold the bus released until then. Each copy needs
-  // a block of its own with keep, or synthesis merges them.
+  // inverted value, so no LUT sits before the copies or the tristate registers. The copies have no
+  // reset because yosys turns a reset on a kept flop into a LUT. They follow encoded_idle one cycle
+  // later, and the I/O cells hold the bus released until then. Each copy needs a block of its own
+  // with keep, or synthesis merges them.
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane_tristate
     (* keep *) always_ff @(posedge clk) bus_dq_tristate[lane] <= encoded_idle;
   end

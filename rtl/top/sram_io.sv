@@ -34,10 +34,13 @@ module sram_io #(
   // own with keep, or synthesis merges them.
   // The copies are fed through a first stage of their own, because a single stage still took 6.9 ns
   // of routing from sram_rst to the farthest lane; the pins leave reset a cycle later for it.
+  // A write can reach the pins in each of the two cycles before control_rst takes them, and its data
+  // cycle comes two cycles after its address, so the DQ lanes take their reset two cycles after the
+  // control pins. Every write on the pins is then driven in its data cycle.
   /* verilator lint_off PROCASSINIT */
   logic       control_stage = 1'b1;
   logic [1:0] chip_stage = '1;
-  logic [7:0] lane_stage = '1;
+  logic [2:0][7:0] lane_stage = '1;
   /* verilator lint_on PROCASSINIT */
   logic       control_rst;
   logic [1:0] chip_rst;
@@ -52,8 +55,10 @@ module sram_io #(
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane_reset
-    (* keep *) always_ff @(posedge clk) lane_stage[lane] <= rst;
-    (* keep *) always_ff @(posedge clk) lane_rst[lane] <= lane_stage[lane];
+    (* keep *) always_ff @(posedge clk) lane_stage[0][lane] <= rst;
+    (* keep *) always_ff @(posedge clk) lane_stage[1][lane] <= lane_stage[0][lane];
+    (* keep *) always_ff @(posedge clk) lane_stage[2][lane] <= lane_stage[1][lane];
+    (* keep *) always_ff @(posedge clk) lane_rst[lane] <= lane_stage[2][lane];
   end
 
   // Forwarded clocks, inverted so the SRAM samples half a cycle after our outputs change
