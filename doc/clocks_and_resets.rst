@@ -172,9 +172,11 @@ a reset above it. The osc domain's power-on count is the only thing that runs be
      - flops on ``osc_clk`` driving the pins directly
      - the divider and the eight gearboxes of direction d
 
-The five host units, the sram register bridge, the read side of the capture FIFO and the SRAM I/O
-registers take copies of their domain reset from flops of their own, one cycle later, so that no
-reset net crosses the die from one flop. Every dual-clock FIFO and ring additionally resets as a whole when either of its domains resets,
+The five host units, the sram register bridge and the read side of the capture FIFO take copies of
+their domain reset from flops of their own, one cycle later, so that no reset net crosses the die
+from one flop. The SRAM address and control registers take theirs through two flops, and the DQ
+registers of each byte lane through four, because a write issued just before the reset still reaches
+the pins and its data cycle comes two cycles after its address. Every dual-clock FIFO and ring additionally resets as a whole when either of its domains resets,
 through a reset synchronizer of each side's reset on the other side.
 
 Two outputs hold the board's other chips in reset, and neither takes a domain reset:

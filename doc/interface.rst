@@ -209,8 +209,9 @@ and UDP to port 5040. A frame must have at least one preamble byte before the SF
 bytes including the FCS. Frames with a bad FCS or IPv4 header checksum, or for anyone else, are
 dropped and counted, and so is a UDP packet with an empty payload. The UDP checksum of received
 packets is not checked, and sent packets carry a zero UDP checksum, IPv4 identification 0, TTL 64
-and the don't-fragment flag. The addresses are top-level parameters, by default 02:00:00:50:43:4D
-and 192.168.10.2.
+and the don't-fragment flag. Responses go to the source MAC address, IPv4 address and UDP port of
+their request, and stream packets to those of the last accepted open. The addresses are top-level
+parameters, by default 02:00:00:50:43:4D and 192.168.10.2.
 
 The port also answers ICMP echo requests to its IPv4 address, so a PC can ping it. The reply
 carries the request's identifier, sequence number and data, and its checksum is updated for the new

@@ -414,7 +414,9 @@ came out of reset. A flush is not a lock loss.
 The lock-loss stamp is taken in this order:
 
 1. the first unused pair after the last seen marker, which leaves out pairs 0 to 5 of that marker
-   itself but not the pairs of a missed marker (the hunt match counts as a seen marker),
+   itself but not the pairs of a missed marker (the hunt match counts as a seen marker). For a
+   return through the failure limit at a codeword whose marker is seen, that marker does not count,
+   and the search ends at the start of that codeword,
 2. else the first missed marker,
 3. else the start of the codeword at which the return was decided. This happens only on a return
    through the failure limit with every marker seen and no unused pair.
@@ -549,7 +551,10 @@ The parameters are ``DIRECTION``, ``STABLE_TIME`` (see Receive clock loss and re
 
 A delay request crosses into the osc domain as a toggle, with the direction held beside it, and is
 played out there as a ``LOADN`` pulse or a ``MOVE`` pulse of two osc cycles with ``DIRECTION`` set a
-cycle ahead. The osc domain keeps running through a loss of the forwarded clock, so a tap change
+cycle ahead. Requests that arrive while a pulse is played out wait, as a pending load and a signed
+count of the moves after it, because a load voids the moves before it and the moves after it end at
+the same tap in any order. An osc reset holds back the next pulse only. It never drops a waiting
+request or cuts a pulse short, so every move that the core side counts reaches the DELAYF. The osc domain keeps running through a loss of the forwarded clock, so a tap change
 does not wait for the receive clock. Requests to one lane must be at least 48 core cycles apart and
 must not load and move in the same cycle, which the RTL asserts. No reset reaches the DELAYF cells,
 so the taps keep their values through receive and core resets and a relock finds them unchanged.
@@ -1813,8 +1818,9 @@ The sram domain keeps no such state.
      - the receive domains keep running with their FIFO write sides held, a frozen ring stays
        readable, the timebase and counters keep their values
    * - sram
-     - Stops SRAM cycles (``sram_ce_n`` high), empties the ring (W = 0, freeze and trigger addresses
-       invalid), clears the ECC counters, resets the capture and readout FIFOs as wholes. The
+     - Stops SRAM cycles (``sram_ce_n`` high) two cycles after the reset, and drives the data
+       cycles of the writes that reached the pins before then. Empties the ring (W = 0, freeze and
+       trigger addresses invalid), clears the ECC counters, resets the capture and readout FIFOs as wholes. The
        capture in progress ends and the capture returns to IDLE, and a pending arm takes effect
        afterwards. The page table is swept to zero, and the capture input waits for the sweep.
        Readout requests in flight get the error response.
@@ -1832,12 +1838,13 @@ The sram domain keeps no such state.
        counts as broken for the receive delay search.
      - transmit side, the burst counts and the receive delay search, everything else
    * - osc
-     - Restarts the clock monitor windows, the reset sequencer, the SPI master and the alarm and
-       PHY interrupt synchronizers. It asserts no other domain's reset, and a direction already
-       held in reset starts its steady count again. The front-end and PHY reset outputs keep their
-       values.
-     - all other domains, and the RGMII receive delay search with its taps, which follows power-on
-       only
+     - Restarts the clock monitor windows and their stable counts, so a domain reset within
+       ``STABLE_TIME`` after it is released only once its clock is stable again. Also restarts the
+       reset sequencer, the SPI master and the alarm and PHY interrupt synchronizers. It asserts no
+       other domain's reset, and a direction already held in reset starts its steady count again.
+       The front-end and PHY reset outputs keep their values.
+     - all other domains, the DELAYF taps and their waiting requests, and the RGMII receive delay
+       search with its taps, which follows power-on only
 
 Receive clock loss and relock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
