@@ -265,7 +265,9 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
    * - ``tb_sram_controller``
      - the freeze rule, readout statuses in every state and across a re-arm, a full wrap of 2^21
        words, single errors on all 72 bits and double errors on both chips, page table, every SRAM
-       register, sram and host resets, bus turnaround and efficiency
+       register, sram and host resets, bus turnaround and efficiency, and 24 sram resets at
+       different offsets into back-to-back writes, with every write cycle at the pins checked for
+       our drivers and its word in its data cycle and none while the reset holds the pins
    * - ``tb_sram_page_table``
      - the sweep after a reset, zero reads during it, a new page read in every cycle with writes
        to the same pages, a page held for three cycles

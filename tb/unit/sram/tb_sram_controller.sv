@@ -131,6 +131,72 @@ module tb_sram_controller #(
                     owner.write_read_chips));
   endtask
 
+  // Write cycles at the pins, seen at the edge of the SRAM clock. The chips take the data of a write
+  // at the second edge after its address, so our drivers must be on in that cycle, and the word must
+  // be the one issued for that address. Pins sampled at an edge where rst was high at that clk edge
+  // and the two before must carry no write, because the reset holds them by then.
+  logic [71:0] issued [RING];
+  logic [2:0]  rst_seen = '0;
+  logic [1:0]  write_seen = '0;
+  logic [20:0] write_address [2];
+  logic        stored_due = 1'b0;
+  logic [20:0] stored_address;
+  logic [71:0] stored_word;
+  int          pin_writes, pin_writes_late, pin_undriven, pin_data_wrong, pin_held_writes;
+
+  always @(posedge clk) begin
+    if (dut.fabric.write_issue)
+      issued[dut.fabric.written_low] = {encode(dut.fabric.head_data[63:0]), dut.fabric.head_data[63:0]};
+    rst_seen <= {rst_seen[1:0], rst};
+  end
+
+  function automatic void pin_error(string what);
+    if (pin_undriven + pin_data_wrong + pin_held_writes < 10) $display("pin error: %s at %0t", what, $realtime);
+  endfunction
+
+  always @(posedge sram_clock[0]) begin
+    // Stored by the chips at the edge before
+    if (stored_due && {chip1.memory[stored_address], chip0.memory[stored_address]} !== stored_word) begin
+      pin_error($sformatf("chips hold %h at %0d after a write of %h", {chip1.memory[stored_address],
+                chip0.memory[stored_address]}, stored_address, stored_word));
+      pin_data_wrong++;
+    end
+    stored_due = 1'b0;
+
+    // Data cycle of the write two edges back
+    if (write_seen[1]) begin
+      if (pad_tristate !== '0) begin
+        pin_error($sformatf("write to %0d has its data cycle with tristate %h", write_address[1], pad_tristate));
+        pin_undriven++;
+      end else begin
+        if (sram_dq !== issued[write_address[1]]) begin
+          pin_error($sformatf("write to %0d carries %h, issued %h", write_address[1], sram_dq, issued[write_address[1]]));
+          pin_data_wrong++;
+        end
+        stored_due = 1'b1;
+        stored_address = write_address[1];
+        stored_word = sram_dq;
+      end
+    end
+
+    // Write cycle at this edge
+    write_seen = {write_seen[0], sram_ce_n === 1'b0 && sram_we_n === 1'b0};
+    write_address[1] = write_address[0];
+    write_address[0] = sram_address;
+    if (write_seen[0]) begin
+      pin_writes++;
+      if (rst_seen[0]) pin_writes_late++;
+      if (&rst_seen) begin
+        pin_error($sformatf("write to %0d on the pins in the sram reset", sram_address));
+        pin_held_writes++;
+      end
+    end
+  end
+
+  function automatic int pin_errors();
+    return pin_undriven + pin_data_wrong + pin_held_writes;
+  endfunction
+
   // Capture words
   function automatic logic [71:0] arm_word(int number, int post_words);
     return {8'h04, 16'd0, 16'(number), 11'd0, 21'(post_words)};
@@ -910,6 +976,53 @@ module tb_sram_controller #(
     request(9, ref_freeze_address - 100, 168);
     readout_phase("capture 9 reads across the wrap");
 
+    // Resets of the sram domain while the ring is written in every cycle, armed with a long
+    // post-trigger amount and triggered in odd rounds. Each reset comes at its own offset into the
+    // words, and the writes that still reach the pins after it must be driven in their data cycles.
+    for (int round = 0; round < 24; round++) begin
+      int errors_before, writes_before, late_before, offset;
+
+      errors_before = pin_errors();
+      writes_before = pin_writes;
+      late_before = pin_writes_late;
+      source.push_back(arm_word(10 + round, 100_000));
+      push_records(150);
+      if (round % 2 == 1) push_record(0, 1'b1);
+      push_records(3000);
+      while (ref_number != 10 + round || ref_state == IDLE || ref_written < 400) @(posedge clk);
+      offset = 3 * round + int'($urandom_range(0, 2));
+      wait_sram(offset);
+
+      #1.3 rst = 1'b1;
+      wait_sram(2);
+      #0.1;
+      source.delete();
+      ref_reset_ring();
+      wait (!readout_active);
+      ref_reset_host();
+      for (int page = 0; page < 2048; page++) table_entry[page] = '0;
+      wait_sram(8 + round % 5);
+      #0.1 rst = 1'b0;
+
+      check(pin_errors() == errors_before,
+            $sformatf("sram reset %0d cycles into the words of capture %0d: %0d write cycles at the pins, %0d of them after rst rose, %0d errors",
+                      offset, 10 + round, pin_writes - writes_before, pin_writes_late - late_before,
+                      pin_errors() - errors_before));
+    end
+    check(pin_writes_late >= 24, $sformatf("%0d writes reached the pins after an sram reset in 24 rounds", pin_writes_late));
+    source.push_back(arm_word(40, 10));
+    push_records(30);
+    push_record(0, 1'b1);
+    push_records(40);
+    wait_source();
+    check_registers("capture 40 after the reset rounds");
+    check_chips("capture 40 after the reset rounds");
+    request(40, 0, 60);
+    readout_phase("capture 40");
+
+    check(pin_errors() == 0,
+          $sformatf("%0d write cycles at the pins: %0d data cycles not driven, %0d wrong words, %0d writes in an sram reset",
+                    pin_writes, pin_undriven, pin_data_wrong, pin_held_writes));
     check(contention == 0, $sformatf("%0d bus contentions", contention));
     check_owner("whole run");
     check(lanes_apart == 0, $sformatf("%0d cycles with the byte lane tristates apart", lanes_apart));
