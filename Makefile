@@ -126,7 +126,7 @@ UNIT_BINARIES := $(foreach name,$(UNIT_NAMES),$(UNIT_BUILD)/$(name)/obj/Vtb) $(L
   $(CAPTURE_BUILD)/obj/Vtb $(SRAM_UNIT_BUILD)/obj/Vtb $(SRAM_TABLE_BUILD)/obj/Vtb $(SRAM_TURNAROUND_BUILD)/obj/Vtb \
   $(SRAM_TURNAROUND_BUILD)/tb.vvp $(REGS_BUILD)/tb_core_registers/Vtb $(REGS_BUILD)/tb_osc_registers/Vtb \
   $(REGS_BUILD)/reset-flops/clock_reset.json $(HOST_NETWORK_BUILD)/obj/Vtb $(HOST_PROTOCOL_BUILD)/obj/Vtb \
-  $(OAM_UNIT_BUILD)/obj/Vtb
+  $(OAM_UNIT_BUILD)/obj/Vtb $(DELAY_CONTROL_BUILD)/obj/Vtb
 
 .PHONY: elaborate lpf-parse unit-binaries fault-rtl-build fault-tb-build constraint-check-build clock-check-build model-test-build
 

@@ -227,6 +227,7 @@ Unit testbenches
 ``tb/unit`` holds the testbenches of the decode path, each with a CI length (``make unit``) and a
 release length (``make unit-full``) and each shown failing on a spoiled copy of its vectors, and the
 testbenches of the shared units (``make unit-blocks``), each shown failing on a planted expectation.
+``tb_rx_delay_control`` also runs in ``make unit``, at one length, with stimulus of its own.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +269,12 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        register, sram and host resets, bus turnaround and efficiency, and 24 sram resets at
        different offsets into back-to-back writes, with every write cycle at the pins checked for
        our drivers and its word in its data cycle and none while the reset holds the pins
+   * - ``tb_rx_delay_control``
+     - ``rx_delay_control`` with the DELAYF model on unrelated core and osc clocks: runs of 48 to 201
+       moves up, down and both ways with loads between them, requests 64 and 49 core cycles apart,
+       osc resets at random, about 5 us apart and every 3 ns from 0 to 1,400 ns after a request, and
+       the RGMII shape on osc alone with one reset at power-on, with the DELAYF tap compared with the
+       tap that the requests give after each run
    * - ``tb_sram_page_table``
      - the sweep after a reset, zero reads during it, a new page read in every cycle with writes
        to the same pages, a page held for three cycles

@@ -1,4 +1,5 @@
-# Unit testbenches for rs_decoder, slice_align and block_decoder with oam_reassembly
+# Unit testbenches for rs_decoder, slice_align and block_decoder with oam_reassembly, and for the
+# delay steps of rx_delay_control
 
 PYTHON ?= python3
 BUILD ?= build
@@ -12,7 +13,7 @@ UNIT_SUBMAKE = $(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST))
 .PHONY: unit unit-full unit-selfcheck unit-clean
 
 unit:
-	$(UNIT_SUBMAKE) -j 6 $(addprefix unit-run-,$(UNIT_NAMES)) $(addprefix unit-spoil-,$(UNIT_NAMES))
+	$(UNIT_SUBMAKE) -j 6 $(addprefix unit-run-,$(UNIT_NAMES)) $(addprefix unit-spoil-,$(UNIT_NAMES)) unit-run-delay-control
 
 unit-full:
 	$(UNIT_SUBMAKE) -j 3 $(addprefix unit-full-,$(UNIT_NAMES))
@@ -93,6 +94,29 @@ endef
 $(eval $(call unit_rules,rs,tb_rs_decoder,rtl/rs,rs.vec,C 5))
 $(eval $(call unit_rules,align,tb_slice_align,rtl/slice,align.vec,C 3))
 $(eval $(call unit_rules,blocks,tb_block_decoder,rtl/slice,blocks.vec,F 3))
+
+# rx_delay_control driving the DELAYF model, with stimulus of its own. The unit has no reset on its
+# synchronizer and relies on the state that configuration leaves, so every flop starts at zero as it
+# does in the device, not from a random value.
+DELAY_CONTROL_BUILD := $(UNIT_BUILD)/delay_control
+DELAY_CONTROL_SOURCES := rtl/common/synchronizer.sv rtl/rx/rx_delay_control.sv sim/ecp5/DELAYF.sv tb/unit/tb_rx_delay_control.sv
+
+.PHONY: unit-run-delay-control
+
+$(DELAY_CONTROL_BUILD)/obj/Vtb: $(DELAY_CONTROL_SOURCES) tb/unit/unit_checks.svh tb/unit/unit.mk
+	rm -rf $(DELAY_CONTROL_BUILD)/obj
+	mkdir -p $(DELAY_CONTROL_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -j $(UNIT_JOBS) -Wno-fatal +incdir+tb/unit --top-module tb_rx_delay_control \
+	  -Mdir $(DELAY_CONTROL_BUILD)/obj -o Vtb $(DELAY_CONTROL_SOURCES) \
+	  > $(DELAY_CONTROL_BUILD)/build.log 2>&1 || { cat $(DELAY_CONTROL_BUILD)/build.log; exit 1; }
+
+$(DELAY_CONTROL_BUILD)/run.log: $(DELAY_CONTROL_BUILD)/obj/Vtb
+	@echo "== unit delay_control"
+	@cd $(DELAY_CONTROL_BUILD) && ./obj/Vtb +verilator+rand+reset+0 +verilator+seed+$(UNIT_INIT_SEED) \
+	  +verilator+error+limit+100000 > run.log 2>&1; echo $$? > run.status
+
+unit-run-delay-control: $(DELAY_CONTROL_BUILD)/run.log
+	@$(call unit_verdict,$(DELAY_CONTROL_BUILD))
 
 # The ECP5 input delay models, in Verilator and Icarus, with a delay longer than the bit
 DELAY_UNIT_BUILD := $(BUILD)/unit/delay

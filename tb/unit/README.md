@@ -17,7 +17,7 @@ build into `build/unit/<name>/`, where `<name>` is `rs`, `align` or `blocks`.
 
 | Target | What it does |
 | --- | --- |
-| `make unit` | CI length: builds the three simulators in parallel, runs them and the spoiled copies (about 40 s from a clean tree) |
+| `make unit` | CI length: builds the three simulators in parallel, runs them and the spoiled copies (about 40 s from a clean tree), and the delay-step testbench below |
 | `make unit-full` | release length, with a long back-to-back decoder run (about 2 minutes) |
 | `make unit-run-<name>` | one testbench at CI length |
 | `make unit-selfcheck` | only the spoiled copies |
@@ -95,3 +95,18 @@ LOCKED by the lock rules, so the vectors mark the other returns as silent. A cod
 reset cuts short, or that the end of the line cuts short, is not compared. A codeword that a flush cuts
 short is not reported by the model and gets no decoder result, and it passes only when its beats stop
 at the last whole beat ahead of the restart pair, or one beat either side when that is among the first four.
+
+## Delay steps
+
+`tb_rx_delay_control` needs no vectors. It drives `rx_delay_control` into the DELAYF model and, after
+each run of requests has settled, compares the DELAYF tap with the tap that the requests give (a load
+returns to 0 and a move goes one tap in its direction). The core clock runs at 10.666 ns against the
+40 ns osc clock, so the two drift through every phase. Runs of 48 to 201 moves go up, down and both
+ways with loads between them, 64 core cycles apart as the tap stepper sends them and 49 apart, the
+closest that the unit's own check accepts. Osc resets of 16 osc cycles come at random, about 5 us
+apart as in a sequence of reset requests, and at every 3 ns from 0 to 1,400 ns after the first
+request of a short run. A second copy runs as the RGMII receive delay, with both sides on osc, one
+reset held only at power-on and a move every 50 cycles. `make unit-run-delay-control` builds and runs
+it in about 15 s, with the same verdict as the others. Every flop starts at zero, as configuration
+leaves it, because the unit has no reset on its synchronizer and a random start can show a request
+that was never sent.
