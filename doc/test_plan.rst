@@ -271,7 +271,7 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        our drivers and its word in its data cycle and none while the reset holds the pins
    * - ``tb_rx_delay_control``
      - ``rx_delay_control`` with the DELAYF model on unrelated core and osc clocks: runs of 48 to 201
-       moves up, down and both ways with loads between them, requests 64 and 49 core cycles apart,
+       moves up, down and both ways with loads between them, requests 64 and 48 core cycles apart,
        osc resets at random, about 5 us apart and every 3 ns from 0 to 1,400 ns after a request, and
        the RGMII shape on osc alone with one reset at power-on, with the DELAYF tap compared with the
        tap that the requests give after each run

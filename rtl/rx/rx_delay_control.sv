@@ -152,7 +152,7 @@ module rx_delay_control (
       if (delay_load && delay_move) $error("rx_delay_control: load and move in one cycle");
       if (cycles_since_request < MIN_REQUEST_SPACING)
         $error("rx_delay_control: requests %0d core cycles apart", cycles_since_request);
-      cycles_since_request <= 0;
+      cycles_since_request <= 1;
     end else if (cycles_since_request < MIN_REQUEST_SPACING) begin
       cycles_since_request <= cycles_since_request + 1;
     end

@@ -272,11 +272,11 @@ module tb_rx_delay_control;
         phase_sweep("moves", 1'b0);
         phase_sweep("move, load, move", 1'b1);
 
-        // The shortest spacing that the unit's own check accepts, 48 idle cycles between requests
-        spacing = 49;
+        // The shortest spacing allowed, 48 core cycles from request to request
+        spacing = 48;
         phase_sweep("moves", 1'b0);
         phase_sweep("move, load, move", 1'b1);
-        random_run("201 moves and loads 49 core cycles apart with random osc resets", 20, 0, 180, 10, 200, 4000);
+        random_run("201 moves and loads 48 core cycles apart with random osc resets", 20, 0, 180, 10, 200, 4000);
         spacing = 64;
       end
     join

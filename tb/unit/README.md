@@ -102,8 +102,8 @@ at the last whole beat ahead of the restart pair, or one beat either side when t
 each run of requests has settled, compares the DELAYF tap with the tap that the requests give (a load
 returns to 0 and a move goes one tap in its direction). The core clock runs at 10.666 ns against the
 40 ns osc clock, so the two drift through every phase. Runs of 48 to 201 moves go up, down and both
-ways with loads between them, 64 core cycles apart as the tap stepper sends them and 49 apart, the
-closest that the unit's own check accepts. Osc resets of 16 osc cycles come at random, about 5 us
+ways with loads between them, 64 core cycles apart as the tap stepper sends them and 48 apart, the
+closest that the specification allows. Osc resets of 16 osc cycles come at random, about 5 us
 apart as in a sequence of reset requests, and at every 3 ns from 0 to 1,400 ns after the first
 request of a short run. A second copy runs as the RGMII receive delay, with both sides on osc, one
 reset held only at power-on and a move every 50 cycles. `make unit-run-delay-control` builds and runs
