@@ -1386,6 +1386,15 @@ module direction_bench
   int          log_return_cursor;
   int          log_checked [5];
   int          log_lost_expected;
+
+  // Full-stamp spacing, checked by direction 0 over the records of every direction
+  int          stamp_gaps;
+  int          stamp_gaps_overflowed;
+  int          stamp_spacing_errors;
+  int          stamp_gaps_shown;
+  longint      stamp_gap_longest;
+  int          records_between [16];
+  int          overflow_dropped;
   real         released_at [$];
   logic        rx_reset_previous;
 
@@ -1554,6 +1563,26 @@ module direction_bench
     end
   endtask
 
+  // A full stamp that falls due while the ring is full is replaced by the one that follows the
+  // overflow record, so a gap above 2^11 core cycles must have an overflow record in it
+  function automatic void check_stamp_gap(logic [63:0] stamp);
+    longint gap = longint'(stamp - log_full_stamp);
+    stamp_gaps++;
+    if (gap > stamp_gap_longest) stamp_gap_longest = gap;
+    if (gap > FULL_STAMP_SPACING) begin
+      if (records_between[LOG_OVERFLOW] > 0) stamp_gaps_overflowed++;
+      else stamp_spacing_errors++;
+      if (stamp_gaps_shown < 20)
+        $display("tb_top %s: full stamps %0d core cycles apart (%0d to %0d, at %0.1f us)%s, between them %0d codeword, %0d bad-frame, %0d lock-loss, %0d clock, %0d restart, %0d overflow (%0d records dropped) and %0d trigger records",
+                 name, gap, log_full_stamp, stamp, $realtime / 1000.0,
+                 records_between[LOG_OVERFLOW] > 0 ? "" : " without an overflow record",
+                 records_between[LOG_CODEWORD], records_between[LOG_BAD_FRAME], records_between[LOG_LOCK_LOSS],
+                 records_between[LOG_CLOCK], records_between[LOG_RESTART], records_between[LOG_OVERFLOW],
+                 overflow_dropped, records_between[LOG_TRIGGER]);
+      stamp_gaps_shown++;
+    end
+  endfunction
+
   task automatic take_log_record(logic [63:0] first, logic [63:0] extra [4]);
     logic [3:0] kind = first[63:60];
     logic [63:0] stamp;
@@ -1565,12 +1594,15 @@ module direction_bench
       // the spacing and the low bits are checked once, by direction 0
       if (DIRECTION == 0 && first[57:41] != decisions[16:0])
         log_error($sformatf("full stamp %016h %016h with low bits that differ", first, extra[0]));
-      if (DIRECTION == 0 && log_full_known && extra[0] - log_full_stamp > 64'(FULL_STAMP_SPACING))
-        log_error($sformatf("full stamps %0d core cycles apart", extra[0] - log_full_stamp));
+      if (DIRECTION == 0 && log_full_known) check_stamp_gap(extra[0]);
       log_full_stamp = extra[0];
       log_full_known = 1;
+      records_between = '{default: 0};
+      overflow_dropped = 0;
       return;
     end
+    records_between[kind]++;
+    if (kind == 4'(LOG_OVERFLOW)) overflow_dropped += int'(first[31:0]);
     if (kind == 4'(LOG_RESTART) || kind == 4'(LOG_OVERFLOW) || kind == 4'(LOG_TRIGGER) || first[59:58] != 2'(DIRECTION))
       return;
     if (!log_full_known) begin
@@ -2131,6 +2163,10 @@ module direction_bench
       end else if (want_log) begin
         report("log records", 0, "not built");
       end
+      if (log_built && DIRECTION == 0)
+        report("full stamp spacing", stamp_spacing_errors == 0 && stamp_gaps > 0,
+               $sformatf("%0d gaps, the longest %0d core cycles, %0d above %0d across an overflow record, %0d without one",
+                         stamp_gaps, stamp_gap_longest, stamp_gaps_overflowed, FULL_STAMP_SPACING, stamp_spacing_errors));
       if (triggers_built) begin
         int expected = 0;
         check_fire_offsets();

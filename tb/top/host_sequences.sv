@@ -125,6 +125,18 @@ module host_sequences
     if (!condition) fail(what, detail);
   endfunction
 
+  // A check with a verdict of its own, named after its sequence, so that a known shortfall in it
+  // does not hide the other checks of the sequence
+  string own_checks [$];
+  bit    own_passed [$];
+  string own_details [$];
+
+  function automatic void own_check(bit condition, string what, string detail);
+    own_checks.push_back($sformatf("%s %s", current, what));
+    own_passed.push_back(condition);
+    own_details.push_back(detail);
+  endfunction
+
   // +host_expect_fault=NAME spoils one expected value of that sequence, or of every sequence with
   // "all", to see its check fail
   string expect_fault;
@@ -2378,10 +2390,9 @@ module host_sequences
                     window_type_words[LOG_LOCK_LOSS], window_type_words[LOG_FULL_STAMP]));
     check(readout_rate >= READOUT_SHARE_MBPS + (spoiled() ? 1000.0 : 0.0), "capture readout rate",
           $sformatf("%0.1f Mb/s", readout_rate));
-    if (lock_losses) begin
-      check(log_rate >= LOG_FULL_MBPS + (spoiled() ? 1000.0 : 0.0), "log rate",
-            $sformatf("%0.1f Mb/s, the full rate is %0.1f", log_rate, LOG_FULL_MBPS));
-    end
+    if (lock_losses)
+      own_check(log_rate >= LOG_FULL_MBPS + (spoiled() ? 1000.0 : 0.0), "log rate",
+                $sformatf("%0.1f Mb/s, the full rate is %0.1f", log_rate, LOG_FULL_MBPS));
     $display("tb_top host: capture readout %0.1f Mb/s over %0d reads (%0d words valid, capture %s, %0d passes) while the log wrote %0.1f Mb/s over the same %0.1f us",
              readout_rate, reads, readout_words_valid, capture_note, capture_passes, log_rate,
              (window_finished - window_started) / 1000.0);
@@ -2566,6 +2577,7 @@ module host_sequences
       report(results[i], known[i] && sequence_errors[i] == 0 && sequence_items[i] > 0,
              known[i] ? $sformatf("%0d answers and values checked, %0d wrong", sequence_items[i], sequence_errors[i])
                       : "no such sequence");
+    foreach (own_checks[i]) report(own_checks[i], own_passed[i], own_details[i]);
   end
 
 endmodule

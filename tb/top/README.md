@@ -105,6 +105,11 @@ receive domain leave reset, and one return before the line start (the power-on r
 Near an outage and after the line, records that match nothing are counted, not failed, and expected
 records may be missing there.
 
+Direction 0 also follows the full-stamp records of the ring and reports their spacing as its own
+check (`d0 full stamp spacing`). Two full stamps in a row may lie more than 2^11 core cycles apart
+only when an overflow record lies between them. Each such gap is printed with the records of every
+direction that lie in it and the number dropped, as the overflow records give it.
+
 The capture checker runs the PC's side through `host_client`, which speaks the UDP protocol of
 `doc/interface.rst` through the PHY model (open with the open number, sequence numbers, `READ`, `WRITE`,
 `LOG_READ`, `CAPTURE_READ`, a resend after 100 us and a new open after `SESSION`). It writes the link and
@@ -223,7 +228,7 @@ network delivers late, and a "lost" answer is one that the PC ignores.
 | `network` | one at a time, request frames with a bad FCS, of 63 and 1,519 bytes, to another MAC, to broadcast, to another IP and to another UDP port, each followed by a read of the frame counters, then requests in frames of 64 and 1,518 bytes, ARP for the monitor and for another address, echo, echo with IP options and echo to another address | no bad frame answered or executed, each counted in `FRAMES_RECEIVED` and `FRAMES_DROPPED`, the legal ones answered, the ARP and echo replies byte for byte (addresses, TTL 64, identification 0, DF, both checksums, identifier, sequence and data), nothing for the others, and the counters up by exactly the frames sent, dropped and executed |
 | `readout_meet` | `CAPTURE_READ`s through a capture of link 0 with `LOG_READ`s of the newest log words, eight in flight for 100 us, while the log streams at its full rate | every `CAPTURE_READ` equals the words in the SRAM chips with good status, every `LOG_READ` and every stream packet equals the words written into the ring, and the executor never takes a request while a stream packet is due |
 | `readout_share` | the same for 1 ms, capture reads only, with a log release every 400 us | as `readout_meet`, and the capture data from the first answer to the last reaches 462 Mb/s, the figure printed in the closing lines with the log rate of the same stretch |
-| `readout_share_log`, `readout_share_peak` | `RING_STATE` to `TRIGGER_ADDRESS`, then capture reads for 1 ms with a log release every 50 us, and the stream turned off with up to 200 us for its answer | the capture frozen, the window inside the line, stream words equal to the ring, the whole capture read at least once, codeword, bad-frame and full-stamp words in the window (and lock-loss words for `readout_share_log`), readout of at least 462 Mb/s, and for `readout_share_log` the log at 464.2 Mb/s over the same window |
+| `readout_share_log`, `readout_share_peak` | `RING_STATE` to `TRIGGER_ADDRESS`, then capture reads for 1 ms with a log release every 50 us, and the stream turned off with up to 200 us for its answer | the capture frozen, the window inside the line, stream words equal to the ring, the whole capture read at least once, codeword, bad-frame and full-stamp words in the window (and lock-loss words for `readout_share_log`), readout of at least 462 Mb/s, and for `readout_share_log` the log at 464.2 Mb/s over the same window, reported as its own check `readout_share_log log rate` |
 | `register_map_line`, `register_map` | see below | every value read is the reset value or the state given below |
 | `counter_clear` | in mid-line, `SNAPSHOT` n, every counter read, `CLEAR` of n + 1 (not taken), of n and of n again, the counters read again, and after 10 us `SNAPSHOT` n + 1 and every counter read, each read 2.8 us after the command's answer | `CLEAR` n + 1 `REFUSED`, both `CLEAR` n `OK` and `CLEAR` reading n, the counters at n and after the clear equal to the slice counts at snapshot n, at n + 1 equal to the counts since snapshot n, the global counters between the counts at the write and at its answer (less those at n after the clear) |
 | `first_cycle`, `first_cycle_rx`, `first_cycle_settings` | see below | see below |
