@@ -148,7 +148,8 @@ the release set runs a ``_full`` copy of each for about 2 ms per direction (``ma
        every codeword on four directions is corrected and holds bad frames and each direction loses
        lock every 17 codewords (case written by ``tests/cases/lock_cycle_case.py``)
      - readout of at least 462 Mb/s and the log at 464.2 Mb/s over the same window, every record
-       type present, the whole capture read and decoded by the PC client
+       type present, the whole capture read and decoded by the PC client. The log rate is a check of
+       its own and the case's listed miss, since no traffic reaches 464.2 Mb/s
    * - ``readout_share_peak_full``
      - the same readout while every codeword on four directions is corrected and holds bad frames,
        two log entries per codeword and no lock loss
@@ -170,8 +171,9 @@ the release set runs a ``_full`` copy of each for about 2 ms per direction (``ma
      - the skews, jitter and line errors of ``deskew_lanes`` on direction 1, and late data with the
        same jitter on a line at 1e-4 on direction 3, both calibrated side by side with all eight
        lanes
-     - the same for every lane of both directions, direction 3 centred one UI later. A listed miss:
-       direction 0's log check fails on two full stamps far apart after the client's 9.8 ms
+     - the same for every lane of both directions, direction 3 centred one UI later, and with the
+       log stream off while the client runs, a full log ring with its overflow record and the long
+       full-stamp gap that the overflow record allows
    * - ``capture_paced_full``, ``capture_gapless_full``
      - both directions of link 0 captured at line rate for about 0.6 ms, 64- and 65-byte frames one
        idle block apart (4.86 Gb/s) or gapless (5.56 Gb/s), the ring read over RGMII during

@@ -1567,15 +1567,19 @@ module direction_bench
   // overflow record, so a gap above 2^11 core cycles must have an overflow record in it
   function automatic void check_stamp_gap(logic [63:0] stamp);
     longint gap = longint'(stamp - log_full_stamp);
+    string note = "";
     stamp_gaps++;
     if (gap > stamp_gap_longest) stamp_gap_longest = gap;
     if (gap > FULL_STAMP_SPACING) begin
-      if (records_between[LOG_OVERFLOW] > 0) stamp_gaps_overflowed++;
-      else stamp_spacing_errors++;
+      if (records_between[LOG_OVERFLOW] > 0) begin
+        stamp_gaps_overflowed++;
+      end else begin
+        stamp_spacing_errors++;
+        note = " without an overflow record";
+      end
       if (stamp_gaps_shown < 20)
         $display("tb_top %s: full stamps %0d core cycles apart (%0d to %0d, at %0.1f us)%s, between them %0d codeword, %0d bad-frame, %0d lock-loss, %0d clock, %0d restart, %0d overflow (%0d records dropped) and %0d trigger records",
-                 name, gap, log_full_stamp, stamp, $realtime / 1000.0,
-                 records_between[LOG_OVERFLOW] > 0 ? "" : " without an overflow record",
+                 name, gap, log_full_stamp, stamp, $realtime / 1000.0, note,
                  records_between[LOG_CODEWORD], records_between[LOG_BAD_FRAME], records_between[LOG_LOCK_LOSS],
                  records_between[LOG_CLOCK], records_between[LOG_RESTART], records_between[LOG_OVERFLOW],
                  overflow_dropped, records_between[LOG_TRIGGER]);

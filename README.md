@@ -66,7 +66,7 @@ recompiles only the generated C++ that its change alters.
 | `four-state` | a 400 us power-on run of the top level in Icarus, no unknown control pin (outside CI) |
 | `netlist-smoke` | the `basic` case on the synthesized netlist (outside CI) |
 | `tb-long` | the 24 ms capture with a ring wrap, after a short run of the checker's wrap shortcut, each followed by the PC client's rebuild of the frames read over the port (outside CI, about an hour) |
-| `release` | a check that every tool, Python module and database it needs is present, then `seeds` under the release rule (seed 1 and one other pass every check), `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state` and `netlist-smoke`, with `readout_share_log_full` and `deskew_jitter_full` taken as the listed misses of `tests/listed_misses.toml` (outside CI, about 60 to 70 minutes with `make -j8 release`) |
+| `release` | a check that every tool, Python module and database it needs is present, then `seeds` under the release rule (seed 1 and one other pass every check), `unit-full`, `tb-full`, `tb-long`, `model`, `coverage`, `four-state` and `netlist-smoke`, with `readout_share_log_full` taken as the listed miss of `tests/listed_misses.toml` (outside CI, about 60 to 70 minutes with `make -j8 release`) |
 
 `build/` holds every output. Each stage redoes its work only when the content of its inputs
 changes, so a `build/` kept from an earlier checkout is reused safely.
@@ -126,7 +126,7 @@ The release-2 fixes:
 | `LOG_READ` carries the generation of its words | met; a ring reset after the copy decision answers `OK` with the generation copied from | `unit-host-protocol` |
 | `GLOBAL_COUNTER` 0 exact | met in the unit testbench | known issue 39 |
 | A time reference for the oldest records of a wrapped ring | met: a full stamp every 2^12 core cycles; in the 24 ms case the oldest frame lay 25.3 us before the first full stamp (bound 58.6 us), and the check fails at a 1 us bound | `capture_wrap_long`, known issue 13 |
-| Lane deskew under the front end's jitter | met in simulation but for the listed `deskew_jitter_full` log check | known issue 37 |
+| Lane deskew under the front end's jitter | met in simulation | `deskew_jitter_full`, known issue 37 |
 | One shared dual-clock FIFO with a unit testbench | met | `unit-fifo`, known issue 11 |
 | Frame FIFO slot delay stated | met | known issue 40 |
 | `taken_last` without its synchronous reset | met; no host miss on that path since | `runs/2026-12-23-full-21` |
@@ -273,9 +273,10 @@ Verification
     separately from the RTL.
 20. The log's full rate of 464.2 Mb/s is a bound that no traffic reaches (design review TR-13): each
     lock loss drops a codeword and a lock cycle lasts at least 17 codewords, so traffic reaches
-    437.2 Mb/s with lock losses and 450.3 Mb/s without. `readout_share_log_full`, which asks for
-    464.2 Mb/s, fails with 433.9 Mb/s on the release RTL and stays in as a listed miss
-    (`tests/listed_misses.toml`); its readout was 494.8 Mb/s. The earlier stall of readout at each
+    437.2 Mb/s with lock losses and 450.3 Mb/s without. `readout_share_log_full` asks for
+    464.2 Mb/s in a check of its own, `readout_share_log log rate`, which fails with 433.8 Mb/s and
+    is the case's listed miss (`tests/listed_misses.toml`). Every other check of the sequence
+    passes, and the readout reached 494.8 Mb/s (run on e72e8e3). The earlier stall of readout at each
     log release came from two fixed transmit buffers and one stream slot (TR-12) and is fixed by the
     transmit ring.
 21. The planted fault on `slice_top` that only the top-level testbench could catch was missed and is
@@ -371,12 +372,11 @@ Found last
     ideal eye of `deskew_full`. The procedure does not wait out a receive reset or repeat a probe
     that saw a clock loss (LR-4, only the starting taps are written back on an early stop), a single
     burst of line errors during a probe can still move an edge, and it needs the port to itself. The
-    testbench turns the log stream off while the client runs. In `deskew_jitter_full`, whose client
-    holds the port for 9.8 ms, direction 0's log check then sees two full stamps 136,170 core cycles
-    apart just after the client ends (54,474 in a first run of 8 ms), against the 2^11 that the
-    specification gives. We take it for the log ring filling with the corrections of the noisy
-    lines, but this was not confirmed from the ring state. The case is a listed miss
-    (`tests/listed_misses.toml`); its deskew checks pass.
+    testbench turns the log stream off while the client runs, so in `deskew_jitter_full` the
+    corrections of the two noisy lines fill the log ring and their records are dropped until the
+    stream is back. The two full stamps around that moment lay 115,801 core cycles apart with one
+    overflow record of 948 dropped records between them, as the specification allows, and the case
+    passed all 41 checks (run on e72e8e3, client 9.71 ms of device time).
 38. `tools/crossing_check.py` knows each synchronizer by the instance names of its flops, so a
     synchronizer renamed in the RTL fails the check until its pattern is updated, and a check on a
     new synchronizer needs a new pattern. The names come from yosys and nextpnr, which name a flop
@@ -440,9 +440,8 @@ Found last
     OAM unit's, `rtl-trigger-source` by the core register block's), not by a top-level case.
 52. Main after cead3b4 holds run records, documents and the stranded-cell hook with its test
     only; the hook is not in `flow/pnr.sh`, so every full-size figure of the release stands for main.
-    `deskew_jitter_full` is a listed miss (known issue 37). The `time` wrapper of the `make release`
-    of 683f7ff ended early while make went on, so its duration is taken from its log's times and
-    its exit status from make's last line.
+    The `time` wrapper of the `make release` of 683f7ff ended early while make went on, so its
+    duration is taken from its log's times and its exit status from make's last line.
 53. At 86% of the logic cells the static placer leaves single flops and LUTs far from every cell they
     connect to, many of them the `spare_valid` flop of a `skid_buffer`, whose enable and reset no
     other flop shares. One such flop missed host on seed 2 of full-22 at 83.13 MHz. The pre-route hook

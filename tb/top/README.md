@@ -534,6 +534,7 @@ the design faults were edits of copies of RTL files built into another folder.
 | log records | `+log_selftest +log_selftest_fault=7` on `basic` | entry matches no expected entry, tx 3 never logged |
 | log records | `+log_selftest` on `errors`, whose stand-in writes no bad-frame entry | bad-frame entry of tx 1 never logged |
 | lock rule counts | the outage windows left out of the model's count only | counter 5 rose 1 times, the model counts 0 |
+| full stamp spacing | a copy of `event_log` whose full-stamp timer steps only while bit 0 of the timebase is set, on `basic` | 10 gaps of 3,967 and 3,968 core cycles without an overflow record |
 | clock loss spread | `G clock loss` of direction 3 in `clock_loss_stamp` moved 300 decisions, under `+log_selftest` | spread 3160.4 ns |
 | capture, ecc, lock counters, access after each reset, clock loss spread | the current `monitor_top` | not built |
 | `power_on_requests` | `+host_expect_fault=all` on `host_protocol`: epoch 0 expected after the open | epoch 00004d56, expected 00000000 |
@@ -553,7 +554,7 @@ the design faults were edits of copies of RTL files built into another folder.
 | `network` | `+host_expect_fault=all` on `host_network`: the frame with a bad FCS sent with a good one | bad FCS answered OK, the counters one short of dropped |
 | `readout_meet` | the same: each word of the SRAM expected with bit 0 flipped | every `CAPTURE_READ` differs |
 | `readout_share` | `readout_share_full` with a log release every 50 us, on the design with two fixed transmit buffers | 451.6 Mb/s, below 462 |
-| `readout_share_log` | `+host_expect_fault=readout_share_log` | capture frozen, end to end, record types, readout rate and log rate fail |
+| `readout_share_log`, `readout_share_log log rate` | `+host_expect_fault=readout_share_log` on `readout_share_log_full` | capture frozen, end to end, record types and readout rate fail the sequence and the log rate fails on its own, so the case fails the run rather than counting as its listed miss |
 | `readout_share_log` | the case cut to 1,150 codewords | window from 599.3 to 1680.1 us, the line ends at 1566.3 us |
 | stream first between requests | a copy of `host_protocol` that takes a waiting request ahead of a due stream packet | 14 requests taken ahead |
 | spoiled counts | count of `G codeword 30` in `d0.expect` of `capture_post_limit` raised from 1 to 2 | tx 30: 1 frame spoiled, the model gives 2 |
