@@ -15,7 +15,7 @@ from pathlib import Path
 #              under one destination period
 #   level      single bits, reset levels and toggles: under one destination period
 #   reset      the asynchronous set of a reset synchronizer: under two destination periods
-#   pins       to or from a pin without a clock: under the source period, at most 8 ns
+#   pins       from a clock to a pin or a clock control: under the source period, at most 8 ns
 OSC = r"(osc_clk|osc_in\$TRELLIS_IO_IN)"
 RGMII = r"rgmii_rxc\$TRELLIS_IO_IN"
 SCLK = r"gen_direction\[(\d)\]\.u_rx\.sclk"
@@ -39,6 +39,15 @@ def held(*names):
     return r"(^|\.)(" + "|".join(names) + r")" + FF + r"\.(M|DI|CE|LSR)$"
 
 
+def sampled(*names):
+    return r"(^|\.)(" + "|".join(names) + r")" + FF + r"\.(M|DI)$"
+
+
+def pads(*ports):
+    # nextpnr names the pad cell of a top-level port after the port
+    return r"^(" + "|".join(ports) + r")\$tr_io\.I$"
+
+
 # The shared FIFO and its reset handshake sit one level below some FIFO wrappers, and the shared
 # FIFO's pointer crossing sits in its generate block for the streaming or the commit mode
 INNER = r"(\.u_fifo|\.u_reset)?(\.gen_stream|\.gen_commit)?"
@@ -52,7 +61,7 @@ def fifo_reset(fifo, write_side):
 
 
 IOL = r"\$tr_io\$IOL\.(DIRECTION|LOADN|MOVE|LSR)$"
-ANY = r""
+ASYNC = r"<async>"
 CROSSINGS = [
     (SCLK, r"core_clk", [
         ("decision FIFO Gray write pointer", "gray", synchronizer(r"decision_fifo" + INNER + r"\.write_pointer_sync")),
@@ -82,7 +91,10 @@ CROSSINGS = [
         ("DELAYF requests", "handshake", synchronizer(r"delay_control\.request_sync")),
         ("register bridge request and held data", "handshake",
          held(r"u_osc_registers\.\w+", r"u_rx\.fabric\.reset_request"))]),
-    (OSC, r"<async>", [("ECLKSYNCB stop, CLKDIVF reset, pins", "pins", ANY)]),
+    (OSC, ASYNC, [
+        ("ECLKSYNCB stop, CLKDIVF reset", "pins", r"^gen_direction\[\d\]\.u_rx\.(eclk_gate\.STOP|eclk_divider\.RST)$"),
+        ("front-end resets, SPI master, PHY reset", "pins",
+         pads(r"fe_reset_n\[\d\]", r"fe_spi_(sck|mosi|cs_n\[\d\])", r"phy_reset_n"))]),
     (OSC, RGMII, [
         ("receive reset synchronizer", "reset", reset(r"u_clock_reset\.rgmii_reset_sync\.stage", r"rgmii_rx_rst")),
         ("receive DELAYF controls", "level", r"^rgmii_(rx_ctl|rxd\[\d\])" + IOL)]),
@@ -144,9 +156,13 @@ CROSSINGS = [
         ("receive frame FIFO reset synchronizer", "reset",
          reset(r"u_frame_fifo\.read_reset_sync\.stage", r"u_frame_fifo\.clear_request")),
         ("receive frame FIFO up flag", "level", synchronizer(r"u_frame_fifo\.write_up_sync"))]),
-    (r"<async>", r"(core|host|sram)_clk", [("pin synchronizers", "level", ANY)]),
-    (r"<async>", OSC, [("alarm and PHY interrupt synchronizers", "level", ANY)]),
-    (r"(core|host|sram)_clk", r"<async>", [("pins", "pins", ANY)]),
+    (ASYNC, r"core_clk", [("trigger_in synchronizer of the capture unit", "level", sampled(r"u_capture\.pin_sync"))]),
+    (ASYNC, r"host_clk", [("MDIO read data, sampled by the MDIO master", "level", sampled(r"u_mdio\.read_data"))]),
+    (ASYNC, OSC, [
+        ("alarm and PHY interrupt synchronizers", "level",
+         synchronizer(r"u_osc_registers\.(alarm_sync|interrupt_sync)")),
+        ("MISO, sampled by the SPI master", "level", sampled(r"u_osc_registers\.spi\.receive_shift"))]),
+    (r"core_clk", ASYNC, [("trigger output, LEDs", "pins", pads(r"trigger_out", r"led\[\d\]"))]),
 ]
 RULES = ("gray", "handshake", "level", "pins", "reset")
 
@@ -169,7 +185,7 @@ def endpoint_synchronizer(endpoint, mechanisms):
 
 
 def check_endpoints(paths_path, periods, problems):
-    # Every clock-to-clock pair from the setup path report, one row per rule met in the pair
+    # Every pair from the setup path report, one row per synchronizer met in the pair
     with open(paths_path) as handle:
         paths = json.load(handle)
     if "crossings" not in paths:
@@ -192,7 +208,7 @@ def check_endpoints(paths_path, periods, problems):
                 names = ", ".join(name for name, _ in matches) or "no synchronizer of the pair"
                 problems.append(f"{paths_path}: {source} -> {destination}: {entry['end']} matches {names}")
                 continue
-            rule = matches[0][1]
+            name, rule = matches[0]
             bound = rule_bound(rule, periods.get(source), periods.get(destination))
             if bound is None:
                 problems.append(f"{paths_path}: no period for {source} -> {destination}")
@@ -200,20 +216,27 @@ def check_endpoints(paths_path, periods, problems):
             if entry["data"] >= bound:
                 problems.append(f"{paths_path}: {source} -> {destination} reaches {entry['end']} in "
                                 f"{entry['data']:.2f} ns, bound {bound:.2f} ns ({rule})")
-            if rule not in worst or entry["data"] > worst[rule][0]:
-                worst[rule] = (entry["data"], bound, entry["end"])
-        # Endpoints beyond the listed ones arrive no later than the last listed, and must meet the
-        # strictest rule of the pair
-        if crossing["endpoints"] > len(crossing["longest"]) and crossing["longest"]:
+            known = worst.setdefault(name, {"data": entry["data"], "bound": bound, "end": entry["end"], "rule": rule,
+                                            "count": 0})
+            known["count"] += 1
+            if entry["data"] > known["data"]:
+                known.update(data=entry["data"], end=entry["end"])
+        # Every endpoint of a pin pair is named. Endpoints of a clock pair beyond the listed ones
+        # arrive no later than the last listed, and must meet the strictest rule of the pair.
+        if ASYNC in (source, destination) and crossing["endpoints"] != len(crossing["longest"]):
+            problems.append(f"{paths_path}: {source} -> {destination}: {crossing['endpoints']} endpoints, "
+                            f"{len(crossing['longest'])} named")
+        elif crossing["endpoints"] > len(crossing["longest"]) and crossing["longest"]:
             floor = min(entry["data"] for entry in crossing["longest"])
             strictest = min(rule_bound(rule, periods.get(source), periods.get(destination)) or float("inf")
                             for _, rule, _ in mechanisms)
             if floor >= strictest:
                 problems.append(f"{paths_path}: {source} -> {destination}: {crossing['endpoints']} endpoints, "
                                 f"the unlisted ones are only known to be under {floor:.2f} ns")
-        for rule, (delay, bound, end) in sorted(worst.items()):
-            verdict = "ok" if delay < bound else "FAIL"
-            rows.append((source, destination, delay, bound, verdict, f"[{rule}] {end}"))
+        for name, known in sorted(worst.items()):
+            verdict = "ok" if known["data"] < known["bound"] else "FAIL"
+            rows.append((source, destination, known["data"], known["bound"], verdict,
+                         f"[{known['rule']}] {name}, {known['count']} endpoints, longest {known['end']}"))
     return rows, seen
 
 
@@ -236,7 +259,7 @@ def check(report_path, paths_path=None):
         source, destination = clock_name(path["from"]), clock_name(path["to"])
         if source == destination or (source, destination) in timed:
             continue
-        if paths_path is not None and "<async>" not in (source, destination):
+        if paths_path is not None:
             problems.append(f"{paths_path}: {source} -> {destination} is in the nextpnr report but not in the setup "
                             f"path report")
             continue
@@ -277,9 +300,10 @@ def main():
             problems.append(f"{report}: missing")
             continue
         paths = report.parent / "paths.json"
-        found, rows = check(report, paths if paths.exists() else None)
         if not paths.exists():
-            print(f"{report}: no paths.json beside it, each clock pair held to its strictest rule")
+            problems.append(f"{paths}: missing, so no endpoint is classified")
+            continue
+        found, rows = check(report, paths)
         problems += found
         print(f"{report}:")
         for source, destination, delay, bound, verdict, mechanism in rows:

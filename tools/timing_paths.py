@@ -20,6 +20,15 @@ SDF_HEADS = {"(DELAYFILE", "(SDFVERSION", "(DESIGN", "(DATE", "(VENDOR", "(PROGR
 CHECK_VALUES = re.compile(r"^(\(SETUPHOLD .*) (\([^()]*\)) (\([^()]*\))\)$")
 SHORT = re.compile(r"(_TRELLIS_FF_Q|_LUT4_|_LUT4$|_CCU2C_|_CCU2C$|_DPR16X4|_PFUMX|_L6MUX21|\$).*$")
 
+# Ports that nextpnr-ecp5 times in its clockless domain (<async>). A path from an input pin starts
+# at zero, and a path to an output pin or a clock control ends there with no setup time.
+ASYNC = "<async>"
+ASYNC_STARTS = {"TRELLIS_IO": ("O",)}
+ASYNC_ENDS = {"TRELLIS_IO": ("I", "T"), "CLKDIVF": ("RST", "ALIGNWD"), "ECLKSYNCB": ("STOP",),
+              "ECLKBRIDGECS": ("SEL",)}
+# Cells whose unclocked ports nextpnr also times, which we do not trace
+UNTRACED = ("DTR", "USRMCLK", "SEDGA", "GSR", "JTAGG", "DQSBUFM", "DDRDLL")
+
 
 class PathError(hold_check.HoldError):
     pass
@@ -120,8 +129,34 @@ def describe(arrival, endpoint, domain, cells, sdf):
             "levels": levels, "cells": names}
 
 
+def add_pins(graph, cells):
+    # Input pins launch at zero in their own domain, and output pins and clock controls are endpoints
+    untraced = sorted(name for name, cell in cells.items() if cell["type"] in UNTRACED)
+    if untraced:
+        name = untraced[0]
+        raise PathError("%s (%s) has unclocked ports that are not traced here" % (name, cells[name]["type"]))
+    clocked = graph["clock_arrival"]
+
+    def clock_arrival(cell, port):
+        if port == ASYNC:
+            return ASYNC, 0.0, 0.0
+        return clocked(cell, port)
+
+    graph["clock_arrival"] = clock_arrival
+    pin_ends = []
+    for name, cell in sorted(cells.items()):
+        for port in ASYNC_STARTS.get(cell["type"], ()):
+            if (name, port) in graph["net_of"]:
+                graph["starts"].append((name, ASYNC, port, 0.0, 0.0, ASYNC))
+        for port in ASYNC_ENDS.get(cell["type"], ()):
+            if (name, port) in graph["net_of"]:
+                pin_ends.append((name, port))
+    return pin_ends
+
+
 def analyse(arcs, sdf, periods, nextpnr_model=False):
     graph = hold_check.build(arcs, sdf, nextpnr_model)
+    pin_ends = add_pins(graph, arcs["cells"])
     arrival = propagate(graph)
     drivers = {net["name"]: tuple(net["driver"]) for net in arcs["nets"]}
     for (cell, port), (name, stop) in graph["broken"].items():
@@ -147,7 +182,7 @@ def analyse(arcs, sdf, periods, nextpnr_model=False):
             if launch_net != net:
                 known = crossings[(launch_net, net)].get((cell, data))
                 if known is None or data_delay > known["data"]:
-                    crossings[(launch_net, net)][(cell, data)] = {"data": data_delay,
+                    crossings[(launch_net, net)][(cell, data)] = {"data": data_delay, "setup": setup,
                                                                   "domain": (launch_net, launch_edge)}
                 continue
             if net not in periods:
@@ -171,6 +206,19 @@ def analyse(arcs, sdf, periods, nextpnr_model=False):
                                               "clock_port": clock, "setup": setup, "data": data_delay,
                                               "skew": skew, "period": period, "edge": edge,
                                               "domain": (launch_net, launch_edge)}
+
+    pins_unreached = 0
+    for cell, port in pin_ends:
+        reaching = arrival.get((cell, port), {})
+        if not reaching:
+            pins_unreached += 1
+        for (launch_net, launch_edge), (value, launch, _, _) in reaching.items():
+            data_delay = -value - graph["clock_arrival"](*launch)[2]
+            known = crossings[(launch_net, ASYNC)].get((cell, port))
+            if known is None or data_delay > known["data"]:
+                crossings[(launch_net, ASYNC)][(cell, port)] = {"data": data_delay, "setup": 0.0,
+                                                               "domain": (launch_net, launch_edge)}
+    graph["pins_unreached"] = pins_unreached
     return worst, crossings, unreached, arrival, graph
 
 
@@ -195,17 +243,20 @@ def collect(worst, crossings, arrival, cells, sdf, periods, count):
         clocks[name] = {"period": periods[name], "endpoints": len({entry["endpoint"] for entry in results}),
                         "paths": paths}
 
+    # Pin pairs list every endpoint, so that each one is classified by name
     crossing_list = []
     for (launch, capture), endpoints in sorted(crossings.items()):
-        longest = sorted(endpoints.items(), key=lambda item: (-item[1]["data"], item[0]))[:count]
+        longest = sorted(endpoints.items(), key=lambda item: (-item[1]["data"], item[0]))
+        if ASYNC not in (launch, capture):
+            longest = longest[:count]
         crossing_list.append({"launch_clock": launch, "capture_clock": capture, "endpoints": len(endpoints),
-                              "longest": [{"endpoint": endpoint, "data": entry["data"],
+                              "longest": [{"endpoint": endpoint, "data": entry["data"], "setup": entry["setup"],
                                            "launch": describe(arrival, endpoint, entry["domain"], cells, sdf)["launch"]}
                                           for endpoint, entry in longest]})
     return clocks, crossing_list
 
 
-def compare(report, clocks, worst, tolerance):
+def compare(report, clocks, worst, crossing_list, tolerance):
     # The worst endpoint of each clock against nextpnr's own critical path. Endpoints that tie in
     # slack are ordered differently by nextpnr (four quarters of one LUT RAM on a shared WRE net, for
     # example), so a tie within 1 ps counts as the same endpoint.
@@ -245,6 +296,57 @@ def compare(report, clocks, worst, tolerance):
                                                                                total / 1000.0))
     if not lines:
         problems.append("no critical path of one clock in nextpnr's report")
+    pin_lines, pin_problems = compare_pins(report, crossing_list, tolerance)
+    return lines + pin_lines, problems + pin_problems
+
+
+def clock_net(name):
+    return name.split(" ", 1)[1] if " " in name else name
+
+
+def compare_pins(report, crossing_list, tolerance):
+    # The longest path of every pin pair against nextpnr's path of that pair. nextpnr gives a pin
+    # path no clock delay and a pin endpoint no setup time, as we do.
+    lines = []
+    problems = []
+    ours = {(crossing["launch_clock"], crossing["capture_clock"]): crossing for crossing in crossing_list
+            if ASYNC in (crossing["launch_clock"], crossing["capture_clock"])}
+    theirs = {}
+    for path in report.get("critical_paths", []):
+        pair = (clock_net(path.get("from", "")), clock_net(path.get("to", "")))
+        if ASYNC not in pair:
+            continue
+        if not path.get("path"):
+            problems.append("pin pair %s -> %s: nextpnr's path has no segments" % pair)
+            continue
+        total = sum(segment["delay"] for segment in path["path"]) * 1000.0
+        last = path["path"][-1]["to"]
+        if pair not in theirs or total > theirs[pair][0]:
+            theirs[pair] = (total, (last["cell"], last["port"]))
+    for pair in sorted(set(ours) | set(theirs)):
+        if pair not in theirs:
+            problems.append("pin pair %s -> %s: nextpnr reports no path" % pair)
+            continue
+        if pair not in ours:
+            problems.append("pin pair %s -> %s: nextpnr has a path, we have none" % pair)
+            continue
+        total, endpoint = theirs[pair]
+        entries = {entry["endpoint"]: entry["data"] + entry["setup"] for entry in ours[pair]["longest"]}
+        longest = ours[pair]["longest"][0]
+        ours_total = longest["data"] + longest["setup"]
+        lines.append("nextpnr agreement on %s -> %s: nextpnr %.3f ns to %s.%s, ours %.3f ns to %s.%s"
+                     % (pair[0], pair[1], total / 1000.0, endpoint[0], endpoint[1], ours_total / 1000.0,
+                        longest["endpoint"][0], longest["endpoint"][1]))
+        if endpoint not in entries:
+            problems.append("pin pair %s -> %s: nextpnr's endpoint %s.%s is not reached here"
+                            % (pair[0], pair[1], endpoint[0], endpoint[1]))
+        elif entries[endpoint] < ours_total - 1.0:
+            problems.append("pin pair %s -> %s: longest path to %s.%s, nextpnr's is %s.%s at %.3f ns less"
+                            % (pair[0], pair[1], longest["endpoint"][0], longest["endpoint"][1], endpoint[0],
+                               endpoint[1], (ours_total - entries[endpoint]) / 1000.0))
+        if abs(ours_total - total) > tolerance:
+            problems.append("pin pair %s -> %s: longest path %.3f ns, nextpnr %.3f ns"
+                            % (pair[0], pair[1], ours_total / 1000.0, total / 1000.0))
     return lines, problems
 
 
@@ -277,7 +379,7 @@ def write_text(clocks, crossing_list, unreached, graph, model, out):
             out.write("       through %s\n" % " > ".join(path["cells"]))
 
     if crossing_list:
-        out.write("\nEndpoints launched from another clock, not timed here (longest data delay, ns):\n")
+        out.write("\nEndpoints launched from another clock or a pin, not timed here (longest data delay, ns):\n")
         for crossing in crossing_list:
             out.write("  %s -> %s: %d endpoints\n" % (crossing["launch_clock"], crossing["capture_clock"],
                                                       crossing["endpoints"]))
@@ -290,6 +392,7 @@ def write_text(clocks, crossing_list, unreached, graph, model, out):
         for kind, number in sorted(graph["untimed"].items()):
             out.write("  %s: %d clock pins\n" % (kind, number))
     out.write("\n%d timed endpoints reached by no register\n" % unreached)
+    out.write("%d pin endpoints reached by no register or pin\n" % graph["pins_unreached"])
     for name, sinks in sorted(graph["unrouted"].items()):
         out.write("clock net %s is not routed, so its %d clock pins get no clock and are not timed\n" % (name, sinks))
 
@@ -345,7 +448,7 @@ def main(argv=None):
         write_text(clocks, crossing_list, unreached, graph, model, sys.stdout)
         agreement = []
         if not args.clock_tree:
-            agreement, problems = compare(report, clocks, worst, 50.0)
+            agreement, problems = compare(report, clocks, worst, crossing_list, 50.0)
             sys.stdout.write("\n" + "".join(line + "\n" for line in agreement))
             if problems:
                 raise PathError("disagrees with nextpnr: " + "; ".join(problems))

@@ -2,6 +2,8 @@ import json
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "tools"))
 
 import crossing_check  # noqa: E402
@@ -120,3 +122,80 @@ def test_sram_register_bridge_held_address(tmp_path):
     entry = "u_sram_controller.fabric.page_table.collided_entry_TRELLIS_FF_Q_3.DI"
     problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(entry, 4.0)], **pair))
     assert len(problems) == 1 and "matches no synchronizer" in problems[0]
+
+
+def pin_report(tmp_path, crossings, paths=None):
+    # nextpnr's pin paths, with the endpoints of each pair as the setup path report names them
+    content = {"fmax": {"$glbnet$core_clk": {"constraint": 93.75}, "$glbnet$host_clk": {"constraint": 125.0},
+                        "osc_clk": {"constraint": 25.0}},
+               "critical_paths": [{"from": source, "to": destination, "path": [{"delay": 1.0}]}
+                                  for source, destination, _ in crossings]}
+    (tmp_path / "report.json").write_text(json.dumps(content))
+    if paths is None:
+        paths = [{"launch_clock": source, "capture_clock": destination, "endpoints": len(ends),
+                  "longest": [{"data": 1.0, "start": "pin$tr_io.O", "end": end} for end in ends]}
+                 for source, destination, ends in crossings]
+    (tmp_path / "paths.json").write_text(json.dumps({"crossings": paths}))
+    return tmp_path / "report.json", tmp_path / "paths.json"
+
+
+# Pin endpoints under the names of the routed design
+PIN_ENDPOINTS = [
+    ("<async>", "$glbnet$core_clk", "u_capture.pin_sync_TRELLIS_FF_Q.DI"),
+    ("<async>", "$glbnet$host_clk", "u_mdio.read_data_TRELLIS_FF_Q_1.DI"),
+    ("<async>", "osc_clk", "u_osc_registers.alarm_sync.stage[0]_TRELLIS_FF_Q_5.DI"),
+    ("<async>", "osc_clk", "u_osc_registers.interrupt_sync.stage[0]_TRELLIS_FF_Q.DI"),
+    ("<async>", "osc_clk", "u_osc_registers.spi.receive_shift_TRELLIS_FF_Q_31.DI"),
+    ("$glbnet$core_clk", "<async>", "trigger_out$tr_io.I"),
+    ("$glbnet$core_clk", "<async>", "led[2]$tr_io.I"),
+    ("osc_clk", "<async>", "fe_spi_cs_n[3]$tr_io.I"),
+    ("osc_clk", "<async>", "phy_reset_n$tr_io.I"),
+    ("osc_clk", "<async>", "gen_direction[2].u_rx.eclk_gate.STOP"),
+    ("osc_clk", "<async>", "gen_direction[1].u_rx.eclk_divider.RST"),
+]
+
+
+@pytest.mark.parametrize("source, destination, end", PIN_ENDPOINTS)
+def test_pin_endpoints_of_the_named_synchronizers_pass(tmp_path, source, destination, end):
+    problems, rows = crossing_check.check(*pin_report(tmp_path, [(source, destination, [end])]))
+    assert problems == [] and "1 endpoints" in rows[0][5]
+
+
+def test_pin_path_outside_the_synchronizers_fails(tmp_path):
+    # trigger_in into a decision flop beside its synchronizer, routed well inside the core period
+    stray = "u_capture.trigger_decision_TRELLIS_FF_Q.DI"
+    real = "u_capture.pin_sync_TRELLIS_FF_Q.DI"
+    problems, _ = crossing_check.check(*pin_report(tmp_path, [("<async>", "$glbnet$core_clk", [real, stray])]))
+    assert problems == [f"{tmp_path / 'paths.json'}: <async> -> core_clk: {stray} matches no synchronizer of the pair"]
+
+    # a synchronizer of another pair, and the reset of the right one, are no better
+    for end in ("u_osc_registers.alarm_sync.stage[0]_TRELLIS_FF_Q_5.DI", "u_capture.pin_sync_TRELLIS_FF_Q.LSR"):
+        problems, _ = crossing_check.check(*pin_report(tmp_path, [("<async>", "$glbnet$core_clk", [end])]))
+        assert len(problems) == 1 and "matches no synchronizer" in problems[0]
+
+
+def test_pin_pair_missing_from_the_setup_path_report_fails(tmp_path):
+    # nextpnr's 3.5 ns pin path counts for nothing without its endpoints
+    report, paths = pin_report(tmp_path, [("<async>", "posedge $glbnet$core_clk", [])], paths=[])
+    content = json.loads(report.read_text())
+    content["critical_paths"][0]["path"] = [{"delay": 3.5}]
+    report.write_text(json.dumps(content))
+    problems, _ = crossing_check.check(report, paths)
+    assert len(problems) == 1 and "<async> -> core_clk is in the nextpnr report but not in the setup" in problems[0]
+
+
+def test_pin_pair_with_unnamed_endpoints_fails(tmp_path):
+    report, paths = pin_report(tmp_path, [("<async>", "$glbnet$core_clk", ["u_capture.pin_sync_TRELLIS_FF_Q.DI"])])
+    content = json.loads(paths.read_text())
+    content["crossings"][0]["endpoints"] = 2
+    paths.write_text(json.dumps(content))
+    problems, _ = crossing_check.check(report, paths)
+    assert len(problems) == 1 and "2 endpoints, 1 named" in problems[0]
+
+
+def test_missing_setup_path_report_fails(tmp_path, monkeypatch, capsys):
+    report = pin_report(tmp_path, [("<async>", "$glbnet$core_clk", ["u_capture.pin_sync_TRELLIS_FF_Q.DI"])])[0]
+    (tmp_path / "paths.json").unlink()
+    monkeypatch.setattr(sys, "argv", ["crossing_check.py", str(report)])
+    assert crossing_check.main() == 1
+    assert "paths.json: missing" in capsys.readouterr().out

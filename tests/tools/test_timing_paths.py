@@ -201,3 +201,87 @@ def test_bad_arcs_fail(tmp_path):
     result = run(tmp_path, arcs, sdf.replace("INSTANCE capture_near", "INSTANCE elsewhere"), nextpnr_report())
     assert result.returncode == 2
     assert "not in the SDF" in result.stderr
+
+
+PAD = """  (CELL
+    (CELLTYPE "TRELLIS_IO")
+    (INSTANCE {name})
+    )
+"""
+
+
+def pin_design():
+    # A register path, an input pin through a LUT into a flop, and a flop out to two output pins
+    tree, users = test_hold_check.clock_tree([("launch", 40, 34), ("capture", 42, 34), ("sampler", 44, 34)])
+    net = {"name": "$glbnet$clk", "driver": ["$gbuf$clk", "CLKO"], "source": "X0/Y0/G_CLKO_TDCC2", "users": users}
+    nets = [net,
+            {"name": "stage", "driver": ["launch", "Q"], "source": "stage",
+             "users": [["gate", "A", 300, 380, "stage_gate", None],
+                       ["trigger_out$tr_io", "I", 500, 600, "stage_pad", None],
+                       ["led$tr_io", "I", 400, 450, "stage_led", None]]},
+            route("gated", "gate", "capture", 100, 120),
+            {"name": "trigger_in$TRELLIS_IO_IN", "driver": ["trigger_in$tr_io", "O"], "source": "pin",
+             "users": [["gate_pin", "A", 900, 1000, "pin_gate", None]]},
+            {"name": "sampled", "driver": ["gate_pin", "F"], "source": "sampled",
+             "users": [["sampler", "M", 200, 250, "sampled_sink", None]]}]
+    cells = {name: {"type": "TRELLIS_FF"} for name in ("launch", "capture", "sampler")}
+    cells.update({name: {"type": "TRELLIS_COMB"} for name in ("gate", "gate_pin")})
+    cells.update({name: {"type": "TRELLIS_IO"} for name in ("trigger_in$tr_io", "trigger_out$tr_io", "led$tr_io")})
+    cells["$gbuf$clk"] = {"type": "DCCA"}
+    arcs = {"format": "hold-arcs 1", "delay_unit_ns": 0.001, "cells": cells, "nets": nets,
+            "clock_trees": {"$glbnet$clk": tree}}
+    sdf = sdf_text(["launch", "capture", "sampler"], ["gate", "gate_pin"])
+    pads = "".join(PAD.format(name=name.replace("$", "\\$")) for name in ("trigger_in$tr_io", "trigger_out$tr_io",
+                                                                           "led$tr_io"))
+    return arcs, sdf[:-2] + pads + ")\n"
+
+
+def pin_report(into=1.659, out_of=0.995):
+    # nextpnr's path of each pin pair as one segment, beside the register path
+    report = nextpnr_report(total=1.304)
+    report["critical_paths"] += [
+        {"from": "<async>", "to": "posedge $glbnet$clk",
+         "path": [{"type": "routing", "delay": into, "from": {"cell": "trigger_in$tr_io", "port": "O"},
+                   "to": {"cell": "sampler", "port": "M"}}]},
+        {"from": "posedge $glbnet$clk", "to": "<async>",
+         "path": [{"type": "routing", "delay": out_of, "from": {"cell": "launch", "port": "Q"},
+                   "to": {"cell": "trigger_out$tr_io", "port": "I"}}]}]
+    return report
+
+
+def test_pin_paths_traced_to_named_endpoints(tmp_path):
+    arcs, sdf = pin_design()
+    result = run(tmp_path, arcs, sdf, pin_report(), "--paths", "1")
+    assert result.returncode == 0, result.stderr
+    crossings = json.loads((tmp_path / "paths.json").read_text())["crossings"]
+    # Pin 1000 + LUT 259 + 250 into the sampler; clock to Q 395 + 600 and 395 + 450 to the pads. A
+    # pin pair lists every endpoint, whatever the path count.
+    assert crossings == [
+        {"launch_clock": "$glbnet$clk", "capture_clock": "<async>", "endpoints": 2,
+         "longest": [{"data": 0.995, "start": "launch.Q", "end": "trigger_out$tr_io.I"},
+                     {"data": 0.845, "start": "launch.Q", "end": "led$tr_io.I"}]},
+        {"launch_clock": "<async>", "capture_clock": "$glbnet$clk", "endpoints": 1,
+         "longest": [{"data": 1.509, "start": "trigger_in$tr_io.O", "end": "sampler.M"}]}]
+    assert "nextpnr agreement on <async> -> $glbnet$clk: nextpnr 1.659 ns" in result.stdout
+    assert "nextpnr agreement on $glbnet$clk -> <async>: nextpnr 0.995 ns" in result.stdout
+
+
+def test_pin_paths_against_nextpnr(tmp_path):
+    arcs, sdf = pin_design()
+    result = run(tmp_path, arcs, sdf, pin_report(into=1.8))
+    assert result.returncode == 2
+    assert "pin pair <async> -> $glbnet$clk: longest path 1.659 ns, nextpnr 1.800 ns" in result.stderr
+
+    report = pin_report()
+    report["critical_paths"] = report["critical_paths"][:2]
+    result = run(tmp_path, arcs, sdf, report)
+    assert result.returncode == 2
+    assert "pin pair $glbnet$clk -> <async>: nextpnr reports no path" in result.stderr
+
+
+def test_untraced_unclocked_cell_fails(tmp_path):
+    arcs, sdf = pin_design()
+    arcs["cells"]["$gsr"] = {"type": "GSR"}
+    result = run(tmp_path, arcs, sdf, pin_report())
+    assert result.returncode == 2
+    assert "$gsr (GSR) has unclocked ports that are not traced here" in result.stderr
