@@ -296,6 +296,7 @@ module host_protocol #(
   logic        log_count_ok;
   logic        capture_count_ok;
   logic        length_ok;
+  logic        request_good;
   logic        region_ok;
   logic        log_range_ok;
   logic        generation_ok;
@@ -995,6 +996,29 @@ module host_protocol #(
           log_end <= {1'b0, log_offset[13:0]} + field_count[14:0];
           capture_length <= words_length + 11'(field_count[7:2]) + {10'h0, field_count[1:0] != 2'b00};
           log_offset_ok <= log_offset[31:14] == '0 && log_offset[13:0] <= log_available;
+          // The request's own checks are taken here and summed in EXECUTE, so that the decision in
+          // CHECK starts from one flag
+          case (field_opcode)
+            OPCODE_READ, OPCODE_WRITE: begin
+              opcode_known <= 1'b1;
+              count_ok <= register_count_ok;
+            end
+            OPCODE_LOG_READ: begin
+              opcode_known <= 1'b1;
+              count_ok <= log_count_ok;
+            end
+            OPCODE_CAPTURE_READ: begin
+              opcode_known <= 1'b1;
+              count_ok <= capture_count_ok;
+            end
+            default: begin
+              opcode_known <= 1'b0;
+              count_ok <= 1'b0;
+            end
+          endcase
+          length_ok <= packet_length == expected_length;
+          region_ok <= last_offset[17:16] == 2'b00
+            && ((last_offset[15:0] ^ field_address[15:0]) & region_mask) == '0;
           if (header_bad) begin
             answer_status <= STATUS_BAD_REQUEST;
             count_rejected <= 1'b1;
@@ -1072,27 +1096,7 @@ module host_protocol #(
           fetch_count <= '0;
           status_word <= '0;
           state <= CHECK;
-          case (field_opcode)
-            OPCODE_READ, OPCODE_WRITE: begin
-              opcode_known <= 1'b1;
-              count_ok <= register_count_ok;
-            end
-            OPCODE_LOG_READ: begin
-              opcode_known <= 1'b1;
-              count_ok <= log_count_ok;
-            end
-            OPCODE_CAPTURE_READ: begin
-              opcode_known <= 1'b1;
-              count_ok <= capture_count_ok;
-            end
-            default: begin
-              opcode_known <= 1'b0;
-              count_ok <= 1'b0;
-            end
-          endcase
-          length_ok <= packet_length == expected_length;
-          region_ok <= last_offset[17:16] == 2'b00
-            && ((last_offset[15:0] ^ field_address[15:0]) & region_mask) == '0;
+          request_good <= opcode_known && count_ok && length_ok;
           log_range_ok <= log_offset_ok && log_end <= {1'b0, log_available};
           generation_ok <= field_number == copy_generation;
           capture_address_ok <= field_address[31:21] == '0;
@@ -1110,9 +1114,9 @@ module host_protocol #(
           copy_decide <= 1'b0;
           ring_dropped <= 1'b0;
           generation_moved <= 1'b0;
-          copy_issuing <= opcode_known && count_ok && length_ok && !is_read && !is_write && is_log_read
-            && host_ring_active && generation_ok && log_range_ok;
-          if (!opcode_known || !count_ok || !length_ok) begin
+          copy_issuing <= request_good && !is_read && !is_write && is_log_read && host_ring_active
+            && generation_ok && log_range_ok;
+          if (!request_good) begin
             answer_status <= STATUS_BAD_REQUEST;
             state <= FINISH;
           end else begin

@@ -170,15 +170,27 @@ module ip_receive #(
     end
   end
 
-  // Checks on the whole header, two cycles after its last byte
+  // Checks on the whole header, two cycles after its last byte. The length sums are taken in the
+  // cycle after their fields, so each check has one compare behind its flops.
   logic is_ip, is_udp, is_echo, is_arp;
   logic ip_length_ok, udp_length_ok;
+  logic [16:0] ip_length_end;
+  logic [16:0] udp_length_end;
+  logic        ip_length_least;
+  logic        udp_length_least;
+
+  always_ff @(posedge clk) begin
+    ip_length_end <= {1'b0, ip_length} + 17'd14;
+    udp_length_end <= {1'b0, udp_length} + 17'd20;
+    ip_length_least <= ip_length >= 16'd28;
+    udp_length_least <= udp_length >= 16'd9;
+  end
 
   always_ff @(posedge clk) begin
     if (state == CHECK) begin
       is_ip <= mac_ours && ethertype == 16'h0800 && ip_fixed_ok && ip_target_ok && checksum_sum == 16'hFFFF;
-      ip_length_ok <= ip_length >= 16'd28 && {1'b0, ip_length} + 17'd14 <= 17'(frame_length);
-      udp_length_ok <= udp_length >= 16'd9 && {1'b0, udp_length} + 17'd20 <= {1'b0, ip_length};
+      ip_length_ok <= ip_length_least && ip_length_end <= 17'(frame_length);
+      udp_length_ok <= udp_length_least && udp_length_end <= {1'b0, ip_length};
       is_udp <= protocol == 8'd17 && udp_port_ok;
       is_echo <= protocol == 8'd1 && echo_ok;
       is_arp <= (mac_ours || mac_broadcast) && ethertype == 16'h0806 && arp_fixed_ok && arp_target_ok;

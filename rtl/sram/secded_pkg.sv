@@ -51,6 +51,18 @@ package secded_pkg;
     return check;
   endfunction
 
+  // Parity of each quarter of the word for each check bit, so that encode can be split over two
+  // cycles
+  function automatic logic [31:0] encode_parts(logic [63:0] data);
+    logic [31:0] parts;
+
+    for (int j = 0; j < 8; j++) begin
+      for (int part = 0; part < 4; part++)
+        parts[4 * j + part] = ^(data & MASKS[64 * j +: 64] & (64'hFFFF << (16 * part)));
+    end
+    return parts;
+  endfunction
+
   // Zero is good. Weights 1 and 3 and the eight weight-5 columns are single errors.
   function automatic logic [1:0] syndrome_status(logic [7:0] syndrome);
     logic column;

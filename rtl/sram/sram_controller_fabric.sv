@@ -313,15 +313,25 @@ module sram_controller_fabric #(
   logic [20:0] slot_address;
   logic [63:0] write_word;
   logic        write_word_valid;
-  logic [71:0] encoded_word;
+  logic [31:0]     check_parts;
+  logic [63:0]     data_word;
+  logic [7:0]      check_bits;
   /* verilator lint_off PROCASSINIT */
-  logic        encoded_idle = 1'b1;
+  logic            encoded_idle = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
+  // The check bits are summed over two cycles, a partial parity for each quarter of the word first.
+  // Chip 1 takes the check bits at the far side of the die from most of the word, and a whole
+  // parity tree and that route did not fit in one cycle.
   always_ff @(posedge clk) begin
     write_word <= head_data[63:0];
-    encoded_word <= {encode(write_word), write_word};
-    bus_write_data <= encoded_word;
+    check_parts <= encode_parts(write_word);
+    data_word <= write_word;
+    bus_write_data <= {check_bits, data_word};
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 8; bit_index++) check_bits[bit_index] = ^check_parts[4 * bit_index +: 4];
   end
 
   // A write issued in the last cycle before ring_rst still reaches the pins, because the control I/O
