@@ -98,9 +98,13 @@ module rx_delay_control (
     if (load_arrived) load_waiting <= 1'b1;
     else if (take_load) load_waiting <= 1'b0;
 
+    // Branches rather than a sum of selects, so that the unknown start of a four-state simulation
+    // leaves the count at zero
     if (load_arrived) moves_waiting <= '0;
-    else moves_waiting <= moves_waiting + (move_arrived ? (synced[2] ? 4'sd1 : -4'sd1) : 4'sd0)
-                          - (take_move ? (moves_waiting > 0 ? 4'sd1 : -4'sd1) : 4'sd0);
+    else if (move_arrived && !take_move) moves_waiting <= moves_waiting + (synced[2] ? 4'sd1 : -4'sd1);
+    else if (take_move && !move_arrived) moves_waiting <= moves_waiting - (moves_waiting > 0 ? 4'sd1 : -4'sd1);
+    else if (take_move && move_arrived)
+      moves_waiting <= moves_waiting + (synced[2] ? 4'sd1 : -4'sd1) - (moves_waiting > 0 ? 4'sd1 : -4'sd1);
   end
 
   always_ff @(posedge osc_clk) begin
@@ -158,8 +162,10 @@ module rx_delay_control (
     end
   end
 
+  // The arrival flops start from configuration, so a random start in simulation can show both
+  // before the first release of osc_rst
   always @(posedge osc_clk) begin
-    if (load_arrived && move_arrived) $error("rx_delay_control: load and move seen in one osc cycle");
+    if (!osc_rst && load_arrived && move_arrived) $error("rx_delay_control: load and move seen in one osc cycle");
     if (move_arrived && !load_arrived && (moves_waiting == 4'sd7 || moves_waiting == -4'sd8))
       $error("rx_delay_control: more than 7 moves waiting");
   end
