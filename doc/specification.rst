@@ -1956,24 +1956,25 @@ destination period. Single bits, reset levels and toggles need no bound, and the
 them to one destination period to catch a stray route. The asynchronous set of a reset synchronizer
 is released through the synchronizer, so its route is held to two destination periods only.
 nextpnr reports one path per pair of clocks, so ``tools/crossing_check.py`` reads the setup path
-report of the same seed (``tools/timing_paths.py``), which lists the endpoints of every pair with
-their routed delays, and holds each endpoint to the rule of its synchronizer. The check lists the
+report of the same seed (``tools/timing_paths.py``), which lists every endpoint of every pair with
+its routed delay, and holds each endpoint to the rule of its synchronizer. The check lists the
 flops of every synchronizer by instance name, and an endpoint that belongs to none of the
-synchronizers of its pair fails it. The last stage of a reset synchronizer is named after the reset
-it drives (``read_clear``, ``core_rst``) or the port that takes it (``read_pointer_sync.rst``), and
-only those names and the synchronizer's own stages get the reset rule. The report lists the 20
-longest endpoints of a clock pair, and the endpoints beyond them must fall under the strictest bound
-of their pair. A seed without the report fails the check.
+synchronizers of its pair fails it, however short its route. The last stage of a reset synchronizer
+is named after the reset it drives (``read_clear``, ``core_rst``) or the port that takes it
+(``read_pointer_sync.rst``), and only those names and the synchronizer's own stages get the reset
+rule. Each of the four seeds of full-size run 24 (commit 6e057d1) has 1,126 crossing endpoints in
+36 pairs, and each one is named by exactly one synchronizer of its pair. A seed without the report,
+or whose report lists fewer endpoints of a pair than it counts, fails the check.
 
 nextpnr gives the pins no clock and puts them in a domain of their own (``<async>``). The report
 traces every path from an input pin and every path to an output pin or to a receive direction's
-ECLKSYNCB ``STOP`` and CLKDIVF ``RST``, lists every endpoint of these pin pairs, and must agree with
-nextpnr's longest path of each pair. An input pin may only reach the flops of its synchronizer in
-the table below, or the shift register of the MDIO or SPI master that samples it. A flop may only
-reach the output pins that its domain drives from the fabric (``trigger_out`` and ``led`` from core,
-the front-end resets, SPI outputs and ``phy_reset_n`` from osc) and the two receive clock controls
-from osc, within one source period and at most 8 ns. The SRAM and RGMII pins and the MDC and MDIO
-outputs use I/O registers, which nextpnr does not time to the pad, so any other pin pair fails.
+ECLKSYNCB ``STOP`` and CLKDIVF ``RST``, and must agree with nextpnr's longest path of each pair. An
+input pin may only reach the flops of its synchronizer in the table below, or the shift register of
+the MDIO or SPI master that samples it. A flop may only reach the output pins that its domain drives
+from the fabric (``trigger_out`` and ``led`` from core, the front-end resets, SPI outputs and
+``phy_reset_n`` from osc) and the two receive clock controls from osc, within one source period and
+at most 8 ns. The SRAM and RGMII pins and the MDC and MDIO outputs use I/O registers, which nextpnr
+does not time to the pad, so any other pin pair fails.
 
 .. list-table::
    :header-rows: 1

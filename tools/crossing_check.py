@@ -7,6 +7,10 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from timing_paths import FORMAT  # noqa: E402
+
 # Crossings of the specification: source clock, destination clock, and the synchronizers of the pair,
 # each with its rule and the endpoints that belong to it. nextpnr reports one path per clock pair, so
 # without the setup path report a pair is held to the strictest rule it carries.
@@ -90,7 +94,7 @@ CROSSINGS = [
     (r"(core|sram|host)_clk", OSC, [
         ("DELAYF requests", "handshake", synchronizer(r"delay_control\.request_sync")),
         ("register bridge request and held data", "handshake",
-         held(r"u_osc_registers\.\w+", r"u_rx\.fabric\.reset_request"))]),
+         held(r"u_osc_bridge\.request_sync", r"u_osc_registers\.\w+", r"u_rx\.fabric\.reset_request"))]),
     (OSC, ASYNC, [
         ("ECLKSYNCB stop, CLKDIVF reset", "pins", r"^gen_direction\[\d\]\.u_rx\.(eclk_gate\.STOP|eclk_divider\.RST)$"),
         ("front-end resets, SPI master, PHY reset", "pins",
@@ -110,7 +114,8 @@ CROSSINGS = [
     (r"host_clk", r"core_clk", [
         ("log release follower", "gray", synchronizer(r"u_ring\.release_sync")),
         ("register bridge", "handshake",
-         held(r"u_core_bridge\.request_sync", r"u_core_registers\.(address|body_index|data|writing|first|step|waiting|disturbed)")),
+         held(r"u_core_bridge\.request_sync",
+              r"u_core_registers\.(address|body_index|counter_select|data|writing|first|step|waiting|disturbed)")),
         ("log ring reset synchronizer", "reset", reset(r"u_ring\.core_reset_sync\.stage", r"u_ring\.clear", r"u_event_log\.ring_clearing")),
         ("log ring up flag", "level", synchronizer(r"u_ring\.host_up_sync"))]),
     (r"core_clk", r"sram_clk", [
@@ -185,9 +190,13 @@ def endpoint_synchronizer(endpoint, mechanisms):
 
 
 def check_endpoints(paths_path, periods, problems):
-    # Every pair from the setup path report, one row per synchronizer met in the pair
+    # Every endpoint of every pair in the setup path report, one row per synchronizer met in the pair
     with open(paths_path) as handle:
         paths = json.load(handle)
+    if paths.get("format") != FORMAT:
+        problems.append(f"{paths_path}: format {paths.get('format')!r}, expected {FORMAT!r} with every "
+                        f"crossing endpoint")
+        return [], set()
     if "crossings" not in paths:
         problems.append(f"{paths_path}: no crossings section")
         return [], set()
@@ -201,8 +210,12 @@ def check_endpoints(paths_path, periods, problems):
             problems.append(f"{paths_path}: crossing {source} -> {destination} is not in the crossing list")
             continue
         mechanisms = listed[0]
+        if crossing["endpoints"] != len(crossing["paths"]):
+            problems.append(f"{paths_path}: {source} -> {destination}: {crossing['endpoints']} endpoints, "
+                            f"{len(crossing['paths'])} listed")
+
         worst = {}
-        for entry in crossing["longest"]:
+        for entry in crossing["paths"]:
             matches = endpoint_synchronizer(entry["end"], mechanisms)
             if len(matches) != 1:
                 names = ", ".join(name for name, _ in matches) or "no synchronizer of the pair"
@@ -221,22 +234,12 @@ def check_endpoints(paths_path, periods, problems):
             known["count"] += 1
             if entry["data"] > known["data"]:
                 known.update(data=entry["data"], end=entry["end"])
-        # Every endpoint of a pin pair is named. Endpoints of a clock pair beyond the listed ones
-        # arrive no later than the last listed, and must meet the strictest rule of the pair.
-        if ASYNC in (source, destination) and crossing["endpoints"] != len(crossing["longest"]):
-            problems.append(f"{paths_path}: {source} -> {destination}: {crossing['endpoints']} endpoints, "
-                            f"{len(crossing['longest'])} named")
-        elif crossing["endpoints"] > len(crossing["longest"]) and crossing["longest"]:
-            floor = min(entry["data"] for entry in crossing["longest"])
-            strictest = min(rule_bound(rule, periods.get(source), periods.get(destination)) or float("inf")
-                            for _, rule, _ in mechanisms)
-            if floor >= strictest:
-                problems.append(f"{paths_path}: {source} -> {destination}: {crossing['endpoints']} endpoints, "
-                                f"the unlisted ones are only known to be under {floor:.2f} ns")
+
         for name, known in sorted(worst.items()):
             verdict = "ok" if known["data"] < known["bound"] else "FAIL"
             rows.append((source, destination, known["data"], known["bound"], verdict,
-                         f"[{known['rule']}] {name}, {known['count']} endpoints, longest {known['end']}"))
+                         f"[{known['rule']}] {name}, {known['count']} endpoints, longest {known['end']}",
+                         known["count"]))
     return rows, seen
 
 
@@ -286,7 +289,7 @@ def check(report_path, paths_path=None):
             problems.append(f"{report_path}: {source} -> {destination} routes in {delay:.2f} ns, "
                             f"bound {bound:.2f} ns ({rule})")
         text = ", ".join(f"{name} ({kind})" for name, kind, _ in listed[0])
-        rows.append((source, destination, delay, bound, verdict, f"[{rule}] {text}"))
+        rows.append((source, destination, delay, bound, verdict, f"[{rule}] {text}", None))
     return problems, rows
 
 
@@ -295,6 +298,7 @@ def main():
     parser.add_argument("reports", nargs="+", type=Path)
     args = parser.parse_args()
     problems = []
+    endpoints = 0
     for report in args.reports:
         if not report.exists():
             problems.append(f"{report}: missing")
@@ -306,14 +310,16 @@ def main():
         found, rows = check(report, paths)
         problems += found
         print(f"{report}:")
-        for source, destination, delay, bound, verdict, mechanism in rows:
+        for source, destination, delay, bound, verdict, mechanism, count in rows:
             print(f"  {source} -> {destination}  {delay:.2f} ns of {bound:.2f} ns  {verdict}  {mechanism}")
+            endpoints += count or 0
     for problem in problems:
         print(f"crossing_check: {problem}")
     if problems:
         print(f"crossing_check: FAIL, {len(problems)} problems")
         return 1
-    print("crossing_check: every crossing listed and inside the bound of its strictest rule")
+    print(f"crossing_check: {endpoints} crossing endpoints, each named by one synchronizer of its pair and inside "
+          f"the bound of its rule")
     return 0
 
 

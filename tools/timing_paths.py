@@ -12,6 +12,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import hold_check  # noqa: E402
 
+FORMAT = "timing-paths 2"
+
 # nextpnr's target when a clock has no FREQUENCY constraint, MHz
 DEFAULT_TARGET = 12.0
 SDF_HEADS = {"(DELAYFILE", "(SDFVERSION", "(DESIGN", "(DATE", "(VENDOR", "(PROGRAM", "(VERSION", "(DIVIDER",
@@ -243,16 +245,14 @@ def collect(worst, crossings, arrival, cells, sdf, periods, count):
         clocks[name] = {"period": periods[name], "endpoints": len({entry["endpoint"] for entry in results}),
                         "paths": paths}
 
-    # Pin pairs list every endpoint, so that each one is classified by name
+    # Every endpoint of every pair, longest first, so that the crossing check can name each one
     crossing_list = []
     for (launch, capture), endpoints in sorted(crossings.items()):
-        longest = sorted(endpoints.items(), key=lambda item: (-item[1]["data"], item[0]))
-        if ASYNC not in (launch, capture):
-            longest = longest[:count]
-        crossing_list.append({"launch_clock": launch, "capture_clock": capture, "endpoints": len(endpoints),
-                              "longest": [{"endpoint": endpoint, "data": entry["data"], "setup": entry["setup"],
-                                           "launch": describe(arrival, endpoint, entry["domain"], cells, sdf)["launch"]}
-                                          for endpoint, entry in longest]})
+        ordered = sorted(endpoints.items(), key=lambda item: (-item[1]["data"], item[0]))
+        crossing_list.append({"launch_clock": launch, "capture_clock": capture,
+                              "paths": [{"endpoint": endpoint, "data": entry["data"], "setup": entry["setup"],
+                                         "launch": describe(arrival, endpoint, entry["domain"], cells, sdf)["launch"]}
+                                        for endpoint, entry in ordered]})
     return clocks, crossing_list
 
 
@@ -331,8 +331,8 @@ def compare_pins(report, crossing_list, tolerance):
             problems.append("pin pair %s -> %s: nextpnr has a path, we have none" % pair)
             continue
         total, endpoint = theirs[pair]
-        entries = {entry["endpoint"]: entry["data"] + entry["setup"] for entry in ours[pair]["longest"]}
-        longest = ours[pair]["longest"][0]
+        entries = {entry["endpoint"]: entry["data"] + entry["setup"] for entry in ours[pair]["paths"]}
+        longest = ours[pair]["paths"][0]
         ours_total = longest["data"] + longest["setup"]
         lines.append("nextpnr agreement on %s -> %s: nextpnr %.3f ns to %s.%s, ours %.3f ns to %s.%s"
                      % (pair[0], pair[1], total / 1000.0, endpoint[0], endpoint[1], ours_total / 1000.0,
@@ -350,7 +350,7 @@ def compare_pins(report, crossing_list, tolerance):
     return lines, problems
 
 
-def write_text(clocks, crossing_list, unreached, graph, model, out):
+def write_text(clocks, crossing_list, unreached, graph, model, count, out):
     out.write("Setup slack per clock (ns), %s clock model:\n" % model)
     width = max([len(name) for name in clocks] + [5])
     for name, clock in clocks.items():
@@ -378,12 +378,15 @@ def write_text(clocks, crossing_list, unreached, graph, model, out):
                          path["endpoint"][1]))
             out.write("       through %s\n" % " > ".join(path["cells"]))
 
+    # The JSON output lists every crossing endpoint, and this report only the longest of each pair
     if crossing_list:
         out.write("\nEndpoints launched from another clock or a pin, not timed here (longest data delay, ns):\n")
         for crossing in crossing_list:
-            out.write("  %s -> %s: %d endpoints\n" % (crossing["launch_clock"], crossing["capture_clock"],
-                                                      crossing["endpoints"]))
-            for entry in crossing["longest"]:
+            shown = crossing["paths"][:count]
+            out.write("  %s -> %s: %d endpoints%s\n"
+                      % (crossing["launch_clock"], crossing["capture_clock"], len(crossing["paths"]),
+                         ", the longest %d shown" % len(shown) if len(shown) < len(crossing["paths"]) else ""))
+            for entry in shown:
                 out.write("    %6.3f  %s.%s -> %s.%s\n" % (entry["data"] / 1000.0, entry["launch"][0],
                                                            entry["launch"][1], entry["endpoint"][0],
                                                            entry["endpoint"][1]))
@@ -401,7 +404,7 @@ def to_json(clocks, crossing_list, unreached, model):
     def ns(value):
         return round(value / 1000.0, 4)
 
-    result = {"format": "timing-paths 1", "clock_model": model, "unreached_endpoints": unreached, "clocks": {},
+    result = {"format": FORMAT, "clock_model": model, "unreached_endpoints": unreached, "clocks": {},
               "crossings": []}
     for name, clock in clocks.items():
         paths = []
@@ -416,9 +419,9 @@ def to_json(clocks, crossing_list, unreached, model):
         result["clocks"][name] = {"period": ns(clock["period"]), "endpoints": clock["endpoints"], "paths": paths}
     for crossing in crossing_list:
         result["crossings"].append({"launch_clock": crossing["launch_clock"], "capture_clock": crossing["capture_clock"],
-                                    "endpoints": crossing["endpoints"],
-                                    "longest": [{"data": ns(entry["data"]), "start": "%s.%s" % entry["launch"],
-                                                 "end": "%s.%s" % entry["endpoint"]} for entry in crossing["longest"]]})
+                                    "endpoints": len(crossing["paths"]),
+                                    "paths": [{"data": ns(entry["data"]), "start": "%s.%s" % entry["launch"],
+                                               "end": "%s.%s" % entry["endpoint"]} for entry in crossing["paths"]]})
     return result
 
 
@@ -427,7 +430,8 @@ def main(argv=None):
     parser.add_argument("arcs", help="JSON from the flow/hold_arcs.py post-route hook")
     parser.add_argument("sdf", help="SDF written by nextpnr in the same run (--sdf)")
     parser.add_argument("report", help="nextpnr's --report JSON of the same run, for the clock periods")
-    parser.add_argument("--paths", type=int, default=20, help="worst distinct endpoints to list per clock")
+    parser.add_argument("--paths", type=int, default=20,
+                        help="worst distinct endpoints to list per clock, and longest per crossing in the text report")
     parser.add_argument("--json", help="write the paths as JSON to this file")
     parser.add_argument("--clock-tree", action="store_true",
                         help="clock arrival from the routed clock tree (late launch, early capture, shared part "
@@ -445,7 +449,7 @@ def main(argv=None):
                 raise PathError("clock nets not routed: %s" % ", ".join(sorted(graph["unrouted"])))
             raise PathError("no register-to-register path of one clock found")
         clocks, crossing_list = collect(worst, crossings, arrival, arcs["cells"], sdf, periods, args.paths)
-        write_text(clocks, crossing_list, unreached, graph, model, sys.stdout)
+        write_text(clocks, crossing_list, unreached, graph, model, args.paths, sys.stdout)
         agreement = []
         if not args.clock_tree:
             agreement, problems = compare(report, clocks, worst, crossing_list, 50.0)

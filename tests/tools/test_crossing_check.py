@@ -55,12 +55,12 @@ def test_rgmii_counts_to_osc_bound_by_the_receive_clock(tmp_path):
     assert len(problems) == 1 and "bound 8.00 ns (gray)" in problems[0]
 
 
-def endpoint_report(tmp_path, endpoints, total=None, source="sram_clk", destination="core_clk"):
+def endpoint_report(tmp_path, endpoints, source="sram_clk", destination="core_clk"):
     report(tmp_path, source, destination, 3.0)
     crossings = [{"launch_clock": f"$glbnet${source}", "capture_clock": f"$glbnet${destination}",
-                  "endpoints": total or len(endpoints),
-                  "longest": [{"data": data, "start": "a.Q", "end": end} for end, data in endpoints]}]
-    (tmp_path / "paths.json").write_text(json.dumps({"crossings": crossings}))
+                  "endpoints": len(endpoints),
+                  "paths": [{"data": data, "start": "a.Q", "end": end} for end, data in endpoints]}]
+    (tmp_path / "paths.json").write_text(json.dumps({"format": "timing-paths 2", "crossings": crossings}))
     return tmp_path / "report.json", tmp_path / "paths.json"
 
 
@@ -73,10 +73,59 @@ def test_each_endpoint_held_to_its_own_rule(tmp_path):
     assert len(problems) == 1 and "bound 6.67 ns (gray)" in problems[0]
 
 
-def test_unlisted_endpoints_must_fall_under_the_strictest_bound(tmp_path):
-    reset = "u_capture.u_fifo.write_reset_sync.stage_TRELLIS_FF_Q.LSR"
-    problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(reset, 9.0)], total=30))
-    assert len(problems) == 1 and "unlisted" in problems[0]
+def test_unnamed_endpoint_beyond_the_longest_fails(tmp_path):
+    # 30 bits of the host register bridge's held address reach the core first, then a flop that no
+    # synchronizer names, well inside every bound and far below the 20 longest of the pair
+    pair = {"source": "host_clk", "destination": "core_clk"}
+    named = [(f"u_core_registers.address_TRELLIS_FF_Q_{bit}.M", 4.0 - bit / 10) for bit in range(30)]
+    stray = "u_core_registers.counter_held_TRELLIS_FF_Q_3.M"
+    problems, rows = crossing_check.check(*endpoint_report(tmp_path, named + [(stray, 0.4)], **pair))
+    assert problems == [f"{tmp_path / 'paths.json'}: host_clk -> core_clk: {stray} matches no synchronizer of the pair"]
+    assert "[handshake] register bridge, 30 endpoints" in rows[0][5]
+
+
+def test_count_beyond_the_listed_endpoints_fails(tmp_path):
+    report_path, paths = endpoint_report(tmp_path, [("u_capture.u_fifo.write_reset_sync.stage_TRELLIS_FF_Q.LSR", 9.0)])
+    content = json.loads(paths.read_text())
+    content["crossings"][0]["endpoints"] = 30
+    paths.write_text(json.dumps(content))
+    problems, _ = crossing_check.check(report_path, paths)
+    assert problems == [f"{paths}: sram_clk -> core_clk: 30 endpoints, 1 listed"]
+
+
+def test_report_of_the_longest_endpoints_only_fails(tmp_path):
+    # Format 1 of the report lists only the 20 longest endpoints of a pair
+    report_path, paths = endpoint_report(tmp_path, [("u_capture.u_fifo.write_reset_sync.stage_TRELLIS_FF_Q.LSR", 9.0)])
+    content = json.loads(paths.read_text())
+    content["format"] = "timing-paths 1"
+    paths.write_text(json.dumps(content))
+    problems, _ = crossing_check.check(report_path, paths)
+    assert "format 'timing-paths 1', expected 'timing-paths 2'" in problems[0]
+
+
+@pytest.mark.parametrize("source, destination, end", [
+    # The core register bridge's held address into the counter select, and the request toggle into
+    # the osc bridge's synchronizer, as full-size run 24 routed them
+    ("host_clk", "core_clk", "u_core_registers.counter_select_TRELLIS_FF_Q_1.M"),
+    ("host_clk", "core_clk", "u_core_registers.counter_select_TRELLIS_FF_Q.M"),
+    ("host_clk", "osc_clk", "u_host_protocol.u_osc_bridge.request_sync_TRELLIS_FF_Q.M"),
+])
+def test_register_bridge_endpoints_held_to_one_destination_period(tmp_path, source, destination, end):
+    pair = {"source": source, "destination": destination}
+    problems, rows = crossing_check.check(*endpoint_report(tmp_path, [(end, 3.0)], **pair))
+    assert problems == [] and "[handshake]" in rows[0][5]
+    period = {"core_clk": 1000.0 / 93.75, "osc_clk": 40.0}[destination]
+    assert rows[0][3] == pytest.approx(period)
+    problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(end, period + 0.5)], **pair))
+    assert len(problems) == 1 and f"bound {period:.2f} ns (handshake)" in problems[0]
+
+
+def test_counter_select_of_another_block_matches_no_rule(tmp_path):
+    # Only the core register block's own select takes the bridge's held address
+    end = "u_sram_controller.fabric.counter_select_TRELLIS_FF_Q.M"
+    problems, _ = crossing_check.check(*endpoint_report(tmp_path, [(end, 3.0)], source="host_clk",
+                                                        destination="core_clk"))
+    assert len(problems) == 1 and "matches no synchronizer" in problems[0]
 
 
 def test_renamed_synchronizer_matches_no_rule(tmp_path):
@@ -133,9 +182,9 @@ def pin_report(tmp_path, crossings, paths=None):
     (tmp_path / "report.json").write_text(json.dumps(content))
     if paths is None:
         paths = [{"launch_clock": source, "capture_clock": destination, "endpoints": len(ends),
-                  "longest": [{"data": 1.0, "start": "pin$tr_io.O", "end": end} for end in ends]}
+                  "paths": [{"data": 1.0, "start": "pin$tr_io.O", "end": end} for end in ends]}
                  for source, destination, ends in crossings]
-    (tmp_path / "paths.json").write_text(json.dumps({"crossings": paths}))
+    (tmp_path / "paths.json").write_text(json.dumps({"format": "timing-paths 2", "crossings": paths}))
     return tmp_path / "report.json", tmp_path / "paths.json"
 
 
@@ -190,7 +239,7 @@ def test_pin_pair_with_unnamed_endpoints_fails(tmp_path):
     content["crossings"][0]["endpoints"] = 2
     paths.write_text(json.dumps(content))
     problems, _ = crossing_check.check(report, paths)
-    assert len(problems) == 1 and "2 endpoints, 1 named" in problems[0]
+    assert len(problems) == 1 and "2 endpoints, 1 listed" in problems[0]
 
 
 def test_missing_setup_path_report_fails(tmp_path, monkeypatch, capsys):

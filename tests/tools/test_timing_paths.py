@@ -119,7 +119,8 @@ def test_negative_slack_fails(tmp_path):
     assert "negative setup slack on $glbnet$clk" in result.stderr
 
 
-def test_crossing_listed_apart(tmp_path):
+def crossing_design():
+    # launch_other moves to a clock of its own, so its path to capture_near crosses
     arcs, sdf = design()
     other = copy.deepcopy(arcs["nets"][0])
     other["name"] = "$glbnet$other"
@@ -133,13 +134,33 @@ def test_crossing_listed_apart(tmp_path):
     report["fmax"]["$glbnet$other"] = {"achieved": 200.0, "constraint": 125.0}
     sdf = sdf_text(["launch", "launch_other", "capture", "capture_near"], ["gate_first", "gate_second"],
                    ("clk", "other"))
-    result = run(tmp_path, arcs, sdf, report)
+    return arcs, sdf, report
+
+
+def test_crossing_listed_apart(tmp_path):
+    result = run(tmp_path, *crossing_design())
     assert result.returncode == 0, result.stderr
     output = json.loads((tmp_path / "paths.json").read_text())
+    assert output["format"] == "timing-paths 2"
     assert [path["end"] for path in output["clocks"]["$glbnet$clk"]["paths"]] == ["capture.M"]
     assert output["crossings"] == [{"launch_clock": "$glbnet$other", "capture_clock": "$glbnet$clk", "endpoints": 1,
-                                    "longest": [{"data": 0.995, "start": "launch_other.Q",
-                                                 "end": "capture_near.M"}]}]
+                                    "paths": [{"data": 0.995, "start": "launch_other.Q",
+                                               "end": "capture_near.M"}]}]
+
+
+def test_crossing_lists_every_endpoint(tmp_path):
+    # launch_other also reaches capture through the two LUTs: clock to Q 395, route 100, LUTs 259 each,
+    # routes 250 + 120. The text report shows one path, the JSON both.
+    arcs, sdf, report = crossing_design()
+    direct = next(net for net in arcs["nets"] if net["name"] == "direct")
+    direct["users"].append(["gate_first", "A", 80, 100, "direct_gate", None])
+    result = run(tmp_path, arcs, sdf, report, "--paths", "1")
+    assert result.returncode == 0, result.stderr
+    assert "$glbnet$other -> $glbnet$clk: 2 endpoints, the longest 1 shown" in result.stdout
+    crossing = json.loads((tmp_path / "paths.json").read_text())["crossings"][0]
+    assert crossing["endpoints"] == 2
+    assert [(path["end"], path["data"]) for path in crossing["paths"]] == [("capture.M", 1.383),
+                                                                           ("capture_near.M", 0.995)]
 
 
 def test_disagreement_with_nextpnr_fails(tmp_path):
@@ -255,13 +276,13 @@ def test_pin_paths_traced_to_named_endpoints(tmp_path):
     assert result.returncode == 0, result.stderr
     crossings = json.loads((tmp_path / "paths.json").read_text())["crossings"]
     # Pin 1000 + LUT 259 + 250 into the sampler; clock to Q 395 + 600 and 395 + 450 to the pads. A
-    # pin pair lists every endpoint, whatever the path count.
+    # pair lists all its endpoints, whatever the path count.
     assert crossings == [
         {"launch_clock": "$glbnet$clk", "capture_clock": "<async>", "endpoints": 2,
-         "longest": [{"data": 0.995, "start": "launch.Q", "end": "trigger_out$tr_io.I"},
-                     {"data": 0.845, "start": "launch.Q", "end": "led$tr_io.I"}]},
+         "paths": [{"data": 0.995, "start": "launch.Q", "end": "trigger_out$tr_io.I"},
+                   {"data": 0.845, "start": "launch.Q", "end": "led$tr_io.I"}]},
         {"launch_clock": "<async>", "capture_clock": "$glbnet$clk", "endpoints": 1,
-         "longest": [{"data": 1.509, "start": "trigger_in$tr_io.O", "end": "sampler.M"}]}]
+         "paths": [{"data": 1.509, "start": "trigger_in$tr_io.O", "end": "sampler.M"}]}]
     assert "nextpnr agreement on <async> -> $glbnet$clk: nextpnr 1.659 ns" in result.stdout
     assert "nextpnr agreement on $glbnet$clk -> <async>: nextpnr 0.995 ns" in result.stdout
 

@@ -122,7 +122,7 @@ The release-2 fixes:
 | Item | State | Figure and source |
 | --- | --- | --- |
 | A fault copy that does not build counts as not built | met | `tests/tools/test_plant_faults.py` |
-| Crossing endpoints classified by synchronizer, an unknown one fails | met; the names of the shared FIFO, the event log's clear and the SRAM register block's held-address endpoints were added from routed designs | `tests/tools/test_crossing_check.py`, known issue 38 |
+| Crossing endpoints classified by synchronizer, an unknown one fails | met for every endpoint of every pair; the names of the shared FIFO, the event log's clear, the held-address endpoints of the SRAM and core register blocks and the osc bridge's request synchronizer were added from routed designs | `tests/tools/test_crossing_check.py`, known issue 38 |
 | `LOG_READ` carries the generation of its words | met; a ring reset after the copy decision answers `OK` with the generation copied from | `unit-host-protocol` |
 | `GLOBAL_COUNTER` 0 exact | met in the unit testbench | known issue 39 |
 | A time reference for the oldest records of a wrapped ring | met: a full stamp every 2^12 core cycles; in the 24 ms case the oldest frame lay 25.3 us before the first full stamp (bound 58.6 us), and the check fails at a 1 us bound | `capture_wrap_long`, known issue 13 |
@@ -143,7 +143,7 @@ The release-2 fixes:
 | All four seeds finish and are reported | met on every run since full-21 but the release run of da20082, one seed of which was ended unrouted | `runs/2026-12-24-release-cead3b4` |
 | Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-24-release-cead3b4` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check`, `doc/pins_and_banks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of the release RTL (each of the 20 longest endpoints of a clock pair held to the rule of its synchronizer, the rest to the pair's strictest rule) | `tools/crossing_check.py`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of full-size run 24 (6e057d1), every endpoint held to the rule of its synchronizer. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
 | Timing budget per external interface, from the routed design | met on all four seeds of the release RTL with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
 | SRAM read-to-write turnaround without overlap, efficiency above 70% | met | `unit-sram`, `tb_sram_turnaround`, `capture_paced_full`, `capture_gapless_full` |
 | Lane deskew calibration through the port | met in simulation | `deskew_lanes`, `deskew_full`, known issue 37 |
@@ -383,9 +383,11 @@ Found last
     after a net it drives, so a change elsewhere can rename an endpoint: full-21 named the event log's
     ring clear after the net `ring_clearing`, and the release run of da20082 met the SRAM register
     block's `reg_mapped`, held data of its bridge, for the first time, and seed 1 of full-23 the page
-    table's `collided` flag, which takes the same held address. The setup path report lists
-    the 20 longest endpoints of each clock pair, and the others are bounded only by the shortest of
-    those.
+    table's `collided` flag, which takes the same held address. The setup path report lists every
+    endpoint of every pair, so a name without a pattern fails wherever it falls in the list. On the
+    four seeds of full-size run 24 (commit 6e057d1) that listing found two more, the core register
+    block's `counter_select`, which takes the core bridge's held address, and the request
+    synchronizer of the osc bridge (`runs/2026-12-24-crossing-endpoints`).
 39. A `LOG_READ` answer and each stream packet carry the generation that their words were copied
     from. The top-level count of `GLOBAL_COUNTER` 0 uses the ring's internal clear signal, the same
     one the RTL gates on, so only the unit testbench checks it against the ring's write index.
