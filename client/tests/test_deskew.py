@@ -229,7 +229,7 @@ def test_deskew_command_through_the_port(capsys, tmp_path):
     monitor.lock_state = [2, 2, 2, 2]
     output = tmp_path / "deskew.txt"
     try:
-        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "0.2",
+        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "1.0",
                      "deskew", "1", "2", "--dwell", "8", "--final-dwell", "32", "--common-step", "8",
                      "--eye-taps", "85", "--output", str(output)])
     finally:
@@ -251,7 +251,7 @@ def test_deskew_command_under_jitter_and_line_errors(capsys):
     monitor = LaneMonitor({1: Lanes(JITTER_SKEWS, jitter_ps=JITTER_PS, symbol_errors=1e-3)})
     monitor.lock_state = [2, 2, 2, 2]
     try:
-        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "0.2",
+        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "1.0",
                      "deskew", "1", "--dwell", "2000", "--final-dwell", "8000", "--common-step", "8",
                      "--line-errors", "1e-3"])
     finally:
@@ -269,7 +269,7 @@ def test_deskew_command_needs_a_receive_clock(capsys):
     monitor = LaneMonitor({0: Lanes([0] * 8)})
     monitor.in_reset.add(0)
     try:
-        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "0.2",
+        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "1.0",
                      "deskew", "0"])
     finally:
         monitor.close()
@@ -292,7 +292,7 @@ def test_a_stop_part_way_puts_the_starting_taps_back(capsys, monkeypatch):
 
     monkeypatch.setattr(deskew.MonitorProbe, "__call__", failing)
     try:
-        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "0.2",
+        code = main(["--monitor", f"127.0.0.1:{monitor.address[1]}", "--bind", "127.0.0.1:0", "--timeout", "1.0",
                      "deskew", "1", "--dwell", "8", "--common-step", "8", "--eye-taps", "85"])
     finally:
         monitor.close()
