@@ -84,8 +84,8 @@ the seed met every clock (core 95.17, host 140.10, sram 172.18, rgmii_rxc 128.01
 passed. Full-size run 23 met every clock on all four seeds without the hook, so the release flow
 was left as it was.
 
-Placement of the last full-size run
------------------------------------
+Placement of the release 2.0 run
+--------------------------------
 
 The picture shows where nextpnr placed every cell on seed 1 of the release run of cead3b4
 (``runs/2026-12-24-release-cead3b4``, the same routing as seed 1 of ``runs/2026-12-24-full-23``),

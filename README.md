@@ -97,9 +97,19 @@ since one failure catches the fault.
 
 Release 1.0 is commit 080e2cc (`runs/2026-12-23-release`). Release 2.0, with the triggers on OAM
 message content and indicator thresholds and the release-2 fixes listed below, is commit
-cead3b4 (`runs/2026-12-24-release-cead3b4`); the commits after it on main hold run records, documents and a placement
-hook that the flow does not use. `make -j8 release` on a clean clone of cead3b4 with an empty `build/` exited 0 in 58 minutes: every seed met every clock with hold, crossings and pin margins and packed, the committed seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram, and every simulation stage passed, with `readout_share_log_full` and `deskew_jitter_full` as the listed misses of `tb-full`. Full-size run 23 on 74d8231, the same RTL and flow,
-met every clock on all four seeds (`runs/2026-12-24-full-23`). `make -j4 test` passed on a clean clone of 732dfd4 (the release record's commit) with an empty HOME in 14 minutes (850 s) on an otherwise idle machine: 35 of 35 top-level cases, 12 of 12 planted faults caught and `make size` at its listed miss.
+cead3b4 (`runs/2026-12-24-release-cead3b4`). `make -j8 release` on a clean clone of cead3b4 with an
+empty `build/` exited 0 in 58 minutes: every seed met every clock with hold, crossings and pin
+margins and packed, the committed seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram.
+
+Main has new RTL since release 2.0. An sram reset no longer leaves writes on the pins without their
+data cycle, an osc reset no longer loses DELAYF moves, and three paths that missed at full size were
+cut (the SECDED check bits, the IPv4 length check and the protocol's request check). Main is not a
+release: full-size run 25 on 8a16ef9, the RTL of main, met every clock on seed 3 with hold, every
+crossing endpoint, the pin margins and packing, but missed core on seeds 1 and 2 and host on seed 1,
+and seed 4 did not finish routing (`runs/2026-12-24-full-25`, known issue 1). On 8a16ef9 `tb-full`
+passed 37 cases with `readout_share_log_full` as its one listed miss, and `unit-full` and
+`four-state` passed; `tb-long`, `model`, `coverage` and `netlist-smoke` were last run on the release
+RTL. `make -j4 test` passed on a clean clone of 732dfd4 with an empty HOME in 14 minutes (850 s).
 
 The release-2 triggers:
 
@@ -131,20 +141,24 @@ The release-2 fixes:
 | Frame FIFO slot delay stated | met | known issue 40 |
 | `taken_last` without its synchronous reset | met; no host miss on that path since | `runs/2026-12-23-full-21` |
 | The release checks its tools first | met; seen stopping on a machine without rumur | `make release-tools`, `runs/2026-12-24-release-cead3b4` |
+| Every write on the SRAM pins driven in its data cycle, also across an sram reset | met in simulation on main; the old RTL left 48 data cycles undriven in 24 resets | `tb_sram_controller` |
+| Every DELAYF move reaches its cell through osc resets, on the lanes and the RGMII receive | met in simulation on main; the old RTL lost moves in 9 of 22 checks | `tb_rx_delay_control` |
+| A listed miss excuses one named check only | met: `readout_share_log log rate` alone; `deskew_jitter_full` passes, its long full-stamp gap lying across an overflow record | `tests/listed_misses.toml`, `tests/tools/test_listed_misses.py`, known issues 20 and 37 |
+| Pin paths classified by endpoint | met on seeds 1 to 4 of full-24 and seeds 1 and 3 of full-25 | `tests/tools/test_crossing_check.py`, `tests/tools/test_crossing_flow.py`, `runs/2026-12-24-pin-crossings`, `runs/2026-12-24-full-25` |
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
 | Four directions decoded at full width through the real top level | met in simulation | `make tb` |
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
-| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` 36 passed with `readout_share_log_full` and `deskew_jitter_full` the listed misses (known issues 20 and 37), `make tb-long` 2 of 2 (`runs/2026-12-24-release-cead3b4`) |
+| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` on 8a16ef9 37 passed with `readout_share_log_full` the listed miss (known issue 20); `make tb-long` 2 of 2 on the release RTL (`runs/2026-12-24-release-cead3b4`) |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for the units changed up to release 1.0 and for every unit that release 2 changed, on four seeds each, once the shared FIFO's write side kept its pointer plus one and its full flag as flops (known issue 11) | `runs/ooc/`, `runs/ooc/release2_units.md` |
-| Every clock met at full size on the committed seed and one other | met on all four seeds of the release RTL, seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram (known issue 1) | `runs/2026-12-24-release-cead3b4`, `runs/2026-12-24-full-23` |
-| All four seeds finish and are reported | met on every run since full-21 but the release run of da20082, one seed of which was ended unrouted | `runs/2026-12-24-release-cead3b4` |
-| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-24-release-cead3b4` |
+| Every clock met at full size on the committed seed and one other | met on all four seeds of the release RTL, seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram. Not met on main: full-25 met every clock on seed 3 only (core 98.30, host 138.27, sram 158.48 MHz), seed 1 reached core 90.85 and host 111.97 MHz (known issue 1) | `runs/2026-12-24-release-cead3b4`, `runs/2026-12-24-full-25` |
+| All four seeds finish and are reported | met on every run from full-21 to full-24 but the release run of da20082; seed 4 of full-25 was ended unrouted after 67 minutes of routing | `runs/2026-12-24-full-25` |
+| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-24-full-25` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check`, `doc/pins_and_banks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of full-size run 24 (6e057d1), every endpoint held to the rule of its synchronizer. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
-| Timing budget per external interface, from the routed design | met on all four seeds of the release RTL with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of full-size run 24 (6e057d1) and on seeds 1 and 3 of full-size run 25 (8a16ef9), every endpoint held to the rule of its synchronizer, the pin paths included. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
+| Timing budget per external interface, from the routed design | met on all four seeds of the release RTL and on seeds 1 to 3 of full-25 with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
 | SRAM read-to-write turnaround without overlap, efficiency above 70% | met | `unit-sram`, `tb_sram_turnaround`, `capture_paced_full`, `capture_gapless_full` |
 | Lane deskew calibration through the port | met in simulation | `deskew_lanes`, `deskew_full`, known issue 37 |
 | RGMII receive window found on the board | met in simulation | `rgmii_delay_search`, `unit-host-network`, known issue 36 |
@@ -158,10 +172,10 @@ The release-2 fixes:
 | Every register read and written at the top level | met | `register_map`, `counter_clear` |
 | Capture readout at its share of the port (462 Mb/s) with the log running | met, with the log's 464.2 Mb/s a bound that no traffic reaches (known issue 20) | `readout_share_full` |
 | PC client decodes the recorded port traffic | met | `make client-traffic`, `make tb-long` |
-| Bitstream packs | met on all four seeds of the release RTL | `flow/pack.sh`, `runs/2026-12-24-release-cead3b4` |
+| Bitstream packs | met on all four seeds of the release RTL, and on seed 3 of full-25, the one that met every clock | `flow/pack.sh`, `runs/2026-12-24-release-cead3b4`, `runs/2026-12-24-full-25` |
 | Planted faults caught | met: 12 of 12 rows caught in CI of 732dfd4, among them the two rows in the trigger logic and the clock-constraint row; `rtl-slice-glue` is marked equivalent | `make faults` |
 | 90% line coverage from the top-level testbench | met, 96.6% on the release RTL | `runs/2026-12-24-release-cead3b4` |
-| Four-state run with no unknown control output after reset | met, 21 of 21 on the release RTL | `runs/2026-12-24-release-cead3b4` |
+| Four-state run with no unknown control output after reset | met, 21 of 21 on the release RTL and on 8a16ef9 | `runs/2026-12-24-release-cead3b4`, `make four-state` |
 | Smoke test on the synthesized netlist | met for the `basic` case on the release netlist | `runs/2026-12-24-release-cead3b4` |
 | `make release` from a clean checkout in one command | met on cead3b4, exit 0 in 58 minutes | `runs/2026-12-24-release-cead3b4` |
 
@@ -181,6 +195,14 @@ Timing and implementation
    release rule (`runs/2026-12-24-release-cead3b4`). Seed 4 keeps only 0.5% on core (94.20 MHz), and
    the placements still vary widely between seeds of one netlist. The RS solver's discrepancy was
    not pipelined, since no committed seed was limited by it. `constraints/` is unchanged from 080e2cc.
+   The RTL of main is not closed. Full-24 (6e057d1, the SRAM reset and delay-step mends) missed sram
+   on all four seeds on the SECDED parity tree, split across the die to reach chip 1, and host on
+   three on the IPv4 length check and the protocol's `CHECK` decision (`runs/2026-12-24-full-24`).
+   With those three paths cut, full-25 (8a16ef9) met every clock on seed 3 only. Seed 1 missed core
+   at 90.85 MHz on the event log's ready flag and host at 111.97 MHz on two groups of stranded flops,
+   seed 2 missed core at 91.41 MHz on an OAM closing path, and seed 4 was ended unrouted
+   (`runs/2026-12-24-full-25`). The next run puts `flow/stranded_cells.py` into the flow and the
+   event log's owed-restart compare into a flop (f415f57, not on main).
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -440,13 +462,29 @@ Found last
     2 us between an `ARM` and its effect, so that row of `doc/interface.rst` names no case. The two
     planted faults in the trigger logic were caught by unit testbenches (`rtl-oam-trigger` by the
     OAM unit's, `rtl-trigger-source` by the core register block's), not by a top-level case.
-52. Main after cead3b4 holds run records, documents and the stranded-cell hook with its test
-    only; the hook is not in `flow/pnr.sh`, so every full-size figure of the release stands for main.
-    The `time` wrapper of the `make release` of 683f7ff ended early while make went on, so its
-    duration is taken from its log's times and its exit status from make's last line.
+52. The release figures of `tb-long`, `model`, `coverage` and `netlist-smoke` are of cead3b4, not of
+    the RTL of main (see Status). The `time` wrapper of the `make release` of 683f7ff ended early
+    while make went on, so its duration is taken from its log's times and its exit status from
+    make's last line.
 53. At 86% of the logic cells the static placer leaves single flops and LUTs far from every cell they
     connect to, many of them the `spare_valid` flop of a `skid_buffer`, whose enable and reset no
     other flop shares. One such flop missed host on seed 2 of full-22 at 83.13 MHz. The pre-route hook
     `flow/stranded_cells.py` found 728 such cells on that seed and moved 583, and the seed then met
-    every clock, but with 3.2 MHz less on core; it is not in the flow (`doc/floorplan.rst`). The
-    skid buffer was not rewritten to share a control set.
+    every clock, but with 3.2 MHz less on core; it is not in the flow (`doc/floorplan.rst`). On
+    seed 1 of full-25 two such groups missed host: the request stage's `spare_valid` with
+    `ip_receive`'s `spare_full` beside it, and the protocol's `packet_done`. The skid buffer was not
+    rewritten to share a control set.
+54. The synchronizer and edge flops of `rx_delay_control` have neither reset nor initial value, and
+    configuration clears them. With random start values in Verilator a request that was never sent
+    can appear in the first osc cycles, so `tb_rx_delay_control` starts every flop at zero, and the
+    request count is written as branches so that it starts at zero in Icarus. The count holds 7
+    waiting moves either way, checked in simulation. More would need the core to send moves for
+    several microseconds before the osc power-on reset ends, which the reset order excludes.
+55. While the log ring is full and no direction has a record to drop, a due full-stamp record waits
+    for space and no overflow record is written, so two full stamps can lie more than 2^11 core
+    cycles apart with no record between them. The specification says that a full-stamp record is
+    written at least every 2^11 core cycles. This was found by reading `event_log`; no case fills the
+    ring without drops, and the `d0 full stamp spacing` check would fail on it.
+56. Some checks depend on wall-clock time-outs. Under load averages of 10 to 15, two `make test` runs
+    failed the client's deskew tests at their 0.2 s resend time-out (now 1.0 s), and a coverage run
+    whose simulation was held for five minutes failed `deskew_lanes` on the client's 160 s limit.
