@@ -37,9 +37,9 @@ The test command is
 which CI runs through `.ci/run` after installing its packages. It needs the tools of the machine
 image (yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, the Trellis
 database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 732dfd4
-with an empty HOME it passed in 14 minutes (850 s) on an otherwise idle machine, and on 2e5d408 in
-15 minutes (914 s) while a full-size place and route shared the machine. Whole-design synthesis runs beside the top-level testbench, whose
-binary builds in about 3 minutes, and the planted faults that do not need the netlist start once
+with an empty HOME it passed in 14 minutes (850 s) on an otherwise idle machine, and on 6623564 in
+24 minutes (1,437 s) while four full-size placements shared the machine (load average up to 44).
+Whole-design synthesis runs beside the top-level testbench, whose binary builds in about 3 minutes, and the planted faults that do not need the netlist start once
 that binary is built. Verilator
 builds compile through ccache, with the cache in `build/ccache`, so the copy of a planted fault
 recompiles only the generated C++ that its change alters.
@@ -109,7 +109,8 @@ crossing endpoint, the pin margins and packing, but missed core on seeds 1 and 2
 and seed 4 did not finish routing (`runs/2026-12-24-full-25`, known issue 1). On 8a16ef9 `tb-full`
 passed 37 cases with `readout_share_log_full` as its one listed miss, and `unit-full` and
 `four-state` passed; `tb-long`, `model`, `coverage` and `netlist-smoke` were last run on the release
-RTL. `make -j4 test` passed on a clean clone of 732dfd4 with an empty HOME in 14 minutes (850 s).
+RTL. `make -j4 test` passed on a clean clone of 6623564 with an empty HOME in 24 minutes on a loaded
+machine: 35 of 35 top-level cases, 12 of 12 planted faults caught and `make size` at its listed miss.
 
 The release-2 triggers:
 
