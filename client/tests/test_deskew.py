@@ -1,3 +1,5 @@
+import time
+
 import numpy as np
 import pytest
 
@@ -191,6 +193,12 @@ class LaneMonitor(FakeMonitor):
         self.counted = {d: 0 for d in models}
         self.rng = np.random.default_rng(seed)
         super().__init__()
+
+    # The lane model draws every codeword that passes, so its timebase runs at a tenth of the core
+    # clock. At the full rate the draws took over half a core, and on a loaded machine they fell
+    # behind the wall clock for good and the client timed out.
+    def timebase(self):
+        return self.timebase_start + int((time.monotonic() - self.clock_origin) * 9.375e6)
 
     def taps(self, d):
         return [self.plain.get(DIRECTION_BASE + 0x1000 * d + 0x20 + 4 * i, 0) & 0x7F for i in range(8)]
