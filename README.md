@@ -37,8 +37,9 @@ The test command is
 which CI runs through `.ci/run` after installing its packages. It needs the tools of the machine
 image (yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, the Trellis
 database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 732dfd4
-with an empty HOME it passed in 14 minutes (850 s) on an otherwise idle machine, and on 6623564 in
-24 minutes (1,437 s) while four full-size placements shared the machine (load average up to 44).
+with an empty HOME it passed in 14 minutes (850 s) on an otherwise idle machine, and on f13d11d in
+23 minutes (1,367 s) while four full-size place and route runs shared the machine (load average up
+to 27).
 Whole-design synthesis runs beside the top-level testbench, whose binary builds in about 3 minutes, and the planted faults that do not need the netlist start once
 that binary is built. Verilator
 builds compile through ccache, with the cache in `build/ccache`, so the copy of a planted fault
@@ -109,7 +110,7 @@ crossing endpoint, the pin margins and packing, but missed core on seeds 1 and 2
 and seed 4 did not finish routing (`runs/2026-12-24-full-25`, known issue 1). On 8a16ef9 `tb-full`
 passed 37 cases with `readout_share_log_full` as its one listed miss, and `unit-full` and
 `four-state` passed; `tb-long`, `model`, `coverage` and `netlist-smoke` were last run on the release
-RTL. `make -j4 test` passed on a clean clone of 6623564 with an empty HOME in 24 minutes on a loaded
+RTL. `make -j4 test` passed on a clean clone of f13d11d with an empty HOME in 23 minutes on a loaded
 machine: 35 of 35 top-level cases, 12 of 12 planted faults caught and `make size` at its listed miss.
 
 The release-2 triggers:
@@ -202,8 +203,9 @@ Timing and implementation
    With those three paths cut, full-25 (8a16ef9) met every clock on seed 3 only. Seed 1 missed core
    at 90.85 MHz on the event log's ready flag and host at 111.97 MHz on two groups of stranded flops,
    seed 2 missed core at 91.41 MHz on an OAM closing path, and seed 4 was ended unrouted
-   (`runs/2026-12-24-full-25`). The next run puts `flow/stranded_cells.py` into the flow and the
-   event log's owed-restart compare into a flop (f415f57, not on main).
+   (`runs/2026-12-24-full-25`). The fix for the next run, written and simulated but not on main,
+   puts `flow/stranded_cells.py` into `flow/pnr.sh` and keeps the event log's `restart_mask != 0` in
+   a flop worked out from the next values of both masks.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -486,6 +488,8 @@ Found last
     cycles apart with no record between them. The specification says that a full-stamp record is
     written at least every 2^11 core cycles. This was found by reading `event_log`; no case fills the
     ring without drops, and the `d0 full stamp spacing` check would fail on it.
-56. Some checks depend on wall-clock time-outs. Under load averages of 10 to 15, two `make test` runs
-    failed the client's deskew tests at their 0.2 s resend time-out (now 1.0 s), and a coverage run
-    whose simulation was held for five minutes failed `deskew_lanes` on the client's 160 s limit.
+56. Some checks depend on the wall clock. The client's deskew tests failed in three `make test` runs
+    on a loaded machine, because the fake lane monitor drew every codeword of its wall-clock
+    timebase and fell behind; its timebase now runs at a tenth of the core clock, and the tests
+    passed 3 of 3 times beside 24 busy processes. A coverage run whose simulation was held for five
+    minutes failed `deskew_lanes` on the client's 160 s limit.

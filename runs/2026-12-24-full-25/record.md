@@ -47,10 +47,12 @@ units, and `packet_done` at (4,26), against columns 72 to 94 for the rest of `ho
 event log path starts at the 9-bit compare of `restart_mask` and runs through the reserve and the
 room compare into `ready_flag`.
 
-Fix, in f415f57 (full-size run 26): `flow/pnr.sh` runs `flow/stranded_cells.py` before routing, and
-the event log keeps `restart_mask != 0` in a flop (`restart_owed`), worked out from the next values of
-both masks and compared with the mask by a simulation check every cycle. The OAM path of seed 2 has
-no fix of its own.
+Fix for the next run, not on main: `flow/pnr.sh` runs `flow/stranded_cells.py` before routing, and
+the event log keeps `restart_mask != 0` in a flop (`restart_owed`), worked out from the next values
+of both masks and compared with the mask by a simulation check every cycle. `unit-log` passed on it
+(412,277 checks). Its full-size run was started, and on all four seeds the hook moved 454 to 684
+stranded cells, among them flops of the request stage, `ip_receive` and `packet_done`. It had not
+finished routing when this record was written. The OAM path of seed 2 has no fix of its own.
 
 Seed 3 was packed by hand with `flow/pack.sh 3` once it had routed, because `flow/seeds.sh` packs
 only after every seed has ended. The placement of seed 3 is `placement-seed3.png`.
