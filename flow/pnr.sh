@@ -9,7 +9,8 @@ mkdir -p "$out"
 
 nextpnr-ecp5 --version >"$out/tools.txt" 2>&1
 echo "seed $seed" >>"$out/tools.txt"
-hash=$(stamp_hash flow/pnr.sh flow/eclk_detach.py flow/eclk_assign.py flow/dcc_early.py flow/floorplan.py flow/hold_arcs.py flow/placement_cells.py \
+hash=$(stamp_hash flow/pnr.sh flow/eclk_detach.py flow/eclk_assign.py flow/dcc_early.py flow/floorplan.py flow/stranded_cells.py \
+  flow/hold_arcs.py flow/placement_cells.py \
   tools/hold_check.py tools/check_clocks.py tools/timing_paths.py constraints/pins.lpf constraints/timing.lpf \
   "$synth/monitor_top.json" "$out/tools.txt")
 if stamp_current "$out/stamp" "$hash" && [ -f "$out/monitor_top.config" ]; then
@@ -25,12 +26,14 @@ python3 tools/check_clocks.py
 # The hooks give the second receive direction of each side ECLK1 and CLKDIV1, buffer the clocks
 # without block RAM or PLL loads early so that the packer's globals are routed first, and write the
 # cell locations and routed arc delays for the floorplan picture and the hold check. The floorplan
-# hook holds each direction in its half of the die.
+# hook holds each direction in its half of the die, and the stranded-cell hook brings back the single
+# flops and LUTs that the placer left far from every cell they connect to.
 status=0
 HOLD_ARCS="$out/hold_arcs.json" PLACEMENT_CELLS="$out/placement.tsv" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$synth/monitor_top.json" \
   --lpf constraints/pins.lpf --lpf constraints/timing.lpf \
   --pre-pack flow/eclk_detach.py --pre-pack flow/dcc_early.py --pre-place flow/eclk_assign.py --pre-place flow/floorplan.py \
+  --pre-route flow/stranded_cells.py \
   --post-route flow/placement_cells.py --post-route flow/hold_arcs.py \
   --placer static --seed "$seed" --threads 3 \
   --report "$out/report.json" --sdf "$out/monitor_top.sdf" \

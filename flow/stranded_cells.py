@@ -1,5 +1,4 @@
 # nextpnr pre-route hook: move cells that the placer left far from every cell they connect to.
-# Not part of flow/pnr.sh; doc/floorplan.rst gives the one run made with it.
 # At 86% of the logic cells the static placer's legalisation now and then puts a single flop or LUT
 # tens of columns away from the group that it belongs to, and the refinement does not bring it back
 # (a flop of the request stage 130 tiles from its users, the SRAM error register 80 columns away).

@@ -192,6 +192,7 @@ module event_log (
   logic [8:0] toggle_synced;
   logic [8:0] toggle_written;
   logic [8:0] restart_mask;
+  logic       restart_owed;
 
   synchronizer #(.WIDTH(9)) toggle_sync (
     .clk     (clk),
@@ -454,7 +455,7 @@ module event_log (
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      reserve_if[t] = restart_mask != '0 ? 4'd3 : due_next ? 4'd2
+      reserve_if[t] = restart_owed ? 4'd3 : due_next ? 4'd2
                       : (trigger_arrived || trigger_pending && t == 0) ? 4'd1 : 4'd0;
       need_if[t]    = dropping ? 4'd7 : reserve_if[t];
       for (int c = 0; c < 2; c++) begin
@@ -652,6 +653,30 @@ module event_log (
       restart_pending <= !restart_start && restart_mask != '0;
     end
   end
+
+  // restart_mask != 0 as a flop, worked out from the next values of both masks, so that the room
+  // flags do not start from the 9-bit compare. The grant comes late and picks at the end.
+  logic       settle_now;
+  logic [8:0] settled_next;
+  logic       owed_if_written;
+  logic       owed_if_kept;
+
+  assign settle_now      = toggle_synced == toggle_candidate && toggle_age == 5'(TOGGLE_SETTLE);
+  assign settled_next    = settle_now ? toggle_candidate : toggle_settled;
+  assign owed_if_written = settle_now && toggle_candidate != toggle_settled;
+  assign owed_if_kept    = (settled_next ^ toggle_written) != '0;
+
+  always_ff @(posedge clk) begin
+    if (power_on_rst) restart_owed <= 1'b0;
+    else restart_owed <= restart_start ? owed_if_written : owed_if_kept;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!power_on_rst && restart_owed != (restart_mask != '0))
+      $error("event_log: restart_owed does not follow restart_mask");
+  end
+`endif
 
   // Drop counting
   // Drops are counted four cycles after the decision, and the overflow record waits
