@@ -9,14 +9,17 @@
 # least FAR tiles away. A cell between two groups, with a neighbour close by, is therefore left
 # alone, and two stranded cells side by side are both taken. A stranded cell moves to the nearest
 # free bel of its type around the median place of its neighbours that are not far, at which the
-# slice stays valid. Carry, RAM and I/O cells and cells with a fixed bel stay where they are. The
+# slice stays valid and which lies nearer to one of those neighbours than the cell does now. A free
+# flop place is valid only beside flops of the same clock and reset, and in the dense middle of the
+# die the first such place can lie more than 40 tiles out, so the search goes on up to
+# SEARCH_RADIUS tiles. Carry, RAM and I/O cells and cells with a fixed bel stay where they are. The
 # placer has locked every bel by then, and a moved cell is locked again. Each move is printed, and
 # the hook fails if a move leaves the old slice invalid.
 import os
 
 FANOUT = 48
 FAR = int(os.environ.get("STRANDED_FAR", "20"))
-SEARCH_RADIUS = 40
+SEARCH_RADIUS = 100
 
 
 def entries(mapping):
@@ -137,10 +140,10 @@ for name, (cell, others) in found.items():
     if nearest >= FAR:
         centre = (median([x for x, _ in kept]), median([y for _, y in kept]))
         spread = median([distance(place, centre) for place in kept])
-        candidates.append((nearest, name, cell, centre, spread))
+        candidates.append((nearest, name, cell, centre, spread, kept))
 
 moved = 0
-for nearest, name, cell, (centre_x, centre_y), spread in sorted(candidates, key=lambda c: (-c[0], c[1])):
+for nearest, name, cell, (centre_x, centre_y), spread, kept in sorted(candidates, key=lambda c: (-c[0], c[1])):
     kind = str(cell.type)
     old_bel = cell.bel
     old = ctx.getBelLocation(old_bel)
@@ -149,7 +152,10 @@ for nearest, name, cell, (centre_x, centre_y), spread in sorted(candidates, key=
         ring = [(centre_x + dx, centre_y + dy) for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
                 if abs(dx) + abs(dy) == radius]
         for x, y in ring:
-            for bel in tiles.get((kind, x, y), ()):
+            bels = tiles.get((kind, x, y), ())
+            if not bels or min(distance((x, y), place) for place in kept) >= nearest:
+                continue
+            for bel in bels:
                 if not ctx.checkBelAvail(bel):
                     continue
                 ctx.unbindBel(old_bel)
