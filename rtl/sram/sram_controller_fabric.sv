@@ -614,10 +614,19 @@ module sram_controller_fabric #(
     else bus_oe_n <= !(tag_read[SRAM_READ_LATENCY - 2] || tag_read[SRAM_READ_LATENCY - 1]);
   end
 
-  // Decode: copy, syndrome, flips and status parts, correction and status
-  // The flips and the parts of the status get a stage of their own, because the 72 column compares
-  // behind the status were ten LUT levels deep in one cycle at full size.
+  // Decode: copy, syndrome parts, syndrome, flips and status parts, correction and status
+  // The syndrome is the parity of each quarter of the word first and their sum a cycle later, as the
+  // check bits of a write are, because the parity tree and its route took 6.8 ns in one cycle at
+  // full size. The flips and the parts of the status get a stage of their own, because the 72
+  // column compares behind the status were ten LUT levels deep in one cycle at full size.
   logic [71:0] read_copy;
+  logic        parts_valid;
+  logic        parts_read;
+  logic [20:0] parts_address;
+  logic [63:0] parts_data;
+  logic [7:0]  parts_check;
+  logic [31:0] syndrome_parts;
+  logic [7:0]  syndrome_sum;
   logic        syndrome_valid;
   logic        syndrome_read;
   logic [20:0] syndrome_address;
@@ -640,13 +649,22 @@ module sram_controller_fabric #(
   logic        output_uncorrectable;
 
   assign flip_word = correct(64'd0, syndrome);
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      syndrome_sum[bit_index] = parts_check[bit_index] ^ (^syndrome_parts[4 * bit_index +: 4]);
+  end
   assign decode_status = status_from_parts(decode_high_weight, decode_low_weight, decode_wide_column);
 
   always_ff @(posedge clk) begin
     read_copy <= bus_read_data;
-    syndrome_address <= tag_address[TAG_STAGES];
-    syndrome_data <= read_copy[63:0];
-    syndrome <= read_copy[71:64] ^ encode(read_copy[63:0]);
+    parts_address <= tag_address[TAG_STAGES];
+    parts_data <= read_copy[63:0];
+    parts_check <= read_copy[71:64];
+    syndrome_parts <= encode_parts(read_copy[63:0]);
+    syndrome_address <= parts_address;
+    syndrome_data <= parts_data;
+    syndrome <= syndrome_sum;
     decode_address <= syndrome_address;
     decode_data <= syndrome_data;
     decode_flip <= flip_word[63:0];
@@ -660,6 +678,8 @@ module sram_controller_fabric #(
 
   always_ff @(posedge clk) begin
     if (readout_rst || !output_up) begin
+      parts_valid <= 1'b0;
+      parts_read <= 1'b0;
       syndrome_valid <= 1'b0;
       syndrome_read <= 1'b0;
       decode_valid <= 1'b0;
@@ -668,8 +688,10 @@ module sram_controller_fabric #(
       output_corrected <= 1'b0;
       output_uncorrectable <= 1'b0;
     end else begin
-      syndrome_valid <= tag_valid[TAG_STAGES];
-      syndrome_read <= tag_read[TAG_STAGES];
+      parts_valid <= tag_valid[TAG_STAGES];
+      parts_read <= tag_read[TAG_STAGES];
+      syndrome_valid <= parts_valid;
+      syndrome_read <= parts_read;
       decode_valid <= syndrome_valid;
       decode_read <= syndrome_read;
       output_valid <= decode_valid;

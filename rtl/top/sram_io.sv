@@ -32,33 +32,32 @@ module sram_io #(
   // Reset copies for address and control, for each chip's other pins and for each byte lane, since
   // one register cannot reach 100 I/O cells on three sides in a cycle. Each copy needs a block of its
   // own with keep, or synthesis merges them.
-  // The copies are fed through a first stage of their own, because a single stage still took 6.9 ns
-  // of routing from sram_rst to the farthest lane; the pins leave reset a cycle later for it.
+  // sram_rst is placed beside the controller, and the copies beside their pins, up to 140 tiles away,
+  // so every copy is fed through one head stage that the placer puts between the two: a chain of the
+  // lane's own flops alone was placed whole beside its pins and took 6.4 ns of routing from sram_rst.
+  // The pins leave reset two cycles after sram_rst.
   // A write can reach the pins in each of the two cycles before control_rst takes them, and its data
   // cycle comes two cycles after its address, so the DQ lanes take their reset two cycles after the
   // control pins. Every write on the pins is then driven in its data cycle.
   /* verilator lint_off PROCASSINIT */
-  logic       control_stage = 1'b1;
-  logic [1:0] chip_stage = '1;
-  logic [2:0][7:0] lane_stage = '1;
+  logic head_rst = 1'b1;
+  logic [1:0][7:0] lane_stage = '1;
   /* verilator lint_on PROCASSINIT */
   logic       control_rst;
   logic [1:0] chip_rst;
   logic [7:0] lane_rst;
 
-  (* keep *) always_ff @(posedge clk) control_stage <= rst;
-  (* keep *) always_ff @(posedge clk) control_rst <= control_stage;
+  (* keep *) always_ff @(posedge clk) head_rst <= rst;
+  (* keep *) always_ff @(posedge clk) control_rst <= head_rst;
 
   for (genvar chip = 0; chip < 2; chip++) begin : gen_chip_reset
-    (* keep *) always_ff @(posedge clk) chip_stage[chip] <= rst;
-    (* keep *) always_ff @(posedge clk) chip_rst[chip] <= chip_stage[chip];
+    (* keep *) always_ff @(posedge clk) chip_rst[chip] <= head_rst;
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane_reset
-    (* keep *) always_ff @(posedge clk) lane_stage[0][lane] <= rst;
+    (* keep *) always_ff @(posedge clk) lane_stage[0][lane] <= head_rst;
     (* keep *) always_ff @(posedge clk) lane_stage[1][lane] <= lane_stage[0][lane];
-    (* keep *) always_ff @(posedge clk) lane_stage[2][lane] <= lane_stage[1][lane];
-    (* keep *) always_ff @(posedge clk) lane_rst[lane] <= lane_stage[2][lane];
+    (* keep *) always_ff @(posedge clk) lane_rst[lane] <= lane_stage[1][lane];
   end
 
   // Forwarded clocks, inverted so the SRAM samples half a cycle after our outputs change
