@@ -6,7 +6,9 @@
 # that feeds no flop's DI, with the cells it connects to over non-clock nets of at most FANOUT
 # users. A cell is far when it lies at least FAR tiles (Manhattan) from the median place of those
 # cells, and stranded when it is far and every one of those cells that is not far itself lies at
-# least FAR tiles away. A cell between two groups, with a neighbour close by, is therefore left
+# least FAR tiles away, and those cells lie within FAR tiles of their median place (spread) as one
+# group. A cell between two groups, with a neighbour close by or with its neighbours spread over
+# the die (a copy stage between I/O registers and the fabric, a reset head stage), is therefore left
 # alone, and two stranded cells side by side are both taken. A stranded cell moves to the nearest
 # free bel of its type around the median place of its neighbours that are not far, at which the
 # slice stays valid and which lies nearer to one of those neighbours than the cell does now. A free
@@ -140,7 +142,8 @@ for name, (cell, others) in found.items():
     if nearest >= FAR:
         centre = (median([x for x, _ in kept]), median([y for _, y in kept]))
         spread = median([distance(place, centre) for place in kept])
-        candidates.append((nearest, name, cell, centre, spread, kept))
+        if spread < FAR:
+            candidates.append((nearest, name, cell, centre, spread, kept))
 
 moved = 0
 for nearest, name, cell, (centre_x, centre_y), spread, kept in sorted(candidates, key=lambda c: (-c[0], c[1])):
