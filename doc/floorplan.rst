@@ -67,22 +67,34 @@ it back: a flop of the host receive request stage 130 tiles from its users on se
 ``runs/2026-12-23-release-da20082``. One such cell decides a seed. Several of them are the
 ``spare_valid`` flop of a ``skid_buffer``, whose enable and reset no other flop shares.
 
-``flow/stranded_cells.py`` is a pre-route hook for nextpnr that moves such cells. It takes each flop
-fed through its M input and each logic LUT that feeds no flop's DI, with the cells it connects to
-over nets that are not clocks and have at most 48 users. A cell is far when it lies at least 20
-tiles (Manhattan) from the median place of those cells, and stranded when it is far and every one of
-those cells that is not far itself lies at least 20 tiles away; a cell between two groups, with a
-neighbour close by, stays. A stranded cell moves to the nearest free bel of its type around the
-median place of its neighbours that are not far, at which the slice stays valid. Carry, RAM and I/O
-cells stay where they are. ``tests/tools/test_stranded_flow.py`` moves one flop of a shift chain 60
-tiles away and sees the hook bring it back, and sees it move nothing on the chain as placed.
+``flow/stranded_cells.py`` is a pre-route hook for nextpnr that moves such cells, and
+``flow/pnr.sh`` runs it on every seed. It takes each flop fed through its M input and each logic LUT
+that feeds no flop's DI, with the cells it connects to over nets that are not clocks and have at
+most 48 users. A cell is far when it lies at least 20 tiles (Manhattan) from the median place of
+those cells. It is stranded when it is far, every one of those cells that is not far itself lies at
+least 20 tiles away, and those cells lie within 20 tiles of their own median place as one group. A
+cell between two groups stays: one with a neighbour close by, and one whose neighbours are spread
+over the die, such as a flop of the SRAM read copy stage between the DQ input registers and the
+decoder, or the head stage of the SRAM pin reset copies. A stranded cell moves to the nearest free
+bel of its type around the median place of its neighbours that are not far, at which the slice
+stays valid and which lies nearer to one of those neighbours than the cell does now, searching up to
+100 tiles out; a free flop place is valid only beside flops of the same clock and reset. Carry, RAM
+and I/O cells stay where they are. ``tests/tools/test_stranded_flow.py`` moves one flop of a shift
+chain 60 tiles away and sees the hook bring it back, and sees it move nothing on the chain as
+placed. No case of that test has a cell between two groups; the spread rule is seen only in the
+full-size runs. A neighbour that is itself far is left out of the spread, so a copy stage whose
+neighbour on the input side is far still moves to the fabric side.
 
-The hook is not part of ``flow/pnr.sh``. Added to it, on the netlist and seed 2 of full-22, it found
-728 stranded cells and moved 583 (the request stage's flop 127 tiles back towards its users), and
-the seed met every clock (core 95.17, host 140.10, sram 172.18, rgmii_rxc 128.01 MHz against core
-98.38, host 83.13, sram 162.73 and rgmii_rxc 135.83 without it), with hold and the crossing check
-passed. Full-size run 23 met every clock on all four seeds without the hook, so the release flow
-was left as it was.
+On the netlist and seed 2 of full-22 the first version of the hook found 728 stranded cells and
+moved 583 (the request stage's flop 127 tiles back towards its users), and the seed met every clock
+(core 95.17, host 140.10, sram 172.18, rgmii_rxc 128.01 MHz against core 98.38, host 83.13, sram
+162.73 and rgmii_rxc 135.83 without it). On full-26 (``runs/2026-12-25-full-26``) it moved 321 to
+464 cells per seed, and core and host met on all four seeds, where full-25 without it had missed
+host on seed 1 on two groups of stranded flops. It also moved 21 to 52 cells per seed whose
+neighbours were spread over the die, some of them read copy flops put beside the DQ input
+registers, which is why the spread rule was added. On full-27 (``runs/2026-12-25-full-27``), with
+the spread rule, it moved 383 to 486 cells per seed, 208 to 269 found no free place nearer to their
+neighbours, and seeds 1, 2 and 4 met every clock.
 
 Placement of the release 2.0 run
 --------------------------------

@@ -102,15 +102,21 @@ cead3b4 (`runs/2026-12-24-release-cead3b4`). `make -j8 release` on a clean clone
 empty `build/` exited 0 in 58 minutes: every seed met every clock with hold, crossings and pin
 margins and packed, the committed seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram.
 
-Main has new RTL since release 2.0. An sram reset no longer leaves writes on the pins without their
-data cycle, an osc reset no longer loses DELAYF moves, and three paths that missed at full size were
-cut (the SECDED check bits, the IPv4 length check and the protocol's request check). Main is not a
-release: full-size run 25 on 8a16ef9, the RTL of main, met every clock on seed 3 with hold, every
-crossing endpoint, the pin margins and packing, but missed core on seeds 1 and 2 and host on seed 1,
-and seed 4 did not finish routing (`runs/2026-12-24-full-25`, known issue 1). On 8a16ef9 `tb-full`
-passed 37 cases with `readout_share_log_full` as its one listed miss, and `unit-full` and
-`four-state` passed; `tb-long`, `model`, `coverage` and `netlist-smoke` were last run on the release
-RTL. `make -j4 test` passed on a clean clone of f13d11d with an empty HOME in 23 minutes on a loaded
+Main has new RTL and flow since release 2.0. An sram reset no longer leaves writes on the pins
+without their data cycle, an osc reset no longer loses DELAYF moves, and the paths that missed at
+full size since were cut: the SECDED check bits and the read syndrome over two cycles each, the IPv4
+length check, the protocol's request check, the event log's owed-restart flag as a flop and the SRAM
+pin reset copies fed through one head stage; `flow/pnr.sh` runs the stranded-cell hook before
+routing. Full-size run 27 on 211bb6f, the RTL and flow of main, met every clock on seeds 1, 2 and 4
+with hold, every crossing endpoint, the pin margins and packing, the committed seed 1 with 9.9% on
+core, 17.5% on host and 9.7% on sram; seed 3 missed host at 122.35 MHz (`runs/2026-12-25-full-27`,
+known issue 1). Main is not a release, since `make release` was not run on it. Its stages were run
+one by one on the RTL of main (1d79a4f, which differs from main only in the hook, records and
+documents): `tb-full` passed 37 cases with `readout_share_log_full` as its one listed miss, `tb-long`
+2 of 2 (`capture_wrap_long` compared 220,578 frames with 0 lost), `coverage` 96.6%, `four-state` 21 of
+21, `unit-sram` passed, and `unit-full` passed on d5385be, whose units are unchanged since.
+`model` and `netlist-smoke` were last run on the release RTL.
+`make -j4 test` passed on a clean clone of f13d11d with an empty HOME in 23 minutes on a loaded
 machine: 35 of 35 top-level cases, 12 of 12 planted faults caught and `make size` at its listed miss.
 
 The release-2 triggers:
@@ -146,21 +152,21 @@ The release-2 fixes:
 | Every write on the SRAM pins driven in its data cycle, also across an sram reset | met in simulation on main; the old RTL left 48 data cycles undriven in 24 resets | `tb_sram_controller` |
 | Every DELAYF move reaches its cell through osc resets, on the lanes and the RGMII receive | met in simulation on main; the old RTL lost moves in 9 of 22 checks | `tb_rx_delay_control` |
 | A listed miss excuses one named check only | met: `readout_share_log log rate` alone; `deskew_jitter_full` passes, its long full-stamp gap lying across an overflow record | `tests/listed_misses.toml`, `tests/tools/test_listed_misses.py`, known issues 20 and 37 |
-| Pin paths classified by endpoint | met on seeds 1 to 4 of full-24 and seeds 1 and 3 of full-25 | `tests/tools/test_crossing_check.py`, `tests/tools/test_crossing_flow.py`, `runs/2026-12-24-pin-crossings`, `runs/2026-12-24-full-25` |
+| Pin paths classified by endpoint | met on seeds 1 to 4 of full-24, seeds 1 and 3 of full-25, all four seeds of full-26 and all four of full-27 | `tests/tools/test_crossing_check.py`, `tests/tools/test_crossing_flow.py`, `runs/2026-12-24-pin-crossings`, `runs/2026-12-25-full-27` |
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
 | Four directions decoded at full width through the real top level | met in simulation | `make tb` |
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
-| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` on 8a16ef9 37 passed with `readout_share_log_full` the listed miss (known issue 20); `make tb-long` 2 of 2 on the release RTL (`runs/2026-12-24-release-cead3b4`) |
+| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` on 1d79a4f 37 passed with `readout_share_log_full` the listed miss (known issue 20); `make tb-long` 2 of 2 on 1d79a4f |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for the units changed up to release 1.0 and for every unit that release 2 changed, on four seeds each, once the shared FIFO's write side kept its pointer plus one and its full flag as flops (known issue 11) | `runs/ooc/`, `runs/ooc/release2_units.md` |
-| Every clock met at full size on the committed seed and one other | met on all four seeds of the release RTL, seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram. Not met on main: full-25 met every clock on seed 3 only (core 98.30, host 138.27, sram 158.48 MHz), seed 1 reached core 90.85 and host 111.97 MHz (known issue 1) | `runs/2026-12-24-release-cead3b4`, `runs/2026-12-24-full-25` |
-| All four seeds finish and are reported | met on every run from full-21 to full-24 but the release run of da20082; seed 4 of full-25 was ended unrouted after 67 minutes of routing | `runs/2026-12-24-full-25` |
-| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-24-full-25` |
+| Every clock met at full size on the committed seed and one other | met on main on seeds 1, 2 and 4 of full-27, seed 1 with 9.9% on core, 17.5% on host and 9.7% on sram; seed 3 missed host at 122.35 MHz (known issue 1). Met on all four seeds of the release RTL | `runs/2026-12-25-full-27`, `runs/2026-12-24-release-cead3b4` |
+| All four seeds finish and are reported | met on full-26 and full-27, and on every run from full-21 to full-24 but the release run of da20082; seed 4 of full-25 was ended unrouted after 67 minutes of routing | `runs/2026-12-25-full-26`, `runs/2026-12-25-full-27` |
+| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-25-full-27` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check`, `doc/pins_and_banks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of full-size run 24 (6e057d1) and on seeds 1 and 3 of full-size run 25 (8a16ef9), every endpoint held to the rule of its synchronizer, the pin paths included. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
-| Timing budget per external interface, from the routed design | met on all four seeds of the release RTL and on seeds 1 to 3 of full-25 with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of full-size run 27 (211bb6f, main), 1,126 endpoints each, every endpoint held to the rule of its synchronizer, the pin paths included, and on every seed of full-24 and full-26. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-25-full-27`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
+| Timing budget per external interface, from the routed design | met on all four seeds of full-27 (main) and of the release RTL with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-25-full-27`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
 | SRAM read-to-write turnaround without overlap, efficiency above 70% | met | `unit-sram`, `tb_sram_turnaround`, `capture_paced_full`, `capture_gapless_full` |
 | Lane deskew calibration through the port | met in simulation | `deskew_lanes`, `deskew_full`, known issue 37 |
 | RGMII receive window found on the board | met in simulation | `rgmii_delay_search`, `unit-host-network`, known issue 36 |
@@ -174,10 +180,10 @@ The release-2 fixes:
 | Every register read and written at the top level | met | `register_map`, `counter_clear` |
 | Capture readout at its share of the port (462 Mb/s) with the log running | met, with the log's 464.2 Mb/s a bound that no traffic reaches (known issue 20) | `readout_share_full` |
 | PC client decodes the recorded port traffic | met | `make client-traffic`, `make tb-long` |
-| Bitstream packs | met on all four seeds of the release RTL, and on seed 3 of full-25, the one that met every clock | `flow/pack.sh`, `runs/2026-12-24-release-cead3b4`, `runs/2026-12-24-full-25` |
+| Bitstream packs | met on seeds 1, 2 and 4 of full-27 (main), the seeds that met every clock, and on all four seeds of the release RTL | `flow/pack.sh`, `runs/2026-12-25-full-27`, `runs/2026-12-24-release-cead3b4` |
 | Planted faults caught | met: 12 of 12 rows caught in CI of 732dfd4, among them the two rows in the trigger logic and the clock-constraint row; `rtl-slice-glue` is marked equivalent | `make faults` |
-| 90% line coverage from the top-level testbench | met, 96.6% on the release RTL | `runs/2026-12-24-release-cead3b4` |
-| Four-state run with no unknown control output after reset | met, 21 of 21 on the release RTL and on 8a16ef9 | `runs/2026-12-24-release-cead3b4`, `make four-state` |
+| 90% line coverage from the top-level testbench | met, 96.6% on 1d79a4f (the RTL of main) and on the release RTL | `make coverage`, `runs/2026-12-24-release-cead3b4` |
+| Four-state run with no unknown control output after reset | met, 21 of 21 on 1d79a4f (the RTL of main) and on the release RTL | `runs/2026-12-24-release-cead3b4`, `make four-state` |
 | Smoke test on the synthesized netlist | met for the `basic` case on the release netlist | `runs/2026-12-24-release-cead3b4` |
 | `make release` from a clean checkout in one command | met on cead3b4, exit 0 in 58 minutes | `runs/2026-12-24-release-cead3b4` |
 
@@ -197,15 +203,19 @@ Timing and implementation
    release rule (`runs/2026-12-24-release-cead3b4`). Seed 4 keeps only 0.5% on core (94.20 MHz), and
    the placements still vary widely between seeds of one netlist. The RS solver's discrepancy was
    not pipelined, since no committed seed was limited by it. `constraints/` is unchanged from 080e2cc.
-   The RTL of main is not closed. Full-24 (6e057d1, the SRAM reset and delay-step mends) missed sram
-   on all four seeds on the SECDED parity tree, split across the die to reach chip 1, and host on
-   three on the IPv4 length check and the protocol's `CHECK` decision (`runs/2026-12-24-full-24`).
-   With those three paths cut, full-25 (8a16ef9) met every clock on seed 3 only. Seed 1 missed core
-   at 90.85 MHz on the event log's ready flag and host at 111.97 MHz on two groups of stranded flops,
-   seed 2 missed core at 91.41 MHz on an OAM closing path, and seed 4 was ended unrouted
-   (`runs/2026-12-24-full-25`). The fix for the next run, written and simulated but not on main,
-   puts `flow/stranded_cells.py` into `flow/pnr.sh` and keeps the event log's `restart_mask != 0` in
-   a flop worked out from the next values of both masks.
+   Main took four more runs. Full-24 (6e057d1, the SRAM reset and delay-step mends) missed sram on
+   all four seeds on the SECDED parity tree and host on three on the IPv4 length check and the
+   protocol's `CHECK` decision (`runs/2026-12-24-full-24`). Full-25 (8a16ef9) met every clock on seed
+   3 only, with core missed on the event log's ready flag and an OAM closing path and host on
+   stranded flops (`runs/2026-12-24-full-25`). Full-26 (209927c, the owed-restart flag and the hook)
+   met core and host on all four seeds but missed sram on three by 0.04 to 0.18 ns, on the DQ lane
+   reset chain and the read syndrome (`runs/2026-12-25-full-26`). Full-27 (211bb6f) met every clock
+   on seeds 1, 2 and 4 with hold, crossings, pin margins and packing, the committed seed 1 with 9.9%
+   on core, 17.5% on host and 9.7% on sram (`runs/2026-12-25-full-27`). Seed 3 missed host at 122.35
+   MHz on the enable of the response store's 48-bit `response_mac` register (three LUT levels, 7.24
+   ns of routing), which is not fixed, and seed 4 keeps only 0.174 ns on sram, on the readout FIFO's
+   reset into the read count enable. The OAM closing path that missed on seed 2 of full-25 has no fix
+   of its own.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -465,18 +475,20 @@ Found last
     2 us between an `ARM` and its effect, so that row of `doc/interface.rst` names no case. The two
     planted faults in the trigger logic were caught by unit testbenches (`rtl-oam-trigger` by the
     OAM unit's, `rtl-trigger-source` by the core register block's), not by a top-level case.
-52. The release figures of `tb-long`, `model`, `coverage` and `netlist-smoke` are of cead3b4, not of
-    the RTL of main (see Status). The `time` wrapper of the `make release` of 683f7ff ended early
-    while make went on, so its duration is taken from its log's times and its exit status from
-    make's last line.
+52. `make release` was not run on main. Its stages were run one by one (see Status). The `time`
+    wrapper of the `make release` of 683f7ff ended early while make went on, so its duration is
+    taken from its log's times and its exit status from make's last line.
 53. At 86% of the logic cells the static placer leaves single flops and LUTs far from every cell they
     connect to, many of them the `spare_valid` flop of a `skid_buffer`, whose enable and reset no
-    other flop shares. One such flop missed host on seed 2 of full-22 at 83.13 MHz. The pre-route hook
-    `flow/stranded_cells.py` found 728 such cells on that seed and moved 583, and the seed then met
-    every clock, but with 3.2 MHz less on core; it is not in the flow (`doc/floorplan.rst`). On
-    seed 1 of full-25 two such groups missed host: the request stage's `spare_valid` with
-    `ip_receive`'s `spare_full` beside it, and the protocol's `packet_done`. The skid buffer was not
-    rewritten to share a control set.
+    other flop shares. Such cells missed host on seed 2 of full-22 and on seed 1 of full-25. The
+    pre-route hook `flow/stranded_cells.py`, in the flow since full-26, moves them
+    (`doc/floorplan.rst`), 383 to 486 cells per seed on full-27, but 208 to 269 per seed find no
+    free place nearer to their neighbours, since a free flop place is valid only beside flops of the
+    same clock and reset. Its rule for cells whose neighbours are spread over the die has no case in
+    `tests/tools/test_stranded_flow.py`; it is seen only in the full-size runs. A neighbour that is
+    itself far is left out of the spread, so a copy stage whose input-side neighbour is far is still
+    moved to the fabric side (SRAM read copy flops on full-27). The skid buffer was not rewritten to
+    share a control set.
 54. The synchronizer and edge flops of `rx_delay_control` have neither reset nor initial value, and
     configuration clears them. With random start values in Verilator a request that was never sent
     can appear in the first osc cycles, so `tb_rx_delay_control` starts every flop at zero, and the
@@ -493,3 +505,7 @@ Found last
     timebase and fell behind; its timebase now runs at a tenth of the core clock, and the tests
     passed 3 of 3 times beside 24 busy processes. A coverage run whose simulation was held for five
     minutes failed `deskew_lanes` on the client's 160 s limit.
+57. `flow/pnr.sh` reruns a seed that has no stamp, and a seed that missed a clock gets none. A
+    `make seeds` after a run in which a seed missed therefore places and routes that seed again from
+    the start and deletes its routed reports first; on full-27 that removed seed 3's reports, and its
+    figures in the run record come from the run's log and the checks made before.
