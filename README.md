@@ -39,7 +39,8 @@ image (yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046
 database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 732dfd4
 with an empty HOME it passed in 14 minutes (850 s) on an otherwise idle machine, and on f13d11d in
 23 minutes (1,367 s) while four full-size place and route runs shared the machine (load average up
-to 27).
+to 27), and on 421ebdf in 28 minutes (1,676 s) beside a netlist smoke test. The 20 minutes aimed at
+are met only on an idle machine.
 Whole-design synthesis runs beside the top-level testbench, whose binary builds in about 3 minutes, and the planted faults that do not need the netlist start once
 that binary is built. Verilator
 builds compile through ccache, with the cache in `build/ccache`, so the copy of a planted fault
@@ -114,10 +115,11 @@ known issue 1). Main is not a release, since `make release` was not run on it. I
 one by one on the RTL of main (1d79a4f, which differs from main only in the hook, records and
 documents): `tb-full` passed 37 cases with `readout_share_log_full` as its one listed miss, `tb-long`
 2 of 2 (`capture_wrap_long` compared 220,578 frames with 0 lost), `coverage` 96.6%, `four-state` 21 of
-21, `unit-sram` passed, and `unit-full` passed on d5385be, whose units are unchanged since.
-`model` and `netlist-smoke` were last run on the release RTL.
-`make -j4 test` passed on a clean clone of f13d11d with an empty HOME in 23 minutes on a loaded
-machine: 35 of 35 top-level cases, 12 of 12 planted faults caught and `make size` at its listed miss.
+21, `netlist-smoke` passed on `basic`, `unit-sram` passed, `unit-full` passed on d5385be, whose
+units are unchanged since, and `model` passed (its Murphi models do not read the RTL). `make -j4
+test` passed on a clean clone of 421ebdf with an empty HOME in 28 minutes, with a netlist smoke test
+running beside it: 35 of 35 top-level cases, 12 of 12 planted faults caught and `make size` at its
+listed miss. Only this README changed after 421ebdf.
 
 The release-2 triggers:
 
@@ -184,7 +186,7 @@ The release-2 fixes:
 | Planted faults caught | met: 12 of 12 rows caught in CI of 732dfd4, among them the two rows in the trigger logic and the clock-constraint row; `rtl-slice-glue` is marked equivalent | `make faults` |
 | 90% line coverage from the top-level testbench | met, 96.6% on 1d79a4f (the RTL of main) and on the release RTL | `make coverage`, `runs/2026-12-24-release-cead3b4` |
 | Four-state run with no unknown control output after reset | met, 21 of 21 on 1d79a4f (the RTL of main) and on the release RTL | `runs/2026-12-24-release-cead3b4`, `make four-state` |
-| Smoke test on the synthesized netlist | met for the `basic` case on the release netlist | `runs/2026-12-24-release-cead3b4` |
+| Smoke test on the synthesized netlist | met for the `basic` case on the netlist of 1d79a4f (the RTL of main) and on the release netlist | `make netlist-smoke`, `runs/2026-12-24-release-cead3b4` |
 | `make release` from a clean checkout in one command | met on cead3b4, exit 0 in 58 minutes | `runs/2026-12-24-release-cead3b4` |
 
 ## Known issues
