@@ -81,10 +81,12 @@ module rx_delay_control (
   // Requests that have arrived and not been played out: a load, and the moves since the last load as
   // one signed count, DIRECTION 1 moves minus DIRECTION 0 moves. A load makes the moves before it
   // void, and the moves in a count end at the same tap in any order, since each lies inside the tap
-  // range. An osc reset keeps them, because the core side never learns that one was dropped.
+  // range. An osc reset keeps them, because the core side never learns that one was dropped. The
+  // count is the tap that the requests give less the tap that the DELAYF holds, and both lie in 0 to
+  // 127, so eight bits hold it however long osc resets hold the moves back.
   /* verilator lint_off PROCASSINIT */
   logic load_waiting = 1'b0;
-  logic signed [3:0] moves_waiting = '0;
+  logic signed [7:0] moves_waiting = '0;
   /* verilator lint_on PROCASSINIT */
   logic take_load;
   logic take_move;
@@ -101,10 +103,10 @@ module rx_delay_control (
     // Branches rather than a sum of selects, so that the unknown start of a four-state simulation
     // leaves the count at zero
     if (load_arrived) moves_waiting <= '0;
-    else if (move_arrived && !take_move) moves_waiting <= moves_waiting + (synced[2] ? 4'sd1 : -4'sd1);
-    else if (take_move && !move_arrived) moves_waiting <= moves_waiting - (moves_waiting > 0 ? 4'sd1 : -4'sd1);
+    else if (move_arrived && !take_move) moves_waiting <= moves_waiting + (synced[2] ? 8'sd1 : -8'sd1);
+    else if (take_move && !move_arrived) moves_waiting <= moves_waiting - (moves_waiting > 0 ? 8'sd1 : -8'sd1);
     else if (take_move && move_arrived)
-      moves_waiting <= moves_waiting + (synced[2] ? 4'sd1 : -4'sd1) - (moves_waiting > 0 ? 4'sd1 : -4'sd1);
+      moves_waiting <= moves_waiting + (synced[2] ? 8'sd1 : -8'sd1) - (moves_waiting > 0 ? 8'sd1 : -8'sd1);
   end
 
   always_ff @(posedge osc_clk) begin
@@ -166,8 +168,8 @@ module rx_delay_control (
   // before the first release of osc_rst
   always @(posedge osc_clk) begin
     if (!osc_rst && load_arrived && move_arrived) $error("rx_delay_control: load and move seen in one osc cycle");
-    if (move_arrived && !load_arrived && (moves_waiting == 4'sd7 || moves_waiting == -4'sd8))
-      $error("rx_delay_control: more than 7 moves waiting");
+    if (move_arrived && !load_arrived && (moves_waiting == 8'sd127 || moves_waiting == -8'sd128))
+      $error("rx_delay_control: more than 127 moves waiting");
   end
 `endif
 
