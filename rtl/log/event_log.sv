@@ -389,8 +389,12 @@ module event_log (
   end
 
   // Room
-  // The directions write only while the free space is more than what a waiting
-  // restart or full-stamp record needs, so those records are not starved.
+  // A due full-stamp record goes ahead of every record but an overflow record, so
+  // that a record written when space returns to a full ring has a fresh full stamp
+  // before it: while one is due the directions wait, and a waiting restart or trigger
+  // record follows it. Otherwise the directions write only while the free space is
+  // more than what a waiting restart or trigger record needs, so those records are
+  // not starved.
   // We keep our own count of free words, taken at each grant and given back by the
   // releases. Needs are at most seven words and the count falls by at most one a
   // cycle, so a flag a cycle old tells whether the space is plentiful, and otherwise,
@@ -412,7 +416,7 @@ module event_log (
   logic        commit;
   logic        overflow_start;
 
-  assign reserve        = restart_pending ? 4'd3 : stamp_due ? 4'd2 : trigger_pending ? 4'd1 : 4'd0;
+  assign reserve        = stamp_due ? 4'd2 : restart_pending ? 4'd3 : trigger_pending ? 4'd1 : 4'd0;
   assign sequence_need  = dropping ? 4'd7 : reserve;
   assign sequence_ready = ring_active && ready_flag;
   assign direction_room = ring_active && room_flag;
@@ -455,11 +459,11 @@ module event_log (
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      reserve_if[t] = restart_owed ? 4'd3 : due_next ? 4'd2
+      reserve_if[t] = due_next ? 4'd2 : restart_owed ? 4'd3
                       : (trigger_arrived || trigger_pending && t == 0) ? 4'd1 : 4'd0;
       need_if[t]    = dropping ? 4'd7 : reserve_if[t];
       for (int c = 0; c < 2; c++) begin
-        room_if_t[t][c]  = !dropping && (plenty_next || low_next - 5'(c) > 5'(reserve_if[t]));
+        room_if_t[t][c]  = !dropping && !due_next && (plenty_next || low_next - 5'(c) > 5'(reserve_if[t]));
         ready_if_t[t][c] = need_if[t] != 4'd0 && (plenty_next || low_next - 5'(c) >= 5'(need_if[t]));
       end
     end
@@ -572,9 +576,9 @@ module event_log (
 
   assign overflow_direction = 2'(sequence_state - SEQUENCE_OVERFLOW_1);
   assign stamp_now          = {timebase[12:0], 4'd0} + {timebase[14:0], 2'd0};
-  assign restart_start      = grant[DIRECTIONS] && !sequence_busy && !dropping && restart_pending;
+  assign restart_start      = grant[DIRECTIONS] && !sequence_busy && !dropping && !stamp_due && restart_pending;
   assign stamp_start        = grant[DIRECTIONS] && (sequence_busy ? sequence_state == SEQUENCE_STAMP_0
-                                                                  : !dropping && !restart_pending && stamp_due);
+                                                                  : !dropping && stamp_due);
   assign trigger_start      = grant[DIRECTIONS] && !sequence_busy && !dropping && !restart_pending && !stamp_due;
 
   always_comb begin
@@ -583,10 +587,10 @@ module event_log (
       SEQUENCE_IDLE: begin
         if (dropping) begin
           sequence_word = {TYPE_OVERFLOW, 2'd0, first_stamp, 9'd0, dropped_total};
-        end else if (restart_pending) begin
-          sequence_word = {TYPE_RESTART, 2'd0, stamp_now, 4'd0, restart_mask, 12'd0, generation};
         end else if (stamp_due) begin
           sequence_word = {TYPE_FULL_STAMP, 2'd0, stamp_now, 41'd0};
+        end else if (restart_pending) begin
+          sequence_word = {TYPE_RESTART, 2'd0, stamp_now, 4'd0, restart_mask, 12'd0, generation};
         end else begin
           sequence_word = trigger_word;
         end
@@ -607,8 +611,8 @@ module event_log (
     end else if (grant[DIRECTIONS]) begin
       case (sequence_state)
         SEQUENCE_IDLE:       sequence_state <= sequence_state_t'(dropping ? SEQUENCE_OVERFLOW_1
-                                             : restart_pending ? SEQUENCE_STAMP_0
-                                             : stamp_due ? SEQUENCE_STAMP_1 : SEQUENCE_IDLE);
+                                             : stamp_due ? SEQUENCE_STAMP_1
+                                             : restart_pending ? SEQUENCE_STAMP_0 : SEQUENCE_IDLE);
         SEQUENCE_OVERFLOW_1: sequence_state <= SEQUENCE_OVERFLOW_2;
         SEQUENCE_OVERFLOW_2: sequence_state <= SEQUENCE_OVERFLOW_3;
         SEQUENCE_OVERFLOW_3: sequence_state <= SEQUENCE_OVERFLOW_4;
@@ -798,7 +802,8 @@ module event_log (
       if (space > 14'd8192) begin
         $error("event_log: ring written past full");
       end
-      if (ring_active && room_flag != (!dropping && !sequence_busy && (space_plenty || space[3:0] > reserve))) begin
+      if (ring_active && room_flag != (!dropping && !sequence_busy && !stamp_due
+                                       && (space_plenty || space[3:0] > reserve))) begin
         $error("event_log: registered room flag differs from the room");
       end
       if (ring_active && ready_flag != (!sequence_busy && sequence_need != 4'd0 && !(dropping && counting)
@@ -807,6 +812,9 @@ module event_log (
       end
       if (ring_active && !sequence_busy && full_flag != (dropping || space == '0)) begin
         $error("event_log: registered full flag differs from the room");
+      end
+      if (stamp_due && (grant[DIRECTIONS-1:0] != '0 || restart_start || trigger_start)) begin
+        $error("event_log: a record granted ahead of a due full stamp");
       end
       if (commit != (grant != '0)) begin
         $error("event_log: commit and grant disagree");
