@@ -198,9 +198,23 @@ module response_store (
     end
   end
 
+  // The slot is taken with the job, since slots_in_use must name it from the next cycle. The other
+  // fields are first used at LOAD, three cycles later, so they load a cycle after the take from a
+  // flop, which keeps the wide enable off the take decision. The waiting fields still hold the job
+  // then: a new job can be accepted in that cycle at the earliest, and it lands at its end.
+  logic taken;
+
   always_ff @(posedge clk) begin
-    if (take_waiting) begin
-      active_slot <= waiting_slot;
+    if (rst) taken <= 1'b0;
+    else taken <= take_waiting;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_waiting) active_slot <= waiting_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
       active_last <= waiting_length - 1'b1;
       active_before_last <= waiting_length - 11'd2;
       active_replay <= waiting_replay;
