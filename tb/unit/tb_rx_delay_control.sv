@@ -148,6 +148,32 @@ module tb_rx_delay_control;
     check_lane(what);
   endtask
 
+  // Moves up, then down, beside osc resets back to back, each starting 22 osc cycles (880 ns) after
+  // the one before. Only one move of 6 osc cycles fits between two resets while a request comes about
+  // every 17 osc cycles, so the moves waiting grow by one every three or four resets and reach about 25.
+  task automatic back_to_back_run(string what, int up, int down);
+    bit running;
+
+    running = 1'b1;
+    fork
+      begin
+        repeat (up) send(1'b0, 1'b0);
+        repeat (down) send(1'b0, 1'b1);
+        running = 1'b0;
+      end
+
+      // A gap of 5.5 osc cycles, so the next reset starts on the 22nd osc edge
+      while (running) begin
+        osc_reset();
+        #220ns;
+      end
+    join
+
+    // Wait out a backlog of every move, 6 osc cycles each
+    #((up + down) * 6 * 2 * OSC_HALF_NS * 1ns);
+    check_lane(what);
+  endtask
+
   // Three requests with one osc reset at offset ns after the first. The second is a load or a move.
   task automatic phase_run(int offset, bit middle_load, output bit good, output int seen, output int want);
     int first;
@@ -278,6 +304,12 @@ module tb_rx_delay_control;
         phase_sweep("move, load, move", 1'b1);
         random_run("201 moves and loads 48 core cycles apart with random osc resets", 20, 0, 180, 10, 200, 4000);
         spacing = 64;
+
+        // Osc resets back to back across the tap range
+        send(1'b1, 1'b0);
+        check_lane("a load");
+        back_to_back_run("110 moves up with osc resets back to back", 110, 0);
+        back_to_back_run("110 moves down with osc resets back to back", 0, 110);
       end
     join
 

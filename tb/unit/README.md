@@ -105,8 +105,11 @@ returns to 0 and a move goes one tap in its direction). The core clock runs at 1
 ways with loads between them, 64 core cycles apart as the tap stepper sends them and 48 apart, the
 closest that the specification allows. Osc resets of 16 osc cycles come at random, about 5 us
 apart as in a sequence of reset requests, and at every 3 ns from 0 to 1,400 ns after the first
-request of a short run. A second copy runs as the RGMII receive delay, with both sides on osc, one
-reset held only at power-on and a move every 50 cycles. `make unit-run-delay-control` builds and runs
+request of a short run. In two runs of 110 moves, up from 0 and back down, they come back to back,
+22 osc cycles from start to start. Only one move fits between two resets there, so about 25 moves
+are waiting when the requests stop, and the tap is checked once all of them have played out. A
+second copy runs as the RGMII receive delay, with both sides on osc, one reset held only at
+power-on and a move every 50 cycles. `make unit-run-delay-control` builds and runs
 it in about 15 s, with the same verdict as the others. Every flop starts at zero, as configuration
 leaves it, because the unit has no reset on its synchronizer and a random start can show a request
 that was never sent.
