@@ -434,6 +434,19 @@ module tb_event_log;
     end
   endtask
 
+  task automatic plan_clock_event(input int direction, input longint when);
+    expect_t entry;
+    clock_t  clock_event;
+    clock_event.back  = 1'($urandom_range(1));
+    clock_event.stamp = 64'(20 * (when - 3) + $urandom_range(19));
+    plan_clock[direction][when] = clock_event;
+    entry.word = record_word(4'h4, direction, clock_event.stamp, {4'd0, clock_event.back, 36'd0});
+    entry.stamp = clock_event.stamp;
+    entry.produced = when;
+    entry.decided = 0;
+    expect_record(direction, 4'h4, entry);
+  endtask
+
   // Lock loss and clock events, away from codeword timing
   task automatic plan_events(input int direction, input longint when);
     expect_t entry;
@@ -449,15 +462,7 @@ module tb_event_log;
       entry.decided = 0;
       expect_record(direction, 4'h3, entry);
     end else begin
-      clock_t clock_event;
-      clock_event.back  = 1'($urandom_range(1));
-      clock_event.stamp = 64'(20 * (when - 3) + $urandom_range(19));
-      plan_clock[direction][when] = clock_event;
-      entry.word = record_word(4'h4, direction, clock_event.stamp, {4'd0, clock_event.back, 36'd0});
-      entry.stamp = clock_event.stamp;
-      entry.produced = when;
-      entry.decided = 0;
-      expect_record(direction, 4'h4, entry);
+      plan_clock_event(direction, when);
     end
   endtask
 
@@ -574,6 +579,10 @@ module tb_event_log;
   longint counted_drops = 0;
   longint counted_overflows = 0;
 
+  // Cycles short of space for a full stamp, total at each ring write
+  longint short_cycles = 0;
+  longint write_short [longint];
+
   // Words that land in the ring are the steps of its write index, seen between the edges
   longint landed_words = 0;
   logic [31:0] index_seen = '0;
@@ -588,8 +597,10 @@ module tb_event_log;
       if (dut.ring_write && dut.u_ring.active) begin
         write_time[{16'd0, dut.u_ring.generation, 13'd0, dut.u_ring.write_index[18:0]}] = longint'(timebase);
         write_word[{16'd0, dut.u_ring.generation, 13'd0, dut.u_ring.write_index[18:0]}] = dut.ring_write_word;
+        write_short[{16'd0, dut.u_ring.generation, 13'd0, dut.u_ring.write_index[18:0]}] = short_cycles;
         ring_writes++;
       end
+      if (dut.space < 14'd2) short_cycles++;
       if (!rst) begin
         counted_words     += longint'(word_written);
         counted_drops     += longint'(records_dropped);
@@ -604,11 +615,13 @@ module tb_event_log;
   int          reader_generation = 0;
   bit          release_request = 0;
   bit          reader_stall = 0;
+  bit          release_hold = 0;
   bit          check_first_read = 0;
   longint      read_index = 0;
   logic [63:0] words [$];
   longint      reference = -1;
   longint      last_stamp_word = -1;
+  longint      last_stamp_short = 0;
   int          last_type = 0;
   longint      records_read = 0;
   int          type_count [8];
@@ -719,15 +732,24 @@ module tb_event_log;
         $display("overflow record at %0d: %0d records dropped", written, total);
       end
       4'h7: begin
+        longint starved_total;
+        longint starved;
         check(word[57:41] == 17'(20 * words[1]) && word[59:58] == 2'd0 && word[40:0] == '0,
               $sformatf("full stamp %h %h", word, words[1]));
         check(longint'(words[1]) == written - WRITE_LAG, $sformatf("full stamp %0d written at %0d", words[1], written));
+
+        // A stamp may come later than 2,048 cycles only by the cycles in which fewer than its two words
+        // were free. It falls due at 1,984 cycles, which leaves 64 for the grant.
+        starved_total = write_short.exists(key) ? write_short[key] : short_cycles;
+        starved       = starved_total - last_stamp_short;
         if (last_stamp_word >= 0 && last_type != 6) begin
-          check(longint'(words[1]) - last_stamp_word <= 2048,
-                $sformatf("full stamps %0d cycles apart", longint'(words[1]) - last_stamp_word));
+          check(longint'(words[1]) - last_stamp_word <= 2048 + starved,
+                $sformatf("full stamps %0d cycles apart, %0d of them short of space", longint'(words[1]) - last_stamp_word,
+                          starved));
           if (longint'(words[1]) - last_stamp_word > interval_max) interval_max = longint'(words[1]) - last_stamp_word;
         end
-        last_stamp_word = longint'(words[1]);
+        last_stamp_word  = longint'(words[1]);
+        last_stamp_short = starved_total;
         reference = longint'(words[1]);
       end
       default: check(0, $sformatf("record type %0d", kind));
@@ -811,7 +833,7 @@ module tb_event_log;
           check_record(record_start);
           record_start = read_index;
           words.delete();
-          host_release_index <= 32'(read_index);
+          if (!release_hold) host_release_index <= 32'(read_index);
         end
       end
     end
@@ -820,6 +842,16 @@ module tb_event_log;
   // Sequence
   task automatic core_cycles(input int count);
     repeat (count) @(posedge clk);
+  endtask
+
+  // An open frame would otherwise end in the next traffic with a stamp too old to extend, so it
+  // ends here with a stream break after the last planned codeword.
+  task automatic stop_traffic();
+    traffic = 0;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (frame_state[d].open) close_frame(d, next_start[d] + 88, 1, 0);
+      finish_groups(d);
+    end
   endtask
 
   task automatic drain();
@@ -889,9 +921,75 @@ module tb_event_log;
     check(type_count[6] >= 1, $sformatf("%0d overflow records", type_count[6]));
     check(fill_max >= 8190 && fill_max <= 8192, $sformatf("ring filled to %0d words", fill_max));
 
+    // A full stamp falls due while the ring has one free word, and a restart and a clock record
+    // wait behind it
+    $display("phase 4: full stamp held back");
+    begin
+      longint drops_before;
+      longint overflows_before;
+      longint phase_start;
+      phase_start = now;
+      stop_traffic();
+      drain();
+      drops_before     = counted_drops;
+      overflows_before = counted_overflows;
+      reader_stall     = 1;
+
+      // Full-rate fill
+      traffic   = 1;
+      full_rate = 1;
+      @(posedge clk iff dut.space < 14'd200);
+      stop_traffic();
+      full_rate = 0;
+      core_cycles(1000);
+
+      // Step down to one free word
+      // A restart record and its full stamp take three words and restart the stamp timer, so no
+      // stamp falls due on the way. A clock record takes one word and sets the remainder.
+      while (dut.space >= 14'd3) begin
+        if (dut.space % 3 == 1) begin
+          toggle_domain(3);
+          core_cycles(40);
+        end else begin
+          plan_clock_event(2, now + 2);
+          core_cycles(20);
+        end
+      end
+      check(dut.space == 14'd1, $sformatf("%0d words free after the fill, expected 1", dut.space));
+
+      // Hold past the 3,277-cycle extension range
+      core_cycles(5000);
+      toggle_domain(0);
+      core_cycles(40);
+      plan_clock_event(1, now + 2);
+      core_cycles(40);
+      check(dut.space == 14'd1 && dut.stamp_due && dut.restart_pending,
+            $sformatf("%0d words free, stamp due %0d, restart waiting %0d", dut.space, dut.stamp_due,
+                      dut.restart_pending));
+
+      // Readout again, with the first release a whole log packet of 181 words as the PC sends it.
+      // Released a record at a time, the due stamp would take the last two words and leave the
+      // ring full, and the waiting clock record would be dropped.
+      release_hold = 1;
+      reader_stall = 0;
+      @(posedge clk iff read_index >= 181 + longint'(host_release_index));
+      release_hold = 0;
+      drain();
+      check(counted_drops == drops_before && counted_overflows == overflows_before,
+            $sformatf("%0d records dropped and %0d overflow records while the stamp was held back",
+                      counted_drops - drops_before, counted_overflows - overflows_before));
+      for (int q = 0; q < 16; q++) begin
+        check(expected[q].size() == 0, $sformatf("%0d records of direction %0d type %0d not read after the hold",
+                                                 expected[q].size(), q / 4, q % 4 + 1));
+      end
+      $display("full stamp held back: %0d core cycles", now - phase_start);
+    end
+    traffic = 1;
+    core_cycles(3000);
+
     // Host reset in mid-traffic, asserted while a word is on its way into the ring, and a read in
     // the first cycle after it
-    $display("phase 4: host reset");
+    $display("phase 5: host reset");
     @(negedge clk iff dut.ring_write);
     host_rst <= 1'b1;
     toggle_domain(6);
@@ -903,7 +1001,7 @@ module tb_event_log;
     core_cycles(20000);
 
     // Core reset in mid-traffic, a clock record in the first cycle after it
-    $display("phase 5: core reset");
+    $display("phase 6: core reset");
     rst <= 1'b1;
     toggle_domain(4);
     generation++;
