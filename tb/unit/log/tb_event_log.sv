@@ -601,12 +601,12 @@ module tb_event_log;
         ring_writes++;
       end
       if (dut.space < 14'd2) short_cycles++;
-      if (!rst) begin
-        counted_words     += longint'(word_written);
-        counted_drops     += longint'(records_dropped);
-        counted_overflows += longint'(overflow_written);
-        check(records_dropped == 3'($countones(record_dropped)), "records_dropped differs from record_dropped");
-      end
+      // The global counters are cleared at power-on only, so they also take a pulse that is still
+      // out at the first edge of a core reset
+      counted_words     += longint'(word_written);
+      counted_drops     += longint'(records_dropped);
+      counted_overflows += longint'(overflow_written);
+      if (!rst) check(records_dropped == 3'($countones(record_dropped)), "records_dropped differs from record_dropped");
     end
   end
 
@@ -1000,8 +1000,11 @@ module tb_event_log;
     lost_before = now + 20;
     core_cycles(20000);
 
-    // Core reset in mid-traffic, a clock record in the first cycle after it
+    // Core reset in mid-traffic, a clock record in the first cycle after it. The reset is asserted
+    // between edges, as the reset flop of the design gives it, since one driven at an edge reaches
+    // the log's flops and the ring's asynchronous clear in either order in Verilator.
     $display("phase 6: core reset");
+    @(negedge clk);
     rst <= 1'b1;
     toggle_domain(4);
     generation++;
