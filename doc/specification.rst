@@ -553,9 +553,11 @@ A delay request crosses into the osc domain as a toggle, with the direction held
 played out there as a ``LOADN`` pulse or a ``MOVE`` pulse of two osc cycles with ``DIRECTION`` set a
 cycle ahead. Requests that arrive while a pulse is played out wait, as a pending load and a signed
 count of the moves after it, because a load voids the moves before it and the moves after it end at
-the same tap in any order. An osc reset holds back the next pulse only. It never drops a waiting
-request or cuts a pulse short, so every move that the core side counts reaches the DELAYF. The osc domain keeps running through a loss of the forwarded clock, so a tap change
-does not wait for the receive clock. Requests to one lane must be at least 48 core cycles apart and
+the same tap in any order. The count is the requested tap less the DELAYF's tap, so it holds up to
+127 waiting moves either way. An osc reset holds back the next pulse only. It never drops a waiting
+request or cuts a pulse short, so every move that the core side counts reaches the DELAYF, even
+with osc resets back to back. The osc domain keeps running through a loss of the forwarded clock,
+so a tap change does not wait for the receive clock. Requests to one lane must be at least 48 core cycles apart and
 must not load and move in the same cycle, which the RTL asserts. No reset reaches the DELAYF cells,
 so the taps keep their values through receive and core resets and a relock finds them unchanged.
 
@@ -1230,8 +1232,10 @@ spoiled by a failed codeword are counted in that codeword's entry instead.
 Low stamp bits are extended against the most recent full-stamp record before the record in the ring.
 The PC takes the value congruent to the 17 bits modulo 2^17 that lies nearest to 20 times that full
 stamp. This is unambiguous while the two are less than 2^16 decisions (35 us) apart. A full-stamp
-record is written at least every 2^11 core cycles (21.8 us), after each restart record and after
-each overflow record, and at once after every reset of the ring. A bad-frame entry reaches the ring
+record is written at least every 2^11 core cycles (21.8 us) while the ring has space, after each
+restart record and after each overflow record, and at once after every reset of the ring. A due
+full-stamp record goes ahead of every record except an overflow record. While one is due the
+directions wait, and a waiting restart or trigger record is written after it. A bad-frame entry reaches the ring
 about six codewords (7 us) after its stamp, and a lock loss placed at the first unused pair after
 the last seen marker can lie twelve codewords (13.8 us) before the return that reports it. Without
 latency a record therefore lies between 13.8 us before and 21.8 us after its full stamp.
@@ -1279,15 +1283,16 @@ direction is chosen a cycle ahead into a register, and the record, its address a
 are registered again before the block RAM. A record therefore leaves its hold two cycles after it
 is loaded at the earliest, and is written to the queue a cycle after that.
 
-The directions write only while the free space exceeds what a waiting restart record and the full
-stamp behind it (3 words), a waiting full-stamp record (2 words) or a waiting trigger record (1 word)
-needs, so that those records are never starved. Below that the directions wait, and they drop only when the ring or their own queue
-is full. Dropped records go whole from the head of their queue and are counted per direction and
-type. The sequencer's records wait instead. When space returns, one overflow record with those
-counts is written first and a full-stamp record follows it. A full-stamp record that falls due while
-the ring is full is replaced by that one. A record that arrives just after the overflow record has
-taken the last space is dropped in turn and gives a second overflow record. The counters keep exact
-counts either way.
+Apart from the wait for a due full-stamp record, the directions write only while the free space
+exceeds what a waiting restart record and the full stamp behind it (3 words) or a waiting trigger
+record (1 word) needs, so that those records are never starved. Below that the directions wait, and
+they drop only when the ring or their own queue is full. Dropped records go whole from the head of
+their queue and are counted per direction and type. The sequencer's records wait instead. When space
+returns, one overflow record with those counts is written first and a full-stamp record follows it.
+A full-stamp record that falls due while the ring is full is replaced by that one, or, when nothing
+was dropped, written first when space returns. A record that arrives just after the overflow record
+has taken the last space is dropped in turn and gives a second overflow record. The counters keep
+exact counts either way.
 
 The ring holds 8,192 x 64 bits, 1.13 ms of the log at its full 464.2 Mb/s.
 

@@ -250,8 +250,9 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        and the body read port in every cycle, through the resets between scenarios
    * - ``tb_event_log``
      - every record type field by field, full rate on four directions, a full ring with overflow,
-       a restart while full, core and host resets in mid-traffic, the host reset while a word is on
-       its way into the ring, with ``word_written`` against the steps of the write index
+       a restart while full, a ring held one word short of a due full stamp with a restart and a
+       clock record waiting behind it, core and host resets in mid-traffic, the host reset while a
+       word is on its way into the ring, with ``word_written`` against the steps of the write index
    * - ``tb_capture_unit``
      - records of two links, trigger causes and priorities, ignored triggers, full-stamp spacing,
        frame FIFO overflow, back-to-back 64- and 65-byte frames, core and sram resets, the OAM match
@@ -274,9 +275,9 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
    * - ``tb_rx_delay_control``
      - ``rx_delay_control`` with the DELAYF model on unrelated core and osc clocks: runs of 48 to 201
        moves up, down and both ways with loads between them, requests 64 and 48 core cycles apart,
-       osc resets at random, about 5 us apart and every 3 ns from 0 to 1,400 ns after a request, and
-       the RGMII shape on osc alone with one reset at power-on, with the DELAYF tap compared with the
-       tap that the requests give after each run
+       osc resets at random, about 5 us apart, every 3 ns from 0 to 1,400 ns after a request and
+       back to back across 110 taps up and down, and the RGMII shape on osc alone with one reset at
+       power-on, with the DELAYF tap compared with the tap that the requests give after each run
    * - ``tb_sram_page_table``
      - the sweep after a reset, zero reads during it, a new page read in every cycle with writes
        to the same pages, a page held for three cycles

@@ -152,7 +152,7 @@ The release-2 fixes:
 | `taken_last` without its synchronous reset | met; no host miss on that path since | `runs/2026-12-23-full-21` |
 | The release checks its tools first | met; seen stopping on a machine without rumur | `make release-tools`, `runs/2026-12-24-release-cead3b4` |
 | Every write on the SRAM pins driven in its data cycle, also across an sram reset | met in simulation on main; the old RTL left 48 data cycles undriven in 24 resets | `tb_sram_controller` |
-| Every DELAYF move reaches its cell through osc resets, on the lanes and the RGMII receive | met in simulation on main; the old RTL lost moves in 9 of 22 checks | `tb_rx_delay_control` |
+| Every DELAYF move reaches its cell through osc resets, on the lanes and the RGMII receive | met in simulation on main, also with osc resets back to back; the RTL before the osc reset mend lost moves in 9 of 22 checks, and the 4-bit count of waiting moves wrapped in both back-to-back runs (DELAYF at 78 taps for 110 and at 32 for 0) | `tb_rx_delay_control` |
 | A listed miss excuses one named check only | met: `readout_share_log log rate` alone; `deskew_jitter_full` passes, its long full-stamp gap lying across an overflow record | `tests/listed_misses.toml`, `tests/tools/test_listed_misses.py`, known issues 20 and 37 |
 | Pin paths classified by endpoint | met on seeds 1 to 4 of full-24, seeds 1 and 3 of full-25, all four seeds of full-26 and all four of full-27 | `tests/tools/test_crossing_check.py`, `tests/tools/test_crossing_flow.py`, `runs/2026-12-24-pin-crossings`, `runs/2026-12-25-full-27` |
 
@@ -494,14 +494,17 @@ Found last
 54. The synchronizer and edge flops of `rx_delay_control` have neither reset nor initial value, and
     configuration clears them. With random start values in Verilator a request that was never sent
     can appear in the first osc cycles, so `tb_rx_delay_control` starts every flop at zero, and the
-    request count is written as branches so that it starts at zero in Icarus. The count holds 7
-    waiting moves either way, checked in simulation. More would need the core to send moves for
-    several microseconds before the osc power-on reset ends, which the reset order excludes.
-55. While the log ring is full and no direction has a record to drop, a due full-stamp record waits
-    for space and no overflow record is written, so two full stamps can lie more than 2^11 core
-    cycles apart with no record between them. The specification says that a full-stamp record is
-    written at least every 2^11 core cycles. This was found by reading `event_log`; no case fills the
-    ring without drops, and the `d0 full stamp spacing` check would fail on it.
+    request count is written as branches so that it starts at zero in Icarus.
+55. While the log ring is full and nothing is dropped, a due full-stamp record waits for space and
+    is written first when space returns, so two full stamps can lie more than 2^11 core cycles
+    apart with no overflow record between them, as the specification allows. `tb_event_log` runs
+    such a stretch. The top-level `d0 full stamp spacing` check still fails every gap above 2^11
+    cycles without an overflow record. No top-level case fills the ring without drops, so it has
+    not been seen to fail that way. The overflow record's stamp of the first dropped record is
+    extended against the full stamp before the overflow record like any other stamp, so it comes
+    out 2^17 decisions early when the first drop follows the last full stamp that found space by
+    more than 35 us. A full ring with clean lines for that long, then an error, gives it. Found
+    by reading `event_log`. No test runs it, and a mend would need more stamp bits in the record.
 56. Some checks depend on the wall clock. The client's deskew tests failed in three `make test` runs
     on a loaded machine, because the fake lane monitor drew every codeword of its wall-clock
     timebase and fell behind; its timebase now runs at a tenth of the core clock, and the tests
