@@ -1297,7 +1297,8 @@ exact counts either way.
 The ring holds 8,192 x 64 bits, 1.13 ms of the log at its full 464.2 Mb/s.
 
 A reset of the ring (core or host reset) empties it and advances the generation. Power-on leaves the
-generation at 0. The ring reset starts at the first core clock edge at which the ring's clear is
+generation at 0. The ring then opens with a full-stamp record, which is due at once, and the restart
+record of the reset follows within its first few records. The ring reset starts at the first core clock edge at which the ring's clear is
 asserted, which is the first core edge of a core reset or the first core edge after a host reset is
 asserted (edge C). A word that the arbiter grants in cycle g is written into the ring at edge g + 4,
 and it lands only when that edge comes before C. Every word granted in the four core cycles before

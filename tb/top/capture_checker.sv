@@ -1171,6 +1171,7 @@ module capture_checker
   endfunction
 
   localparam real RESTART_WAIT_NS = 200_000.0;
+  localparam int  OPENING_WORDS = 16;
 
   task automatic access_across(int r, string domain, real end_ns);
     int statuses [$];
@@ -1224,22 +1225,48 @@ module capture_checker
       complain($sformatf("IDENTITY reads %08h after the host reset", value));
     end
 
-    // A core or host reset empties the log ring, which must then open with a restart record. The
-    // log follower reads the ring of each generation from index 0.
+    // A core or host reset empties the log ring, which must then open with a full stamp, due at
+    // once after a ring reset, and the restart record of this reset must be the first restart record
+    // among its first 16 words. The log follower reads the ring of each generation from index 0.
     if (first_ok >= 0 && (domain == "core" || domain == "host")) begin
       int found = -1;
+      int restart_at = -1;
+      int position = 0;
       real deadline = $realtime + RESTART_WAIT_NS;
       while (found < 0 && $realtime < deadline) begin
         foreach (tb_top.u_host.log_first_at[k]) if (tb_top.u_host.log_first_at[k] > reset_sent) found = k;
         if (found < 0) #1000.0;
       end
+
+      // walk the opening records as their words arrive
+      while (found >= 0 && restart_at < 0 && position < OPENING_WORDS && $realtime < deadline) begin
+        int key = found * OPENING_WORDS + position;
+        if (!tb_top.u_host.log_opening.exists(key)) begin
+          #1000.0;
+        end else begin
+          logic [3:0] kind = tb_top.u_host.log_opening[key][63:60];
+          if (kind == 4'(LOG_RESTART)) restart_at = position;
+          else position += kind == 4'(LOG_FULL_STAMP) ? 2 : kind == 4'(LOG_OVERFLOW) ? 5 : 1;
+        end
+      end
+
       if (found < 0) begin
         access_errors++;
         complain($sformatf("no log word of index 0 was read after the %s reset", domain));
-      end else if (tb_top.u_host.log_first_word[found][63:60] != 4'(LOG_RESTART)
-                   || !tb_top.u_host.log_first_word[found][28 + (domain == "core" ? 4 : 6)]) begin
+      end else if (tb_top.u_host.log_first_word[found][63:60] != 4'(LOG_FULL_STAMP)) begin
         access_errors++;
-        complain($sformatf("log word 0 after the %s reset is %016h", domain, tb_top.u_host.log_first_word[found]));
+        complain($sformatf("log word 0 after the %s reset is %016h, not a full stamp", domain,
+                           tb_top.u_host.log_first_word[found]));
+      end else if (restart_at < 0) begin
+        access_errors++;
+        complain($sformatf("no restart record in the first %0d log words after the %s reset",
+                           OPENING_WORDS, domain));
+      end else if (!tb_top.u_host.log_opening[found * OPENING_WORDS + restart_at][28 + (domain == "core" ? 4 : 6)]) begin
+        access_errors++;
+        complain($sformatf("log word %0d after the %s reset is %016h, a restart record without its domain", restart_at,
+                           domain, tb_top.u_host.log_opening[found * OPENING_WORDS + restart_at]));
+      end else begin
+        $display("tb_top access: %s reset, log opens with a full stamp, restart record at word %0d", domain, restart_at);
       end
     end
   endtask

@@ -431,9 +431,22 @@ module host_client
   logic [63:0] log_first_word [$];
   real         log_first_at [$];
 
-  function automatic void note_first(logic [63:0] word);
-    log_first_word.push_back(word);
-    log_first_at.push_back($realtime);
+  // The first 16 words of each generation seen, keyed by 16 times its place in log_first_at plus
+  // the word index. A word is kept only once, so a generation whose index 0 was missed cannot
+  // overwrite the one before.
+  localparam int OPENING_WORDS = 16;
+  logic [63:0] log_opening [int];
+
+  function automatic void note_opening(logic [31:0] index, logic [63:0] words [$]);
+    if (index == 0 && words.size() > 0) begin
+      log_first_word.push_back(words[0]);
+      log_first_at.push_back($realtime);
+    end
+    if (log_first_at.size() == 0) return;
+    foreach (words[i]) begin
+      int key = (log_first_at.size() - 1) * OPENING_WORDS + int'(index) + i;
+      if (index + 32'(i) < OPENING_WORDS && !log_opening.exists(key)) log_opening[key] = words[i];
+    end
   endfunction
 
   task automatic log_take(bytes_t packet);
@@ -461,12 +474,17 @@ module host_client
         log_next = first;
         break;
       end
-      if (log_next == 0) note_first(words[0]);
+      note_opening(log_next, words);
       log_words_read += gap;
       log_next += 32'(gap);
     end
 
-    if (first == 0 && log_next == 0 && count > 0) note_first({get32(packet, 24), get32(packet, 28)});
+    if (first < OPENING_WORDS && first - log_next < 32'h8000_0000) begin
+      words = {};
+      for (int i = 0; i < count && first + 32'(i) < OPENING_WORDS; i++)
+        words.push_back({get32(packet, 24 + 8 * i), get32(packet, 28 + 8 * i)});
+      note_opening(first, words);
+    end
     if (first + 32'(count) - log_next < 32'h8000_0000 && first + 32'(count) != log_next) begin
       log_words_streamed += longint'(first + 32'(count) - log_next);
       log_next = first + 32'(count);
