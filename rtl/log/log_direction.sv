@@ -71,11 +71,12 @@ module log_direction #(
   // of these outputs, so all of them take the same two stages, and the stages drop
   // events of reset cycles just as the logic below does. The frame decision is worked
   // out between the stages.
-  localparam int RESULT_BITS = 1 + 5 + 24 + 1 + 4 + 17;
+  localparam int RESULT_BITS = 5 + 24 + 1 + 4 + 17;
   localparam int OTHER_BITS  = 8 + 6 + 1 + 17 + 1 + 2 + 1 + 17;
 
   logic [3:0]             early_valid;
   logic [RESULT_BITS-1:0] early_result;
+  logic                   early_fail;
   logic [OTHER_BITS-1:0]  early_other;
   logic                   early_frame_valid;
   logic [7:0]             early_frame_codeword;
@@ -119,8 +120,8 @@ module log_direction #(
       early_oversize_valid <= slice_oversize_valid;
     end
 
-    early_result <= {slice_result_fail, slice_result_count, slice_result_parts, slice_result_coarse,
-                     slice_result_offset, slice_result_stamp};
+    early_result <= {slice_result_count, slice_result_parts, slice_result_coarse, slice_result_offset,
+                     slice_result_stamp};
     early_other  <= {slice_spoiled_number, slice_spoiled_count, slice_spoiled_open_frame,
                      slice_lock_lost_stamp, slice_lock_lost_cause, slice_lock_lost_source,
                      slice_clock_event_return, slice_clock_event_stamp};
@@ -134,6 +135,13 @@ module log_direction #(
     early_oversize_spoiled  <= slice_oversize_spoiled;
     early_oversize_stamp    <= slice_oversize_stamp;
   end
+
+  // Fail flag stages
+  // The block decoder keeps two stages of the same fail flag for its OAM fields, and synthesis
+  // would merge ours into them, which pulls the slice's OAM logic to the log. Both sides keep
+  // their own flops.
+  (* keep *) always_ff @(posedge clk) early_fail <= slice_result_fail;
+  (* keep *) always_ff @(posedge clk) result_fail <= early_fail;
 
   // Frame decisions
   // A frame is decided at its end, or when it passes the largest size. The record at
@@ -157,7 +165,7 @@ module log_direction #(
       decided <= early_oversize_valid || early_frame_valid && !early_frame_status[STATUS_GIANT];
     end
 
-    {result_fail, result_count, result_parts, result_coarse, result_offset, result_stamp} <= early_result;
+    {result_count, result_parts, result_coarse, result_offset, result_stamp} <= early_result;
     {spoiled_number, spoiled_count, spoiled_open_frame, lock_lost_stamp, lock_lost_cause, lock_lost_source,
      clock_event_return, clock_event_stamp} <= early_other;
 

@@ -189,7 +189,6 @@ module block_decoder
     event_frame    <= cut_valid && cut_index != 6'(OAM_BLOCK);
     event_break    <= break_alone || (cut_valid && cut_index == 6'd0 && break_now);
     event_index    <= cut_index;
-    event_fail     <= codeword_failed;
     event_codeword <= codeword_current;
     event_bits     <= cut_bits;
     event_stamp    <= block_stamp;
@@ -200,6 +199,10 @@ module block_decoder
     event_terminate <= cut_bits[80] == HEADER_CONTROL && cut_bits[79:76] == CTL_TERMINATE[7:4] &&
                        cut_bits[75:72] <= 4'(CTL_TERMINATE_MAX);
   end
+
+  // The log takes the same fail flag through two stages of its own, kept apart from these
+  (* keep *) always_ff @(posedge clk) event_fail <= codeword_failed;
+  (* keep *) always_ff @(posedge clk) oam_failed <= event_fail;
 
   // OAM block fields, bit 0 of the block is event_bits[80]
   // The stamp is held until the next OAM block, and oam_next tells a cycle ahead that
@@ -213,7 +216,6 @@ module block_decoder
       oam_valid <= oam_next;
     end
     if (oam_next) oam_stamp <= event_stamp[16:0];
-    oam_failed         <= event_fail;
     oam_indicator      <= event_bits[80 - OAM_INDICATOR_FIRST -: OAM_INDICATOR_BITS];
     oam_fragment_valid <= event_bits[80 - OAM_VALID_BIT];
     oam_fragment_first <= event_bits[80 - OAM_FIRST_BIT];
