@@ -39,8 +39,9 @@ image (yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046
 database), Python 3.11 with numpy, pytest and docutils, and ccache. On a clean clone of 732dfd4
 with an empty HOME it passed in 14 minutes (850 s) on an otherwise idle machine, and on f13d11d in
 23 minutes (1,367 s) while four full-size place and route runs shared the machine (load average up
-to 27), and on 421ebdf in 28 minutes (1,676 s) beside a netlist smoke test. The 20 minutes aimed at
-are met only on an idle machine.
+to 27), on 421ebdf in 28 minutes (1,676 s) beside a netlist smoke test, and on 0c24a6e in 26 minutes
+(1,556 s) beside four full-size place and route runs and a netlist smoke test. The 20 minutes aimed
+at are met only on an idle machine.
 Whole-design synthesis runs beside the top-level testbench, whose binary builds in about 3 minutes, and the planted faults that do not need the netlist start once
 that binary is built. Verilator
 builds compile through ccache, with the cache in `build/ccache`, so the copy of a planted fault
@@ -104,22 +105,27 @@ empty `build/` exited 0 in 58 minutes: every seed met every clock with hold, cro
 margins and packed, the committed seed 1 with 6.7% on core, 21.0% on host and 11.5% on sram.
 
 Main has new RTL and flow since release 2.0. An sram reset no longer leaves writes on the pins
-without their data cycle, an osc reset no longer loses DELAYF moves, and the paths that missed at
-full size since were cut: the SECDED check bits and the read syndrome over two cycles each, the IPv4
-length check, the protocol's request check, the event log's owed-restart flag as a flop and the SRAM
-pin reset copies fed through one head stage; `flow/pnr.sh` runs the stranded-cell hook before
-routing. Full-size run 27 on 211bb6f, the RTL and flow of main, met every clock on seeds 1, 2 and 4
-with hold, every crossing endpoint, the pin margins and packing, the committed seed 1 with 9.9% on
-core, 17.5% on host and 9.7% on sram; seed 3 missed host at 122.35 MHz (`runs/2026-12-25-full-27`,
-known issue 1). Main is not a release, since `make release` was not run on it. Its stages were run
-one by one on the RTL of main (1d79a4f, which differs from main only in the hook, records and
-documents): `tb-full` passed 37 cases with `readout_share_log_full` as its one listed miss, `tb-long`
-2 of 2 (`capture_wrap_long` compared 220,578 frames with 0 lost), `coverage` 96.6%, `four-state` 21 of
-21, `netlist-smoke` passed on `basic`, `unit-sram` passed, `unit-full` passed on d5385be, whose
-units are unchanged since, and `model` passed (its Murphi models do not read the RTL). `make -j4
-test` passed on a clean clone of 421ebdf with an empty HOME in 28 minutes, with a netlist smoke test
-running beside it: 35 of 35 top-level cases, 12 of 12 planted faults caught and `make size` at its
-listed miss. Only this README changed after 421ebdf.
+without their data cycle, an osc reset no longer loses DELAYF moves, also with osc resets back to
+back, and a record written when space returns to a full log ring has a fresh full stamp before it.
+The paths that missed at full size since were cut: the SECDED check bits and the read syndrome over
+two cycles each, the IPv4 length check, the protocol's request check, the event log's owed-restart
+flag as a flop, the SRAM pin reset copies fed through one head stage, the response store's job
+fields loaded a cycle after the take, and the log's fail flag stages kept apart from the block
+decoder's; `flow/pnr.sh` runs the stranded-cell hook before routing. Full-size run 29 on 7992cea,
+the RTL and flow of main, met every clock on seeds 1 and 3 with hold, every crossing endpoint, the
+pin margins and packing, the committed seed 1 with 10.5% on core, 25.5% on host and 9.8% on sram;
+seed 4 missed host at 114.53 MHz on the MDC output register, and seed 2 was still routing when the
+run was signed off (`runs/2026-12-25-full-29`, known issue 1). Main is not a release, since `make
+release` was not run on it. Its stages were run one by one on dce9148, which differs from main in
+the `keep` of the fail flag flops and in the testbench's access check after a core or host reset:
+`tb-full` passed 34 cases with `readout_share_log_full` as its one listed miss, and the three cases
+that failed the old access check (the ring now opens with a full stamp) passed with the new check,
+among the six core and host reset cases run again on c71feff; `tb-long` 2 of 2 (`capture_wrap_long`
+compared 220,578 frames with 0 lost), `coverage` 96.6%, `four-state` 21 of 21, `unit-full` and
+`model` passed. `netlist-smoke` passed on `basic` on the netlist of 7992cea. `make -j4 test` passed
+on a clean clone of 0c24a6e with an empty HOME in 26 minutes, with four full-size place and route
+runs and a netlist smoke test beside it: 35 of 35 top-level cases, 12 of 12 planted faults caught and
+`make size` at its listed miss. Only run records and this README changed after 0c24a6e.
 
 The release-2 triggers:
 
@@ -153,22 +159,23 @@ The release-2 fixes:
 | The release checks its tools first | met; seen stopping on a machine without rumur | `make release-tools`, `runs/2026-12-24-release-cead3b4` |
 | Every write on the SRAM pins driven in its data cycle, also across an sram reset | met in simulation on main; the old RTL left 48 data cycles undriven in 24 resets | `tb_sram_controller` |
 | Every DELAYF move reaches its cell through osc resets, on the lanes and the RGMII receive | met in simulation on main, also with osc resets back to back; the RTL before the osc reset mend lost moves in 9 of 22 checks, and the 4-bit count of waiting moves wrapped in both back-to-back runs (DELAYF at 78 taps for 110 and at 32 for 0) | `tb_rx_delay_control` |
+| A record written when space returns to a full log ring has a fresh full stamp before it | met in unit simulation; the event log before the mend stamped the waiting restart record 2^17 decisions early | `tb_event_log` phase 4, known issue 55 |
 | A listed miss excuses one named check only | met: `readout_share_log log rate` alone; `deskew_jitter_full` passes, its long full-stamp gap lying across an overflow record | `tests/listed_misses.toml`, `tests/tools/test_listed_misses.py`, known issues 20 and 37 |
-| Pin paths classified by endpoint | met on seeds 1 to 4 of full-24, seeds 1 and 3 of full-25, all four seeds of full-26 and all four of full-27 | `tests/tools/test_crossing_check.py`, `tests/tools/test_crossing_flow.py`, `runs/2026-12-24-pin-crossings`, `runs/2026-12-25-full-27` |
+| Pin paths classified by endpoint | met on seeds 1 to 4 of full-24, seeds 1 and 3 of full-25, all four seeds of full-26, full-27 and full-28, and seeds 1, 3 and 4 of full-29 | `tests/tools/test_crossing_check.py`, `tests/tools/test_crossing_flow.py`, `runs/2026-12-24-pin-crossings`, `runs/2026-12-25-full-29` |
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
 | Four directions decoded at full width through the real top level | met in simulation | `make tb` |
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
-| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` on 1d79a4f 37 passed with `readout_share_log_full` the listed miss (known issue 20); `make tb-long` 2 of 2 on 1d79a4f |
+| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` on dce9148 34 passed with `readout_share_log_full` the listed miss (known issue 20), and the three cases that failed the access check written for the old record order passed with the new check; `make tb-long` 2 of 2 on dce9148 |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for the units changed up to release 1.0 and for every unit that release 2 changed, on four seeds each, once the shared FIFO's write side kept its pointer plus one and its full flag as flops (known issue 11) | `runs/ooc/`, `runs/ooc/release2_units.md` |
-| Every clock met at full size on the committed seed and one other | met on main on seeds 1, 2 and 4 of full-27, seed 1 with 9.9% on core, 17.5% on host and 9.7% on sram; seed 3 missed host at 122.35 MHz (known issue 1). Met on all four seeds of the release RTL | `runs/2026-12-25-full-27`, `runs/2026-12-24-release-cead3b4` |
-| All four seeds finish and are reported | met on full-26 and full-27, and on every run from full-21 to full-24 but the release run of da20082; seed 4 of full-25 was ended unrouted after 67 minutes of routing | `runs/2026-12-25-full-26`, `runs/2026-12-25-full-27` |
-| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-25-full-27` |
+| Every clock met at full size on the committed seed and one other | met on main on seeds 1 and 3 of full-29, seed 1 with 10.5% on core, 25.5% on host and 9.8% on sram; seed 4 missed host at 114.53 MHz and seed 2 was not finished (known issue 1). Met on all four seeds of the release RTL | `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4` |
+| All four seeds finish and are reported | met on full-26, full-27 and full-28, and on every run from full-21 to full-24 but the release run of da20082; seed 4 of full-25 was ended unrouted after 67 minutes of routing, and seed 2 of full-29 was still routing when the run was signed off | `runs/2026-12-25-full-28`, `runs/2026-12-25-full-29` |
+| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-25-full-29` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check`, `doc/pins_and_banks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of full-size run 27 (211bb6f, main), 1,126 endpoints each, every endpoint held to the rule of its synchronizer, the pin paths included, and on every seed of full-24 and full-26. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-25-full-27`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
-| Timing budget per external interface, from the routed design | met on all four seeds of full-27 (main) and of the release RTL with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-25-full-27`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 3 and 4 of full-size run 29 (7992cea, main), 1,126 endpoints each, every endpoint held to the rule of its synchronizer, the pin paths included, and on every seed of full-24, full-26, full-27 and full-28. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-25-full-29`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
+| Timing budget per external interface, from the routed design | met on seeds 1, 3 and 4 of full-29 (main), on all four seeds of full-28 and of the release RTL with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
 | SRAM read-to-write turnaround without overlap, efficiency above 70% | met | `unit-sram`, `tb_sram_turnaround`, `capture_paced_full`, `capture_gapless_full` |
 | Lane deskew calibration through the port | met in simulation | `deskew_lanes`, `deskew_full`, known issue 37 |
 | RGMII receive window found on the board | met in simulation | `rgmii_delay_search`, `unit-host-network`, known issue 36 |
@@ -182,11 +189,11 @@ The release-2 fixes:
 | Every register read and written at the top level | met | `register_map`, `counter_clear` |
 | Capture readout at its share of the port (462 Mb/s) with the log running | met, with the log's 464.2 Mb/s a bound that no traffic reaches (known issue 20) | `readout_share_full` |
 | PC client decodes the recorded port traffic | met | `make client-traffic`, `make tb-long` |
-| Bitstream packs | met on seeds 1, 2 and 4 of full-27 (main), the seeds that met every clock, and on all four seeds of the release RTL | `flow/pack.sh`, `runs/2026-12-25-full-27`, `runs/2026-12-24-release-cead3b4` |
+| Bitstream packs | met on seeds 1 and 3 of full-29 (main), the seeds that met every clock, and on all four seeds of the release RTL | `flow/pack.sh`, `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4` |
 | Planted faults caught | met: 12 of 12 rows caught in CI of 732dfd4, among them the two rows in the trigger logic and the clock-constraint row; `rtl-slice-glue` is marked equivalent | `make faults` |
-| 90% line coverage from the top-level testbench | met, 96.6% on 1d79a4f (the RTL of main) and on the release RTL | `make coverage`, `runs/2026-12-24-release-cead3b4` |
-| Four-state run with no unknown control output after reset | met, 21 of 21 on 1d79a4f (the RTL of main) and on the release RTL | `runs/2026-12-24-release-cead3b4`, `make four-state` |
-| Smoke test on the synthesized netlist | met for the `basic` case on the netlist of 1d79a4f (the RTL of main) and on the release netlist | `make netlist-smoke`, `runs/2026-12-24-release-cead3b4` |
+| 90% line coverage from the top-level testbench | met, 96.6% on dce9148 (the RTL of main without the `keep` of the fail flag flops) and on the release RTL | `make coverage`, `runs/2026-12-24-release-cead3b4` |
+| Four-state run with no unknown control output after reset | met, 21 of 21 on dce9148 (the RTL of main without the `keep` of the fail flag flops) and on the release RTL | `runs/2026-12-24-release-cead3b4`, `make four-state` |
+| Smoke test on the synthesized netlist | met for the `basic` case on the netlist of 7992cea (the RTL of main) and on the release netlist | `make netlist-smoke`, `runs/2026-12-24-release-cead3b4` |
 | `make release` from a clean checkout in one command | met on cead3b4, exit 0 in 58 minutes | `runs/2026-12-24-release-cead3b4` |
 
 ## Known issues
@@ -214,10 +221,18 @@ Timing and implementation
    reset chain and the read syndrome (`runs/2026-12-25-full-26`). Full-27 (211bb6f) met every clock
    on seeds 1, 2 and 4 with hold, crossings, pin margins and packing, the committed seed 1 with 9.9%
    on core, 17.5% on host and 9.7% on sram (`runs/2026-12-25-full-27`). Seed 3 missed host at 122.35
-   MHz on the enable of the response store's 48-bit `response_mac` register (three LUT levels, 7.24
-   ns of routing), which is not fixed, and seed 4 keeps only 0.174 ns on sram, on the readout FIFO's
-   reset into the read count enable. The OAM closing path that missed on seed 2 of full-25 has no fix
-   of its own.
+   MHz on the enable of the response store's 48-bit `response_mac` register. Full-28 (dce9148, the
+   delay-step and log mends, the response store's fields loaded a cycle after the take) met every
+   clock on seeds 1 and 3 only, seed 1 with 2.4% on core and 3.0% on sram. Seed 4 missed core at
+   88.95 MHz because synthesis had merged the log's two stages of the fail flag into the block
+   decoder's own two flops, so the slice's OAM logic ran from a flop beside the log; seed 2 missed
+   core on the RS solver and the core reset into a slice counter, and sram by 9 ps
+   (`runs/2026-12-25-full-28`). With those flops kept apart, full-29 (7992cea) met every clock on
+   seeds 1 and 3 with hold, crossings, pin margins and packing, the committed seed 1 with 10.5% on
+   core, 25.5% on host and 9.8% on sram (`runs/2026-12-25-full-29`). Seed 4 missed host at 114.53 MHz
+   on the MDC output register, which sits in its I/O cell at the pin with 7.69 ns of routing from
+   `mdc_low`, and is not fixed. Seed 2 was still routing when the run was signed off, so its figures
+   are not reported.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -227,8 +242,8 @@ Timing and implementation
    declaration, and a second one would collide with it. No port of the design can see the page
    table's output register, so `tb_sram_page_table` checks it at the page table's own ports (a
    `NOREG` build fails 20,633 of 24,000 reads).
-4. The image is over the requirement's LUT estimate: 59,532 LUT4 and 3,672 carry cells against 48,300
-   LUTs, with 48,507 flip-flops (`runs/2026-12-23-full-19`, synthesis). The log and capture group,
+4. The image is over the requirement's LUT estimate: 61,181 LUT4 and 4,099 carry cells against 48,300
+   LUTs, with 50,130 flip-flops (`runs/2026-12-25-full-29`, synthesis). The log and capture group,
    `core_registers` and the host port are above their shares (`doc/specification.rst`, Resources);
    the register stages added for closure account for about 1,900 flip-flops. The design is neither padded nor
    cut to the estimate.
@@ -441,7 +456,8 @@ Found last
     still has logic on both sides (up to 5 LUT levels).
 43. The Reed-Solomon solver's discrepancy is 10 LUT levels. It missed the core clock by 0.09 ns on
     seed 3 of `runs/2026-12-23-full-16`, a placement with 8.56 ns of routing on it, and it is the
-    worst core path of seeds 2 and 3 of `runs/2026-12-23-full-19` (slack 1.143 and 0.573 ns).
+    worst core path of seeds 2 and 3 of `runs/2026-12-23-full-19` (slack 1.143 and 0.573 ns). It
+    missed by 0.233 ns on seed 2 of `runs/2026-12-25-full-28`.
 44. `deskew_lanes` is the longest CI case (about 2 minutes unloaded, 5 on a loaded machine), and the
     testbench starts the PC client beside the simulation through a UDP bridge on loopback, with
     `--wake 0` because a round trip through the simulation takes seconds.
@@ -477,14 +493,18 @@ Found last
     2 us between an `ARM` and its effect, so that row of `doc/interface.rst` names no case. The two
     planted faults in the trigger logic were caught by unit testbenches (`rtl-oam-trigger` by the
     OAM unit's, `rtl-trigger-source` by the core register block's), not by a top-level case.
-52. `make release` was not run on main. Its stages were run one by one (see Status). The `time`
+52. `make release` was not run on main. Its stages were run one by one (see Status), `tb-full`,
+    `tb-long`, `coverage`, `four-state`, `unit-full` and `model` on dce9148, whose RTL lacks only the
+    `keep` of the fail flag flops, which changes no function. The `make seeds` of full-29 had not
+    finished seed 2 when main was signed off on seeds 1 and 3, so its checks of seeds 1 and 3 were run
+    by hand with the commands of `flow/seeds.sh`. The `time`
     wrapper of the `make release` of 683f7ff ended early while make went on, so its duration is
     taken from its log's times and its exit status from make's last line.
 53. At 86% of the logic cells the static placer leaves single flops and LUTs far from every cell they
     connect to, many of them the `spare_valid` flop of a `skid_buffer`, whose enable and reset no
     other flop shares. Such cells missed host on seed 2 of full-22 and on seed 1 of full-25. The
     pre-route hook `flow/stranded_cells.py`, in the flow since full-26, moves them
-    (`doc/floorplan.rst`), 383 to 486 cells per seed on full-27, but 208 to 269 per seed find no
+    (`doc/floorplan.rst`), 424 to 562 cells per seed on full-29, but 197 to 284 per seed find no
     free place nearer to their neighbours, since a free flop place is valid only beside flops of the
     same clock and reset. Its rule for cells whose neighbours are spread over the die has no case in
     `tests/tools/test_stranded_flow.py`; it is seen only in the full-size runs. A neighbour that is
@@ -514,3 +534,8 @@ Found last
     `make seeds` after a run in which a seed missed therefore places and routes that seed again from
     the start and deletes its routed reports first; on full-27 that removed seed 3's reports, and its
     figures in the run record come from the run's log and the checks made before.
+58. No check looks for flops that synthesis merges across units. Yosys merged the log's two stages of
+    the fail flag into the block decoder's own two flops, which undid the log's input stages for that
+    bit and cost core on seed 4 of full-28. That was found from the routed path report, and a search
+    of the netlist for log stage flops that also carry a slice name found those 8 and, after the
+    fix, none. Other units were not searched.

@@ -34,11 +34,12 @@ of `result_fail`, but the flop also drives the slice's OAM logic. Yosys merged t
 register stages of the fail flag with the block decoder's `event_fail` and `oam_failed`, which take
 the same flag through two flops of their own. The search of the netlist for a log stage flop whose
 output also carries a slice name found exactly these 8 flops, two per direction. The merged flop
-sits between the slice and the log, and the OAM path pays for the distance. This is also the OAM
-closing path that missed on seed 2 of full-25. The fix keeps the two stages on both sides apart with
-`keep` and goes into full-28's successor run. The misses of seed 2 are the RS solver's discrepancy
-(known issue 43), the core reset into a slice counter's reset and one SRAM path 9 ps short. Neither
-of the last two has a fix of its own.
+sits between the slice and the log, and the OAM path pays for the distance. The OAM closing path
+that missed on seed 2 of full-25 may have had the same cause, which was not rechecked. The fix keeps
+the two stages on both sides apart with `keep` and was placed and routed in full-29
+(`runs/2026-12-25-full-29`). The misses of seed 2 are the RS solver's discrepancy (known issue 43),
+the core reset into a slice counter's reset and one SRAM path 9 ps short. Neither of the last two has
+a fix of its own.
 
 The hook:
 
