@@ -112,10 +112,10 @@ two cycles each, the IPv4 length check, the protocol's request check, the event 
 flag as a flop, the SRAM pin reset copies fed through one head stage, the response store's job
 fields loaded a cycle after the take, and the log's fail flag stages kept apart from the block
 decoder's; `flow/pnr.sh` runs the stranded-cell hook before routing. Full-size run 29 on 7992cea,
-the RTL and flow of main, met every clock on seeds 1 and 3 with hold, every crossing endpoint, the
-pin margins and packing, the committed seed 1 with 10.5% on core, 25.5% on host and 9.8% on sram;
-seed 4 missed host at 114.53 MHz on the MDC output register, and seed 2 was still routing when the
-run was signed off (`runs/2026-12-25-full-29`, known issue 1). Main is not a release, since `make
+the RTL and flow of main, met every clock on seeds 1, 2 and 3 with hold, every crossing endpoint,
+the pin margins and packing, the committed seed 1 with 10.5% on core, 25.5% on host and 9.8% on
+sram; seed 4 missed host at 114.53 MHz on the MDC output register (`runs/2026-12-25-full-29`, known
+issue 1). Main is not a release, since `make
 release` was not run on it. Its stages were run one by one on dce9148, which differs from main in
 the `keep` of the fail flag flops and in the testbench's access check after a core or host reset:
 `tb-full` passed 34 cases with `readout_share_log_full` as its one listed miss, and the three cases
@@ -161,7 +161,7 @@ The release-2 fixes:
 | Every DELAYF move reaches its cell through osc resets, on the lanes and the RGMII receive | met in simulation on main, also with osc resets back to back; the RTL before the osc reset mend lost moves in 9 of 22 checks, and the 4-bit count of waiting moves wrapped in both back-to-back runs (DELAYF at 78 taps for 110 and at 32 for 0) | `tb_rx_delay_control` |
 | A record written when space returns to a full log ring has a fresh full stamp before it | met in unit simulation; the event log before the mend stamped the waiting restart record 2^17 decisions early | `tb_event_log` phase 4, known issue 55 |
 | A listed miss excuses one named check only | met: `readout_share_log log rate` alone; `deskew_jitter_full` passes, its long full-stamp gap lying across an overflow record | `tests/listed_misses.toml`, `tests/tools/test_listed_misses.py`, known issues 20 and 37 |
-| Pin paths classified by endpoint | met on seeds 1 to 4 of full-24, seeds 1 and 3 of full-25, all four seeds of full-26, full-27 and full-28, and seeds 1, 3 and 4 of full-29 | `tests/tools/test_crossing_check.py`, `tests/tools/test_crossing_flow.py`, `runs/2026-12-24-pin-crossings`, `runs/2026-12-25-full-29` |
+| Pin paths classified by endpoint | met on seeds 1 to 4 of full-24, seeds 1 and 3 of full-25, all four seeds of full-26, full-27 and full-28, and all four of full-29 | `tests/tools/test_crossing_check.py`, `tests/tools/test_crossing_flow.py`, `runs/2026-12-24-pin-crossings`, `runs/2026-12-25-full-29` |
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
@@ -170,12 +170,12 @@ The release-2 fixes:
 | Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` on dce9148 34 passed with `readout_share_log_full` the listed miss (known issue 20), and the three cases that failed the access check written for the old record order passed with the new check; `make tb-long` 2 of 2 on dce9148 |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for the units changed up to release 1.0 and for every unit that release 2 changed, on four seeds each, once the shared FIFO's write side kept its pointer plus one and its full flag as flops (known issue 11) | `runs/ooc/`, `runs/ooc/release2_units.md` |
-| Every clock met at full size on the committed seed and one other | met on main on seeds 1 and 3 of full-29, seed 1 with 10.5% on core, 25.5% on host and 9.8% on sram; seed 4 missed host at 114.53 MHz and seed 2 was not finished (known issue 1). Met on all four seeds of the release RTL | `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4` |
-| All four seeds finish and are reported | met on full-26, full-27 and full-28, and on every run from full-21 to full-24 but the release run of da20082; seed 4 of full-25 was ended unrouted after 67 minutes of routing, and seed 2 of full-29 was still routing when the run was signed off | `runs/2026-12-25-full-28`, `runs/2026-12-25-full-29` |
+| Every clock met at full size on the committed seed and one other | met on main on seeds 1, 2 and 3 of full-29, seed 1 with 10.5% on core, 25.5% on host and 9.8% on sram; seed 4 missed host at 114.53 MHz (known issue 1). Met on all four seeds of the release RTL | `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4` |
+| All four seeds finish and are reported | met on full-26 to full-29, and on every run from full-21 to full-24 but the release run of da20082; seed 4 of full-25 was ended unrouted after 67 minutes of routing | `runs/2026-12-25-full-28`, `runs/2026-12-25-full-29` |
 | Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-25-full-29` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check`, `doc/pins_and_banks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1, 3 and 4 of full-size run 29 (7992cea, main), 1,126 endpoints each, every endpoint held to the rule of its synchronizer, the pin paths included, and on every seed of full-24, full-26, full-27 and full-28. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-25-full-29`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
-| Timing budget per external interface, from the routed design | met on seeds 1, 3 and 4 of full-29 (main), on all four seeds of full-28 and of the release RTL with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of full-size run 29 (7992cea, main), 1,126 endpoints each, every endpoint held to the rule of its synchronizer, the pin paths included, and on every seed of full-24, full-26, full-27 and full-28. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-25-full-29`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
+| Timing budget per external interface, from the routed design | met on all four seeds of full-29 (main) and of full-28 and of the release RTL with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
 | SRAM read-to-write turnaround without overlap, efficiency above 70% | met | `unit-sram`, `tb_sram_turnaround`, `capture_paced_full`, `capture_gapless_full` |
 | Lane deskew calibration through the port | met in simulation | `deskew_lanes`, `deskew_full`, known issue 37 |
 | RGMII receive window found on the board | met in simulation | `rgmii_delay_search`, `unit-host-network`, known issue 36 |
@@ -189,7 +189,7 @@ The release-2 fixes:
 | Every register read and written at the top level | met | `register_map`, `counter_clear` |
 | Capture readout at its share of the port (462 Mb/s) with the log running | met, with the log's 464.2 Mb/s a bound that no traffic reaches (known issue 20) | `readout_share_full` |
 | PC client decodes the recorded port traffic | met | `make client-traffic`, `make tb-long` |
-| Bitstream packs | met on seeds 1 and 3 of full-29 (main), the seeds that met every clock, and on all four seeds of the release RTL | `flow/pack.sh`, `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4` |
+| Bitstream packs | met on seeds 1, 2 and 3 of full-29 (main), the seeds that met every clock, and on all four seeds of the release RTL | `flow/pack.sh`, `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4` |
 | Planted faults caught | met: 12 of 12 rows caught in CI of 732dfd4, among them the two rows in the trigger logic and the clock-constraint row; `rtl-slice-glue` is marked equivalent | `make faults` |
 | 90% line coverage from the top-level testbench | met, 96.6% on dce9148 (the RTL of main without the `keep` of the fail flag flops) and on the release RTL | `make coverage`, `runs/2026-12-24-release-cead3b4` |
 | Four-state run with no unknown control output after reset | met, 21 of 21 on dce9148 (the RTL of main without the `keep` of the fail flag flops) and on the release RTL | `runs/2026-12-24-release-cead3b4`, `make four-state` |
@@ -228,11 +228,10 @@ Timing and implementation
    decoder's own two flops, so the slice's OAM logic ran from a flop beside the log; seed 2 missed
    core on the RS solver and the core reset into a slice counter, and sram by 9 ps
    (`runs/2026-12-25-full-28`). With those flops kept apart, full-29 (7992cea) met every clock on
-   seeds 1 and 3 with hold, crossings, pin margins and packing, the committed seed 1 with 10.5% on
+   seeds 1, 2 and 3 with hold, crossings, pin margins and packing, the committed seed 1 with 10.5% on
    core, 25.5% on host and 9.8% on sram (`runs/2026-12-25-full-29`). Seed 4 missed host at 114.53 MHz
    on the MDC output register, which sits in its I/O cell at the pin with 7.69 ns of routing from
-   `mdc_low`, and is not fixed. Seed 2 was still routing when the run was signed off, so its figures
-   are not reported.
+   `mdc_low`, and is not fixed. Seed 2 keeps only 0.188 ns on sram, on an SRAM read copy flop.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -495,16 +494,14 @@ Found last
     OAM unit's, `rtl-trigger-source` by the core register block's), not by a top-level case.
 52. `make release` was not run on main. Its stages were run one by one (see Status), `tb-full`,
     `tb-long`, `coverage`, `four-state`, `unit-full` and `model` on dce9148, whose RTL lacks only the
-    `keep` of the fail flag flops, which changes no function. The `make seeds` of full-29 had not
-    finished seed 2 when main was signed off on seeds 1 and 3, so its checks of seeds 1 and 3 were run
-    by hand with the commands of `flow/seeds.sh`. The `time`
+    `keep` of the fail flag flops, which changes no function. The `time`
     wrapper of the `make release` of 683f7ff ended early while make went on, so its duration is
     taken from its log's times and its exit status from make's last line.
 53. At 86% of the logic cells the static placer leaves single flops and LUTs far from every cell they
     connect to, many of them the `spare_valid` flop of a `skid_buffer`, whose enable and reset no
     other flop shares. Such cells missed host on seed 2 of full-22 and on seed 1 of full-25. The
     pre-route hook `flow/stranded_cells.py`, in the flow since full-26, moves them
-    (`doc/floorplan.rst`), 424 to 562 cells per seed on full-29, but 197 to 284 per seed find no
+    (`doc/floorplan.rst`), 424 to 562 cells per seed on full-29, but 197 to 302 per seed find no
     free place nearer to their neighbours, since a free flop place is valid only beside flops of the
     same clock and reset. Its rule for cells whose neighbours are spread over the die has no case in
     `tests/tools/test_stranded_flow.py`; it is seen only in the full-size runs. A neighbour that is
