@@ -1,9 +1,12 @@
 // Event log: records of four directions and of the log itself, merged into one ring.
 // Each direction fills its own queue, and restart, overflow, full-stamp and trigger
 // records come from a small sequencer that plays the part of a fifth queue. A round-robin
-// arbiter moves one word a core cycle into the ring. When the ring is full we drop
-// whole records at the heads of the direction queues and count them, and once space
-// returns the overflow record goes first, followed by a full stamp.
+// arbiter moves one word a core cycle into the ring. When the ring has no room for the
+// next record in line we drop whole records at the heads of the direction queues and
+// count them, and once space returns the overflow record goes first, followed by a full
+// stamp. A direction record therefore never waits for space, and the two sequencer
+// records whose stamps are fixed before they can wait, the trigger and the overflow
+// record, carry the timebase of their event in a word of their own.
 module event_log (
   input  logic        clk,
   input  logic        rst,
@@ -230,13 +233,22 @@ module event_log (
   // Trigger record
   // The event and its stamp come with the accept, and the cause, direction and capture number
   // are held by the capture unit from the next cycle on. The record waits like the other
-  // sequencer records, and a later trigger replaces one still waiting.
+  // sequencer records, and a later trigger replaces one still waiting. Its second word is the
+  // timebase of the accept, against which the PC extends the stamp however long the record
+  // waited. The capture unit accepts a cycle before trigger_accepted, so that timebase is the
+  // one that stamp_latched holds with trigger_accepted. Both words change at the same edge,
+  // and the second word leaves through a copy a cycle old, so that a trigger arriving as the
+  // first word goes out cannot pair it with the next trigger's time.
   logic        trigger_arrived;
   logic [6:0]  trigger_event_taken;
   logic [16:0] trigger_stamp_taken;
+  logic [63:0] trigger_time_taken;
   logic        trigger_pending;
   logic [63:0] trigger_word;
+  logic [63:0] trigger_time_word;
+  logic [63:0] trigger_time_sent;
   logic        trigger_start;
+  logic [63:0] stamp_latched;
 
   always_ff @(posedge clk) begin
     if (rst) trigger_arrived <= 1'b0;
@@ -245,12 +257,15 @@ module event_log (
     if (trigger_accepted) begin
       trigger_event_taken <= trigger_event;
       trigger_stamp_taken <= trigger_stamp;
+      trigger_time_taken  <= stamp_latched;
     end
 
     if (trigger_arrived) begin
       trigger_word <= {TYPE_TRIGGER, trigger_direction, trigger_stamp_taken, trigger_cause, trigger_event_taken,
                        15'd0, capture_number};
+      trigger_time_word <= trigger_time_taken;
     end
+    trigger_time_sent <= trigger_time_word;
 
     if (rst) trigger_pending <= 1'b0;
     else if (trigger_arrived) trigger_pending <= 1'b1;
@@ -258,14 +273,16 @@ module event_log (
   end
 
   // Sequencer states
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     SEQUENCE_IDLE,
     SEQUENCE_OVERFLOW_1,
     SEQUENCE_OVERFLOW_2,
     SEQUENCE_OVERFLOW_3,
     SEQUENCE_OVERFLOW_4,
+    SEQUENCE_OVERFLOW_5,
     SEQUENCE_STAMP_0,
-    SEQUENCE_STAMP_1
+    SEQUENCE_STAMP_1,
+    SEQUENCE_TRIGGER_1
   } sequence_state_t;
 
   sequence_state_t sequence_state;
@@ -281,6 +298,7 @@ module event_log (
   logic [31:0] dropped_total;
   logic        first_stamp_valid;
   logic [16:0] first_stamp;
+  logic [63:0] first_time;
 
   // Queues
   // The four direction queues of 16 words share one block RAM, which takes one record
@@ -389,14 +407,13 @@ module event_log (
   end
 
   // Room
-  // A due full-stamp record goes ahead of every record but an overflow record, so
-  // that a record written when space returns to a full ring has a fresh full stamp
-  // before it: while one is due the directions wait, and a waiting restart or trigger
-  // record follows it. Otherwise the directions write only while the free space is
-  // more than what a waiting restart or trigger record needs, so those records are
-  // not starved.
+  // A due full-stamp record goes ahead of every record but an overflow record: while
+  // one is due the directions wait, and a waiting restart or trigger record follows it.
+  // Otherwise the directions write only while the free space is more than what a
+  // waiting restart or trigger record needs, so those records are not starved. When
+  // neither flag is set, the record next in line does not fit, and the directions drop.
   // We keep our own count of free words, taken at each grant and given back by the
-  // releases. Needs are at most seven words and the count falls by at most one a
+  // releases. Needs are at most eight words and the count falls by at most one a
   // cycle, so a flag a cycle old tells whether the space is plentiful, and otherwise,
   // since a release gives back at most a few words a cycle, the low four bits hold
   // the exact count.
@@ -410,14 +427,13 @@ module event_log (
   logic        space_plenty;
   logic        room_flag;
   logic        ready_flag;
-  logic        full_flag;
   logic        sequence_ready;
   logic        direction_room;
   logic        commit;
   logic        overflow_start;
 
-  assign reserve        = stamp_due ? 4'd2 : restart_pending ? 4'd3 : trigger_pending ? 4'd1 : 4'd0;
-  assign sequence_need  = dropping ? 4'd7 : reserve;
+  assign reserve        = stamp_due ? 4'd2 : restart_pending ? 4'd3 : trigger_pending ? 4'd2 : 4'd0;
+  assign sequence_need  = dropping ? 4'd8 : reserve;
   assign sequence_ready = ring_active && ready_flag;
   assign direction_room = ring_active && room_flag;
   assign commit         = sequence_busy || sequence_ready || direction_room && eligible != '0;
@@ -436,41 +452,30 @@ module event_log (
   // The flags are registered to keep the arbiter short. We work them out for both
   // outcomes of this cycle's grant from registers alone, and pick one at the end. A
   // sequencer record in progress, a record it starts now or a drop now clears both.
+  // Every sequencer record has at least two words, so any sequencer grant from idle
+  // starts one.
   logic        busy_next;
   logic        due_next;
   logic        plenty_next;
   logic [4:0]  low_next;
+  logic [3:0]  reserve_next;
+  logic [3:0]  need_next;
   logic [1:0]  room_if;
   logic [1:0]  ready_if;
-  logic [1:0]  full_if;
   logic        drop_now;
 
-  assign busy_next    = sequence_busy ? sequence_state != SEQUENCE_STAMP_1 : grant[DIRECTIONS] && !trigger_start;
+  assign busy_next    = sequence_busy ? sequence_state != SEQUENCE_STAMP_1 && sequence_state != SEQUENCE_TRIGGER_1
+                                      : grant[DIRECTIONS];
   assign due_next     = !stamp_started && (stamp_due || stamp_age == STAMP_DUE - 11'd1);
   assign plenty_next  = space >= 14'd9 || !ring_active;
   assign low_next     = {1'b0, space[3:0]} + release_step[4:0];
-
-  // trigger_start comes from the grant, as late as commit, so the reserve and the flags are worked
-  // out for both of its values (t) as well as both values of commit (c), and the two pick at the end
-  logic [3:0] reserve_if [2];
-  logic [3:0] need_if [2];
-  logic [1:0] room_if_t [2];
-  logic [1:0] ready_if_t [2];
+  assign reserve_next = due_next ? 4'd2 : restart_owed ? 4'd3 : (trigger_arrived || trigger_pending) ? 4'd2 : 4'd0;
+  assign need_next    = dropping ? 4'd8 : reserve_next;
 
   always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      reserve_if[t] = due_next ? 4'd2 : restart_owed ? 4'd3
-                      : (trigger_arrived || trigger_pending && t == 0) ? 4'd1 : 4'd0;
-      need_if[t]    = dropping ? 4'd7 : reserve_if[t];
-      for (int c = 0; c < 2; c++) begin
-        room_if_t[t][c]  = !dropping && !due_next && (plenty_next || low_next - 5'(c) > 5'(reserve_if[t]));
-        ready_if_t[t][c] = need_if[t] != 4'd0 && (plenty_next || low_next - 5'(c) >= 5'(need_if[t]));
-      end
-    end
     for (int c = 0; c < 2; c++) begin
-      room_if[c]  = room_if_t[trigger_start][c];
-      ready_if[c] = ready_if_t[trigger_start][c];
-      full_if[c]  = dropping || !plenty_next && low_next - 5'(c) == 5'd0;
+      room_if[c]  = !dropping && !due_next && (plenty_next || low_next - 5'(c) > 5'(reserve_next));
+      ready_if[c] = need_next != 4'd0 && (plenty_next || low_next - 5'(c) >= 5'(need_next));
     end
   end
 
@@ -478,12 +483,10 @@ module event_log (
     if (rst) begin
       room_flag  <= 1'b0;
       ready_flag <= 1'b0;
-      full_flag  <= 1'b0;
     end else begin
       room_flag  <= !busy_next && !drop_now && room_if[commit];
       ready_flag <= !busy_next && !drop_now && drop_decided == '0 && drop_read == '0 && !drop_taken
                     && ready_if[commit];
-      full_flag  <= drop_now || full_if[commit];
     end
   end
 
@@ -510,8 +513,12 @@ module event_log (
   assign overflow_start = grant[DIRECTIONS] && !sequence_busy && dropping;
 
   // Drops
-  // Heads are dropped only while the ring is full. Below a waiting record's need the
-  // directions wait, unless their queue has filled up. One head goes every other
+  // Heads are dropped while neither flag is set and the sequencer is idle, which is
+  // when the record next in line does not fit in the ring: the ring is full, a due full
+  // stamp or a waiting restart or trigger record lacks space, or an overflow record is
+  // owed. A record therefore never waits in its queue for space, and its stamp is never
+  // older than its build and a short arbitration when it reaches the ring. While the
+  // ring is reset, heads go only when their queue is full. One head goes every other
   // cycle, which is far more than the records arrive, so the counts can share one
   // incrementer.
   logic [DIRECTIONS-1:0] drop;
@@ -520,8 +527,7 @@ module event_log (
   always_comb begin
     for (int d = 0; d < DIRECTIONS; d++) begin
       if (ring_active) begin
-        drop_candidate[d] = eligible[d] && !sequence_busy && !ready_flag && !room_flag
-                            && (full_flag || queue_full[d]) && drop_decided == '0;
+        drop_candidate[d] = eligible[d] && !sequence_busy && !ready_flag && !room_flag && drop_decided == '0;
       end else begin
         drop_candidate[d] = eligible[d] && queue_full[d] && drop_decided == '0;
       end
@@ -567,7 +573,6 @@ module event_log (
 
   // Sequencer words
   logic [16:0] stamp_now;
-  logic [63:0] stamp_latched;
   logic [63:0] sequence_word;
   logic        restart_start;
   logic        stamp_start;
@@ -598,8 +603,10 @@ module event_log (
       SEQUENCE_OVERFLOW_1, SEQUENCE_OVERFLOW_2, SEQUENCE_OVERFLOW_3, SEQUENCE_OVERFLOW_4: begin
         for (int t = 0; t < 4; t++) sequence_word[63 - 16 * t -: 16] = dropped_count[overflow_direction][t];
       end
+      SEQUENCE_OVERFLOW_5: sequence_word = first_time;
       SEQUENCE_STAMP_0:    sequence_word = {TYPE_FULL_STAMP, 2'd0, stamp_now, 41'd0};
       SEQUENCE_STAMP_1:    sequence_word = stamp_latched;
+      SEQUENCE_TRIGGER_1:  sequence_word = trigger_time_sent;
       default:             sequence_word = '0;
     endcase
   end
@@ -612,11 +619,12 @@ module event_log (
       case (sequence_state)
         SEQUENCE_IDLE:       sequence_state <= sequence_state_t'(dropping ? SEQUENCE_OVERFLOW_1
                                              : stamp_due ? SEQUENCE_STAMP_1
-                                             : restart_pending ? SEQUENCE_STAMP_0 : SEQUENCE_IDLE);
+                                             : restart_pending ? SEQUENCE_STAMP_0 : SEQUENCE_TRIGGER_1);
         SEQUENCE_OVERFLOW_1: sequence_state <= SEQUENCE_OVERFLOW_2;
         SEQUENCE_OVERFLOW_2: sequence_state <= SEQUENCE_OVERFLOW_3;
         SEQUENCE_OVERFLOW_3: sequence_state <= SEQUENCE_OVERFLOW_4;
-        SEQUENCE_OVERFLOW_4: sequence_state <= SEQUENCE_STAMP_0;
+        SEQUENCE_OVERFLOW_4: sequence_state <= SEQUENCE_OVERFLOW_5;
+        SEQUENCE_OVERFLOW_5: sequence_state <= SEQUENCE_STAMP_0;
         SEQUENCE_STAMP_0:    sequence_state <= SEQUENCE_STAMP_1;
         default:             sequence_state <= SEQUENCE_IDLE;
       endcase
@@ -684,7 +692,10 @@ module event_log (
 
   // Drop counting
   // Drops are counted four cycles after the decision, and the overflow record waits
-  // for that.
+  // for that. The timebase of the first count goes into the overflow record's last
+  // word, and the PC extends the first dropped record's stamp against it: that record
+  // was built at most a lock-loss delay and the latency before, and it waited in its
+  // queue only for arbitration or a ring reset.
   // Nothing is dropped while the sequencer writes, so the counts are cleared as the
   // last overflow word goes out.
   logic        drop_step;
@@ -696,7 +707,7 @@ module event_log (
   logic [15:0] count_next;
   logic        overflow_done;
 
-  assign overflow_done = grant[DIRECTIONS] && sequence_state == SEQUENCE_OVERFLOW_4;
+  assign overflow_done = grant[DIRECTIONS] && sequence_state == SEQUENCE_OVERFLOW_5;
   assign counting      = drop_decided != '0 || drop_read != '0 || drop_taken || drop_step;
   assign count_next    = count_selected + 16'(count_selected != '1);
 
@@ -739,6 +750,7 @@ module event_log (
       if (!first_stamp_valid) begin
         first_stamp_valid <= 1'b1;
         first_stamp       <= drop_stamp_step;
+        first_time        <= stamp_latched;
       end
       dropped_count[drop_index_step[3:2]][drop_index_step[1:0]] <= count_next;
     end
@@ -810,8 +822,8 @@ module event_log (
                                         && (space_plenty || space[3:0] >= sequence_need))) begin
         $error("event_log: registered sequencer flag differs from the room");
       end
-      if (ring_active && !sequence_busy && full_flag != (dropping || space == '0)) begin
-        $error("event_log: registered full flag differs from the room");
+      if (ring_active && drop_now && !dropping && (reserve != 4'd0 ? space >= 14'(reserve) : space != '0)) begin
+        $error("event_log: a direction dropped with room for the record next in line");
       end
       if (stamp_due && (grant[DIRECTIONS-1:0] != '0 || restart_start || trigger_start)) begin
         $error("event_log: a record granted ahead of a due full stamp");
@@ -821,6 +833,9 @@ module event_log (
       end
       if (sequence_state == SEQUENCE_STAMP_1 && !grant[DIRECTIONS]) begin
         $error("event_log: second full-stamp word not granted at once");
+      end
+      if (sequence_state == SEQUENCE_TRIGGER_1 && !grant[DIRECTIONS]) begin
+        $error("event_log: second trigger word not granted at once");
       end
     end
   end
