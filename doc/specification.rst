@@ -1141,7 +1141,7 @@ record is one or more 64-bit words, and the type is in bits [63:60] of its first
      - domains reset since the last restart record
    * - 0x6
      - overflow
-     - 5
+     - 6
      - records dropped while the ring was full
    * - 0x7
      - full stamp
@@ -1149,7 +1149,7 @@ record is one or more 64-bit words, and the type is in bits [63:60] of its first
      - the 64-bit timebase
    * - 0x8
      - trigger
-     - 1
+     - 2
      - the capture accepted a trigger
 
 Types 0x9 to 0xF are reserved. The fields of each first word follow, with bits not listed written
@@ -1219,26 +1219,37 @@ spoiled by a failed codeword are counted in that codeword's entry instead.
    * - overflow
      - word 0: [57:41] stamp of the first dropped record, [31:0] records dropped. Words 1 to 4, one
        per direction: [63:48] codeword entries, [47:32] bad-frame entries, [31:16] lock-loss
-       records, [15:0] clock records, each saturating at 0xFFFF
+       records, [15:0] clock records, each saturating at 0xFFFF. Word 5: the timebase when the
+       first drop was counted, in core cycles
    * - full stamp
      - word 0: [57:41] the same low bits as word 1 in decision units. Word 1: the timebase at the
        arbiter grant, in core cycles
    * - trigger
-     - direction of the cause (0 for the command and the external input), [57:41] stamp of the OAM
-       match or threshold fire, or 20 times the trigger time for every other cause, [40:38] cause
-       (1 command, 2 external input, 3 event), [37:31] event kind as in the trigger mask, [15:0]
-       capture number
+     - word 0: direction of the cause (0 for the command and the external input), [57:41] stamp of
+       the OAM match or threshold fire, or the trigger time for every other cause, [40:38] cause (1
+       command, 2 external input, 3 event), [37:31] event kind as in the trigger mask, [15:0]
+       capture number. Word 1: the timebase in the cycle of the accept, in core cycles, so that the
+       trigger time (``TRIGGER_TIME``) is 20 times it
 
-Low stamp bits are extended against the most recent full-stamp record before the record in the ring.
-The PC takes the value congruent to the 17 bits modulo 2^17 that lies nearest to 20 times that full
-stamp. This is unambiguous while the two are less than 2^16 decisions (35 us) apart. A full-stamp
+Low stamp bits are extended against a reference timebase in core cycles. For a trigger record it is
+the record's word 1, for an overflow record its word 5, and for every other record the most recent
+full-stamp record before it in the ring. The PC takes the value congruent to the 17 bits modulo 2^17
+that lies nearest to 20 times the reference. This is unambiguous while the two are less than 2^16
+decisions (35 us) apart. The trigger and overflow records carry their own reference because their
+stamps are fixed before they can wait for space, and they wait for as long as the ring stays full. A
+trigger's stamp is the trigger time, or for an OAM fire the stamp of the codeword that fired, which
+lies a few codewords and the latency before the accept. The first dropped record waited in its queue
+only for arbitration or a ring reset, less than 2 us, so its stamp lies at most 13.8 us, the latency
+and those 2 us before the first drop was counted. No record of a direction waits for space (see
+below), so one that is written reaches the ring within those 2 us of entering its queue. A full-stamp
 record is written at least every 2^11 core cycles (21.8 us) while the ring has space, after each
 restart record and after each overflow record, and at once after every reset of the ring. A due
 full-stamp record goes ahead of every record except an overflow record. While one is due the
-directions wait, and a waiting restart or trigger record is written after it. A bad-frame entry reaches the ring
-about six codewords (7 us) after its stamp, and a lock loss placed at the first unused pair after
-the last seen marker can lie twelve codewords (13.8 us) before the return that reports it. Without
-latency a record therefore lies between 13.8 us before and 21.8 us after its full stamp.
+directions wait, and a waiting restart or trigger record is written after it. A bad-frame entry
+reaches the ring about six codewords (7 us) after its stamp, and a lock loss placed at the first
+unused pair after the last seen marker can lie twelve codewords (13.8 us) before the return that
+reports it. Without latency a record extended against a full stamp therefore lies between 13.8 us
+before and 21.8 us after it.
 
 The latency register moves every stamp of its direction earlier by up to 65,535 decisions (35 us),
 so a large latency can push a stamp out of the extension window. The PC must keep ``LATENCY`` at
@@ -1258,9 +1269,9 @@ the ring three core cycles later.
 The trigger record is built from what the capture unit gives with ``trigger_accepted`` (event kind
 and stamp) and holds from the next cycle (cause, direction and capture number), so it is ready for
 the sequencer two core cycles after the accept. The sequencer writes a due full-stamp record ahead of
-it, so the record always has a full stamp before it in the ring. A trigger record that waits for
-space is replaced by the record of a later trigger, which can only happen when the ring stays full
-across a re-arm.
+it. A trigger record that waits for space is replaced by the record of a later trigger, which can
+only happen when the ring stays full across a re-arm. Both of its words are replaced at one edge, so
+a record never pairs one trigger's first word with another trigger's time.
 
 Every slice output that a direction of the log uses passes two registers as it enters the log. The
 slices sit in their halves of the die and the log at the bottom centre, so the long route from a
@@ -1285,9 +1296,11 @@ is loaded at the earliest, and is written to the queue a cycle after that.
 
 Apart from the wait for a due full-stamp record, the directions write only while the free space
 exceeds what a waiting restart record and the full stamp behind it (3 words) or a waiting trigger
-record (1 word) needs, so that those records are never starved. Below that the directions wait, and
-they drop only when the ring or their own queue is full. Dropped records go whole from the head of
-their queue and are counted per direction and type. The sequencer's records wait instead. When space
+record (2 words) needs, so that those records are never starved. When the record next in line does
+not fit, because the ring is full or a due full stamp or a waiting restart or trigger record lacks
+space, the directions drop. A direction record therefore never waits in its queue for space. Dropped
+records go whole from the head of their queue and are counted per direction and type. While the ring
+is being reset a queue drops only when it is full. The sequencer's records wait instead. When space
 returns, one overflow record with those counts is written first and a full-stamp record follows it.
 A full-stamp record that falls due while the ring is full is replaced by that one, or, when nothing
 was dropped, written first when space returns. A record that arrives just after the overflow record
