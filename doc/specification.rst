@@ -1228,8 +1228,9 @@ spoiled by a failed codeword are counted in that codeword's entry instead.
      - word 0: direction of the cause (0 for the command and the external input), [57:41] stamp of
        the OAM match or threshold fire, or the trigger time for every other cause, [40:38] cause (1
        command, 2 external input, 3 event), [37:31] event kind as in the trigger mask, [15:0]
-       capture number. Word 1: the timebase in the cycle of the accept, in core cycles, so that the
-       trigger time (``TRIGGER_TIME``) is 20 times it
+       capture number. Word 1: the timebase of the cycle in which the capture unit accepted the
+       trigger, the cycle before ``trigger_accepted``, in core cycles, so that the trigger time
+       (``TRIGGER_TIME``) is 20 times it
 
 Low stamp bits are extended against a reference timebase in core cycles. For a trigger record it is
 the record's word 1, for an overflow record its word 5, and for every other record the most recent
@@ -1268,7 +1269,7 @@ the ring three core cycles later.
 
 The trigger record is built from what the capture unit gives with ``trigger_accepted`` (event kind
 and stamp) and holds from the next cycle (cause, direction and capture number), so it is ready for
-the sequencer two core cycles after the accept. The sequencer writes a due full-stamp record ahead of
+the sequencer two core cycles after ``trigger_accepted``. The sequencer writes a due full-stamp record ahead of
 it. A trigger record that waits for space is replaced by the record of a later trigger, which can
 only happen when the ring stays full across a re-arm. Both of its words are replaced at one edge, so
 a record never pairs one trigger's first word with another trigger's time.
