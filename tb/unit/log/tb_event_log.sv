@@ -1,4 +1,4 @@
-// Event log testbench: synthetic slice outputs in, ring read back on the host clock.
+// Event log testbench: synthetic slice outputs and trigger accepts in, ring read back on the host clock.
 // We plan each direction's codewords and frames ahead with the block and frame record
 // timing of the slice, and every record the log should write goes into an expected
 // queue per direction and type, with its full 64-bit stamp. The reader checks each
@@ -16,6 +16,18 @@ module tb_event_log;
 
   // A record is stamped when the arbiter grants it, and the ring write follows three cycles later
   localparam longint WRITE_LAG = 3;
+
+  // A trigger record is ready two cycles after its pulse, so it carries the last accept whose pulse
+  // came at least five cycles before its ring write
+  localparam longint TRIGGER_LAG = 5;
+
+  // Longest wait for the ring, the 2 us of arbitration or a ring reset and the few cycles of the
+  // log's input stages and holds
+  localparam longint RECORD_WAIT = 200;
+
+  // Core cycles with room for every sequencer record within which a trigger record is written or
+  // replaced
+  localparam longint TRIGGER_ROOMY_WAIT = 64;
 
   // Clocks, 93.75 MHz core and 125 MHz host
   logic clk = 1'b0;
@@ -105,8 +117,8 @@ module tb_event_log;
 
   expect_t expected [16][$];
   int      credits [16];
-  bit      dropped_stamps [logic [16:0]];
-  logic [16:0] overflow_first [$];
+  bit      dropped_stamps [longint];
+  longint  overflow_first [$];
   int      lost_skips = 0;
   int      credit_skips = 0;
   longint  lost_before = 0;
@@ -175,6 +187,41 @@ module tb_event_log;
   oversize_t plan_oversize [4][longint];
   lock_t     plan_lock [4][longint];
   clock_t    plan_clock [4][longint];
+
+  // Trigger accepts, planned by the cycle of the trigger_accepted pulse
+  localparam logic [2:0] CAUSE_COMMAND  = 3'd1;
+  localparam logic [2:0] CAUSE_EXTERNAL = 3'd2;
+  localparam logic [2:0] CAUSE_EVENT    = 3'd3;
+
+  // The record word, pulse cycle and room count are filled in at the pulse
+  typedef struct {
+    logic [2:0]  cause;
+    logic [1:0]  direction;
+    logic [6:0]  kind;
+    longint      stamp;
+    logic [63:0] word;
+    longint      pulse;
+    longint      roomy;
+  } trigger_t;
+
+  trigger_t    plan_trigger_at [longint];
+  logic [15:0] plan_arm_at [longint];
+  trigger_t    accepts [$];
+  int          trigger_outcome [longint];
+  localparam int TRIGGER_WRITTEN  = 1;
+  localparam int TRIGGER_REPLACED = 2;
+  int          trigger_next = 0;
+  int          triggers_replaced = 0;
+  int          trigger_races = 0;
+  trigger_t    trigger_held;
+  longint      last_pulse = -10;
+  longint      next_trigger = 0;
+  bit          random_triggers = 0;
+  bit          race_armed = 0;
+
+  // Core cycles in which the active ring had 16 or more free words, enough for every sequencer record
+  // at once, counted since power-on
+  longint      roomy_cycles = 0;
 
   // Frame state per direction
   typedef struct {
@@ -466,6 +513,31 @@ module tb_event_log;
     end
   endtask
 
+  // A trigger accept. The capture unit accepts in the cycle before the pulse, and an arm five cycles
+  // before the pulse gives the capture number and clears the held cause and direction, as the
+  // capture unit's arm does. Only the OAM sources bring a stamp of their own, one that lies some
+  // codewords and the latency before the accept.
+  function automatic longint plan_trigger(input longint pulse, input logic [2:0] cause, input int direction,
+                                          input int kind_bit, input longint oam_back);
+    trigger_t trigger;
+    trigger.cause     = cause;
+    trigger.direction = cause == CAUSE_EVENT ? 2'(direction) : 2'd0;
+    trigger.kind      = cause == CAUSE_EVENT ? 7'd1 << kind_bit : 7'd0;
+    if (cause == CAUSE_EVENT && kind_bit >= 5) begin
+      trigger.stamp = 20 * (pulse - 1 - latency[direction] - oam_back) + longint'($urandom_range(19));
+    end else begin
+      trigger.stamp = 20 * (pulse - 1);
+    end
+    plan_trigger_at[pulse] = trigger;
+    plan_arm_at[pulse - 5] = 16'($urandom());
+    return pulse;
+  endfunction
+
+  function automatic void plan_random_trigger(input longint pulse);
+    void'(plan_trigger(pulse, 3'($urandom_range(1, 3)), $urandom_range(3), $urandom_range(6),
+                       longint'($urandom_range(600))));
+  endfunction
+
   // Slice reset: planned outputs and unfinished expectations go
   task automatic reset_slices(input longint now);
     for (int d = 0; d < DIRECTIONS; d++) begin
@@ -516,6 +588,45 @@ module tb_event_log;
           next_start[d] += full_rate ? 108 : longint'($urandom_range(95, 125));
         end
       end
+    end
+
+    // Random triggers, and one that meets a waiting trigger record as its first word goes out
+    if (traffic && random_triggers && !rst && now >= next_trigger) begin
+      plan_random_trigger(now + 10);
+      next_trigger = now + longint'($urandom_range(2000, 6000));
+    end
+    if (race_armed && overflow_written) begin
+      void'(plan_trigger(now + 5, CAUSE_EXTERNAL, 0, 0, 0));
+      race_armed = 0;
+    end
+
+    // Trigger pulse, with the cause and direction held from the next cycle
+    if (rst) plan_trigger_at.delete(now);
+    trigger_accepted <= plan_trigger_at.exists(now);
+    if (plan_trigger_at.exists(now)) begin
+      trigger_held = plan_trigger_at[now];
+      trigger_event <= trigger_held.kind;
+      trigger_stamp <= 17'(trigger_held.stamp);
+      trigger_held.word  = {4'h8, trigger_held.direction, 17'(trigger_held.stamp), trigger_held.cause,
+                            trigger_held.kind, 15'd0, capture_number};
+      trigger_held.pulse = now;
+      trigger_held.roomy = roomy_cycles;
+      accepts.push_back(trigger_held);
+      last_pulse = now;
+      plan_trigger_at.delete(now);
+    end else begin
+      trigger_event <= 7'($urandom());
+      trigger_stamp <= 17'($urandom());
+    end
+    if (now == last_pulse + 1) begin
+      trigger_cause     <= trigger_held.cause;
+      trigger_direction <= trigger_held.direction;
+    end
+    if (plan_arm_at.exists(now)) begin
+      capture_number    <= plan_arm_at[now];
+      trigger_cause     <= '0;
+      trigger_direction <= '0;
+      plan_arm_at.delete(now);
     end
 
     for (int d = 0; d < DIRECTIONS; d++) begin
@@ -582,6 +693,34 @@ module tb_event_log;
   // Cycles short of space for a full stamp, total at each ring write
   longint short_cycles = 0;
   longint write_short [longint];
+  longint write_roomy [longint];
+  longint last_stamp_written = 0;
+
+  // The first record dropped after each overflow record, taken from the log's queue read, and the
+  // first record_dropped pulse. Episodes are kept by the grant cycle of the overflow record that
+  // reports them.
+  typedef struct {
+    bit          seen;
+    logic [63:0] word;
+    longint      stamp;
+    longint      counted;
+  } episode_t;
+
+  localparam episode_t NO_EPISODE = '{0, '0, -1, -1};
+
+  episode_t episode = NO_EPISODE;
+  episode_t episodes [longint];
+  int       overflows_checked = 0;
+
+  function automatic longint expected_stamp(input logic [63:0] word);
+    int queue;
+    if (word[63:60] == 4'h0 || word[63:60] > 4'h4) return -1;
+    queue = int'(word[59:58]) * 4 + int'(word[63:60]) - 1;
+    foreach (expected[queue][i]) begin
+      if (expected[queue][i].word == word) return expected[queue][i].stamp;
+    end
+    return -1;
+  endfunction
 
   // Words that land in the ring are the steps of its write index, seen between the edges
   longint landed_words = 0;
@@ -598,9 +737,28 @@ module tb_event_log;
         write_time[{16'd0, dut.u_ring.generation, 13'd0, dut.u_ring.write_index[18:0]}] = longint'(timebase);
         write_word[{16'd0, dut.u_ring.generation, 13'd0, dut.u_ring.write_index[18:0]}] = dut.ring_write_word;
         write_short[{16'd0, dut.u_ring.generation, 13'd0, dut.u_ring.write_index[18:0]}] = short_cycles;
+        write_roomy[{16'd0, dut.u_ring.generation, 13'd0, dut.u_ring.write_index[18:0]}] = roomy_cycles;
+        if (dut.ring_write_word[63:60] == 4'h7) last_stamp_written = longint'(timebase);
         ring_writes++;
       end
       if (dut.space < 14'd2) short_cycles++;
+      if (dut.ring_active && !rst && dut.space >= 14'd16) roomy_cycles++;
+
+      // Drop episodes
+      if (rst) begin
+        episode = NO_EPISODE;
+      end else begin
+        if (dut.drop_read != '0 && !episode.seen) begin
+          episode.seen  = 1;
+          episode.word  = {dut.queue_word[61:58], dut.read_direction_read, dut.queue_word[57:0]};
+          episode.stamp = expected_stamp(episode.word);
+        end
+        if (record_dropped != '0 && episode.counted < 0) episode.counted = longint'(timebase);
+        if (overflow_written) begin
+          episodes[longint'(timebase) - 1] = episode;
+          episode = NO_EPISODE;
+        end
+      end
       // The global counters are cleared at power-on only, so they also take a pulse that is still
       // out at the first edge of a core reset
       counted_words     += longint'(word_written);
@@ -624,9 +782,13 @@ module tb_event_log;
   longint      last_stamp_short = 0;
   int          last_type = 0;
   longint      records_read = 0;
-  int          type_count [8];
+  int          type_count [16];
   longint      interval_max = 0;
   longint      fill_max = 0;
+  longint      wait_max = 0;
+  longint      trigger_wait_max = 0;
+  longint      watch_from = -1;
+  int          watched [$];
 
   function automatic longint extend(input logic [16:0] low, input longint full);
     longint candidate;
@@ -656,7 +818,7 @@ module tb_event_log;
       if (credits[queue] > 0) begin
         credits[queue]--;
         credit_skips++;
-        dropped_stamps[expected[queue][0].word[57:41]] = 1'b1;
+        dropped_stamps[expected[queue][0].stamp] = 1'b1;
       end else if (expected[queue][0].produced < lost_before) begin
         lost_skips++;
       end else begin
@@ -666,6 +828,15 @@ module tb_event_log;
       void'(expected[queue].pop_front());
     end
     check(1, "");
+
+    // A record of a direction never waits for space, so it reaches the ring within 2 us of its build
+    if (written >= 0) begin
+      check(written - expected[queue][0].produced <= RECORD_WAIT,
+            $sformatf("record %h of direction %0d written %0d cycles after it was built", word, queue / 4,
+                      written - expected[queue][0].produced));
+      if (written - expected[queue][0].produced > wait_max) wait_max = written - expected[queue][0].produced;
+    end
+
     if (reference >= 0) begin
       check(extend(word[57:41], 20 * reference) == expected[queue][0].stamp,
             $sformatf("stamp %h of direction %0d extends to %0d, full stamp %0d", word[57:41], queue / 4,
@@ -679,6 +850,58 @@ module tb_event_log;
             $sformatf("bad-frame entry written at %0d, codeword done at %0d", written, expected[queue][0].produced));
     end
     void'(expected[queue].pop_front());
+  endtask
+
+  // A trigger record carries the last accept that it could see. Accepts passed over since the last
+  // trigger record were replaced while they waited, which takes a ring without room.
+  task automatic check_trigger(input logic [63:0] word, input logic [63:0] time_word, input longint written,
+                               input longint roomy);
+    trigger_t accept;
+    int       last;
+    last = -1;
+    for (int i = accepts.size() - 1; i >= 0; i--) begin
+      if (accepts[i].pulse <= written - TRIGGER_LAG) begin
+        last = i;
+        break;
+      end
+    end
+    if (last < trigger_next) begin
+      check(0, $sformatf("trigger record %h written at %0d with no new accept before it", word, written));
+      return;
+    end
+    for (int i = trigger_next; i < last; i++) begin
+      check(accepts[i].pulse < lost_before || accepts[i + 1].roomy - accepts[i].roomy <= TRIGGER_ROOMY_WAIT,
+            $sformatf("trigger accepted at %0d replaced after %0d cycles with room", accepts[i].pulse,
+                      accepts[i + 1].roomy - accepts[i].roomy));
+      trigger_outcome[accepts[i].pulse] = TRIGGER_REPLACED;
+      triggers_replaced++;
+    end
+    accept = accepts[last];
+    trigger_outcome[accept.pulse] = TRIGGER_WRITTEN;
+    trigger_next = last + 1;
+    if (trigger_next < accepts.size() && accepts[trigger_next].pulse == written - TRIGGER_LAG + 1) trigger_races++;
+
+    // Both words, field by field
+    check(longint'(time_word) == accept.pulse - 1,
+          $sformatf("trigger word 1 %0d, accept in cycle %0d", time_word, accept.pulse - 1));
+    check(word[59:58] == accept.word[59:58], $sformatf("trigger direction %0d, expected %0d", word[59:58],
+                                                       accept.word[59:58]));
+    check(word[57:41] == accept.word[57:41], $sformatf("trigger stamp %h, expected %h", word[57:41],
+                                                       accept.word[57:41]));
+    check(word[40:38] == accept.word[40:38], $sformatf("trigger cause %0d, expected %0d", word[40:38],
+                                                       accept.word[40:38]));
+    check(word[37:31] == accept.word[37:31], $sformatf("trigger event kind %b, expected %b", word[37:31],
+                                                       accept.word[37:31]));
+    check(word[30:16] == '0, $sformatf("trigger word %h", word));
+    check(word[15:0] == accept.word[15:0], $sformatf("trigger capture number %0d, expected %0d", word[15:0],
+                                                     accept.word[15:0]));
+    check(extend(word[57:41], 20 * longint'(time_word)) == accept.stamp,
+          $sformatf("trigger stamp %h extends to %0d against word 1 %0d, trigger stamp %0d", word[57:41],
+                    extend(word[57:41], 20 * longint'(time_word)), time_word, accept.stamp));
+    check(roomy - accept.roomy <= TRIGGER_ROOMY_WAIT,
+          $sformatf("trigger accepted at %0d written at %0d after %0d cycles with room", accept.pulse, written,
+                    roomy - accept.roomy));
+    if (roomy - accept.roomy > trigger_wait_max) trigger_wait_max = roomy - accept.roomy;
   endtask
 
   // Restart mask from the toggles that had crossed by the time of writing
@@ -728,7 +951,24 @@ module tb_event_log;
         check(total == longint'(word[31:0]) && total > 0,
               $sformatf("overflow total %0d, counts %0d", word[31:0], total));
         check(word[59:58] == 2'd0 && word[40:32] == '0, $sformatf("overflow word %h", word));
-        overflow_first.push_back(word[57:41]);
+
+        // First-drop stamp against word 5
+        if (episodes.exists(written - WRITE_LAG)) begin
+          episode_t first;
+          longint   extended;
+          first    = episodes[written - WRITE_LAG];
+          extended = extend(word[57:41], 20 * longint'(words[5]));
+          check(first.stamp >= 0, $sformatf("first dropped record %h was not expected", first.word));
+          check(extended == first.stamp,
+                $sformatf("overflow first-drop stamp %h extends to %0d against word 5 %0d, first dropped record %h has %0d",
+                          word[57:41], extended, words[5], first.word, first.stamp));
+          check(longint'(words[5]) >= first.counted - 3 && longint'(words[5]) < first.counted,
+                $sformatf("overflow word 5 %0d, first drop counted at %0d", words[5], first.counted));
+          overflow_first.push_back(extended);
+          overflows_checked++;
+        end else begin
+          check(0, $sformatf("overflow record written at %0d with no drop before it", written));
+        end
         $display("overflow record at %0d: %0d records dropped", written, total);
       end
       4'h7: begin
@@ -752,15 +992,17 @@ module tb_event_log;
         last_stamp_short = starved_total;
         reference = longint'(words[1]);
       end
+      4'h8: check_trigger(word, words[1], written, write_roomy.exists(key) ? write_roomy[key] : roomy_cycles);
       default: check(0, $sformatf("record type %0d", kind));
     endcase
+    if (watch_from >= 0 && written >= watch_from) watched.push_back(int'(kind));
     last_type = int'(kind);
-    type_count[kind[2:0]]++;
+    type_count[kind]++;
     records_read++;
   endtask
 
   function automatic int record_words(input logic [3:0] kind);
-    return kind == 4'h6 ? 5 : kind == 4'h7 ? 2 : 1;
+    return kind == 4'h6 ? 6 : kind == 4'h7 || kind == 4'h8 ? 2 : 1;
   endfunction
 
   // Reads one word, data two cycles after the enable
@@ -864,6 +1106,114 @@ module tb_event_log;
     end
   endtask
 
+  // Once everything written has been read, the records still expected were dropped if an overflow
+  // record paid for them
+  task automatic settle_credits();
+    for (int q = 0; q < 16; q++) begin
+      while (credits[q] > 0 && expected[q].size() > 0) begin
+        dropped_stamps[expected[q][0].stamp] = 1'b1;
+        credits[q]--;
+        credit_skips++;
+        void'(expected[q].pop_front());
+      end
+    end
+  endtask
+
+  // Steps the free space down to exactly the given count. A restart record and its full stamp take
+  // three words and restart the stamp timer, so no stamp falls due on the way. A clock record takes
+  // one word.
+  task automatic step_down(input int free);
+    while (dut.space > 14'(free)) begin
+      if ((int'(dut.space) - free) % 3 == 0) begin
+        toggle_domain(3);
+        core_cycles(40);
+      end else begin
+        plan_clock_event(2, now + 2);
+        core_cycles(20);
+      end
+    end
+    check(dut.space == 14'(free), $sformatf("%0d words free after the fill, expected %0d", dut.space, free));
+  endtask
+
+  // Readout stopped and the ring filled, by full-rate traffic or by clock records of all four
+  // directions at half a word a cycle
+  longint drops_before;
+  longint overflows_before;
+
+  task automatic hold_ring(input int free, input bit traffic_fill);
+    stop_traffic();
+    drain();
+    drops_before     = counted_drops;
+    overflows_before = counted_overflows;
+    reader_stall     = 1;
+    if (traffic_fill) begin
+      traffic   = 1;
+      full_rate = 1;
+      @(posedge clk iff dut.space < 14'd200);
+      stop_traffic();
+      full_rate = 0;
+      core_cycles(1000);
+    end else begin
+      while (dut.space > 14'd60) begin
+        for (int d = 0; d < DIRECTIONS; d++) plan_clock_event(d, now + 2 + 2 * d);
+        core_cycles(8);
+      end
+      core_cycles(100);
+    end
+    step_down(free);
+    watch_from = now;
+  endtask
+
+  function automatic bit starts_with(input int list [$], input int head [$]);
+    if (list.size() < head.size()) return 0;
+    foreach (head[i]) begin
+      if (list[i] != head[i]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Readout again until the ring is empty, then the drops and overflow records of the hold, the
+  // record types written from watch_from on, and every record read or paid for
+  task automatic release_ring(input longint drops, input longint overflows, input int order [$]);
+    reader_stall = 0;
+    release_hold = 0;
+    drain();
+    settle_credits();
+    check(counted_drops - drops_before == drops && counted_overflows - overflows_before == overflows,
+          $sformatf("%0d records dropped and %0d overflow records in the hold, expected %0d and %0d",
+                    counted_drops - drops_before, counted_overflows - overflows_before, drops, overflows));
+    check(starts_with(watched, order), $sformatf("record types %p written after the hold began, expected %p first",
+                                                 watched, order));
+    for (int q = 0; q < 16; q++) begin
+      check(expected[q].size() == 0, $sformatf("%0d records of direction %0d type %0d not read after the hold",
+                                               expected[q].size(), q / 4, q % 4 + 1));
+    end
+    watch_from = -1;
+    watched.delete();
+  endtask
+
+  task automatic expect_first_drop(input longint stamp);
+    check(overflow_first.size() > 0 && overflow_first[$] == stamp,
+          $sformatf("the overflow record after the hold does not name the record stamped %0d as its first drop", stamp));
+  endtask
+
+  task automatic expect_trigger(input longint pulse, input int outcome);
+    check(trigger_outcome.exists(pulse) && trigger_outcome[pulse] == outcome,
+          $sformatf("trigger accepted at %0d %s", pulse,
+                    outcome == TRIGGER_WRITTEN ? "not written after the hold" : "not replaced"));
+  endtask
+
+  // A clock record that meets a ring without room for the record next in line, then 5,000 cycles
+  // before readout resumes
+  task automatic hold_clock_record(input int direction, input int order [$]);
+    longint clock_stamp;
+    plan_clock_event(direction, now + 2);
+    clock_stamp = expected[direction * 4 + 3][$].stamp;
+    core_cycles(5000);
+    release_ring(1, 1, order);
+    expect_first_drop(clock_stamp);
+  endtask
+
   initial begin
     if (!$value$plusargs("plant=%d", plant)) plant = 0;
     rst = 1'b1;
@@ -897,6 +1247,7 @@ module tb_event_log;
     // Mixed traffic with a receive domain restart
     $display("phase 1: mixed traffic");
     traffic = 1;
+    random_triggers = 1;
     core_cycles(20000);
     toggle_domain(1);
     core_cycles(20000);
@@ -921,69 +1272,36 @@ module tb_event_log;
     check(type_count[6] >= 1, $sformatf("%0d overflow records", type_count[6]));
     check(fill_max >= 8190 && fill_max <= 8192, $sformatf("ring filled to %0d words", fill_max));
 
-    // A full stamp falls due while the ring has one free word, and a restart and a clock record
-    // wait behind it
+    // A full stamp falls due while the ring has one free word. A clock record that arrives then is
+    // dropped, and a restart record waits behind the stamp.
     $display("phase 4: full stamp held back");
+    random_triggers = 0;
     begin
-      longint drops_before;
-      longint overflows_before;
       longint phase_start;
+      longint clock_stamp;
       phase_start = now;
-      stop_traffic();
-      drain();
-      drops_before     = counted_drops;
-      overflows_before = counted_overflows;
-      reader_stall     = 1;
-
-      // Full-rate fill
-      traffic   = 1;
-      full_rate = 1;
-      @(posedge clk iff dut.space < 14'd200);
-      stop_traffic();
-      full_rate = 0;
-      core_cycles(1000);
-
-      // Step down to one free word
-      // A restart record and its full stamp take three words and restart the stamp timer, so no
-      // stamp falls due on the way. A clock record takes one word and sets the remainder.
-      while (dut.space >= 14'd3) begin
-        if (dut.space % 3 == 1) begin
-          toggle_domain(3);
-          core_cycles(40);
-        end else begin
-          plan_clock_event(2, now + 2);
-          core_cycles(20);
-        end
-      end
-      check(dut.space == 14'd1, $sformatf("%0d words free after the fill, expected 1", dut.space));
+      hold_ring(1, 1);
+      @(posedge clk iff dut.stamp_due);
+      plan_clock_event(1, now + 2);
+      clock_stamp = expected[1 * 4 + 3][$].stamp;
 
       // Hold past the 3,277-cycle extension range
       core_cycles(5000);
       toggle_domain(0);
       core_cycles(40);
-      plan_clock_event(1, now + 2);
-      core_cycles(40);
       check(dut.space == 14'd1 && dut.stamp_due && dut.restart_pending,
             $sformatf("%0d words free, stamp due %0d, restart waiting %0d", dut.space, dut.stamp_due,
                       dut.restart_pending));
 
-      // Readout again, with the first release a whole log packet of 181 words as the PC sends it.
-      // Released a record at a time, the due stamp would take the last two words and leave the
-      // ring full, and the waiting clock record would be dropped.
+      // Readout again, with the first release a whole log packet of 181 words as the PC sends it
       release_hold = 1;
       reader_stall = 0;
       @(posedge clk iff read_index >= 181 + longint'(host_release_index));
-      release_hold = 0;
-      drain();
-      check(counted_drops == drops_before && counted_overflows == overflows_before,
-            $sformatf("%0d records dropped and %0d overflow records while the stamp was held back",
-                      counted_drops - drops_before, counted_overflows - overflows_before));
-      for (int q = 0; q < 16; q++) begin
-        check(expected[q].size() == 0, $sformatf("%0d records of direction %0d type %0d not read after the hold",
-                                                 expected[q].size(), q / 4, q % 4 + 1));
-      end
+      release_ring(1, 1, '{6, 7, 5, 7});
+      expect_first_drop(clock_stamp);
       $display("full stamp held back: %0d core cycles", now - phase_start);
     end
+    random_triggers = 1;
     traffic = 1;
     core_cycles(3000);
 
@@ -1030,11 +1348,88 @@ module tb_event_log;
     traffic = 1;
     core_cycles(30000);
 
-    traffic = 0;
+    random_triggers = 0;
     core_cycles(2000);
-    drain();
+
+    // A restart record waits for three words with two free. A clock record that arrives then is
+    // dropped, and the restart record follows the overflow record and its full stamp.
+    $display("phase 7: restart record held back");
+    hold_ring(2, 0);
+    core_cycles(100);
+    toggle_domain(5);
+    core_cycles(60);
+    check(dut.space == 14'd2 && dut.restart_pending && !dut.stamp_due,
+          $sformatf("%0d words free, restart waiting %0d, stamp due %0d", dut.space, dut.restart_pending,
+                    dut.stamp_due));
+    hold_clock_record(3, '{6, 7, 5, 7});
+
+    // A trigger waits in the full ring, and no record is dropped until 5,500 cycles after the last
+    // full stamp. When space returns, a second trigger arrives as the first one's record goes out.
+    $display("phase 8: trigger and late drops in a full ring");
+    begin
+      longint accept_pulse;
+      longint burst_stamp;
+      int     races_before;
+      hold_ring(0, 0);
+      accept_pulse = plan_trigger(now + 100, CAUSE_COMMAND, 0, 0, 0);
+      core_cycles(5500);
+      check(counted_drops == drops_before && dut.space == '0 && now - last_stamp_written >= 5500,
+            $sformatf("%0d drops, %0d words free, last full stamp at %0d", counted_drops - drops_before, dut.space,
+                      last_stamp_written));
+
+      // Burst of drops from direction 2
+      burst_stamp = -1;
+      for (int k = 0; k < 6; k++) begin
+        plan_events(2, now + 2);
+        if (k == 0) begin
+          burst_stamp = plan_lock[2].exists(now + 2) ? longint'(plan_lock[2][now + 2].stamp)
+                                                     : longint'(plan_clock[2][now + 2].stamp);
+        end
+        core_cycles(60);
+      end
+      core_cycles(200);
+
+      races_before = trigger_races;
+      race_armed   = 1;
+      release_ring(6, 1, '{6, 7, 8, 8});
+      expect_first_drop(burst_stamp);
+      expect_trigger(accept_pulse, TRIGGER_WRITTEN);
+      check(trigger_races == races_before + 1, "no trigger arrived as the waiting trigger record went out");
+    end
+
+    // A waiting trigger record is replaced by the record of a later trigger, which then waits for
+    // 5,000 cycles
+    $display("phase 9: trigger replaced in a full ring");
+    begin
+      longint first_pulse;
+      longint second_pulse;
+      hold_ring(0, 0);
+      first_pulse = plan_trigger(now + 100, CAUSE_EVENT, 1, 2, 0);
+      core_cycles(1500);
+      second_pulse = plan_trigger(now + 20, CAUSE_EVENT, 3, 5, 300);
+      core_cycles(5000);
+      release_ring(0, 0, '{7, 8});
+      expect_trigger(first_pulse, TRIGGER_REPLACED);
+      expect_trigger(second_pulse, TRIGGER_WRITTEN);
+    end
+
+    // A trigger record waits for two words with one free. A clock record that arrives then is
+    // dropped, and the trigger record follows the overflow record and its full stamp.
+    $display("phase 10: trigger record held back");
+    begin
+      longint accept_pulse;
+      hold_ring(1, 0);
+      accept_pulse = plan_trigger(now + 100, CAUSE_EVENT, 2, 6, 200);
+      core_cycles(200);
+      check(dut.space == 14'd1 && !dut.stamp_due && dut.trigger_pending,
+            $sformatf("%0d words free, stamp due %0d, trigger waiting %0d", dut.space, dut.stamp_due,
+                      dut.trigger_pending));
+      hold_clock_record(0, '{6, 7, 8});
+      expect_trigger(accept_pulse, TRIGGER_WRITTEN);
+    end
 
     // Everything read, and the counters agree
+    settle_credits();
     for (int q = 0; q < 16; q++) begin
       while (expected[q].size() > 0 && expected[q][0].produced < lost_before) begin
         void'(expected[q].pop_front());
@@ -1046,9 +1441,16 @@ module tb_event_log;
                                        q % 4 + 1));
     end
     foreach (overflow_first[i]) begin
-      check(dropped_stamps.exists(overflow_first[i]), $sformatf("overflow record names %h as the first dropped stamp",
-                                                               overflow_first[i]));
+      check(dropped_stamps.exists(overflow_first[i]),
+            $sformatf("overflow record names %0d as the first dropped stamp, which no dropped record has",
+                      overflow_first[i]));
     end
+    for (int i = trigger_next; i < accepts.size(); i++) begin
+      check(accepts[i].pulse < lost_before, $sformatf("trigger accepted at %0d never written", accepts[i].pulse));
+    end
+    check(trigger_races > 0 && triggers_replaced > 0 && overflows_checked > 0,
+          $sformatf("%0d trigger races, %0d triggers replaced, %0d overflow records checked", trigger_races,
+                    triggers_replaced, overflows_checked));
     check(counted_overflows == longint'(type_count[6]), $sformatf("overflow_written %0d, overflow records %0d",
                                                                  counted_overflows, type_count[6]));
     check(counted_drops == longint'(credit_skips), $sformatf("records_dropped %0d, dropped records found %0d",
@@ -1060,6 +1462,10 @@ module tb_event_log;
              $sformatf("full stamp %0d", type_count[7]));
     $display("skipped: %0d paid by overflow records, %0d lost with a ring reset; %0d ring writes, word_written %0d",
              credit_skips, lost_skips, ring_writes, counted_words);
+    $display("triggers: %0d accepted, %0d written, %0d replaced, %0d met as a waiting record went out",
+             accepts.size(), type_count[8], triggers_replaced, trigger_races);
+    $display("longest wait for the ring: %0d core cycles for a record of a direction, %0d with room for a trigger record",
+             wait_max, trigger_wait_max);
     $display("event_log: %0d passed, %0d failed", passed, failed);
     $finish;
   end
