@@ -250,9 +250,14 @@ testbenches of the shared units (``make unit-blocks``), each shown failing on a 
        and the body read port in every cycle, through the resets between scenarios
    * - ``tb_event_log``
      - every record type field by field, full rate on four directions, a full ring with overflow,
-       a restart while full, a ring held one word short of a due full stamp with a restart and a
-       clock record waiting behind it, core and host resets in mid-traffic, the host reset while a
-       word is on its way into the ring, with ``word_written`` against the steps of the write index
+       a restart while full, trigger accepts as the capture unit gives them with every field of
+       every trigger record, the ring held 5,000 cycles or more one word short of a due full stamp,
+       two words short of a waiting restart record, one word short of a waiting trigger record, and
+       full with a waiting trigger, a replaced trigger and drops that start 5,500 cycles after the
+       last full stamp, with every record of a direction that meets the short ring dropped and
+       counted and the trigger and overflow stamps extended against their words 1 and 5, core and
+       host resets in mid-traffic, the host reset while a word is on its way into the ring, with
+       ``word_written`` against the steps of the write index
    * - ``tb_capture_unit``
      - records of two links, trigger causes and priorities, ignored triggers, full-stamp spacing,
        frame FIFO overflow, back-to-back 64- and 65-byte frames, core and sram resets, the OAM match
