@@ -20,11 +20,12 @@ TYPE_NAMES = {
     FULL_STAMP: "full_stamp",
     TRIGGER: "trigger",
 }
-RECORD_WORDS = {CODEWORD: 1, BAD_FRAME: 1, LOCK_LOSS: 1, CLOCK: 1, RESTART: 1, OVERFLOW: 5, FULL_STAMP: 2, TRIGGER: 1}
+RECORD_WORDS = {CODEWORD: 1, BAD_FRAME: 1, LOCK_LOSS: 1, CLOCK: 1, RESTART: 1, OVERFLOW: 6, FULL_STAMP: 2, TRIGGER: 2}
 DOMAIN_NAMES = ["rx0", "rx1", "rx2", "rx3", "core", "sram", "host", "rgmii_rxc", "osc"]
 LOSS_CAUSES = {0: "marker_misses", 1: "failure_limit"}
 LOSS_SOURCES = {0: "first_missed_marker", 1: "unused_pair", 2: "codeword_start"}
 TRIGGER_CAUSES = {1: "command", 2: "external", 3: "event"}
+FIRE_EVENTS = 0b110_0000
 
 
 def event_text(kind):
@@ -110,15 +111,42 @@ def _decode(index, words):
         for d in range(4):
             word = words[1 + d]
             fields[f"d{d}"] = "/".join(str(bits(word, 16 * k + 15, 16 * k)) for k in (3, 2, 1, 0))
+        fields.update(first_drop_time=time_text(reference_stamp(record)))
     elif kind == TRIGGER:
         cause = bits(first, 40, 38)
-        fields.update(cause=TRIGGER_CAUSES.get(cause, cause), event=event_text(bits(first, 37, 31)),
-                      capture=bits(first, 15, 0))
+        event = bits(first, 37, 31)
+        fields.update(cause=TRIGGER_CAUSES.get(cause, cause), event=event_text(event), capture=bits(first, 15, 0),
+                      trigger_time=time_text(reference_stamp(record)))
+
+        # Only an OAM match or threshold fire carries a stamp of its own
+        if not (cause == 3 and event & FIRE_EVENTS) and not low_bits_agree(record):
+            fields.update(mismatch="low_bits")
     elif kind == FULL_STAMP:
         fields.update(timebase=words[1])
-        if bits(words[1] * DECISIONS_PER_CYCLE, STAMP_BITS - 1, 0) != record.low_stamp:
+        if not low_bits_agree(record):
             fields.update(mismatch="low_bits")
     return record
+
+
+def reference_stamp(record):
+    """The timebase a record carries for its own stamp, in decisions, or None.
+
+    Trigger and overflow records can wait in a full ring long after their stamp was taken, so
+    they hold the timebase of their event instead of relying on the full stamp before them.
+    """
+    if record.kind in (FULL_STAMP, TRIGGER):
+        return record.words[1] * DECISIONS_PER_CYCLE
+    if record.kind == OVERFLOW:
+        return record.words[5] * DECISIONS_PER_CYCLE
+    return None
+
+
+def low_bits_agree(record):
+    return reference_stamp(record) % STAMP_MODULUS == record.low_stamp
+
+
+def time_text(decisions):
+    return f"{decisions * DECISION_NS:.3f}ns"
 
 
 def extend(low, reference):
@@ -127,7 +155,8 @@ def extend(low, reference):
 
 
 def extend_stamps(records):
-    """Full stamps for records in ring order, against the full-stamp record before each one.
+    """Full stamps for records in ring order. Trigger and overflow records are extended against
+    the timebase they carry, every other record against the full-stamp record before it.
 
     Records ahead of the first full-stamp record are extended against the one after them, which
     is still less than 2^16 decisions away since full stamps come at least every 2^11 core cycles.
@@ -136,12 +165,14 @@ def extend_stamps(records):
     waiting = []
     for record in records:
         if record.kind == FULL_STAMP:
-            reference = record.words[1] * DECISIONS_PER_CYCLE
+            reference = reference_stamp(record)
             record.stamp = reference
             for early in waiting:
                 early.stamp = extend(early.low_stamp, reference)
                 early.reference = "next"
             waiting = []
+        elif record.kind in (TRIGGER, OVERFLOW):
+            record.stamp = extend(record.low_stamp, reference_stamp(record))
         elif reference is None:
             waiting.append(record)
         else:

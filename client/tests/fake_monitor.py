@@ -72,6 +72,7 @@ class FakeMonitor:
         self.recorder = pcap.PcapWriter(record) if record else None
         self.record_start = time.monotonic_ns()
         self.timebase_start = timebase_start
+        self.timebase_hold = None
         self.log_capacity = LOG_WORDS
         self.power_on()
         self.thread = threading.Thread(target=self._serve, daemon=True)
@@ -111,6 +112,9 @@ class FakeMonitor:
             self.in_reset = set()
             self.lock_state = [2, 2, 0, 1]
             self.executed_log = []
+            self.dropped = [[0] * 4 for _ in range(4)]
+            self.dropped_total = 0
+            self.first_drop = None
             self._host_state()
             self._log_reset()
             self._capture_reset()
@@ -137,6 +141,8 @@ class FakeMonitor:
         self.release_index = 0
         self.stream_index = 0
         self.record_starts = set()
+        self.log_waiting = []
+        self.stamp_written = None
 
     def _capture_reset(self):
         self.state = IDLE
@@ -155,6 +161,8 @@ class FakeMonitor:
         self.link = 0
 
     def timebase(self):
+        if self.timebase_hold is not None:
+            return self.timebase_hold
         return self.timebase_start + int((time.monotonic() - self.clock_origin) * 93.75e6)
 
     # Resets of one domain
@@ -514,17 +522,65 @@ class FakeMonitor:
     # Log ring
 
     def log_append(self, words):
-        """One record into the ring, or dropped when the released space is too small."""
+        """One record into the ring, and whether it got there. A direction record (types 1 to 4)
+        is dropped and counted when it does not fit or when earlier drops or records still wait.
+        Any other record waits for space, and a later trigger record replaces a waiting one."""
         with self.lock:
-            if (self.write_index - self.release_index) % (1 << 32) + len(words) > self.log_capacity:
-                self.global_counters[1] += 1
+            kind = words[0] >> 60
+            if kind > 4:
+                if kind == 8:
+                    self.log_waiting = [record for record in self.log_waiting if record[0] >> 60 != 8]
+                self.log_waiting.append(list(words))
+                self._log_drain(waited=False)
+                return not self.log_waiting
+            if self.dropped_total or self.log_waiting or self._log_space() < len(words):
+                self._log_drop(kind, words[0])
                 return False
-            self.record_starts.add(self.write_index)
-            for word in words:
-                self.log[self.write_index % LOG_WORDS] = word
-                self.write_index = (self.write_index + 1) & MASK32
-            self.global_counters[0] += len(words)
+            self._log_write(words)
             return True
+
+    def _log_space(self):
+        return self.log_capacity - (self.write_index - self.release_index) % (1 << 32)
+
+    def _log_write(self, words):
+        self.record_starts.add(self.write_index)
+        for word in words:
+            self.log[self.write_index % LOG_WORDS] = word
+            self.write_index = (self.write_index + 1) & MASK32
+        self.global_counters[0] += len(words)
+        if words[0] >> 60 == 7:
+            self.stamp_written = words[1]
+
+    def _log_drop(self, kind, first_word):
+        direction = first_word >> 58 & 3
+        self.dropped[direction][kind - 1] = min(self.dropped[direction][kind - 1] + 1, 0xFFFF)
+        if self.first_drop is None:
+            self.first_drop = (first_word >> 41 & 0x1FFFF, self.timebase())
+        self.dropped_total += 1
+        self.global_counters[1] += 1
+
+    def _log_drain(self, waited):
+        """The overflow record and the records waiting, as far as the space goes. The full stamp
+        that falls due every 2^11 cycles is written here only ahead of records that waited, since
+        no other record of the fake needs it."""
+        now = self.timebase()
+        due = waited and self.log_waiting and (self.stamp_written is None or now - self.stamp_written >= 1 << 11)
+        if self.dropped_total:
+            if self._log_space() < 6:
+                return
+            first_stamp, first_time = self.first_drop
+            counts = [sum(count << 16 * (3 - kind) for kind, count in enumerate(row)) for row in self.dropped]
+            self._log_write([6 << 60 | first_stamp << 41 | self.dropped_total & MASK32, *counts, first_time])
+            self.global_counters[2] += 1
+            self.dropped = [[0] * 4 for _ in range(4)]
+            self.dropped_total = 0
+            self.first_drop = None
+            due = True
+        if due:
+            self.log_waiting = [[log_stamp(7, 0, now * 20), now]] + [
+                record for record in self.log_waiting if record[0] >> 60 != 7]
+        while self.log_waiting and self._log_space() >= len(self.log_waiting[0]):
+            self._log_write(self.log_waiting.pop(0))
 
     def _release(self, number):
         target = self.plain.get(0x028, 0)
@@ -534,6 +590,7 @@ class FakeMonitor:
             self.release_index = target
             if (self.stream_index - self.release_index) & MASK32 >= 1 << 31:
                 self.stream_index = self.release_index
+            self._log_drain(waited=True)
             return p.OK
         if (self.release_index - target) & MASK32 < 1 << 31:
             return p.OK
@@ -601,7 +658,7 @@ class FakeMonitor:
         self.trigger_time = self.timebase() * 20
         self.global_counters[3] += 1
         self.log_append([log_stamp(8, direction, self.trigger_time if stamp is None else stamp,
-                                   cause << 38 | event << 31 | self.capture_number)])
+                                   cause << 38 | event << 31 | self.capture_number), self.trigger_time // 20])
         self.state = POST
         self.trigger_address = self._write_record([], 4, direction, cause, event, self.trigger_time)
         self.after_trigger = 0

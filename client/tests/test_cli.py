@@ -2,6 +2,7 @@ from fake_monitor import FakeMonitor, log_stamp
 from pcsclient import decode, pcap
 from pcsclient import protocol as p
 from pcsclient.__main__ import main
+from pcsclient.logrecords import DECISION_NS
 from test_capture import script, scripted
 
 
@@ -77,7 +78,9 @@ def test_decode_of_recorded_traffic(tmp_path, capsys):
     records = result.log_records()
     assert [record.name for record in records] == ["full_stamp", "lock_loss", "trigger"]
     assert records[1].fields == {"cause": "failure_limit", "source": "codeword_start"}
-    assert records[2].fields == {"cause": "command", "event": "none", "capture": 1}
+    assert records[2].fields == {"cause": "command", "event": "none", "capture": 1,
+                                 "trigger_time": f"{monitor.trigger_time * DECISION_NS:.3f}ns"}
+    assert records[2].stamp == monitor.trigger_time
 
     rebuilt = tmp_path / "rebuilt.pcapng"
     summary = tmp_path / "summary.txt"

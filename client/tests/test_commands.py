@@ -134,3 +134,54 @@ def test_log_generation_changes_at_a_host_reset(session, monitor):
     with pytest.raises(MonitorError) as error:
         session.log_read(0, 1, generation)
     assert error.value.status == p.ADDRESS
+
+
+def fill_ring(monitor, timebase, capacity=16):
+    """A ring of capacity words, codeword entries between two full stamps, with the stream off."""
+    monitor.plain[0x024] = 0
+    monitor.log_capacity = capacity
+    monitor.timebase_hold = timebase
+    monitor.log_append([log_stamp(7, 0, 20 * timebase), timebase])
+    for k in range(capacity - 4):
+        assert monitor.log_append([log_stamp(1, k % 4, 20 * timebase + 100 * k)])
+    monitor.log_append([log_stamp(7, 0, 20 * (timebase + 100)), timebase + 100])
+
+
+def test_trigger_record_that_waited_in_a_full_ring(session, monitor):
+    fill_ring(monitor, 160_000)
+    monitor.timebase_hold = 167_156
+    commands.trigger(session, commands.arm(session, 0, 100))
+    assert commands.read_register(session, "CORE.TRIGGER_TIME_LOW") == [f"CORE.TRIGGER_TIME_LOW = 0x{3_343_120:08X}"]
+    assert monitor.trigger_time == 3_343_120 and monitor.log_waiting
+
+    monitor.timebase_hold = 167_156 + 13_108
+    assert len(commands.read_log(session, release=True).records) == 14
+    result = commands.read_log(session, release=True)
+    assert result.problem is None and [record.name for record in result.records] == ["full_stamp", "trigger"]
+    full, trigger = result.records
+    assert full.stamp - 3_343_120 >= 1 << 18
+    assert trigger.stamp == 3_343_120
+    line = next(line for line in commands.format_log(result) if line.startswith("trigger"))
+    assert f"{3_343_120 * log.DECISION_NS:.3f} ns" in line and "cause=command event=none capture=1" in line
+    assert line.endswith(f"trigger_time={3_343_120 * log.DECISION_NS:.3f}ns")
+
+
+def test_overflow_record_of_drops_long_after_the_full_stamp(session, monitor):
+    fill_ring(monitor, 50_000)
+    monitor.timebase_hold = 70_000
+    first_stamp = 20 * 70_000 - 173
+    assert not monitor.log_append([log_stamp(1, 2, first_stamp)])
+    assert not monitor.log_append([log_stamp(3, 1, first_stamp + 2160, 1 << 36)])
+    assert not monitor.log_append([log_stamp(1, 2, first_stamp + 4320)])
+
+    # Release only half the ring, so the overflow record is read behind the second full stamp
+    monitor.timebase_hold = 70_500
+    assert len(commands.read_log(session, count=8, release=True).records) == 7
+    result = commands.read_log(session, release=True)
+    names = [record.name for record in result.records]
+    assert result.problem is None and names == ["codeword"] * 6 + ["full_stamp", "overflow", "full_stamp"]
+    overflow = result.records[7]
+    assert overflow.stamp == first_stamp
+    assert overflow.fields == dict(dropped=3, d0="0/0/0/0", d1="0/0/1/0", d2="2/0/0/0", d3="0/0/0/0",
+                                   first_drop_time=f"{20 * 70_000 * log.DECISION_NS:.3f}ns")
+    assert monitor.global_counters[1:3] == [3, 1]

@@ -119,14 +119,15 @@ def test_trigger_log_record():
     full = [log.FULL_STAMP << 60 | (20 * 9000 & 0x1FFFF) << 41, 9000]
     stamp = 20 * 9000 + 4321
     word = log.TRIGGER << 60 | 2 << 58 | (stamp & 0x1FFFF) << 41 | 3 << 38 | 1 << (31 + THRESHOLD) | 0xBEEF
-    records, end, problem = log.split(full + [word], 0)
+    records, end, problem = log.split(full + [word, 9400], 0)
     log.extend_stamps(records)
-    assert problem is None and end == 3
+    assert problem is None and end == 4
     record = records[1]
     assert record.name == "trigger" and record.direction == 2 and record.stamp == stamp
-    assert record.fields == {"cause": "event", "event": "threshold", "capture": 0xBEEF}
-    command = log.split([log.TRIGGER << 60 | 1 << 38 | 7], 0)[0][0]
-    assert command.fields == {"cause": "command", "event": "none", "capture": 7}
+    assert record.fields == {"cause": "event", "event": "threshold", "capture": 0xBEEF,
+                             "trigger_time": f"{20 * 9400 * log.DECISION_NS:.3f}ns"}
+    command = log.split([log.TRIGGER << 60 | (20 * 3 & 0x1FFFF) << 41 | 1 << 38 | 7, 3], 0)[0][0]
+    assert command.fields == {"cause": "command", "event": "none", "capture": 7, "trigger_time": "32.000ns"}
 
 
 def test_capture_state_and_descriptor_event_kind(session, monitor):
@@ -183,7 +184,8 @@ def test_capture_on_an_oam_match(monitor, capsys, tmp_path):
     """A fire at the arm triggers the capture, and every readout names its direction and kind."""
     assert run(monitor, capsys, "write", "CORE.TRIGGER_SOURCES", "2")[0] == 0
     assert run(monitor, capsys, "trigger", "enable", "1", "oam_match")[0] == 0
-    fire_stamp = monitor.timebase_start * 20 + 777
+    monitor.timebase_hold = monitor.timebase_start + 900
+    fire_stamp = monitor.timebase_hold * 20 - 3 * 2160
     monitor.log_append([log_stamp(log.FULL_STAMP, 0, monitor.timebase_start * 20), monitor.timebase_start])
     monitor.pre_script = [lambda m: m.fire(1, MATCH, fire_stamp)]
     code, out, _ = run(monitor, capsys, "capture", "--no-trigger", "--post", "10", "--pcap", str(tmp_path / "c.pcapng"))
@@ -196,5 +198,6 @@ def test_capture_on_an_oam_match(monitor, capsys, tmp_path):
     trigger_line = next(line for line in out.splitlines() if line.startswith("trigger"))
     assert trigger_line.startswith("trigger    dir 1") and "cause=event event=oam_match capture=1" in trigger_line
     assert f"{fire_stamp * log.DECISION_NS:.3f} ns" in trigger_line
+    assert trigger_line.endswith(f"trigger_time={monitor.timebase_hold * 20 * log.DECISION_NS:.3f}ns")
     monitor.fire(1, MATCH, fire_stamp + 100)
     assert monitor.counters[1][27] == 2 and monitor.global_counters[4] == 1

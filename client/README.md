@@ -155,21 +155,30 @@ arm. A commit is refused in ARMED, and a resent commit is answered `OK` without 
 `trigger show` prints both copies and notes when they differ, so a user can see what the next arm
 will load.
 
-The trigger record of the event log (type 0x8) is printed as `trigger` with its cause, event kind
-and capture number. Its stamp is the fire's stamp for `oam_match` and `threshold` and the trigger
-time otherwise. The capture's trigger descriptor, `CAPTURE_STATE` and `TRIGGER_MASK` name the event
-kind the same way, and `counters` shows the fire counters 27 (OAM matches) and 28 (threshold fires).
+The trigger record of the event log (type 0x8) is printed as `trigger` with its cause, event kind,
+capture number and trigger time. Its stamp is the fire's stamp for `oam_match` and `threshold` and
+the trigger time otherwise. The capture's trigger descriptor, `CAPTURE_STATE` and `TRIGGER_MASK`
+name the event kind the same way, and `counters` shows the fire counters 27 (OAM matches) and 28
+(threshold fires).
 
 ## Log
 
 Stream packets and `LOG_READ` answers are merged by absolute index for the current generation. The
 client reads R, W and the generation, takes what the stream delivered, and reads every missing
-index between R (or `--first`) and W. Records are parsed from R in ring order and each 17-bit stamp
-is extended against the full-stamp record before it, to the value nearest to 20 times that full
-stamp. Records ahead of the first full-stamp record are extended against the one after them and
-marked `extended_from=next`, and without any full stamp the low bits are printed. Every line gives
-the type, the direction, the stamp in ns (0.533 ns decisions) and the fields. The lines are sorted
-by extended stamp.
+index between R (or `--first`) and W. Records are parsed from R in ring order, and each 17-bit stamp
+is extended to the value nearest to 20 times a reference timebase. A trigger record takes its
+second word (the timebase of the accept) and an overflow record its sixth word (the timebase of the
+first drop), because both can wait in a full ring long after their stamps were taken. Every other
+record takes the full-stamp record before it. Records ahead of the first full-stamp record are
+extended against the one after them and marked `extended_from=next`, and without any full stamp the
+low bits are printed. Every line gives the type, the direction, the stamp in ns (0.533 ns decisions)
+and the fields. The lines are sorted by extended stamp.
+
+The trigger line adds `trigger_time` and the overflow line `first_drop_time`, both in ns and taken
+from their timebase words. The overflow line also gives the records dropped and, for each direction
+D, the codeword, bad-frame, lock-loss and clock records dropped as `dD=c/b/l/k`. A full-stamp record
+whose low bits differ from its timebase is marked `mismatch=low_bits`, and so is a trigger record of
+any cause but an OAM match or threshold fire whose stamp is not its trigger time.
 
 ## Capture
 
@@ -235,17 +244,19 @@ with the current simulation time. Nothing is written without the plusarg.
 
 from the repository root. The tests run the client against `tests/fake_monitor.py`, a monitor in
 Python on a loopback UDP socket with the port's session, window and open rules, the log ring and
-stream, a sparse capture ring with word statuses, the registers the client uses with the staged and
-active trigger settings, and OAM fires that a test calls. Network faults are one-shot rules that
-drop or hold a packet. `test_pcap_writer.py` builds the Verilator self-test of `pcap_writer` in
-`build/client/pcap_selftest` and reads its file back.
+stream (a direction record that does not fit is dropped and counted in an overflow record, and every
+other record waits for space), a sparse capture ring with word statuses, the registers the client
+uses with the staged and active trigger settings, and OAM fires that a test calls. Network faults
+are one-shot rules that drop or hold a packet. A test can hold the fake's timebase (`timebase_hold`)
+to place its events exactly. `test_pcap_writer.py` builds the Verilator self-test of `pcap_writer`
+in `build/client/pcap_selftest` and reads its file back.
 
 | File | Covers |
 | --- | --- |
 | `test_protocol.py` | packet layouts, status bit order, length checks, pcap, pcapng and UDP framing |
 | `test_session.py` | open and refusal, lost request, lost response, reordered answer, the window rule, host reset, power cycle, PC restart, stale and session errors |
-| `test_commands.py` | the register table against the map, counters, status and the log |
-| `test_logrecords.py` | every record type, stamp extension and its limits |
+| `test_commands.py` | the register table against the map, counters, status, the log, and a trigger record and an overflow record written when a full ring gets space again |
+| `test_logrecords.py` | every record type, stamp extension and its limits, trigger and overflow stamps far from the full stamp before them, an OAM fire stamp before its trigger time, a trigger time that disagrees with its stamp |
 | `test_capture.py` | capture of both directions, damaged descriptor, word statuses, post-trigger wait, a wrapped ring |
 | `test_cli.py` | every command through the command line, and decoding traffic recorded by the fake monitor |
 | `test_pcap_writer.py` | two frames written by the testbench model and read back |
