@@ -228,11 +228,14 @@ module capture_checker
     end
   end
 
-  // Trigger records of the event log, with the timebase at which each was written
+  // Trigger records of the event log, both words, with the timebase at which each was written
   logic [63:0] trigger_log_word [$];
+  logic [63:0] trigger_log_time [$];
   logic [63:0] trigger_log_cycle [$];
   int          trigger_log_taken;
   int          log_words_left;
+  logic [63:0] trigger_first;
+  bit          trigger_second;
 
   bit log_reset_since_arm;
 
@@ -240,15 +243,20 @@ module capture_checker
     if (tb_top.dut.core_rst || tb_top.dut.host_rst) log_reset_since_arm <= 1'b1;
     if (tb_top.dut.core_rst) begin
       log_words_left <= 0;
+      trigger_second <= 0;
     end else if (tb_top.log_write) begin
       if (log_words_left > 0) begin
         log_words_left <= log_words_left - 1;
-      end else begin
-        log_words_left <= log_record_words(tb_top.log_word[63:60]) - 1;
-        if (tb_top.log_word[63:60] == 4'(LOG_TRIGGER)) begin
-          trigger_log_word.push_back(tb_top.log_word);
+        if (trigger_second) begin
+          trigger_log_word.push_back(trigger_first);
+          trigger_log_time.push_back(tb_top.log_word);
           trigger_log_cycle.push_back(timebase);
         end
+        trigger_second <= 0;
+      end else begin
+        log_words_left <= log_record_words(tb_top.log_word[63:60]) - 1;
+        trigger_first <= tb_top.log_word;
+        trigger_second <= tb_top.log_word[63:60] == 4'(LOG_TRIGGER);
       end
     end
   end
@@ -365,13 +373,13 @@ module capture_checker
   endtask
 
   // The trigger record of the event log for the capture just checked: one per accepted trigger,
-  // with the cause, direction, event kind and capture number, and the fire's stamp or the trigger
-  // time
+  // with the cause, direction, event kind and capture number, the fire's stamp or the trigger
+  // time, and in word 1 the timebase of the accept, against which the stamp is extended
   int trigger_records_compared;
 
   task automatic check_trigger_log(int cause, int direction, logic [6:0] event_kind, longint fire_decision,
                                    logic [15:0] number, longint trigger_time);
-    logic [63:0] word, cycle, stamp;
+    logic [63:0] word, time_word, cycle, stamp;
     // a core reset since the arm empties the log ring, and the record may go with it
     if (log_reset_since_arm) begin
       trigger_log_taken = trigger_log_word.size();
@@ -384,6 +392,7 @@ module capture_checker
       return;
     end
     word = trigger_log_word[trigger_log_taken];
+    time_word = trigger_log_time[trigger_log_taken];
     cycle = trigger_log_cycle[trigger_log_taken];
     trigger_log_taken++;
     trigger_records_compared++;
@@ -391,12 +400,16 @@ module capture_checker
         || word[30:16] != '0)
       capture_error($sformatf("log trigger record %016h, expected cause %0d, direction %0d, event %02h, capture %0d", word,
                               cause, direction, event_kind, number));
+    if (longint'(time_word * 20) != trigger_time || time_word > cycle)
+      capture_error($sformatf("log trigger record word 1 is %0d, written at %0d, 20 times it %0d, TRIGGER_TIME gives %0d",
+                              time_word, cycle, time_word * 20, trigger_time));
+    stamp = extend_stamp(word[57:41], time_word);
     if (cause != 3) begin
-      if (word[57:41] != trigger_time[16:0])
-        capture_error($sformatf("log trigger record stamp %05h, TRIGGER_TIME gives %0d", word[57:41], trigger_time));
+      if (longint'(stamp) != trigger_time)
+        capture_error($sformatf("log trigger record stamp %05h extends to %0d against word 1, TRIGGER_TIME gives %0d",
+                                word[57:41], stamp, trigger_time));
     end else begin
       real offset, fire_ns;
-      stamp = extend_stamp(word[57:41], cycle);
       fire_ns = stamp_ns(longint'(stamp));
       offset = fire_ns - tb_top.line_time(direction, fire_decision);
       if (!tb_top.offset_plausible(direction, offset) || offset < -300.0 || offset > 300.0)
@@ -1246,7 +1259,7 @@ module capture_checker
         end else begin
           logic [3:0] kind = tb_top.u_host.log_opening[key][63:60];
           if (kind == 4'(LOG_RESTART)) restart_at = position;
-          else position += kind == 4'(LOG_FULL_STAMP) ? 2 : kind == 4'(LOG_OVERFLOW) ? 5 : 1;
+          else position += log_record_words(kind);
         end
       end
 

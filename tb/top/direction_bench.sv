@@ -1369,7 +1369,7 @@ module direction_bench
   localparam real FRAME_END_NS = 10_000.0;
 
   logic [63:0] log_first;
-  logic [63:0] log_extra [4];
+  logic [63:0] log_extra [5];
   int          log_words_left;
   int          log_extra_count;
   logic [63:0] log_full_stamp;
@@ -1587,11 +1587,8 @@ module direction_bench
     end
   endfunction
 
-  task automatic take_log_record(logic [63:0] first, logic [63:0] extra [4]);
+  task automatic take_log_record(logic [63:0] first, logic [63:0] extra [5]);
     logic [3:0] kind = first[63:60];
-    logic [63:0] stamp;
-    real stamp_ns;
-    bit timed;
     log_records++;
     if (kind == 4'(LOG_FULL_STAMP)) begin
       logic [63:0] decisions = extra[0] * 20;
@@ -1614,15 +1611,19 @@ module direction_bench
       log_error($sformatf("record %016h before any full stamp", first));
       return;
     end
-    stamp = extend_stamp(first[57:41], log_full_stamp);
-    timed = stamp_time(stamp, stamp_ns);
+    match_log_record(first, extend_stamp(first[57:41], log_full_stamp));
+  endtask
+
+  task automatic match_log_record(logic [63:0] first, logic [63:0] stamp);
+    real stamp_ns;
+    bit timed = stamp_time(stamp, stamp_ns);
     if (!timed) log_error($sformatf("record %016h has a stamp %0d that is not a recent core cycle", first, stamp));
-    case (int'(kind))
+    case (int'(first[63:60]))
       LOG_CODEWORD: check_log_codeword(first, stamp_ns, timed);
       LOG_BAD_FRAME: check_log_frames(first, stamp_ns, timed);
       LOG_LOCK_LOSS: check_log_lock(first, stamp_ns, timed);
       LOG_CLOCK: check_log_clock(first, stamp_ns, timed);
-      default: log_error($sformatf("record of reserved type %0d", kind));
+      default: log_error($sformatf("record of reserved type %0d", first[63:60]));
     endcase
   endtask
 
@@ -1648,6 +1649,16 @@ module direction_bench
       if (log_words_left == 0 && !skewed) take_log_record(log_first, log_extra);
     end
   end
+
+  // A record that the log dropped comes from tb_top as it is counted, in queue order, with the
+  // stamp it was built with. It stands for its expected record like a written one.
+  int log_dropped;
+
+  task automatic take_dropped_record(logic [63:0] first, logic [63:0] stamp);
+    if (skewed || !log_reset_seen) return;
+    log_dropped++;
+    match_log_record(first, stamp);
+  endtask
 
   // OAM fires against the model's T records. Each fire must be the next one the model gives, with
   // its stamp on the start of its codeword, and an expected fire may be missing only where the
@@ -2161,9 +2172,9 @@ module direction_bench
         report("log records", log_errors == 0 && (log_checked[0] + log_checked[1] + log_checked[2] + log_checked[3] > 0
                                                   || expect_log_codeword.size() + expect_log_frames.size()
                                                      + expect_log_lock.size() + expect_clock_loss.size() == 0),
-               $sformatf("%0d records, %0d codeword, %0d bad-frame, %0d lock-loss, %0d loss and %0d return compared, %0d expected lost in outages, %0d loose, %0d errors",
-                         log_records, log_checked[0], log_checked[1], log_checked[2], log_checked[3], log_checked[4],
-                         log_lost_expected, log_loose, log_errors));
+               $sformatf("%0d records and %0d dropped, %0d codeword, %0d bad-frame, %0d lock-loss, %0d loss and %0d return compared, %0d expected lost in outages, %0d loose, %0d errors",
+                         log_records, log_dropped, log_checked[0], log_checked[1], log_checked[2], log_checked[3],
+                         log_checked[4], log_lost_expected, log_loose, log_errors));
       end else if (want_log) begin
         report("log records", 0, "not built");
       end

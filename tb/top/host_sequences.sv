@@ -2025,10 +2025,21 @@ module host_sequences
   logic [15:0] ring_generation;
   bit          ring_known;
 
-  // Words of each record type, counted through every generation
+  // Words of each record type, counted through every generation, and the trigger and overflow
+  // records with the timebase at which their last word was written
   longint      ring_type_words [16];
   logic [3:0]  ring_record_type;
   int          ring_words_left;
+  logic [63:0] ring_record_first;
+
+  typedef struct {
+    logic [63:0] first;
+    logic [63:0] last;
+    logic [63:0] written;
+  } ring_record_t;
+
+  ring_record_t ring_triggers [$];
+  ring_record_t ring_overflows [$];
 
   always @(posedge tb_top.dut.core_clk) begin
     if (tb_top.log_write) begin
@@ -2041,9 +2052,14 @@ module host_sequences
       if (ring_words_left == 0) begin
         ring_record_type = tb_top.log_word[63:60];
         ring_words_left = log_record_words(ring_record_type);
+        ring_record_first = tb_top.log_word;
       end
       ring_type_words[ring_record_type]++;
       ring_words_left--;
+      if (ring_words_left == 0 && ring_record_type == 4'(LOG_TRIGGER))
+        ring_triggers.push_back('{first: ring_record_first, last: tb_top.log_word, written: tb_top.dut.timebase});
+      if (ring_words_left == 0 && ring_record_type == 4'(LOG_OVERFLOW))
+        ring_overflows.push_back('{first: ring_record_first, last: tb_top.log_word, written: tb_top.dut.timebase});
     end
   end
 
@@ -2405,6 +2421,93 @@ module host_sequences
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // The log left unreleased until the ring is full, and two captures triggered while it stays full
+
+  localparam real    FILL_LIMIT_NS = 2_000_000.0;
+  localparam real    HELD_AFTER_TRIGGER_NS = 60_000.0;
+  localparam longint EXTENSION_CYCLES = 64'd65_536 / 20;
+
+  bit          held_played;
+  logic [15:0] held_capture [2];
+  logic [63:0] held_time [2];
+
+  task automatic log_held();
+    logic [15:0] session_number = new_session();
+    logic [31:0] sequence_number;
+    logic [31:0] state;
+    words_t values;
+    longint dropped_from;
+    int triggers_from;
+    real deadline;
+
+    open_program("open", session_number, sequence_number);
+    write_checked("CAPTURE_LINK", session_number, sequence_number, CORE_BASE + 32'h20, 32'd0);
+    write_checked("POST_TRIGGER_WORDS", session_number, sequence_number, POST_TRIGGER_WORDS, 32'd64);
+
+    // The PC's client waits for our turn, so nothing is released from here on
+    dropped_from = tb_top.log_dropped_total;
+    deadline = $realtime + FILL_LIMIT_NS;
+    while (tb_top.log_dropped_total == dropped_from && $realtime < deadline) #1000.0;
+    check(tb_top.log_dropped_total > dropped_from, "ring full", $sformatf("no record dropped by %0.1f us", $realtime / 1000.0));
+    $display("tb_top host: log ring full at %0.1f us", $realtime / 1000.0);
+
+    // The second trigger replaces the first one's waiting record
+    triggers_from = ring_triggers.size();
+    for (int k = 0; k < 2; k++) begin
+      read_checked("CAPTURE_STATE", session_number, sequence_number, CAPTURE_STATE, state);
+      held_capture[k] = state[31:16] + 16'd1;
+      write_checked("ARM", session_number, sequence_number, ARM, 32'(held_capture[k]));
+      for (int poll = 0; poll < 20 && !(state[1:0] == 2'd1 && state[31:16] == held_capture[k]); poll++)
+        read_checked("CAPTURE_STATE", session_number, sequence_number, CAPTURE_STATE, state);
+      write_checked("TRIGGER", session_number, sequence_number, TRIGGER, 32'(held_capture[k]));
+      for (int poll = 0; poll < 20 && state[1:0] != 2'd3; poll++) begin
+        #(2_000.0);
+        read_checked("CAPTURE_STATE", session_number, sequence_number, CAPTURE_STATE, state);
+      end
+      check(state[1:0] == 2'd3 && state[31:16] == held_capture[k], "capture frozen",
+            $sformatf("CAPTURE_STATE %08h", state));
+      read_block("TRIGGER_TIME", session_number, sequence_number, TRIGGER_TIME, 2, values);
+      held_time[k] = {values[1], values[0]};
+    end
+    #(HELD_AFTER_TRIGGER_NS);
+
+    dropped_from = tb_top.log_dropped_total;
+    #(2_000.0);
+    check(tb_top.log_dropped_total > dropped_from && ring_triggers.size() == triggers_from, "ring still full",
+          $sformatf("%0d dropped in the last 2 us, %0d trigger records written", tb_top.log_dropped_total - dropped_from,
+                    ring_triggers.size() - triggers_from));
+    held_played = 1;
+  endtask
+
+  // Once space returns, the ring must take an overflow record and the second capture's trigger
+  // record, both long enough after their event that only their own last word extends their stamp
+  task automatic check_log_held();
+    int found = -1;
+    int replaced = 0;
+    int overflows = 0;
+    ring_record_t record;
+    logic [63:0] stamp;
+    foreach (ring_triggers[i]) begin
+      if (ring_triggers[i].first[15:0] == held_capture[0]) replaced++;
+      if (ring_triggers[i].first[15:0] == held_capture[1]) found = i;
+    end
+    foreach (ring_overflows[i])
+      if (ring_overflows[i].written - ring_overflows[i].last > EXTENSION_CYCLES) overflows++;
+    if (found < 0) begin
+      own_check(0, "records after the hold", $sformatf("no trigger record of capture %0d", held_capture[1]));
+      return;
+    end
+    record = ring_triggers[found];
+    stamp = extend_stamp(record.first[57:41], record.last);
+    own_check(record.last * 20 == held_time[1] + (spoiled() ? 64'd20 : 64'd0) && stamp == held_time[1]
+              && record.written - record.last > EXTENSION_CYCLES && replaced == 0 && overflows > 0,
+              "records after the hold",
+              $sformatf("trigger record %016h %016h written %0d core cycles after the accept, TRIGGER_TIME %0d, %0d records of capture %0d, %0d overflow records written past the extension window",
+                        record.first, record.last, record.written - record.last, held_time[1], replaced,
+                        held_capture[0], overflows));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Receive delay search from power-on
 
   task automatic rgmii_delay_search();
@@ -2502,6 +2605,7 @@ module host_sequences
       "first_cycle_settings": first_cycle_settings();
       "readout_meet": readout_meet();
       "readout_share": readout_share();
+      "log_held": log_held();
       "readout_share_log", "readout_share_peak": begin
         lock_losses = name == "readout_share_log";
         readout_share_log();
@@ -2577,6 +2681,10 @@ module host_sequences
       report(results[i], known[i] && sequence_errors[i] == 0 && sequence_items[i] > 0,
              known[i] ? $sformatf("%0d answers and values checked, %0d wrong", sequence_items[i], sequence_errors[i])
                       : "no such sequence");
+    if (held_played) begin
+      current = "log_held";
+      check_log_held();
+    end
     foreach (own_checks[i]) report(own_checks[i], own_passed[i], own_details[i]);
   end
 

@@ -206,13 +206,15 @@ package tb_pkg;
 
   function automatic int log_record_words(logic [3:0] kind);
     case (kind)
-      4'(LOG_OVERFLOW): return 5;
-      4'(LOG_FULL_STAMP): return 2;
+      4'(LOG_OVERFLOW): return 6;
+      4'(LOG_FULL_STAMP), 4'(LOG_TRIGGER): return 2;
       default: return 1;
     endcase
   endfunction
 
-  // The 17 low stamp bits taken nearest to 20 times the full stamp, as the PC extends them
+  // The 17 low stamp bits taken nearest to 20 times a reference in core cycles, as the PC extends
+  // them. The reference is the latest full stamp, or for trigger and overflow records their own
+  // last word.
   function automatic logic [63:0] extend_stamp(logic [16:0] low, logic [63:0] full_cycles);
     logic [63:0] centre = full_cycles * 20;
     logic [63:0] candidate = {centre[63:17], low};

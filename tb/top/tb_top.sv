@@ -164,6 +164,198 @@ module tb_top;
     log_dropped_total += longint'(dut.log_records_dropped);
   end
 
+`ifdef TB_EVENT_LOG
+  //----------------------------------------------------------------------------------------------
+  // Trigger and overflow records, each against the event it names
+
+  // An OAM fire's stamp lies a few codewords and the latency before the accept
+  localparam longint FIRE_BEFORE_ACCEPT = 37_500;
+
+  typedef struct {
+    bit          known;
+    logic [61:0] word;
+    logic [63:0] stamp;
+    int          direction;
+  } queued_record_t;
+
+  typedef struct {
+    queued_record_t records [$];
+    logic [63:0]    first_decided;
+    logic [63:0]    first_counted;
+    bit             counted;
+  } drop_batch_t;
+
+  queued_record_t log_queued [DIRECTIONS][$];
+  queued_record_t drops_uncounted [DIRECTIONS][$];
+  drop_batch_t    drops_open;
+  drop_batch_t    drops_reported;
+  bit             drops_reported_valid;
+  logic [63:0]    accepted_times [$];
+  bit             accept_seen;
+  int             trigger_records_checked;
+  int             trigger_record_errors;
+  int             overflow_records_checked;
+  int             overflow_record_errors;
+  logic [63:0]    record_words [6];
+  int             record_filled;
+  int             record_length;
+
+  function automatic void trigger_record_error(string text);
+    trigger_record_errors++;
+    if (trigger_record_errors < 10) $display("tb_top log: %s (at %0.1f us)", text, $realtime / 1000.0);
+  endfunction
+
+  function automatic void overflow_record_error(string text);
+    overflow_record_errors++;
+    if (overflow_record_errors < 10) $display("tb_top log: %s (at %0.1f us)", text, $realtime / 1000.0);
+  endfunction
+
+  // Trigger times as the capture unit gives them, a cycle after each accept
+  always @(posedge dut.core_clk) begin
+    if (accept_seen) accepted_times.push_back(dut.trigger_time);
+    accept_seen <= dut.trigger_accepted && !dut.core_rst;
+  end
+
+  // A dropped record goes to its direction's bench when it is counted. By then every record
+  // granted before it has reached the ring, and none is granted after it until the overflow
+  // record has gone.
+  task automatic pass_dropped(queued_record_t entry);
+    logic [63:0] first = {entry.word[61:58], 2'(entry.direction), entry.word[57:0]};
+    if (!entry.known) return;
+    case (entry.direction)
+      0: gen_bench[0].u_bench.take_dropped_record(first, entry.stamp);
+      1: gen_bench[1].u_bench.take_dropped_record(first, entry.stamp);
+      2: gen_bench[2].u_bench.take_dropped_record(first, entry.stamp);
+      default: gen_bench[3].u_bench.take_dropped_record(first, entry.stamp);
+    endcase
+  endtask
+
+  // Direction records from the queue writes to the pops, so that every dropped record is known
+  // with its stamp. A record is dropped when its pop comes from a drop decision rather than a
+  // grant. The batch of an overflow record closes at its grant, which comes after the last count.
+  always @(posedge dut.core_clk) begin
+    if (dut.core_rst) begin
+      foreach (log_queued[d]) log_queued[d].delete();
+      foreach (drops_uncounted[d]) drops_uncounted[d].delete();
+      drops_open.records.delete();
+      drops_open.counted = 0;
+      drops_reported_valid = 0;
+    end else begin
+      if (dut.u_event_log.queue_write) begin
+        queued_record_t entry;
+        entry.known = 1;
+        entry.word = dut.u_event_log.queue_write_word;
+        entry.stamp = extend_stamp(entry.word[57:41], dut.timebase);
+        entry.direction = int'(dut.u_event_log.queue_write_address[5:4]);
+        log_queued[entry.direction].push_back(entry);
+      end
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        queued_record_t entry;
+        if (!dut.u_event_log.grant_taken[d] && !dut.u_event_log.drop_decided[d]) continue;
+        entry.known = 0;
+        entry.direction = d;
+        if (log_queued[d].size() > 0) entry = log_queued[d].pop_front();
+        if (dut.u_event_log.drop_decided[d]) begin
+          if (drops_open.records.size() == 0) drops_open.first_decided = dut.timebase;
+          drops_open.records.push_back(entry);
+          drops_uncounted[d].push_back(entry);
+        end
+      end
+      for (int d = 0; d < DIRECTIONS; d++)
+        if (dut.log_record_dropped[d] && drops_uncounted[d].size() > 0) pass_dropped(drops_uncounted[d].pop_front());
+      if (dut.log_records_dropped != '0 && !drops_open.counted) begin
+        drops_open.first_counted = dut.timebase;
+        drops_open.counted = 1;
+      end
+      if (dut.log_overflow_written) begin
+        drops_reported = drops_open;
+        drops_reported_valid = 1;
+        drops_open.records.delete();
+        drops_open.counted = 0;
+      end
+    end
+  end
+
+  // Word 1 is the timebase of the accept, so 20 times it is the trigger time, and the stamp is
+  // extended against it. A later trigger replaces a waiting record, so earlier accepts are passed.
+  // Without a matching accept the stamp is held against the latest one.
+  task automatic check_trigger_record(logic [63:0] first, logic [63:0] time_word);
+    logic [63:0] stamp = extend_stamp(first[57:41], time_word);
+    logic [63:0] trigger_time;
+    int found = -1;
+    trigger_records_checked++;
+    foreach (accepted_times[i]) if (accepted_times[i] == time_word * 20) found = i;
+    if (found >= 0) begin
+      trigger_time = accepted_times[found];
+      for (int i = 0; i <= found; i++) void'(accepted_times.pop_front());
+    end else begin
+      trigger_time = accepted_times.size() > 0 ? accepted_times[accepted_times.size() - 1] : '0;
+      trigger_record_error($sformatf("trigger record %016h %016h, word 1 x 20 = %0d is no trigger time the capture gave",
+                                     first, time_word, time_word * 20));
+    end
+    if (time_word > dut.timebase)
+      trigger_record_error($sformatf("trigger record written at %0d with the accept at %0d", dut.timebase, time_word));
+    if (first[40:38] != 3'd3 && stamp != trigger_time)
+      trigger_record_error($sformatf("trigger record stamp %05h extends to %0d against word 1, the trigger time is %0d",
+                                     first[57:41], stamp, trigger_time));
+    if (first[40:38] == 3'd3 && (stamp > trigger_time || trigger_time - stamp > 64'(FIRE_BEFORE_ACCEPT)))
+      trigger_record_error($sformatf("OAM trigger record stamp %05h extends to %0d, %0d decisions before the trigger time %0d",
+                                     first[57:41], stamp, longint'(trigger_time - stamp), trigger_time));
+  endtask
+
+  // Word 0 counts the drops and gives the first one's stamp, words 1 to 4 count them per
+  // direction and type, and word 5 is the timebase when the first was counted
+  task automatic check_overflow_record(logic [63:0] words [6]);
+    int counts [DIRECTIONS][4];
+    overflow_records_checked++;
+    if (!drops_reported_valid || drops_reported.records.size() == 0) begin
+      overflow_record_error($sformatf("overflow record %016h without a dropped record", words[0]));
+      return;
+    end
+    drops_reported_valid = 0;
+    foreach (counts[d, t]) counts[d][t] = 0;
+    foreach (drops_reported.records[i]) begin
+      logic [3:0] kind = drops_reported.records[i].word[61:58];
+      if (kind >= 4'(LOG_CODEWORD) && kind <= 4'(LOG_CLOCK)) counts[drops_reported.records[i].direction][kind - 1]++;
+    end
+    if (words[0][31:0] != 32'(drops_reported.records.size()))
+      overflow_record_error($sformatf("overflow record counts %0d dropped records, %0d were dropped", words[0][31:0],
+                                      drops_reported.records.size()));
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (words[1 + d][63 - 16 * t -: 16] != 16'(counts[d][t] > 16'hFFFF ? 16'hFFFF : counts[d][t]))
+          overflow_record_error($sformatf("overflow record word %0d %016h, direction %0d dropped %0d of type %0d", 1 + d,
+                                          words[1 + d], d, counts[d][t], t + 1));
+      end
+    end
+    if (!drops_reported.counted || words[5] < drops_reported.first_decided || words[5] > drops_reported.first_counted)
+      overflow_record_error($sformatf("overflow record word 5 is %0d, the first drop was decided at %0d and counted at %0d",
+                                      words[5], drops_reported.first_decided, drops_reported.first_counted));
+    if (!drops_reported.records[0].known)
+      overflow_record_error("overflow record whose first dropped record never entered its queue");
+    else if (extend_stamp(words[0][57:41], words[5]) != drops_reported.records[0].stamp)
+      overflow_record_error($sformatf("overflow record stamp %05h extends to %0d against word 5, the first dropped record %016h has %0d",
+                                      words[0][57:41], extend_stamp(words[0][57:41], words[5]),
+                                      drops_reported.records[0].word, drops_reported.records[0].stamp));
+  endtask
+
+  // Records of the ring, restarted at a ring reset, which loses the words written in its edges
+  always @(posedge dut.core_clk) begin
+    if (dut.core_rst || dut.u_event_log.u_ring.clear) begin
+      record_filled = 0;
+    end else if (log_write) begin
+      if (record_filled == 0) record_length = log_record_words(log_word[63:60]);
+      record_words[record_filled] = log_word;
+      record_filled++;
+      if (record_filled == record_length) begin
+        if (record_words[0][63:60] == 4'(LOG_TRIGGER)) check_trigger_record(record_words[0], record_words[1]);
+        if (record_words[0][63:60] == 4'(LOG_OVERFLOW)) check_overflow_record(record_words);
+        record_filled = 0;
+      end
+    end
+  end
+`endif
+
   function automatic int domain_code(string domain);
     case (domain)
       "core": return 4;
@@ -909,6 +1101,15 @@ module tb_top;
       report("restart records", missing == 0, $sformatf("%0d records, %0d resets without one", restart_at.size(), missing));
     end
 
+`ifdef TB_EVENT_LOG
+    if (trigger_records_checked + trigger_record_errors > 0)
+      report("log trigger records", trigger_record_errors == 0,
+             $sformatf("%0d records, %0d errors", trigger_records_checked, trigger_record_errors));
+    if (overflow_records_checked + overflow_record_errors > 0)
+      report("log overflow records", overflow_record_errors == 0,
+             $sformatf("%0d records, %0d records dropped in all, %0d errors", overflow_records_checked, log_dropped_total,
+                       overflow_record_errors));
+`endif
     report("timebase never falls", timebase_started && timebase_errors == 0,
            $sformatf("%0d falls, at %0d core cycles", timebase_errors, dut.timebase));
     if (!HOST_BUILT) begin

@@ -103,12 +103,29 @@ direction's located stamps, so it must lie within 25 ns of them, and a clock-los
 before the stop). A clock return must be stamped within 2 us after the testbench saw the
 receive domain leave reset, and one return before the line start (the power-on release) is allowed.
 Near an outage and after the line, records that match nothing are counted, not failed, and expected
-records may be missing there.
+records may be missing there. A record that the log drops stands for its `G` record like a written
+one. It reaches its direction's checker when it is counted, with the stamp it was built with, as
+described below.
 
 Direction 0 also follows the full-stamp records of the ring and reports their spacing as its own
 check (`d0 full stamp spacing`). Two full stamps in a row may lie more than 2^11 core cycles apart
 only when an overflow record lies between them. Each such gap is printed with the records of every
 direction that lie in it and the number dropped, as the overflow records give it.
+
+Trigger and overflow records carry the timebase of their event in their last word, and their stamps
+are extended against it. Every such record that the ring takes is checked against its event, as
+`log trigger records` and `log overflow records`, which are reported when the ring took one. Word 1
+of a trigger record times 20 must be a trigger time that the capture unit gave (`trigger_time` a
+cycle after `trigger_accepted`), at or before the timebase of the write. The stamp extended against
+word 1 must equal that trigger time, or for an OAM fire lie at most 20 us before it. For the
+overflow records the testbench follows every direction record from its queue write
+(`queue_write_word`) to its pop, which comes from a grant or from a drop (`grant_taken`,
+`drop_decided`), so it knows each dropped record and its stamp, extended at the queue write. The
+drops counted up to an overflow record's grant (`overflow_written`) are that record's. Word 0 must
+give their number, and words 1 to 4 their counts per direction and type. Word 5 must lie between the
+timebase at which the first of them was decided and the one at which it was counted
+(`records_dropped`), and the stamp of word 0 extended against word 5 must equal the first dropped
+record's stamp.
 
 The capture checker runs the PC's side through `host_client`, which speaks the UDP protocol of
 `doc/interface.rst` through the PHY model (open with the open number, sequence numbers, `READ`, `WRITE`,
@@ -129,8 +146,8 @@ requires exactly the damaged record and the older records of its page to be lost
 domain, it reads from the moment the domain leaves reset) and reads on until one succeeds. Every
 answer must be `DOMAIN_RESET` or `OK`, and for the host domain also `SESSION` or none, since the
 host reset loses what is in flight. The reset request itself must be answered `OK`, after a resend
-for the host. After a core or host reset, word 0 of the new log generation must be a restart
-record naming that domain.
+for the host. After a core or host reset, word 0 of the new log generation must be a full-stamp
+record, and the first restart record among its first 16 words must name that domain.
 
 The trigger model turns the trigger keys into `case.txt` lines: each settings write and commit with
 the answer it must get (`REFUSED` in ARMED), the trigger each `capture_ns` must freeze on (cause,
@@ -143,9 +160,10 @@ triggers, and checks that each answer comes within those 50 us and that every ar
 acts gives exactly one settings load (`settings_load`, in all four slices in one cycle) within them.
 At a `capture_ns` time it waits for the freeze, and `CAPTURE_STATE`, the trigger record in the ring
 and the type 0x8 record of the log must give the expected cause, direction and event kind. The log
-record must carry the capture number and, for an OAM source, a stamp that lies on the start of the
-fire's codeword within the direction's band of located stamps, with `TRIGGER_TIME` at most 20 us
-after it. A command trigger gives a log record with direction 0, event kind 0 and the low 17 bits of
+record must carry the capture number, and its word 1 times 20 must equal `TRIGGER_TIME`. Its stamp
+is extended against word 1 and, for an OAM source, must lie on the start of the fire's codeword
+within the direction's band of located stamps, with `TRIGGER_TIME` at most 20 us after it. A command
+trigger gives a log record with direction 0, event kind 0 and a stamp that extends to
 `TRIGGER_TIME`, which is checked in every capture case.
 
 Arms, triggers and reads in POST run in the order of their times, and every trigger of the case must
@@ -232,6 +250,7 @@ network delivers late, and a "lost" answer is one that the PC ignores.
 | `register_map_line`, `register_map` | see below | every value read is the reset value or the state given below |
 | `counter_clear` | in mid-line, `SNAPSHOT` n, every counter read, `CLEAR` of n + 1 (not taken), of n and of n again, the counters read again, and after 10 us `SNAPSHOT` n + 1 and every counter read, each read 2.8 us after the command's answer | `CLEAR` n + 1 `REFUSED`, both `CLEAR` n `OK` and `CLEAR` reading n, the counters at n and after the clear equal to the slice counts at snapshot n, at n + 1 equal to the counts since snapshot n, the global counters between the counts at the write and at its answer (less those at n after the clear) |
 | `first_cycle`, `first_cycle_rx`, `first_cycle_settings` | see below | see below |
+| `log_held` | from `host_ns` on, the port kept from the PC's client, so nothing is released, until records are dropped, then `ARM` and `TRIGGER` of two captures with P = 64, `TRIGGER_TIME` read once each is frozen, and 60 us more | records dropped before the first trigger and still in the last 2 us, no trigger record written meanwhile, both captures frozen. After the line, as its own check `log_held records after the hold`: no record of the first capture, a record of the second whose word 1 times 20 is its `TRIGGER_TIME` and whose stamp extends to it, written more than 2^16 decisions (3,276 core cycles) after the accept, and an overflow record written that long after its word 5 |
 | `rgmii_delay_search` | from power-on, with RXC 3.7 ns late at the PHY model's pins, an ARP request for another address every 2 us until the receive delay search holds still, then an open, 19 reads and a write | the search starts from 60 taps, settles at 96 with the run 72 to 120 (`RGMII_DELAY`, `RGMII_DELAY_RUN`), and every request after it is answered |
 
 With the release 2 slices, `register_map` also writes every staged settings word of direction 1 with
@@ -587,6 +606,15 @@ the design faults were edits of copies of RTL files built into another folder.
 | trigger actions | active word 1 of direction 1 of `trigger_pattern_change` expected 0ff04 | reads 0ff05, the model gives 0ff04 |
 | capture (trigger cause) | the expected trigger of `trigger_fires_outside_armed` given direction 1 | `CAPTURE_STATE`, the trigger record and the log trigger record each differ |
 | capture (log trigger record) | the expected fire of `trigger_match_other_link` moved 40 decisions later | log trigger record stamped -31.7 ns from the start of its codeword |
+| log trigger records, capture (log trigger record word 1) | a copy of `event_log` whose trigger word 1 is the timebase a cycle after the accept, on `capture_back_to_back` and `trigger_match_other_link` | word 1 x 20 = 545800 is no trigger time the capture gave, and `TRIGGER_TIME` gives 545780 (765280 and 765260 on the other case), the stamps still right |
+| log trigger records, capture (log trigger record stamp) | a copy of `event_log` that adds 20 decisions to the trigger stamp, on `capture_back_to_back` | stamp 05408 extends to 545800 against word 1, the trigger time is 545780 |
+| log trigger records, capture (OAM stamp) | a copy of `event_log` that adds 40,000 decisions to the trigger stamp, on `trigger_match_other_link` | the stamp extends to 32,521 decisions after the trigger time, and lies 21,322.9 ns from the start of its codeword |
+| log overflow records (word 5) | a copy of `event_log` that loads word 5 at every drop counted, on `log_held_full` | word 5 of each of the three overflow records lies after the first drop was counted (143705 against 131106 to 131110), and `log_held records after the hold` finds no overflow record past the extension window |
+| log overflow records (stamp) | a copy of `event_log` that loads the stamp of word 0 at every drop counted, on `log_held_full` | the stamp of each overflow record extends to another stamp than the first dropped record's |
+| log overflow records (counts) | the checker expecting a total one higher and one more codeword entry dropped by direction 0, on `log_held_full` | 6 errors, two per overflow record |
+| d0 log records (dropped records) | the checker passing the dropped records of direction 0 with their stamps 8,000 decisions late, on `log_held_full` | 193 errors, stamps that are no recent core cycle, entries never logged and entries that match nothing |
+| `log_held records after the hold` | `+host_expect_fault=log_held` on `log_held_full`: word 1 x 20 expected 20 higher | fails, the trigger record written 9,779 core cycles after the accept |
+| trigger, overflow and log records | the `event_log` of e64e74e (one-word trigger and five-word overflow records) on `log_held_full` and `capture_back_to_back` | 16 and 3 checks fail, among them both record checks, the log records of every direction and `capture` |
 | counter registers (ignored triggers) | `expect_ignored` of `trigger_fires_outside_armed` lowered to 4 | global counter 4 is 5, the model ignores 4 fires |
 
 The unknown-output check of this testbench runs only in a four-state simulator, and Icarus 13 cannot
