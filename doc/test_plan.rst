@@ -103,6 +103,12 @@ the release set runs a ``_full`` copy of each for about 2 ms per direction (``ma
      - each domain reset alone while the log ring and the capture are mid-way, an access in the
        first cycles after it ends
      - DR-1 for the log ring, the capture and readout FIFOs
+   * - ``log_held_full``
+     - the log at its full rate on four directions while the PC stops releasing from 50 us on, two
+       captures triggered while the ring stays full, the ring read and released again 60 us after
+       the second
+     - every trigger and overflow record checked against its event, their stamps extended against
+       their own timebase words, every dropped record compared with the model as it is counted
    * - ``multi_flush_full``
      - nine clock stops on one direction
      - queues of the slice result across flushes, clock records

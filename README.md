@@ -232,6 +232,12 @@ Timing and implementation
    core, 25.5% on host and 9.8% on sram (`runs/2026-12-25-full-29`). Seed 4 missed host at 114.53 MHz
    on the MDC output register, which sits in its I/O cell at the pin with 7.69 ns of routing from
    `mdc_low`, and is not fixed. Seed 2 keeps only 0.188 ns on sram, on an SRAM read copy flop.
+   Full-30 (eb0b686, the log's trigger and overflow records with the timebase of their event) met
+   every clock on seeds 1, 3 and 4 with hold, crossings, pin margins and packing, the committed seed
+   1 with 8.9% on core, 12.1% on host and 15.7% on sram (`runs/2026-12-25-full-30`). Seed 2 missed
+   host at 121.55 MHz on the same MDC output register, whose edge LUT the placer put in the middle
+   of the die, 7.65 ns of routing in all. The MDC path has now missed on two of the last eight
+   seeds and is not fixed.
 2. The first two full-size runs (`runs/2026-12-21-full-1`, `-full-2`) reported every clock met, but
    nextpnr 0.11.1 had left the core, host and osc globals unrouted without an error, so their
    clock figures assumed no clock delay. `flow/dcc_early.py` fixes the global order and
@@ -241,8 +247,8 @@ Timing and implementation
    declaration, and a second one would collide with it. No port of the design can see the page
    table's output register, so `tb_sram_page_table` checks it at the page table's own ports (a
    `NOREG` build fails 20,633 of 24,000 reads).
-4. The image is over the requirement's LUT estimate: 61,181 LUT4 and 4,099 carry cells against 48,300
-   LUTs, with 50,130 flip-flops (`runs/2026-12-25-full-29`, synthesis). The log and capture group,
+4. The image is over the requirement's LUT estimate: 61,274 LUT4 and 4,086 carry cells against 48,300
+   LUTs, with 50,386 flip-flops (`runs/2026-12-25-full-30`, synthesis). The log and capture group,
    `core_registers` and the host port are above their shares (`doc/specification.rst`, Resources);
    the register stages added for closure account for about 1,900 flip-flops. The design is neither padded nor
    cut to the estimate.
@@ -456,7 +462,8 @@ Found last
 43. The Reed-Solomon solver's discrepancy is 10 LUT levels. It missed the core clock by 0.09 ns on
     seed 3 of `runs/2026-12-23-full-16`, a placement with 8.56 ns of routing on it, and it is the
     worst core path of seeds 2 and 3 of `runs/2026-12-23-full-19` (slack 1.143 and 0.573 ns). It
-    missed by 0.233 ns on seed 2 of `runs/2026-12-25-full-28`.
+    missed by 0.233 ns on seed 2 of `runs/2026-12-25-full-28`, and it is the worst core path of seed 2
+    of `runs/2026-12-25-full-30` (slack 0.509 ns).
 44. `deskew_lanes` is the longest CI case (about 2 minutes unloaded, 5 on a loaded machine), and the
     testbench starts the PC client beside the simulation through a UDP bridge on loopback, with
     `--wake 0` because a round trip through the simulation takes seconds.
@@ -501,7 +508,7 @@ Found last
     connect to, many of them the `spare_valid` flop of a `skid_buffer`, whose enable and reset no
     other flop shares. Such cells missed host on seed 2 of full-22 and on seed 1 of full-25. The
     pre-route hook `flow/stranded_cells.py`, in the flow since full-26, moves them
-    (`doc/floorplan.rst`), 424 to 562 cells per seed on full-29, but 197 to 302 per seed find no
+    (`doc/floorplan.rst`), 445 to 623 cells per seed on full-30, but 245 to 297 per seed find no
     free place nearer to their neighbours, since a free flop place is valid only beside flops of the
     same clock and reset. Its rule for cells whose neighbours are spread over the die has no case in
     `tests/tools/test_stranded_flow.py`; it is seen only in the full-size runs. A neighbour that is
@@ -512,16 +519,12 @@ Found last
     configuration clears them. With random start values in Verilator a request that was never sent
     can appear in the first osc cycles, so `tb_rx_delay_control` starts every flop at zero, and the
     request count is written as branches so that it starts at zero in Icarus.
-55. While the log ring is full and nothing is dropped, a due full-stamp record waits for space and
-    is written first when space returns, so two full stamps can lie more than 2^11 core cycles
-    apart with no overflow record between them, as the specification allows. `tb_event_log` runs
-    such a stretch. The top-level `d0 full stamp spacing` check still fails every gap above 2^11
-    cycles without an overflow record. No top-level case fills the ring without drops, so it has
-    not been seen to fail that way. The overflow record's stamp of the first dropped record is
-    extended against the full stamp before the overflow record like any other stamp, so it comes
-    out 2^17 decisions early when the first drop follows the last full stamp that found space by
-    more than 35 us. A full ring with clean lines for that long, then an error, gives it. Found
-    by reading `event_log`. No test runs it, and a mend would need more stamp bits in the record.
+55. While the log ring is full and no direction has a record to drop, a due full-stamp record waits
+    for space and is written first when space returns, so two full stamps can lie more than 2^11
+    core cycles apart with no overflow record between them, as the specification allows.
+    `tb_event_log` runs such stretches. The top-level `d0 full stamp spacing` check still fails
+    every gap above 2^11 cycles without an overflow record. No top-level case fills the ring without
+    drops, so it has not been seen to fail that way.
 56. Some checks depend on the wall clock. The client's deskew tests failed in three `make test` runs
     on a loaded machine, because the fake lane monitor drew every codeword of its wall-clock
     timebase and fell behind; its timebase now runs at a tenth of the core clock, and the tests
