@@ -1267,13 +1267,13 @@ makes the two requests meet, and "none found" means that no test was found to do
      - a new record of a direction
      - dropped and counted like a record that meets a full ring. It does not wait, so no record
        reaches the ring long after its stamp
-     - ``tb_event_log``
+     - ``tb_event_log``, ``log_held_full``
    * - log ring, full
      - a trigger accepted, or a first drop, long before space returns
      - the trigger record waits and the overflow record follows the drops. Each carries the
        timebase of its event (trigger record word 1, overflow record word 5), against which the PC
        extends its stamp however long the ring stayed full
-     - ``tb_event_log``
+     - ``tb_event_log``, ``log_held_full``
    * - log ring
      - a record granted in the 4 core cycles before a ring reset
      - lost with the ring and not counted in global counter 0, and the mask bits of a lost restart
