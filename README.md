@@ -107,25 +107,30 @@ margins and packed, the committed seed 1 with 6.7% on core, 21.0% on host and 11
 Main has new RTL and flow since release 2.0. An sram reset no longer leaves writes on the pins
 without their data cycle, an osc reset no longer loses DELAYF moves, also with osc resets back to
 back, and a record written when space returns to a full log ring has a fresh full stamp before it.
-The paths that missed at full size since were cut: the SECDED check bits and the read syndrome over
+The log's trigger record has a second word and its overflow record a sixth, each with the timebase
+of its event, and the PC extends their stamps against those words, so they come out right however
+long the ring stays full. A direction record is dropped and counted instead of waiting whenever the
+record next in line does not fit, so no record reaches the ring long after its stamp. The paths that
+missed at full size since release 2.0 were cut: the SECDED check bits and the read syndrome over
 two cycles each, the IPv4 length check, the protocol's request check, the event log's owed-restart
 flag as a flop, the SRAM pin reset copies fed through one head stage, the response store's job
 fields loaded a cycle after the take, and the log's fail flag stages kept apart from the block
-decoder's; `flow/pnr.sh` runs the stranded-cell hook before routing. Full-size run 29 on 7992cea,
-the RTL and flow of main, met every clock on seeds 1, 2 and 3 with hold, every crossing endpoint,
-the pin margins and packing, the committed seed 1 with 10.5% on core, 25.5% on host and 9.8% on
-sram; seed 4 missed host at 114.53 MHz on the MDC output register (`runs/2026-12-25-full-29`, known
-issue 1). Main is not a release, since `make
-release` was not run on it. Its stages were run one by one on dce9148, which differs from main in
-the `keep` of the fail flag flops and in the testbench's access check after a core or host reset:
-`tb-full` passed 34 cases with `readout_share_log_full` as its one listed miss, and the three cases
-that failed the old access check (the ring now opens with a full stamp) passed with the new check,
-among the six core and host reset cases run again on c71feff; `tb-long` 2 of 2 (`capture_wrap_long`
-compared 220,578 frames with 0 lost), `coverage` 96.6%, `four-state` 21 of 21, `unit-full` and
-`model` passed. `netlist-smoke` passed on `basic` on the netlist of 7992cea. `make -j4 test` passed
-on a clean clone of 0c24a6e with an empty HOME in 26 minutes, with four full-size place and route
-runs and a netlist smoke test beside it: 35 of 35 top-level cases, 12 of 12 planted faults caught and
-`make size` at its listed miss. Only run records and this README changed after 0c24a6e.
+decoder's; `flow/pnr.sh` runs the stranded-cell hook before routing. Full-size run 30 on eb0b686,
+the RTL and flow of main, met every clock on seeds 1, 3 and 4 with hold, every crossing endpoint,
+the pin margins and packing, the committed seed 1 with 8.9% on core, 12.1% on host and 15.7% on
+sram; seed 2 missed host at 121.55 MHz on the MDC output register (`runs/2026-12-25-full-30`, known
+issue 1). Main is not a release, since `make release` was not run on it. Its stages were run one by
+one on the RTL and testbench of 17e5877. `tb-full` finished 38 of its 39 cases, all passed but
+`readout_share_log_full`, which failed exactly its listed miss, and among them `log_held_full`, the
+new case that holds the ring full across two triggers. Its last case, `deskew_jitter_full`, had not
+finished when this README was written, and it passed in a separate run on the same RTL and
+top-level testbench. `tb-long` passed `capture_two_links_full` with the client's traffic check, and
+`capture_wrap_long` had not finished. `four-state` passed 21 of 21, and `unit-full` and `model`
+passed. `coverage` (96.6% on dce9148) and `netlist-smoke` were not run to the end on this RTL. `make
+-j4 test` passed on a clean clone of 6ad0c63 with an empty HOME in 32 minutes, beside `tb-full`,
+`tb-long` and a netlist smoke test: 35 of 35 top-level cases, 12 of 12 planted faults caught and
+`make size` at its listed miss. A first run on 17e5877 at a load average near 50 failed
+`deskew_lanes` on its time-out (known issue 56). Only documents changed after 6ad0c63.
 
 The release-2 triggers:
 
@@ -160,22 +165,23 @@ The release-2 fixes:
 | Every write on the SRAM pins driven in its data cycle, also across an sram reset | met in simulation on main; the old RTL left 48 data cycles undriven in 24 resets | `tb_sram_controller` |
 | Every DELAYF move reaches its cell through osc resets, on the lanes and the RGMII receive | met in simulation on main, also with osc resets back to back; the RTL before the osc reset mend lost moves in 9 of 22 checks, and the 4-bit count of waiting moves wrapped in both back-to-back runs (DELAYF at 78 taps for 110 and at 32 for 0) | `tb_rx_delay_control` |
 | A record written when space returns to a full log ring has a fresh full stamp before it | met in unit simulation; the event log before the mend stamped the waiting restart record 2^17 decisions early | `tb_event_log` phase 4, known issue 55 |
+| Trigger and overflow stamps right however long the log ring stays full, and no record of a direction written long after its stamp | met in simulation; on the event log before the mend, after holds of 5,000 core cycles, the trigger stamps came out 2^17 decisions late, the first-drop stamp 2^17 early, and a clock record reached the ring 5,597 cycles after it was built | `tb_event_log` phases 4 and 7 to 10, `log_held_full`, `client/tests` |
 | A listed miss excuses one named check only | met: `readout_share_log log rate` alone; `deskew_jitter_full` passes, its long full-stamp gap lying across an overflow record | `tests/listed_misses.toml`, `tests/tools/test_listed_misses.py`, known issues 20 and 37 |
-| Pin paths classified by endpoint | met on seeds 1 to 4 of full-24, seeds 1 and 3 of full-25, all four seeds of full-26, full-27 and full-28, and all four of full-29 | `tests/tools/test_crossing_check.py`, `tests/tools/test_crossing_flow.py`, `runs/2026-12-24-pin-crossings`, `runs/2026-12-25-full-29` |
+| Pin paths classified by endpoint | met on seeds 1 to 4 of full-24, seeds 1 and 3 of full-25, all four seeds of full-26, full-27 and full-28, and all four of full-29 and full-30 | `tests/tools/test_crossing_check.py`, `tests/tools/test_crossing_flow.py`, `runs/2026-12-24-pin-crossings`, `runs/2026-12-25-full-30` |
 
 | Requirement | State | Figure and source |
 | --- | --- | --- |
 | Four directions decoded at full width through the real top level | met in simulation | `make tb` |
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
-| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` on dce9148 34 passed with `readout_share_log_full` the listed miss (known issue 20), and the three cases that failed the access check written for the old record order passed with the new check; `make tb-long` 2 of 2 on dce9148 |
+| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` on 17e5877 38 of 39 cases finished, 37 passed and `readout_share_log_full` at its listed miss (known issue 20), `deskew_jitter_full` passed in a separate run of the same RTL and testbench; `capture_two_links_full` of `make tb-long` on 17e5877, and `make tb-long` 2 of 2 on dce9148 |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for the units changed up to release 1.0 and for every unit that release 2 changed, on four seeds each, once the shared FIFO's write side kept its pointer plus one and its full flag as flops (known issue 11) | `runs/ooc/`, `runs/ooc/release2_units.md` |
-| Every clock met at full size on the committed seed and one other | met on main on seeds 1, 2 and 3 of full-29, seed 1 with 10.5% on core, 25.5% on host and 9.8% on sram; seed 4 missed host at 114.53 MHz (known issue 1). Met on all four seeds of the release RTL | `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4` |
-| All four seeds finish and are reported | met on full-26 to full-29, and on every run from full-21 to full-24 but the release run of da20082; seed 4 of full-25 was ended unrouted after 67 minutes of routing | `runs/2026-12-25-full-28`, `runs/2026-12-25-full-29` |
-| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-25-full-29` |
+| Every clock met at full size on the committed seed and one other | met on main on seeds 1, 3 and 4 of full-30, seed 1 with 8.9% on core, 12.1% on host and 15.7% on sram; seed 2 missed host at 121.55 MHz (known issue 1). Met on all four seeds of the release RTL | `runs/2026-12-25-full-30`, `runs/2026-12-24-release-cead3b4` |
+| All four seeds finish and are reported | met on full-26 to full-30, and on every run from full-21 to full-24 but the release run of da20082; seed 4 of full-25 was ended unrouted after 67 minutes of routing | `runs/2026-12-25-full-29`, `runs/2026-12-25-full-30` |
+| Hold timing, every clock | met on every routed seed since full-14, worst 0.349 ns | `hold.txt` of each seed, `runs/2026-12-25-full-30` |
 | Every port has its pin and I/O standard | met | `tools/check_lpf.py` in `make device-check`, `doc/pins_and_banks.rst` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of full-size run 29 (7992cea, main), 1,126 endpoints each, every endpoint held to the rule of its synchronizer, the pin paths included, and on every seed of full-24, full-26, full-27 and full-28. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-25-full-29`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
-| Timing budget per external interface, from the routed design | met on all four seeds of full-29 (main) and of full-28 and of the release RTL with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on all four seeds of full-size run 30 (eb0b686, main), 1,126 endpoints each, every endpoint held to the rule of its synchronizer, the pin paths included, and on every seed of full-24 and full-26 to full-29. The release RTL was checked on the 20 longest endpoints of each clock pair, the rest held to the pair's strictest rule | `tools/crossing_check.py`, `runs/2026-12-25-full-30`, `runs/2026-12-24-crossing-endpoints`, `runs/2026-12-24-release-cead3b4`, known issue 38 |
+| Timing budget per external interface, from the routed design | met on all four seeds of full-30 (main), of full-28 and full-29 and of the release RTL with the margins of release 1.0 (SRAM read setup 1.048 ns, RGMII receive window 0.198 ns each side after the search, RGMII transmit 0.166 ns), with an ASSUMED clock insertion range | `tools/pin_timing.py`, `runs/2026-12-25-full-30`, `runs/2026-12-24-release-cead3b4`, known issue 5 |
 | SRAM read-to-write turnaround without overlap, efficiency above 70% | met | `unit-sram`, `tb_sram_turnaround`, `capture_paced_full`, `capture_gapless_full` |
 | Lane deskew calibration through the port | met in simulation | `deskew_lanes`, `deskew_full`, known issue 37 |
 | RGMII receive window found on the board | met in simulation | `rgmii_delay_search`, `unit-host-network`, known issue 36 |
@@ -189,11 +195,11 @@ The release-2 fixes:
 | Every register read and written at the top level | met | `register_map`, `counter_clear` |
 | Capture readout at its share of the port (462 Mb/s) with the log running | met, with the log's 464.2 Mb/s a bound that no traffic reaches (known issue 20) | `readout_share_full` |
 | PC client decodes the recorded port traffic | met | `make client-traffic`, `make tb-long` |
-| Bitstream packs | met on seeds 1, 2 and 3 of full-29 (main), the seeds that met every clock, and on all four seeds of the release RTL | `flow/pack.sh`, `runs/2026-12-25-full-29`, `runs/2026-12-24-release-cead3b4` |
+| Bitstream packs | met on seeds 1, 3 and 4 of full-30 (main), the seeds that met every clock, and on all four seeds of the release RTL | `flow/pack.sh`, `runs/2026-12-25-full-30`, `runs/2026-12-24-release-cead3b4` |
 | Planted faults caught | met: 12 of 12 rows caught in CI of 732dfd4, among them the two rows in the trigger logic and the clock-constraint row; `rtl-slice-glue` is marked equivalent | `make faults` |
-| 90% line coverage from the top-level testbench | met, 96.6% on dce9148 (the RTL of main without the `keep` of the fail flag flops) and on the release RTL | `make coverage`, `runs/2026-12-24-release-cead3b4` |
-| Four-state run with no unknown control output after reset | met, 21 of 21 on dce9148 (the RTL of main without the `keep` of the fail flag flops) and on the release RTL | `runs/2026-12-24-release-cead3b4`, `make four-state` |
-| Smoke test on the synthesized netlist | met for the `basic` case on the netlist of 7992cea (the RTL of main) and on the release netlist | `make netlist-smoke`, `runs/2026-12-24-release-cead3b4` |
+| 90% line coverage from the top-level testbench | met, 96.6% on dce9148 (the RTL of main before the `keep` of the fail flag flops and the log's stamp mend) and on the release RTL; not run on the RTL of main | `make coverage`, `runs/2026-12-24-release-cead3b4` |
+| Four-state run with no unknown control output after reset | met, 21 of 21 on the RTL of main (eb0b686) and on the release RTL | `runs/2026-12-24-release-cead3b4`, `make four-state` |
+| Smoke test on the synthesized netlist | met for the `basic` case on the netlist of 7992cea (the RTL of main before the log's stamp mend) and on the release netlist; not finished on the RTL of main | `make netlist-smoke`, `runs/2026-12-24-release-cead3b4` |
 | `make release` from a clean checkout in one command | met on cead3b4, exit 0 in 58 minutes | `runs/2026-12-24-release-cead3b4` |
 
 ## Known issues
@@ -499,9 +505,10 @@ Found last
     2 us between an `ARM` and its effect, so that row of `doc/interface.rst` names no case. The two
     planted faults in the trigger logic were caught by unit testbenches (`rtl-oam-trigger` by the
     OAM unit's, `rtl-trigger-source` by the core register block's), not by a top-level case.
-52. `make release` was not run on main. Its stages were run one by one (see Status), `tb-full`,
-    `tb-long`, `coverage`, `four-state`, `unit-full` and `model` on dce9148, whose RTL lacks only the
-    `keep` of the fail flag flops, which changes no function. The `time`
+52. `make release` was not run on main. Its stages were run one by one on 17e5877 (see Status).
+    `tb-full` was one case short and `tb-long` one case short when the README was written, and a
+    coverage run and a netlist smoke test of this RTL did not finish, so coverage stands at 96.6% on
+    dce9148 and the netlist smoke test passed last on the netlist of 7992cea. The `time`
     wrapper of the `make release` of 683f7ff ended early while make went on, so its duration is
     taken from its log's times and its exit status from make's last line.
 53. At 86% of the logic cells the static placer leaves single flops and LUTs far from every cell they
@@ -529,7 +536,11 @@ Found last
     on a loaded machine, because the fake lane monitor drew every codeword of its wall-clock
     timebase and fell behind; its timebase now runs at a tenth of the core clock, and the tests
     passed 3 of 3 times beside 24 busy processes. A coverage run whose simulation was held for five
-    minutes failed `deskew_lanes` on the client's 160 s limit.
+    minutes failed `deskew_lanes` on the client's 160 s limit. `make -j4 test` on a clean clone of
+    17e5877 failed `deskew_lanes` on the testbench's 1,800 s time-out, at a load average near 50
+    with `tb-full`, `tb-long`, a coverage build, a netlist smoke test and further top-level cases
+    beside it. The run on a clean clone of 6ad0c63, with those runs niced, passed, and
+    `deskew_lanes` took 1,491 s of its 1,800.
 57. `flow/pnr.sh` reruns a seed that has no stamp, and a seed that missed a clock gets none. A
     `make seeds` after a run in which a seed missed therefore places and routes that seed again from
     the start and deletes its routed reports first; on full-27 that removed seed 3's reports, and its
@@ -539,3 +550,9 @@ Found last
     bit and cost core on seed 4 of full-28. That was found from the routed path report, and a search
     of the netlist for log stage flops that also carry a slice name found those 8 and, after the
     fix, none. Other units were not searched.
+59. The specification bounds the wait of a record of a direction, from entering its queue to the
+    ring, by 2 us. `tb_event_log` holds every record to 200 core cycles (2.1 us) from the slice
+    output that completes it, the log's input stages included, and saw at most 80; no top-level case
+    measures it. The ring walkers of `direction_bench`, `capture_checker` and `host_sequences` start
+    afresh only at a core reset, not at a host reset that cuts a record in two, unlike the walker of
+    `tb_top` that checks the trigger and overflow records.
