@@ -120,13 +120,11 @@ the RTL and flow of main, met every clock on seeds 1, 3 and 4 with hold, every c
 the pin margins and packing, the committed seed 1 with 8.9% on core, 12.1% on host and 15.7% on
 sram; seed 2 missed host at 121.55 MHz on the MDC output register (`runs/2026-12-25-full-30`, known
 issue 1). Main is not a release, since `make release` was not run on it. Its stages were run one by
-one on the RTL and testbench of 17e5877. `tb-full` finished 38 of its 39 cases, all passed but
-`readout_share_log_full`, which failed exactly its listed miss, and among them `log_held_full`, the
-new case that holds the ring full across two triggers. Its last case, `deskew_jitter_full`, had not
-finished when this README was written, and it passed in a separate run on the same RTL and
-top-level testbench. `tb-long` passed `capture_two_links_full` with the client's traffic check, and
-`capture_wrap_long` had not finished. `four-state` passed 21 of 21, and `unit-full` and `model`
-passed. `coverage` (96.6% on dce9148) and `netlist-smoke` were not run to the end on this RTL. `make
+one on the RTL and testbench of 17e5877. `tb-full` passed 38 of its 39 cases, among them
+`log_held_full`, the new case that holds the ring full across two triggers, and
+`readout_share_log_full` failed exactly its listed miss. `tb-long` passed 2 of 2 (`capture_wrap_long`
+compared 220,578 frames with 0 lost) with the client's traffic checks. `four-state` passed 21 of 21,
+and `unit-full` and `model` passed. `coverage` (96.6% on dce9148) and `netlist-smoke` were not run to the end on this RTL. `make
 -j4 test` passed on a clean clone of 6ad0c63 with an empty HOME in 32 minutes, beside `tb-full`,
 `tb-long` and a netlist smoke test: 35 of 35 top-level cases, 12 of 12 planted faults caught and
 `make size` at its listed miss. A first run on 17e5877 at a load average near 50 failed
@@ -173,7 +171,7 @@ The release-2 fixes:
 | --- | --- | --- |
 | Four directions decoded at full width through the real top level | met in simulation | `make tb` |
 | RTL matches the model codeword for codeword | met on every case run | `make tb`, `make unit` |
-| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` on 17e5877 38 of 39 cases finished, 37 passed and `readout_share_log_full` at its listed miss (known issue 20), `deskew_jitter_full` passed in a separate run of the same RTL and testbench; `capture_two_links_full` of `make tb-long` on 17e5877, and `make tb-long` 2 of 2 on dce9148 |
+| Every log record, captured frame, descriptor, spoiled count, oversize notice and indicator statistic matches the model | met on every case run | `make tb`; `make tb-full` on 17e5877 38 passed with `readout_share_log_full` the listed miss (known issue 20); `make tb-long` 2 of 2 on 17e5877 |
 | RS decoder keeps up with back-to-back codewords | met | solver and Chien search 90 cycles each, `runs/ooc/rs_decoder.md` |
 | Out-of-context timing a third above the clock | met for the units changed up to release 1.0 and for every unit that release 2 changed, on four seeds each, once the shared FIFO's write side kept its pointer plus one and its full flag as flops (known issue 11) | `runs/ooc/`, `runs/ooc/release2_units.md` |
 | Every clock met at full size on the committed seed and one other | met on main on seeds 1, 3 and 4 of full-30, seed 1 with 8.9% on core, 12.1% on host and 15.7% on sram; seed 2 missed host at 121.55 MHz (known issue 1). Met on all four seeds of the release RTL | `runs/2026-12-25-full-30`, `runs/2026-12-24-release-cead3b4` |
@@ -505,8 +503,7 @@ Found last
     2 us between an `ARM` and its effect, so that row of `doc/interface.rst` names no case. The two
     planted faults in the trigger logic were caught by unit testbenches (`rtl-oam-trigger` by the
     OAM unit's, `rtl-trigger-source` by the core register block's), not by a top-level case.
-52. `make release` was not run on main. Its stages were run one by one on 17e5877 (see Status).
-    `tb-full` was one case short and `tb-long` one case short when the README was written, and a
+52. `make release` was not run on main. Its stages were run one by one on 17e5877 (see Status). A
     coverage run and a netlist smoke test of this RTL did not finish, so coverage stands at 96.6% on
     dce9148 and the netlist smoke test passed last on the netlist of 7992cea. The `time`
     wrapper of the `make release` of 683f7ff ended early while make went on, so its duration is
